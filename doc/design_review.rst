@@ -134,10 +134,13 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - The crossbar as specified needs about 12 LUT4 per output, some 13,800
        LUTs rather than 8,600, so the image is about 54,000 LUTs.
      - low
-     - Built as specified, with the recounted figure carried.
+     - Built as specified, with the recounted figure carried. Each port's
+       multiplexer was later split by side of the die so that the full
+       design could be routed, which adds an OR and a register a bit.
      - Out-of-context crossbar: 14,699 LUT4 at 20 links and 16,818 at 22
-       (``runs/output-ooc.md``, ``runs/ooc-units.md``). Run; the figure is
-       above both the table and the recount.
+       before the split, 15,876 and 18,271 after it (``runs/output-ooc.md``,
+       ``runs/ooc-units.md``). Run; the figure is above both the table and
+       the recount.
    * - 12
      - nextpnr times no path between two PLL outputs or between a PLL and a
        ``CLKDIVF`` output, so no pointer crossing is ever checked.

@@ -702,10 +702,16 @@ with the slots of the later links, to stage k + 1 on the last of them.
 
 Each output port has its own write sequence, started by the issue of an event
 for its processor. The read data is registered on arrival. The port's
-multiplexer then selects link k for offset o = 4k + j, and its output register
-is cleared for an empty link, which is the zero input. ``OUTPUT_STAGES``
-registers (one by default) carry the entry on to the buffer port. The offsets
-of an event are written in order, one per cycle.
+multiplexer is split by side of the die into a near half, over the links on the
+port's own side, and a far half, over the links of the other side, each with
+an output register. Every arrival register therefore feeds cells on its own
+side only, and the far half's output register is the only data that crosses
+the die. For offset o = 4k + j the half that holds link k selects it, and the
+other half's register is cleared, as are both for an empty link. The select is
+registered a cycle ahead at the port and then copied beside each half.
+``OUTPUT_STAGES`` registers (one by default, and at least one) carry the entry
+on to the buffer port, and the first of them joins the two halves with an OR.
+The offsets of an event are written in order, one per cycle.
 
 ========================================  ===================================
 Step for offset o = 4k + j                Core cycle
@@ -722,13 +728,17 @@ write-busy until its last write, 88 and 96 cycles after the issue. Simulation
 asserts that issues are at least four cycles apart and that no event is issued
 to a port whose last event is still being written.
 
-Each 72-bit multiplexer is mapped by hand onto ECP5 cells, because the generic
-LUT mapper builds a 20-input multiplexer bit from about 18 LUT4. Every group of
-four links takes two LUT4 and a ``PFUMX``, pairs of groups share an
-``L6MUX21``, and two LUT4 select among the pairs, which gives 12 LUT4 a bit
-with 20 links and 14 with 22. The cells are declared for synthesis in
-``rtl/output/ecp5_cells.sv``, and simulation uses the behavioural form of
-``link_multiplexer``.
+Each half is mapped by hand onto ECP5 cells, because the generic LUT mapper
+builds a 20-input multiplexer bit from about 18 LUT4. Every group of four
+links takes two LUT4 and a ``PFUMX``, a last group of two links one LUT4,
+pairs of groups share an ``L6MUX21``, and one or two LUT4 select among the
+pairs. A half of 10 links takes 6 LUT4 a bit and one of 11 links 7, so with
+the joining OR a port takes 13 LUT4 a bit with 20 links and 15 with 22. The
+cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
+simulation uses the behavioural form of ``link_multiplexer``. ``make
+multiplexer-check`` simulates the mapped form against cell models at 9, 10,
+11, 20 and 22 links, and fails with a ``PFUMX`` model whose inputs are
+swapped.
 
 Out of context (``make output-ooc``, Yosys ``synth_ecp5`` and nextpnr-ecp5
 ``--85k --package CABGA554 --speed 7 --out-of-context --freq 107``, every port
@@ -738,13 +748,17 @@ gave these figures. The flip-flops include about 3,200 of the wrapper.
 ======  ======  =====  =======  ======  =============================
 Links   LUT4    PFUMX  L6MUX21  FF      core clock, achieved / aim
 ======  ======  =====  =======  ======  =============================
-20      14,699  5,991  2,464    9,617   127.4 MHz / 107 MHz
-22      16,818  6,991  3,494    10,341  not routed in this run
+20      15,876  4,776  2,365    12,257  146.6 MHz / 107 MHz
+22      18,271  7,128  2,397    12,981  160.9 MHz / 107 MHz
 ======  ======  =====  =======  ======  =============================
 
-With the default mapping the same crossbar at 20 links took 20,824 LUT4.
-Both counts are above the 8,600 LUTs of the requirements and near the 13,800
-of the recount, so the image estimate must carry about 14,700 for the crossbar.
+The single multiplexer of each port that came before the split took 14,699
+LUT4 at 20 links out of context, and 20,824 with the default mapping. Both
+split counts are above the 8,600 LUTs of the requirements and the 13,800 of
+the recount, so the image estimate must carry about 15,900 for the crossbar.
+The split costs the joining OR and a second output register per port, and
+keeps each arrival net on its own side, where before it crossed the die to all
+16 ports.
 
 Output buffer and transmitter
 -----------------------------

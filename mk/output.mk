@@ -5,10 +5,36 @@ OUTPUT_RTL := $(RTL_PKG) rtl/output/line_code_pkg.sv rtl/common/synchronizer.sv 
 OUTPUT_TB := tb/models/oddrx2f.sv tb/unit/output/output_tb.sv
 OUTPUT_SEED ?= 1
 
-.PHONY: output-unit output-tables output-ooc
+.PHONY: output-unit output-tables output-ooc multiplexer-check
 
-# tables, then the unit testbench at 20 links
-output-unit: output-tables $(OUTPUT_BUILD)/unit.ok
+# tables, the hand-mapped multiplexer, then the unit testbench at 20 links
+output-unit: output-tables multiplexer-check $(OUTPUT_BUILD)/unit.ok
+
+# The hand-mapped link multiplexer against data[select], at every link count
+# that the crossbar's halves and the full multiplexer use, and once with a
+# swapped PFUMX model, which must fail.
+MULTIPLEXER_LINKS := 9 10 11 20 22
+MULTIPLEXER_SOURCES := rtl/output/link_multiplexer.sv tb/unit/output/multiplexer_tb.sv
+MULTIPLEXER_CELLS := tb/models/logic_cells.sv
+
+multiplexer-check: $(MULTIPLEXER_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multiplexer/pfumx_swapped.sv
+	mkdir -p $(OUTPUT_BUILD)/multiplexer
+	@set -e; for links in $(MULTIPLEXER_LINKS); do \
+	  iverilog -g2012 -DSYNTHESIS -P multiplexer_tb.LINKS=$$links -o $(OUTPUT_BUILD)/multiplexer/tb$$links \
+	    $(MULTIPLEXER_CELLS) $(MULTIPLEXER_SOURCES); \
+	  vvp -n $(OUTPUT_BUILD)/multiplexer/tb$$links > $(OUTPUT_BUILD)/multiplexer/tb$$links.log; \
+	  cat $(OUTPUT_BUILD)/multiplexer/tb$$links.log; \
+	  grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/tb$$links.log; \
+	done
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  sys.stdout.write(re.sub(r'module PFUMX.*?endmodule\n', '', text, flags=re.S))" \
+	  $(MULTIPLEXER_CELLS) > $(OUTPUT_BUILD)/multiplexer/cells_without_pfumx.sv
+	iverilog -g2012 -DSYNTHESIS -P multiplexer_tb.LINKS=20 -o $(OUTPUT_BUILD)/multiplexer/planted \
+	  $(OUTPUT_BUILD)/multiplexer/cells_without_pfumx.sv tests/cases/multiplexer/pfumx_swapped.sv $(MULTIPLEXER_SOURCES)
+	vvp -n $(OUTPUT_BUILD)/multiplexer/planted > $(OUTPUT_BUILD)/multiplexer/planted.log
+	@if grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/planted.log || ! grep -q '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log; then \
+	  echo "error: the swapped PFUMX model was not caught"; exit 1; fi
+	grep '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log
 
 output-tables:
 	$(PYTHON) rtl/output/make_line_code.py --check rtl/output/line_code_pkg.sv

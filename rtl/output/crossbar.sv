@@ -87,20 +87,73 @@ module crossbar
   always_ff @(posedge clock_core)
     arrived <= fifo_read_data;
 
+  // sides
+  // Each port's multiplexer is split by side: a near half over the links on the
+  // port's own side of the die and a far half over the links on the other side.
+  // Both halves sit beside their links, so every `arrived` bit feeds only cells
+  // on its own side, and the far half's registered output is the only data that
+  // crosses the die, one 72-bit net group per port.
+  function automatic int side_links(bit side);
+    int count = 0;
+    for (int k = 0; k < LINKS; k++) if (link_side(k) == side) count++;
+    return count;
+  endfunction
+
+  // position of link k among the links of its side
+  function automatic int side_index(int link);
+    int count = 0;
+    for (int k = 0; k < link; k++) if (link_side(k) == link_side(link)) count++;
+    return count;
+  endfunction
+
+  localparam int LEFT_LINKS  = side_links(1'b0);
+  localparam int RIGHT_LINKS = side_links(1'b1);
+  localparam int SIDE_BITS   = $clog2(LEFT_LINKS > RIGHT_LINKS ? LEFT_LINKS : RIGHT_LINKS);
+
+  // links of each side in order
+  logic [LEFT_LINKS-1:0][71:0]  arrived_left;
+  logic [RIGHT_LINKS-1:0][71:0] arrived_right;
+
+  for (genvar k = 0; k < LINKS; k++) begin : side_of
+    if (link_side(k)) begin : right
+      assign arrived_right[side_index(k)] = arrived[k];
+    end else begin : left
+      assign arrived_left[side_index(k)] = arrived[k];
+    end
+  end
+
   // per-port write sequence
   logic [PROCESSORS-1:0] port_running;
 
+  if (OUTPUT_STAGES < 1) begin : too_few_stages
+    $error("crossbar: the first output stage joins the two halves, so OUTPUT_STAGES must be at least 1");
+  end
+
   for (genvar p = 0; p < PROCESSORS; p++) begin : port
+    localparam bit NEAR = processor_side(p);
+    localparam int NEAR_LINKS = NEAR ? RIGHT_LINKS : LEFT_LINKS;
+    localparam int FAR_LINKS  = NEAR ? LEFT_LINKS : RIGHT_LINKS;
+
     logic                                      running;
     logic [7:0]                                step;
     logic [LINKS-1:0]                          empty;
-    logic                                      select_valid;
-    logic [SELECT_COPIES-1:0]                  select_zero;
-    logic [SELECT_COPIES-1:0][LINK_BITS-1:0]   select_link;
-    logic [6:0]                                select_offset;
     logic [7:0]                                offset;
+    logic [7:0]                                early_offset;
 
-    assign offset = step - 8'(SELECT_STEP);
+    // The select is formed a cycle ahead of the multiplexers and then copied
+    // beside them, so that the copies of the far half, on the other side of
+    // the die, are fed from a register rather than from the step counter.
+    logic                                      early_valid;
+    logic [6:0]                                early_offset_bits;
+    logic [SIDE_BITS-1:0]                      early_index;
+    logic                                      early_far;
+    logic                                      early_zero;
+
+    logic                                      select_valid;
+    logic [6:0]                                select_offset;
+
+    assign offset       = step - 8'(SELECT_STEP);
+    assign early_offset = step - 8'(SELECT_STEP - 1);
     assign port_running[p] = running;
 
     always_ff @(posedge clock_core) begin
@@ -116,49 +169,94 @@ module crossbar
       end
     end
 
+    // early select, one cycle ahead of the select copies
+    logic [LINK_BITS-1:0] early_link;
+    assign early_link = LINK_BITS'(early_offset[6:2]);
+
+    always_ff @(posedge clock_core) begin
+      early_index <= '0;
+      early_far   <= 1'b0;
+      for (int k = 0; k < LINKS; k++) begin
+        if (early_link == LINK_BITS'(k)) begin
+          early_index <= SIDE_BITS'(side_index(k));
+          early_far   <= link_side(k) != NEAR;
+        end
+      end
+      early_zero        <= (32'(early_link) >= LINKS) || empty[early_link];
+      early_offset_bits <= early_offset[6:0];
+    end
+
     always_ff @(posedge clock_core) begin
       if (reset_core) begin
+        early_valid  <= 1'b0;
         select_valid <= 1'b0;
       end else begin
-        select_valid <= running && step >= 8'(SELECT_STEP);
+        early_valid  <= running && step >= 8'(SELECT_STEP - 1) && offset != 8'(EVENT_ENTRIES - 1);
+        select_valid <= early_valid;
       end
-      select_offset <= offset[6:0];
+      select_offset <= early_offset_bits;
     end
 
-    // The select registers are kept as copies, one per slice of the entry, so
-    // that each drives about a hundred multiplexer cells near its slice.
-    for (genvar c = 0; c < SELECT_COPIES; c++) begin : select_copy
-      (* keep *)
-      always_ff @(posedge clock_core) begin
-        select_link[c] <= LINK_BITS'(offset[6:2]);
-        select_zero[c] <= empty[offset[6:2]];
-      end
-    end
-
-    // link multiplexer
-    // The zero input is the output register's synchronous clear.
+    // link multiplexer halves
+    // A half's output register is cleared when the entry comes from the other
+    // half or from an empty link, so the first output stage joins the halves
+    // with an OR.
     logic [OUTPUT_STAGES:0]       write_valid;
     logic [OUTPUT_STAGES:0][6:0]  write_offset;
     logic [OUTPUT_STAGES:0][71:0] write_data;
 
-    logic [71:0] selected;
+    logic [71:0] near_data, far_data;
 
-    for (genvar c = 0; c < SELECT_COPIES; c++) begin : slice
-      logic [LINKS-1:0][SLICE_BITS-1:0] sliced;
+    for (genvar h = 0; h < 2; h++) begin : half
+      localparam bit FAR   = h == 1;
+      localparam int COUNT = FAR ? FAR_LINKS : NEAR_LINKS;
 
-      for (genvar k = 0; k < LINKS; k++) begin : link
-        assign sliced[k] = arrived[k][c*SLICE_BITS +: SLICE_BITS];
+      logic [COUNT-1:0][71:0] inputs;
+      logic [71:0]            selected;
+      logic [71:0]            registered;
+
+      if (NEAR ^ FAR) begin : right_links
+        assign inputs = arrived_right;
+      end else begin : left_links
+        assign inputs = arrived_left;
       end
 
-      link_multiplexer #(.LINKS(LINKS), .WIDTH(SLICE_BITS)) multiplexer (
-        .data(sliced), .select(5'(select_link[c])), .selected(selected[c*SLICE_BITS +: SLICE_BITS])
-      );
+      // The select registers are kept as copies, one per slice of the entry,
+      // so that each drives about fifty multiplexer cells near its slice.
+      for (genvar c = 0; c < SELECT_COPIES; c++) begin : slice
+        logic [SIDE_BITS-1:0]              select_index;
+        logic                              select_clear;
+        logic [COUNT-1:0][SLICE_BITS-1:0]  sliced;
 
-      always_ff @(posedge clock_core) begin
-        if (select_zero[c]) write_data[0][c*SLICE_BITS +: SLICE_BITS] <= '0;
-        else                write_data[0][c*SLICE_BITS +: SLICE_BITS] <= selected[c*SLICE_BITS +: SLICE_BITS];
+        (* keep *)
+        always_ff @(posedge clock_core) begin
+          select_index <= early_index;
+          select_clear <= early_zero || (early_far != FAR);
+        end
+
+        for (genvar k = 0; k < COUNT; k++) begin : link
+          assign sliced[k] = inputs[k][c*SLICE_BITS +: SLICE_BITS];
+        end
+
+        link_multiplexer #(.LINKS(COUNT), .WIDTH(SLICE_BITS)) multiplexer (
+          .data(sliced), .select(5'(select_index)), .selected(selected[c*SLICE_BITS +: SLICE_BITS])
+        );
+
+        // the clear is the register's synchronous reset
+        always_ff @(posedge clock_core) begin
+          if (select_clear) registered[c*SLICE_BITS +: SLICE_BITS] <= '0;
+          else              registered[c*SLICE_BITS +: SLICE_BITS] <= selected[c*SLICE_BITS +: SLICE_BITS];
+        end
+      end
+
+      if (FAR) begin : far_out
+        assign far_data = registered;
+      end else begin : near_out
+        assign near_data = registered;
       end
     end
+
+    assign write_data[0] = near_data | far_data;
 
     always_ff @(posedge clock_core) begin
       if (reset_core) write_valid[0] <= 1'b0;

@@ -31,16 +31,26 @@ module link_multiplexer #(
     logic [2:0]          pair_out;
     logic                first_two;
 
+    // A last group of one or two links needs no PFUMX, since select[1] is
+    // zero for both.
     for (genvar g = 0; g < GROUPS; g++) begin : group
-      LUT4 #(.INIT(MUX2)) low (
-        .A(padded[4*g][b]), .B(padded[4*g+1][b]), .C(select[0]), .D(1'b0), .Z(group_low[g])
-      );
-      LUT4 #(.INIT(MUX2)) high (
-        .A(padded[4*g+2][b]), .B(padded[4*g+3][b]), .C(select[0]), .D(1'b0), .Z(group_high[g])
-      );
-      PFUMX wide (
-        .ALUT(group_high[g]), .BLUT(group_low[g]), .C0(select[1]), .Z(group_out[g])
-      );
+      if (LINKS - 4*g == 1) begin : one
+        assign group_out[g] = padded[4*g][b];
+      end else if (LINKS - 4*g == 2) begin : two
+        LUT4 #(.INIT(MUX2)) low (
+          .A(padded[4*g][b]), .B(padded[4*g+1][b]), .C(select[0]), .D(1'b0), .Z(group_out[g])
+        );
+      end else begin : four
+        LUT4 #(.INIT(MUX2)) low (
+          .A(padded[4*g][b]), .B(padded[4*g+1][b]), .C(select[0]), .D(1'b0), .Z(group_low[g])
+        );
+        LUT4 #(.INIT(MUX2)) high (
+          .A(padded[4*g+2][b]), .B(padded[4*g+3][b]), .C(select[0]), .D(1'b0), .Z(group_high[g])
+        );
+        PFUMX wide (
+          .ALUT(group_high[g]), .BLUT(group_low[g]), .C0(select[1]), .Z(group_out[g])
+        );
+      end
     end
 
     for (genvar q = 0; q < 3; q++) begin : pair
