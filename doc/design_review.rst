@@ -246,9 +246,13 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        until that time has run out, so it can not be written when it matters.
        A write before the first release returns status 2.
      - medium
-     - Move the register into the Ethernet domain beside ``CONTROL``. Not
-       done; listed in the README.
-     - None yet. Open.
+     - The register is held in the Ethernet domain beside ``CONTROL`` and
+       reset only at power-up. A handshake synchronizer carries it to the
+       clock monitor (specification, Register bus).
+     - Top-level testbench, built with the 10 ms default, writes 250 before
+       the first release, reads it back and sees the core released between
+       23.4 and 38.7 us (``make sim-top``). It failed with status 2 before
+       the fix and passes after it.
    * - 23
      - The descriptor store of each alignment FIFO in distributed memory made
        the FIFOs 19,000 LUTs against 8,000.

@@ -232,9 +232,10 @@ Registers are 32 bits wide with 16-bit word addresses. Unused bits read zero,
 and an address that the table does not list, or a link register for k at or
 above ``LINKS``, is no such register. Counters saturate at 2^32 - 1, the two
 fields of ``PROCESSOR_ECC`` at 2^16 - 1, and are cleared by writing any value.
-``ID``, ``BUILD``, ``STATUS`` and ``CONTROL`` are held in the Ethernet clock
-domain, so they can be read and written while the core domain is in reset or
-its clock is absent. Every other register lives in the core domain. The RW
+``ID``, ``BUILD``, ``STATUS``, ``CONTROL`` and ``CLOCK_STABLE_TIME`` are held
+in the Ethernet clock domain, so they can be read and written while the core
+domain is in reset or its clock is absent. Every other register lives in the
+core domain. The RW
 registers and the counters keep their values through a reset of the core
 domain and return to their defaults only at power-up.
 
@@ -293,7 +294,10 @@ Address         Mode  Name                       Content
 ==============  ====  =========================  ================================================
 
 Bits 0 and 1 of ``CONTROL`` hold their domains in reset until they are written
-with 0. Writing 1 to bit 2 requests one calibration window. Bit 3 pulls
+with 0. A new ``CLOCK_STABLE_TIME`` reaches the clock monitor within 2 us of its
+reply, and a stable period that is already counting is judged against the new
+value. Bit 6 of ``STATUS`` is set while any link whose ``LINK_ENABLE`` bit is
+set is not aligned, so a disabled link never sets it. Writing 1 to bit 2 requests one calibration window. Bit 3 pulls
 ``PROGRAMN`` low 0.52 ms after the write, so that the reply to the write
 leaves first. The maximum in ``LINK_FILL`` and ``PROCESSOR_FILL`` is sampled
 once every ``LINKS`` core cycles, and a write to either register restarts it

@@ -991,10 +991,14 @@ Every transfer between clock domains is listed here, and each row names its
 method. ``constraints/crossings.csv`` gives the pattern that finds the row's
 nets, and ``scripts/crossings_check.py`` fails a crossing that no row takes
 and a row that takes no crossing. A pointer or level is launched from a
-register and enters a two-stage synchronizer with nothing between them. The
-neighbour resets are the reset of one side of a dual-clock unit, synchronized
-into the other side, so that no port accepts a transfer while the logic
-behind it is in reset.
+register and enters a two-stage synchronizer with nothing between them.
+Fields that travel with a synchronized level or toggle (the register request
+and reply, the stable time) are written no later than that qualifier and held
+until it is answered. They enter their first register in the other domain with
+nothing between, and that register is enabled only by the synchronized
+qualifier. The neighbour resets are the reset of one side of a dual-clock
+unit, synchronized into the other side, so that no port accepts a transfer
+while the logic behind it is in reset.
 
 ==================================  =======================  ========================================
 Signal                              From, to                 Method
@@ -1023,11 +1027,17 @@ received bytes                      RGMII receive, Ethernet  dual-clock FIFO in 
 status flags                        any, Ethernet            levels, two-stage synchronizer
 core reset                          core, Ethernet           level, two-stage synchronizer
 reset requests                      Ethernet, monitor        levels, two-stage synchronizer
+stable time                         Ethernet, monitor        held value and request toggle, two-stage
+                                                             synchronizer each way
 domain resets                       monitor, all             asynchronous assert, synchronized
                                                              release
 neighbour resets                    core, word, Ethernet     asynchronous assert, synchronized
                                                              release in the other domain
-register requests                   Ethernet, core, word     request and acknowledge handshake
+register reply                      core, Ethernet           fields taken while the acknowledge is
+                                                             seen through its synchronizer
+calibration request                 Ethernet, core           toggle, two-stage synchronizer
+register requests                   Ethernet, core           request level, two-stage synchronizer,
+                                                             fields taken while it is seen
 ==================================  =======================  ========================================
 
 Unit ports
@@ -1188,7 +1198,11 @@ the slips of the previous one. With ``event_reset_us`` set, a second
 event-counter reset follows the first event for processor 0 after that time,
 so that two events for processor 0 are issued within one write time. With
 ``lost_crossing_us`` set, one crossing is lost on every link, so its accept
-waits for the delivery timeout while later crossings complete behind it.
+waits for the delivery timeout while later crossings complete behind it. Each
+``silent_link`` line names a link that is disabled in ``LINK_ENABLE`` and then
+held low through the scenario's traffic. The reference model treats it as
+disabled. After the traffic the link is enabled again while still silent, and
+then released, and busy must fall within 1 ms while it acquires.
 
 Each of the 20 upstream link models keeps its own crossing and event counters,
 sampled from the trigger signals on the crossing clock, and queues one
@@ -1315,23 +1329,64 @@ The reference board (``tb/top/reference_board.sv``) takes the place of
 ``driffield_mux`` in ``sim-bench``. It decodes the links at the pins, runs its
 own copy of the reference model with no tolerance and no lag, and sends each
 event four crossings after the model issues it. It checks the testbench's
-decoders, comparison and latency measurement without the design.
+decoders, comparison and latency measurement without the design. It has no
+register port, so ``sim-bench`` runs with ``+no_register_port``, which skips
+every register access, and the board takes the disabled links from the
+testbench.
 
 Every target except ``sim-long`` runs in CI. ``sim-top`` prints a result line
 per scenario and a final ``N passed, M failed``. A scenario without its own
 result line (the run stopped, crashed or timed out first) counts as failed.
 
-At 20 us the testbench acts as a host on the RGMII port and writes
-``CLOCK_STABLE_TIME`` = 250 (10 us) in a UDP request to the image's fixed
-address, because the default of 10 ms costs about half an hour of simulation
-before the first event. ``+default_stable_time`` skips the write, and
-``+read_status`` reads ``STATUS`` once every 100 us while busy is high and
-prints it with the progress line.
+The design is built with its own defaults, so ``CLOCK_STABLE_TIME`` starts at
+10 ms, which would cost about half an hour of simulation before the first
+event. At 20 us the testbench acts as a host on the RGMII port, sends UDP
+requests to the image's fixed address and checks the replies below.
+
+=============================  ========================================  =========================
+When                           Access                                    Expected reply
+=============================  ========================================  =========================
+power-up, at 20 us             read ``SKEW_TIMEOUT``                     status 2 (core in reset)
+then                           write ``CLOCK_STABLE_TIME`` = 250         status 0, value 250
+then                           read ``CLOCK_STABLE_TIME``                status 0, value 250
+then, repeated                 read ``SKEW_TIMEOUT``                     status 0 within the bounds
+                                                                         below
+``silent_link`` scenario,      write ``LINK_ENABLE`` without the         status 0
+before the traffic             silent links
+then, for each silent link     read ``LINK_STATUS[k]``, repeated         bit 0 low within 100 us
+then                           read ``STATUS``                           bit 6 low, and busy low
+after the traffic              write ``LINK_ENABLE`` as it was           status 0
+then                           read ``STATUS``, repeated                 bit 6 high within 20 us
+links released, busy low       read ``STATUS``                           bit 6 low
+=============================  ========================================  =========================
+
+The first read of ``SKEW_TIMEOUT`` that is not refused bounds the release of
+the core domain. The bounds are counted in monitor cycles from power-up.
+
+===================================  ===============
+Step                                 Monitor cycles
+===================================  ===============
+power-up count                       64
+windows before the clock is present  256 to 512
+stable time                          250
+core domain after the word domains   16
+total                                586 to 842
+===================================  ===============
+
+The reply must therefore come after 23.4 us and by the later of 33.7 us and
+2.64 us after the reply to the write, plus 5 us for synchronizers and one
+polling round trip, which is 38.7 us unless the reply comes after 31 us. A
+value still at its default misses this by 10 ms. When the core domain is not
+out of reset by then, every scenario fails and the run stops. Any other
+failure at power-up also fails every scenario. ``+default_stable_time`` skips
+the write and checks the release against 250,000 cycles instead, with reads
+20 us apart and 20 us more allowed. ``+read_status`` reads ``STATUS`` once
+every 100 us while busy is high and prints it with the progress line.
 
 Not covered: other register accesses, flash and image reload, the calibration
-window (its interval is 1 s by default), link loss as seen by alignment, and
-the 10^6-accept run of the design review, which is far beyond simulation
-speed.
+window (its interval is 1 s by default), link loss of an enabled link as seen
+by alignment, and the 10^6-accept run of the design review, which is far
+beyond simulation speed.
 
 Planted faults
 --------------
@@ -1690,8 +1745,8 @@ Module                    Clock             Function
 ``host_engine``           Ethernet          ARP and echo replies, client table, operation
                                             loop, reply memory, reply bytes
 ``rgmii_transmit``        Ethernet          preamble, padding, FCS, gap, ``ODDRX1F`` outputs
-``register_master``       Ethernet          ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``, bus
-                                            master
+``register_master``       Ethernet          ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``,
+                                            ``CLOCK_STABLE_TIME``, bus master
 ``core_registers``        core              RW registers, counters, status registers
 ========================  ================  ================================================
 
@@ -1708,6 +1763,9 @@ Port                      Dir   Clock        Function
                                              synchronized inside
 ``control_reset_core``    out   Ethernet     ``CONTROL`` bit 0, to the reset controller
 ``control_reset_word``    out   Ethernet     ``CONTROL`` bit 1, to the reset controller
+``clock_monitor``,        in    monitor      monitor clock and the power-up reset
+``reset_monitor``
+``clock_stable_time``     out   monitor      ``CLOCK_STABLE_TIME``, to the clock monitor
 ``clock_core``,           in    core         core clock, core reset, and the power-up reset
 ``reset_core``,                              of the core domain
 ``reset_power_core``
@@ -1786,9 +1844,9 @@ clock edges fall in the middle of the data.
 Bus handshake
 ^^^^^^^^^^^^^
 
-``register_master`` answers ``ID``, ``BUILD``, ``STATUS``, ``CONTROL`` and the
-flash window itself in one cycle. Every other address goes to
-``core_registers`` with a four-phase handshake.
+``register_master`` answers ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``,
+``CLOCK_STABLE_TIME`` and the flash window itself in one cycle. Every other
+address goes to ``core_registers`` with a four-phase handshake.
 
 ========================  ========  =================================================
 Signal                    From      Rule
@@ -1805,11 +1863,13 @@ Signal                    From      Rule
 ========================  ========  =================================================
 
 The master raises ``request`` only while it sees ``acknowledge`` low. The
-register file sees ``request`` through a two-stage synchronizer, answers a
-plain register in one cycle and a counter in seven (eight for
-``PROCESSOR_ECC``), and raises ``acknowledge``. The master takes the reply when it sees ``acknowledge``
-through its own synchronizer with the tag of the access, and drops
-``request``.
+register file sees ``request`` through a two-stage synchronizer and takes the
+request fields into its own registers. It decodes the link and processor
+selects from them in the next cycle, answers a plain register in two cycles and
+a counter in seven (eight for ``PROCESSOR_ECC``), and raises ``acknowledge``.
+The master copies the reply registers while it sees ``acknowledge`` through its
+own synchronizer. One cycle later it takes the copy if it carries the tag of
+the access, and drops ``request``.
 
 The master ends an access with status 2 when it sees the core reset, through
 a synchronizer that resets high, or after 255 Ethernet cycles (2.04 us)
@@ -1828,6 +1888,33 @@ reload must work while the crossing clock is absent. Bit 2 toggles a level
 that the register file turns into one ``calibration_request`` pulse. Bit 3
 drives ``programn_n`` low 65,536 Ethernet cycles after the write and leaves it
 released otherwise.
+
+``CLOCK_STABLE_TIME`` sits beside ``CONTROL`` because the core domain is held
+in reset until the stable time has passed, so the host must be able to set it
+before the first release. Its reset value is the top-level parameter
+``CLOCK_STABLE_TIME`` (250,000 in the image). It is reset only by the power-up
+reset, which its own ``reset_synchronizer`` releases on the Ethernet clock, so
+it keeps its value through a reset of the Ethernet domain. A
+``handshake_synchronizer`` carries it to the clock monitor:
+
+#. When the register differs from the held copy and the last request has been
+   acknowledged, the Ethernet side loads the copy and toggles ``request``.
+#. The monitor side sees the toggle through two stages, takes the copy into
+   its output register and toggles ``acknowledge``.
+#. The Ethernet side sees ``acknowledge`` through two stages and may load the
+   next value.
+
+The copy changes only while no request is outstanding, so the monitor never
+takes it while it changes. A write reaches the monitor within one Ethernet and
+three monitor cycles (128 ns), or 0.3 us when it waits for a transfer in
+progress. Both sides are reset by the power-up reset only, so they cannot
+disagree after a reset. The clock monitor compares its count with the value in
+every cycle, so a stable period that is already counting is judged against
+the new value.
+
+Bit 6 of ``STATUS`` is formed at the top level in the Ethernet domain. Each
+link's ``aligned`` level and its ``LINK_ENABLE`` bit pass a two-stage
+synchronizer, and a register is set while any enabled link is not aligned.
 
 Register file
 ^^^^^^^^^^^^^
@@ -1876,7 +1963,7 @@ Reset                     Effect
 Ethernet alone            Frames in the slots, the client table, ``CONTROL`` and an
                           access in flight are dropped. A frame on the wire is cut.
                           The register file finishes or drops the access when it sees
-                          ``request`` low.
+                          ``request`` low. ``CLOCK_STABLE_TIME`` keeps its value.
 core alone                The register file drops its access and waits for
                           ``request`` low. Settings, counters and fill maxima keep
                           their values. The master answers status 2 until it sees
@@ -1900,6 +1987,9 @@ register reply            core, Ethernet          level and bundled fields, two-
 core reset                core, Ethernet          level, two-stage synchronizer, resets high
 calibration request       Ethernet, core          toggle, two-stage synchronizer
 status flags              any, Ethernet           levels, two-stage synchronizer
+stable time               Ethernet, monitor       held copy and request toggle, two-stage
+                                                  synchronizer each way
+power-up reset            monitor, Ethernet       asynchronous assert, synchronized release
 ========================  ======================  ===============================================
 
 Resources and timing
@@ -1910,8 +2000,10 @@ Resources and timing
 nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context --seed 1``,
 each clock a third above its frequency. The wrapper replaces ``IDDRX1F`` and
 ``ODDRX1F`` by fabric flip-flops, because these cells cannot be placed without
-a pad, so the pin paths are not in these figures. On the tree that holds this
-text the run gave:
+a pad, so the pin paths are not in these figures. The monitor clock, on which
+the stable time leaves the port, is set to 34 MHz. The last run, made before
+``CLOCK_STABLE_TIME`` moved into the Ethernet domain and not repeated since,
+gave:
 
 ==================  ==========  ==========  ==========
 Clock               Needed      Aim         Achieved
@@ -1936,14 +2028,15 @@ Module                LUT4    CCU2C  FF     EBR
 ``rgmii_transmit``    242     11     127    0
 ``frame_receive``     361     100    623    1
 ``host_engine``       1,239   128    873    1
-``register_master``   274     4      121    0
-``core_registers``    4,604   62     1,445  1
+``register_master``   325     12     181    0
+``core_registers``    4,635   62     1,421  1
 ====================  ======  =====  =====  ===
 
-The Ethernet port and bus master come to 2,158 LUT4 and 243 ``CCU2C``, about
-2,650 LUTs with two per carry cell, and 2 EBR, against the 3,000 LUTs and 4
-EBR of the requirements. ``core_registers`` holds the monitoring counters of
-the requirements' spy and counter unit. It takes about 4,700 LUTs against the
+Only ``register_master`` and ``core_registers`` were synthesized again after
+the move. The Ethernet port and bus master come to 2,209 LUT4 and 251
+``CCU2C``, about 2,700 LUTs with two per carry cell, and 2 EBR, against the
+3,000 LUTs and 4 EBR of the requirements. ``core_registers`` holds the monitoring counters of the
+requirements' spy and counter unit. It takes about 4,750 LUTs against the
 4,000 of that whole unit: about 2,400 for the pending counts of 195 counters
 and their selection, and about 330 for the link status read. Yosys maps a
 22-input selection at about 17 LUT4 a bit even as an AND-OR tree, so the
@@ -1988,10 +2081,10 @@ and its retry must be answered from the table.
 ``make control-planted`` copies one source at a time with a fault from
 ``tb/unit/control/planted_faults.txt`` and requires ``control-unit`` to fail.
 
-On the tree that holds this text ``make control-unit`` passed, with 645 us
-simulated in 1.6 s after a build of about 1.5 minutes. The core reset sweep
-gave 19 accesses done and 5 abandoned, none of them after the FIFO had
-advanced, and the accesses around the end of a reset gave 26 done and 14
+On the tree that holds this text ``make control-unit`` passed, with 648 us
+simulated in 1.9 s after a build of about 3 minutes. The core reset sweep
+gave 18 accesses done and 6 abandoned, none of them after the FIFO had
+advanced, and the accesses around the end of a reset gave 27 done and 13
 refused. ``make control-planted`` caught all six faults.
 
 ========================================  ==================================================
@@ -2124,7 +2217,10 @@ On the tree that holds this text the netlist leaves reset and busy falls after
 10.26 ms, but the scenario fails. Of 52 accepted crossings only eight events
 leave, all on processor 0 and with wrong headers. The cause is not yet known.
 The run takes about 18 minutes, 17 of them in the 10 ms of power-up
-(``runs/signoff-netlist.md``).
+(``runs/signoff-netlist.md``). That run predates the testbench's write of
+``CLOCK_STABLE_TIME`` at power-up (Verification, Runs). A netlist that
+accepts the write now leaves reset within 40 us, and one that refuses it fails
+every scenario at about 40 us. The netlist has not been run since.
 
 Line coverage
 ^^^^^^^^^^^^^

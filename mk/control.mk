@@ -1,6 +1,6 @@
 CONTROL_BUILD  := $(BUILD)/control
 CONTROL_COMMON := $(RTL_PKG) rtl/control/register_pkg.sv rtl/common/synchronizer.sv \
-                  rtl/common/reset_synchronizer.sv
+                  rtl/common/reset_synchronizer.sv rtl/common/handshake_synchronizer.sv
 CONTROL_RTL    := rtl/control/rgmii_receive.sv rtl/control/rgmii_transmit.sv rtl/control/frame_receive.sv \
                   rtl/control/host_engine.sv rtl/control/register_master.sv rtl/control/core_registers.sv \
                   rtl/control/control_port.sv
@@ -54,7 +54,7 @@ $(CONTROL_BUILD)/planted.ok: tb/unit/control/planted_faults.txt $(CONTROL_COMMON
 # ethernet logic and register file out of context, a third above their clocks; the
 # target fails while any clock misses its aim. tribuf turns the open-drain outputs
 # into logic, which nextpnr accepts out of context.
-CONTROL_OOC_CLOCKS := clock_ethernet=167 clock_ethernet_90=167 rgmii_rx_clock=167 clock_core=107
+CONTROL_OOC_CLOCKS := clock_ethernet=167 clock_ethernet_90=167 rgmii_rx_clock=167 clock_core=107 clock_monitor=34
 
 control-ooc: $(CONTROL_BUILD)/ooc/control.log
 

@@ -88,7 +88,7 @@ define run_scenarios
 endef
 
 # the testbench against its reference board: every scenario must pass, and a
-# planted data error must be reported
+# planted data error must be reported. The board has no register port.
 $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 	@mkdir -p $(SIM_BUILD)/bench
 	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
@@ -98,10 +98,10 @@ $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 
 .PHONY: sim-bench
 sim-bench: $(SIM_BUILD)/bench/Vtop_tb
-	timeout 900 $< +scenarios=$(subst $(space),$(comma),$(strip $(SHORT_SCENARIOS))) > $(SIM_BUILD)/bench/run.log 2>&1 || true
+	timeout 900 $< +no_register_port +scenarios=$(subst $(space),$(comma),$(strip $(SHORT_SCENARIOS))) > $(SIM_BUILD)/bench/run.log 2>&1 || true
 	grep -E "^(RESULT|[0-9]+ passed)" $(SIM_BUILD)/bench/run.log
 	grep -q "^$(words $(SHORT_SCENARIOS)) passed, 0 failed" $(SIM_BUILD)/bench/run.log
-	timeout 900 $< +plant_error +scenarios=tests/cases/top/smoke.txt > $(SIM_BUILD)/bench/planted.log 2>&1 || true
+	timeout 900 $< +no_register_port +plant_error +scenarios=tests/cases/top/smoke.txt > $(SIM_BUILD)/bench/planted.log 2>&1 || true
 	grep -E "^MISMATCH smoke: .* link 5 word 3 " $(SIM_BUILD)/bench/planted.log
 	grep -q "^0 passed, 1 failed" $(SIM_BUILD)/bench/planted.log
 

@@ -86,7 +86,6 @@ package dmx_pkg;
     logic [6:0]           queue_watermark;
     logic [3:0]           buffer_watermark;
     logic [3:0]           slip_threshold;
-    logic [23:0]          clock_stable_time;
   } config_t;
 
   function automatic config_t default_config(int links);
@@ -103,7 +102,6 @@ package dmx_pkg;
     c.queue_watermark      = 7'(DEFAULT_QUEUE_WATERMARK);
     c.buffer_watermark     = 4'(DEFAULT_BUFFER_WATERMARK);
     c.slip_threshold       = 4'(DEFAULT_SLIP_THRESHOLD);
-    c.clock_stable_time    = 24'(DEFAULT_CLOCK_STABLE_TIME);
     return c;
   endfunction
 

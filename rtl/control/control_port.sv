@@ -32,6 +32,11 @@ module control_port
   output logic                   control_reset_core,
   output logic                   control_reset_word,
 
+  // monitor domain
+  input  logic                   clock_monitor,
+  input  logic                   reset_monitor,
+  output logic [23:0]            clock_stable_time,
+
   // core domain
   input  logic                   clock_core,
   input  logic                   reset_core,
@@ -147,10 +152,17 @@ module control_port
   logic [31:0] request_data, reply_data;
   logic [1:0]  reply_status;
   logic        calibration_toggle, reload;
+  logic        reset_power_ethernet;
+  logic [23:0] stable_time_ethernet;
 
-  register_master #(.LINKS(LINKS)) master (
+  reset_synchronizer power_ethernet (
+    .clock (clock_ethernet), .reset_in (reset_monitor), .reset_out (reset_power_ethernet)
+  );
+
+  register_master #(.LINKS(LINKS), .CLOCK_STABLE_TIME(CLOCK_STABLE_TIME)) master (
     .clock              (clock_ethernet),
     .reset              (reset_ethernet),
+    .reset_power        (reset_power_ethernet),
     .start              (access_start),
     .write              (access_write),
     .address            (access_address),
@@ -172,10 +184,21 @@ module control_port
     .control_reset_core (control_reset_core),
     .control_reset_word (control_reset_word),
     .calibration_toggle (calibration_toggle),
-    .reload             (reload)
+    .reload             (reload),
+    .clock_stable_time  (stable_time_ethernet)
   );
 
-  core_registers #(.LINKS(LINKS), .CLOCK_STABLE_TIME(CLOCK_STABLE_TIME)) registers (
+  // stable time to the clock monitor
+  handshake_synchronizer #(.WIDTH(24), .RESET_VALUE(24'(CLOCK_STABLE_TIME))) stable_time_sync (
+    .source_clock      (clock_ethernet),
+    .source_reset      (reset_power_ethernet),
+    .value             (stable_time_ethernet),
+    .destination_clock (clock_monitor),
+    .destination_reset (reset_monitor),
+    .out               (clock_stable_time)
+  );
+
+  core_registers #(.LINKS(LINKS)) registers (
     .clock               (clock_core),
     .reset               (reset_core),
     .reset_power         (reset_power_core),

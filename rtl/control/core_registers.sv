@@ -2,8 +2,7 @@ module core_registers
   import dmx_pkg::*;
   import register_pkg::*;
 #(
-  parameter int LINKS = 20,
-  parameter int CLOCK_STABLE_TIME = DEFAULT_CLOCK_STABLE_TIME
+  parameter int LINKS = 20
 ) (
   input  logic          clock,
   input  logic          reset,
@@ -30,13 +29,6 @@ module core_registers
 );
 
   localparam int INDEX_BITS   = $clog2(COUNTERS);
-
-  function automatic config_t start_config();
-    config_t c;
-    c = default_config(LINKS);
-    c.clock_stable_time = 24'(CLOCK_STABLE_TIME);
-    return c;
-  endfunction
   localparam int PENDING_BITS = 6;
   localparam logic [15:0] AGE_LIMIT_MAX = 16'd3500;
 
@@ -385,7 +377,6 @@ module core_registers
       16'h000E: plain_value = 32'(settings.queue_watermark);
       16'h000F: plain_value = 32'(settings.buffer_watermark);
       16'h0010: plain_value = 32'(settings.slip_threshold);
-      16'h0011: plain_value = 32'(settings.clock_stable_time);
       16'h0802: plain_value = 32'(spy_select);
       16'h0012: begin plain_value = 32'(status.reserved);    plain_writable = 1'b0; end
       16'h0027: begin plain_value = 32'(status.latency_max); plain_writable = 1'b0; end
@@ -430,7 +421,7 @@ module core_registers
     answer        = 1'b0;
     answer_data   = data;
     answer_status = STATUS_DONE;
-    if (state == DRAIN && !is_counter) begin
+    if (state == DRAIN && !is_counter && step == 2'd1) begin
       answer = 1'b1;
       if (!write) answer_data = plain_value;
       if (!(write ? plain_writable : plain_readable)) answer_status = STATUS_NO_REGISTER;
@@ -479,17 +470,21 @@ module core_registers
             write   <= request_write;
             data    <= request_data;
             tag     <= request_tag;
-            for (int k = 0; k < MAX_LINKS; k++)
-              link_select[k] <= request_address[9:4] == 6'(16 + k);
-            for (int p = 0; p < PROCESSORS; p++)
-              processor_select[p] <= request_address[7:4] == 4'(p);
             step    <= '0;
             state   <= DRAIN;
           end
 
-        // the sweep stops and its last two counters leave the pipeline
+        // The sweep stops and its last two counters leave the pipeline. The
+        // selects are decoded from the captured address, so that the request
+        // fields enter the core domain with no logic before their registers.
         DRAIN: begin
           step <= step + 1'b1;
+          if (step == 2'd0) begin
+            for (int k = 0; k < MAX_LINKS; k++)
+              link_select[k] <= address[9:4] == 6'(16 + k);
+            for (int p = 0; p < PROCESSORS; p++)
+              processor_select[p] <= address[7:4] == 4'(p);
+          end
           if (is_counter && step == 2'd2) begin
             state <= INJECT;
             step  <= '0;
@@ -531,7 +526,7 @@ module core_registers
 
   // settings keep their values through a core reset. the initial values
   // also hold while the core clock has never run
-  config_t    stored        = start_config();
+  config_t    stored        = default_config(LINKS);
   logic [6:0] stored_mask   = '0;
   logic [3:0] stored_select = '0;
   logic       setting_write;
@@ -544,7 +539,7 @@ module core_registers
 
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power) begin
-      stored        <= start_config();
+      stored        <= default_config(LINKS);
       stored_mask   <= '0;
       stored_select <= '0;
     end else if (setting_write) begin
@@ -562,7 +557,6 @@ module core_registers
         16'h000E: stored.queue_watermark                <= data[6:0];
         16'h000F: stored.buffer_watermark               <= data[3:0];
         16'h0010: stored.slip_threshold                 <= data[3:0];
-        16'h0011: stored.clock_stable_time              <= data[23:0];
         16'h0802: stored_select                         <= data[3:0];
         default: ;
       endcase

@@ -3,10 +3,12 @@ module register_master
   import register_pkg::*;
 #(
   parameter int LINKS   = 20,
-  parameter int TIMEOUT = 255
+  parameter int TIMEOUT = 255,
+  parameter int CLOCK_STABLE_TIME = DEFAULT_CLOCK_STABLE_TIME
 ) (
   input  logic          clock,
   input  logic          reset,
+  input  logic          reset_power,
 
   input  logic          start,
   input  logic          write,
@@ -32,7 +34,8 @@ module register_master
   output logic          control_reset_core,
   output logic          control_reset_word,
   output logic          calibration_toggle,
-  output logic          reload
+  output logic          reload,
+  output logic [23:0]   clock_stable_time
 );
 
   // far side; both reset high, so a core reset and a late acknowledge are assumed until seen gone
@@ -48,6 +51,29 @@ module register_master
     .clock(clock), .reset(reset), .in(status_flags), .out(flags_seen)
   );
 
+  // The reply is taken straight from the register file's reply registers
+  // while the acknowledge is seen, and used a cycle later. Those registers
+  // were written on the edge that raised the acknowledge, so they are stable.
+  logic        reply_seen, reply_tag_seen;
+  logic [31:0] reply_data_seen;
+  logic [1:0]  reply_status_seen;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      reply_seen        <= 1'b0;
+      reply_data_seen   <= '0;
+      reply_status_seen <= STATUS_DONE;
+      reply_tag_seen    <= 1'b0;
+    end else begin
+      reply_seen <= acknowledge_seen;
+      if (acknowledge_seen) begin
+        reply_data_seen   <= reply_data;
+        reply_status_seen <= reply_status;
+        reply_tag_seen    <= reply_tag;
+      end
+    end
+  end
+
   // local registers
   logic        local_register, flash_window;
   logic [31:0] local_value;
@@ -55,14 +81,15 @@ module register_master
 
   always_comb begin
     flash_window   = address[15:12] == 4'h1;
-    local_register = address <= ADDRESS_CONTROL || flash_window;
-    local_writable = address == ADDRESS_CONTROL;
+    local_register = address <= ADDRESS_CONTROL || address == ADDRESS_STABLE_TIME || flash_window;
+    local_writable = address == ADDRESS_CONTROL || address == ADDRESS_STABLE_TIME;
     case (address)
-      ADDRESS_ID:      local_value = ID_VALUE;
-      ADDRESS_BUILD:   local_value = {8'(LINKS), 8'(PROCESSORS), 16'd0};
-      ADDRESS_STATUS:  local_value = 32'(flags_seen);
-      ADDRESS_CONTROL: local_value = {28'd0, reload, 1'b0, control_reset_word, control_reset_core};
-      default:         local_value = '0;
+      ADDRESS_ID:          local_value = ID_VALUE;
+      ADDRESS_BUILD:       local_value = {8'(LINKS), 8'(PROCESSORS), 16'd0};
+      ADDRESS_STATUS:      local_value = 32'(flags_seen);
+      ADDRESS_CONTROL:     local_value = {28'd0, reload, 1'b0, control_reset_word, control_reset_core};
+      ADDRESS_STABLE_TIME: local_value = 32'(clock_stable_time);
+      default:             local_value = '0;
     endcase
   end
 
@@ -136,10 +163,10 @@ module register_master
         // a late acknowledge of an abandoned access carries the other tag
         WAIT_ACKNOWLEDGE: begin
           elapsed <= elapsed + 1'b1;
-          if (acknowledge_seen && reply_tag == request_tag) begin
+          if (reply_seen && reply_tag_seen == request_tag) begin
             done      <= 1'b1;
-            read_data <= reply_data;
-            status    <= reply_status;
+            read_data <= reply_data_seen;
+            status    <= reply_status_seen;
             request   <= 1'b0;
             state     <= IDLE;
           end else if (core_in_reset || expired) begin
@@ -154,6 +181,15 @@ module register_master
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // the stable time is needed before the first core release, and only the
+  // power-up reset returns it to its default
+  always_ff @(posedge clock or posedge reset_power) begin
+    if (reset_power)
+      clock_stable_time <= 24'(CLOCK_STABLE_TIME);
+    else if (state == IDLE && start && write && address == ADDRESS_STABLE_TIME)
+      clock_stable_time <= write_data[23:0];
   end
 
 endmodule

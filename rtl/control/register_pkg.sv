@@ -23,6 +23,7 @@ package register_pkg;
   localparam logic [15:0] ADDRESS_CONTROL     = 16'h0003;
   localparam logic [15:0] ADDRESS_LINK_ENABLE = 16'h0004;
   localparam logic [15:0] ADDRESS_BUSY_MASK   = 16'h0005;
+  localparam logic [15:0] ADDRESS_STABLE_TIME = 16'h0011;
   localparam logic [15:0] ADDRESS_RESERVED    = 16'h0012;
   localparam logic [15:0] ADDRESS_COUNTERS    = 16'h0020;
   localparam logic [15:0] ADDRESS_LATENCY_MAX = 16'h0027;

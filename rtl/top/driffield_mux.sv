@@ -44,6 +44,7 @@ module driffield_mux
   config_t settings;
   logic [6:0] busy_mask;
   logic control_reset_core, control_reset_word, calibration_request;
+  logic [23:0] clock_stable_time;
 
   // clocks
   clocks clock_generation (
@@ -74,7 +75,7 @@ module driffield_mux
     .reset         (reset_monitor),
     .clock_core    (clock_core),
     .pll_locked    (crossing_locked),
-    .stable_time   (settings.clock_stable_time),
+    .stable_time   (clock_stable_time),
     .clock_present (clock_present),
     .locked        (),
     .clock_good    (clock_good),
@@ -259,11 +260,25 @@ module driffield_mux
     core_status.link_window  = (8*MAX_LINKS)'(window_core);
   end
 
+  // enabled links down, in the ethernet domain
+  logic [LINKS-1:0] aligned_ethernet, enabled_ethernet;
+  logic             link_down;
+
+  synchronizer #(.WIDTH(2 * LINKS)) link_flag_sync (
+    .clock (clock_ethernet), .reset (reset_ethernet),
+    .in ({link_aligned, settings.link_enable[LINKS-1:0]}), .out ({aligned_ethernet, enabled_ethernet})
+  );
+
+  always_ff @(posedge clock_ethernet or posedge reset_ethernet) begin
+    if (reset_ethernet) link_down <= 1'b0;
+    else                link_down <= |(enabled_ethernet & ~aligned_ethernet);
+  end
+
   register_pkg::status_flags_t status_flags;
 
   always_comb begin
     status_flags.slip_seen          = slip_seen;
-    status_flags.link_down          = !(&link_aligned);
+    status_flags.link_down          = link_down;
     status_flags.calibration_window = calibration_window;
     status_flags.busy               = busy;
     status_flags.counter_seeded     = counter_seeded;
@@ -292,6 +307,9 @@ module driffield_mux
     .status_flags        (status_flags),
     .control_reset_core  (control_reset_core),
     .control_reset_word  (control_reset_word),
+    .clock_monitor       (clock_monitor),
+    .reset_monitor       (reset_monitor),
+    .clock_stable_time   (clock_stable_time),
     .clock_core          (clock_core),
     .reset_core          (reset_core),
     .reset_power_core    (reset_power_core),

@@ -28,9 +28,14 @@ package bench_pkg;
     real   lost_crossing_us;
     real   startup_limit_us;
     real   busy_reaction_ns;
+    logic [MAX_LINKS-1:0] silent_links;
   } scenario_t;
 
   scenario_t scenario;
+
+  // links whose senders drive a constant low, and links the host has disabled in LINK_ENABLE
+  logic [MAX_LINKS-1:0] silenced_links = '0;
+  logic [MAX_LINKS-1:0] disabled_links = '0;
 
   // current crossing period, kept by the clock generator
   real crossing_period_ps = CROSSING_PS;
@@ -89,6 +94,7 @@ package bench_pkg;
     scenario.lost_crossing_us = 0.0;
     scenario.startup_limit_us = 12000.0;
     scenario.busy_reaction_ns = 500.0;
+    scenario.silent_links = '0;
   endfunction
 
   // returns the number of lines it could not use
@@ -136,6 +142,9 @@ package bench_pkg;
         "lost_crossing_us":  scenario.lost_crossing_us = value;
         "startup_limit_us":  scenario.startup_limit_us = value;
         "busy_reaction_ns":  scenario.busy_reaction_ns = value;
+        "silent_link":
+          if (value >= 0.0 && value < MAX_LINKS && value == $floor(value)) scenario.silent_links[int'(value)] = 1'b1;
+          else bad++;
         default: bad++;
       endcase
     end

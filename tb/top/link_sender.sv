@@ -32,6 +32,8 @@ module link_sender
   function automatic void enqueue(int crossing, int event_number);
     queued_t item;
     real delay;
+    // a silent module still counts its accepts, so it is in step when it returns
+    if (silenced_links[LINK]) return;
     // a fragment never starts within 1 us of its accept
     delay = 1.0e6 + $urandom_range(1000) / 1000.0 * scenario.queue_delay_ns * 1000.0;
     item.ready_ps = $realtime + delay;
@@ -84,7 +86,7 @@ module link_sender
       jitter = (($urandom_range(2000) / 1000.0) - 1.0) * scenario.jitter_ps;
       next_bit += ui;
       if (next_bit + phase_ps + wander_ps + jitter > $realtime) #(next_bit + phase_ps + wander_ps + jitter - $realtime);
-      line = coded[b];
+      line = silenced_links[LINK] ? 1'b0 : coded[b];
     end
   endtask
 

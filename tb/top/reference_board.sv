@@ -9,8 +9,7 @@ module driffield_mux
   import bench_pkg::*;
   import testbench_code_pkg::*;
 #(
-  parameter int LINKS = 20,
-  parameter int CLOCK_STABLE_TIME = 250
+  parameter int LINKS = 20
 ) (
   input  logic                   crossing_clock,
   input  logic [MAX_LINKS-1:0]   link_in,
@@ -75,7 +74,16 @@ module driffield_mux
   int crossing_number = 0;
   int event_number = 0;
 
+  // LINK_ENABLE as the testbench's host sets it, since this board has no register port
+  logic [MAX_LINKS-1:0] disabled_seen = '0;
+
   always @(posedge crossing_clock) begin
+    if (disabled_links != disabled_seen) begin
+      disabled_seen = disabled_links;
+      settings = default_config(LINKS);
+      settings.link_enable &= ~disabled_links;
+      model.configure(settings);
+    end
     crossing_number = crossing_reset ? 0 : (crossing_number + 1) % ORBIT;
     if (event_reset) begin
       event_number = 0;

@@ -7,9 +7,8 @@ module top_tb;
   import bench_pkg::*;
 
   parameter int   LINKS = 20;
-  // the image's 10 ms default costs half an hour of simulation
-  parameter int   CLOCK_STABLE_TIME = 250;
   localparam real BUDGET_NS = 299.4;
+  localparam real MONITOR_PS = 40_000.0;
 
   int failures = 0;
 
@@ -158,10 +157,22 @@ module top_tb;
     send_frame(frame);
   endtask
 
+  localparam logic [7:0] READ  = 8'd1;
+  localparam logic [7:0] WRITE = 8'd2;
+
+  // one access at a time, each with a new sequence number
+  bit          host_in_use = 1'b0;
+  logic [15:0] sequence_next = 16'd1;
+
   // returns the status byte of the reply, or -1 when none came within 100 us
   task automatic register_access(logic [7:0] opcode, logic [15:0] address, inout logic [31:0] value,
-                                 input logic [15:0] sequence_number, output int status);
+                                 output int status);
     realtime start;
+    logic [15:0] sequence_number;
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    sequence_number = sequence_next;
+    sequence_next++;
     replies.delete();
     register_request(opcode, address, value, sequence_number);
     start = $realtime;
@@ -175,9 +186,10 @@ module top_tb;
           value = {replies[i][54], replies[i][55], replies[i][56], replies[i][57]};
         end
     end
+    host_in_use = 1'b0;
   endtask
 
-  driffield_mux #(.LINKS(LINKS), .CLOCK_STABLE_TIME(CLOCK_STABLE_TIME)) dut (
+  driffield_mux #(.LINKS(LINKS)) dut (
     .crossing_clock (board_clock),
     .link_in        (link_in),
     .processor_out  (processor_out),
@@ -279,8 +291,6 @@ module top_tb;
   end
 
   // progress, with STATUS read over the host port while busy is high
-  logic [15:0] sequence_next = 16'd2;
-
   always begin
     logic [31:0] value;
     int status;
@@ -288,8 +298,7 @@ module top_tb;
     status = -2;
     value = '0;
     if (busy !== 1'b0 && $test$plusargs("read_status")) begin
-      register_access(8'd1, 16'h0002, value, sequence_next, status);
-      sequence_next++;
+      register_access(READ, 16'h0002, value, status);
     end
     $display("%.0f us: %0d accepts, busy %b, led %b, STATUS %08h (reply status %0d)",
              $realtime / 1.0e6, accepts, busy, led, value, status);
@@ -307,6 +316,156 @@ module top_tb;
       x_reports++;
     end
   end
+
+  // CLOCK_STABLE_TIME at power-up. The image keeps its 10 ms default, so the host
+  // writes 250 monitor cycles (10 us) while the core domain is still in reset.
+  // +default_stable_time skips the write, and +no_register_port every access.
+  bit register_port = 1'b1;
+  bit core_released = 1'b0;
+  int power_up_failures = 0;
+
+  function automatic void expect_reply(string what, int status, logic [31:0] value, logic [31:0] expected);
+    if (status != 0) fail($sformatf("%s: reply status %0d, expected 0", what, status));
+    else if (value != expected) fail($sformatf("%s: value %0d, expected %0d", what, value, expected));
+  endfunction
+
+  task automatic set_stable_time();
+    logic [31:0] value;
+    int          status;
+    int          stable_cycles;
+    bit          written;
+    real         reply_ps;
+    real         earliest_ps;
+    real         latest_ps;
+    real         poll_ps;
+
+    value = '0;
+    register_access(READ, 16'h0006, value, status);
+    if (status != 2)
+      fail($sformatf("SKEW_TIMEOUT before the write: reply status %0d, expected 2 (core domain in reset)", status));
+
+    stable_cycles = DEFAULT_CLOCK_STABLE_TIME;
+    written = !$test$plusargs("default_stable_time");
+    reply_ps = 0.0;
+    if (written) begin
+      stable_cycles = 250;
+      value = 32'd250;
+      register_access(WRITE, 16'h0011, value, status);
+      reply_ps = $realtime;
+      expect_reply("CLOCK_STABLE_TIME write", status, value, 32'd250);
+      value = '0;
+      register_access(READ, 16'h0011, value, status);
+      expect_reply("CLOCK_STABLE_TIME read", status, value, 32'd250);
+    end
+
+    // The first core-domain read that does not end with status 2 bounds the
+    // release. In monitor cycles: the power-up count of 64, at least one and at
+    // most two windows of 256 before the clock is present, the stable time, and
+    // the 16 cycles by which the core domain follows. A written value is in force
+    // 2 us after its reply. The upper bound has 5 us more for synchronizers and
+    // one polling round trip, plus the gap between polls.
+    poll_ps = written ? 0.0 : 20.0e6;
+    earliest_ps = real'(64 + 256 + stable_cycles + 16) * MONITOR_PS;
+    latest_ps = real'(64 + 2 * 256 + stable_cycles + 16) * MONITOR_PS;
+    if (written && reply_ps + 2.0e6 + 16.0 * MONITOR_PS > latest_ps) latest_ps = reply_ps + 2.0e6 + 16.0 * MONITOR_PS;
+    latest_ps += 5.0e6 + poll_ps;
+    do begin
+      #(poll_ps);
+      value = '0;
+      register_access(READ, 16'h0006, value, status);
+    end while (status == 2 && $realtime < latest_ps);
+
+    if (status != 0 || $realtime > latest_ps) begin
+      fail($sformatf("core domain not seen out of reset by %.1f us (reply status %0d), stable time %0d monitor cycles",
+                     latest_ps / 1.0e6, status, stable_cycles));
+      return;
+    end
+    core_released = 1'b1;
+    $display("register port: core domain out of reset at %.1f us, bounds %.1f to %.1f us for %0d monitor cycles",
+             $realtime / 1.0e6, earliest_ps / 1.0e6, latest_ps / 1.0e6, stable_cycles);
+    if ($realtime < earliest_ps)
+      fail($sformatf("core domain out of reset at %.1f us, before %.1f us", $realtime / 1.0e6, earliest_ps / 1.0e6));
+  endtask
+
+  // The scenario's silent links are disabled before they go quiet, so their loss
+  // must leave STATUS bit 6 and busy low. Enabled again while still silent, they
+  // must set bit 6.
+  logic [31:0] link_enable_before;
+
+  task automatic quieten_links();
+    logic [31:0] value;
+    int          status;
+    config_t     reduced;
+    real         start;
+
+    if ((scenario.silent_links >> LINKS) != '0) fail($sformatf("silent links %h beyond link %0d", scenario.silent_links, LINKS - 1));
+    link_enable_before = 32'(settings.link_enable);
+    if (register_port) begin
+      register_access(READ, 16'h0004, link_enable_before, status);
+      if (status != 0) fail($sformatf("LINK_ENABLE read: reply status %0d", status));
+      value = link_enable_before & ~32'(scenario.silent_links);
+      register_access(WRITE, 16'h0004, value, status);
+      expect_reply("LINK_ENABLE write", status, value, link_enable_before & ~32'(scenario.silent_links));
+    end
+    disabled_links = scenario.silent_links;
+    reduced = settings;
+    reduced.link_enable &= ~scenario.silent_links;
+    model.configure(reduced);
+    silenced_links = scenario.silent_links;
+    if (!register_port) return;
+
+    // a constant line is all code errors, so a link is lost within two blocks of 1024 symbols (43 us)
+    for (int k = 0; k < LINKS; k++) begin
+      if (!scenario.silent_links[k]) continue;
+      start = $realtime;
+      do begin
+        value = '0;
+        register_access(READ, 16'h0100 + 16'(16 * k), value, status);
+      end while ((status != 0 || value[0]) && $realtime - start < 100.0e6);
+      if (status != 0 || value[0])
+        fail($sformatf("link %0d still aligned 100 us after it went silent: LINK_STATUS %08h, reply status %0d", k, value, status));
+    end
+
+    value = '0;
+    register_access(READ, 16'h0002, value, status);
+    if (status != 0 || value[6] || busy !== 1'b0)
+      fail($sformatf("links %h disabled and lost: STATUS %08h (reply status %0d), busy %b, expected bit 6 and busy low",
+                     scenario.silent_links, value, status, busy));
+  endtask
+
+  task automatic restore_links();
+    logic [31:0] value;
+    int          status;
+    real         start;
+
+    if (register_port) begin
+      value = link_enable_before;
+      register_access(WRITE, 16'h0004, value, status);
+      expect_reply("LINK_ENABLE write", status, value, link_enable_before);
+
+      // no latency is given for the flags; 20 us is many times their synchronizers
+      start = $realtime;
+      do begin
+        value = '0;
+        register_access(READ, 16'h0002, value, status);
+      end while ((status != 0 || !value[6]) && $realtime - start < 20.0e6);
+      if (status != 0 || !value[6])
+        fail($sformatf("links %h enabled but lost: STATUS %08h (reply status %0d), expected bit 6 set",
+                       scenario.silent_links, value, status));
+    end
+
+    // acquisition takes about 250 us
+    silenced_links = '0;
+    disabled_links = '0;
+    model.configure(settings);
+    wait_for_busy_low(1000.0, "the silent links returned");
+    if (register_port) begin
+      value = '0;
+      register_access(READ, 16'h0002, value, status);
+      if (status != 0 || value[6])
+        fail($sformatf("every enabled link aligned: STATUS %08h (reply status %0d), expected bit 6 low", value, status));
+    end
+  endtask
 
   // faults spread over the run
   task automatic schedule_faults(fault_e kind, int count);
@@ -523,6 +682,7 @@ module top_tb;
     latency_max_ns = 0.0;
     foreach (phase_seen[i, b]) phase_seen[i][b] = 1'b0;
     wait_for_busy_low(100.0, "the previous scenario");
+    if (scenario.silent_links != '0) quieten_links();
 
     // every scenario starts from an event-counter reset, which realigns the upstream counters
     @(posedge crossing_clock) send_event_reset = 1'b1;
@@ -572,6 +732,7 @@ module top_tb;
     run_end = $realtime;
     model.finish();
     compare_all(run_end - 1.0e6);
+    if (scenario.silent_links != '0) restore_links();
 
     $display("scenario %s: %0d accepts, %0d events matched, %0d mismatched, %0d missing, %0d unexpected, %0d optional skipped, %0d cut by a reset",
              scenario.name, accepts, matched, mismatched, missing, unexpected, skipped_optional, discarded);
@@ -583,7 +744,8 @@ module top_tb;
              scenario.name, phases_covered(0), phases_covered(1), phases_covered(2));
     if (matched == 0) fail("no event was received");
     if (latency_events == 0) fail("no event qualified for the latency measurement");
-    passed = (failures == failures_before);
+    if (power_up_failures > 0) $display("scenario %s: fails with the %0d failures of power-up", scenario.name, power_up_failures);
+    passed = (failures == failures_before) && power_up_failures == 0;
     verdict = passed ? "PASS" : "FAIL";
     $display("RESULT %s %s", scenario.name, verdict);
     $fflush;
@@ -605,29 +767,28 @@ module top_tb;
         from = i + 1;
       end
     default_scenario();
+    scenario.name = "power-up";
     settings = default_config(LINKS);
     model = new(LINKS, settings);
 
-    // power-up; numbering starts with the first crossing-counter reset. The
-    // register port is read once through RGMII while the core is still held.
+    // power-up; numbering starts with the first crossing-counter reset
     #20_000_000;
-    begin
-      logic [31:0] value;
-      int status;
-      value = '0;
-      register_access(8'd1, 16'h0000, value, 16'd1, status);
-      $display("register port: ID read at %.1f us, status %0d, value %08h", $realtime / 1.0e6, status, value);
-    end
     x_checking = 1'b1;
-    wait (orbit_aligned);
-    wait_for_busy_low(scenario.startup_limit_us, "power-up");
-    model.links_resume(crossings($realtime));
-    $display("busy low at %.1f us", $realtime / 1.0e6);
+    register_port = !$test$plusargs("no_register_port");
+    if (register_port) set_stable_time();
+    else core_released = 1'b1;
+    if (core_released) begin
+      wait (orbit_aligned);
+      wait_for_busy_low(scenario.startup_limit_us, "power-up");
+      model.links_resume(crossings($realtime));
+      $display("busy low at %.1f us", $realtime / 1.0e6);
+    end
+    power_up_failures = failures;
     $fflush;
 
     passed_count = 0;
     failed_count = 0;
-    if (busy === 1'b0) begin
+    if (core_released && busy === 1'b0) begin
       foreach (paths[i]) begin
         bit passed;
         run_scenario(paths[i], passed);

@@ -17,8 +17,9 @@ module tb_recovery;
   always #6.2375 if (running) clock_core = !clock_core;
   always #4.158 if (running) clock_word = !clock_word;
 
-  logic    pll_locked = 1;
-  config_t settings;
+  logic        pll_locked = 1;
+  logic [23:0] stable_time = 200;
+  config_t     settings;
 
   logic reset_monitor, reset_core, reset_word_left, reset_word_right, reset_ethernet;
   logic core_held, busy;
@@ -31,7 +32,7 @@ module tb_recovery;
     .reset         (reset_monitor),
     .clock_core    (clock_core),
     .pll_locked    (pll_locked),
-    .stable_time   (settings.clock_stable_time),
+    .stable_time   (stable_time),
     .clock_present (clock_present),
     .locked        (locked),
     .clock_good    (clock_good),
@@ -158,7 +159,6 @@ module tb_recovery;
 
   initial begin
     settings = default_config(LINKS);
-    settings.clock_stable_time = 200;
 
     // power-up
     #1us;

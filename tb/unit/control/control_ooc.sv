@@ -44,6 +44,9 @@ module control_ooc
   input  status_flags_t status_flags,
   output logic          control_reset_core,
   output logic          control_reset_word,
+  input  logic          clock_monitor,
+  input  logic          reset_monitor,
+  output logic [23:0]   clock_stable_time,
   input  logic          clock_core,
   input  logic          reset_core,
   input  logic          reset_power_core,
@@ -62,6 +65,7 @@ module control_ooc
     .rgmii_rx_clock, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_tx_clock, .rgmii_txd, .rgmii_tx_ctl,
     .mdc, .mdio, .phy_reset_n, .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .programn_n,
     .status_flags, .control_reset_core, .control_reset_word,
+    .clock_monitor, .reset_monitor, .clock_stable_time,
     .clock_core, .reset_core, .reset_power_core, .core_status,
     .settings, .busy_mask, .spy_select, .spy_pop, .calibration_request
   );

@@ -23,16 +23,17 @@ module tb_control;
   } operation_t;
 
   // clocks; the phy runs 100 ppm fast
-  logic clock_ethernet = 0, clock_ethernet_90 = 0, rgmii_rx_clock = 0, clock_core = 0;
+  logic clock_ethernet = 0, clock_ethernet_90 = 0, rgmii_rx_clock = 0, clock_core = 0, clock_monitor = 0;
   logic core_clock_on = 1;
 
   always #4 clock_ethernet = !clock_ethernet;
   initial begin #2; forever #4 clock_ethernet_90 = !clock_ethernet_90; end
   initial begin #1.3; forever #3.9996 rgmii_rx_clock = !rgmii_rx_clock; end
   always #6.2375 clock_core = core_clock_on ? !clock_core : 1'b0;
+  always #20 clock_monitor = !clock_monitor;
 
   // resets
-  logic reset_ethernet = 1, reset_core_in = 1, reset_power_core = 1;
+  logic reset_ethernet = 1, reset_core_in = 1, reset_power_core = 1, reset_monitor = 1;
   logic reset_core;
   logic control_reset_core, control_reset_word;
 
@@ -52,6 +53,7 @@ module tb_control;
   logic [6:0]    busy_mask;
   logic [3:0]    spy_select;
   logic          spy_pop, calibration_request;
+  logic [23:0]   clock_stable_time;
 
   control_port #(.LINKS(LINKS), .MAC_ADDRESS(BOARD_MAC), .IP_ADDRESS(BOARD_IP), .RELOAD_DELAY(64)) dut (
     .clock_ethernet      (clock_ethernet),
@@ -73,6 +75,9 @@ module tb_control;
     .status_flags        (status_flags),
     .control_reset_core  (control_reset_core),
     .control_reset_word  (control_reset_word),
+    .clock_monitor       (clock_monitor),
+    .reset_monitor       (reset_monitor),
+    .clock_stable_time   (clock_stable_time),
     .clock_core          (clock_core),
     .reset_core          (reset_core),
     .reset_power_core    (reset_power_core),
@@ -356,6 +361,7 @@ module tb_control;
 
   initial begin
     #100;
+    reset_monitor = 0;
     reset_power_core = 0;
     reset_core_in = 0;
     #200;
