@@ -49,7 +49,13 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released on its own
-clock after two synchronizer stages (``reset_synchronizer``). The reset
+clock after two synchronizer stages (``reset_synchronizer``). In the word
+domains every receiver, phase sequencer and output port passes the side's
+reset through a synchronizer of its own and is released two word cycles after
+it, because a single register cannot drive the 2,760 word-domain loads of a
+side in a word cycle. The alignment FIFOs already release their word sides the
+same two cycles later, and the counter pulse synchronizers, which see no pulse
+while the receivers are in reset, take the side's reset directly. The reset
 controller and the clock monitor run on the 25 MHz monitor clock, which has no
 PLL, so they keep working while the crossing clock is missing. A port never
 accepts a transfer while the logic behind it is in reset.

@@ -26,11 +26,18 @@ module output_port
   localparam int CAPACITY = buffer_capacity(LINKS);
   localparam logic [MAX_LINKS-1:0] LINK_MASK = MAX_LINKS'((64'd1 << LINKS) - 1);
 
+  // the word side's own reset, released with the receivers' local resets
+  logic reset_local;
+
+  reset_synchronizer word_reset (
+    .clock(clock_word), .reset_in(reset_word), .reset_out(reset_local)
+  );
+
   // core side held while either side is in reset
   logic hold;
 
   reset_synchronizer core_hold (
-    .clock(clock_core), .reset_in(reset_core | reset_word), .reset_out(hold)
+    .clock(clock_core), .reset_in(reset_core | reset_local), .reset_out(hold)
   );
 
   // write side
@@ -94,7 +101,7 @@ module output_port
     .write_data   (pushed),
     .full         (queue_full),
     .read_clock   (clock_word),
-    .read_reset   (reset_word),
+    .read_reset   (reset_local),
     .read_enable  (queue_pop),
     .read_data    (queued),
     .empty        (queue_empty)
@@ -123,7 +130,7 @@ module output_port
   transmitter #(.LINKS(LINKS)) transmitter (
     .clock_edge    (clock_edge),
     .clock_word    (clock_word),
-    .reset_word    (reset_word),
+    .reset_word    (reset_local),
     .reset_core    (reset_core),
     .header        (queued),
     .header_empty  (queue_empty),

@@ -129,9 +129,16 @@ module driffield_mux
       assign link_report[side][link_pkg::SIDE_LINKS-1:COUNT] = '0;
     end
 
+    logic reset_local;
+
+    reset_synchronizer word_reset (
+      .clock (RIGHT ? clock_word_right : clock_word_left),
+      .reset_in (RIGHT ? reset_word_right : reset_word_left), .reset_out (reset_local)
+    );
+
     link_sequencer #(.LINKS(COUNT)) sequencer (
       .clock     (RIGHT ? clock_word_right : clock_word_left),
-      .reset     (RIGHT ? reset_word_right : reset_word_left),
+      .reset     (reset_local),
       .calibrate (calibrate),
       .abort     (abort),
       .control   (link_control[side]),
@@ -145,10 +152,20 @@ module driffield_mux
     localparam bit RIGHT    = link_side(k);
     localparam int POSITION = link_pkg::side_position(k);
 
+    // Each receiver and sequencer takes the side's word reset through a
+    // synchronizer of its own. The side's reset then feeds a few registers per
+    // unit instead of every register of twenty receivers across the die.
+    logic reset_local;
+
+    reset_synchronizer word_reset (
+      .clock (RIGHT ? clock_word_right : clock_word_left),
+      .reset_in (RIGHT ? reset_word_right : reset_word_left), .reset_out (reset_local)
+    );
+
     link_receiver receiver (
       .clock_edge       (RIGHT ? clock_edge_right : clock_edge_left),
       .clock_word       (RIGHT ? clock_word_right : clock_word_left),
-      .reset_word       (RIGHT ? reset_word_right : reset_word_left),
+      .reset_word       (reset_local),
       .pad              (link_in[k]),
       .control          (link_control[RIGHT]),
       .command          (link_command[RIGHT]),
