@@ -176,10 +176,76 @@ Placement took 8 to 9 minutes a seed, and the seeds were stopped during routing 
 
 The left word clock gained in every seed against runs 1 and 2, while the netlist grew by a tenth, so run 3 is no clean comparison for the other clocks.
 
+## Run 4
+
+The run 3 placement left each `arrived` bit of the crossbar feeding all 16 ports across the die.
+Each port's multiplexer is now split by side (specification, Crossbar): a near half over the links of the port's own side and a far half over the other side's links, each registered, joined by an OR in the first output stage, so the write timing is unchanged.
+Every `arrived` net now stays on its own side, and the only crossbar data that crosses the die is the far halves' registered outputs, 72 bits a port.
+
+Tree: commit 7ef0592, with the RTL of the control block as in 29e5fcd.
+Synthesis gave 45,545 `LUT4`, 7,996 `PFUMX`, 2,738 `L6MUX21`, 2,792 `CCU2C`, 40,346 `TRELLIS_FF` and 129 `DP16KD` (the same tree without the split: 44,113 `LUT4` and 38,378 `TRELLIS_FF`).
+A run of the tree before the fix of the crossbar's last-offset write (one extra write per event, caught by `make verify`) was stopped once this one was under way.
+
+Every seed routed, for the first time, in 2,408 to 3,433 s of router1 after about 1,150 s of placement.
+The summary of `make pnr` (`build/timing/pnr/summary.md`):
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 80.16 | 80.6 | 86.7 | 76.9 MISSED | 90.9 |
+| word, left | 120.24 | 106.2 MISSED | 100.9 MISSED | 107.6 MISSED | 96.8 MISSED |
+| word, right | 120.24 | 102.7 MISSED | 101.2 MISSED | 105.8 MISSED | 99.7 MISSED |
+| Ethernet | 125 | 130.2 | 144.3 | 134.4 | 134.4 |
+| RGMII receive | 125 | 248.9 | 254.6 | 245.6 | 206.1 |
+| monitor | 25 | 211.0 | 219.1 | 212.2 | 176.2 |
+| hold (`scripts/hold_check.py`) | | 0 of 88,678 | 0 of 88,678 | 0 of 88,678 | 0 of 88,678 |
+| bitstream | | packs | packs | packs | packs |
+| run time, s | | 4,639 | 4,122 | 3,864 | 3,531 |
+
+The hold check leaves 106 endpoints without a figure in the database unchecked.
+Utilization is the same for every seed: 57,375 of 83,640 logic cells (68%), 40,346 registers (48%), 129 of 208 `DP16KD`, 461 distributed-memory write ports, 67 of 365 I/O, 36 `IOLOGIC` and 11 `SIOLOGIC`, 2 of 4 PLLs, 7 global clocks, 2 `CLKDIVF` and 2 `ECLKSYNCB`.
+
+Largest routed cross-domain delays (ns), which nextpnr does not time and the crossing check bounds by the destination period:
+
+| from | to | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | word, left | 7.58 | 8.14 | 7.32 | 7.65 |
+| core | word, right | 7.03 | 6.80 | 6.55 | 7.59 |
+| word, left | core | 6.93 | 7.19 | 7.07 | 7.43 |
+| word, right | core | 6.87 | 6.94 | 6.64 | 7.43 |
+| core | Ethernet | 5.31 | 4.95 | 4.90 | 4.77 |
+| word, left | Ethernet | 4.58 | 5.29 | 4.90 | 6.02 |
+
+`pnr-placement.png` is now seed 1 of this run (crossbar red, output ports green, receivers yellow, alignment FIFOs blue, register file orange, event builder purple, timing unit magenta, phase sequencers light green, Ethernet pink).
+
+### What limits each clock
+
+The word clocks miss in every seed on the same kind of path.
+The word reset of each side is one register, placed near the reset control in the middle of the die, that drives 2,760 loads: every register of the side's ten receivers and eight transmitters.
+Seed 1, left side:
+
+    Info:   clk-to-q  0.46  0.46 Source core.link[0].fifo.reset_word_TRELLIS_FF_Q.Q
+    Info:    routing  6.16  6.61 Net reset_word_left (62,25) -> (5,87)
+    Info:                          Sink core.processor[3].port.transmitter.load_due_LUT4_C_D_LUT4_Z.C
+    Info: 1.08 ns logic, 8.33 ns routing
+
+The core clock is limited by the event builder's comparator loop, whose per-link comparisons sit beside the FIFOs at both edges and whose decision sits between them.
+Seed 3, the one that misses:
+
+    Info:    routing  5.16  9.62 Net core.builder.next_empty_LUT4_Z_10_D_LUT4_Z_D[2] (106,47) -> (30,69)
+    Info:                          Sink core.builder.next_empty_LUT4_Z_6_D_LUT4_Z.C
+    Info: 2.14 ns logic, 10.86 ns routing
+
+In seed 4 the worst core path was a clear of the crossbar's read schedule, in which the core reset and a stage's load condition are combined in one LUT that was placed mid-die.
+
+### Crossings
+
+The routed crossing check fails on this run with the table of its own tree: its rows for the link status and the header-queue pointers did not match the names in the routed netlist (the status synchronizers had been renamed in 29e5fcd, and the header queue's pointer registers carry a name taken from other logic), and the register block's crossings were not yet listed.
+Checked against the table of ef23e1b, whose register block differs from this tree's, the reports still show the link status synchronizers, the counter toggles and the header-queue pointer synchronizers as unlisted: their names in the routed report match no row, while `make crossing-check` matches them on the synthesized netlist.
+The largest delays are within the destination periods (above).
+
 ## Open
 
-* No seed of any run finished routing, so no routed Fmax, hold result, routed crossing delay or bitstream exists for the full design. Both routers were far from convergence: router1 left 94,316 of 236,636 arcs after 50 minutes in run 1.
-* Every clock except the RGMII receive and monitor clocks misses after placement, the core clock by about a quarter and the word clocks by a third to a half.
-* The crossbar congestion is not addressed. The next step is a second register stage on the crossbar input, placed near the middle, so that the `arrived` registers no longer drive 16 ports from the edge.
-* `make crossing-check` fails on a fresh synthesis of the tree: 57 crossings into the register block (`control.master.control_reset_core` and `control_reset_word` from core-clock logic, and monitor-clock registers fed from `control.registers.toggle_seen`) match no row. They are not listed, because the RTL behind their synthesized names was not examined.
+* Both word clocks miss on every seed (96.8 to 107.6 MHz against 120.24), on the side's word reset, a single register with 2,760 loads. The next run gives each receiver, sequencer and output port a reset synchronizer of its own.
+* The core clock misses on seed 3 (76.9 MHz), in the event builder's comparator loop, which spans the die between the two sides' FIFOs.
+* The routed crossing check fails: rows for the link status, counter toggles and header-queue pointers match their synthesized names but not their routed ones.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
