@@ -8,6 +8,9 @@ RTL_PKG := rtl/common/dmx_pkg.sv
 CI_TARGETS :=
 include $(sort $(wildcard mk/*.mk))
 
+# the targets run side by side, each one's output printed whole when it ends
+CI_JOBS ?= 8
+
 .PHONY: test
 test:
-	@set -e; for t in $(CI_TARGETS); do echo "== $$t"; $(MAKE) --no-print-directory $$t; done
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_TARGETS)
