@@ -112,6 +112,8 @@ module driffield_mux
   logic [LINKS-1:0][31:0]  word_data;
   logic [LINKS-1:0]        link_aligned, link_lost, calibration_done;
   logic [LINKS-1:0][7:0]   link_tap, link_window;
+  logic [LINKS-1:0]        status_lost;
+  logic [LINKS-1:0][7:0]   status_tap, status_window;
   logic                    calibrate, abort;
 
   // one phase sequencer per side serves the receivers of that side in turn
@@ -184,6 +186,18 @@ module driffield_mux
       .crc_error        (crc_error[k]),
       .code_error       (code_error[k])
     );
+
+    // The register file reads the status from copies, so that the receiver's
+    // own tap and window registers are not drawn towards it across the die.
+    logic clock_word;
+    assign clock_word = RIGHT ? clock_word_right : clock_word_left;
+
+    (* keep *)
+    always_ff @(posedge clock_word) begin
+      status_lost[k]   <= link_lost[k];
+      status_tap[k]    <= link_tap[k];
+      status_window[k] <= link_window[k];
+    end
   end
 
   // main path
@@ -248,7 +262,7 @@ module driffield_mux
 
   synchronizer #(.WIDTH(LINKS * 18)) status_sync (
     .clock (clock_core), .reset (reset_core),
-    .in ({link_aligned, link_lost, link_tap, link_window}),
+    .in ({link_aligned, status_lost, status_tap, status_window}),
     .out ({aligned_core, lost_core, tap_core, window_core})
   );
 
