@@ -97,7 +97,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        timeout from when the accept became the oldest.
      - ``random_1mhz`` (3,000 accepts) in ``make verify`` and the faults
        scenario of ``make sim-top``, which drops start characters. Passed. The
-       10^6-accept run is ``make verify-long``; its result is in the README.
+       10^6 accepts of ``make verify-long`` are ten runs of 100,000 with seeds
+       1 to 10, side by side, because one run of 10^6 had not finished after
+       three hours; its result is in the README.
    * - 8
      - A register access into a domain in reset or without its clock waited
        forever and blocked every later request. A reset between acknowledge

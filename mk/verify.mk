@@ -20,7 +20,7 @@ verify: verify-build
 	$(PYTHON) tb/core/run_cases.py --suite ci --build $(VERIFY_BUILD)
 
 verify-long: verify-build
-	$(PYTHON) tb/core/run_cases.py --suite long --build $(VERIFY_BUILD) --limit 36000
+	$(PYTHON) tb/core/run_cases.py --suite long --build $(VERIFY_BUILD) --limit 36000 --jobs 10
 
 $(VERIFY_BUILD)/core%/core_tb: $(VERIFY_RTL) $(VERIFY_MODELS) $(VERIFY_BENCH) tb/core/scenarios.svh
 	mkdir -p $(@D)

@@ -17,6 +17,18 @@ def read_case(path):
     return case
 
 
+def expand_seeds(case):
+    # "seeds 1-10" runs the case once per seed, each under a name of its own
+    if "seeds" not in case:
+        return [case]
+    first, _, last = case["seeds"].partition("-")
+    runs = []
+    for seed in range(int(first), int(last or first) + 1):
+        run = dict(case, name=f"{case['name']}_seed{seed}", args=f"{case['args']} +seed={seed}".strip())
+        runs.append(run)
+    return runs
+
+
 def read_known(path):
     known = {}
     if path.exists():
@@ -97,7 +109,7 @@ def main():
             continue
         case = read_case(path)
         if case["suite"] in (options.suite, "pending") or options.suite == "all":
-            cases.append(case)
+            cases.extend(expand_seeds(case))
     if options.only:
         cases = [case for case in cases if re.search(options.only, case["name"])]
         faults = [fault for fault in faults if re.search(options.only, f"checker_{fault}")]
