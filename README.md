@@ -38,13 +38,14 @@ The test command, which `.ci/run` calls, is
 
     make test
 
-It runs, in order, every target that the files in `mk/` append to
-`CI_TARGETS`: lint (Verilator and slang), document parsing, the package,
-link, builder, output and control unit tests, the primitive models and the
-reference model, the concentrator testbench with the review-finding cases and
-the assertion checks, the top-level testbench, the planted faults, the flow
-check, synthesis of the whole design with `synth_ecp5`, a pack for the
-device, the pinout check and the clock skeleton.
+It runs every target that the files in `mk/` append to `CI_TARGETS`, side by
+side (`CI_JOBS`, 8 by default), each one's output printed whole when it ends:
+lint (Verilator and slang), document parsing, the package, link, builder,
+output and control unit tests, the hand-mapped multiplexer check, the
+primitive models and the reference model, the concentrator testbench with the
+review-finding cases and the assertion checks, the top-level testbench, the
+planted faults, the flow check, synthesis of the whole design with
+`synth_ecp5`, a pack for the device, the pinout check and the clock skeleton.
 
 Outside CI:
 
@@ -53,7 +54,7 @@ Outside CI:
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
-| `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator |
+| `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side |
 | `make sim-long` | full-length top-level run |
 | `make link-unit-long` | receiver runs over twelve phase offsets and long drift |
 | `make mutants-long` | the long table of planted faults |
@@ -67,90 +68,86 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 Figures below come from the runs named with them. Commit 14a4baf is the
 first with the trigger inputs taken on the falling core edge, which every
 top-level figure needs; 0ff1897 is the first whose RTL elaborates in Icarus.
+The full-size figures come from run 5 of `runs/pnr-full-size.md`, on the tree
+of commit c00e96f.
 
 ### Met
 
 | item | result | run |
 |---|---|---|
-| top-level testbench, full width (20 links, 16 processors), every event compared with the reference model | 5 of 5 scenarios pass, 395 events, none mismatched or missing | `make sim-top` in a clean clone of 80a02bc, the same figures as on the working tree of 14a4baf (`runs/top-level-testbench.md`) |
-| pin latency, last bit on the slowest link to first bit out on an idle processor link | 274.5 ns maximum (backlog scenario), 236 to 238 ns in the others, against 299.4 ns | same run |
-| concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass, 1 listed miss | `make verify`, 14a4baf and 0ff1897 |
-| unit testbenches | package, link, builder, output and control tests pass | `make test` |
+| top-level testbench, full width (20 links, 16 processors), every event compared with the reference model | 6 of 6 scenarios pass, 441 events, none mismatched or missing; the register write of `CLOCK_STABLE_TIME` before the first release and the enabled-link status flag checked | `make sim-top` in `.ci/run` on a clean clone of e856015 |
+| pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.4 ns maximum (backlog scenario), 232 to 236 ns in the others, against 299.4 ns | same run |
+| concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass, 1 listed miss | `make verify`, same run |
+| unit testbenches | package, link, builder, output (with the hand-mapped multiplexer check) and control tests pass | same run |
 | model checking | both models pass at their sizes, each run under five minutes; ten named counterexamples reproduced | `make model`, f61f6da |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate`, 0ff1897 (`runs/signoff-fourstate.md`) |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate`, on the working tree that became ef23e1b |
 | pin and bank plan | frozen; every port has a ball and an I/O standard; five bad constraint files refused | `make pinout-check` |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes with 0.471 ns worst slack | `make skeleton` (`runs/clock-skeleton.md`) |
-| out-of-context timing, a third above each clock | receiver 165.6 MHz and sequencer 171.1 MHz (word), FIFO 239/135 MHz (word/core), builder 115.7 MHz, crossbar 127.4 MHz, output port 186.2/213.2 MHz (word/core) | `runs/*-ooc.md` |
-| planted faults | every CI row caught except m1, shown equivalent | `make mutants` |
+| full-size place and route on the frozen pins | all four seeds route and pack to a bitstream; seed 2 meets every clock (core 80.9, word 123.5 and 122.4, Ethernet 132.7 MHz); the hold check passes on all four seeds (0 violations in 89,107 endpoints, 106 without a figure unchecked) | `make pnr`, c00e96f (`runs/pnr-full-size.md`, run 5) |
+| routed clock crossings | every crossing of all four seeds matches a row, within its destination period (largest 7.31 ns against 8.32 ns) | `scripts/crossings_check.py` with the table of e856015 on the run 5 reports |
+| out-of-context timing, a third above each clock | receiver 165.6 MHz and sequencer 171.1 MHz (word), FIFO 239/135 MHz (word/core), builder 115.7 MHz, crossbar 146.6 MHz, output port 194.9/199.4 MHz (word/core) | `runs/*-ooc.md` |
+| planted faults | every CI row caught except m1, shown equivalent | `make mutants`, same run as the top-level testbench |
+| CI time | 18 minutes 46 seconds | `.ci/run` on a clean clone of e856015 with an empty home, the targets side by side, while a four-seed place and route shared the machine |
 
 ### Open (known issues)
 
 Each item stays listed until a run shows it fixed.
 
-1. **No full-size routed result, and no clock met on the full design.** The
-   whole design packs (59 to 65% of the logic cells), but in three four-seed
-   runs router1 had not finished its first pass after up to 64 minutes
-   (94,316 of 236,636 arcs left after 50). Post-placement estimates: core 49
-   to 71 MHz against 80.16, word 58 to 90 MHz against 120.24, Ethernet 104
-   to 142 MHz against 125. The cause found is congestion around the
-   crossbar, whose 1,440 input registers at the edges each drive all 16 ports
-   across the die (`runs/pnr-full-size.md`). Hold, the routed crossing
-   delays and the bitstream of the full design have therefore not been
+1. **The release criterion for timing is not met.** In run 5 only seed 2
+   meets every clock. The committed seed 1 misses the right word clock
+   (111.8 MHz against 120.24), seed 3 the left word clock (112.2) and the
+   core clock (74.9 against 80.16), seed 4 the core (69.3) and Ethernet
+   (113.1 against 125) clocks. The word misses are receiver registers placed
+   far from their logic: `window`, drawn towards the register file by the
+   status crossing, and `rd_known`, with no cause found. The status now
+   leaves each receiver through copies of its own, in the tree after c00e96f,
+   which has not been placed and routed. The core misses are in the read side
+   of an alignment FIFO and, in run 4, in the event builder's comparator loop
+   (`runs/pnr-full-size.md`).
+2. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
+   so `scripts/hold_check.py` compares minimum arrivals with the device
+   database's hold times, without the clock skew of the global network, which
+   nextpnr does not model either. 106 endpoints have no figure and are not
    checked.
-2. **Hold is not analysed by nextpnr 0.11.1.** `scripts/hold_check.py`
-   compares minimum arrivals with the device database's hold times, without
-   clock skew, which nextpnr does not model. It has run on the skeleton only.
-3. **The crossing check fails on a synthesis of the current tree**: 57
-   crossings into the register block match no row of the crossing table.
+3. **The crossing check matches rows by net and cell names.** Its rows were
+   widened after run 5 to take the bit-indexed and synchronizer names of the
+   routed report, so run 5 passes only with the table of e856015, and a
+   neighbour reset into a header queue is counted under the header queue
+   row. `make crossing-check` on a synthesized netlist passed on ef23e1b.
 4. **The 10^6-accept run** (design review finding 7, `make verify-long`) has
-   no result: started on the older tree of 7309d63, it had not finished after
-   more than three hours. A 20,000-accept run of the concentrator testbench,
-   made by hand on the tree of c0c9281, matched every event.
+   no result. One run of 10^6 accepts on the tree of 7309d63 had not finished
+   after more than three hours, so the target now runs ten runs of 100,000
+   with seeds 1 to 10 side by side. Those ten runs, started on the tree of
+   e40ec0b with the split target, had not finished after 90 minutes and were
+   stopped to free the machine, so the case is slower than one accept per
+   50 ms of wall time and needs a longer session or shorter runs. A
+   20,000-accept run of the concentrator testbench, made by hand on the tree
+   of c0c9281, matched every event.
 5. **Line coverage is 73.4%** against 90%, measured on an earlier tree whose
    top-level run failed (`runs/signoff-coverage.md`). Not rerun.
 6. **The netlist smoke test fails** on an earlier netlist whose register
    block was unconnected: 8 of 52 events left (`runs/signoff-netlist.md`).
    Not rerun on the current netlist.
-7. **`CLOCK_STABLE_TIME` lives in the core domain**, which is held in reset
-   until that time has passed, so it can not be written when it matters
-   (design review finding 22). Simulations shorten its reset value through a
-   top-level parameter.
-8. **Not built**: the spy buffers and their registers, the flash window and
+7. **Not built**: the spy buffers and their registers, the flash window and
    SPI engine, MDIO, reading the addresses from flash, 10/100 Mb/s Ethernet,
    and the flash layout for dual boot. The concentrator's replay case is a
    listed miss because its spy-FIFO steps wait for the spy buffers.
-9. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
-   aim (125 MHz needed).
-10. **Resources against the requirements' table**: the crossbar takes 14,699
-    LUT4 at 20 links (8,600 in the table, 13,800 recounted in the review);
-    the 16 output ports 612 LUT4 and PFUMX each, 835 packed logic cells; the
-    register file about 4,700 LUTs; the alignment FIFOs 60 memory blocks
-    against 40. A synthesis of b1b3b6c gave 39,153 LUT4, 2,640 CCU2C, 8,660
-    PFUMX, 461 distributed-memory cells, 32,755 flip-flops and 128 memory
-    blocks.
-11. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
+8. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
+   aim (125 MHz needed); in the full design it met on three of the four
+   seeds of run 5.
+9. **Resources against the requirements' table**: the crossbar takes 15,876
+   LUT4 at 20 links out of context, split by side (8,600 in the table,
+   13,800 recounted in the review); the register file about 4,960 LUT4 (4,635 in the core-domain registers, 325 in the master); the
+   alignment FIFOs 60 memory blocks against 40. The full design of c00e96f
+   synthesizes to 45,663 LUT4, 2,791 CCU2C, 8,026 PFUMX, 461
+   distributed-memory cells, 40,594 flip-flops and 129 memory blocks, and
+   packs into 68% of the logic cells.
+10. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
     construct that Icarus rejects from returning.
-12. **CI time** is above its twenty-minute aim (see below).
-13. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
+11. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
     the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, and the trigger's launch on the
     crossing-clock edge that the falling-edge sampling relies on.
-14. **Not run**: the full-length top-level run (`make sim-long`), any
+12. **Not run**: the full-length top-level run (`make sim-long`), any
     top-level scenario at 22 links, and the long table of planted faults.
-
-### CI
-
-`make test` passed in a clean clone in two parts: `.ci/run` on commit
-f630547 with an empty home ran every target up to
-`sim-loopback` in 24 minutes 51 seconds and stopped at `sim-bench`, whose
-stand-in board lacked the new top-level parameter; after the fix (80a02bc)
-`make sim-bench sim-top verify` passed in 16 minutes 34 seconds. The whole run
-is therefore about 42 minutes against the twenty-minute aim; the planted
-faults, synthesis, the top-level testbench and the concentrator testbench take
-most of it. In that run the planted faults m2 to m6 were each caught by the
-cheapest check that reads their line, and m1 is listed as equivalent.
-
-The 10^6-accept run (`make verify-long`) was started on the tree of 7309d63
-and had simulated for more than three hours without finishing when these
-figures were written, so it has no result.

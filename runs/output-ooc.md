@@ -74,3 +74,20 @@ Not covered: every figure comes from one placement seed, and small changes of th
 The crossbar half of `make output-ooc` was not run again, because the crossbar did not change, and the port was not run at 22 links.
 Out of context the memory is placed next to the transmitter, so the route from a buffer in the middle of the die to the edge (review finding 10) is not in these figures, and the port has not been placed in the full design.
 The packed count of 835 per port is above the share of 600 LUTs that the requirements give each output buffer and transmitter, mainly because of the 108 logic cells of the header queue's distributed RAM.
+
+## Crossbar split by side
+
+Run: `make output-ooc` on the tree of commit 7ef0592, in which each port's multiplexer is split into a near and a far half, each registered, joined by an OR (specification, Crossbar).
+Same tools and options as above; the wrapper `tb/unit/output/crossbar_ooc.sv` registers every port, so its flip-flops are in the counts.
+
+| figure | 20 links, before | 20 links, split | 22 links, before | 22 links, split |
+|---|---|---|---|---|
+| `LUT4` | 14,699 | 15,876 | 16,818 | 18,271 |
+| `PFUMX` | 5,991 | 4,776 | 6,991 | 7,128 |
+| `L6MUX21` | 2,464 | 2,365 | 3,494 | 2,397 |
+| `TRELLIS_FF` | 9,617 | 12,257 | 10,341 | 12,981 |
+| core clock, aim 107 MHz | 127.4 MHz | 146.6 MHz | not routed | 160.9 MHz |
+
+The split adds the OR and a second output register for each of the 1,152 output bits, and a last group of two links now takes one `LUT4` where it took two and a `PFUMX`.
+Out of context the halves are placed anywhere, so this run says nothing about the die crossing that the split was made for; `runs/pnr-full-size.md`, run 4, does.
+The output port was run again in the same target and gave 194.9 MHz (word) and 199.4 MHz (core), against 186.2 and 213.2 MHz in the run above, on an earlier tree.

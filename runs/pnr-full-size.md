@@ -215,7 +215,7 @@ Largest routed cross-domain delays (ns), which nextpnr does not time and the cro
 | core | Ethernet | 5.31 | 4.95 | 4.90 | 4.77 |
 | word, left | Ethernet | 4.58 | 5.29 | 4.90 | 6.02 |
 
-`pnr-placement.png` is now seed 1 of this run (crossbar red, output ports green, receivers yellow, alignment FIFOs blue, register file orange, event builder purple, timing unit magenta, phase sequencers light green, Ethernet pink).
+`pnr-run4-placement.png` is seed 1 of this run (crossbar red, output ports green, receivers yellow, alignment FIFOs blue, register file orange, event builder purple, timing unit magenta, phase sequencers light green, Ethernet pink).
 
 ### What limits each clock
 
@@ -243,9 +243,58 @@ The routed crossing check fails on this run with the table of its own tree: its 
 Checked against the table of ef23e1b, whose register block differs from this tree's, the reports still show the link status synchronizers, the counter toggles and the header-queue pointer synchronizers as unlisted: their names in the routed report match no row, while `make crossing-check` matches them on the synthesized netlist.
 The largest delays are within the destination periods (above).
 
+## Run 5
+
+Each receiver, phase sequencer and output port now takes its side's word reset through a `reset_synchronizer` of its own (specification, Resets), so the side's reset drives a few registers per unit and the units are released two word cycles later, as the alignment FIFOs already were.
+
+Tree: commit c00e96f, which also holds the register-block changes of ef23e1b (`CLOCK_STABLE_TIME` in the Ethernet domain, the enabled-link status flag).
+Synthesis gave 45,663 `LUT4`, 8,026 `PFUMX`, 2,730 `L6MUX21`, 2,791 `CCU2C`, 40,594 `TRELLIS_FF` and 129 `DP16KD`.
+Every seed routed, in 2,429 to 3,033 s in all against 3,531 to 4,639 s in run 4.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 80.16 | 84.3 | 80.9 | 74.9 MISSED | 69.3 MISSED |
+| word, left | 120.24 | 127.1 | 123.5 | 112.2 MISSED | 125.4 |
+| word, right | 120.24 | 111.8 MISSED | 122.4 | 122.9 | 128.5 |
+| Ethernet | 125 | 135.4 | 132.7 | 137.9 | 113.1 MISSED |
+| RGMII receive | 125 | 227.2 | 256.7 | 238.7 | 214.5 |
+| monitor | 25 | 198.7 | 225.2 | 194.7 | 162.3 |
+| hold (`scripts/hold_check.py`) | | 0 of 89,107 | 0 of 89,107 | 0 of 89,107 | 0 of 89,107 |
+| bitstream | | packs | packs | packs | packs |
+
+Seed 2 meets every clock, and its hold check passes; nextpnr exited with status 0 on it alone.
+The committed seed, seed 1, misses the right word clock, so the release criterion (the committed seed and one other) is not met.
+
+| figure | run 4 | run 5 |
+|---|---|---|
+| word clocks, worst of the four seeds | 96.8 MHz | 111.8 MHz |
+| seeds meeting both word clocks | 0 of 4 | 2 of 4 |
+| seeds meeting the core clock | 3 of 4 | 2 of 4 |
+| seeds meeting every clock | 0 of 4 | 1 of 4 |
+| routing time, slowest seed | 3,433 s | about 1,940 s |
+
+`pnr-run5-placement.png` is seed 1 of this run, in the colours of run 4.
+
+### What limits each clock now
+
+No word-clock path runs from a reset any more.
+The three word-clock misses are each inside one receiver, on a register that the placer put far from the logic that feeds it:
+
+* seed 3, left: the phase logic of link 2 at (13, 35) enables its `window` register at (58, 26), drawn towards the register file by the status synchronizer it feeds (1.50 ns logic, 7.41 ns routing)
+* seed 1, right: the decoder of link 13 at (123, 76) enables its `rd_known` register at (123, 8) (1.89 ns logic, 7.05 ns routing)
+
+The core clock misses on seeds 3 and 4 in the read side of an alignment FIFO (seed 3, link 17: free-slot logic spread between (79, 43) and (111, 11) feeds `head_valid` and the descriptor memory address, 2.43 ns logic, 10.92 ns routing).
+The Ethernet miss of seed 4 is its only one in runs 4 and 5.
+
+### Crossings
+
+The routed crossing check of this tree's own table failed on names, as in run 4.
+With the table of commit e856015, which accepts bit indices and the header queue's synchronizer instances, it passes on all four seeds: every crossing matches a row, and every row's largest delay and skew are within the destination period (largest 7.31 ns, a neighbour reset into a header queue, against 8.32 ns).
+The header queue row takes that reset arc, because its pattern now also matches the queue's synchronizer instances and rows are tried in order.
+
 ## Open
 
-* Both word clocks miss on every seed (96.8 to 107.6 MHz against 120.24), on the side's word reset, a single register with 2,760 loads. The next run gives each receiver, sequencer and output port a reset synchronizer of its own.
-* The core clock misses on seed 3 (76.9 MHz), in the event builder's comparator loop, which spans the die between the two sides' FIFOs.
-* The routed crossing check fails: rows for the link status, counter toggles and header-queue pointers match their synthesized names but not their routed ones.
+* The release criterion is not met: in run 5 seed 2 meets every clock and hold, but the committed seed 1 misses the right word clock (111.8 MHz), seed 3 the left word clock and the core clock, and seed 4 the core and Ethernet clocks.
+* The word-clock misses are registers placed far from their logic inside a receiver. The status outputs that draw `window` and `tap` towards the register file now leave through copies of their own (not yet placed and routed); `rd_known` has no such cause found.
+* The core clock misses on two seeds in the read side of an alignment FIFO, and in run 4 on one seed in the event builder's comparator loop.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
