@@ -352,8 +352,12 @@ Core cycle                     Memory reads            Head register
 
 The head is therefore current in the first cycle of ``head_valid`` and in the
 cycle after a pop, as an asynchronous read would be. ``head_valid`` rises at
-the second core edge after the count is published, which is one word cycle
-after the ``committed`` pulse. A read
+the third core edge after the count is published, which is one word cycle
+after the ``committed`` pulse, because the Gray decode of the synchronized
+count has a register of its own. The core clock's worst path, out of context
+and on one seed of the full design, ran through ``head_valid`` and the head
+slot increment to the address of the descriptor memory, and the register takes
+the decode out of it. A read
 of a slot whose count has not crossed yet may meet its write, but its result
 reaches the head only if ``head_valid`` is high in the next cycle. The first
 synchronizer stage had then already seen the count, which follows the
@@ -405,14 +409,16 @@ Version                             Word clock  Core clock  LUT    FF   DP16KD
 ==================================  ==========  ==========  =====  ===  ======
 distributed descriptor store        158.2 MHz   158.2 MHz   947    405  2
 descriptor memory, split encoder    239.2 MHz   135.2 MHz   288    364  3
+Gray decode registered              219.6 MHz   143.0 MHz   261    372  3
 ==================================  ==========  ==========  =====  ===  ======
 
 The first row is the version with a 128 x 34 distributed descriptor store
-(72 ``TRELLIS_DPR16X4``), run with the same commands. The second comes from
-the sources that carry this text. Twenty FIFOs therefore take about 5,800
-LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with 22
-links) against its 40. The core clock's worst path now runs from the published
-count through ``head_valid`` to the address of the descriptor memory.
+(72 ``TRELLIS_DPR16X4``), run with the same commands. The second is the
+version whose worst core path ran from the published count through
+``head_valid`` to the address of the descriptor memory, and the third comes
+from the sources that carry this text. Twenty FIFOs therefore take about
+5,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
+22 links) against its 40.
 
 Accept queue and matching
 -------------------------
@@ -945,13 +951,13 @@ Stage                                                   Cycles           Worst (
 DELAYF, IDDRX2F and output register                     2 word + 3.2 ns  20
 gearbox to a complete symbol                            2 word           17
 8b/10b decode (registered table), CRC compare, commit   4 word           33
-descriptor synchronizer to the core clock, with phase   3 core           37
+descriptor synchronizer and Gray decode, with phase     4 core           50
 descriptor register, comparison, reduction and issue    3 core           37
 header register at the output port                      1 core           13
 header into the transmitter's word clock, with phase    1 core + 3 word  37
 wait for the next output symbol boundary                2.5 word         21
 start character through gearbox and ODDRX2F             3 word           25
-total                                                                    240
+total                                                                    253
 ======================================================  ===============  ==========
 
 Each pipeline register added on this path costs 8.3 ns (word) or 12.5 ns
@@ -960,10 +966,10 @@ Each pipeline register added on this path costs 8.3 ns (word) or 12.5 ns
 The table holds for an event whose crossing completes alone. When several
 crossings complete together, as after a link stall, each waits four core
 cycles for every event issued before it. The top-level testbench measures the
-latency at the pins for every event whose processor link was idle. In its five
-CI scenarios (``make sim-top`` in a clean clone of commit 80a02bc) the
-maximum was 274.5 ns, in the backlog scenario, and
-236.1 to 237.7 ns in the other four, against the 299.4 ns budget.
+latency at the pins for every event whose processor link was idle. In its six
+CI scenarios (``make sim-top`` on the tree that adds the Gray decode register
+of the alignment FIFO) the maximum was 270.4 ns, in the backlog scenario, and
+239.1 to 246.1 ns in the other five, against the 299.4 ns budget.
 
 Derived sizes
 -------------

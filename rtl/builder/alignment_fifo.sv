@@ -145,7 +145,13 @@ module alignment_fifo
     .clock(clock_core), .reset(core_reset), .in(published_gray), .out(published_gray_seen)
   );
 
-  assign published_seen = from_gray(published_gray_seen);
+  // The Gray decode has a register of its own, so that the head compare and
+  // the descriptor memory address do not wait for it.
+  always_ff @(posedge clock_core or posedge core_reset) begin
+    if (core_reset) published_seen <= '0;
+    else            published_seen <= from_gray(published_gray_seen);
+  end
+
   assign head_valid     = !core_reset && published_seen != popped;
   assign head_slot      = popped[SLOT_BITS-1:0];
   assign head           = {head_summary, head_slot};

@@ -127,8 +127,8 @@ module tb_fifo_traffic;
   // core side: head check, pops and in-order reads
   // The committed count is published one word cycle after the committed
   // pulse, and head_valid must follow the second core edge after that.
-  realtime core_edges [2];
-  always @(posedge clock_core) core_edges = '{core_edges[1], $realtime};
+  realtime core_edges [3];
+  always @(posedge clock_core) core_edges = '{core_edges[1], core_edges[2], $realtime};
 
   bit      running = 0;
   bit      paused = 0;
@@ -167,7 +167,7 @@ module tb_fifo_traffic;
           check(head == store_descriptor[index],
                 $sformatf("head %h, expected %h (commit %0d)", head, store_descriptor[index], popped_total));
       end else if (queued && core_edges[0] > store_published[index]) begin
-        check(0, $sformatf("no head two core cycles after slot %0d was published",
+        check(0, $sformatf("no head three core cycles after slot %0d was published",
                            store_descriptor[index].slot));
       end
 
