@@ -68,8 +68,8 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 Figures below come from the runs named with them. Commit 14a4baf is the
 first with the trigger inputs taken on the falling core edge, which every
 top-level figure needs; 0ff1897 is the first whose RTL elaborates in Icarus.
-The full-size figures come from run 5 of `runs/pnr-full-size.md`, on the tree
-of commit c00e96f.
+The full-size figures come from runs 6 and 7 of `runs/pnr-full-size.md`, on
+the trees of commits 765d440 and 9061263.
 
 ### Met
 
@@ -83,9 +83,9 @@ of commit c00e96f.
 | four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate`, on the working tree that became ef23e1b |
 | pin and bank plan | frozen; every port has a ball and an I/O standard; five bad constraint files refused | `make pinout-check` |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes with 0.471 ns worst slack | `make skeleton` (`runs/clock-skeleton.md`) |
-| full-size place and route on the frozen pins | all four seeds route and pack to a bitstream; seed 2 meets every clock (core 80.9, word 123.5 and 122.4, Ethernet 132.7 MHz); the hold check passes on all four seeds (0 violations in 89,107 endpoints, 106 without a figure unchecked) | `make pnr`, c00e96f (`runs/pnr-full-size.md`, run 5) |
-| routed clock crossings | every crossing of all four seeds matches a row, within its destination period (largest 7.31 ns against 8.32 ns) | `scripts/crossings_check.py` with the table of e856015 on the run 5 reports |
-| out-of-context timing, a third above each clock | receiver 165.6 MHz and sequencer 171.1 MHz (word), FIFO 239/135 MHz (word/core), builder 115.7 MHz, crossbar 146.6 MHz, output port 194.9/199.4 MHz (word/core) | `runs/*-ooc.md` |
+| full-size place and route on the frozen pins | all four seeds route and pack to a bitstream in both runs; in run 6 seed 4 meets every clock (core 86.4, word 123.8 and 122.2, Ethernet 134.2 MHz) and the core and Ethernet clocks meet on all four seeds; the hold check passes on every seed of both runs (0 violations in 89,407 and 89,727 endpoints, 106 without a figure unchecked) | `make pnr`, 765d440 (run 6) and 9061263 (run 7) |
+| routed clock crossings | every crossing of all four seeds of run 6 matches a row of its table, within its destination period (largest 7.86 ns against 8.00 ns) | `make pnr`, 765d440 (run 6) |
+| out-of-context timing, a third above each clock | receiver 165.6 MHz and sequencer 171.1 MHz (word), FIFO 219.6/143.0 MHz (word/core), builder 115.7 MHz, crossbar 146.6 MHz, output port 194.9/199.4 MHz (word/core) | `runs/*-ooc.md` |
 | planted faults | every CI row caught except m1, shown equivalent | `make mutants`, same run as the top-level testbench |
 | CI time | 18 minutes 46 seconds | `.ci/run` on a clean clone of e856015 with an empty home, the targets side by side, while a four-seed place and route shared the machine |
 
@@ -93,27 +93,29 @@ of commit c00e96f.
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met.** In run 5 only seed 2
-   meets every clock. The committed seed 1 misses the right word clock
-   (111.8 MHz against 120.24), seed 3 the left word clock (112.2) and the
-   core clock (74.9 against 80.16), seed 4 the core (69.3) and Ethernet
-   (113.1 against 125) clocks. The word misses are receiver registers placed
-   far from their logic: `window`, drawn towards the register file by the
-   status crossing, and `rd_known`, with no cause found. The status now
-   leaves each receiver through copies of its own, in the tree after c00e96f,
-   which has not been placed and routed. The core misses are in the read side
-   of an alignment FIFO and, in run 4, in the event builder's comparator loop
-   (`runs/pnr-full-size.md`).
+1. **The release criterion for timing is not met.** In run 6 (765d440) only
+   seed 4 meets every clock; the committed seed 1 misses the left word clock
+   (119.3 MHz against 120.24), seed 2 the right (115.8) and seed 3 the left
+   (120.0). Run 7 (9061263, the current RTL) has no seed that meets every
+   clock: core 78.0 to 88.9 MHz against 80.16, word 111.2 to 128.4 against
+   120.24. The misses are a few percent, on paths spread over 40 to 60 tiles
+   inside one receiver (decoder, gearbox, phase logic, the sequencer's control
+   broadcast) or inside the event builder's decision, and the fixes of runs 6
+   and 7 moved the results by about the spread between seeds. A placement
+   region per unit and more pipelining in the builder's decision have not been
+   tried (`runs/pnr-full-size.md`).
 2. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
    nextpnr does not model either. 106 endpoints have no figure and are not
    checked.
-3. **The crossing check matches rows by net and cell names.** Its rows were
-   widened after run 5 to take the bit-indexed and synchronizer names of the
-   routed report, so run 5 passes only with the table of e856015, and a
-   neighbour reset into a header queue is counted under the header queue
-   row. `make crossing-check` on a synthesized netlist passed on ef23e1b.
+3. **The crossing check matches rows by net and cell names**, and its rows
+   were widened after run 5 to take the bit-indexed and synchronizer names of
+   the routed report, so a neighbour reset into a header queue is counted
+   under the header queue row. That reset arc, into a port's core-side reset
+   synchronizer, is the one with the least margin: 7.86 ns in run 6 and
+   8.01 ns in one seed of run 7, against the 8.00 ns limit, so run 7 fails
+   the check on that seed.
 4. **The 10^6-accept run** (design review finding 7, `make verify-long`) has
    no result. One run of 10^6 accepts on the tree of 7309d63 had not finished
    after more than three hours, so the target now runs ten runs of 100,000
@@ -123,25 +125,32 @@ Each item stays listed until a run shows it fixed.
    50 ms of wall time and needs a longer session or shorter runs. A
    20,000-accept run of the concentrator testbench, made by hand on the tree
    of c0c9281, matched every event.
-5. **Line coverage is 73.4%** against 90%, measured on an earlier tree whose
-   top-level run failed (`runs/signoff-coverage.md`). Not rerun.
-6. **The netlist smoke test fails** on an earlier netlist whose register
-   block was unconnected: 8 of 52 events left (`runs/signoff-netlist.md`).
-   Not rerun on the current netlist.
+5. **Line coverage is 88.7%** against 90% (2,137 of 2,409 lines), from
+   `make coverage` on the working tree that became 9061263: the concentrator
+   cases (18 passed and the listed miss) and all six top-level scenarios
+   (passed). The lowest files are the core-domain registers (72.6%), the
+   phase sequencer (72.7%, no calibration window is simulated), the timing
+   unit (76.2%) and the register master (81.7%).
+6. **The netlist smoke test fails** on the netlist of 9061263: every register
+   reply of the synthesized design comes back with status 0 and value 0, where
+   the RTL answers status 2 before the core leaves reset and then the written
+   value, and busy never falls. The RTL passes the same testbench. The cause
+   has not been found; until it is, the register block's netlist cannot be
+   trusted to behave as simulated.
 7. **Not built**: the spy buffers and their registers, the flash window and
    SPI engine, MDIO, reading the addresses from flash, 10/100 Mb/s Ethernet,
    and the flash layout for dual boot. The concentrator's replay case is a
    listed miss because its spy-FIFO steps wait for the spy buffers.
 8. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
-   aim (125 MHz needed); in the full design it met on three of the four
-   seeds of run 5.
+   aim (125 MHz needed); in the full design it met on every seed of runs 6
+   and 7.
 9. **Resources against the requirements' table**: the crossbar takes 15,876
    LUT4 at 20 links out of context, split by side (8,600 in the table,
    13,800 recounted in the review); the register file about 4,960 LUT4 (4,635 in the core-domain registers, 325 in the master); the
-   alignment FIFOs 60 memory blocks against 40. The full design of c00e96f
-   synthesizes to 45,663 LUT4, 2,791 CCU2C, 8,026 PFUMX, 461
-   distributed-memory cells, 40,594 flip-flops and 129 memory blocks, and
-   packs into 68% of the logic cells.
+   alignment FIFOs 60 memory blocks against 40. The full design of 9061263
+   synthesizes to 45,505 LUT4, 2,791 CCU2C, 7,967 PFUMX, 461
+   distributed-memory cells, 41,054 flip-flops and 129 memory blocks, and
+   packs into 67% of the logic cells.
 10. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
     construct that Icarus rejects from returning.
 11. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,

@@ -292,9 +292,85 @@ The routed crossing check of this tree's own table failed on names, as in run 4.
 With the table of commit e856015, which accepts bit indices and the header queue's synchronizer instances, it passes on all four seeds: every crossing matches a row, and every row's largest delay and skew are within the destination period (largest 7.31 ns, a neighbour reset into a header queue, against 8.32 ns).
 The header queue row takes that reset arc, because its pattern now also matches the queue's synchronizer instances and rows are tried in order.
 
+## Run 6
+
+The status synchronizer now reads word-domain copies of each receiver's tap, window and lost flag, so the receiver's own registers carry no crossing load.
+
+Tree: commit 765d440.
+Synthesis gave 45,823 `LUT4`, 8,103 `PFUMX`, 2,777 `L6MUX21`, 2,792 `CCU2C`, 40,894 `TRELLIS_FF` and 129 `DP16KD`, packed into 56,870 logic cells (67%).
+Every seed routed, in 2,239 to 2,629 s in all.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 80.16 | 86.1 | 87.4 | 81.3 | 86.4 |
+| word, left | 120.24 | 119.3 MISSED | 129.0 | 120.0 MISSED | 123.8 |
+| word, right | 120.24 | 122.5 | 115.8 MISSED | 126.5 | 122.2 |
+| Ethernet | 125 | 133.9 | 138.6 | 139.7 | 134.2 |
+| RGMII receive | 125 | 230.8 | 217.1 | 219.5 | 249.4 |
+| monitor | 25 | 202.1 | 194.3 | 203.5 | 197.4 |
+| hold (`scripts/hold_check.py`) | | 0 of 89,407 | 0 of 89,407 | 0 of 89,407 | 0 of 89,407 |
+| routed crossings, this tree's table | | pass, 21 rows | pass, 21 rows | pass, 21 rows | pass, 21 rows |
+| bitstream | | packs | packs | packs | packs |
+
+Seed 4 meets every clock and the hold and crossing checks.
+The core clock now meets on all four seeds, and the Ethernet clock too.
+The committed seed 1 misses the left word clock by 0.9 MHz, so the release criterion is still not met.
+The largest crossing delay is 7.86 ns against the 8.00 ns limit of its row (a neighbour reset into a header queue), the smallest margin in the table.
+
+| figure | run 5 | run 6 |
+|---|---|---|
+| seeds meeting every clock | 1 of 4 | 1 of 4 |
+| seeds meeting the core clock | 2 of 4 | 4 of 4 |
+| word clocks, worst of the four seeds | 111.8 MHz | 115.8 MHz |
+| committed seed, worst clock against its target | right word, 111.8 / 120.24 | left word, 119.3 / 120.24 |
+
+`pnr-run6-placement.png` is seed 1 of this run.
+
+The three word misses are now of two kinds.
+On seeds 1 and 3 the left sequencer's `probe_active` register drives the control net of all ten receivers, and the gearbox of link 5 takes it into an adder at (22, 45) whose result goes on to the rest of the gearbox at (22, 87) (1.66 ns logic, 6.72 ns routing on seed 1).
+On seed 2 it is again the decoder's `rd_known` register, placed about 60 tiles from the decoder logic that enables it (1.89 ns logic, 6.75 ns routing), as on seed 1 of run 5; nothing in the netlist draws it there that was found.
+A register for the sequencer's control at each receiver would shorten the first kind, but it delays every command and control bit by a word cycle against the sequencer's reading of the reports, and it was not tried.
+
+## Run 7
+
+Each alignment FIFO now registers the Gray decode of its synchronized count (specification, Alignment FIFO), which takes the decode out of the path from the count through `head_valid` and the head slot increment to the descriptor memory address, the worst core path of seeds 3 and 4 in run 5.
+Out of context the FIFO's core clock went from 135.2 to 143.0 MHz (`make builder-fifo-timing`), and the latency table grew by one core cycle to 253 ns.
+
+Tree: commit 9061263.
+Synthesis gave 45,505 `LUT4`, 7,967 `PFUMX`, 2,653 `L6MUX21`, 2,791 `CCU2C`, 41,054 `TRELLIS_FF` and 129 `DP16KD`, packed into 56,536 logic cells (67%).
+Every seed routed, in 2,495 to 2,733 s in all.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 80.16 | 79.1 MISSED | 86.3 | 78.0 MISSED | 88.9 |
+| word, left | 120.24 | 119.1 MISSED | 128.4 | 121.7 | 122.1 |
+| word, right | 120.24 | 120.8 | 119.8 MISSED | 111.2 MISSED | 114.5 MISSED |
+| Ethernet | 125 | 142.0 | 135.2 | 126.6 | 135.9 |
+| RGMII receive | 125 | 255.2 | 216.6 | 240.5 | 224.4 |
+| monitor | 25 | 214.6 | 203.0 | 216.3 | 202.4 |
+| hold (`scripts/hold_check.py`) | | 0 of 89,727 | 0 of 89,727 | 0 of 89,727 | 0 of 89,727 |
+| routed crossings | | pass | FAIL, 1 | pass | pass |
+| bitstream | | packs | packs | packs | packs |
+
+No seed meets every clock, against one in run 6.
+No FIFO path is among the worst any more: the core misses of seeds 1 and 3 are in the event builder, from `expected` through a link's comparison to `next_discard` (seed 1, 2.09 ns logic, 10.55 ns routing), and from a discard flag through a port's ready flag to the issue decision (seed 3).
+The word misses are inside receivers, in the decoders and gearboxes of links 1, 5, 11 and 14 and the phase logic of link 14.
+The crossing failure of seed 2 is the neighbour reset into a header queue's core-side synchronizer, 8.01 ns against its 8.00 ns limit, the arc that had the least margin in run 6.
+
+| figure | run 6 | run 7 |
+|---|---|---|
+| seeds meeting every clock | 1 of 4 | 0 of 4 |
+| seeds meeting the core clock | 4 of 4 | 2 of 4 |
+| seeds meeting both word clocks | 1 of 4 | 1 of 4 |
+| worst word clock of the four seeds | 115.8 MHz | 111.2 MHz |
+
+The change between runs 6 and 7 is within the spread that the seeds show, so runs 5 to 7 say more about the placement's variance than about each fix.
+The remaining misses are a few percent on paths spread over 40 to 60 tiles inside one unit, which a placement region per receiver and per port, or more pipelining in the event builder's decision, would address; neither was tried.
+`pnr-run7-placement.png` is seed 1 of this run.
+
 ## Open
 
-* The release criterion is not met: in run 5 seed 2 meets every clock and hold, but the committed seed 1 misses the right word clock (111.8 MHz), seed 3 the left word clock and the core clock, and seed 4 the core and Ethernet clocks.
-* The word-clock misses are registers placed far from their logic inside a receiver. The status outputs that draw `window` and `tap` towards the register file now leave through copies of their own (not yet placed and routed); `rd_known` has no such cause found.
-* The core clock misses on two seeds in the read side of an alignment FIFO, and in run 4 on one seed in the event builder's comparator loop.
+* The release criterion is not met. The best result is run 6 (commit 765d440): seed 4 meets every clock, hold and the crossing check, while the committed seed 1 misses the left word clock by 0.9 MHz. Run 7, on the current tree, has no seed that meets every clock.
+* The misses are a few percent, on paths spread within one receiver or within the event builder's decision; no placement region or further pipelining has been tried.
+* The neighbour reset into a header queue's core-side synchronizer has 0 to 0.14 ns of margin against its 8.00 ns limit and failed on one seed of run 7.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.

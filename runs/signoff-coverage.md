@@ -75,3 +75,28 @@ The report was run on five inputs made for the purpose in the build folder, four
 Verilator puts no line point in function bodies or continuous assignments. The packages and `rtl/top/clocking.sv` therefore have no lines to count, and the functions of `dmx_pkg` and of the transmitter are not measured.
 
 Not run: the `long` suite of `tb/core`, the `long_*` top-level scenarios and the unit testbenches, which are not the testbench that the requirement names.
+
+## Rerun on the tree of 9061263
+
+Run: `make coverage` on the working tree that became commit 9061263 (Gray decode register in the alignment FIFO).
+The concentrator cases gave 18 passes and the listed miss, and the top-level run passed all six short scenarios (`6 passed, 0 failed`), so every file has data.
+
+    FAIL total line coverage 88.7% is below 90%
+    37 passed, 1 failed
+
+| file | lines | hit | cover |
+|---|---|---|---|
+| `rtl/builder/timing_unit.sv` | 143 | 109 | 76.2 % |
+| `rtl/control/control_port.sv` | 16 | 12 | 75.0 % |
+| `rtl/control/core_registers.sv` | 296 | 215 | 72.6 % |
+| `rtl/control/host_engine.sv` | 230 | 208 | 90.4 % |
+| `rtl/control/register_master.sv` | 93 | 76 | 81.7 % |
+| `rtl/link/link_phase.sv` | 131 | 119 | 90.8 % |
+| `rtl/link/link_sequencer.sv` | 297 | 216 | 72.7 % |
+| `rtl/output/crossbar.sv` | 82 | 78 | 95.1 % |
+| `rtl/output/transmitter.sv` | 204 | 195 | 95.6 % |
+| total | 2,409 | 2,137 | 88.7 % |
+
+Every other file is at 93.5% or above.
+The rise from 73.4% comes from a top-level run that now passes and reaches the register block and the link units.
+The gaps left are register accesses that no scenario makes and the calibration window, which no top-level scenario requests.

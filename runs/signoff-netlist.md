@@ -45,3 +45,18 @@ So the netlist and the RTL differ as well as both failing. Three explanations of
 | the netlist has no `LINKS` parameter, which `top_tb` sets | the netlist's top renamed to `driffield_mux_netlist`, and a shell `tb/netlist/driffield_mux.sv` with the parameter |
 
 Not checked: any scenario other than smoke, the netlist in Icarus, and the routed netlist.
+
+## Rerun on the netlist of 9061263
+
+Run: `make netlist-smoke` in a clone of the tree of commit 9061263, on the netlist of its `make synth` (the one placed and routed as run 7 of `runs/pnr-full-size.md`).
+The top-level testbench now builds the design with the 10 ms default of `CLOCK_STABLE_TIME` and writes 250 over the register port at 20 us.
+
+The scenario fails earlier than before. Every register reply comes back with status 0 and value 0, where the RTL answers status 2 while the core domain is in reset and then the value written:
+
+    MISMATCH power-up: SKEW_TIMEOUT before the write: reply status 0, expected 2 (core domain in reset)
+    MISMATCH power-up: CLOCK_STABLE_TIME write: value 0, expected 250
+    MISMATCH power-up: CLOCK_STABLE_TIME read: value 0, expected 250
+    4000 us: 0 accepts, busy 1, led 0101, STATUS 00000000 (reply status -2)
+
+Busy stayed high and the run was stopped at about 4 ms of simulated time.
+The cause has not been found, so it is not known whether the synthesized register block differs from the RTL or the simulation models of the cells do.
