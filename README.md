@@ -129,26 +129,31 @@ Each item stays listed until a run shows it fixed.
    value, and busy never falls. The RTL passes the same testbench. The cause
    has not been found; until it is, the register block's netlist cannot be
    trusted to behave as simulated.
-6. **Not built**: the spy buffers and their registers, the flash window and
+6. **A read of no such register** is answered with status 1 and the value 0,
+   while the register protocol of `doc/interface.rst` returns a failed
+   operation's value as it was sent. Seen by a top-level scenario under
+   construction that reads and writes every register; that scenario has not
+   landed, so nothing in the repository checks it yet.
+7. **Not built**: the spy buffers and their registers, the flash window and
    SPI engine, MDIO, reading the addresses from flash, 10/100 Mb/s Ethernet,
    and the flash layout for dual boot. The concentrator's replay case is a
    listed miss because its spy-FIFO steps wait for the spy buffers.
-7. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
+8. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
    aim (125 MHz needed); in the full design it met on every seed of runs 6
    and 7.
-8. **Resources against the requirements' table**: the crossbar takes 15,876
+9. **Resources against the requirements' table**: the crossbar takes 15,876
    LUT4 at 20 links out of context, split by side (8,600 in the table,
    13,800 recounted in the review); the register file about 4,960 LUT4 (4,635 in the core-domain registers, 325 in the master); the
    alignment FIFOs 60 memory blocks against 40. The full design of 9061263
    synthesizes to 45,505 LUT4, 2,791 CCU2C, 7,967 PFUMX, 461
    distributed-memory cells, 41,054 flip-flops and 129 memory blocks, and
    packs into 67% of the logic cells.
-9. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
+10. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
     construct that Icarus rejects from returning.
-10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
+11. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
     the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, and the trigger's launch on the
     crossing-clock edge that the falling-edge sampling relies on.
-11. **Not run**: the full-length top-level run (`make sim-long`), any
+12. **Not run**: the full-length top-level run (`make sim-long`), any
     top-level scenario at 22 links, and the long table of planted faults.
