@@ -2210,7 +2210,8 @@ checks are those of the RTL runs.
 Cells of the netlist                             Simulation model
 ===============================================  ============================
 ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``      Yosys ECP5 library
-``TRELLIS_FF``, ``TRELLIS_DPR16X4``, ``DP16KD``  Yosys ECP5 library
+``TRELLIS_FF``, ``TRELLIS_DPR16X4``              Yosys ECP5 library
+``DP16KD``                                       ``tb/models``
 ``EHXPLLL``, ``ECLKSYNCB``, ``ECLKBRIDGECS``     ``tb/models``
 ``CLKDIVF``, ``DELAYF``                          ``tb/models``
 ``IDDRX2F``, ``ODDRX2F``, ``IDDRX1F``            ``tb/models``
@@ -2218,21 +2219,45 @@ Cells of the netlist                             Simulation model
 ``$_TBUF_`` (on ``programn_n``)                  ``tb/netlist/tristate.sv``
 ===============================================  ============================
 
-The Yosys library is ``cells_sim.v`` in the folder that ``yosys-config
---datdir`` names, read at run time. It declares the clocking, delay and
-gearing cells without behaviour, so those come from ``tb/models``.
-``cells_sim.v`` and the ``common_sim.vh`` that it includes both include the
-flip-flop and I/O cell files, so the build sets ``NO_INCLUDES`` and reads those
-two files once on their own.
+The Yosys library files are read from the folder that ``yosys-config
+--datdir`` names: ``common_sim.vh`` and ``ccu2c_sim.vh`` for the logic cells,
+``cells_ff.vh`` and ``cells_io.vh`` for the flip-flops and I/O cells. The
+library has no behaviour for the clocking, delay and gearing cells, so those
+come from ``tb/models``. ``cells_sim.v`` is not read, because its ``DP16KD``
+is an empty black box. Verilator leaves the outputs of such a cell undriven,
+and with ``-Wno-lint`` it says nothing, so every block RAM of the netlist
+reads zero. The model ``tb/models/dp16kd.sv`` covers equal port widths of 9,
+18 and 36 bits, the forms that ``synth_ecp5`` and ``buffer_memory`` use, and
+stops the run at time zero for any other form. ``make sim-models`` checks it
+in each of the three forms. ``common_sim.vh`` includes the flip-flop and I/O
+files, so the build sets ``NO_INCLUDES``.
 
-On the tree that holds this text the netlist leaves reset and busy falls after
-10.26 ms, but the scenario fails. Of 52 accepted crossings only eight events
-leave, all on processor 0 and with wrong headers. The cause is not yet known.
-The run takes about 18 minutes, 17 of them in the 10 ms of power-up
-(``runs/signoff-netlist.md``). That run predates the testbench's write of
-``CLOCK_STABLE_TIME`` at power-up (Verification, Runs). A netlist that
-accepts the write now leaves reset within 40 us, and one that refuses it fails
-every scenario at about 40 us. The netlist has not been run since.
+The runs before the model was added did not simulate the block RAMs. The
+first run left reset after 10.26 ms, but of 52 accepted crossings only eight
+events left, all on processor 0 and with wrong headers
+(``runs/signoff-netlist.md``). Link FIFOs, a header queue and output buffers
+that read zero would give such events, but that tree has not been run again
+with the model. The run of the netlist of the tree with the
+testbench's write of ``CLOCK_STABLE_TIME`` (Verification, Runs) failed at
+power-up: every register access came back with status 0 and value 0, because
+the frame memory and the reply memory of the host port read zero, so the
+write never landed and the core domain stayed in reset for the 10 ms
+default. The device's block RAMs are not black boxes, so the second failure is
+not a fault of the design, and the first is likely the same but has not been
+confirmed.
+
+The control port alone (the sources of ``make control-unit``, synthesized with
+``synth_ecp5`` and written with ``write_verilog``) was run in ``tb_control``
+with the model in place of the RTL. It passes every check but the two counter
+saturation checks, which preset the counter memory through a hierarchical
+name that the netlist does not have. Without the model it fails 393 checks,
+from the first echo reply on.
+
+With the model, the netlist of the whole design passes the smoke scenario.
+The core domain is seen out of reset at 26.7 us, busy falls at 271.3 us, and
+all 55 events match with 0 mismatched and 0 missing. The latency at the pins
+is 240.9 ns at most, against the budget of 299.4 ns. The run simulates 423 us
+in about 4 minutes, after a build of about 26 minutes.
 
 Line coverage
 ^^^^^^^^^^^^^
@@ -2250,24 +2275,18 @@ holds an ``always`` or ``initial`` block has no data, which means that no run
 simulated it. A file without such a block (a package, or a module of instances
 and assignments) is listed as having no lines.
 
-A run of ``make coverage`` on the tree that holds this text, with the
-top-level binary built from an earlier state of it, covers 1,656 of 2,256
-lines (73.4 %) and fails. The top-level run failed all five short scenarios on
-event headers but wrote its data at its end. ``rtl/common/async_fifo.sv`` is
-instantiated nowhere, and ``rtl/common/pulse_synchronizer.sv`` was added after
-the binaries were built, so neither has data. The files below 90 % are listed
-here and every file in ``runs/signoff-coverage.md``.
+A run of ``make coverage`` on the tree of commit 9061263 covers 2,137 of
+2,409 lines (88.7 %) and fails. The concentrator cases and all six short
+top-level scenarios passed and wrote their data. The files below 90 % are
+listed here and every file in ``runs/signoff-coverage.md``.
 
 ==================================  =====  =====  =======
 File                                Lines  Hit    Cover
 ==================================  =====  =====  =======
-``rtl/builder/timing_unit.sv``      139    105    75.5 %
-``rtl/control/control_port.sv``     16     14     87.5 %
-``rtl/control/core_registers.sv``   297    59     19.9 %
-``rtl/control/host_engine.sv``      230    104    45.2 %
-``rtl/control/register_master.sv``  75     27     36.0 %
-``rtl/control/rgmii_transmit.sv``   54     15     27.8 %
-``rtl/link/link_phase.sv``          122    108    88.5 %
-``rtl/link/link_sequencer.sv``      286    205    71.7 %
-total                               2,256  1,656  73.4 %
+``rtl/builder/timing_unit.sv``      143    109    76.2 %
+``rtl/control/control_port.sv``     16     12     75.0 %
+``rtl/control/core_registers.sv``   296    215    72.6 %
+``rtl/control/register_master.sv``  93     76     81.7 %
+``rtl/link/link_sequencer.sv``      297    216    72.7 %
+total                               2,409  2,137  88.7 %
 ==================================  =====  =====  =======

@@ -35,9 +35,10 @@ $(FOURSTATE_BUILD)/fourstate.pass: $(RTL_SOURCES) $(FOURSTATE_MODELS) $(FOURSTAT
 NETLIST_BUILD    := $(SIGNOFF_BUILD)/netlist
 NETLIST_SCENARIO := tests/cases/top/smoke.txt
 NETLIST_LIMIT    ?= 21600
-# clocking, delay and gearing cells, which the Yosys library declares without behaviour
-NETLIST_MODELS   := tb/models/clock_buffers.sv tb/models/ddr_x1.sv tb/models/delayf.sv tb/models/ehxplll.sv \
-                    tb/models/iddrx2f.sv tb/models/oddrx2f.sv
+# block RAM, clocking, delay and gearing cells, which the Yosys library declares without behaviour
+NETLIST_MODELS   := tb/models/clock_buffers.sv tb/models/ddr_x1.sv tb/models/delayf.sv tb/models/dp16kd.sv \
+                    tb/models/ehxplll.sv tb/models/iddrx2f.sv tb/models/oddrx2f.sv
+NETLIST_LIBRARY  := common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh
 NETLIST_TB       := $(RTL_PKG) tb/netlist/tristate.sv tb/netlist/driffield_mux.sv tb/ref/dmx_ref_pkg.sv \
                     tb/top/testbench_code_pkg.sv tb/top/bench_pkg.sv tb/top/link_sender.sv tb/top/event_decoder.sv \
                     tb/top/top_tb.sv
@@ -51,13 +52,14 @@ $(NETLIST_BUILD)/netlist.v: $(SYNTH_JSON)
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-# cells_sim.v and common_sim.vh both include the flip-flop and I/O files, so
-# NO_INCLUDES is set and the two files are read once on their own
+# cells_sim.v is left out, because its DP16KD is an empty black box that reads
+# zero. common_sim.vh includes the flip-flop and I/O files, so NO_INCLUDES is
+# set and the two files are read once on their own.
 $(NETLIST_BUILD)/Vtop_tb: $(NETLIST_BUILD)/netlist.v $(NETLIST_MODELS) $(NETLIST_TB)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ps/1ps \
 	  -GLINKS=$(LINKS) -DNETLIST_LINKS=$(LINKS) -DNO_INCLUDES -I$(ECP5_LIBRARY) --top-module top_tb \
 	  -Mdir $(NETLIST_BUILD)/obj -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-	  $(addprefix $(ECP5_LIBRARY)/,cells_sim.v cells_ff.vh cells_io.vh) $(NETLIST_MODELS) $(NETLIST_BUILD)/netlist.v $(NETLIST_TB) \
+	  $(addprefix $(ECP5_LIBRARY)/,$(NETLIST_LIBRARY)) $(NETLIST_MODELS) $(NETLIST_BUILD)/netlist.v $(NETLIST_TB) \
 	  > $(NETLIST_BUILD)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(NETLIST_BUILD)/build.log | head -30; echo "0 passed, 1 failed"; exit 1; }
 	cp $(NETLIST_BUILD)/obj/Vtop_tb $@.new && mv $@.new $@

@@ -312,9 +312,142 @@ module models_tb;
     $finish;
   end
 
+  // block RAMs in the forms of synth_ecp5 (9 and 36 bits) and buffer_memory (18 bits, OUTREG)
+  logic [13:0] byte_write_address = '0, byte_read_address = '0;
+  logic [13:0] word_write_address = '0, word_read_address = '0;
+  logic [13:0] wide_write_address = '0, wide_read_address = '0;
+  logic [35:0] ram_data = '0;
+  logic        byte_write = 1'b0, word_write = 1'b0, wide_write = 1'b0, word_read = 1'b1;
+  wire  [17:0] byte_a, byte_b, word_a, word_b, wide_a, wide_b;
+
+  block_ram_probe #(.WIDTH(9), .WRITEMODE_A("READBEFOREWRITE")) byte_ram (
+    .clock(osc), .address_a(byte_write_address), .address_b(byte_read_address), .data(ram_data),
+    .write(byte_write), .read_enable(1'b1), .out_a(byte_a), .out_b(byte_b)
+  );
+  block_ram_probe #(.WIDTH(18), .REGMODE_B("OUTREG")) word_ram (
+    .clock(osc), .address_a(word_write_address), .address_b(word_read_address), .data(ram_data),
+    .write(word_write), .read_enable(word_read), .out_a(word_a), .out_b(word_b)
+  );
+  block_ram_probe #(.WIDTH(36)) wide_ram (
+    .clock(osc), .address_a(wide_write_address), .address_b(wide_read_address), .data(ram_data),
+    .write(wide_write), .read_enable(1'b1), .out_a(wide_a), .out_b(wide_b)
+  );
+
+  task automatic ram_edge();
+    @(posedge osc);
+    #1;
+  endtask
+
+  initial begin
+    ram_edge();
+
+    // 9 bits: both lanes of a word, and the old byte on port A during a write
+    for (int i = 0; i < 16; i++) begin
+      byte_write_address = {11'(i), 3'b000};
+      ram_data = 36'(i * 37 + 5);
+      byte_write = 1'b1;
+      ram_edge();
+    end
+    byte_write_address = {11'd3, 3'b000};
+    ram_data = 36'h1AA;
+    ram_edge();
+    check(byte_a[8:0] == 9'(3 * 37 + 5), $sformatf("DP16KD 9 bits: read before write gives %h", byte_a[8:0]));
+    byte_write = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      byte_read_address = {11'(i), 3'b000};
+      ram_edge();
+      check(byte_b[8:0] == (i == 3 ? 9'h1AA : 9'(i * 37 + 5)),
+            $sformatf("DP16KD 9 bits: byte %0d reads %h", i, byte_b[8:0]));
+    end
+
+    // 18 bits with OUTREG: two edges from address to data, held while CEB is low
+    for (int i = 0; i < 8; i++) begin
+      word_write_address = {10'(i), 4'b0011};
+      ram_data = 36'(18'h2B000 + i);
+      word_write = 1'b1;
+      ram_edge();
+    end
+    word_write_address = {10'd5, 4'b0010};
+    ram_data = 36'h3FFFF;
+    ram_edge();
+    word_write = 1'b0;
+    word_read_address = {10'd2, 4'b0000};
+    ram_edge();
+    check(word_b != 18'h2B002, "DP16KD 18 bits OUTREG: data after one edge");
+    ram_edge();
+    check(word_b == 18'h2B002, $sformatf("DP16KD 18 bits OUTREG: word 2 reads %h", word_b));
+    word_read = 1'b0;
+    word_read_address = {10'd5, 4'b0000};
+    ram_edge();
+    ram_edge();
+    check(word_b == 18'h2B002, "DP16KD 18 bits: CEB low holds the word");
+    word_read = 1'b1;
+    ram_edge();
+    ram_edge();
+    check(word_b == {9'h1FF, 9'(18'h2B005)}, $sformatf("DP16KD 18 bits: byte enable, word 5 reads %h", word_b));
+
+    // 36 bits: port A writes with four byte enables, port B reads both halves
+    wide_write = 1'b1;
+    wide_write_address = {9'd7, 1'b0, 4'b1111};
+    ram_data = 36'h1_2345_6789;
+    ram_edge();
+    wide_write_address = {9'd7, 1'b0, 4'b0101};
+    ram_data = 36'hF_FFFF_FFFF;
+    ram_edge();
+    wide_write_address = {9'd7, 1'b0, 4'b0000};
+    ram_data = 36'h0;
+    ram_edge();
+    wide_write = 1'b0;
+    wide_read_address = {9'd7, 5'b00000};
+    ram_edge();
+    check({wide_b, wide_a} == 36'h1_27FD_67FF,
+          $sformatf("DP16KD 36 bits: byte enables, word 7 reads %h", {wide_b, wide_a}));
+  end
+
   initial begin
     #5_000_000_000;
     $fatal(1, "model self-check timed out");
   end
+
+endmodule
+
+// one block RAM with its pins gathered into vectors, port A writing and port B reading
+module block_ram_probe #(
+  parameter integer WIDTH = 18,
+  parameter REGMODE_B = "NOREG",
+  parameter WRITEMODE_A = "NORMAL"
+) (
+  input  logic        clock,
+  input  logic [13:0] address_a,
+  input  logic [13:0] address_b,
+  input  logic [35:0] data,
+  input  logic        write,
+  input  logic        read_enable,
+  output logic [17:0] out_a,
+  output logic [17:0] out_b
+);
+
+  DP16KD #(.DATA_WIDTH_A(WIDTH), .DATA_WIDTH_B(WIDTH), .REGMODE_B(REGMODE_B), .WRITEMODE_A(WRITEMODE_A)) ram (
+    .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(address_a[13]), .ADA12(address_a[12]), .ADA11(address_a[11]), .ADA10(address_a[10]), .ADA9(address_a[9]), .ADA8(address_a[8]),
+    .ADA7(address_a[7]), .ADA6(address_a[6]), .ADA5(address_a[5]), .ADA4(address_a[4]), .ADA3(address_a[3]), .ADA2(address_a[2]),
+    .ADA1(address_a[1]), .ADA0(address_a[0]),
+    .DIA17(data[17]), .DIA16(data[16]), .DIA15(data[15]), .DIA14(data[14]), .DIA13(data[13]), .DIA12(data[12]),
+    .DIA11(data[11]), .DIA10(data[10]), .DIA9(data[9]), .DIA8(data[8]), .DIA7(data[7]), .DIA6(data[6]),
+    .DIA5(data[5]), .DIA4(data[4]), .DIA3(data[3]), .DIA2(data[2]), .DIA1(data[1]), .DIA0(data[0]),
+    .DOA17(out_a[17]), .DOA16(out_a[16]), .DOA15(out_a[15]), .DOA14(out_a[14]), .DOA13(out_a[13]), .DOA12(out_a[12]),
+    .DOA11(out_a[11]), .DOA10(out_a[10]), .DOA9(out_a[9]), .DOA8(out_a[8]), .DOA7(out_a[7]), .DOA6(out_a[6]),
+    .DOA5(out_a[5]), .DOA4(out_a[4]), .DOA3(out_a[3]), .DOA2(out_a[2]), .DOA1(out_a[1]), .DOA0(out_a[0]),
+    .CLKB(clock), .CEB(read_enable), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(address_b[13]), .ADB12(address_b[12]), .ADB11(address_b[11]), .ADB10(address_b[10]), .ADB9(address_b[9]), .ADB8(address_b[8]),
+    .ADB7(address_b[7]), .ADB6(address_b[6]), .ADB5(address_b[5]), .ADB4(address_b[4]), .ADB3(address_b[3]), .ADB2(address_b[2]),
+    .ADB1(address_b[1]), .ADB0(address_b[0]),
+    .DIB17(data[35]), .DIB16(data[34]), .DIB15(data[33]), .DIB14(data[32]), .DIB13(data[31]), .DIB12(data[30]),
+    .DIB11(data[29]), .DIB10(data[28]), .DIB9(data[27]), .DIB8(data[26]), .DIB7(data[25]), .DIB6(data[24]),
+    .DIB5(data[23]), .DIB4(data[22]), .DIB3(data[21]), .DIB2(data[20]), .DIB1(data[19]), .DIB0(data[18]),
+    .DOB17(out_b[17]), .DOB16(out_b[16]), .DOB15(out_b[15]), .DOB14(out_b[14]), .DOB13(out_b[13]), .DOB12(out_b[12]),
+    .DOB11(out_b[11]), .DOB10(out_b[10]), .DOB9(out_b[9]), .DOB8(out_b[8]), .DOB7(out_b[7]), .DOB6(out_b[6]),
+    .DOB5(out_b[5]), .DOB4(out_b[4]), .DOB3(out_b[3]), .DOB2(out_b[2]), .DOB1(out_b[1]), .DOB0(out_b[0])
+  );
 
 endmodule

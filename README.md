@@ -79,6 +79,7 @@ the trees of commits 765d440 and 9061263.
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.4 ns maximum (backlog scenario), 232 to 236 ns in the others, against 299.4 ns | same run |
 | concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass, 1 listed miss | `make verify`, same run |
 | 10^6 random accepts at 1 MHz through queued upstream links (design review finding 7) | ten runs of 100,000 with seeds 1 to 10: every event matched the model, no all-empty event, no stale discard, the lost start character on link 11 handled as specified; worst idle-link latency 199.5 ns against the 237.4 ns left to the concentrator | `make verify-long` on the tree of 9061263, about 1,510 s a run, side by side |
+| netlist smoke test | the smoke scenario passes on the synthesized netlist: 55 events matched, none mismatched or missing, pin latency 240.9 ns at most | `make netlist-smoke` on the netlist of 9061263, with the `DP16KD` model (`runs/signoff-netlist.md`) |
 | unit testbenches | package, link, builder, output (with the hand-mapped multiplexer check) and control tests pass | same run |
 | model checking | both models pass at their sizes, each run under five minutes; ten named counterexamples reproduced | `make model`, f61f6da |
 | four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate`, on the working tree that became ef23e1b |
@@ -123,37 +124,31 @@ Each item stays listed until a run shows it fixed.
    (passed). The lowest files are the core-domain registers (72.6%), the
    phase sequencer (72.7%, no calibration window is simulated), the timing
    unit (76.2%) and the register master (81.7%).
-5. **The netlist smoke test fails** on the netlist of 9061263: every register
-   reply of the synthesized design comes back with status 0 and value 0, where
-   the RTL answers status 2 before the core leaves reset and then the written
-   value, and busy never falls. The RTL passes the same testbench. The cause
-   has not been found; until it is, the register block's netlist cannot be
-   trusted to behave as simulated.
-6. **A read of no such register** is answered with status 1 and the value 0,
+5. **A read of no such register** is answered with status 1 and the value 0,
    while the register protocol of `doc/interface.rst` returns a failed
    operation's value as it was sent. Seen by a top-level scenario under
    construction that reads and writes every register; that scenario has not
    landed, so nothing in the repository checks it yet.
-7. **Not built**: the spy buffers and their registers, the flash window and
+6. **Not built**: the spy buffers and their registers, the flash window and
    SPI engine, MDIO, reading the addresses from flash, 10/100 Mb/s Ethernet,
    and the flash layout for dual boot. The concentrator's replay case is a
    listed miss because its spy-FIFO steps wait for the spy buffers.
-8. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
+7. **Ethernet clock out of context** reaches 131.4 MHz against its 167 MHz
    aim (125 MHz needed); in the full design it met on every seed of runs 6
    and 7.
-9. **Resources against the requirements' table**: the crossbar takes 15,876
+8. **Resources against the requirements' table**: the crossbar takes 15,876
    LUT4 at 20 links out of context, split by side (8,600 in the table,
    13,800 recounted in the review); the register file about 4,960 LUT4 (4,635 in the core-domain registers, 325 in the master); the
    alignment FIFOs 60 memory blocks against 40. The full design of 9061263
    synthesizes to 45,505 LUT4, 2,791 CCU2C, 7,967 PFUMX, 461
    distributed-memory cells, 41,054 flip-flops and 129 memory blocks, and
    packs into 67% of the logic cells.
-10. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
+9. **The four-state run is outside CI** (9 minutes), so nothing in CI stops a
     construct that Icarus rejects from returning.
-11. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
+10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
     the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, and the trigger's launch on the
     crossing-clock edge that the falling-edge sampling relies on.
-12. **Not run**: the full-length top-level run (`make sim-long`), any
+11. **Not run**: the full-length top-level run (`make sim-long`), any
     top-level scenario at 22 links, and the long table of planted faults.

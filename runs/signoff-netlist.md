@@ -60,3 +60,17 @@ The scenario fails earlier than before. Every register reply comes back with sta
 
 Busy stayed high and the run was stopped at about 4 ms of simulated time.
 The cause has not been found, so it is not known whether the synthesized register block differs from the RTL or the simulation models of the cells do.
+
+## With a DP16KD model
+
+The cause of both failures above was in the simulation, not the design: the Yosys library's `cells_sim.v` declares `DP16KD` as an empty black box, Verilator left its outputs undriven, and `-Wno-lint` hid the warning, so every block RAM of the netlist read zero (frame and reply memories of the host port, counter memory, link FIFOs, header queues, output buffers).
+`make netlist-smoke` now reads `common_sim.vh`, `ccu2c_sim.vh`, `cells_ff.vh` and `cells_io.vh` instead, with a behavioural model `tb/models/dp16kd.sv` for the port widths of 9, 18 and 36 bits that the design uses; `make sim-models` checks the model, and two broken copies of it (byte enable ignored, lane select ignored) fail those checks.
+
+On the netlist of 9061263 (the one placed and routed as run 7 of `runs/pnr-full-size.md`) the smoke scenario passes:
+
+    RESULT smoke PASS
+    1 passed, 0 failed
+
+All 55 events matched, with none mismatched or missing; the core domain was seen out of reset at 26.7 us, busy fell at 271.3 us, and the pin latency was 240.9 ns at most against 299.4 ns.
+The build took about 26 minutes and the run about 4.
+The older netlist above has not been run again with the model.
