@@ -74,7 +74,9 @@ $(SIM_BUILD)/top/Vtop_tb: $(TOP_RTL) $(TOP_TB)
 	cp $(SIM_BUILD)/top/obj/Vtop_tb $@.new && mv $@.new $@
 
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
-# passes only with its own RESULT line, so a crash or a time-out fails the rest.
+# passes only with its own RESULT line, so a crash or a time-out fails the rest. A
+# failed scenario listed in tests/known_misses.txt is a known miss and does not
+# fail the target.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -83,8 +85,15 @@ define run_scenarios
 	@mkdir -p $(SIM_BUILD)/top
 	-timeout $(2) $(SIM_BUILD)/top/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(SIM_BUILD)/top/$(3).log 2>&1
 	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(SIM_BUILD)/top/$(3).log | head -80 || true
-	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(SIM_BUILD)/top/$(3).log); \
-	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(SIM_BUILD)/top/$(3).log); missed=0; \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	  if grep -q "^$$name:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep "^$$name:" tests/known_misses.txt)"; fi; \
+	done; \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	  if grep -q "^$$name:" tests/known_misses.txt; then echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
+	done; \
+	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; \
+	if [ $$missed -gt 0 ]; then echo "known misses among them: $$missed"; fi; test $$failed -eq $$missed
 endef
 
 # the testbench against its reference board: every scenario must pass, and a

@@ -29,6 +29,8 @@ package bench_pkg;
     real   startup_limit_us;
     real   busy_reaction_ns;
     logic [MAX_LINKS-1:0] silent_links;
+    bit    register_checks;
+    bit    refused_reads;
   } scenario_t;
 
   scenario_t scenario;
@@ -95,6 +97,8 @@ package bench_pkg;
     scenario.startup_limit_us = 12000.0;
     scenario.busy_reaction_ns = 500.0;
     scenario.silent_links = '0;
+    scenario.register_checks = 1'b0;
+    scenario.refused_reads = 1'b0;
   endfunction
 
   // returns the number of lines it could not use
@@ -145,6 +149,8 @@ package bench_pkg;
         "silent_link":
           if (value >= 0.0 && value < MAX_LINKS && value == $floor(value)) scenario.silent_links[int'(value)] = 1'b1;
           else bad++;
+        "register_checks":   scenario.register_checks = value != 0.0;
+        "refused_reads":     scenario.refused_reads = value != 0.0;
         default: bad++;
       endcase
     end

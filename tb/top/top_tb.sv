@@ -61,7 +61,12 @@ module top_tb;
       .line           (link_in[k])
     );
   end
-  assign link_in[MAX_LINKS-1:LINKS] = '0;
+  // reserved pairs, low unless a check drives them high
+  logic reserved_level = 1'b0;
+
+  if (LINKS < MAX_LINKS) begin : reserved
+    assign link_in[MAX_LINKS-1:LINKS] = {(MAX_LINKS - LINKS){reserved_level}};
+  end
 
   for (genvar p = 0; p < PROCESSORS; p++) begin : decoders
     event_decoder #(.INDEX(p), .WORDS(HEADER_WORDS + DATA_WORDS * LINKS)) decoder (.line(processor_out[p]));
@@ -132,18 +137,35 @@ module top_tb;
     end
   end
 
-  // one register operation in a UDP request to the board's fixed address
-  task automatic register_request(logic [7:0] opcode, logic [15:0] address, logic [31:0] value,
-                                  logic [15:0] sequence_number);
+  // register operations with what the reply must hold; status -1 until a reply is seen
+  typedef struct {
+    string       name;
+    logic [7:0]  opcode;
+    logic [15:0] address;
+    logic [31:0] value;
+    int          status;
+    int          expected_status;
+    logic [31:0] expected_value;
+    logic [31:0] compared;
+  } operation_t;
+
+  operation_t operations [$];
+
+  // the operations in hand, as one UDP request to the board's fixed address
+  task automatic register_request(logic [15:0] sequence_number);
     logic [7:0] frame [$];
     logic [7:0] payload [$];
     logic [31:0] sum;
+    logic [15:0] ip_length;
     int ip_start;
-    payload = '{8'h44, 8'h4D, 8'd1, 8'd0, sequence_number[15:8], sequence_number[7:0], 8'd0, 8'd1,
-                opcode, 8'd0, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]};
+    payload = '{8'h44, 8'h4D, 8'd1, 8'd0, sequence_number[15:8], sequence_number[7:0], 8'd0, 8'(operations.size())};
+    foreach (operations[i])
+      payload = {payload, operations[i].opcode, 8'd0, operations[i].address[15:8], operations[i].address[7:0],
+                 operations[i].value[31:24], operations[i].value[23:16], operations[i].value[15:8], operations[i].value[7:0]};
+    ip_length = 16'(20 + 8 + payload.size());
     frame = '{8'h02, 8'h44, 8'h4D, 8'h55, 8'h58, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h08, 8'h00};
     ip_start = frame.size();
-    frame = {frame, 8'h45, 8'h00, 8'd0, 8'(20 + 8 + payload.size()), 8'h00, 8'h01, 8'h40, 8'h00, 8'd64, 8'd17,
+    frame = {frame, 8'h45, 8'h00, ip_length[15:8], ip_length[7:0], 8'h00, 8'h01, 8'h40, 8'h00, 8'd64, 8'd17,
              8'h00, 8'h00, 8'd192, 8'd168, 8'd10, 8'd1, 8'd192, 8'd168, 8'd10, 8'd2};
     sum = 0;
     for (int i = 0; i < 20; i += 2) sum += {frame[ip_start + i], frame[ip_start + i + 1]};
@@ -151,7 +173,8 @@ module top_tb;
     sum = (sum & 32'hFFFF) + (sum >> 16);
     frame[ip_start + 10] = ~sum[15:8];
     frame[ip_start + 11] = ~sum[7:0];
-    frame = {frame, 8'hC3, 8'h50, 8'hC3, 8'hB4, 8'd0, 8'(8 + payload.size()), 8'h00, 8'h00};
+    ip_length -= 16'd20;
+    frame = {frame, 8'hC3, 8'h50, 8'hC3, 8'hB4, ip_length[15:8], ip_length[7:0], 8'h00, 8'h00};
     frame = {frame, payload};
     while (frame.size() < 60) frame.push_back(8'h00);
     send_frame(frame);
@@ -160,32 +183,61 @@ module top_tb;
   localparam logic [7:0] READ  = 8'd1;
   localparam logic [7:0] WRITE = 8'd2;
 
-  // one access at a time, each with a new sequence number
+  // one request at a time
   bit          host_in_use = 1'b0;
   logic [15:0] sequence_next = 16'd1;
+
+  // Sends the operations in hand and takes each status and value from the
+  // reply, which must repeat the header with flags 0x80 and every opcode and
+  // address.
+  task automatic host_exchange(logic [15:0] sequence_number, real limit_us, output bit replied);
+    realtime start;
+    int      count;
+    count = operations.size();
+    foreach (operations[i]) operations[i].status = -1;
+    replies.delete();
+    register_request(sequence_number);
+    start = $realtime;
+    replied = 1'b0;
+    while (!replied && $realtime - start < limit_us * 1.0e6) begin
+      #1_000_000;
+      foreach (replies[r])
+        if (!replied && replies[r].size() >= 50 + 8 * count && replies[r][12] == 8'h08 && replies[r][13] == 8'h00 &&
+            replies[r][23] == 8'd17 && {replies[r][42], replies[r][43]} == 16'h444D &&
+            {replies[r][46], replies[r][47]} == sequence_number) begin
+          replied = 1'b1;
+          if (replies[r][44] != 8'd1 || replies[r][45] != 8'h80 || {replies[r][48], replies[r][49]} != 16'(count))
+            fail($sformatf("reply to request %0d: version %0d, flags %02h, %0d operations, expected 1, 80, %0d",
+                           sequence_number, replies[r][44], replies[r][45], {replies[r][48], replies[r][49]}, count));
+          for (int i = 0; i < count; i++) begin
+            if (replies[r][50 + 8 * i] != operations[i].opcode ||
+                {replies[r][52 + 8 * i], replies[r][53 + 8 * i]} != operations[i].address)
+              fail($sformatf("reply to request %0d: operation %0d does not repeat opcode %0d address %04h",
+                             sequence_number, i, operations[i].opcode, operations[i].address));
+            operations[i].status = replies[r][51 + 8 * i];
+            operations[i].value = {replies[r][54 + 8 * i], replies[r][55 + 8 * i], replies[r][56 + 8 * i],
+                                   replies[r][57 + 8 * i]};
+          end
+        end
+    end
+  endtask
 
   // returns the status byte of the reply, or -1 when none came within 100 us
   task automatic register_access(logic [7:0] opcode, logic [15:0] address, inout logic [31:0] value,
                                  output int status);
-    realtime start;
-    logic [15:0] sequence_number;
+    operation_t operation;
+    bit         replied;
     wait (!host_in_use);
     host_in_use = 1'b1;
-    sequence_number = sequence_next;
+    operation.opcode = opcode;
+    operation.address = address;
+    operation.value = value;
+    operations.delete();
+    operations.push_back(operation);
+    host_exchange(sequence_next, 100.0, replied);
     sequence_next++;
-    replies.delete();
-    register_request(opcode, address, value, sequence_number);
-    start = $realtime;
-    status = -1;
-    while (status < 0 && $realtime - start < 100.0e6) begin
-      #1_000_000;
-      foreach (replies[i])
-        if (replies[i].size() >= 58 && replies[i][12] == 8'h08 && replies[i][13] == 8'h00 && replies[i][23] == 8'd17 &&
-            {replies[i][42], replies[i][43]} == 16'h444D && {replies[i][46], replies[i][47]} == sequence_number) begin
-          status = replies[i][51];
-          value = {replies[i][54], replies[i][55], replies[i][56], replies[i][57]};
-        end
-    end
+    status = operations[0].status;
+    if (replied) value = operations[0].value;
     host_in_use = 1'b0;
   endtask
 
@@ -231,6 +283,7 @@ module top_tb;
   int  accepts = 0;
   real threshold;
   bit  orbit_aligned = 1'b0;
+  bit  single_accept = 1'b0;
 
   always @(posedge crossing_clock) begin
     bit this_accept;
@@ -263,6 +316,8 @@ module top_tb;
 
     this_accept = accepts_on && (busy_since < 0.0 || now - busy_since < scenario.busy_reaction_ns * 1000.0) &&
                   ($urandom_range(999_999) < threshold);
+    this_accept |= single_accept;
+    single_accept = 1'b0;
     if (this_accept) begin
       if (numbered) begin
         model.accept(crossings(now), crossing_number, event_number);
@@ -323,6 +378,7 @@ module top_tb;
   bit register_port = 1'b1;
   bit core_released = 1'b0;
   int power_up_failures = 0;
+  int stable_time = DEFAULT_CLOCK_STABLE_TIME;
 
   function automatic void expect_reply(string what, int status, logic [31:0] value, logic [31:0] expected);
     if (status != 0) fail($sformatf("%s: reply status %0d, expected 0", what, status));
@@ -381,6 +437,7 @@ module top_tb;
       return;
     end
     core_released = 1'b1;
+    stable_time = stable_cycles;
     $display("register port: core domain out of reset at %.1f us, bounds %.1f to %.1f us for %0d monitor cycles",
              $realtime / 1.0e6, earliest_ps / 1.0e6, latest_ps / 1.0e6, stable_cycles);
     if ($realtime < earliest_ps)
@@ -465,6 +522,522 @@ module top_tb;
       if (status != 0 || value[6])
         fail($sformatf("every enabled link aligned: STATUS %08h (reply status %0d), expected bit 6 low", value, status));
     end
+  endtask
+
+  // Register map, protocol and calibration windows, run with the trigger quiet
+  // before the traffic of a scenario with register_checks set. The expected
+  // values are those of the interface manual (Register map, Register protocol,
+  // Requests that meet).
+  operation_t batch [$];
+
+  function automatic void expect_operation(string name, logic [7:0] opcode, logic [15:0] address, logic [31:0] value,
+                                           int status, logic [31:0] expected, logic [31:0] compared);
+    operation_t operation;
+    operation.name = name;
+    operation.opcode = opcode;
+    operation.address = address;
+    operation.value = value;
+    operation.status = -1;
+    operation.expected_status = status;
+    operation.expected_value = expected;
+    operation.compared = compared;
+    batch.push_back(operation);
+  endfunction
+
+  function automatic void expect_read(string name, logic [15:0] address, logic [31:0] expected,
+                                      logic [31:0] compared = '1);
+    expect_operation(name, READ, address, '0, 0, expected, compared);
+  endfunction
+
+  function automatic void expect_write(string name, logic [15:0] address, logic [31:0] value);
+    expect_operation(name, WRITE, address, value, 0, value, '1);
+  endfunction
+
+  // a failed or skipped operation returns its value as it was sent
+  function automatic void expect_refusal(string name, logic [7:0] opcode, logic [15:0] address, logic [31:0] value,
+                                         int status, logic [31:0] compared = '1);
+    expect_operation(name, opcode, address, value, status, value, compared);
+  endfunction
+
+  function automatic logic [15:0] link_address(int k, int offset);
+    return 16'h0100 + 16'(16 * k + offset);
+  endfunction
+
+  function automatic logic [15:0] processor_address(int p, int offset);
+    return 16'h0400 + 16'(16 * p + offset);
+  endfunction
+
+  localparam logic [15:0] FIRST_SETTING = 16'h0004;
+  localparam logic [15:0] LAST_SETTING  = 16'h0011;
+  localparam int          QUIET_TIME    = 80;
+  localparam int          WINDOW_LIMIT  = 802;
+
+  // RW registers with their defaults. No default is given for BUSY_MASK, but
+  // every source must raise busy after power-up, so it reads 0.
+  function automatic string setting_name(logic [15:0] address);
+    case (address)
+      16'h0004: return "LINK_ENABLE";
+      16'h0005: return "BUSY_MASK";
+      16'h0006: return "SKEW_TIMEOUT";
+      16'h0007: return "DELIVERY_TIMEOUT";
+      16'h0008: return "AGE_LIMIT";
+      16'h0009: return "CROSSING_OFFSET";
+      16'h000A: return "QUIET_TIME";
+      16'h000B: return "CALIBRATION_INTERVAL";
+      16'h000C: return "WINDOW_LIMIT";
+      16'h000D: return "FIFO_WATERMARK";
+      16'h000E: return "QUEUE_WATERMARK";
+      16'h000F: return "BUFFER_WATERMARK";
+      16'h0010: return "SLIP_THRESHOLD";
+      default:  return "CLOCK_STABLE_TIME";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_default(logic [15:0] address);
+    case (address)
+      16'h0004: return 32'((64'd1 << LINKS) - 1);
+      16'h0005: return 32'd0;
+      16'h0006: return 32'd160;
+      16'h0007: return 32'd1600;
+      16'h0008: return 32'd3000;
+      16'h0009: return 32'd0;
+      16'h000A: return 32'(QUIET_TIME);
+      16'h000B: return 32'd40_080_000;
+      16'h000C: return 32'(WINDOW_LIMIT);
+      16'h000D: return 32'd96;
+      16'h000E: return 32'd48;
+      16'h000F: return 32'd9;
+      16'h0010: return 32'd4;
+      default:  return 32'(stable_time);
+    endcase
+  endfunction
+
+  function automatic void expect_defaults();
+    for (logic [15:0] a = FIRST_SETTING; a <= LAST_SETTING; a++) expect_read(setting_name(a), a, setting_default(a));
+  endfunction
+
+  function automatic void write_and_restore(logic [15:0] address, logic [31:0] value);
+    expect_write(setting_name(address), address, value);
+    expect_read(setting_name(address), address, value);
+    expect_write(setting_name(address), address, setting_default(address));
+    expect_read(setting_name(address), address, setting_default(address));
+  endfunction
+
+  task automatic send_batch(logic [15:0] sequence_number, real limit_us, output bit replied);
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    operations = batch;
+    host_exchange(sequence_number, limit_us, replied);
+    batch = operations;
+    host_in_use = 1'b0;
+  endtask
+
+  function automatic void check_operations(string what);
+    foreach (batch[i])
+      if (batch[i].status != batch[i].expected_status)
+        fail($sformatf("%s: %s at %04h, reply status %0d, expected %0d", what, batch[i].name, batch[i].address,
+                       batch[i].status, batch[i].expected_status));
+      else if (((batch[i].value ^ batch[i].expected_value) & batch[i].compared) != '0)
+        fail($sformatf("%s: %s at %04h reads %08h, expected %08h in bits %08h", what, batch[i].name,
+                       batch[i].address, batch[i].value, batch[i].expected_value, batch[i].compared));
+  endfunction
+
+  // one request with a new sequence number, which it returns
+  task automatic check_batch(string what, output logic [15:0] sequence_number);
+    bit replied;
+    sequence_number = sequence_next;
+    sequence_next++;
+    send_batch(sequence_number, 100.0, replied);
+    if (!replied) fail($sformatf("%s: no reply within 100 us", what));
+    else check_operations(what);
+  endtask
+
+  task automatic check_requests(string what);
+    logic [15:0] sequence_number;
+    check_batch(what, sequence_number);
+  endtask
+
+  // the refused operation fails with status 1 and the one behind it is not executed
+  task automatic check_refusal(string name, logic [7:0] opcode, logic [15:0] address, logic [31:0] value,
+                               bit compare_value = 1'b1);
+    batch.delete();
+    expect_refusal(name, opcode, address, value, 1, compare_value ? '1 : '0);
+    expect_refusal("SKEW_TIMEOUT after a failure", WRITE, 16'h0006, 32'd171, 3);
+    check_requests("refused operation");
+  endtask
+
+  // Reads of no such register. The value that a refused read returns is
+  // compared only in a scenario with refused_reads set, which is a known miss.
+  task automatic check_refused_reads(bit compare_values);
+    check_refusal("unlisted address", READ, 16'h0013, 32'h0000_1111, compare_values);
+    check_refusal("unlisted address", READ, 16'h0028, 32'h0000_2222, compare_values);
+    check_refusal($sformatf("LINK_STATUS[%0d]", LINKS), READ, link_address(LINKS, 0), 32'h0000_3333, compare_values);
+    check_refusal($sformatf("LINK_FRAGMENTS[%0d]", LINKS + 1), READ, link_address(LINKS + 1, 1), 32'h0000_4444,
+                  compare_values);
+    check_refusal("link register 9", READ, link_address(0, 9), 32'h0000_5555, compare_values);
+    check_refusal("processor register 3", READ, processor_address(0, 3), 32'h0000_6666, compare_values);
+    check_refusal("processor 16", READ, processor_address(PROCESSORS, 0), 32'h0000_7777, compare_values);
+    check_refusal("unlisted address", READ, 16'h0803, 32'h0000_8888, compare_values);
+    check_refusal("FLASH", READ, 16'h1000, 32'h0000_9999, compare_values);
+  endtask
+
+  task automatic wait_for_status(int position, bit level, real limit_us, output bit seen);
+    logic [31:0] value;
+    int          status;
+    realtime     start;
+    start = $realtime;
+    do begin
+      value = '0;
+      register_access(READ, 16'h0002, value, status);
+      seen = status == 0 && value[position] == level;
+    end while (!seen && $realtime - start < limit_us * 1.0e6);
+  endtask
+
+  // busy edges at the pin
+  int      busy_rises = 0;
+  realtime busy_rise_time = 0.0;
+  realtime busy_fall_time = 0.0;
+
+  always @(posedge busy) begin
+    busy_rises++;
+    busy_rise_time = $realtime;
+  end
+
+  always @(negedge busy) busy_fall_time = $realtime;
+
+  function automatic real crossings_us(int count);
+    return real'(count) * CROSSING_PS / 1.0e6;
+  endfunction
+
+  // One requested window, busy up for no longer than the quiet time and the
+  // window limit, plus 1 us for the synchronizers and the crossing steps. A
+  // short window may be over before a second request could see it.
+  task automatic check_window(string what, int window_limit, int completed, int aborted, bit long_window);
+    int          rises;
+    bit          seen;
+    real         high_us;
+    real         limit_us;
+
+    rises = busy_rises;
+    batch.delete();
+    expect_write("CONTROL", 16'h0003, 32'h0000_0004);
+    check_requests($sformatf("%s: request", what));
+
+    if (long_window) begin
+      batch.delete();
+      expect_read("STATUS", 16'h0002, 32'h0000_0030, 32'h0000_0030);
+      expect_read("CONTROL", 16'h0003, 32'd0);
+      check_requests($sformatf("%s: in progress", what));
+      if (busy !== 1'b1) fail($sformatf("%s: busy %b during the window", what, busy));
+    end
+
+    limit_us = crossings_us(QUIET_TIME + window_limit) + 1.0;
+    wait_for_status(5, 1'b0, limit_us + 10.0, seen);
+    if (!seen) fail($sformatf("%s: STATUS bit 5 still set %.1f us after the request", what, limit_us + 10.0));
+    wait_for_busy_low(10.0, $sformatf("%s ended", what));
+    high_us = (busy_fall_time - busy_rise_time) / 1.0e6;
+    $display("%s: busy high for %.2f us, limit %.2f us", what, high_us, limit_us);
+    if (busy_rises != rises + 1) fail($sformatf("%s: busy rose %0d times, expected once", what, busy_rises - rises));
+    else if (high_us > limit_us) fail($sformatf("%s: busy high for %.2f us, more than %.2f us", what, high_us, limit_us));
+
+    batch.delete();
+    expect_read("CALIBRATIONS", 16'h0025, 32'(completed));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted));
+    check_requests($sformatf("%s: counts", what));
+  endtask
+
+  int calibrations_expected = 0;
+  int aborted_expected = 0;
+  int processor_events_at_clear [PROCESSORS];
+  int accepts_at_clear = 0;
+
+  task automatic check_registers();
+    logic [15:0] sequence_number;
+    logic [31:0] value;
+    int          status;
+    int          index;
+    int          links [2];
+    int          processors [2];
+    logic [31:0] latency_max;
+    logic [31:0] spy_select;
+    bit          seen;
+    int          rises;
+
+    links = '{0, LINKS - 1};
+    processors = '{0, PROCESSORS - 1};
+    $display("register checks at %.1f us", $realtime / 1.0e6);
+
+    // values and defaults; STATUS bit 7 may be left set by earlier faults
+    batch.delete();
+    expect_read("ID", 16'h0000, 32'h444D_5558);
+    expect_read("BUILD", 16'h0001, {8'(LINKS), 8'(PROCESSORS), 16'd0});
+    expect_read("STATUS", 16'h0002, 32'h0000_000F, 32'hFFFF_FF7F);
+    expect_read("CONTROL", 16'h0003, 32'd0);
+    expect_defaults();
+    expect_read("RESERVED", 16'h0012, 32'd0);
+    expect_read("CLOCK_LOSSES", 16'h0024, 32'(reset_start.size()));
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    index = batch.size();
+    foreach (links[i]) expect_read($sformatf("LINK_STATUS[%0d]", links[i]), link_address(links[i], 0), 32'h1, 32'hFF00_00FF);
+    foreach (processors[i]) expect_read($sformatf("PROCESSOR_ECC[%0d]", processors[i]), processor_address(processors[i], 2), 32'd0);
+    expect_read("LATENCY_MAX", 16'h0027, 32'd0, 32'd0);
+    expect_read("SPY_LEVEL", 16'h0801, 32'd0, 32'd0);
+    expect_read("SPY_EVENT", 16'h0800, 32'd0, 32'd0);
+    expect_read("SPY_SELECT", 16'h0802, 32'd0, 32'hFFFF_FFF0);
+    check_requests("register map");
+
+    // an aligned receiver sits inside the guards (specification, Link receiver)
+    foreach (links[i])
+      if (batch[index + i].value[15:8] < 8'd16 || batch[index + i].value[15:8] > 8'd111)
+        fail($sformatf("LINK_STATUS[%0d] %08h: tap outside the guards 16 to 111", links[i], batch[index + i].value));
+    latency_max = batch[batch.size() - 4].value;
+    spy_select = batch[batch.size() - 1].value;
+
+    // no such register, no such opcode, read-only registers
+    check_refused_reads(1'b0);
+    check_refusal("FLASH", WRITE, 16'h1FFF, 32'h0000_AAAA);
+    check_refusal("opcode 3", 8'd3, 16'h0006, 32'd170);
+    check_refusal("opcode 0", 8'd0, 16'h0006, 32'd169);
+    check_refusal("ID", WRITE, 16'h0000, 32'h1234_5678);
+    check_refusal("BUILD", WRITE, 16'h0001, 32'h1234_5678);
+    check_refusal("STATUS", WRITE, 16'h0002, 32'hFFFF_FFFF);
+    check_refusal("RESERVED", WRITE, 16'h0012, 32'hFFFF_FFFF);
+    check_refusal("LATENCY_MAX", WRITE, 16'h0027, 32'd0);
+    check_refusal("LINK_STATUS[0]", WRITE, link_address(0, 0), 32'd0);
+    check_refusal("SPY_LEVEL", WRITE, 16'h0801, 32'd0);
+
+    batch.delete();
+    expect_read("ID", 16'h0000, 32'h444D_5558);
+    expect_read("BUILD", 16'h0001, {8'(LINKS), 8'(PROCESSORS), 16'd0});
+    expect_read("SKEW_TIMEOUT", 16'h0006, 32'd160);
+    expect_read("LATENCY_MAX", 16'h0027, latency_max);
+    expect_read("STATUS", 16'h0002, 32'h0000_000F, 32'hFFFF_FF7F);
+    check_requests("after the refused operations");
+
+    // reserved pairs, one bit each
+    if (LINKS < MAX_LINKS) begin
+      reserved_level = 1'b1;
+      #2_000_000;
+      value = '0;
+      register_access(READ, 16'h0012, value, status);
+      if (status != 0 || $countones(value) != MAX_LINKS - LINKS)
+        fail($sformatf("RESERVED %08h (reply status %0d) with the %0d reserved pairs high", value, status, MAX_LINKS - LINKS));
+      reserved_level = 1'b0;
+      #2_000_000;
+      value = '1;
+      register_access(READ, 16'h0012, value, status);
+      if (status != 0 || value != '0) fail($sformatf("RESERVED %08h (reply status %0d) with the reserved pairs low", value, status));
+    end
+
+    // A crossing-counter reset while CROSSING_OFFSET is changed would renumber
+    // the board's crossings, so the change is made early in an orbit.
+    while (crossing_number > ORBIT - 800) @(posedge crossing_clock);
+    batch.delete();
+    expect_write("CROSSING_OFFSET", 16'h0009, 32'd3563);
+    expect_read("CROSSING_OFFSET", 16'h0009, 32'd3563);
+    expect_write("CROSSING_OFFSET", 16'h0009, 32'd0);
+    expect_read("CROSSING_OFFSET", 16'h0009, 32'd0);
+    check_requests("CROSSING_OFFSET written and read back");
+
+    // the other RW registers written, read back and restored in one request
+    batch.delete();
+    write_and_restore(16'h0004, setting_default(16'h0004) & ~32'h80);
+    write_and_restore(16'h0005, 32'h55);
+    write_and_restore(16'h0006, 32'd200);
+    write_and_restore(16'h0007, 32'd1700);
+    write_and_restore(16'h000A, 32'd100);
+    write_and_restore(16'h000B, 32'd80_160_000);
+    write_and_restore(16'h000C, 32'd1000);
+    write_and_restore(16'h000D, 32'd100);
+    write_and_restore(16'h000E, 32'd40);
+    write_and_restore(16'h000F, 32'd10);
+    write_and_restore(16'h0010, 32'd6);
+    write_and_restore(16'h0011, 32'(stable_time - 50));
+    expect_write("AGE_LIMIT", 16'h0008, 32'd3100);
+    expect_read("AGE_LIMIT", 16'h0008, 32'd3100);
+    expect_operation("AGE_LIMIT", WRITE, 16'h0008, 32'd3600, 0, 32'd0, 32'd0);
+    expect_read("AGE_LIMIT", 16'h0008, 32'd3500);
+    expect_operation("AGE_LIMIT", WRITE, 16'h0008, 32'd65_636, 0, 32'd0, 32'd0);
+    expect_read("AGE_LIMIT", 16'h0008, 32'd3500);
+    expect_write("AGE_LIMIT", 16'h0008, 32'd3000);
+    expect_read("AGE_LIMIT", 16'h0008, 32'd3000);
+    expect_write("SPY_SELECT", 16'h0802, (spy_select + 32'd5) & 32'hF);
+    expect_read("SPY_SELECT", 16'h0802, (spy_select + 32'd5) & 32'hF);
+    expect_write("SPY_SELECT", 16'h0802, spy_select);
+    expect_read("SPY_SELECT", 16'h0802, spy_select);
+    check_requests("RW registers written and read back");
+
+    // calibration windows: one completed, one ended by WINDOW_LIMIT, then one
+    // aborted by an accept with busy masked, then one opened by the interval
+    calibrations_expected++;
+    check_window("calibration window", WINDOW_LIMIT, calibrations_expected, aborted_expected, 1'b1);
+
+    batch.delete();
+    expect_write("WINDOW_LIMIT", 16'h000C, 32'd20);
+    expect_read("WINDOW_LIMIT", 16'h000C, 32'd20);
+    check_requests("WINDOW_LIMIT for a short window");
+    calibrations_expected++;
+    check_window("window ended by WINDOW_LIMIT", 20, calibrations_expected, aborted_expected, 1'b0);
+    batch.delete();
+    expect_write("WINDOW_LIMIT", 16'h000C, 32'(WINDOW_LIMIT));
+    expect_read("WINDOW_LIMIT", 16'h000C, 32'(WINDOW_LIMIT));
+    expect_write("BUSY_MASK", 16'h0005, 32'h40);
+    expect_read("BUSY_MASK", 16'h0005, 32'h40);
+    expect_read("ACCEPTS", 16'h0020, 32'd0, 32'd0);
+    check_requests("busy masked for the window");
+    value = batch[batch.size() - 1].value;
+
+    // The window opens at the latest QUIET_TIME crossings after the request, and
+    // takes 8.5 to 12.3 us (specification, Tracking), so an accept 1 us after
+    // that falls inside it. Busy is masked, so the trigger may send it.
+    rises = busy_rises;
+    batch.delete();
+    expect_write("CONTROL", 16'h0003, 32'h0000_0004);
+    check_requests("aborted window: request");
+    #(crossings_us(QUIET_TIME) * 1.0e6 + 1.0e6);
+    single_accept = 1'b1;
+    wait_for_status(5, 1'b0, crossings_us(QUIET_TIME + WINDOW_LIMIT) + 10.0, seen);
+    if (!seen) fail("aborted window: STATUS bit 5 still set");
+    if (busy_rises != rises) fail($sformatf("aborted window: busy rose %0d times with the window masked", busy_rises - rises));
+    aborted_expected++;
+    batch.delete();
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    expect_read("ACCEPTS", 16'h0020, value + 32'd1);
+    expect_write("BUSY_MASK", 16'h0005, 32'd0);
+    expect_read("BUSY_MASK", 16'h0005, 32'd0);
+    expect_write("CALIBRATION_INTERVAL", 16'h000B, 32'd400);
+    expect_read("CALIBRATION_INTERVAL", 16'h000B, 32'd400);
+    check_requests("aborted window: counts");
+
+    // the interval counts from the end of the last window
+    wait_for_status(5, 1'b1, crossings_us(400) + 5.0, seen);
+    if (!seen) fail("CALIBRATION_INTERVAL 400: no window within 400 crossings of the last");
+    batch.delete();
+    expect_write("CALIBRATION_INTERVAL", 16'h000B, 32'd40_080_000);
+    expect_read("CALIBRATION_INTERVAL", 16'h000B, 32'd40_080_000);
+    check_requests("CALIBRATION_INTERVAL restored");
+    wait_for_status(5, 1'b0, crossings_us(QUIET_TIME + WINDOW_LIMIT) + 10.0, seen);
+    if (!seen) fail("window of the interval: STATUS bit 5 still set");
+    calibrations_expected++;
+
+    // A retry with the last sequence number gets the stored reply and executes
+    // nothing, so its read still shows the value before its write. An older
+    // number is dropped without a reply.
+    batch.delete();
+    expect_read("QUIET_TIME", 16'h000A, 32'd80);
+    expect_write("QUIET_TIME", 16'h000A, 32'd90);
+    check_batch("request before its retry", sequence_number);
+    send_batch(sequence_number, 100.0, seen);
+    if (!seen) fail("retry: no stored reply");
+    else check_operations("retry");
+    batch.delete();
+    expect_write("QUIET_TIME", 16'h000A, 32'd70);
+    send_batch(sequence_number - 16'd1, 20.0, seen);
+    if (seen) fail("older sequence number: a reply came");
+    batch.delete();
+    expect_read("QUIET_TIME", 16'h000A, 32'd90);
+    expect_write("QUIET_TIME", 16'h000A, 32'd80);
+    expect_read("QUIET_TIME", 16'h000A, 32'd80);
+    check_requests("after the retry");
+
+    // Counters and fill maxima are cleared by a write. The accept of the
+    // aborted window, event 0 of the scenario, was the only one since the
+    // event-counter reset, so the counters it advanced cannot read 0 before.
+    batch.delete();
+    for (logic [15:0] a = 16'h0020; a <= 16'h0023; a++) begin
+      expect_read("counter", a, 32'd0, 32'd0);
+      expect_write("counter", a, 32'h5A5A_5A5A);
+      expect_read("counter after its clear", a, 32'd0);
+    end
+    foreach (processors[i])
+      for (int r = 0; r <= 2; r++) begin
+        expect_read($sformatf("processor %0d register %0d", processors[i], r), processor_address(processors[i], r),
+                    32'd0, 32'd0);
+        expect_write($sformatf("processor %0d register %0d", processors[i], r), processor_address(processors[i], r), 32'd1);
+        expect_read($sformatf("processor %0d register %0d after its clear", processors[i], r),
+                    processor_address(processors[i], r), 32'd0);
+      end
+    check_requests("counters cleared");
+    if (batch[0].value == '0 || batch[3].value == '0 || batch[12].value == '0)
+      fail($sformatf("before the clear: ACCEPTS %0d, EVENTS %0d, PROCESSOR_EVENTS[0] %0d after an event",
+                     batch[0].value, batch[3].value, batch[12].value));
+
+    batch.delete();
+    foreach (links[i])
+      for (int r = 1; r <= 8; r++) begin
+        expect_read($sformatf("link %0d register %0d", links[i], r), link_address(links[i], r), 32'd0, 32'd0);
+        expect_write($sformatf("link %0d register %0d", links[i], r), link_address(links[i], r), 32'hFFFF_FFFF);
+        expect_read($sformatf("link %0d register %0d after its clear", links[i], r), link_address(links[i], r), 32'd0);
+      end
+    check_requests("link counters cleared");
+    foreach (links[i])
+      if (batch[24 * i].value == '0) fail($sformatf("before the clear: LINK_FRAGMENTS[%0d] 0 after an event", links[i]));
+    for (int p = 0; p < PROCESSORS; p++) processor_events_at_clear[p] = received_count(p);
+    accepts_at_clear = accepts;
+
+    // defaults again for the traffic and later scenarios, every receiver aligned
+    batch.delete();
+    expect_defaults();
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    expect_read("CONTROL", 16'h0003, 32'd0);
+    index = batch.size();
+    for (int k = 0; k < LINKS; k++) expect_read($sformatf("LINK_STATUS[%0d]", k), link_address(k, 0), 32'h1, 32'hFF00_00FF);
+    check_requests("defaults restored");
+    for (int k = 0; k < LINKS; k++)
+      if (batch[index + k].value[15:8] < 8'd16 || batch[index + k].value[15:8] > 8'd111)
+        fail($sformatf("LINK_STATUS[%0d] %08h after the windows: tap outside the guards", k, batch[index + k].value));
+    wait_for_busy_low(100.0, "the register checks");
+  endtask
+
+  // Counters after the traffic. The scenario has no faults and its queue delay
+  // is well below the skew timeout, so no link is empty, late or in error.
+  task automatic check_counters();
+    int links [2];
+    int processors [2];
+    int index;
+    int counted;
+
+    counted = accepts - accepts_at_clear;
+    links = '{0, LINKS - 1};
+    processors = '{0, PROCESSORS - 1};
+    batch.delete();
+    expect_read("ACCEPTS", 16'h0020, 32'(counted));
+    expect_read("EVENTS", 16'h0021, 32'(counted));
+    expect_read("SKEW_TIMEOUTS", 16'h0022, 32'd0);
+    expect_read("DELIVERY_TIMEOUTS", 16'h0023, 32'd0);
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    expect_read("LATENCY_MAX", 16'h0027, 32'd0, 32'd0);
+    foreach (links[i]) begin
+      expect_read($sformatf("LINK_FRAGMENTS[%0d]", links[i]), link_address(links[i], 1), 32'(counted));
+      for (int r = 2; r <= 7; r++)
+        expect_read($sformatf("link %0d register %0d", links[i], r), link_address(links[i], r), 32'd0);
+    end
+    foreach (processors[i]) begin
+      expect_read($sformatf("PROCESSOR_EVENTS[%0d]", processors[i]), processor_address(processors[i], 0),
+                  32'(received_count(processors[i]) - processor_events_at_clear[processors[i]]));
+      expect_read($sformatf("PROCESSOR_ECC[%0d]", processors[i]), processor_address(processors[i], 2), 32'd0);
+    end
+    index = batch.size();
+    foreach (links[i]) expect_read($sformatf("LINK_FILL[%0d]", links[i]), link_address(links[i], 8), 32'd0, 32'hFF00_FFFF);
+    foreach (processors[i])
+      expect_read($sformatf("PROCESSOR_FILL[%0d]", processors[i]), processor_address(processors[i], 1), 32'd0, 32'hFF00_FFFF);
+    check_requests("counters after the traffic");
+
+    if (batch[6].status == 0 && batch[6].value == '0) fail("LATENCY_MAX reads 0 after events were issued");
+
+    // every fragment waits in its FIFO for the slowest link, so the maximum of
+    // each checked FIFO and of each buffer that sent an event is at least 1
+    foreach (links[i])
+      if (batch[index + i].status == 0 && batch[index + i].value[23:16] == 8'd0)
+        fail($sformatf("LINK_FILL[%0d] %08h: no maximum after %0d fragments", links[i], batch[index + i].value, counted));
+    foreach (processors[i])
+      if (batch[index + 2 + i].status == 0 && batch[index + 2 + i].value[23:16] == 8'd0 &&
+          received_count(processors[i]) > processor_events_at_clear[processors[i]])
+        fail($sformatf("PROCESSOR_FILL[%0d] %08h: no maximum after its events", processors[i], batch[index + 2 + i].value));
   endtask
 
   // faults spread over the run
@@ -688,6 +1261,8 @@ module top_tb;
     @(posedge crossing_clock) send_event_reset = 1'b1;
     @(posedge crossing_clock);
     @(posedge crossing_clock);
+    if (scenario.register_checks && register_port) check_registers();
+    if (scenario.refused_reads && register_port) check_refused_reads(1'b1);
     accepts_on = 1'b1;
     schedule_faults(FAULT_CRC, scenario.crc_errors);
     schedule_faults(FAULT_START, scenario.dropped_starts);
@@ -733,6 +1308,7 @@ module top_tb;
     model.finish();
     compare_all(run_end - 1.0e6);
     if (scenario.silent_links != '0) restore_links();
+    if (scenario.register_checks && register_port) check_counters();
 
     $display("scenario %s: %0d accepts, %0d events matched, %0d mismatched, %0d missing, %0d unexpected, %0d optional skipped, %0d cut by a reset",
              scenario.name, accepts, matched, mismatched, missing, unexpected, skipped_optional, discarded);

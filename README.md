@@ -75,11 +75,12 @@ the trees of commits 765d440 and 9061263.
 
 | item | result | run |
 |---|---|---|
-| top-level testbench, full width (20 links, 16 processors), every event compared with the reference model | 6 of 6 scenarios pass, 441 events, none mismatched or missing; the register write of `CLOCK_STABLE_TIME` before the first release and the enabled-link status flag checked | `make sim-top` in `.ci/run` on a clean clone of e856015 |
+| top-level testbench, full width (20 links, 16 processors), every event compared with the reference model | 6 of 6 scenarios pass, 441 events, none mismatched or missing; the register write of `CLOCK_STABLE_TIME` before the first release and the enabled-link status flag checked; since then a `registers` scenario (every register, write and read-back, counter clears, four calibration windows) passes and `refused_reads` is a listed miss | `make sim-top` in `.ci/run` on a clean clone of e856015, and on the tree that adds the two scenarios |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.4 ns maximum (backlog scenario), 232 to 236 ns in the others, against 299.4 ns | same run |
 | concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass, 1 listed miss | `make verify`, same run |
 | 10^6 random accepts at 1 MHz through queued upstream links (design review finding 7) | ten runs of 100,000 with seeds 1 to 10: every event matched the model, no all-empty event, no stale discard, the lost start character on link 11 handled as specified; worst idle-link latency 199.5 ns against the 237.4 ns left to the concentrator | `make verify-long` on the tree of 9061263, about 1,510 s a run, side by side |
 | netlist smoke test | the smoke scenario passes on the synthesized netlist: 55 events matched, none mismatched or missing, pin latency 240.9 ns at most | `make netlist-smoke` on the netlist of 9061263, with the `DP16KD` model (`runs/signoff-netlist.md`) |
+| line coverage of the RTL | 97.3% (2,345 of 2,409 lines) against 90%; lowest files the control port (75.0%) and the register master (88.2%) | `make coverage` on the tree that adds the `registers` and `refused_reads` scenarios |
 | unit testbenches | package, link, builder, output (with the hand-mapped multiplexer check) and control tests pass | same run |
 | model checking | both models pass at their sizes, each run under five minutes; ten named counterexamples reproduced | `make model`, f61f6da |
 | four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate`, on the working tree that became ef23e1b |
@@ -118,17 +119,16 @@ Each item stays listed until a run shows it fixed.
    synchronizer, is the one with the least margin: 7.86 ns in run 6 and
    8.01 ns in one seed of run 7, against the 8.00 ns limit, so run 7 fails
    the check on that seed.
-4. **Line coverage is 88.7%** against 90% (2,137 of 2,409 lines), from
-   `make coverage` on the working tree that became 9061263: the concentrator
-   cases (18 passed and the listed miss) and all six top-level scenarios
-   (passed). The lowest files are the core-domain registers (72.6%), the
-   phase sequencer (72.7%, no calibration window is simulated), the timing
-   unit (76.2%) and the register master (81.7%).
-5. **A read of no such register** is answered with status 1 and the value 0,
+4. **A read of no such register** is answered with status 1 and the value 0,
    while the register protocol of `doc/interface.rst` returns a failed
-   operation's value as it was sent. Seen by a top-level scenario under
-   construction that reads and writes every register; that scenario has not
-   landed, so nothing in the repository checks it yet.
+   operation's value as it was sent. The top-level scenario `refused_reads`
+   fails on it in every case tried and is a listed miss.
+5. **Calibration windows at the top level run to their limit.** In the
+   `registers` scenario a default window kept busy high for 21.6 to 22.0 us,
+   which is `QUIET_TIME` plus `WINDOW_LIMIT`, and one ended at the limit with
+   link 3 never reporting done, while the receiver unit runs finish a window
+   in 8.5 to 12.3 us. The documents allow a window to end at its limit, so no
+   check fails, but the cause has not been looked into.
 6. **Not built**: the spy buffers and their registers, the flash window and
    SPI engine, MDIO, reading the addresses from flash, 10/100 Mb/s Ethernet,
    and the flash layout for dual boot. The concentrator's replay case is a
