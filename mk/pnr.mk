@@ -121,9 +121,10 @@ PNR_DIR     := $(PINS_BUILD)/pnr
 PNR_SEEDS   ?= 1 2 3 4
 PNR_TIMEOUT ?= 3h
 PNR_THREADS ?= 1
+PNR_ROUTER  ?= router1
 PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/report.json)
 PNR_FLOORPLAN := flow/pnr/floorplan.py
-COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN)
+COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN)
 
 pnr:
 	$(MAKE) --no-print-directory $(SYNTH_JSON)
@@ -138,7 +139,7 @@ $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(PINS_BUILD
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
 	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
-	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* --placer static --threads $(PNR_THREADS) \
+	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
 	  --pre-place $(PNR_FLOORPLAN) \
 	  --report $@.tmp --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/design.config \
 	  --log $(@D)/nextpnr.log > /dev/null 2>&1; echo $$? > $(@D)/status; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
