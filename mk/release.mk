@@ -1,0 +1,31 @@
+# every result of a release, rebuilt from the checkout
+RELEASE_DIR := $(BUILD)/release
+
+# the routed design comes first, because the interface budgets and the flash
+# image are taken from it; the simulations run beside it
+RELEASE_ROUTED      := io-budget flash
+RELEASE_SIMULATIONS := sim-long verify-long coverage netlist-smoke fourstate
+RELEASE_STEPS       := synth pinout-check pnr $(RELEASE_ROUTED) $(RELEASE_SIMULATIONS)
+RELEASE_JOBS        ?= 4
+
+.PHONY: release
+release:
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	-$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_STEPS)))
+	@{ echo "| step | result | log |"; echo "|---|---|---|"; \
+	  for step in $(RELEASE_STEPS); do \
+	    status=$$(cat $(RELEASE_DIR)/$$step.status 2>/dev/null || echo "not run"); \
+	    if test "$$status" = 0; then result=passed; else result="FAILED ($$status)"; fi; \
+	    echo "| $$step | $$result | $(RELEASE_DIR)/$$step.log |"; \
+	  done; } > $(RELEASE_DIR)/summary.md
+	cat $(RELEASE_DIR)/summary.md
+	@! grep -q "FAILED" $(RELEASE_DIR)/summary.md
+
+# a step's status is its make exit code, kept so that one failure stops no other step
+$(RELEASE_DIR)/%.status:
+	-$(MAKE) --no-print-directory $* > $(RELEASE_DIR)/$*.log 2>&1; echo $$? > $@
+
+$(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_ROUTED))): $(RELEASE_DIR)/pnr.status
+
+# one synthesis serves the routed design and the netlist smoke test
+$(RELEASE_DIR)/pnr.status $(RELEASE_DIR)/netlist-smoke.status $(RELEASE_DIR)/pinout-check.status: $(RELEASE_DIR)/synth.status
