@@ -39,12 +39,18 @@ columns 0 and 126, on the rows given in the pin and bank plan.
 Memories
 --------
 
-The three ``DP16KD`` of each alignment FIFO and the four of each output buffer
-are fixed on one memory row of their side, at the free sites nearest the edge.
-The units are taken in the order of their pad rows, and each takes the row
-nearest its pad that still has room. The five other memories (two of the
-builder's accept queue, the Ethernet frame and reply memories and the counter
-memory) are placed freely.
+The three ``DP16KD`` of each alignment FIFO, with the input spy memory of the
+same link, and the four of each output buffer are fixed on one memory row of
+their side, at the free sites nearest the edge. The units are taken in the
+order of their pad rows, and each takes the row nearest its pad that still has
+room. The ten other memories (two of the builder's accept queue, the Ethernet
+frame and reply memories, four of the register file and two of the event spy)
+are placed freely.
+
+The input spy memory is written on its link's word clock by the spy writer
+beside the receiver, like the FIFO's write side. Placed freely, it went to the
+middle row of the die and in half the links of the small design below to the
+other side, so every spy record crossed the die on the word clock.
 
 The word-clock side of each FIFO and buffer then stays at the edge with its
 receiver or transmitter, and the core-clock side crosses the die, where the
@@ -185,3 +191,8 @@ their frozen balls. The floorplan must accept it, and each of its ``BROKEN_*``
 variants must be refused with the message listed in
 ``tests/cases/floorplan/broken.csv``. The placement in
 ``tests/cases/floorplan/outside_placed.json`` must fail the report.
+``scripts/memory_sites_check.py`` reads a placement and fails unless the FIFO
+and spy memories of every link share one row of one side. ``make
+floorplan-cases`` (in ``make test``) places the small design without regions,
+runs that check on it and on a copy with one spy memory moved to another row,
+which must fail, and runs the broken variants and the report case.

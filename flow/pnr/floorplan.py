@@ -32,6 +32,7 @@ PADS = {"link_in": RECEIVER, "processor_out": PORT}
 COLUMNS = ((RECEIVER,), (PORT,))
 MEMORIES = [
     (re.compile(r"core\.link\[([0-9]+)\]\.fifo\."), RECEIVER),
+    (re.compile(r"core\.spy\.link\[([0-9]+)\]\.writer\."), RECEIVER),
     (re.compile(r"core\.processor\[([0-9]+)\]\.port\.buffer\."), PORT),
 ]
 WORD_CLOCK = re.compile(r"(\$glbnet\$)?clock_word_(left|right)$")

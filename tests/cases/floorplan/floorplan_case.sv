@@ -93,6 +93,36 @@ module case_port (
   end
 endmodule
 
+module case_spy #(
+  parameter int LINKS = 20
+) (
+  input  logic                  clock_left,
+  input  logic                  clock_right,
+  input  logic                  clock_core,
+  input  logic [LINKS-1:0][7:0] word,
+  output logic [17:0]           record
+);
+  logic [LINKS-1:0][17:0] head;
+
+  for (genvar k = 0; k < LINKS; k++) begin : link
+    localparam bit RIGHT = !((k < 10) || (k == 20));
+    case_fifo writer (
+      .clock_word (RIGHT ? clock_right : clock_left),
+      .clock_core (clock_core),
+      .word       (~word[k]),
+      .head       (head[k])
+    );
+  end
+
+  always_ff @(posedge clock_core) begin
+    logic [17:0] fold;
+    fold = '0;
+    for (int k = 0; k < LINKS; k++)
+      fold ^= head[k];
+    record <= fold;
+  end
+endmodule
+
 module case_core #(
   parameter int LINKS = 20
 ) (
@@ -103,6 +133,7 @@ module case_core #(
   output logic [15:0]             serial
 );
   logic [LINKS-1:0][17:0] head;
+  logic [17:0]            record;
 
   for (genvar k = 0; k < LINKS; k++) begin : link
     localparam bit RIGHT = !((k < 10) || (k == 20));
@@ -118,6 +149,14 @@ module case_core #(
     );
   end
 
+  case_spy #(.LINKS(LINKS)) spy (
+    .clock_left  (clock_left),
+    .clock_right (clock_right),
+    .clock_core  (clock_core),
+    .word        (word),
+    .record      (record)
+  );
+
   for (genvar p = 0; p < 16; p++) begin : processor
     case_port port (
       .clock_core (clock_core),
@@ -126,7 +165,7 @@ module case_core #(
 `else
       .clock_word (p >= 8 ? clock_right : clock_left),
 `endif
-      .data       (head[p] ^ head[(p + 4) % LINKS]),
+      .data       (head[p] ^ head[(p + 4) % LINKS] ^ (p == 0 ? record : 18'd0)),
       .serial     (serial[p])
     );
   end
