@@ -14,14 +14,20 @@ $(PINS_BUILD)/%.command: FORCE
 	@echo '$(COMMAND_$*)' | cmp -s - $@ || echo '$(COMMAND_$*)' > $@
 
 # synthesis of the real top
-COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); synth_ecp5 -top driffield_mux
+# A sync reset shared by fewer than eight flip-flops is unmapped into their D logic,
+# because every tile's eight flip-flops share one LSR net, so a small group keeps a
+# whole tile's flip-flops from other logic; the receivers and ports had a dozen each.
+SYNTH_FLOPS   := -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_SDFF_?P?_ r -cell \$$_DFFE_??_ 01 \
+                 -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x -minsrst 8
+SYNTH_SCRIPT  := synth_ecp5 -top driffield_mux -run :map_ffs; dfflegalize $(SYNTH_FLOPS); synth_ecp5 -top driffield_mux -run map_ffs:
+COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT)
 
 synth: $(SYNTH_JSON)
 
 $(SYNTH_JSON): $(RTL_SOURCES) $(PINS_BUILD)/synth.command
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); synth_ecp5 -top driffield_mux -json $@.tmp"
+	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	mv $@.tmp $@
 
 # packing on the frozen pins
