@@ -291,13 +291,20 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        write into its buffer is sent to its end with the stale entries and a
        good CRC, so the processor can not tell it from a good event.
      - high
-     - None yet. The transmitter must send the complement of the CRC for an
-       event whose write was cut, as it does for a header cleared by the
-       reset.
+     - The write side holds a level (``writing``) from the first entry of
+       an event to the memory write of its last, and a core reset holds it
+       until the reset ends. The transmitter inverts the CRC of the event in
+       progress if it sees the level when the reset arrives and no header is
+       queued behind the event. A reset in the five core cycles after the
+       last write can give either CRC (specification, Output buffer and
+       transmitter).
      - Seen in ``recovery_reset_core`` and ``recovery_trigger_in_reset`` of
-       ``make sim-top``; the first no longer meets the case after the link
-       wander of the testbench was slowed, and the second is a listed miss.
-       Open.
+       ``make sim-top``. ``make output-unit`` resets the core domain while
+       an event already on the wire is still being written, on one processor
+       of each side, and 1.6 us after the last write of another event still
+       on the wire. The cut events must arrive with the inverted CRC and the
+       other with its own. The two cut cases fail on the design without the
+       fix. Passed.
    * - 26
      - An event-counter reset sent while the core domain is held in reset is
        counted in the H1 count once for each core cycle of its pulse.

@@ -993,7 +993,36 @@ data have left, so the event is sent to its end and its CRC is sent inverted
 The same inverted CRC marks an entry loaded before its read has returned,
 which the read timing above excludes and simulation flags as an error, and an
 event whose header queue entry is cleared by a core reset before the whole
-header has been sent.
+header has been sent. It also marks an event whose write a core reset cut
+before the crossbar had written its last entry, because the rest of that event
+is read from stale entries.
+
+The write side tells the transmitter that an event is being written with a
+level (``writing``), which rises with the first entry and falls with the memory
+write of the last. A core reset holds the level and clears it only when the
+reset ends. The transmitter sees the reset within the neighbour reset bound,
+before the level can fall, and takes the level from its synchronizer at that
+time. The level may belong to the next event, which is written while the one
+before it is still being sent. The transmitter therefore disregards it once a
+header is queued behind the event in progress, because the port is not ready
+for an issue until the event before it has been written.
+
+The outcome for an event whose header has been sent depends on the core cycle
+in which the port first samples the reset, counted from the cycle w in which it
+samples the last write (``buffer_write_enable`` with offset 4 ``LINKS`` - 1).
+
+==============================  ===========
+Reset first sampled in cycle    CRC sent
+==============================  ===========
+w or earlier                    inverted
+w + 1 to w + 5                  either
+w + 6 or later                  correct
+==============================  ===========
+
+The level falls one cycle after the last write and takes up to three word
+cycles (two core cycles) through the synchronizer, and the reset can reach the
+transmitter up to one core cycle before the write side samples it. The fifth
+cycle of the band is kept for register timing.
 
 Resets
 ^^^^^^
@@ -1003,10 +1032,13 @@ Reset             Effect on the port
 ================  =======================================================
 core alone        The write side and the header queue are cleared. The
                   transmitter finishes the event in progress from the
-                  buffer, with the inverted CRC if its header was still
-                  being sent, clears its read pointer and release count,
-                  and then signals again that it accepts events. Only then
-                  can ``ready`` rise.
+                  buffer. It sends that event with the inverted CRC if
+                  its header was still being sent, or if the reset came
+                  before the crossbar had written the event's last
+                  entry. Otherwise the event keeps its correct CRC. The
+                  transmitter then clears its read pointer and release
+                  count and signals again that it accepts events. Only
+                  then can ``ready`` rise.
 word alone        The transmitter, the header queue and the read side are
                   cleared and the buffer contents are dropped. The write
                   side clears its pointers, stays write-busy until the
@@ -1028,7 +1060,12 @@ planted double error (inverted CRC), and checks that ``ready`` stays low for
 4(``LINKS`` + 1) - 1 cycles after each issue and while the buffer is full.
 It then resets the core domain while a header is being sent, checks that
 this event arrives with the inverted CRC, and issues to an idle port and to
-the port that was reset as soon as each is ready. At time zero every
+the port that was reset as soon as each is ready. Three more core resets come
+while an event is on the wire: two before its last entry is written, on
+processors 2 and 13, whose events must arrive with the inverted CRC and the
+words of the links written at least four entries before the reset, and one
+1.6 us after the last write, on processor 7, whose event must keep its CRC.
+Each case checks that it lies clear of the band above. At time zero every
 transmitter checks its error-position logic against the table of data bit
 positions for all 128 syndromes.
 
@@ -1058,25 +1095,28 @@ and of the carry chains.
 =====================  ===========  ===========
 Figure                 Per port     16 ports
 =====================  ===========  ===========
-``LUT4``               553
-``PFUMX``              59
+``LUT4``               592
+``PFUMX``              78
 ``CCU2C``              36
 ``TRELLIS_DPR16X4``    27
-``TRELLIS_COMB``       835          13,360
-``TRELLIS_FF``         849
+``TRELLIS_COMB``       874          13,984
+``TRELLIS_FF``         856
 ``DP16KD``             4            64
-core clock             213.2 MHz
-word clock             186.2 MHz
+core clock             197.5 MHz
+word clock             169.9 MHz
 =====================  ===========  ===========
 
 The word clock needs 120.24 MHz and meets its aim of 160 MHz with a margin of
-16%. Its worst path runs from the header byte index through the header byte
-multiplexer. The margin depends on placement, and a run of the same logic
-with two signals renamed gave 176.2 MHz. The ``LUT4`` and ``PFUMX`` cells together come to 612 a port and
-9,792 for 16 ports, 2% above the 9,600 LUTs of the requirements. The packed
-count is higher, mainly because of the 27 ``TRELLIS_DPR16X4`` of the header
-queue (108 logic cells) and the carry chains, so the image estimate must
-carry about 13,400 for the output ports.
+6%. Its worst path runs from the count of entries left through the load
+decision to the enables of the check byte counter. The margin depends on
+placement and mapping. The tree before the level ``writing`` was added gave
+555 ``LUT4``, 57 ``PFUMX``, 835 ``TRELLIS_COMB``, 210.3 MHz on the core clock
+and 190.0 MHz on the word clock, with its worst word path through the header
+byte multiplexer. The ``LUT4`` and ``PFUMX`` cells together come to 670 a port
+and 10,720 for 16 ports, 12% above the 9,600 LUTs of the requirements. The
+packed count is higher, mainly because of the 27 ``TRELLIS_DPR16X4`` of the
+header queue (108 logic cells) and the carry chains, so the image estimate
+must carry about 14,000 for the output ports.
 
 Latency
 -------
@@ -1167,6 +1207,8 @@ header queue                        core, word               dual-clock FIFO, Gr
                                                              both directions
 buffer free pointer                 word, core               Gray pointer, two-stage synchronizer
 transmitter accepting               word, core               level, two-stage synchronizer
+event being written                 core, word               level, two-stage synchronizer, held
+                                                             through a core reset
 calibration request and abort       core, word               levels, two-stage synchronizer
 calibration done, link status       word, core               levels and tap fields, two-stage
                                                              synchronizer

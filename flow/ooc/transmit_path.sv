@@ -8,6 +8,7 @@ module transmit_path
   input  logic                   clock_word,
   input  logic                   reset_core,
   input  logic                   reset_word,
+  input  logic                   writing,
 
   input  logic                   write_enable,
   input  logic [BUFFER_BITS-1:0] write_address,
@@ -15,6 +16,7 @@ module transmit_path
 
   input  event_header_t          header,
   input  logic                   header_empty,
+  input  logic                   header_more,
   output logic                   header_pop,
 
   output logic [4:0]             released_gray,
@@ -49,8 +51,10 @@ module transmit_path
     .clock_word    (clock_word),
     .reset_word    (reset_word),
     .reset_core    (reset_core),
+    .writing       (writing),
     .header        (header),
     .header_empty  (header_empty),
+    .header_more   (header_more),
     .header_pop    (header_pop),
     .read_enable   (read_enable),
     .read_address  (read_address),

@@ -15,7 +15,8 @@ module header_queue #(
   input  logic             read_reset,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
-  output logic             empty
+  output logic             empty,
+  output logic             more
 );
 
   localparam int DEPTH = 1 << DEPTH_BITS;
@@ -80,5 +81,8 @@ module header_queue #(
 
   assign empty = read_side_reset || write_gray_seen == read_gray;
   assign read_data = memory[read_pointer[DEPTH_BITS-1:0]];
+
+  // a second entry behind the oldest
+  assign more = !empty && write_gray_seen != (read_next ^ (read_next >> 1));
 
 endmodule

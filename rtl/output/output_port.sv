@@ -80,9 +80,25 @@ module output_port
     memory_data    <= entry;
   end
 
+  // event being written
+  // The level falls with the memory write of the last entry, and a core reset
+  // holds it until the reset ends. The transmitter sees the reset at once and
+  // must still find the level of a cut write behind its synchronizer.
+  logic writing, reset_core_last;
+
+  always_ff @(posedge clock_core) begin
+    reset_core_last <= reset_core;
+    if (entry_valid && !reset_core && entry_offset == '0)
+      writing <= 1'b1;
+    else if (entry_valid && !reset_core && entry_offset == 7'(EVENT_ENTRIES - 1))
+      writing <= 1'b0;
+    else if (reset_core_last && !reset_core)
+      writing <= 1'b0;
+  end
+
   // header queue
   event_header_t pushed, queued;
-  logic          queue_full, queue_empty, queue_pop;
+  logic          queue_full, queue_empty, queue_more, queue_pop;
 
   always_comb begin
     pushed = header;
@@ -104,7 +120,8 @@ module output_port
     .read_reset   (reset_local),
     .read_enable  (queue_pop),
     .read_data    (queued),
-    .empty        (queue_empty)
+    .empty        (queue_empty),
+    .more         (queue_more)
   );
 
   // buffer
@@ -132,8 +149,10 @@ module output_port
     .clock_word    (clock_word),
     .reset_word    (reset_local),
     .reset_core    (reset_core),
+    .writing       (writing),
     .header        (queued),
     .header_empty  (queue_empty),
+    .header_more   (queue_more),
     .header_pop    (queue_pop),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -178,6 +197,10 @@ module output_port
     if (!reset_core && issue) begin
       issue_ready: assert (ready)
         else $error("output_port: event %0d issued while the port was not ready", header.event_number);
+    end
+    if (!reset_core && entry_valid && entry_offset == '0) begin
+      writing_single: assert (!writing)
+        else $error("output_port: first entry of an event while the last one is still being written");
     end
   end
 `endif

@@ -8,9 +8,11 @@ module transmitter
   input  logic                    clock_word,
   input  logic                    reset_word,
   input  logic                    reset_core,
+  input  logic                    writing,
 
   input  event_header_t           header,
   input  logic                    header_empty,
+  input  logic                    header_more,
   output logic                    header_pop,
 
   output logic                    read_enable,
@@ -134,6 +136,12 @@ module transmitter
     .clock(clock_word), .reset_in(reset_core), .reset_out(core_reset_seen)
   );
 
+  logic writing_seen;
+
+  synchronizer #(.WIDTH(1)) writing_sync (
+    .clock(clock_word), .reset(reset_word), .in(writing), .out(writing_seen)
+  );
+
   // symbol phase
   // Two 10-bit symbols fill five 4-bit words, so a symbol is taken at the end
   // of phases 4 and 1 and the gearbox reads it over the next three phases.
@@ -170,7 +178,7 @@ module transmitter
   logic [1:0]  check_left;
   logic [31:0] crc;
   logic        crc_step, crc_shift;
-  logic        poison;
+  logic        poison, followed;
   logic        flip_valid;
   logic [2:0]  flip_byte;
   logic [7:0]  flip_mask;
@@ -233,6 +241,7 @@ module transmitter
       idle         <= 1'b1;
       header_index <= '0;
       poison       <= 1'b0;
+      followed     <= 1'b0;
     end else if (take) begin
       if (phase == 3'd4) symbol_first  <= next_symbol[9:0];
       else               symbol_second <= next_symbol[9:0];
@@ -295,10 +304,18 @@ module transmitter
     // The header has left before any entry is checked, so an uncorrectable
     // entry, or one loaded before its read returned, marks the event with the
     // inverted CRC. So does a core reset that empties the header queue while
-    // the header is still being sent.
+    // the header is still being sent, or one that comes while the event is
+    // still being written. A header queued behind the event means that its
+    // write is complete, because the port takes no issue before that. Until
+    // the event's own header is popped, that header is the second entry.
     if (!reset_word) begin
-      if (idle) poison <= 1'b0;
+      if (idle) begin
+        poison   <= 1'b0;
+        followed <= 1'b0;
+      end
+      if ((mode == HEADER || header_pop) ? header_more : (mode != IDLE && !header_empty)) followed <= 1'b1;
       if (mode == HEADER && header_empty) poison <= 1'b1;
+      if (mode == DATA && core_reset_seen && writing_seen && !followed) poison <= 1'b1;
       if (load && (stage_uncorrectable || !stage_valid)) poison <= 1'b1;
     end
   end

@@ -1,6 +1,10 @@
 `timescale 1ps/1ps
 
-module output_tb;
+module output_tb #(
+  // A core reset up to CRC_BAND core cycles after an event's last write may
+  // leave that event with either crc, so the reset cases keep well clear of it.
+  parameter int CRC_BAND = 5
+);
 
   import dmx_pkg::*;
   import line_code_pkg::*;
@@ -11,6 +15,9 @@ module output_tb;
   localparam time EDGE_HALF = 2079ps;
   // rows 1 core + 3 word, 2.5 word and 3 word of the latency table
   localparam time LATENCY_LIMIT = 83200ps;
+  localparam time CORE_PERIOD = 6 * EDGE_HALF;
+  // issue to the write of the last entry, with one crossbar output stage
+  localparam int LAST_WRITE = ENTRIES * LINKS + 8;
 
   // clocks: edge 240.48 MHz, word and core divided from it
   logic clock_edge = 1'b0, clock_word = 1'b0, clock_core = 1'b0;
@@ -110,6 +117,7 @@ module output_tb;
     time           issued_at;
     bit            poisoned;
     bit            damaged;
+    int            intact_words;
     logic [31:0]   flips [int];
   } expected_t;
 
@@ -157,6 +165,7 @@ module output_tb;
   typedef enum {HUNT, IDLE, FRAME} receive_t;
 
   receive_t receive_state [PROCESSORS];
+  int       received_bytes [PROCESSORS];
 
   task automatic receive(int p);
     logic [19:0] bits;
@@ -239,6 +248,7 @@ module output_tb;
               latency_events++;
             end
             frame.delete();
+            received_bytes[p] = 0;
             state = FRAME;
           end else begin
             $error("processor %0d: data symbol %h outside an event", p, decoded[7:0]);
@@ -252,6 +262,7 @@ module output_tb;
             commas = 0;
           end else begin
             frame.push_back(decoded[7:0]);
+            received_bytes[p] = frame.size();
             if (frame.size() == FRAME_BYTES + 4) begin
               check_frame(p, frame);
               state = IDLE;
@@ -294,7 +305,7 @@ module output_tb;
     for (int i = 0; i < FRAME_BYTES; i++) crc = crc32_byte(crc, frame[i]);
     crc = ~crc;
     sent = {frame[FRAME_BYTES + 3], frame[FRAME_BYTES + 2], frame[FRAME_BYTES + 1], frame[FRAME_BYTES]};
-    for (int i = 0; i < FRAME_BYTES / 4 && !entry.damaged; i++) begin
+    for (int i = 0; i < FRAME_BYTES / 4 && i < entry.intact_words; i++) begin
       logic [31:0] got, want;
       got = {frame[4*i], frame[4*i+1], frame[4*i+2], frame[4*i+3]};
       want = expected_word(entry, i);
@@ -306,8 +317,8 @@ module output_tb;
       end
     end
     if ((entry.poisoned || entry.damaged) ? (sent !== ~crc) : (sent !== crc)) begin
-      $error("processor %0d event %0d: crc %h, computed %h, poisoned %0d", p,
-             entry.record.header.event_number, sent, crc, entry.poisoned);
+      $error("processor %0d event %0d: crc %h, computed %h, poisoned %0d, damaged %0d", p,
+             entry.record.header.event_number, sent, crc, entry.poisoned, entry.damaged);
       wrong++;
     end
     errors += wrong;
@@ -348,6 +359,20 @@ module output_tb;
     end
   end
 
+  // last entry written to each port
+  int written_offset [PROCESSORS];
+  int last_write_cycle [PROCESSORS];
+
+  always @(posedge clock_core) begin
+    for (int p = 0; p < PROCESSORS; p++) begin
+      if (issue && int'(issued.processor) == p) written_offset[p] = -1;
+      if (write_enable[p]) begin
+        written_offset[p] = int'(write_offset[p]);
+        if (written_offset[p] == EVENT_ENTRIES - 1) last_write_cycle[p] = cycle;
+      end
+    end
+  end
+
   // builder model
   int unsigned next_event = 0;
   int          last_issue = -100;
@@ -381,6 +406,7 @@ module output_tb;
       entry.issued_at = $time;
       entry.poisoned = 1'b0;
       entry.damaged = 1'b0;
+      entry.intact_words = FRAME_BYTES / 4;
       expected[p].push_back(entry);
     end
     if (expected[p].size() == 1 && all_idle_check) link_idle[p] = 1'b1;
@@ -434,6 +460,63 @@ module output_tb;
     repeat (100) @(posedge clock_core);
   endtask
 
+  // core reset after the header has left, then one more event
+  // An event cut by a reset before its last write must still arrive whole,
+  // with its inverted crc and with the links written before the reset intact.
+  task automatic reset_during_event(string name, int p, int reset_at, bit cut);
+    int errors_before, uncorrectable_before, issue_cycle, written, since_write;
+
+    errors_before = errors;
+    uncorrectable_before = uncorrectable_count;
+    issue_event(p, 1'b1);
+    issue_cycle = last_issue;
+    while (cycle < issue_cycle + reset_at) @(posedge clock_core);
+    written = written_offset[p];
+    since_write = cycle - last_write_cycle[p];
+    $display("%s: core reset %0d cycles after the issue, last entry written %0d, %0d bytes received",
+             name, cycle - issue_cycle, written, received_bytes[p]);
+
+    // the case must sit where it was meant to
+    if (expected[p].size() != 1 || receive_state[p] != FRAME || received_bytes[p] < 4 * HEADER_WORDS) begin
+      $error("%s: the header had not arrived whole at the core reset (%0d bytes)", name, received_bytes[p]);
+      errors++;
+    end
+    if (cut && written > EVENT_ENTRIES - 1 - CRC_BAND) begin
+      $error("%s: entry %0d already written at the core reset", name, written);
+      errors++;
+    end
+    if (!cut && (written != EVENT_ENTRIES - 1 || since_write * CORE_PERIOD < 1us || since_write < 4 * CRC_BAND)) begin
+      $error("%s: last write %0d cycles before the core reset", name, since_write);
+      errors++;
+    end
+    if (!cut && received_bytes[p] >= FRAME_BYTES - 4 * DATA_WORDS) begin
+      $error("%s: the last link was already being sent at the core reset", name);
+      errors++;
+    end
+
+    // entries still in the port's write registers may be lost
+    if (cut && expected[p].size() != 0) begin
+      expected[p][0].damaged = 1'b1;
+      expected[p][0].intact_words = HEADER_WORDS + DATA_WORDS * ((written - 3 > 0 ? written - 3 : 0) / ENTRIES);
+    end
+
+    reset_core <= 1'b1;
+    repeat (8) @(posedge clock_core);
+    reset_core <= 1'b0;
+
+    issue_event(p, 1'b0);
+    drain();
+
+    // an uncorrectable entry would also invert the crc
+    if (uncorrectable_count != uncorrectable_before) begin
+      $error("%s: %0d uncorrectable entries", name, uncorrectable_count - uncorrectable_before);
+      errors++;
+    end
+
+    if (errors == errors_before) $display("%s: PASS", name);
+    else                         $display("%s: FAIL: %0d errors", name, errors - errors_before);
+  endtask
+
   initial begin
     issued = '0;
     repeat (20) @(posedge clock_core);
@@ -480,6 +563,7 @@ module output_tb;
     // crossbar stops writing the event, so only its inverted crc is checked.
     issue_event(9, 1'b0);
     expected[9][0].damaged = 1'b1;
+    expected[9][0].intact_words = 0;
     repeat (12) @(posedge clock_core);
     reset_core <= 1'b1;
     repeat (8) @(posedge clock_core);
@@ -493,6 +577,14 @@ module output_tb;
     issue_event(10, 1'b1);
     issue_event(9, 1'b0);
     drain();
+
+    // core resets during the writes, on each side of the die, and well after them
+    reset_during_event("core reset during the writes, processor 2", 2, LAST_WRITE - 32, 1'b1);
+    reset_during_event("core reset after the last write, processor 7", 7,
+                       LAST_WRITE + 4 * CRC_BAND + int'(1.2us / CORE_PERIOD), 1'b0);
+    // No second event can wait behind a cut one, because the port stays
+    // write-busy until the last write.
+    reset_during_event("core reset during the writes, processor 13", 13, LAST_WRITE - 20, 1'b1);
 
     if (latency_max > LATENCY_LIMIT) begin
       $error("latency %0t above the %0t of the latency table", latency_max, LATENCY_LIMIT);

@@ -148,10 +148,9 @@ Each item stays listed until a run shows it fixed.
 3. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-4. **Faults found by the recovery scenarios** (design review, findings 25 to
-   27): an event already on the wire when a core reset cuts its crossbar write
-   is sent with stale entries and a good CRC; an event-counter reset sent
-   while the core domain is in reset is counted once per core cycle
+4. **Faults found by the recovery scenarios** (design review, findings 26 and
+   27): an event-counter reset sent while the core domain is in reset is
+   counted once per core cycle
    (`recovery_trigger_in_reset`, a listed miss); the RGMII receive reset alone
    lets the Ethernet side read stale words, and the specification has no row
    for it (`recovery_reset_receive`, a listed miss). The forced monitor reset
