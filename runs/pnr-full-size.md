@@ -427,7 +427,33 @@ This run therefore has no routed figure, no hold or crossing result and no bitst
     run 9 seed 1     Info:     146000 |    29061     116938 |  265   735 |    242696|       7.31    1405.52|
 
 The units added since run 8 take about 5,800 LUTs, 25 memory blocks and 5,000 registers, and the spy's 20 word-clock writers and memories sit beside the receivers at the die edges, where runs 4 to 8 already had their worst paths.
-A spy memory fixed beside its link's FIFO memories by the floorplan, a smaller spy (the requirements' table gives 4,000 LUTs for spy and counters together), and router2 on this netlist have not been tried.
+A spy memory fixed beside its link's FIFO memories by the floorplan, a smaller spy (the requirements' table gives 4,000 LUTs for spy and counters together), and router2 on this netlist had not been tried; run 10 tried router2.
+
+## Run 10
+
+Router2 on the unchanged netlist of run 9, as the first of three attempts at the release criterion with every unit in.
+Tree: commit 8769814 (the RTL of b4bf376), `make pnr PNR_ROUTER=router2`, four seeds, memory placement only; the synthesized netlist of run 9 was reused, since no RTL file had changed.
+Router1 had left 212,663 to 254,122 arcs after 21 to 24 minutes in run 9, so its run time was the limit, and router2 negotiates congestion over the whole design at once.
+
+The placement was the same as in run 9, seed for seed: the static placer's strict legalisation of 68,989 cells raised the wirelength from about 510,000 to 990,507 to 1,051,020, against 443,000 to 589,000 in run 7, and its refinement ended at 762,723 to 792,194.
+
+    seed 1   Info: HPWL after legalise: 1032213.000000 (delta: 514119.031250)
+    run 7    Info: HPWL after legalise: 588764.000000 (delta: 145349.750000)
+
+Router2 did not converge.
+Overused wires fell from about 110,000 in the first iteration to 43,700 to 49,700 in the fifth and then rose again, to 55,380 to 60,734 in the ninth and tenth, about 48 minutes into routing, when the run was stopped.
+
+| seed | overused wires, iteration 1 | iteration 5 | last iteration |
+|---|---|---|---|
+| 1 | 110,508 | 49,002 | 59,230 (9) |
+| 2 | 110,851 | 49,660 | 60,734 (9) |
+| 3 | 109,473 | 44,415 | 57,490 (10) |
+| 4 | 108,003 | 43,744 | 55,380 (10) |
+
+The router is therefore not what limits this netlist: the placement it is given is about half again as long in wire as run 7's.
+The legaliser places the cells that the analytic placer left overlapping (it stops at 10% overlap) one at a time, by random search around their positions.
+Each logic tile's eight flip-flops share one clock and one LSR net, which the analytic placer's density model does not see, and the netlist of b4bf376 has 993 LSR nets, 523 of them sync resets of one to eight flip-flops, so a flip-flop of a small group must find a tile whose flip-flop sites are empty or hold its own group.
+The analytic placer (`--placer heap`) stopped on this netlist with `Unable to find legal placement for cell 'core.switch.arrived_TRELLIS_FF_Q_284'`, once with the default and once with `--placer-heap-cell-placement-timeout 8`, both with `--no-route`.
 
 ## Open
 
