@@ -309,17 +309,24 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - An event-counter reset sent while the core domain is held in reset is
        counted in the H1 count once for each core cycle of its pulse.
      - medium
-     - None yet. The count must take the pulse once per crossing, or not at
-       all while the timing unit is in reset.
-     - ``recovery_trigger_in_reset`` in ``make sim-top``, a listed miss.
-       Open.
+     - The register that retimes ``event_reset`` is reset with the core
+       domain, so an event-counter reset that arrives while the core domain
+       is in reset is neither counted nor acted on (specification, Resets).
+     - ``recovery_trigger_in_reset`` in ``make sim-top``. Before the fix the
+       port assertion saw the count step from 5 to 7 in reset and every
+       later event carried a count two above the model's. After it the 35
+       events after the return carry count 5, as the model expects. Passed.
    * - 27
      - The specification gives no outcome for a reset of the RGMII receive
        domain alone. Held alone, it lets the Ethernet side read 5 to 13 stale
        words from the receive crossing memory while the write side is in
        reset.
      - low
-     - None yet. The design asserts that reset only together with the
-       Ethernet reset; either the read side must see it, or the
-       specification must state that it never occurs alone.
-     - ``recovery_reset_receive`` in ``make sim-top``, a listed miss. Open.
+     - The receive reset is synchronized back to the Ethernet clock, and the
+       read side holds its pointers at zero while it is asserted, as every
+       dual-clock FIFO does. The specification's Resets table has a row for
+       the RGMII receive domain.
+     - ``recovery_reset_receive`` in ``make sim-top``. The port assertion on
+       the receive words reported 12 stale words before the fix and none
+       after it, and the retry straddling the release is answered from the
+       client table. Passed.

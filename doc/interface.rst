@@ -130,7 +130,9 @@ Trigger signals
 The trigger raises ``accept`` for one crossing per accepted crossing and may
 accept consecutive crossings. ``crossing_reset`` and ``event_reset`` act on
 the crossing in which they are high. An accept in the same crossing as an
-event-counter reset gets event number 0.
+event-counter reset gets event number 0. An event-counter reset sent while the
+core domain is in reset is ignored, so it is not counted in H1, and the event
+counter is seeded again from the links as after any core reset.
 
 ``busy`` is raised when any of these is true, each source maskable in
 ``BUSY_MASK``:

@@ -84,6 +84,11 @@ core        monitor reset, crossing clock not good and the   receivers keep acqu
                                                              progress from the buffer and then send idle
 Ethernet    monitor reset, Ethernet PLL unlocked             a register access in flight is abandoned;
                                                              client table valid bits cleared
+RGMII       Ethernet reset, and two receive cycles after it  the Ethernet side of the 16-word receive
+receive                                                      memory holds its pointers at zero and
+                                                             reads no word. A frame cut by the reset
+                                                             gets no end marker and is dropped when
+                                                             the next frame starts
 ==========  ===============================================  ==========================================
 
 When the crossing clock returns, the domains are released in order: the word
@@ -104,12 +109,17 @@ busy stays high while the core domain is in reset whatever the mask.
 
 The event-counter-reset count and the resynchronization count of H1 are kept
 in core-clock registers that only the monitor reset clears, so they survive a
-reset of the core domain.
+reset of the core domain. An event-counter reset that arrives while the core
+domain is in reset is ignored. It is not counted in H1 and seeds nothing,
+because the register that retimes the pin is held low by the core reset. The
+pin is acted on from its first sample after the release, so an event-counter
+reset in the first core cycle after the release is counted once.
 
 A dual-clock FIFO is reset as a whole when either side is reset: each side
 holds its own pointers at zero while its own reset or the synchronized reset
 of the other side is asserted, and accepts no write or read until both have
-been released.
+been released. The 16-word receive memory of the Ethernet port follows the same
+rule.
 
 Link receiver
 -------------
@@ -1226,8 +1236,8 @@ stable time                         Ethernet, monitor        held value and requ
                                                              synchronizer each way
 domain resets                       monitor, all             asynchronous assert, synchronized
                                                              release
-neighbour resets                    core, word, Ethernet     asynchronous assert within 19.20 ns,
-                                                             which clears the far side before the
+neighbour resets                    core, word, Ethernet,    asynchronous assert within 19.20 ns,
+                                    RGMII receive            which clears the far side before the
                                                              near side samples it again, and release
                                                              synchronized in the other domain
 register reply                      core, Ethernet           fields taken while the acknowledge is
@@ -1738,16 +1748,15 @@ Ethernet        A request cut by the reset and one sent inside it get no reply. 
                 ``CONTROL`` reads 0, and busy does not rise. The level of ``CONTROL``
                 bit 2 is set before the reset, and no calibration window may follow.
 RGMII receive   As for Ethernet, except that the retry is answered from the client
-                table, which this reset leaves alone. The Resets table has no row for
-                this domain, so the testbench expects what the rule for every port
-                gives: no frame taken in reset, the next one taken.
+                table, which this reset leaves alone. No frame is taken in reset and
+                the next one is taken, as the domain's row of the Resets table gives.
 monitor         Busy is high. The first request reads ``CLOCK_STABLE_TIME`` at its
                 default and writes 250, and the core domain is released within the
-                power-up bounds, counted from the start of the reset. The settings and
-                ``LATENCY_MAX`` are at their defaults. The counters are not compared,
-                because configuration clears their memory and this reset is forced
-                without one. Both H1 counts start again from zero, and the first event
-                carries one resynchronization.
+                power-up bounds, counted from the start of the reset. The settings,
+                read back from their copy, and ``LATENCY_MAX`` are at their defaults.
+                The counters are not compared, because configuration clears their
+                memory and this reset is forced without one. Both H1 counts start
+                again from zero, and the first event carries one resynchronization.
 ==============  ===========================================================================
 
 ``recovery_loss_clock`` stops the board's crossing clock for 30 us while the
@@ -1824,10 +1833,11 @@ its write side is in reset and one that it never wrote, and a request held
 through a reset and answered. It fails unless each planted case is reported
 and the clean ones are not.
 
-The scenarios gave the results below in ``make sim-top`` on the tree that
-merges them with the spy buffers, the monitoring counters, the flash engine,
-the register stages of the receivers and the slower link wander (Verilator
-5.046, 20 links). On the tree that added them alone, the resets ran in one
+The scenarios gave the results below in ``make sim-top-resets`` and ``make
+sim-top-losses`` on the tree that fixes findings 26 and 27 and the register
+file's copy of the settings, which also holds the spy buffers, the monitoring
+counters, the flash engine, the register stages of the receivers and the
+slower link wander (Verilator 5.046, 20 links). On the tree that added them alone, the resets ran in one
 simulation of 504 s and the losses with the trigger case in another of 476 s,
 both at about 4.5 us a second, beside the other scenarios (429 s); each
 simulation spends about 60 s on its power-up, and the build took 6 minutes.
@@ -1838,30 +1848,31 @@ Scenario                           Result  Matched  Other events                
 =================================  ======  =======  ===================================  =========
 ``recovery_reset_core``            pass    119                                           547
 ``recovery_reset_ethernet``        pass    47                                            146
-``recovery_reset_power_up``        miss    53       16 cut                               433
-``recovery_reset_receive``         miss    48                                            162
+``recovery_reset_power_up``        pass    53       16 cut                               433
+``recovery_reset_receive``         pass    48                                            162
 ``recovery_reset_word_left``       pass    70       5 cut                                421
 ``recovery_reset_word_right``      pass    74       8 cut                                421
 ``recovery_loss_clock``            pass    45       11 cut                               726
 ``recovery_loss_link_burst``       pass    62                                            403
 ``recovery_loss_link_hold``        pass    63                                            410
 ``recovery_loss_link_slip``        pass    59                                            407
-``recovery_trigger_in_reset``      miss    35       35 mismatched, 1 cut                 185
+``recovery_trigger_in_reset``      pass    70       1 cut                                185
 =================================  ======  =======  ===================================  =========
 
-The three misses are listed in ``tests/known_misses.txt`` with their causes,
-as far as the logs show them. An event-counter reset sent while the core
-domain is held in reset is counted in H1, once for each core cycle of the
-pulse. With the RGMII receive reset held alone, the Ethernet side reads the
-stale words of the crossing memory while the write side is in reset. The
-forced monitor reset, which the board never asserts without a
-reconfiguration, leaves the register file's distributed-memory copy of the
-settings as it was, so a read after it returns the old value. On the tree that
-added the scenarios, a core reset also released a calibration window that
-nobody requested and an event already on the wire when a core reset cut the
+Before those fixes the same runs had three misses. An event-counter reset
+sent while the core domain was held in reset was counted in H1 once for each
+core cycle of the pulse, so the 35 events after the return carried a count
+two above the model's (design review, finding 26). With the RGMII receive
+reset held alone, the Ethernet side read 12 stale words of the crossing
+memory while the write side was in reset (finding 27). The forced monitor
+reset, which the board never asserts without a reconfiguration, left the
+register file's distributed-memory copy of the settings as it was, so
+``QUIET_TIME`` read 90 while 80 was in use. On the tree that added the
+scenarios, a core reset also released a calibration window that nobody
+requested and an event already on the wire when a core reset cut the
 crossbar's write of its entries was sent with stale entries and a good CRC.
-The first is fixed (design review, finding 24); the second is open (finding
-25) and did not occur in the run above.
+The first is fixed (finding 24). The second is open (finding 25) and did not
+occur in the runs above, before or after the fixes.
 
 The completed window and the window of the interval must each end within the
 bound of Window duration for 10 receivers a side. Busy shows it, because it
@@ -2292,7 +2303,12 @@ start a frame. Every byte after them is written, with an end marker when
 ``RX_DV`` falls, into a 16-word memory whose Gray pointers cross to the
 Ethernet clock. The reader takes a word in every cycle in which one is
 present. Both clocks are 125 MHz within 100 ppm, so over a 1522-byte frame the
-writer gains at most 0.3 words, and it does not test for room.
+writer gains at most 0.3 words, and it does not test for room. The write side
+is reset by the Ethernet reset through a ``reset_synchronizer`` on the receive
+clock, and that reset returns to the Ethernet clock through a second one
+(``rx_hold``), which holds the read pointer and the write pointer's
+synchronizer at zero. A reset of either side therefore empties the memory, and
+no word written before it is read.
 
 The frame memory (one ``DP16KD``, 2048 x 8) holds two slots of 1024 bytes. A
 frame is written into the free slot as it arrives while its header fields are
@@ -2390,7 +2406,10 @@ and word domains in reset and must stay set through that reset, and because a
 reload must work while the crossing clock is absent. Bit 2 toggles a level
 that the register file turns into one ``calibration_request`` pulse. Bit 3
 drives ``programn_n`` low 65,536 Ethernet cycles after the write and leaves it
-released otherwise.
+released otherwise. A write of 0 before then cancels the reload. Once the pin
+has fallen it stays low until the device reloads, whatever is written to the
+bit and through an Ethernet reset, because only the power-up reset clears the
+count.
 
 ``CLOCK_STABLE_TIME`` sits beside ``CONTROL`` because the core domain is held
 in reset until the stable time has passed, so the host must be able to set it
@@ -2512,7 +2531,11 @@ the other settings are stored as written, within their field width, and
 ``AGE_LIMIT`` is limited to 3500. Each value is also written into a 16-word
 copy in distributed memory, which starts with the defaults from configuration
 and from which the settings are read back, so that no multiplexer over the
-setting registers is needed.
+setting registers is needed. The memory has no reset, so the defaults are
+written into the copy again, one word a cycle, in the 16 core cycles after
+``reset_power_core`` is released. The core domain is held in reset for at
+least 256 monitor cycles longer, so no host write meets them, and a read after
+the power-up reset returns the setting in use.
 
 Counters are kept in a memory of three ``DP16KD``, one 88-bit word for each
 counter:
@@ -2669,6 +2692,9 @@ core alone                The register file drops its access and waits for
                           completes. Settings, counters, their copies, the
                           snapshot number and the fill maxima keep their values.
                           The master answers status 2 until it sees the reset end.
+RGMII receive alone       A frame on the wire is cut and the receive memory is
+                          emptied on both sides. The frame slots, the client table
+                          and every register keep their values.
 ========================  ==========================================================
 
 Clock crossings
@@ -2681,6 +2707,8 @@ received bytes            RGMII receive,          16-word memory, 4-bit Gray poi
                           Ethernet                synchronizer
 Ethernet reset            Ethernet, RGMII         asynchronous assert, synchronized release
                           receive
+receive reset             RGMII receive,          asynchronous assert, synchronized release
+                          Ethernet
 register request          Ethernet, core          level and bundled fields, two-stage
                                                   synchronizer
 register reply            core, Ethernet          level and bundled fields, two-stage

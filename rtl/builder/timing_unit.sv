@@ -69,8 +69,15 @@ module timing_unit
   always_ff @(posedge clock) begin
     accept_sample           <= accept_fall;
     crossing_reset_sample   <= crossing_reset_fall;
-    event_reset_sample      <= event_reset_fall;
     crossing_reset_previous <= crossing_reset_sample;
+  end
+
+  // The event-counter reset is held low in reset, so a pulse sent then is
+  // neither counted nor acted on. The phase stays at 0 in reset, and the H1
+  // count would otherwise step in every cycle of the pulse.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) event_reset_sample <= 1'b0;
+    else       event_reset_sample <= event_reset_fall;
   end
 
   // crossing phase

@@ -259,14 +259,18 @@ module control_port
   );
 
   // reload, late enough for the reply to the write to leave
+  // Once the count has run out the pin stays low until the device reloads, so
+  // neither a write of 0 to CONTROL bit 3 nor an Ethernet reset releases it.
   logic [$clog2(RELOAD_DELAY):0] reload_count;
 
-  always_ff @(posedge clock_ethernet or posedge reset_ethernet) begin
-    if (reset_ethernet)
+  always_ff @(posedge clock_ethernet or posedge reset_power_ethernet) begin
+    if (reset_power_ethernet)
       reload_count <= '0;
+    else if (reload_count[$clog2(RELOAD_DELAY)])
+      reload_count <= reload_count;
     else if (!reload)
       reload_count <= '0;
-    else if (!reload_count[$clog2(RELOAD_DELAY)])
+    else
       reload_count <= reload_count + 1'b1;
   end
 

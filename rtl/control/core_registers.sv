@@ -539,22 +539,31 @@ module core_registers
 
   assign is_setting = address >= ADDRESS_LINK_ENABLE && address <= 16'h0010;
 
-  initial begin
-    config_t defaults;
+  function automatic logic [31:0] setting_default(logic [3:0] index);
+    config_t     defaults;
+    logic [31:0] value;
     defaults = default_config(LINKS);
-    for (int i = 0; i < 16; i++) setting_copy[i] = '0;
-    setting_copy[4'h4] = 32'(defaults.link_enable);
-    setting_copy[4'h6] = 32'(defaults.skew_timeout);
-    setting_copy[4'h7] = 32'(defaults.delivery_timeout);
-    setting_copy[4'h8] = 32'(defaults.age_limit);
-    setting_copy[4'h9] = 32'(defaults.crossing_offset);
-    setting_copy[4'hA] = 32'(defaults.quiet_time);
-    setting_copy[4'hB] = defaults.calibration_interval;
-    setting_copy[4'hC] = 32'(defaults.window_limit);
-    setting_copy[4'hD] = 32'(defaults.fifo_watermark);
-    setting_copy[4'hE] = 32'(defaults.queue_watermark);
-    setting_copy[4'hF] = 32'(defaults.buffer_watermark);
-    setting_copy[4'h0] = 32'(defaults.slip_threshold);
+    value    = '0;
+    case (index)
+      4'h4: value = 32'(defaults.link_enable);
+      4'h6: value = 32'(defaults.skew_timeout);
+      4'h7: value = 32'(defaults.delivery_timeout);
+      4'h8: value = 32'(defaults.age_limit);
+      4'h9: value = 32'(defaults.crossing_offset);
+      4'hA: value = 32'(defaults.quiet_time);
+      4'hB: value = defaults.calibration_interval;
+      4'hC: value = 32'(defaults.window_limit);
+      4'hD: value = 32'(defaults.fifo_watermark);
+      4'hE: value = 32'(defaults.queue_watermark);
+      4'hF: value = 32'(defaults.buffer_watermark);
+      4'h0: value = 32'(defaults.slip_threshold);
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  initial begin
+    for (int i = 0; i < 16; i++) setting_copy[i] = setting_default(4'(i));
   end
 
   // the value kept, within its field, AGE_LIMIT at most 3500
@@ -816,8 +825,27 @@ module core_registers
     end
   end
 
+  // The copy has no reset, so the defaults are written back one word a cycle
+  // after the power-up reset. The core domain is still held in reset then, and
+  // no host write can meet them.
+  logic [4:0] restore_index;
+
+  always_ff @(posedge clock or posedge reset_power) begin
+    if (reset_power)            restore_index <= '0;
+    else if (!restore_index[4]) restore_index <= restore_index + 1'b1;
+  end
+
+  logic        restoring, copy_write;
+  logic [3:0]  copy_index;
+  logic [31:0] copy_value;
+
+  assign restoring  = !restore_index[4];
+  assign copy_write = restoring || (setting_write && is_setting);
+  assign copy_index = restoring ? restore_index[3:0] : address[3:0];
+  assign copy_value = restoring ? setting_default(restore_index[3:0]) : setting_value;
+
   always_ff @(posedge clock) begin
-    if (setting_write && is_setting) setting_copy[address[3:0]] <= setting_value;
+    if (copy_write) setting_copy[copy_index] <= copy_value;
   end
 
 endmodule

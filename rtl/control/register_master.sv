@@ -176,7 +176,7 @@ module register_master
   // local registers
   logic        local_register, flash_window, phy_window, buffer_window;
   logic [31:0] local_value;
-  logic        local_readable, local_writable;
+  logic        local_readable, local_writable, local_write;
   logic        window_busy, command_invalid, command_protected, command_refused;
   logic [2:0]  new_command;
   logic [9:0]  page_end;
@@ -256,7 +256,8 @@ module register_master
     command_refused   = address == ADDRESS_FLASH_COMMAND && (command_invalid || command_protected);
   end
 
-  assign buffer_write = state == IDLE && start && write && buffer_window && !window_busy;
+  assign local_write  = state == IDLE && start && write && local_writable;
+  assign buffer_write = local_write && buffer_window;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -286,7 +287,7 @@ module register_master
         unlock_armed <= write && address == ADDRESS_FLASH_UNLOCK && write_data == FLASH_UNLOCK_KEY
                         && !window_busy;
 
-      if (state == IDLE && start && write && local_writable) begin
+      if (local_write) begin
         case (address)
           ADDRESS_FLASH_ADDRESS: flash_address <= write_data[23:0];
           ADDRESS_FLASH_LENGTH:  flash_length  <= write_data[8:0];
@@ -345,7 +346,7 @@ module register_master
             read_data <= write || !local_readable ? write_data : local_value;
             status    <= (write ? local_writable && !command_refused : local_readable)
                          ? STATUS_DONE : STATUS_NO_REGISTER;
-            if (write && address == ADDRESS_CONTROL) begin
+            if (local_write && address == ADDRESS_CONTROL) begin
               control_reset_core <= write_data[CONTROL_RESET_CORE];
               control_reset_word <= write_data[CONTROL_RESET_WORD];
               reload             <= write_data[CONTROL_RELOAD];
@@ -405,7 +406,7 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       clock_stable_time <= 24'(CLOCK_STABLE_TIME);
-    else if (state == IDLE && start && write && address == ADDRESS_STABLE_TIME)
+    else if (local_write && address == ADDRESS_STABLE_TIME)
       clock_stable_time <= write_data[23:0];
   end
 
@@ -414,8 +415,7 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       calibration_toggle <= 1'b0;
-    else if (state == IDLE && start && local_register && write && address == ADDRESS_CONTROL
-             && write_data[CONTROL_CALIBRATE])
+    else if (local_write && address == ADDRESS_CONTROL && write_data[CONTROL_CALIBRATE])
       calibration_toggle <= !calibration_toggle;
   end
 

@@ -116,15 +116,23 @@ module rgmii_receive (
     else if (push) write_gray <= gray_next(write_gray);
   end
 
+  // read side held while either side is in reset, as reset_rx follows the
+  // ethernet reset
+  logic read_reset;
+
+  reset_synchronizer rx_hold (
+    .clock(clock), .reset_in(reset_rx), .reset_out(read_reset)
+  );
+
   synchronizer #(.WIDTH(4)) write_sync (
-    .clock(clock), .reset(reset), .in(write_gray), .out(write_gray_seen)
+    .clock(clock), .reset(read_reset), .in(write_gray), .out(write_gray_seen)
   );
 
   assign fifo_empty = write_gray_seen == read_gray;
   assign fifo_word  = crossing_memory[read_gray];
 
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset)            read_gray <= '0;
+  always_ff @(posedge clock or posedge read_reset) begin
+    if (read_reset)       read_gray <= '0;
     else if (!fifo_empty) read_gray <= gray_next(read_gray);
   end
 

@@ -443,6 +443,16 @@
     check(fall - replied < 524_288.0 && fall - replied > 450_000.0,
           $sformatf("reload: programn fell %.0f ns after the reply", fall - replied));
     $display("reload: programn fell %.1f us after the reply to the write", (fall - replied) / 1000.0);
+
+    // held low once fallen
+    request('{write_of(ADDRESS_CONTROL, 32'h0)}, reply, "reload: bit 3 written with 0 after the fall");
+    #10us;
+    check(programn_n === 1'b0, "reload: programn released by a write of 0 after it fell");
+    @(posedge clock_ethernet); #1 reset_ethernet = 1;
+    #300;
+    reset_ethernet = 0;
+    #10us;
+    check(programn_n === 1'b0, "reload: programn released by an Ethernet reset after it fell");
   endtask
 
   // a record for the configuration sector, with its crc least significant byte first

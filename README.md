@@ -78,9 +78,11 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 ## Status
 
 Figures below come from the runs named with them. The RTL of every figure
-marked b4bf376 is that of the current tree; the commits after it change
-testbenches and documents only. Commit 14a4baf is the first with the trigger
-inputs taken on the falling core edge, which every top-level figure needs.
+marked b4bf376 is that of the current tree except for the reset and reload
+fixes of item 4 under Open, which came later and have only the runs named
+there. The other commits after it change testbenches and documents only.
+Commit 14a4baf is the first with the trigger inputs taken on the falling core
+edge, which every top-level figure needs.
 
 ### Resources
 
@@ -148,16 +150,7 @@ Each item stays listed until a run shows it fixed.
 3. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-4. **Faults found by the recovery scenarios** (design review, findings 26 and
-   27): an event-counter reset sent while the core domain is in reset is
-   counted once per core cycle
-   (`recovery_trigger_in_reset`, a listed miss); the RGMII receive reset alone
-   lets the Ethernet side read stale words, and the specification has no row
-   for it (`recovery_reset_receive`, a listed miss). The forced monitor reset
-   leaves the register file's memory copy of the settings as it was
-   (`recovery_reset_power_up`, a listed miss); the board asserts that reset
-   only at configuration.
-5. **A calibration window with a jump can reach its limit** in the count of
+4. **A calibration window with a jump can reach its limit** in the count of
    `doc/specification.rst` (Window duration): 20.13 us at 20 links and
    21.32 us at 22 with a jump and edges three taps from their first probes,
    against the 20.01 us of `WINDOW_LIMIT`, since the register stages added a
@@ -166,19 +159,19 @@ Each item stays listed until a run shows it fixed.
    limit before came from the testbench's link wander of up to 48 ps per
    microsecond, now 0.002 to 0.02, so short top-level runs no longer move a
    link's phase by more than about 40 ps.
-6. **Not built**: 10/100 Mb/s Ethernet. The concentrator's replay case is a
+5. **Not built**: 10/100 Mb/s Ethernet. The concentrator's replay case is a
    listed miss: the concentrator testbench has no Ethernet port, and its plan
    has not been moved to the top level.
-7. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
+6. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
    assumed PLL phase and duty-cycle figures, and the trigger inputs' sampling
    registers lie in the fabric 14 to 40 rows from their pads, not in the I/O
    cells as the specification says (`runs/io-budget.md`).
-8. **Resources above the requirements' table**, as the table above gives. The
+7. **Resources above the requirements' table**, as the table above gives. The
    design packs into 74% of the logic cells (62,379 of 83,640, run 9).
-9. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
+8. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
    mapping; Yosys reads back the mapping that ABC wrote before that step, so
    synthesis completes without that area recovery.
-10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
+9. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
     the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, the trigger's launch on the
@@ -186,18 +179,18 @@ Each item stays listed until a run shows it fixed.
     jitter, phase and duty-cycle figures, and the delays of `USRMCLK`, the
     flash pads and the flash's output (`doc/interface.rst`, Interface timing
     budgets).
-11. **Not run on the current RTL**: line coverage (97.3% on 4d89424, before
+10. **Not run on the current RTL**: line coverage (97.3% on 4d89424, before
     the spy, counters, flash and MDIO), the netlist smoke test, the
     10^6-accept run, the full-length top-level run (`make sim-long`), any
     top-level scenario at 22 links, the long table of planted faults, and
     top-level scenarios of the flash window, the configuration sector and
     MDIO (only the control unit testbench covers them). A release needs the
     first five from a clean checkout.
-12. **CI time** is above its twenty-minute aim: 25 minutes 13 seconds for
+11. **CI time** is above its twenty-minute aim: 25 minutes 13 seconds for
     `.ci/run` on a clean clone of 1d985ab with an empty home, while a
     four-seed place and route shared the machine. The three top-level
     simulations (short scenarios, resets, losses) are the longest targets.
-13. **Pin latency margin**: the backlog scenario's worst pin latency rose from
+12. **Pin latency margin**: the backlog scenario's worst pin latency rose from
     270.4 ns (4d89424) to 287.1 ns against 299.4 ns on 1d985ab, while the
     other scenarios stayed at 229.7 to 246.4 ns; which change added the
     16.7 ns has not been found.
