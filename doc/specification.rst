@@ -1607,9 +1607,11 @@ Target                    Content
 ``sim-loopback``          link senders against the decoders, without the design
 ``sim-bench``             the top-level testbench against its reference board, once clean and
                           once with a planted data error that must be reported
-``sim-top``               every scenario in ``tests/cases/top`` except ``long_*``, in three
+``sim-top``               every scenario in ``tests/cases/top`` except ``long_*``, in
                           simulations side by side: the ``recovery_reset_*`` scenarios, the
                           ``recovery_loss_*`` scenarios followed by ``recovery_trigger_*``,
+                          the monitoring scenarios (``sim-top-monitor``), the flash and PHY
+                          scenarios (``sim-top-flash``), each ``power_up_*`` scenario alone,
                           and the rest
 ``sim-reset-checkers``    the port assertions of Resets and losses, each on clean traffic and
                           on a planted violation that it must report
@@ -1630,7 +1632,8 @@ Every target except ``sim-long`` runs in CI. ``sim-top`` prints a result line
 per scenario and a final ``N passed, M failed``. A scenario without its own
 result line (the run stopped, crashed or timed out first) counts as failed. A
 failed scenario that ``tests/known_misses.txt`` lists is reported as a known
-miss and does not fail the target.
+miss and does not fail the target. A listed scenario that passes fails it, so
+its line must be removed.
 
 The design is built with its own defaults, so ``CLOCK_STABLE_TIME`` starts at
 10 ms, which would cost about half an hour of simulation before the first
@@ -1884,9 +1887,232 @@ takes a jump when a tap has moved by more than 60. A scenario with
 ``calibration_windows`` set requests that many windows in the same way before
 its traffic, with the trigger quiet. The ``drift`` scenario has two.
 
-Not covered: flash and image reload, ``CONTROL`` bit 1 (both word sides at
-once), the spy buffers, and the 10^6-accept run of the design review, which is
-far beyond simulation speed.
+Monitoring and spy scenarios
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the trigger quiet, the ``counters`` scenario (``counter_checks``) causes
+each event that the monitoring counters count and compares the counts with
+what it caused (interface manual, Monitoring counters and Requests that meet).
+It clears ``BUSY_CROSSINGS`` and every ``PROCESSOR_BUSY``, ``LINK_LOSSES`` and
+``LINK_REACQUIRED`` counter first.
+
+==================  ====================================================  ==============================================
+Step                Cause                                                 Expected
+==================  ====================================================  ==============================================
+windows             one requested window, then one with ``WINDOW_LIMIT``  ``WINDOW_LAST`` and ``BUSY_CROSSINGS`` equal to
+                    20                                                    the time busy is high at the pin,
+                                                                          ``WINDOW_LONGEST`` the larger of its earlier
+                                                                          value and the first window
+link loss           links 4 and 15 held low until ``LINK_STATUS`` bit 1   ``LINK_LOSSES``, and after busy falls
+                    rises, then commas without fragments                  ``LINK_REACQUIRED``, 1 on each and 0 elsewhere
+buffer held         ``BUFFER_WATERMARK`` 3 and four accepts 2 us apart,   ``PROCESSOR_BUSY[0]`` equal to
+                    each with an event-counter reset, so that every       ``BUSY_CROSSINGS`` and to busy at the pin,
+                    event goes to processor 0                             every other ``PROCESSOR_BUSY`` 0
+buffer held, busy   the same with ``BUSY_MASK`` bit 1 set                 busy low, ``PROCESSOR_BUSY[0]`` equal to the
+masked                                                                    fill judged at the pins
+clock loss          the board's crossing clock stopped for 5 us           ``CLOCK_LOSSES`` one more, ``BUSY_CROSSINGS``
+                                                                          counting from the release of the core domain
+                                                                          to the fall of busy
+resynchronization   the unnumbered accepts of the traffic after the       ``RESYNCHRONIZATIONS`` one more, and equal
+                    clock loss                                            modulo 256 to H1 bits 23-16 of the last event
+==================  ====================================================  ==============================================
+
+A count taken from busy at the pin must agree within 3 crossings for each busy
+period, because the monitor domain's synchronizer moves each edge by up to one
+monitor cycle (1.6 crossings) and a count starts on a crossing boundary.
+``PROCESSOR_BUSY[0]`` and ``BUSY_CROSSINGS`` must agree within 2 crossings for
+each busy period. With busy masked, an event is taken to enter the buffer
+250 ns after the last fragment of its crossing reaches the pins and to leave
+when its last symbol has been sent, and ``PROCESSOR_BUSY[0]`` must lie within
+40 crossings of that figure for each time the fill crosses the watermark.
+After the clock loss the count must lie between the crossings from the last
+access refused with status 2, and from the first one answered, to the fall of
+busy at the pin, less 5 for busy's path to the pin and with 3 more allowed at
+each end.
+
+A copy taken by ``COUNTER_SNAPSHOT`` must lie between live reads of its
+counter before and after it while the counter moves, and equal the counter
+while it stands still. All 237 copies (20 links) are compared in this way,
+four requests each between two reads of the snapshot number. A clear must
+leave the copies alone, and the copies and the number must keep their values
+through the core reset of the clock loss. A snapshot from a second client on
+another source port, whose request arrives first, must replace the first
+client's copies and number. Writes to ``WINDOW_LAST``, ``WINDOW_LONGEST`` and
+six copies, and reads of ten addresses from 0x2000 to 0x2FFF that have no
+copy, must be refused with status 1.
+
+The ``spy_capture`` scenario first reads every spy register at its default,
+writes each setup field with all ones and reads back what is stored, and tries
+every refusal of the map, with the trigger quiet. Both spies then capture at
+1 MHz on ``spy_link`` 7, ``spy_processor`` 5 and ``spy_depth`` 8. They are
+armed, and armed again during the capture. The input spy is stopped and its
+records are compared word for word with the fragments sent since the second
+arm, and the event spy is frozen by a command and each of its blocks compared
+with the next event received on the processor. The input spy is then armed
+with the CRC freeze and the depth, and a CRC error is planted on the link.
+Every link must then hold 55 records with the depth before the freeze. The
+records of the link in error, and those around the freeze on the link
+``LINKS`` / 2 away, are compared word for word. A record's status must show
+eight words, the CRC flag of its fragment, no code error and the good bit, and
+its arrival must differ from that of the record before it by the crossings
+between the ends of the two fragments at the pins, within 3.
+
+The ``replay_delayed_duplicate`` scenario (``spy_replay``) runs the replay plan
+of design review finding 18 on the event spy FIFO, which the concentrator
+testbench cannot run because it has no Ethernet port. A capture of processor 9
+ended by a stop is read through ``SPY_EVENT`` by two clients besides the host
+(192.168.10.3 and 192.168.10.4, port 4000). A lost reply is retried and
+answered from the stored reply, a delayed duplicate of an older request gets
+no reply, and after an Ethernet reset a request with the last sequence number
+runs again. The words that the clients read, followed by the host's, must
+equal the events received block for block, so a read run twice or not at all
+would shift every later word, and ``SPY_LEVEL`` must fall by exactly the reads
+executed. The Ethernet reset is made by holding ``osc_25mhz`` for three
+periods (120 ns). The Ethernet PLL model takes the gap as a loss of its
+reference and locks again 128 periods later, while the monitor domain only
+loses those cycles.
+
+Flash and PHY scenarios
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The flash and PHY pins carry board models written from the interface manual
+(Flash access, PHY management). The flash model (``tb/top/spi_flash.sv``)
+holds 16 MB, answers 0x9F, 0x03, 0x05, 0x06, 0x02, 0x20 and 0xD8 in mode 0,
+programs a page only when the select rises on a byte boundary and ignores
+every command but 0x05 while it is busy. It counts every command, and counts
+as a violation a select edge with the clock high, a select high for less than
+50 ns, a clock period below 20 ns, and MOSI changing within 2 ns before or
+5 ns after a rising clock. Its page program (20 us), 4 KB erase (30 us) and
+64 KB erase (60 us) are far shorter than those of a real part. The clock pin
+is taken from ``USRMCLK`` by a probe that the testbench binds into it. The PHY
+model (``tb/top/mdio_phy.sv``) answers clause 22 frames at address 1 while
+``phy_reset_n`` is high, 295 ns after each rising ``mdc`` edge, and holds
+register 1 bit 2 low from a link failure or a reset until register 1 is read.
+It logs every frame on the pins and counts as a violation a preamble below
+32 bits, ``mdc`` high or low for less than 160 ns, a period below 400 ns, or
+less than 10 ns of setup or hold on the master's bits.
+
+The board powers up with the configuration sector that the first scenario of
+the run names (``configuration_sector``: 1 a valid record, 2 blank, 3 a record
+whose CRC is wrong in one byte), and blank when it names none. A later
+scenario that names a sector must name the same one. The record gives MAC
+address 0A:12:34:56:78:9A and IPv4 address 192.168.10.77, and the host sends
+every request to the addresses in use. The other groups keep a blank sector
+because the forced power-up reset of ``recovery_reset_power_up`` reads the
+sector again, and its first request, sent during that read, would otherwise go
+to addresses that are not yet in use. A ``power_up_*`` scenario sets
+``traffic 0``, so it runs only its register checks from the release of the core
+domain on, in a simulation of its own. In the other scenarios the checks run
+during the traffic, which goes on until they end.
+
+=============================  ==============================================================
+Scenario                       Checks
+=============================  ==============================================================
+``configuration_sector``,      ``CONFIG_STATUS``, ``MAC_HIGH``, ``MAC_LOW`` and
+``power_up_blank_sector``,     ``IP_ADDRESS``, the source of the replies, the first 20 bytes
+``power_up_bad_crc``           of the page buffer, an ARP reply for the address in use and
+                               none for the other one, and a write sent to the other
+                               addresses that gets no reply and does not take effect
+``flash_access``               defaults and writes of the window registers, refusals,
+                               result 3 for operations 0 and 7, lengths 0 and 257 and a
+                               program past its page end, identification, status, a read of
+                               20 bytes with a buffer read refused while busy, an update of
+                               one 256-byte page at 0 (erase, program, read-back compared in
+                               the buffer and in the flash) and the reload. While the reload
+                               delay runs, seven program and erase commands at or above the
+                               protected base are refused with result 2 and send nothing to
+                               the flash, an unlock followed by a read is disarmed, and an
+                               erase and a program of the golden image and of the
+                               configuration sector are accepted with the unlock and read
+                               back
+``phy_management``             defaults and writes of the four registers, refusals, a write
+                               frame and a read frame with a second ``PHY_ACCESS`` refused
+                               while each is pending, the frames decoded at the pins and
+                               timed (12.4 us from the start bit to the last data bit), and
+                               0xFFFF read from the PHY, which is still in its power-up reset
+``long_phy_management``        the rise of ``phy_reset_n`` 10 ms after power-up, frames
+                               answered by the PHY, an absent address, the pin held low by
+                               ``PHY_CONTROL`` bit 0, a link failure, and the first poll 10 to
+                               10.04 ms after the pin rose, in ``sim-long``
+=============================  ==============================================================
+
+``programn_n`` must fall no earlier than 65,536 Ethernet cycles after the
+request that sets ``CONTROL`` bit 3 was sent, and no later than 1 us after that
+delay from its reply. The bit is then cleared, and the pin must stay low until
+the device reloads (interface manual, Static signals).
+
+Build and results
+^^^^^^^^^^^^^^^^^
+
+The three sets of scenarios above first made the build of the top-level
+testbench several times longer. Verilator copies a task that waits into each
+place that calls it, and every register access went through such a chain
+(``check_requests``, ``host_exchange``, ``register_request``, ``send_frame``).
+On commit ``433077a`` the flash and PHY checks alone raised the copies of
+``host_exchange`` from 72 to 262 and the generated C++ from 36.6 to 52.4 MB,
+partly because the checks were called from two places of ``run_scenario``.
+With all three sets merged, the copies rose to 425, and the main initial
+process became one C++ function of 263,483 lines. So every frame of the host
+is now sent, and every reply awaited, by one process of the testbench, which
+the callers hand their job to. A second process sends and checks each request
+of ``check_requests``, and a third runs the flash and PHY checks.
+
+=============================  ==============  ==========  =================  ==============================
+Tree                           Generated C++   Initial     Verilator step     Build (``make``, ``SIM_JOBS``)
+                                               process
+=============================  ==============  ==========  =================  ==============================
+``8769814``, before merging    45.6 MB         95,418      33 s               675 s (2)
+merged, tasks copied           77.5 MB         263,483     305 s              stopped unfinished at 52 min (3)
+merged, one host process       44.9 MB         68,376      35 s               424 s (2), 367 s (3)
+=============================  ==============  ==========  =================  ==============================
+
+The initial process is given in lines of C++. The builds ran on a shared
+machine with a load of 7 to 11, so their times vary by a few minutes from run
+to run. The unfinished build spent 46 minutes on the file of the initial
+process alone.
+
+The ``sim-top`` simulations of the tree that holds this text gave the results
+below, each beside two others (Verilator 5.046, 20 links). Each simulation
+with traffic spends 274.5 us of simulated time on its power-up.
+
+====================  ===========================================  =============  ======
+Simulation            Result                                       Simulated      Time
+====================  ===========================================  =============  ======
+``sim-top-short``     9 passed                                     2,093 us       595 s
+``sim-top-resets``    3 passed, 3 listed misses                    2,132 us       633 s
+``sim-top-losses``    4 passed, 1 listed miss                      2,128 us       606 s
+``sim-top-monitor``   3 passed                                     1,855 us       580 s
+``sim-top-flash``     2 passed, 1 listed miss (``flash_access``)   1,747 us       523 s
+``power_up_*``        1 passed each                                98 us each     27 s, 30 s
+====================  ===========================================  =============  ======
+
+The new scenarios took 714.5 us (``counters``), 602.9 us (``spy_capture``),
+262.9 us (``replay_delayed_duplicate``), 162.5 us (``configuration_sector``),
+1,129.1 us (``flash_access``) and 180.6 us (``phy_management``) of simulated
+time. In ``counters`` the first window read 474 crossings against 474.5 at
+the pin, the busy count after the clock loss 10,054 against 10,005.9 to
+10,151.6, and the copy of ``BUSY_CROSSINGS`` 963 between live reads of 953 and
+993. ``spy_capture`` kept 15 records after the stop and froze link 7 on event
+131, and the replay read one event of 166 words through three clients.
+``programn_n`` fell 525.09 us after the reload request, and clearing
+``CONTROL`` bit 3 then released it, so ``flash_access`` is a listed miss with
+every other check passed. ``recovery_reset_core`` is a new listed miss (design
+review, finding 25). The requests of the testbench now leave from the host
+process and may start one RGMII cycle later, which moved its second core reset
+by 0.16 us, and an event on the wire then met the case of that finding. Built
+on the same machine, the tree before the merge passed the scenario with 136
+accepts. ``sim-bench`` passed its nine scenarios and reported its planted
+error. ``long_phy_management`` and ``sim-long`` were not run, nor was
+``make sim-top`` as one command: its groups were run as separate targets,
+three at a time.
+
+Not covered: the image reload itself and the fallback to the golden image,
+``CONTROL`` bit 1 (both word sides at once), and the 10^6-accept run of the
+design review, which is far beyond simulation speed. Of the spy buffers, the
+freeze conditions other than a CRC error and a command, resets in mid-capture
+and a ``SPY_SELECT`` change during a copy run only in ``make spy-unit``. No
+top-level scenario cuts a flash operation or an MDIO frame with a reset, and
+results 4 and 5 of the flash window are left to the control unit testbench.
 
 Planted faults
 --------------
@@ -3143,11 +3369,12 @@ a copy ending in the cycle of a freeze      an uncorrectable error in the cycle 
 counted before it
 ==========================================  ==================================================
 
-Not run: the spy with the real receivers, builder and crossbar, because the
-concentrator and top-level testbenches leave its bus idle, and with it the
-simulation assertions on the crossbar's timing against the event spy. A
-four-state run, line coverage, and place and route with the spy in the image
-were not run either. Icarus 13 (``iverilog -g2012``) elaborates
+The concentrator testbench leaves the spy bus idle. The top-level scenarios
+``spy_capture`` and ``replay_delayed_duplicate`` run the spy with the real
+receivers, builder and crossbar (top-level Verification, Monitoring and spy
+scenarios), and with them the simulation checks on the crossbar's timing
+against the event spy. A four-state run, line coverage, and place and route
+with the spy in the image were not run. Icarus 13 (``iverilog -g2012``) elaborates
 ``spy_buffers`` with its modules alone.
 
 Sign-off simulations

@@ -57,7 +57,7 @@ NETLIST_MODELS   := tb/models/clock_buffers.sv tb/models/ddr_x1.sv tb/models/del
 NETLIST_LIBRARY  := common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh
 NETLIST_TB       := $(RTL_PKG) tb/netlist/tristate.sv tb/netlist/driffield_mux.sv tb/ref/dmx_ref_pkg.sv \
                     tb/top/testbench_code_pkg.sv tb/top/bench_pkg.sv tb/top/link_sender.sv tb/top/event_decoder.sv \
-                    tb/top/top_tb.sv
+                    tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv
 
 netlist-smoke: $(NETLIST_BUILD)/smoke.pass
 

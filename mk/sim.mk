@@ -63,14 +63,21 @@ TOP_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*_p
            $(filter-out %_pkg.sv,$(sort $(shell find rtl -name '*.sv')))
 RESET_CHECKERS := tb/assertions/assertion_pkg.sv tb/assertions/reset_checkers.sv
 TOP_TB  := $(ECP5_MODELS) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) $(RESET_CHECKERS) \
-           tb/assertions/reset_bind.sv tb/top/board_access.sv tb/top/top_tb.sv
+           tb/assertions/reset_bind.sv tb/top/board_access.sv tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv
 
 RESET_SCENARIOS := $(sort $(wildcard tests/cases/top/recovery_reset_*.txt))
 # A miss in a trigger scenario can leave the H1 counts of the image and the
 # model apart for the rest of the simulation, so those scenarios run last.
 LOSS_SCENARIOS  := $(sort $(wildcard tests/cases/top/recovery_loss_*.txt)) \
                    $(sort $(wildcard tests/cases/top/recovery_trigger_*.txt))
-SHORT_SCENARIOS := $(sort $(filter-out tests/cases/top/long_% tests/cases/top/recovery_%,$(wildcard tests/cases/top/*.txt)))
+MONITOR_SCENARIOS := tests/cases/top/counters.txt tests/cases/top/spy_capture.txt \
+                     tests/cases/top/replay_delayed_duplicate.txt
+FLASH_SCENARIOS := tests/cases/top/configuration_sector.txt tests/cases/top/flash_access.txt \
+                   tests/cases/top/phy_management.txt
+# the first scenario of a run gives the configuration sector of its power-up, so each power_up_ scenario runs alone
+POWER_UP_SCENARIOS := $(sort $(wildcard tests/cases/top/power_up_*.txt))
+SHORT_SCENARIOS := $(sort $(filter-out tests/cases/top/long_% tests/cases/top/recovery_% tests/cases/top/power_up_% \
+                     $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
 LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000
@@ -83,7 +90,7 @@ $(SIM_BUILD)/top/Vtop_tb: $(TOP_RTL) $(TOP_TB)
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
 # passes only with its own RESULT line, so a crash or a time-out fails the rest. A
 # failed scenario listed in tests/known_misses.txt is a known miss and does not
-# fail the target.
+# fail the target, and a listed scenario that passes does.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -96,11 +103,14 @@ define run_scenarios
 	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
 	  if grep -q "^$$name:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep "^$$name:" tests/known_misses.txt)"; fi; \
 	done; \
+	listed=0; \
 	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
-	  if grep -q "^$$name:" tests/known_misses.txt; then echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
+	  if grep -q "^$$name:" tests/known_misses.txt; then listed=$$((listed + 1)); echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
 	done; \
 	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; \
-	if [ $$missed -gt 0 ]; then echo "known misses among them: $$missed"; fi; test $$failed -eq $$missed
+	if [ $$missed -gt 0 ]; then echo "known misses among them: $$missed"; fi; \
+	if [ $$listed -gt 0 ]; then echo "listed misses that passed: $$listed"; fi; \
+	test $$failed -eq $$missed && test $$listed -eq 0
 endef
 
 # the testbench against its reference board: every scenario must pass, and a
@@ -109,7 +119,8 @@ endef
 $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 	@mkdir -p $(SIM_BUILD)/bench
 	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
-	  $(RTL_PKG) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) tb/top/reference_board.sv tb/top/top_tb.sv \
+	  $(RTL_PKG) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) tb/top/reference_board.sv \
+	  tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv \
 	  > $(SIM_BUILD)/bench/build.log 2>&1 || (grep -E '^%Error' $(SIM_BUILD)/bench/build.log | head -30; exit 1)
 	cp $(SIM_BUILD)/bench/obj/Vtop_tb $@.new && mv $@.new $@
 
@@ -124,10 +135,13 @@ sim-bench: $(SIM_BUILD)/bench/Vtop_tb
 
 CI_TARGETS += sim-bench
 
-.PHONY: sim-top sim-top-short sim-top-resets sim-top-losses sim-long
-sim-top: sim-top-short sim-top-resets sim-top-losses
+.PHONY: sim-top sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash sim-long
+POWER_UP_RUNS := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
+.PHONY: $(POWER_UP_RUNS)
 
-# three simulations side by side, each with its own power-up
+sim-top: sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash $(POWER_UP_RUNS)
+
+# simulations side by side, each with its own power-up
 sim-top-short: $(SIM_BUILD)/top/Vtop_tb
 	$(call run_scenarios,$(SHORT_SCENARIOS),$(SCENARIO_LIMIT),short)
 
@@ -136,6 +150,15 @@ sim-top-resets: $(SIM_BUILD)/top/Vtop_tb
 
 sim-top-losses: $(SIM_BUILD)/top/Vtop_tb
 	$(call run_scenarios,$(LOSS_SCENARIOS),$(SCENARIO_LIMIT),losses)
+
+sim-top-monitor: $(SIM_BUILD)/top/Vtop_tb
+	$(call run_scenarios,$(MONITOR_SCENARIOS),$(SCENARIO_LIMIT),monitor)
+
+sim-top-flash: $(SIM_BUILD)/top/Vtop_tb
+	$(call run_scenarios,$(FLASH_SCENARIOS),$(SCENARIO_LIMIT),flash)
+
+$(POWER_UP_RUNS): sim-top-%: $(SIM_BUILD)/top/Vtop_tb
+	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)
 
 sim-long: $(SIM_BUILD)/top/Vtop_tb
 	$(call run_scenarios,$(LONG_SCENARIOS),$(LONG_LIMIT),long)

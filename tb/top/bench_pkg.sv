@@ -43,6 +43,18 @@ package bench_pkg;
     real   link_fault_for_us;
     real   traffic_after_us;
     int    calibration_windows;
+    bit    counter_checks;
+    bit    spy_capture;
+    bit    spy_replay;
+    int    spy_link;
+    int    spy_processor;
+    int    spy_depth;
+    int    configuration_sector;
+    bit    traffic;
+    bit    sector_checks;
+    bit    flash_checks;
+    bit    phy_checks;
+    bit    phy_pin_checks;
   } scenario_t;
 
   scenario_t scenario;
@@ -51,11 +63,17 @@ package bench_pkg;
   logic [MAX_LINKS-1:0] silenced_links = '0;
   logic [MAX_LINKS-1:0] disabled_links = '0;
 
+  // links that send commas but no fragments while they acquire
+  logic [MAX_LINKS-1:0] muted_links = '0;
+
   // link faults: line held static, one bit slipped, or a burst of invalid code groups
   logic [MAX_LINKS-1:0] held_links = '0;
   logic [MAX_LINKS-1:0] slip_requests = '0;
   logic [MAX_LINKS-1:0] burst_requests = '0;
   int                   burst_symbols = 40;
+
+  // configuration clock pin of the design, copied by a probe in USRMCLK
+  logic flash_clock = 1'b0;
 
   // current crossing period, kept by the clock generator
   real crossing_period_ps = CROSSING_PS;
@@ -129,6 +147,18 @@ package bench_pkg;
     scenario.link_fault_for_us = 60.0;
     scenario.traffic_after_us = 30.0;
     scenario.calibration_windows = 0;
+    scenario.counter_checks = 1'b0;
+    scenario.spy_capture = 1'b0;
+    scenario.spy_replay = 1'b0;
+    scenario.spy_link = 7;
+    scenario.spy_processor = 5;
+    scenario.spy_depth = 8;
+    scenario.configuration_sector = 0;
+    scenario.traffic = 1'b1;
+    scenario.sector_checks = 1'b0;
+    scenario.flash_checks = 1'b0;
+    scenario.phy_checks = 1'b0;
+    scenario.phy_pin_checks = 1'b0;
   endfunction
 
   function automatic bit known_domain(string domain);
@@ -209,6 +239,26 @@ package bench_pkg;
         "refused_reads":     scenario.refused_reads = value != 0.0;
         "spy_checks":        scenario.spy_checks = value != 0.0;
         "calibration_windows": scenario.calibration_windows = int'(value);
+        "counter_checks":    scenario.counter_checks = value != 0.0;
+        "spy_capture":       scenario.spy_capture = value != 0.0;
+        "spy_replay":        scenario.spy_replay = value != 0.0;
+        "spy_link":
+          if (value >= 0.0 && value < MAX_LINKS && value == $floor(value)) scenario.spy_link = int'(value);
+          else bad++;
+        "spy_processor":
+          if (value >= 0.0 && value < PROCESSORS && value == $floor(value)) scenario.spy_processor = int'(value);
+          else bad++;
+        "spy_depth":
+          if (value >= 1.0 && value <= 53.0 && value == $floor(value)) scenario.spy_depth = int'(value);
+          else bad++;
+        "configuration_sector":
+          if (value >= 1.0 && value <= 3.0 && value == $floor(value)) scenario.configuration_sector = int'(value);
+          else bad++;
+        "traffic":           scenario.traffic = value != 0.0;
+        "sector_checks":     scenario.sector_checks = value != 0.0;
+        "flash_checks":      scenario.flash_checks = value != 0.0;
+        "phy_checks":        scenario.phy_checks = value != 0.0;
+        "phy_pin_checks":    scenario.phy_pin_checks = value != 0.0;
         default: bad++;
       endcase
     end

@@ -33,7 +33,7 @@ module link_sender
     queued_t item;
     real delay;
     // a silent module still counts its accepts, so it is in step when it returns
-    if (silenced_links[LINK]) return;
+    if (silenced_links[LINK] || muted_links[LINK]) return;
     // a fragment never starts within 1 us of its accept
     delay = 1.0e6 + $urandom_range(1000) / 1000.0 * scenario.queue_delay_ns * 1000.0;
     item.ready_ps = $realtime + delay;

@@ -38,8 +38,19 @@ module top_tb;
 
   assign board_clock = board_clock_running ? crossing_clock : 1'b0;
 
+  // A hold of the oscillator longer than two periods unlocks the Ethernet PLL,
+  // which resets the Ethernet domain alone.
   logic osc_25mhz = 1'b0;
-  always #20000 osc_25mhz = !osc_25mhz;
+  real  oscillator_hold_ps = 0.0;
+
+  always begin
+    #20000;
+    if (oscillator_hold_ps > 0.0) begin
+      #(oscillator_hold_ps);
+      oscillator_hold_ps = 0.0;
+    end
+    osc_25mhz = !osc_25mhz;
+  end
 
   // trigger
   logic accept = 1'b0;
@@ -83,6 +94,40 @@ module top_tb;
   wire       programn_n;
 
   pullup (mdio);
+  pullup (programn_n);
+
+  // board flash and PHY. The flash's program and erase times are shortened
+  // from the 0.7, 45 and 150 ms of the usual parts to keep the runs short.
+  wire  flash_clock = bench_pkg::flash_clock;
+  logic flash_miso;
+  logic phy_link_up = 1'b1;
+
+  bind USRMCLK flash_clock_probe flash_probe (.clock(USRMCLKI), .tristate(USRMCLKTS));
+
+  spi_flash #(.PAGE_PROGRAM_NS(20_000.0), .SUBSECTOR_ERASE_NS(30_000.0), .SECTOR_ERASE_NS(60_000.0)) flash (
+    .sck  (flash_clock),
+    .cs_n (flash_cs_n),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
+  );
+
+  localparam logic [4:0] PHY_ADDRESS = 5'd1;
+
+  mdio_phy #(.ADDRESS(PHY_ADDRESS)) phy (.mdc(mdc), .mdio(mdio), .reset_n(phy_reset_n), .link_up(phy_link_up));
+
+  // addresses of the image and of the configuration record that the runs write
+  localparam logic [47:0] DEFAULT_MAC = 48'h02_44_4D_55_58_00;
+  localparam logic [31:0] DEFAULT_IP  = 32'hC0_A8_0A_02;
+  localparam logic [47:0] RECORD_MAC  = 48'h0A_12_34_56_78_9A;
+  localparam logic [31:0] RECORD_IP   = 32'hC0_A8_0A_4D;
+  localparam logic [47:0] HOST_MAC    = 48'h02_00_00_00_00_01;
+  localparam logic [31:0] HOST_IP     = 32'hC0_A8_0A_01;
+
+  // where the host sends its requests, and the source of the last reply
+  logic [47:0] board_mac = DEFAULT_MAC;
+  logic [31:0] board_ip = DEFAULT_IP;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
 
   // host on the RGMII port, receive clock centred in the data as an RGMII-ID PHY gives it
   logic       rgmii_rx_clock = 1'b0;
@@ -95,7 +140,7 @@ module top_tb;
 
   realtime frame_start = 0.0;
 
-  task automatic send_frame(logic [7:0] frame [$]);
+  task automatic transmit_frame(logic [7:0] frame [$]);
     logic [7:0] line [$];
     logic [31:0] fcs;
     fcs = testbench_code_pkg::crc32(frame);
@@ -172,8 +217,17 @@ module top_tb;
 
   operation_t operations [$];
 
-  // the operations in hand, as one UDP request to the board's fixed address
-  task automatic register_request(logic [15:0] sequence_number);
+  // clients of the register port, told apart by source address and port
+  typedef struct {
+    logic [31:0] address;
+    logic [15:0] port;
+  } client_t;
+
+  localparam client_t HOST          = '{HOST_IP, 16'd50000};
+  localparam client_t SECOND_CLIENT = '{HOST_IP, 16'd50001};
+
+  // the operations in hand, as one UDP request from a client to the board
+  function automatic frame_t request_frame(logic [15:0] sequence_number, client_t client);
     logic [7:0] frame [$];
     logic [7:0] payload [$];
     logic [31:0] sum;
@@ -184,10 +238,13 @@ module top_tb;
       payload = {payload, operations[i].opcode, 8'd0, operations[i].address[15:8], operations[i].address[7:0],
                  operations[i].value[31:24], operations[i].value[23:16], operations[i].value[15:8], operations[i].value[7:0]};
     ip_length = 16'(20 + 8 + payload.size());
-    frame = '{8'h02, 8'h44, 8'h4D, 8'h55, 8'h58, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h08, 8'h00};
+    frame = '{board_mac[47:40], board_mac[39:32], board_mac[31:24], board_mac[23:16], board_mac[15:8], board_mac[7:0],
+              HOST_MAC[47:40], HOST_MAC[39:32], HOST_MAC[31:24], HOST_MAC[23:16], HOST_MAC[15:8], client.address[7:0],
+              8'h08, 8'h00};
     ip_start = frame.size();
     frame = {frame, 8'h45, 8'h00, ip_length[15:8], ip_length[7:0], 8'h00, 8'h01, 8'h40, 8'h00, 8'd64, 8'd17,
-             8'h00, 8'h00, 8'd192, 8'd168, 8'd10, 8'd1, 8'd192, 8'd168, 8'd10, 8'd2};
+             8'h00, 8'h00, client.address[31:24], client.address[23:16], client.address[15:8], client.address[7:0],
+             board_ip[31:24], board_ip[23:16], board_ip[15:8], board_ip[7:0]};
     sum = 0;
     for (int i = 0; i < 20; i += 2) sum += {frame[ip_start + i], frame[ip_start + i + 1]};
     sum = (sum & 32'hFFFF) + (sum >> 16);
@@ -195,11 +252,11 @@ module top_tb;
     frame[ip_start + 10] = ~sum[15:8];
     frame[ip_start + 11] = ~sum[7:0];
     ip_length -= 16'd20;
-    frame = {frame, 8'hC3, 8'h50, 8'hC3, 8'hB4, ip_length[15:8], ip_length[7:0], 8'h00, 8'h00};
+    frame = {frame, client.port[15:8], client.port[7:0], 8'hC3, 8'hB4, ip_length[15:8], ip_length[7:0], 8'h00, 8'h00};
     frame = {frame, payload};
     while (frame.size() < 60) frame.push_back(8'h00);
-    send_frame(frame);
-  endtask
+    return frame;
+  endfunction
 
   localparam logic [7:0] READ  = 8'd1;
   localparam logic [7:0] WRITE = 8'd2;
@@ -211,43 +268,92 @@ module top_tb;
   // the level that CONTROL bit 2 toggles; a reset of the Ethernet domain clears CONTROL
   bit          request_level = 1'b0;
 
-  // Sends the operations in hand and takes each status and value from the
-  // reply, which must repeat the header with flags 0x80 and every opcode and
-  // address.
-  task automatic host_exchange(logic [15:0] sequence_number, real limit_us, output bit replied);
-    realtime start;
-    int      count;
-    count = operations.size();
-    foreach (operations[i]) operations[i].status = -1;
-    replies.delete();
-    register_request(sequence_number);
-    start = $realtime;
-    replied = 1'b0;
-    while (!replied && $realtime - start < limit_us * 1.0e6) begin
-      #1_000_000;
-      foreach (replies[r])
-        if (!replied && replies[r].size() >= 50 + 8 * count && replies[r][12] == 8'h08 && replies[r][13] == 8'h00 &&
-            replies[r][23] == 8'd17 && {replies[r][42], replies[r][43]} == 16'h444D &&
-            {replies[r][46], replies[r][47]} == sequence_number) begin
-          replied = 1'b1;
-          if (replies[r][44] != 8'd1 || replies[r][45] != 8'h80 || {replies[r][48], replies[r][49]} != 16'(count))
-            fail($sformatf("reply to request %0d: version %0d, flags %02h, %0d operations, expected 1, 80, %0d",
-                           sequence_number, replies[r][44], replies[r][45], {replies[r][48], replies[r][49]}, count));
-          for (int i = 0; i < count; i++) begin
-            if (replies[r][50 + 8 * i] != operations[i].opcode ||
-                {replies[r][52 + 8 * i], replies[r][53 + 8 * i]} != operations[i].address)
-              fail($sformatf("reply to request %0d: operation %0d does not repeat opcode %0d address %04h",
-                             sequence_number, i, operations[i].opcode, operations[i].address));
-            operations[i].status = replies[r][51 + 8 * i];
-            operations[i].value = {replies[r][54 + 8 * i], replies[r][55 + 8 * i], replies[r][56 + 8 * i],
-                                   replies[r][57 + 8 * i]};
-            if (operations[i].opcode == WRITE && operations[i].address == 16'h0003 && operations[i].status == 0 &&
-                operations[i].value[2])
-              request_level = !request_level;
-          end
-        end
+  // A reply must come to its client and repeat the header with flags 0x80 and
+  // every opcode and address. Each status and value is taken from it.
+  function automatic bit take_reply(frame_t reply, logic [15:0] sequence_number, client_t client,
+                                    inout operation_t list [$]);
+    int count;
+    count = list.size();
+    if (!(reply.size() >= 50 + 8 * count && reply[12] == 8'h08 && reply[13] == 8'h00 && reply[23] == 8'd17 &&
+          {reply[30], reply[31], reply[32], reply[33]} == client.address && {reply[36], reply[37]} == client.port &&
+          {reply[42], reply[43]} == 16'h444D && {reply[46], reply[47]} == sequence_number))
+      return 1'b0;
+    reply_mac = {reply[6], reply[7], reply[8], reply[9], reply[10], reply[11]};
+    reply_ip = {reply[26], reply[27], reply[28], reply[29]};
+    if (reply[44] != 8'd1 || reply[45] != 8'h80 || {reply[48], reply[49]} != 16'(count))
+      fail($sformatf("reply to request %0d: version %0d, flags %02h, %0d operations, expected 1, 80, %0d",
+                     sequence_number, reply[44], reply[45], {reply[48], reply[49]}, count));
+    for (int i = 0; i < count; i++) begin
+      if (reply[50 + 8 * i] != list[i].opcode || {reply[52 + 8 * i], reply[53 + 8 * i]} != list[i].address)
+        fail($sformatf("reply to request %0d: operation %0d does not repeat opcode %0d address %04h",
+                       sequence_number, i, list[i].opcode, list[i].address));
+      list[i].status = reply[51 + 8 * i];
+      list[i].value = {reply[54 + 8 * i], reply[55 + 8 * i], reply[56 + 8 * i], reply[57 + 8 * i]};
+      if (list[i].opcode == WRITE && list[i].address == 16'h0003 && list[i].status == 0 && list[i].value[2])
+        request_level = !request_level;
     end
+    return 1'b1;
+  endfunction
+
+  // Every frame of the host is sent, and every reply awaited, by the one
+  // process below. Verilator copies a task with delays into each place that
+  // calls it, so the callers only hand over their job and wait for its end.
+  typedef enum {RAW_FRAME, REQUEST, EXCHANGE} host_job_e;
+
+  host_job_e   job_kind;
+  frame_t      job_frame;
+  logic [15:0] job_sequence;
+  client_t     job_client;
+  real         job_limit_us;
+  bit          job_pending = 1'b0;
+  bit          job_replied;
+
+  task automatic host_job(host_job_e kind, logic [15:0] sequence_number, client_t client, real limit_us);
+    job_kind = kind;
+    job_sequence = sequence_number;
+    job_client = client;
+    job_limit_us = limit_us;
+    job_pending = 1'b1;
+    wait (!job_pending);
   endtask
+
+  task automatic send_frame(logic [7:0] frame [$]);
+    job_frame = frame;
+    host_job(RAW_FRAME, 16'd0, HOST, 0.0);
+  endtask
+
+  task automatic register_request(logic [15:0] sequence_number, client_t client = HOST);
+    host_job(REQUEST, sequence_number, client, 0.0);
+  endtask
+
+  // sends the operations in hand and waits for their reply
+  task automatic host_exchange(logic [15:0] sequence_number, real limit_us, output bit replied,
+                               input client_t client = HOST);
+    host_job(EXCHANGE, sequence_number, client, limit_us);
+    replied = job_replied;
+  endtask
+
+  always begin
+    realtime start;
+    wait (job_pending);
+    if (job_kind == EXCHANGE) begin
+      foreach (operations[i]) operations[i].status = -1;
+      replies.delete();
+    end
+    if (job_kind != RAW_FRAME) job_frame = request_frame(job_sequence, job_client);
+    transmit_frame(job_frame);
+
+    if (job_kind == EXCHANGE) begin
+      start = $realtime;
+      job_replied = 1'b0;
+      while (!job_replied && $realtime - start < job_limit_us * 1.0e6) begin
+        #1_000_000;
+        foreach (replies[r])
+          if (!job_replied && take_reply(replies[r], job_sequence, job_client, operations)) job_replied = 1'b1;
+      end
+    end
+    job_pending = 1'b0;
+  end
 
   // returns the status byte of the reply, or -1 when none came within 100 us
   task automatic register_access(logic [7:0] opcode, logic [15:0] address, inout logic [31:0] value,
@@ -288,7 +394,7 @@ module top_tb;
     .phy_reset_n    (phy_reset_n),
     .flash_cs_n     (flash_cs_n),
     .flash_mosi     (flash_mosi),
-    .flash_miso     (1'b1),
+    .flash_miso     (flash_miso),
     .programn_n     (programn_n),
     .led            (led)
   );
@@ -296,6 +402,10 @@ module top_tb;
   // reference model
   concentrator_model model;
   config_t           settings;
+
+  // fragments sent in a spy scenario, in the order they completed
+  bit             keep_history = 1'b0;
+  sent_fragment_t history [$];
 
   // board-side view of the counters
   int  crossing_number = 0;
@@ -311,6 +421,7 @@ module top_tb;
   real threshold;
   bit  orbit_aligned = 1'b0;
   bit  single_accept = 1'b0;
+  real last_fragment_ps [int];
 
   // The board loses every accept from a core reset until busy falls again, and
   // an event-counter reset sent while its core domain is held in reset must not
@@ -407,6 +518,9 @@ module top_tb;
       sent_fragment_t f;
       words_t data;
       f = sent.pop_front();
+      if (!last_fragment_ps.exists(f.crossing) || f.completed_ps > last_fragment_ps[f.crossing])
+        last_fragment_ps[f.crossing] = f.completed_ps;
+      if (keep_history) history.push_back(f);
       data = f.data;
       model.fragment(f.link, crossings(f.completed_ps), f.crossing, f.event_number, data, f.error);
     end
@@ -691,11 +805,12 @@ module top_tb;
     expect_read(setting_name(address), address, setting_default(address));
   endfunction
 
-  task automatic send_batch(logic [15:0] sequence_number, real limit_us, output bit replied);
+  task automatic send_batch(logic [15:0] sequence_number, real limit_us, output bit replied,
+                            input client_t client = HOST);
     wait (!host_in_use);
     host_in_use = 1'b1;
     operations = batch;
-    host_exchange(sequence_number, limit_us, replied);
+    host_exchange(sequence_number, limit_us, replied, client);
     batch = operations;
     host_in_use = 1'b0;
   endtask
@@ -710,14 +825,35 @@ module top_tb;
                        batch[i].address, batch[i].value, batch[i].expected_value, batch[i].compared));
   endfunction
 
-  // one request with a new sequence number, which it returns
-  task automatic check_batch(string what, output logic [15:0] sequence_number);
+  // One request with a new sequence number, which it returns. The number is
+  // taken with the host, because the flash checks share it between processes.
+  // The request is sent and checked by the process below, for the same reason
+  // as the host's jobs.
+  string       check_what;
+  logic [15:0] check_sequence;
+  bit          check_pending = 1'b0;
+
+  always begin
     bit replied;
-    sequence_number = sequence_next;
+    wait (check_pending);
+    check_sequence = sequence_next;
     sequence_next++;
-    send_batch(sequence_number, 100.0, replied);
-    if (!replied) fail($sformatf("%s: no reply within 100 us", what));
-    else check_operations(what);
+    operations = batch;
+    host_exchange(check_sequence, 100.0, replied);
+    batch = operations;
+    if (!replied) fail($sformatf("%s: no reply within 100 us", check_what));
+    else check_operations(check_what);
+    check_pending = 1'b0;
+  end
+
+  task automatic check_batch(string what, output logic [15:0] sequence_number);
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    check_what = what;
+    check_pending = 1'b1;
+    wait (!check_pending);
+    sequence_number = check_sequence;
+    host_in_use = 1'b0;
   endtask
 
   task automatic check_requests(string what);
@@ -772,6 +908,15 @@ module top_tb;
   end
 
   always @(negedge busy) busy_fall_time = $realtime;
+
+  // time with busy high at the pin, up to now
+  real busy_high_total = 0.0;
+
+  always @(negedge busy) if (busy_rises > 0) busy_high_total += $realtime - busy_rise_time;
+
+  function automatic real busy_high_ps();
+    return busy_high_total + (busy === 1'b1 ? $realtime - busy_rise_time : 0.0);
+  endfunction
 
   function automatic real crossings_us(int count);
     return real'(count) * CROSSING_PS / 1.0e6;
@@ -893,6 +1038,759 @@ module top_tb;
     expect_write("SPY_SELECT", 16'h0802, spy_select);
     expect_read("SPY_SELECT", 16'h0802, spy_select);
     check_requests("SPY_SELECT written and read back");
+  endtask
+
+  // Spy buffers, driven and read over the register port while the traffic runs.
+  // The expected values are those of the interface manual (Spy buffers,
+  // Requests that meet, Register protocol).
+  localparam logic [15:0] SPY_EVENT         = 16'h0800;
+  localparam logic [15:0] SPY_LEVEL         = 16'h0801;
+  localparam logic [15:0] SPY_SELECT        = 16'h0802;
+  localparam logic [15:0] SPY_EVENT_COMMAND = 16'h0808;
+  localparam logic [15:0] SPY_EVENT_SETUP   = 16'h0809;
+  localparam logic [15:0] SPY_EVENT_STATUS  = 16'h080A;
+  localparam logic [15:0] SPY_INPUT_COMMAND = 16'h0810;
+  localparam logic [15:0] SPY_INPUT_SETUP   = 16'h0811;
+  localparam logic [15:0] SPY_INPUT_STATUS  = 16'h0812;
+  localparam logic [15:0] SPY_LINK          = 16'h0813;
+  localparam logic [15:0] SPY_LINK_STATUS   = 16'h0814;
+
+  localparam int SPY_RECORDS = 55;
+  localparam int SPY_EVENTS  = 512 / (3 + 4 * LINKS);
+  localparam int BLOCK_WORDS = 6 + 8 * LINKS;
+
+  localparam logic [31:0] ARM    = 32'd1;
+  localparam logic [31:0] FREEZE = 32'd2;
+  localparam logic [31:0] STOP   = 32'd4;
+
+  localparam logic [31:0] ARMED    = 32'h1;
+  localparam logic [31:0] FROZEN   = 32'h2;
+  localparam logic [31:0] COMPLETE = 32'h4;
+  localparam logic [31:0] STOPPED  = 32'h8;
+
+  localparam logic [31:0] INPUT_SETUP_DEFAULT = 32'h0000_1B00;
+  localparam logic [31:0] EVENT_SETUP_DEFAULT = 32'h0000_0200;
+
+  bit event_spy_used = 1'b0;
+  bit input_spy_used = 1'b0;
+
+  function automatic logic [15:0] record_address(int r);
+    return 16'h0900 + 16'(r);
+  endfunction
+
+  function automatic logic [15:0] fragment_address(int r, int i);
+    return 16'h0A00 + 16'(8 * r + i);
+  endfunction
+
+  function automatic logic [31:0] cause(int value, int source);
+    return 32'(value) << 4 | 32'(source) << 8;
+  endfunction
+
+  function automatic logic [31:0] fragment_header(sent_fragment_t f);
+    return {12'(f.crossing), 20'(f.event_number)};
+  endfunction
+
+  // reads of a list of addresses, 64 to a request
+  task automatic read_all(string what, logic [15:0] addresses [$], ref logic [31:0] values [$]);
+    values.delete();
+    for (int first = 0; first < addresses.size(); first += 64) begin
+      batch.delete();
+      for (int i = first; i < first + 64 && i < addresses.size(); i++) expect_read(what, addresses[i], '0, '0);
+      check_requests(what);
+      foreach (batch[i]) values.push_back(batch[i].value);
+    end
+  endtask
+
+  // one register read until the masked bits match, polled every 2 us
+  task automatic wait_for_spy(string what, logic [15:0] address, logic [31:0] mask, logic [31:0] expected,
+                              real limit_us, output logic [31:0] value);
+    int      status;
+    realtime start;
+    start = $realtime;
+    do begin
+      #2_000_000;
+      value = '0;
+      register_access(READ, address, value, status);
+    end while ((status != 0 || (value & mask) != expected) && $realtime - start < limit_us * 1.0e6);
+    if (status != 0 || (value & mask) != expected)
+      fail($sformatf("%s: %04h reads %08h (reply status %0d) after %.0f us, expected %08h in bits %08h", what,
+                     address, value, status, limit_us, expected, mask));
+  endtask
+
+  function automatic int fragments_since(int link, real since_ps);
+    int count;
+    count = 0;
+    foreach (history[i])
+      if (history[i].link == link && history[i].completed_ps > since_ps) count++;
+    return count;
+  endfunction
+
+  task automatic events_since(int p, real since_ps, output int count);
+    logic [31:0] words [$];
+    real         start_ps;
+    real         end_ps;
+    bit          crc_good;
+    bit          crc_complemented;
+    bit          complete;
+    count = 0;
+    for (int i = received_count(p) - 1; i >= 0; i--) begin
+      received_event(p, i, words, start_ps, end_ps, crc_good, crc_complemented, complete);
+      if (start_ps <= since_ps) break;
+      count++;
+    end
+  endtask
+
+  // waits for fragments on one link and events on one processor after a time
+  task automatic wait_for_traffic(string what, int link, int fragments, int p, int events, real since_ps,
+                                  real limit_us);
+    int      count;
+    realtime start;
+    start = $realtime;
+    forever begin
+      events_since(p, since_ps, count);
+      if (fragments_since(link, since_ps) >= fragments && count >= events) break;
+      if ($realtime - start > limit_us * 1.0e6) begin
+        fail($sformatf("%s: %0d fragments on link %0d and %0d events on processor %0d in %.0f us, expected %0d and %0d",
+                       what, fragments_since(link, since_ps), link, count, p, limit_us, fragments, events));
+        break;
+      end
+      #1_000_000;
+    end
+  endtask
+
+  function automatic int find_fragment(int link, logic [31:0] header);
+    foreach (history[i])
+      if (history[i].link == link && fragment_header(history[i]) == header) return i;
+    return -1;
+  endfunction
+
+  function automatic int next_fragment(int link, int index);
+    for (int i = index + 1; i < history.size(); i++)
+      if (history[i].link == link) return i;
+    return -1;
+  endfunction
+
+  function automatic int previous_fragment(int link, int index);
+    for (int i = index - 1; i >= 0; i--)
+      if (history[i].link == link) return i;
+    return -1;
+  endfunction
+
+  // Every record must be the next fragment that the link sent after the one
+  // before it, whole and with its CRC flag, and its arrival must advance with
+  // the completion times at the pins. The statuses are those of records
+  // first_status on, the words those of from_record to to_record, and the
+  // header of from_record places the records in the history. Returns the
+  // history index of each status read.
+  task automatic compare_records(string what, int link, int first_status, logic [31:0] statuses [$],
+                                 logic [31:0] words [$], int from_record, int to_record, ref int indices [$]);
+    int anchor;
+
+    indices.delete();
+    anchor = find_fragment(link, words[0]);
+    if (anchor < 0) begin
+      fail($sformatf("%s: record %0d header %08h is no fragment sent on link %0d", what, from_record, words[0], link));
+      return;
+    end
+    for (int i = 0; i < statuses.size(); i++) indices.push_back(-1);
+    indices[from_record - first_status] = anchor;
+    for (int i = from_record - first_status - 1; i >= 0; i--)
+      indices[i] = indices[i + 1] < 0 ? -1 : previous_fragment(link, indices[i + 1]);
+    for (int i = from_record - first_status + 1; i < statuses.size(); i++)
+      indices[i] = indices[i - 1] < 0 ? -1 : next_fragment(link, indices[i - 1]);
+
+    for (int i = 0; i < statuses.size(); i++) begin
+      sent_fragment_t f;
+      logic [31:0]    expected;
+      int             r;
+      r = first_status + i;
+      if (indices[i] < 0) begin
+        fail($sformatf("%s: record %0d of link %0d has no sent fragment in its place", what, r, link));
+        return;
+      end
+      f = history[indices[i]];
+      expected = {9'd0, 1'b1, 1'b0, f.error, 4'd8, 16'd0};
+      if ((statuses[i] & 32'hFFFF_0000) != expected)
+        fail($sformatf("%s: SPY_RECORD[%0d] of link %0d is %08h, expected %08h in bits 31-16 (event %0d%s)", what, r, link,
+                       statuses[i], expected, f.event_number, f.error ? ", CRC error" : ""));
+      if (i > 0) begin
+        real sent_crossings;
+        real arrival_crossings;
+        sent_crossings = (f.completed_ps - history[indices[i - 1]].completed_ps) / CROSSING_PS;
+        arrival_crossings = real'(16'(statuses[i][15:0] - statuses[i - 1][15:0]));
+        if (arrival_crossings < sent_crossings - 3.0 || arrival_crossings > sent_crossings + 3.0)
+          fail($sformatf("%s: records %0d and %0d of link %0d arrive %.0f crossings apart, sent %.1f apart", what,
+                         r - 1, r, link, arrival_crossings, sent_crossings));
+      end
+      if (r >= from_record && r <= to_record)
+        for (int w = 0; w < 8; w++) begin
+          expected = w == 0 ? fragment_header(f) : f.data[w - 1];
+          if (words[8 * (r - from_record) + w] != expected)
+            fail($sformatf("%s: SPY_FRAGMENT[%0d][%0d] of link %0d is %08h, sent %08h", what, r, w, link,
+                           words[8 * (r - from_record) + w], expected));
+        end
+    end
+  endtask
+
+  // statuses of records first_status to last_status and the words of records from_record to to_record
+  task automatic read_records(string what, int link, int first_status, int last_status, int from_record,
+                              int to_record, ref logic [31:0] statuses [$], ref logic [31:0] words [$]);
+    logic [15:0] addresses [$];
+    batch.delete();
+    expect_write("SPY_LINK", SPY_LINK, 32'(link));
+    check_requests(what);
+    for (int r = first_status; r <= last_status; r++) addresses.push_back(record_address(r));
+    read_all(what, addresses, statuses);
+    addresses.delete();
+    for (int r = from_record; r <= to_record; r++)
+      for (int i = 0; i < 8; i++) addresses.push_back(fragment_address(r, i));
+    read_all(what, addresses, words);
+  endtask
+
+  // Every block must be the next event received on processor p, header, data
+  // and each link's header word, with word 5 naming the processor and no
+  // timeout or slip. The issue counts must rise. Returns the start of each
+  // block's event at the pins and its decoder index.
+  task automatic compare_blocks(string what, int p, int kept, logic [31:0] words [$], ref real starts [$],
+                                ref int indices [$]);
+    logic [31:0] received [$];
+    real         start_ps;
+    real         end_ps;
+    bit          crc_good;
+    bit          crc_complemented;
+    bit          complete;
+    int          index;
+
+    starts.delete();
+    indices.delete();
+    if (words.size() != kept * BLOCK_WORDS) begin
+      fail($sformatf("%s: %0d words read for %0d blocks", what, words.size(), kept));
+      return;
+    end
+    index = -1;
+    for (int i = 0; i < received_count(p); i++) begin
+      received_event(p, i, received, start_ps, end_ps, crc_good, crc_complemented, complete);
+      if (received.size() > 1 && received[0] == words[0] && received[1] == words[1]) index = i;
+    end
+    if (index < 0 && kept > 0) begin
+      fail($sformatf("%s: block 0 with H0 %08h H1 %08h is no event received on processor %0d", what, words[0],
+                     words[1], p));
+      return;
+    end
+
+    for (int b = 0; b < kept; b++, index++) begin
+      int base;
+      int errors;
+      base = b * BLOCK_WORDS;
+      errors = 0;
+      if (index >= received_count(p)) begin
+        fail($sformatf("%s: block %0d has no event received on processor %0d in its place", what, b, p));
+        return;
+      end
+      received_event(p, index, received, start_ps, end_ps, crc_good, crc_complemented, complete);
+      starts.push_back(start_ps);
+      indices.push_back(index);
+      if (received.size() != HEADER_WORDS + DATA_WORDS * LINKS) begin
+        fail($sformatf("%s: event %0d of processor %0d has %0d words", what, index, p, received.size()));
+        continue;
+      end
+      for (int i = 0; i < HEADER_WORDS; i++)
+        if (words[base + i] != received[i]) begin
+          fail($sformatf("%s: block %0d word %0d is %08h, H%0d received %08h", what, b, i, words[base + i], i,
+                         received[i]));
+          errors++;
+        end
+      if (words[base + 5][15:0] != 16'(p))
+        fail($sformatf("%s: block %0d word 5 is %08h, expected processor %0d and no timeout or slip", what, b,
+                       words[base + 5], p));
+      if (b > 0 && !(16'(words[base + 5][31:16] - words[base + 5 - BLOCK_WORDS][31:16]) inside {[16'd1 : 16'd32767]}))
+        fail($sformatf("%s: issue count of block %0d is %0d after %0d", what, b, words[base + 5][31:16],
+                       words[base + 5 - BLOCK_WORDS][31:16]));
+      for (int k = 0; k < LINKS && errors < 4; k++) begin
+        logic [31:0] expected;
+        for (int j = 0; j < 8; j++) begin
+          if (received[2][k]) expected = '0;
+          else if (j == 0) expected = received[3][k] ? words[base + 6 + 8 * k] : received[0];
+          else expected = received[HEADER_WORDS + DATA_WORDS * k + j - 1];
+          if (words[base + 6 + 8 * k + j] != expected) begin
+            fail($sformatf("%s: block %0d link %0d word %0d is %08h, expected %08h", what, b, k, j,
+                           words[base + 6 + 8 * k + j], expected));
+            errors++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // all blocks of a complete event spy through SPY_EVENT, then an empty FIFO
+  task automatic read_blocks(string what, int kept, ref logic [31:0] words [$]);
+    logic [15:0] addresses [$];
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(kept * BLOCK_WORDS));
+    check_requests(what);
+    for (int i = 0; i < kept * BLOCK_WORDS; i++) addresses.push_back(SPY_EVENT);
+    read_all(what, addresses, words);
+    batch.delete();
+    expect_read("SPY_LEVEL when read out", SPY_LEVEL, 32'd0);
+    expect_read("SPY_EVENT when read out", SPY_EVENT, 32'd0);
+    expect_read("SPY_LEVEL after an empty read", SPY_LEVEL, 32'd0);
+    check_requests(what);
+  endtask
+
+  // Every spy register read, the RW fields written and read back, and every
+  // refusal of the map, with the trigger quiet and the spies idle or complete.
+  task automatic check_spy_map();
+    logic [31:0] event_status;
+    logic [31:0] input_status;
+
+    batch.delete();
+    expect_read("SPY_SELECT", SPY_SELECT, 32'd0);
+    expect_read("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, 32'd0);
+    expect_read("SPY_EVENT_SETUP", SPY_EVENT_SETUP, EVENT_SETUP_DEFAULT);
+    expect_read("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, 32'd0);
+    expect_read("SPY_INPUT_SETUP", SPY_INPUT_SETUP, INPUT_SETUP_DEFAULT);
+    expect_read("SPY_LINK", SPY_LINK, 32'd0);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, 32'd0, event_spy_used ? 32'd0 : '1);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, 32'd0, input_spy_used ? 32'd0 : '1);
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'd0, event_spy_used ? 32'd0 : '1);
+    expect_read("SPY_EVENT", SPY_EVENT, 32'd0, event_spy_used ? 32'd0 : '1);
+    check_requests("spy registers at their defaults");
+    event_status = batch[6].value;
+    input_status = batch[7].value;
+
+    // stored fields; a depth above the largest is stored as the largest
+    batch.delete();
+    expect_operation("SPY_EVENT_SETUP", WRITE, SPY_EVENT_SETUP, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 32'd0);
+    expect_read("SPY_EVENT_SETUP", SPY_EVENT_SETUP, 32'(SPY_EVENTS - 1) << 8 | 32'h1F);
+    expect_write("SPY_EVENT_SETUP", SPY_EVENT_SETUP, 32'h0000_0315);
+    expect_read("SPY_EVENT_SETUP", SPY_EVENT_SETUP, 32'h0000_0315);
+    expect_operation("SPY_INPUT_SETUP", WRITE, SPY_INPUT_SETUP, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 32'd0);
+    expect_read("SPY_INPUT_SETUP", SPY_INPUT_SETUP, 32'h0000_361F);
+    expect_write("SPY_INPUT_SETUP", SPY_INPUT_SETUP, 32'h0000_2A0A);
+    expect_read("SPY_INPUT_SETUP", SPY_INPUT_SETUP, 32'h0000_2A0A);
+    expect_operation("SPY_SELECT", WRITE, SPY_SELECT, 32'hFFFF_FFF7, 0, 32'hFFFF_FFF7, 32'd0);
+    expect_read("SPY_SELECT", SPY_SELECT, 32'd7);
+    expect_write("SPY_LINK", SPY_LINK, 32'(LINKS - 1));
+    expect_read("SPY_LINK", SPY_LINK, 32'(LINKS - 1));
+    check_requests("spy fields written and read back");
+
+    // a write of 0, and a freeze and a stop while no capture runs, change nothing
+    batch.delete();
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, 32'd0);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, 32'd0);
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, FREEZE);
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, STOP);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, FREEZE);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, STOP);
+    expect_read("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, 32'd0);
+    expect_read("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, 32'd0);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, event_status);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, input_status);
+    check_requests("spy commands with no capture running");
+
+    // read-only registers, two commands at once, a link beyond LINKS, unlisted addresses
+    check_refusal("SPY_EVENT", WRITE, SPY_EVENT, 32'h0000_0001);
+    check_refusal("SPY_LEVEL", WRITE, SPY_LEVEL, 32'h0000_0002);
+    check_refusal("SPY_EVENT_STATUS", WRITE, SPY_EVENT_STATUS, 32'h0000_0003);
+    check_refusal("SPY_INPUT_STATUS", WRITE, SPY_INPUT_STATUS, 32'h0000_0004);
+    check_refusal("SPY_LINK_STATUS", WRITE, SPY_LINK_STATUS, 32'h0000_0005);
+    check_refusal("SPY_RECORD[0]", WRITE, record_address(0), 32'h0000_0006);
+    check_refusal("SPY_FRAGMENT[54][7]", WRITE, fragment_address(54, 7), 32'h0000_0007);
+    check_refusal("SPY_EVENT_COMMAND arm and freeze", WRITE, SPY_EVENT_COMMAND, ARM | FREEZE);
+    check_refusal("SPY_INPUT_COMMAND arm and stop", WRITE, SPY_INPUT_COMMAND, ARM | STOP);
+    check_refusal("SPY_INPUT_COMMAND all three", WRITE, SPY_INPUT_COMMAND, ARM | FREEZE | STOP);
+    check_refusal($sformatf("SPY_LINK %0d", LINKS), WRITE, SPY_LINK, 32'(LINKS));
+    check_refusal("SPY_LINK 31", WRITE, SPY_LINK, 32'd31);
+    check_refusal("unlisted spy address", READ, 16'h0803, 32'h0000_0803);
+    check_refusal("unlisted spy address", WRITE, 16'h080F, 32'h0000_080F);
+    check_refusal("unlisted spy address", READ, 16'h0815, 32'h0000_0815);
+    check_refusal("SPY_RECORD[55]", READ, record_address(SPY_RECORDS), 32'h0000_0937);
+    check_refusal("SPY_FRAGMENT[55][0]", READ, fragment_address(SPY_RECORDS, 0), 32'h0000_0BB8);
+    check_refusal("unlisted spy address", READ, 16'h0FFF, 32'h0000_0FFF);
+    if (!input_spy_used) begin
+      check_refusal("SPY_LINK_STATUS of an idle spy", READ, SPY_LINK_STATUS, 32'h0000_1111);
+      check_refusal("SPY_RECORD[0] of an idle spy", READ, record_address(0), 32'h0000_2222);
+      check_refusal("SPY_FRAGMENT[0][0] of an idle spy", READ, fragment_address(0, 0), 32'h0000_3333);
+    end
+
+    batch.delete();
+    expect_read("SPY_LINK after the refusals", SPY_LINK, 32'(LINKS - 1));
+    expect_read("SPY_EVENT_STATUS after the refusals", SPY_EVENT_STATUS, event_status);
+    expect_read("SPY_INPUT_STATUS after the refusals", SPY_INPUT_STATUS, input_status);
+    expect_write("SPY_SELECT", SPY_SELECT, 32'd0);
+    expect_write("SPY_LINK", SPY_LINK, 32'd0);
+    expect_write("SPY_EVENT_SETUP", SPY_EVENT_SETUP, EVENT_SETUP_DEFAULT);
+    expect_write("SPY_INPUT_SETUP", SPY_INPUT_SETUP, INPUT_SETUP_DEFAULT);
+    check_requests("spy registers restored");
+  endtask
+
+  // Both spies armed and armed again during the capture, then the input spy
+  // stopped and the event spy frozen by a command. The input spy is read back
+  // and armed with the CRC freeze and a depth, the CRC error is planted, and
+  // the event spy is read back while the input spy fills after its freeze.
+  task automatic check_spy_capture();
+    int          link;
+    int          other;
+    int          p;
+    int          depth;
+    int          kept;
+    int          position;
+    int          count;
+    int          error_index;
+    logic [31:0] value;
+    logic [31:0] event_status;
+    logic [31:0] input_status;
+    logic [31:0] statuses [$];
+    logic [31:0] words [$];
+    int          indices [$];
+    int          block_indices [$];
+    real         starts [$];
+    real         armed_ps;
+    real         rearm_ps;
+    real         rearmed_ps;
+    real         stop_ps;
+    real         stopped_ps;
+    real         freeze_ps;
+
+    link = scenario.spy_link;
+    other = (link + LINKS / 2) % LINKS;
+    p = scenario.spy_processor;
+    depth = scenario.spy_depth;
+    if (link >= LINKS) begin
+      fail($sformatf("spy link %0d beyond link %0d", link, LINKS - 1));
+      return;
+    end
+    event_spy_used = 1'b1;
+    input_spy_used = 1'b1;
+    history.delete();
+    keep_history = 1'b1;
+
+    // arm, then arm again once the first capture holds something
+    armed_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_SELECT", SPY_SELECT, 32'(p));
+    expect_write("SPY_EVENT_SETUP", SPY_EVENT_SETUP, 32'(SPY_EVENTS - 1) << 8);
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, ARM);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, ARM);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, ARMED);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, ARMED);
+    expect_read("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, 32'd0);
+    check_requests("spies armed");
+    check_refusal("SPY_LINK_STATUS during a capture", READ, SPY_LINK_STATUS, 32'h0000_4444);
+    check_refusal("SPY_RECORD[0] during a capture", READ, record_address(0), 32'h0000_5555);
+    check_refusal("SPY_FRAGMENT[0][0] during a capture", READ, fragment_address(0, 0), 32'h0000_6666);
+
+    wait_for_traffic("first capture", link, 3, p, 1, armed_ps, 200.0);
+    rearm_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, ARM);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, ARM);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, ARMED);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, ARMED);
+    expect_read("SPY_LEVEL during a capture", SPY_LEVEL, 32'd0);
+    expect_read("SPY_EVENT during a capture", SPY_EVENT, 32'd0);
+    expect_read("SPY_LEVEL after that read", SPY_LEVEL, 32'd0);
+    check_requests("spies armed again during the capture");
+    rearmed_ps = $realtime;
+
+    // input spy stopped before any freeze, event spy frozen by a command; a
+    // depth of capacity - 1 keeps one event after the freeze
+    wait_for_traffic("spies before the stop and the freeze", link, 4, p, 1, rearmed_ps, 200.0);
+    stop_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, STOP);
+    check_requests("input spy stopped");
+    stopped_ps = $realtime;
+    freeze_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, FREEZE);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, FROZEN | cause(1, 0), 32'h0000_0FF2);
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, FREEZE);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, FROZEN | cause(1, 0), 32'h0000_0FF2);
+    check_requests("event spy frozen by a command");
+    wait_for_spy("input spy after its stop", SPY_INPUT_STATUS, '1, COMPLETE | STOPPED, 20.0, input_status);
+
+    batch.delete();
+    expect_write("SPY_LINK", SPY_LINK, 32'(link));
+    expect_read("SPY_LINK_STATUS", SPY_LINK_STATUS, 32'd0, 32'd0);
+    check_requests("stopped input spy");
+    value = batch[1].value;
+    kept = int'(value[5:0]);
+    if (value != (32'(kept) | 32'(kept) << 8 | 32'h0008_0000) || kept == 0)
+      fail($sformatf("SPY_LINK_STATUS of link %0d after a stop: %08h, expected records kept, position equal and stopped",
+                     link, value));
+    else begin
+      read_records("stopped input spy", link, 0, kept - 1, 0, kept - 1, statuses, words);
+      compare_records("stopped input spy", link, 0, statuses, words, 0, kept - 1, indices);
+      if (indices.size() == kept && indices[0] >= 0 && indices[kept - 1] >= 0) begin
+        int earlier;
+        int later;
+        earlier = previous_fragment(link, indices[0]);
+        later = next_fragment(link, indices[kept - 1]);
+        if (history[indices[0]].completed_ps < rearm_ps)
+          fail($sformatf("stopped input spy: record 0 ended at %.3f us, before the second arm at %.3f us",
+                         history[indices[0]].completed_ps / 1.0e6, rearm_ps / 1.0e6));
+        if (kept < SPY_RECORDS && earlier >= 0 && history[earlier].completed_ps > rearmed_ps + 1.5e6)
+          fail($sformatf("stopped input spy: the fragment before record 0 ended at %.3f us, after the arm at %.3f us",
+                         history[earlier].completed_ps / 1.0e6, rearmed_ps / 1.0e6));
+        if (history[indices[kept - 1]].completed_ps > stopped_ps + 0.5e6)
+          fail($sformatf("stopped input spy: record %0d ended at %.3f us, after the stop at %.3f us", kept - 1,
+                         history[indices[kept - 1]].completed_ps / 1.0e6, stopped_ps / 1.0e6));
+        if (later >= 0 && history[later].completed_ps < stop_ps - 0.5e6)
+          fail($sformatf("stopped input spy: the fragment that ended at %.3f us, before the stop at %.3f us, is missing",
+                         history[later].completed_ps / 1.0e6, stop_ps / 1.0e6));
+      end
+      $display("input spy: %0d records of link %0d kept after a stop, compared word for word", kept, link);
+    end
+
+    // CRC freeze with a depth; the setup written during the capture applies to the next one
+    armed_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_INPUT_SETUP", SPY_INPUT_SETUP, 32'(depth) << 8 | 32'h1);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, ARM);
+    expect_write("SPY_INPUT_SETUP", SPY_INPUT_SETUP, INPUT_SETUP_DEFAULT);
+    expect_read("SPY_INPUT_SETUP", SPY_INPUT_SETUP, INPUT_SETUP_DEFAULT);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, ARMED);
+    check_requests("input spy armed with the CRC freeze");
+
+    // the CRC error, once the ring holds more than the depth
+    wait_for_traffic("input spy before the CRC error", link, depth + 4, p, 0, armed_ps, 100.0);
+    faults.push_back('{FAULT_CRC, link});
+    wait_for_spy("input spy frozen by the CRC error", SPY_INPUT_STATUS, '1, ARMED | FROZEN | cause(2, link), 20.0,
+                 input_status);
+
+    // a freeze of a frozen spy keeps the first cause
+    batch.delete();
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, FREEZE);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, ARMED | FROZEN | cause(2, link), 32'hFFFF_FFFB);
+    check_requests("freeze of a frozen input spy");
+
+    // the event spy read back while the input spy fills
+    wait_for_spy("event spy after its freeze", SPY_EVENT_STATUS, 32'h0000_FFFF, COMPLETE | FROZEN | cause(1, 0), 200.0,
+                 event_status);
+    kept = int'(event_status[18:16]);
+    position = int'(event_status[22:20]);
+    if (kept != position + 1 || position > SPY_EVENTS - 1 || event_status[31:23] != '0 || event_status[19] ||
+        event_status[15:12] != '0)
+      fail($sformatf("SPY_EVENT_STATUS %08h after a freeze with depth %0d: expected one event kept after the position",
+                     event_status, SPY_EVENTS - 1));
+    else begin
+      read_blocks("event spy frozen by a command", kept, words);
+      compare_blocks("event spy frozen by a command", p, kept, words, starts, block_indices);
+      foreach (starts[b]) begin
+        if (starts[b] < rearm_ps)
+          fail($sformatf("event spy frozen by a command: block %0d started at %.3f us, before the second arm at %.3f us",
+                         b, starts[b] / 1.0e6, rearm_ps / 1.0e6));
+        if (b >= position && starts[b] < freeze_ps)
+          fail($sformatf("event spy frozen by a command: block %0d at or after position %0d started at %.3f us, before the freeze at %.3f us",
+                         b, position, starts[b] / 1.0e6, freeze_ps / 1.0e6));
+      end
+      $display("event spy: %0d events of processor %0d kept, position %0d, compared word for word", kept, p, position);
+    end
+
+    wait_for_spy("input spy after the CRC error", SPY_INPUT_STATUS, '1, COMPLETE | FROZEN | cause(2, link), 150.0,
+                 input_status);
+    accepts_on = 1'b0;
+
+    // complete spies ignore a freeze; every link holds the depth before the freeze and the rest after it
+    batch.delete();
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, FREEZE);
+    expect_write("SPY_INPUT_COMMAND", SPY_INPUT_COMMAND, FREEZE);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, event_status);
+    expect_read("SPY_INPUT_STATUS", SPY_INPUT_STATUS, input_status);
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'd0);
+    for (int k = 0; k < LINKS; k++) begin
+      expect_write("SPY_LINK", SPY_LINK, 32'(k));
+      expect_read($sformatf("SPY_LINK_STATUS of link %0d", k), SPY_LINK_STATUS,
+                  32'(SPY_RECORDS) | 32'(depth) << 8 | 32'h0001_0000 | (k == link ? 32'h0002_0000 : 32'd0));
+    end
+    check_requests("input spy frozen by the CRC error");
+
+    // the link in error: the records before the freeze, the fragment in error and the one after it
+    read_records("link in error", link, 0, SPY_RECORDS - 1, 0, depth + 1, statuses, words);
+    compare_records("link in error", link, 0, statuses, words, 0, depth + 1, indices);
+    if (indices.size() == SPY_RECORDS && indices[depth] >= 0) begin
+      error_index = indices[depth];
+      if (!history[error_index].error)
+        fail($sformatf("link in error: record %0d (event %0d) is not the fragment sent with the CRC error", depth,
+                       history[error_index].event_number));
+      count = 0;
+      foreach (indices[r])
+        if (indices[r] >= 0 && history[indices[r]].error) count++;
+      if (count != 1) fail($sformatf("link in error: %0d records with a CRC error, expected 1", count));
+      $display("input spy: link %0d frozen on event %0d, records 0 to %0d compared word for word, %0d statuses",
+               link, history[error_index].event_number, depth + 1, SPY_RECORDS);
+
+      // a link on the other side: the last record before the freeze and the first after it
+      read_records("link on the other side", other, depth - 1, depth, depth - 1, depth, statuses, words);
+      compare_records("link on the other side", other, depth - 1, statuses, words, depth - 1, depth, indices);
+      if (indices.size() == 2 && indices[0] >= 0 && indices[1] >= 0) begin
+        if (history[indices[0]].completed_ps > history[error_index].completed_ps + 0.5e6)
+          fail($sformatf("link %0d: record %0d before the freeze ended at %.3f us, the CRC error at %.3f us", other,
+                         depth - 1, history[indices[0]].completed_ps / 1.0e6, history[error_index].completed_ps / 1.0e6));
+        if (history[indices[1]].completed_ps < history[error_index].completed_ps - 0.2e6)
+          fail($sformatf("link %0d: record %0d after the freeze ended at %.3f us, the CRC error at %.3f us", other,
+                         depth, history[indices[1]].completed_ps / 1.0e6, history[error_index].completed_ps / 1.0e6));
+      end
+    end
+
+    batch.delete();
+    expect_write("SPY_SELECT", SPY_SELECT, 32'd0);
+    expect_write("SPY_LINK", SPY_LINK, 32'd0);
+    expect_write("SPY_EVENT_SETUP", SPY_EVENT_SETUP, EVENT_SETUP_DEFAULT);
+    check_requests("spy registers restored");
+    keep_history = 1'b0;
+  endtask
+
+  // The replay plan of the register protocol on the event spy FIFO: SPY_EVENT
+  // reads from two clients, a lost reply and its retry, a delayed duplicate,
+  // and an Ethernet reset that clears the client table.
+  localparam client_t CLIENT_A = '{32'hC0A8_0A03, 16'd4000};
+  localparam client_t CLIENT_B = '{32'hC0A8_0A04, 16'd4000};
+
+  task automatic client_request(string what, client_t client, logic [15:0] sequence_number);
+    bit replied;
+    send_batch(sequence_number, 100.0, replied, client);
+    if (!replied) fail($sformatf("%s: no reply within 100 us", what));
+    else check_operations(what);
+  endtask
+
+  // The oscillator holds for three periods, the Ethernet PLL relocks within
+  // 128 reference cycles, and the host polls ID until the port answers.
+  task automatic ethernet_reset();
+    logic [31:0] value;
+    int          status;
+    realtime     start;
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    @(negedge osc_25mhz) oscillator_hold_ps = 120_000.0;
+    request_level = 1'b0;
+    #20_000_000;
+    host_in_use = 1'b0;
+    start = $realtime;
+    do begin
+      value = '0;
+      register_access(READ, 16'h0000, value, status);
+    end while (status != 0 && $realtime - start < 200.0e6);
+    if (status != 0 || value != 32'h444D_5558)
+      fail($sformatf("no answer after the Ethernet reset: ID %08h, reply status %0d", value, status));
+  endtask
+
+  task automatic check_spy_replay();
+    int          p;
+    int          kept;
+    int          level;
+    logic [31:0] status;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [31:0] third_word;
+    logic [31:0] words [$];
+    logic [31:0] rest [$];
+    logic [15:0] addresses [$];
+    real         starts [$];
+    int          block_indices [$];
+    real         armed_ps;
+    bit          replied;
+
+    p = scenario.spy_processor;
+    event_spy_used = 1'b1;
+
+    // a capture ended by a stop before any freeze keeps every event copied, with cause 0
+    armed_ps = $realtime;
+    batch.delete();
+    expect_write("SPY_SELECT", SPY_SELECT, 32'(p));
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, ARM);
+    expect_read("SPY_EVENT_STATUS", SPY_EVENT_STATUS, ARMED);
+    check_requests("event spy armed");
+    wait_for_traffic("event spy before its stop", 0, 0, p, 1, armed_ps, 200.0);
+    batch.delete();
+    expect_write("SPY_EVENT_COMMAND", SPY_EVENT_COMMAND, STOP);
+    check_requests("event spy stopped");
+    wait_for_spy("event spy after its stop", SPY_EVENT_STATUS, 32'h0000_FFFF, COMPLETE | STOPPED, 50.0, status);
+    kept = int'(status[18:16]);
+    level = kept * BLOCK_WORDS;
+    if (status != (COMPLETE | STOPPED | 32'(kept) << 16 | 32'(kept) << 20) || kept == 0) begin
+      fail($sformatf("SPY_EVENT_STATUS %08h after a stop: expected events kept and position equal", status));
+      return;
+    end
+    batch.delete();
+    expect_read("SPY_LEVEL of the complete capture", SPY_LEVEL, 32'(level));
+    check_requests("event spy complete");
+
+    // client A writes SPY_SELECT, then reads SPY_EVENT and loses the reply
+    batch.delete();
+    expect_operation("SPY_SELECT", WRITE, SPY_SELECT, 32'h0000_1234, 0, 32'h0000_1234, 32'd0);
+    client_request("client A request 1", CLIENT_A, 16'd1);
+    batch.delete();
+    expect_read("SPY_EVENT", SPY_EVENT, 32'd0, 32'd0);
+    client_request("client A request 2", CLIENT_A, 16'd2);
+    first_word = batch[0].value;
+
+    // client B sees one word gone; A's retry is answered from the stored reply
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(level - 1));
+    client_request("client B request 1", CLIENT_B, 16'd1);
+    batch.delete();
+    expect_read("SPY_EVENT", SPY_EVENT, first_word);
+    client_request("client A retry of request 2", CLIENT_A, 16'd2);
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(level - 1));
+    client_request("client B request 2", CLIENT_B, 16'd2);
+
+    // the next read, then the delayed original of request 2, which is dropped
+    batch.delete();
+    expect_read("SPY_EVENT", SPY_EVENT, 32'd0, 32'd0);
+    client_request("client A request 3", CLIENT_A, 16'd3);
+    second_word = batch[0].value;
+    batch.delete();
+    expect_read("SPY_EVENT", SPY_EVENT, 32'd0, 32'd0);
+    send_batch(16'd2, 20.0, replied, CLIENT_A);
+    if (replied) fail("delayed original of client A request 2: a reply came");
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(level - 1));
+    client_request("client B retry of request 2", CLIENT_B, 16'd2);
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(level - 2));
+    client_request("client B request 3", CLIENT_B, 16'd3);
+
+    // an Ethernet reset clears the table, so request 3 is executed again
+    batch.delete();
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'h0012_3400);
+    expect_read("FLASH_ADDRESS", 16'h1002, 32'h0012_3400);
+    check_requests("FLASH_ADDRESS before the Ethernet reset");
+    ethernet_reset();
+    batch.delete();
+    expect_read("FLASH_ADDRESS after the Ethernet reset", 16'h1002, 32'd0);
+    expect_read("CLOCK_STABLE_TIME after the Ethernet reset", 16'h0011, 32'(stable_time));
+    expect_read("CONTROL after the Ethernet reset", 16'h0003, 32'd0);
+    expect_read("SPY_LEVEL after the Ethernet reset", SPY_LEVEL, 32'(level - 2));
+    check_requests("after the Ethernet reset");
+    batch.delete();
+    expect_read("SPY_EVENT", SPY_EVENT, 32'd0, 32'd0);
+    client_request("client A request 3 after the Ethernet reset", CLIENT_A, 16'd3);
+    third_word = batch[0].value;
+    batch.delete();
+    expect_read("SPY_LEVEL", SPY_LEVEL, 32'(level - 3));
+    expect_read("SPY_SELECT", SPY_SELECT, 32'h0000_0004);
+    client_request("client B request 1 after the Ethernet reset", CLIENT_B, 16'd1);
+
+    // the rest of the capture by the host; one skipped or repeated read would shift every word
+    for (int i = 3; i < level; i++) addresses.push_back(SPY_EVENT);
+    read_all("rest of the capture", addresses, rest);
+    words = {first_word, second_word, third_word, rest};
+    compare_blocks("capture read by three clients", p, kept, words, starts, block_indices);
+    foreach (starts[b])
+      if (starts[b] < armed_ps)
+        fail($sformatf("capture read by three clients: block %0d started at %.3f us, before the arm at %.3f us", b,
+                       starts[b] / 1.0e6, armed_ps / 1.0e6));
+    $display("replay: %0d words of %0d events read, the first three %08h %08h %08h", words.size(), kept, first_word,
+             second_word, third_word);
+
+    batch.delete();
+    expect_read("SPY_LEVEL when read out", SPY_LEVEL, 32'd0);
+    expect_write("SPY_SELECT", SPY_SELECT, 32'd0);
+    expect_write("SPY_EVENT_SETUP", SPY_EVENT_SETUP, EVENT_SETUP_DEFAULT);
+    check_requests("spy registers restored");
   endtask
 
   task automatic check_registers();
@@ -1185,6 +2083,658 @@ module top_tb;
       if (batch[index + 2 + i].status == 0 && batch[index + 2 + i].value[23:16] == 8'd0 &&
           received_count(processors[i]) > processor_events_at_clear[processors[i]])
         fail($sformatf("PROCESSOR_FILL[%0d] %08h: no maximum after its events", processors[i], batch[index + 2 + i].value));
+  endtask
+
+  // Monitoring counters, their copies and the window lengths (interface
+  // manual, Monitoring counters and Requests that meet). The checks run with
+  // the trigger quiet before the traffic of a scenario with counter_checks set,
+  // and around its traffic.
+  localparam logic [15:0] COUNTER_SNAPSHOT   = 16'h0013;
+  localparam logic [15:0] BUSY_CROSSINGS     = 16'h0028;
+  localparam logic [15:0] RESYNCHRONIZATIONS = 16'h0029;
+  localparam logic [15:0] WINDOW_LAST        = 16'h002A;
+  localparam logic [15:0] WINDOW_LONGEST     = 16'h002B;
+  localparam logic [15:0] COPY               = 16'h2000;
+
+  // A count taken from busy at the pin may differ by a crossing at each end of
+  // a busy period, from the monitor domain's synchronizer, plus one for the
+  // crossing in which the count starts.
+  localparam int BUSY_EDGE_CROSSINGS = 3;
+
+  // The buffer fill is judged from outside: an event enters at its last
+  // fragment plus the latency at the pins, and leaves as its last symbol is sent.
+  localparam real FILL_ENTRY_PS       = 250_000.0;
+  localparam int  FILL_EDGE_CROSSINGS = 40;
+
+  localparam real CLOCK_LOSS_US = 5.0;
+
+  typedef logic [15:0] address_list_t [$];
+  typedef logic [31:0] value_list_t [$];
+
+  int          lost_links [2] = '{4, 15};
+  logic [31:0] snapshot_number = '0;
+  int          second_client_sequence = 1;
+  logic [31:0] resynchronizations_before = '0;
+
+  // every counter that has a copy, in address order
+  function automatic address_list_t copied_counters();
+    address_list_t list;
+    for (logic [15:0] a = 16'h0020; a <= 16'h0026; a++) list.push_back(a);
+    list.push_back(BUSY_CROSSINGS);
+    list.push_back(RESYNCHRONIZATIONS);
+    for (int k = 0; k < LINKS; k++) begin
+      for (int r = 1; r <= 7; r++) list.push_back(link_address(k, r));
+      list.push_back(link_address(k, 9));
+      list.push_back(link_address(k, 10));
+    end
+    for (int p = 0; p < PROCESSORS; p++) begin
+      list.push_back(processor_address(p, 0));
+      list.push_back(processor_address(p, 2));
+      list.push_back(processor_address(p, 3));
+    end
+    return list;
+  endfunction
+
+  function automatic real pin_crossings(real since_ps);
+    return (busy_high_ps() - since_ps) / CROSSING_PS;
+  endfunction
+
+  function automatic void expect_near(string what, logic [31:0] value, real expected, real tolerance);
+    if (real'(value) < expected - tolerance || real'(value) > expected + tolerance)
+      fail($sformatf("%s reads %0d, expected %.1f within %.1f", what, value, expected, tolerance));
+  endfunction
+
+  // reads of many registers, 64 to a request
+  task automatic read_registers(string what, address_list_t addresses, output value_list_t values);
+    values.delete();
+    for (int first = 0; first < addresses.size(); first += 64) begin
+      batch.delete();
+      for (int i = first; i < addresses.size() && i < first + 64; i++)
+        expect_read($sformatf("register %04h", addresses[i]), addresses[i], 32'd0, 32'd0);
+      check_requests(what);
+      foreach (batch[i]) values.push_back(batch[i].value);
+    end
+  endtask
+
+  // A snapshot, then the copies read 60 to a request, each request between two
+  // reads of the snapshot number, which must give the number of this snapshot.
+  task automatic take_snapshot(string what, address_list_t addresses, output value_list_t copies);
+    copies.delete();
+    snapshot_number++;
+    for (int first = 0; first < addresses.size(); first += 60) begin
+      batch.delete();
+      if (first == 0) expect_write("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'h0000_00A5);
+      expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+      for (int i = first; i < addresses.size() && i < first + 60; i++)
+        expect_read($sformatf("copy %04h", COPY + addresses[i]), COPY + addresses[i], 32'd0, 32'd0);
+      expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+      check_requests(what);
+      for (int i = (first == 0) ? 2 : 1; i < batch.size() - 1; i++) copies.push_back(batch[i].value);
+    end
+  endtask
+
+  // Every accept comes with an event-counter reset, so every event goes to
+  // processor 0. With stop_on_busy the trigger sends nothing while busy is high.
+  task automatic flood_processor_zero(int count, real spacing_us, bit stop_on_busy, output int accepted [$]);
+    int      previous_count;
+    realtime start;
+    accepted.delete();
+    last_fragment_ps.delete();
+    previous_count = received_count(0);
+    for (int i = 0; i < count; i++) begin
+      if (stop_on_busy) wait (busy === 1'b0);
+      @(negedge crossing_clock);
+      send_event_reset = 1'b1;
+      single_accept = 1'b1;
+      @(posedge crossing_clock);
+      #1000;
+      accepted.push_back(crossing_number);
+      #(spacing_us * 1.0e6);
+    end
+    start = $realtime;
+    while (received_count(0) < previous_count + count && $realtime - start < real'(count + 1) * 13.0e6) #1_000_000;
+    if (received_count(0) < previous_count + count)
+      fail($sformatf("processor 0 sent %0d of %0d events", received_count(0) - previous_count, count));
+    #1_000_000;
+  endtask
+
+  // crossings with at least watermark events held by processor 0, from the
+  // last fragment of each crossing and the end of each event at the pins
+  task automatic held_crossings(int accepted [$], int first_event, int watermark, output real held_count,
+                                output int edges);
+    real enter [$];
+    real leave [$];
+    real times [$];
+    real held;
+    int  level;
+    foreach (accepted[i]) begin
+      real start_ps;
+      real end_ps;
+      bit  crc_good;
+      bit  crc_complemented;
+      bit  complete;
+      logic [31:0] words [$];
+      if (!last_fragment_ps.exists(accepted[i]) || first_event + i >= received_count(0)) continue;
+      received_event(0, first_event + i, words, start_ps, end_ps, crc_good, crc_complemented, complete);
+      enter.push_back(last_fragment_ps[accepted[i]] + FILL_ENTRY_PS);
+      leave.push_back(end_ps);
+    end
+    times = {enter, leave};
+    times.sort();
+    held = 0.0;
+    edges = 0;
+    level = 0;
+    foreach (times[t]) begin
+      int next;
+      next = 0;
+      foreach (enter[i]) if (enter[i] <= times[t] && leave[i] > times[t]) next++;
+      if ((next >= watermark) != (level >= watermark)) edges++;
+      if (next >= watermark && t + 1 < times.size()) held += times[t + 1] - times[t];
+      level = next;
+    end
+    held_count = held / CROSSING_PS;
+  endtask
+
+  task automatic wait_for_link_status(int k, int position, bit level, real limit_us, output logic [31:0] value);
+    int      status;
+    realtime start;
+    start = $realtime;
+    do begin
+      value = '0;
+      register_access(READ, link_address(k, 0), value, status);
+    end while ((status != 0 || value[position] != level) && $realtime - start < limit_us * 1.0e6);
+    if (status != 0 || value[position] != level)
+      fail($sformatf("LINK_STATUS[%0d] %08h (reply status %0d): bit %0d not %0d within %.0f us", k, value, status,
+                     position, level, limit_us));
+  endtask
+
+  // the loss and reacquisition counts of every link
+  function automatic void expect_link_counts(int losses, int reacquired);
+    for (int k = 0; k < LINKS; k++) begin
+      bit lost;
+      lost = (k == lost_links[0] || k == lost_links[1]);
+      expect_read($sformatf("LINK_LOSSES[%0d]", k), link_address(k, 9), lost ? 32'(losses) : 32'd0);
+      expect_read($sformatf("LINK_REACQUIRED[%0d]", k), link_address(k, 10), lost ? 32'(reacquired) : 32'd0);
+    end
+  endfunction
+
+  task automatic check_monitoring_counters();
+    address_list_t chosen;
+    value_list_t   values;
+    value_list_t   first_copies;
+    logic [31:0]   value;
+    logic [31:0]   window_longest;
+    logic [31:0]   busy_crossings;
+    logic [31:0]   counted;
+    int            rises;
+    int            edges;
+    int            flood [$];
+    int            first_event;
+    bit            seen;
+    real           since;
+    real           first_window;
+    real           second_window;
+    real           held;
+    config_t       reduced;
+
+    $display("counter checks at %.1f us", $realtime / 1.0e6);
+
+    // the new counters cleared, the others read
+    batch.delete();
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd0, 32'd0);
+    expect_read("RESYNCHRONIZATIONS", RESYNCHRONIZATIONS, 32'd0, 32'd0);
+    expect_read("WINDOW_LAST", WINDOW_LAST, 32'd0, 32'hFFFF_0000);
+    expect_read("WINDOW_LONGEST", WINDOW_LONGEST, 32'd0, 32'hFFFF_0000);
+    expect_read("CLOCK_LOSSES", 16'h0024, 32'(clock_losses_expected));
+    expect_write("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'hFFFF_FFFF);
+    for (int p = 0; p < PROCESSORS; p++) expect_write($sformatf("PROCESSOR_BUSY[%0d]", p), processor_address(p, 3), 32'(p));
+    check_requests("monitoring counters cleared");
+    snapshot_number = batch[0].value;
+    resynchronizations_before = batch[1].value;
+    if (batch[2].value > batch[3].value)
+      fail($sformatf("WINDOW_LAST %0d above WINDOW_LONGEST %0d", batch[2].value, batch[3].value));
+    window_longest = batch[3].value;
+
+    batch.delete();
+    for (int k = 0; k < LINKS; k++) begin
+      expect_write($sformatf("LINK_LOSSES[%0d]", k), link_address(k, 9), 32'h8000_0000);
+      expect_write($sformatf("LINK_REACQUIRED[%0d]", k), link_address(k, 10), 32'h0000_0001);
+    end
+    check_requests("link counters cleared");
+    since = busy_high_ps();
+
+    // before the first snapshot every copy reads zero
+    if (snapshot_number == 0) begin
+      batch.delete();
+      expect_read("copy of ACCEPTS", COPY + 16'h0020, 32'd0);
+      expect_read("copy of LINK_FRAGMENTS[0]", COPY + link_address(0, 1), 32'd0);
+      expect_read("copy of PROCESSOR_EVENTS[15]", COPY + processor_address(PROCESSORS - 1, 0), 32'd0);
+      check_requests("copies before the first snapshot");
+    end
+
+    // A window that completes, then one ended by WINDOW_LIMIT. Busy is high
+    // only for the windows, and STATUS bit 5 includes the quiet time.
+    batch.delete();
+    expect_write("CONTROL", 16'h0003, 32'h0000_0004);
+    check_requests("first window: request");
+    wait_for_busy_low(crossings_us(QUIET_TIME + WINDOW_LIMIT) + 10.0, "the first window");
+    first_window = pin_crossings(since);
+    batch.delete();
+    expect_read("STATUS", 16'h0002, 32'd0, 32'h0000_0020);
+    expect_read("WINDOW_LAST", WINDOW_LAST, 32'd0, 32'd0);
+    expect_read("WINDOW_LONGEST", WINDOW_LONGEST, 32'd0, 32'd0);
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_write("WINDOW_LIMIT", 16'h000C, 32'd20);
+    expect_write("CONTROL", 16'h0003, 32'h0000_0004);
+    check_requests("first window: lengths");
+    $display("first window: WINDOW_LAST %0d, WINDOW_LONGEST %0d, BUSY_CROSSINGS %0d, busy at the pin for %.1f crossings",
+             batch[1].value, batch[2].value, batch[3].value, first_window);
+    expect_near("WINDOW_LAST after the first window", batch[1].value, first_window, BUSY_EDGE_CROSSINGS);
+    if (batch[2].value != (window_longest > batch[1].value ? window_longest : batch[1].value))
+      fail($sformatf("WINDOW_LONGEST %0d after a window of %0d, longest before %0d", batch[2].value, batch[1].value,
+                     window_longest));
+    expect_near("BUSY_CROSSINGS after the first window", batch[3].value, first_window, BUSY_EDGE_CROSSINGS);
+    window_longest = batch[2].value;
+
+    wait_for_busy_low(crossings_us(QUIET_TIME + 20) + 10.0, "the second window");
+    second_window = pin_crossings(since) - first_window;
+    batch.delete();
+    expect_read("STATUS", 16'h0002, 32'd0, 32'h0000_0020);
+    expect_write("WINDOW_LIMIT", 16'h000C, 32'(WINDOW_LIMIT));
+    expect_read("WINDOW_LAST", WINDOW_LAST, 32'd0, 32'd0);
+    expect_read("WINDOW_LONGEST", WINDOW_LONGEST, window_longest);
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected + 2));
+    check_requests("second window: lengths");
+    calibrations_expected += 2;
+    $display("second window: WINDOW_LAST %0d, BUSY_CROSSINGS %0d, busy at the pin for %.1f crossings",
+             batch[2].value, batch[4].value, second_window);
+    if (batch[2].value < 20 || batch[2].value > QUIET_TIME + 20 + BUSY_EDGE_CROSSINGS)
+      fail($sformatf("WINDOW_LAST %0d after a window limited to 20 crossings, quiet time %0d", batch[2].value,
+                     QUIET_TIME));
+    expect_near("WINDOW_LAST after the second window", batch[2].value, second_window, BUSY_EDGE_CROSSINGS);
+    expect_near("BUSY_CROSSINGS after two windows", batch[4].value, first_window + second_window,
+                2 * BUSY_EDGE_CROSSINGS);
+
+    // One link of each side loses its alignment and acquires again. Commas
+    // return as soon as the loss is seen, so that the new sweep finds the eye.
+    rises = busy_rises;
+    silenced_links[lost_links[0]] = 1'b1;
+    silenced_links[lost_links[1]] = 1'b1;
+    foreach (lost_links[i]) wait_for_link_status(lost_links[i], 1, 1'b1, 100.0, value);
+    muted_links = silenced_links;
+    silenced_links = '0;
+    reduced = settings;
+    reduced.link_enable &= ~muted_links;
+    model.configure(reduced);
+    $display("links %0d and %0d lost at %.1f us", lost_links[0], lost_links[1], $realtime / 1.0e6);
+    batch.delete();
+    expect_read("STATUS", 16'h0002, 32'h0000_0050, 32'h0000_0050);
+    expect_link_counts(1, 0);
+    expect_write("BUSY_MASK", 16'h0005, 32'h0000_0010);
+    check_requests("links lost");
+    if (busy_rises != rises + 1) fail($sformatf("busy rose %0d times for the lost links, expected once", busy_rises - rises));
+    wait_for_busy_low(10.0, "the lost links were masked");
+
+    // Processor 0 alone fills its buffer past a watermark of 3 while the links
+    // acquire, with busy from the links masked.
+    batch.delete();
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_write("BUFFER_WATERMARK", 16'h000F, 32'd3);
+    expect_write("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0);
+    check_requests("buffer watermark 3");
+    expect_near("BUSY_CROSSINGS after the link loss", batch[0].value, pin_crossings(since), 3 * BUSY_EDGE_CROSSINGS);
+    since = busy_high_ps();
+    rises = busy_rises;
+    first_event = received_count(0);
+    flood_processor_zero(4, 2.0, 1'b1, flood);
+    held_crossings(flood, first_event, 3, held, edges);
+    batch.delete();
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    for (int p = 0; p < PROCESSORS; p++)
+      expect_read($sformatf("PROCESSOR_BUSY[%0d]", p), processor_address(p, 3), 32'd0, p == 0 ? 32'd0 : 32'hFFFF_FFFF);
+    expect_write("PROCESSOR_BUSY[0]", processor_address(0, 3), 32'd0);
+    expect_write("BUSY_MASK", 16'h0005, 32'h0000_0012);
+    check_requests("buffer held with busy");
+    $display("buffer held with busy: BUSY_CROSSINGS %0d, PROCESSOR_BUSY[0] %0d, busy at the pin for %.1f crossings in %0d periods, %.1f crossings from the pins",
+             batch[0].value, batch[1].value, pin_crossings(since), busy_rises - rises, held);
+    if (busy_rises == rises) fail("buffer held: busy never rose");
+    expect_near("BUSY_CROSSINGS with the buffer held", batch[0].value, pin_crossings(since),
+                (busy_rises - rises) * BUSY_EDGE_CROSSINGS);
+    expect_near("PROCESSOR_BUSY[0] with busy from the buffer", batch[1].value, real'(batch[0].value),
+                (busy_rises - rises) * 2);
+    busy_crossings = batch[0].value;
+
+    rises = busy_rises;
+    first_event = received_count(0);
+    flood_processor_zero(4, 2.0, 1'b0, flood);
+    held_crossings(flood, first_event, 3, held, edges);
+    if (busy_rises != rises) fail($sformatf("buffer source masked: busy rose %0d times", busy_rises - rises));
+    since = busy_high_ps();
+    batch.delete();
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, busy_crossings);
+    for (int p = 0; p < PROCESSORS; p++)
+      expect_read($sformatf("PROCESSOR_BUSY[%0d]", p), processor_address(p, 3), 32'd0, p == 0 ? 32'd0 : 32'hFFFF_FFFF);
+    expect_write("BUFFER_WATERMARK", 16'h000F, 32'd9);
+    expect_write("BUSY_MASK", 16'h0005, 32'd0);
+    check_requests("buffer held with its busy masked");
+    $display("buffer held, busy masked: PROCESSOR_BUSY[0] %0d, %.1f crossings from the pins with %0d edges",
+             batch[1].value, held, edges);
+    expect_near("PROCESSOR_BUSY[0] with its busy masked", batch[1].value, held, edges * FILL_EDGE_CROSSINGS);
+
+    // Busy is high again while the links acquire, so BUSY_CROSSINGS moves, and
+    // its copy must lie between the live reads around the snapshot.
+    snapshot_number++;
+    batch.delete();
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_write("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd0);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+    expect_read("copy of BUSY_CROSSINGS", COPY + BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+    seen = busy === 1'b1;
+    check_requests("snapshot of a moving counter");
+    $display("snapshot while the links acquire: BUSY_CROSSINGS %0d, copy %0d, then %0d",
+             batch[0].value, batch[3].value, batch[4].value);
+    if (batch[3].value < batch[0].value || batch[3].value > batch[4].value)
+      fail($sformatf("copy of BUSY_CROSSINGS %0d outside the live reads %0d and %0d", batch[3].value, batch[0].value,
+                     batch[4].value));
+    if (seen && busy === 1'b1 && !(batch[0].value < batch[3].value && batch[3].value < batch[4].value))
+      fail("BUSY_CROSSINGS did not move across the snapshot with busy high");
+
+    // Two clients. A clear leaves the copies alone; a snapshot from the second
+    // client replaces them, and the first client's number shows it.
+    chosen = '{16'h0020, processor_address(0, 0), processor_address(0, 3), link_address(lost_links[0], 6)};
+    take_snapshot("first client's snapshot", chosen, first_copies);
+    read_registers("first client's counters", chosen, values);
+    foreach (chosen[i])
+      if (first_copies[i] != values[i] || values[i] == 0)
+        fail($sformatf("copy of %04h %0d, counter %0d, expected equal and above 0", chosen[i], first_copies[i], values[i]));
+    batch.delete();
+    foreach (chosen[i]) begin
+      expect_write($sformatf("counter %04h", chosen[i]), chosen[i], 32'd0);
+      expect_read($sformatf("counter %04h after its clear", chosen[i]), chosen[i], 32'd0);
+      expect_read($sformatf("copy %04h after the clear", COPY + chosen[i]), COPY + chosen[i], first_copies[i]);
+    end
+    check_requests("counters cleared after the snapshot");
+    two_client_snapshots(chosen, first_copies);
+
+    // refused writes to read-only registers, and addresses with no copy
+    check_refusal("WINDOW_LAST", WRITE, WINDOW_LAST, 32'h0000_1234);
+    check_refusal("WINDOW_LONGEST", WRITE, WINDOW_LONGEST, 32'h0000_4321);
+    check_refusal("copy of ACCEPTS", WRITE, COPY + 16'h0020, 32'h0000_0001);
+    check_refusal("copy of RESYNCHRONIZATIONS", WRITE, COPY + RESYNCHRONIZATIONS, 32'h0000_0002);
+    check_refusal("copy of LINK_FRAGMENTS[0]", WRITE, COPY + link_address(0, 1), 32'h0000_0003);
+    check_refusal($sformatf("copy of LINK_REACQUIRED[%0d]", LINKS - 1), WRITE, COPY + link_address(LINKS - 1, 10),
+                  32'h0000_0004);
+    check_refusal("copy of PROCESSOR_EVENTS[0]", WRITE, COPY + processor_address(0, 0), 32'h0000_0005);
+    check_refusal("copy of PROCESSOR_BUSY[15]", WRITE, COPY + processor_address(PROCESSORS - 1, 3), 32'h0000_0006);
+    check_refusal("copy of ID", READ, COPY, 32'h0000_0007, 1'b0);
+    check_refusal("copy of COUNTER_SNAPSHOT", READ, COPY + COUNTER_SNAPSHOT, 32'h0000_0008, 1'b0);
+    check_refusal("copy of LATENCY_MAX", READ, COPY + 16'h0027, 32'h0000_0009, 1'b0);
+    check_refusal("copy of WINDOW_LAST", READ, COPY + WINDOW_LAST, 32'h0000_000A, 1'b0);
+    check_refusal("copy of WINDOW_LONGEST", READ, COPY + WINDOW_LONGEST, 32'h0000_000B, 1'b0);
+    check_refusal("copy of LINK_STATUS[0]", READ, COPY + link_address(0, 0), 32'h0000_000C, 1'b0);
+    check_refusal("copy of LINK_FILL[0]", READ, COPY + link_address(0, 8), 32'h0000_000D, 1'b0);
+    check_refusal($sformatf("copy of LINK_FRAGMENTS[%0d]", LINKS), READ, COPY + link_address(LINKS, 1), 32'h0000_000E,
+                  1'b0);
+    check_refusal("copy of PROCESSOR_FILL[0]", READ, COPY + processor_address(0, 1), 32'h0000_000F, 1'b0);
+    check_refusal("copy address 0x2FFF", READ, 16'h2FFF, 32'h0000_0010, 1'b0);
+
+    // reacquired, counted once each
+    wait_for_busy_low(1000.0, "the lost links returned");
+    batch.delete();
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    foreach (lost_links[i]) expect_read($sformatf("LINK_STATUS[%0d]", lost_links[i]), link_address(lost_links[i], 0), 32'h1, 32'h1);
+    expect_link_counts(1, 1);
+    check_requests("links acquired again");
+    counted = batch[0].value - busy_crossings;
+    $display("links acquired again by %.1f us: BUSY_CROSSINGS %0d more, busy at the pin for %.1f crossings",
+             $realtime / 1.0e6, counted, pin_crossings(since));
+    expect_near("BUSY_CROSSINGS while the links acquired", counted, pin_crossings(since), BUSY_EDGE_CROSSINGS);
+    muted_links = '0;
+    model.configure(settings);
+
+    counter_clock_loss();
+  endtask
+
+  // The second client's snapshot and the first client's reads of the number
+  // and its copies are sent back to back in that order. Slots are served in
+  // arrival order, so the first client must see the second client's number and
+  // copies, which are zero because that snapshot came after the clear.
+  task automatic two_client_snapshots(address_list_t chosen, value_list_t first_copies);
+    operation_t first [$];
+    operation_t second [$];
+    logic [15:0] sequence_number;
+    bit          first_replied;
+    bit          second_replied;
+    realtime     start;
+
+    batch.delete();
+    expect_write("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd1);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number + 1);
+    foreach (chosen[i]) expect_read($sformatf("copy %04h", COPY + chosen[i]), COPY + chosen[i], 32'd0);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number + 1);
+    second = batch;
+    batch.delete();
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd0, 32'd0);
+    foreach (chosen[i]) expect_read($sformatf("copy %04h", COPY + chosen[i]), COPY + chosen[i], 32'd0, 32'd0);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd0, 32'd0);
+    first = batch;
+
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    replies.delete();
+    foreach (second[i]) second[i].status = -1;
+    foreach (first[i]) first[i].status = -1;
+    sequence_number = sequence_next;
+    sequence_next++;
+    operations = second;
+    register_request(16'(second_client_sequence), SECOND_CLIENT);
+    operations = first;
+    register_request(sequence_number, HOST);
+    start = $realtime;
+    first_replied = 1'b0;
+    second_replied = 1'b0;
+    while (!(first_replied && second_replied) && $realtime - start < 100.0e6) begin
+      #1_000_000;
+      foreach (replies[r]) begin
+        if (!second_replied && take_reply(replies[r], 16'(second_client_sequence), SECOND_CLIENT, second))
+          second_replied = 1'b1;
+        if (!first_replied && take_reply(replies[r], sequence_number, HOST, first)) first_replied = 1'b1;
+      end
+    end
+    host_in_use = 1'b0;
+    second_client_sequence++;
+    if (!first_replied || !second_replied) begin
+      fail($sformatf("two clients: replies %0d and %0d within 100 us", first_replied, second_replied));
+      return;
+    end
+    snapshot_number++;
+    batch = second;
+    check_operations("second client's snapshot");
+
+    batch = first;
+    if (first[0].status != 0 || first[first.size() - 1].status != 0 || first[0].value != first[first.size() - 1].value) begin
+      fail($sformatf("first client: snapshot numbers %0d and %0d (statuses %0d, %0d), expected two equal reads",
+                     first[0].value, first[first.size() - 1].value, first[0].status, first[first.size() - 1].status));
+    end else if (first[0].value == snapshot_number) begin
+      foreach (chosen[i]) batch[i + 1].expected_value = 32'd0;
+      foreach (chosen[i]) batch[i + 1].compared = '1;
+      check_operations("first client after the second client's snapshot");
+      $display("two clients: the first client reads snapshot %0d, one more than its own, and the second client's copies",
+               first[0].value);
+    end else begin
+      fail($sformatf("first client reads snapshot %0d, expected %0d from the second client, which arrived first",
+                     first[0].value, snapshot_number));
+    end
+  endtask
+
+  // A loss of the crossing clock with the trigger quiet. The core domain leaves
+  // reset between the last access refused with status 2 and the first one
+  // answered, and BUSY_CROSSINGS counts from there until busy falls, which
+  // reaches the pin up to three monitor cycles later. While the links acquire,
+  // every counter is read with its copy.
+  localparam int BUSY_SYNCHRONIZER_CROSSINGS = 5;
+
+  task automatic counter_clock_loss();
+    address_list_t counters;
+    address_list_t kept;
+    value_list_t   copies;
+    value_list_t   values;
+    value_list_t   kept_values;
+    logic [31:0]   value;
+    logic [31:0]   busy_crossings;
+    int            status;
+    realtime       start;
+    real           sent_ps;
+    real           refused_ps;
+    real           answered_ps;
+    real           least;
+    real           most;
+
+    kept = '{COUNTER_SNAPSHOT, COPY + 16'h0021, COPY + link_address(lost_links[0], 9),
+             COPY + processor_address(0, 3), link_address(lost_links[1], 10), 16'h0025};
+    batch.delete();
+    expect_read("CLOCK_LOSSES", 16'h0024, 32'(clock_losses_expected));
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_read("RESYNCHRONIZATIONS", RESYNCHRONIZATIONS, resynchronizations_before);
+    foreach (kept[i]) expect_read($sformatf("register %04h", kept[i]), kept[i], 32'd0, 32'd0);
+    check_requests("before the clock loss");
+    busy_crossings = batch[1].value;
+    for (int i = 3; i < batch.size(); i++) kept_values.push_back(batch[i].value);
+
+    @(negedge crossing_clock) board_clock_running = 1'b0;
+    reset_start.push_back($realtime);
+    clock_losses_expected++;
+    model.core_reset(crossings($realtime), 1'b1);
+    numbered = 1'b0;
+    #(CLOCK_LOSS_US * 1.0e6);
+    @(negedge crossing_clock) board_clock_running = 1'b1;
+    unnumbered_index = 0;
+
+    start = $realtime;
+    refused_ps = start;
+    do begin
+      sent_ps = $realtime;
+      value = '0;
+      register_access(READ, 16'h0006, value, status);
+      if (status == 2) refused_ps = sent_ps;
+    end while (status != 0 && $realtime - start < 200.0e6);
+    answered_ps = $realtime;
+    if (status != 0) fail($sformatf("core domain not out of reset 200 us after the clock returned (reply status %0d)", status));
+
+    // copies, the snapshot number and the counters keep their values through the core reset
+    batch.delete();
+    foreach (kept[i]) expect_read($sformatf("register %04h after the core reset", kept[i]), kept[i], kept_values[i]);
+    check_requests("after the core reset");
+
+    // Only BUSY_CROSSINGS moves while the links acquire, so every other copy
+    // equals its counter.
+    counters = copied_counters();
+    take_snapshot("snapshot of every counter", counters, copies);
+    read_registers("every counter after the snapshot", counters, values);
+    foreach (counters[i])
+      if (counters[i] == BUSY_CROSSINGS ? copies[i] > values[i] : copies[i] != values[i])
+        fail($sformatf("copy of %04h %0d, counter %0d read after it with the trigger quiet", counters[i], copies[i],
+                       values[i]));
+
+    wait_for_busy_low(1000.0, "the clock returned");
+    model.links_resume(crossings($realtime));
+    reset_end.push_back($realtime);
+    $display("clock loss: core domain out of reset between %.2f and %.2f us, busy low at %.2f us",
+             refused_ps / 1.0e6, answered_ps / 1.0e6, busy_fall_time / 1.0e6);
+
+    batch.delete();
+    expect_read("CLOCK_LOSSES", 16'h0024, 32'(clock_losses_expected));
+    expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, 32'd0, 32'd0);
+    expect_read("RESYNCHRONIZATIONS", RESYNCHRONIZATIONS, resynchronizations_before);
+    check_requests("after the clock loss");
+    least = (busy_fall_time - answered_ps) / CROSSING_PS - BUSY_SYNCHRONIZER_CROSSINGS - BUSY_EDGE_CROSSINGS;
+    most = (busy_fall_time - refused_ps) / CROSSING_PS + BUSY_EDGE_CROSSINGS;
+    value = batch[1].value - busy_crossings;
+    $display("clock loss: BUSY_CROSSINGS %0d more, expected %.1f to %.1f", value, least, most);
+    if (real'(value) < least || real'(value) > most)
+      fail($sformatf("BUSY_CROSSINGS %0d more after the clock loss, expected %.1f to %.1f", value, least, most));
+  endtask
+
+  // With traffic running, each copy lies between the live reads around the snapshot.
+  task automatic counter_snapshot_in_traffic();
+    address_list_t chosen;
+    int            count;
+
+    chosen = '{16'h0020, 16'h0021, link_address(0, 1), link_address(LINKS - 1, 1), processor_address(1, 0),
+               processor_address(2, 0)};
+    count = chosen.size();
+    snapshot_number++;
+    batch.delete();
+    foreach (chosen[i]) expect_read($sformatf("counter %04h", chosen[i]), chosen[i], 32'd0, 32'd0);
+    expect_write("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, 32'd2);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+    foreach (chosen[i]) expect_read($sformatf("copy %04h", COPY + chosen[i]), COPY + chosen[i], 32'd0, 32'd0);
+    foreach (chosen[i]) expect_read($sformatf("counter %04h", chosen[i]), chosen[i], 32'd0, 32'd0);
+    expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+    check_requests("snapshot in traffic");
+    foreach (chosen[i]) begin
+      logic [31:0] earlier;
+      logic [31:0] copy;
+      logic [31:0] after;
+      earlier = batch[i].value;
+      copy = batch[count + 2 + i].value;
+      after = batch[2 * count + 2 + i].value;
+      $display("snapshot in traffic: %04h %0d, copy %0d, then %0d", chosen[i], earlier, copy, after);
+      if (copy < earlier || copy > after)
+        fail($sformatf("copy of %04h %0d outside the live reads %0d and %0d", chosen[i], copy, earlier, after));
+    end
+    if (batch[0].value == batch[2 * count + 2].value) fail("ACCEPTS did not move across the snapshot in traffic");
+  endtask
+
+  // after the traffic: the resynchronization against the event headers, and
+  // every copy of the traffic's counters equal to its counter
+  task automatic counters_after_traffic();
+    address_list_t chosen;
+    value_list_t   copies;
+    value_list_t   values;
+    int            last_count;
+    real           last_start;
+
+    last_count = -1;
+    last_start = -1.0;
+    for (int p = 0; p < PROCESSORS; p++)
+      if (received_count(p) > 0) begin
+        real start_ps;
+        real end_ps;
+        bit  crc_good;
+        bit  crc_complemented;
+        bit  complete;
+        logic [31:0] words [$];
+        received_event(p, received_count(p) - 1, words, start_ps, end_ps, crc_good, crc_complemented, complete);
+        if (start_ps > last_start && words.size() > 1) begin
+          last_start = start_ps;
+          last_count = words[1][23:16];
+        end
+      end
+    batch.delete();
+    expect_read("RESYNCHRONIZATIONS", RESYNCHRONIZATIONS, resynchronizations_before + 32'd1);
+    expect_link_counts(1, 1);
+    check_requests("after the traffic");
+    if (batch[0].status == 0 && batch[0].value[7:0] != 8'(last_count))
+      fail($sformatf("RESYNCHRONIZATIONS %0d, while the last event's header counts %0d", batch[0].value, last_count));
+    $display("RESYNCHRONIZATIONS %0d, header of the last event %0d", batch[0].value, last_count);
+
+    chosen = '{16'h0020, 16'h0021, 16'h0024, RESYNCHRONIZATIONS, link_address(0, 1), link_address(lost_links[0], 1),
+               link_address(LINKS - 1, 1), processor_address(1, 0), processor_address(2, 0), processor_address(3, 0)};
+    take_snapshot("snapshot after the traffic", chosen, copies);
+    read_registers("counters after the traffic", chosen, values);
+    foreach (chosen[i])
+      if (copies[i] != values[i])
+        fail($sformatf("copy of %04h %0d, counter %0d after the traffic", chosen[i], copies[i], values[i]));
+
+    batch.delete();
+    expect_write("RESYNCHRONIZATIONS", RESYNCHRONIZATIONS, 32'hFFFF_FFFF);
+    expect_read("RESYNCHRONIZATIONS after its clear", RESYNCHRONIZATIONS, 32'd0);
+    expect_read("copy of RESYNCHRONIZATIONS", COPY + RESYNCHRONIZATIONS, resynchronizations_before + 32'd1);
+    check_requests("RESYNCHRONIZATIONS cleared");
   endtask
 
   // faults spread over the run
@@ -2052,6 +3602,621 @@ module top_tb;
     check_requests("after the links returned");
   endtask
 
+  // Configuration record as the runs write it: kind 1 valid, 2 blank, 3 CRC
+  // wrong. A run powers up with the sector that its first scenario names, and
+  // blank when it names none, as the board was before it had a flash model.
+  int sector_kind = 2;
+
+  function automatic void record_bytes(ref logic [7:0] bytes [$]);
+    logic [31:0] crc;
+    bytes = '{8'h44, 8'h4D, 8'h43, 8'h46,
+              RECORD_MAC[47:40], RECORD_MAC[39:32], RECORD_MAC[31:24], RECORD_MAC[23:16], RECORD_MAC[15:8], RECORD_MAC[7:0],
+              8'h00, 8'h00, RECORD_IP[31:24], RECORD_IP[23:16], RECORD_IP[15:8], RECORD_IP[7:0]};
+    crc = testbench_code_pkg::crc32(bytes);
+    for (int i = 0; i < 4; i++) bytes.push_back(8'(crc >> (8 * i)));
+  endfunction
+
+  // the flash at power-up: the sector, and old contents in the update and golden regions
+  function automatic void load_flash(int kind);
+    logic [7:0] bytes [$];
+    record_bytes(bytes);
+    if (kind == 3) bytes[16] = ~bytes[16];
+    if (kind != 2) foreach (bytes[i]) flash.write_byte(32'h3F_0000 + i, bytes[i]);
+    for (int i = 0; i < 256; i++) begin
+      flash.write_byte(i, 8'(i * 7 + 3));
+      flash.write_byte(32'h40_0000 + i, 8'(i ^ 8'hA5));
+    end
+    flash.write_byte(32'h00_8000, 8'h12);
+    flash.write_byte(32'h40_8000, 8'h34);
+  endfunction
+
+  // ARP request from the host for an address, and the board's answer if one comes within 20 us
+  task automatic arp_request(logic [31:0] target, output bit replied, output logic [47:0] sender_mac,
+                             output logic [31:0] sender_ip);
+    logic [7:0] frame [$];
+    realtime    start;
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    frame = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF,
+              HOST_MAC[47:40], HOST_MAC[39:32], HOST_MAC[31:24], HOST_MAC[23:16], HOST_MAC[15:8], HOST_MAC[7:0],
+              8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'd6, 8'd4, 8'h00, 8'h01,
+              HOST_MAC[47:40], HOST_MAC[39:32], HOST_MAC[31:24], HOST_MAC[23:16], HOST_MAC[15:8], HOST_MAC[7:0],
+              HOST_IP[31:24], HOST_IP[23:16], HOST_IP[15:8], HOST_IP[7:0],
+              8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, target[31:24], target[23:16], target[15:8], target[7:0]};
+    while (frame.size() < 60) frame.push_back(8'h00);
+    replies.delete();
+    send_frame(frame);
+    start = $realtime;
+    replied = 1'b0;
+    while (!replied && $realtime - start < 20.0e6) begin
+      #1_000_000;
+      foreach (replies[r])
+        if (!replied && replies[r].size() >= 42 && replies[r][12] == 8'h08 && replies[r][13] == 8'h06 &&
+            replies[r][20] == 8'h00 && replies[r][21] == 8'h02) begin
+          replied = 1'b1;
+          sender_mac = {replies[r][22], replies[r][23], replies[r][24], replies[r][25], replies[r][26], replies[r][27]};
+          sender_ip = {replies[r][28], replies[r][29], replies[r][30], replies[r][31]};
+          if ({replies[r][0], replies[r][1], replies[r][2], replies[r][3], replies[r][4], replies[r][5]} != HOST_MAC ||
+              {replies[r][32], replies[r][33], replies[r][34], replies[r][35], replies[r][36], replies[r][37]} != HOST_MAC ||
+              {replies[r][38], replies[r][39], replies[r][40], replies[r][41]} != HOST_IP)
+            fail($sformatf("ARP reply for %08h not addressed to the host", target));
+        end
+    end
+    host_in_use = 1'b0;
+  endtask
+
+  // The addresses in use follow the sector read at power-up: the record's when
+  // it is valid, the defaults when it is blank or its CRC is wrong. The board
+  // answers on the addresses in use and on no other.
+  task automatic check_sector();
+    logic [47:0] used_mac;
+    logic [31:0] used_ip;
+    logic [47:0] other_mac;
+    logic [31:0] other_ip;
+    logic [47:0] sender_mac;
+    logic [31:0] sender_ip;
+    logic [7:0]  bytes [$];
+    bit          replied;
+
+    used_mac = sector_kind == 1 ? RECORD_MAC : DEFAULT_MAC;
+    used_ip = sector_kind == 1 ? RECORD_IP : DEFAULT_IP;
+    other_mac = sector_kind == 1 ? DEFAULT_MAC : RECORD_MAC;
+    other_ip = sector_kind == 1 ? DEFAULT_IP : RECORD_IP;
+    $display("configuration sector %0d at %.1f us: addresses in use %012h %08h", sector_kind, $realtime / 1.0e6,
+             used_mac, used_ip);
+
+    batch.delete();
+    expect_read("CONFIG_STATUS", 16'h1008, 32'(sector_kind));
+    expect_read("MAC_HIGH", 16'h1009, {16'd0, used_mac[47:32]});
+    expect_read("MAC_LOW", 16'h100A, used_mac[31:0]);
+    expect_read("IP_ADDRESS", 16'h100B, used_ip);
+    check_requests("addresses in use");
+    if (reply_mac != used_mac || reply_ip != used_ip)
+      fail($sformatf("reply sent from %012h %08h, expected %012h %08h", reply_mac, reply_ip, used_mac, used_ip));
+
+    // the start-up read leaves the sector's first 20 bytes in the page buffer
+    record_bytes(bytes);
+    if (sector_kind == 3) bytes[16] = ~bytes[16];
+    if (sector_kind == 2) foreach (bytes[i]) bytes[i] = 8'hFF;
+    batch.delete();
+    for (int i = 0; i < 5; i++)
+      expect_read($sformatf("FLASH_BUFFER[%0d]", i), 16'h1100 + 16'(i),
+                  {bytes[4 * i], bytes[4 * i + 1], bytes[4 * i + 2], bytes[4 * i + 3]});
+    expect_read("FLASH_STATUS", 16'h1000, 32'd0, 32'h0000_00F1);
+    check_requests("sector bytes in the page buffer");
+
+    arp_request(used_ip, replied, sender_mac, sender_ip);
+    if (!replied) fail($sformatf("no ARP reply for the address in use %08h", used_ip));
+    else if (sender_mac != used_mac || sender_ip != used_ip)
+      fail($sformatf("ARP reply for %08h gives %012h %08h, expected %012h %08h", used_ip, sender_mac, sender_ip,
+                     used_mac, used_ip));
+    arp_request(other_ip, replied, sender_mac, sender_ip);
+    if (replied) fail($sformatf("ARP reply for %08h, which is not in use", other_ip));
+
+    // requests to the other addresses are not executed, so their write does not show
+    board_mac = other_mac;
+    board_ip = other_ip;
+    batch.delete();
+    expect_write("SKEW_TIMEOUT", 16'h0006, 32'd161);
+    send_batch(sequence_next, 20.0, replied);
+    if (replied) fail("a request to the addresses not in use was answered");
+    board_mac = used_mac;
+    send_batch(sequence_next, 20.0, replied);
+    if (replied) fail("a request to the MAC address in use and another IPv4 address was answered");
+    board_ip = used_ip;
+    batch.delete();
+    expect_read("SKEW_TIMEOUT", 16'h0006, 32'd160);
+    check_requests("after the requests to other addresses");
+  endtask
+
+  // flash window
+  localparam logic [23:0] FLASH_IDENTIFICATION = 24'h20BA18;
+  localparam logic [31:0] UNLOCK_KEY = 32'h554E_4C4B;
+
+  typedef struct {
+    string       name;
+    logic [23:0] address;
+    int          length;
+    int          code;
+    bit          unlock;
+    int          result;
+  } flash_step_t;
+
+  function automatic flash_step_t step(string name, logic [23:0] address, int length, int code, bit unlock, int result);
+    flash_step_t s;
+    s.name = name;
+    s.address = address;
+    s.length = length;
+    s.code = code;
+    s.unlock = unlock;
+    s.result = result;
+    return s;
+  endfunction
+
+  // One operation in one request, then FLASH_STATUS polled until busy is clear.
+  // A refused command must send nothing to the flash.
+  task automatic flash_operation(flash_step_t s, real limit_us);
+    int commands;
+    bit refused;
+
+    refused = s.result == 2 || s.result == 3;
+    commands = flash.commands;
+    batch.delete();
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'(s.address));
+    if (s.length >= 0) expect_write("FLASH_LENGTH", 16'h1003, 32'(s.length));
+    if (s.unlock) expect_operation("FLASH_UNLOCK", WRITE, 16'h1004, UNLOCK_KEY, 0, 32'd0, 32'd0);
+    if (refused) expect_refusal("FLASH_COMMAND", WRITE, 16'h1001, 32'(s.code), 1);
+    else expect_write("FLASH_COMMAND", 16'h1001, 32'(s.code));
+    check_requests(s.name);
+    flash_wait(s.name, limit_us, s.result);
+    if (refused && flash.commands != commands)
+      fail($sformatf("%s: %0d commands reached the flash, expected none", s.name, flash.commands - commands));
+  endtask
+
+  task automatic flash_wait(string what, real limit_us, int result);
+    logic [31:0] value;
+    int          status;
+    realtime     start;
+
+    start = $realtime;
+    do begin
+      value = '0;
+      register_access(READ, 16'h1000, value, status);
+    end while (status == 0 && value[0] && $realtime - start < limit_us * 1.0e6);
+    if (status != 0 || value[0] || value[7:4] != 4'(result))
+      fail($sformatf("%s: FLASH_STATUS %08h (reply status %0d), expected busy clear and result %0d after %.0f us",
+                     what, value, status, result, ($realtime - start) / 1.0e6));
+  endtask
+
+  // bytes to the page buffer in one request, and compared from it in another
+  task automatic buffer_write(string what, logic [7:0] bytes [$]);
+    batch.delete();
+    for (int i = 0; i < (bytes.size() + 3) / 4; i++) begin
+      logic [31:0] word;
+      word = '1;
+      for (int j = 0; j < 4; j++) if (4 * i + j < bytes.size()) word[31 - 8 * j -: 8] = bytes[4 * i + j];
+      expect_write($sformatf("FLASH_BUFFER[%0d]", i), 16'h1100 + 16'(i), word);
+    end
+    check_requests(what);
+  endtask
+
+  task automatic buffer_compare(string what, logic [7:0] bytes [$]);
+    batch.delete();
+    for (int i = 0; i < (bytes.size() + 3) / 4; i++) begin
+      logic [31:0] word;
+      logic [31:0] compared;
+      word = '0;
+      compared = '0;
+      for (int j = 0; j < 4; j++)
+        if (4 * i + j < bytes.size()) begin
+          word[31 - 8 * j -: 8] = bytes[4 * i + j];
+          compared[31 - 8 * j -: 8] = 8'hFF;
+        end
+      expect_read($sformatf("FLASH_BUFFER[%0d]", i), 16'h1100 + 16'(i), word, compared);
+    end
+    check_requests(what);
+  endtask
+
+  function automatic void flash_compare(string what, logic [23:0] address, logic [7:0] bytes [$]);
+    int wrong;
+    wrong = 0;
+    foreach (bytes[i]) if (flash.read_byte(32'(address) + i) != bytes[i]) wrong++;
+    if (wrong > 0) fail($sformatf("%s: %0d of %0d bytes in the flash differ from %06h on", what, wrong, bytes.size(), address));
+  endfunction
+
+  function automatic void pattern(ref logic [7:0] bytes [$], input int count, input int seed);
+    bytes.delete();
+    for (int i = 0; i < count; i++) bytes.push_back(8'((i * 37 + seed * 11) ^ (i >> 3)));
+  endfunction
+
+  function automatic void blank(ref logic [7:0] bytes [$], input int count);
+    bytes.delete();
+    for (int i = 0; i < count; i++) bytes.push_back(8'hFF);
+  endfunction
+
+  // registers of the window, refusals, identification and a read
+  task automatic check_flash_registers();
+    logic [7:0]  bytes [$];
+    logic [7:0]  record [$];
+    flash_step_t steps [$];
+    int          commands;
+    logic [15:0] unlisted [6];
+
+    unlisted = '{16'h1006, 16'h1007, 16'h100C, 16'h10FF, 16'h1140, 16'h1FFF};
+    commands = flash.commands;
+    batch.delete();
+    expect_read("FLASH_STATUS", 16'h1000, 32'd0);
+    expect_read("FLASH_COMMAND", 16'h1001, 32'd0);
+    expect_read("FLASH_ADDRESS", 16'h1002, 32'd0);
+    expect_read("FLASH_LENGTH", 16'h1003, 32'd256);
+    expect_read("FLASH_UNLOCK", 16'h1004, 32'd0);
+    expect_read("FLASH_ID", 16'h1005, 32'd0);
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'h00AB_CDEF);
+    expect_read("FLASH_ADDRESS", 16'h1002, 32'h00AB_CDEF);
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'hFF12_3456);
+    expect_read("FLASH_ADDRESS", 16'h1002, 32'h0012_3456);
+    expect_write("FLASH_LENGTH", 16'h1003, 32'd20);
+    expect_read("FLASH_LENGTH", 16'h1003, 32'd20);
+    expect_write("FLASH_LENGTH", 16'h1003, 32'd256);
+    expect_read("FLASH_LENGTH", 16'h1003, 32'd256);
+    expect_write("FLASH_UNLOCK", 16'h1004, 32'h1234_5678);
+    expect_read("FLASH_UNLOCK", 16'h1004, 32'd0);
+    expect_read("FLASH_COMMAND", 16'h1001, 32'd0);
+    check_requests("flash window defaults and writes");
+
+    // read-only registers and addresses of the window that are no register
+    check_refusal("FLASH_STATUS", WRITE, 16'h1000, 32'h0000_0010);
+    check_refusal("FLASH_ID", WRITE, 16'h1005, 32'h0012_3456);
+    check_refusal("CONFIG_STATUS", WRITE, 16'h1008, 32'd1);
+    check_refusal("MAC_HIGH", WRITE, 16'h1009, 32'h0000_0A12);
+    check_refusal("MAC_LOW", WRITE, 16'h100A, 32'h3456_789A);
+    check_refusal("IP_ADDRESS", WRITE, 16'h100B, 32'hC0A8_0A63);
+    foreach (unlisted[i]) check_refusal("unlisted window address", READ, unlisted[i], 32'h0000_1000 + 32'(i));
+    if (flash.commands != commands) fail("register accesses sent commands to the flash");
+
+    // refused with result 3, nothing sent
+    steps = '{step("operation 0", 24'h000000, 256, 0, 1'b0, 3),
+              step("operation 7", 24'h000000, 256, 7, 1'b0, 3),
+              step("read of length 0", 24'h000000, 0, 2, 1'b0, 3),
+              step("read of length 257", 24'h000000, 257, 2, 1'b0, 3),
+              step("program of length 0", 24'h000000, 0, 3, 1'b0, 3),
+              step("program of length 257", 24'h000000, 257, 3, 1'b0, 3),
+              step("program past its page end", 24'h000080, 129, 3, 1'b0, 3),
+              step("identification", 24'h000000, 256, 1, 1'b0, 1),
+              step("status", 24'h000000, 256, 6, 1'b0, 1)};
+    foreach (steps[i]) flash_operation(steps[i], 50.0);
+
+    batch.delete();
+    expect_read("FLASH_ID", 16'h1005, 32'(FLASH_IDENTIFICATION));
+    expect_read("FLASH_COMMAND", 16'h1001, 32'd6);
+    expect_read("FLASH_STATUS", 16'h1000, 32'h0000_0010);
+    check_requests("identification and status");
+
+    // A read of 20 bytes leaves the rest of the buffer as it was. A buffer read
+    // while the engine is busy is refused, and a status read is not.
+    pattern(bytes, 32, 1);
+    buffer_write("buffer before the read", bytes);
+    batch.delete();
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'h003F_0000);
+    expect_write("FLASH_LENGTH", 16'h1003, 32'd20);
+    expect_write("FLASH_COMMAND", 16'h1001, 32'd2);
+    expect_read("FLASH_STATUS", 16'h1000, 32'h0000_0001, 32'h0000_00F1);
+    expect_refusal("FLASH_BUFFER while busy", READ, 16'h1100, 32'h0BAD_0BAD, 1);
+    check_requests("read of the configuration sector");
+    flash_wait("read of the configuration sector", 50.0, 1);
+    record_bytes(record);
+    if (sector_kind == 3) record[16] = ~record[16];
+    if (sector_kind == 2) blank(record, 20);
+    for (int i = 20; i < 32; i++) record.push_back(bytes[i]);
+    buffer_compare("configuration sector read", record);
+  endtask
+
+  // unlocked and locked program and erase above the protected base
+  task automatic check_flash_protection();
+    logic [7:0]  bytes [$];
+    logic [7:0]  record [$];
+    flash_step_t steps [$];
+    int          commands;
+
+    steps = '{step("program in the configuration sector", 24'h3F0000, 20, 3, 1'b0, 2),
+              step("subsector erase of the configuration sector", 24'h3F0000, -1, 5, 1'b0, 2),
+              step("sector erase at the protected base", 24'h3F0000, -1, 4, 1'b0, 2),
+              step("sector erase at 0x3FFFFF", 24'h3FFFFF, -1, 4, 1'b0, 2),
+              step("program in the golden image", 24'h400000, 16, 3, 1'b0, 2),
+              step("sector erase of the golden image", 24'h400000, -1, 4, 1'b0, 2),
+              step("subsector erase of the boot sector", 24'hFFF000, -1, 5, 1'b0, 2)};
+    foreach (steps[i]) flash_operation(steps[i], 50.0);
+
+    // an access between the unlock and the command disarms it
+    commands = flash.commands;
+    batch.delete();
+    expect_write("FLASH_ADDRESS", 16'h1002, 32'h0040_0000);
+    expect_operation("FLASH_UNLOCK", WRITE, 16'h1004, UNLOCK_KEY, 0, 32'd0, 32'd0);
+    expect_read("FLASH_UNLOCK", 16'h1004, 32'd0);
+    expect_refusal("FLASH_COMMAND", WRITE, 16'h1001, 32'd4, 1);
+    check_requests("unlock followed by a read");
+    batch.delete();
+    expect_read("FLASH_STATUS", 16'h1000, 32'h0000_0020, 32'h0000_00F1);
+    expect_read("FLASH_COMMAND", 16'h1001, 32'd2);
+    check_requests("after the disarmed unlock");
+    if (flash.commands != commands) fail("the disarmed unlock let a command reach the flash");
+
+    flash_compare("golden image after the refusals", 24'h400000, '{8'hA5, 8'hA4, 8'hA7, 8'hA6});
+    flash_compare("configuration sector after the refusals", 24'h3F0000, '{8'h44, 8'h4D, 8'h43, 8'h46});
+
+    // the same with the unlock: golden image erased, programmed and read back
+    flash_operation(step("sector erase of the golden image, unlocked", 24'h400000, -1, 4, 1'b1, 1), 200.0);
+    flash_operation(step("read of the erased golden image", 24'h400000, 16, 2, 1'b0, 1), 50.0);
+    blank(bytes, 16);
+    buffer_compare("erased golden image", bytes);
+    flash_compare("erased golden image, second page", 24'h408000, '{8'hFF});
+    pattern(bytes, 16, 2);
+    buffer_write("data for the golden image", bytes);
+    flash_operation(step("program in the golden image, unlocked", 24'h400000, 16, 3, 1'b1, 1), 100.0);
+    flash_operation(step("read of the golden image", 24'h400000, 16, 2, 1'b0, 1), 50.0);
+    buffer_compare("golden image read back", bytes);
+    flash_compare("golden image programmed", 24'h400000, bytes);
+
+    // configuration sector erased and its record written back
+    flash_operation(step("subsector erase of the configuration sector, unlocked", 24'h3F0000, -1, 5, 1'b1, 1), 200.0);
+    flash_operation(step("read of the erased configuration sector", 24'h3F0000, 20, 2, 1'b0, 1), 50.0);
+    blank(bytes, 20);
+    buffer_compare("erased configuration sector", bytes);
+    record_bytes(record);
+    buffer_write("record for the configuration sector", record);
+    flash_operation(step("program in the configuration sector, unlocked", 24'h3F0000, 20, 3, 1'b1, 1), 100.0);
+    flash_operation(step("read of the configuration sector", 24'h3F0000, 20, 2, 1'b0, 1), 50.0);
+    buffer_compare("configuration sector read back", record);
+    flash_compare("configuration sector programmed", 24'h3F0000, record);
+
+    // a new record takes effect only at the next power-up
+    batch.delete();
+    expect_read("CONFIG_STATUS", 16'h1008, 32'(sector_kind));
+    expect_read("IP_ADDRESS", 16'h100B, sector_kind == 1 ? RECORD_IP : DEFAULT_IP);
+    check_requests("addresses after the sector was written");
+  endtask
+
+  // update of one page, read back, then the reload
+  realtime reload_written = 0.0;
+  realtime reload_replied = 0.0;
+  realtime programn_fall = 0.0;
+
+  always @(negedge programn_n) programn_fall = $realtime;
+
+  task automatic check_flash_update();
+    logic [7:0] bytes [$];
+    logic [7:0] other [$];
+
+    flash_operation(step("sector erase of the update region", 24'h000000, -1, 4, 1'b0, 1), 200.0);
+    flash_compare("erased update region", 24'h000000, '{8'hFF, 8'hFF, 8'hFF, 8'hFF});
+    flash_compare("erased update region at 0x8000", 24'h008000, '{8'hFF});
+    pattern(bytes, 256, 3);
+    buffer_write("update page to the buffer", bytes);
+    flash_operation(step("page program of the update", 24'h000000, 256, 3, 1'b0, 1), 300.0);
+    pattern(other, 256, 4);
+    buffer_write("buffer overwritten before the read-back", other);
+    flash_operation(step("read-back of the update", 24'h000000, 256, 2, 1'b0, 1), 300.0);
+    buffer_compare("update read back", bytes);
+    flash_compare("update in the flash", 24'h000000, bytes);
+
+    // 65,536 Ethernet cycles from the write, which lies between the request and its reply
+    if (programn_n !== 1'b1) fail($sformatf("programn_n %b before the reload", programn_n));
+    programn_fall = 0.0;
+    batch.delete();
+    expect_write("CONTROL", 16'h0003, 32'h0000_0008);
+    reload_written = $realtime;
+    check_requests("reload");
+    reload_replied = $realtime;
+    if (programn_n !== 1'b1) fail("programn_n low before the reply to the reload");
+  endtask
+
+  task automatic check_reload();
+    realtime     earliest;
+    realtime     latest;
+    logic [31:0] value;
+    int          status;
+    earliest = reload_written + 65_536.0 * 8000.0;
+    latest = reload_replied + 65_536.0 * 8000.0 + 1.0e6;
+    while (programn_n === 1'b1 && $realtime < latest) #100_000;
+    $display("reload: programn_n low %.2f us after the request, %.2f us after its reply",
+             (programn_fall - reload_written) / 1.0e6, (programn_fall - reload_replied) / 1.0e6);
+    if (programn_n !== 1'b0) fail($sformatf("programn_n %b %.1f us after the reload", programn_n, (latest - reload_replied) / 1.0e6));
+    else if (programn_fall < earliest || programn_fall > latest)
+      fail($sformatf("programn_n fell %.2f us after the reload request, expected %.2f to %.2f",
+                     (programn_fall - reload_written) / 1.0e6, (earliest - reload_written) / 1.0e6,
+                     (latest - reload_written) / 1.0e6));
+
+    // The bit is cleared for the later scenarios, and the pin stays low until the
+    // device reloads. The protection checks build their requests meanwhile, so
+    // these accesses go one at a time.
+    value = '0;
+    register_access(WRITE, 16'h0003, value, status);
+    if (status != 0) fail($sformatf("CONTROL cleared after the reload: reply status %0d", status));
+    value = '1;
+    register_access(READ, 16'h0003, value, status);
+    if (status != 0 || value != '0) fail($sformatf("CONTROL after the reload %08h (reply status %0d), expected 0", value, status));
+    #2_000_000;
+    if (programn_n !== 1'b0) fail("programn_n released by clearing CONTROL bit 3");
+    if (flash.violations != 0) fail($sformatf("%0d timing violations at the flash pins", flash.violations));
+  endtask
+
+  task automatic check_flash();
+    check_flash_registers();
+    check_flash_update();
+    fork
+      check_reload();
+      check_flash_protection();
+    join
+  endtask
+
+  // PHY management with the PHY held in its power-up reset
+  task automatic phy_frame(string what, logic [31:0] access, int frames_before, output logic [31:0] data);
+    logic [31:0] value;
+    int          status;
+    realtime     start;
+
+    batch.delete();
+    expect_write("PHY_ACCESS", 16'h0030, access);
+    expect_read("PHY_DATA", 16'h0031, 32'h8000_0000, 32'h8000_0000);
+    expect_refusal("PHY_ACCESS while pending", WRITE, 16'h0030, access ^ 32'h0000_FFFF, 1);
+    check_requests(what);
+    start = $realtime;
+    do begin
+      value = '0;
+      register_access(READ, 16'h0031, value, status);
+    end while (status == 0 && value[31] && $realtime - start < 60.0e6);
+    if (status != 0 || value[31]) fail($sformatf("%s: PHY_DATA %08h after %.1f us", what, value, ($realtime - start) / 1.0e6));
+    data = value;
+    batch.delete();
+    expect_read("PHY_ACCESS", 16'h0030, access & 32'h07FF_FFFF);
+    check_requests($sformatf("%s: PHY_ACCESS", what));
+    if (phy.frames.size() != frames_before + 1)
+      fail($sformatf("%s: %0d frames on the pins, expected 1", what, phy.frames.size() - frames_before));
+    else if (phy.frames[frames_before].write != access[26] || phy.frames[frames_before].phy != access[25:21] ||
+             phy.frames[frames_before].register != access[20:16] ||
+             (access[26] && phy.frames[frames_before].data != access[15:0]))
+      fail($sformatf("%s: frame write %b PHY %0d register %0d data %04h on the pins", what,
+                     phy.frames[frames_before].write, phy.frames[frames_before].phy,
+                     phy.frames[frames_before].register, phy.frames[frames_before].data));
+    // start bit to the last data bit, 31 periods of mdc
+    else if (phy.frames[frames_before].finish - phy.frames[frames_before].start < 31.0 * 400_000.0 - 1000.0 ||
+             phy.frames[frames_before].finish - phy.frames[frames_before].start > 31.0 * 400_000.0 + 1000.0)
+      fail($sformatf("%s: %.3f us from the start bit to the last data bit, expected 12.4", what,
+                     (phy.frames[frames_before].finish - phy.frames[frames_before].start) / 1.0e6));
+  endtask
+
+  task automatic check_phy();
+    logic [31:0] data;
+    int          frames;
+
+    if (phy_reset_n !== 1'b0 || $realtime > 9.9e9)
+      fail($sformatf("phy_reset_n %b at %.1f us, expected low through the 10 ms after power-up", phy_reset_n,
+                     $realtime / 1.0e6));
+    batch.delete();
+    expect_read("PHY_ACCESS", 16'h0030, 32'd0);
+    expect_read("PHY_DATA", 16'h0031, 32'd0);
+    expect_read("PHY_CONTROL", 16'h0032, 32'd0);
+    expect_read("PHY_LINK", 16'h0033, 32'd0);
+    expect_write("PHY_CONTROL", 16'h0032, 32'h0000_1503);
+    expect_read("PHY_CONTROL", 16'h0032, 32'h0000_1503);
+    expect_write("PHY_CONTROL", 16'h0032, 32'h0000_0100);
+    expect_read("PHY_CONTROL", 16'h0032, 32'h0000_0100);
+    check_requests("PHY management registers");
+    check_refusal("PHY_DATA", WRITE, 16'h0031, 32'd0);
+    check_refusal("PHY_LINK", WRITE, 16'h0033, 32'd0);
+    for (int a = 16'h0034; a <= 16'h003F; a++)
+      check_refusal("unlisted PHY management address", a == 16'h0034 ? WRITE : READ, 16'(a), 32'h0000_2000 + 32'(a));
+
+    frames = phy.frames.size();
+    phy_frame("write frame", {5'd0, 1'b1, PHY_ADDRESS, 5'd4, 16'h0DE1}, frames, data);
+    phy_frame("read frame", {5'd0, 1'b0, PHY_ADDRESS, 5'd2, 16'h0000}, frames + 1, data);
+    if (data[15:0] != 16'hFFFF) fail($sformatf("read of a PHY in reset: PHY_DATA %08h, expected 0xFFFF", data));
+    if (phy_reset_n !== 1'b0) fail("phy_reset_n rose before 10 ms");
+
+    batch.delete();
+    expect_write("PHY_CONTROL", 16'h0032, 32'd0);
+    expect_read("PHY_LINK", 16'h0033, 32'd0);
+    check_requests("PHY_CONTROL restored");
+    if (phy.violations != 0) fail($sformatf("%0d violations at the MDIO pins", phy.violations));
+  endtask
+
+  // PHY reset pin and link poll, which need the 10 ms reset pulse of power-up to have ended
+  realtime phy_reset_rise = 0.0;
+
+  always @(posedge phy_reset_n) phy_reset_rise = $realtime;
+
+  task automatic check_phy_pin();
+    logic [31:0] data;
+    int          frames;
+    realtime     released;
+    realtime     start;
+    logic [31:0] value;
+    int          status;
+
+    while (phy_reset_n !== 1'b1 && $realtime < 10.5e9) #1_000_000;
+    $display("phy_reset_n high from %.1f us", phy_reset_rise / 1.0e6);
+    if (phy_reset_n !== 1'b1 || phy_reset_rise < 10.0e9 || phy_reset_rise > 10.02e9)
+      fail($sformatf("phy_reset_n %b, rose at %.1f us, expected 10,000 to 10,020 us after power-up", phy_reset_n,
+                     phy_reset_rise / 1.0e6));
+
+    // frames answered by the PHY
+    frames = phy.frames.size();
+    phy_frame("read of register 2", {5'd0, 1'b0, PHY_ADDRESS, 5'd2, 16'h0000}, frames, data);
+    if (data[15:0] != phy.registers[2]) fail($sformatf("register 2: PHY_DATA %08h, expected %04h", data, phy.registers[2]));
+    phy_frame("write of register 4", {5'd0, 1'b1, PHY_ADDRESS, 5'd4, 16'h0DE1}, frames + 1, data);
+    phy_frame("read of register 4", {5'd0, 1'b0, PHY_ADDRESS, 5'd4, 16'h0000}, frames + 2, data);
+    if (data[15:0] != 16'h0DE1) fail($sformatf("register 4 after its write: PHY_DATA %08h, expected 0DE1", data));
+    phy_frame("read at an absent address", {5'd0, 1'b0, PHY_ADDRESS + 5'd1, 5'd2, 16'h0000}, frames + 3, data);
+    if (data[15:0] != 16'hFFFF) fail($sformatf("absent PHY: PHY_DATA %08h, expected FFFF", data));
+
+    // the pin under PHY_CONTROL bit 0; the PHY returns to its defaults
+    batch.delete();
+    expect_write("PHY_CONTROL", 16'h0032, {19'd0, PHY_ADDRESS, 8'h01});
+    check_requests("PHY held in reset");
+    #1_000_000;
+    if (phy_reset_n !== 1'b0) fail("phy_reset_n not low 1 us after PHY_CONTROL bit 0 was set");
+    phy_frame("read of a PHY in reset", {5'd0, 1'b0, PHY_ADDRESS, 5'd4, 16'h0000}, frames + 4, data);
+    if (data[15:0] != 16'hFFFF) fail($sformatf("PHY in reset: PHY_DATA %08h, expected FFFF", data));
+    batch.delete();
+    expect_write("PHY_CONTROL", 16'h0032, {19'd0, PHY_ADDRESS, 8'h00});
+    check_requests("PHY released");
+    released = $realtime;
+    #1_000_000;
+    if (phy_reset_n !== 1'b1) fail("phy_reset_n not high 1 us after PHY_CONTROL bit 0 was cleared");
+    phy_frame("read of register 4 after the reset", {5'd0, 1'b0, PHY_ADDRESS, 5'd4, 16'h0000}, frames + 5, data);
+    if (data[15:0] != 16'h01E1) fail($sformatf("register 4 after the reset: PHY_DATA %08h, expected 01E1", data));
+
+    // a link failure, then the first poll 10 ms after the pin rose, which reads it
+    phy_link_up = 1'b0;
+    #1_000_000;
+    phy_link_up = 1'b1;
+    frames = phy.frames.size();
+    start = $realtime;
+    do begin
+      #20_000_000;
+      value = '0;
+      register_access(READ, 16'h0033, value, status);
+    end while (status == 0 && !value[16] && $realtime - released < 10.2e9);
+    $display("link poll: PHY_LINK %08h at %.1f us, pin released at %.1f us", value, $realtime / 1.0e6, released / 1.0e6);
+    if (status != 0 || value[31:16] != 16'h0101 || value[15:0] != (phy.registers[1] & 16'hFFFB))
+      fail($sformatf("PHY_LINK %08h (reply status %0d) after the first poll, expected 0101%04h", value, status,
+                     phy.registers[1] & 16'hFFFB));
+    if (phy.frames.size() != frames + 1) fail($sformatf("%0d frames for the first poll, expected 1", phy.frames.size() - frames));
+    else if (phy.frames[frames].write || phy.frames[frames].phy != PHY_ADDRESS || phy.frames[frames].register != 5'd1)
+      fail("the poll frame is not a read of register 1 at the poll address");
+    else if (phy.frames[frames].start < released + 10.0e9 || phy.frames[frames].start > released + 10.0e9 + 40.0e6)
+      fail($sformatf("poll frame %.1f us after the pin rose, expected 10,000 to 10,040", (phy.frames[frames].start - released) / 1.0e6));
+
+    // the poll's read cleared the latch, and the poll can be stopped
+    phy_frame("read of register 1 after the poll", {5'd0, 1'b0, PHY_ADDRESS, 5'd1, 16'h0000}, frames + 1, data);
+    if (!data[2]) fail($sformatf("register 1 after the poll: PHY_DATA %08h, expected link status set", data));
+    batch.delete();
+    expect_write("PHY_CONTROL", 16'h0032, {19'd0, PHY_ADDRESS, 8'h02});
+    expect_read("PHY_CONTROL", 16'h0032, {19'd0, PHY_ADDRESS, 8'h02});
+    expect_write("PHY_CONTROL", 16'h0032, 32'd0);
+    expect_read("PHY_LINK", 16'h0033, {16'h0101, phy.registers[1] & 16'hFFFB});
+    check_requests("poll stopped and PHY_CONTROL restored");
+    if (phy.violations != 0) fail($sformatf("%0d violations at the MDIO pins", phy.violations));
+  endtask
+
+  // The flash and PHY checks run in a process of their own, which both kinds
+  // of scenario start, so that Verilator makes one copy of them.
+  bit port_checks_pending = 1'b0;
+
+  always begin
+    wait (port_checks_pending);
+    if (scenario.sector_checks) check_sector();
+    if (scenario.flash_checks) check_flash();
+    if (scenario.phy_checks) check_phy();
+    if (scenario.phy_pin_checks) check_phy_pin();
+    port_checks_pending = 1'b0;
+  end
+
+  task automatic port_checks();
+    port_checks_pending = 1'b1;
+    wait (!port_checks_pending);
+  endtask
+
   // one scenario after the board is up
   task automatic run_scenario(string path, output bit passed);
     int    assertions_before;
@@ -2088,6 +4253,21 @@ module top_tb;
     count_marks.delete();
     $display("scenario %s (%s) at %.1f us", scenario.name, path, $realtime / 1.0e6);
     $fflush;
+    if (scenario.configuration_sector != 0 && scenario.configuration_sector != sector_kind)
+      fail($sformatf("configuration sector %0d, but the board was powered up with %0d", scenario.configuration_sector,
+                     sector_kind));
+
+    // a scenario without traffic runs its register checks alone, from the first reply on
+    if (!scenario.traffic) begin
+      if (!register_port) fail("no traffic and no register port, so nothing to check");
+      else port_checks();
+      passed = (failures == failures_before) && power_up_failures == 0;
+      verdict = passed ? "PASS" : "FAIL";
+      $display("RESULT %s %s", scenario.name, verdict);
+      $fflush;
+      return;
+    end
+
     void'($urandom(scenario.seed));
     threshold = scenario.rate_khz * 1.0e3 / (1.0e12 / CROSSING_PS) * 1.0e6;
     accepts = 0;
@@ -2112,6 +4292,8 @@ module top_tb;
     if (scenario.refused_reads && register_port) check_refused_reads(1'b1);
     if (scenario.spy_checks && register_port) check_spy_registers();
     if (scenario.calibration_windows > 0 && register_port) check_calibration(scenario.calibration_windows);
+    if (scenario.counter_checks && register_port) check_monitoring_counters();
+    if (scenario.spy_capture && register_port) check_spy_map();
     accepts_on = 1'b1;
     schedule_faults(FAULT_CRC, scenario.crc_errors);
     schedule_faults(FAULT_START, scenario.dropped_starts);
@@ -2166,6 +4348,13 @@ module top_tb;
         link_fault_run();
         #(scenario.traffic_after_us * 1.0e6);
       end
+      if (scenario.counter_checks && register_port) begin
+        #(scenario.duration_us * 0.3e6);
+        counter_snapshot_in_traffic();
+      end
+      if (scenario.spy_capture && register_port) check_spy_capture();
+      if (scenario.spy_replay && register_port) check_spy_replay();
+      if (register_port) port_checks();
       #(scenario.duration_us * 1.0e6);
     join
 
@@ -2173,7 +4362,13 @@ module top_tb;
     accepts_on = 1'b0;
     faults.delete();
     drain_ps = (real'(settings.delivery_timeout) + 100.0) * CROSSING_PS + 4.0 * 12.2e6;
-    #(drain_ps);
+    fork
+      #(drain_ps);
+      if (scenario.counter_checks && register_port) begin
+        #35_000_000;
+        counters_after_traffic();
+      end
+    join
     run_end = $realtime;
     model.finish();
     compare_all(run_end - 1.0e6);
@@ -2208,6 +4403,8 @@ module top_tb;
   endtask
 
   // power-up once, then every scenario of +scenarios=a,b,c in turn
+  bit quiet_run;
+
   initial begin
     string list;
     string paths [$];
@@ -2222,6 +4419,16 @@ module top_tb;
         if (i > from) paths.push_back(list.substr(from, i - 1));
         from = i + 1;
       end
+    // the first scenario gives the configuration sector of the power-up
+    quiet_run = 1'b0;
+    if (paths.size() > 0 && read_scenario(paths[0]) == 0) begin
+      if (scenario.configuration_sector != 0) sector_kind = scenario.configuration_sector;
+      quiet_run = !scenario.traffic;
+    end
+    load_flash(sector_kind);
+    board_mac = sector_kind == 1 ? RECORD_MAC : DEFAULT_MAC;
+    board_ip = sector_kind == 1 ? RECORD_IP : DEFAULT_IP;
+
     default_scenario();
     scenario.name = "power-up";
     settings = default_config(LINKS);
@@ -2233,7 +4440,7 @@ module top_tb;
     register_port = !$test$plusargs("no_register_port");
     if (register_port) set_stable_time();
     else core_released = 1'b1;
-    if (core_released) begin
+    if (core_released && !quiet_run) begin
       wait (orbit_aligned);
       wait_for_busy_low(scenario.startup_limit_us, "power-up");
       model.links_resume(crossings($realtime));
@@ -2246,7 +4453,7 @@ module top_tb;
 
     passed_count = 0;
     failed_count = 0;
-    if (core_released && busy === 1'b0) begin
+    if (core_released && (busy === 1'b0 || quiet_run)) begin
       foreach (paths[i]) begin
         bit passed;
         run_scenario(paths[i], passed);

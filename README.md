@@ -159,9 +159,9 @@ Each item stays listed until a run shows it fixed.
    limit before came from the testbench's link wander of up to 48 ps per
    microsecond, now 0.002 to 0.02, so short top-level runs no longer move a
    link's phase by more than about 40 ps.
-5. **Not built**: 10/100 Mb/s Ethernet. The concentrator's replay case is a
-   listed miss: the concentrator testbench has no Ethernet port, and its plan
-   has not been moved to the top level.
+5. **Not built**: 10/100 Mb/s Ethernet. The replay plan of the concentrator's
+   case runs at the top level (`replay_delayed_duplicate`), since the
+   concentrator testbench has no Ethernet port.
 6. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
    assumed PLL phase and duty-cycle figures, and the trigger inputs' sampling
    registers lie in the fabric 14 to 40 rows from their pads, not in the I/O
@@ -183,9 +183,8 @@ Each item stays listed until a run shows it fixed.
     the spy, counters, flash and MDIO), the netlist smoke test, the
     10^6-accept run, the full-length top-level run (`make sim-long`), any
     top-level scenario at 22 links, the long table of planted faults, and
-    top-level scenarios of the flash window, the configuration sector and
-    MDIO (only the control unit testbench covers them). A release needs the
-    first five from a clean checkout.
+    the top-level PHY reset pulse and link poll (`long_phy_management`, in
+    `make sim-long`). A release needs the first five from a clean checkout.
 11. **CI time** is above its twenty-minute aim: 25 minutes 13 seconds for
     `.ci/run` on a clean clone of 1d985ab with an empty home, while a
     four-seed place and route shared the machine. The three top-level
