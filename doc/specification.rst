@@ -2959,30 +2959,32 @@ Resources and timing
 nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context --seed 1``,
 each clock a third above its frequency. The wrapper replaces ``IDDRX1F`` and
 ``ODDRX1F`` by fabric flip-flops, because these cells cannot be placed without
-a pad, so the pin paths are not in these figures. The monitor clock, on which
-the stable time leaves the port, is set to 34 MHz. The last run, on the tree
-that holds this text, gave:
+a pad, and ``USRMCLK`` by an empty module, so the pin paths are not in these
+figures. The monitor clock, on which the stable time leaves the port, is set
+to 34 MHz. The last run, on the tree that holds this text, gave:
 
 ==================  ==========  ==========  ==========
 Clock               Needed      Aim         Achieved
 ==================  ==========  ==========  ==========
-Ethernet            125 MHz     167 MHz     129.2 MHz
-RGMII receive       125 MHz     167 MHz     252.2 MHz
-core                80.16 MHz   107 MHz     109.4 MHz
+Ethernet            125 MHz     167 MHz     100.2 MHz
+RGMII receive       125 MHz     167 MHz     263.1 MHz
+core                80.16 MHz   107 MHz     106.4 MHz
 ==================  ==========  ==========  ==========
 
-The target fails, because the Ethernet clock misses its aim by 23% and meets
-its frequency with 3% to spare. Earlier runs on nearly the same Ethernet logic
-reached 124 to 142 MHz. Its worst path runs from the received byte through the
-header comparisons of ``frame_receive`` to the enables of the field registers,
-six levels of logic. The run used 6,279 ``TRELLIS_COMB``, 5,525 flip-flops,
-6 ``DP16KD`` and 11 ``TRELLIS_RAMW``, against 7,395, 3,296, 3 and 3 before the
-monitoring counters and the snapshot. The first two runs with them reached
-91.3 and 84.5 MHz on the core clock. The worst paths ran from the distance
-between the host's counter and the sweep into the stage 0 multiplexer, and
-then from the address decode through the answer into the clock enables of
-the 1,188 copy registers. The distance is now judged a cycle ahead and the
-snapshot strobe comes from a flag registered at decode. Synthesized alone with Yosys
+The Ethernet clock misses its frequency by 20%. Its worst path, 13 levels of
+logic, runs from the register engine's access address through the local
+write and read decode of ``register_master`` and the read multiplexer over
+the flash page buffer into the read-data register. Before the flash engine
+and the PHY registers were added the clock reached 129.2 MHz, with its worst
+path in the header comparisons of ``frame_receive``. The page-buffer read of
+the SPI engine, which was the worst path before, now feeds a register that
+holds the next byte, because that byte is taken only 64 cycles after its
+position is set. The run used 7,620 ``TRELLIS_COMB``, 6,196 flip-flops,
+6 ``DP16KD`` and 43 ``TRELLIS_RAMW``. On the core clock the worst paths ran
+from the distance between the host's counter and the sweep into the stage 0
+multiplexer, and then from the address decode through the answer into the
+clock enables of the 1,188 copy registers. The distance is now judged a cycle
+ahead and the snapshot strobe comes from a flag registered at decode. Synthesized alone with Yosys
 ``synth_ecp5``, the modules take:
 
 ====================  ======  =====  =====  ===  ======

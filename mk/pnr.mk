@@ -14,11 +14,11 @@ $(PINS_BUILD)/%.command: FORCE
 	@echo '$(COMMAND_$*)' | cmp -s - $@ || echo '$(COMMAND_$*)' > $@
 
 # synthesis of the real top
-# A sync reset shared by fewer than eight flip-flops is unmapped into their D logic,
-# because every tile's eight flip-flops share one LSR net, so a small group keeps a
-# whole tile's flip-flops from other logic; the receivers and ports had a dozen each.
+# A sync reset shared by fewer than 32 flip-flops is unmapped into their D logic,
+# because every tile's eight flip-flops share one LSR net, so each small group keeps
+# tiles' flip-flop sites from other logic; the receivers and ports had a dozen each.
 SYNTH_FLOPS   := -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_SDFF_?P?_ r -cell \$$_DFFE_??_ 01 \
-                 -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x -minsrst 8
+                 -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x -minsrst 32
 SYNTH_SCRIPT  := synth_ecp5 -top driffield_mux -run :map_ffs; dfflegalize $(SYNTH_FLOPS); synth_ecp5 -top driffield_mux -run map_ffs:
 COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT)
 

@@ -100,7 +100,7 @@ module flash_spi
   // page buffer, one memory per byte lane; byte 4i + j sits in lane j of word i
   logic [8:0]      next_position;
   logic [7:0]      data_index;
-  logic [7:0]      next_byte, buffer_byte;
+  logic [7:0]      next_byte, next_byte_held, buffer_byte;
   logic [5:0]      read_word, write_word;
   logic [1:0]      write_lane;
   logic            engine_write;
@@ -135,6 +135,11 @@ module flash_spi
     else
       next_byte = 8'h00;
   end
+
+  // The next byte is taken 64 cycles after its position is set, so it is held
+  // in a register to keep the page-buffer read off the shift path.
+  always_ff @(posedge clock)
+    next_byte_held <= next_byte;
 
   // received bytes, one cycle after their last bit
   assign engine_write = byte_ready && step == STEP_MAIN && job == FLASH_READ && ready_position >= 9'd4;
@@ -226,8 +231,8 @@ module flash_spi
                 line  <= WIRE_CLOSE;
               end else begin
                 position   <= next_position;
-                shift_out  <= next_byte;
-                flash_mosi <= next_byte[7];
+                shift_out  <= next_byte_held;
+                flash_mosi <= next_byte_held[7];
               end
             end else begin
               shift_out  <= shift_out << 1;

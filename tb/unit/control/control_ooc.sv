@@ -25,6 +25,13 @@ module ODDRX1F (
   assign Q = first ^ second;
 endmodule
 
+// the configuration clock pin, a unit port here
+module USRMCLK (
+  input  logic USRMCLKI,
+  input  logic USRMCLKTS
+);
+endmodule
+
 module control_ooc
   import dmx_pkg::*;
   import register_pkg::*;
