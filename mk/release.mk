@@ -1,17 +1,21 @@
 # every result of a release, rebuilt from the checkout
 RELEASE_DIR := $(BUILD)/release
 
-# the routed design comes first, because the interface budgets and the flash
-# image are taken from it; the simulations run beside it
+# The routed steps run in order in one make, because the interface budgets and
+# the flash image are taken from the routed design, and the simulations in a
+# second make beside it, so that place and route never waits for a job slot.
 RELEASE_ROUTED      := io-budget flash
 RELEASE_SIMULATIONS := sim-long verify-long coverage netlist-smoke fourstate
 RELEASE_STEPS       := synth pinout-check pnr $(RELEASE_ROUTED) $(RELEASE_SIMULATIONS)
-RELEASE_JOBS        ?= 4
+RELEASE_JOBS        ?= 3
 
 .PHONY: release
 release:
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
-	-$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_STEPS)))
+	-$(MAKE) --no-print-directory $(RELEASE_DIR)/synth.status
+	-$(MAKE) --no-print-directory -k $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,pinout-check pnr $(RELEASE_ROUTED))) & \
+	  $(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_SIMULATIONS))); \
+	  wait
 	@{ echo "| step | result | log |"; echo "|---|---|---|"; \
 	  for step in $(RELEASE_STEPS); do \
 	    status=$$(cat $(RELEASE_DIR)/$$step.status 2>/dev/null || echo "not run"); \
