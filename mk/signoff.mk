@@ -57,7 +57,7 @@ NETLIST_MODELS   := tb/models/clock_buffers.sv tb/models/ddr_x1.sv tb/models/del
 NETLIST_LIBRARY  := common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh
 NETLIST_TB       := $(RTL_PKG) tb/netlist/tristate.sv tb/netlist/driffield_mux.sv tb/ref/dmx_ref_pkg.sv \
                     tb/top/testbench_code_pkg.sv tb/top/bench_pkg.sv tb/top/link_sender.sv tb/top/event_decoder.sv \
-                    tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv
+                    tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/netlist/board_access.sv tb/top/top_tb.sv
 
 netlist-smoke: $(NETLIST_BUILD)/smoke.pass
 
@@ -83,12 +83,13 @@ $(NETLIST_BUILD)/Vtop_tb: $(NETLIST_BUILD)/netlist.v $(NETLIST_MODELS) $(NETLIST
 $(NETLIST_BUILD)/smoke.pass: $(NETLIST_BUILD)/Vtop_tb $(NETLIST_SCENARIO)
 	@rm -f $@
 	-timeout $(NETLIST_LIMIT) $< +scenarios=$(NETLIST_SCENARIO) > $(NETLIST_BUILD)/smoke.log 2>&1
-	@grep -E "^(RESULT|MISMATCH|busy low|scenario .*(latency|matched)|%Error|%Fatal)" $(NETLIST_BUILD)/smoke.log | head -40 || true
+	@grep -E "^(RESULT|MISMATCH|busy low|not checked|scenario .*(latency|matched)|%Error|%Fatal)" $(NETLIST_BUILD)/smoke.log | head -40 || true
 	@passed=$$(grep -c "^RESULT .* PASS$$" $(NETLIST_BUILD)/smoke.log); \
 	  echo "$$passed passed, $$((1 - passed)) failed"; test $$passed -eq 1
 	@touch $@
 
-# line coverage of the concentrator cases in CI and of the top-level scenarios
+# line coverage of the concentrator cases in CI, the top-level scenarios and the
+# unit testbenches of the link, control and spy units
 COVERAGE_BUILD := $(SIGNOFF_BUILD)/coverage
 COVERAGE_FLAGS := --coverage-line
 
@@ -113,19 +114,83 @@ $(COVERAGE_BUILD)/top/Vtop_tb: $$(TOP_RTL) $$(TOP_TB)
 	  -Mdir $(@D)/obj $^ > $(@D)/build.log 2>&1 || { grep -E '^%Error' $(@D)/build.log | head -30; exit 1; }
 	cp $(@D)/obj/Vtop_tb $@.new && mv $@.new $@
 
-# A failing case or scenario still leaves its data, and its verdict is shown.
-# Verilator writes the data only at the end of a run, so a top-level run that
-# times out leaves none. The report then fails for every file that only the
-# top level reaches, the link and control units among them.
-$(COVERAGE_BUILD)/report.txt: $(COVERAGE_BUILD)/core20/core_tb $(COVERAGE_BUILD)/core22/core_tb \
-                              scripts/coverage_report.py $$(VERIFY_CASES) $$(SHORT_SCENARIOS) $$(TOP_RTL) $$(TOP_TB)
-	rm -rf $(COVERAGE_BUILD)/data $(COVERAGE_BUILD)/logs && mkdir -p $(COVERAGE_BUILD)/data
+# The flash window, the configuration sector, MDIO and most of the spy are
+# reached by no top-level scenario, only by these unit testbenches.
+COVERAGE_UNIT_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD $(COVERAGE_FLAGS)
+
+$(COVERAGE_BUILD)/control/tb: $$(CONTROL_COMMON) $$(CONTROL_RTL) $$(CONTROL_TB)
+	mkdir -p $(@D)
+	rm -f $@
+	verilator $(COVERAGE_UNIT_FLAGS) -Itb/unit/control -Mdir $(@D)/obj -o tb --top-module tb_control \
+	  $(CONTROL_COMMON) $(CONTROL_RTL) $(CONTROL_MODELS) $(CONTROL_BENCH) > $(@D)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(@D)/build.log | head -30; exit 1; }
+	cp $(@D)/obj/tb $@.new && mv $@.new $@
+
+$(COVERAGE_BUILD)/spy/tb: $$(SPY_COMMON) $$(SPY_RTL) $$(SPY_TB)
+	mkdir -p $(@D)
+	rm -f $@
+	verilator $(COVERAGE_UNIT_FLAGS) -CFLAGS -O1 -Itb/unit/spy -Mdir $(@D)/obj -o tb --top-module tb_spy \
+	  $(SPY_COMMON) $(SPY_RTL) tb/unit/spy/tb_spy.sv > $(@D)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(@D)/build.log | head -30; exit 1; }
+	cp $(@D)/obj/tb $@.new && mv $@.new $@
+
+$(COVERAGE_BUILD)/link/tb: $$(LINK_RTL) $$(LINK_MODELS) tb/unit/link/link_receiver_tb.sv
+	mkdir -p $(@D)
+	rm -f $@
+	verilator $(COVERAGE_UNIT_FLAGS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -Mdir $(@D)/obj -o tb \
+	  --top-module link_receiver_tb $(LINK_RTL) $(LINK_MODELS) tb/unit/link/link_receiver_tb.sv > $(@D)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(@D)/build.log | head -30; exit 1; }
+	cp $(@D)/obj/tb $@.new && mv $@.new $@
+
+COVERAGE_UNITS      := $(COVERAGE_BUILD)/control/tb $(COVERAGE_BUILD)/spy/tb $(COVERAGE_BUILD)/link/tb
+COVERAGE_UNIT_DATA  := control spy $(addprefix link-,$(LINK_RUNS))
+COVERAGE_UNIT_LIMIT ?= 600
+
+# Every top-level simulation of make sim-top runs here, side by side, each with
+# its own data file.
+COVERAGE_POWER_UP := $(sort $(wildcard tests/cases/top/power_up_*.txt))
+COVERAGE_GROUPS  := short resets losses monitor flash $(patsubst tests/cases/top/%.txt,%,$(COVERAGE_POWER_UP))
+coverage_short   = $(SHORT_SCENARIOS)
+coverage_resets  = $(RESET_SCENARIOS)
+coverage_losses  = $(LOSS_SCENARIOS)
+coverage_monitor = $(MONITOR_SCENARIOS)
+coverage_flash   = $(FLASH_SCENARIOS)
+$(foreach scenario,$(COVERAGE_POWER_UP),$(eval coverage_$(patsubst tests/cases/top/%.txt,%,$(scenario)) = $(scenario)))
+
+# A failing case, scenario or unit run still leaves its data, and its verdict is
+# shown. Verilator writes the data only at the end of a run, so a run that times
+# out or stops with $fatal leaves none, and a top-level or unit run without data
+# fails the target. The testbench's own figure, the concentrator cases and the
+# top-level scenarios, is the one judged; the figure with the unit testbenches
+# of the link, control and spy units is shown beside it.
+$(COVERAGE_BUILD)/report.txt: $(COVERAGE_BUILD)/core20/core_tb $(COVERAGE_BUILD)/core22/core_tb $(COVERAGE_UNITS) \
+                              $$(LINK_BUILD)/encoder.hex scripts/coverage_report.py $$(VERIFY_CASES) \
+                              $$(wildcard tests/cases/top/*.txt) $$(TOP_RTL) $$(TOP_TB)
+	rm -rf $(COVERAGE_BUILD)/data $(COVERAGE_BUILD)/units $(COVERAGE_BUILD)/logs
+	mkdir -p $(COVERAGE_BUILD)/data $(COVERAGE_BUILD)/units
 	-$(PYTHON) tb/core/run_cases.py --suite ci --build $(COVERAGE_BUILD) --only '^(?!checker_)'
 	-$(MAKE) --no-print-directory $(COVERAGE_BUILD)/top/Vtop_tb
-	-cd $(COVERAGE_BUILD)/data && timeout $(SCENARIO_LIMIT) $(abspath $(COVERAGE_BUILD))/top/Vtop_tb \
-	  +scenarios=$(subst $(space),$(comma),$(abspath $(SHORT_SCENARIOS))) \
-	  +verilator+coverage+file+$(abspath $(COVERAGE_BUILD))/data/top.dat > $(abspath $(COVERAGE_BUILD))/top.log 2>&1
-	@grep -E '^(RESULT|[0-9]+ passed)' $(COVERAGE_BUILD)/top.log || echo "top-level run: no verdict"
+	-cd $(COVERAGE_BUILD)/data && { $(foreach group,$(COVERAGE_GROUPS),timeout $(SCENARIO_LIMIT) \
+	  $(abspath $(COVERAGE_BUILD))/top/Vtop_tb +scenarios=$(subst $(space),$(comma),$(abspath $(coverage_$(group)))) \
+	  +verilator+coverage+file+$(abspath $(COVERAGE_BUILD))/data/top-$(group).dat > $(abspath $(COVERAGE_BUILD))/top-$(group).log 2>&1 &) wait; }
+	@for group in $(COVERAGE_GROUPS); do \
+	  echo "top level, $$group: $$(grep -E '^[0-9]+ passed' $(COVERAGE_BUILD)/top-$$group.log || echo 'no verdict')"; done
+	-timeout $(COVERAGE_UNIT_LIMIT) $(COVERAGE_BUILD)/control/tb +verilator+coverage+file+$(COVERAGE_BUILD)/units/control.dat \
+	  > $(COVERAGE_BUILD)/units/control.log 2>&1
+	-timeout $(COVERAGE_UNIT_LIMIT) $(COVERAGE_BUILD)/spy/tb +verilator+coverage+file+$(COVERAGE_BUILD)/units/spy.dat \
+	  > $(COVERAGE_BUILD)/units/spy.log 2>&1
+	-$(foreach run,$(LINK_RUNS),timeout $(COVERAGE_UNIT_LIMIT) $(COVERAGE_BUILD)/link/tb +encoder=$(LINK_BUILD)/encoder.hex \
+	  $(link_args_$(run)) +verilator+coverage+file+$(COVERAGE_BUILD)/units/link-$(run).dat \
+	  > $(COVERAGE_BUILD)/units/link-$(run).log 2>&1;)
+	@for name in $(COVERAGE_UNIT_DATA); do \
+	  echo "$$name: $$(grep -m1 -E '^(PASS|FAIL)' $(COVERAGE_BUILD)/units/$$name.log || echo 'no verdict')"; done
+	@missing=0; for data in $(addprefix data/top-,$(COVERAGE_GROUPS)) $(addprefix units/,$(COVERAGE_UNIT_DATA)); do \
+	  test -s $(COVERAGE_BUILD)/$$data.dat || { echo "coverage: no $$data.dat (crash or time-out)"; missing=1; }; \
+	done; test $$missing -eq 0 || { echo "0 passed, 1 failed"; exit 1; }
+	-verilator_coverage --write-info $(COVERAGE_BUILD)/with-units.info $(COVERAGE_BUILD)/data/*.dat $(COVERAGE_BUILD)/units/*.dat
+	-$(PYTHON) scripts/coverage_report.py --info $(COVERAGE_BUILD)/with-units.info --sources rtl --minimum 90 \
+	  > $(COVERAGE_BUILD)/with-units.txt
+	@grep -E '^(total|[0-9]+ passed)' $(COVERAGE_BUILD)/with-units.txt | sed 's/^/with the unit testbenches: /'
 	verilator_coverage --write-info $(COVERAGE_BUILD)/merged.info $(COVERAGE_BUILD)/data/*.dat \
 	  || { echo "coverage: no data to merge"; echo "0 passed, 1 failed"; exit 1; }
 	$(PYTHON) scripts/coverage_report.py --info $(COVERAGE_BUILD)/merged.info --sources rtl --minimum 90 > $@.tmp; \

@@ -100,3 +100,93 @@ The concentrator cases gave 18 passes and the listed miss, and the top-level run
 Every other file is at 93.5% or above.
 The rise from 73.4% comes from a top-level run that now passes and reaches the register block and the link units.
 The gaps left are register accesses that no scenario makes and the calibration window, which no top-level scenario requests.
+
+## Rerun on the tree of 04005aa, every unit in
+
+Run: `make coverage` on a clone of commit 04005aa, first as the target stood and then with the change to `mk/signoff.mk` described here.
+
+The concentrator cases gave 18 passes and the listed miss (`replay_delayed_duplicate`), and the top-level run passed all nine short scenarios (`9 passed, 0 failed`, 2.0 ms simulated in 9 to 11 minutes), so every file had data. The target still failed on its total:
+
+    FAIL total line coverage 87.8% is below 90%
+    43 passed, 1 failed
+
+The gaps were in units that no top-level scenario exercises: the spy buffers (46.0 to 60.7 %), the MDIO master (39.1 %), the SPI engine and configuration sector behind the flash window (74.3 and 81.2 %), and the register master's paths to them (69.6 %). Those functions are tested only by the control and spy unit testbenches, which the target did not run. The specification calls this target the line coverage of the testbenches, and the top-level scenarios of the flash window, the configuration sector and MDIO have not been written.
+
+The target now also builds the unit testbenches of the control, spy and link units with `--coverage-line` and runs them as `make control-unit`, `make spy-unit` and the ten runs of `make link-unit` do, each with its own data file and a limit of `COVERAGE_UNIT_LIMIT` (600 s). Their verdicts are printed, and the target fails if the top-level run or any unit run leaves no data. The total of the concentrator cases and the top-level scenarios alone is printed beside the verdict and is not judged. The 90 % minimum is unchanged, but it is met only with the unit testbenches counted. The first run above left them out as not the testbench that the requirement names, and under that reading the target is not met (87.8 %).
+
+    control: PASS tb_control
+    link-acquire-0: PASS acquire: 113 fragments
+    spy: PASS tb_spy
+    without the unit testbenches: FAIL total line coverage 87.8% is below 90%
+    total                                          3485   3419   98.1%
+    44 passed, 0 failed
+
+| unit | lines | cases and scenarios | with the unit testbenches |
+|---|---|---|---|
+| `rtl/builder` (FIFOs, event builder, timing unit, resets) | 571 | 98.6 % | 98.6 % |
+| `rtl/common` | 29 | 100.0 % | 100.0 % |
+| `rtl/control` (Ethernet port and register bus) | 1,379 | 86.5 % | 96.8 % |
+| `rtl/link` (receivers and sequencers) | 586 | 98.5 % | 99.8 % |
+| `rtl/output` (crossbar, buffers, transmitters) | 361 | 96.4 % | 96.4 % |
+| `rtl/spy` | 467 | 55.5 % | 100.0 % |
+| `rtl/top` | 92 | 100.0 % | 100.0 % |
+| total | 3,485 | 87.8 % | 98.1 % |
+
+| file | lines | cases and scenarios | with the unit testbenches |
+|---|---|---|---|
+| `rtl/builder/alignment_fifo.sv` | 86 | 98.8 % | 98.8 % |
+| `rtl/builder/clock_monitor.sv` | 32 | 100.0 % | 100.0 % |
+| `rtl/builder/event_builder.sv` | 262 | 98.5 % | 98.5 % |
+| `rtl/builder/reset_control.sv` | 26 | 100.0 % | 100.0 % |
+| `rtl/builder/timing_unit.sv` | 165 | 98.2 % | 98.2 % |
+| `rtl/common/handshake_synchronizer.sv` | 14 | 100.0 % | 100.0 % |
+| `rtl/common/pulse_synchronizer.sv` | 6 | 100.0 % | 100.0 % |
+| `rtl/common/reset_synchronizer.sv` | 3 | 100.0 % | 100.0 % |
+| `rtl/common/synchronizer.sv` | 6 | 100.0 % | 100.0 % |
+| `rtl/control/control_port.sv` | 17 | 76.5 % | 100.0 % |
+| `rtl/control/core_registers.sv` | 416 | 95.9 % | 97.1 % |
+| `rtl/control/flash_config.sv` | 32 | 81.2 % | 100.0 % |
+| `rtl/control/flash_spi.sv` | 175 | 74.3 % | 89.1 % |
+| `rtl/control/frame_receive.sv` | 140 | 100.0 % | 100.0 % |
+| `rtl/control/host_engine.sv` | 230 | 95.2 % | 99.1 % |
+| `rtl/control/mdio_master.sv` | 69 | 39.1 % | 100.0 % |
+| `rtl/control/register_master.sv` | 184 | 69.6 % | 96.7 % |
+| `rtl/control/rgmii_receive.sv` | 62 | 93.5 % | 93.5 % |
+| `rtl/control/rgmii_transmit.sv` | 54 | 98.1 % | 98.1 % |
+| `rtl/link/link_decoder.sv` | 50 | 100.0 % | 100.0 % |
+| `rtl/link/link_framer.sv` | 46 | 100.0 % | 100.0 % |
+| `rtl/link/link_gearbox.sv` | 47 | 100.0 % | 100.0 % |
+| `rtl/link/link_phase.sv` | 131 | 100.0 % | 100.0 % |
+| `rtl/link/link_receiver.sv` | 12 | 100.0 % | 100.0 % |
+| `rtl/link/link_sequencer.sv` | 300 | 97.0 % | 99.7 % |
+| `rtl/output/buffer_memory.sv` | 5 | 100.0 % | 100.0 % |
+| `rtl/output/crossbar.sv` | 82 | 95.1 % | 95.1 % |
+| `rtl/output/header_queue.sv` | 17 | 100.0 % | 100.0 % |
+| `rtl/output/link_multiplexer.sv` | 1 | 100.0 % | 100.0 % |
+| `rtl/output/output_port.sv` | 47 | 100.0 % | 100.0 % |
+| `rtl/output/transmitter.sv` | 209 | 95.7 % | 95.7 % |
+| `rtl/spy/event_spy.sv` | 139 | 46.0 % | 100.0 % |
+| `rtl/spy/spy_buffers.sv` | 244 | 60.7 % | 100.0 % |
+| `rtl/spy/spy_writer.sv` | 84 | 56.0 % | 100.0 % |
+| `rtl/top/concentrator.sv` | 47 | 100.0 % | 100.0 % |
+| `rtl/top/driffield_mux.sv` | 45 | 100.0 % | 100.0 % |
+
+The packages, `rtl/output/ecp5_cells.sv` and `rtl/top/clocking.sv` have no lines. `rtl/control/flash_spi.sv` is the only file below 90 % with every testbench.
+
+The report judges the total only. With the spy unit testbench's data left out, the total is still 92.1 % while the three spy files stay at 46.0 to 60.7 %, and without the control unit testbench's it is 94.0 %. A unit below the minimum can therefore pass unseen, and the per-unit figures above have to be read for that.
+
+The new check was seen to fail with `COVERAGE_UNIT_LIMIT=20`, which stops the control unit testbench (49 s) before it writes its data:
+
+    control: no verdict
+    coverage: no units/control.dat (crash or time-out)
+    0 passed, 1 failed
+
+| run | wall time |
+|---|---|
+| first run, with the concentrator and top-level builds | 32 minutes 41 seconds |
+| unit testbench builds, control, spy and link | 5 minutes 19 seconds |
+| final run, binaries built | 14 minutes 5 seconds, of which the top-level run took 9 minutes 47 seconds |
+
+The final run gave the same figures, file for file, as the run with the unit testbenches before the data check was added. The times were taken while other simulations shared the machine.
+
+Not run: the `long` suite of `tb/core`, the `long_*` and `recovery_*` top-level scenarios, the builder, output and package unit testbenches, the link decoder testbench, and `make link-unit-long`.

@@ -53,3 +53,32 @@ Yosys equivalence (`equiv_make`, `equiv_simple -seq 5`, `equiv_induct -seq 5`, `
 
 `make fourstate` on that tree: `26 passed, 0 failed`, every output known after its domain's reset (the core reset ended at 33.558 us), in about 9 minutes.
 The run stays outside CI because of its length, so nothing in CI stops a construct that Icarus rejects from coming back.
+
+## Rerun on the tree of 04005aa, every unit in
+
+Run: `make fourstate` on a clone of commit 04005aa with the changes of the other sign-off records, none of which is in the RTL or the four-state testbench. Icarus elaborated the whole design, the spy, counters, flash port and MDIO included, with no construct refused.
+
+    resets at 33.558 us: monitor 0, core 0, word 0 0, ethernet 0
+    PASS led[3]: 1 changes after the core reset ended at 33.558 us, none unknown
+    PASS busy: 1 changes after the monitor reset ended at 2.580 us, none unknown
+    PASS processor_out[0]: 4950 changes after the word left reset ended at 32.913 us, none unknown
+    26 passed, 0 failed
+
+| figure | rewritten copy (above) | 04005aa |
+|---|---|---|
+| verdict | `26 passed, 0 failed` | `26 passed, 0 failed` |
+| monitor reset ended | 2.580 us | 2.580 us |
+| Ethernet reset ended | | 5.236 us |
+| word resets ended | 32.913 us | 32.913 us |
+| core reset ended | 33.558 us | 33.558 us |
+| changes of `processor_out[0]` | 4,953 | 4,950 |
+| wall time | 7.5 to 9 minutes | 8 minutes 25 seconds |
+
+The run simulated 53.6 us.
+
+The check was seen to fail on a copy of this tree's `rtl/` with the reset of `sent_stretch` removed from `driffield_mux.sv`, compiled and run with the target's `iverilog` and `vvp` commands outside make (7.5 minutes):
+
+    FAIL led[3]: x at 33.558 us, 2 unknown levels after the core reset ended at 33.558 us
+    25 passed, 1 failed
+
+As before, `rgmii_txd`, `rgmii_tx_clock`, `flash_mosi` and `mdio`, any input other than rest, a reset in mid-run and the 10 ms stable time were not checked.

@@ -74,3 +74,40 @@ On the netlist of 9061263 (the one placed and routed as run 7 of `runs/pnr-full-
 All 55 events matched, with none mismatched or missing; the core domain was seen out of reset at 26.7 us, busy fell at 271.3 us, and the pin latency was 240.9 ns at most against 299.4 ns.
 The build took about 26 minutes and the run about 4.
 The older netlist above has not been run again with the model.
+
+## Rerun on the tree of 04005aa, every unit in
+
+Run: `make synth` and `make netlist-smoke` on a clone of commit 04005aa with the changes described here (`tb/netlist/board_access.sv`, and `NETLIST_TB` in `mk/signoff.mk`). The coverage flow of the same file changed too but takes no part in this run.
+
+The netlist build stopped working when the top-level testbench began to reach into the design through `tb/top/board_access.sv`. `NETLIST_TB` did not list that module, and the module in `tb/top` names RTL hierarchy (`top_tb.dut.resets.core_hold`, `top_tb.dut.control.receive.reset_rx` and the reset synchronizers) that the flattened netlist does not have. This was found from the sources, and the failing build was not run.
+
+The netlist build now reads `tb/netlist/board_access.sv` in its place. Like the reference board's stub, it sets `available` to 0 and keeps the watched reset nets at rest, so the testbench refuses any reset or link-fault scenario before it starts, and a hold called anyway stops the run with `$fatal`. The port assertions are bound to RTL modules, so none exists in the netlist. The module returns no failures for them and writes one line that says they were not checked, which the target prints with its verdict. The smoke scenario uses none of the holds or watched nets.
+
+    busy low at 274.5 us
+    not checked on the netlist: port assertions (bound to RTL modules only)
+    scenario smoke: 58 accepts, 58 events matched, 0 mismatched, 0 missing, 0 unexpected, 0 optional skipped, 0 cut by a reset
+    scenario smoke: latency at the pins 245.5 ns maximum over 50 events (budget 299.4 ns)
+    RESULT smoke PASS
+    1 passed, 0 failed
+
+| figure | netlist of 9061263 | netlist of 04005aa |
+|---|---|---|
+| `make synth` | | 11 minutes (659 s) |
+| conversion to Verilog | | 14 s |
+| Verilator build (two threads) | about 26 minutes | 29.5 minutes, and no build without a `board_access` of its own |
+| run | about 4 minutes | 4.0 minutes, 426 us simulated |
+| verdict | `1 passed, 0 failed` | `1 passed, 0 failed` |
+| events matched | 55 of 55 | 58 of 58 |
+| core domain out of reset | 26.7 us | 26.7 us |
+| busy low | 271.3 us | 274.5 us |
+| pin latency, maximum | 240.9 ns | 245.5 ns over 50 events, against 299.4 ns |
+
+The netlist holds 49,976 `LUT4`, 47,169 `TRELLIS_FF`, 8,997 `PFUMX`, 3,159 `CCU2C`, 2,958 `L6MUX21`, 501 `TRELLIS_DPR16X4` and 154 `DP16KD`, with one `USRMCLK` (modelled in `tb/models/clock_buffers.sv`) and two `$_TBUF_`, on `programn_n` and `mdio`.
+
+The refusal was checked on the same binary with `recovery_reset_core` and `recovery_loss_link_hold`, and both fail before they start:
+
+    MISMATCH recovery_reset_core: resets and link faults need the design and its register port
+    MISMATCH recovery_loss_link_hold: resets and link faults need the design and its register port
+    0 passed, 2 failed
+
+Not checked on the netlist: the port assertions, every scenario other than smoke, the netlist in Icarus and the routed netlist. The build and run times were taken while other simulations and syntheses shared the machine.
