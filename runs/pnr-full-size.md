@@ -455,6 +455,32 @@ The legaliser places the cells that the analytic placer left overlapping (it sto
 Each logic tile's eight flip-flops share one clock and one LSR net, which the analytic placer's density model does not see, and the netlist of b4bf376 has 993 LSR nets, 523 of them sync resets of one to eight flip-flops, so a flip-flop of a small group must find a tile whose flip-flop sites are empty or hold its own group.
 The analytic placer (`--placer heap`) stopped on this netlist with `Unable to find legal placement for cell 'core.switch.arrived_TRELLIS_FF_Q_284'`, once with the default and once with `--placer-heap-cell-placement-timeout 8`, both with `--no-route`.
 
+## Run 11
+
+The second attempt: every sync reset of fewer than eight flip-flops unmapped into D logic in synthesis (`dfflegalize -minsrst 8` between the coarse and flip-flop steps of `synth_ecp5`), and each link's input spy memory fixed on its FIFO's memory row by the floorplan.
+Tree: commit a96e240 (the RTL of b4bf376), `make pnr`, router1, four seeds.
+
+Run 10's cause was the legalisation, so this run goes at what the legaliser cannot see.
+nextpnr lets the eight flip-flops of a logic tile share one clock and one LSR net, and the netlist of run 9 had 993 LSR nets, 523 of them sync resets of one to eight flip-flops, about a dozen in each receiver and output port, each keeping a tile's other flip-flop sites from any other logic.
+The spy memories had been placed freely, and in the small floorplan design they went to the middle row, half of them on the far side of the die, so every spy record crossed the die on the word clock (`doc/floorplan.rst`, Memories).
+
+Synthesis gave 49,677 `LUT4` (49,965 in run 9) and 534 LSR nets; the flip-flops need 6,352 tiles by their control sets, against 6,701.
+The legalisation added 334,059 to 342,669 to the wirelength, against 479,543 to 546,430 in runs 9 and 10, and the refinement ended at 642,839 to 658,523.
+The estimates after placement rose on the word clocks and the core clock, and not on the Ethernet clock:
+
+| clock, estimate after placement | run 10, seeds 1 to 4 | run 11, seeds 1 to 4 |
+|---|---|---|
+| core | 50.4, 63.3, 62.2, 46.7 MHz | 60.8, 60.5, 60.9, 61.0 MHz |
+| word, left | 74.4, 65.1, 69.6, 60.1 MHz | 96.9, 96.1, 76.0, 76.0 MHz |
+| word, right | 64.8, 75.6, 92.4, 71.0 MHz | 94.4, 101.1, 93.6, 93.0 MHz |
+| Ethernet | 82.1, 79.0, 79.0, 76.9 MHz | 80.9, 79.4, 77.6, 73.9 MHz |
+
+Router1 routed, but slowly: after 28 to 74 minutes, 113,651 to 218,227 of about 296,900 arcs remained, each 1,000 iterations taking 4 to 23 s, and the run was stopped so that the third attempt could have the machine.
+
+    run 11 seed 4   Info:     685000 |   194530     485480 |  273   716 |    113651|       4.38    4422.06|
+
+The Ethernet estimate is explained by `make control-ooc`, which had stopped at the unknown `USRMCLK` since the flash engine was added and, with a stand-in, gave 97.9 MHz on the Ethernet clock, its worst path the page-buffer read of the SPI engine (`doc/specification.rst`, Register bus, Resources and timing).
+
 ## Open
 
 * The release criterion is not met. Run 8 (link register stages and the split builder, without the units added since) met every clock on seed 2 and missed the right word clock by 1.1% on the committed seed 1. Run 9, with every unit in, did not finish routing.
