@@ -2588,8 +2588,16 @@ Bus handshake
 
 ``register_master`` answers ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``,
 ``CLOCK_STABLE_TIME``, the PHY management registers and the ``FLASH`` window
-itself in one cycle. Every other address goes to ``core_registers`` with a
-four-phase handshake.
+itself in three cycles: the first compares the address with each local
+register and registers the result, the second judges the access from those
+flags (its status, and for ``FLASH_COMMAND`` the protection, since that cycle
+also disarms the unlock), performs a write and registers the register's value,
+and the third chooses between that value and the write data and raises
+``done``. The page-buffer word is registered in the first cycle, and is
+answered only if the flash engine, which reads the buffer at its own index
+while it runs, was idle in both cycles. The register engine holds the address and the write
+data until ``done``. Every other address goes to ``core_registers`` with a
+four-phase handshake, and disarms the unlock in its first cycle.
 
 ========================  ========  =================================================
 Signal                    From      Rule
@@ -2966,21 +2974,30 @@ to 34 MHz. The last run, on the tree that holds this text, gave:
 ==================  ==========  ==========  ==========
 Clock               Needed      Aim         Achieved
 ==================  ==========  ==========  ==========
-Ethernet            125 MHz     167 MHz     100.2 MHz
-RGMII receive       125 MHz     167 MHz     263.1 MHz
-core                80.16 MHz   107 MHz     106.4 MHz
+Ethernet            125 MHz     167 MHz     130.8 MHz
+RGMII receive       125 MHz     167 MHz     215.1 MHz
+core                80.16 MHz   107 MHz     93.5 MHz
 ==================  ==========  ==========  ==========
 
-The Ethernet clock misses its frequency by 20%. Its worst path, 13 levels of
-logic, runs from the register engine's access address through the local
-write and read decode of ``register_master`` and the read multiplexer over
-the flash page buffer into the read-data register. Before the flash engine
-and the PHY registers were added the clock reached 129.2 MHz, with its worst
-path in the header comparisons of ``frame_receive``. The page-buffer read of
-the SPI engine, which was the worst path before, now feeds a register that
-holds the next byte, because that byte is taken only 64 cycles after its
-position is set. The run used 7,620 ``TRELLIS_COMB``, 6,196 flip-flops,
-6 ``DP16KD`` and 43 ``TRELLIS_RAMW``. On the core clock the worst paths ran
+The Ethernet clock meets its frequency and misses its aim by 22%. Its worst
+path, 7 levels of logic, runs from the configuration sector reader's loading
+flag through the flash window's busy flag and the write judgement into the
+page buffer's write enable. The run before the local access took three
+cycles gave 100.2 MHz, with 13 levels from the register engine's access
+address through the local decode and the page-buffer read into the
+read-data register. These changes came between: the local decode, the value
+multiplexer and the answer each have a cycle (Bus handshake), the
+page-buffer word is registered before the answer, the command checks of the
+flash address and length are registered, the SPI engine's page-buffer index
+is held in a register, and the frame header leaves ``host_engine`` through a
+shift register loaded at the frame start instead of a 50-way multiplexer.
+Before the flash engine and the PHY registers were added the clock reached
+129.2 MHz, with its worst path in the header comparisons of
+``frame_receive``. The run used 7,804 ``TRELLIS_COMB``, 6,685 flip-flops,
+6 ``DP16KD`` and 43 ``TRELLIS_RAMW``. The core clock, whose logic did not
+change, ranged from 93.5 to 107.7 MHz over the eight runs of these changes, its
+worst path from the settings copy's address through the pair and column
+selection of ``core_registers``; on the tree before, the worst paths ran
 from the distance between the host's counter and the sweep into the stage 0
 multiplexer, and then from the address decode through the answer into the
 clock enables of the 1,188 copy registers. The distance is now judged a cycle
@@ -3011,8 +3028,8 @@ LUT4 in ``frame_receive`` and 230 in ``host_engine``, and the flash engine,
 the sector reader and the MDIO master 937 LUT4 in ``register_master``. The
 Ethernet port and bus master come to 3,503 LUT4 and 329 ``CCU2C``, about
 4,160 LUTs with two per carry cell, and 2 EBR, against the 3,000 LUTs and 4
-EBR of the requirements. The page buffer is held in distributed memory so
-that the window answers in one cycle.
+EBR of the requirements. The page buffer is held in distributed memory, so
+that its word is read in the access's second cycle.
 
 ``core_registers`` holds the monitoring counters of the requirements' spy and
 counter unit. Its row comes from Yosys ``read_slang`` and ``synth_ecp5`` on

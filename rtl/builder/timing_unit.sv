@@ -66,18 +66,26 @@ module timing_unit
     event_reset_fall    <= event_reset_pin;
   end
 
-  always_ff @(posedge clock) begin
-    accept_sample           <= accept_fall;
-    crossing_reset_sample   <= crossing_reset_fall;
-    crossing_reset_previous <= crossing_reset_sample;
-  end
+  always_ff @(posedge clock)
+    accept_sample <= accept_fall;
 
-  // The event-counter reset is held low in reset, so a pulse sent then is
+  // The two counter resets are held low in reset, so a pulse sent then is
   // neither counted nor acted on. The phase stays at 0 in reset, and the H1
-  // count would otherwise step in every cycle of the pulse.
+  // count would otherwise step in every cycle of the pulse. Both are held
+  // alike, so that pulses launched together and still high at the first
+  // falling edge after the release are taken in the same crossing: a
+  // crossing-counter reset seen on the releasing edge alone would number the
+  // crossing while its event-counter reset was dropped.
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) event_reset_sample <= 1'b0;
-    else       event_reset_sample <= event_reset_fall;
+    if (reset) begin
+      crossing_reset_sample   <= 1'b0;
+      crossing_reset_previous <= 1'b0;
+      event_reset_sample      <= 1'b0;
+    end else begin
+      crossing_reset_sample   <= crossing_reset_fall;
+      crossing_reset_previous <= crossing_reset_sample;
+      event_reset_sample      <= event_reset_fall;
+    end
   end
 
   // crossing phase

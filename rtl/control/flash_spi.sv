@@ -99,7 +99,7 @@ module flash_spi
 
   // page buffer, one memory per byte lane; byte 4i + j sits in lane j of word i
   logic [8:0]      next_position;
-  logic [7:0]      data_index;
+  logic [7:0]      data_index;  // held a cycle after the position moves
   logic [7:0]      next_byte, next_byte_held, buffer_byte;
   logic [5:0]      read_word, write_word;
   logic [1:0]      write_lane;
@@ -107,7 +107,6 @@ module flash_spi
   logic [3:0][7:0] lane_out;
 
   assign next_position = position + 1'b1;
-  assign data_index    = 8'(next_position - 9'd4);
   assign read_word     = busy ? data_index[7:2] : buffer_address;
   assign buffer_byte   = lane_out[~data_index[1:0]];
   assign buffer_read   = lane_out;
@@ -136,10 +135,13 @@ module flash_spi
       next_byte = 8'h00;
   end
 
-  // The next byte is taken 64 cycles after its position is set, so it is held
-  // in a register to keep the page-buffer read off the shift path.
-  always_ff @(posedge clock)
+  // The next byte is taken 64 cycles after its position is set, so its index
+  // and the byte itself are each held in a register, which keeps the position
+  // counter, the page-buffer read and the shift path apart.
+  always_ff @(posedge clock) begin
+    data_index     <= 8'(next_position - 9'd4);
     next_byte_held <= next_byte;
+  end
 
   // received bytes, one cycle after their last bit
   assign engine_write = byte_ready && step == STEP_MAIN && job == FLASH_READ && ready_position >= 9'd4;

@@ -90,7 +90,6 @@ module host_engine
 
   // sender
   logic [10:0] position, body;
-  logic [5:0]  header_index;
   logic        sending;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -131,7 +130,6 @@ module host_engine
       last_position   <= '0;
       position        <= '0;
       body            <= '0;
-      header_index    <= '0;
       sending         <= 1'b0;
     end else begin
       slot_release <= '0;
@@ -279,11 +277,9 @@ module host_engine
             sending  <= 1'b1;
             position     <= '0;
             body         <= -11'(REQUEST_HEADER);
-            header_index <= 6'd49;
           end else if (sending) begin
             position     <= position + 1'b1;
             body         <= body + 1'b1;
-            header_index <= header_index - 1'b1;
             if (position == last_position) begin
               sending <= 1'b0;
               state   <= FINISH;
@@ -351,6 +347,20 @@ module host_engine
   logic [1:0]  early_select, late_select;
   logic [7:0]  early_header, late_header;
 
+  // The header is taken whole into a shift register as the frame starts and
+  // leaves it a byte a cycle from element 49, so that no 50-way multiplexer
+  // lies between a byte counter and the output pipeline.
+  logic [49:0][7:0] header_shift;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      header_shift <= '0;
+    else if (state == SEND && !sending && !tx_busy)
+      header_shift <= frame.kind == FRAME_ARP ? arp_header : ip_header;
+    else if (sending)
+      header_shift <= {header_shift[48:0], 8'h00};
+  end
+
   always_ff @(posedge clock) begin
     buffer_byte <= buffer_data;
     store_word  <= store_out;
@@ -375,7 +385,7 @@ module host_engine
       early_valid  <= sending;
       early_last   <= sending && position == last_position;
       early_select <= body[1:0];
-      early_header <= frame.kind == FRAME_ARP ? arp_header[header_index] : ip_header[header_index];
+      early_header <= header_shift[49];
       if (frame.kind == FRAME_REQUEST && position >= 11'(REQUEST_HEADER))
         early_source <= 2'd2;
       else if (frame.kind == FRAME_ECHO && position >= 11'(ECHO_HEADER))

@@ -91,7 +91,7 @@ module register_master
     end
   end
 
-  typedef enum logic [1:0] {IDLE, WAIT_LOW, WAIT_ACKNOWLEDGE} state_t;
+  typedef enum logic [2:0] {IDLE, LOCAL_DECODE, LOCAL_ANSWER, WAIT_LOW, WAIT_ACKNOWLEDGE} state_t;
 
   state_t state;
 
@@ -174,12 +174,37 @@ module register_master
   );
 
   // local registers
-  logic        local_register, flash_window, phy_window, buffer_window;
-  logic [31:0] local_value;
-  logic        local_readable, local_writable, local_write;
-  logic        window_busy, command_invalid, command_protected, command_refused;
-  logic [2:0]  new_command;
-  logic [9:0]  page_end;
+  //
+  // A local access takes three cycles. The first compares the address with
+  // every local register and registers the result; the second judges the
+  // access from those flags, performs a write and holds the answer; the
+  // third raises done. The register engine holds the address and the write
+  // data until done, so the address decode, the value multiplexer and the
+  // page-buffer read each have a cycle of their own.
+  localparam int LOCALS = 19;
+  localparam logic [LOCALS-1:0][15:0] LOCAL_ADDRESSES = {
+    ADDRESS_PHY_LINK, ADDRESS_PHY_CONTROL, ADDRESS_PHY_DATA, ADDRESS_PHY_ACCESS,
+    ADDRESS_IP_ADDRESS, ADDRESS_MAC_LOW, ADDRESS_MAC_HIGH, ADDRESS_CONFIG_STATUS,
+    ADDRESS_FLASH_ID, ADDRESS_FLASH_UNLOCK, ADDRESS_FLASH_LENGTH, ADDRESS_FLASH_ADDRESS,
+    ADDRESS_FLASH_COMMAND, ADDRESS_FLASH_STATUS, ADDRESS_STABLE_TIME, ADDRESS_CONTROL,
+    ADDRESS_STATUS, ADDRESS_BUILD, ADDRESS_ID};
+  typedef enum int {L_ID, L_BUILD, L_STATUS, L_CONTROL, L_STABLE_TIME, L_FLASH_STATUS,
+                    L_FLASH_COMMAND, L_FLASH_ADDRESS, L_FLASH_LENGTH, L_FLASH_UNLOCK,
+                    L_FLASH_ID, L_CONFIG_STATUS, L_MAC_HIGH, L_MAC_LOW, L_IP_ADDRESS,
+                    L_PHY_ACCESS, L_PHY_DATA, L_PHY_CONTROL, L_PHY_LINK} local_t;
+
+  logic                        local_register, flash_window, phy_window, buffer_window;
+  logic [LOCALS-1:0]           hit;
+  logic                        in_buffer, buffer_quiet;
+  logic [31:0]                 buffer_word;
+  logic [LOCALS-1:0][31:0]     local_values;
+  logic [LOCALS-1:0]           writable_flags;
+  logic [31:0]                 local_value, answer_value;
+  logic                        answer_with_data;
+  logic                        local_readable, local_writable, local_write;
+  logic                        window_busy, command_invalid, command_protected, command_refused;
+  logic [2:0]                  new_command;
+  logic [9:0]                  page_end;
 
   assign window_busy = flash_busy || flash_start || config_loading;
 
@@ -188,76 +213,95 @@ module register_master
     phy_window     = address[15:4] == 12'h003;
     buffer_window  = address[15:6] == ADDRESS_FLASH_BUFFER[15:6];
     local_register = address <= ADDRESS_CONTROL || address == ADDRESS_STABLE_TIME || flash_window || phy_window;
-    local_readable = 1'b1;
-    local_writable = 1'b0;
-    case (address)
-      ADDRESS_ID:            local_value = ID_VALUE;
-      ADDRESS_BUILD:         local_value = {8'(LINKS), 8'(PROCESSORS), 16'd0};
-      ADDRESS_STATUS:        local_value = 32'(flags_seen);
-      ADDRESS_CONTROL: begin
-        local_value    = {28'd0, reload, 1'b0, control_reset_word, control_reset_core};
-        local_writable = 1'b1;
-      end
-      ADDRESS_STABLE_TIME: begin
-        local_value    = 32'(clock_stable_time);
-        local_writable = 1'b1;
-      end
-      ADDRESS_FLASH_STATUS:  local_value = {16'd0, flash_status, flash_result, 3'd0, window_busy};
-      ADDRESS_FLASH_COMMAND: begin
-        local_value    = 32'(flash_command);
-        local_writable = !window_busy;
-      end
-      ADDRESS_FLASH_ADDRESS: begin
-        local_value    = 32'(flash_address);
-        local_writable = !window_busy;
-      end
-      ADDRESS_FLASH_LENGTH: begin
-        local_value    = 32'(flash_length);
-        local_writable = !window_busy;
-      end
-      ADDRESS_FLASH_UNLOCK: begin
-        local_value    = '0;
-        local_writable = !window_busy;
-      end
-      ADDRESS_FLASH_ID:      local_value = 32'(flash_identification);
-      ADDRESS_CONFIG_STATUS: local_value = 32'(config_state);
-      ADDRESS_MAC_HIGH:      local_value = 32'(mac_address[47:32]);
-      ADDRESS_MAC_LOW:       local_value = mac_address[31:0];
-      ADDRESS_IP_ADDRESS:    local_value = ip_address;
-      ADDRESS_PHY_ACCESS: begin
-        local_value    = 32'(phy_access);
-        local_writable = !phy_pending;
-      end
-      ADDRESS_PHY_DATA:      local_value = {phy_pending, 15'd0, phy_data};
-      ADDRESS_PHY_CONTROL: begin
-        local_value    = {19'd0, poll_phy, 6'd0, poll_stop, phy_reset_hold};
-        local_writable = 1'b1;
-      end
-      ADDRESS_PHY_LINK:      local_value = {polls, 7'd0, link_valid, link_value};
-      default: begin
-        local_value    = buffer_read;
-        local_readable = buffer_window && !window_busy;
-        local_writable = buffer_window && !window_busy;
-      end
-    endcase
   end
 
-  // a command is judged against the address and length already written
+  // the address is held through the access, so the flags follow it a cycle late
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      hit          <= '0;
+      in_buffer    <= 1'b0;
+      buffer_quiet <= 1'b0;
+      buffer_word  <= '0;
+    end else begin
+      for (int i = 0; i < LOCALS; i++)
+        hit[i] <= address == LOCAL_ADDRESSES[i];
+      in_buffer    <= buffer_window;
+      buffer_quiet <= !window_busy;
+      buffer_word  <= buffer_read;
+    end
+  end
+
+  always_comb begin
+    local_values                  = '0;
+    writable_flags                = '0;
+    local_values[L_ID]            = ID_VALUE;
+    local_values[L_BUILD]         = {8'(LINKS), 8'(PROCESSORS), 16'd0};
+    local_values[L_STATUS]        = 32'(flags_seen);
+    local_values[L_CONTROL]       = {28'd0, reload, 1'b0, control_reset_word, control_reset_core};
+    writable_flags[L_CONTROL]     = 1'b1;
+    local_values[L_STABLE_TIME]   = 32'(clock_stable_time);
+    writable_flags[L_STABLE_TIME] = 1'b1;
+    local_values[L_FLASH_STATUS]  = {16'd0, flash_status, flash_result, 3'd0, window_busy};
+    local_values[L_FLASH_COMMAND] = 32'(flash_command);
+    writable_flags[L_FLASH_COMMAND] = !window_busy;
+    local_values[L_FLASH_ADDRESS] = 32'(flash_address);
+    writable_flags[L_FLASH_ADDRESS] = !window_busy;
+    local_values[L_FLASH_LENGTH]  = 32'(flash_length);
+    writable_flags[L_FLASH_LENGTH] = !window_busy;
+    writable_flags[L_FLASH_UNLOCK] = !window_busy;
+    local_values[L_FLASH_ID]      = 32'(flash_identification);
+    local_values[L_CONFIG_STATUS] = 32'(config_state);
+    local_values[L_MAC_HIGH]      = 32'(mac_address[47:32]);
+    local_values[L_MAC_LOW]       = mac_address[31:0];
+    local_values[L_IP_ADDRESS]    = ip_address;
+    local_values[L_PHY_ACCESS]    = 32'(phy_access);
+    writable_flags[L_PHY_ACCESS]  = !phy_pending;
+    local_values[L_PHY_DATA]      = {phy_pending, 15'd0, phy_data};
+    local_values[L_PHY_CONTROL]   = {19'd0, poll_phy, 6'd0, poll_stop, phy_reset_hold};
+    writable_flags[L_PHY_CONTROL] = 1'b1;
+    local_values[L_PHY_LINK]      = {polls, 7'd0, link_valid, link_value};
+
+    // the engine reads the buffer at its own index while it is busy, so a
+    // word read by the host is good only if the engine was idle a cycle ago
+    local_value    = in_buffer ? buffer_word : '0;
+    local_readable = |hit || (in_buffer && buffer_quiet && !window_busy);
+    local_writable = |(hit & writable_flags) || (in_buffer && !window_busy);
+    for (int i = 0; i < LOCALS; i++)
+      if (hit[i]) local_value = local_value | local_values[i];
+  end
+
+  // A command is judged against the address and length already written. Their
+  // checks are registered: a local access takes three cycles, so a command
+  // never follows the write of its address or length by less than three.
+  logic length_bad, page_over, protected_address;
+
+  assign page_end = 10'(flash_address[7:0]) + 10'(flash_length);
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      length_bad        <= 1'b0;
+      page_over         <= 1'b0;
+      protected_address <= 1'b0;
+    end else begin
+      length_bad        <= flash_length == '0 || flash_length > 9'd256;
+      page_over         <= page_end > 10'd256;
+      protected_address <= flash_address >= PROTECTED_BASE;
+    end
+  end
+
   always_comb begin
     new_command       = write_data[2:0];
-    page_end          = 10'(flash_address[7:0]) + 10'(flash_length);
     command_invalid   = new_command == FLASH_NONE || new_command == 3'd7
-                        || ((new_command == FLASH_READ || new_command == FLASH_PROGRAM)
-                            && (flash_length == '0 || flash_length > 9'd256))
-                        || (new_command == FLASH_PROGRAM && page_end > 10'd256);
+                        || ((new_command == FLASH_READ || new_command == FLASH_PROGRAM) && length_bad)
+                        || (new_command == FLASH_PROGRAM && page_over);
     command_protected = (new_command == FLASH_PROGRAM || new_command == FLASH_ERASE_SECTOR
                          || new_command == FLASH_ERASE_SUBSECTOR)
-                        && flash_address >= PROTECTED_BASE && !unlock_armed;
-    command_refused   = address == ADDRESS_FLASH_COMMAND && (command_invalid || command_protected);
+                        && protected_address && !unlock_armed;
+    command_refused   = hit[L_FLASH_COMMAND] && (command_invalid || command_protected);
   end
 
-  assign local_write  = state == IDLE && start && write && local_writable;
-  assign buffer_write = local_write && buffer_window;
+  assign local_write  = state == LOCAL_DECODE && write && local_writable;
+  assign buffer_write = local_write && in_buffer;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -282,35 +326,36 @@ module register_master
         flash_result <= flash_outcome;
       end
 
-      // every access disarms the unlock, and only the key arms it again
-      if (state == IDLE && start)
-        unlock_armed <= write && address == ADDRESS_FLASH_UNLOCK && write_data == FLASH_UNLOCK_KEY
+      // every access disarms the unlock, and only the key arms it again; a
+      // local access is judged in its second cycle, after the unlock is read
+      if (state == IDLE && start && !local_register)
+        unlock_armed <= 1'b0;
+      else if (state == LOCAL_DECODE)
+        unlock_armed <= write && hit[L_FLASH_UNLOCK] && write_data == FLASH_UNLOCK_KEY
                         && !window_busy;
 
       if (local_write) begin
-        case (address)
-          ADDRESS_FLASH_ADDRESS: flash_address <= write_data[23:0];
-          ADDRESS_FLASH_LENGTH:  flash_length  <= write_data[8:0];
-          ADDRESS_FLASH_COMMAND:
-            if (command_invalid)        flash_result <= RESULT_INVALID;
-            else if (command_protected) flash_result <= RESULT_PROTECTED;
-            else begin
-              flash_command <= flash_operation_t'(new_command);
-              flash_result  <= RESULT_NONE;
-              flash_start   <= 1'b1;
-              host_job      <= 1'b1;
-            end
-          ADDRESS_PHY_ACCESS: begin
-            phy_access <= write_data[26:0];
-            phy_start  <= 1'b1;
+        if (hit[L_FLASH_ADDRESS]) flash_address <= write_data[23:0];
+        if (hit[L_FLASH_LENGTH])  flash_length  <= write_data[8:0];
+        if (hit[L_FLASH_COMMAND]) begin
+          if (command_invalid)        flash_result <= RESULT_INVALID;
+          else if (command_protected) flash_result <= RESULT_PROTECTED;
+          else begin
+            flash_command <= flash_operation_t'(new_command);
+            flash_result  <= RESULT_NONE;
+            flash_start   <= 1'b1;
+            host_job      <= 1'b1;
           end
-          ADDRESS_PHY_CONTROL: begin
-            phy_reset_hold <= write_data[0];
-            poll_stop      <= write_data[1];
-            poll_phy       <= write_data[12:8];
-          end
-          default: ;
-        endcase
+        end
+        if (hit[L_PHY_ACCESS]) begin
+          phy_access <= write_data[26:0];
+          phy_start  <= 1'b1;
+        end
+        if (hit[L_PHY_CONTROL]) begin
+          phy_reset_hold <= write_data[0];
+          poll_stop      <= write_data[1];
+          poll_phy       <= write_data[12:8];
+        end
       end
     end
   end
@@ -333,6 +378,8 @@ module register_master
       done               <= 1'b0;
       read_data          <= '0;
       status             <= STATUS_DONE;
+      answer_value       <= '0;
+      answer_with_data   <= 1'b0;
       control_reset_core <= 1'b0;
       control_reset_word <= 1'b0;
       reload             <= 1'b0;
@@ -341,17 +388,9 @@ module register_master
 
       case (state)
         IDLE:
-          if (start && local_register) begin
-            done      <= 1'b1;
-            read_data <= write || !local_readable ? write_data : local_value;
-            status    <= (write ? local_writable && !command_refused : local_readable)
-                         ? STATUS_DONE : STATUS_NO_REGISTER;
-            if (local_write && address == ADDRESS_CONTROL) begin
-              control_reset_core <= write_data[CONTROL_RESET_CORE];
-              control_reset_word <= write_data[CONTROL_RESET_WORD];
-              reload             <= write_data[CONTROL_RELOAD];
-            end
-          end else if (start && core_in_reset) begin
+          if (start && local_register)
+            state <= LOCAL_DECODE;
+          else if (start && core_in_reset) begin
             done      <= 1'b1;
             read_data <= write_data;
             status    <= STATUS_TIMEOUT;
@@ -363,6 +402,25 @@ module register_master
             elapsed         <= '0;
             state           <= WAIT_LOW;
           end
+
+        LOCAL_DECODE: begin
+          answer_value     <= local_value;
+          answer_with_data <= write || !local_readable;
+          status    <= (write ? local_writable && !command_refused : local_readable)
+                       ? STATUS_DONE : STATUS_NO_REGISTER;
+          state     <= LOCAL_ANSWER;
+          if (local_write && hit[L_CONTROL]) begin
+            control_reset_core <= write_data[CONTROL_RESET_CORE];
+            control_reset_word <= write_data[CONTROL_RESET_WORD];
+            reload             <= write_data[CONTROL_RELOAD];
+          end
+        end
+
+        LOCAL_ANSWER: begin
+          done      <= 1'b1;
+          read_data <= answer_with_data ? write_data : answer_value;
+          state     <= IDLE;
+        end
 
         // the last access may still be acknowledged after it was abandoned
         WAIT_LOW: begin
@@ -406,7 +464,7 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       clock_stable_time <= 24'(CLOCK_STABLE_TIME);
-    else if (local_write && address == ADDRESS_STABLE_TIME)
+    else if (local_write && hit[L_STABLE_TIME])
       clock_stable_time <= write_data[23:0];
   end
 
@@ -415,7 +473,7 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       calibration_toggle <= 1'b0;
-    else if (local_write && address == ADDRESS_CONTROL && write_data[CONTROL_CALIBRATE])
+    else if (local_write && hit[L_CONTROL] && write_data[CONTROL_CALIBRATE])
       calibration_toggle <= !calibration_toggle;
   end
 
