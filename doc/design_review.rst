@@ -7,7 +7,7 @@ finding below has its failing case, its severity, the fix taken into the
 specification and the test or run that must show the fix. A second review of
 the plan added findings 13 to 18, the model checking added 19 and 20, and
 integration added 21 to 23, and the top-level recovery scenarios added 24
-to 27. The last column names the test or run and says
+to 28. The last column names the test or run and says
 whether it passed on the design as it stands (commit 14a4baf or later);
 "open" means it has not yet been run.
 
@@ -330,3 +330,22 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        the receive words reported 12 stale words before the fix and none
        after it, and the retry straddling the release is answered from the
        client table. Passed.
+   * - 28
+     - The fix of finding 26 held only the event-counter reset's sample in a
+       core reset. A crossing-counter reset and an event-counter reset
+       launched together on the crossing edge 12 ns before the core
+       domain's release were both still high at the first falling edge after
+       it, but the crossing-counter reset was also taken on the releasing
+       edge: the crossing was numbered there, while the event-counter reset
+       in the same crossing was dropped. H1 then counted one event-counter
+       reset fewer and one resynchronization more than the model.
+     - medium
+     - Both samples, and the previous crossing-counter sample that finds its
+       first cycle, are held low in a core reset, so that pulses launched
+       together are taken in the same crossing (specification, Resets).
+     - ``recovery_reset_core`` in ``make sim-top``, whose second release has
+       the pulses launched 12 ns before it. Before the fix every event after
+       that release carried H1 count 2 and resynchronization count 1 against
+       the model's 3 and 0, and the Ethernet and power-up scenarios that
+       follow it in the same simulation inherited the wrong count. On
+       ba149f2 both releases pass.

@@ -112,8 +112,13 @@ in core-clock registers that only the monitor reset clears, so they survive a
 reset of the core domain. An event-counter reset that arrives while the core
 domain is in reset is ignored. It is not counted in H1 and seeds nothing,
 because the register that retimes the pin is held low by the core reset. The
-pin is acted on from its first sample after the release, so an event-counter
-reset in the first core cycle after the release is counted once.
+register that retimes ``crossing_reset``, and the one behind it that finds a
+pulse's first cycle, are held low alike, so that the two pulses, launched
+together, are both taken from their first sample after the release: a
+crossing-counter reset taken on the releasing edge alone would number its
+crossing while that crossing's event-counter reset was dropped. The pins are
+acted on from their first sample after the release, so an event-counter reset
+in the first core cycle after the release is counted once.
 
 A dual-clock FIFO is reset as a whole when either side is reset: each side
 holds its own pointers at zero while its own reset or the synchronized reset
