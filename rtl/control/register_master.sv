@@ -182,16 +182,34 @@ module register_master
   // data until done, so the address decode, the value multiplexer and the
   // page-buffer read each have a cycle of their own.
   localparam int LOCALS = 19;
-  localparam logic [LOCALS-1:0][15:0] LOCAL_ADDRESSES = {
-    ADDRESS_PHY_LINK, ADDRESS_PHY_CONTROL, ADDRESS_PHY_DATA, ADDRESS_PHY_ACCESS,
-    ADDRESS_IP_ADDRESS, ADDRESS_MAC_LOW, ADDRESS_MAC_HIGH, ADDRESS_CONFIG_STATUS,
-    ADDRESS_FLASH_ID, ADDRESS_FLASH_UNLOCK, ADDRESS_FLASH_LENGTH, ADDRESS_FLASH_ADDRESS,
-    ADDRESS_FLASH_COMMAND, ADDRESS_FLASH_STATUS, ADDRESS_STABLE_TIME, ADDRESS_CONTROL,
-    ADDRESS_STATUS, ADDRESS_BUILD, ADDRESS_ID};
   typedef enum int {L_ID, L_BUILD, L_STATUS, L_CONTROL, L_STABLE_TIME, L_FLASH_STATUS,
                     L_FLASH_COMMAND, L_FLASH_ADDRESS, L_FLASH_LENGTH, L_FLASH_UNLOCK,
                     L_FLASH_ID, L_CONFIG_STATUS, L_MAC_HIGH, L_MAC_LOW, L_IP_ADDRESS,
                     L_PHY_ACCESS, L_PHY_DATA, L_PHY_CONTROL, L_PHY_LINK} local_t;
+
+  function automatic logic [15:0] local_address(int index);
+    case (index)
+      L_ID:            return ADDRESS_ID;
+      L_BUILD:         return ADDRESS_BUILD;
+      L_STATUS:        return ADDRESS_STATUS;
+      L_CONTROL:       return ADDRESS_CONTROL;
+      L_STABLE_TIME:   return ADDRESS_STABLE_TIME;
+      L_FLASH_STATUS:  return ADDRESS_FLASH_STATUS;
+      L_FLASH_COMMAND: return ADDRESS_FLASH_COMMAND;
+      L_FLASH_ADDRESS: return ADDRESS_FLASH_ADDRESS;
+      L_FLASH_LENGTH:  return ADDRESS_FLASH_LENGTH;
+      L_FLASH_UNLOCK:  return ADDRESS_FLASH_UNLOCK;
+      L_FLASH_ID:      return ADDRESS_FLASH_ID;
+      L_CONFIG_STATUS: return ADDRESS_CONFIG_STATUS;
+      L_MAC_HIGH:      return ADDRESS_MAC_HIGH;
+      L_MAC_LOW:       return ADDRESS_MAC_LOW;
+      L_IP_ADDRESS:    return ADDRESS_IP_ADDRESS;
+      L_PHY_ACCESS:    return ADDRESS_PHY_ACCESS;
+      L_PHY_DATA:      return ADDRESS_PHY_DATA;
+      L_PHY_CONTROL:   return ADDRESS_PHY_CONTROL;
+      default:         return ADDRESS_PHY_LINK;
+    endcase
+  endfunction
 
   logic                        local_register, flash_window, phy_window, buffer_window;
   logic [LOCALS-1:0]           hit;
@@ -224,7 +242,7 @@ module register_master
       buffer_word  <= '0;
     end else begin
       for (int i = 0; i < LOCALS; i++)
-        hit[i] <= address == LOCAL_ADDRESSES[i];
+        hit[i] <= address == local_address(i);
       in_buffer    <= buffer_window;
       buffer_quiet <= !window_busy;
       buffer_word  <= buffer_read;
