@@ -481,6 +481,30 @@ Router1 routed, but slowly: after 28 to 74 minutes, 113,651 to 218,227 of about 
 
 The Ethernet estimate is explained by `make control-ooc`, which had stopped at the unknown `USRMCLK` since the flash engine was added and, with a stand-in, gave 97.9 MHz on the Ethernet clock, its worst path the page-buffer read of the SPI engine (`doc/specification.rst`, Register bus, Resources and timing).
 
+## Run 12
+
+A look at the netlist with every sync reset of fewer than 32 flip-flops unmapped (`dfflegalize -minsrst 32`, commit 16c3d2e), on two seeds, while the Ethernet clock's read path was being changed.
+It is not counted among the three attempts of the timing item, because its Ethernet clock was already known to miss: `make control-ooc` gave 100.2 MHz on that RTL.
+Tree: commit 64d9d7d (the RTL of 16c3d2e), `make pnr PNR_SEEDS="1 2"`, router1.
+
+Synthesis gave 52,780 `LUT4` (49,677 in run 11), 3,309 `CCU2C` and 47,184 flip-flops, packed into 65,608 of 83,640 logic cells (78%).
+Unmapping the sync resets of up to 32 flip-flops costs about 3,100 LUTs, most of them in the crossbar, and left the legaliser far less to move:
+
+| | run 11, seeds 1 to 4 | run 12, seeds 1 and 2 |
+|---|---|---|
+| wirelength added by the legalisation | 334,059 to 342,669 | 120,047 and 118,743 |
+| wirelength after refinement | 642,839 to 658,523 | 554,375 and 549,838 |
+| core, estimate after placement | 60.5 to 61.0 MHz | 60.8, 59.5 MHz |
+| word left, estimate | 76.0 to 96.9 MHz | 95.0, 98.8 MHz |
+| word right, estimate | 93.0 to 101.1 MHz | 93.7, 100.4 MHz |
+| Ethernet, estimate | 73.9 to 80.9 MHz | 76.8, 80.8 MHz |
+
+Router1 started with 302,617 and 302,705 arcs.
+After 2,937 and 3,037 s of routing, 38,860 and 39,482 remained, each batch of 1,000 iterations taking 7 to 12 s, while the machine also ran two CI checks, the release synthesis and simulations; the run was stopped to leave the machine to run 13.
+
+    run 12 seed 1   Info:     614000 |   165489     437110 |  497   503 |     38860|      12.36    2936.59|
+    run 12 seed 2   Info:     575000 |   150039     413560 |  218   747 |     39482|       6.87    3036.53|
+
 ## Open
 
 * The release criterion is not met. Run 8 (link register stages and the split builder, without the units added since) met every clock on seed 2 and missed the right word clock by 1.1% on the committed seed 1. Run 9, with every unit in, did not finish routing.
