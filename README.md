@@ -49,12 +49,14 @@ its reset and loss scenarios and the port assertions, a short four-state run
 in Icarus, the planted faults, the flow check, synthesis of the whole design
 with `synth_ecp5`, the crossing check of the netlist, a pack for the device,
 the pinout check, the clock skeleton with the crossing and hold cases, the
-bad flash images and the interface budget cases.
+small floorplan design placed with its memory sites checked (a planted moved
+memory must fail), the bad flash images and the interface budget cases.
 
 Outside CI:
 
 | target | what it does |
 |---|---|
+| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-long`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/release/`, with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |

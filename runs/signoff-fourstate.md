@@ -82,3 +82,15 @@ The check was seen to fail on a copy of this tree's `rtl/` with the reset of `se
     25 passed, 1 failed
 
 As before, `rgmii_txd`, `rgmii_tx_clock`, `flash_mosi` and `mdio`, any input other than rest, a reset in mid-run and the 10 ms stable time were not checked.
+
+## Release tree, commit 73a765f
+
+Run: `make fourstate` on a clean clone of commit 73a765f (its RTL is that of the release), while four place-and-route seeds, the CI check and the other sign-off simulations shared the machine.
+The `make release` run on ba149f2 could not give this figure: Icarus refused that tree's packed array parameter in `register_master` (the CI check's `make fourstate-short` failed on it the same way), and 73a765f writes the table as a function, which Yosys equivalence proves equal to the module of ba149f2 (`runs/pnr-full-size.md`, Run 13).
+
+    resets at 33.558 us: monitor 0, core 0, word 0 0, ethernet 0
+    PASS busy: 1 changes after the monitor reset ended at 2.580 us, none unknown
+    PASS processor_out[0]: 4950 changes after the word left reset ended at 32.913 us, none unknown
+    26 passed, 0 failed
+
+Wall time 15 minutes 1 second on the shared machine. The same outputs as on 04005aa were left unchecked.
