@@ -38,3 +38,27 @@ Arrival phases covered 8 of 8 eighths of the core period in four scenarios and 5
 The same five scenarios gave the same event counts and latency figures in a clean clone of commit 80a02bc, where every edit of that working tree had been committed.
 
 Not run: `make sim-long`, and any scenario at 22 links.
+
+## Release tree: every group at 20 links, and the short scenarios at 22
+
+Run: `.ci/run` on a clean clone of commit 73a765f with an empty home, which runs every top-level group at 20 links (`RESULT` lines and latencies below from its logs), and `make sim-top-short LINKS=22` on a second clean clone of the same commit.
+
+| group | scenarios at 20 links | at 22 links |
+|---|---|---|
+| short | 9 of 9 pass | 9 of 9 pass |
+| resets | 6 of 6 pass | not run |
+| losses | 5 of 5 pass | not run |
+| monitor (counters, spy capture, replay) | 3 of 3 pass | not run |
+| flash (flash access, configuration sector, PHY management) | 3 of 3 pass | not run |
+| power-up with a blank sector, with a bad CRC | 1 of 1 each | not run |
+
+Latency at the pins, worst idle-link event of each scenario, against 299.4 ns:
+
+| scenario | 20 links | 22 links |
+|---|---|---|
+| backlog | 287.1 ns | 290.8 ns |
+| other short scenarios | 235.2 to 246.0 ns | 233.3 to 246.0 ns |
+| every reset, loss, monitor and flash scenario | 240.6 to 246.4 ns | not run |
+
+At 22 links the calibration windows of the drift and registers scenarios held busy for 9.92 to 13.88 us against the derived 21.76 us, and the window that `WINDOW_LIMIT` ends for 2.48 us against 3.50 us.
+The 22-link run took 26 minutes 47 seconds including its build, and the CI check 41 minutes 2 seconds, both while four place-and-route seeds and the release simulations shared the machine.
