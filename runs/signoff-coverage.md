@@ -190,3 +190,34 @@ The new check was seen to fail with `COVERAGE_UNIT_LIMIT=20`, which stops the co
 The final run gave the same figures, file for file, as the run with the unit testbenches before the data check was added. The times were taken while other simulations shared the machine.
 
 Not run: the `long` suite of `tb/core`, the `long_*` and `recovery_*` top-level scenarios, the builder, output and package unit testbenches, the link decoder testbench, and `make link-unit-long`.
+
+## Release run, commit ba149f2
+
+Run: `make coverage` inside `make release` on a clean clone of commit ba149f2 (the RTL of the release; the later commit 73a765f rewrites one constant table of `register_master` in a form that Yosys equivalence proves equal), with every top-level group and the concentrator's CI suite, while four place-and-route seeds and the other release simulations shared the machine.
+
+    top level, short: 9 passed, 0 failed
+    top level, resets: 6 passed, 0 failed
+    top level, losses: 5 passed, 0 failed
+    top level, monitor: 3 passed, 0 failed
+    top level, flash: 3 passed, 0 failed
+    total                                          3531   3421   96.9%
+    with the unit testbenches: total                                          3531   3471   98.3%
+    with the unit testbenches: 44 passed, 0 failed
+
+The judged figure, concentrator and top level, is 96.9 % against the 90 % minimum; with the control, spy and link unit testbenches' data it is 98.3 %.
+Files below 97 %:
+
+| file | lines | concentrator and top level | with the unit testbenches |
+|---|---|---|---|
+| `rtl/control/flash_spi.sv` | 178 | 86.5 % | 89.3 % |
+| `rtl/control/mdio_master.sv` | 69 | 87.0 % | 97 % or more |
+| `rtl/control/control_port.sv` | 18 | 88.9 % | 97 % or more |
+| `rtl/control/rgmii_receive.sv` | 62 | 93.5 % | 93.5 % |
+| `rtl/control/register_master.sv` | 205 | 94.6 % | 97 % or more |
+| `rtl/output/crossbar.sv` | 82 | 95.1 % | 95.1 % |
+| `rtl/output/transmitter.sv` | 209 | 95.7 % | 95.7 % |
+| `rtl/spy/spy_buffers.sv` | 244 | 95.9 % | 97 % or more |
+| `rtl/spy/event_spy.sv` | 139 | 96.4 % | 97 % or more |
+| `rtl/control/host_engine.sv` | 234 | 96.6 % | 97 % or more |
+
+The step took 69 minutes on the shared machine, builds included. Not run, as before: the `long` suite of `tb/core`, the `long_*` top-level scenarios, the builder, output and package unit testbenches and `make link-unit-long`.
