@@ -111,3 +111,27 @@ The refusal was checked on the same binary with `recovery_reset_core` and `recov
     0 passed, 2 failed
 
 Not checked on the netlist: the port assertions, every scenario other than smoke, the netlist in Icarus and the routed netlist. The build and run times were taken while other simulations and syntheses shared the machine.
+
+## Release run, commit ba149f2
+
+Run: `make netlist-smoke` inside `make release` on a clean clone of commit ba149f2, on the netlist that `make pnr` of the same run placed and routed (run 13 of `runs/pnr-full-size.md`): 52,822 `LUT4`, 47,675 `TRELLIS_FF`, 9,084 `PFUMX`, 3,165 `CCU2C`, 2,914 `L6MUX21` and 154 `DP16KD`.
+
+    busy low at 274.5 us
+    not checked on the netlist: port assertions (bound to RTL modules only)
+    scenario smoke: 58 accepts, 58 events matched, 0 mismatched, 0 missing, 0 unexpected, 0 optional skipped, 0 cut by a reset
+    scenario smoke: latency at the pins 245.5 ns maximum over 50 events (budget 299.4 ns)
+    RESULT smoke PASS
+    1 passed, 0 failed
+
+The step took 29 minutes, build included, beside the other release simulations and four place-and-route seeds. Not checked, as before: the port assertions, every other scenario, and the routed netlist.
+
+## The 10^6-accept run on the release RTL
+
+Run: `make verify-long` inside the same `make release` (ten runs of 100,000 random accepts at 1 MHz through the concentrator, seeds 1 to 10, with the assertion checkers, side by side), 54 minutes on the shared machine:
+
+    PASS random_1mhz_full_seed1
+    ...
+    PASS random_1mhz_full_seed9
+    26 passed, 0 failed
+
+The 26 are the ten long runs and the sixteen checker cases, each seen to fail on its planted fault.
