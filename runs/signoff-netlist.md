@@ -134,4 +134,4 @@ Run: `make verify-long` inside the same `make release` (ten runs of 100,000 rand
     PASS random_1mhz_full_seed9
     26 passed, 0 failed
 
-The 26 are the ten long runs and the sixteen checker cases, each seen to fail on its planted fault.
+The 26 are the ten long runs and the sixteen `checker_*` cases of the assertion checkers.
