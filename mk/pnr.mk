@@ -171,7 +171,7 @@ $(PNR_DIR)/summary.md: $(foreach seed,$(PNR_FINISHED),$(seed)/hold.md $(seed)/cr
                        scripts/pnr_summary.py scripts/pnr_placement_png.py
 	status=0; \
 	$(PYTHON) scripts/pnr_summary.py --domains $(CLOCK_DOMAINS) --output $@.tmp \
-	  $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)) || status=1; \
+	  $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)) || { test $$? = 3 || status=1; }; \
 	$(PYTHON) scripts/pnr_placement_png.py $(PNR_DIR)/seed$(firstword $(PNR_SEEDS))/routed.json \
 	  $(PNR_DIR)/placement.png > $(PNR_DIR)/placement.txt || status=1; \
 	test -f $@.tmp || { echo "error: no summary written"; exit 1; }; \

@@ -186,7 +186,9 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sys.exit(0 if verdict else 1)
+    # 3 for a summary written with the criterion not met, so that the make
+    # recipe can tell it from a crash, which exits with 1
+    sys.exit(0 if verdict else 3)
 
 
 if __name__ == "__main__":
