@@ -383,7 +383,9 @@ class Check:
             self.result("not checked", "flash clock", "no USRMCLK: the SPI engine is not built")
             return
         for name in clocks:
-            driver = self.routed.drivers.get(self.routed.bit(name, "USRMCLKI"))
+            # nextpnr's packer renames the clock input USRMCLKI to PADDO
+            port = "PADDO" if "PADDO" in self.routed.cells[name]["connections"] else "USRMCLKI"
+            driver = self.routed.drivers.get(self.routed.bit(name, port))
             kind = self.routed.cells[driver[0]]["type"] if driver else "nothing"
             _, domain = self.routed.clock(driver[0]) if kind == "TRELLIS_FF" else (None, None)
             if kind != "TRELLIS_FF" or domain != "ethernet":
