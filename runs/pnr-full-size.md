@@ -505,8 +505,45 @@ After 2,937 and 3,037 s of routing, 38,860 and 39,482 remained, each batch of 1,
     run 12 seed 1   Info:     614000 |   165489     437110 |  497   503 |     38860|      12.36    2936.59|
     run 12 seed 2   Info:     575000 |   150039     413560 |  218   747 |     39482|       6.87    3036.53|
 
+## Run 13
+
+The third attempt of the timing item and the release run: the netlist of run 12 (sync resets of fewer than 32 flip-flops unmapped, spy memories on their FIFO rows), with the Ethernet clock's local register accesses taking three cycles, the flash command checks and the page-buffer word registered, the SPI engine's page-buffer index held in a register and the frame header sent from a shift register (`doc/specification.rst`, Register bus), which took `make control-ooc` from 100.2 to 130.8 MHz on the Ethernet clock.
+Tree: commit ba149f2, `make release` on a clean clone (`make pnr`, four seeds, router1, memory placement only), while the release simulations and two CI checks shared the machine.
+Commit 73a765f, whose RTL is that of the release, rewrites the local address table of `register_master` as a function for Icarus; Yosys (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct`, `equiv_status -assert`, with `memory -nomap; memory_map` and `async2sync`) proved the module equal to that of ba149f2 (4,231 of 4,231 `$equiv` cells), and the same commands were seen to fail on a copy with the `MAC_LOW` address swapped for `MAC_HIGH`.
+
+Synthesis gave 52,822 `LUT4`, 3,165 `CCU2C`, 9,084 `PFUMX`, 2,914 `L6MUX21`, 47,675 flip-flops and 154 `DP16KD`, packed into 65,204 of 83,640 logic cells (78%).
+Every seed routed: the legalisation added 119,134 to 121,086 to the wirelength, the simulated annealing took about 1,050 s, and router1 routed about 303,100 arcs in 3,593 to 4,287 s.
+Total run time 5,592 to 5,841 s a seed.
+
+| clock | target MHz | run 8, seeds 1 and 2 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 85.6, 91.1 | 76.4 MISSED | 77.9 MISSED | 76.4 MISSED | 78.2 MISSED |
+| word, left | 120.24 | 131.6, 131.9 | 123.7 | 130.5 | 129.0 | 131.9 |
+| word, right | 120.24 | 118.9 MISSED, 121.0 | 125.8 | 129.7 | 121.9 | 129.1 |
+| Ethernet | 125 | 137.7, 136.7 | 111.9 MISSED | 108.4 MISSED | 101.4 MISSED | 111.7 MISSED |
+| RGMII receive | 125 | 189.3, 220.8 | 217.6 | 210.5 | 207.9 | 193.5 |
+| monitor | 25 | 220.0, 205.8 | 197.0 | 200.7 | 197.2 | 199.3 |
+
+Run 8 had neither the spy, the counters, the flash engine nor the MDIO master.
+Hold (`scripts/hold_check.py`): 0 violations in 100,740 endpoints on every seed, 106 endpoints without a figure not checked.
+The routed crossing check passes on every seed with 37 rows, and every seed packs.
+
+    Committed seed met: no. Other seeds met: 0 of 3. Release criterion: NOT MET.
+
+Both word clocks meet on all four seeds, for the first time with every unit in.
+The two clocks that miss have one worst path each, the same on every seed:
+
+* **Core**, 2.4 to 4.7% short: the read port of link 3's input spy memory, which the floorplan fixes on that link's FIFO row at the die's edge (X10/Y82), through the 20-link read multiplexer of `spy_buffers` into its `selected` register at X75 to X79, Y43 to Y45. The memory's output is not registered, so the path is 5.05 ns of clock to output, 5 levels of logic and 6.8 ns of routing, 12.78 to 13.09 ns against 12.48 ns. The spy's read path had not been timed out of context with the memories on their rows.
+* **Ethernet**, 10.5 to 18.9% short: from the SPI engine's position counter, its held page-buffer index or the register engine's access address, through the page-buffer read multiplexer (`busy ? index : host address`), the distributed memory's read and the lane and next-byte multiplexers, into `next_byte_held`: 8 levels, 8.94 to 9.86 ns against 8.00 ns. Out of context this path was not the worst, and the full device spread the Ethernet logic over about 20 columns near the configuration pins (X41 to X62).
+
+Fixes that the reports justify and that no run has tried: a register on each spy memory's read output (the block's output register, one more cycle on the spy's register read), and the page-buffer read address taken from a register, so that the host's address and the engine's index meet before a register rather than before the memory.
+
+![placement of seed 1](pnr-run13-placement.png)
+
+`runs/pnr-run13-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1's routed design: the crossbar (27,939 cells) and the output ports (25,636) fill the middle and the sides, the receivers (13,526) and FIFOs (10,782) lie at the edges beside their pads.
+
 ## Open
 
-* The release criterion is not met. Run 8 (link register stages and the split builder, without the units added since) met every clock on seed 2 and missed the right word clock by 1.1% on the committed seed 1. Run 9, with every unit in, did not finish routing.
+* The release criterion is not met, and the three-attempt rule has been applied: runs 10 (router2), 11 (sync resets of under eight flip-flops unmapped, spy memories fixed) and 13 (sync resets of under 32 flip-flops unmapped and the Ethernet read path pipelined) each missed it. The best figures are those of run 13: core 78.2 MHz (seed 4) against 80.16, Ethernet 111.9 MHz (seed 1) against 125, every other clock met on every seed; their causes and the untried fixes are under Run 13.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
