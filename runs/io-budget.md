@@ -37,6 +37,29 @@ The four seeds took 51 s together.
 `make io-budget-cases` passed: the excerpt of seed 1 and the excerpt with the SPI engine's registers and `USRMCLK` added both passed, and each of the 16 planted faults was refused for its own reason only.
 With the trigger limit raised to 4.0 ns in the manual's table, `trigger_late` (3.9 ns) was accepted and the target failed, so the cases read their limits from the manual.
 
+## Run 13, the release run
+
+Run: `make io-budget` inside `make release` on a clean clone of ba149f2, on the four routed seeds of run 13 (`runs/pnr-full-size.md`), the first with the flash engine and the MDIO master built, so that their rows are checked.
+The target failed on every seed, and one of its failures was the check's own: nextpnr's packer renames `USRMCLK`'s clock input `USRMCLKI` to `PADDO`, and the check looked for `USRMCLKI` only, so it reported `USRMCLK is driven by nothing` although `PADDO` is driven by the SPI engine's `spi_clock` register.
+The case `flash_built.json` had been written with the port's name before packing, so it could not show this.
+The check now reads `PADDO` (f7e1908), `flash_built.json` uses that name, and a new case, `flash_clock_logic.json`, with `PADDO` driven by a LUT, is refused.
+The check of f7e1908, run by hand on the same four routed seeds:
+
+    seed 1: io budget: 62 pass, 1 FAIL, 8 not checked
+    seed 2: io budget: 60 pass, 3 FAIL, 8 not checked
+    seed 3: io budget: 62 pass, 1 FAIL, 8 not checked
+    seed 4: io budget: 61 pass, 2 FAIL, 8 not checked
+
+| row | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| `mdio` enable: driven by the tristate inverter `mdio$tr_io$invert_T`, a LUT, not straight from a register | FAIL | FAIL | FAIL | FAIL |
+| `event_reset`: route to its sampling register, limit 3.5 ns | pass | 3.959 ns, FAIL | pass | 3.582 ns, FAIL |
+| `flash_miso`: route to its register, limit 8 ns | pass | 8.243 ns, FAIL | pass | pass |
+| flash clock: `USRMCLK` from an Ethernet register | pass | pass | pass | pass |
+
+The `mdio` enable fails because the RTL drives the pad's enable high for drive and the I/O buffer's `T` is low for drive, so synthesis puts an inverter between the register and the pad on every seed. The MDIO budget keeps 180 ns of margin at the PHY, so the inverter's delay costs no margin there, but the rule that the pin be a register's output is not met; a register that holds the active-low enable, connected to the buffer without inversion, would meet it and has not been built.
+The trigger input and `flash_miso` misses are routes from a pad to a fabric register placed rows away, as in run 7.
+
 ## Not checked
 
 The flash and MDIO pins are tied off in run 7, so their rows report not checked, and their budgets rest on the limits of the routed check.
