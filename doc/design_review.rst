@@ -33,8 +33,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - Clock skeleton packed and routed on the frozen pins with every
        gearing cell (``make skeleton``, passed, ``runs/clock-skeleton.md``).
        Every seed of the full-size runs 4 to 8 routed and packed with one
-       divider per side (``runs/pnr-full-size.md``). Passed. Run 9, with
-       every unit, packed and did not finish routing.
+       divider per side (``runs/pnr-full-size.md``), and so did every seed
+       of run 13, the release run with every unit (ba149f2). Passed.
    * - 2
      - An event holds its buffer port for 21 slots, and issue was allowed
        every slot. After a 20 us timeout at 1 MHz about 20 crossings are
@@ -59,8 +59,12 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - Pin latency in the ``make sim-top`` scenarios with arrival phases
        swept: 287.1 ns at most against 299.4 ns on 1d985ab (270.4 ns on
        4d89424), and 240.9 ns in the smoke scenario on the synthesized
-       netlist of 9061263. Passed on RTL and
-       netlist. No simulation with routed delays has been made. Open.
+       netlist of 9061263. On the release RTL (73a765f) 287.1 ns in the
+       backlog scenario and 235.2 to 246.4 ns in every other top-level
+       scenario at 20 links, 290.8 ns in the backlog scenario at 22 links,
+       and 245.5 ns in the smoke scenario on the synthesized netlist of
+       ba149f2. Passed on RTL and netlist. No simulation with routed delays
+       has been made.
    * - 4
      - A bit error in an event number left a head that never became stale,
        so its link blocked, its FIFO filled in 128 events and busy never
@@ -138,7 +142,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - Out-of-context run of one output port with the buffer memory
        (``runs/output-ooc.md``): word clock 186.2 MHz against the 160 MHz
        aim. Passed. In the full-size runs the worst word-clock paths lie in
-       the receivers, not on this read path (``runs/pnr-full-size.md``).
+       the receivers, not on this read path, and in run 13, with every unit,
+       both word clocks meet on all four seeds (123.7 to 131.9 MHz against
+       120.24, ``runs/pnr-full-size.md``). Passed.
    * - 11
      - The crossbar as specified needs about 12 LUT4 per output, some 13,800
        LUTs rather than 8,600, so the image is about 54,000 LUTs.
@@ -161,8 +167,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        skeleton and planted unlisted and hidden crossings in routed
        excerpts, and identifies each crossing by the synchronizer or memory
        it enters. Every routed crossing of runs 6 and 7 is within its bound
-       (``runs/crossing-check.md``), and so is every one of run 8. Passed.
-       Run 9, on the current tree, did not finish routing. Open.
+       (``runs/crossing-check.md``), and so is every one of run 8 and of
+       the four seeds of run 13, the release run with every unit (37 rows
+       each, ba149f2). Passed.
    * - 13
      - After a crossing-clock loss busy stays up until the event counter is
        re-seeded, but re-seeding without an event-counter reset needs an
