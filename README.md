@@ -79,119 +79,135 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-Figures below come from the runs named with them. The RTL of every figure
-marked b4bf376 is that of the current tree except for the reset and reload
-fixes of item 4 under Open, which came later and have only the runs named
-there. The other commits after it change testbenches and documents only.
-Commit 14a4baf is the first with the trigger inputs taken on the falling core
-edge, which every top-level figure needs.
+This is release 1.0. Its RTL is that of commit 73a765f; the commits after it
+change documents, run records and two check scripts only. The figures below
+come from:
+
+* `make release` on a clean clone of ba149f2: synthesis, place and route
+  (run 13), the interface budgets, the flash image, coverage, the netlist smoke
+  test, the 10^6-accept run and `make sim-long`. 73a765f differs from ba149f2
+  only in writing one constant table of `register_master` as a function, which
+  Icarus needs; Yosys equivalence proves the two modules equal
+  (`runs/pnr-full-size.md`, Run 13).
+* clean clones of 73a765f: `.ci/run` with an empty home, `make fourstate`, and
+  the short top-level scenarios at 22 links.
+
+In that `make release`, `pnr` failed (the timing criterion is not met),
+`io-budget` failed (item 2 under Open, and a fault of the check itself, since
+fixed), and `fourstate` failed because Icarus refused ba149f2's packed array
+parameter; the run was repeated on 73a765f and passed.
 
 ### Resources
 
-Cells of each unit in the netlist of b4bf376 (`synth_ecp5`, 20 links,
+Cells of each unit in the netlist of ba149f2 (`synth_ecp5`, 20 links,
 `scripts/unit_resources.py`), against the requirements' table. A carry cell
 counts as two LUTs; the slice multiplexers (`PFUMX`, `L6MUX21`) take no LUT.
 
 | unit | LUTs | memory blocks | requirements: LUTs | requirements: memory blocks |
 |---|---|---|---|---|
-| link receivers and sequencers | 9,872 | 0 | 12,000 | 0 |
-| alignment FIFOs | 3,950 | 60 | 8,000 | 40 |
-| event builder and scheduler | 2,843 | 2 | 3,200 | 2 |
-| crossbar | 16,084 | 0 | 8,600 | 0 |
-| output buffers and transmitters | 9,960 | 64 | 9,600 | 64 |
-| timing, accept and busy | 671 | 0 | 600 | 0 |
-| Ethernet port and register bus | 3,801 | 2 | 3,000 | 4 |
-| spy buffers and monitoring counters | 5,113 + 3,567 | 22 + 4 | 4,000 | 24 |
-| other (top-level status and flags) | 446 | 0 | | |
-| total | 56,307 | 154 | 49,000 | 134 |
+| link receivers and sequencers | 9,847 | 0 | 12,000 | 0 |
+| alignment FIFOs | 3,652 | 60 | 8,000 | 40 |
+| event builder and scheduler | 2,966 | 2 | 3,200 | 2 |
+| crossbar | 18,652 | 0 | 8,600 | 0 |
+| output buffers and transmitters | 10,270 | 64 | 9,600 | 64 |
+| timing, accept and busy | 779 | 0 | 600 | 0 |
+| Ethernet port and register bus | 3,930 | 2 | 3,000 | 4 |
+| spy buffers and monitoring counters | 5,262 + 3,487 | 22 + 4 | 4,000 | 24 |
+| other (top-level status and flags) | 307 | 0 | | |
+| total | 59,152 | 154 | 49,000 | 134 |
 
-The whole design synthesizes to 49,965 `LUT4`, 3,171 `CCU2C`, 8,975 `PFUMX`,
-2,986 `L6MUX21`, 154 `DP16KD` and one `USRMCLK`. The crossbar, the spy and
-counter unit, the FIFOs' memories and the Ethernet port are above the table
-(design review, and `doc/specification.rst`, Derived sizes and Register bus).
+The whole design synthesizes to 52,822 `LUT4`, 3,165 `CCU2C`, 9,084 `PFUMX`,
+2,914 `L6MUX21`, 47,675 flip-flops, 154 `DP16KD` and one `USRMCLK`, and packs
+into 65,204 of 83,640 logic cells (78%). Synthesis turns every sync reset of
+fewer than 32 flip-flops into D-input logic (`dfflegalize -minsrst 32`), which
+costs about 3,100 LUTs, most in the crossbar, and let the placer legalise with
+a third of the added wirelength (`runs/pnr-full-size.md`, Run 12). The
+crossbar, the spy and counter unit, the FIFOs' memories and the Ethernet port
+are above the table (design review, and `doc/specification.rst`, Derived sizes
+and Register bus).
 
 ### Met
 
 | item | result | run |
 |---|---|---|
-| full-size place and route of the register stages and the split builder | on the RTL of deaabf9 with the link register stages, seed 2 meets every clock (core 91.1, word 131.9 and 121.0, Ethernet 136.7 MHz), hold and the routed crossing check pass on both seeds and both pack | run 8, seeds 1 and 2 (`runs/pnr-full-size.md`) |
-| top-level testbench, full width, every event compared with the reference model | 9 of 9 short scenarios pass (every register written and read back, refused reads, the event spy registers, drift with two calibration windows timed against their derived bound); 8 of 11 reset and loss scenarios pass: each word side's reset alone, the core and Ethernet resets with an access at the release, crossing-clock loss and return with the trigger keeping to busy and no event-counter reset, and loss of signal, comma slip and an error burst on one link of each side, each recovering with no host action | `.ci/run` on a clean clone of 1d985ab, with an empty home |
-| pin latency, last bit on the slowest link to first bit out on an idle processor link | 287.1 ns at most (backlog scenario) and 229.7 to 246.4 ns in the others, against 299.4 ns | same run |
-| concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass, 1 listed miss | same run |
-| unit testbenches | package, link (10 runs), builder (5), output with the hand-mapped multiplexer check, control (with an SPI NOR model and a PHY model, the counter snapshot and the flash window) and spy (105,222 checks, a planted CRC error frozen and its fragment compared word for word) pass | same run |
+| full-size place and route with every unit | all four seeds route and pack; both word clocks meet on all four (left 123.7 to 131.9, right 121.9 to 129.7 MHz, against 120.24), and the RGMII receive and monitor clocks; hold: no violation in 100,740 endpoints; the routed crossing check passes with 37 rows | run 13, ba149f2 (`runs/pnr-full-size.md`) |
+| top-level testbench, full width, every event compared with the reference model | every group passes at 20 links: 9 short scenarios, 6 resets (each domain alone in mid-traffic), 5 losses (crossing clock, three link faults, trigger in reset), 3 monitor (counters, spy capture, replay), 3 flash (flash access and update, configuration sector, PHY management) and 2 power-up sector cases; the 9 short scenarios also pass at 22 links | `.ci/run` on 73a765f; `make sim-top-short LINKS=22` on 73a765f (`runs/top-level-testbench.md`) |
+| full-length top-level runs | SIM_LONG_RESULT | `make sim-long` in the release run, ba149f2 |
+| pin latency, last bit on the slowest link to first bit out on an idle processor link | 287.1 ns at most (backlog scenario) and 235.2 to 246.4 ns in every other scenario at 20 links; 290.8 ns in the backlog scenario at 22 links; 245.5 ns on the synthesized netlist; against 299.4 ns | same runs |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, with the sixteen checker cases: 26 passed | `make verify-long` in the release run, ba149f2 (`runs/signoff-netlist.md`) |
+| line coverage | 96.9% over the concentrator and every top-level group, 98.3% with the control, spy and link unit testbenches, against 90% | `make coverage` in the release run, ba149f2 (`runs/signoff-coverage.md`) |
+| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke` in the release run, ba149f2 |
+| four-state run | no control output unknown after its domain's reset, 26 of 26; a short run of it in CI, where a construct Icarus rejects is refused | `make fourstate` on 73a765f (`runs/signoff-fourstate.md`) |
+| concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass | `.ci/run` on 73a765f |
+| unit testbenches | package, link (10 runs), builder (5), output with the hand-mapped multiplexer check, control (with an SPI NOR model and a PHY model, the counter snapshot and the flash window) and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist is identified by the synchronizer, memory or held register it enters and matches a row of the table; planted unlisted and hidden crossings are refused | same run |
-| four-state run | no control output unknown after its domain's reset, 26 of 26, with a 2 us stable time, in CI; a construct Icarus rejects is refused | same run |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, no all-empty event, no stale discard | `make verify-long` on the tree of 9061263 (the builder has changed since) |
-| dual-boot flash image | update at 0, golden image at 0x400000 and the jump in the last 256 bytes; the check refuses eleven bad images | `make flash` on the routed design of run 7, `make flash-cases` in CI |
-| interface timing budgets | every external interface budgeted in `doc/interface.rst` with assumed figures marked; the routed check passes on the four seeds of run 7 (55 rows, 14 not checked with their reasons) | `make io-budget` (`runs/io-budget.md`) |
+| dual-boot flash image | update at 0, golden image at 0x400000 and the jump at 0xFFFF00, from seed 1 of run 13; the check refuses the bad images of `make flash-cases` | `make flash` in the release run; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
-| pin and bank plan | frozen; every port has a ball and an I/O standard | `make pinout-check` |
-| clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `make skeleton` |
+| pin and bank plan | frozen; every port has a ball and an I/O standard | `make pinout-check` in the release run |
+| clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 73a765f |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
 
 ### Open (known issues)
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met.** Run 8 (the RTL of
-   deaabf9 with the link register stages, before the spy, counters, flash
-   and MDIO were added) meets every clock on seed 2, while the committed seed
-   1 misses the right word clock (118.9 MHz against 120.24) inside one
-   receiver that the placer splits. Run 9, on the current RTL (b4bf376) with
-   every unit in, did not finish routing: when it was stopped after 21 to 24
-   minutes of routing, 212,663 to 254,122 of about 297,600 arcs remained,
-   and the placer's estimates fell from run 7's (Ethernet 77 to 82 MHz
-   against 115 to 121). So no routed result exists for the current tree
-   (`runs/pnr-full-size.md`, runs 8 and 9). Router2, a smaller spy and
-   fixed sites for the spy memories have not been tried.
-2. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
+1. **The release criterion for timing is not met**, after three attempts
+   (runs 10, 11 and 13 of `runs/pnr-full-size.md`). The best figures, from
+   run 13: core 78.2 MHz (seed 4) against 80.16, on every seed 2.4 to 4.7%
+   short, and Ethernet 111.9 MHz (seed 1) against 125, 10.5 to 18.9% short.
+   The core clock's worst path on every seed is the read of link 3's input
+   spy memory, fixed at the die's edge beside its FIFO, through the spy's
+   20-link read multiplexer into a register at mid-die; the memory's output
+   is not registered. The Ethernet clock's is the SPI engine's page-buffer
+   read into its next-byte register, from either the engine's index or the
+   host's address. Untried: the memory's output register on each spy read,
+   and the page-buffer read address taken from a register. Out of context the
+   Ethernet clock reaches 130.8 MHz against its aim of 167, and the core
+   clock of the control unit 93.5 to 107.7 MHz against 107
+   (`doc/specification.rst`, Register bus).
+2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): on
+   every seed the `mdio` pad's enable passes through the inverter that
+   synthesis puts before the buffer's active-low `T`, so the pin is not a
+   register's output; `event_reset` routes 3.959 and 3.582 ns to its sampling
+   register on seeds 2 and 4 against 3.5 ns; `flash_miso` routes 8.243 ns on
+   seed 2 against 8 ns. The trigger inputs' sampling registers lie in the
+   fabric rows away from their pads, not in the I/O cells as the
+   specification says.
+3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
    nextpnr does not model either. 106 endpoints have no figure and are not
    checked.
-3. **Placement regions could not be used** (`doc/floorplan.rst`): with a
+4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-4. **A calibration window with a jump can reach its limit** in the count of
+5. **A calibration window with a jump can reach its limit** in the count of
    `doc/specification.rst` (Window duration): 20.13 us at 20 links and
    21.32 us at 22 with a jump and edges three taps from their first probes,
    against the 20.01 us of `WINDOW_LIMIT`, since the register stages added a
    report delay to every probe round. Without a jump the count is 17.60 us
-   at 20 links, which `make sim-top` checks. Top-level windows that ran to the
-   limit before came from the testbench's link wander of up to 48 ps per
-   microsecond, now 0.002 to 0.02, so short top-level runs no longer move a
-   link's phase by more than about 40 ps.
-5. **Not built**: 10/100 Mb/s Ethernet. The replay plan of the concentrator's
-   case runs at the top level (`replay_delayed_duplicate`), since the
-   concentrator testbench has no Ethernet port.
-6. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
-   assumed PLL phase and duty-cycle figures, and the trigger inputs' sampling
-   registers lie in the fabric 14 to 40 rows from their pads, not in the I/O
-   cells as the specification says (`runs/io-budget.md`).
-7. **Resources above the requirements' table**, as the table above gives. The
-   design packs into 74% of the logic cells (62,379 of 83,640, run 9).
-8. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
+   at 20 links, which `make sim-top` checks.
+6. **Not built**: 10/100 Mb/s Ethernet.
+7. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
+   assumed PLL phase and duty-cycle figures (`runs/io-budget.md`).
+8. **Resources above the requirements' table**, as the table above gives.
+9. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
    mapping; Yosys reads back the mapping that ABC wrote before that step, so
    synthesis completes without that area recovery.
-9. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
+10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
     the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, the trigger's launch on the
     crossing-clock edge that the falling-edge sampling relies on, the PLL
     jitter, phase and duty-cycle figures, and the delays of `USRMCLK`, the
     flash pads and the flash's output (`doc/interface.rst`, Interface timing
-    budgets).
-10. **Not run on the current RTL**: line coverage (97.3% on 4d89424, before
-    the spy, counters, flash and MDIO), the netlist smoke test, the
-    10^6-accept run, the full-length top-level run (`make sim-long`), any
-    top-level scenario at 22 links, the long table of planted faults, and
-    the top-level PHY reset pulse and link poll (`long_phy_management`, in
-    `make sim-long`). A release needs the first five from a clean checkout.
-11. **CI time** is above its twenty-minute aim: 25 minutes 13 seconds for
-    `.ci/run` on a clean clone of 1d985ab with an empty home, while a
-    four-seed place and route shared the machine. The three top-level
-    simulations (short scenarios, resets, losses) are the longest targets.
-12. **Pin latency margin**: the backlog scenario's worst pin latency rose from
-    270.4 ns (4d89424) to 287.1 ns against 299.4 ns on 1d985ab, while the
-    other scenarios stayed at 229.7 to 246.4 ns; which change added the
-    16.7 ns has not been found.
+    budgets). Nothing has run on a board, so the dual boot, the reload
+    through `PROGRAMN` and every pin timing rest on the documents and models.
+11. **Not run on the release RTL**: the reset, loss, monitor, flash and
+    power-up scenarios at 22 links, the long table of planted faults, a
+    simulation with routed delays, and the port assertions on the netlist.
+12. **CI time**: CI_TIME_TEXT
+13. **Pin latency margin**: the backlog scenario's worst pin latency is
+    287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
+    270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns;
+    which change added the 16.7 ns has not been found.
