@@ -132,8 +132,8 @@ and Register bus).
 |---|---|---|
 | full-size place and route with every unit | all four seeds route and pack; both word clocks meet on all four (left 123.7 to 131.9, right 121.9 to 129.7 MHz, against 120.24), and the RGMII receive and monitor clocks; hold: no violation in 100,740 endpoints; the routed crossing check passes with 37 rows | run 13, ba149f2 (`runs/pnr-full-size.md`) |
 | top-level testbench, full width, every event compared with the reference model | every group passes at 20 links: 9 short scenarios, 6 resets (each domain alone in mid-traffic), 5 losses (crossing clock, three link faults, trigger in reset), 3 monitor (counters, spy capture, replay), 3 flash (flash access and update, configuration sector, PHY management) and 2 power-up sector cases; the 9 short scenarios also pass at 22 links | `.ci/run` on 73a765f; `make sim-top-short LINKS=22` on 73a765f (`runs/top-level-testbench.md`) |
-| full-length top-level runs | SIM_LONG_RESULT | `make sim-long` in the release run, ba149f2 |
-| pin latency, last bit on the slowest link to first bit out on an idle processor link | 287.1 ns at most (backlog scenario) and 235.2 to 246.4 ns in every other scenario at 20 links; 290.8 ns in the backlog scenario at 22 links; 245.5 ns on the synthesized netlist; against 299.4 ns | same runs |
+| full-length top-level runs | 3 of 3 pass: `long_clock_stop` (a 1 ms crossing-clock stop; 126 events matched, busy low again at 1639.6 us), `long_phy_management` (1,794 events matched across PHY reset and link polls) and `long_rate` (10 ms at 1 MHz sustained with drift, queued links and every fault kind: 10,217 accepts, 10,217 events matched); 30 ms simulated in 9,223 s | `make sim-long` in the release run, ba149f2 |
+| pin latency, last bit on the slowest link to first bit out on an idle processor link | 287.1 ns at most (backlog scenario) and 235.2 to 246.4 ns in every other scenario at 20 links, 246.1 ns in the 10 ms run; 290.8 ns in the backlog scenario at 22 links; 245.5 ns on the synthesized netlist; against 299.4 ns | same runs |
 | 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, with the sixteen checker cases: 26 passed | `make verify-long` in the release run, ba149f2 (`runs/signoff-netlist.md`) |
 | line coverage | 96.9% over the concentrator and every top-level group, 98.3% with the control, spy and link unit testbenches, against 90% | `make coverage` in the release run, ba149f2 (`runs/signoff-coverage.md`) |
 | smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke` in the release run, ba149f2 |
@@ -206,7 +206,11 @@ Each item stays listed until a run shows it fixed.
 11. **Not run on the release RTL**: the reset, loss, monitor, flash and
     power-up scenarios at 22 links, the long table of planted faults, a
     simulation with routed delays, and the port assertions on the netlist.
-12. **CI time**: CI_TIME_TEXT
+12. **CI time**: `.ci/run` on a clean clone of 341f485 with an empty
+    home took 29 minutes 35 seconds while one release simulation shared the
+    machine, and 41 minutes on 73a765f beside four place-and-route seeds,
+    against the twenty-minute aim. The top-level simulations are the longest
+    targets.
 13. **Pin latency margin**: the backlog scenario's worst pin latency is
     287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
     270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns;

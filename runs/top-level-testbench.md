@@ -62,3 +62,16 @@ Latency at the pins, worst idle-link event of each scenario, against 299.4 ns:
 
 At 22 links the calibration windows of the drift and registers scenarios held busy for 9.92 to 13.88 us against the derived 21.76 us, and the window that `WINDOW_LIMIT` ends for 2.48 us against 3.50 us.
 The 22-link run took 26 minutes 47 seconds including its build, and the CI check 41 minutes 2 seconds, both while four place-and-route seeds and the release simulations shared the machine.
+
+## Full-length runs on the release RTL
+
+Run: `make sim-long` inside `make release` on a clean clone of ba149f2 (20 links), 30 ms simulated in 9,223 s while the other release steps shared the machine.
+
+    RESULT long_clock_stop PASS
+    RESULT long_phy_management PASS
+    scenario long_rate: 10217 accepts, 10217 events matched, 0 mismatched, 0 missing, 0 unexpected, 0 optional skipped, 0 cut by a reset
+    scenario long_rate: latency at the pins 246.1 ns maximum over 7940 events (budget 299.4 ns)
+    RESULT long_rate PASS
+    3 passed, 0 failed
+
+`long_clock_stop` matched 126 events with busy low again at 1639.6 us after the 1 ms stop, and `long_phy_management` 1,794 events, its worst pin latency 245.9 ns.
