@@ -79,8 +79,12 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-This is release 1.0. Its RTL is that of commit 73a765f; the commits after it
-change documents, run records and two check scripts only. The figures below
+This is a release candidate, not a release: the core and Ethernet clocks miss
+on every seed of run 13, and each of their worst paths has a fix that no run
+has tried. Its RTL is that of commit 73a765f; the commits after it change
+documents, run records and two check scripts only. No place-and-route run of
+73a765f itself is recorded, and the placement figures below are those of
+ba149f2. The figures below
 come from:
 
 * `make release` on a clean clone of ba149f2: synthesis, place and route
@@ -151,8 +155,11 @@ and Register bus).
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met**, after three attempts
-   (runs 10, 11 and 13 of `runs/pnr-full-size.md`). The best figures, from
+1. **The release criterion for timing is not met** (run 13 of
+   `runs/pnr-full-size.md`). Only run 13 reached a routed figure for the
+   core and Ethernet clocks (runs 10 and 11 did not finish routing and run 12
+   was stopped), so it is the first routed attempt at these two paths, not
+   the third. The best figures, from
    run 13: core 78.2 MHz (seed 4) against 80.16, on every seed 2.4 to 4.7%
    short, and Ethernet 111.9 MHz (seed 1) against 125, 10.5 to 18.9% short.
    The core clock's worst path on every seed is the read of link 3's input
