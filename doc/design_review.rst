@@ -6,8 +6,9 @@ through it: rates, buffer depths, clock crossings, resources and pins. Each
 finding below has its failing case, its severity, the fix taken into the
 specification and the test or run that must show the fix. A second review of
 the plan added findings 13 to 18, the model checking added 19 and 20, and
-integration added 21 to 23, and the top-level recovery scenarios added 24
-to 28. The last column names the test or run and says
+integration added 21 to 23, the top-level recovery scenarios added 24
+to 28, and a review of the 22-link change added 29 to 33, which hold at
+20 links too. The last column names the test or run and says
 whether it passed on the design as it stands (commit 14a4baf or later);
 "open" means it has not yet been run.
 
@@ -356,3 +357,49 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        the model's 3 and 0, and the Ethernet and power-up scenarios that
        follow it in the same simulation inherited the wrong count. On
        ba149f2 both releases pass.
+   * - 29
+     - A lost fragment on the slowest link delays the next event past the
+       budget. The link misses crossing e, and when its fragment for e + 1
+       arrives, e is decided with that link empty and e + 1 is issued four
+       core cycles later: 253 + 49.9 = 302.9 ns at worst phase against
+       299.4 ns. Two lost crossings in a row give 352.8 ns.
+     - high
+     - Consecutive events are decided in consecutive core cycles, while the
+       crossbar's read slots keep their four-cycle spacing. The latency
+       table has a row for an event right behind another.
+     - open
+   * - 30
+     - ``WINDOW_LIMIT`` (802 crossings, 20.01 us) is below the window's own
+       bound with a jump (20.13 us at 20 links). At 22 links a neighbour
+       still acquiring (20.51 us) or one more tap of drift per side (2,410
+       word cycles against 2,406) also passes it. A cut window sends walking
+       receivers back to their old centres.
+     - medium
+     - The default limit is derived from ``LINKS`` with margin for a jump,
+       an acquiring neighbour and edges four taps from their first probes.
+     - open
+   * - 31
+     - A buffer watermark of 9 events does not fit the buffer at 22 links.
+       The buffer holds 11 events, and the watermark needs one more event in
+       the busy reaction time and two in flight, 12 in all. The twelfth event
+       finds its port not ready and every later event waits behind it.
+     - medium
+     - The default watermark is ``buffer_capacity(LINKS)`` less 3, with an
+       assertion that no issue waits on a full buffer.
+     - open
+   * - 32
+     - ``SKEW_TIMEOUTS`` adds 1 when one skew timeout flags two links empty,
+       while the interface manual and the concentrator testbench's monitor
+       add 2.
+     - medium
+     - The register and the manual must agree.
+     - open
+   * - 33
+     - An upstream that repeats K27.7 without commas is never declared lost,
+       the framer cuts a fragment every symbol and ``dropped`` pulses every
+       20.8 ns, faster than the pulse synchronizer's three core cycles, so
+       ``LINK_DROPPED`` counts too few exactly when the link misbehaves.
+     - low
+     - Dropped fragments are counted in the word domain and the count
+       crosses Gray-coded, as the FIFO's committed count does.
+     - open
