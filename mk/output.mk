@@ -12,8 +12,9 @@ output-unit: output-tables multiplexer-check $(OUTPUT_BUILD)/unit.ok
 
 # The hand-mapped link multiplexer against data[select], at every link count
 # that the crossbar's halves and the full multiplexer use, and once with a
-# swapped PFUMX model, which must fail.
-MULTIPLEXER_LINKS := 9 10 11 20 22
+# swapped PFUMX model, which must fail. Each size is also packed, because the
+# packer refuses an L6MUX21 fed by anything but a PFUMX.
+MULTIPLEXER_LINKS := 9 10 11 20 21 22
 MULTIPLEXER_SOURCES := rtl/output/link_multiplexer.sv tb/unit/output/multiplexer_tb.sv
 MULTIPLEXER_CELLS := tb/models/logic_cells.sv
 
@@ -35,6 +36,14 @@ multiplexer-check: $(MULTIPLEXER_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multi
 	@if grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/planted.log || ! grep -q '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log; then \
 	  echo "error: the swapped PFUMX model was not caught"; exit 1; fi
 	grep '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log
+	@set -e; for links in $(MULTIPLEXER_LINKS); do \
+	  yosys -q -p "read_slang -v $(ECP5_CELLS) rtl/output/ecp5_cells.sv rtl/output/link_multiplexer.sv --top link_multiplexer \
+	    -G LINKS=$$links -G WIDTH=2; synth_ecp5 -top link_multiplexer -json $(OUTPUT_BUILD)/multiplexer/packed$$links.json"; \
+	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(OUTPUT_BUILD)/multiplexer/packed$$links.json --out-of-context --pack-only \
+	    --log $(OUTPUT_BUILD)/multiplexer/packed$$links.log > /dev/null 2>&1 \
+	    || { echo "error: the multiplexer of $$links links does not pack"; grep ERROR $(OUTPUT_BUILD)/multiplexer/packed$$links.log; exit 1; }; \
+	  echo "packed: $$links links"; \
+	done
 
 output-tables:
 	$(PYTHON) rtl/output/make_line_code.py --check rtl/output/line_code_pkg.sv
