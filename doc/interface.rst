@@ -292,7 +292,7 @@ Address         Mode  Name                       Content
 0x0104 + 16k    R     ``LINK_MISMATCHES[k]``     event-number mismatches
 0x0105 + 16k    R     ``LINK_SLIPS[k]``          slips flagged
 0x0106 + 16k    R     ``LINK_EMPTY[k]``          events in which the link was empty
-0x0107 + 16k    R     ``LINK_DROPPED[k]``        fragments dropped on a full FIFO or lost alignment
+0x0107 + 16k    R     ``LINK_DROPPED[k]``        fragments dropped, see Monitoring counters
 0x0108 + 16k    R     ``LINK_FILL[k]``           FIFO fill in fragments, bits 23-16 maximum
 0x0109 + 16k    R     ``LINK_LOSSES[k]``         losses of alignment
 0x010A + 16k    R     ``LINK_REACQUIRED[k]``     alignments regained after a loss
@@ -351,6 +351,14 @@ Register                   Event counted
                            link loses its alignment
 ``LINK_REACQUIRED[k]``     a rise of ``LINK_STATUS[k]`` bit 0 while bit 1 is set,
                            when a lost link is aligned again
+``LINK_DROPPED[k]``        a fragment that is not stored: one cut short by a K27.7
+                           inside it or by a loss of alignment, one that misses a
+                           word, and one that finds the FIFO full. N K27.7 sent
+                           with no comma between them count N - 1, since the
+                           fragment that the last one starts is counted only when
+                           it ends in turn. Every drop is counted, at any rate,
+                           and is seen by a read that starts 1 us after the symbol
+                           that ended the fragment
 ``PROCESSOR_BUSY[p]``      a crossing in which the buffer of processor p holds at
                            least ``BUFFER_WATERMARK`` events, whether or not
                            ``BUSY_MASK`` bit 1 masks that source

@@ -433,6 +433,19 @@ its header word. Otherwise it is dropped, and the next fragment takes the same
 slot. The write side pulses ``committed`` or ``dropped`` in the word domain
 once for every ``fragment_end``.
 
+Dropped fragments are counted in the word domain, and the 8-bit count crosses
+to the core clock as a Gray code through a two-stage synchronizer. The core
+side decodes it into a register and pulses ``dropped_seen`` once per core
+cycle until its own count has caught up, so every drop reaches
+``LINK_DROPPED`` as one pulse. A pulse synchronizer cannot be used here. An
+upstream module that repeats K27.7 without commas is never declared lost,
+and the framer then cuts a fragment at every symbol, 20.8 ns apart, while a
+pulse synchronizer needs three core cycles (37.4 ns) between pulses. Drops
+come at most once per symbol (48.1 M/s against 80.2 M pulses/s), so the core
+side keeps up, with a latency of at most 66.5 ns from ``dropped`` (two word
+cycles, the wait for a core edge, two synchronizer stages and the decode) and
+at most four drops behind. The count is reset with the rest of the FIFO.
+
 The descriptor of a fragment (crossing number, event number, CRC and code error
 flags, 34 bits) is stored by slot in a third memory, a ``DP16KD`` of which 128
 words are used. It is written at ``fragment_end`` for every fragment that holds
@@ -1217,6 +1230,8 @@ descriptor queue                    word, core               dual-clock memory w
                                                              cycle before its Gray count, two-stage
                                                              synchronizer
 FIFO free pointer                   core, word               Gray pointer, two-stage synchronizer
+dropped count                       word, core               Gray count, two-stage synchronizer,
+                                                             within one word period
 buffer data                         core, word               dual-clock memory
 header queue                        core, word               dual-clock FIFO, Gray pointers in
                                                              both directions
@@ -1390,6 +1405,7 @@ word-side inputs          in    the receiver's ``word_*`` and ``fragment_*`` out
 ``full``                  out   word domain: no free slot for the next fragment
 ``committed``             out   word domain: one pulse when a fragment is committed
 ``dropped``               out   word domain: one pulse when a fragment is dropped
+``dropped_seen``          out   core domain: one pulse per dropped fragment, from the Gray count
 ``head``, ``head_valid``  out   oldest descriptor (``descriptor_t``), from a register
 ``pop``                   in    remove the head, not in the cycle in which ``head_valid``
                                 rises or in the cycle after a pop
@@ -2837,10 +2853,12 @@ the fastest rate of its source over 4.23 us:
 ==========================================  =====  ======  ================================================
 Sources                                     Width  Limit   Most pulses in 4.23 us
 ==========================================  =====  ======  ================================================
-``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``,    3      6       one per fragment, at least 769 ns apart: 6
-``LINK_DROPPED``
+``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``     3      6       one per fragment, at least 769 ns apart: 6
 ``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles: 4
 ``LINK_DISCARDS``                           8      254     at most one pop in two cycles: 170
+``LINK_DROPPED``                            8      254     one per symbol of a K27.7 stream without
+                                                           commas, 20.8 ns apart, over 4.23 us and the
+                                                           66.5 ns of the FIFO's count crossing: 207
 ``LINK_MISMATCHES``, ``LINK_EMPTY``         7      126     one per event, each port taking one event in
                                                            4 ``LINKS`` + 8 cycles: 64
 ``LINK_SLIPS``                              6      62      one per run of mismatches, which a matched

@@ -16,6 +16,7 @@ module alignment_fifo
 
   input  logic        clock_core,
   input  logic        reset_core,
+  output logic        dropped_seen,
   output descriptor_t head,
   output logic        head_valid,
   input  logic        pop,
@@ -62,6 +63,7 @@ module alignment_fifo
   logic [7:0]                          words_seen;
   logic [CROSSING_BITS+EVENT_BITS-1:0] numbers;
   logic                                commit;
+  logic [SLOT_BITS:0]                  dropped_count, dropped_gray;
 
   synchronizer #(.WIDTH(SLOT_BITS + 1)) free_to_word (
     .clock(clock_word), .reset(word_reset), .in(free_gray), .out(free_gray_seen)
@@ -81,10 +83,14 @@ module alignment_fifo
       words_seen     <= '0;
       committed      <= 1'b0;
       dropped        <= 1'b0;
+      dropped_count  <= '0;
+      dropped_gray   <= '0;
     end else begin
       published_gray <= to_gray(write_slot);
       committed      <= fragment_end && commit;
       dropped        <= fragment_end && !commit;
+      dropped_count  <= dropped_count + (SLOT_BITS + 1)'(dropped);
+      dropped_gray   <= to_gray(dropped_count);
 
       if (word_valid) begin
         if (word_index == 3'd0) begin
@@ -192,6 +198,29 @@ module alignment_fifo
         free <= popped;
       free_gray <= to_gray(free);
       fill      <= 8'(published_seen - free);
+    end
+  end
+
+  // dropped count
+  // A K27.7 stream without commas drops a fragment every symbol, faster than a
+  // pulse synchronizer can take them, so the count crosses Gray-coded and the
+  // core side pulses once per cycle until it has caught up. Drops come at most
+  // once per symbol (48.1 M/s), so the backlog stays a few counts.
+  logic [SLOT_BITS:0] dropped_gray_seen, dropped_seen_count, dropped_counted;
+
+  synchronizer #(.WIDTH(SLOT_BITS + 1)) dropped_to_core (
+    .clock(clock_core), .reset(core_reset), .in(dropped_gray), .out(dropped_gray_seen)
+  );
+
+  always_ff @(posedge clock_core or posedge core_reset) begin
+    if (core_reset) begin
+      dropped_seen_count <= '0;
+      dropped_counted    <= '0;
+      dropped_seen       <= 1'b0;
+    end else begin
+      dropped_seen_count <= from_gray(dropped_gray_seen);
+      dropped_seen       <= dropped_counted != dropped_seen_count;
+      if (dropped_counted != dropped_seen_count) dropped_counted <= dropped_counted + 1'b1;
     end
   end
 

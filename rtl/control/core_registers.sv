@@ -65,7 +65,7 @@ module core_registers
       PROCESSOR_ROW + PROCESSOR_UNCORRECTABLE: return 5;
       LINK_SLIPS:                              return 6;
       LINK_MISMATCHES, LINK_EMPTY:             return 7;
-      LINK_DISCARDS, GLOBAL_ROW,
+      LINK_DISCARDS, LINK_DROPPED, GLOBAL_ROW,
       PROCESSOR_ROW + PROCESSOR_BUSY:          return 8;
       default:                                 return 3;
     endcase

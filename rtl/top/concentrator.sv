@@ -85,7 +85,7 @@ module concentrator
   logic [PROCESSORS-1:0][6:0]       buffer_write_offset;
   logic [PROCESSORS-1:0][71:0]      buffer_write_data;
 
-  logic [LINKS-1:0]                 committed, dropped, fragment_error;
+  logic [LINKS-1:0]                 committed, dropped_seen, fragment_error;
   logic [LINKS-1:0]                 discarded, mismatched, emptied, skew_timed_out, slipped, slip_flags;
   logic                             delivery_timed_out, accept_seen;
   logic                             calibration_completed, calibration_aborted;
@@ -111,7 +111,8 @@ module concentrator
       .code_error    (code_error[k]),
       .full          (),
       .committed     (committed[k]),
-      .dropped       (dropped[k]),
+      .dropped       (),
+      .dropped_seen  (dropped_seen[k]),
       .clock_core    (clock_core),
       .reset_core    (reset_core),
       .head          (head[k]),
@@ -263,8 +264,9 @@ module concentrator
   assign slip_seen  = |slip_flags;
 
   // counter pulses for the register file; word-domain pulses are at least a
-  // fragment or an event apart, far more than a synchronizer needs
-  logic [LINKS-1:0]      fragment_seen, error_seen, dropped_seen;
+  // fragment or an event apart, far more than a synchronizer needs, and the
+  // dropped fragments come from the FIFO already in the core domain
+  logic [LINKS-1:0]      fragment_seen, error_seen;
   logic [PROCESSORS-1:0] corrected_seen, uncorrectable_seen;
 
   for (genvar k = 0; k < LINKS; k++) begin : link_counts
@@ -272,13 +274,13 @@ module concentrator
 
     assign fragment_error[k] = fragment_end[k] && fragment_good[k] && (crc_error[k] || code_error[k]);
 
-    pulse_synchronizer #(.WIDTH(3)) count_sync (
+    pulse_synchronizer #(.WIDTH(2)) count_sync (
       .source_clock      (RIGHT ? clock_word_right : clock_word_left),
       .source_reset      (RIGHT ? reset_word_right : reset_word_left),
-      .pulse             ({committed[k], fragment_error[k], dropped[k]}),
+      .pulse             ({committed[k], fragment_error[k]}),
       .destination_clock (clock_core),
       .destination_reset (reset_core),
-      .seen              ({fragment_seen[k], error_seen[k], dropped_seen[k]})
+      .seen              ({fragment_seen[k], error_seen[k]})
     );
   end
 
