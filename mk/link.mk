@@ -25,12 +25,12 @@ link_args_lost          := +test=lost +phase_ps=1300
 link_args_reset         := +test=reset +phase_ps=900
 $(foreach phase,$(LINK_PHASES_LONG),$(eval link_args_acquire-$(phase) := +test=acquire +phase_ps=$(phase) +seed=$(phase)))
 
-.PHONY: link-unit link-unit-long link-tables link-decoder link-ooc
+.PHONY: link-unit link-unit-long link-tables link-decoder link-dropped link-ooc
 
-link-unit: link-tables link-decoder $(foreach run,$(LINK_RUNS),$(LINK_BUILD)/runs/$(run).pass)
+link-unit: link-tables link-decoder link-dropped $(foreach run,$(LINK_RUNS),$(LINK_BUILD)/runs/$(run).pass)
 	@echo "link-unit: $(words $(LINK_RUNS)) receiver runs passed"
 
-link-unit-long: link-tables link-decoder $(foreach run,$(LINK_RUNS_LONG),$(LINK_BUILD)/runs/$(run).pass)
+link-unit-long: link-tables link-decoder link-dropped $(foreach run,$(LINK_RUNS_LONG),$(LINK_BUILD)/runs/$(run).pass)
 	@echo "link-unit-long: $(words $(LINK_RUNS_LONG)) receiver runs passed"
 
 # the committed package must be what the script writes
@@ -70,6 +70,31 @@ $(LINK_BUILD)/runs/%.pass: $(LINK_BUILD)/receiver/Vlink_receiver_tb $(LINK_BUILD
 	timeout 600 $< +encoder=$(LINK_BUILD)/encoder.hex $(link_args_$*) > $(LINK_BUILD)/runs/$*.log 2>&1 || true
 	@grep -E '^(PASS|FAIL)' $(LINK_BUILD)/runs/$*.log || echo "$*: no verdict (crash or time-out)"
 	@grep -q '^PASS' $(LINK_BUILD)/runs/$*.log && ! grep -q FAIL $(LINK_BUILD)/runs/$*.log
+	touch $@
+
+# a K27.7 stream without commas through framers, the concentrator and the
+# register file: LINK_DROPPED must equal the fragments cut
+LINK_DROPPED_RTL := $(RTL_PKG) rtl/control/register_pkg.sv $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/builder/*.sv) $(wildcard rtl/output/*.sv) $(wildcard rtl/spy/*.sv) \
+                    rtl/link/link_framer.sv rtl/control/core_registers.sv rtl/top/concentrator.sv
+LINK_DROPPED_RUNS := paced fast
+
+link_dropped_args_paced := +symbols=2000
+link_dropped_args_fast  := +symbols=3000 +fast
+
+link-dropped: $(foreach run,$(LINK_DROPPED_RUNS),$(LINK_BUILD)/dropped/$(run).pass)
+
+$(LINK_BUILD)/dropped/Vdropped_count_tb: $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/clock_buffers.sv \
+                                         tb/unit/link/dropped_count_tb.sv
+	mkdir -p $(@D)
+	$(LINK_VERILATOR) --Mdir $(@D) --top-module dropped_count_tb -o $(@F) \
+	  $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/clock_buffers.sv tb/unit/link/dropped_count_tb.sv \
+	  > $(@D).log 2>&1 || { grep -A4 '%Error' $(@D).log | head -40; exit 1; }
+
+$(LINK_BUILD)/dropped/%.pass: $(LINK_BUILD)/dropped/Vdropped_count_tb
+	timeout 600 $< $(link_dropped_args_$*) > $(LINK_BUILD)/dropped/$*.log 2>&1 || true
+	@grep -E '^(link|PASS|FAIL)' $(LINK_BUILD)/dropped/$*.log || echo "dropped $*: no verdict (crash or time-out)"
+	@grep -q '^PASS' $(LINK_BUILD)/dropped/$*.log && ! grep -q FAIL $(LINK_BUILD)/dropped/$*.log
 	touch $@
 
 # out of context at a third above the word clock: one receiver and the
