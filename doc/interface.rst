@@ -264,7 +264,7 @@ Address         Mode  Name                       Content
 0x0009          RW    ``CROSSING_OFFSET``        value loaded by a crossing-counter reset, default 0
 0x000A          RW    ``QUIET_TIME``             crossings, default 80
 0x000B          RW    ``CALIBRATION_INTERVAL``   crossings, default 40,080,000 (1 s), 0 off
-0x000C          RW    ``WINDOW_LIMIT``           crossings, default 802 (20 us)
+0x000C          RW    ``WINDOW_LIMIT``           crossings, default 935 at 20 links, 984 at 22
 0x000D          RW    ``FIFO_WATERMARK``         fragments, default 96
 0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 48
 0x000F          RW    ``BUFFER_WATERMARK``       events, default 9

@@ -291,7 +291,8 @@ every window, and with the phase standing still and 30 to 60 ps of jitter the
 first probes of the top-level runs below missed it by up to three taps. A
 phase that drifts by more than the shift of the last window adds the
 difference to m, and every further tap on a side costs one probe round more.
-With m = 3 the count gives:
+The count is an upper bound, since it takes every step of the other
+receivers in a round of its own. With m = 3 it gives:
 
 ===================  ==========================  ==========================
 Receivers per side   Window                      With a jump
@@ -300,12 +301,34 @@ Receivers per side   Window                      With a jump
 11 (22 links)        18.76 us (2,256 cycles)     21.32 us (2,564 cycles)
 ===================  ==========================  ==========================
 
-The windows without a jump lie inside the 20.01 us of ``WINDOW_LIMIT`` (802
-crossings). Since the report delay was added to every probe round, a window
-with a jump and edges three taps from their first probes can reach the limit
-at 20 links as well as at 22, in which case the receivers still
-walking return to their centres. The count is an upper bound, since it takes
-every step of the other receivers in a round of its own.
+``WINDOW_LIMIT`` ends a window that has not completed, and the receivers
+still walking then return to their centres. Its default must not cut a
+window that is only slow, so it is derived from ``LINKS``
+(``dmx_pkg::default_window_limit``) for the worst case that can occur without
+a fault: a jump, a neighbour acquiring when the window starts, a receiver that
+entered late and one more tap of drift on each side (m = 4). That gives 2m +
+15 = 23 probe rounds, the long round in place of the first pass round, and
+4n + 2 pass rounds with the late entrant's, so the bound is 23 (n + 66) +
+(n + 219) + (4n + 2)(n + 9) + n + 16 word cycles.
+
+The count of ``WINDOW_LIMIT`` is cleared when ``calibrate`` rises and steps
+at the start of every crossing, so it ends the window no earlier than one
+crossing less than its value. The default is the bound in crossings of three
+word cycles, rounded up, plus one:
+
+===================  ==========================  ==========================
+Receivers per side   Bound                       ``WINDOW_LIMIT`` default
+===================  ==========================  ==========================
+10 (20 links)        23.30 us (2,801 cycles)     935 crossings (23.33 us)
+11 (22 links)        24.52 us (2,948 cycles)     984 crossings (24.55 us)
+===================  ==========================  ==========================
+
+The jump, the acquiring neighbour and the fourth tap each take a window at
+22 links past the earlier fixed default of 802 crossings (2,406 cycles,
+20.01 us), with 2,564, 2,466 and 2,410 cycles, and the jump does so at 20
+links as well (2,420 cycles). A window that reaches the new limit has met a
+fault, such as a receiver whose edges moved by more than four taps since its
+last window.
 
 In ``make link-unit`` a window over 11 receivers takes 8.5 to 12.2 us. The
 top-level testbench checks the bound for 10 receivers in the ``registers`` and

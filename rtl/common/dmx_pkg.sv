@@ -34,7 +34,6 @@ package dmx_pkg;
   localparam int DEFAULT_AGE_LIMIT        = 3000;
   localparam int DEFAULT_QUIET_TIME       = 80;
   localparam int DEFAULT_CALIBRATION_INTERVAL = 40_080_000;
-  localparam int DEFAULT_WINDOW_LIMIT     = 802;
   localparam int DEFAULT_FIFO_WATERMARK   = 96;
   localparam int DEFAULT_QUEUE_WATERMARK  = 48;
   localparam int DEFAULT_BUFFER_WATERMARK = 9;
@@ -88,6 +87,17 @@ package dmx_pkg;
     logic [3:0]           slip_threshold;
   } config_t;
 
+  // Calibration window bound in word cycles for n receivers on the larger side,
+  // with a jump, an acquiring neighbour, a late entrant and edges four taps out,
+  // then in crossings, rounded up, plus the crossing that the count can lose at
+  // its start.
+  function automatic int default_window_limit(int links);
+    int n, cycles;
+    n = (links + 1) / 2;
+    cycles = 23 * (n + 66) + (4 * n + 2) * (n + 9) + (n + 219) + (n + 16);
+    return (cycles + 2) / 3 + 1;
+  endfunction
+
   function automatic config_t default_config(int links);
     config_t c;
     c.link_enable          = MAX_LINKS'((64'd1 << links) - 1);
@@ -97,7 +107,7 @@ package dmx_pkg;
     c.crossing_offset      = '0;
     c.quiet_time           = 16'(DEFAULT_QUIET_TIME);
     c.calibration_interval = 32'(DEFAULT_CALIBRATION_INTERVAL);
-    c.window_limit         = 16'(DEFAULT_WINDOW_LIMIT);
+    c.window_limit         = 16'(default_window_limit(links));
     c.fifo_watermark       = 8'(DEFAULT_FIFO_WATERMARK);
     c.queue_watermark      = 7'(DEFAULT_QUEUE_WATERMARK);
     c.buffer_watermark     = 4'(DEFAULT_BUFFER_WATERMARK);

@@ -752,7 +752,7 @@ module top_tb;
   localparam logic [15:0] FIRST_SETTING = 16'h0004;
   localparam logic [15:0] LAST_SETTING  = 16'h0011;
   localparam int          QUIET_TIME    = 80;
-  localparam int          WINDOW_LIMIT  = 802;
+  localparam int          WINDOW_LIMIT  = default_window_limit(LINKS);
 
   // RW registers with their defaults. No default is given for BUSY_MASK, but
   // every source must raise busy after power-up, so it reads 0.

@@ -181,12 +181,11 @@ Each item stays listed until a run shows it fixed.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **A calibration window with a jump can reach its limit** in the count of
-   `doc/specification.rst` (Window duration): 20.13 us at 20 links and
-   21.32 us at 22 with a jump and edges three taps from their first probes,
-   against the 20.01 us of `WINDOW_LIMIT`, since the register stages added a
-   report delay to every probe round. Without a jump the count is 17.60 us
-   at 20 links, which `make sim-top` checks.
+5. **The calibration window limit is not reached at the top level.** The
+   default of `WINDOW_LIMIT` is derived from `LINKS` for a window with a jump,
+   an acquiring neighbour, a late entrant and edges four taps from their first
+   probes (`doc/specification.rst`, Window duration: 935 crossings at 20 links,
+   984 at 22). No top-level scenario yet drives a window near that bound.
 6. **Not built**: 10/100 Mb/s Ethernet.
 7. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
    assumed PLL phase and duty-cycle figures (`runs/io-budget.md`).
