@@ -412,6 +412,12 @@ followed by the first fragment. Every window must end within 20 us and every
 abort within 865 ns on all 11 receivers. ``make link-unit-long`` adds twelve
 phase offsets and a drift of 4.5 ns with 50 ps of jitter.
 
+``make link-unit`` also sends K27.7 without commas through two framers (links
+0 and 10), the concentrator and the register file: 2,000 symbols at two and
+three word cycles apart, as the gearbox gives them out, and 3,000 at every
+second word cycle. ``LINK_DROPPED`` of both links must equal the fragments
+cut, 1,999 and 2,999.
+
 ``make link-ooc`` places and routes one receiver (with the delay and sampler
 cut out) and the sequencer of an 11-link side out of context
 (``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context``,
