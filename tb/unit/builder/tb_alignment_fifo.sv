@@ -17,7 +17,7 @@ module tb_alignment_fifo;
   logic        fragment_good = 0;
   logic        crc_error = 0;
   logic        code_error = 0;
-  logic        full, committed, dropped;
+  logic        full, committed, dropped, dropped_seen;
   descriptor_t head;
   logic        head_valid;
   logic        pop = 0;
