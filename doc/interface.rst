@@ -353,11 +353,11 @@ Register                   Event counted
                            when a lost link is aligned again
 ``LINK_DROPPED[k]``        a fragment that is not stored: one cut short by a K27.7
                            inside it or by a loss of alignment, one that misses a
-                           word, and one that finds the FIFO full. N K27.7 sent
-                           with no comma between them count N - 1, since the
-                           fragment that the last one starts is counted only when
-                           it ends in turn. Every drop is counted, at any rate,
-                           and is seen by a read that starts 1 us after the symbol
+                           word, and one that finds the FIFO full. N K27.7 sent in
+                           a row after a comma count N - 1, since the fragment
+                           that the last one starts is judged only when it ends.
+                           Drops are counted at up to one per symbol, and a drop
+                           is seen by a read that starts 1 us after the symbol
                            that ended the fragment
 ``PROCESSOR_BUSY[p]``      a crossing in which the buffer of processor p holds at
                            least ``BUFFER_WATERMARK`` events, whether or not

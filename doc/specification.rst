@@ -466,14 +466,15 @@ Dropped fragments are counted in the word domain, and the 8-bit count crosses
 to the core clock as a Gray code through a two-stage synchronizer. The core
 side decodes it into a register and pulses ``dropped_seen`` once per core
 cycle until its own count has caught up, so every drop reaches
-``LINK_DROPPED`` as one pulse. A pulse synchronizer cannot be used here. An
+``LINK_DROPPED`` as one pulse. A pulse synchronizer is not used, because an
 upstream module that repeats K27.7 without commas is never declared lost,
 and the framer then cuts a fragment at every symbol, 20.8 ns apart, while a
 pulse synchronizer needs three core cycles (37.4 ns) between pulses. Drops
 come at most once per symbol (48.1 M/s against 80.2 M pulses/s), so the core
-side keeps up, with a latency of at most 66.5 ns from ``dropped`` (two word
-cycles, the wait for a core edge, two synchronizer stages and the decode) and
-at most four drops behind. The count is reset with the rest of the FIFO.
+side keeps up. It is at most four drops behind, with a latency of at most
+66.6 ns from ``dropped`` (two word cycles, the wait for a core edge into the
+first synchronizer stage, the second stage, the decode and the pulse
+register). The count is reset with the rest of the FIFO.
 
 The descriptor of a fragment (crossing number, event number, CRC and code error
 flags, 34 bits) is stored by slot in a third memory, a ``DP16KD`` of which 128
@@ -2887,7 +2888,7 @@ Sources                                     Width  Limit   Most pulses in 4.23 u
 ``LINK_DISCARDS``                           8      254     at most one pop in two cycles: 170
 ``LINK_DROPPED``                            8      254     one per symbol of a K27.7 stream without
                                                            commas, 20.8 ns apart, over 4.23 us and the
-                                                           66.5 ns of the FIFO's count crossing: 207
+                                                           66.6 ns of the FIFO's count crossing: 207
 ``LINK_MISMATCHES``, ``LINK_EMPTY``         7      126     one per event, each port taking one event in
                                                            4 ``LINKS`` + 8 cycles: 64
 ``LINK_SLIPS``                              6      62      one per run of mismatches, which a matched

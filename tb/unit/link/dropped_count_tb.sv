@@ -174,7 +174,7 @@ module dropped_count_tb;
       if (!fast && sent % 2 == 0) @(posedge clock_word);
     end
 
-    // two sweeps of the counters and the synchronizers
+    // three sweeps of the counters
     #(400 * CROSSING);
 
     for (int s = 0; s < STREAM_LINKS; s++) begin
