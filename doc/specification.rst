@@ -291,7 +291,8 @@ every window, and with the phase standing still and 30 to 60 ps of jitter the
 first probes of the top-level runs below missed it by up to three taps. A
 phase that drifts by more than the shift of the last window adds the
 difference to m, and every further tap on a side costs one probe round more.
-With m = 3 the count gives:
+The count is an upper bound, since it takes every step of the other
+receivers in a round of its own. With m = 3 it gives:
 
 ===================  ==========================  ==========================
 Receivers per side   Window                      With a jump
@@ -300,12 +301,34 @@ Receivers per side   Window                      With a jump
 11 (22 links)        18.76 us (2,256 cycles)     21.32 us (2,564 cycles)
 ===================  ==========================  ==========================
 
-The windows without a jump lie inside the 20.01 us of ``WINDOW_LIMIT`` (802
-crossings). Since the report delay was added to every probe round, a window
-with a jump and edges three taps from their first probes can reach the limit
-at 20 links as well as at 22, in which case the receivers still
-walking return to their centres. The count is an upper bound, since it takes
-every step of the other receivers in a round of its own.
+``WINDOW_LIMIT`` ends a window that has not completed, and the receivers
+still walking then return to their centres. Its default must not cut a
+window that is only slow, so it is derived from ``LINKS``
+(``dmx_pkg::default_window_limit``) for the worst case that can occur without
+a fault: a jump, a neighbour acquiring when the window starts, a receiver that
+entered late and one more tap of drift on each side (m = 4). That gives 2m +
+15 = 23 probe rounds, the long round in place of the first pass round, and
+4n + 2 pass rounds with the late entrant's, so the bound is 23 (n + 66) +
+(n + 219) + (4n + 2)(n + 9) + n + 16 word cycles.
+
+The count of ``WINDOW_LIMIT`` is cleared when ``calibrate`` rises and steps
+at the start of every crossing, so it ends the window no earlier than one
+crossing less than its value. The default is the bound in crossings of three
+word cycles, rounded up, plus one:
+
+===================  ==========================  ==========================
+Receivers per side   Bound                       ``WINDOW_LIMIT`` default
+===================  ==========================  ==========================
+10 (20 links)        23.30 us (2,801 cycles)     935 crossings (23.33 us)
+11 (22 links)        24.52 us (2,948 cycles)     984 crossings (24.55 us)
+===================  ==========================  ==========================
+
+The jump, the acquiring neighbour and the fourth tap each take a window at
+22 links past the earlier fixed default of 802 crossings (2,406 cycles,
+20.01 us), with 2,564, 2,466 and 2,410 cycles, and the jump does so at 20
+links as well (2,420 cycles). A window that reaches the new limit has met a
+fault, such as a receiver whose edges moved by more than four taps since its
+last window.
 
 In ``make link-unit`` a window over 11 receivers takes 8.5 to 12.2 us. The
 top-level testbench checks the bound for 10 receivers in the ``registers`` and
@@ -389,6 +412,12 @@ followed by the first fragment. Every window must end within 20 us and every
 abort within 865 ns on all 11 receivers. ``make link-unit-long`` adds twelve
 phase offsets and a drift of 4.5 ns with 50 ps of jitter.
 
+``make link-unit`` also sends K27.7 without commas through two framers (links
+0 and 10), the concentrator and the register file: 2,000 symbols at two and
+three word cycles apart, as the gearbox gives them out, and 3,000 at every
+second word cycle. ``LINK_DROPPED`` of both links must equal the fragments
+cut, 1,999 and 2,999.
+
 ``make link-ooc`` places and routes one receiver (with the delay and sampler
 cut out) and the sequencer of an 11-link side out of context
 (``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context``,
@@ -432,6 +461,20 @@ follow the last word by at least one cycle. The fragment is committed when
 its header word. Otherwise it is dropped, and the next fragment takes the same
 slot. The write side pulses ``committed`` or ``dropped`` in the word domain
 once for every ``fragment_end``.
+
+Dropped fragments are counted in the word domain, and the 8-bit count crosses
+to the core clock as a Gray code through a two-stage synchronizer. The core
+side decodes it into a register and pulses ``dropped_seen`` once per core
+cycle until its own count has caught up, so every drop reaches
+``LINK_DROPPED`` as one pulse. A pulse synchronizer is not used, because an
+upstream module that repeats K27.7 without commas is never declared lost,
+and the framer then cuts a fragment at every symbol, 20.8 ns apart, while a
+pulse synchronizer needs three core cycles (37.4 ns) between pulses. Drops
+come at most once per symbol (48.1 M/s against 80.2 M pulses/s), so the core
+side keeps up. It is at most four drops behind, with a latency of at most
+66.6 ns from ``dropped`` (two word cycles, the wait for a core edge into the
+first synchronizer stage, the second stage, the decode and the pulse
+register). The count is reset with the rest of the FIFO.
 
 The descriptor of a fragment (crossing number, event number, CRC and code error
 flags, 34 bits) is stored by slot in a third memory, a ``DP16KD`` of which 128
@@ -1217,6 +1260,8 @@ descriptor queue                    word, core               dual-clock memory w
                                                              cycle before its Gray count, two-stage
                                                              synchronizer
 FIFO free pointer                   core, word               Gray pointer, two-stage synchronizer
+dropped count                       word, core               Gray count, two-stage synchronizer,
+                                                             within one word period
 buffer data                         core, word               dual-clock memory
 header queue                        core, word               dual-clock FIFO, Gray pointers in
                                                              both directions
@@ -1390,6 +1435,7 @@ word-side inputs          in    the receiver's ``word_*`` and ``fragment_*`` out
 ``full``                  out   word domain: no free slot for the next fragment
 ``committed``             out   word domain: one pulse when a fragment is committed
 ``dropped``               out   word domain: one pulse when a fragment is dropped
+``dropped_seen``          out   core domain: one pulse per dropped fragment, from the Gray count
 ``head``, ``head_valid``  out   oldest descriptor (``descriptor_t``), from a register
 ``pop``                   in    remove the head, not in the cycle in which ``head_valid``
                                 rises or in the cycle after a pop
@@ -2837,10 +2883,12 @@ the fastest rate of its source over 4.23 us:
 ==========================================  =====  ======  ================================================
 Sources                                     Width  Limit   Most pulses in 4.23 us
 ==========================================  =====  ======  ================================================
-``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``,    3      6       one per fragment, at least 769 ns apart: 6
-``LINK_DROPPED``
+``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``     3      6       one per fragment, at least 769 ns apart: 6
 ``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles: 4
 ``LINK_DISCARDS``                           8      254     at most one pop in two cycles: 170
+``LINK_DROPPED``                            8      254     one per symbol of a K27.7 stream without
+                                                           commas, 20.8 ns apart, over 4.23 us and the
+                                                           66.6 ns of the FIFO's count crossing: 207
 ``LINK_MISMATCHES``, ``LINK_EMPTY``         7      126     one per event, each port taking one event in
                                                            4 ``LINKS`` + 8 cycles: 64
 ``LINK_SLIPS``                              6      62      one per run of mismatches, which a matched
