@@ -239,10 +239,10 @@ module spy_buffers
     else            time_gray <= crossing_time ^ (crossing_time >> 1);
   end
 
-  function automatic logic [15:0] from_gray(logic [15:0] gray);
-    logic [15:0] value;
-    value[15] = gray[15];
-    for (int i = 14; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+  function automatic logic [7:0] from_gray(logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
 
@@ -252,7 +252,8 @@ module spy_buffers
     localparam bit RIGHT = side == 1;
 
     logic        clock_word, reset_local;
-    logic [15:0] gray_seen, count;
+    logic [15:0] gray_seen, halves, count;
+    logic        upper_parity;
 
     assign clock_word = RIGHT ? clock_word_right : clock_word_left;
 
@@ -264,9 +265,19 @@ module spy_buffers
       .clock(clock_word), .reset(reset_local), .in(time_gray), .out(gray_seen)
     );
 
+    // The decode takes two registers, each byte alone and then the lower one
+    // corrected by the parity of the upper, because the 16-bit prefix chain
+    // that synthesis builds in one cycle ran six LUTs deep.
     always_ff @(posedge clock_word or posedge reset_local) begin
-      if (reset_local) count <= '0;
-      else             count <= from_gray(gray_seen);
+      if (reset_local) begin
+        halves       <= '0;
+        upper_parity <= 1'b0;
+        count        <= '0;
+      end else begin
+        halves       <= {from_gray(gray_seen[15:8]), from_gray(gray_seen[7:0])};
+        upper_parity <= ^gray_seen[15:8];
+        count        <= {halves[15:8], halves[7:0] ^ {8{upper_parity}}};
+      end
     end
 
     assign crossing_count[side] = count;
@@ -349,7 +360,7 @@ module spy_buffers
   localparam logic [2:0] BUS_ANSWER  = 3'd5;
 
   logic [2:0]  bus_state;
-  logic [2:0]  wait_time;
+  logic [3:0]  wait_time;
   logic [31:0] selected;
   logic [5:0]  summary_slot, summary_before, summary_after, before_kept, kept, position;
   logic [6:0]  oldest, physical;
@@ -359,19 +370,69 @@ module spy_buffers
 
   assign readable = input_state == INPUT_COMPLETE;
 
-  logic [LINKS-1:0][31:0] link_words;
-  logic [31:0]            link_word;
+  // read path
+  // The memories sit at both edges beside their links, so each side's words
+  // are selected and registered on their own before the side is chosen at
+  // mid-die. With the writer's request register and the memory's own two,
+  // the word reaches selected five cycles after link_read_enable.
+  localparam logic [3:0] READ_TIME = 4'd5;
 
-  for (genvar k = 0; k < LINKS; k++) begin : word_of
-    assign link_words[k] = link_read_data[k][31:0];
+  function automatic int side_count(bit right);
+    int count = 0;
+    for (int k = 0; k < LINKS; k++)
+      if (link_side(k) == right) count++;
+    return count;
+  endfunction
+
+  function automatic int side_link(bit right, int place);
+    int found = 0, count = 0;
+    for (int k = 0; k < LINKS; k++)
+      if (link_side(k) == right) begin
+        if (count == place) found = k;
+        count++;
+      end
+    return found;
+  endfunction
+
+  function automatic logic [4:0] side_place(logic [LINK_BITS-1:0] link);
+    logic [4:0] place = '0;
+    for (int k = 0; k < LINKS; k++)
+      if (k < int'(link) && link_side(k) == link_side(int'(link))) place++;
+    return place;
+  endfunction
+
+  logic                 read_right;
+  logic [1:0][4:0]      read_place;
+  logic [1:0][31:0]     side_word;
+
+  // each side keeps its own copy of the place, to be placed beside its multiplexer
+  always_ff @(posedge clock_core) begin
+    read_right <= link_side(int'(spy_link));
+    for (int side = 0; side < 2; side++)
+      read_place[side] <= link_side(int'(spy_link)) == (side == 1) ? side_place(spy_link) : 5'd0;
   end
 
-  link_multiplexer #(.LINKS(LINKS), .WIDTH(32)) link_select (
-    .data(link_words), .select(spy_link), .selected(link_word)
-  );
+  for (genvar side = 0; side < 2; side++) begin : read_side
+    localparam int COUNT = side_count(side == 1);
+
+    logic [COUNT-1:0][31:0] words;
+    logic [31:0]            word;
+
+    for (genvar i = 0; i < COUNT; i++) begin : word_of
+      assign words[i] = link_read_data[side_link(side == 1, i)][31:0];
+    end
+
+    link_multiplexer #(.LINKS(COUNT), .WIDTH(32)) link_select (
+      .data(words), .select(read_place[side]), .selected(word)
+    );
+
+    always_ff @(posedge clock_core) begin
+      side_word[side] <= word;
+    end
+  end
 
   always_ff @(posedge clock_core) begin
-    selected <= link_word;
+    selected <= side_word[read_right];
   end
 
   assign summary_slot    = selected[5:0];
@@ -413,7 +474,7 @@ module spy_buffers
       event_arm        <= 1'b0;
       event_freeze     <= 1'b0;
       event_stop       <= 1'b0;
-      wait_time        <= wait_time + 3'd1;
+      wait_time        <= wait_time + 4'd1;
 
       case (bus_state)
         BUS_IDLE: if (access) begin
@@ -470,7 +531,7 @@ module spy_buffers
         end
 
         // word at the memory output two cycles after the pop
-        BUS_EVENT: if (wait_time == 3'd2) begin
+        BUS_EVENT: if (wait_time == 4'd2) begin
           spy_known     <= 1'b1;
           spy_read_data <= event_word;
           bus_state     <= BUS_ANSWER;
@@ -478,23 +539,23 @@ module spy_buffers
 
         // summary, then the records kept, the oldest slot and the record's slot
         BUS_SUMMARY: begin
-          if (wait_time == 3'd2) begin
+          if (wait_time == READ_TIME) begin
             before_kept <= summary_frozen ? (summary_before < held_depth ? summary_before : held_depth)
                                           : (summary_before < 6'(RECORDS) ? summary_before : 6'(RECORDS));
           end
-          if (wait_time == 3'd3) begin
+          if (wait_time == READ_TIME + 4'd1) begin
             kept     <= before_kept + (summary_frozen ? summary_after : 6'd0);
             position <= before_kept;
           end
-          if (wait_time == 3'd4) begin
+          if (wait_time == READ_TIME + 4'd2) begin
             oldest <= summary_slot >= kept ? 7'(summary_slot) - 7'(kept)
                                            : 7'(summary_slot) + 7'(SLOTS) - 7'(kept);
           end
-          if (wait_time == 3'd5) begin
+          if (wait_time == READ_TIME + 4'd3) begin
             physical <= oldest + 7'(record) >= 7'(SLOTS) ? oldest + 7'(record) - 7'(SLOTS)
                                                          : oldest + 7'(record);
           end
-          if (wait_time == 3'd6) begin
+          if (wait_time == READ_TIME + 4'd4) begin
             if (is_link_status) begin
               spy_known     <= 1'b1;
               spy_read_data <= 32'({summary_stopped, 1'b0, summary_own, summary_frozen,
@@ -511,7 +572,7 @@ module spy_buffers
           end
         end
 
-        BUS_RECORD: if (wait_time == 3'd2) begin
+        BUS_RECORD: if (wait_time == READ_TIME) begin
           if (is_record) begin
             spy_known     <= 1'b1;
             spy_read_data <= 32'(selected[22:0]);
@@ -528,7 +589,7 @@ module spy_buffers
           end
         end
 
-        BUS_WORD: if (wait_time == 3'd2) begin
+        BUS_WORD: if (wait_time == READ_TIME) begin
           spy_known     <= 1'b1;
           spy_read_data <= selected[31:0];
           bus_state     <= BUS_ANSWER;
