@@ -73,6 +73,10 @@ $(SPY_OOC)/unit.json: $(SPY_COMMON) $(SPY_RTL)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang $(SPY_COMMON) $(SPY_RTL) --top spy_buffers -G LINKS=$(LINKS); \
 	  synth_ecp5 -top spy_buffers; tee -q -o $(@D)/stat.txt stat; write_json $@.tmp"
+	$(PYTHON) -c "import json, re, sys; cells = json.load(open(sys.argv[1]))['modules']['spy_buffers']['cells']; \
+	  found = sum(1 for name, cell in cells.items() if re.match(r'link\[[0-9]+\]\.writer\.', name) \
+	    and cell['type'] == 'DP16KD' and cell['parameters'].get('REGMODE_B') == 'OUTREG'); \
+	  print(f'{found} writer memories read through their output register'); sys.exit(found != $(LINKS))" $@.tmp
 	mv $@.tmp $@
 
 $(SPY_OOC)/seed%/result.md: $(SPY_OOC)/unit.json flow/ooc/clocks.py flow/ooc/spy_sites.py scripts/ooc_result.py $(LPF)

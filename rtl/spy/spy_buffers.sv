@@ -394,10 +394,10 @@ module spy_buffers
     return found;
   endfunction
 
-  function automatic logic [4:0] side_place(logic [LINK_BITS-1:0] link);
+  function automatic logic [4:0] side_place(logic [LINK_BITS-1:0] number);
     logic [4:0] place = '0;
     for (int k = 0; k < LINKS; k++)
-      if (k < int'(link) && link_side(k) == link_side(int'(link))) place++;
+      if (k < int'(number) && link_side(k) == link_side(int'(number))) place++;
     return place;
   endfunction
 
