@@ -57,13 +57,17 @@ receiver or transmitter, and the core-clock side crosses the die, where the
 FIFO read register, the crossbar input register and the buffer write stages
 share the distance.
 
-The spy memory's read port is on the core clock, and its output is not
-registered. In run 13 of ``runs/pnr-full-size.md`` (commit ba149f2) the read
-of link 3's spy memory, at the die's edge, through the spy's 20-link read
-multiplexer into a register at mid-die was the worst core-clock path on all
-four seeds, 2.4 to 4.7% over the period: keeping the spy memory beside the
-writer moved the long path from the word clock to the core clock. The memory's
-output register, which this path would need, is not used.
+The spy memory's read port is on the core clock. In run 13 of
+``runs/pnr-full-size.md`` (commit ba149f2) its output was not registered, and
+the read of link 3's spy memory, at the die's edge, through the spy's 20-link
+read multiplexer into a register at mid-die was the worst core-clock path on
+all four seeds, 2.4 to 4.7% over the period: keeping the spy memory beside the
+writer had moved the long path from the word clock to the core clock. The
+memory now reads through its own output register, and the links of each side
+are selected into a register before the side is chosen in the middle
+(specification, Spy buffers, Read path). ``make spy-ooc`` times the spy alone
+with every spy memory on the site that this floorplan gives it. No full-size
+run has been made since.
 
 ``runs/pnr-run13-placement.png`` shows seed 1 of that run, placed with the
 memories fixed and no regions: the crossbar fills the middle of the die, the

@@ -3215,7 +3215,7 @@ and ``spy_data``. The spy answers with a one-cycle ``spy_done``, together with
 spy register and for an access that the interface manual refuses. Only one
 access is in flight at a time. In ``make spy-unit`` a plain register was
 answered three core cycles after ``spy_access``, a read of ``SPY_EVENT`` six
-cycles after it, and a read of the input spy's records 16 cycles after it at
+cycles after it, and a read of the input spy's records 25 cycles after it at
 most, against the 64 cycles that the register file allows.
 
 Input spy
@@ -3280,11 +3280,50 @@ at every writer, and the start of every writer after an arm, against the
 
 The crossing count is the timing unit's ``crossing_time``. It is registered as
 a Gray code, synchronized into each word domain by one synchronizer a side,
-decoded in a register and shared by the writers of the side. It changes every
-second core cycle, three word cycles, so a single bit changes between samples.
-A record's arrival trails the core's count by one core register, two
-synchronizer stages and the decode register, 37 ns at most, so it is at most
-two crossings behind.
+decoded and shared by the writers of the side. It changes every second core
+cycle, three word cycles, so a single bit changes between samples. The decode
+takes two registers: each byte is decoded alone, and the lower byte is then
+inverted when the upper byte's Gray code has odd parity. Decoded in one
+register, the 16-bit chain ran six ``LUT4`` deep and was the worst word-clock
+path of the unit out of context. A record's arrival trails the core's count by
+one core register, two synchronizer stages and the two decode registers,
+46 ns at most, so it is at most two crossings behind.
+
+Read path
+^^^^^^^^^
+
+The writers' memories are fixed at the two edges of the die beside their
+links' FIFOs (floorplan, Memories), and the link selection and the bus side of
+the spy sit near the middle. A read of the input spy therefore passes five
+core-clock registers, so that each long route has at most one level of logic
+or one multiplexer behind it.
+
+=======================  =======================  ===================================
+Register                 Placed                   Logic before it
+=======================  =======================  ===================================
+read request             beside the memory        none
+memory register          in the ``DP16KD``        memory read
+output register          in the ``DP16KD``        none (``REGMODE`` ``OUTREG``)
+side word                among the side's links   ``link_multiplexer`` over the 10
+                                                  links of the side (11 at 22 links)
+``selected``             middle                   choice of side
+=======================  =======================  ===================================
+
+The word of a read is in ``selected`` five core cycles after
+``link_read_enable``, three cycles later than with the memory's register
+alone. ``SPY_LINK`` is copied into a side register and into a place register
+for each side, which the multiplexers read. The copies follow ``SPY_LINK`` one
+cycle after a write, long before the next access can arrive. The register file
+and the register protocol are unchanged, because a read of a fragment word
+still ends within 25 of the 64 cycles that the spy bus allows.
+
+Yosys leaves a memory's output register in the fabric, so ``spy_writer``
+places its ``DP16KD`` by hand in the 512 x 36 form, with ``REGMODE`` ``OUTREG``
+on both ports, as ``buffer_memory`` does. Port A writes on the word clock with
+all four byte enables set, and port B reads all 36 bits on the core clock.
+Simulation uses the inferred memory with two registers, and ``make spy-cells``
+runs the unit testbench on the hand-placed form with the cell models of
+``tb/models``.
 
 Event spy
 ^^^^^^^^^
@@ -3323,14 +3362,15 @@ Neither uses a multiplier block.
 ==================  ======  =====  =======  =====  =====  ======
 Unit                LUT4    PFUMX  L6MUX21  CCU2C  FF     DP16KD
 ==================  ======  =====  =======  =====  =====  ======
-``spy_buffers``     4,608   1,057  236      244    1,936  22
-``spy_writer``      132     27     2        9      55     1
+``spy_buffers``     4,682   1,041  235      244    2,054  22
+``spy_writer``      132     27     2        9      65     1
 ==================  ======  =====  =======  =====  =====  ======
 
 The writers take 2,640 ``LUT4``, 132 a link, of which about 70 select the
 memory's write data among a word, a status word and the summary. The port
 selection of the event spy takes 585 (65 bits of nine) and the link selection
-of the read path 384 (32 bits of twelve). The requirements' table gives 4,000
+of the read path 416 (32 bits of 13, six for each side and one for the choice
+of side). The requirements' table gives 4,000
 LUTs and 24 block RAMs to the spy buffers and the monitoring counters
 together, and the counters of ``core_registers`` alone take about 4,750
 (Register bus, Resources and timing), so the unit comes to about 9,400
@@ -3338,9 +3378,46 @@ together, and the counters of ``core_registers`` alone take about 4,750
 22, so with the counter memory the unit takes 23 and 25 against the 24 of the
 table, one over it with 22 links.
 
-The register file of this tree does not forward the spy addresses, so the
-image holds the spy bus idle and ``make synth`` removes the spy. Its cells
-enter the whole design only when the register file drives the bus.
+Timing
+^^^^^^
+
+``make spy-ooc`` synthesizes ``spy_buffers`` at 20 links and places and routes
+it alone with nextpnr-ecp5 ``--85k --package CABGA554 --speed 7
+--out-of-context --placer static`` on seeds 1 and 2, every port left
+unregistered. The core clock is aimed at 107 MHz and both word clocks at
+160 MHz by ``flow/ooc/clocks.py``. ``flow/ooc/spy_sites.py`` fixes every
+writer's memory on the site that ``flow/pnr/floorplan.py`` gives it in the
+image, found from the pin plan by the same rule, so link 3's memory is at
+X10/Y82 as in run 13 and the memories of the two sides are 104 columns apart.
+The target fails when a clock misses its aim or when a writer's memory is
+synthesized without its output register.
+
+=========================  ====  ==========  ===========  ===========  =====  =====
+Version                    Seed  Core clock  Word, left   Word, right  LUT    FF
+=========================  ====  ==========  ===========  ===========  =====  =====
+read not registered        1     76.5 MHz    154.2 MHz    143.8 MHz    5,402  1,936
+read not registered        2     77.3 MHz    149.6 MHz    154.9 MHz    5,402  1,936
+read path registered       1     129.9 MHz   145.1 MHz    162.3 MHz    5,476  2,054
+read path registered       2     134.6 MHz   156.7 MHz    152.8 MHz    5,476  2,054
+=========================  ====  ==========  ===========  ===========  =====  =====
+
+The first two rows are the spy of commit ``626b7cc``, run with the same
+commands and site script, and the last two are commit ``54ca75e``. The LUT column counts
+``TRELLIS_COMB`` cells. Before the change the worst core path was the one of
+run 13: link 5's memory at X46/Y82, 5.05 ns from clock to output, through the
+20-input multiplexer into ``selected`` at X77/Y47, 13.08 ns with 7.05 ns of
+routing. After it the read path is no longer the worst core path. The worst
+are the record arithmetic of the bus sequence, from the held address to the
+enable of ``link_read_address`` (7.70 ns, seed 1), and the event spy's memory
+read into its word register, 5.05 ns from clock to output and two ``LUT4``
+(7.43 ns, seed 2).
+
+The word clocks meet their own period (8.32 ns) on every run, but not the aim
+of 160 MHz, before the change as after it. The worst word path runs inside one
+writer, from its state registers through six ``LUT4`` to the enable of its
+counters, with about 5 ns of routing. It is not changed here.
+
+The spy was not placed and routed in the image after this change.
 
 Verification
 ^^^^^^^^^^^^
@@ -3371,9 +3448,16 @@ issue. Every access must be answered within 64 core cycles. The cases are:
 ``make spy-planted`` copies one source at a time with a fault from
 ``tb/unit/spy/planted_faults.txt`` and requires ``spy-unit`` to fail.
 
-On the tree that holds this text ``make spy-unit`` passed 105,222 checks,
-simulating 10 ms in about 16 s after a build of about 70 s, and ``make
-spy-planted`` caught all eight faults.
+``make spy-cells`` runs the same testbench on the sources as synthesis reads
+them, with ``tb/models/dp16kd.sv`` and ``tb/models/logic_cells.sv`` in place of
+the hand-placed cells. It was seen to fail (330 failed checks) on a copy of
+``spy_writer`` that writes only the two lower byte lanes. A copy without the
+output register passes, because the memory register holds the word until the
+next read, so the output register is checked on the netlist by ``make
+spy-ooc`` instead.
+
+On the tree that holds this text ``make spy-unit`` and ``make spy-cells`` each
+passed 105,148 checks, and ``make spy-planted`` caught all ten faults.
 
 ==========================================  ==================================================
 Planted fault                               First failing check
@@ -3391,15 +3475,19 @@ slot base advanced by one row too few       first word of an error-freeze event
 mismatch and skew timeout causes swapped    cause 3 from an event with both
 a copy ending in the cycle of a freeze      an uncorrectable error in the cycle a copy ends
 counted before it
+read path one cycle shorter than its        a fragment word read is refused
+registers
+right side's words never chosen             arrival of link 10's first record after a CRC
+                                            error freeze
 ==========================================  ==================================================
 
 The concentrator testbench leaves the spy bus idle. The top-level scenarios
 ``spy_capture`` and ``replay_delayed_duplicate`` run the spy with the real
 receivers, builder and crossbar (top-level Verification, Monitoring and spy
 scenarios), and with them the simulation checks on the crossbar's timing
-against the event spy. A four-state run, line coverage, and place and route
-with the spy in the image were not run. Icarus 13 (``iverilog -g2012``) elaborates
-``spy_buffers`` with its modules alone.
+against the event spy. The four-state run, line coverage and the full-size
+place and route were not run again on this version of the spy. Icarus 13
+(``iverilog -g2012``) elaborates ``spy_buffers`` with its modules alone.
 
 Sign-off simulations
 --------------------

@@ -60,6 +60,7 @@ Outside CI:
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
+| `make spy-ooc` | the spy buffers alone out of context, two seeds, every spy memory on its floorplan site |
 | `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side |
 | `make sim-long` | full-length top-level run |
 | `make link-unit-long` | receiver runs over twelve phase offsets and long drift |
@@ -160,8 +161,13 @@ Each item stays listed until a run shows it fixed.
    20-link read multiplexer into a register at mid-die; the memory's output
    is not registered. The Ethernet clock's is the SPI engine's page-buffer
    read into its next-byte register, from either the engine's index or the
-   host's address. Untried: the memory's output register on each spy read,
-   and the page-buffer read address taken from a register. Out of context the
+   host's address. The spy memories are now read through their output
+   registers and each side's words are registered before the side is chosen,
+   which takes the core clock of the spy alone, with its memories on their
+   sites, from 76.5 and 77.3 MHz to 129.9 and 134.6 MHz out of context on two
+   seeds (`doc/specification.rst`, Spy buffers, Timing), but no full-size run
+   has been made since. Untried: the page-buffer read address
+   taken from a register. Out of context the
    Ethernet clock reaches 130.8 MHz against its aim of 167, and the core
    clock of the control unit 93.5 to 107.7 MHz against 107
    (`doc/specification.rst`, Register bus).
@@ -215,3 +221,8 @@ Each item stays listed until a run shows it fixed.
     287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
     270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns;
     which change added the 16.7 ns has not been found.
+14. **Spy word clocks out of context**: `make spy-ooc` meets the core aim
+    (129.9 and 134.6 MHz against 107) but misses the 160 MHz word aim on both
+    seeds (145.1 to 162.3 MHz, the same range as before the read path was
+    registered). The worst word path runs through six `LUT4` of one
+    writer's state logic to the enable of its counters.
