@@ -174,7 +174,14 @@ module control_port
     .clock (clock_ethernet), .reset_in (reset_monitor), .reset_out (reset_power_ethernet)
   );
 
-  logic mdio_out, mdio_enable;
+  logic mdio_out, mdio_enable, mdio_in;
+
+  // flash data in
+  // The pin is sampled in its I/O cell one cycle ahead of the engine's shift,
+  // which still leaves most of the 64 ns between flash clock edges.
+  (* syn_useioff *) logic flash_miso_sample;
+
+  always_ff @(posedge clock_ethernet) flash_miso_sample <= flash_miso;
 
   register_master #(
     .LINKS(LINKS), .CLOCK_STABLE_TIME(CLOCK_STABLE_TIME), .MAC_ADDRESS(MAC_ADDRESS),
@@ -208,18 +215,29 @@ module control_port
     .clock_stable_time  (stable_time_ethernet),
     .flash_cs_n         (flash_cs_n),
     .flash_mosi         (flash_mosi),
-    .flash_miso         (flash_miso),
+    .flash_miso         (flash_miso_sample),
     .mdc                (mdc),
     .mdio_out           (mdio_out),
     .mdio_enable        (mdio_enable),
-    .mdio_in            (mdio),
+    .mdio_in            (mdio_in),
     .phy_running        (phy_reset_n),
     .phy_reset_hold     (phy_reset_hold),
     .mac_address        (mac_address),
     .ip_address         (ip_address)
   );
 
-  assign mdio = mdio_enable ? mdio_out : 1'bz;
+  // mdio pad
+  // The buffer's T is active low. It is driven from a register that holds the
+  // inverted enable, one cycle behind the master, to keep an inverter out of the
+  // path to the pad.
+  logic mdio_release;
+
+  always_ff @(posedge clock_ethernet or posedge reset_ethernet) begin
+    if (reset_ethernet) mdio_release <= 1'b1;
+    else                mdio_release <= !mdio_enable;
+  end
+
+  BB mdio_buffer (.I(mdio_out), .T(mdio_release), .O(mdio_in), .B(mdio));
 
   // stable time to the clock monitor
   handshake_synchronizer #(.WIDTH(24), .RESET_VALUE(24'(CLOCK_STABLE_TIME))) stable_time_sync (
