@@ -3,6 +3,7 @@ BUILDER_COMMON := rtl/common/dmx_pkg.sv rtl/common/synchronizer.sv \
                   rtl/common/reset_synchronizer.sv
 BUILDER_RTL    := rtl/builder/event_builder.sv rtl/builder/alignment_fifo.sv \
                   rtl/builder/timing_unit.sv rtl/builder/clock_monitor.sv rtl/builder/reset_control.sv
+BUILDER_MODELS := tb/models/ddr_x1.sv
 BUILDER_TESTS  := event_builder alignment_fifo fifo_traffic timing_unit recovery
 
 .PHONY: builder-unit builder-timing builder-fifo-timing
@@ -10,11 +11,11 @@ BUILDER_TESTS  := event_builder alignment_fifo fifo_traffic timing_unit recovery
 # unit testbenches; the runs are short, so the C++ is compiled without optimization
 builder-unit: $(BUILDER_TESTS:%=$(BUILDER_OUT)/%.pass)
 
-$(BUILDER_OUT)/%.pass: tb/unit/builder/tb_%.sv $(BUILDER_COMMON) $(BUILDER_RTL)
+$(BUILDER_OUT)/%.pass: tb/unit/builder/tb_%.sv $(BUILDER_COMMON) $(BUILDER_RTL) $(BUILDER_MODELS)
 	@mkdir -p $(BUILDER_OUT)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 -CFLAGS -O0 \
 	  -Mdir $(BUILDER_OUT)/$*.obj -o tb --top-module tb_$* \
-	  $(BUILDER_COMMON) $(BUILDER_RTL) $< > $(BUILDER_OUT)/$*.build.log 2>&1 \
+	  $(BUILDER_COMMON) $(BUILDER_RTL) $(BUILDER_MODELS) $< > $(BUILDER_OUT)/$*.build.log 2>&1 \
 	  || { tail -20 $(BUILDER_OUT)/$*.build.log; exit 1; }
 	$(BUILDER_OUT)/$*.obj/tb > $(BUILDER_OUT)/$*.log 2>&1 || { cat $(BUILDER_OUT)/$*.log; exit 1; }
 	@grep '^FAIL' $(BUILDER_OUT)/$*.log; grep '^PASS tb_$*' $(BUILDER_OUT)/$*.log

@@ -55,19 +55,14 @@ module timing_unit
   // pins
   // The trigger launches these on the crossing clock, whose rising edges the
   // PLL aligns with rising core edges. They are therefore taken on the falling
-  // core edge, a quarter crossing from any launch edge, and then retimed.
-  logic accept_fall, crossing_reset_fall, event_reset_fall;
+  // core edge, a quarter crossing from any launch edge, by an IDDRX1F in each
+  // pad's own I/O cell, whose Q1 presents that sample on the next rising edge.
   logic accept_sample, crossing_reset_sample, event_reset_sample;
   logic crossing_reset_previous;
 
-  always_ff @(negedge clock) begin
-    accept_fall         <= accept_pin;
-    crossing_reset_fall <= crossing_reset_pin;
-    event_reset_fall    <= event_reset_pin;
-  end
-
-  always_ff @(posedge clock)
-    accept_sample <= accept_fall;
+  IDDRX1F accept_cell (
+    .D (accept_pin), .SCLK (clock), .RST (1'b0), .Q0 (), .Q1 (accept_sample)
+  );
 
   // The two counter resets are held low in reset, so a pulse sent then is
   // neither counted nor acted on. The phase stays at 0 in reset, and the H1
@@ -76,16 +71,17 @@ module timing_unit
   // falling edge after the release are taken in the same crossing: a
   // crossing-counter reset seen on the releasing edge alone would number the
   // crossing while its event-counter reset was dropped.
+  IDDRX1F crossing_reset_cell (
+    .D (crossing_reset_pin), .SCLK (clock), .RST (reset), .Q0 (), .Q1 (crossing_reset_sample)
+  );
+
+  IDDRX1F event_reset_cell (
+    .D (event_reset_pin), .SCLK (clock), .RST (reset), .Q0 (), .Q1 (event_reset_sample)
+  );
+
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      crossing_reset_sample   <= 1'b0;
-      crossing_reset_previous <= 1'b0;
-      event_reset_sample      <= 1'b0;
-    end else begin
-      crossing_reset_sample   <= crossing_reset_fall;
-      crossing_reset_previous <= crossing_reset_sample;
-      event_reset_sample      <= event_reset_fall;
-    end
+    if (reset) crossing_reset_previous <= 1'b0;
+    else       crossing_reset_previous <= crossing_reset_sample;
   end
 
   // crossing phase
