@@ -6,7 +6,8 @@ CONTROL_RTL    := rtl/control/rgmii_receive.sv rtl/control/rgmii_transmit.sv rtl
                   rtl/control/mdio_master.sv rtl/control/register_master.sv rtl/output/ecp5_cells.sv \
                   rtl/output/link_multiplexer.sv rtl/control/core_registers.sv rtl/control/control_port.sv \
                   rtl/control/io_cells.sv
-CONTROL_MODELS := tb/models/ddr_x1.sv tb/models/clock_buffers.sv tb/models/io_buffers.sv
+CONTROL_MODELS := tb/models/ddr_x1.sv tb/models/clock_buffers.sv tb/models/io_buffers.sv \
+                  tb/models/delayf.sv
 CONTROL_BENCH  := tb/unit/control/spi_flash_model.sv tb/unit/control/mdio_phy_model.sv tb/unit/control/tb_control.sv
 CONTROL_TB     := $(CONTROL_MODELS) $(CONTROL_BENCH) tb/unit/control/control_tests.svh tb/unit/control/flash_tests.svh
 
@@ -58,7 +59,7 @@ $(CONTROL_BUILD)/planted.ok: tb/unit/control/planted_faults.txt $(CONTROL_COMMON
 # ethernet logic and register file out of context, a third above their clocks; the
 # target fails while any clock misses its aim. tribuf turns the open-drain outputs
 # into logic, which nextpnr accepts out of context.
-CONTROL_OOC_CLOCKS := clock_ethernet=167 clock_ethernet_90=167 rgmii_rx_clock=167 clock_core=107 clock_monitor=34
+CONTROL_OOC_CLOCKS := clock_ethernet=167 rgmii_rx_clock=167 clock_core=107 clock_monitor=34
 
 control-ooc: $(CONTROL_BUILD)/ooc/control.log
 

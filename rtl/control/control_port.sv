@@ -12,7 +12,6 @@ module control_port
   parameter int          POLL_LIMIT       = 1 << 30
 ) (
   input  logic                   clock_ethernet,
-  input  logic                   clock_ethernet_90,
   input  logic                   reset_ethernet,
 
   input  logic                   rgmii_rx_clock,
@@ -150,7 +149,6 @@ module control_port
   // mac transmit
   rgmii_transmit transmit (
     .clock      (clock_ethernet),
-    .clock_90   (clock_ethernet_90),
     .reset      (reset_ethernet),
     .byte_valid (tx_valid),
     .byte_data  (tx_data),

@@ -1,6 +1,5 @@
 module rgmii_transmit (
   input  logic       clock,
-  input  logic       clock_90,
   input  logic       reset,
 
   input  logic       byte_valid,
@@ -107,18 +106,30 @@ module rgmii_transmit (
   assign busy = state != IDLE;
 
   // ddr output, low nibble on the rising edge
+  // The clock leaves edge-aligned from the data's own clock and is then delayed
+  // in its output cell. Every pin passes a delay cell, the data at tap 0, so
+  // that the cells' fixed delay cancels and only the taps separate clock and
+  // data.
+  localparam int CLOCK_TAPS = 72;
+
+  logic [3:0] txd_early;
+  logic       tx_ctl_early, tx_clock_early;
+
   for (genvar i = 0; i < 4; i++) begin : data_pins
     ODDRX1F pad_ddr (
-      .SCLK (clock), .RST (1'b0), .D0 (out_data[i]), .D1 (out_data[i + 4]), .Q (txd[i])
+      .SCLK (clock), .RST (1'b0), .D0 (out_data[i]), .D1 (out_data[i + 4]), .Q (txd_early[i])
     );
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) pad_delay (.A (txd_early[i]), .Z (txd[i]));
   end
 
   ODDRX1F control_ddr (
-    .SCLK (clock), .RST (1'b0), .D0 (out_enable), .D1 (out_enable), .Q (tx_ctl)
+    .SCLK (clock), .RST (1'b0), .D0 (out_enable), .D1 (out_enable), .Q (tx_ctl_early)
   );
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) control_delay (.A (tx_ctl_early), .Z (tx_ctl));
 
   ODDRX1F clock_ddr (
-    .SCLK (clock_90), .RST (1'b0), .D0 (1'b1), .D1 (1'b0), .Q (tx_clock)
+    .SCLK (clock), .RST (1'b0), .D0 (1'b1), .D1 (1'b0), .Q (tx_clock_early)
   );
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLOCK_TAPS)) clock_delay (.A (tx_clock_early), .Z (tx_clock));
 
 endmodule

@@ -34,7 +34,7 @@ module driffield_mux
 );
 
   logic clock_edge_left, clock_edge_right, clock_word_left, clock_word_right;
-  logic clock_core, clock_ethernet, clock_ethernet_90, clock_monitor;
+  logic clock_core, clock_ethernet, clock_monitor;
   logic crossing_locked, ethernet_locked;
   logic reset_monitor, reset_core, reset_word_left, reset_word_right, reset_ethernet;
   logic reset_power_core;
@@ -62,7 +62,7 @@ module driffield_mux
     .clock_core         (clock_core),
     .crossing_locked    (crossing_locked),
     .clock_ethernet     (clock_ethernet),
-    .clock_ethernet_90  (clock_ethernet_90),
+    .clock_ethernet_90  (),
     .ethernet_locked    (ethernet_locked),
     .clock_monitor      (clock_monitor)
   );
@@ -364,7 +364,6 @@ module driffield_mux
 
   control_port #(.LINKS(LINKS), .CLOCK_STABLE_TIME(CLOCK_STABLE_TIME)) control (
     .clock_ethernet    (clock_ethernet),
-    .clock_ethernet_90 (clock_ethernet_90),
     .reset_ethernet    (reset_ethernet),
     .rgmii_rx_clock    (rgmii_rx_clock),
     .rgmii_rxd         (rgmii_rxd),

@@ -52,3 +52,39 @@ module DELAYF #(
   end
 
 endmodule
+
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  output logic Z
+);
+
+  // same assumed tap as DELAYF, with +delayf_tap_ps=N
+  localparam int TAP = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
+
+  real tap_ps = 25.0;
+
+  initial begin
+    if ($value$plusargs("delayf_tap_ps=%f", tap_ps)) ;
+  end
+
+  realtime due [$];
+  logic    level [$];
+  event    queued;
+
+  always @(A) begin
+    due.push_back($realtime + TAP * tap_ps);
+    level.push_back(A);
+    -> queued;
+  end
+
+  always begin
+    if (due.size() == 0) @(queued);
+    if (due[0] > $realtime) #(due[0] - $realtime);
+    Z = level.pop_front();
+    void'(due.pop_front());
+  end
+
+endmodule

@@ -312,6 +312,73 @@ module models_tb;
     $finish;
   end
 
+  // pin cells: IDDRX1F falling-edge sample, DELAYG fixed delay, BB enable
+  logic pin_clock = 1'b0, pin_reset = 1'b0, pin_data = 1'b0;
+  logic pin_q0, pin_q1, delayed_72, delayed_0;
+  logic pad_drive = 1'b0, pad_release = 1'b1, pad_in;
+  wire  pad;
+
+  always #5000 pin_clock = !pin_clock;
+
+  IDDRX1F pin_sample (.D(pin_data), .SCLK(pin_clock), .RST(pin_reset), .Q0(pin_q0), .Q1(pin_q1));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(72)) clock_delay (.A(pin_data), .Z(delayed_72));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) data_delay (.A(pin_data), .Z(delayed_0));
+  BB pad_buffer (.I(pad_drive), .T(pad_release), .O(pad_in), .B(pad));
+
+  assign (weak0, weak1) pad = 1'b1;
+
+  initial begin
+    realtime start;
+
+    // high only across one falling edge: Q1 shows it for the next rising edge, Q0 never
+    @(posedge pin_clock);
+    #2000 pin_data = 1'b1;
+    start = $realtime;
+    @(negedge pin_clock);
+    #2000 pin_data = 1'b0;
+    @(posedge pin_clock);
+    #1;
+    check(pin_q1 && !pin_q0, "IDDRX1F Q1 holds the falling-edge sample from the next rising edge");
+    @(posedge pin_clock);
+    #1;
+    check(!pin_q1 && !pin_q0, "IDDRX1F Q1 follows the next falling edge");
+
+    // high across one rising edge only: Q0 one rising edge later
+    @(negedge pin_clock);
+    #2000 pin_data = 1'b1;
+    @(posedge pin_clock);
+    #2000 pin_data = 1'b0;
+    @(posedge pin_clock);
+    #1;
+    check(pin_q0 && !pin_q1, "IDDRX1F Q0 holds the rising-edge sample one edge later");
+
+    // reset clears both samples at once
+    pin_data = 1'b1;
+    @(negedge pin_clock);
+    @(posedge pin_clock);
+    #1 pin_reset = 1'b1;
+    #1 check(!pin_q0 && !pin_q1, "IDDRX1F RST clears Q0 and Q1");
+    @(posedge pin_clock);
+    #1 check(!pin_q1, "IDDRX1F Q1 held low in reset");
+    pin_reset = 1'b0;
+    pin_data = 1'b0;
+
+    // fixed delays of 72 and 0 taps
+    #3000 pin_data = 1'b1;
+    start = $realtime;
+    #1 check(delayed_0, "DELAYG at tap 0 adds no delay");
+    @(posedge delayed_72);
+    check($realtime - start > 1799.0 && $realtime - start < 1801.0,
+          $sformatf("DELAYG at tap 72 delays by %.1f ps", $realtime - start));
+    pin_data = 1'b0;
+
+    // T high releases the pad, T low drives I
+    #1000 check(pad === 1'b1 && pad_in, "BB with T high leaves the pad to its pull-up");
+    pad_release = 1'b0;
+    #1000 check(pad === 1'b0 && !pad_in, "BB with T low drives I onto the pad");
+    pad_release = 1'b1;
+  end
+
   // block RAMs in the forms of synth_ecp5 (9 and 36 bits) and buffer_memory (18 bits, OUTREG)
   logic [13:0] byte_write_address = '0, byte_read_address = '0;
   logic [13:0] word_write_address = '0, word_read_address = '0;

@@ -37,7 +37,6 @@ module control_ooc
   import register_pkg::*;
 (
   input  logic          clock_ethernet,
-  input  logic          clock_ethernet_90,
   input  logic          reset_ethernet,
   input  logic          rgmii_rx_clock,
   input  logic [3:0]    rgmii_rxd,
@@ -73,7 +72,7 @@ module control_ooc
   logic mdc, flash_cs_n, flash_mosi;
 
   control_port port (
-    .clock_ethernet, .clock_ethernet_90, .reset_ethernet,
+    .clock_ethernet, .reset_ethernet,
     .rgmii_rx_clock, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_tx_clock, .rgmii_txd, .rgmii_tx_ctl,
     .mdc, .mdio, .phy_reset_n, .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .programn_n,
     .status_flags, .control_reset_core, .control_reset_word,

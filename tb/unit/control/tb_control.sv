@@ -32,11 +32,10 @@ module tb_control;
   } operation_t;
 
   // clocks; the phy runs 100 ppm fast
-  logic clock_ethernet = 0, clock_ethernet_90 = 0, rgmii_rx_clock = 0, clock_core = 0, clock_monitor = 0;
+  logic clock_ethernet = 0, rgmii_rx_clock = 0, clock_core = 0, clock_monitor = 0;
   logic core_clock_on = 1;
 
   always #4 clock_ethernet = !clock_ethernet;
-  initial begin #2; forever #4 clock_ethernet_90 = !clock_ethernet_90; end
   initial begin #1.3; forever #3.9996 rgmii_rx_clock = !rgmii_rx_clock; end
   always #6.2375 clock_core = core_clock_on ? !clock_core : 1'b0;
   always #20 clock_monitor = !clock_monitor;
@@ -71,7 +70,6 @@ module tb_control;
     .POLL_INTERVAL(POLL_INTERVAL), .POLL_LIMIT(POLL_LIMIT)
   ) dut (
     .clock_ethernet      (clock_ethernet),
-    .clock_ethernet_90   (clock_ethernet_90),
     .reset_ethernet      (reset_ethernet),
     .rgmii_rx_clock      (rgmii_rx_clock),
     .rgmii_rxd           (rgmii_rxd),
