@@ -30,7 +30,7 @@ Port                      Dir    Standard   Function
 ``rgmii_rx_clock``        in     LVCMOS33   125 MHz receive clock from the PHY
 ``rgmii_rxd[3:0]``        in     LVCMOS33   receive data, both edges
 ``rgmii_rx_ctl``          in     LVCMOS33   receive control, both edges
-``rgmii_tx_clock``        out    LVCMOS33   125 MHz transmit clock, 90 degrees after the data
+``rgmii_tx_clock``        out    LVCMOS33   125 MHz transmit clock, delayed about 1.8 ns against the data
 ``rgmii_txd[3:0]``        out    LVCMOS33   transmit data, both edges
 ``rgmii_tx_ctl``          out    LVCMOS33   transmit control, both edges
 ``mdc``                   out    LVCMOS33   PHY management clock, 2.5 MHz
@@ -1084,46 +1084,46 @@ Trigger inputs and busy
 
 ``accept``, ``crossing_reset`` and ``event_reset`` are sampled on the falling
 edge of the core clock, a quarter crossing after the rising edge on which the
-trigger launches them. The three sampling registers are fabric flip-flops, 14
-to 40 rows into the die over the four seeds of run 7, not registers in the I/O
-cells. nextpnr reports their routes but times none of them, because a pad has
-no clock.
+trigger launches them. Each pin enters an ``IDDRX1F`` in its own I/O cell on
+the core clock, and only its ``Q1`` output is used, which holds the
+falling-edge sample from the next rising edge on. The pad reaches the cell on
+its dedicated wire, so no route of the placement enters this budget. The
+sampling phase and the retiming to the rising edge are those of the fabric
+registers that sampled these pins before, so the latency from a trigger input
+to its accept is unchanged.
 
 =============================================  ===============  ==========================================
 Figure                                         Value            Source
 =============================================  ===============  ==========================================
 quarter crossing, rising to falling core edge  6.238            specification, Units and clocks
+duty-cycle error of the core clock             0.624            assumed, data sheet, sysCLOCK PLL Timing
+                                                                (45 to 55 %)
 phase of the core clock (phi)                  0 to 4           assumed, see the crossing PLL
 half the core clock's jitter                   0.156            assumed, see the crossing PLL
 LVCMOS33 input buffer                          0.956-1.055      device database, ``PIO`` LVCMOS33
-route to the register, ``accept``,             2.642, 2.733,    routed run 7 (1.536 to 3.479 over the
-``crossing_reset``, ``event_reset``            3.169            four seeds)
-route limit                                    3.5              this budget, see Routed check
-register setup and hold (``M``)                0, 0.269         device database, ``SLOGICB``
+pad to ``IDDRX1F``                             dedicated wire   the cell is at the pad's own site
+``IDDRX1F`` setup and hold                     0.353, 0.215     device database, ``IOLOGIC`` ``IDDRX1F``;
+                                                                given for the rising edge and assumed
+                                                                alike for the falling edge
 =============================================  ===============  ==========================================
 
 The trigger may change its outputs at the board's pins between an earliest and
-a latest time around the rising edge of ``crossing_clock`` at W2. With phi
-from 0 to 4, setup 0 and hold 0.269 these are:
+a latest time around the rising edge of ``crossing_clock`` at W2:
 
-* latest = 6.238 + phi(min) - 0.156 - 1.055 - route(max) - setup,
-  which is 5.027 - route(max)
-* earliest = phi(max) + 0.156 + hold - 6.238 - 0.956 - route(min),
-  which is -2.769 - route(min)
+* latest = 6.238 - 0.624 + phi(min) - 0.156 - 1.055 - 0.353 = +4.05
+* earliest = phi(max) + 0.156 + 0.624 + 0.215 - 6.238 - 0.956 = -2.20
 
-==================================  ========  ==========
-Routes                              Earliest  Latest
-==================================  ========  ==========
-at the limit, 0 to 3.5              -2.77     +1.53
-run 7, 2.642 to 3.169               -5.41     +1.86
-==================================  ========  ==========
+Against a launch exactly on the edge, the setup margin is therefore 4.05 and
+the hold margin 2.20, and neither depends on the seed. The trigger's clock to
+output and the skew between its cables and the crossing clock's cable must fit
+in these margins. That the trigger launches within them is the assumption that
+the falling-edge sampling relies on. The budget of run 7, with fabric registers
+14 to 40 rows from the pads, allowed +1.53 at the 3.5 route limit and left out
+the duty-cycle error.
 
-Against a launch exactly on the edge, the setup margin is therefore 1.53 and
-the hold margin 2.77 at the limits. The trigger's clock to output and the skew
-between its cables and the crossing clock's cable must fit in these margins.
-That the trigger launches within them is the assumption that the falling-edge
-sampling relies on. The route is the largest term, and a register in the I/O
-cell (setup 0.378, no route) would move the latest change to +4.65.
+nextpnr times ``Q1`` to the timing unit as a path of the core clock from its
+rising edge, which it is. The falling-edge half of the ``IDDRX1F`` lies inside
+the I/O cell and has no route.
 
 ``busy`` is driven straight from ``busy_out`` in the monitor domain, so it
 does not glitch, and it is unrelated to the crossing clock, so the trigger
@@ -1153,7 +1153,7 @@ RGMII
 ^^^^^
 
 The PHY delays its receive clock (RGMII-ID), and the image delays its transmit
-clock by 90 degrees, so the PHY must not add a transmit delay. Each receive pin
+clock in its output cell, so the PHY must not add a transmit delay. Each receive pin
 enters an ``IDDRX1F`` in its own I/O cell with no input delay. The receive
 clock enters on the PCLK input A12 and reaches the cells through a ``DCCA`` and
 the global network, whose delay (tg) is in neither nextpnr nor the database.
@@ -1180,27 +1180,39 @@ of 0.52 for a centred generic DDR input clocked from a PCLK pin (assumed, data
 sheet, External Switching Characteristics), which include the network, both
 margins are 0.48.
 
+Every transmit pin, ``rgmii_tx_clock`` included, is driven by an ``ODDRX1F`` on
+the Ethernet clock and then passes the output delay of its own I/O cell
+(``DELAYG``). The clock's ``ODDRX1F`` sends 1 on the rising and 0 on the
+falling edge, so it leaves edge-aligned with the data, and its delay is set to
+72 taps while the data and ``rgmii_tx_ctl`` pass theirs at tap 0. The delay
+cells' fixed part and the clock network are then common to clock and data,
+and the taps alone set the clock's lead of setup over the data. The PLL's
+phase error between outputs no longer enters, and a duty-cycle error moves a
+falling data edge and the falling clock edge together.
+
 =========================================  ===========  ================================================
 Transmit                                   Value        Source
 =========================================  ===========  ================================================
 setup and hold at the pins, TsetupT and    1.2 each     RGMII Version 2.0, timing table, integrated
 TholdT                                                  delay
-clock after data, ``CLKOS`` against        2.0          PLL settings of the clock plan, 1.25 VCO
-``CLKOP``                                                cycles
-phase error of ``CLKOS``                   0.4          assumed, data sheet, sysCLOCK PLL Timing
-                                                        (5 % of the period)
-duty-cycle error of the Ethernet clock     0.4          assumed, data sheet, sysCLOCK PLL Timing
+``DELAYG`` tap                             21.25-28.75  assumed, 25 ps nominal (specification) within
+                                           ps           15 %, not in the device database
+clock delay, 72 taps                       1.53-2.07    the tap range
+shorter half period of the Ethernet clock  3.6          assumed, data sheet, sysCLOCK PLL Timing
                                                         (45 to 55 %)
-skew of the two global nets and the        0.2          assumed, one bank, same cells and buffers
-output cells, with jitter
-worst edge at the pins                     1.0          2.0 - 0.4 - 0.4 - 0.2
+skew of the six output cells and buffers,  0.2          assumed, one bank, same cells, one clock net
+with jitter
+setup at the pins                          1.33         1.53 - 0.2
+hold at the pins                           1.33         3.6 - 2.07 - 0.2
 =========================================  ===========  ================================================
 
-The transmit budget is not met on these figures. The worst edge keeps 1.0
-against the 1.2 that the standard asks of the transmitter, which leaves the
-board no skew against the PHY's own 1.0. It is met if the phase and duty-cycle
-errors of the Ethernet PLL together stay below 0.6. Both are generic limits,
-to be checked in the data sheet or measured on the board.
+The transmit budget is met with 0.13 on each side. It holds for any real tap
+from 19.5 to 30.5 ps, a range that contains the 21.9 to 29.1 ps for which the
+link delay lines work (Link inputs). The tap and the duty cycle are assumed
+figures, to be checked in the data sheet or measured on the board. Run 7
+sent the clock from the 90 degree ``CLKOS`` and kept 1.0 against 1.2 after the
+PLL's phase and duty-cycle errors. That output of the Ethernet PLL is no
+longer used by the design.
 
 The 25 MHz oscillator must hold 125 MHz within 100 ppm at the PLL output
 (specification, Register bus).
@@ -1211,9 +1223,11 @@ SPI flash
 The SPI engine of Flash access is not in the routed design of run 7, so every
 route below is bounded by the limit of the Routed check rather than taken from
 a run. The engine runs on the Ethernet clock. ``USRMCLK`` is high for four
-Ethernet cycles and low for four (15.625 MHz), ``flash_mosi`` changes on the
-cycle that drops the clock, and ``flash_miso`` is sampled on that same cycle,
-a whole clock period after the flash shifted the bit out. ``flash_cs_n`` falls
+Ethernet cycles and low for four (15.625 MHz), and ``flash_mosi`` changes on
+the cycle that drops the clock. ``flash_miso`` is sampled by an input register
+in its own I/O cell on the cycle before, 56 ns after the flash shifted the bit
+out, and the engine shifts that sample in on the cycle that drops the clock.
+``flash_cs_n`` falls
 four cycles before the first rising clock and rises four cycles after the last
 falling clock.
 
@@ -1224,7 +1238,8 @@ register to ``flash_mosi`` and              2.28-10.89    device database (clock
 ``flash_cs_n`` pads                                       buffer) and a route of at most 8
 register to the configuration clock pin     0.38-13.46    the same and ``USRMCLK`` 0 to 5, assumed, not
                                                           in the database
-``flash_miso`` pad to its register          0.96-9.06     device database and a route of at most 8
+``flash_miso`` pad to its input register    0.96-1.06     device database, dedicated wire
+input register setup and hold               0.378, 0.285  device database, ``IOLOGIC`` ``IREG``
 board trace, each way                       0 to 1        assumed
 read clock (command 0x03)                   50 MHz        assumed, 3.3 V 128 Mbit SPI NOR flash
 data setup and hold at the flash            2, 5          assumed, 3.3 V 128 Mbit SPI NOR flash
@@ -1232,21 +1247,22 @@ clock low to output valid, output hold      8, 0          assumed, 3.3 V 128 Mbi
 select setup, select hold, select high      5, 5, 50      assumed, 3.3 V 128 Mbit SPI NOR flash
 ==========================================  ============  ===============================================
 
-==========================================  ===================================  =========
-Check                                       Arithmetic                           Margin
-==========================================  ===================================  =========
-``flash_mosi`` setup at the flash           32 + 0.38 - 10.89 - 1 - 2            18.5
-``flash_mosi`` hold at the flash            32 + 2.28 - 13.46 - 1 - 5            14.8
-select setup before the first clock         32 + 0.38 - 10.89 - 1 - 5            15.5
-select hold after the last clock            64 + 2.28 - 13.46 - 1 - 5            46.8
-select high between commands                16 cycles (128) - 50                 78
-``flash_miso`` setup at the register        64 - 13.46 - 1 - 8 - 1 - 9.06 - 0    31.5
-``flash_miso`` hold at the register         0.38 + 0 + 0.96 - 0.269              1.07
-clock rate                                  50 - 15.625 MHz                      34 MHz
-==========================================  ===================================  =========
+==========================================  ======================================  =========
+Check                                       Arithmetic                              Margin
+==========================================  ======================================  =========
+``flash_mosi`` setup at the flash           32 + 0.38 - 10.89 - 1 - 2               18.5
+``flash_mosi`` hold at the flash            32 + 2.28 - 13.46 - 1 - 5               14.8
+select setup before the first clock         32 + 0.38 - 10.89 - 1 - 5               15.5
+select hold after the last clock            64 + 2.28 - 13.46 - 1 - 5               46.8
+select high between commands                16 cycles (128) - 50                    78
+``flash_miso`` setup at the register        56 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    31.1
+``flash_miso`` hold at the register         8 + 0.38 + 0 + 0.96 - 0.285             9.06
+clock rate                                  50 - 15.625 MHz                         34 MHz
+==========================================  ======================================  =========
 
-The hold of ``flash_miso`` rests only on the positive delays of the clock's and
-the data's paths, so ``USRMCLK`` needs no known delay.
+The hold of ``flash_miso`` rests on the Ethernet cycle between the sample and
+the clock edge that shifts the next bit out, and on the positive delays of the
+clock's and the data's paths, so ``USRMCLK`` needs no known delay.
 
 MDIO
 ^^^^
@@ -1257,6 +1273,11 @@ for 200 each (25 Ethernet cycles), ``mdio`` is driven from the falling edge of
 ``mdc``, and the PHY's data pass a two-stage synchronizer whose output is
 taken on the cycle that raises ``mdc``. The pin is therefore sampled two
 Ethernet cycles (16) before ``mdc`` rises.
+The buffer's enable (``T``, low to drive) comes from a register of its own
+that holds the inverted enable one Ethernet cycle after the master's, so no
+gate lies between a register and the pad. The late enable only widens the
+time that the master drives its last bit, by 8, and a read's turnaround still
+releases the pin about 190 before the PHY may drive it.
 
 ========================================  =============  ===============================================
 Figure                                    Value          Source
@@ -1308,17 +1329,20 @@ missing or unparsed report, and on any rule below that is broken:
   routing wire
 * every RGMII receive pin feeds an ``IDDRX1F`` alone, with no input delay, on
   the receive clock, and every transmit pin is driven by an ``ODDRX1F`` on
-  the Ethernet clock (``rgmii_tx_clock`` on the 90 degree clock)
-* each trigger input feeds one register on the falling edge of the core clock,
-  and ``busy`` is driven straight from a register of the monitor domain
-* once they are built, the flash and MDIO pins are registers of the Ethernet
-  domain and ``USRMCLK`` is driven by one
+  the Ethernet clock through its output delay, at tap 0 for the data and
+  ``rgmii_tx_ctl`` and at the tap of the table below for ``rgmii_tx_clock``
+* each trigger input feeds an ``IDDRX1F`` alone, in its own I/O cell, on the
+  core clock and not inverted, with ``Q1`` used and ``Q0`` not, and no input
+  delay
+* ``busy`` is driven straight from a register of the monitor domain
+* once they are built, the flash and MDIO outputs and the ``mdio`` buffer's
+  enable are registers of the Ethernet domain, ``USRMCLK`` is driven by one,
+  ``mdio`` feeds a register of that domain and ``flash_miso`` feeds a
+  rising-edge input register of that domain in its own I/O cell
 
 ===========================  ============================================  ========
 Row                          Figure checked                                Limit
 ===========================  ============================================  ========
-trigger inputs               route from the input buffer to the sampling   3.5 ns
-                             register
 busy                         route from ``busy_out`` to the output buffer  10 ns
 flash pins                   route between a flash pin's buffer and its    8 ns
                              register
@@ -1326,6 +1350,7 @@ MDIO pins                    route between an MDIO pin's buffer and its    8 ns
                              register
 crossing PLL feedback        general routing wires from ``CLKOP`` to       4 wires
                              ``CLKFB``
+RGMII transmit clock delay   output delay of ``rgmii_tx_clock``, exactly   72 taps
 ===========================  ============================================  ========
 
 A pin that is tied to a constant, as the flash and MDIO pins are in run 7, is
@@ -1333,9 +1358,15 @@ listed as not checked with its reason and does not count as a pass. The
 static signals and the reserved pairs are listed the same way.
 
 ``make io-budget`` runs the check on the four seeds of the last ``make pnr``.
-On every seed of run 7, 55 rows pass, none fails and 14 are not checked. The
-figure closest to its limit is the route of ``event_reset`` in seed 2, 3.479
-against 3.5 (``runs/io-budget.md``). ``make io-budget-cases``, which CI runs,
-feeds the check an excerpt of run 7 seed 1 and copies of it with one fault
-planted each (``tests/cases/io_budget``). The excerpt must pass with every
-rule and each copy must be refused for the reason it names and for no other.
+On every seed of run 7, 55 rows passed, none failed and 14 were not checked.
+On run 13 (``runs/io-budget.md``) the ``mdio`` enable failed on every seed
+through the inverter of a tristate buffer, and the fabric registers of
+``event_reset`` and ``flash_miso`` missed the route limits that this table
+then had on two seeds. The pin cells described above replace those rows and
+limits. They have been packed but not yet placed and routed at full size.
+
+``make io-budget-cases``, which CI runs, feeds the check an excerpt of run 7
+seed 1 in which the pin cells of the current design are written as nextpnr
+0.11.1 packs them (``pins_built``), and copies of that with one fault planted
+each (``tests/cases/io_budget``). The first must pass with every rule and
+each copy must be refused for the reason it names and for no other.

@@ -13,7 +13,7 @@ import docutils.nodes
 # span wires of the general routing, as the Trellis database names them (H01W0000, V06S0103 and so on)
 GENERAL_WIRE = re.compile(r"^[HV]0\d")
 
-LIMIT_ROWS = ("trigger inputs", "busy", "flash pins", "MDIO pins", "crossing PLL feedback")
+LIMIT_ROWS = ("busy", "flash pins", "MDIO pins", "crossing PLL feedback", "RGMII transmit clock delay")
 STATIC_PORTS = ("led", "phy_reset_n", "programn_n")
 TRIGGER_PORTS = ("accept", "crossing_reset", "event_reset")
 
@@ -44,7 +44,7 @@ def read_limits(path):
         if isinstance(row.parent, docutils.nodes.thead):
             continue
         cells = [entry.astext().strip() for entry in row.findall(docutils.nodes.entry)]
-        match = re.fullmatch(r"([0-9.]+) (ns|wires)", cells[-1])
+        match = re.fullmatch(r"([0-9.]+) (ns|wires|taps)", cells[-1])
         if not match:
             fail(f"unparsed limit '{cells[-1]}' in the Routed check table of {path}")
         limits[" ".join(cells[0].split())] = float(match.group(1))
@@ -192,6 +192,16 @@ class Report:
         return match.group(1), self.domains.get(clock_name(match.group(2)))
 
 
+def delay_taps(parameters):
+    """DELAY.DEL_VALUE of an I/O logic cell as a number of taps; nextpnr writes it as a bit string."""
+    value = parameters.get("DELAY.DEL_VALUE", "0")
+    if isinstance(value, int):
+        return value
+    if not re.fullmatch(r"[01]+", value.strip()):
+        fail(f"unparsed delay value '{value}'")
+    return int(value, 2)
+
+
 class Check:
     def __init__(self, routed, report, limits, links):
         self.routed = routed
@@ -266,14 +276,14 @@ class Check:
         net, domain = self.routed.clock(cell)
         if parameters.get("MODE") != "IDDRX1_ODDRX1" or self.routed.bit(cell, "RXDATA0") is None:
             self.result("FAIL", pin, f"{cell} is not an IDDRX1F (mode {parameters.get('MODE')})")
-        elif set(parameters.get("DELAY.DEL_VALUE", "0")) - {"0"}:
+        elif delay_taps(parameters):
             self.result("FAIL", pin, f"input delay {parameters['DELAY.DEL_VALUE']} is set, the budget has none")
         elif domain != "receive":
             self.result("FAIL", pin, f"IDDRX1F clocked by {net}, not by the RGMII receive clock")
         else:
             self.result("pass", pin, f"IDDRX1F in its own I/O cell on {net}, no input delay")
 
-    def rgmii_output(self, pin, pad, wanted):
+    def rgmii_output(self, pin, pad, taps):
         cell = self.output_cell(pin, pad)
         if not cell:
             return
@@ -281,10 +291,58 @@ class Check:
         net, domain = self.routed.clock(cell)
         if parameters.get("MODE") != "IDDRX1_ODDRX1" or self.routed.bit(cell, "TXDATA0") is None:
             self.result("FAIL", pin, f"{cell} is not an ODDRX1F (mode {parameters.get('MODE')})")
-        elif domain != wanted:
-            self.result("FAIL", pin, f"ODDRX1F clocked by {net}, the budget needs the {wanted} clock")
+        elif domain != "ethernet":
+            self.result("FAIL", pin, f"ODDRX1F clocked by {net}, the budget needs the ethernet clock")
+        elif parameters.get("DELAY.OUTDEL") != "ENABLED":
+            self.result("FAIL", pin, "the output delay cell is bypassed, so its fixed delay does not cancel")
+        elif delay_taps(parameters) != taps:
+            self.result("FAIL", pin, f"output delay {delay_taps(parameters)} taps, the budget needs {taps:g}")
         else:
-            self.result("pass", pin, f"ODDRX1F in its own I/O cell on {net}")
+            self.result("pass", pin, f"ODDRX1F in its own I/O cell on {net}, output delay {taps:g} taps")
+
+    # single-rate input registers in the I/O cell
+
+    def trigger_input(self, pin, pad):
+        cell = self.input_cell(pin, pad)
+        if not cell:
+            return
+        parameters = self.routed.cells[cell].get("parameters", {})
+        net, domain = self.routed.clock(cell)
+        if parameters.get("MODE") != "IDDRX1_ODDRX1":
+            self.result("FAIL", pin, f"{cell} is not an IDDRX1F (mode {parameters.get('MODE')})")
+        elif self.routed.bit(cell, "RXDATA1") is None:
+            self.result("FAIL", pin, f"{cell} does not pass Q1, the falling-edge sample")
+        elif self.routed.bit(cell, "RXDATA0") is not None:
+            self.result("FAIL", pin, f"{cell} passes Q0, the rising-edge sample, as well")
+        elif parameters.get("CLKIMUX", "CLK") != "CLK":
+            self.result("FAIL", pin, f"{cell} takes its clock inverted, so Q1 holds the rising-edge sample")
+        elif delay_taps(parameters):
+            self.result("FAIL", pin, f"input delay {parameters['DELAY.DEL_VALUE']} is set, the budget has none")
+        elif domain != "core":
+            self.result("FAIL", pin, f"IDDRX1F clocked by {net}, the budget needs the core clock")
+        else:
+            self.result("pass", pin, f"IDDRX1F in its own I/O cell on {net}, falling-edge sample on Q1")
+
+    def input_register(self, pin, pad, wanted, optional=False):
+        if optional and not self.routed.sinks.get(self.routed.bit(pad, "O")):
+            self.result("not checked", pin, "the pad feeds nothing: the logic behind it is not built")
+            return
+        cell = self.input_cell(pin, pad)
+        if not cell:
+            return
+        parameters = self.routed.cells[cell].get("parameters", {})
+        net, domain = self.routed.clock(cell)
+        if parameters.get("MODE") != "IREG_OREG" or parameters.get("FF.INREGMODE") != "FF" \
+                or self.routed.bit(cell, "INFF") is None:
+            self.result("FAIL", pin, f"{cell} holds no input register (mode {parameters.get('MODE')})")
+        elif parameters.get("CLKIMUX", "CLK") != "CLK":
+            self.result("FAIL", pin, f"{cell} samples on the falling edge, the budget needs the rising edge")
+        elif delay_taps(parameters):
+            self.result("FAIL", pin, f"input delay {parameters['DELAY.DEL_VALUE']} is set, the budget has none")
+        elif domain != wanted:
+            self.result("FAIL", pin, f"input register clocked by {net}, the budget needs the {wanted} clock")
+        else:
+            self.result("pass", pin, f"input register in its own I/O cell on {net}")
 
     # clock inputs
 
@@ -345,11 +403,7 @@ class Check:
         else:
             self.result("pass", pin, f"register in the {domain} domain, route {delay:.3f} ns, limit {limit:g} ns")
 
-    def register_input(self, pin, pad, domain, limit_row, edge="posedge", single=False, optional=False):
-        bit = self.routed.bit(pad, "O")
-        if optional and not self.routed.sinks.get(bit):
-            self.result("not checked", pin, "the pad feeds nothing: the logic behind it is not built")
-            return
+    def register_input(self, pin, pad, domain, limit_row):
         timing = self.report.by_driver.get((pad, "O"))
         if timing is None:
             self.result("FAIL", pin, "the report has no net from the pad")
@@ -359,9 +413,6 @@ class Check:
         if not endpoints:
             self.result("FAIL", pin, "the report's net from the pad has no endpoint")
             return
-        if single and len(endpoints) != 1:
-            self.result("FAIL", pin, f"the pad feeds {len(endpoints)} endpoints, not one sampling register")
-            return
         for cell, port, event, delay in endpoints:
             kind = self.routed.cells.get(cell, {}).get("type", "an unknown cell")
             found, source = self.report.edge(event)
@@ -369,13 +420,12 @@ class Check:
                 self.result("FAIL", pin, f"the pad feeds {kind} {cell}.{port}, not a register's data input")
             elif source != domain:
                 self.result("FAIL", pin, f"{cell} samples on {event}, the budget needs the {domain} clock")
-            elif found != edge:
-                self.result("FAIL", pin, f"{cell} samples on the {'rising' if found == 'posedge' else 'falling'}"
-                                         f" edge, the budget needs the other")
+            elif found != "posedge":
+                self.result("FAIL", pin, f"{cell} samples on the falling edge, the budget needs the rising edge")
             elif delay > limit:
                 self.result("FAIL", pin, f"route {delay:.3f} ns to {cell}, above the limit of {limit:g} ns")
             else:
-                self.result("pass", pin, f"{edge} {domain} register, route {delay:.3f} ns, limit {limit:g} ns")
+                self.result("pass", pin, f"posedge {domain} register, route {delay:.3f} ns, limit {limit:g} ns")
 
     def flash_clock(self):
         clocks = [name for name, cell in self.routed.cells.items() if cell["type"] == "USRMCLK"]
@@ -431,19 +481,19 @@ class Check:
         elif port == "rgmii_rx_clock":
             self.clock_input(pin, pad, {("DCCA", "CLKI")})
         elif port in TRIGGER_PORTS:
-            self.register_input(pin, pad, "core", "trigger inputs", edge="negedge", single=True)
+            self.trigger_input(pin, pad)
         elif port == "busy":
             self.register_output(pin, pad, "monitor", "busy")
         elif port in ("rgmii_rxd", "rgmii_rx_ctl"):
             self.rgmii_input(pin, pad)
         elif port in ("rgmii_txd", "rgmii_tx_ctl"):
-            self.rgmii_output(pin, pad, "ethernet")
+            self.rgmii_output(pin, pad, 0)
         elif port == "rgmii_tx_clock":
-            self.rgmii_output(pin, pad, "ethernet_90")
+            self.rgmii_output(pin, pad, self.limits["RGMII transmit clock delay"])
         elif port in ("flash_cs_n", "flash_mosi"):
             self.register_output(pin, pad, "ethernet", "flash pins", optional=True)
         elif port == "flash_miso":
-            self.register_input(pin, pad, "ethernet", "flash pins", optional=True)
+            self.input_register(pin, pad, "ethernet", optional=True)
         elif port == "mdc":
             self.register_output(pin, pad, "ethernet", "MDIO pins", optional=True)
         elif port == "mdio":

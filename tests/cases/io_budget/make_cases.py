@@ -119,6 +119,18 @@ def register(clock, data_pin, data_bit, output_bit=None):
             "port_directions": directions, "connections": connections}
 
 
+def pin_logic(pad, mode, parameters, connections, outputs):
+    """The I/O logic cell that nextpnr 0.11.1 packs at a pad's site, as its routed JSON gives it."""
+    bel = pad["attributes"]["NEXTPNR_BEL"]
+    site, letter = bel.rsplit("/PIO", 1)
+    kind = "SIOLOGIC" if site.endswith("/Y0") or site.endswith("/Y95") else "IOLOGIC"
+    return {"type": kind, "attributes": {"NEXTPNR_BEL": f"{site}/{kind}{letter}"},
+            "parameters": {"MODE": mode, "CLKIMUX": "CLK", "DELAY.DEL_VALUE": "0000000", "DELAY.OUTDEL": "DISABLED",
+                           "GSR": "DISABLED", **parameters},
+            "port_directions": {pin: "output" if pin in outputs else "input" for pin in connections},
+            "connections": connections}
+
+
 def recipes(routed):
     module = routed["modules"]["top"]
     cells, names = module["cells"], {}
@@ -136,54 +148,161 @@ def recipes(routed):
     long_feedback = module["netnames"][feedback]["attributes"]["ROUTING"] + ";" + ";".join(
         f"X{x}/Y90/V02N0{x % 8}01;X{x}/Y91/0_1_V02N0001->0_-1_V02N0{x % 8}01;1" for x in range(3, 6))
 
-    # the SPI engine's ethernet registers at every flash pin, and USRMCLK
+    core = names["$glbnet$clock_core"]
+    ethernet_90 = names["$glbnet$clock_ethernet_90"]
+    vcc = next(bit for name, bit in names.items() if name == "$PACKER_VCC_NET")
+
+    def pad_in(pin):
+        return cells[f"{pin}$tr_io"]["connections"]["O"][0]
+
+    def delete_cell(name):
+        return {"file": "routed", "path": cell_path(name), "delete": True}
+
+    def set_cell(name, cell):
+        return {"file": "routed", "path": cell_path(name), "set": cell}
+
+    def report_net(driver, port, net, event, endpoints):
+        return {"file": "report", "path": ["detailed_net_timings"], "append": {
+            "driver": driver, "port": port, "net": net, "event": event, "endpoints": endpoints}}
+
+    # trigger inputs: an IDDRX1F at each pad in place of the fabric register, Q1 to the core
+    core_reset = 900020
+    pins = []
+    for index, pin in enumerate(("accept", "crossing_reset", "event_reset")):
+        sample = 900021 + index
+        connections = {"PADDI": [pad_in(pin)], "CLK": [core], "RXDATA1": [sample],
+                       "LSR": [ground if pin == "accept" else core_reset]}
+        pins += [
+            delete_cell(f"core.timing.{pin}_fall_TRELLIS_FF_Q"),
+            {"file": "report", "path": timing_path(f"{pin}$TRELLIS_IO_IN"), "delete": True},
+            set_cell(f"{pin}$tr_io$IOL", pin_logic(cells[f"{pin}$tr_io"], "IDDRX1_ODDRX1",
+                                                   {"LSRIMUX": "0" if pin == "accept" else "LSRMUX"},
+                                                   connections, {"RXDATA1"})),
+            {"file": "routed", "path": net_path(f"core.timing.{pin}_sample"), "set": {"bits": [sample], "attributes": {}}},
+        ]
+
+    # the SPI engine's ethernet registers at the flash pins, flash_miso in its input register, and USRMCLK
     miso, mosi, select, clock = 900001, 900002, 900003, 900004
     flash = [
-        {"file": "routed", "path": cell_path("flash.shift_in_TRELLIS_FF_Q"),
-         "set": register(ethernet, "M", cells["flash_miso$tr_io"]["connections"]["O"][0])},
-        {"file": "routed", "path": cell_path("flash.flash_mosi_TRELLIS_FF_Q"), "set": register(ethernet, "M", ground, mosi)},
-        {"file": "routed", "path": cell_path("flash.flash_cs_n_TRELLIS_FF_Q"), "set": register(ethernet, "M", ground, select)},
-        {"file": "routed", "path": cell_path("flash.spi_clock_TRELLIS_FF_Q"), "set": register(ethernet, "M", ground, clock)},
-        {"file": "routed", "path": cell_path("flash.clock_pin"),
-         "set": {"type": "USRMCLK", "parameters": {}, "attributes": {"NEXTPNR_BEL": "X1/Y95/USRMCLK"},
-                 "port_directions": {"USRMCLKI": "input"}, "connections": {"USRMCLKI": [clock]}}},
+        set_cell("flash_miso$tr_io$IOL", pin_logic(
+            cells["flash_miso$tr_io"], "IREG_OREG", {"FF.INREGMODE": "FF", "FF.REGSET": "RESET", "SRMODE": "ASYNC"},
+            {"PADDI": [pad_in("flash_miso")], "CLK": [ethernet], "INFF": [miso]}, {"INFF"})),
+        set_cell("flash.shift_in_TRELLIS_FF_Q", register(ethernet, "M", miso)),
+        set_cell("flash.flash_mosi_TRELLIS_FF_Q", register(ethernet, "M", ground, mosi)),
+        set_cell("flash.flash_cs_n_TRELLIS_FF_Q", register(ethernet, "M", ground, select)),
+        set_cell("flash.spi_clock_TRELLIS_FF_Q", register(ethernet, "M", ground, clock)),
+        set_cell("flash.clock_pin", {"type": "USRMCLK", "parameters": {}, "attributes": {"NEXTPNR_BEL": "X1/Y95/USRMCLK"},
+                                     "port_directions": {"PADDO": "input"}, "connections": {"PADDO": [clock]}}),
         {"file": "routed", "path": cell_path("flash_mosi$tr_io", "connections", "I"), "set": [mosi]},
         {"file": "routed", "path": cell_path("flash_cs_n$tr_io", "connections", "I"), "set": [select]},
+        {"file": "routed", "path": net_path("control.flash_miso_sample"), "set": {"bits": [miso], "attributes": {}}},
         {"file": "routed", "path": net_path("flash.flash_mosi"), "set": {"bits": [mosi], "attributes": {}}},
         {"file": "routed", "path": net_path("flash.flash_cs_n"), "set": {"bits": [select], "attributes": {}}},
         {"file": "routed", "path": net_path("flash.spi_clock"), "set": {"bits": [clock], "attributes": {}}},
+        report_net("flash_miso$tr_io$IOL", "INFF", "control.flash_miso_sample", "posedge $glbnet$clock_ethernet",
+                   [{"cell": "flash.shift_in_TRELLIS_FF_Q", "port": "M", "event": "posedge $glbnet$clock_ethernet",
+                     "delay": [3.62, 3.62]}]),
     ]
     for pin, driver, delay in (("flash_mosi", "flash.flash_mosi_TRELLIS_FF_Q", 3.105),
                                ("flash_cs_n", "flash.flash_cs_n_TRELLIS_FF_Q", 2.714)):
-        flash.append({"file": "report", "path": ["detailed_net_timings"], "append": {
-            "driver": driver, "port": "Q", "net": f"{pin}$TRELLIS_IO_OUT", "event": "posedge $glbnet$clock_ethernet",
-            "endpoints": [{"cell": f"{pin}$tr_io", "port": "I", "event": "<async>", "delay": [delay - 0.08, delay]}]}})
-    flash.append({"file": "report", "path": ["detailed_net_timings"], "append": {
-        "driver": "flash_miso$tr_io", "port": "O", "net": "flash_miso$TRELLIS_IO_IN", "event": "<async>",
-        "endpoints": [{"cell": "flash.shift_in_TRELLIS_FF_Q", "port": "M", "event": "posedge $glbnet$clock_ethernet",
-                       "delay": [4.21, 4.21]}]}})
+        flash.append(report_net(driver, "Q", f"{pin}$TRELLIS_IO_OUT", "posedge $glbnet$clock_ethernet",
+                                [{"cell": f"{pin}$tr_io", "port": "I", "event": "<async>", "delay": [delay - 0.08, delay]}]))
+
+    # the MDIO master at mdc and at the bidirectional mdio buffer, T from the register of the inverted enable
+    clock_out, data_out, release, data_in = 900005, 900006, 900007, 900008
+    mdio = [
+        set_cell("control.master.phy.mdc_TRELLIS_FF_Q", register(ethernet, "M", ground, clock_out)),
+        set_cell("control.master.phy.mdio_out_TRELLIS_FF_Q", register(ethernet, "M", ground, data_out)),
+        set_cell("control.mdio_release_TRELLIS_FF_Q", register(ethernet, "M", ground, release)),
+        set_cell("control.master.phy.mdio_sync.stage_TRELLIS_FF_Q", register(ethernet, "M", data_in)),
+        {"file": "routed", "path": cell_path("mdc$tr_io", "connections", "I"), "set": [clock_out]},
+        {"file": "routed", "path": cell_path("mdio$tr_io", "parameters", "DIR"), "set": "BIDIR"},
+        {"file": "routed", "path": cell_path("mdio$tr_io", "connections"),
+         "set": {"B": cells["mdio$tr_io"]["connections"]["B"], "I": [data_out], "T": [release], "O": [data_in]}},
+        {"file": "routed", "path": cell_path("mdio$tr_io", "port_directions"),
+         "set": {"B": "inout", "I": "input", "T": "input", "O": "output"}},
+        {"file": "routed", "path": ["modules", "top", "ports", "mdio", "direction"], "set": "inout"},
+        report_net("control.master.phy.mdc_TRELLIS_FF_Q", "Q", "mdc$TRELLIS_IO_OUT", "posedge $glbnet$clock_ethernet",
+                   [{"cell": "mdc$tr_io", "port": "I", "event": "<async>", "delay": [2.21, 2.29]}]),
+        report_net("control.master.phy.mdio_out_TRELLIS_FF_Q", "Q", "control.mdio_out", "posedge $glbnet$clock_ethernet",
+                   [{"cell": "mdio$tr_io", "port": "I", "event": "<async>", "delay": [2.47, 2.55]}]),
+        report_net("control.mdio_release_TRELLIS_FF_Q", "Q", "control.mdio_release", "posedge $glbnet$clock_ethernet",
+                   [{"cell": "mdio$tr_io", "port": "T", "event": "<async>", "delay": [1.53, 1.61]}]),
+        report_net("mdio$tr_io", "O", "control.mdio_in", "<async>",
+                   [{"cell": "control.master.phy.mdio_sync.stage_TRELLIS_FF_Q", "port": "M",
+                     "event": "posedge $glbnet$clock_ethernet", "delay": [2.83, 2.83]}]),
+    ]
+
+    # rgmii transmit: every pin through its output delay, the clock edge-aligned on the Ethernet clock and 72 taps late
+    transmit = [{"file": "routed", "path": cell_path("rgmii_tx_clock$tr_io$IOL", "connections", "CLK"), "set": [ethernet]},
+                {"file": "routed", "path": cell_path("rgmii_tx_clock$tr_io$IOL", "parameters", "DELAY.DEL_VALUE"),
+                 "set": "1001000"}]
+    for pin in ("rgmii_tx_clock", "rgmii_tx_ctl", *(f"rgmii_txd[{i}]" for i in range(4))):
+        transmit.append({"file": "routed", "path": cell_path(f"{pin}$tr_io$IOL", "parameters", "DELAY.OUTDEL"),
+                         "set": "ENABLED"})
 
     busy_logic = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "attributes": {"NEXTPNR_BEL": "X76/Y25/SLICEA"},
                   "port_directions": {"F": "output"}, "connections": {"F": cells["busy$tr_io"]["connections"]["I"]}}
 
+    built = pins + flash + mdio + transmit
+    invert_t = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "attributes": {"NEXTPNR_BEL": "X51/Y2/SLICEA"},
+                "port_directions": {"F": "output"}, "connections": {"F": [release]}}
+    clock_logic = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "attributes": {"NEXTPNR_BEL": "X20/Y80/SLICEB"},
+                   "port_directions": {"F": "output"}, "connections": {"F": [900009]}}
+
     return {
-        "run7_seed1": ("The excerpt as routed, which must pass.", "pass", None, []),
-        "trigger_late": (
-            "accept routed 3.9 ns from its input buffer, beyond the 3.5 ns limit.",
-            "accept: route 3.900 ns to core.timing.accept_fall_TRELLIS_FF_Q, above the limit of 3.5 ns", None,
-            [{"file": "report", "path": timing_path("accept$TRELLIS_IO_IN", "endpoints", 0, "delay"),
-              "set": [3.9, 3.9]}]),
+        "pins_built": (
+            "The excerpt with the pin cells of the current design as nextpnr 0.11.1 packs them, which must pass: an "
+            "IDDRX1F at each trigger input, the SPI engine with flash_miso in its input register and USRMCLK on "
+            "PADDO, the MDIO master with the mdio buffer's T from a register, and the transmit pins through their "
+            "output delays.",
+            "pass", {"shows": "event_reset: IDDRX1F in its own I/O cell on clock_core, falling-edge sample on Q1"},
+            built),
+        "trigger_fabric": (
+            "accept sampled by a fabric register on the falling edge, as in run 7, not in its I/O cell.",
+            "accept: the pad feeds core.timing.accept_fall_TRELLIS_FF_Q.M, not one I/O logic cell alone", None,
+            [delete_cell("accept$tr_io$IOL"),
+             set_cell("core.timing.accept_fall_TRELLIS_FF_Q", cells["core.timing.accept_fall_TRELLIS_FF_Q"])]),
         "trigger_rising": (
-            "event_reset sampled on the rising core edge, the launch edge of the trigger.",
-            "event_reset: core.timing.event_reset_fall_TRELLIS_FF_Q samples on the rising edge", None,
-            [{"file": "report", "path": timing_path("event_reset$TRELLIS_IO_IN", "endpoints", 0, "event"),
-              "set": "posedge $glbnet$clock_core"}]),
+            "event_reset taken from the IDDRX1F's Q0, the sample of the trigger's own launch edge.",
+            "event_reset: event_reset$tr_io$IOL does not pass Q1, the falling-edge sample", None,
+            [{"file": "routed", "path": cell_path("event_reset$tr_io$IOL", "connections", "RXDATA0"), "set": [900023]},
+             {"file": "routed", "path": cell_path("event_reset$tr_io$IOL", "connections", "RXDATA1"), "delete": True},
+             {"file": "routed", "path": cell_path("event_reset$tr_io$IOL", "port_directions", "RXDATA0"),
+              "set": "output"}]),
+        "trigger_inverted": (
+            "accept's IDDRX1F on the inverted core clock, so that Q1 holds the rising-edge sample.",
+            "accept: accept$tr_io$IOL takes its clock inverted, so Q1 holds the rising-edge sample", None,
+            [{"file": "routed", "path": cell_path("accept$tr_io$IOL", "parameters", "CLKIMUX"), "set": "INV"}]),
         "trigger_fanout": (
-            "crossing_reset sampled by a second register as well.",
-            "crossing_reset: the pad feeds 2 endpoints, not one sampling register", None,
-            [{"file": "report", "path": timing_path("crossing_reset$TRELLIS_IO_IN", "endpoints"),
-              "append": {"cell": "core.timing.accept_fall_TRELLIS_FF_Q", "port": "DI",
-                         "event": "negedge $glbnet$clock_core", "delay": [2.9, 2.9]}}]),
+            "crossing_reset sampled by a fabric register as well as by its IDDRX1F.",
+            "crossing_reset: the pad feeds crossing_reset$tr_io$IOL.PADDI, core.timing.crossing_reset_fall_TRELLIS_FF_Q.M",
+            None,
+            [set_cell("core.timing.crossing_reset_fall_TRELLIS_FF_Q",
+                      cells["core.timing.crossing_reset_fall_TRELLIS_FF_Q"])]),
+        "flash_miso_fabric": (
+            "flash_miso sampled by the SPI engine's fabric register, as in run 13, not in its I/O cell.",
+            "flash_miso: the pad feeds flash.shift_in_TRELLIS_FF_Q.M, not one I/O logic cell alone", None,
+            [delete_cell("flash_miso$tr_io$IOL"),
+             {"file": "routed", "path": cell_path("flash.shift_in_TRELLIS_FF_Q", "connections", "M"),
+              "set": [pad_in("flash_miso")]}]),
+        "flash_miso_falling": (
+            "flash_miso's input register on the falling Ethernet edge.",
+            "flash_miso: flash_miso$tr_io$IOL samples on the falling edge, the budget needs the rising edge", None,
+            [{"file": "routed", "path": cell_path("flash_miso$tr_io$IOL", "parameters", "CLKIMUX"), "set": "INV"}]),
+        "flash_clock_logic": (
+            "USRMCLK's clock input driven by a LUT instead of the SPI engine's clock register.",
+            "flash clock: USRMCLK is driven by TRELLIS_COMB, not an ethernet register", None,
+            [set_cell("flash.clock_gate_LUT4_Z", clock_logic),
+             {"file": "routed", "path": cell_path("flash.clock_pin", "connections", "PADDO"), "set": [900009]}]),
+        "mdio_enable_logic": (
+            "the mdio buffer's T driven through the inverter that nextpnr adds to a tristate buffer, as in run 13.",
+            "mdio enable: driven by TRELLIS_COMB mdio$tr_io$invert_T.F, not straight from a register", None,
+            [set_cell("mdio$tr_io$invert_T", invert_t),
+             {"file": "routed", "path": cell_path("control.mdio_release_TRELLIS_FF_Q", "connections", "Q"),
+              "set": [900010]},
+             {"file": "report", "path": timing_path("control.mdio_release", "driver"), "set": "mdio$tr_io$invert_T"},
+             {"file": "report", "path": timing_path("control.mdio_release", "port"), "set": "F"}]),
         "busy_logic": (
             "busy driven through a LUT after busy_out instead of straight from the register.",
             "busy: driven by TRELLIS_COMB resets.busy_LUT4_Z.F, not straight from a register", None,
@@ -211,9 +330,20 @@ def recipes(routed):
             [{"file": "routed", "path": cell_path("processor_out[12]$tr_io$IOL", "connections", "ECLK"),
               "set": cells["processor_out[0]$tr_io$IOL"]["connections"]["ECLK"]}]),
         "tx_clock_phase": (
-            "rgmii_tx_clock on the Ethernet clock, without the 90 degree shift.",
-            "rgmii_tx_clock: ODDRX1F clocked by clock_ethernet, the budget needs the ethernet_90 clock", None,
-            [{"file": "routed", "path": cell_path("rgmii_tx_clock$tr_io$IOL", "connections", "CLK"), "set": [ethernet]}]),
+            "rgmii_tx_clock on the 90 degree Ethernet clock, as before the output delays.",
+            "rgmii_tx_clock: ODDRX1F clocked by clock_ethernet_90, the budget needs the ethernet clock", None,
+            [{"file": "routed", "path": cell_path("rgmii_tx_clock$tr_io$IOL", "connections", "CLK"),
+              "set": [ethernet_90]}]),
+        "tx_clock_taps": (
+            "rgmii_tx_clock delayed by 40 taps instead of 72.",
+            "rgmii_tx_clock: output delay 40 taps, the budget needs 72", None,
+            [{"file": "routed", "path": cell_path("rgmii_tx_clock$tr_io$IOL", "parameters", "DELAY.DEL_VALUE"),
+              "set": "0101000"}]),
+        "tx_delay_bypassed": (
+            "rgmii_txd[2] leaving past its output delay, so that the delay cell's own delay no longer cancels.",
+            "rgmii_txd[2]: the output delay cell is bypassed, so its fixed delay does not cancel", None,
+            [{"file": "routed", "path": cell_path("rgmii_txd[2]$tr_io$IOL", "parameters", "DELAY.OUTDEL"),
+              "set": "DISABLED"}]),
         "rx_delay": (
             "rgmii_rxd[2] with a fixed input delay that the budget does not have.",
             "rgmii_rxd[2]: input delay 0010100 is set, the budget has none", None,
@@ -232,52 +362,48 @@ def recipes(routed):
             "a top-level output that no budget row covers.",
             "spare_out: no budget row covers this port", None,
             [{"file": "routed", "path": ["modules", "top", "ports", "spare_out"],
-              "set": {"direction": "output", "bits": [900010]}},
+              "set": {"direction": "output", "bits": [900011]}},
              {"file": "routed", "path": cell_path("spare_out$tr_io"),
               "set": {"type": "TRELLIS_IO", "parameters": {"DIR": "OUTPUT"},
                       "attributes": {"NEXTPNR_BEL": "X40/Y95/PIOA", "IO_TYPE": "LVCMOS33"},
-                      "port_directions": {"B": "inout"}, "connections": {"B": [900010]}}}]),
-        "flash_built": (
-            "The excerpt with the SPI engine's registers at the flash pins and USRMCLK, which must pass.",
-            "pass", {"shows": "flash_miso: posedge ethernet register, route 4.210 ns"}, flash),
-        "flash_miso_late": (
-            "The flash_built case with flash_miso routed 9.2 ns to its register.",
-            "flash_miso: route 9.200 ns to flash.shift_in_TRELLIS_FF_Q, above the limit of 8 ns", {"base": "flash_built"},
-            [{"file": "report", "path": timing_path("flash_miso$TRELLIS_IO_IN", "endpoints", 0, "delay"),
-              "set": [9.2, 9.2]}]),
+                      "port_directions": {"B": "inout"}, "connections": {"B": [900011]}}}]),
         "no_detail": (
             "a report written without --detailed-timing-report.",
             "has no detailed net timings", None,
             [{"file": "report", "path": ["detailed_net_timings"], "delete": True}]),
         "unparsed_event": (
             "a clock event that the check does not know.",
-            "unparsed clock event 'rising clock_core'", None,
-            [{"file": "report", "path": timing_path("accept$TRELLIS_IO_IN", "endpoints", 0, "event"),
-              "set": "rising clock_core"}]),
+            "unparsed clock event 'rising clock_monitor'", None,
+            [{"file": "report", "path": timing_path("busy$TRELLIS_IO_OUT", "event"), "set": "rising clock_monitor"}]),
     }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="report.json of the routed seed")
-    parser.add_argument("--routed", required=True, help="routed.json of the same seed")
+    parser.add_argument("--report", help="report.json of the routed seed; without it the committed excerpt is kept")
+    parser.add_argument("--routed", help="routed.json of the same seed")
     parser.add_argument("--output", required=True, help="tests/cases/io_budget")
     args = parser.parse_args()
 
-    with open(args.routed) as handle:
-        design = json.load(handle)
-    with open(args.report) as handle:
-        report = json.load(handle)
-    routed, timing = excerpt(design, report)
-    os.makedirs(os.path.join(args.output, "excerpt"), exist_ok=True)
-    for name, content, flat in (("routed", routed, 4), ("report", timing, 2)):
-        with open(os.path.join(args.output, "excerpt", f"{name}.json"), "w") as handle:
-            handle.write(layout(content, flat) + "\n")
+    if args.routed and args.report:
+        with open(args.routed) as handle:
+            design = json.load(handle)
+        with open(args.report) as handle:
+            report = json.load(handle)
+        routed, timing = excerpt(design, report)
+        os.makedirs(os.path.join(args.output, "excerpt"), exist_ok=True)
+        for name, content, flat in (("routed", routed, 4), ("report", timing, 2)):
+            with open(os.path.join(args.output, "excerpt", f"{name}.json"), "w") as handle:
+                handle.write(layout(content, flat) + "\n")
+    else:
+        with open(os.path.join(args.output, "excerpt", "routed.json")) as handle:
+            routed = json.load(handle)
 
     for name, (comment, expect, extra, edits) in recipes(routed).items():
+        extra = extra or ({} if name == "pins_built" else {"base": "pins_built"})
         recipe = {"comment": f"{comment} Written by tests/cases/io_budget/make_cases.py for the excerpt of seed 1 "
                              f"of run 7, to which tests/cases/io_budget/plant.py applies the edits.",
-                  "expect": expect, **(extra or {}), "edits": edits}
+                  "expect": expect, **extra, "edits": edits}
         with open(os.path.join(args.output, f"{name}.json"), "w") as handle:
             handle.write(layout(recipe, 2) + "\n")
 

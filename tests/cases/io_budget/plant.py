@@ -26,6 +26,8 @@ def apply(files, edit):
         node[last] = copy.deepcopy(edit["set"])
     elif "append" in edit:
         step(node, last).append(copy.deepcopy(edit["append"]))
+    elif edit.get("delete") and isinstance(last, dict):
+        node.remove(step(node, last))
     elif edit.get("delete"):
         del node[last]
     else:
