@@ -51,7 +51,9 @@ placement        ``EHXPLL_LL``         ``EHXPLL_UR``
 
 Each ``CPHASE`` is its divider less one, the zero-phase setting, except on the
 Ethernet ``CLKOS``. There one more VCO cycle and two eighths (2 ns in all) set
-it 90 degrees after ``CLKOP`` for the RGMII transmit clock. Both VCOs lie
+it 90 degrees after ``CLKOP``. The design leaves that output unused, because the
+RGMII transmit clock is delayed in its output cell instead, and only the clock
+skeleton still takes it. Both VCOs lie
 within the 400 to 800 MHz range that nextpnr checks. The loop settings
 (``ICP_CURRENT``, ``LPF_RESISTOR`` and the two ``MFG`` values) are those that
 ``ecppll`` writes for these frequencies. nextpnr places each PLL next to its

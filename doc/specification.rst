@@ -752,7 +752,9 @@ accept is issued, when it completes or times out, with the event number of its
 lowest-numbered ready link and every disagreeing link flagged as a mismatch. An
 event-counter reset seeds the counter too.
 
-The three trigger inputs pass one register each, placed in the I/O cell. The
+Each of the three trigger inputs is sampled on the falling core edge by an
+``IDDRX1F`` in its own I/O cell, whose ``Q1`` passes that sample to the core on
+the next rising edge. The
 first core cycle that sees ``crossing_reset`` high is phase 0 of the crossing
 that carries it, and that crossing takes the number ``CROSSING_OFFSET`` (0 to
 3563). In every phase 0 the crossing number advances modulo 3564,
@@ -2585,8 +2587,9 @@ clock to data at grade 7, which leaves no room for logic in a 6 ns cycle. The
 transmitter delays the bytes by eight cycles while it sends the preamble,
 pads a frame to 60 bytes, appends the FCS and keeps a gap of 13 bytes. Each
 transmit pin is driven by an ``ODDRX1F`` with the low nibble on the rising
-edge, and ``rgmii_tx_clock`` by an ``ODDRX1F`` on the 90 degree clock, so the
-clock edges fall in the middle of the data.
+edge, and ``rgmii_tx_clock`` by an ``ODDRX1F`` on the same clock. Each pin then
+passes the output delay of its I/O cell, the clock at 72 taps (about 1.8 ns)
+and the rest at tap 0, so the clock edges fall inside the data.
 
 Bus handshake
 ^^^^^^^^^^^^^
@@ -2688,15 +2691,16 @@ four cycles before the first rising edge, rises four cycles after the last
 falling edge and stays high for 17 cycles (136 ns) before the next command, so
 a command of n bytes takes 64 n + 21 cycles.
 
-MISO is sampled by the register that drops the clock at the end of the bit,
-without a synchronizer. The flash launches the bit after the falling edge that
-began it and can change it only after the next falling edge reaches its pin,
-so the sample is taken 64 ns after the launch from the register, and hold is
-met by the delay of the clock to the flash. The round trip from the clock
-register through ``USRMCLK``, the pad, the flash's clock-to-output time and the
-MISO pad must stay below 56 ns. The ``USRMCLK`` and pad delays are not in the
-timing database, so this budget rests on assumed figures (about 10 ns each
-way, and 8 ns for the flash).
+MISO is sampled without a synchronizer by an input register in its I/O cell on
+the cycle before the one that drops the clock, and the engine shifts that sample
+in when it drops the clock. The flash launches the bit after the falling edge
+that began it and can change it only after the next falling edge reaches its
+pin, so the sample is taken 56 ns after the launch from the register, and hold
+is met by the cycle between the sample and that edge. The round trip from the
+clock register through ``USRMCLK``, the pad, the flash's clock-to-output time
+and the MISO pad must stay below 54.5 ns. The ``USRMCLK`` and pad delays are
+not in the timing database, so this budget rests on assumed figures (about
+10 ns each way, and 8 ns for the flash).
 
 A program or erase is preceded by write enable (0x06) and a status read, and
 followed by status reads (0x05), each a separate command, until bit 0 clears
