@@ -94,10 +94,10 @@ CLOCKED = {
 }
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "$_TBUF_"}
 MEMORIES = {"DP16KD", "TRELLIS_DPR16X4"}
-# cells that pass no data from one register to another; a delay line passes its pad only, and
-# USRMCLK drives the configuration clock pin
+# cells that pass no data from one register to another; a delay line passes its pad only,
+# USRMCLK drives the configuration clock pin, and an I/O buffer's output is read from the pad
 CLOCK_CELLS = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DCSC", "OSCG", "USRMCLK",
-               "$scopeinfo"}
+               "DELAYG", "TRELLIS_IO", "$scopeinfo"}
 
 
 def memory_path(name, cell):
