@@ -165,14 +165,13 @@ Each item stays listed until a run shows it fixed.
    Ethernet clock reaches 130.8 MHz against its aim of 167, and the core
    clock of the control unit 93.5 to 107.7 MHz against 107
    (`doc/specification.rst`, Register bus).
-2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): on
-   every seed the `mdio` pad's enable passes through the inverter that
-   synthesis puts before the buffer's active-low `T`, so the pin is not a
-   register's output; `event_reset` routes 3.959 and 3.582 ns to its sampling
-   register on seeds 2 and 4 against 3.5 ns; `flash_miso` routes 8.243 ns on
-   seed 2 against 8 ns. The trigger inputs' sampling registers lie in the
-   fabric rows away from their pads, not in the I/O cells as the
-   specification says.
+2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): the
+   `mdio` enable passed through an inverter on every seed, and the fabric
+   sampling registers of `event_reset` and `flash_miso` missed their route
+   limits on seeds 2 and 4. The pins have since been rebuilt with the
+   registers in the I/O cells and the enable straight from a register, and
+   the packed netlist shows them there, but no full-size `make pnr` and
+   `make io-budget` has run on them yet.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -188,14 +187,19 @@ Each item stays listed until a run shows it fixed.
    report delay to every probe round. Without a jump the count is 17.60 us
    at 20 links, which `make sim-top` checks.
 6. **Not built**: 10/100 Mb/s Ethernet.
-7. **RGMII transmit budget** keeps 1.0 ns against the 1.2 ns of RGMII v2.0 on
-   assumed PLL phase and duty-cycle figures (`runs/io-budget.md`).
+7. **RGMII transmit budget** is met with 1.33 ns each side against the 1.2 ns
+   of RGMII v2.0 since the transmit clock is delayed 72 taps in its output
+   cell, but only on an assumed tap of 21.25 to 28.75 ps and an assumed duty
+   cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output
+   is no longer used by the design and is still generated, for the clock
+   skeleton only.
 8. **Resources above the requirements' table**, as the table above gives.
 9. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
    mapping; Yosys reads back the mapping that ABC wrote before that step, so
    synthesis completes without that area recovery.
 10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
-    the IDDRX2F sampling window, the 2 us busy reaction of the trigger, the
+    its 15 % range for the RGMII transmit delay, the IDDRX2F sampling window,
+    the 2 us busy reaction of the trigger, the
     densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
     accept to its first fragment symbol, the trigger's launch on the
     crossing-clock edge that the falling-edge sampling relies on, the PLL

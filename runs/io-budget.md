@@ -60,6 +60,48 @@ The check of f7e1908, run by hand on the same four routed seeds:
 The `mdio` enable fails because the RTL drives the pad's enable high for drive and the I/O buffer's `T` is low for drive, so synthesis puts an inverter between the register and the pad on every seed. The MDIO budget keeps 180 ns of margin at the PHY, so the inverter's delay costs no margin there, but the rule that the pin be a register's output is not met; a register that holds the active-low enable, connected to the buffer without inversion, would meet it and has not been built.
 The trigger input and `flash_miso` misses are routes from a pad to a fabric register placed rows away, as in run 7.
 
+## Pin cells in the I/O logic
+
+The run 13 failures came from the structure at the pins rather than from one placement, so the pins were rebuilt (4fd3752, 10d58c6, 84ec1b7) and the check was rewritten for the new cells (a37e9a8).
+The `mdio` buffer is now an explicit `BB` whose `T` comes from `mdio_release`, a register holding the inverted enable, instead of a tristate assignment whose enable nextpnr inverts with a LUT.
+Each trigger input enters an `IDDRX1F` at its pad on the core clock, and only `Q1`, the falling-edge sample presented on the next rising edge, goes to the timing unit; this is the phase and retiming of the fabric registers it replaces.
+`flash_miso` is sampled by an input register in its I/O cell (`syn_useioff`), one Ethernet cycle before the SPI engine shifts it in.
+For the RGMII transmit budget, the clock now leaves on the Ethernet clock with the data and is delayed 72 taps by a `DELAYG`, and every data pin passes a `DELAYG` at tap 0.
+
+nextpnr 0.11.1 packs a flip-flop into the I/O logic when it carries `syn_useioff` and its `DI` is a pad's only load (`pack_iologic` in `ecp5/pack.cc`), in the `IREG_OREG` mode that the top and bottom `SIOLOGIC` sites accept.
+A falling-edge flip-flop is packed too, with `CLKIMUX` set to `INV`, but nextpnr then reports its `INFF` output as launched on the rising edge, so the half-cycle path to the retiming register would be timed as a whole cycle.
+The `IDDRX1F` keeps that half cycle inside the cell, and its `Q1` is timed correctly as a rising-edge path, so it was used for the triggers.
+`make pack` on the synthesized design of 84ec1b7 (`LINKS` 20), written out with `--write`, shows:
+
+    Info: IOLOGIC component core.timing.event_reset_cell connected to PIO Bel X76/Y0/PIOA
+    Info: IOLOGIC component control.flash_miso_sample_TRELLIS_FF_Q connected to PIO Bel X11/Y95/PIOA
+    Info: mdio feeds TRELLIS_IO control.mdio_buffer, removing $nextpnr_iobuf mdio.
+    Info: IOLOGIC component control.transmit.clock_delay connected to PIO Bel X58/Y0/PIOA
+    Info:             SIOLOGIC:      15/    141    10%
+
+    accept$tr_io$IOL          X78/Y0/SIOLOGICA  IDDRX1_ODDRX1, CLKIMUX CLK, RXDATA1 only, CLK $gbuf$clock_core
+    crossing_reset$tr_io$IOL  X78/Y0/SIOLOGICB  the same, LSR from the core reset
+    event_reset$tr_io$IOL     X76/Y0/SIOLOGICA  the same, LSR from the core reset
+    flash_miso$tr_io$IOL      X11/Y95/SIOLOGICA IREG_OREG, FF.INREGMODE FF, CLKIMUX CLK, CLK $gbuf$clock_ethernet
+    rgmii_tx_clock$tr_io$IOL  X58/Y0/SIOLOGICA  ODDRX1F on $gbuf$clock_ethernet, DELAY.OUTDEL ENABLED, DEL_VALUE 72
+    control.mdio_buffer       X51/Y0/PIOB       T from control.mdio_release_TRELLIS_FF_Q.Q, PULLMODE UP
+
+Synthesis gives 8 `IDDRX1F`, 6 `ODDRX1F`, 6 `DELAYG`, one `TRELLIS_IO` and 47,671 flip-flops, four fewer than the release netlist.
+The crossing check stopped on `control.mdio_buffer`, a cell type that it could not follow, and now passes over `TRELLIS_IO` and `DELAYG` (9a9c3ae).
+
+| row | run 13 | pin cells of 84ec1b7 |
+|---|---|---|
+| `mdio` enable | FAIL on every seed, LUT `mdio$tr_io$invert_T` before `T` | `T` straight from `mdio_release` (packed) |
+| trigger inputs | fabric registers, routes up to 3.959 ns against 3.5 ns | `IDDRX1F` at the pad, no route; budget +4.05 and -2.20 ns on every seed |
+| `flash_miso` | fabric register, route up to 8.243 ns against 8 ns | input register at the pad, no route; setup margin 31.1 ns |
+| RGMII transmit | 1.0 ns against 1.2 ns | 1.33 ns each side for an assumed tap of 21.25 to 28.75 ps |
+
+`make io-budget-cases` passes: `pins_built`, the excerpt of run 7 with the new cells written in as the packed netlist above has them, passes with 63 rows and 8 not checked, and each of the 22 planted faults is refused for its own reason only.
+Among them are a trigger sampled by a fabric register (`trigger_fabric`), `flash_miso` sampled in the fabric (`flash_miso_fabric`) and the run 13 inverter on `T` (`mdio_enable_logic`).
+
+The new cells have not been placed and routed at full size, so `make io-budget` has not run on them; the next `make pnr` must confirm every row.
+The short top-level scenarios keep the pin latencies of the release (287.1 ns in the backlog scenario, 235.2 to 246.0 ns in the rest), so the trigger-to-accept timing did not change.
+
 ## Not checked
 
 The flash and MDIO pins are tied off in run 7, so their rows report not checked, and their budgets rest on the limits of the routed check.
