@@ -65,7 +65,7 @@ control-ooc: $(CONTROL_BUILD)/ooc/control.log
 
 $(CONTROL_BUILD)/ooc/control.json: $(CONTROL_COMMON) $(CONTROL_RTL) tb/unit/control/control_ooc.sv mk/control.mk
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang $(CONTROL_COMMON) $(CONTROL_RTL) tb/unit/control/control_ooc.sv \
+	yosys -q -l $(@D)/synth.log -p "read_slang $(CONTROL_COMMON) $(filter-out rtl/control/io_cells.sv,$(CONTROL_RTL)) tb/unit/control/control_ooc.sv \
 	  --top control_ooc; hierarchy -top control_ooc; proc; flatten; tribuf -formal; \
 	  synth_ecp5 -top control_ooc -json $@.tmp; tee -q -o $(@D)/stat.txt stat"
 	mv $@.tmp $@

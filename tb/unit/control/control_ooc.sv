@@ -25,6 +25,27 @@ module ODDRX1F (
   assign Q = first ^ second;
 endmodule
 
+// the transmit delays and the mdio buffer, which also need a pad
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+  assign Z = A;
+endmodule
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
 // the configuration clock pin, a unit port here
 module USRMCLK (
   input  logic USRMCLKI,
