@@ -101,6 +101,7 @@ Among them are a trigger sampled by a fabric register (`trigger_fabric`), `flash
 
 The new cells have not been placed and routed at full size, so `make io-budget` has not run on them; the next `make pnr` must confirm every row.
 The short top-level scenarios keep the pin latencies of the release (287.1 ns in the backlog scenario, 235.2 to 246.0 ns in the rest), so the trigger-to-accept timing did not change.
+On 84ec1b7 at 20 links every top-level scenario passes: the 9 short ones through `make sim-top-short`, and the 19 reset, loss, monitor, flash and power-up scenarios (`recovery_trigger_in_reset`, `recovery_reset_ethernet` and `phy_management` among them) run one by one on the same testbench binary.
 
 ## Not checked
 
