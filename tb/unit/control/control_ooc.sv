@@ -25,6 +25,27 @@ module ODDRX1F (
   assign Q = first ^ second;
 endmodule
 
+// the transmit delays and the mdio buffer, which also need a pad
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+  assign Z = A;
+endmodule
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
 // the configuration clock pin, a unit port here
 module USRMCLK (
   input  logic USRMCLKI,
@@ -37,7 +58,6 @@ module control_ooc
   import register_pkg::*;
 (
   input  logic          clock_ethernet,
-  input  logic          clock_ethernet_90,
   input  logic          reset_ethernet,
   input  logic          rgmii_rx_clock,
   input  logic [3:0]    rgmii_rxd,
@@ -73,7 +93,7 @@ module control_ooc
   logic mdc, flash_cs_n, flash_mosi;
 
   control_port port (
-    .clock_ethernet, .clock_ethernet_90, .reset_ethernet,
+    .clock_ethernet, .reset_ethernet,
     .rgmii_rx_clock, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_tx_clock, .rgmii_txd, .rgmii_tx_ctl,
     .mdc, .mdio, .phy_reset_n, .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .programn_n,
     .status_flags, .control_reset_core, .control_reset_word,
