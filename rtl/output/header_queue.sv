@@ -1,6 +1,7 @@
 // Dual-clock queue of event headers. Full and empty compare the Gray pointers
 // directly, because the transmitter starts an event in the same cycle as it
-// sees empty fall, with no time for a subtraction.
+// sees empty fall, with no time for a subtraction. Registering empty would
+// delay every start by a word cycle.
 module header_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 4
@@ -23,9 +24,10 @@ module header_queue #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  logic [DEPTH_BITS:0] write_pointer, write_gray, read_pointer, read_gray;
+  logic [DEPTH_BITS:0] write_pointer, write_gray, read_gray;
+  logic [DEPTH_BITS-1:0] read_pointer;
   logic [DEPTH_BITS:0] write_gray_seen, read_gray_seen;
-  logic [DEPTH_BITS:0] write_next, read_next;
+  logic [DEPTH_BITS:0] write_next, read_next, read_after, read_gray_next;
   logic write_side_reset, read_side_reset;
 
   // other side's reset
@@ -63,15 +65,21 @@ module header_queue #(
                 write_gray == {~read_gray_seen[DEPTH_BITS:DEPTH_BITS-1], read_gray_seen[DEPTH_BITS-2:0]};
 
   // read side
-  assign read_next = read_pointer + 1'b1;
+  // The pointer after a pop is kept beside the pointer, in both forms, so
+  // that more is a plain comparison and no path runs through two increments.
+  assign read_after = read_next + 1'b1;
 
   always_ff @(posedge read_clock or posedge read_side_reset) begin
     if (read_side_reset) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_pointer   <= '0;
+      read_next      <= 1;
+      read_gray      <= '0;
+      read_gray_next <= 1;
     end else if (read_enable && !empty) begin
-      read_pointer <= read_next;
-      read_gray    <= read_next ^ (read_next >> 1);
+      read_pointer   <= read_next[DEPTH_BITS-1:0];
+      read_next      <= read_after;
+      read_gray      <= read_gray_next;
+      read_gray_next <= read_after ^ (read_after >> 1);
     end
   end
 
@@ -79,10 +87,11 @@ module header_queue #(
     .clock(read_clock), .reset(read_side_reset), .in(write_gray), .out(write_gray_seen)
   );
 
-  assign empty = read_side_reset || write_gray_seen == read_gray;
-  assign read_data = memory[read_pointer[DEPTH_BITS-1:0]];
+  // both pointers are held at zero in a reset, so the reset needs no term of its own
+  assign empty = write_gray_seen == read_gray;
+  assign read_data = memory[read_pointer];
 
   // a second entry behind the oldest
-  assign more = !empty && write_gray_seen != (read_next ^ (read_next >> 1));
+  assign more = !empty && write_gray_seen != read_gray_next;
 
 endmodule

@@ -70,13 +70,13 @@ module transmitter
   localparam prepared_t COMMA = prepare(K28_5, 1'b1);
   localparam prepared_t START = prepare(K27_7, 1'b1);
 
-  // header words H0 to H4, most significant byte first
-  function automatic logic [7:0] header_byte(event_header_t value, logic [4:0] index);
-    logic [HEADER_BYTES-1:0][7:0] bytes;
-    bytes = {value.crossing, value.event_number,
-             value.event_reset_count, value.resync_count, 8'(LINKS), 8'd0,
-             32'(value.empty_mask), 32'(value.mismatch_mask), 32'(value.error_mask)};
-    return bytes[HEADER_BYTES - 1 - int'(index)];
+  typedef logic [HEADER_BYTES-1:0][7:0] header_bytes_t;
+
+  // header words H0 to H4, the first byte on top
+  function automatic header_bytes_t header_bytes(event_header_t value);
+    return {value.crossing, value.event_number,
+            value.event_reset_count, value.resync_count, 8'(LINKS), 8'd0,
+            32'(value.empty_mask), 32'(value.mismatch_mask), 32'(value.error_mask)};
   endfunction
 
   // bits of a buffer entry in each check bit's sum, the overall parity last,
@@ -146,15 +146,17 @@ module transmitter
   // Two 10-bit symbols fill five 4-bit words, so a symbol is taken at the end
   // of phases 4 and 1 and the gearbox reads it over the next three phases.
   logic [2:0] phase;
-  logic       take;
+  logic       take, take_first;
 
   always_ff @(posedge clock_word) begin
     if (reset_word) begin
-      phase <= '0;
-      take  <= 1'b0;
+      phase      <= '0;
+      take       <= 1'b0;
+      take_first <= 1'b0;
     end else begin
-      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-      take  <= phase == 3'd0 || phase == 3'd3;
+      phase      <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+      take       <= phase == 3'd0 || phase == 3'd3;
+      take_first <= phase == 3'd3;
     end
   end
 
@@ -169,27 +171,25 @@ module transmitter
   logic        idle;
   prepared_t   prepared;
   logic [4:0]  header_index;
-  event_header_t header_hold;
-  logic [7:0]  header_next, data_next, check_byte;
-  logic [63:0] current;
+  header_bytes_t header_shift;
+  logic [7:0]  data_next, check_byte;
+  logic [63:0] current, correction;
   logic [2:0]  byte_index;
   logic [1:0]  entry_phase;
   logic [6:0]  entries_left;
   logic [1:0]  check_left;
   logic [31:0] crc;
   logic        crc_step, crc_shift;
-  logic        poison, followed;
-  logic        flip_valid;
-  logic [2:0]  flip_byte;
-  logic [7:0]  flip_mask;
-  logic        start, load, last_header;
-  logic        last_header_due, load_due, first_read_due;
-  logic [10:0] next_symbol, idle_symbol;
+  logic        poison, followed, header_lost;
+  logic        armed, start, load;
+  logic        load_due, first_read_due, leave_due;
+  logic        entries_many, entries_last;
+  logic [10:0] next_symbol, start_symbol, comma_symbol;
 
   // check stage
   logic        stage_valid, stage_parity;
   logic [6:0]  stage_syndrome;
-  logic        stage_uncorrectable;
+  logic        entry_uncorrectable;
   logic        error_found;
   logic [2:0]  syndrome_power;
   logic [2:0]  error_byte;
@@ -197,36 +197,43 @@ module transmitter
   logic [63:0] arrived_data;
   logic [8*SLICES-1:0] partial;
 
-  assign start       = take && mode == IDLE && commas == 2'd2 && !header_empty;
-  assign last_header = take && last_header_due;
+  // The queue's empty flag is the only late input of the start decision. The
+  // rest is armed in the cycle before the take, and both idle symbols are
+  // ready, so start only selects the symbol and the first frame registers.
+  assign start       = armed && !header_empty;
   assign load        = take && load_due;
   assign check_byte  = poison ? crc[7:0] : ~crc[7:0];
-
-  // The queue flag arrives late in the cycle, so start selects only between
-  // the two idle symbols and drives few other registers.
-  assign idle_symbol = start ? finish(START, positive) : finish(COMMA, positive);
-  assign next_symbol = idle ? idle_symbol : finish(prepared, positive);
+  assign next_symbol = start ? start_symbol : idle ? comma_symbol : finish(prepared, positive);
 
   // The frame state moves only at takes, which are at least two cycles apart,
   // so the decisions for the next take are registered in between.
   always_ff @(posedge clock_word) begin
-    last_header_due <= mode == HEADER && header_index == 5'(HEADER_BYTES - 1);
+    if (reset_word) armed <= 1'b0;
+    else            armed <= (phase == 3'd0 || phase == 3'd3) && mode == IDLE && commas == 2'd2;
+    start_symbol    <= finish(START, positive);
+    comma_symbol    <= finish(COMMA, positive);
     first_read_due  <= mode == HEADER && header_index == 5'(FIRST_READ);
     load_due        <= (mode == HEADER && header_index == 5'(HEADER_BYTES - 1)) ||
                        (mode == DATA && byte_index == '0 && entries_left != '0);
+    leave_due       <= (mode == HEADER && header_index == 5'(HEADER_BYTES - 1)) ||
+                       (mode == DATA && byte_index == '0 && entries_left == '0) ||
+                       (mode == CHECK && check_left == 2'd3);
+    entries_many    <= entries_left > 7'd1;
+    entries_last    <= entries_left == 7'd2;
   end
 
-  // Header bytes come from a registered copy of the queue entry, to keep the
-  // queue RAM out of the byte multiplexer's path. The copy is good one word
-  // cycle after the entry is written and empty falls a cycle later at the
-  // earliest, so the first byte is taken from the copy directly at the start.
+  // Header bytes leave a shift register that copies the queue entry in every
+  // idle cycle, to keep the queue RAM and a 20-way multiplexer out of the
+  // byte path. The copy is good one word cycle after the entry is written and
+  // empty falls a cycle later at the earliest, so the first byte is taken
+  // from the copy at the start itself.
   always_ff @(posedge clock_word) begin
     logic [7:0][7:0] bytes;
-    bytes       = current;
-    header_hold <= header;
-    header_next <= header_byte(header_hold, header_index);
-    data_next   <= bytes[byte_index] ^ ((flip_valid && flip_byte == byte_index) ? flip_mask : 8'd0);
-    prepared    <= prepare(source_value, 1'b0);
+    bytes = current;
+    if (mode == IDLE) header_shift <= header_bytes(header);
+    else if (take)    header_shift <= header_shift << 8;
+    data_next <= bytes[byte_index];
+    prepared  <= prepare(source_value, 1'b0);
   end
 
   always_ff @(posedge clock_word) begin
@@ -243,14 +250,14 @@ module transmitter
       poison       <= 1'b0;
       followed     <= 1'b0;
     end else if (take) begin
-      if (phase == 3'd4) symbol_first  <= next_symbol[9:0];
-      else               symbol_second <= next_symbol[9:0];
+      if (take_first) symbol_first  <= next_symbol[9:0];
+      else            symbol_second <= next_symbol[9:0];
       positive <= next_symbol[10];
       commas   <= !idle ? 2'd0 : (commas == 2'd2 ? 2'd2 : commas + 2'd1);
 
       case (mode)
         IDLE: begin
-          source_value <= header_byte(header_hold, '0);
+          source_value <= header_shift[HEADER_BYTES-1];
           idle         <= !start;
           if (start) begin
             header_index <= 5'd1;
@@ -259,13 +266,13 @@ module transmitter
         end
 
         HEADER: begin
-          source_value <= header_next;
+          source_value <= header_shift[HEADER_BYTES-2];
           header_index <= header_index + 5'd1;
           if (first_read_due) begin
             entries_left <= 7'(EVENT_ENTRIES);
             entry_phase  <= '0;
           end
-          if (last_header) begin
+          if (leave_due) begin
             header_index <= '0;
             header_pop   <= 1'b1;
             mode         <= DATA;
@@ -276,7 +283,7 @@ module transmitter
           source_value <= data_next;
           if (byte_index != '0) begin
             byte_index <= byte_index - 3'd1;
-          end else if (entries_left == '0) begin
+          end else if (leave_due) begin
             check_left <= '0;
             mode       <= CHECK;
           end
@@ -285,19 +292,16 @@ module transmitter
         default: begin
           source_value <= check_byte;
           check_left   <= check_left + 2'd1;
-          if (check_left == 2'd3) mode <= IDLE;
+          if (leave_due) mode <= IDLE;
         end
       endcase
 
-      // next entry into the byte register, the first word of a link skipped
+      // next entry into the byte register, corrected, the first word of a link skipped
       if (load) begin
-        current      <= arrived_data;
+        current      <= arrived_data ^ correction;
         byte_index   <= entry_phase == '0 ? 3'd3 : 3'd7;
         entry_phase  <= entry_phase + 2'd1;
         entries_left <= entries_left - 7'd1;
-        flip_valid   <= stage_parity && error_found;
-        flip_byte    <= error_byte;
-        flip_mask    <= error_mask;
       end
     end
 
@@ -314,10 +318,17 @@ module transmitter
         followed <= 1'b0;
       end
       if ((mode == HEADER || header_pop) ? header_more : (mode != IDLE && !header_empty)) followed <= 1'b1;
-      if (mode == HEADER && header_empty) poison <= 1'b1;
+      if (header_lost) poison <= 1'b1;
       if (mode == DATA && core_reset_seen && writing_seen && !followed) poison <= 1'b1;
-      if (load && (stage_uncorrectable || !stage_valid)) poison <= 1'b1;
+      if (load && (entry_uncorrectable || !stage_valid)) poison <= 1'b1;
     end
+  end
+
+  // A reset that empties the queue holds it empty for two cycles or more,
+  // so the loss of the header is seen a cycle late, while the frame still runs.
+  always_ff @(posedge clock_word) begin
+    if (reset_word) header_lost <= 1'b0;
+    else            header_lost <= mode == HEADER && header_empty;
   end
 
   // crc of the byte taken into the source register, in the next cycle
@@ -326,8 +337,8 @@ module transmitter
     else            crc_step <= take;
     crc_shift <= mode == CHECK;
 
-    // feeding the low byte back shifts the register by a byte
-    if (crc_step && !idle) crc <= crc32_byte(crc, crc_shift ? crc[7:0] : source_value);
+    // the check bytes leave from the low byte, so the register only shifts
+    if (crc_step && !idle) crc <= crc_shift ? crc >> 8 : crc32_byte(crc, source_value);
     else if (idle)         crc <= '1;
   end
 
@@ -367,7 +378,7 @@ module transmitter
   logic [4:0] released;
   logic       flush;
   logic [1:0] settle;
-  logic [4:0] return_valid;
+  logic [5:0] return_valid;
 
   always_ff @(posedge clock_word) begin
     read_enable <= 1'b0;
@@ -378,9 +389,9 @@ module transmitter
       released     <= '0;
       flush        <= 1'b0;
     end else begin
-      if ((take && first_read_due) || (load && entries_left > 7'd1)) begin
+      if ((take && first_read_due) || (load && entries_many)) begin
         read_enable <= 1'b1;
-        last_read   <= load && entries_left == 7'd2;
+        last_read   <= load && entries_last;
       end
       if (read_enable) read_address <= read_address + 1'b1;
 
@@ -414,8 +425,8 @@ module transmitter
       return_valid <= '0;
       stage_valid  <= 1'b0;
     end else begin
-      return_valid <= {return_valid[3:0], read_enable};
-      if (return_valid[4]) stage_valid <= 1'b1;
+      return_valid <= {return_valid[4:0], read_enable};
+      if (return_valid[5]) stage_valid <= 1'b1;
       else if (load)       stage_valid <= 1'b0;
     end
   end
@@ -431,16 +442,17 @@ module transmitter
     stage_parity <= ^partial[SLICES*7 +: SLICES];
   end
 
-  // position of a single error, two cycles after the syndrome
+  // position of a single error, then the correction mask, three cycles after the syndrome
   always_ff @(posedge clock_word) begin
     logic [5:0] position;
     {error_found, syndrome_power} <= error_power(stage_syndrome);
+    entry_uncorrectable <= !stage_parity && stage_syndrome != '0;
     position   = 6'(stage_syndrome - 7'(syndrome_power) - 7'd2);
     error_byte <= position[5:3];
     error_mask <= 8'd1 << position[2:0];
+    for (int b = 0; b < 8; b++)
+      correction[8*b +: 8] <= (stage_parity && error_found && error_byte == 3'(b)) ? error_mask : 8'd0;
   end
-
-  assign stage_uncorrectable = stage_valid && !stage_parity && stage_syndrome != '0;
 
   always_ff @(posedge clock_word) begin
     if (reset_word) begin
@@ -448,7 +460,7 @@ module transmitter
       uncorrectable <= 1'b0;
     end else begin
       corrected     <= load && stage_valid && stage_parity;
-      uncorrectable <= load && stage_uncorrectable;
+      uncorrectable <= load && stage_valid && entry_uncorrectable;
     end
   end
 
@@ -467,6 +479,23 @@ module transmitter
     if (!reset_word && load) begin
       buffer_late: assert (stage_valid)
         else $error("transmitter: entry loaded before its read returned");
+    end
+  end
+
+  // decisions registered ahead of their take
+  always_ff @(posedge clock_word) begin
+    if (!reset_word && take) begin
+      armed_ahead: assert (armed == (mode == IDLE && commas == 2'd2))
+        else $error("transmitter: start armed %0d in mode %0d after %0d commas", armed, mode, commas);
+      leave_ahead: assert (leave_due == ((mode == HEADER && header_index == 5'(HEADER_BYTES - 1)) ||
+                                         (mode == DATA && byte_index == '0 && entries_left == '0) ||
+                                         (mode == CHECK && check_left == 2'd3)))
+        else $error("transmitter: leave decision %0d in mode %0d", leave_due, mode);
+      entries_ahead: assert (entries_many == (entries_left > 7'd1) && entries_last == (entries_left == 7'd2))
+        else $error("transmitter: entry count decisions stale at %0d entries left", entries_left);
+    end
+    if (!reset_word && !take) begin
+      armed_at_take: assert (!armed) else $error("transmitter: start armed outside a take");
     end
   end
 `endif
