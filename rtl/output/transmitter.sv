@@ -173,7 +173,7 @@ module transmitter
   logic [4:0]  header_index;
   header_bytes_t header_shift;
   logic [7:0]  data_next, check_byte;
-  logic [63:0] current, correction;
+  logic [63:0] current;
   logic [2:0]  byte_index;
   logic [1:0]  entry_phase;
   logic [6:0]  entries_left;
@@ -298,7 +298,8 @@ module transmitter
 
       // next entry into the byte register, corrected, the first word of a link skipped
       if (load) begin
-        current      <= arrived_data ^ correction;
+        for (int b = 0; b < 8; b++)
+          current[8*b +: 8] <= arrived_data[8*b +: 8] ^ (error_byte == 3'(b) ? error_mask : 8'd0);
         byte_index   <= entry_phase == '0 ? 3'd3 : 3'd7;
         entry_phase  <= entry_phase + 2'd1;
         entries_left <= entries_left - 7'd1;
@@ -378,7 +379,7 @@ module transmitter
   logic [4:0] released;
   logic       flush;
   logic [1:0] settle;
-  logic [5:0] return_valid;
+  logic [4:0] return_valid;
 
   always_ff @(posedge clock_word) begin
     read_enable <= 1'b0;
@@ -425,8 +426,8 @@ module transmitter
       return_valid <= '0;
       stage_valid  <= 1'b0;
     end else begin
-      return_valid <= {return_valid[4:0], read_enable};
-      if (return_valid[5]) stage_valid <= 1'b1;
+      return_valid <= {return_valid[3:0], read_enable};
+      if (return_valid[4]) stage_valid <= 1'b1;
       else if (load)       stage_valid <= 1'b0;
     end
   end
@@ -442,16 +443,14 @@ module transmitter
     stage_parity <= ^partial[SLICES*7 +: SLICES];
   end
 
-  // position of a single error, then the correction mask, three cycles after the syndrome
+  // byte and bit of a single error, two cycles after the syndrome
   always_ff @(posedge clock_word) begin
     logic [5:0] position;
     {error_found, syndrome_power} <= error_power(stage_syndrome);
     entry_uncorrectable <= !stage_parity && stage_syndrome != '0;
     position   = 6'(stage_syndrome - 7'(syndrome_power) - 7'd2);
     error_byte <= position[5:3];
-    error_mask <= 8'd1 << position[2:0];
-    for (int b = 0; b < 8; b++)
-      correction[8*b +: 8] <= (stage_parity && error_found && error_byte == 3'(b)) ? error_mask : 8'd0;
+    error_mask <= (stage_parity && error_found) ? 8'd1 << position[2:0] : 8'd0;
   end
 
   always_ff @(posedge clock_word) begin
