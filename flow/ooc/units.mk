@@ -27,10 +27,13 @@ ooc_source_sequencer   := rtl/link/link_sequencer.sv
 ooc_links_sequencer    := 11
 ooc_clocks_sequencer   := clock=160
 
+# the whole output port with its header queue, and the release run's flip-flop mapping
 ooc_top_transmitter    := transmit_path
-ooc_source_transmitter := rtl/output/transmitter.sv
+ooc_source_transmitter := rtl/output/output_port.sv
 ooc_links_transmitter  := 20
 ooc_clocks_transmitter := clock_core=107 clock_word=160
+ooc_synth_transmitter  := synth_ecp5 -top transmit_path -run :map_ffs; dfflegalize $(subst $$,$$$$,$(SYNTH_FLOPS)); \
+  synth_ecp5 -top transmit_path -run map_ffs:
 
 # nextpnr may miss a unit's aim and still write its report, which ooc_result.py judges.
 # The gearing and delay cells need pins, so they are cut out and their fabric nets become unit ports.
@@ -41,7 +44,7 @@ $(OOC_DIR)/$(1)/unit.json: $(RTL_SOURCES) flow/ooc/transmit_path.sv
 	@test -f $(ooc_source_$(1)) || { echo "error: $(ooc_source_$(1)) does not exist"; exit 1; }
 	mkdir -p $$(@D)
 	yosys -q -l $$(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) flow/ooc/transmit_path.sv --top $(ooc_top_$(1)) -G LINKS=$(ooc_links_$(1)); \
-	  synth_ecp5 -top $(ooc_top_$(1)); select -set cut $(OOC_CUT); expose @cut %ci1; delete @cut; \
+	  $(or $(ooc_synth_$(1)),synth_ecp5 -top $(ooc_top_$(1))); select -set cut $(OOC_CUT); expose @cut %ci1; delete @cut; \
 	  setundef -undriven -expose; opt_clean -purge; tee -o $$(@D)/stat.txt stat; write_json $$@.tmp"
 	mv $$@.tmp $$@
 
