@@ -959,8 +959,11 @@ for every event the buffer can hold. Mask bits at and above ``LINKS`` are
 cleared on entry. The queue (``rtl/output/header_queue.sv``) behaves as
 ``async_fifo``, but its empty and full flags compare the Gray pointers
 directly, because the transmitter acts on empty in the cycle in which it
-falls. The oldest entry is presented without a read and stays in place until
-the last header byte has been taken.
+falls. A registered empty flag would delay every start by a word cycle. The
+read side keeps the pointer that follows a pop in registers, in binary and
+Gray form, so the flag for a second entry (``more``) is a plain comparison.
+The oldest entry is presented without a read and stays in place until the
+last header byte has been taken.
 
 The transmitter sends four bits per word cycle, so two 10-bit symbols fill
 five words. A symbol is taken at the end of word phases 4 and 1, and the
@@ -971,7 +974,14 @@ is selected into a register, and the following take moves it to the source
 register. In the cycle after that it is prepared for 8b/10b, independent of
 the running disparity, and enters the CRC, and at the next take it is
 finished with the running disparity and goes to the gearbox. Commas and the
-start character are selected at the take itself. The code tables are written
+start character are selected at the take itself. Everything in the start
+decision except the queue's empty flag (the take, an idle frame state and two
+commas sent) is registered in the cycle before the take, as are both idle
+symbols for the current running disparity, so the comparison of the Gray
+pointers is the only logic in front of the symbol selection. The other frame
+decisions (the last header byte, the end of the data, the last check byte and
+the entry counts) are also registered between takes, and assertions check
+each of them against its direct form at every take. The code tables are written
 by ``rtl/output/make_line_code.py``, which checks every code group for
 disparity, run length, uniqueness, comma position and a set of published code
 groups before it writes ``line_code_pkg.sv``.
@@ -984,9 +994,11 @@ gearbox. After a reset the transmitter sends commas, with the running
 disparity negative.
 
 An idle transmitter starts an event at the first take after the header queue
-becomes non-empty, and takes the header bytes from a registered copy of the
-queue entry, so the first symbols never wait for the buffer. Entries are read in order, one ahead
-of a 64-bit entry register from which the data bytes are selected. The first
+becomes non-empty. While the frame state is idle, a 20-byte shift register
+copies the queue entry in every cycle, and each header take moves it on by a
+byte, so the first symbols never wait for the buffer. Entries are read in
+order, one ahead of a 64-bit entry register from which the data bytes are
+selected. The first
 entry of an event is read at the take of header byte 12 (the first byte of
 H3) and every later entry when the one before it is loaded into the entry
 register. A read passes through the address register and the output register
@@ -1000,8 +1012,8 @@ link 0 into the memory. Later links are read after further 28-symbol
 intervals (582 ns) and written 4 core cycles (50 ns) apart.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
-error is corrected as its byte is selected, from the byte and bit that the
-syndrome names, and pulses ``corrected`` when the entry is loaded. A double
+error is corrected as the entry is loaded, by the mask of the bit that the
+syndrome names, and pulses ``corrected`` at the load. A double
 error pulses ``uncorrectable``. By then the header and possibly part of the
 data have left, so the event is sent to its end and its CRC is sent inverted
 (the complement of the correct CRC), which makes the processor discard it.
@@ -1089,49 +1101,75 @@ K27.7 at the pad of an idle link (``ODDRX2F`` model of ``tb/models``) is
 measured in every run, and the run fails if it exceeds the 83.2 ns of the
 three transmitter rows of the latency table (1 core + 3 word, 2.5 word and 3
 word). Seeds 1 to 9 of ``make output-unit`` (each with its own core-clock
-phase) gave these figures on the tree that contains this text.
+phase) gave these figures on commit ``3cc989b``, the same extremes as before
+the start decision was armed ahead of the take.
 
 ===========================  ===========  ===========
 Figure                       Minimum      Maximum
 ===========================  ===========  ===========
-measured, 153 events         54.1 ns      78.0 ns
+measured, 180 events         54.1 ns      78.0 ns
 latency table, three rows                 83.2 ns
 ===========================  ===========  ===========
 
 Out of context (``make output-ooc``, nextpnr-ecp5 0.11.1 ``--85k --package
 CABGA554 --speed 7`` with the pad on ball K2, the other ports unplaced and
-the edge clock on fabric routing, targets 107 MHz core and 160 MHz word, on
-the tree that contains this text) one port at 20 links gave the figures
-below. The flip-flops include about 200 of the wrapper
+the edge clock on fabric routing, targets 107 MHz core and 160 MHz word) one
+port at 20 links gave the figures below after routing. The first column is
+commit ``626b7cc``, in which the start decision still combined the queue's
+empty flag with the take and the frame state in the take cycle, and the
+second is commit ``3cc989b``. The flip-flops include about 200 of the wrapper
 ``tb/unit/output/output_port_ooc.sv``. ``TRELLIS_COMB`` is the count of
 logic cells after packing, which includes the cells of the distributed RAM
 and of the carry chains.
 
-=====================  ===========  ===========
-Figure                 Per port     16 ports
-=====================  ===========  ===========
-``LUT4``               592
-``PFUMX``              78
-``CCU2C``              36
-``TRELLIS_DPR16X4``    27
-``TRELLIS_COMB``       874          13,984
-``TRELLIS_FF``         856
-``DP16KD``             4            64
-core clock             197.5 MHz
-word clock             169.9 MHz
-=====================  ===========  ===========
+=====================  ===========  ===========  =================
+Figure                 ``626b7cc``  ``3cc989b``  16 ports, 3cc989b
+=====================  ===========  ===========  =================
+``LUT4``               592          658
+``PFUMX``              78           56
+``L6MUX21``            8            3
+``CCU2C``              36           36
+``TRELLIS_DPR16X4``    27           27
+``TRELLIS_COMB``       874          938          15,008
+``TRELLIS_FF``         856          905
+``DP16KD``             4            4            64
+core clock             210.1 MHz    213.9 MHz
+word clock             181.2 MHz    192.0 MHz
+=====================  ===========  ===========  =================
 
-The word clock needs 120.24 MHz and meets its aim of 160 MHz with a margin of
-6%. Its worst path runs from the count of entries left through the load
-decision to the enables of the check byte counter. The margin depends on
-placement and mapping. The tree before the level ``writing`` was added gave
-555 ``LUT4``, 57 ``PFUMX``, 835 ``TRELLIS_COMB``, 210.3 MHz on the core clock
-and 190.0 MHz on the word clock, with its worst word path through the header
-byte multiplexer. The ``LUT4`` and ``PFUMX`` cells together come to 670 a port
-and 10,720 for 16 ports, 12% above the 9,600 LUTs of the requirements. The
-packed count is higher, mainly because of the 27 ``TRELLIS_DPR16X4`` of the
-header queue (108 logic cells) and the carry chains, so the image estimate
-must carry about 14,000 for the output ports.
+The table of ``626b7cc`` gave 197.5 and 169.9 MHz, the estimates that
+nextpnr prints after placement. The word clock needs 120.24 MHz and now
+meets its aim of 160 MHz with a margin of 20%. Its worst path is the start
+decision itself, from the header queue's synchronized write pointer through
+the Gray comparison and the symbol selection into the first symbol register:
+four LUT levels, 1.31 ns of logic and 3.90 ns of routing. The ``LUT4`` and
+``PFUMX`` cells together come to 714 a port and 11,424 for 16 ports, 19%
+above the 9,600 LUTs of the requirements, and the packed count to about
+15,000. Most of the increase over ``626b7cc`` is the load multiplexer of the
+160-bit header shift register.
+
+The ``transmitter`` unit of ``make ooc`` holds the same port, header queue
+included, without the pad and without a wrapper (``flow/ooc/transmit_path.sv``).
+It is synthesized with the flip-flop mapping of the full-size run, in which a
+sync reset shared by fewer than 32 flip-flops becomes logic, and placed with
+``--placer static``. Seed 1 is the make target, and seeds 2 and 3 ran the same
+nextpnr command with only the seed changed. The ``626b7cc`` columns ran that
+commit's RTL in the same unit.
+
+=====  ===========  ===========  ===========  ===========
+Seed   Word clock,  Word clock,  Core clock,  Core clock,
+       626b7cc      3cc989b      626b7cc      3cc989b
+=====  ===========  ===========  ===========  ===========
+1      180.8 MHz    194.9 MHz    217.7 MHz    203.1 MHz
+2      191.6 MHz    198.8 MHz    210.5 MHz    208.3 MHz
+3      184.4 MHz    200.1 MHz    205.7 MHz    222.8 MHz
+=====  ===========  ===========  ===========  ===========
+
+On ``3cc989b`` the worst word path runs from the frame state into the
+registered exit decision on seeds 1 and 3 (five logic cells, 5.13 and 5.00 ns) and
+from the syndrome into the error mask on seed 2. The full-size place and
+route, in which the start decision missed the word clock with seven levels of
+logic, has not been repeated on this RTL.
 
 Latency
 -------
@@ -1159,16 +1197,18 @@ Each pipeline register added on this path costs 8.3 ns (word) or 12.5 ns
 (core) and is entered here. The builder's side reduction added no cycle,
 because the head is now compared as it leaves the FIFO and the builder's
 descriptor register was removed. The builder row keeps three core cycles and
-the total keeps 46 ns of margin.
+the total keeps 46 ns of margin. The transmitter's start decision is armed in
+the cycle before each take, so it adds no register after the header queue and
+its rows are unchanged.
 
 The table holds for an event whose crossing completes alone. When several
 crossings complete together, as after a link stall, each waits four core
 cycles for every event issued before it. The top-level testbench measures the
 latency at the pins for every event whose processor link was idle. In its
-eight CI scenarios (``make sim-top`` on commit ``4d89424`` with the builder
-split by side) the maximum was 270.4 ns, in the backlog scenario, and 239.1 to
-246.1 ns in the other seven, against the 299.4 ns budget. The same run with
-the builder of ``4d89424`` gave the same figure in every scenario.
+nine short scenarios (``make sim-top-short`` on commit ``3cc989b``) the
+maximum was 287.1 ns, in the backlog scenario, and 235.2 to 246.0 ns in the
+other eight, against the 299.4 ns budget. Commit ``626b7cc``, before the start
+decision was armed ahead of the take, gave the same figure in every scenario.
 
 Derived sizes
 -------------
