@@ -189,7 +189,7 @@ module transmitter
   // check stage
   logic        stage_valid, stage_parity;
   logic [6:0]  stage_syndrome;
-  logic        entry_uncorrectable;
+  logic        stage_uncorrectable;
   logic        error_found;
   logic [2:0]  syndrome_power;
   logic [2:0]  error_byte;
@@ -321,7 +321,7 @@ module transmitter
       if ((mode == HEADER || header_pop) ? header_more : (mode != IDLE && !header_empty)) followed <= 1'b1;
       if (header_lost) poison <= 1'b1;
       if (mode == DATA && core_reset_seen && writing_seen && !followed) poison <= 1'b1;
-      if (load && (entry_uncorrectable || !stage_valid)) poison <= 1'b1;
+      if (load && (stage_uncorrectable || !stage_valid)) poison <= 1'b1;
     end
   end
 
@@ -447,7 +447,7 @@ module transmitter
   always_ff @(posedge clock_word) begin
     logic [5:0] position;
     {error_found, syndrome_power} <= error_power(stage_syndrome);
-    entry_uncorrectable <= !stage_parity && stage_syndrome != '0;
+    stage_uncorrectable <= stage_valid && !stage_parity && stage_syndrome != '0;
     position   = 6'(stage_syndrome - 7'(syndrome_power) - 7'd2);
     error_byte <= position[5:3];
     error_mask <= (stage_parity && error_found) ? 8'd1 << position[2:0] : 8'd0;
@@ -459,7 +459,7 @@ module transmitter
       uncorrectable <= 1'b0;
     end else begin
       corrected     <= load && stage_valid && stage_parity;
-      uncorrectable <= load && stage_valid && entry_uncorrectable;
+      uncorrectable <= load && stage_uncorrectable;
     end
   end
 
