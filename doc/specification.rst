@@ -1101,7 +1101,7 @@ K27.7 at the pad of an idle link (``ODDRX2F`` model of ``tb/models``) is
 measured in every run, and the run fails if it exceeds the 83.2 ns of the
 three transmitter rows of the latency table (1 core + 3 word, 2.5 word and 3
 word). Seeds 1 to 9 of ``make output-unit`` (each with its own core-clock
-phase) gave these figures on commit ``3cc989b``, the same extremes as before
+phase) gave these figures on commit ``6ab2bf0``, the same extremes as before
 the start decision was armed ahead of the take.
 
 ===========================  ===========  ===========
@@ -1117,36 +1117,38 @@ the edge clock on fabric routing, targets 107 MHz core and 160 MHz word) one
 port at 20 links gave the figures below after routing. The first column is
 commit ``626b7cc``, in which the start decision still combined the queue's
 empty flag with the take and the frame state in the take cycle, and the
-second is commit ``3cc989b``. The flip-flops include about 200 of the wrapper
+second is commit ``6ab2bf0``. The flip-flops include about 200 of the wrapper
 ``tb/unit/output/output_port_ooc.sv``. ``TRELLIS_COMB`` is the count of
 logic cells after packing, which includes the cells of the distributed RAM
 and of the carry chains.
 
 =====================  ===========  ===========  =================
-Figure                 ``626b7cc``  ``3cc989b``  16 ports, 3cc989b
+Figure                 ``626b7cc``  ``6ab2bf0``  16 ports, 6ab2bf0
 =====================  ===========  ===========  =================
-``LUT4``               592          658
-``PFUMX``              78           56
-``L6MUX21``            8            3
+``LUT4``               592          645
+``PFUMX``              78           54
+``L6MUX21``            8            0
 ``CCU2C``              36           36
 ``TRELLIS_DPR16X4``    27           27
-``TRELLIS_COMB``       874          938          15,008
+``TRELLIS_COMB``       874          925          14,800
 ``TRELLIS_FF``         856          905
 ``DP16KD``             4            4            64
-core clock             210.1 MHz    213.9 MHz
-word clock             181.2 MHz    192.0 MHz
+core clock             210.1 MHz    204.4 MHz
+word clock             181.2 MHz    170.5 MHz
 =====================  ===========  ===========  =================
 
 The table of ``626b7cc`` gave 197.5 and 169.9 MHz, the estimates that
-nextpnr prints after placement. The word clock needs 120.24 MHz and now
-meets its aim of 160 MHz with a margin of 20%. Its worst path is the start
-decision itself, from the header queue's synchronized write pointer through
-the Gray comparison and the symbol selection into the first symbol register:
-four LUT levels, 1.31 ns of logic and 3.90 ns of routing. The ``LUT4`` and
-``PFUMX`` cells together come to 714 a port and 11,424 for 16 ports, 19%
-above the 9,600 LUTs of the requirements, and the packed count to about
-15,000. Most of the increase over ``626b7cc`` is the load multiplexer of the
-160-bit header shift register.
+nextpnr prints after placement. The word clock needs 120.24 MHz and meets
+its aim of 160 MHz with a margin of 6.6%. Its worst path runs from the frame
+state through the end of a flush into the read address, four LUT levels with
+1.29 ns of logic and 4.57 ns of routing. Commit ``3cc989b``, whose logic
+differs only in the register of the uncorrectable flag, gave 192.0 MHz with
+the start decision as the worst path (four LUT levels, 1.31 ns of logic and
+3.90 ns of routing), so placement alone moves this figure by about 12%. The
+``LUT4`` and ``PFUMX`` cells together come to 699 a port and 11,184 for 16
+ports, 17% above the 9,600 LUTs of the requirements, and the packed count to
+about 14,800. Most of the increase over ``626b7cc`` is the load multiplexer
+of the 160-bit header shift register.
 
 The ``transmitter`` unit of ``make ooc`` holds the same port, header queue
 included, without the pad and without a wrapper (``flow/ooc/transmit_path.sv``).
@@ -1158,18 +1160,20 @@ commit's RTL in the same unit.
 
 =====  ===========  ===========  ===========  ===========
 Seed   Word clock,  Word clock,  Core clock,  Core clock,
-       626b7cc      3cc989b      626b7cc      3cc989b
+       626b7cc      6ab2bf0      626b7cc      6ab2bf0
 =====  ===========  ===========  ===========  ===========
-1      180.8 MHz    194.9 MHz    217.7 MHz    203.1 MHz
-2      191.6 MHz    198.8 MHz    210.5 MHz    208.3 MHz
-3      184.4 MHz    200.1 MHz    205.7 MHz    222.8 MHz
+1      180.8 MHz    197.0 MHz    217.7 MHz    209.4 MHz
+2      191.6 MHz    198.5 MHz    210.5 MHz    193.2 MHz
+3      184.4 MHz    194.4 MHz    205.7 MHz    207.5 MHz
 =====  ===========  ===========  ===========  ===========
 
-On ``3cc989b`` the worst word path runs from the frame state into the
-registered exit decision on seeds 1 and 3 (five logic cells, 5.13 and 5.00 ns) and
-from the syndrome into the error mask on seed 2. The full-size place and
-route, in which the start decision missed the word clock with seven levels of
-logic, has not been repeated on this RTL.
+On ``6ab2bf0`` the worst word path on seeds 1 and 3 is the start decision,
+from the queue's synchronized write pointer into a symbol register or the
+header index enable (four logic cells, 5.08 and 5.14 ns). On seed 2 it runs
+from the frame state into the flag of a header queued behind the event (five
+logic cells, 5.04 ns). The full-size place and route, in which the start
+decision missed the word clock with seven levels of logic, has not been
+repeated on this RTL.
 
 Latency
 -------
@@ -1205,7 +1209,7 @@ The table holds for an event whose crossing completes alone. When several
 crossings complete together, as after a link stall, each waits four core
 cycles for every event issued before it. The top-level testbench measures the
 latency at the pins for every event whose processor link was idle. In its
-nine short scenarios (``make sim-top-short`` on commit ``3cc989b``) the
+nine short scenarios (``make sim-top-short`` on commit ``6ab2bf0``) the
 maximum was 287.1 ns, in the backlog scenario, and 235.2 to 246.0 ns in the
 other eight, against the 299.4 ns budget. Commit ``626b7cc``, before the start
 decision was armed ahead of the take, gave the same figure in every scenario.
