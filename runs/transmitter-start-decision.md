@@ -73,6 +73,7 @@ The port of `make output-ooc` on 6ab2bf0 has its worst word path from the frame 
 On 3cc989b, whose logic differs only in the register of the uncorrectable flag, the same run gave 192.0 MHz with the start decision as its worst path (1.31 ns logic, 3.90 ns routing), so placement alone moves this figure by about 12%.
 
 `make output-unit` (seeds 1 to 9), `make lint` (no new warning) and `make sim-top-short` (9 of 9 scenarios) pass on 6ab2bf0.
+At 22 links (`make sim-top-short LINKS=22`) the nine scenarios also pass on 6ab2bf0, with the backlog scenario's worst pin latency at 290.8 ns, the figure recorded for 73a765f, and 233.3 to 246.0 ns in the others.
 
 The port takes 51 more packed logic cells than before, 816 for the 16 ports, mostly in the load multiplexer of the header shift register.
 The specification's port table on 626b7cc had recorded 197.5 and 169.9 MHz, which are nextpnr's estimates after placement, not the routed figures.
