@@ -55,9 +55,22 @@ package bench_pkg;
     bit    flash_checks;
     bit    phy_checks;
     bit    phy_pin_checks;
+    int    lost_runs;
+    int    lost_in_a_row;
+    real   late_ns;
+    bit    skew_pair;
+    int    start_run_link;
+    int    start_run_symbols;
+    int    burst_accepts;
+    real   burst_us;
+    bit    window_stress;
+    int    window_limit;
   } scenario_t;
 
   scenario_t scenario;
+
+  // links of the design, for the scenario lines that pick a link by the count
+  int link_count = 20;
 
   // links whose senders drive a constant low, and links the host has disabled in LINK_ENABLE
   logic [MAX_LINKS-1:0] silenced_links = '0;
@@ -71,6 +84,12 @@ package bench_pkg;
   logic [MAX_LINKS-1:0] slip_requests = '0;
   logic [MAX_LINKS-1:0] burst_requests = '0;
   int                   burst_symbols = 40;
+
+  // step added to a link's phase by a scenario, in ps
+  real phase_steps [MAX_LINKS] = '{default: 0.0};
+
+  // K27.7 symbols still to send in a row, with no comma between them
+  int start_runs [MAX_LINKS] = '{default: 0};
 
   // configuration clock pin of the design, copied by a probe in USRMCLK
   logic flash_clock = 1'b0;
@@ -91,7 +110,8 @@ package bench_pkg;
   sent_fragment_t sent [$];
 
   // faults waiting to be picked up by a link: kind, link
-  typedef enum {FAULT_CRC, FAULT_START, FAULT_SKIP, FAULT_EXTRA, FAULT_FLIP, FAULT_STALL} fault_e;
+  typedef enum {FAULT_CRC, FAULT_START, FAULT_SKIP, FAULT_EXTRA, FAULT_FLIP, FAULT_STALL, FAULT_LOSE,
+                FAULT_LATE} fault_e;
 
   typedef struct {
     fault_e kind;
@@ -159,6 +179,26 @@ package bench_pkg;
     scenario.flash_checks = 1'b0;
     scenario.phy_checks = 1'b0;
     scenario.phy_pin_checks = 1'b0;
+    scenario.lost_runs = 0;
+    scenario.lost_in_a_row = 1;
+    scenario.late_ns = 1000.0;
+    scenario.skew_pair = 1'b0;
+    scenario.start_run_link = 0;
+    scenario.start_run_symbols = 0;
+    scenario.burst_accepts = 0;
+    scenario.burst_us = 2.0;
+    scenario.window_stress = 1'b0;
+    scenario.window_limit = 0;
+  endfunction
+
+  // highest-numbered link of one side of the die
+  function automatic int last_link(bit right);
+    for (int k = link_count - 1; k >= 0; k--) begin
+      bit side;
+      side = link_side(k);
+      if (side == right) return k;
+    end
+    return 0;
   endfunction
 
   function automatic bit known_domain(string domain);
@@ -193,6 +233,12 @@ package bench_pkg;
       if (line.substr(0, 10) == "link_fault ") begin
         void'($sscanf(line, "link_fault %s", text));
         if (text inside {"hold", "slip", "burst"}) scenario.link_fault = text;
+        else bad++;
+        continue;
+      end
+      if (line.substr(0, 15) == "last_fault_link ") begin
+        void'($sscanf(line, "last_fault_link %s", text));
+        if (text inside {"left", "right"}) scenario.fault_links[last_link(text == "right")] = 1'b1;
         else bad++;
         continue;
       end
@@ -259,6 +305,20 @@ package bench_pkg;
         "flash_checks":      scenario.flash_checks = value != 0.0;
         "phy_checks":        scenario.phy_checks = value != 0.0;
         "phy_pin_checks":    scenario.phy_pin_checks = value != 0.0;
+        "lost_runs":         scenario.lost_runs = int'(value);
+        "lost_in_a_row":
+          if (value >= 1.0 && value <= 4.0 && value == $floor(value)) scenario.lost_in_a_row = int'(value);
+          else bad++;
+        "late_ns":           scenario.late_ns = value;
+        "skew_pair":         scenario.skew_pair = value != 0.0;
+        "start_run_link":
+          if (value >= 0.0 && value < MAX_LINKS && value == $floor(value)) scenario.start_run_link = int'(value);
+          else bad++;
+        "start_run_symbols": scenario.start_run_symbols = int'(value);
+        "burst_accepts":     scenario.burst_accepts = int'(value);
+        "burst_us":          scenario.burst_us = value;
+        "window_stress":     scenario.window_stress = value != 0.0;
+        "window_limit":      scenario.window_limit = int'(value);
         default: bad++;
       endcase
     end

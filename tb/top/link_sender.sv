@@ -34,8 +34,11 @@ module link_sender
     real delay;
     // a silent module still counts its accepts, so it is in step when it returns
     if (silenced_links[LINK] || muted_links[LINK]) return;
+    // a lost fragment is counted upstream but never sent
+    if (take_fault(FAULT_LOSE, LINK)) return;
     // a fragment never starts within 1 us of its accept
     delay = 1.0e6 + $urandom_range(1000) / 1000.0 * scenario.queue_delay_ns * 1000.0;
+    if (take_fault(FAULT_LATE, LINK)) delay += scenario.late_ns * 1000.0;
     item.ready_ps = $realtime + delay;
     if (queue.size() > 0 && queue[$].ready_ps > item.ready_ps) item.ready_ps = queue[$].ready_ps;
     item.crossing = crossing;
@@ -89,7 +92,8 @@ module link_sender
       if (wander_ps > scenario.wander_ps || wander_ps < -scenario.wander_ps) wander_step = -wander_step;
       jitter = (($urandom_range(2000) / 1000.0) - 1.0) * scenario.jitter_ps;
       next_bit += ui;
-      if (next_bit + phase_ps + wander_ps + jitter > $realtime) #(next_bit + phase_ps + wander_ps + jitter - $realtime);
+      if (next_bit + phase_ps + phase_steps[LINK] + wander_ps + jitter > $realtime)
+        #(next_bit + phase_ps + phase_steps[LINK] + wander_ps + jitter - $realtime);
       line = (silenced_links[LINK] || holding) ? 1'b0 : coded[b];
     end
   endtask
@@ -127,7 +131,7 @@ module link_sender
         foreach (bytes[i]) send_symbol(bytes[i], 1'b0);
         if (!item.drop_start) begin
           record.link = LINK;
-          record.completed_ps = next_bit + phase_ps + wander_ps + crossing_period_ps / 12.0;
+          record.completed_ps = next_bit + phase_ps + phase_steps[LINK] + wander_ps + crossing_period_ps / 12.0;
           record.crossing = item.crossing;
           record.event_number = item.event_number;
           record.data = item.data;
@@ -140,6 +144,11 @@ module link_sender
       end else if (slip_requests[LINK]) begin
         slip_requests[LINK] = 1'b0;
         send_symbol(K28_5, 1'b1, 1'b1);
+      end else if (start_runs[LINK] > 0) begin
+        while (start_runs[LINK] > 0) begin
+          send_symbol(K27_7, 1'b1);
+          start_runs[LINK]--;
+        end
       end else if (burst_requests[LINK]) begin
         // alternate all-ones and all-zeros groups, neither of which is a code group
         burst_requests[LINK] = 1'b0;

@@ -421,6 +421,7 @@ module top_tb;
   real threshold;
   bit  orbit_aligned = 1'b0;
   bit  single_accept = 1'b0;
+  real burst_times [$];
   real last_fragment_ps [int];
 
   // The board loses every accept from a core reset until busy falls again, and
@@ -493,6 +494,14 @@ module top_tb;
 
     this_accept = accepts_on && (busy_since < 0.0 || now - busy_since < scenario.busy_reaction_ns * 1000.0) &&
                   ($urandom_range(999_999) < threshold);
+
+    // densest pattern: accept whenever the last burst_us holds fewer than burst_accepts
+    if (scenario.burst_accepts > 0) begin
+      while (burst_times.size() > 0 && now - burst_times[0] >= scenario.burst_us * 1.0e6) void'(burst_times.pop_front());
+      this_accept = accepts_on && (busy_since < 0.0 || now - busy_since < scenario.busy_reaction_ns * 1000.0) &&
+                    burst_times.size() < scenario.burst_accepts;
+      if (this_accept) burst_times.push_back(now);
+    end
     this_accept |= single_accept;
     single_accept = 1'b0;
     if (this_accept) begin
@@ -2775,14 +2784,29 @@ module top_tb;
   bit  phase_seen [3][8];
 
   // arrival phase of the last fragment against the core, word and output symbol periods
-  function automatic void note_phase(real arrival_ps);
+  function automatic int phase_eighth(real arrival_ps, int i);
     real periods [3];
+    real phase;
     periods = '{CROSSING_PS / 2.0, CROSSING_PS / 3.0, CROSSING_PS * 10.0 / 12.0};
-    for (int i = 0; i < 3; i++) begin
-      real phase;
-      phase = arrival_ps - periods[i] * $floor(arrival_ps / periods[i]);
-      phase_seen[i][int'($floor(phase / periods[i] * 8.0)) % 8] = 1'b1;
-    end
+    phase = arrival_ps - periods[i] * $floor(arrival_ps / periods[i]);
+    return int'($floor(phase / periods[i] * 8.0)) % 8;
+  endfunction
+
+  function automatic void note_phase(real arrival_ps);
+    for (int i = 0; i < 3; i++) phase_seen[i][phase_eighth(arrival_ps, i)] = 1'b1;
+  endfunction
+
+  // events right behind lost fragments, by event number, with the link that lost them
+  int  watched [int];
+  int  watched_measured = 0;
+  real watched_max_ns = 0.0;
+  bit  watched_phase [3][8];
+
+  function automatic int watched_phases(int i);
+    int count;
+    count = 0;
+    for (int b = 0; b < 8; b++) count += watched_phase[i][b];
+    return count;
   endfunction
 
   function automatic int phases_covered(int i);
@@ -2876,6 +2900,17 @@ module top_tb;
             if (latency > latency_max_ns) latency_max_ns = latency;
             if (latency > BUDGET_NS)
               fail($sformatf("processor %0d %s: latency %.1f ns over %.1f", p, e.describe(), latency, BUDGET_NS));
+            if (watched.exists(e.event_number)) begin
+              int eighth [3];
+              for (int h = 0; h < 3; h++) begin
+                eighth[h] = phase_eighth(e.last_arrival * CROSSING_PS, h);
+                watched_phase[h][eighth[h]] = 1'b1;
+              end
+              watched_measured++;
+              if (latency > watched_max_ns) watched_max_ns = latency;
+              $display("behind lost fragments of link %0d: %s, latency %.1f ns, arrival in eighth %0d of the core, %0d of the word and %0d of the output symbol period",
+                       watched[e.event_number], e.describe(), latency, eighth[0], eighth[1], eighth[2]);
+            end
           end
         end
         previous_end[p] = end_ps_event;
@@ -4217,11 +4252,275 @@ module top_tb;
     wait (!port_checks_pending);
   endtask
 
+  // one accept sent by the scenario itself, and the event number it takes
+  task automatic fire_accept(output int number);
+    @(negedge crossing_clock);
+    number = event_number;
+    single_accept = 1'b1;
+    @(posedge crossing_clock);
+    #1;
+  endtask
+
+  // Each run loses lost_in_a_row fragments on one link and sends that link's
+  // fragment of the next crossing late_ns late, so that it arrives last and
+  // decides the lost crossings as it comes in. The link moves on by seven a
+  // run, and with it the arrival phase, because every sender has its own.
+  task automatic lost_fragment_runs();
+    for (int i = 0; i < scenario.lost_runs; i++) begin
+      int link;
+      int number;
+      link = (7 * i) % LINKS;
+      for (int j = 0; j < scenario.lost_in_a_row; j++) faults.push_back('{FAULT_LOSE, link});
+      faults.push_back('{FAULT_LATE, link});
+      for (int j = 0; j <= scenario.lost_in_a_row + 2; j++) begin
+        fire_accept(number);
+        if (j == scenario.lost_in_a_row) watched[number] = link;
+        repeat (31 + i % 4) @(posedge crossing_clock);
+      end
+      #5_000_000;
+    end
+  endtask
+
+  // SKEW_TIMEOUTS counts links, so one skew timeout that flags two links adds two
+  task automatic skew_pair_check();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          status;
+    int          number;
+    int          pair [2];
+
+    pair[0] = last_link(1'b0);
+    pair[1] = last_link(1'b1);
+    count_before = '0;
+    register_access(READ, 16'h0022, count_before, status);
+    if (status != 0) fail($sformatf("SKEW_TIMEOUTS before the timeout: reply status %0d", status));
+    fire_accept(number);
+    #2_000_000;
+
+    foreach (pair[i]) faults.push_back('{FAULT_LATE, pair[i]});
+    fire_accept(number);
+    $display("event %0d: fragments of links %0d and %0d sent %.0f ns late", number, pair[0], pair[1], scenario.late_ns);
+    #(scenario.late_ns * 1000.0 + 4_000_000);
+
+    fire_accept(number);
+    #2_000_000;
+    fire_accept(number);
+    #10_000_000;
+    count_after = '0;
+    register_access(READ, 16'h0022, count_after, status);
+    $display("SKEW_TIMEOUTS %0d before and %0d after one timeout of two links", count_before, count_after);
+    if (status != 0) fail($sformatf("SKEW_TIMEOUTS after the timeout: reply status %0d", status));
+    else if (count_after - count_before != 2)
+      fail($sformatf("SKEW_TIMEOUTS rose by %0d for two links flagged empty by one skew timeout, expected 2",
+                     count_after - count_before));
+  endtask
+
+  // A run of K27.7 with no comma. Each K27.7 cuts the fragment that the one
+  // before it started, so the run drops one fragment less than its length. The
+  // last one starts a fragment that takes 36 commas as its symbols and is
+  // written with its error flag, and is then discarded as a stale head.
+  task automatic start_run_check();
+    int          link;
+    int          number;
+    int          status;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    link = scenario.start_run_link;
+    if (link >= LINKS) begin
+      fail($sformatf("start_run_link %0d, but the design has %0d links", link, LINKS));
+      return;
+    end
+    count_before = '0;
+    register_access(READ, link_address(link, 7), count_before, status);
+    if (status != 0) fail($sformatf("LINK_DROPPED[%0d] before the run: reply status %0d", link, status));
+    fire_accept(number);
+    #3_000_000;
+
+    start_runs[link] = scenario.start_run_symbols;
+    $display("%0d K27.7 in a row on link %0d from %.3f us", scenario.start_run_symbols, link, $realtime / 1.0e6);
+    while (start_runs[link] > 0) #100_000;
+    #2_000_000;
+
+    fire_accept(number);
+    #3_000_000;
+    fire_accept(number);
+    #10_000_000;
+    count_after = '0;
+    register_access(READ, link_address(link, 7), count_after, status);
+    $display("LINK_DROPPED[%0d] %0d before and %0d after the run", link, count_before, count_after);
+    if (status != 0) fail($sformatf("LINK_DROPPED[%0d] after the run: reply status %0d", link, status));
+    else if (count_after - count_before != scenario.start_run_symbols - 1)
+      fail($sformatf("LINK_DROPPED[%0d] rose by %0d for a run of %0d K27.7, expected %0d", link, count_after - count_before,
+                     scenario.start_run_symbols, scenario.start_run_symbols - 1));
+  endtask
+
+  // Fill maxima restart before the densest pattern, so that the peak below is its own
+  task automatic clear_processor_fill();
+    batch.delete();
+    for (int p = 0; p < PROCESSORS; p++) expect_write($sformatf("PROCESSOR_FILL[%0d]", p), processor_address(p, 1), 32'd0);
+    check_requests("processor fill maxima restarted");
+  endtask
+
+  // Every event must be whole, and busy must have risen and fallen. With the
+  // links saturated a port gains events only when an event takes longer on its
+  // processor link than sixteen fragments on a link. Where that gain brings a
+  // buffer to its watermark within the run, the run must show it, or the case
+  // was not reached.
+  task automatic densest_check(int rises);
+    int  peak;
+    int  watermark;
+    real symbol_us;
+    real arrival_us;
+    real drain_us;
+    real reach_us;
+
+    batch.delete();
+    expect_read("BUFFER_WATERMARK", 16'h000F, 32'd0, 32'd0);
+    for (int p = 0; p < PROCESSORS; p++)
+      expect_read($sformatf("PROCESSOR_FILL[%0d]", p), processor_address(p, 1), 32'd0, 32'd0);
+    check_requests("buffer fill after the densest pattern");
+    watermark = int'(batch[0].value);
+    peak = 0;
+    for (int p = 0; p < PROCESSORS; p++)
+      if (int'(batch[1 + p].value[23:16]) > peak) peak = int'(batch[1 + p].value[23:16]);
+    $display("scenario %s: buffer fill peaked at %0d events, watermark %0d, capacity %0d; busy rose %0d times",
+             scenario.name, peak, watermark, buffer_capacity(LINKS), busy_rises - rises);
+    symbol_us = CROSSING_PS * 10.0 / 12.0 / 1.0e6;
+    arrival_us = PROCESSORS * FRAGMENT_SYMBOLS * symbol_us;
+    drain_us = (event_symbols(LINKS) + MIN_IDLE_SYMBOLS) * symbol_us;
+    reach_us = drain_us > arrival_us ? watermark / (1.0 / arrival_us - 1.0 / drain_us) : 1.0e9;
+    $display("scenario %s: an event every %.2f us a port against %.2f us on its link, watermark reached after %.0f us",
+             scenario.name, arrival_us, drain_us, reach_us);
+    if (reach_us < scenario.duration_us && peak < watermark)
+      fail($sformatf("no buffer reached BUFFER_WATERMARK %0d (peak %0d)", watermark, peak));
+    if (flagged[0] != 0) fail($sformatf("%0d links flagged empty in matched events, expected every event whole", flagged[0]));
+    if (busy_rises == rises) fail("busy never rose under the densest pattern");
+    wait_for_busy_low(100.0, "the densest pattern");
+  endtask
+
+  // Calibration window with a jump, a neighbour acquiring and every edge of
+  // the side four taps from its first probe. The jumping receiver is walked
+  // to within 8 taps of a guard in 4-tap steps, one window each, and then
+  // moved 8 taps, which is 4 more than its last window allows for. Every other
+  // receiver of the side moves 4 taps at once.
+  localparam real TAP_PS = 25.0;
+
+  task automatic window_stress_check();
+    int          taps [LINKS];
+    int          taps_after [LINKS];
+    int          jumper;
+    int          neighbour;
+    int          direction;
+    int          sign;
+    int          best;
+    int          moved;
+    int          steps;
+    bit          right;
+    bit          seen;
+    logic [31:0] value;
+    int          limit;
+    int          quiet;
+    int          window_last;
+    int          window_longest;
+
+    // jumping receiver: nearest a guard but at least 12 taps inside
+    right = 1'b1;
+    read_taps("window stress: links before it", taps);
+    jumper = -1;
+    best = 1000;
+    for (int k = 0; k < LINKS; k++) begin
+      int distance;
+      if (link_side(k) != right) continue;
+      distance = taps[k] - 16 < 111 - taps[k] ? taps[k] - 16 : 111 - taps[k];
+      if (distance >= 12 && distance < best) begin
+        best = distance;
+        jumper = k;
+      end
+    end
+    if (jumper < 0) begin
+      fail("window stress: no receiver of the right side sits 12 taps or more inside a guard");
+      return;
+    end
+    neighbour = jumper == last_link(right) ? first_link(side_links(right)) : last_link(right);
+    direction = taps[jumper] - 16 < 111 - taps[jumper] ? -1 : 1;
+    $display("window stress: link %0d at tap %0d jumps, link %0d acquires", jumper, taps[jumper], neighbour);
+
+    // Later data lowers the centre tap. The first step shows the sign.
+    sign = 1;
+    steps = 0;
+    while ((direction < 0 ? taps[jumper] > 23 : taps[jumper] < 104) && steps < 16) begin
+      phase_steps[jumper] -= direction * sign * 4 * TAP_PS;
+      calibrations_expected++;
+      check_window($sformatf("window stress step %0d", steps + 1), WINDOW_LIMIT, calibrations_expected,
+                   aborted_expected, 1'b0);
+      read_taps($sformatf("window stress step %0d: links after it", steps + 1), taps_after);
+      moved = taps_after[jumper] - taps[jumper];
+      $display("window stress step %0d: link %0d from tap %0d to %0d", steps + 1, jumper, taps[jumper], taps_after[jumper]);
+      if (steps == 0 && moved * direction < 0) sign = -sign;
+      taps = taps_after;
+      steps++;
+    end
+
+    // neighbour lost, so that it acquires through the window
+    held_links[neighbour] = 1'b1;
+    poll_status(link_address(neighbour, 0), 1, 1'b1, 200.0, seen, value);
+    if (!seen) fail($sformatf("window stress: LINK_STATUS[%0d] %08h, not lost 200 us after it was held low", neighbour,
+                              value));
+
+    batch.delete();
+    expect_read("WINDOW_LIMIT", 16'h000C, 32'd0, 32'd0);
+    expect_read("QUIET_TIME", 16'h000A, 32'd0, 32'd0);
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    check_requests("window stress: settings");
+    limit = int'(batch[0].value);
+    quiet = int'(batch[1].value);
+    if (scenario.window_limit > 0) begin
+      batch.delete();
+      expect_write("WINDOW_LIMIT", 16'h000C, 32'(scenario.window_limit));
+      check_requests("window stress: limit written");
+    end
+
+    for (int k = 0; k < LINKS; k++)
+      if (link_side(k) == right && k != neighbour)
+        phase_steps[k] -= direction * sign * (k == jumper ? 8 : 4) * TAP_PS;
+    batch.delete();
+    expect_write("CONTROL", 16'h0003, 32'h0000_0004);
+    check_requests("window stress: request");
+    wait_for_status(5, 1'b0, crossings_us(quiet + limit) + 10.0, seen);
+    if (!seen) fail("window stress: STATUS bit 5 still set after the quiet time and WINDOW_LIMIT");
+    calibrations_expected++;
+    batch.delete();
+    expect_read("WINDOW_LAST", 16'h002A, 32'd0, 32'd0);
+    expect_read("WINDOW_LONGEST", 16'h002B, 32'd0, 32'd0);
+    expect_read("CALIBRATIONS", 16'h0025, 32'(calibrations_expected));
+    expect_read("ABORTED_WINDOWS", 16'h0026, 32'(aborted_expected));
+    if (scenario.window_limit > 0) expect_write("WINDOW_LIMIT", 16'h000C, 32'(limit));
+    check_requests("window stress: lengths");
+    window_last = int'(batch[0].value);
+    window_longest = int'(batch[1].value);
+    $display("window stress: WINDOW_LAST %0d, WINDOW_LONGEST %0d crossings, against QUIET_TIME %0d and WINDOW_LIMIT %0d",
+             window_last, window_longest, quiet, scenario.window_limit > 0 ? scenario.window_limit : limit);
+    if (window_last >= quiet + (scenario.window_limit > 0 ? scenario.window_limit : limit))
+      fail($sformatf("window stress: WINDOW_LAST %0d, so the window ran into its limit", window_last));
+    if (window_longest < window_last)
+      fail($sformatf("window stress: WINDOW_LONGEST %0d below WINDOW_LAST %0d", window_longest, window_last));
+
+    // the neighbour acquires, then the jump must show in the tap
+    held_links[neighbour] = 1'b0;
+    wait_for_busy_low(1000.0, "the neighbour acquired");
+    read_taps("window stress: links after the window", taps_after);
+    $display("window stress: link %0d from tap %0d to %0d", jumper, taps[jumper], taps_after[jumper]);
+    if (taps_after[jumper] - taps[jumper] <= 60 && taps[jumper] - taps_after[jumper] <= 60)
+      fail($sformatf("window stress: link %0d moved from tap %0d to %0d, no jump", jumper, taps[jumper], taps_after[jumper]));
+  endtask
+
   // one scenario after the board is up
   task automatic run_scenario(string path, output bit passed);
     int    assertions_before;
     int    bad;
     int    failures_before;
+    int    rises_at_start;
     real   run_end;
     real   drain_ps;
     string verdict;
@@ -4281,6 +4580,11 @@ module top_tb;
     latency_events = 0;
     latency_max_ns = 0.0;
     foreach (phase_seen[i, b]) phase_seen[i][b] = 1'b0;
+    foreach (watched_phase[i, b]) watched_phase[i][b] = 1'b0;
+    watched.delete();
+    watched_measured = 0;
+    watched_max_ns = 0.0;
+    burst_times.delete();
     wait_for_busy_low(100.0, "the previous scenario");
     if (scenario.silent_links != '0) quieten_links();
 
@@ -4292,6 +4596,9 @@ module top_tb;
     if (scenario.refused_reads && register_port) check_refused_reads(1'b1);
     if (scenario.spy_checks && register_port) check_spy_registers();
     if (scenario.calibration_windows > 0 && register_port) check_calibration(scenario.calibration_windows);
+    if (scenario.window_stress && register_port) window_stress_check();
+    if (scenario.burst_accepts > 0 && register_port) clear_processor_fill();
+    rises_at_start = busy_rises;
     if (scenario.counter_checks && register_port) check_monitoring_counters();
     if (scenario.spy_capture && register_port) check_spy_map();
     accepts_on = 1'b1;
@@ -4353,6 +4660,9 @@ module top_tb;
         counter_snapshot_in_traffic();
       end
       if (scenario.spy_capture && register_port) check_spy_capture();
+      if (scenario.lost_runs > 0) lost_fragment_runs();
+      if (scenario.skew_pair && register_port) skew_pair_check();
+      if (scenario.start_run_symbols > 0 && register_port) start_run_check();
       if (scenario.spy_replay && register_port) check_spy_replay();
       if (register_port) port_checks();
       #(scenario.duration_us * 1.0e6);
@@ -4374,6 +4684,7 @@ module top_tb;
     compare_all(run_end - 1.0e6);
     if (scenario.silent_links != '0) restore_links();
     if (scenario.register_checks && register_port) check_counters();
+    if (scenario.burst_accepts > 0 && register_port) densest_check(rises_at_start);
 
     $display("scenario %s: %0d accepts, %0d events matched, %0d mismatched, %0d missing, %0d unexpected, %0d optional skipped, %0d cut by a reset",
              scenario.name, accepts, matched, mismatched, missing, unexpected, skipped_optional, discarded);
@@ -4383,6 +4694,14 @@ module top_tb;
              scenario.name, latency_max_ns, latency_events, BUDGET_NS);
     $display("scenario %s: arrival phase eighths covered: core %0d, word %0d, output symbol %0d",
              scenario.name, phases_covered(0), phases_covered(1), phases_covered(2));
+    if (watched.size() > 0) begin
+      $display("scenario %s: %0d of %0d events behind lost fragments measured, latency at the pins %.1f ns maximum",
+               scenario.name, watched_measured, watched.size(), watched_max_ns);
+      $display("scenario %s: their arrival phase eighths: core %0d, word %0d, output symbol %0d",
+               scenario.name, watched_phases(0), watched_phases(1), watched_phases(2));
+      if (watched_measured != watched.size())
+        fail($sformatf("%0d events behind lost fragments were not measured", watched.size() - watched_measured));
+    end
     if (lost_accepts > 0 || ignored_event_resets > 0 || errored_taken > 0)
       $display("scenario %s: %0d accepts lost in a reset, %0d event-counter resets sent into a core reset, %0d errored fragments taken from a faulty link",
                scenario.name, lost_accepts, ignored_event_resets, errored_taken);
@@ -4412,6 +4731,7 @@ module top_tb;
     int    failed_count;
     int    from;
 
+    link_count = LINKS;
     if (!$value$plusargs("scenarios=%s", list)) $fatal(1, "no +scenarios=file,file");
     from = 0;
     for (int i = 0; i <= list.len(); i++)
