@@ -71,7 +71,8 @@ RESET_SCENARIOS := $(sort $(wildcard tests/cases/top/recovery_reset_*.txt))
 LOSS_SCENARIOS  := $(sort $(wildcard tests/cases/top/recovery_loss_*.txt)) \
                    $(sort $(wildcard tests/cases/top/recovery_trigger_*.txt))
 MONITOR_SCENARIOS := tests/cases/top/counters.txt tests/cases/top/spy_capture.txt \
-                     tests/cases/top/replay_delayed_duplicate.txt
+                     tests/cases/top/replay_delayed_duplicate.txt tests/cases/top/skew_timeout_pair.txt \
+                     tests/cases/top/start_run.txt
 FLASH_SCENARIOS := tests/cases/top/configuration_sector.txt tests/cases/top/flash_access.txt \
                    tests/cases/top/phy_management.txt
 # the first scenario of a run gives the configuration sector of its power-up, so each power_up_ scenario runs alone
