@@ -1779,14 +1779,20 @@ return carry one resynchronization.
 The link faults are made by the sender between fragments, on one link of each
 side, which stays enabled.
 
-============================  ===========  ==================================================
-Scenario                      Links        Fault
-============================  ===========  ==================================================
-``recovery_loss_link_hold``   3 and 14     pair held low for 60 us, loss of signal
-``recovery_loss_link_slip``        6       and      17 one bit of a comma left out, loss ofalignment
-``recovery_loss_link_burst``       9       and      11 40 groups of all ones and all zeros, noneof
-                                           them a code group
-============================  ===========  ==================================================
+============================  =================  ============================================
+Scenario                      Links              Fault
+============================  =================  ============================================
+``recovery_loss_link_hold``   9 (20) and 14      pair held low for 60 us, loss of signal
+``recovery_loss_link_slip``   6 and 17           one bit of a comma left out, loss of
+                                                 alignment
+``recovery_loss_link_burst``  9 and 19 (21)      40 groups of all ones and all zeros, none
+                                                 of them a code group
+============================  =================  ============================================
+
+The scenario line ``last_fault_link left`` (or ``right``) picks the
+highest-numbered link of that side for the link count of the build. Link 20
+is on the left side and link 21 on the right, so at 22 links the hold
+scenario breaks link 20 and the burst scenario link 21, the two new pairs.
 
 Each fault must set ``STATUS`` bit 6 within 100 us, clear bit 0 and set bit 1
 of the link's ``LINK_STATUS`` and raise busy, while one link of each side
@@ -2045,6 +2051,67 @@ Scenario                       Checks
 request that sets ``CONTROL`` bit 3 was sent, and no later than 1 us after that
 delay from its reply. The bit is then cleared, and the pin must stay low until
 the device reloads (interface manual, Static signals).
+
+Scenarios at the limits
+^^^^^^^^^^^^^^^^^^^^^^^
+
+These scenarios take the findings of the design review of the 22-link change
+(C1 to C5) to the pins and the register port. Where a case needs a fixed
+order of arrivals, the scenario sends its own accepts with the trigger
+otherwise quiet. Each runs at 20 and at 22 links.
+
+=============================  =============================================  ================================================
+Scenario                       Cause                                          Checked
+=============================  =============================================  ================================================
+``lost_fragment_one``          22 runs of four accepts 32 to 35 crossings     every event behind a lost fragment measured,
+                               apart. One link loses the first fragment of    latency at the pins within 299.4 ns like every
+                               the run and sends its next one 1 us late, so   other idle-link event
+                               that it arrives last and decides the lost
+                               crossing
+``lost_fragment_two``          the same with two fragments lost in a row      the same
+``calibration_worst_window``   a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
+                               one window each, to within 8 taps of a         ``WINDOW_LAST`` below ``QUIET_TIME`` plus
+                               guard, then a window in which it moves         ``WINDOW_LIMIT`` as read from the board,
+                               8 taps, every other receiver of the side 4,    ``WINDOW_LONGEST`` not below ``WINDOW_LAST``,
+                               and a neighbour is held lost so that it        and a tap moved by more than 60 once the
+                               acquires through the window                    neighbour has acquired again
+``skew_timeout_pair``          the last link of each side sends one           ``SKEW_TIMEOUTS`` two more
+                               crossing 6 us late
+``start_run``                  192 K27.7 in a row on link 13 (3.99 us)        ``LINK_DROPPED[13]`` 191 more
+``long_densest_trigger``       16 accepts in any 2 us for 1.7 ms, none from   every event whole and equal to the model,
+                               2 us after busy rises until it falls           idle-link latency, busy risen and fallen, and
+                                                                              the peak of ``PROCESSOR_FILL`` at least
+                                                                              ``BUFFER_WATERMARK`` where the run can reach it
+=============================  =============================================  ================================================
+
+The link of a lost-fragment run moves on by seven, so the 22 runs visit every
+link at 22 links, each with its own random phase, and the last arrival falls
+at different phases of the core, word and output symbol clocks. Every event
+behind lost fragments is printed with its latency and the eighth of each
+period in which its last fragment ended, and the scenario counts the eighths
+covered. The late link delivers the next crossing 1.8 to 2.6 us after the
+first fragment of the lost one, well inside the skew timeout, so the lost
+crossing is decided by the head of the later crossing and not by a timer.
+
+A K27.7 inside a fragment ends it with the error flag and starts a new one
+(interface manual, Input links), and the write side drops every fragment that
+ends without ``fragment_good`` (Alignment FIFO). A run of n K27.7 therefore
+drops n - 1 fragments. The last one starts a fragment that takes the commas
+after it as its 36 symbols and is written with its error flag, and the
+builder then discards it as a head with no accept.
+
+With the links saturated, a port receives an event every 16 x 37 symbols
+(12.31 us) and sends one in ``event_symbols`` + 2 symbols, 12.20 us at
+20 links and 13.37 us at 22. At 22 links a buffer gains one event in about
+155 us and reaches ``BUFFER_WATERMARK`` (9) after about 1.4 ms, while at
+20 links it never fills. ``long_densest_trigger`` is therefore too long for CI
+and runs in ``sim-long``, and it is meaningful at 22 links only.
+
+Scenario lines of these cases: ``lost_runs``, ``lost_in_a_row`` and
+``late_ns`` (lost and late fragments), ``window_stress`` and ``window_limit``
+(the window above, with ``WINDOW_LIMIT`` written for it when set),
+``skew_pair``, ``start_run_link`` and ``start_run_symbols``, and
+``burst_accepts`` with ``burst_us`` (the densest pattern).
 
 Build and results
 ^^^^^^^^^^^^^^^^^
