@@ -2069,7 +2069,7 @@ Scenario                       Cause                                          Ch
                                that it arrives last and decides the lost
                                crossing
 ``lost_fragment_two``          the same with two fragments lost in a row      the same
-``calibration_worst_window``   a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
+``window_worst_case``          a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
                                one window each, to within 8 taps of a         ``WINDOW_LAST`` below ``QUIET_TIME`` plus
                                guard, then a window in which it moves         ``WINDOW_LIMIT`` as read from the board,
                                8 taps, every other receiver of the side 4,    ``WINDOW_LONGEST`` not below ``WINDOW_LAST``,
