@@ -2075,6 +2075,8 @@ Scenario                       Cause                                          Ch
                                8 taps, every other receiver of the side 4,    ``WINDOW_LONGEST`` not below ``WINDOW_LAST``,
                                and a neighbour is held lost so that it        and a tap moved by more than 60 once the
                                acquires through the window                    neighbour has acquired again
+``window_worst_case_next``     one requested window right after               the window within the bound of a window without
+                               ``window_worst_case``, in the same simulation  a jump, as in ``drift``
 ``skew_timeout_pair``          the last link of each side sends one           ``SKEW_TIMEOUTS`` two more
                                crossing 6 us late
 ``start_run``                  192 K27.7 in a row on link 13 (3.99 us)        ``LINK_DROPPED[13]`` 191 more
@@ -2112,6 +2114,47 @@ Scenario lines of these cases: ``lost_runs``, ``lost_in_a_row`` and
 (the window above, with ``WINDOW_LIMIT`` written for it when set),
 ``skew_pair``, ``start_run_link`` and ``start_run_symbols``, and
 ``burst_accepts`` with ``burst_us`` (the densest pattern).
+
+On the RTL of commit 626b7cc, with the testbench of 44ce85a and the scenario
+files committed with this text (Verilator 5.046, one build per link count),
+the scenarios gave the results below. Every one that fails is listed in
+``tests/known_misses.txt``.
+
+============================  ===========================================  ===========================================
+Scenario                      20 links                                     22 links
+============================  ===========================================  ===========================================
+``lost_fragment_one``         passes, 290.4 and 295.7 ns at most in two    passes, 295.5 ns at most
+                              runs
+``lost_fragment_two``         fails, all 22 events over, 346.2 ns at most  fails, all 22 events over, 341.0 ns at most
+``window_worst_case``         passes, ``WINDOW_LAST`` 646 crossings,       passes, ``WINDOW_LAST`` 663 and 680
+                              link 17 from tap 107 to 32                   crossings in two runs, link 17 from tap
+                                                                           104 to 29
+``window_worst_case_next``    fails, 22.00 us against 20.59 us, the        passes, 18.60 us against 21.76 us
+                              window cut by ``WINDOW_LIMIT``
+``skew_timeout_pair``         fails, one more instead of two               fails, one more instead of two
+``start_run``                 fails, 2 more instead of 191                 fails, 2 more instead of 191
+``long_densest_trigger``      not run                                      fails, event 544 of processor 0 missing
+                                                                           and 1,409 events compared one behind
+============================  ===========================================  ===========================================
+
+The events behind lost fragments covered 7 or 8 of the 8 eighths of the
+core, word and output symbol periods at both link counts. The worst phase
+of one lost fragment on the present RTL, 302.9 ns by the design review's
+count, was not met by the sweep, so ``lost_fragment_one`` passes with
+3.9 ns to spare. Its check is the one that fails ``lost_fragment_two``.
+
+Each new check was also seen to fail on a planted input, at 20 links. With
+``window_limit`` 300 the window read ``WINDOW_LAST`` 380 and failed, and
+the densest pattern with a trigger that ignores busy for 200 us flagged 670
+links empty in matched events and failed with 15 events mismatched.
+
+The windows after ``window_worst_case`` are longer than those before it. At
+20 links the next window ran into ``WINDOW_LIMIT``. At 22 links it took
+18.60 us, but in a run where ``drift`` and ``registers`` followed the
+scenario their windows ran into the limit (22.04 us of busy against
+21.76 us), where they had taken 9.92 to 13.88 us before. The cause has not
+been found. The scenario therefore runs last in its group, followed only by
+``window_worst_case_next``, which checks the next window against the bound.
 
 Build and results
 ^^^^^^^^^^^^^^^^^
