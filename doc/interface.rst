@@ -267,7 +267,7 @@ Address         Mode  Name                       Content
 0x000C          RW    ``WINDOW_LIMIT``           crossings, default 802 (20 us)
 0x000D          RW    ``FIFO_WATERMARK``         fragments, default 96
 0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 48
-0x000F          RW    ``BUFFER_WATERMARK``       events, default 9
+0x000F          RW    ``BUFFER_WATERMARK``       events, default 9 (20 links), 8 (22)
 0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, default 4
 0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, default 250,000 (10 ms)
 0x0012          R     ``RESERVED``               level of each reserved link pair

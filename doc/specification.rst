@@ -1186,14 +1186,39 @@ FIFO watermark              96 fragments                       128 less the acce
 accept queue                64 accepts                         delivery timeout 40 us at 1 MHz
 queue watermark             48                                 64 less 16 as above
 output buffer               12 events (20 links), 11 (22)      1024 / (4 LINKS)
-buffer watermark            9 events                           at most one more event per processor
-                                                               reaches a buffer in the busy reaction time,
-                                                               and two may be in flight
+buffer watermark            9 events (20 links), 8 (22)        buffer capacity less 3, see below
 header queue                16 headers                         at least the buffer's event capacity
 ==========================  =================================  ===========================================
 
 The 2 us busy reaction time and the densest trigger pattern of 16 accepts in
 2 us are assumed figures and must be confirmed with the trigger.
+
+The buffer watermark W is the capacity C less three events. Busy rises when a
+buffer holds W events. In the busy reaction time at most 16 accepts arrive,
+which is one more event for each processor, and two more may already be in
+flight, issued and not yet counted in ``fill`` or complete in the builder. A
+buffer therefore holds at most W + 3 = C events and no complete event waits on
+a full buffer. ``default_buffer_watermark`` in ``dmx_pkg`` gives W from
+``LINKS`` and sets the reset value of ``BUFFER_WATERMARK``.
+
+=====  ========  =========
+Links  Capacity  Watermark
+=====  ========  =========
+20     12        9
+22     11        8
+=====  ========  =========
+
+The concentrator testbench asserts this (``issue_on_full_buffer`` in
+``tb/assertions/buffer_checker.sv``, bound into the concentrator there and in
+the top-level testbench). It fails when the builder's expected event is
+complete and waits only for a port whose buffer holds C events. The cases
+``buffer_watermark_20`` and ``buffer_watermark_22`` send the densest pattern,
+16 accepts on consecutive crossings in every 81, with every link disabled so
+that events are built at once, and the trigger stops 2 us after busy rises.
+Both pass. The bad case ``buffer_watermark_high_22`` sets the watermark to the
+capacity and must fail on the assertion. A watermark one or two above the
+default does not fail in that pattern, because no event is in flight there
+when busy rises, so the two in-flight events of the margin are not exercised.
 
 Clock crossings
 ---------------

@@ -37,7 +37,6 @@ package dmx_pkg;
   localparam int DEFAULT_WINDOW_LIMIT     = 802;
   localparam int DEFAULT_FIFO_WATERMARK   = 96;
   localparam int DEFAULT_QUEUE_WATERMARK  = 48;
-  localparam int DEFAULT_BUFFER_WATERMARK = 9;
   localparam int DEFAULT_CLOCK_STABLE_TIME = 250_000;
   localparam int DEFAULT_SLIP_THRESHOLD   = 4;
   localparam int ACCEPT_QUEUE_DEPTH       = 64;
@@ -100,7 +99,7 @@ package dmx_pkg;
     c.window_limit         = 16'(DEFAULT_WINDOW_LIMIT);
     c.fifo_watermark       = 8'(DEFAULT_FIFO_WATERMARK);
     c.queue_watermark      = 7'(DEFAULT_QUEUE_WATERMARK);
-    c.buffer_watermark     = 4'(DEFAULT_BUFFER_WATERMARK);
+    c.buffer_watermark     = 4'(default_buffer_watermark(links));
     c.slip_threshold       = 4'(DEFAULT_SLIP_THRESHOLD);
     return c;
   endfunction
@@ -116,6 +115,11 @@ package dmx_pkg;
 
   function automatic int buffer_capacity(int links);
     return BUFFER_ENTRIES / (links * ENTRIES);
+  endfunction
+
+  // room for one more event in the busy reaction time and two in flight
+  function automatic int default_buffer_watermark(int links);
+    return buffer_capacity(links) - 3;
   endfunction
 
   function automatic int event_symbols(int links);

@@ -340,10 +340,11 @@ module core_tb;
 
   // the trigger reacts to busy within the assumed 2 us
   wire busy_line = busy || clock_fault || reset_core;
+  real busy_reaction = 1.0e6;
 
   always @(posedge busy_line) fork
     begin
-      #(1.0e6);
+      #(busy_reaction);
       busy_seen = busy_line;
     end
   join_none
@@ -617,6 +618,9 @@ module core_tb;
     if ($value$plusargs("skew_timeout=%d", value)) settings.skew_timeout = 16'(value);
     if ($value$plusargs("delivery_timeout=%d", value)) settings.delivery_timeout = 16'(value);
     if ($value$plusargs("age_limit=%d", value)) settings.age_limit = 12'(value);
+    if ($value$plusargs("buffer_watermark=%d", value)) settings.buffer_watermark = 4'(value);
+    if ($value$plusargs("link_enable=%h", value)) settings.link_enable = MAX_LINKS'(value);
+    if ($value$plusargs("busy_reaction_ns=%d", value)) busy_reaction = value * 1.0e3;
     model = new(LINKS, settings);
     for (int k = 0; k < LINKS; k++) begin
       link_free[k] = 0.0;

@@ -62,6 +62,10 @@ def core_case(case, build, logs, limit):
     verdict = re.search(r"^RESULT (PASS|FAIL)", output, re.M)
     passed = verdict is not None and verdict.group(1) == case.get("expect", "PASS")
     detail = "" if passed else (verdict.group(0) if verdict else "no verdict (crash or time-out)")
+    # a bad input must fail on the assertion that it was written for
+    if passed and "assertion" in case and not re.search(rf"^\d+ ASSERTION {case['assertion']}:", output, re.M):
+        passed = False
+        detail = f"assertion {case['assertion']} did not fire"
     first = re.search(r"^\d+ (FAIL|ASSERTION) .*$", output, re.M)
     if first and not passed:
         detail += f"; first: {first.group(0)}"

@@ -250,6 +250,21 @@
                     "event 11 should be complete");
       end
 
+      // densest trigger pattern, 16 accepts on consecutive crossings and none in the next
+      // 65, held off by busy; with every link disabled the events are built at once and
+      // only the buffers hold them
+      "buffer_watermark": begin
+        align_counters();
+        repeat (count / 16) begin
+          repeat (16) at_crossing(!busy_seen);
+          wait_crossings(65);
+        end
+        drain();
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        expect_true(busy_rises > 0, "busy never rose");
+      end
+
       // issue case 5: two accepts nobody delivers, and a third one orbit after the second
       "age_limit_orbit": begin
         int  crossing_b;
