@@ -354,7 +354,13 @@ Register                   Event counted
 ``PROCESSOR_BUSY[p]``      a crossing in which the buffer of processor p holds at
                            least ``BUFFER_WATERMARK`` events, whether or not
                            ``BUSY_MASK`` bit 1 masks that source
+``SKEW_TIMEOUTS``          a link flagged empty by the skew timeout, so an
+                           event closed by it with two links waiting adds 2
 =========================  ======================================================
+
+The links of one skew timeout are counted one every two core cycles and are
+all in ``SKEW_TIMEOUTS`` within 0.6 us of the event's issue, so a read or
+snapshot in that time can hold only part of them.
 
 A crossing is counted in its first core cycle. ``BUSY_CROSSINGS`` does not
 count while the core domain is in reset or its clock is absent, although

@@ -651,6 +651,18 @@ each outcome with a one-cycle pulse. The pulses that belong to an issued event
 register and follow the ``issue`` pulse by one cycle, which keeps them off the
 decision's fan-out.
 
+``SKEW_TIMEOUTS`` counts links, so an accept closed with two links waiting
+adds 2. The register file takes one pulse per counter and cycle, and its
+pending counts are sized for one pulse per crossing (Register file), so the
+concentrator adds the number of set bits of ``skew_timed_out`` to a 16-bit
+owed count and pays it out to the counter as ``skew_timeout_link``, one pulse
+in every second core cycle. The links of one closure are counted within
+2 ``LINKS`` + 4 core cycles of the issue, 0.6 us at 22 links. Only the
+power-up reset clears the owed count. It saturates at 65,535, which skew
+closures reach only if they come more often than one in ``LINKS`` crossings
+for a long time, far more often than the 160-crossing default of
+``SKEW_TIMEOUT`` allows.
+
 ==========================  =====================================================  =====================
 Pulse                       Meaning                                                Register
 ==========================  =====================================================  =====================

@@ -338,6 +338,35 @@ module concentrator
     else if (issue && 16'(issue_latency) > latency_max) latency_max <= 16'(issue_latency);
   end
 
+  // links flagged by a skew timeout, counted one at a time
+  // The register file takes one pulse per counter and cycle, and its pending
+  // counts are sized for one pulse per crossing, so the links of a closure
+  // are owed and paid out in every second cycle.
+  logic [4:0]  skew_flagged;
+  logic [15:0] skew_owed;
+  logic [16:0] skew_total;
+  logic        skew_turn, skew_paid, skew_timeout_link;
+
+  always_comb begin
+    skew_flagged = '0;
+    for (int k = 0; k < LINKS; k++) skew_flagged += 5'(skew_timed_out[k]);
+  end
+
+  assign skew_paid  = skew_turn && skew_owed != '0;
+  assign skew_total = 17'(skew_owed) + 17'(skew_flagged) - 17'(skew_paid);
+
+  always_ff @(posedge clock_core or posedge reset_power) begin
+    if (reset_power) begin
+      skew_owed         <= '0;
+      skew_turn         <= 1'b0;
+      skew_timeout_link <= 1'b0;
+    end else begin
+      skew_owed         <= skew_total[16] ? '1 : skew_total[15:0];
+      skew_turn         <= !skew_turn;
+      skew_timeout_link <= skew_paid;
+    end
+  end
+
   // Rows are built whole before they go into the status, because Icarus
   // refuses a loop index on a structure member or on two packed dimensions.
   logic [MAX_LINKS-1:0][LINK_COUNTERS-1:0]       link_pulse;
@@ -379,7 +408,7 @@ module concentrator
     core_status = '0;
     core_status.pulse[COUNT_ACCEPTS]           = accept_seen;
     core_status.pulse[COUNT_EVENTS]            = issue;
-    core_status.pulse[COUNT_SKEW_TIMEOUTS]     = |skew_timed_out;
+    core_status.pulse[COUNT_SKEW_TIMEOUTS]     = skew_timeout_link;
     core_status.pulse[COUNT_DELIVERY_TIMEOUTS] = delivery_timed_out;
     core_status.pulse[COUNT_CALIBRATIONS]      = calibration_completed;
     core_status.pulse[COUNT_ABORTED_WINDOWS]   = calibration_aborted;

@@ -1,6 +1,7 @@
 package core_stats_pkg;
   int discards;
   int skew_timeouts;
+  int skew_counts;
   int delivery_timeouts;
   int fill_peak;
 endpackage
@@ -39,4 +40,19 @@ bind event_builder builder_monitor #(.LINKS(LINKS)) counters (
   .delivery_timed_out(delivery_timed_out)
 );
 
+module status_monitor (
+  input logic clock,
+  input logic reset,
+  input logic skew_count
+);
+
+  always @(posedge clock) if (!reset && skew_count) core_stats_pkg::skew_counts++;
+
+endmodule
+
 bind alignment_fifo fill_monitor peak (.clock(clock_core), .fill(fill));
+
+// the pulse that the register file counts for SKEW_TIMEOUTS
+bind concentrator status_monitor status (
+  .clock(clock_core), .reset(reset_core), .skew_count(core_status.pulse[register_pkg::COUNT_SKEW_TIMEOUTS])
+);

@@ -250,6 +250,29 @@
                     "event 11 should be complete");
       end
 
+      // two links flagged empty by one skew timeout count twice in SKEW_TIMEOUTS
+      "skew_two_links": begin
+        int victim;
+        align_counters();
+        periodic_accepts(10, 40);
+        victim = local_event;
+        drop_count[2] = 1;
+        drop_count[LINKS - 3] = 1;
+        at_crossing(1'b1);
+        wait_crossings(400);
+        periodic_accepts(10, 40);
+        drain();
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        expect_true(find_event(victim) >= 0 && received[find_event(victim)].words[2] == ((1 << 2) | (1 << (LINKS - 3))),
+                    $sformatf("event %0d should lack links 2 and %0d only", victim, LINKS - 3));
+        expect_true(core_stats_pkg::skew_timeouts == 2,
+                    $sformatf("%0d links flagged by skew timeouts, 2 expected", core_stats_pkg::skew_timeouts));
+        expect_true(core_stats_pkg::skew_counts == core_stats_pkg::skew_timeouts,
+                    $sformatf("SKEW_TIMEOUTS counted %0d for %0d links", core_stats_pkg::skew_counts,
+                              core_stats_pkg::skew_timeouts));
+      end
+
       // densest trigger pattern, 16 accepts on consecutive crossings and none in the next
       // 65, held off by busy; with every link disabled the events are built at once and
       // only the buffers hold them

@@ -256,6 +256,14 @@ module tb_event_builder;
     check(skew_count[5] == 1, "skew: not counted");
     settle();
 
+    // one skew timeout flags two links
+    send(110, 8);
+    for (int k = 0; k < LINKS; k++) if (k != 5 && k != 9) push(k, 110, 8);
+    expect_issue(e, at, 200, "two links skew");
+    check(e.header.empty_mask == (bit_of(5) | bit_of(9)), $sformatf("two links skew: empty mask %h", e.header.empty_mask));
+    check(skew_count[5] == 2 && skew_count[9] == 1, "two links skew: links not flagged");
+    settle();
+
     // a head for a later accept flags the link empty at once and stays
     send(200, 20);
     send(201, 21);
