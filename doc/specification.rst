@@ -1173,14 +1173,42 @@ because the head is now compared as it leaves the FIFO and the builder's
 descriptor register was removed. The builder row keeps three core cycles and
 the total keeps 46 ns of margin.
 
-The table holds for an event whose crossing completes alone. When several
-crossings complete together, as after a link stall, each waits four core
-cycles for every event issued before it. The top-level testbench measures the
-latency at the pins for every event whose processor link was idle. In its
-eight CI scenarios (``make sim-top`` on commit ``4d89424`` with the builder
-split by side) the maximum was 270.4 ns, in the backlog scenario, and 239.1 to
-246.1 ns in the other seven, against the 299.4 ns budget. The same run with
-the builder of ``4d89424`` gave the same figure in every scenario.
+The table holds for an event whose crossing completes alone. An event can
+also complete in the same cycle as the events ahead of it. When the slowest
+link loses its fragment of crossing e, e waits until that link's fragment of
+e + 1 arrives, and this arrival closes e with the link empty and completes
+e + 1. Every decision pops the links it used in cycle t, the pop reaches the
+FIFO in t + 1, the new head appears in t + 2 and the comparison and the side
+reduction hold it in t + 3 and t + 4, so the decisions are four core cycles
+apart. The crossbar needs the same spacing between issues. Each event ahead
+therefore adds four core cycles at worst phase.
+
+==========================================================  ============  ==========
+Event                                                       Added         Worst (ns)
+==========================================================  ============  ==========
+crossing completes alone                                                  253
+one event ahead, closed by the same arrival (one lost       4 core        302.9
+fragment on the slowest link)
+two events ahead (two lost fragments in a row)              8 core        352.8
+==========================================================  ============  ==========
+
+The last two rows exceed the 299.4 ns budget. An event may come at most
+3 core cycles after the one ahead of it (290.4 ns), so the pop loop would
+have to close in one cycle, and two events ahead would need the heads of the
+second and third fragments of every link. The FIFO shows the builder only the
+descriptor at its head, so the builder alone cannot decide an event right
+behind another sooner. The header could reach the output port at the decision
+while the crossbar keeps its four-cycle spacing, because the transmitter reads
+link 0 at least 287 ns after the issue and the crossbar has written it after
+187 ns. That change is needed as well, but it gains nothing until the
+decisions themselves are closer.
+
+The top-level testbench measures the latency at the pins for every event whose
+links were all ready and whose processor link was idle. In its nine short
+scenarios at 20 links (``make sim-top-short`` on commit ``626b7cc``) the
+maximum was 287.1 ns, in the backlog scenario, and 235.2 to 246.0 ns in the
+other eight. The backlog scenario has events behind others, so its figure
+rests on the arrival phases that it happened to draw.
 
 Derived sizes
 -------------

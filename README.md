@@ -215,3 +215,12 @@ Each item stays listed until a run shows it fixed.
     287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
     270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns;
     which change added the 16.7 ns has not been found.
+14. **An event right behind another misses the latency budget** at worst
+    phase: 302.9 ns behind one lost fragment on the slowest link and 352.8 ns
+    behind two in a row, against 299.4 ns (`doc/specification.rst`,
+    Latency). The builder decides one event every four core cycles, the time
+    a pop takes to show the next head, and the FIFO shows it no descriptor
+    behind the head. A fix needs the FIFO to present the descriptors behind
+    its head, a builder that compares them with the accepts behind the
+    expected one, and the header sent to the output port at the decision
+    while the crossbar keeps its four-cycle spacing.
