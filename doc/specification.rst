@@ -841,7 +841,8 @@ check.
 Testbench                 Cases
 ========================  =================================================================
 ``tb_event_builder``      every row of the matching table, a window across the end of the
-                          orbit, skew and delivery timeouts, the age limit with two empty
+                          orbit, skew and delivery timeouts, one skew timeout flagging two
+                          links, the age limit with two empty
                           events issued four cycles apart, issue every four cycles, a
                           blocked port, events n and n + 16, slip, link down, queue
                           overflow, seeding from the links and an unnumbered timeout
@@ -1192,12 +1193,12 @@ fragment on the slowest link)
 two events ahead (two lost fragments in a row)              8 core        352.8
 ==========================================================  ============  ==========
 
-The last two rows exceed the 299.4 ns budget. An event may come at most
-3 core cycles after the one ahead of it (290.4 ns), so the pop loop would
-have to close in one cycle, and two events ahead would need the heads of the
-second and third fragments of every link. The FIFO shows the builder only the
-descriptor at its head, so the builder alone cannot decide an event right
-behind another sooner. The header could reach the output port at the decision
+The last two rows exceed the 299.4 ns budget. Every event completed by one
+arrival must be issued within 3 core cycles of the first (290.4 ns). One
+event ahead therefore needs a loop one cycle shorter, and two need a loop of
+one cycle, which only the descriptors behind each head can give. The FIFO
+shows the builder only the descriptor at its head, so the builder alone
+cannot decide an event right behind another sooner. The header could reach the output port at the decision
 while the crossbar keeps its four-cycle spacing, because the transmitter reads
 link 0 at least 287 ns after the issue and the crossbar has written it after
 187 ns. That change is needed as well, but it gains nothing until the
