@@ -788,7 +788,7 @@ module top_tb;
       16'h000C: return 32'(WINDOW_LIMIT);
       16'h000D: return 32'd96;
       16'h000E: return 32'd48;
-      16'h000F: return 32'd9;
+      16'h000F: return LINKS == 22 ? 32'd8 : 32'd9;
       16'h0010: return 32'd4;
       default:  return 32'(stable_time);
     endcase
@@ -2415,7 +2415,7 @@ module top_tb;
     expect_read("BUSY_CROSSINGS", BUSY_CROSSINGS, busy_crossings);
     for (int p = 0; p < PROCESSORS; p++)
       expect_read($sformatf("PROCESSOR_BUSY[%0d]", p), processor_address(p, 3), 32'd0, p == 0 ? 32'd0 : 32'hFFFF_FFFF);
-    expect_write("BUFFER_WATERMARK", 16'h000F, 32'd9);
+    expect_write("BUFFER_WATERMARK", 16'h000F, LINKS == 22 ? 32'd8 : 32'd9);
     expect_write("BUSY_MASK", 16'h0005, 32'd0);
     check_requests("buffer held with its busy masked");
     $display("buffer held, busy masked: PROCESSOR_BUSY[0] %0d, %.1f crossings from the pins with %0d edges",

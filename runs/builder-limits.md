@@ -75,10 +75,35 @@ Worst latency at the pins, against 299.4 ns:
 
 The latency path did not change, so the figures are equal.
 
+The other groups at 20 links pass with the new assertion bound and no report from it: resets 6 of 6, losses 5 of 5, monitor 3 of 3, flash 3 of 3 and both power-up scenarios, with worst pin latencies of 240.6 to 246.4 ns as on the release tree.
+
+## Top-level short scenarios, 22 links
+
+`make sim-top-short LINKS=22` first gave 8 passed, 1 failed:
+
+    MISMATCH registers: register map: BUFFER_WATERMARK at 000f reads 00000008, expected 00000009 in bits ffffffff
+
+The testbench's register map held the old default. It now expects 8 at 22 links and 9 at 20, and the counters scenario restores the same value after its buffer-watermark step.
+The run again gave 9 passed, 0 failed, with no assertion report.
+
+| scenario | 73a765f (release record) | after |
+|---|---|---|
+| backlog | 290.8 ns | 290.8 ns |
+| drift | | 242.2 ns |
+| event_reset | | 242.2 ns |
+| faults | | 246.0 ns |
+| link_enable | | 240.9 ns |
+| refused_reads | | 233.3 ns |
+| registers | | 245.9 ns |
+| smoke | | 245.6 ns |
+| spy_registers | | 245.9 ns |
+
+The release record gives only the range of the other eight, 233.3 to 246.0 ns, which the new figures match.
+
 ## Other runs
 
 `make builder-unit` passes its five testbenches, `tb_event_builder` with the case of one skew timeout flagging two links.
 `make verify`: 39 passed, 0 failed, the 34 cases before and the five above.
 `make lint` passes at 20 and 22 links with no new warning.
 
-Not run: the top-level scenarios at 22 links, and full-size place and route.
+Not run: the top-level groups other than the short scenarios at 22 links, the long runs, and full-size place and route.
