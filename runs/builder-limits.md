@@ -99,6 +99,7 @@ The run again gave 9 passed, 0 failed, with no assertion report.
 | spy_registers | | 245.9 ns |
 
 The release record gives only the range of the other eight, 233.3 to 246.0 ns, which the new figures match.
+After the testbench change the registers scenario was run alone again at 20 links and passes (246.0 ns over 21 events).
 
 ## Other runs
 
