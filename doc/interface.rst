@@ -267,7 +267,7 @@ Address         Mode  Name                       Content
 0x000C          RW    ``WINDOW_LIMIT``           crossings, default 935 at 20 links, 984 at 22
 0x000D          RW    ``FIFO_WATERMARK``         fragments, default 96
 0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 48
-0x000F          RW    ``BUFFER_WATERMARK``       events, default 9
+0x000F          RW    ``BUFFER_WATERMARK``       events, default 9 (20 links), 8 (22)
 0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, default 4
 0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, default 250,000 (10 ms)
 0x0012          R     ``RESERVED``               level of each reserved link pair
@@ -362,7 +362,13 @@ Register                   Event counted
 ``PROCESSOR_BUSY[p]``      a crossing in which the buffer of processor p holds at
                            least ``BUFFER_WATERMARK`` events, whether or not
                            ``BUSY_MASK`` bit 1 masks that source
+``SKEW_TIMEOUTS``          a link flagged empty by the skew timeout, so an
+                           event closed by it with two links waiting adds 2
 =========================  ======================================================
+
+The links of one skew timeout are counted one every two core cycles and are
+all in ``SKEW_TIMEOUTS`` within 0.6 us of the event's issue, so a read or
+snapshot in that time can hold only part of them.
 
 A crossing is counted in its first core cycle. ``BUSY_CROSSINGS`` does not
 count while the core domain is in reset or its clock is absent, although

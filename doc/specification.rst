@@ -694,6 +694,18 @@ each outcome with a one-cycle pulse. The pulses that belong to an issued event
 register and follow the ``issue`` pulse by one cycle, which keeps them off the
 decision's fan-out.
 
+``SKEW_TIMEOUTS`` counts links, so an accept closed with two links waiting
+adds 2. The register file takes one pulse per counter and cycle, and its
+pending counts are sized for one pulse per crossing (Register file), so the
+concentrator adds the number of set bits of ``skew_timed_out`` to a 16-bit
+owed count and pays it out to the counter as ``skew_timeout_link``, one pulse
+in every second core cycle. The links of one closure are counted within
+2 ``LINKS`` + 4 core cycles of the issue, 0.6 us at 22 links. Only the
+power-up reset clears the owed count. It saturates at 65,535, which skew
+closures reach only if they come more often than one in ``LINKS`` crossings
+for a long time, far more often than the 160-crossing default of
+``SKEW_TIMEOUT`` allows.
+
 ==========================  =====================================================  =====================
 Pulse                       Meaning                                                Register
 ==========================  =====================================================  =====================
@@ -874,7 +886,8 @@ check.
 Testbench                 Cases
 ========================  =================================================================
 ``tb_event_builder``      every row of the matching table, a window across the end of the
-                          orbit, skew and delivery timeouts, the age limit with two empty
+                          orbit, skew and delivery timeouts, one skew timeout flagging two
+                          links, the age limit with two empty
                           events issued four cycles apart, issue every four cycles, a
                           blocked port, events n and n + 16, slip, link down, queue
                           overflow, seeding from the links and an unnumbered timeout
@@ -1250,14 +1263,50 @@ the total keeps 46 ns of margin. The transmitter's start decision is armed in
 the cycle before each take, so it adds no register after the header queue and
 its rows are unchanged.
 
-The table holds for an event whose crossing completes alone. When several
-crossings complete together, as after a link stall, each waits four core
-cycles for every event issued before it. The top-level testbench measures the
-latency at the pins for every event whose processor link was idle. In its
-nine short scenarios (``make sim-top-short`` on commit ``6ab2bf0``) the
-maximum was 287.1 ns, in the backlog scenario, and 235.2 to 246.0 ns in the
-other eight, against the 299.4 ns budget. Commit ``626b7cc``, before the start
-decision was armed ahead of the take, gave the same figure in every scenario.
+The table holds for an event whose crossing completes alone. An event can
+also complete in the same cycle as the events ahead of it. When the slowest
+link loses its fragment of crossing e, e waits until that link's fragment of
+e + 1 arrives, and this arrival closes e with the link empty and completes
+e + 1. Every decision pops the links it used in cycle t, the pop reaches the
+FIFO in t + 1, the new head appears in t + 2 and the comparison and the side
+reduction hold it in t + 3 and t + 4, so the decisions are four core cycles
+apart. The crossbar needs the same spacing between issues. Each event ahead
+therefore adds four core cycles at worst phase.
+
+==========================================================  ============  ==========
+Event                                                       Added         Worst (ns)
+==========================================================  ============  ==========
+crossing completes alone                                                  253
+one event ahead, closed by the same arrival (one lost       4 core        302.9
+fragment on the slowest link)
+two events ahead (two lost fragments in a row)              8 core        352.8
+==========================================================  ============  ==========
+
+The last two rows exceed the 299.4 ns budget. Every event completed by one
+arrival must be issued within 3 core cycles of the first (290.4 ns). One
+event ahead therefore needs a loop one cycle shorter, and two need a loop of
+one cycle, which only the descriptors behind each head can give. The FIFO
+shows the builder only the descriptor at its head, so the builder alone
+cannot decide an event right behind another sooner. The header could reach
+the output port at the decision
+while the crossbar keeps its four-cycle spacing, because the transmitter reads
+link 0 at least 287 ns after the issue and the crossbar has written it after
+187 ns. That change is needed as well, but it gains nothing until the
+decisions themselves are closer.
+
+The top-level testbench measures the latency at the pins for every event whose
+links were all ready and whose processor link was idle. In its nine short
+scenarios at 20 links (``make sim-top-short`` on commits ``626b7cc`` and
+``6ab2bf0``, with the same figures) the maximum was 287.1 ns, in the backlog
+scenario, and 235.2 to 246.0 ns in the other eight. The backlog scenario has
+events behind others, so its figure rests on the arrival phases that it
+happened to draw. Its rise from 270.4 ns on ``4d89424`` came in two steps,
+found by running the backlog scenario alone on each commit: 4.1 ns at
+``c22d87a``, which added register stages between the sequencers and the
+receivers, and 12.6 ns at ``04005aa``, whose testbench changed the links'
+phase wander. The testbench of ``04005aa`` with the output port RTL of the
+commit before it gives the same 287.1 ns, so the second step comes from the
+arrival phases drawn and not from the RTL.
 
 Derived sizes
 -------------
@@ -1275,14 +1324,39 @@ FIFO watermark              96 fragments                       128 less the acce
 accept queue                64 accepts                         delivery timeout 40 us at 1 MHz
 queue watermark             48                                 64 less 16 as above
 output buffer               12 events (20 links), 11 (22)      1024 / (4 LINKS)
-buffer watermark            9 events                           at most one more event per processor
-                                                               reaches a buffer in the busy reaction time,
-                                                               and two may be in flight
+buffer watermark            9 events (20 links), 8 (22)        buffer capacity less 3, see below
 header queue                16 headers                         at least the buffer's event capacity
 ==========================  =================================  ===========================================
 
 The 2 us busy reaction time and the densest trigger pattern of 16 accepts in
 2 us are assumed figures and must be confirmed with the trigger.
+
+The buffer watermark W is the capacity C less three events. Busy rises when a
+buffer holds W events. In the busy reaction time at most 16 accepts arrive,
+which is one more event for each processor, and two more may already be in
+flight, issued and not yet counted in ``fill`` or complete in the builder. A
+buffer therefore holds at most W + 3 = C events and no complete event waits on
+a full buffer. ``default_buffer_watermark`` in ``dmx_pkg`` gives W from
+``LINKS`` and sets the reset value of ``BUFFER_WATERMARK``.
+
+=====  ========  =========
+Links  Capacity  Watermark
+=====  ========  =========
+20     12        9
+22     11        8
+=====  ========  =========
+
+The concentrator testbench asserts this (``issue_on_full_buffer`` in
+``tb/assertions/buffer_checker.sv``, bound into the concentrator there and in
+the top-level testbench). It fails when the builder's expected event is
+complete and waits only for a port whose buffer holds C events. The cases
+``buffer_watermark_20`` and ``buffer_watermark_22`` send the densest pattern,
+16 accepts on consecutive crossings in every 81, with every link disabled so
+that events are built at once, and the trigger stops 2 us after busy rises.
+Both pass. The bad case ``buffer_watermark_high_22`` sets the watermark to the
+capacity and must fail on the assertion. A watermark one or two above the
+default does not fail in that pattern, because no event is in flight there
+when busy rises, so the two in-flight events of the margin are not exercised.
 
 Clock crossings
 ---------------

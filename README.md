@@ -229,10 +229,22 @@ Each item stays listed until a run shows it fixed.
     targets.
 13. **Pin latency margin**: the backlog scenario's worst pin latency is
     287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
-    270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns;
-    which change added the 16.7 ns has not been found.
+    270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns.
+    4.1 ns came with the register stages between the sequencers and the
+    receivers (c22d87a) and 12.6 ns with the testbench's new phase wander
+    (04005aa), which draws other arrival phases: the backlog scenario has
+    events right behind others, the case of item 15.
 14. **Spy word clocks out of context**: `make spy-ooc` meets the core aim
     (129.9 and 134.6 MHz against 107) but misses the 160 MHz word aim on both
     seeds (145.1 to 162.3 MHz, the same range as before the read path was
     registered). The worst word path runs through six `LUT4` of one
     writer's state logic to the enable of its counters.
+15. **An event right behind another misses the latency budget** at worst
+    phase: 302.9 ns behind one lost fragment on the slowest link and 352.8 ns
+    behind two in a row, against 299.4 ns (`doc/specification.rst`,
+    Latency). The builder decides one event every four core cycles, the time
+    a pop takes to show the next head, and the FIFO shows it no descriptor
+    behind the head. A fix needs the FIFO to present the descriptors behind
+    its head, a builder that compares them with the accepts behind the
+    expected one, and the header sent to the output port at the decision
+    while the crossbar keeps its four-cycle spacing.
