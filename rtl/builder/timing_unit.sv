@@ -206,8 +206,24 @@ module timing_unit
   // busy sources
   logic                 fifo_high, buffer_high, queue_high, link_lost;
   logic [MAX_LINKS-1:0] link_enable;
+  logic [LINKS-1:0]      fifo_over;
+  logic [PROCESSORS-1:0] buffer_over;
 
   assign link_enable = settings.link_enable;
+
+  // Each fill is compared beside its own FIFO or port, and only the flags cross
+  // the die to the OR, which costs busy one core cycle.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      fifo_over   <= '0;
+      buffer_over <= '0;
+    end else begin
+      for (int k = 0; k < LINKS; k++)
+        fifo_over[k] <= link_enable[k] && fifo_fill[k] >= settings.fifo_watermark;
+      for (int p = 0; p < PROCESSORS; p++)
+        buffer_over[p] <= buffer_fill[p] >= settings.buffer_watermark;
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -218,12 +234,8 @@ module timing_unit
       busy_sources <= '1;
       busy         <= 1'b1;
     end else begin
-      fifo_high <= 1'b0;
-      for (int k = 0; k < LINKS; k++)
-        if (link_enable[k] && fifo_fill[k] >= settings.fifo_watermark) fifo_high <= 1'b1;
-      buffer_high <= 1'b0;
-      for (int p = 0; p < PROCESSORS; p++)
-        if (buffer_fill[p] >= settings.buffer_watermark) buffer_high <= 1'b1;
+      fifo_high    <= |fifo_over;
+      buffer_high  <= |buffer_over;
       queue_high   <= queue_level >= settings.queue_watermark;
       link_lost    <= |(settings.link_enable[LINKS-1:0] & ~aligned_seen);
       busy_sources <= {calibration_window, !crossing_aligned, link_lost, fault_seen,
