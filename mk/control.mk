@@ -59,7 +59,10 @@ $(CONTROL_BUILD)/planted.ok: tb/unit/control/planted_faults.txt $(CONTROL_COMMON
 # into logic, which nextpnr accepts out of context.
 CONTROL_OOC_CLOCKS := clock_ethernet=167 clock_ethernet_90=167 rgmii_rx_clock=167 clock_core=107 clock_monitor=34
 
-control-ooc: $(CONTROL_BUILD)/ooc/control.log
+# one seed a run; CONTROL_OOC_SEED picks another
+CONTROL_OOC_SEED ?= 1
+
+control-ooc: $(CONTROL_BUILD)/ooc/control-$(CONTROL_OOC_SEED).log
 
 $(CONTROL_BUILD)/ooc/control.json: $(CONTROL_COMMON) $(CONTROL_RTL) tb/unit/control/control_ooc.sv mk/control.mk
 	@mkdir -p $(@D)
@@ -68,9 +71,9 @@ $(CONTROL_BUILD)/ooc/control.json: $(CONTROL_COMMON) $(CONTROL_RTL) tb/unit/cont
 	  synth_ecp5 -top control_ooc -json $@.tmp; tee -q -o $(@D)/stat.txt stat"
 	mv $@.tmp $@
 
-$(CONTROL_BUILD)/ooc/control.log: $(CONTROL_BUILD)/ooc/control.json flow/ooc/clocks.py
+$(CONTROL_BUILD)/ooc/control-%.log: $(CONTROL_BUILD)/ooc/control.json flow/ooc/clocks.py
 	OOC_CLOCKS="$(CONTROL_OOC_CLOCKS)" timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-	  --out-of-context --threads 2 --seed 1 --json $< --pre-pack flow/ooc/clocks.py \
-	  --report $(@D)/report.json --log $@.tmp > /dev/null
+	  --out-of-context --threads 2 --seed $* --json $< --pre-pack flow/ooc/clocks.py \
+	  --report $(@D)/report-$*.json --log $@.tmp > /dev/null
 	mv $@.tmp $@
 	grep -E 'Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD' $@ | tail -8

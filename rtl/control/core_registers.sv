@@ -478,7 +478,7 @@ module core_registers
   logic        is_link, is_processor;
   logic [3:0]  row_next;
   logic [4:0]  column_next;
-  logic [31:0] plain_value;
+  logic [31:0] plain_value, plain_held;
   logic        plain_readable, plain_writable;
 
   assign copy_address       = address[15:12] == ADDRESS_COPIES[15:12];
@@ -532,7 +532,9 @@ module core_registers
   end
 
   // plain registers; the settings are read back from a copy in distributed
-  // memory, written with them, instead of through a multiplexer
+  // memory, written with them, instead of through a multiplexer. The value is
+  // registered at decode, so the copy's cells, wherever they are placed, stay
+  // off the path from the counter sums to the reply.
   logic [31:0] setting_copy [16];
   logic [31:0] setting_value;
   logic        is_setting;
@@ -634,7 +636,7 @@ module core_registers
       end
       PLAIN: begin
         answer = 1'b1;
-        if (!write) answer_data = plain_value;
+        if (!write) answer_data = plain_held;
       end
       RING:
         if (kind == KIND_LINK && link_at == place) begin
@@ -684,6 +686,7 @@ module core_registers
       target_sequence <= '0;
       target_clear    <= 1'b0;
       snapshot_write  <= 1'b0;
+      plain_held      <= '0;
       spy_wait        <= '0;
       spy_access      <= 1'b0;
       spy_write       <= 1'b0;
@@ -732,6 +735,7 @@ module core_registers
             if (row_next == 4'(r)) target_sequence <= 9'(row_base(r)) + 9'(column_next);
           target_clear    <= write;
           snapshot_write  <= write && address == ADDRESS_SNAPSHOT;
+          plain_held      <= plain_value;
           spy_wait        <= '0;
           case (kind_next)
             KIND_PLAIN:                state <= PLAIN;

@@ -46,7 +46,7 @@ module flash_spi
 
   logic [2:0]  phase, bit_count;
   logic [4:0]  count;
-  logic [8:0]  position, last;
+  logic [8:0]  position, next_position, last;
   logic [7:0]  shift_out, shift_in;
   logic        spi_clock;
   logic        byte_ready;
@@ -98,18 +98,28 @@ module flash_spi
   assign with_address = addressed(step, job);
 
   // page buffer, one memory per byte lane; byte 4i + j sits in lane j of word i
-  logic [8:0]      next_position;
-  logic [7:0]      data_index;  // held a cycle after the position moves
+  logic [8:0]      data_position;
   logic [7:0]      next_byte, next_byte_held, buffer_byte;
   logic [5:0]      read_word, write_word;
-  logic [1:0]      write_lane;
+  logic [1:0]      read_lane, write_lane;
   logic            engine_write;
-  logic [3:0][7:0] lane_out;
+  logic [3:0][7:0] lane_out, word_held;
 
   assign next_position = position + 1'b1;
-  assign read_word     = busy ? data_index[7:2] : buffer_address;
-  assign buffer_byte   = lane_out[~data_index[1:0]];
-  assign buffer_read   = lane_out;
+  assign data_position = position - 9'd3;
+
+  // The read address and the word are both registered, so the host's address
+  // and the engine's index meet before a register. The engine takes its next
+  // byte 64 cycles after the position moves, and the host takes the word in
+  // the third cycle of its access.
+  always_ff @(posedge clock) begin
+    read_word <= busy ? data_position[7:2] : buffer_address;
+    read_lane <= data_position[1:0];
+    word_held <= lane_out;
+  end
+
+  assign buffer_read = word_held;
+  assign buffer_byte = word_held[~read_lane];
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [7:0] memory [64];
@@ -122,12 +132,13 @@ module flash_spi
     assign lane_out[3 - lane] = memory[read_word];
   end
 
+  // address bytes follow the opcode, position 0 being the opcode
   always_comb begin
-    if (with_address && next_position == 9'd1)
+    if (with_address && position == 9'd0)
       next_byte = job_address[23:16];
-    else if (with_address && next_position == 9'd2)
+    else if (with_address && position == 9'd1)
       next_byte = job_address[15:8];
-    else if (with_address && next_position == 9'd3)
+    else if (with_address && position == 9'd2)
       next_byte = job_address[7:0];
     else if (step == STEP_MAIN && job == FLASH_PROGRAM)
       next_byte = buffer_byte;
@@ -135,13 +146,7 @@ module flash_spi
       next_byte = 8'h00;
   end
 
-  // The next byte is taken 64 cycles after its position is set, so its index
-  // and the byte itself are each held in a register, which keeps the position
-  // counter, the page-buffer read and the shift path apart.
-  always_ff @(posedge clock) begin
-    data_index     <= 8'(next_position - 9'd4);
-    next_byte_held <= next_byte;
-  end
+  always_ff @(posedge clock) next_byte_held <= next_byte;
 
   // received bytes, one cycle after their last bit
   assign engine_write = byte_ready && step == STEP_MAIN && job == FLASH_READ && ready_position >= 9'd4;

@@ -180,7 +180,8 @@ module register_master
   // access from those flags, performs a write and holds the answer; the
   // third raises done. The register engine holds the address and the write
   // data until done, so the address decode, the value multiplexer and the
-  // page-buffer read each have a cycle of their own.
+  // page-buffer read each have a cycle of their own. The page buffer takes
+  // its read address in the first cycle and its word in the second.
   localparam int LOCALS = 19;
   typedef enum int {L_ID, L_BUILD, L_STATUS, L_CONTROL, L_STABLE_TIME, L_FLASH_STATUS,
                     L_FLASH_COMMAND, L_FLASH_ADDRESS, L_FLASH_LENGTH, L_FLASH_UNLOCK,
@@ -214,7 +215,6 @@ module register_master
   logic                        local_register, flash_window, phy_window, buffer_window;
   logic [LOCALS-1:0]           hit;
   logic                        in_buffer, buffer_quiet;
-  logic [31:0]                 buffer_word;
   logic [LOCALS-1:0][31:0]     local_values;
   logic [LOCALS-1:0]           writable_flags;
   logic [31:0]                 local_value, answer_value;
@@ -239,13 +239,11 @@ module register_master
       hit          <= '0;
       in_buffer    <= 1'b0;
       buffer_quiet <= 1'b0;
-      buffer_word  <= '0;
     end else begin
       for (int i = 0; i < LOCALS; i++)
         hit[i] <= address == local_address(i);
       in_buffer    <= buffer_window;
       buffer_quiet <= !window_busy;
-      buffer_word  <= buffer_read;
     end
   end
 
@@ -281,7 +279,7 @@ module register_master
 
     // the engine reads the buffer at its own index while it is busy, so a
     // word read by the host is good only if the engine was idle a cycle ago
-    local_value    = in_buffer ? buffer_word : '0;
+    local_value    = '0;
     local_readable = |hit || (in_buffer && buffer_quiet && !window_busy);
     local_writable = |(hit & writable_flags) || (in_buffer && !window_busy);
     for (int i = 0; i < LOCALS; i++)
@@ -436,7 +434,7 @@ module register_master
 
         LOCAL_ANSWER: begin
           done      <= 1'b1;
-          read_data <= answer_with_data ? write_data : answer_value;
+          read_data <= answer_with_data ? write_data : in_buffer ? buffer_read : answer_value;
           state     <= IDLE;
         end
 
