@@ -281,7 +281,7 @@ module core_registers
   logic [3:0] target_row;
   logic [4:0] target_column;
   logic [8:0] target_sequence;
-  logic       target_clear;
+  logic       target_clear, target_fresh;
   logic [9:0] difference;
   logic [8:0] distance;
 
@@ -308,7 +308,7 @@ module core_registers
       sweep_reaches <= 1'b0;
       sweep_clear   <= 1'b0;
     end else begin
-      visit_ready   <= visit_wanted && !inject && !piggyback;
+      visit_ready   <= visit_wanted && !inject && !piggyback && !target_fresh;
       sweep_reaches <= distance == 9'd1;
       sweep_clear   <= distance >= 9'd4 && distance <= 9'(WORDS - 3);
     end
@@ -683,7 +683,6 @@ module core_registers
       first_value     <= '0;
       target_row      <= '0;
       target_column   <= '0;
-      target_sequence <= '0;
       target_clear    <= 1'b0;
       snapshot_write  <= 1'b0;
       plain_held      <= '0;
@@ -730,9 +729,6 @@ module core_registers
           first_done      <= 1'b0;
           target_row      <= row_next;
           target_column   <= column_next;
-          target_sequence <= 9'(row_base(GLOBAL_ROW)) + 9'(column_next);
-          for (int r = 0; r < GLOBAL_ROW; r++)
-            if (row_next == 4'(r)) target_sequence <= 9'(row_base(r)) + 9'(column_next);
           target_clear    <= write;
           snapshot_write  <= write && address == ADDRESS_SNAPSHOT;
           plain_held      <= plain_value;
@@ -759,7 +755,6 @@ module core_registers
             if (pair && !second) begin
               second          <= 1'b1;
               target_row      <= target_row + 1'b1;
-              target_sequence <= target_sequence + 9'(PROCESSORS);
             end else begin
               state <= COLLECT;
             end
@@ -776,6 +771,21 @@ module core_registers
 
         default: ;
       endcase
+    end
+  end
+
+  // The host's place in the sweep order follows its row and column a cycle
+  // later, to keep the sum off the decode, so the visit waits a further cycle
+  // after each new target.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      target_sequence <= '0;
+      target_fresh    <= 1'b0;
+    end else begin
+      target_sequence <= 9'(row_base(GLOBAL_ROW)) + 9'(target_column);
+      for (int r = 0; r < GLOBAL_ROW; r++)
+        if (target_row == 4'(r)) target_sequence <= 9'(row_base(r)) + 9'(target_column);
+      target_fresh <= state == DECODE || (state == VISIT && (inject || piggyback) && pair && !second);
     end
   end
 

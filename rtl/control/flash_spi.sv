@@ -121,12 +121,26 @@ module flash_spi
   assign buffer_read = word_held;
   assign buffer_byte = word_held[~read_lane];
 
+  // The write port is registered as well and writes a cycle late. A host
+  // write lands before the next access can read, and the engine never reads
+  // the bytes it writes.
+  logic [3:0]      write_enable;
+  logic [5:0]      write_address;
+  logic [3:0][7:0] write_value;
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      write_enable[lane]    <= busy ? engine_write && write_lane == 2'(lane) : buffer_write;
+      write_value[3 - lane] <= busy ? shift_in : buffer_data[8 * (3 - lane) +: 8];
+    end
+    write_address <= busy ? write_word : buffer_address;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [7:0] memory [64];
 
     always_ff @(posedge clock) begin
-      if (busy ? engine_write && write_lane == 2'(lane) : buffer_write)
-        memory[busy ? write_word : buffer_address] <= busy ? shift_in : buffer_data[8 * (3 - lane) +: 8];
+      if (write_enable[lane]) memory[write_address] <= write_value[3 - lane];
     end
 
     assign lane_out[3 - lane] = memory[read_word];

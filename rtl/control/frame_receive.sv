@@ -172,10 +172,12 @@ module frame_receive
   end
 
   // end of frame: the tests take three cycles, well inside the gap before
-  // the next frame's first byte
+  // the next frame's first byte. The length checks take one more register,
+  // which is in time because the end marker never shares a cycle with a byte.
   logic        ending, judging, deciding;
   logic [16:0] folded;
   logic        fcs_good, long_enough, ip_good, fits, counted, header_good;
+  logic        count_in_range, length_matches, length_holds;
   logic        arp_frame, echo_frame, request_frame, accepted;
   logic [15:0] request_bytes;
   frame_info_t entry;
@@ -193,6 +195,9 @@ module frame_receive
       fits          <= 1'b0;
       ip_good       <= 1'b0;
       counted       <= 1'b0;
+      count_in_range <= 1'b0;
+      length_matches <= 1'b0;
+      length_holds   <= 1'b0;
       header_good   <= 1'b0;
       arp_frame     <= 1'b0;
       echo_frame    <= 1'b0;
@@ -207,8 +212,10 @@ module frame_receive
       long_enough   <= {5'd0, position} >= 16'd18 + info.ip_length;
       fits          <= position <= 11'(SLOT_BYTES);
       ip_good       <= to_us && ethertype == 16'h0800 && ip_ok && info.ip_length >= 16'd28;
-      counted       <= operation_count >= 16'd1 && operation_count <= 16'(MAX_OPERATIONS)
-                       && udp_length == info.ip_length - 16'd20 && udp_length >= 16'd8 + request_bytes;
+      count_in_range <= operation_count >= 16'd1 && operation_count <= 16'(MAX_OPERATIONS);
+      length_matches <= udp_length == info.ip_length - 16'd20;
+      length_holds   <= udp_length >= 16'd8 + request_bytes;
+      counted        <= count_in_range && length_matches && length_holds;
 
       header_good   <= (folded[15:0] + 16'(folded[16])) == 16'hFFFF;
       arp_frame     <= (to_us || to_all) && ethertype == 16'h0806 && arp_ok && fcs_good && fits;
