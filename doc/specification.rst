@@ -2598,11 +2598,14 @@ register and registers the result, the second judges the access from those
 flags (its status, and for ``FLASH_COMMAND`` the protection, since that cycle
 also disarms the unlock), performs a write and registers the register's value,
 and the third chooses between that value and the write data and raises
-``done``. The page-buffer word is registered in the first cycle, and is
-answered only if the flash engine, which reads the buffer at its own index
-while it runs, was idle in both cycles. The register engine holds the address and the write
+``done``. The page buffer registers the read address in the first cycle and
+the word in the second, and the word is answered only if the flash engine,
+which reads the buffer at its own index while it runs, was idle in both
+cycles. The register engine holds the address and the write
 data until ``done``. Every other address goes to ``core_registers`` with a
-four-phase handshake, and disarms the unlock in its first cycle.
+four-phase handshake. It is told apart from the registered flags, so its
+request fields are set in the second cycle, and it disarms the unlock in that
+cycle.
 
 ========================  ========  =================================================
 Signal                    From      Rule
@@ -2622,7 +2625,7 @@ The master raises ``request`` only while it sees ``acknowledge`` low. The
 register file sees ``request`` through a two-stage synchronizer and takes the
 request fields into its own registers. It decodes the link and processor
 selects from them in the next cycle, answers a plain register in two cycles, a
-counter in eight to eleven (ten to thirteen for ``PROCESSOR_ECC``), a status or
+counter in nine to twelve (twelve to fifteen for ``PROCESSOR_ECC``), a status or
 fill register of a link or processor in two to ``LINKS`` + 1 and a spy
 register when the spy unit answers, and raises ``acknowledge``.
 The master copies the reply registers while it sees ``acknowledge`` through its
@@ -2631,8 +2634,8 @@ the access, and drops ``request``.
 
 The master ends an access with status 2 when it sees the core reset, through
 a synchronizer that resets high, or after 255 Ethernet cycles (2.04 us)
-without an answer. While the core reset is seen, an access ends at once with
-status 2. The register file takes no request until it has seen ``request`` low
+without an answer. While the core reset is seen, an access ends in its second
+cycle with status 2. The register file takes no request until it has seen ``request`` low
 after its own reset, because its request synchronizer also resets high. An
 access can therefore never run again when the reset ends. Its reply registers
 have no reset, so a reset that lands between the answer and the master's
@@ -2709,7 +2712,11 @@ with one write port and one asynchronous read port. While the engine is idle
 the host's address uses both. While it is busy the write port takes the bytes
 of a read and the read port gives the next byte of a program. The window
 refuses every buffer access while the engine is busy, so the two sides never
-meet.
+meet. The read address and the word read are registered, and so are the
+write enables, address and data, so a write lands one cycle late. The engine
+takes its next byte from the word register and holds it in a register of its
+own, three cycles after its position moves and long before the 64 cycles of
+the byte end.
 
 ``register_master`` judges a command against the ``FLASH_ADDRESS`` and
 ``FLASH_LENGTH`` already written, and starts the engine one cycle after the

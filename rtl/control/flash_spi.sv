@@ -174,21 +174,10 @@ module flash_spi
   logic             begin_step, end_operation;
   step_t            new_step;
   flash_result_t    end_result;
-  flash_operation_t new_job;
-  logic [8:0]       new_length;
   logic [7:0]       first_byte;
+  logic             starting, poll_expired;
 
-  always_comb begin
-    if (start) begin
-      new_job    = operation;
-      new_length = length;
-    end else begin
-      new_job    = job;
-      new_length = job_length;
-    end
-  end
-
-  assign first_byte = opcode(new_step, new_job);
+  assign first_byte = opcode(new_step, job);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -198,6 +187,8 @@ module flash_spi
       job_address    <= '0;
       job_length     <= '0;
       elapsed        <= '0;
+      starting       <= 1'b0;
+      poll_expired   <= 1'b0;
       busy           <= 1'b0;
       finish         <= 1'b0;
       outcome        <= RESULT_NONE;
@@ -223,6 +214,7 @@ module flash_spi
       byte_ready <= 1'b0;
 
       if (step == STEP_POLL && elapsed != '1) elapsed <= elapsed + 1'b1;
+      poll_expired <= elapsed >= 31'(POLL_LIMIT);
 
       // bytes in
       if (byte_ready) begin
@@ -289,12 +281,13 @@ module flash_spi
         phase      <= '0;
         bit_count  <= '0;
         position   <= '0;
-        last       <= last_byte(new_step, new_job, new_length);
+        last       <= last_byte(new_step, job, job_length);
         shift_out  <= first_byte;
         flash_mosi <= first_byte[7];
         if (step == STEP_MAIN) elapsed <= '0;
       end
 
+      starting <= start && !busy;
       if (start && !busy) begin
         busy        <= 1'b1;
         job         <= operation;
@@ -311,16 +304,18 @@ module flash_spi
     end
   end
 
-  // next step when the line is idle again
+  // next step when the line is idle again. An operation begins a cycle after
+  // its start, from the registered job, to keep the command inputs off the
+  // step registers.
   always_comb begin
     begin_step    = 1'b0;
     new_step      = step;
     end_operation = 1'b0;
     end_result    = RESULT_DONE;
 
-    if (start && !busy) begin
+    if (starting) begin
       begin_step = 1'b1;
-      if (operation == FLASH_PROGRAM || operation == FLASH_ERASE_SECTOR || operation == FLASH_ERASE_SUBSECTOR)
+      if (job == FLASH_PROGRAM || erase_job)
         new_step = STEP_ENABLE;
       else
         new_step = STEP_MAIN;
@@ -348,7 +343,7 @@ module flash_spi
         STEP_POLL:
           if (!flash_status[0]) begin
             end_operation = 1'b1;
-          end else if (elapsed >= 31'(POLL_LIMIT)) begin
+          end else if (poll_expired) begin
             end_operation = 1'b1;
             end_result    = RESULT_TIME_LIMIT;
           end else begin

@@ -172,13 +172,14 @@ module frame_receive
   end
 
   // end of frame: the tests take three cycles, well inside the gap before
-  // the next frame's first byte. The length checks take one more register,
-  // which is in time because the end marker never shares a cycle with a byte.
+  // the next frame's first byte. The checks of the operation count and the
+  // lengths are registered in the end marker's own cycle, which is in time
+  // because the marker never shares a cycle with a byte.
   logic        ending, judging, deciding;
   logic [16:0] folded;
-  logic        fcs_good, long_enough, ip_good, fits, counted, header_good;
+  logic        fcs_good, long_enough, ip_good, fits, header_good;
   logic        count_in_range, length_matches, length_holds;
-  logic        arp_frame, echo_frame, request_frame, accepted;
+  logic        arp_frame, echo_frame, request_frame, frame_wanted, accepted;
   logic [15:0] request_bytes;
   frame_info_t entry;
 
@@ -194,7 +195,6 @@ module frame_receive
       long_enough   <= 1'b0;
       fits          <= 1'b0;
       ip_good       <= 1'b0;
-      counted       <= 1'b0;
       count_in_range <= 1'b0;
       length_matches <= 1'b0;
       length_holds   <= 1'b0;
@@ -202,6 +202,7 @@ module frame_receive
       arp_frame     <= 1'b0;
       echo_frame    <= 1'b0;
       request_frame <= 1'b0;
+      frame_wanted  <= 1'b0;
     end else begin
       ending        <= frame_end;
       judging       <= ending;
@@ -215,13 +216,14 @@ module frame_receive
       count_in_range <= operation_count >= 16'd1 && operation_count <= 16'(MAX_OPERATIONS);
       length_matches <= udp_length == info.ip_length - 16'd20;
       length_holds   <= udp_length >= 16'd8 + request_bytes;
-      counted        <= count_in_range && length_matches && length_holds;
 
       header_good   <= (folded[15:0] + 16'(folded[16])) == 16'hFFFF;
       arp_frame     <= (to_us || to_all) && ethertype == 16'h0806 && arp_ok && fcs_good && fits;
       echo_frame    <= ip_good && long_enough && protocol == 8'd1 && echo_ok && fcs_good && fits;
-      request_frame <= ip_good && long_enough && protocol == 8'd17 && request_ok && counted
-                       && fcs_good && fits;
+      request_frame <= ip_good && long_enough && protocol == 8'd17 && request_ok && count_in_range
+                       && length_matches && length_holds && fcs_good && fits;
+
+      frame_wanted  <= arp_frame || (header_good && (echo_frame || request_frame));
     end
   end
 
@@ -229,8 +231,7 @@ module frame_receive
     entry            = info;
     entry.kind       = frame_kind_t'(arp_frame ? FRAME_ARP : echo_frame ? FRAME_ECHO : FRAME_REQUEST);
     entry.operations = operation_count[6:0];
-    accepted         = deciding && slot_open
-                       && (arp_frame || (header_good && (echo_frame || request_frame)));
+    accepted         = deciding && slot_open && frame_wanted;
   end
 
   // slots fill and empty in turn

@@ -91,7 +91,7 @@ module register_master
     end
   end
 
-  typedef enum logic [2:0] {IDLE, LOCAL_DECODE, LOCAL_ANSWER, WAIT_LOW, WAIT_ACKNOWLEDGE} state_t;
+  typedef enum logic [2:0] {IDLE, DECODE, LOCAL_ANSWER, WAIT_LOW, WAIT_ACKNOWLEDGE} state_t;
 
   state_t state;
 
@@ -181,7 +181,9 @@ module register_master
   // third raises done. The register engine holds the address and the write
   // data until done, so the address decode, the value multiplexer and the
   // page-buffer read each have a cycle of their own. The page buffer takes
-  // its read address in the first cycle and its word in the second.
+  // its read address in the first cycle and its word in the second. An
+  // access to the core domain also leaves from the second cycle, once the
+  // registered flags have told it apart.
   localparam int LOCALS = 19;
   typedef enum int {L_ID, L_BUILD, L_STATUS, L_CONTROL, L_STABLE_TIME, L_FLASH_STATUS,
                     L_FLASH_COMMAND, L_FLASH_ADDRESS, L_FLASH_LENGTH, L_FLASH_UNLOCK,
@@ -213,6 +215,7 @@ module register_master
   endfunction
 
   logic                        local_register, flash_window, phy_window, buffer_window;
+  logic                        local_seen;
   logic [LOCALS-1:0]           hit;
   logic                        in_buffer, buffer_quiet;
   logic [LOCALS-1:0][31:0]     local_values;
@@ -237,11 +240,13 @@ module register_master
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       hit          <= '0;
+      local_seen   <= 1'b0;
       in_buffer    <= 1'b0;
       buffer_quiet <= 1'b0;
     end else begin
       for (int i = 0; i < LOCALS; i++)
         hit[i] <= address == local_address(i);
+      local_seen   <= local_register;
       in_buffer    <= buffer_window;
       buffer_quiet <= !window_busy;
     end
@@ -316,7 +321,7 @@ module register_master
     command_refused   = hit[L_FLASH_COMMAND] && (command_invalid || command_protected);
   end
 
-  assign local_write  = state == LOCAL_DECODE && write && local_writable;
+  assign local_write  = state == DECODE && write && local_writable;
   assign buffer_write = local_write && in_buffer;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -342,11 +347,9 @@ module register_master
         flash_result <= flash_outcome;
       end
 
-      // every access disarms the unlock, and only the key arms it again; a
-      // local access is judged in its second cycle, after the unlock is read
-      if (state == IDLE && start && !local_register)
-        unlock_armed <= 1'b0;
-      else if (state == LOCAL_DECODE)
+      // every access disarms the unlock in its second cycle, after a local
+      // access has been judged, and only the key arms it again
+      if (state == DECODE)
         unlock_armed <= write && hit[L_FLASH_UNLOCK] && write_data == FLASH_UNLOCK_KEY
                         && !window_busy;
 
@@ -404,33 +407,33 @@ module register_master
 
       case (state)
         IDLE:
-          if (start && local_register)
-            state <= LOCAL_DECODE;
-          else if (start && core_in_reset) begin
+          if (start) state <= DECODE;
+
+        DECODE:
+          if (!local_seen && core_in_reset) begin
             done      <= 1'b1;
             read_data <= write_data;
             status    <= STATUS_TIMEOUT;
-          end else if (start) begin
+            state     <= IDLE;
+          end else if (!local_seen) begin
             request_write   <= write;
             request_address <= address;
             request_data    <= write_data;
             request_tag     <= !request_tag;
             elapsed         <= '0;
             state           <= WAIT_LOW;
+          end else begin
+            answer_value     <= local_value;
+            answer_with_data <= write || !local_readable;
+            status    <= (write ? local_writable && !command_refused : local_readable)
+                         ? STATUS_DONE : STATUS_NO_REGISTER;
+            state     <= LOCAL_ANSWER;
+            if (local_write && hit[L_CONTROL]) begin
+              control_reset_core <= write_data[CONTROL_RESET_CORE];
+              control_reset_word <= write_data[CONTROL_RESET_WORD];
+              reload             <= write_data[CONTROL_RELOAD];
+            end
           end
-
-        LOCAL_DECODE: begin
-          answer_value     <= local_value;
-          answer_with_data <= write || !local_readable;
-          status    <= (write ? local_writable && !command_refused : local_readable)
-                       ? STATUS_DONE : STATUS_NO_REGISTER;
-          state     <= LOCAL_ANSWER;
-          if (local_write && hit[L_CONTROL]) begin
-            control_reset_core <= write_data[CONTROL_RESET_CORE];
-            control_reset_word <= write_data[CONTROL_RESET_WORD];
-            reload             <= write_data[CONTROL_RELOAD];
-          end
-        end
 
         LOCAL_ANSWER: begin
           done      <= 1'b1;
