@@ -80,12 +80,6 @@ module frame_receive
       operation_count <= '0;
       header_sum <= '0;
       crc        <= '1;
-      to_us      <= 1'b0;
-      to_all     <= 1'b0;
-      arp_ok     <= 1'b0;
-      ip_ok      <= 1'b0;
-      echo_ok    <= 1'b0;
-      request_ok <= 1'b0;
       protocol   <= '0;
     end else if (byte_valid) begin
       previous <= byte_data;
@@ -99,19 +93,8 @@ module frame_receive
         field      <= 6'd1;
         in_header  <= 1'b1;
         crc        <= dmx_pkg::crc32_byte('1, byte_data);
-        to_us      <= byte_data == mac_byte(0);
-        to_all     <= byte_data == 8'hFF;
-        arp_ok     <= 1'b1;
-        ip_ok      <= 1'b1;
-        echo_ok    <= 1'b1;
-        request_ok <= 1'b1;
         header_sum <= '0;
       end else begin
-        // ethernet header
-        if (in_header && field <= 6'd5) begin
-          if (byte_data != mac_byte(int'(field))) to_us <= 1'b0;
-          if (byte_data != 8'hFF) to_all <= 1'b0;
-        end
         if (in_header && field >= 6'd6 && field <= 6'd11)
           info.source_mac <= {info.source_mac[39:0], byte_data};
         if (in_header && field == 6'd13) ethertype <= pair;
@@ -121,42 +104,10 @@ module frame_receive
           header_sum <= header_sum + 20'(pair);
 
         if (in_header) case (field)
-          // arp
-          6'd15: if (pair != 16'h0001) arp_ok <= 1'b0;
-          6'd17: if (pair != 16'h0800) arp_ok <= 1'b0;
-          6'd19: if (pair != 16'h0604) arp_ok <= 1'b0;
-          6'd21: if (pair != 16'h0001) arp_ok <= 1'b0;
-          6'd38: if (byte_data != ip_byte(0)) arp_ok <= 1'b0;
-          6'd39: if (byte_data != ip_byte(1)) arp_ok <= 1'b0;
-          6'd40: if (byte_data != ip_byte(2)) arp_ok <= 1'b0;
-          6'd41: if (byte_data != ip_byte(3)) arp_ok <= 1'b0;
-          default: ;
-        endcase
-
-        if (in_header) case (field)
-          // ipv4, no options and no fragments
-          6'd14: if (byte_data != 8'h45) ip_ok <= 1'b0;
           6'd17: info.ip_length <= pair;
-          6'd21: if (pair[13:0] != 14'd0 || pair[15]) ip_ok <= 1'b0;
           6'd23: protocol <= byte_data;
-          6'd30: if (byte_data != ip_byte(0)) ip_ok <= 1'b0;
-          6'd31: if (byte_data != ip_byte(1)) ip_ok <= 1'b0;
-          6'd32: if (byte_data != ip_byte(2)) ip_ok <= 1'b0;
-          6'd33: if (byte_data != ip_byte(3)) ip_ok <= 1'b0;
-
-          // icmp echo request
-          6'd35: if (pair != 16'h0800) echo_ok <= 1'b0;
-          // the same bytes are the udp destination port
-          6'd37: begin
-            info.echo_checksum <= pair;
-            if (pair != UDP_PORT) request_ok <= 1'b0;
-          end
-
-          // udp and the request header
+          6'd37: info.echo_checksum <= pair;
           6'd39: udp_length <= pair;
-          6'd43: if (pair != MAGIC) request_ok <= 1'b0;
-          6'd44: if (byte_data != VERSION) request_ok <= 1'b0;
-          6'd45: if (byte_data != 8'd0) request_ok <= 1'b0;
           6'd47: info.sequence_number <= pair;
           6'd49: operation_count <= pair;
           default: ;
@@ -171,13 +122,114 @@ module frame_receive
     end
   end
 
+  // header checks. Each byte is compared with every value it may have to
+  // match, and the flags are cleared from those results a cycle later, so
+  // the compares and the field decode each have a cycle.
+  logic       check_valid;
+  logic [5:0] check_field;
+  logic [5:1] mac_match;
+  logic [3:0] ip_match;
+  logic       broadcast_byte, pair_one, pair_ipv4, pair_arp_sizes, pair_unfragmented;
+  logic       pair_port, pair_magic, version_byte, zero_byte, ipv4_byte;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      check_valid       <= 1'b0;
+      check_field       <= '0;
+      mac_match         <= '0;
+      ip_match          <= '0;
+      broadcast_byte    <= 1'b0;
+      pair_one          <= 1'b0;
+      pair_ipv4         <= 1'b0;
+      pair_arp_sizes    <= 1'b0;
+      pair_unfragmented <= 1'b0;
+      pair_port         <= 1'b0;
+      pair_magic        <= 1'b0;
+      version_byte      <= 1'b0;
+      zero_byte         <= 1'b0;
+      ipv4_byte         <= 1'b0;
+    end else begin
+      check_valid       <= byte_valid && !frame_first && in_header;
+      check_field       <= field;
+      for (int i = 1; i < 6; i++) mac_match[i] <= byte_data == mac_byte(i);
+      for (int i = 0; i < 4; i++) ip_match[i] <= byte_data == ip_byte(i);
+      broadcast_byte    <= byte_data == 8'hFF;
+      pair_one          <= pair == 16'h0001;
+      pair_ipv4         <= pair == 16'h0800;
+      pair_arp_sizes    <= pair == 16'h0604;
+      pair_unfragmented <= pair[13:0] == 14'd0 && !pair[15];
+      pair_port         <= pair == UDP_PORT;
+      pair_magic        <= pair == MAGIC;
+      version_byte      <= byte_data == VERSION;
+      zero_byte         <= byte_data == 8'd0;
+      ipv4_byte         <= byte_data == 8'h45;
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      to_us      <= 1'b0;
+      to_all     <= 1'b0;
+      arp_ok     <= 1'b0;
+      ip_ok      <= 1'b0;
+      echo_ok    <= 1'b0;
+      request_ok <= 1'b0;
+    end else if (byte_valid && frame_first) begin
+      to_us      <= byte_data == mac_byte(0);
+      to_all     <= byte_data == 8'hFF;
+      arp_ok     <= 1'b1;
+      ip_ok      <= 1'b1;
+      echo_ok    <= 1'b1;
+      request_ok <= 1'b1;
+    end else if (check_valid) begin
+      // ethernet header
+      for (int i = 1; i < 6; i++)
+        if (check_field == 6'(i) && !mac_match[i]) to_us <= 1'b0;
+      if (check_field >= 6'd1 && check_field <= 6'd5 && !broadcast_byte) to_all <= 1'b0;
+
+      case (check_field)
+        // arp
+        6'd15: if (!pair_one) arp_ok <= 1'b0;
+        6'd17: if (!pair_ipv4) arp_ok <= 1'b0;
+        6'd19: if (!pair_arp_sizes) arp_ok <= 1'b0;
+        6'd21: if (!pair_one) arp_ok <= 1'b0;
+        6'd38: if (!ip_match[0]) arp_ok <= 1'b0;
+        6'd39: if (!ip_match[1]) arp_ok <= 1'b0;
+        6'd40: if (!ip_match[2]) arp_ok <= 1'b0;
+        6'd41: if (!ip_match[3]) arp_ok <= 1'b0;
+        default: ;
+      endcase
+
+      case (check_field)
+        // ipv4, no options and no fragments
+        6'd14: if (!ipv4_byte) ip_ok <= 1'b0;
+        6'd21: if (!pair_unfragmented) ip_ok <= 1'b0;
+        6'd30: if (!ip_match[0]) ip_ok <= 1'b0;
+        6'd31: if (!ip_match[1]) ip_ok <= 1'b0;
+        6'd32: if (!ip_match[2]) ip_ok <= 1'b0;
+        6'd33: if (!ip_match[3]) ip_ok <= 1'b0;
+
+        // icmp echo request
+        6'd35: if (!pair_ipv4) echo_ok <= 1'b0;
+        // the same bytes are the udp destination port
+        6'd37: if (!pair_port) request_ok <= 1'b0;
+
+        // the request header
+        6'd43: if (!pair_magic) request_ok <= 1'b0;
+        6'd44: if (!version_byte) request_ok <= 1'b0;
+        6'd45: if (!zero_byte) request_ok <= 1'b0;
+        default: ;
+      endcase
+    end
+  end
+
   // end of frame: the tests take three cycles, well inside the gap before
-  // the next frame's first byte. The checks of the operation count and the
-  // lengths are registered in the end marker's own cycle, which is in time
-  // because the marker never shares a cycle with a byte.
+  // the next frame's first byte. A header flag or a length check may settle
+  // only in the end marker's own cycle, which never holds a byte, so each is
+  // used through at most one register after that.
   logic        ending, judging, deciding;
   logic [16:0] folded;
-  logic        fcs_good, long_enough, ip_good, fits, header_good;
+  logic        fcs_good, long_enough, ip_fields, icmp, udp, fits, header_good;
   logic        count_in_range, length_matches, length_holds;
   logic        arp_frame, echo_frame, request_frame, frame_wanted, accepted;
   logic [15:0] request_bytes;
@@ -194,7 +246,9 @@ module frame_receive
       fcs_good      <= 1'b0;
       long_enough   <= 1'b0;
       fits          <= 1'b0;
-      ip_good       <= 1'b0;
+      ip_fields     <= 1'b0;
+      icmp          <= 1'b0;
+      udp           <= 1'b0;
       count_in_range <= 1'b0;
       length_matches <= 1'b0;
       length_holds   <= 1'b0;
@@ -212,15 +266,17 @@ module frame_receive
       fcs_good      <= crc == FCS_RESIDUE && !frame_error;
       long_enough   <= {5'd0, position} >= 16'd18 + info.ip_length;
       fits          <= position <= 11'(SLOT_BYTES);
-      ip_good       <= to_us && ethertype == 16'h0800 && ip_ok && info.ip_length >= 16'd28;
+      ip_fields     <= ethertype == 16'h0800 && info.ip_length >= 16'd28;
+      icmp          <= protocol == 8'd1;
+      udp           <= protocol == 8'd17;
       count_in_range <= operation_count >= 16'd1 && operation_count <= 16'(MAX_OPERATIONS);
       length_matches <= udp_length == info.ip_length - 16'd20;
       length_holds   <= udp_length >= 16'd8 + request_bytes;
 
       header_good   <= (folded[15:0] + 16'(folded[16])) == 16'hFFFF;
       arp_frame     <= (to_us || to_all) && ethertype == 16'h0806 && arp_ok && fcs_good && fits;
-      echo_frame    <= ip_good && long_enough && protocol == 8'd1 && echo_ok && fcs_good && fits;
-      request_frame <= ip_good && long_enough && protocol == 8'd17 && request_ok && count_in_range
+      echo_frame    <= to_us && ip_ok && ip_fields && long_enough && icmp && echo_ok && fcs_good && fits;
+      request_frame <= to_us && ip_ok && ip_fields && long_enough && udp && request_ok && count_in_range
                        && length_matches && length_holds && fcs_good && fits;
 
       frame_wanted  <= arp_frame || (header_good && (echo_frame || request_frame));
