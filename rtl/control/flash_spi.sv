@@ -174,10 +174,11 @@ module flash_spi
   logic             begin_step, end_operation;
   step_t            new_step;
   flash_result_t    end_result;
-  logic [7:0]       first_byte;
+  logic [7:0]       first_byte, main_opcode;
+  logic [8:0]       main_last;
   logic             starting, poll_expired;
 
-  assign first_byte = opcode(new_step, job);
+  assign first_byte = new_step == STEP_MAIN ? main_opcode : opcode(new_step, job);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -189,6 +190,8 @@ module flash_spi
       elapsed        <= '0;
       starting       <= 1'b0;
       poll_expired   <= 1'b0;
+      main_opcode    <= '0;
+      main_last      <= '0;
       busy           <= 1'b0;
       finish         <= 1'b0;
       outcome        <= RESULT_NONE;
@@ -281,7 +284,7 @@ module flash_spi
         phase      <= '0;
         bit_count  <= '0;
         position   <= '0;
-        last       <= last_byte(new_step, job, job_length);
+        last       <= new_step == STEP_MAIN ? main_last : last_byte(new_step, job, job_length);
         shift_out  <= first_byte;
         flash_mosi <= first_byte[7];
         if (step == STEP_MAIN) elapsed <= '0;
@@ -293,6 +296,8 @@ module flash_spi
         job         <= operation;
         job_address <= address;
         job_length  <= length;
+        main_opcode <= opcode(STEP_MAIN, operation);
+        main_last   <= last_byte(STEP_MAIN, operation, length);
       end
 
       if (end_operation) begin
@@ -305,8 +310,9 @@ module flash_spi
   end
 
   // next step when the line is idle again. An operation begins a cycle after
-  // its start, from the registered job, to keep the command inputs off the
-  // step registers.
+  // its start, from the registered job with the opcode and last byte of its
+  // main command, to keep the command inputs and the byte count off the step
+  // registers.
   always_comb begin
     begin_step    = 1'b0;
     new_step      = step;

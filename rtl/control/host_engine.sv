@@ -49,6 +49,7 @@ module host_engine
   logic [1:0]               entry, victim;
   logic                     hit;
   logic [15:0]              distance;
+  logic [CLIENTS-1:0][15:0] distances;
 
   always_comb begin
     victim = '0;
@@ -109,6 +110,7 @@ module host_engine
       entry           <= '0;
       hit             <= 1'b0;
       distance        <= '0;
+      distances       <= '0;
       operation       <= '0;
       final_operation <= 1'b0;
       fetch_address   <= '0;
@@ -156,9 +158,11 @@ module host_engine
               state        <= SUM;
             end
             default: begin
-              for (int e = 0; e < CLIENTS; e++)
-                match[e] <= client_valid[e] && client_ip[e] == frame.source_ip
-                            && client_port[e] == frame.source_port;
+              for (int e = 0; e < CLIENTS; e++) begin
+                match[e]     <= client_valid[e] && client_ip[e] == frame.source_ip
+                                && client_port[e] == frame.source_port;
+                distances[e] <= frame.sequence_number - client_sequence[e];
+              end
               state <= LOOKUP;
             end
           endcase
@@ -170,7 +174,7 @@ module host_engine
           for (int e = 0; e < CLIENTS; e++)
             if (match[e]) begin
               entry    <= 2'(e);
-              distance <= frame.sequence_number - client_sequence[e];
+              distance <= distances[e];
             end
           state <= JUDGE;
         end
