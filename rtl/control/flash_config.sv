@@ -25,6 +25,7 @@ module flash_config
   logic [4:0]   received;
   logic [127:0] record;
   logic [31:0]  crc;
+  logic         magic_good, crc_good;
 
   // The read is requested again after every Ethernet reset until one has
   // finished, so a reset during the read restarts it.
@@ -35,6 +36,8 @@ module flash_config
       received  <= '0;
       record    <= '0;
       crc       <= '1;
+      magic_good <= 1'b0;
+      crc_good   <= 1'b0;
     end else begin
       load <= 1'b0;
       if (!loaded && !requested) begin
@@ -46,6 +49,11 @@ module flash_config
         crc      <= dmx_pkg::crc32_byte(crc, byte_data);
         received <= received + 1'b1;
       end
+
+      // the engine stays busy for at least 20 cycles after the last byte, so
+      // these are settled when the read has finished
+      magic_good <= record[127:96] == CONFIG_MAGIC;
+      crc_good   <= crc == CRC_RESIDUE && received == 5'd20;
     end
   end
 
@@ -61,9 +69,9 @@ module flash_config
       state       <= CONFIG_PENDING;
     end else if (finished) begin
       loaded <= 1'b1;
-      if (record[127:96] != CONFIG_MAGIC) begin
+      if (!magic_good) begin
         state <= CONFIG_NO_RECORD;
-      end else if (crc != CRC_RESIDUE || received != 5'd20) begin
+      end else if (!crc_good) begin
         state <= CONFIG_BAD_CRC;
       end else begin
         state       <= CONFIG_USED;

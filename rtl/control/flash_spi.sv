@@ -146,18 +146,33 @@ module flash_spi
     assign lane_out[3 - lane] = memory[read_word];
   end
 
-  // address bytes follow the opcode, position 0 being the opcode
-  always_comb begin
+  // address bytes follow the opcode, position 0 being the opcode. The source
+  // of the next byte is registered as well, beside the word it may select.
+  typedef enum logic [2:0] {FROM_HIGH, FROM_MIDDLE, FROM_LOW, FROM_BUFFER, FROM_ZERO} source_t;
+
+  source_t byte_source;
+
+  always_ff @(posedge clock) begin
     if (with_address && position == 9'd0)
-      next_byte = job_address[23:16];
+      byte_source <= FROM_HIGH;
     else if (with_address && position == 9'd1)
-      next_byte = job_address[15:8];
+      byte_source <= FROM_MIDDLE;
     else if (with_address && position == 9'd2)
-      next_byte = job_address[7:0];
+      byte_source <= FROM_LOW;
     else if (step == STEP_MAIN && job == FLASH_PROGRAM)
-      next_byte = buffer_byte;
+      byte_source <= FROM_BUFFER;
     else
-      next_byte = 8'h00;
+      byte_source <= FROM_ZERO;
+  end
+
+  always_comb begin
+    case (byte_source)
+      FROM_HIGH:   next_byte = job_address[23:16];
+      FROM_MIDDLE: next_byte = job_address[15:8];
+      FROM_LOW:    next_byte = job_address[7:0];
+      FROM_BUFFER: next_byte = buffer_byte;
+      default:     next_byte = 8'h00;
+    endcase
   end
 
   always_ff @(posedge clock) next_byte_held <= next_byte;
