@@ -150,7 +150,8 @@ module core_registers
   logic [31:0]           snapshots;
   logic [3:0]            visit_row   [5];
   logic [4:0]            visit_column [5];
-  logic [4:0]            visit_host, visit_clear;
+  logic [5:0]            visit_host;
+  logic [4:0]            visit_clear;
   logic [7:0]            row_state [ROWS];
   logic [7:0]            row_copy [ROWS];
 
@@ -390,7 +391,7 @@ module core_registers
       visit_host  <= '0;
       visit_clear <= '0;
     end else begin
-      visit_host  <= {visit_host[3:0], inject || piggyback};
+      visit_host  <= {visit_host[4:0], inject || piggyback};
       visit_clear <= {visit_clear[3:0], (inject || piggyback) && target_clear};
     end
   end
@@ -618,8 +619,11 @@ module core_registers
   assign visit_wanted  = state == VISIT;
   assign restart_link      = state == RING && write && kind == KIND_LINK && link_at == place;
   assign restart_processor = state == RING && write && kind == KIND_PROCESSOR && {1'b0, processor_at} == place;
-  assign result        = copy_read ? copy_after : count_after;
   assign take_snapshot = state == PLAIN && snapshot_write;
+
+  // The host's count is registered a stage after the sums, so the carry
+  // chains and the answer multiplexer each have a cycle.
+  always_ff @(posedge clock) result <= copy_read ? copy_after : count_after;
 
   function automatic logic [15:0] field(logic [31:0] value);
     return value[31:16] != 16'd0 ? 16'hFFFF : value[15:0];
@@ -650,7 +654,7 @@ module core_registers
           if (!write) answer_data = {12'd0, processor_maximum_now, 12'd0, ring_processor_fill};
         end
       COLLECT:
-        if (visit_host[4] && (!pair || first_done)) begin
+        if (visit_host[5] && (!pair || first_done)) begin
           answer = 1'b1;
           if (!write && pair) answer_data = {field(result), field(first_value)};
           else if (!write)    answer_data = result;
@@ -700,7 +704,7 @@ module core_registers
       end
 
       // the first counter of a pair may come back while the second waits
-      if ((state == VISIT || state == COLLECT) && visit_host[4] && pair && !first_done) begin
+      if ((state == VISIT || state == COLLECT) && visit_host[5] && pair && !first_done) begin
         first_done  <= 1'b1;
         first_value <= result;
       end

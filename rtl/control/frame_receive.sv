@@ -54,7 +54,8 @@ module frame_receive
 
   // fields and checks
   frame_info_t info;
-  logic [15:0] ethertype, udp_length, operation_count;
+  logic [15:0] udp_length, operation_count;
+  logic        arp_type, ipv4_type;
   logic [19:0] header_sum;
   logic [31:0] crc;
   logic        to_us, to_all, arp_ok, ip_ok, echo_ok, request_ok;
@@ -75,7 +76,8 @@ module frame_receive
       in_header  <= 1'b0;
       previous   <= '0;
       info       <= '0;
-      ethertype  <= '0;
+      arp_type   <= 1'b0;
+      ipv4_type  <= 1'b0;
       udp_length <= '0;
       operation_count <= '0;
       header_sum <= '0;
@@ -97,7 +99,10 @@ module frame_receive
       end else begin
         if (in_header && field >= 6'd6 && field <= 6'd11)
           info.source_mac <= {info.source_mac[39:0], byte_data};
-        if (in_header && field == 6'd13) ethertype <= pair;
+        if (in_header && field == 6'd13) begin
+          arp_type  <= pair == 16'h0806;
+          ipv4_type <= pair == 16'h0800;
+        end
 
         // ipv4 header sum, one word on every odd byte
         if (in_header && field >= 6'd15 && field <= 6'd33 && field[0])
@@ -114,8 +119,8 @@ module frame_receive
         endcase
 
         // source address, at its place for arp or ipv4
-        if ((ethertype == 16'h0806 && in_header && field >= 6'd28 && field <= 6'd31)
-            || (ethertype == 16'h0800 && in_header && field >= 6'd26 && field <= 6'd29))
+        if ((arp_type && in_header && field >= 6'd28 && field <= 6'd31)
+            || (ipv4_type && in_header && field >= 6'd26 && field <= 6'd29))
           info.source_ip <= {info.source_ip[23:0], byte_data};
         if (in_header && field == 6'd35) info.source_port <= pair;
       end
@@ -266,7 +271,7 @@ module frame_receive
       fcs_good      <= crc == FCS_RESIDUE && !frame_error;
       long_enough   <= {5'd0, position} >= 16'd18 + info.ip_length;
       fits          <= position <= 11'(SLOT_BYTES);
-      ip_fields     <= ethertype == 16'h0800 && info.ip_length >= 16'd28;
+      ip_fields     <= ipv4_type && info.ip_length >= 16'd28;
       icmp          <= protocol == 8'd1;
       udp           <= protocol == 8'd17;
       count_in_range <= operation_count >= 16'd1 && operation_count <= 16'(MAX_OPERATIONS);
@@ -274,7 +279,7 @@ module frame_receive
       length_holds   <= udp_length >= 16'd8 + request_bytes;
 
       header_good   <= (folded[15:0] + 16'(folded[16])) == 16'hFFFF;
-      arp_frame     <= (to_us || to_all) && ethertype == 16'h0806 && arp_ok && fcs_good && fits;
+      arp_frame     <= (to_us || to_all) && arp_type && arp_ok && fcs_good && fits;
       echo_frame    <= to_us && ip_ok && ip_fields && long_enough && icmp && echo_ok && fcs_good && fits;
       request_frame <= to_us && ip_ok && ip_fields && long_enough && udp && request_ok && count_in_range
                        && length_matches && length_holds && fcs_good && fits;

@@ -83,7 +83,7 @@ module host_engine
   // reply header fields
   logic [15:0] ip_total, udp_length, ip_checksum, echo_checksum, reply_sequence;
   logic [6:0]  reply_count;
-  logic [19:0] sum;
+  logic [19:0] sum, address_sum, source_sum;
   logic [10:0] last_position;
   logic [7:0]  protocol;
 
@@ -129,6 +129,8 @@ module host_engine
       reply_sequence  <= '0;
       reply_count     <= '0;
       sum             <= '0;
+      address_sum     <= '0;
+      source_sum      <= '0;
       last_position   <= '0;
       position        <= '0;
       body            <= '0;
@@ -137,6 +139,11 @@ module host_engine
       slot_release <= '0;
       access_start <= 1'b0;
       step         <= step + 1'b1;
+
+      // checksum terms of the addresses, which hold still through the sum
+      address_sum <= 20'({8'h45, 8'h00}) + 20'({8'd64, 8'd0}) + 20'(ip_address[31:16])
+                     + 20'(ip_address[15:0]);
+      source_sum  <= 20'(frame.source_ip[31:16]) + 20'(frame.source_ip[15:0]);
 
       case (state)
         IDLE:
@@ -259,11 +266,10 @@ module host_engine
                 udp_length   <= 16'd16 + {6'd0, client_count[entry], 3'd0};
                 last_position <= 11'(REQUEST_HEADER - 1) + {1'b0, client_count[entry], 3'd0};
               end
-              sum <= 20'({8'h45, 8'h00}) + 20'({8'd64, 8'd0}) + 20'(ip_address[31:16])
-                     + 20'(ip_address[15:0]);
+              sum <= address_sum;
             end
             4'd1: sum <= sum + 20'(ip_total) + 20'(protocol);
-            4'd2: sum <= sum + 20'(frame.source_ip[31:16]) + 20'(frame.source_ip[15:0]);
+            4'd2: sum <= sum + source_sum;
             4'd3: sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
             4'd4: sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
             4'd5: begin

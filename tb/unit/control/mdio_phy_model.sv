@@ -123,4 +123,12 @@ module mdio_phy_model #(
     endcase
   end
 
+  // A PHY in reset drops the frame it was decoding. An Ethernet reset pulls
+  // the reset low in the middle of a frame, and the next one starts afresh.
+  always @(negedge reset_n) begin
+    phase = PREAMBLE;
+    ones  = 0;
+    drive <= 1'b0;
+  end
+
 endmodule
