@@ -2625,7 +2625,7 @@ The master raises ``request`` only while it sees ``acknowledge`` low. The
 register file sees ``request`` through a two-stage synchronizer and takes the
 request fields into its own registers. It decodes the link and processor
 selects from them in the next cycle, answers a plain register in two cycles, a
-counter in nine to twelve (twelve to fifteen for ``PROCESSOR_ECC``), a status or
+counter in ten to thirteen (thirteen to sixteen for ``PROCESSOR_ECC``), a status or
 fill register of a link or processor in two to ``LINKS`` + 1 and a spy
 register when the spy unit answers, and raises ``acknowledge``.
 The master copies the reply registers while it sees ``acknowledge`` through its
@@ -2868,8 +2868,11 @@ its own visit serves the host. When the counter is at least three places ahead
 of the sweep and at least four behind it, the host's visit takes the next
 stage 0 and the sweep waits one cycle. Otherwise the host waits, at most three
 cycles. The distance is judged a cycle ahead, from registers, so that its
-arithmetic stays off the stage 0 multiplexer, and the host therefore waits one
-cycle more after it names each counter. A read returns the count written in stage 4, and a clear writes zero,
+arithmetic stays off the stage 0 multiplexer. The counter's place in the sweep
+order is summed from its row and column a cycle after decode, to keep that sum
+off the decode, so the host waits two cycles more after it names each counter.
+A read returns the count written in stage 4, registered once more before the
+answer, and a clear writes zero,
 so a pulse registered at the edge that ends the clear's stage 0 counts after
 the clear.
 
@@ -2976,44 +2979,49 @@ Resources and timing
 
 ``make control-ooc`` synthesizes ``control_port`` in the wrapper
 ``tb/unit/control/control_ooc.sv`` and places and routes it with
-nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context --seed 1``,
+nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context`` on the
+seed given by ``CONTROL_OOC_SEED`` (1 unless set),
 each clock a third above its frequency. The wrapper replaces ``IDDRX1F`` and
 ``ODDRX1F`` by fabric flip-flops, because these cells cannot be placed without
 a pad, and ``USRMCLK`` by an empty module, so the pin paths are not in these
 figures. The monitor clock, on which the stable time leaves the port, is set
-to 34 MHz. The last run, on the tree that holds this text, gave:
+to 34 MHz. The runs on commit ``d366681`` gave:
 
-==================  ==========  ==========  ==========
-Clock               Needed      Aim         Achieved
-==================  ==========  ==========  ==========
-Ethernet            125 MHz     167 MHz     130.8 MHz
-RGMII receive       125 MHz     167 MHz     215.1 MHz
-core                80.16 MHz   107 MHz     93.5 MHz
-==================  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========  ==========
+Clock               Needed      Aim         Seed 1      Seed 2      Seed 3
+==================  ==========  ==========  ==========  ==========  ==========
+Ethernet            125 MHz     167 MHz     136.3 MHz   136.7 MHz   139.2 MHz
+RGMII receive       125 MHz     167 MHz     191.6 MHz   227.6 MHz   217.7 MHz
+core                80.16 MHz   107 MHz     125.0 MHz   122.2 MHz   125.5 MHz
+==================  ==========  ==========  ==========  ==========  ==========
 
-The Ethernet clock meets its frequency and misses its aim by 22%. Its worst
-path, 7 levels of logic, runs from the configuration sector reader's loading
-flag through the flash window's busy flag and the write judgement into the
-page buffer's write enable. The run before the local access took three
-cycles gave 100.2 MHz, with 13 levels from the register engine's access
-address through the local decode and the page-buffer read into the
-read-data register. These changes came between: the local decode, the value
-multiplexer and the answer each have a cycle (Bus handshake), the
-page-buffer word is registered before the answer, the command checks of the
-flash address and length are registered, the SPI engine's page-buffer index
-is held in a register, and the frame header leaves ``host_engine`` through a
-shift register loaded at the frame start instead of a 50-way multiplexer.
-Before the flash engine and the PHY registers were added the clock reached
-129.2 MHz, with its worst path in the header comparisons of
-``frame_receive``. The run used 7,804 ``TRELLIS_COMB``, 6,685 flip-flops,
-6 ``DP16KD`` and 43 ``TRELLIS_RAMW``. The core clock, whose logic did not
-change, ranged from 93.5 to 107.7 MHz over the eight runs of these changes, its
-worst path from the settings copy's address through the pair and column
-selection of ``core_registers``; on the tree before, the worst paths ran
-from the distance between the host's counter and the sweep into the stage 0
-multiplexer, and then from the address decode through the answer into the
-clock enables of the 1,188 copy registers. The distance is now judged a cycle
-ahead and the snapshot strobe comes from a flag registered at decode. Synthesized alone with Yosys
+On commit ``626b7cc`` seed 1 gave 124.5 MHz on the Ethernet clock and
+106.3 MHz on the core clock, and earlier runs of the same logic gave the core
+clock 93.5 to 107.7 MHz. The Ethernet clock now meets its frequency on every
+seed and still misses its aim by 17 to 18%. Its worst path on
+``626b7cc`` ran through the page-buffer read, from the SPI engine's position
+or the host's address through the read multiplexer and the memory into the
+next-byte register. The read address and the word are now registered (Flash
+engine). Each worst path that followed was read from the report and cut with
+a register: the page-buffer write port, the start of an operation and the
+opcode and last byte of its main command, the poll limit, the source of the
+next byte, the choice between a local and a core access in
+``register_master``, the UDP length checks, the header compares and the
+frame judgement of ``frame_receive``, the client distances and the address
+checksum terms of ``host_engine``, and the magic and CRC flags of
+``flash_config``. The worst paths left end in ``host_engine``, one from its
+own registers through a carry chain (7.34 ns, seed 1), and one from the state
+of ``rgmii_transmit`` into the reply sender (7.31 ns and 7.19 ns, seeds 2
+and 3).
+
+The core clock's worst path depended on where the placer put the settings
+copy. Its distributed memory was read into the answer multiplexer beside the
+counter sums, so the sums' route to the reply register grew with the copy's
+distance. The plain value is now registered at decode, the host's place in
+the sweep order is summed a cycle after decode instead of from the pair and
+column selection, and the host's count is registered after the sums. The
+runs used 7,992 ``TRELLIS_COMB``, 6,914 flip-flops, 6 ``DP16KD`` and 43
+``TRELLIS_RAMW``, against 7,882 and 6,685 on ``626b7cc``. Synthesized alone with Yosys
 ``synth_ecp5``, the modules take:
 
 ====================  ======  =====  =====  ===  ======
@@ -3113,7 +3121,8 @@ and 2.5 ms (64 KB) from the 45 ms and 150 ms of the usual parts, and
 ``POLL_LIMIT`` to 2^19 cycles (4.19 ms). It fails the run when the select
 moves with the clock high, stays high for less than 50 ns, or the clock period
 is below 20 ns. A PHY model (``tb/unit/control/mdio_phy_model.sv``) at address
-1 answers clause 22 frames 290 ns after each rising ``mdc`` edge and fails
+1 answers clause 22 frames 290 ns after each rising ``mdc`` edge, drops a
+frame in progress when its reset falls, as an Ethernet reset makes it, and fails
 the run on a preamble shorter than 32 bits, ``mdc`` high or low for less than
 160 ns, a period below 400 ns, or less than 10 ns of ``mdio`` setup or hold.
 ``PHY_RESET_CYCLES`` and ``POLL_INTERVAL`` are shortened to 20 us and 100 us.
@@ -3160,6 +3169,17 @@ every place that calls it, so the flash and PHY cases send their requests
 through one process, which keeps the conversion of the testbench at about
 60 s instead of 250 s.
 
+On commit ``d366681`` ``make control-unit`` passed. The core reset sweep gave
+14 accesses done and 10 abandoned (5 after the stand-in had popped), the
+accesses around the end of a reset 28 done and 12 refused, a page program of
+256 bytes was seen done 839.7 us after its request, result 5 came after
+4,208.9 us, and ``programn_n`` fell 523.6 us after the reply. The first run of
+that tree failed in the PHY model, because an Ethernet reset at 663.5 us fell
+inside a link poll frame and the model went on decoding the next frame from
+the middle. The model now drops a frame when its reset falls. On the same commit
+``make sim-top-flash`` passed its three scenarios (1,753 us simulated in
+367 s).
+
 ========================================  ==================================================
 Planted fault                             First failing check
 ========================================  ==================================================
@@ -3180,8 +3200,7 @@ link poll reads register 2                link poll: ``PHY_LINK`` 0x08010022
 The first fault shows at the ports only when the master is slower to see the
 reset than the register file is to leave it, which the tree's own timing never
 gives. The testbench therefore holds ``request`` high on the register file's
-input through a core reset. Not run: line coverage, ``make control-ooc``
-since the flash engine and the MDIO master were added, a model check of the
+input through a core reset. Not run: line coverage, a model check of the
 visit pipeline and the snapshot rule, and any exchange with a real PHY or
 flash.
 

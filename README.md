@@ -160,10 +160,11 @@ Each item stays listed until a run shows it fixed.
    20-link read multiplexer into a register at mid-die; the memory's output
    is not registered. The Ethernet clock's is the SPI engine's page-buffer
    read into its next-byte register, from either the engine's index or the
-   host's address. Untried: the memory's output register on each spy read,
-   and the page-buffer read address taken from a register. Out of context the
-   Ethernet clock reaches 130.8 MHz against its aim of 167, and the core
-   clock of the control unit 93.5 to 107.7 MHz against 107
+   host's address. Untried in a full-size run: the memory's output register
+   on each spy read, and the page-buffer read address taken from a register,
+   which commit `d366681` adds. Out of context on that commit (seeds 1 to 3)
+   the Ethernet clock reaches 136.3 to 139.2 MHz against its aim of 167, and
+   the core clock of the control unit 122.2 to 125.5 MHz against 107
    (`doc/specification.rst`, Register bus).
 2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): on
    every seed the `mdio` pad's enable passes through the inverter that
