@@ -2998,9 +2998,11 @@ core                80.16 MHz   107 MHz     125.0 MHz   122.2 MHz   125.5 MHz
 On commit ``626b7cc`` seed 1 gave 124.5 MHz on the Ethernet clock and
 106.3 MHz on the core clock, and earlier runs of the same logic gave the core
 clock 93.5 to 107.7 MHz. The Ethernet clock now meets its frequency on every
-seed and still misses its aim by 17 to 18%. Its worst path on
-``626b7cc`` ran through the page-buffer read, from the SPI engine's position
-or the host's address through the read multiplexer and the memory into the
+seed and still misses its aim by 17 to 18%. On ``626b7cc`` its worst path
+out of context ran from the operation count of ``frame_receive`` through the
+UDP length checks (8.03 ns), and in the full-size run the worst path on every
+seed ran through the page-buffer read, from the SPI engine's position or the
+host's address through the read multiplexer and the memory into the
 next-byte register. The read address and the word are now registered (Flash
 engine). Each worst path that followed was read from the report and cut with
 a register: the page-buffer write port, the start of an operation and the
