@@ -3180,7 +3180,9 @@ that tree failed in the PHY model, because an Ethernet reset at 663.5 us fell
 inside a link poll frame and the model went on decoding the next frame from
 the middle. The model now drops a frame when its reset falls. On the same commit
 ``make sim-top-flash`` passed its three scenarios (1,753 us simulated in
-367 s).
+367 s), and ``make control-planted`` caught all twelve faults below. The
+sector CRC fault now follows the check into the registered flag of the
+sector reader.
 
 ========================================  ==================================================
 Planted fault                             First failing check
