@@ -150,7 +150,8 @@ module core_registers
   logic [31:0]           snapshots;
   logic [3:0]            visit_row   [5];
   logic [4:0]            visit_column [5];
-  logic [4:0]            visit_host, visit_clear;
+  logic [5:0]            visit_host;
+  logic [4:0]            visit_clear;
   logic [7:0]            row_state [ROWS];
   logic [7:0]            row_copy [ROWS];
 
@@ -281,7 +282,7 @@ module core_registers
   logic [3:0] target_row;
   logic [4:0] target_column;
   logic [8:0] target_sequence;
-  logic       target_clear;
+  logic       target_clear, target_fresh;
   logic [9:0] difference;
   logic [8:0] distance;
 
@@ -308,7 +309,7 @@ module core_registers
       sweep_reaches <= 1'b0;
       sweep_clear   <= 1'b0;
     end else begin
-      visit_ready   <= visit_wanted && !inject && !piggyback;
+      visit_ready   <= visit_wanted && !inject && !piggyback && !target_fresh;
       sweep_reaches <= distance == 9'd1;
       sweep_clear   <= distance >= 9'd4 && distance <= 9'(WORDS - 3);
     end
@@ -390,7 +391,7 @@ module core_registers
       visit_host  <= '0;
       visit_clear <= '0;
     end else begin
-      visit_host  <= {visit_host[3:0], inject || piggyback};
+      visit_host  <= {visit_host[4:0], inject || piggyback};
       visit_clear <= {visit_clear[3:0], (inject || piggyback) && target_clear};
     end
   end
@@ -478,7 +479,7 @@ module core_registers
   logic        is_link, is_processor;
   logic [3:0]  row_next;
   logic [4:0]  column_next;
-  logic [31:0] plain_value;
+  logic [31:0] plain_value, plain_held;
   logic        plain_readable, plain_writable;
 
   assign copy_address       = address[15:12] == ADDRESS_COPIES[15:12];
@@ -532,7 +533,9 @@ module core_registers
   end
 
   // plain registers; the settings are read back from a copy in distributed
-  // memory, written with them, instead of through a multiplexer
+  // memory, written with them, instead of through a multiplexer. The value is
+  // registered at decode, so the copy's cells, wherever they are placed, stay
+  // off the path from the counter sums to the reply.
   logic [31:0] setting_copy [16];
   logic [31:0] setting_value;
   logic        is_setting;
@@ -616,8 +619,11 @@ module core_registers
   assign visit_wanted  = state == VISIT;
   assign restart_link      = state == RING && write && kind == KIND_LINK && link_at == place;
   assign restart_processor = state == RING && write && kind == KIND_PROCESSOR && {1'b0, processor_at} == place;
-  assign result        = copy_read ? copy_after : count_after;
   assign take_snapshot = state == PLAIN && snapshot_write;
+
+  // The host's count is registered a stage after the sums, so the carry
+  // chains and the answer multiplexer each have a cycle.
+  always_ff @(posedge clock) result <= copy_read ? copy_after : count_after;
 
   function automatic logic [15:0] field(logic [31:0] value);
     return value[31:16] != 16'd0 ? 16'hFFFF : value[15:0];
@@ -634,7 +640,7 @@ module core_registers
       end
       PLAIN: begin
         answer = 1'b1;
-        if (!write) answer_data = plain_value;
+        if (!write) answer_data = plain_held;
       end
       RING:
         if (kind == KIND_LINK && link_at == place) begin
@@ -648,7 +654,7 @@ module core_registers
           if (!write) answer_data = {12'd0, processor_maximum_now, 12'd0, ring_processor_fill};
         end
       COLLECT:
-        if (visit_host[4] && (!pair || first_done)) begin
+        if (visit_host[5] && (!pair || first_done)) begin
           answer = 1'b1;
           if (!write && pair) answer_data = {field(result), field(first_value)};
           else if (!write)    answer_data = result;
@@ -681,9 +687,9 @@ module core_registers
       first_value     <= '0;
       target_row      <= '0;
       target_column   <= '0;
-      target_sequence <= '0;
       target_clear    <= 1'b0;
       snapshot_write  <= 1'b0;
+      plain_held      <= '0;
       spy_wait        <= '0;
       spy_access      <= 1'b0;
       spy_write       <= 1'b0;
@@ -698,7 +704,7 @@ module core_registers
       end
 
       // the first counter of a pair may come back while the second waits
-      if ((state == VISIT || state == COLLECT) && visit_host[4] && pair && !first_done) begin
+      if ((state == VISIT || state == COLLECT) && visit_host[5] && pair && !first_done) begin
         first_done  <= 1'b1;
         first_value <= result;
       end
@@ -727,11 +733,9 @@ module core_registers
           first_done      <= 1'b0;
           target_row      <= row_next;
           target_column   <= column_next;
-          target_sequence <= 9'(row_base(GLOBAL_ROW)) + 9'(column_next);
-          for (int r = 0; r < GLOBAL_ROW; r++)
-            if (row_next == 4'(r)) target_sequence <= 9'(row_base(r)) + 9'(column_next);
           target_clear    <= write;
           snapshot_write  <= write && address == ADDRESS_SNAPSHOT;
+          plain_held      <= plain_value;
           spy_wait        <= '0;
           case (kind_next)
             KIND_PLAIN:                state <= PLAIN;
@@ -755,7 +759,6 @@ module core_registers
             if (pair && !second) begin
               second          <= 1'b1;
               target_row      <= target_row + 1'b1;
-              target_sequence <= target_sequence + 9'(PROCESSORS);
             end else begin
               state <= COLLECT;
             end
@@ -772,6 +775,21 @@ module core_registers
 
         default: ;
       endcase
+    end
+  end
+
+  // The host's place in the sweep order follows its row and column a cycle
+  // later, to keep the sum off the decode, so the visit waits a further cycle
+  // after each new target.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      target_sequence <= '0;
+      target_fresh    <= 1'b0;
+    end else begin
+      target_sequence <= 9'(row_base(GLOBAL_ROW)) + 9'(target_column);
+      for (int r = 0; r < GLOBAL_ROW; r++)
+        if (target_row == 4'(r)) target_sequence <= 9'(row_base(r)) + 9'(target_column);
+      target_fresh <= state == DECODE || (state == VISIT && (inject || piggyback) && pair && !second);
     end
   end
 

@@ -46,7 +46,7 @@ module flash_spi
 
   logic [2:0]  phase, bit_count;
   logic [4:0]  count;
-  logic [8:0]  position, last;
+  logic [8:0]  position, next_position, last;
   logic [7:0]  shift_out, shift_in;
   logic        spi_clock;
   logic        byte_ready;
@@ -98,50 +98,84 @@ module flash_spi
   assign with_address = addressed(step, job);
 
   // page buffer, one memory per byte lane; byte 4i + j sits in lane j of word i
-  logic [8:0]      next_position;
-  logic [7:0]      data_index;  // held a cycle after the position moves
+  logic [8:0]      data_position;
   logic [7:0]      next_byte, next_byte_held, buffer_byte;
   logic [5:0]      read_word, write_word;
-  logic [1:0]      write_lane;
+  logic [1:0]      read_lane, write_lane;
   logic            engine_write;
-  logic [3:0][7:0] lane_out;
+  logic [3:0][7:0] lane_out, word_held;
 
   assign next_position = position + 1'b1;
-  assign read_word     = busy ? data_index[7:2] : buffer_address;
-  assign buffer_byte   = lane_out[~data_index[1:0]];
-  assign buffer_read   = lane_out;
+  assign data_position = position - 9'd3;
+
+  // The read address and the word are both registered, so the host's address
+  // and the engine's index meet before a register. The engine takes its next
+  // byte 64 cycles after the position moves, and the host takes the word in
+  // the third cycle of its access.
+  always_ff @(posedge clock) begin
+    read_word <= busy ? data_position[7:2] : buffer_address;
+    read_lane <= data_position[1:0];
+    word_held <= lane_out;
+  end
+
+  assign buffer_read = word_held;
+  assign buffer_byte = word_held[~read_lane];
+
+  // The write port is registered as well and writes a cycle late. A host
+  // write lands before the next access can read, and the engine never reads
+  // the bytes it writes.
+  logic [3:0]      write_enable;
+  logic [5:0]      write_address;
+  logic [3:0][7:0] write_value;
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      write_enable[lane]    <= busy ? engine_write && write_lane == 2'(lane) : buffer_write;
+      write_value[3 - lane] <= busy ? shift_in : buffer_data[8 * (3 - lane) +: 8];
+    end
+    write_address <= busy ? write_word : buffer_address;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [7:0] memory [64];
 
     always_ff @(posedge clock) begin
-      if (busy ? engine_write && write_lane == 2'(lane) : buffer_write)
-        memory[busy ? write_word : buffer_address] <= busy ? shift_in : buffer_data[8 * (3 - lane) +: 8];
+      if (write_enable[lane]) memory[write_address] <= write_value[3 - lane];
     end
 
     assign lane_out[3 - lane] = memory[read_word];
   end
 
-  always_comb begin
-    if (with_address && next_position == 9'd1)
-      next_byte = job_address[23:16];
-    else if (with_address && next_position == 9'd2)
-      next_byte = job_address[15:8];
-    else if (with_address && next_position == 9'd3)
-      next_byte = job_address[7:0];
+  // address bytes follow the opcode, position 0 being the opcode. The source
+  // of the next byte is registered as well, beside the word it may select.
+  typedef enum logic [2:0] {FROM_HIGH, FROM_MIDDLE, FROM_LOW, FROM_BUFFER, FROM_ZERO} source_t;
+
+  source_t byte_source;
+
+  always_ff @(posedge clock) begin
+    if (with_address && position == 9'd0)
+      byte_source <= FROM_HIGH;
+    else if (with_address && position == 9'd1)
+      byte_source <= FROM_MIDDLE;
+    else if (with_address && position == 9'd2)
+      byte_source <= FROM_LOW;
     else if (step == STEP_MAIN && job == FLASH_PROGRAM)
-      next_byte = buffer_byte;
+      byte_source <= FROM_BUFFER;
     else
-      next_byte = 8'h00;
+      byte_source <= FROM_ZERO;
   end
 
-  // The next byte is taken 64 cycles after its position is set, so its index
-  // and the byte itself are each held in a register, which keeps the position
-  // counter, the page-buffer read and the shift path apart.
-  always_ff @(posedge clock) begin
-    data_index     <= 8'(next_position - 9'd4);
-    next_byte_held <= next_byte;
+  always_comb begin
+    case (byte_source)
+      FROM_HIGH:   next_byte = job_address[23:16];
+      FROM_MIDDLE: next_byte = job_address[15:8];
+      FROM_LOW:    next_byte = job_address[7:0];
+      FROM_BUFFER: next_byte = buffer_byte;
+      default:     next_byte = 8'h00;
+    endcase
   end
+
+  always_ff @(posedge clock) next_byte_held <= next_byte;
 
   // received bytes, one cycle after their last bit
   assign engine_write = byte_ready && step == STEP_MAIN && job == FLASH_READ && ready_position >= 9'd4;
@@ -155,21 +189,11 @@ module flash_spi
   logic             begin_step, end_operation;
   step_t            new_step;
   flash_result_t    end_result;
-  flash_operation_t new_job;
-  logic [8:0]       new_length;
-  logic [7:0]       first_byte;
+  logic [7:0]       first_byte, main_opcode;
+  logic [8:0]       main_last;
+  logic             starting, poll_expired;
 
-  always_comb begin
-    if (start) begin
-      new_job    = operation;
-      new_length = length;
-    end else begin
-      new_job    = job;
-      new_length = job_length;
-    end
-  end
-
-  assign first_byte = opcode(new_step, new_job);
+  assign first_byte = new_step == STEP_MAIN ? main_opcode : opcode(new_step, job);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -179,6 +203,10 @@ module flash_spi
       job_address    <= '0;
       job_length     <= '0;
       elapsed        <= '0;
+      starting       <= 1'b0;
+      poll_expired   <= 1'b0;
+      main_opcode    <= '0;
+      main_last      <= '0;
       busy           <= 1'b0;
       finish         <= 1'b0;
       outcome        <= RESULT_NONE;
@@ -204,6 +232,7 @@ module flash_spi
       byte_ready <= 1'b0;
 
       if (step == STEP_POLL && elapsed != '1) elapsed <= elapsed + 1'b1;
+      poll_expired <= elapsed >= 31'(POLL_LIMIT);
 
       // bytes in
       if (byte_ready) begin
@@ -270,17 +299,20 @@ module flash_spi
         phase      <= '0;
         bit_count  <= '0;
         position   <= '0;
-        last       <= last_byte(new_step, new_job, new_length);
+        last       <= new_step == STEP_MAIN ? main_last : last_byte(new_step, job, job_length);
         shift_out  <= first_byte;
         flash_mosi <= first_byte[7];
         if (step == STEP_MAIN) elapsed <= '0;
       end
 
+      starting <= start && !busy;
       if (start && !busy) begin
         busy        <= 1'b1;
         job         <= operation;
         job_address <= address;
         job_length  <= length;
+        main_opcode <= opcode(STEP_MAIN, operation);
+        main_last   <= last_byte(STEP_MAIN, operation, length);
       end
 
       if (end_operation) begin
@@ -292,16 +324,19 @@ module flash_spi
     end
   end
 
-  // next step when the line is idle again
+  // next step when the line is idle again. An operation begins a cycle after
+  // its start, from the registered job with the opcode and last byte of its
+  // main command, to keep the command inputs and the byte count off the step
+  // registers.
   always_comb begin
     begin_step    = 1'b0;
     new_step      = step;
     end_operation = 1'b0;
     end_result    = RESULT_DONE;
 
-    if (start && !busy) begin
+    if (starting) begin
       begin_step = 1'b1;
-      if (operation == FLASH_PROGRAM || operation == FLASH_ERASE_SECTOR || operation == FLASH_ERASE_SUBSECTOR)
+      if (job == FLASH_PROGRAM || erase_job)
         new_step = STEP_ENABLE;
       else
         new_step = STEP_MAIN;
@@ -329,7 +364,7 @@ module flash_spi
         STEP_POLL:
           if (!flash_status[0]) begin
             end_operation = 1'b1;
-          end else if (elapsed >= 31'(POLL_LIMIT)) begin
+          end else if (poll_expired) begin
             end_operation = 1'b1;
             end_result    = RESULT_TIME_LIMIT;
           end else begin

@@ -172,11 +172,11 @@ Each item stays listed until a run shows it fixed.
    registers and each side's words are registered before the side is chosen,
    which takes the core clock of the spy alone, with its memories on their
    sites, from 76.5 and 77.3 MHz to 129.9 and 134.6 MHz out of context on two
-   seeds (`doc/specification.rst`, Spy buffers, Timing), but no full-size run
-   has been made since. Untried: the page-buffer read address
-   taken from a register. Out of context the
-   Ethernet clock reaches 130.8 MHz against its aim of 167, and the core
-   clock of the control unit 93.5 to 107.7 MHz against 107
+   seeds (`doc/specification.rst`, Spy buffers, Timing). The page-buffer read
+   address is taken from a register since commit `d366681`; out of context on
+   that commit (seeds 1 to 3) the Ethernet clock reaches 136.3 to 139.2 MHz
+   against its aim of 167, and the core clock of the control unit 122.2 to
+   125.5 MHz against 107. No full-size run has been made on either change
    (`doc/specification.rst`, Register bus).
 2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): the
    `mdio` enable passed through an inverter on every seed, and the fabric
