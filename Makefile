@@ -2,6 +2,9 @@ LINKS ?= 20
 BUILD ?= build
 PYTHON ?= python3
 
+# results that depend on the link count, kept apart so that 20 and 22 links never overwrite each other
+LINKS_BUILD := $(BUILD)/links$(LINKS)
+
 RTL_PKG := rtl/common/dmx_pkg.sv
 
 # each file in mk/ adds its targets and appends the ones CI runs to CI_TARGETS

@@ -239,7 +239,7 @@ seed, and packs each routed seed with ecppack. No ``allow`` option is used, so
 nextpnr exits with an error when a clock misses. It still writes its report,
 and the exit status is kept for the summary. A stage runs again when its input
 files, its command line or the tool version change. The results are in
-``build/timing/pnr``:
+``build/links20/timing/pnr`` (``build/links22/timing/pnr`` with ``LINKS=22``):
 
 =========================  =====================================================
 File                       Content

@@ -1,5 +1,5 @@
-IO_BUDGET_DIR   := $(BUILD)/timing/io-budget
-IO_BUDGET_RUN   ?= $(BUILD)/timing/pnr
+IO_BUDGET_DIR   := $(LINKS_BUILD)/timing/io-budget
+IO_BUDGET_RUN   ?= $(LINKS_BUILD)/timing/pnr
 IO_BUDGET_SEEDS ?= 1 2 3 4
 IO_BUDGET_CASES := $(sort $(wildcard tests/cases/io_budget/*.json))
 IO_BUDGET_CHECK  = $(PYTHON) scripts/io_budget_check.py --interface doc/interface.rst \

@@ -1,5 +1,5 @@
-FLASH_DIR    := $(BUILD)/flash
-FLASH_CONFIG ?= $(BUILD)/timing/pnr/seed1/design.config
+FLASH_DIR    := $(LINKS_BUILD)/flash
+FLASH_CONFIG ?= $(LINKS_BUILD)/timing/pnr/seed1/design.config
 FLASH_CASES  := $(sort $(wildcard tests/cases/flash/*.sh))
 FLASH_CHECK   = $(PYTHON) scripts/flash_image_check.py --specification doc/specification.rst \
                   --trellis-db $(TRELLIS_DB) --device LFE5U-85F

@@ -32,7 +32,7 @@ CI_TARGETS += package-unit
 # device, pins and no allow options in every place-and-route command
 .PHONY: flow-check
 flow-check: scripts/flow_check.py mk/pins.mk mk/pnr.mk
-	$(PYTHON) scripts/flow_check.py skeleton pack pnr --makefiles mk/pins.mk mk/pnr.mk
+	$(PYTHON) scripts/flow_check.py skeleton pack pnr pack-22 --makefiles mk/pins.mk mk/pnr.mk
 	@for listing in tests/cases/flow/*.txt; do \
 	  if $(PYTHON) scripts/flow_check.py --commands $$listing > /dev/null; then \
 	    echo "error: $$listing was accepted"; exit 1; fi; \

@@ -6,10 +6,10 @@ HOLD_CHECK     := $(PYTHON) scripts/hold_check.py --domains $(CLOCK_DOMAINS) --d
 HOLD_CASES     := $(sort $(wildcard tests/cases/hold/*_report.json))
 CROSSING_CASES := $(sort $(wildcard tests/cases/crossings/*_report.json))
 
-.PHONY: synth pack skeleton pnr ooc hold-cases FORCE
+.PHONY: synth pack synth-22 pack-22 skeleton pnr ooc hold-cases FORCE
 
 # a stage reruns when its command line or tool version changes, not only its input files
-$(PINS_BUILD)/%.command: FORCE
+$(DESIGN_BUILD)/%.command: FORCE
 	@mkdir -p $(@D)
 	@echo '$(COMMAND_$*)' | cmp -s - $@ || echo '$(COMMAND_$*)' > $@
 
@@ -24,20 +24,27 @@ COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL
 
 synth: $(SYNTH_JSON)
 
-$(SYNTH_JSON): $(RTL_SOURCES) $(PINS_BUILD)/synth.command
+$(SYNTH_JSON): $(RTL_SOURCES) $(DESIGN_BUILD)/synth.command
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	mv $@.tmp $@
 
 # packing on the frozen pins
-pack: $(PINS_BUILD)/pack/pack.log
+pack: $(DESIGN_BUILD)/pack/pack.log
 
-$(PINS_BUILD)/pack/pack.log: $(SYNTH_JSON) $(LPF)
+$(DESIGN_BUILD)/pack/pack.log: $(SYNTH_JSON) $(LPF)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --log $@.tmp > /dev/null 2>&1 \
 	  || { grep -h ERROR $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# the 22-link image, in its own folder beside the 20-link one
+synth-22:
+	$(MAKE) --no-print-directory LINKS=22 synth
+
+pack-22: synth-22
+	$(MAKE) --no-print-directory LINKS=22 pack
 
 # clock skeleton: every pair with its gearing, routed on the frozen pins
 SKELETON_DIR     := $(PINS_BUILD)/skeleton
@@ -123,7 +130,7 @@ crossing-check: $(SYNTH_JSON) $(CROSSINGS) $(CLOCK_DOMAINS) scripts/crossings_ch
 	$(PRODUCT_CROSSINGS) --netlist $(SYNTH_JSON)
 
 # full size, four seeds side by side, the committed seed first
-PNR_DIR     := $(PINS_BUILD)/pnr
+PNR_DIR     := $(DESIGN_BUILD)/pnr
 PNR_SEEDS   ?= 1 2 3 4
 PNR_TIMEOUT ?= 3h
 PNR_THREADS ?= 1
@@ -141,7 +148,7 @@ pnr:
 
 # nextpnr exits with an error when a clock misses, after writing its report, so the
 # status is kept and judged in the summary; a seed with no report has not finished
-$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(PINS_BUILD)/pnr.command
+$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(DESIGN_BUILD)/pnr.command
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
 	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
@@ -192,4 +199,4 @@ ooc:
 
 include flow/ooc/units.mk
 
-CI_TARGETS += synth pack skeleton crossing-check
+CI_TARGETS += synth pack synth-22 pack-22 skeleton crossing-check

@@ -1,5 +1,5 @@
 # every result of a release, rebuilt from the checkout
-RELEASE_DIR := $(BUILD)/release
+RELEASE_DIR := $(LINKS_BUILD)/release
 
 # The routed steps run in order in one make, because the interface budgets and
 # the flash image are taken from the routed design, and the simulations in a
@@ -16,7 +16,7 @@ release:
 	-$(MAKE) --no-print-directory -k $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,pinout-check pnr $(RELEASE_ROUTED))) & \
 	  $(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_SIMULATIONS))); \
 	  wait
-	@{ echo "| step | result | log |"; echo "|---|---|---|"; \
+	@{ echo "Release steps at $(LINKS) links"; echo; echo "| step | result | log |"; echo "|---|---|---|"; \
 	  for step in $(RELEASE_STEPS); do \
 	    status=$$(cat $(RELEASE_DIR)/$$step.status 2>/dev/null || echo "not run"); \
 	    if test "$$status" = 0; then result=passed; else result="FAILED ($$status)"; fi; \

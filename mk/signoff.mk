@@ -1,4 +1,4 @@
-SIGNOFF_BUILD := $(BUILD)/signoff
+SIGNOFF_BUILD := $(LINKS_BUILD)/signoff
 ECP5_LIBRARY  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
 .PHONY: fourstate fourstate-short netlist-smoke coverage

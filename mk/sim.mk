@@ -1,6 +1,7 @@
 # simulation models of the ECP5 primitives, testbenches and their runs
 
 SIM_BUILD   := $(BUILD)/testbench
+TOP_BUILD   := $(LINKS_BUILD)/testbench/top
 SIM_JOBS    ?= 2
 VERILATOR   ?= verilator
 IVERILOG    ?= iverilog
@@ -82,10 +83,10 @@ LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000
 
-$(SIM_BUILD)/top/Vtop_tb: $(TOP_RTL) $(TOP_TB)
-	@mkdir -p $(SIM_BUILD)/top
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(SIM_BUILD)/top/obj $^ > $(SIM_BUILD)/top/build.log 2>&1 || (grep -E '^%Error' $(SIM_BUILD)/top/build.log | head -30; exit 1)
-	cp $(SIM_BUILD)/top/obj/Vtop_tb $@.new && mv $@.new $@
+$(TOP_BUILD)/Vtop_tb: $(TOP_RTL) $(TOP_TB)
+	@mkdir -p $(TOP_BUILD)
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(TOP_BUILD)/obj $^ > $(TOP_BUILD)/build.log 2>&1 || (grep -E '^%Error' $(TOP_BUILD)/build.log | head -30; exit 1)
+	cp $(TOP_BUILD)/obj/Vtop_tb $@.new && mv $@.new $@
 
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
 # passes only with its own RESULT line, so a crash or a time-out fails the rest. A
@@ -96,15 +97,15 @@ empty :=
 space := $(empty) $(empty)
 
 define run_scenarios
-	@mkdir -p $(SIM_BUILD)/top
-	-timeout $(2) $(SIM_BUILD)/top/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(SIM_BUILD)/top/$(3).log 2>&1
-	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(SIM_BUILD)/top/$(3).log | head -80 || true
-	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(SIM_BUILD)/top/$(3).log); missed=0; \
-	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	@mkdir -p $(TOP_BUILD)
+	-timeout $(2) $(TOP_BUILD)/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(TOP_BUILD)/$(3).log 2>&1
+	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(TOP_BUILD)/$(3).log | head -80 || true
+	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(TOP_BUILD)/$(3).log); missed=0; \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(TOP_BUILD)/$(3).log); do \
 	  if grep -q "^$$name:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep "^$$name:" tests/known_misses.txt)"; fi; \
 	done; \
 	listed=0; \
-	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(TOP_BUILD)/$(3).log); do \
 	  if grep -q "^$$name:" tests/known_misses.txt; then listed=$$((listed + 1)); echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
 	done; \
 	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; \
@@ -142,25 +143,25 @@ POWER_UP_RUNS := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS
 sim-top: sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash $(POWER_UP_RUNS)
 
 # simulations side by side, each with its own power-up
-sim-top-short: $(SIM_BUILD)/top/Vtop_tb
+sim-top-short: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(SHORT_SCENARIOS),$(SCENARIO_LIMIT),short)
 
-sim-top-resets: $(SIM_BUILD)/top/Vtop_tb
+sim-top-resets: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(RESET_SCENARIOS),$(SCENARIO_LIMIT),resets)
 
-sim-top-losses: $(SIM_BUILD)/top/Vtop_tb
+sim-top-losses: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(LOSS_SCENARIOS),$(SCENARIO_LIMIT),losses)
 
-sim-top-monitor: $(SIM_BUILD)/top/Vtop_tb
+sim-top-monitor: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(MONITOR_SCENARIOS),$(SCENARIO_LIMIT),monitor)
 
-sim-top-flash: $(SIM_BUILD)/top/Vtop_tb
+sim-top-flash: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(FLASH_SCENARIOS),$(SCENARIO_LIMIT),flash)
 
-$(POWER_UP_RUNS): sim-top-%: $(SIM_BUILD)/top/Vtop_tb
+$(POWER_UP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)
 
-sim-long: $(SIM_BUILD)/top/Vtop_tb
+sim-long: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(LONG_SCENARIOS),$(LONG_LIMIT),long)
 
 CI_TARGETS += sim-top

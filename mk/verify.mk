@@ -20,8 +20,10 @@ verify-build: $(VERIFY_BUILD)/core20/core_tb $(VERIFY_BUILD)/core22/core_tb $(VE
 verify: verify-build
 	$(PYTHON) tb/core/run_cases.py --suite ci --build $(VERIFY_BUILD)
 
-verify-long: verify-build
-	$(PYTHON) tb/core/run_cases.py --suite long --build $(VERIFY_BUILD) --limit 36000 --jobs 10
+# every long case at the link count given, its logs kept apart from those of the other count
+verify-long: $(VERIFY_BUILD)/core$(LINKS)/core_tb $(VERIFY_BUILD)/checker/checker_tb
+	$(PYTHON) tb/core/run_cases.py --suite long --build $(VERIFY_BUILD) --links $(LINKS) \
+	  --logs $(LINKS_BUILD)/verification/logs --limit 36000 --jobs 10
 
 $(VERIFY_BUILD)/core%/core_tb: $(VERIFY_RTL) $(VERIFY_MODELS) $(VERIFY_BENCH) tb/core/scenarios.svh
 	mkdir -p $(@D)

@@ -3,7 +3,8 @@
 
 Reads the commands that make would run for the given targets (or a saved
 command listing) and fails on a wrong device, package, speed or constraint
-file, and on any option that lets timing or constraints fail.
+file, on any option that lets timing or constraints fail, and on a command
+that reads or writes the build folder of another link count.
 """
 import argparse
 import os
@@ -56,6 +57,20 @@ def check_yosys(line, where):
     return []
 
 
+def check_link_folders(line, where):
+    """A command of the whole design stays in the build folder of its own link count."""
+    folders = sorted(set(re.findall(r"\blinks([0-9]+)/", line)))
+    if len(folders) > 1:
+        return [f"{where}: uses the folders of {' and '.join(folders)} links in one command"]
+    counts = sorted(set(re.findall(r"-G\s*LINKS=([0-9]+)", line)))
+    if "synth_ecp5 -top driffield_mux" in line and counts:
+        if not folders:
+            return [f"{where}: synthesis at {counts[0]} links writes outside a link-count folder"]
+        if folders != counts:
+            return [f"{where}: synthesis at {counts[0]} links writes into the folder of {folders[0]} links"]
+    return []
+
+
 def check(text):
     errors = []
     nextpnr_runs = 0
@@ -67,6 +82,8 @@ def check(text):
             errors += check_nextpnr(words, where)
         if "yosys" in line:
             errors += check_yosys(line, where)
+        if "nextpnr-ecp5" in words or "yosys" in line:
+            errors += check_link_folders(line, where)
     if nextpnr_runs == 0:
         errors.append("no nextpnr-ecp5 command found")
     return nextpnr_runs, errors

@@ -113,12 +113,41 @@ def read_balls(trellis_db):
     return balls, by_site
 
 
+def read_spares(path):
+    """Spare pairs from the table of the reserved and spare pairs section, as (true, complement, bank)."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    try:
+        start = lines.index("Reserved and spare pairs")
+    except ValueError:
+        fail(f"{path} has no section 'Reserved and spare pairs'")
+    spares = []
+    for number in range(start + 2, len(lines)):
+        line = lines[number]
+        if number + 1 < len(lines) and re.fullmatch(r"-{3,}", lines[number + 1]):
+            break
+        match = re.match(r"([A-Z]+[0-9]+)/([A-Z]+[0-9]+)\s+([0-9]+)\s", line)
+        if match:
+            spares.append((match.group(1), match.group(2), int(match.group(3))))
+    if not spares:
+        fail(f"{path}: no spare pairs found under 'Reserved and spare pairs'")
+    return spares
+
+
+def link_index(port):
+    match = re.fullmatch(r"link_in\[([0-9]+)\]", port)
+    return int(match.group(1)) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="yosys JSON netlist of the top")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--lpf-frozen", required=True, help="frozen pinout table")
     parser.add_argument("--trellis-db", required=True)
+    parser.add_argument("--links", type=int, help="link count of the design, for the table of the plan at that count")
+    parser.add_argument("--spares", help="pin plan document whose spare pairs must stay free")
+    parser.add_argument("--spare-pairs", type=int, help="number of spare pairs the plan must keep")
     args = parser.parse_args()
 
     locations, buffers, frequencies = parse_lpf(args.lpf)
@@ -129,6 +158,7 @@ def main():
     problems = []
     bank_voltage = {}
     used = {}
+    placed = {}
 
     for port, direction in sorted(ports.items()):
         ball = locations.get(port)
@@ -182,6 +212,9 @@ def main():
                 problems.append(f"{port}: {ball} has no complement ball in {PACKAGE}")
             else:
                 claimed.append(complement)
+                if port in frozen and frozen[port]["complement"] and complement != frozen[port]["complement"]:
+                    problems.append(f"{port}: complement {complement}, frozen as {frozen[port]['complement']}")
+        placed[port] = (ball, claimed[1] if len(claimed) > 1 else "", bank, io_type)
         for taken in claimed:
             if taken in used:
                 problems.append(f"{port} and {used[taken]} both use {taken}")
@@ -193,12 +226,52 @@ def main():
     for port in sorted(set(frozen) - set(ports)):
         problems.append(f"{port} is in the frozen pinout but not a port of the design")
 
+    if args.spares:
+        spares = read_spares(args.spares)
+        for true_ball, complement, bank in spares:
+            label = f"spare pair {true_ball}/{complement}"
+            if true_ball not in balls or complement not in balls:
+                problems.append(f"{label}: not a pair of user I/O balls of {DEVICE} {PACKAGE}")
+                continue
+            first, second = balls[true_ball], balls[complement]
+            if (first["row"], first["col"]) != (second["row"], second["col"]) \
+                    or first["pio"] + second["pio"] not in ("AB", "CD"):
+                problems.append(f"{label}: the balls are not the two pins of one pair")
+            if first["bank"] != bank or first["bank"] not in SIDE_BANKS:
+                problems.append(f"{label}: in bank {first['bank']}, listed in bank {bank}, side banks "
+                                + ", ".join(str(side) for side in sorted(SIDE_BANKS)))
+            owners = sorted({used[taken] for taken in (true_ball, complement) if taken in used})
+            if owners:
+                problems.append(f"{label} is taken by {' and '.join(owners)}")
+        if args.spare_pairs is not None and len(spares) != args.spare_pairs:
+            problems.append(f"{len(spares)} spare pairs in {args.spares}, the plan keeps {args.spare_pairs}")
+
+    if args.links is not None:
+        print(f"pin plan at {args.links} links against the frozen table")
+        print(f"{'port':22} {'ball':5} {'comp.':5} {'bank':4} {'io_type':9} {'use':9} frozen")
+        for port in sorted(frozen, key=lambda name: (link_index(name) is None, link_index(name) or 0, name)):
+            row = frozen[port]
+            ball, complement, bank, io_type = placed.get(port, ("-", "", "-", "-"))
+            index = link_index(port)
+            use = "" if index is None else ("link" if index < args.links else "reserved")
+            same = (ball, complement or row["complement"], str(bank), io_type) == \
+                (row["ball"], row["complement"], row["bank"], row["io_type"])
+            print(f"{port:22} {ball:5} {complement:5} {bank!s:4} {io_type:9} {use:9} "
+                  + ("unchanged" if same else f"CHANGED from {row['ball']} {row['complement']} "
+                     f"bank {row['bank']} {row['io_type']}"))
+        if args.spares:
+            for true_ball, complement, bank in spares:
+                owner = used.get(true_ball) or used.get(complement)
+                print(f"spare pair {true_ball}/{complement} in bank {bank}: "
+                      + (f"taken by {owner}" if owner else "free"))
+
     for problem in problems:
         print(f"FAIL  {problem}")
     if problems:
         sys.exit(1)
     print(f"pinout ok: {len(ports)} ports on frozen balls, banks "
-          + ", ".join(f"{bank} at {bank_voltage[bank][0]} V" for bank in sorted(bank_voltage)))
+          + ", ".join(f"{bank} at {bank_voltage[bank][0]} V" for bank in sorted(bank_voltage))
+          + (f", {len(spares)} spare pairs free" if args.spares else ""))
 
 
 if __name__ == "__main__":

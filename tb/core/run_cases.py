@@ -91,10 +91,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=int, default=900)
     parser.add_argument("--only", default="")
+    parser.add_argument("--links", help="run every case at this link count instead of its own")
+    parser.add_argument("--logs", help="folder of the run logs, the build folder's logs/ by default")
     options = parser.parse_args()
 
     build = pathlib.Path(options.build)
-    logs = build / "logs"
+    logs = pathlib.Path(options.logs) if options.logs else build / "logs"
     logs.mkdir(parents=True, exist_ok=True)
     known = read_known(pathlib.Path(options.known))
 
@@ -108,6 +110,8 @@ def main():
                     faults.append(value.strip())
             continue
         case = read_case(path)
+        if options.links:
+            case["links"] = options.links
         if case["suite"] in (options.suite, "pending") or options.suite == "all":
             cases.extend(expand_seeds(case))
     if options.only:
