@@ -259,7 +259,7 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - high
      - Trigger inputs are taken on the falling core edge, a quarter crossing
        from any launch edge, and retimed.
-     - Drift scenario of ``make sim-top``, which failed before the fix and
+     - Drift scenario of ``make sim-top-full``, which failed before the fix and
        passes after it.
    * - 22
      - ``CLOCK_STABLE_TIME`` is held in the core domain, which stays in reset
@@ -292,7 +292,7 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - The level is cleared only at power-up, and the core side compares it
        only from the third cycle after its reset.
      - ``recovery_reset_ethernet`` and ``recovery_reset_core`` in ``make
-       sim-top``, which showed the window before the fix and pass after it.
+       sim-top-full``, which showed the window before the fix and pass after it.
    * - 25
      - An event already on the wire when a core reset cuts the crossbar's
        write into its buffer is sent to its end with the stale entries and a
@@ -306,7 +306,7 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        last write can give either CRC (specification, Output buffer and
        transmitter).
      - Seen in ``recovery_reset_core`` and ``recovery_trigger_in_reset`` of
-       ``make sim-top``. ``make output-unit`` resets the core domain while
+       ``make sim-top-full``. ``make output-unit`` resets the core domain while
        an event already on the wire is still being written, on one processor
        of each side, and 1.6 us after the last write of another event still
        on the wire. The cut events must arrive with the inverted CRC and the
@@ -319,7 +319,7 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - The register that retimes ``event_reset`` is reset with the core
        domain, so an event-counter reset that arrives while the core domain
        is in reset is neither counted nor acted on (specification, Resets).
-     - ``recovery_trigger_in_reset`` in ``make sim-top``. Before the fix the
+     - ``recovery_trigger_in_reset`` in ``make sim-top-full``. Before the fix the
        port assertion saw the count step from 5 to 7 in reset and every
        later event carried a count two above the model's. After it the 35
        events after the return carry count 5, as the model expects. Passed.
@@ -333,7 +333,7 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        read side holds its pointers at zero while it is asserted, as every
        dual-clock FIFO does. The specification's Resets table has a row for
        the RGMII receive domain.
-     - ``recovery_reset_receive`` in ``make sim-top``. The port assertion on
+     - ``recovery_reset_receive`` in ``make sim-top-full``. The port assertion on
        the receive words reported 12 stale words before the fix and none
        after it, and the retry straddling the release is answered from the
        client table. Passed.

@@ -1612,12 +1612,14 @@ Target                    Content
 ``sim-loopback``          link senders against the decoders, without the design
 ``sim-bench``             the top-level testbench against its reference board, once clean and
                           once with a planted data error that must be reported
-``sim-top``               every scenario in ``tests/cases/top`` except ``long_*``, in
+``sim-top-full``          every scenario in ``tests/cases/top`` except ``long_*``, in
                           simulations side by side: the ``recovery_reset_*`` scenarios, the
                           ``recovery_loss_*`` scenarios followed by ``recovery_trigger_*``,
-                          the monitoring scenarios (``sim-top-monitor``), the flash and PHY
-                          scenarios (``sim-top-flash``), each ``power_up_*`` scenario alone,
-                          and the rest
+                          the monitoring scenarios (``sim-top-full-monitor``), the flash and
+                          PHY scenarios (``sim-top-full-flash``), each ``power_up_*``
+                          scenario alone, and the rest, outside CI
+``sim-top``               the same simulations with the scenarios that the README lists for
+                          CI, at least one of each group
 ``sim-reset-checkers``    the port assertions of Resets and losses, each on clean traffic and
                           on a planted violation that it must report
 ``sim-long``              the ``long_*`` scenarios in one run, outside CI
@@ -1633,7 +1635,8 @@ every register access, and the board takes the disabled links from the
 testbench. It has no domain resets and no receivers either, so the
 ``recovery_*`` scenarios are not run on it.
 
-Every target except ``sim-long`` runs in CI. ``sim-top`` prints a result line
+Every target except ``sim-top-full`` and ``sim-long`` runs in CI. ``sim-top``
+prints a result line
 per scenario and a final ``N passed, M failed``. A scenario without its own
 result line (the run stopped, crashed or timed out first) counts as failed. A
 failed scenario that ``tests/known_misses.txt`` lists is reported as a known

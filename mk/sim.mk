@@ -136,27 +136,39 @@ sim-bench: $(SIM_BUILD)/bench/Vtop_tb
 
 CI_TARGETS += sim-bench
 
-.PHONY: sim-top sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash sim-long
-POWER_UP_RUNS := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
-.PHONY: $(POWER_UP_RUNS)
+# CI runs the scenarios below, at least one of every group, and make sim-top-full
+# (part of make release) runs every scenario of every group
+TOP_GROUPS       := short resets losses monitor flash
+top_ci_short     := backlog faults
+top_ci_resets    := recovery_reset_core
+top_ci_losses    := recovery_loss_clock
+top_ci_monitor   := replay_delayed_duplicate
+top_ci_flash     := configuration_sector
+top_ci_power_up  := power_up_bad_crc
+top_full_short   := $(SHORT_SCENARIOS)
+top_full_resets  := $(RESET_SCENARIOS)
+top_full_losses  := $(LOSS_SCENARIOS)
+top_full_monitor := $(MONITOR_SCENARIOS)
+top_full_flash   := $(FLASH_SCENARIOS)
 
-sim-top: sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash $(POWER_UP_RUNS)
+POWER_UP_RUNS      := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
+TOP_RUNS           := $(addprefix sim-top-,$(TOP_GROUPS))
+TOP_FULL_RUNS      := $(addprefix sim-top-full-,$(TOP_GROUPS))
+
+.PHONY: sim-top sim-top-full sim-top-build sim-long $(TOP_RUNS) $(TOP_FULL_RUNS) $(POWER_UP_RUNS)
+
+sim-top: $(TOP_RUNS) $(addprefix sim-top-,$(top_ci_power_up))
+
+sim-top-full: $(TOP_FULL_RUNS) $(POWER_UP_RUNS)
+
+sim-top-build: $(TOP_BUILD)/Vtop_tb
 
 # simulations side by side, each with its own power-up
-sim-top-short: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(SHORT_SCENARIOS),$(SCENARIO_LIMIT),short)
+$(TOP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
+	$(call run_scenarios,$(patsubst %,tests/cases/top/%.txt,$(top_ci_$*)),$(SCENARIO_LIMIT),$*)
 
-sim-top-resets: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(RESET_SCENARIOS),$(SCENARIO_LIMIT),resets)
-
-sim-top-losses: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(LOSS_SCENARIOS),$(SCENARIO_LIMIT),losses)
-
-sim-top-monitor: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(MONITOR_SCENARIOS),$(SCENARIO_LIMIT),monitor)
-
-sim-top-flash: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(FLASH_SCENARIOS),$(SCENARIO_LIMIT),flash)
+$(TOP_FULL_RUNS): sim-top-full-%: $(TOP_BUILD)/Vtop_tb
+	$(call run_scenarios,$(top_full_$*),$(SCENARIO_LIMIT),full-$*)
 
 $(POWER_UP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)

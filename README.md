@@ -44,23 +44,68 @@ side (`CI_JOBS`, 8 by default), each one's output printed whole when it ends:
 lint (Verilator and slang), document parsing, the package, link, builder,
 output, control and spy unit tests, the hand-mapped multiplexer check, the
 primitive models and the reference model, the concentrator testbench with the
-review-finding cases and the assertion checks, the top-level testbench with
-its reset and loss scenarios and the port assertions, a short four-state run
+review-finding cases and the assertion checks, the top-level testbench on the
+scenarios in the table below and the port assertions, a short four-state run
 in Icarus, the planted faults, the flow check, synthesis of the whole design
-with `synth_ecp5`, the crossing check of the netlist, a pack for the device,
-the pinout check, the clock skeleton with the crossing and hold cases, the
-small floorplan design placed with its memory sites checked (a planted moved
-memory must fail), the bad flash images and the interface budget cases.
+with `synth_ecp5` at 20 and at 22 links, the crossing check of the netlist, a
+pack for the device at both link counts, the pinout check at both link counts,
+the clock skeleton with the crossing and hold cases, the small floorplan
+design placed with its memory sites checked (a planted moved memory must
+fail), the bad flash images and the interface budget cases. The top-level
+simulations, the reference-board run and both syntheses start first, since
+they are the longest. When a target ends, its wall time is printed, and
+`make test` ends with the list of every target's time, longest first.
+
+### Link count
+
+`LINKS` (20 by default) sets the link count of every target that has one, and
+each link count builds in its own folder, `build/links20/` or
+`build/links22/` (synthesis, pack, place and route, the interface budgets,
+the flash image, the top-level testbench and the sign-off runs). The two can
+therefore be built side by side, and `make release LINKS=22` runs every
+release step at 22 links into `build/links22/release/`. The folders that do
+not depend on the link count (unit tests, skeleton, floorplan cases) stay
+directly under `build/`. `make synth-22`, `make pack-22` and
+`make pinout-check-22` run those steps at 22 links from a 20-link make, as CI
+does.
+
+### Top-level scenarios
+
+Each group runs as one simulation with its own power-up (274.5 us of
+simulated time before the first scenario), and the groups run side by side.
+CI runs the scenarios marked CI, at least one of each group. `make
+sim-top-full`, which `make release` runs, runs every scenario of every group
+(`make sim-top-full-short`, `-resets`, `-losses`, `-monitor`, `-flash` and
+`make sim-top-power_up_<name>` run one group).
+
+| group | scenario | where |
+|---|---|---|
+| short | `backlog`, `faults` | CI and release |
+| short | `drift`, `event_reset`, `link_enable`, `refused_reads`, `registers`, `smoke`, `spy_registers` | release |
+| resets | `recovery_reset_core` | CI and release |
+| resets | `recovery_reset_ethernet`, `recovery_reset_power_up`, `recovery_reset_receive`, `recovery_reset_word_left`, `recovery_reset_word_right` | release |
+| losses | `recovery_loss_clock` | CI and release |
+| losses | `recovery_loss_link_burst`, `recovery_loss_link_hold`, `recovery_loss_link_slip`, `recovery_trigger_in_reset` | release |
+| monitor | `replay_delayed_duplicate` | CI and release |
+| monitor | `counters`, `spy_capture` | release |
+| flash | `configuration_sector` | CI and release |
+| flash | `flash_access`, `phy_management` | release |
+| power-up | `power_up_bad_crc` | CI and release |
+| power-up | `power_up_blank_sector` | release |
+| long | `long_clock_stop`, `long_phy_management`, `long_rate` | release (`make sim-long`) |
+
+`make sim-bench` (in CI) runs every short scenario on the reference board.
 
 Outside CI:
 
 | target | what it does |
 |---|---|
-| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-long`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/release/`, with `summary.md` |
+| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
-| `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side |
+| `make sim-top-full` | every top-level scenario except the long ones |
+| `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side, at `LINKS` links |
 | `make sim-long` | full-length top-level run |
 | `make link-unit-long` | receiver runs over twelve phase offsets and long drift |
 | `make mutants-long` | the long table of planted faults |
