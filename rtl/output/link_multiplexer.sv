@@ -53,10 +53,16 @@ module link_multiplexer #(
       end
     end
 
+    // nextpnr packs an L6MUX21 only from two PFUMX outputs, so a pair whose second
+    // group has one or two links (group 5 at 22 links) takes a LUT4 instead.
     for (genvar q = 0; q < 3; q++) begin : pair
-      if (2*q + 1 < GROUPS) begin : both
+      if (2*q + 1 < GROUPS && LINKS - 4*(2*q + 1) > 2) begin : both
         L6MUX21 wide (
           .D0(group_out[2*q]), .D1(group_out[2*q+1]), .SD(select[2]), .Z(pair_out[q])
+        );
+      end else if (2*q + 1 < GROUPS) begin : short
+        LUT4 #(.INIT(MUX2)) narrow (
+          .A(group_out[2*q]), .B(group_out[2*q+1]), .C(select[2]), .D(1'b0), .Z(pair_out[q])
         );
       end else if (2*q < GROUPS) begin : single
         assign pair_out[q] = group_out[2*q];
