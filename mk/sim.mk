@@ -12,6 +12,11 @@ ECP5_MODELS := $(filter-out tb/models/models_tb.sv,$(sort $(wildcard tb/models/*
 # string parameters compare at different widths, and the models use run-time delays
 SIM_VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-WIDTHEXPAND -Wno-ZERODLY -Wno-fatal
 
+# Verilator compiles the C++ in as many groups as -j gives, and the group holding the
+# testbench's initial process sets the build time, so the two top-level builds take four.
+TOP_JOBS            ?= 4
+TOP_VERILATOR_FLAGS := $(subst -j $(SIM_JOBS),-j $(TOP_JOBS),$(SIM_VERILATOR_FLAGS))
+
 # model self-check, in Verilator and Icarus
 $(SIM_BUILD)/models/Vmodels_tb: $(ECP5_MODELS) tb/models/models_tb.sv
 	@mkdir -p $(SIM_BUILD)/models
@@ -85,7 +90,7 @@ LONG_LIMIT      ?= 36000
 
 $(TOP_BUILD)/Vtop_tb: $(TOP_RTL) $(TOP_TB)
 	@mkdir -p $(TOP_BUILD)
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(TOP_BUILD)/obj $^ > $(TOP_BUILD)/build.log 2>&1 || (grep -E '^%Error' $(TOP_BUILD)/build.log | head -30; exit 1)
+	$(VERILATOR) $(TOP_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(TOP_BUILD)/obj $^ > $(TOP_BUILD)/build.log 2>&1 || (grep -E '^%Error' $(TOP_BUILD)/build.log | head -30; exit 1)
 	cp $(TOP_BUILD)/obj/Vtop_tb $@.new && mv $@.new $@
 
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
@@ -119,7 +124,7 @@ endef
 # domain resets and no receivers, so the recovery scenarios run on the design only.
 $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 	@mkdir -p $(SIM_BUILD)/bench
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
+	$(VERILATOR) $(TOP_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
 	  $(RTL_PKG) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) tb/top/reference_board.sv \
 	  tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv \
 	  > $(SIM_BUILD)/bench/build.log 2>&1 || (grep -E '^%Error' $(SIM_BUILD)/bench/build.log | head -30; exit 1)

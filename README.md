@@ -40,7 +40,7 @@ The test command, which `.ci/run` calls, is
     make test
 
 It runs every target that the files in `mk/` append to `CI_TARGETS`, side by
-side (`CI_JOBS`, 8 by default), each one's output printed whole when it ends:
+side (`CI_JOBS`, 12 by default), each one's output printed whole when it ends:
 lint (Verilator and slang), document parsing, the package, link, builder,
 output, control and spy unit tests, the hand-mapped multiplexer check, the
 primitive models and the reference model, the concentrator testbench with the
@@ -52,9 +52,12 @@ pack for the device at both link counts, the pinout check at both link counts,
 the clock skeleton with the crossing and hold cases, the small floorplan
 design placed with its memory sites checked (a planted moved memory must
 fail), the bad flash images and the interface budget cases. The top-level
-simulations, the reference-board run and both syntheses start first, since
-they are the longest. When a target ends, its wall time is printed, and
-`make test` ends with the list of every target's time, longest first.
+simulations, the reference-board run, both syntheses and the concentrator
+cases start first, since they are the longest, and the two top-level
+testbenches are compiled with four jobs (`TOP_JOBS`, the rest `SIM_JOBS`, 2).
+Every line of the output carries the seconds since the start of `make test`
+(`scripts/ci_times.py`), and the run ends with the time at which each target
+ended.
 
 ### Link count
 
