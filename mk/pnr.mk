@@ -8,10 +8,13 @@ CROSSING_CASES := $(sort $(wildcard tests/cases/crossings/*_report.json))
 
 .PHONY: synth pack synth-22 pack-22 skeleton pnr ooc hold-cases FORCE
 
-# a stage reruns when its command line or tool version changes, not only its input files
-$(DESIGN_BUILD)/%.command: FORCE
-	@mkdir -p $(@D)
-	@echo '$(COMMAND_$*)' | cmp -s - $@ || echo '$(COMMAND_$*)' > $@
+# A stage reruns when its command line or tool version changes, not only its input
+# files. The command file is compared when make reads this file rather than by a rule,
+# so that the check takes no job slot and synthesis starts at once in make test. The
+# stage writes the file when it ends.
+same_text     = $(if $(subst x$(1),,x$(2))$(subst x$(2),,x$(1)),,same)
+stage_command = $(DESIGN_BUILD)/$(1).command
+stage_changed = $(if $(call same_text,$(COMMAND_$(1)),$(file < $(call stage_command,$(1)))),,FORCE)
 
 # synthesis of the real top
 # A sync reset shared by fewer than 32 flip-flops is unmapped into their D logic,
@@ -24,11 +27,12 @@ COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL
 
 synth: $(SYNTH_JSON)
 
-$(SYNTH_JSON): $(RTL_SOURCES) $(DESIGN_BUILD)/synth.command
+$(SYNTH_JSON): $(RTL_SOURCES) $(call stage_changed,synth)
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	mv $@.tmp $@
+	@echo '$(COMMAND_synth)' > $(call stage_command,synth)
 
 # packing on the frozen pins
 pack: $(DESIGN_BUILD)/pack/pack.log
@@ -148,7 +152,7 @@ pnr:
 
 # nextpnr exits with an error when a clock misses, after writing its report, so the
 # status is kept and judged in the summary; a seed with no report has not finished
-$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(DESIGN_BUILD)/pnr.command
+$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage_changed,pnr)
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
 	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
@@ -161,6 +165,7 @@ $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(DESIGN_BUI
 	@test -f $@.tmp || { echo "error: seed $* wrote no report (status $$(cat $(@D)/status))"; \
 	  grep -h ERROR $(@D)/nextpnr.log | head -5; exit 1; }
 	mv $@.tmp $@
+	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
 
 $(PNR_DIR)/seed%/hold.md: $(PNR_DIR)/seed%/report.json scripts/hold_check.py $(CLOCK_DOMAINS)
 	$(HOLD_CHECK) --report $< --routed $(@D)/routed.json --output $@.tmp > /dev/null; \
