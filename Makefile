@@ -13,7 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # the targets run side by side, each one's output printed whole when it ends, and
 # the longest chains start first so that they never wait for a job slot. Each line
-# carries the seconds since the start, and the list at the end gives each target's end.
+# carries the seconds since the start, which for a target's output is its end.
 CI_JOBS  ?= 12
 CI_FIRST := sim-top sim-bench synth synth-22 verify
 CI_ORDER := $(filter $(CI_FIRST),$(CI_TARGETS)) $(filter-out $(CI_FIRST),$(CI_TARGETS))
@@ -21,6 +21,6 @@ CI_ORDER := $(filter $(CI_FIRST),$(CI_TARGETS)) $(filter-out $(CI_FIRST),$(CI_TA
 .PHONY: test
 test:
 	@mkdir -p $(BUILD)
-	@{ $(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target --trace $(CI_ORDER) 2>&1; \
-	   echo $$? > $(BUILD)/test.status; } | $(PYTHON) scripts/ci_times.py $(CI_ORDER)
+	@{ $(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_ORDER) 2>&1; \
+	   echo $$? > $(BUILD)/test.status; } | $(PYTHON) scripts/ci_times.py
 	@status=$$(cat $(BUILD)/test.status); echo "exit status $$status"; exit $$status

@@ -56,8 +56,8 @@ simulations, the reference-board run, both syntheses and the concentrator
 cases start first, since they are the longest, and the two top-level
 testbenches are compiled with four jobs (`TOP_JOBS`, the rest `SIM_JOBS`, 2).
 Every line of the output carries the seconds since the start of `make test`
-(`scripts/ci_times.py`), and the run ends with the time at which each target
-ended.
+(`scripts/ci_times.py`). Since a target's output is printed when it ends, that
+number is the target's end, and the run ends with the total.
 
 ### Link count
 
