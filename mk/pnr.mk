@@ -11,10 +11,13 @@ CROSSING_CASES := $(sort $(wildcard tests/cases/crossings/*_report.json))
 # A stage reruns when its command line or tool version changes, not only its input
 # files. The command file is compared when make reads this file rather than by a rule,
 # so that the check takes no job slot and synthesis starts at once in make test. The
-# stage writes the file when it ends.
+# stage writes the file before its last step, and the file stays a prerequisite so
+# that the planted-fault runs copy it into their build folders.
 same_text     = $(if $(subst x$(1),,x$(2))$(subst x$(2),,x$(1)),,same)
 stage_command = $(DESIGN_BUILD)/$(1).command
-stage_changed = $(if $(call same_text,$(COMMAND_$(1)),$(file < $(call stage_command,$(1)))),,FORCE)
+stage_changed = $(call stage_command,$(1)) $(if $(call same_text,$(COMMAND_$(1)),$(file < $(call stage_command,$(1)))),,FORCE)
+
+$(DESIGN_BUILD)/%.command: ;
 
 # synthesis of the real top
 # A sync reset shared by fewer than 32 flip-flops is unmapped into their D logic,
@@ -31,8 +34,8 @@ $(SYNTH_JSON): $(RTL_SOURCES) $(call stage_changed,synth)
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
-	mv $@.tmp $@
 	@echo '$(COMMAND_synth)' > $(call stage_command,synth)
+	mv $@.tmp $@
 
 # packing on the frozen pins
 pack: $(DESIGN_BUILD)/pack/pack.log
@@ -164,8 +167,8 @@ $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage
 	  else echo "no bitstream configuration" > $(@D)/pack.status; fi
 	@test -f $@.tmp || { echo "error: seed $* wrote no report (status $$(cat $(@D)/status))"; \
 	  grep -h ERROR $(@D)/nextpnr.log | head -5; exit 1; }
-	mv $@.tmp $@
 	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
+	mv $@.tmp $@
 
 $(PNR_DIR)/seed%/hold.md: $(PNR_DIR)/seed%/report.json scripts/hold_check.py $(CLOCK_DOMAINS)
 	$(HOLD_CHECK) --report $< --routed $(@D)/routed.json --output $@.tmp > /dev/null; \
