@@ -11,7 +11,7 @@ CROSSING_CASES := $(sort $(wildcard tests/cases/crossings/*_report.json))
 # A stage reruns when its command line or tool version changes, not only its input
 # files. The command file is compared when make reads this file rather than by a rule,
 # so that the check takes no job slot and synthesis starts at once in make test. The
-# stage writes the file before its last step, and the file stays a prerequisite so
+# stage writes the file before its tool runs (mv keeps the output's time), and the file stays a prerequisite so
 # that the planted-fault runs copy it into their build folders.
 same_text     = $(if $(subst x$(1),,x$(2))$(subst x$(2),,x$(1)),,same)
 stage_command = $(DESIGN_BUILD)/$(1).command
@@ -33,8 +33,8 @@ synth: $(SYNTH_JSON)
 $(SYNTH_JSON): $(RTL_SOURCES) $(call stage_changed,synth)
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	@echo '$(COMMAND_synth)' > $(call stage_command,synth)
+	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	mv $@.tmp $@
 
 # packing on the frozen pins
