@@ -158,6 +158,7 @@ pnr:
 $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage_changed,pnr)
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
+	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
 	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
 	  --pre-place $(PNR_FLOORPLAN) \
@@ -167,7 +168,6 @@ $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage
 	  else echo "no bitstream configuration" > $(@D)/pack.status; fi
 	@test -f $@.tmp || { echo "error: seed $* wrote no report (status $$(cat $(@D)/status))"; \
 	  grep -h ERROR $(@D)/nextpnr.log | head -5; exit 1; }
-	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
 	mv $@.tmp $@
 
 $(PNR_DIR)/seed%/hold.md: $(PNR_DIR)/seed%/report.json scripts/hold_check.py $(CLOCK_DOMAINS)
