@@ -6,12 +6,18 @@ HOLD_CHECK     := $(PYTHON) scripts/hold_check.py --domains $(CLOCK_DOMAINS) --d
 HOLD_CASES     := $(sort $(wildcard tests/cases/hold/*_report.json))
 CROSSING_CASES := $(sort $(wildcard tests/cases/crossings/*_report.json))
 
-.PHONY: synth pack skeleton pnr ooc hold-cases FORCE
+.PHONY: synth pack synth-22 pack-22 skeleton pnr ooc hold-cases FORCE
 
-# a stage reruns when its command line or tool version changes, not only its input files
-$(PINS_BUILD)/%.command: FORCE
-	@mkdir -p $(@D)
-	@echo '$(COMMAND_$*)' | cmp -s - $@ || echo '$(COMMAND_$*)' > $@
+# A stage reruns when its command line or tool version changes, not only its input
+# files. The command file is compared when make reads this file rather than by a rule,
+# so that the check takes no job slot and synthesis starts at once in make test. The
+# stage writes the file before its tool runs (mv keeps the output's time), and the file stays a prerequisite so
+# that the planted-fault runs copy it into their build folders.
+same_text     = $(if $(subst x$(1),,x$(2))$(subst x$(2),,x$(1)),,same)
+stage_command = $(DESIGN_BUILD)/$(1).command
+stage_changed = $(call stage_command,$(1)) $(if $(call same_text,$(COMMAND_$(1)),$(file < $(call stage_command,$(1)))),,FORCE)
+
+$(DESIGN_BUILD)/%.command: ;
 
 # synthesis of the real top
 # A sync reset shared by fewer than 32 flip-flops is unmapped into their D logic,
@@ -24,20 +30,28 @@ COMMAND_synth := $(shell yosys -V 2>/dev/null) read_slang -v $(ECP5_CELLS) $(RTL
 
 synth: $(SYNTH_JSON)
 
-$(SYNTH_JSON): $(RTL_SOURCES) $(PINS_BUILD)/synth.command
+$(SYNTH_JSON): $(RTL_SOURCES) $(call stage_changed,synth)
 	@test -f rtl/top/driffield_mux.sv || { echo "error: rtl/top/driffield_mux.sv does not exist"; exit 1; }
 	mkdir -p $(@D)
+	@echo '$(COMMAND_synth)' > $(call stage_command,synth)
 	yosys -q -l $(@D)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SOURCES) --top driffield_mux -G LINKS=$(LINKS); $(SYNTH_SCRIPT) -json $@.tmp"
 	mv $@.tmp $@
 
 # packing on the frozen pins
-pack: $(PINS_BUILD)/pack/pack.log
+pack: $(DESIGN_BUILD)/pack/pack.log
 
-$(PINS_BUILD)/pack/pack.log: $(SYNTH_JSON) $(LPF)
+$(DESIGN_BUILD)/pack/pack.log: $(SYNTH_JSON) $(LPF)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --log $@.tmp > /dev/null 2>&1 \
 	  || { grep -h ERROR $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# the 22-link image, in its own folder beside the 20-link one
+synth-22:
+	$(MAKE) --no-print-directory LINKS=22 synth
+
+pack-22: synth-22
+	$(MAKE) --no-print-directory LINKS=22 pack
 
 # clock skeleton: every pair with its gearing, routed on the frozen pins
 SKELETON_DIR     := $(PINS_BUILD)/skeleton
@@ -123,7 +137,7 @@ crossing-check: $(SYNTH_JSON) $(CROSSINGS) $(CLOCK_DOMAINS) scripts/crossings_ch
 	$(PRODUCT_CROSSINGS) --netlist $(SYNTH_JSON)
 
 # full size, four seeds side by side, the committed seed first
-PNR_DIR     := $(PINS_BUILD)/pnr
+PNR_DIR     := $(DESIGN_BUILD)/pnr
 PNR_SEEDS   ?= 1 2 3 4
 PNR_TIMEOUT ?= 3h
 PNR_THREADS ?= 1
@@ -141,9 +155,10 @@ pnr:
 
 # nextpnr exits with an error when a clock misses, after writing its report, so the
 # status is kept and judged in the summary; a seed with no report has not finished
-$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(PINS_BUILD)/pnr.command
+$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage_changed,pnr)
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
+	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
 	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
 	  --pre-place $(PNR_FLOORPLAN) \
@@ -192,4 +207,4 @@ ooc:
 
 include flow/ooc/units.mk
 
-CI_TARGETS += synth pack skeleton crossing-check
+CI_TARGETS += synth pack synth-22 pack-22 skeleton crossing-check

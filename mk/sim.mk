@@ -1,6 +1,7 @@
 # simulation models of the ECP5 primitives, testbenches and their runs
 
 SIM_BUILD   := $(BUILD)/testbench
+TOP_BUILD   := $(LINKS_BUILD)/testbench/top
 SIM_JOBS    ?= 2
 VERILATOR   ?= verilator
 IVERILOG    ?= iverilog
@@ -10,6 +11,11 @@ ECP5_MODELS := $(filter-out tb/models/models_tb.sv,$(sort $(wildcard tb/models/*
 
 # string parameters compare at different widths, and the models use run-time delays
 SIM_VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-WIDTHEXPAND -Wno-ZERODLY -Wno-fatal
+
+# Verilator compiles the C++ in as many groups as -j gives, and the group holding the
+# testbench's initial process sets the build time, so the two top-level builds take four.
+TOP_JOBS            ?= 4
+TOP_VERILATOR_FLAGS := $(subst -j $(SIM_JOBS),-j $(TOP_JOBS),$(SIM_VERILATOR_FLAGS))
 
 # model self-check, in Verilator and Icarus
 $(SIM_BUILD)/models/Vmodels_tb: $(ECP5_MODELS) tb/models/models_tb.sv
@@ -83,10 +89,10 @@ LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000
 
-$(SIM_BUILD)/top/Vtop_tb: $(TOP_RTL) $(TOP_TB)
-	@mkdir -p $(SIM_BUILD)/top
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(SIM_BUILD)/top/obj $^ > $(SIM_BUILD)/top/build.log 2>&1 || (grep -E '^%Error' $(SIM_BUILD)/top/build.log | head -30; exit 1)
-	cp $(SIM_BUILD)/top/obj/Vtop_tb $@.new && mv $@.new $@
+$(TOP_BUILD)/Vtop_tb: $(TOP_RTL) $(TOP_TB)
+	@mkdir -p $(TOP_BUILD)
+	$(VERILATOR) $(TOP_VERILATOR_FLAGS) --timescale 1ps/1ps -GLINKS=$(LINKS) --top-module top_tb -Mdir $(TOP_BUILD)/obj $^ > $(TOP_BUILD)/build.log 2>&1 || (grep -E '^%Error' $(TOP_BUILD)/build.log | head -30; exit 1)
+	cp $(TOP_BUILD)/obj/Vtop_tb $@.new && mv $@.new $@
 
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
 # passes only with its own RESULT line, so a crash or a time-out fails the rest. A
@@ -97,15 +103,15 @@ empty :=
 space := $(empty) $(empty)
 
 define run_scenarios
-	@mkdir -p $(SIM_BUILD)/top
-	-timeout $(2) $(SIM_BUILD)/top/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(SIM_BUILD)/top/$(3).log 2>&1
-	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(SIM_BUILD)/top/$(3).log | head -80 || true
-	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(SIM_BUILD)/top/$(3).log); missed=0; \
-	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	@mkdir -p $(TOP_BUILD)
+	-timeout $(2) $(TOP_BUILD)/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(TOP_BUILD)/$(3).log 2>&1
+	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(TOP_BUILD)/$(3).log | head -80 || true
+	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(TOP_BUILD)/$(3).log); missed=0; \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(TOP_BUILD)/$(3).log); do \
 	  if grep -q "^$$name:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep "^$$name:" tests/known_misses.txt)"; fi; \
 	done; \
 	listed=0; \
-	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(SIM_BUILD)/top/$(3).log); do \
+	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(TOP_BUILD)/$(3).log); do \
 	  if grep -q "^$$name:" tests/known_misses.txt; then listed=$$((listed + 1)); echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
 	done; \
 	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; \
@@ -119,7 +125,7 @@ endef
 # domain resets and no receivers, so the recovery scenarios run on the design only.
 $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 	@mkdir -p $(SIM_BUILD)/bench
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
+	$(VERILATOR) $(TOP_VERILATOR_FLAGS) --timescale 1ps/1ps --top-module top_tb -Mdir $(SIM_BUILD)/bench/obj \
 	  $(RTL_PKG) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) tb/top/reference_board.sv \
 	  tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv \
 	  > $(SIM_BUILD)/bench/build.log 2>&1 || (grep -E '^%Error' $(SIM_BUILD)/bench/build.log | head -30; exit 1)
@@ -136,32 +142,44 @@ sim-bench: $(SIM_BUILD)/bench/Vtop_tb
 
 CI_TARGETS += sim-bench
 
-.PHONY: sim-top sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash sim-long
-POWER_UP_RUNS := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
-.PHONY: $(POWER_UP_RUNS)
+# CI runs the scenarios below, at least one of every group, and make sim-top-full
+# (part of make release) runs every scenario of every group
+TOP_GROUPS       := short resets losses monitor flash
+top_ci_short     := backlog faults
+top_ci_resets    := recovery_reset_core
+top_ci_losses    := recovery_loss_clock
+top_ci_monitor   := replay_delayed_duplicate
+top_ci_flash     := configuration_sector
+top_ci_power_up  := power_up_bad_crc
+top_full_short   := $(SHORT_SCENARIOS)
+top_full_resets  := $(RESET_SCENARIOS)
+top_full_losses  := $(LOSS_SCENARIOS)
+top_full_monitor := $(MONITOR_SCENARIOS)
+top_full_flash   := $(FLASH_SCENARIOS)
 
-sim-top: sim-top-short sim-top-resets sim-top-losses sim-top-monitor sim-top-flash $(POWER_UP_RUNS)
+POWER_UP_RUNS      := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
+TOP_RUNS           := $(addprefix sim-top-,$(TOP_GROUPS))
+TOP_FULL_RUNS      := $(addprefix sim-top-full-,$(TOP_GROUPS))
+
+.PHONY: sim-top sim-top-full sim-top-build sim-long $(TOP_RUNS) $(TOP_FULL_RUNS) $(POWER_UP_RUNS)
+
+sim-top: $(TOP_RUNS) $(addprefix sim-top-,$(top_ci_power_up))
+
+sim-top-full: $(TOP_FULL_RUNS) $(POWER_UP_RUNS)
+
+sim-top-build: $(TOP_BUILD)/Vtop_tb
 
 # simulations side by side, each with its own power-up
-sim-top-short: $(SIM_BUILD)/top/Vtop_tb
-	$(call run_scenarios,$(SHORT_SCENARIOS),$(SCENARIO_LIMIT),short)
+$(TOP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
+	$(call run_scenarios,$(patsubst %,tests/cases/top/%.txt,$(top_ci_$*)),$(SCENARIO_LIMIT),$*)
 
-sim-top-resets: $(SIM_BUILD)/top/Vtop_tb
-	$(call run_scenarios,$(RESET_SCENARIOS),$(SCENARIO_LIMIT),resets)
+$(TOP_FULL_RUNS): sim-top-full-%: $(TOP_BUILD)/Vtop_tb
+	$(call run_scenarios,$(top_full_$*),$(SCENARIO_LIMIT),full-$*)
 
-sim-top-losses: $(SIM_BUILD)/top/Vtop_tb
-	$(call run_scenarios,$(LOSS_SCENARIOS),$(SCENARIO_LIMIT),losses)
-
-sim-top-monitor: $(SIM_BUILD)/top/Vtop_tb
-	$(call run_scenarios,$(MONITOR_SCENARIOS),$(SCENARIO_LIMIT),monitor)
-
-sim-top-flash: $(SIM_BUILD)/top/Vtop_tb
-	$(call run_scenarios,$(FLASH_SCENARIOS),$(SCENARIO_LIMIT),flash)
-
-$(POWER_UP_RUNS): sim-top-%: $(SIM_BUILD)/top/Vtop_tb
+$(POWER_UP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)
 
-sim-long: $(SIM_BUILD)/top/Vtop_tb
+sim-long: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(LONG_SCENARIOS),$(LONG_LIMIT),long)
 
 CI_TARGETS += sim-top
