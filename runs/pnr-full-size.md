@@ -542,6 +542,38 @@ The three-attempt rule does not apply to this run alone, since runs 10 and 11 di
 
 `runs/pnr-run13-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1's routed design: the crossbar (27,939 cells) and the output ports (25,636) fill the middle and the sides, the receivers (13,526) and FIFOs (10,782) lie at the edges beside their pads.
 
+## Run 14
+
+The first full-size run at 22 links, to learn whether the larger image packs and routes before any of the fixes of run 13 are in.
+Tree: commit 9069f13 (the RTL of 73a765f with the link multiplexer's short last group joined in a LUT4), `make pnr LINKS=22 PNR_SEEDS="1 2"`, router1, memory placement only, while eight unit simulations and out-of-context runs shared the machine.
+Before that fix the 22-link netlist did not pack: the packer refused the spy's 22-link multiplexer, whose last pair fed an `L6MUX21` from a `LUT4`, and `make multiplexer-check` now packs the multiplexer at every link count it is used at.
+
+The design packed into 70,299 of 83,640 logic cells (84%), 50,298 registers and 162 of 208 `DP16KD`.
+Both seeds routed: legalisation added 190,038 and 199,540 to the wirelength (against about 120,000 at 20 links), router1 routed about 325,700 arcs in 5,049 and 5,370 s, and a seed took 6,572 and 6,724 s in all.
+
+| clock | target MHz | run 13 best (20 links) | seed 1 | seed 2 |
+|---|---|---|---|---|
+| core | 80.16 | 78.2 | 74.9 MISSED | 74.2 MISSED |
+| word, left | 120.24 | 131.9 | 117.1 MISSED | 114.6 MISSED |
+| word, right | 120.24 | 129.7 | 121.0 | 118.6 MISSED |
+| Ethernet | 125 | 111.9 | 109.5 MISSED | 105.7 MISSED |
+| RGMII receive | 125 | 217.6 | 228.0 | 217.4 |
+| monitor | 25 | 200.7 | 197.2 | 209.1 |
+
+Hold: 0 violations in 106,577 endpoints on both seeds, 114 endpoints without a figure not checked. The routed crossing check passes with 37 rows, and both seeds pack.
+
+The worst paths are those of run 13 and of the right word clock's miss on a clean clone of 626b7cc (`scripts/pnr_paths.py`):
+
+* **Core**, 13.36 and 13.49 ns: link 6's input spy memory at X10/Y22 through the spy's read multiplexer into `selected` at mid-die.
+* **Word, both sides**, 8.26 to 8.72 ns: an output port's header queue pointer or `header_pop` through the transmitter's start decision into `symbol_first`, seven levels. Seed 2's right word clock also has a spy writer's write-enable logic at 8.43 ns.
+* **Ethernet**, 9.13 and 9.46 ns: the flash engine's length check and page-buffer read into `next_byte_held`.
+
+Each of these three has its fix on main since this run: the spy memories' output registers and a registered side selection, the transmitter's start decision armed a cycle ahead, and the page-buffer read address from a register. The spy writer's word-clock logic is not changed.
+
+![placement of seed 1](pnr-run14-placement.png)
+
+`runs/pnr-run14-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (30,923 cells) and the output ports (26,253) fill the middle and the sides, the receivers (14,790) and FIFOs (11,907) lie at the edges.
+
 ## Open
 
 * The release criterion is not met. The three-attempt rule counts attempts that reached a routed figure for the clock they aimed at: runs 10 and 11 never finished routing and run 12 was stopped, so run 13 is the first routed attempt at the core and Ethernet paths, and the rule does not apply yet. The best figures are those of run 13: core 78.2 MHz (seed 4) against 80.16, Ethernet 111.9 MHz (seed 1) against 125, every other clock met on every seed; their causes and the untried fixes are under Run 13.
