@@ -84,11 +84,11 @@ link_dropped_args_fast  := +symbols=3000 +fast
 
 link-dropped: $(foreach run,$(LINK_DROPPED_RUNS),$(LINK_BUILD)/dropped/$(run).pass)
 
-$(LINK_BUILD)/dropped/Vdropped_count_tb: $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/clock_buffers.sv \
+$(LINK_BUILD)/dropped/Vdropped_count_tb: $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/ddr_x1.sv tb/models/clock_buffers.sv \
                                          tb/unit/link/dropped_count_tb.sv
 	mkdir -p $(@D)
 	$(LINK_VERILATOR) --Mdir $(@D) --top-module dropped_count_tb -o $(@F) \
-	  $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/clock_buffers.sv tb/unit/link/dropped_count_tb.sv \
+	  $(LINK_DROPPED_RTL) tb/models/oddrx2f.sv tb/models/ddr_x1.sv tb/models/clock_buffers.sv tb/unit/link/dropped_count_tb.sv \
 	  > $(@D).log 2>&1 || { grep -A4 '%Error' $(@D).log | head -40; exit 1; }
 
 $(LINK_BUILD)/dropped/%.pass: $(LINK_BUILD)/dropped/Vdropped_count_tb
