@@ -1051,6 +1051,23 @@ Between events at least two K28.5 commas are sent, counted as taken by the
 gearbox. After a reset the transmitter sends commas, with the running
 disparity negative.
 
+An event is 25 + 28 ``LINKS`` symbols long (``event_symbols``), and with its
+two commas it holds the link for that many symbols plus two, at 20.79 ns a
+symbol. The 16 processors take events in turn, so at the sustained 1 MHz each
+processor link has 16 us for an event, and its load is the time of one event
+and its commas over 16 us.
+
+=====  =======  ========  ======
+Links  Symbols  Time      Load
+=====  =======  ========  ======
+20     585 + 2  12.20 us  76.3 %
+22     641 + 2  13.37 us  83.6 %
+=====  =======  ========  ======
+
+The requirements round the event to about 600 symbols (12.5 of every 16 us)
+at 20 links and give a load near 86 % at 22. The figures above follow from
+the event format of the interface manual.
+
 An idle transmitter starts an event at the first take after the header queue
 becomes non-empty. While the frame state is idle, a 20-byte shift register
 copies the queue entry in every cycle, and each header take moves it on by a
@@ -1067,7 +1084,9 @@ word cycles after that take (four bytes of a first entry). The earliest read
 of link 0 comes at least 1 core + 33 word cycles (287 ns) after the issue,
 against 15 core cycles (187 ns) for the crossbar to write the last entry of
 link 0 into the memory. Later links are read after further 28-symbol
-intervals (582 ns) and written 4 core cycles (50 ns) apart.
+intervals (582 ns) and written 4 core cycles (50 ns) apart. The first symbols
+come from the header, so no stage of the latency table depends on ``LINKS``,
+and the table holds at 20 and 22 links.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
 error is corrected as the entry is loaded, by the mask of the bit that the
