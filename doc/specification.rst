@@ -1377,6 +1377,44 @@ capacity and must fail on the assertion. A watermark one or two above the
 default does not fail in that pattern, because no event is in flight there
 when busy rises, so the two in-flight events of the margin are not exercised.
 
+Resources
+---------
+
+Every block memory belongs to a unit whose count is fixed by the RTL, so the
+image takes 4 ``LINKS`` + 74 ``DP16KD``:
+
+================================================  ========  ========
+Unit                                              20 links  22 links
+================================================  ========  ========
+alignment FIFOs, three a link                     60        66
+input spy, one a link                             20        22
+output buffers, four a processor                  64        64
+accept queue                                      2         2
+event spy                                         2         2
+Ethernet port (frame slots, replies)              2         2
+register file (counters, step table)              4         4
+total, of 208                                     154       162
+================================================  ========  ========
+
+Logic cells are a result of synthesis and packing. ``make pack`` (Yosys 0.69,
+then nextpnr-ecp5 0.11.1 ``--pack-only`` on the frozen pins) on commit
+``a43a2d9`` gave:
+
+==================  ===============  ===============
+Cells               20 links         22 links
+==================  ===============  ===============
+``TRELLIS_COMB``    67,629 (80.9 %)  72,949 (87.2 %)
+``TRELLIS_FF``      49,975           52,614
+``TRELLIS_RAMW``    501              533
+``DP16KD``          154 (74.0 %)     162 (77.9 %)
+==================  ===============  ===============
+
+The two links add 5,320 logic cells, about 2,660 a link. Earlier packs gave
+65,204 logic cells at 20 links (commit ``ba149f2``, run 13 of the full-size
+place and route) and 70,299 at 22 links (commit ``9069f13``, seed 1). The
+whole image has not been placed and routed at 22 links on this tree, so its
+timing there is not measured.
+
 Clock crossings
 ---------------
 
