@@ -1712,7 +1712,7 @@ held low through the scenario's traffic. The reference model treats it as
 disabled. After the traffic the link is enabled again while still silent, and
 then released, and busy must fall within 1 ms while it acquires.
 
-Each of the 20 upstream link models keeps its own crossing and event counters,
+Each of the ``LINKS`` upstream link models keeps its own crossing and event counters,
 sampled from the trigger signals on the crossing clock, and queues one
 fragment per accept. A fragment starts no earlier than 1 us after its accept,
 plus a random delay of up to ``queue_delay_ns``. Its
@@ -2328,7 +2328,7 @@ builder then discards it as a head with no accept.
 With the links saturated, a port receives an event every 16 x 37 symbols
 (12.31 us) and sends one in ``event_symbols`` + 2 symbols, 12.20 us at
 20 links and 13.37 us at 22. At 22 links a buffer gains one event in about
-155 us and reaches ``BUFFER_WATERMARK`` (9) after about 1.4 ms, while at
+155 us and reaches ``BUFFER_WATERMARK`` (8) after about 1.2 ms, while at
 20 links it never fills. ``long_densest_trigger`` is therefore too long for CI
 and runs in ``sim-long``, and it is meaningful at 22 links only.
 
