@@ -567,8 +567,8 @@ The first row is the version with a 128 x 34 distributed descriptor store
 version whose worst core path ran from the published count through
 ``head_valid`` to the address of the descriptor memory, and the third comes
 from the sources that carry this text. Twenty FIFOs therefore take about
-5,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
-22 links) against its 40.
+5,200 LUTs (5,700 with 22 links) against the 8,000 of the resource table and
+60 ``DP16KD`` (66 with 22 links) against its 40.
 
 Accept queue and matching
 -------------------------
@@ -3400,8 +3400,10 @@ EBR of the whole unit, which leaves about 700 LUTs and 20 EBR for the spy
 buffers. Setting parts of the logic to zero one at a time gives about 1,200
 LUT4 for the pending counts and their choice within the rows, 580 for the
 choice of their copies, 410 for the status and fill rings and 790 for the
-rest. The flip-flops outnumber the LUTs, because each of the 1,188 bits of
-pending count has a copy.
+rest. The flip-flops outnumber the LUTs, because each bit of pending count
+has a copy. The tree of that row had 1,188 such bits at 20 links. With
+``LINK_DROPPED`` at 8 bits there are 44 ``LINKS`` + 408, which is 1,288 at
+20 links and 1,376 at 22.
 
 Verification
 ^^^^^^^^^^^^
@@ -3742,8 +3744,8 @@ LUTs and 24 block RAMs to the spy buffers and the monitoring counters
 together, and the counters of ``core_registers`` alone take about 4,750
 (Register bus, Resources and timing), so the unit comes to about 9,400
 ``LUT4``. The spy memories come to 22 ``DP16KD`` with 20 links and 24 with
-22, so with the counter memory the unit takes 23 and 25 against the 24 of the
-table, one over it with 22 links.
+22, so with the four of the counters (Register file) the unit takes 26 and 28
+against the 24 of the table.
 
 Timing
 ^^^^^^
