@@ -434,7 +434,8 @@ flip-flops (TRELLIS_FF)                         274          579
 ``clock_word`` maximum        160 MHz           210.7 MHz    167.4 MHz
 ============================  ================  ===========  ===========
 
-20 receivers and two sequencers take 10,750 logic cells, about 538 a link.
+20 receivers and two sequencers take 10,750 logic cells, about 538 a link,
+and 22 receivers with two sequencers take 11,628, about 529 a link.
 The run records are ``runs/link-receiver-ooc.md`` and
 ``runs/link-register-stages.md``.
 
@@ -700,8 +701,8 @@ pending counts are sized for one pulse per crossing (Register file), so the
 concentrator adds the number of set bits of ``skew_timed_out`` to a 16-bit
 owed count and pays it out to the counter as ``skew_timeout_link``, one pulse
 in every second core cycle. The links of one closure are counted within
-2 ``LINKS`` + 4 core cycles of the issue, 0.6 us at 22 links. Only the
-power-up reset clears the owed count. It saturates at 65,535, which skew
+2 ``LINKS`` + 4 core cycles of the issue, 0.55 us at 20 links and 0.6 us
+at 22. Only the power-up reset clears the owed count. It saturates at 65,535, which skew
 closures reach only if they come more often than one in ``LINKS`` crossings
 for a long time, far more often than the 160-crossing default of
 ``SKEW_TIMEOUT`` allows.
@@ -980,7 +981,8 @@ Links   LUT4    PFUMX  L6MUX21  FF      core clock, achieved / aim
 The single multiplexer of each port that came before the split took 14,699
 LUT4 at 20 links out of context, and 20,824 with the default mapping. Both
 split counts are above the 8,600 LUTs of the requirements and the 13,800 of
-the recount, so the image estimate must carry about 15,900 for the crossbar.
+the recount, so the image estimate must carry about 15,900 for the crossbar
+at 20 links and 18,300 at 22.
 The split costs the joining OR and a second output register per port, and
 keeps each arrival net on its own side, where before it crossed the die to all
 16 ports.
@@ -3171,16 +3173,18 @@ must be at least four cycles apart.
 Without host accesses two visits of one counter are N core cycles apart
 (3.16 us at 20 links, 3.38 us at 22). A host access takes one sweep cycle for
 each counter it visits, two for ``PROCESSOR_ECC``, and lasts at least ten
-core cycles, so two visits are never more than 1.25 N cycles apart, 339 cycles
-(4.23 us) at 22 links. A source that gives more pulses between two visits than
-its register's period less one loses whole periods, so each width is set by
-the fastest rate of its source over 4.23 us:
+core cycles, so two visits are never more than 1.25 N cycles apart, 317 cycles
+(3.95 us) at 20 links and 339 cycles (4.23 us) at 22. A source that gives more
+pulses between two visits than its register's period less one loses whole
+periods, so each width is set by the fastest rate of its source over 4.23 us,
+and the same widths serve both link counts:
 
 ==========================================  =====  ======  ================================================
 Sources                                     Width  Limit   Most pulses in 4.23 us
 ==========================================  =====  ======  ================================================
 ``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``     3      6       one per fragment, at least 769 ns apart: 6
-``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles: 4
+``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles (96 at 22
+                                                           links): 4
 ``LINK_DISCARDS``                           8      254     at most one pop in two cycles: 170
 ``LINK_DROPPED``                            8      254     one per symbol of a K27.7 stream without
                                                            commas, 20.8 ns apart, over 4.23 us and the
@@ -3190,7 +3194,8 @@ Sources                                     Width  Limit   Most pulses in 4.23 u
 ``LINK_SLIPS``                              6      62      one per run of mismatches, which a matched
                                                            fragment ends: 32
 ``LINK_LOSSES``, ``LINK_REACQUIRED``        1      1       an acquisition takes 128 long probes, 213 us: 1
-corrected, uncorrectable                    5      30      one per entry read, 80 entries in 12.16 us: 29
+corrected, uncorrectable                    5      30      one per entry read, 80 entries in 12.16 us
+                                                           (88 in 13.33 us at 22 links): 29
 ``PROCESSOR_BUSY``, global counters         8      254     at most one per crossing: 170
 ==========================================  =====  ======  ================================================
 
@@ -3735,11 +3740,12 @@ Unit                LUT4    PFUMX  L6MUX21  CCU2C  FF     DP16KD
 ``spy_writer``      132     27     2        9      65     1
 ==================  ======  =====  =======  =====  =====  ======
 
-The writers take 2,640 ``LUT4``, 132 a link, of which about 70 select the
-memory's write data among a word, a status word and the summary. The port
-selection of the event spy takes 585 (65 bits of nine) and the link selection
-of the read path 416 (32 bits of 13, six for each side and one for the choice
-of side). The requirements' table gives 4,000
+The writers take 2,640 ``LUT4`` (2,904 with 22 links), 132 a link, of which
+about 70 select the memory's write data among a word, a status word and the
+summary. The port selection of the event spy takes 585 (65 bits of nine) and
+the link selection of the read path 416 (32 bits of 13, six for each side and
+one for the choice of side), or 480 with 22 links (15 a bit, seven for each
+side). The requirements' table gives 4,000
 LUTs and 24 block RAMs to the spy buffers and the monitoring counters
 together, and the counters of ``core_registers`` alone take about 4,750
 (Register bus, Resources and timing), so the unit comes to about 9,400
