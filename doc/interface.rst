@@ -233,7 +233,8 @@ Register map
 
 Registers are 32 bits wide with 16-bit word addresses. Unused bits read zero,
 and an address that the table does not list, or a link register for k at or
-above ``LINKS``, is no such register. Counters saturate at 2^32 - 1, the two
+above ``LINKS``, is no such register. The link registers therefore end at
+0x023A with 20 links and at 0x025A with 22. Counters saturate at 2^32 - 1, the two
 fields of ``PROCESSOR_ECC`` at 2^16 - 1, and are cleared by writing any value.
 ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``, ``CLOCK_STABLE_TIME``, the PHY
 management registers and the ``FLASH`` window are held
@@ -247,7 +248,8 @@ domain and return to their defaults only at power-up.
 Address         Mode  Name                       Content
 ==============  ====  =========================  ================================================
 0x0000          R     ``ID``                     0x444D5558 ("DMUX")
-0x0001          R     ``BUILD``                  bits 31-24 link count, bits 23-16 processors
+0x0001          R     ``BUILD``                  bits 31-24 link count, bits 23-16 processors:
+                                                 0x1410_0000 (20 links), 0x1610_0000 (22)
 0x0002          R     ``STATUS``                 bit 0 crossing clock present, 1 PLL locked,
                                                  2 crossing counter aligned, 3 event counter
                                                  seeded, 4 busy, 5 calibration window,
@@ -255,7 +257,9 @@ Address         Mode  Name                       Content
 0x0003          RW    ``CONTROL``                bit 0 hold core domain in reset, 1 hold word
                                                  domains in reset, 2 request calibration window
                                                  (reads 0), 3 reload image
-0x0004          RW    ``LINK_ENABLE``            bits 21-0, one per link, reset value all links
+0x0004          RW    ``LINK_ENABLE``            bit k enables link k, bits 19-0 (20 links) or
+                                                 21-0 (22), default every link: 0x000F_FFFF
+                                                 (20 links), 0x003F_FFFF (22)
 0x0005          RW    ``BUSY_MASK``              bits 6-0 busy sources in the order listed above
 0x0006          RW    ``SKEW_TIMEOUT``           crossings, default 160
 0x0007          RW    ``DELIVERY_TIMEOUT``       crossings, default 1600
@@ -270,7 +274,8 @@ Address         Mode  Name                       Content
 0x000F          RW    ``BUFFER_WATERMARK``       events, default 9 (20 links), 8 (22)
 0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, default 4
 0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, default 250,000 (10 ms)
-0x0012          R     ``RESERVED``               level of each reserved link pair
+0x0012          R     ``RESERVED``               bit k the level of reserved pair ``link_in[k]``:
+                                                 bits 21-20 (20 links), always 0 (22)
 0x0013          RW    ``COUNTER_SNAPSHOT``       a write copies every counter, a read gives the
                                                  number of copies taken, see Monitoring counters
 0x0020          R     ``ACCEPTS``                accepts received
@@ -391,7 +396,8 @@ clock edge. The copy of the counter at address A is read at A + 0x2000, so the
 copy of ``ACCEPTS`` is at 0x2020 and that of ``PROCESSOR_ECC[5]`` at 0x2452.
 The counters are those at 0x0020 to 0x0026, 0x0028 and 0x0029, at 0x0101 to
 0x0107, 0x0109 and 0x010A plus 16k for k below ``LINKS``, and at 0x0400, 0x0402
-and 0x0403 plus 16p. Every other address from 0x2000 to 0x2FFF is no such
+and 0x0403 plus 16p, 9 ``LINKS`` + 57 registers (237 with 20 links, 255 with
+22). Every other address from 0x2000 to 0x2FFF is no such
 register, since the status, fill, ``LATENCY_MAX`` and window registers hold
 levels and have no copy. A write to a copy is refused like a write to any
 read-only register.
