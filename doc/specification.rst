@@ -1053,9 +1053,9 @@ Between events at least two K28.5 commas are sent, counted as taken by the
 gearbox. After a reset the transmitter sends commas, with the running
 disparity negative.
 
-An event is 25 + 28 ``LINKS`` symbols long (``event_symbols``), and with its
-two commas it holds the link for that many symbols plus two, at 20.79 ns a
-symbol. The 16 processors take events in turn, so at the sustained 1 MHz each
+An event is 25 + 28 ``LINKS`` symbols long (``event_symbols`` in
+``dmx_pkg``) and is followed by at least two commas, at 20.79 ns a symbol.
+The 16 processors take events in turn, so at the sustained 1 MHz each
 processor link has 16 us for an event, and its load is the time of one event
 and its commas over 16 us.
 
