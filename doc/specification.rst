@@ -434,7 +434,8 @@ flip-flops (TRELLIS_FF)                         274          579
 ``clock_word`` maximum        160 MHz           210.7 MHz    167.4 MHz
 ============================  ================  ===========  ===========
 
-20 receivers and two sequencers take 10,750 logic cells, about 538 a link.
+20 receivers and two sequencers take 10,750 logic cells, about 538 a link,
+and 22 receivers with two sequencers take 11,628, about 529 a link.
 The run records are ``runs/link-receiver-ooc.md`` and
 ``runs/link-register-stages.md``.
 
@@ -567,8 +568,8 @@ The first row is the version with a 128 x 34 distributed descriptor store
 version whose worst core path ran from the published count through
 ``head_valid`` to the address of the descriptor memory, and the third comes
 from the sources that carry this text. Twenty FIFOs therefore take about
-5,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
-22 links) against its 40.
+5,200 LUTs (5,700 with 22 links) against the 8,000 of the resource table and
+60 ``DP16KD`` (66 with 22 links) against its 40.
 
 Accept queue and matching
 -------------------------
@@ -700,8 +701,8 @@ pending counts are sized for one pulse per crossing (Register file), so the
 concentrator adds the number of set bits of ``skew_timed_out`` to a 16-bit
 owed count and pays it out to the counter as ``skew_timeout_link``, one pulse
 in every second core cycle. The links of one closure are counted within
-2 ``LINKS`` + 4 core cycles of the issue, 0.6 us at 22 links. Only the
-power-up reset clears the owed count. It saturates at 65,535, which skew
+2 ``LINKS`` + 4 core cycles of the issue, 0.55 us at 20 links and 0.6 us
+at 22. Only the power-up reset clears the owed count. It saturates at 65,535, which skew
 closures reach only if they come more often than one in ``LINKS`` crossings
 for a long time, far more often than the 160-crossing default of
 ``SKEW_TIMEOUT`` allows.
@@ -980,7 +981,8 @@ Links   LUT4    PFUMX  L6MUX21  FF      core clock, achieved / aim
 The single multiplexer of each port that came before the split took 14,699
 LUT4 at 20 links out of context, and 20,824 with the default mapping. Both
 split counts are above the 8,600 LUTs of the requirements and the 13,800 of
-the recount, so the image estimate must carry about 15,900 for the crossbar.
+the recount, so the image estimate must carry about 15,900 for the crossbar
+at 20 links and 18,300 at 22.
 The split costs the joining OR and a second output register per port, and
 keeps each arrival net on its own side, where before it crossed the die to all
 16 ports.
@@ -1051,6 +1053,23 @@ Between events at least two K28.5 commas are sent, counted as taken by the
 gearbox. After a reset the transmitter sends commas, with the running
 disparity negative.
 
+An event is 25 + 28 ``LINKS`` symbols long (``event_symbols`` in
+``dmx_pkg``) and is followed by at least two commas, at 20.79 ns a symbol.
+The 16 processors take events in turn, so at the sustained 1 MHz each
+processor link has 16 us for an event, and its load is the time of one event
+and its commas over 16 us.
+
+=====  =======  ========  ======
+Links  Symbols  Time      Load
+=====  =======  ========  ======
+20     585 + 2  12.20 us  76.3 %
+22     641 + 2  13.37 us  83.6 %
+=====  =======  ========  ======
+
+The requirements round the event to about 600 symbols (12.5 of every 16 us)
+at 20 links and give a load near 86 % at 22. The figures above follow from
+the event format of the interface manual.
+
 An idle transmitter starts an event at the first take after the header queue
 becomes non-empty. While the frame state is idle, a 20-byte shift register
 copies the queue entry in every cycle, and each header take moves it on by a
@@ -1067,7 +1086,9 @@ word cycles after that take (four bytes of a first entry). The earliest read
 of link 0 comes at least 1 core + 33 word cycles (287 ns) after the issue,
 against 15 core cycles (187 ns) for the crossbar to write the last entry of
 link 0 into the memory. Later links are read after further 28-symbol
-intervals (582 ns) and written 4 core cycles (50 ns) apart.
+intervals (582 ns) and written 4 core cycles (50 ns) apart. The first symbols
+come from the header, so no stage of the latency table depends on ``LINKS``,
+and the table holds at 20 and 22 links.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
 error is corrected as the entry is loaded, by the mask of the bit that the
@@ -1357,6 +1378,44 @@ Both pass. The bad case ``buffer_watermark_high_22`` sets the watermark to the
 capacity and must fail on the assertion. A watermark one or two above the
 default does not fail in that pattern, because no event is in flight there
 when busy rises, so the two in-flight events of the margin are not exercised.
+
+Resources
+---------
+
+Every block memory belongs to a unit whose count is fixed by the RTL, so the
+image takes 4 ``LINKS`` + 74 ``DP16KD``:
+
+================================================  ========  ========
+Unit                                              20 links  22 links
+================================================  ========  ========
+alignment FIFOs, three a link                     60        66
+input spy, one a link                             20        22
+output buffers, four a processor                  64        64
+accept queue                                      2         2
+event spy                                         2         2
+Ethernet port (frame slots, replies)              2         2
+register file (counters, step table)              4         4
+total, of 208                                     154       162
+================================================  ========  ========
+
+Logic cells are a result of synthesis and packing. ``make pack`` (Yosys 0.69,
+then nextpnr-ecp5 0.11.1 ``--pack-only`` on the frozen pins) on commit
+``a43a2d9`` gave:
+
+==================  ===============  ===============
+Cells               20 links         22 links
+==================  ===============  ===============
+``TRELLIS_COMB``    67,629 (80.9 %)  72,949 (87.2 %)
+``TRELLIS_FF``      49,975           52,614
+``TRELLIS_RAMW``    501              533
+``DP16KD``          154 (74.0 %)     162 (77.9 %)
+==================  ===============  ===============
+
+The two links add 5,320 logic cells, about 2,660 a link. Earlier packs gave
+65,204 logic cells at 20 links (commit ``ba149f2``, run 13 of the full-size
+place and route) and 70,299 at 22 links (commit ``9069f13``, seed 1). The
+whole image has not been placed and routed at 22 links on this tree, so its
+timing there is not measured.
 
 Clock crossings
 ---------------
@@ -1655,7 +1714,7 @@ held low through the scenario's traffic. The reference model treats it as
 disabled. After the traffic the link is enabled again while still silent, and
 then released, and busy must fall within 1 ms while it acquires.
 
-Each of the 20 upstream link models keeps its own crossing and event counters,
+Each of the ``LINKS`` upstream link models keeps its own crossing and event counters,
 sampled from the trigger signals on the crossing clock, and queues one
 fragment per accept. A fragment starts no earlier than 1 us after its accept,
 plus a random delay of up to ``queue_delay_ns``. Its
@@ -2274,7 +2333,7 @@ builder then discards it as a head with no accept.
 With the links saturated, a port receives an event every 16 x 37 symbols
 (12.31 us) and sends one in ``event_symbols`` + 2 symbols, 12.20 us at
 20 links and 13.37 us at 22. At 22 links a buffer gains one event in about
-155 us and reaches ``BUFFER_WATERMARK`` (9) after about 1.4 ms, while at
+155 us and reaches ``BUFFER_WATERMARK`` (8) after about 1.2 ms, while at
 20 links it never fills. ``long_densest_trigger`` is therefore too long for CI
 and runs in ``sim-long``, and it is meaningful at 22 links only.
 
@@ -3117,16 +3176,18 @@ must be at least four cycles apart.
 Without host accesses two visits of one counter are N core cycles apart
 (3.16 us at 20 links, 3.38 us at 22). A host access takes one sweep cycle for
 each counter it visits, two for ``PROCESSOR_ECC``, and lasts at least ten
-core cycles, so two visits are never more than 1.25 N cycles apart, 339 cycles
-(4.23 us) at 22 links. A source that gives more pulses between two visits than
-its register's period less one loses whole periods, so each width is set by
-the fastest rate of its source over 4.23 us:
+core cycles, so two visits are never more than 1.25 N cycles apart, 317 cycles
+(3.95 us) at 20 links and 339 cycles (4.23 us) at 22. A source that gives more
+pulses between two visits than its register's period less one loses whole
+periods, so each width is set by the fastest rate of its source over 4.23 us,
+and the same widths serve both link counts:
 
 ==========================================  =====  ======  ================================================
 Sources                                     Width  Limit   Most pulses in 4.23 us
 ==========================================  =====  ======  ================================================
 ``LINK_FRAGMENTS``, ``LINK_CRC_ERRORS``     3      6       one per fragment, at least 769 ns apart: 6
-``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles: 4
+``PROCESSOR_EVENTS``                        3      6       one event per port in 88 cycles (96 at 22
+                                                           links): 4
 ``LINK_DISCARDS``                           8      254     at most one pop in two cycles: 170
 ``LINK_DROPPED``                            8      254     one per symbol of a K27.7 stream without
                                                            commas, 20.8 ns apart, over 4.23 us and the
@@ -3136,7 +3197,8 @@ Sources                                     Width  Limit   Most pulses in 4.23 u
 ``LINK_SLIPS``                              6      62      one per run of mismatches, which a matched
                                                            fragment ends: 32
 ``LINK_LOSSES``, ``LINK_REACQUIRED``        1      1       an acquisition takes 128 long probes, 213 us: 1
-corrected, uncorrectable                    5      30      one per entry read, 80 entries in 12.16 us: 29
+corrected, uncorrectable                    5      30      one per entry read, 80 entries in 12.16 us
+                                                           (88 in 13.33 us at 22 links): 29
 ``PROCESSOR_BUSY``, global counters         8      254     at most one per crossing: 170
 ==========================================  =====  ======  ================================================
 
@@ -3346,8 +3408,10 @@ EBR of the whole unit, which leaves about 700 LUTs and 20 EBR for the spy
 buffers. Setting parts of the logic to zero one at a time gives about 1,200
 LUT4 for the pending counts and their choice within the rows, 580 for the
 choice of their copies, 410 for the status and fill rings and 790 for the
-rest. The flip-flops outnumber the LUTs, because each of the 1,188 bits of
-pending count has a copy.
+rest. The flip-flops outnumber the LUTs, because each bit of pending count
+has a copy. The tree of that row had 1,188 such bits at 20 links. With
+``LINK_DROPPED`` at 8 bits there are 44 ``LINKS`` + 408, which is 1,288 at
+20 links and 1,376 at 22.
 
 Verification
 ^^^^^^^^^^^^
@@ -3679,17 +3743,18 @@ Unit                LUT4    PFUMX  L6MUX21  CCU2C  FF     DP16KD
 ``spy_writer``      132     27     2        9      65     1
 ==================  ======  =====  =======  =====  =====  ======
 
-The writers take 2,640 ``LUT4``, 132 a link, of which about 70 select the
-memory's write data among a word, a status word and the summary. The port
-selection of the event spy takes 585 (65 bits of nine) and the link selection
-of the read path 416 (32 bits of 13, six for each side and one for the choice
-of side). The requirements' table gives 4,000
+The writers take 2,640 ``LUT4`` (2,904 with 22 links), 132 a link, of which
+about 70 select the memory's write data among a word, a status word and the
+summary. The port selection of the event spy takes 585 (65 bits of nine) and
+the link selection of the read path 416 (32 bits of 13, six for each side and
+one for the choice of side), or 480 with 22 links (15 a bit, seven for each
+side). The requirements' table gives 4,000
 LUTs and 24 block RAMs to the spy buffers and the monitoring counters
 together, and the counters of ``core_registers`` alone take about 4,750
 (Register bus, Resources and timing), so the unit comes to about 9,400
 ``LUT4``. The spy memories come to 22 ``DP16KD`` with 20 links and 24 with
-22, so with the counter memory the unit takes 23 and 25 against the 24 of the
-table, one over it with 22 links.
+22, so with the four of the counters (Register file) the unit takes 26 and 28
+against the 24 of the table.
 
 Timing
 ^^^^^^
