@@ -107,6 +107,7 @@ Outside CI:
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
+| `make router-activity` | one more seed of `make pnr` (`ROUTER_SEED`, 5) with router1's debug output counted by unit and by die region, `scripts/router_activity.py` |
 | `make spy-ooc` | the spy buffers alone out of context, two seeds, every spy memory on its floorplan site |
 | `make sim-top-full` | every top-level scenario except the long ones |
 | `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side, at `LINKS` links |
