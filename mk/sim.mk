@@ -97,7 +97,8 @@ $(TOP_BUILD)/Vtop_tb: $(TOP_RTL) $(TOP_TB)
 # One simulation powers up the board once and runs the scenarios in turn. A scenario
 # passes only with its own RESULT line, so a crash or a time-out fails the rest. A
 # failed scenario listed in tests/known_misses.txt is a known miss and does not
-# fail the target, and a listed scenario that passes does.
+# fail the target, and a listed scenario that passes does. A line "name@22:" lists
+# a miss at that link count only.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -108,11 +109,11 @@ define run_scenarios
 	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(TOP_BUILD)/$(3).log | head -80 || true
 	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(TOP_BUILD)/$(3).log); missed=0; \
 	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(TOP_BUILD)/$(3).log); do \
-	  if grep -q "^$$name:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep "^$$name:" tests/known_misses.txt)"; fi; \
+	  if grep -qE "^$$name(@$(LINKS))?:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep -E "^$$name(@$(LINKS))?:" tests/known_misses.txt)"; fi; \
 	done; \
 	listed=0; \
 	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) PASS$$/\1/p' $(TOP_BUILD)/$(3).log); do \
-	  if grep -q "^$$name:" tests/known_misses.txt; then listed=$$((listed + 1)); echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
+	  if grep -qE "^$$name(@$(LINKS))?:" tests/known_misses.txt; then listed=$$((listed + 1)); echo "$$name passes but is listed as a known miss: remove it from the list"; fi; \
 	done; \
 	failed=$$((total - passed)); echo "$$passed passed, $$failed failed"; \
 	if [ $$missed -gt 0 ]; then echo "known misses among them: $$missed"; fi; \
