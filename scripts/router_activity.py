@@ -11,7 +11,7 @@ RIPUP = re.compile(r"^\s+ripup (?:wire|pip) X([0-9]+)/Y([0-9]+)/")
 RIPUP_NET = re.compile(r"^\s+ripup net (\S+)")
 PROGRESS = re.compile(r"^Info:\s+([0-9]+) \|\s+([0-9]+)\s+([0-9]+) \|\s+([0-9]+)\s+([0-9]+) \|\s+([0-9]+)\|\s+([0-9.]+)\s+([0-9.]+)\|")
 UNITS = [
-    ("crossbar", re.compile(r"^core\.crossbar\.")),
+    ("crossbar", re.compile(r"^core\.(switch|crossbar)\.")),
     ("output ports", re.compile(r"^core\.processor\[[0-9]+\]\.")),
     ("alignment FIFOs", re.compile(r"^core\.link\[[0-9]+\]\.")),
     ("receivers", re.compile(r"^link\[[0-9]+\]\.")),

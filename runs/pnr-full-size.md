@@ -574,8 +574,47 @@ Each of these three has its fix on main since this run: the spy memories' output
 
 `runs/pnr-run14-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (30,923 cells) and the output ports (26,253) fill the middle and the sides, the receivers (14,790) and FIFOs (11,907) lie at the edges.
 
+## Run 15
+
+The second routed attempt at the core and Ethernet clocks, with every fix that the reports of runs 13 and 14 justified: the spy memories read through their output registers and each side's words registered before the side is chosen, the flash page-buffer read address and word from registers and the control unit pipelined (out of context 136.3 to 139.2 MHz on the Ethernet clock), the transmitter's start decision armed a cycle ahead of the take, each FIFO and buffer fill compared into a flag of its own before the busy OR, the trigger inputs and `flash_miso` sampled in their I/O cells, and the `mdio` enable straight from a register.
+Tree: commit b1aa120, `make pnr` on a clean clone (four seeds, router1, memory placement only), while a 22-link run, the long simulation and two top-level simulations shared the machine.
+
+The design packed into 67,629 of 83,640 logic cells (81%), 49,975 registers and 154 `DP16KD`.
+Every seed routed: legalisation added 182,435 to 201,280 to the wirelength, router1 routed about 313,900 arcs in 1,832 to 3,002 s against 3,593 to 4,287 s in run 13, and a seed took 2,863 to 4,098 s in all.
+
+| clock | target MHz | run 13 best | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 78.2 | 89.5 | 88.1 | 87.5 | 83.2 |
+| word, left | 120.24 | 131.9 | 135.7 | 127.8 | 132.9 | 131.1 |
+| word, right | 120.24 | 129.7 | 134.0 | 129.3 | 134.0 | 138.8 |
+| Ethernet | 125 | 111.9 | 122.4 MISSED | 123.1 MISSED | 125.4 | 126.6 |
+| RGMII receive | 125 | 217.6 | 236.1 | 233.4 | 259.3 | 223.6 |
+| monitor | 25 | 200.7 | 210.5 | 208.0 | 191.8 | 196.6 |
+
+Hold: 0 violations in 107,937 endpoints on every seed, 108 endpoints without a figure not checked. The routed crossing check passes with 38 rows, and every seed packs.
+
+    Committed seed met: no. Other seeds met: 2 of 3. Release criterion: NOT MET.
+
+The core clock now meets on every seed. Its worst path has moved from the spy read to the event builder's side reduction (`side_lowest` of one side into the enable of `current`, 27 to 53 tiles, 11.18 to 12.03 ns). Seeds 3 and 4 meet every clock.
+The Ethernet clock misses by 2.1% on seed 1 and 1.5% on seed 2, on one path on every seed (`scripts/pnr_paths.py`): from the SPI engine's operation logic at X47 through seven `LUT4` into the register that drives `flash_mosi`, which the placer puts near the configuration pins at X95 to X100 on the top rows, 8.12 to 8.17 ns against 8.00. The same registers fail the routed interface check on three seeds, because they sit between the engine and the pads: `flash_cs_n` and `flash_mosi` route 8.07 to 8.60 ns to their pads against 8 ns (`runs/io-budget.md`). The fix that both reports justify, not yet run: the SPI outputs (select, data and the clock to `USRMCLK`) taken from registers in their I/O cells, each fed from a register beside the engine, with the three moved together so that their relative timing and the `flash_miso` sampling point stay as the interface budget derives them.
+
+Where router1 spends its time (`make router-activity` on the same netlist, seed 5, with the router's debug output counted as it was written): 882,985 arc routings for 313,900 arcs, and 321,549 wires and pips ripped up. The rip-ups lie in the middle rows of the die, Y 32 to 79, mostly in the two bands either side of the centre (X 16 to 47 and X 80 to 111, up to 7.5% of all rip-ups in one 16 by 16 tile region) rather than at the centre itself (X 48 to 79, about 3% a region), where the crossbar's side halves meet the output ports and the FIFOs. No whole net was ripped up. The script's unit patterns missed the crossbar's instance name (`core.switch`), so its arcs were counted under "other" (50.4% of the routings, with the top-level logic); the pattern has since been corrected. The remaining counts by unit: output ports 15.2%, spy and counters 8.2%, Ethernet 7.9%, FIFOs 6.3%, receivers 6.2%, builder 4.8%, sequencers 1.0%.
+
+| router1 iterations | arcs left | seconds |
+|---|---|---|
+| 1,000 | 313,414 | 8 |
+| 220,000 | 193,298 | 424 |
+| 439,000 | 100,454 | 1,055 |
+| 658,000 | 44,783 | 1,839 |
+| 882,985 | 0 | 3,197 |
+
+![placement of seed 1](pnr-run15-placement.png)
+
+`runs/pnr-run15-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (27,956 cells) and the output ports (27,774) fill the middle and the sides, the receivers (13,289) and FIFOs (12,943) lie at the edges.
+
 ## Open
 
-* The release criterion is not met. The three-attempt rule counts attempts that reached a routed figure for the clock they aimed at: runs 10 and 11 never finished routing and run 12 was stopped, so run 13 is the first routed attempt at the core and Ethernet paths, and the rule does not apply yet. The best figures are those of run 13: core 78.2 MHz (seed 4) against 80.16, Ethernet 111.9 MHz (seed 1) against 125, every other clock met on every seed; their causes and the untried fixes are under Run 13.
+* The release criterion is not met. The three-attempt rule counts attempts that reached a routed figure for the clock they aimed at: run 13 and run 15 are the first and second routed attempts at the core and Ethernet paths. Run 15 meets the core clock on every seed and every clock on seeds 3 and 4; the Ethernet clock misses on the committed seed (122.4 MHz) and on seed 2, on the SPI engine's output registers, whose fix is under Run 15.
+* At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
