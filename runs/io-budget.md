@@ -103,6 +103,23 @@ The new cells have not been placed and routed at full size, so `make io-budget` 
 The short top-level scenarios keep the pin latencies of the release (287.1 ns in the backlog scenario, 235.2 to 246.0 ns in the rest), so the trigger-to-accept timing did not change.
 On 84ec1b7 at 20 links every top-level scenario passes: the 9 short ones through `make sim-top-short`, and the 19 reset, loss, monitor, flash and power-up scenarios (`recovery_trigger_in_reset`, `recovery_reset_ethernet` and `phy_management` among them) run one by one on the same testbench binary.
 
+## Run 15
+
+`make io-budget` on the four seeds of run 15 (b1aa120, `runs/pnr-full-size.md`), the first full-size run with the pin cells above:
+
+| seed | pass | FAIL | not checked |
+|---|---|---|---|
+| 1 | 61 | 2 | 8 |
+| 2 | 61 | 2 | 8 |
+| 3 | 63 | 0 | 8 |
+| 4 | 62 | 1 | 8 |
+
+    FAIL         flash_cs_n: route 8.089 ns from its register, above the limit of 8 ns
+    FAIL         flash_mosi: route 8.065 ns from its register, above the limit of 8 ns
+
+The `mdio` enable, the trigger inputs and `flash_miso` pass on every seed. The new failures are the SPI select and data outputs: their registers are placed between the engine and the configuration pins, 8.07 to 8.60 ns of route from the pads, on seeds 1, 2 and 4. The same registers end the Ethernet clock's worst path. Their fix, registers in the I/O cells for the select, the data and the clock to `USRMCLK`, moved together, has not been run.
+`make flash` packs the dual-boot image from seed 1 of run 15 and its check passes.
+
 ## Not checked
 
 The flash and MDIO pins are tied off in run 7, so their rows report not checked, and their budgets rest on the limits of the routed check.
