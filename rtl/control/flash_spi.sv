@@ -48,12 +48,29 @@ module flash_spi
   logic [4:0]  count;
   logic [8:0]  position, next_position, last;
   logic [7:0]  shift_out, shift_in;
-  logic        spi_clock;
+  logic        spi_clock, clock_out;
+  logic        select_n, data_out;
   logic        byte_ready;
   logic [8:0]  ready_position;
 
   // flash clock pin
   USRMCLK clock_pin (.USRMCLKI(spi_clock), .USRMCLKTS(1'b0));
+
+  // The select, data and clock leave through one more register each, so that
+  // the engine's logic ends beside the engine and only a route reaches the
+  // configuration pins. The three move together and the flash sees the same
+  // waveform, while flash_miso is taken one Ethernet cycle earlier against it.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      flash_cs_n <= 1'b1;
+      flash_mosi <= 1'b0;
+      spi_clock  <= 1'b0;
+    end else begin
+      flash_cs_n <= select_n;
+      flash_mosi <= data_out;
+      spi_clock  <= clock_out;
+    end
+  end
 
   // command bytes
   logic with_address, erase_job;
@@ -214,9 +231,9 @@ module flash_spi
       identification <= '0;
       byte_valid     <= 1'b0;
       byte_data      <= '0;
-      flash_cs_n     <= 1'b1;
-      flash_mosi     <= 1'b0;
-      spi_clock      <= 1'b0;
+      select_n       <= 1'b1;
+      data_out       <= 1'b0;
+      clock_out      <= 1'b0;
       phase          <= '0;
       bit_count      <= '0;
       count          <= '0;
@@ -249,9 +266,9 @@ module flash_spi
       case (line)
         WIRE_SHIFT: begin
           phase <= phase + 1'b1;
-          if (phase == 3'd3) spi_clock <= 1'b1;
+          if (phase == 3'd3) clock_out <= 1'b1;
           if (phase == 3'd7) begin
-            spi_clock <= 1'b0;
+            clock_out <= 1'b0;
             shift_in  <= {shift_in[6:0], flash_miso};
             bit_count <= bit_count + 1'b1;
             if (bit_count == 3'd7) begin
@@ -263,11 +280,11 @@ module flash_spi
               end else begin
                 position   <= next_position;
                 shift_out  <= next_byte_held;
-                flash_mosi <= next_byte_held[7];
+                data_out <= next_byte_held[7];
               end
             end else begin
               shift_out  <= shift_out << 1;
-              flash_mosi <= shift_out[6];
+              data_out <= shift_out[6];
             end
           end
         end
@@ -276,8 +293,8 @@ module flash_spi
         WIRE_CLOSE: begin
           count <= count - 1'b1;
           if (count == '0) begin
-            flash_cs_n <= 1'b1;
-            flash_mosi <= 1'b0;
+            select_n <= 1'b1;
+            data_out <= 1'b0;
             count      <= 5'(GAP_CYCLES - 1);
             line       <= WIRE_GAP;
           end
@@ -295,13 +312,13 @@ module flash_spi
       if (begin_step) begin
         step       <= new_step;
         line       <= WIRE_SHIFT;
-        flash_cs_n <= 1'b0;
+        select_n <= 1'b0;
         phase      <= '0;
         bit_count  <= '0;
         position   <= '0;
         last       <= new_step == STEP_MAIN ? main_last : last_byte(new_step, job, job_length);
         shift_out  <= first_byte;
-        flash_mosi <= first_byte[7];
+        data_out <= first_byte[7];
         if (step == STEP_MAIN) elapsed <= '0;
       end
 
