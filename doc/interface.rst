@@ -1244,9 +1244,11 @@ The SPI engine of Flash access is not in the routed design of run 7, so every
 route below is bounded by the limit of the Routed check rather than taken from
 a run. The engine runs on the Ethernet clock. ``USRMCLK`` is high for four
 Ethernet cycles and low for four (15.625 MHz), and ``flash_mosi`` changes on
-the cycle that drops the clock. ``flash_miso`` is sampled by an input register
-in its own I/O cell on the cycle before, 56 ns after the flash shifted the bit
-out, and the engine shifts that sample in on the cycle that drops the clock.
+the cycle that drops the clock. The select, the data and the clock leave
+through one register each, one Ethernet cycle behind the engine. ``flash_miso``
+is sampled by an input register in its own I/O cell two cycles before the
+clock falls at the pin, 48 ns after the flash shifted the bit out, and the
+engine shifts that sample in on the next cycle.
 ``flash_cs_n`` falls
 four cycles before the first rising clock and rises four cycles after the last
 falling clock.
@@ -1275,13 +1277,13 @@ Check                                       Arithmetic                          
 select setup before the first clock         32 + 0.38 - 10.89 - 1 - 5               15.5
 select hold after the last clock            64 + 2.28 - 13.46 - 1 - 5               46.8
 select high between commands                16 cycles (128) - 50                    78
-``flash_miso`` setup at the register        56 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    31.1
-``flash_miso`` hold at the register         8 + 0.38 + 0 + 0.96 - 0.285             9.06
+``flash_miso`` setup at the register        48 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    23.1
+``flash_miso`` hold at the register         16 + 0.38 + 0 + 0.96 - 0.285            17.1
 clock rate                                  50 - 15.625 MHz                         34 MHz
 ==========================================  ======================================  =========
 
-The hold of ``flash_miso`` rests on the Ethernet cycle between the sample and
-the clock edge that shifts the next bit out, and on the positive delays of the
+The hold of ``flash_miso`` rests on the two Ethernet cycles between the sample
+and the clock edge that shifts the next bit out, and on the positive delays of the
 clock's and the data's paths, so ``USRMCLK`` needs no known delay.
 
 MDIO
