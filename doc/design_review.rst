@@ -367,7 +367,11 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - Consecutive events are decided in consecutive core cycles, while the
        crossbar's read slots keep their four-cycle spacing. The latency
        table has a row for an event right behind another.
-     - open
+     - ``lost_fragment_one`` and ``lost_fragment_two`` in ``make sim-top-full``
+       at 20 and 22 links, with the arrival phase swept. On bd0e397 one lost
+       fragment stays within the budget at the phases drawn (up to 295.7 ns)
+       and two in a row reach 344.9 ns; the fix is not built and
+       ``lost_fragment_two`` is a listed miss.
    * - 30
      - ``WINDOW_LIMIT`` (802 crossings, 20.01 us) is below the window's own
        bound with a jump (20.13 us at 20 links). At 22 links a neighbour
@@ -377,7 +381,12 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - medium
      - The default limit is derived from ``LINKS`` with margin for a jump,
        an acquiring neighbour and edges four taps from their first probes.
-     - open
+     - The default is ``default_window_limit(LINKS)``, 935 crossings at 20
+       links and 984 at 22. ``window_worst_case`` (a jump from its first probes
+       with edges four taps out) passes at 20 and 22 links in ``make
+       sim-top-full`` on bd0e397 and fails with the limit planted at 300. The
+       next window after it still runs into the limit
+       (``window_worst_case_next``, a listed miss, cause not found).
    * - 31
      - A buffer watermark of 9 events does not fit the buffer at 22 links.
        The buffer holds 11 events, and the watermark needs one more event in
@@ -386,14 +395,21 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - medium
      - The default watermark is ``buffer_capacity(LINKS)`` less 3, with an
        assertion that no issue waits on a full buffer.
-     - open
+     - The concentrator cases at 22 links and ``buffer_watermark_high_22``,
+       which must fire the ``issue_on_full_buffer`` assertion, in ``make
+       verify``: passed. ``long_densest_trigger`` at 22 links in ``make
+       sim-long`` loses an event of processor 0 (a listed miss, suspected to
+       be the accept queue's own watermark).
    * - 32
      - ``SKEW_TIMEOUTS`` adds 1 when one skew timeout flags two links empty,
        while the interface manual and the concentrator testbench's monitor
        add 2.
      - medium
      - The register and the manual must agree.
-     - open
+     - The count adds one per link flagged empty. ``skew_two_links`` in ``make
+       verify`` (failed with the old rule) and ``skew_timeout_pair`` in ``make
+       sim-top-full`` at 20 and 22 links, which reads the register back, on
+       bd0e397: passed.
    * - 33
      - An upstream that repeats K27.7 without commas is never declared lost,
        the framer cuts a fragment every symbol and ``dropped`` pulses every
@@ -402,4 +418,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - low
      - Dropped fragments are counted in the word domain and the count
        crosses Gray-coded, as the FIFO's committed count does.
-     - open
+     - ``make link-dropped``, K27.7 through two framers, the concentrator and
+       the register file: 1,999 and 2,999 counted, against 67 and 17 on the
+       old path, where the register file's 3-bit pending count lost them.
+       ``start_run`` in ``make sim-top-full`` at 20 and 22 links on bd0e397:
+       passed.
