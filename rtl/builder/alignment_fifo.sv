@@ -19,6 +19,8 @@ module alignment_fifo
   output logic        dropped_seen,
   output descriptor_t head,
   output logic        head_valid,
+  output summary_t [1:0] behind,
+  output logic [1:0]  behind_valid,
   input  logic        pop,
   input  logic        pop_read,
   input  logic        read_enable,
@@ -141,11 +143,11 @@ module alignment_fifo
     end
   end
 
-  // descriptor head
-  logic [SLOT_BITS:0]      published_gray_seen, published_seen;
+  // descriptor window
+  logic [SLOT_BITS:0]      published_gray_seen, published_seen, published_next;
   logic [SLOT_BITS:0]      popped;
-  logic [SLOT_BITS-1:0]    head_slot, next_slot;
-  logic [SUMMARY_BITS-1:0] descriptor_output, head_summary;
+  logic [SLOT_BITS-1:0]    head_slot;
+  logic [SUMMARY_BITS-1:0] descriptor_output;
 
   synchronizer #(.WIDTH(SLOT_BITS + 1)) published_to_core (
     .clock(clock_core), .reset(core_reset), .in(published_gray), .out(published_gray_seen)
@@ -153,25 +155,77 @@ module alignment_fifo
 
   // The Gray decode has a register of its own, so that the head compare and
   // the descriptor memory address do not wait for it.
+  assign published_next = from_gray(published_gray_seen);
+
   always_ff @(posedge clock_core or posedge core_reset) begin
     if (core_reset) published_seen <= '0;
-    else            published_seen <= from_gray(published_gray_seen);
+    else            published_seen <= published_next;
   end
 
-  assign head_valid     = !core_reset && published_seen != popped;
-  assign head_slot      = popped[SLOT_BITS-1:0];
-  assign head           = {head_summary, head_slot};
+  // The head and the slot behind it are held in registers and the memory
+  // output register holds the slot after them. The memory reads the first of
+  // these three slots that is not loaded. A register loaded from a slot that
+  // the next cycle sees committed is valid, so the head is current in the
+  // first cycle in which its slot is committed. The memory output is offered
+  // only if its slot was seen committed in the cycle of its read, a cycle
+  // later than the registers, to keep the synchronizer's decode off the
+  // builder's comparison. After pops in consecutive cycles the slots behind the head
+  // are missing for a cycle or two while they are read.
+  logic [1:0][SUMMARY_BITS-1:0] window;
+  logic [1:0]                   loaded;
+  logic [SLOT_BITS-1:0]         read_slot;
+  logic [SLOT_BITS:0]           committed_distance;
+  logic [1:0]                   missing, output_index;
+  logic [2:0]                   committed_beyond;
+  logic                         output_committed;
+  logic                         shift;
 
-  // The memory reads one slot ahead of the head while a head is valid and the
-  // head slot while none is, so the head register is current in the first
-  // cycle of head_valid. A pop in that cycle, or right after another pop,
-  // would load the wrong slot and is not allowed.
-  assign next_slot = head_slot + SLOT_BITS'(head_valid);
+  assign shift              = pop && loaded[0];
+  assign missing            = !loaded[0] ? 2'd0 : !loaded[1] ? 2'd1 : 2'd2;
+  assign read_slot          = head_slot + SLOT_BITS'(missing);
+  assign committed_distance = published_next - popped;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) committed_beyond[j] = committed_distance > (SLOT_BITS + 1)'(j);
+  end
+
+  // output_index is the entry that the memory output belongs to, counted
+  // from the head after this cycle's pop
+  always_ff @(posedge clock_core) begin
+    descriptor_output <= descriptor_memory[read_slot];
+    output_index      <= missing - 2'(shift);
+    output_committed  <= committed_beyond[missing];
+  end
+
+  logic [1:0] kept, arriving;
+  logic [2:0] landing;
+
+  assign kept = shift ? {1'b0, loaded[1]} : loaded;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) landing[j] = output_index == 2'(j) && committed_beyond[j];
+  end
+
+  assign arriving = shift ? landing[2:1] : landing[1:0];
+
+  always_ff @(posedge clock_core or posedge core_reset) begin
+    if (core_reset) loaded <= '0;
+    else            loaded <= kept | arriving;
+  end
 
   always_ff @(posedge clock_core) begin
-    descriptor_output <= descriptor_memory[next_slot];
-    if (pop || !head_valid) head_summary <= descriptor_output;
+    if (shift && loaded[1])       window[0] <= window[1];
+    else if (shift || !loaded[0]) window[0] <= descriptor_output;
+    if (shift || !loaded[1])      window[1] <= descriptor_output;
   end
+
+  assign head_valid      = !core_reset && loaded[0];
+  assign head_slot       = popped[SLOT_BITS-1:0];
+  assign head            = {window[0], head_slot};
+  assign behind[0]       = window[1];
+  assign behind[1]       = descriptor_output;
+  assign behind_valid[0] = !core_reset && loaded[1];
+  assign behind_valid[1] = !core_reset && loaded[1] && output_index == 2'd2 && output_committed;
 
   // in-order slot release
   // Reads come in slot order, so the free pointer can move to just past the
@@ -237,18 +291,11 @@ module alignment_fifo
 
 `ifndef SYNTHESIS
   logic [FIFO_SLOTS-1:0] awaiting;
-  logic                  head_settled;
 
   always_ff @(posedge clock_core or posedge core_reset) begin
     if (core_reset) begin
-      awaiting     <= '0;
-      head_settled <= 1'b0;
+      awaiting <= '0;
     end else begin
-      head_settled <= head_valid && !pop;
-      if (pop && head_valid) begin
-        assert (head_settled)
-          else $error("alignment_fifo: pop of slot %0d in the first cycle of its head", head_slot);
-      end
       if (pop && head_valid && pop_read) awaiting[head_slot] <= 1'b1;
       if (read_enable && read_last) begin
         assert (awaiting[read_address[ADDRESS_BITS-1:2]])

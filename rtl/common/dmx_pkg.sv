@@ -48,6 +48,14 @@ package dmx_pkg;
     logic [SLOT_BITS-1:0]     slot;
   } descriptor_t;
 
+  // a descriptor behind the head, whose slot follows from the head's
+  typedef struct packed {
+    logic                     crc_error;
+    logic                     code_error;
+    logic [CROSSING_BITS-1:0] crossing;
+    logic [EVENT_BITS-1:0]    event_number;
+  } summary_t;
+
   typedef struct packed {
     logic                     numbered;
     logic [CROSSING_BITS-1:0] crossing;

@@ -20,6 +20,8 @@ module tb_alignment_fifo;
   logic        full, committed, dropped, dropped_seen;
   descriptor_t head;
   logic        head_valid;
+  summary_t [1:0] behind;
+  logic [1:0]  behind_valid;
   logic        pop = 0;
   logic        pop_read = 0;
   logic        read_enable = 0;

@@ -24,6 +24,8 @@ module tb_fifo_traffic;
   logic        full, committed, dropped, dropped_seen;
   descriptor_t head;
   logic        head_valid;
+  summary_t [1:0] behind;
+  logic [1:0]  behind_valid;
   logic        pop = 0;
   logic        pop_read = 0;
   logic        read_enable = 0;
@@ -141,6 +143,8 @@ module tb_fifo_traffic;
   bit      request_read = 0;
   bit      seen_before = 0;
   bit      popped_before = 0;
+  bit      consecutive_pops = 0;
+  int      since_pop = 0;
   longint  core_cycle = 0;
   int      reading = -1;
   int      read_entry = 0;
@@ -169,6 +173,26 @@ module tb_fifo_traffic;
       end else if (queued && core_edges[0] > store_published[index]) begin
         check(0, $sformatf("no head three core cycles after slot %0d was published",
                            store_descriptor[index].slot));
+      end
+
+      // the two descriptors behind the head, loaded within four cycles of the last pop
+      for (int j = 0; j < 2; j++) begin
+        int behind_index;
+        behind_index = (popped_total + j + 1) % STORE;
+        if (behind_valid[j]) begin
+          check(head_valid, $sformatf("descriptor %0d behind the head valid with no head", j + 1));
+          check(committed_total > popped_total + j + 1,
+                $sformatf("descriptor %0d behind the head valid with %0d queued", j + 1,
+                          committed_total - popped_total));
+          if (committed_total > popped_total + j + 1)
+            check(behind[j] == store_descriptor[behind_index][$bits(descriptor_t)-1:SLOT_BITS],
+                  $sformatf("descriptor %0d behind the head %h, expected %h", j + 1, behind[j],
+                            store_descriptor[behind_index]));
+        end else if (committed_total > popped_total + j + 1 && since_pop >= 4
+                     && core_edges[0] > store_published[behind_index]) begin
+          check(0, $sformatf("descriptor %0d behind the head missing %0d cycles after the last pop",
+                             j + 1, since_pop));
+        end
       end
 
       // read data, two cycles after the address
@@ -200,9 +224,9 @@ module tb_fifo_traffic;
         end
       end
 
-      // A pop is allowed once the head has been seen for a cycle without a
-      // pop, which is what the FIFO asks of the builder.
-      if (head_valid && queued && seen_before && !popped_before) begin
+      // Pops come at most every second cycle unless consecutive pops are on.
+      since_pop = since_pop + 1;
+      if (head_valid && queued && (consecutive_pops || (seen_before && !popped_before))) begin
         bit take, issue;
         if (pop_requests > 0) begin
           take  = 1;
@@ -221,6 +245,7 @@ module tb_fifo_traffic;
             awaiting_time.push_back($realtime + CORE_PERIOD * $urandom_range(0, read_delay_high));
           end
           popped_total++;
+          since_pop = 0;
         end
         popped_before = take;
       end else begin
@@ -318,10 +343,33 @@ module tb_fifo_traffic;
     check(!full && held() == 0, "after the read: slots still held");
     read_delay_high = 20;
 
+    // three queued and popped in three consecutive cycles, the last one for reading
+    consecutive_pops = 1;
+    for (int i = 0; i < 4; i++) send(50 + i, 600 + i, GOOD);
+    repeat (6) @(negedge clock_core);
+    check(head_valid && behind_valid == 2'b11, "four queued: head and both descriptors behind it");
+    pop_requests = 3;
+    request_read = 1;
+    wait (pop_requests == 0);
+    repeat (6) @(negedge clock_core);
+    check(head_valid && head.crossing == 53, "after three consecutive pops: fourth descriptor at the head");
+    pop_now(0);
+    wait (awaiting.size() == 0 && reading < 0);
+    settle_and_check("consecutive pops");
+    consecutive_pops = 0;
+
     // random traffic, consumer faster than the links
     automatic_pops = 1;
     send_random(300);
     settle_and_check("balanced traffic");
+
+    // the same with pops allowed in consecutive cycles
+    consecutive_pops = 1;
+    pop_chance = 80;
+    send_random(300);
+    settle_and_check("balanced traffic, consecutive pops");
+    consecutive_pops = 0;
+    pop_chance = 50;
 
     // the FIFO fills while reads lag, then drains
     pop_chance = 3;
