@@ -16,11 +16,16 @@ module event_builder
 
   input  descriptor_t [LINKS-1:0]  head,
   input  logic [LINKS-1:0]         head_valid,
+  input  summary_t [LINKS-1:0][1:0] behind,
+  input  logic [LINKS-1:0][1:0]     behind_valid,
   input  logic [LINKS-1:0]         link_up,
   output logic [LINKS-1:0]         pop,
   output logic [LINKS-1:0]         pop_read,
 
   input  logic [PROCESSORS-1:0]    port_ready,
+  output logic                     announce,
+  output logic [PROCESSOR_BITS-1:0] announced_processor,
+  output event_header_t            announced_header,
   output logic                     issue,
   output event_t                   issued,
 
@@ -55,6 +60,13 @@ module event_builder
     logic [EVENT_BITS-1:0]    event_number;
   } context_t;
 
+  // the two accepts behind the expected one
+  typedef struct packed {
+    logic [1:0]                    valid;
+    logic [1:0][CROSSING_BITS-1:0] crossing;
+    logic [1:0][EVENT_BITS-1:0]    event_number;
+  } following_t;
+
   localparam int QUEUE_BITS = $clog2(ACCEPT_QUEUE_DEPTH);
   localparam int INDEX_BITS = $clog2(MAX_LINKS);
 
@@ -79,10 +91,11 @@ module event_builder
 
   // accept queue
   entry_t                 queue_memory [ACCEPT_QUEUE_DEPTH];
-  entry_t                 queue_output;
+  entry_t                 queue_output, queue_second;
   logic [QUEUE_BITS:0]    write_pointer, written, read_pointer;
   logic                   loaded;
-  logic                   queue_full, available, load, number_now;
+  logic                   queue_full, available, second_available, load, number_now;
+  logic                   issue_now, fast_first, fast_second;
 
   entry_t                   expected;
   logic                     expected_valid;
@@ -95,14 +108,17 @@ module event_builder
   // only after its write and the read that follows it have both completed.
   // The next accept is loaded in the cycle of the decision, so that its copy
   // reaches both sides while the popped links settle.
-  assign available  = (written != read_pointer) && !loaded;
-  assign load       = available && (!expected_valid || decision);
+  assign available        = (written != read_pointer) && !loaded;
+  assign second_available  = (QUEUE_BITS + 1)'(written - read_pointer) >= (QUEUE_BITS + 1)'(2) && !loaded;
+  assign issue_now         = decision || fast_first || fast_second;
+  assign load              = available && (!expected_valid || issue_now);
   assign number_now = !load && expected_valid && !expected.accept.numbered && base_valid;
 
   always_ff @(posedge clock) begin
     if (accept_valid && !queue_full)
       queue_memory[write_pointer[QUEUE_BITS-1:0]] <= {accept_reset_count, accept};
     queue_output <= queue_memory[read_pointer[QUEUE_BITS-1:0]];
+    queue_second <= queue_memory[QUEUE_BITS'(read_pointer[QUEUE_BITS-1:0] + 1'b1)];
   end
 
   always_ff @(posedge clock or posedge reset) begin
@@ -122,10 +138,11 @@ module event_builder
       accept_lost <= accept_valid && queue_full;
       written     <= write_pointer;
       loaded      <= load;
+      // the accept behind two decided in consecutive cycles is passed over
       if (load) begin
         read_pointer   <= read_pointer + 1'b1;
-        expected_valid <= 1'b1;
-      end else if (decision) begin
+        expected_valid <= !fast_second;
+      end else if (decision || fast_first) begin
         expected_valid <= 1'b0;
       end
     end
@@ -161,22 +178,35 @@ module event_builder
   assign current.newest       = queued ? accept.crossing : newest_crossing;
   assign current.event_number = expected.accept.numbered ? expected.accept.event_number : reference_event;
 
-  (* keep *) context_t context_left, context_right;
+  following_t following;
+
+  assign following.valid        = {second_available && queue_second.accept.numbered,
+                                   available && queue_output.accept.numbered};
+  assign following.crossing     = {queue_second.accept.crossing, queue_output.accept.crossing};
+  assign following.event_number = {queue_second.accept.event_number, queue_output.accept.event_number};
+
+  (* keep *) context_t   context_left, context_right;
+  (* keep *) following_t following_left, following_right;
 
   (* keep *)
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      context_left  <= '0;
-      context_right <= '0;
+      context_left    <= '0;
+      context_right   <= '0;
+      following_left  <= '0;
+      following_right <= '0;
     end else begin
-      context_left  <= current;
-      context_right <= current;
+      context_left    <= current;
+      context_right   <= current;
+      following_left  <= following;
+      following_right <= following;
     end
   end
 
   // per-link comparison, against the FIFO head itself
   logic [LINKS-1:0] up;
   logic [LINKS-1:0] next_ready, next_empty, next_discard, next_done, next_mismatch, next_error;
+  logic [LINKS-1:0] next_first_head, next_first_past, next_first_behind, next_second_head, next_second_behind;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) up <= '0;
@@ -208,8 +238,44 @@ module event_builder
     end
   end
 
+  // comparison with the two accepts behind the expected one
+  // Only clean heads with the accept's own number count here, and a head is
+  // empty for the first of them only if it belongs to the second, so every
+  // event decided this way is one that the table above would complete.
+  function automatic logic clean_match(summary_t fragment, logic [CROSSING_BITS-1:0] crossing,
+                                       logic [EVENT_BITS-1:0] number);
+    return !fragment.crc_error && !fragment.code_error && fragment.crossing == crossing
+           && fragment.event_number == number;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      following_t behind_expected;
+      summary_t   first;
+      logic       clean, past;
+      behind_expected = link_side(k) ? following_right : following_left;
+      first           = head[k][$bits(descriptor_t)-1:SLOT_BITS];
+      clean           = !first.crc_error && !first.code_error;
+      past            = head_valid[k] && up[k] && behind_expected.valid[1] && clean
+                        && first.crossing == behind_expected.crossing[1];
+
+      next_first_head[k]    = head_valid[k] && up[k] && behind_expected.valid[0]
+                              && clean_match(first, behind_expected.crossing[0], behind_expected.event_number[0]);
+      next_first_past[k]    = past;
+      next_first_behind[k]  = behind_valid[k][0] && up[k] && behind_expected.valid[0]
+                              && clean_match(behind[k][0], behind_expected.crossing[0],
+                                             behind_expected.event_number[0]);
+      next_second_head[k]   = past && first.event_number == behind_expected.event_number[1];
+      next_second_behind[k] = behind_valid[k][1] && up[k] && behind_expected.valid[1]
+                              && clean_match(behind[k][1], behind_expected.crossing[1],
+                                             behind_expected.event_number[1]);
+    end
+  end
+
   logic [LINKS-1:0]                       class_ready, class_empty, class_discard, class_done;
   logic [LINKS-1:0]                       class_mismatch, class_error, class_up;
+  logic [LINKS-1:0]                       class_first_head, class_first_past, class_first_behind;
+  logic [LINKS-1:0]                       class_second_head, class_second_behind;
   logic [LINKS-1:0][SLOT_BITS-1:0]        class_slot;
   logic [LINKS-1:0][EVENT_BITS-1:0]       class_event;
 
@@ -220,12 +286,22 @@ module event_builder
       class_discard <= '0;
       class_done    <= '0;
       class_up      <= '0;
+      class_first_head    <= '0;
+      class_first_past    <= '0;
+      class_first_behind  <= '0;
+      class_second_head   <= '0;
+      class_second_behind <= '0;
     end else begin
       class_ready   <= next_ready;
       class_empty   <= next_empty;
       class_discard <= next_discard;
       class_done    <= next_done;
       class_up      <= up;
+      class_first_head    <= next_first_head;
+      class_first_past    <= next_first_past;
+      class_first_behind  <= next_first_behind;
+      class_second_head   <= next_second_head;
+      class_second_behind <= next_second_behind;
     end
   end
 
@@ -250,7 +326,7 @@ module event_builder
   logic             global_hold;
   logic [1:0]       global_settle;
 
-  assign change = load || decision || number_now;
+  assign change = load || issue_now || number_now;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -280,6 +356,44 @@ module event_builder
   logic [LINKS-1:0][SLOT_BITS-1:0]  slot;
   logic [1:0]                       side_done, side_ready, side_clean, side_matched, side_up;
   logic [1:0][LINKS-1:0]            side_first;
+
+  // Links ready for the first and second accept behind the expected one, if
+  // the expected one is issued with the links now ready. A link that the
+  // expected event pops offers the descriptor behind its head, and one that
+  // both pop offers the one behind that.
+  logic [LINKS-1:0] first_now, first_fits, second_fits, first_links, second_links;
+  logic [1:0]       side_first_fits, side_second_fits;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      logic both, neither;
+      first_now[k]   = !hold[k] && (ready_now[k] ? class_first_behind[k] : class_first_head[k]);
+      first_fits[k]  = !class_up[k] || (!hold[k] && (ready_now[k] ? class_first_behind[k]
+                                                                   : class_first_head[k] || class_first_past[k]));
+      both           = ready_now[k] && first_now[k];
+      neither        = !ready_now[k] && !first_now[k];
+      second_fits[k] = !class_up[k] || (!hold[k] && ((both && class_second_behind[k])
+                                                     || (neither && class_second_head[k])));
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      first_links      <= '0;
+      second_links     <= '0;
+      side_first_fits  <= '0;
+      side_second_fits <= '0;
+    end else begin
+      first_links  <= first_now & class_up;
+      second_links <= second_fits & class_up;
+      for (int s = 0; s < 2; s++) begin
+        logic [LINKS-1:0] links;
+        links = (s == 1) ? RIGHT : LEFT;
+        side_first_fits[s]  <= &(first_fits | ~links);
+        side_second_fits[s] <= &(second_fits | ~links);
+      end
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -369,7 +483,7 @@ module event_builder
       skew_expired     <= 1'b0;
       delivery_expired <= 1'b0;
       age_expired      <= 1'b0;
-    end else if (load || decision) begin
+    end else if (load || issue_now) begin
       matched          <= 1'b0;
       expected_since   <= crossing_time;
       skew_expired     <= 1'b0;
@@ -427,8 +541,8 @@ module event_builder
       reference_age   <= '0;
       reference_ok    <= 1'b0;
     end else begin
-      reference_ok <= reference_ok_next && !load && !decision;
-      if (load || decision || global_hold) begin
+      reference_ok <= reference_ok_next && !load && !issue_now;
+      if (load || issue_now || global_hold) begin
         reference_found <= 1'b0;
         reference_age   <= '0;
       end else if (reference_change) begin
@@ -447,21 +561,78 @@ module event_builder
   assign seed_candidate = !expected.accept.numbered && !counter_seeded && !base_valid
                           && all_clean && any_up;
   assign seed_now       = decision && seed_candidate;
-  assign pop_now  = (decision ? ready : '0) | discard;
+
+  // events right behind the expected one
+  // A decision arms the next accept, and that one the accept behind it, when
+  // every up link fits, the accepts are numbered for other processors, and
+  // the crossbar takes the expected event at once. Each is then decided in
+  // the following cycle if its port is ready. The headers go to the ports at
+  // once and the crossbar reads the events four cycles apart.
+  logic                   fast_allowed, first_armed, second_armed, second_chained;
+  logic                   first_port_ready, second_port_ready;
+  logic [LINKS-1:0]       first_taken, second_taken;
+  logic [MAX_LINKS*SLOT_BITS-1:0] first_slots, second_slots;
+  entry_t                 second_entry;
+  logic                   crossbar_quiet;
+
+  assign fast_allowed = decision && all_done && expected.accept.numbered && any_up && crossbar_quiet
+                        && &side_first_fits && available && queue_output.accept.numbered
+                        && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
+                           != event_number[PROCESSOR_BITS-1:0];
+
+  assign fast_first  = first_armed && first_port_ready;
+  assign fast_second = second_chained && second_port_ready && available && !expected_valid;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      first_armed       <= 1'b0;
+      second_armed      <= 1'b0;
+      second_chained    <= 1'b0;
+      first_port_ready  <= 1'b0;
+      second_port_ready <= 1'b0;
+    end else begin
+      first_armed       <= fast_allowed;
+      second_armed      <= fast_allowed && &side_second_fits && second_available
+                           && queue_second.accept.numbered
+                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                              != event_number[PROCESSOR_BITS-1:0]
+                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                              != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+      second_chained    <= second_armed && fast_first;
+      first_port_ready  <= port_ready[queue_output.accept.event_number[PROCESSOR_BITS-1:0]];
+      second_port_ready <= port_ready[second_entry.accept.event_number[PROCESSOR_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (decision) begin
+      second_entry <= queue_second;
+      first_taken  <= first_links;
+      second_taken <= second_links;
+      for (int k = 0; k < LINKS; k++) begin
+        first_slots[SLOT_BITS*k +: SLOT_BITS]  <= slot[k] + SLOT_BITS'(ready[k]);
+        second_slots[SLOT_BITS*k +: SLOT_BITS] <= slot[k] + SLOT_BITS'(ready[k]) + SLOT_BITS'(first_links[k]);
+      end
+    end
+  end
+
+  assign pop_now = (decision ? ready : '0) | (fast_first ? first_taken : '0)
+                   | (fast_second ? second_taken : '0) | discard;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pop      <= '0;
       pop_read <= '0;
-      issue    <= 1'b0;
+      announce <= 1'b0;
     end else begin
       pop      <= pop_now;
-      pop_read <= decision ? ready : '0;
-      issue    <= decision;
+      pop_read <= pop_now & ~discard;
+      announce <= issue_now;
     end
   end
 
-  // issued event
+  // decided event
+  event_t                         decided;
   logic [MAX_LINKS*SLOT_BITS-1:0] slots;
   logic                           limit_close, skew_close;
   logic [LINKS-1:0]               waiting_at_issue;
@@ -472,19 +643,75 @@ module event_builder
   end
 
   always_ff @(posedge clock) begin
-    issued                          <= '0;
-    issued.processor                <= event_number[PROCESSOR_BITS-1:0];
-    issued.header.crossing          <= expected.accept.crossing;
-    issued.header.event_number      <= event_number;
-    issued.header.event_reset_count <= expected.reset_count;
-    issued.header.resync_count      <= resync_count + 8'(seed_candidate);
-    issued.header.empty_mask[LINKS-1:0]    <= ~ready;
-    issued.header.mismatch_mask[LINKS-1:0] <= ready & mismatch;
-    issued.header.error_mask[LINKS-1:0]    <= ready & error;
-    issued.slot                     <= slots;
-    waiting_at_issue                <= waiting;
-    limit_close                     <= !all_done;
-    skew_close                      <= skew_expired;
+    decided <= '0;
+    if (fast_second) begin
+      decided.processor                   <= second_entry.accept.event_number[PROCESSOR_BITS-1:0];
+      decided.header.crossing             <= second_entry.accept.crossing;
+      decided.header.event_number         <= second_entry.accept.event_number;
+      decided.header.event_reset_count    <= second_entry.reset_count;
+      decided.header.resync_count         <= resync_count;
+      decided.header.empty_mask[LINKS-1:0] <= ~second_taken;
+      decided.slot                        <= second_slots;
+    end else if (fast_first) begin
+      decided.processor                   <= expected.accept.event_number[PROCESSOR_BITS-1:0];
+      decided.header.crossing             <= expected.accept.crossing;
+      decided.header.event_number         <= expected.accept.event_number;
+      decided.header.event_reset_count    <= expected.reset_count;
+      decided.header.resync_count         <= resync_count;
+      decided.header.empty_mask[LINKS-1:0] <= ~first_taken;
+      decided.slot                        <= first_slots;
+    end else begin
+      decided.processor                      <= event_number[PROCESSOR_BITS-1:0];
+      decided.header.crossing                <= expected.accept.crossing;
+      decided.header.event_number            <= event_number;
+      decided.header.event_reset_count       <= expected.reset_count;
+      decided.header.resync_count            <= resync_count + 8'(seed_candidate);
+      decided.header.empty_mask[LINKS-1:0]    <= ~ready;
+      decided.header.mismatch_mask[LINKS-1:0] <= ready & mismatch;
+      decided.header.error_mask[LINKS-1:0]    <= ready & error;
+      decided.slot                           <= slots;
+    end
+    waiting_at_issue <= waiting;
+    limit_close      <= !all_done && decision;
+    skew_close       <= skew_expired;
+  end
+
+  assign announced_processor = decided.processor;
+  assign announced_header    = decided.header;
+
+  // crossbar issue
+  // The crossbar reads each link for one event in any four cycles, so an
+  // event decided right behind another waits here for its turn. The
+  // transmitter reads link 0 of an event at least 23 core cycles after its
+  // header reaches the port, and the crossbar has written it 15 cycles after
+  // the issue, so the wait must stay below 8 cycles. Arming only behind an
+  // event that the crossbar takes at once holds it to 3 and 6 cycles.
+  event_t [1:0] held_event;
+  logic   [1:0] held_count;
+  logic   [2:0] since_crossbar;
+  logic         crossbar_free, push, take;
+
+  assign crossbar_free  = since_crossbar == 3'd4;
+  assign crossbar_quiet = crossbar_free && held_count == '0;
+  assign issue          = crossbar_free && (held_count != '0 || announce);
+  assign issued         = held_count != '0 ? held_event[0] : decided;
+  assign push           = announce && !(issue && held_count == '0);
+  assign take           = issue && held_count != '0;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      held_count     <= '0;
+      since_crossbar <= 3'd4;
+    end else begin
+      held_count     <= held_count + 2'(push) - 2'(take);
+      since_crossbar <= issue ? 3'd1 : since_crossbar + 3'(since_crossbar != 3'd4);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take) held_event[0] <= held_count == 2'd2 ? held_event[1] : decided;
+    else if (push && held_count == '0) held_event[0] <= decided;
+    if (push && held_count != '0) held_event[1] <= decided;
   end
 
   // seeding
@@ -505,14 +732,14 @@ module event_builder
   end
 
   // counters and slips
-  // These are taken from the issued event a cycle after the issue, which
-  // keeps them off the decision's fan-out.
+  // These are taken from the decided event a cycle after the decision,
+  // which keeps them off the decision's fan-out.
   logic [LINKS-1:0]      issued_ready, issued_mismatch;
   logic [LINKS-1:0][3:0] mismatch_run;
   logic [7:0]            latency;
 
-  assign issued_ready    = ~issued.header.empty_mask[LINKS-1:0];
-  assign issued_mismatch = issued.header.mismatch_mask[LINKS-1:0];
+  assign issued_ready    = ~decided.header.empty_mask[LINKS-1:0];
+  assign issued_mismatch = decided.header.mismatch_mask[LINKS-1:0];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -528,20 +755,20 @@ module event_builder
       issue_latency      <= '0;
     end else begin
       discarded          <= discard;
-      mismatched         <= issue ? issued_mismatch : '0;
-      emptied            <= issue ? ~issued_ready : '0;
-      skew_timed_out     <= (issue && limit_close && skew_close) ? waiting_at_issue : '0;
-      delivery_timed_out <= issue && limit_close && !skew_close;
+      mismatched         <= announce ? issued_mismatch : '0;
+      emptied            <= announce ? ~issued_ready : '0;
+      skew_timed_out     <= (announce && limit_close && skew_close) ? waiting_at_issue : '0;
+      delivery_timed_out <= announce && limit_close && !skew_close;
       slipped            <= '0;
 
       for (int k = 0; k < LINKS; k++) begin
-        if (issue && issued_mismatch[k]) begin
+        if (announce && issued_mismatch[k]) begin
           mismatch_run[k] <= mismatch_run[k] + 4'(mismatch_run[k] != 4'hF);
           if (settings.slip_threshold != 4'd0 && mismatch_run[k] + 4'd1 == settings.slip_threshold) begin
             slipped[k]   <= 1'b1;
             slip_seen[k] <= 1'b1;
           end
-        end else if (issue && issued_ready[k]) begin
+        end else if (announce && issued_ready[k]) begin
           mismatch_run[k] <= '0;
         end
       end
@@ -549,12 +776,37 @@ module event_builder
       // two stages lie between a head at the FIFO output and the reduction
       if (!all_done) latency <= 8'd3;
       else           latency <= latency + 8'(latency != 8'hFF);
-      issue_latency <= all_done ? latency : 8'd0;
+      // an event decided right behind another shares its last head
+      if (fast_first || fast_second) issue_latency <= issue_latency + 8'd1;
+      else                           issue_latency <= all_done ? latency : 8'd0;
     end
   end
 
 `ifndef SYNTHESIS
   int since_issue;
+  longint cycle;
+  longint announced_at [$];
+
+  // an decided event reaches the crossbar within 6 cycles
+  always @(posedge clock) begin
+    if (reset) begin
+      cycle <= 0;
+      announced_at.delete();
+    end else begin
+      if (announce) announced_at.push_back(cycle);
+      if (issue) begin
+        assert (announced_at.size() != 0 && cycle - announced_at[0] <= 6)
+          else $error("event_builder: crossbar issue %0d cycles after the header",
+                      announced_at.size() != 0 ? cycle - announced_at[0] : -1);
+        if (announced_at.size() != 0) void'(announced_at.pop_front());
+      end
+      assert (!(push && held_count == 2'd2))
+        else $error("event_builder: a third event waits for the crossbar");
+      assert ((pop_now & ~discard & discard) == '0)
+        else $error("event_builder: a link popped for an event and discarded at once");
+      cycle <= cycle + 1;
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin

@@ -62,6 +62,8 @@ module concentrator
   logic [LINKS-1:0][7:0]            fifo_fill;
   descriptor_t [LINKS-1:0]          head;
   logic [LINKS-1:0]                 head_valid;
+  summary_t [LINKS-1:0][1:0]        behind;
+  logic [LINKS-1:0][1:0]            behind_valid;
   logic [LINKS-1:0]                 pop, pop_read;
   logic [LINKS-1:0]                 fifo_read_enable, fifo_read_last;
   logic [LINKS-1:0][SLOT_BITS+1:0]  fifo_read_address;
@@ -77,8 +79,10 @@ module concentrator
   logic [EVENT_BITS-1:0]            seed_value;
   logic [6:0]                       queue_level;
 
-  logic                             issue;
+  logic                             issue, announce;
   event_t                           issued;
+  logic [PROCESSOR_BITS-1:0]        announced_processor;
+  event_header_t                    announced_header;
   logic [PROCESSORS-1:0]            port_ready;
   logic [PROCESSORS-1:0][3:0]       buffer_fill;
   logic [PROCESSORS-1:0]            buffer_write_enable;
@@ -117,6 +121,8 @@ module concentrator
       .reset_core    (reset_core),
       .head          (head[k]),
       .head_valid    (head_valid[k]),
+      .behind        (behind[k]),
+      .behind_valid  (behind_valid[k]),
       .pop           (pop[k]),
       .pop_read      (pop_read[k]),
       .read_enable   (fifo_read_enable[k]),
@@ -185,10 +191,15 @@ module concentrator
     .crossing_time      (crossing_time),
     .head               (head),
     .head_valid         (head_valid),
+    .behind             (behind),
+    .behind_valid       (behind_valid),
     .link_up            (link_up),
     .pop                (pop),
     .pop_read           (pop_read),
     .port_ready         (port_ready),
+    .announce            (announce),
+    .announced_processor (announced_processor),
+    .announced_header    (announced_header),
     .issue              (issue),
     .issued             (issued),
     .seed               (seed),
@@ -226,7 +237,7 @@ module concentrator
   for (genvar p = 0; p < PROCESSORS; p++) begin : processor
     localparam bit RIGHT = processor_side(p);
 
-    // The header reaches the ports a core cycle after the issue, through a
+    // The header reaches the ports a core cycle after the decision, through a
     // register of each port's own that placement can put beside its header
     // queue. The copies would be merged into one otherwise, and that one would
     // drive all sixteen queues across the die.
@@ -235,8 +246,8 @@ module concentrator
 
     (* keep *)
     always_ff @(posedge clock_core) begin
-      port_issue  <= issue && issued.processor == PROCESSOR_BITS'(p) && !reset_core;
-      port_header <= issued.header;
+      port_issue  <= announce && announced_processor == PROCESSOR_BITS'(p) && !reset_core;
+      port_header <= announced_header;
     end
 
     output_port #(.LINKS(LINKS)) port (
@@ -337,7 +348,7 @@ module concentrator
 
   always_ff @(posedge clock_core or posedge reset_power) begin
     if (reset_power)                                latency_max <= '0;
-    else if (issue && 16'(issue_latency) > latency_max) latency_max <= 16'(issue_latency);
+    else if (announce && 16'(issue_latency) > latency_max) latency_max <= 16'(issue_latency);
   end
 
   // links flagged by a skew timeout, counted one at a time

@@ -1,6 +1,6 @@
 bind event_builder builder_checker #(.LINKS(LINKS)) builder_check (
   .clock(clock), .reset(reset), .settings(settings), .accept_valid(accept_valid), .accept(accept),
-  .port_ready(port_ready), .issue(issue), .issued(issued)
+  .port_ready(port_ready), .announce(announce), .announced(decided), .issue(issue), .issued(issued)
 );
 
 bind crossbar crossbar_checker #(.LINKS(LINKS), .OFFSET_BITS(7), .WRITE_SLACK(8 + OUTPUT_STAGES)) crossbar_check (

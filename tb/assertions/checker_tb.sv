@@ -44,7 +44,8 @@ module checker_tb;
   bit          fault_unready;
 
   builder_checker #(.LINKS(LINKS)) builder (
-    .clock, .reset, .settings, .accept_valid, .accept, .port_ready, .issue, .issued
+    .clock, .reset, .settings, .accept_valid, .accept, .port_ready, .announce(issue), .announced(issued),
+    .issue, .issued
   );
 
   crossbar_checker #(.LINKS(LINKS), .OFFSET_BITS(OFFSET_BITS)) crossbar (

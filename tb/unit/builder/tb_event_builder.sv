@@ -19,11 +19,15 @@ module tb_event_builder;
   logic [15:0]                crossing_time = 0;
   descriptor_t [LINKS-1:0]    head;
   logic [LINKS-1:0]           head_valid;
+  summary_t [LINKS-1:0][1:0]  behind;
+  logic [LINKS-1:0][1:0]      behind_valid;
   logic [LINKS-1:0]           link_up;
   logic [LINKS-1:0]           pop, pop_read;
   logic [PROCESSORS-1:0]      port_ready;
-  logic                       issue;
-  event_t                     issued;
+  logic                       announce, issue;
+  logic [PROCESSOR_BITS-1:0]  announced_processor;
+  event_header_t              announced_header;
+  event_t                     announced, issued;
   logic                       seed;
   logic [EVENT_BITS-1:0]      seed_value;
   logic [6:0]                 queue_level;
@@ -59,6 +63,12 @@ module tb_event_builder;
     for (int k = 0; k < LINKS; k++) begin
       head_valid[k] <= link_count[k] != 0;
       head[k]       <= front(k);
+      for (int j = 0; j < 2; j++) begin
+        descriptor_t d;
+        d = link_store[k][(link_first[k] + j + 1) % 256];
+        behind_valid[k][j] <= link_count[k] > j + 1;
+        behind[k][j]       <= d[$bits(descriptor_t)-1:SLOT_BITS];
+      end
     end
   end
 
@@ -69,26 +79,52 @@ module tb_event_builder;
   always @(negedge clock)
     for (int p = 0; p < PROCESSORS; p++) port_ready[p] <= port_busy[p] == 0 && !port_blocked[p];
 
-  // issued events
+  // Headers are announced at the decision, with the pops, and the crossbar
+  // takes the same events in order, four cycles apart and at most six late.
+  event_t announce_log [$];
+  longint announce_time [$];
   event_t issue_log [$];
   longint issue_time [$];
   int errors = 0;
 
+  assign announced = dut.decided;
+
   always @(posedge clock) begin
     for (int p = 0; p < PROCESSORS; p++) if (port_busy[p] > 0) port_busy[p]--;
-    if (issue) begin
+    if (announce) begin
       descriptor_t heads [LINKS];
-      if (!port_ready[issued.processor])
-        fail($sformatf("issue to processor %0d while not ready", issued.processor));
-      if (issued.processor != issued.header.event_number[3:0])
+      if (announced_processor != announced.processor || announced_header != announced.header)
+        fail("announced processor or header differs from the decided event");
+      if (!port_ready[announced.processor])
+        fail($sformatf("issue to processor %0d while not ready", announced.processor));
+      if (announced.processor != announced.header.event_number[3:0])
         fail("processor is not event number mod 16");
       for (int k = 0; k < LINKS; k++) begin
         heads[k] = front(k);
-        if (pop_read[k] != !issued.header.empty_mask[k])
-          fail($sformatf("link %0d popped for reading %0b, empty %0b", k, pop_read[k], issued.header.empty_mask[k]));
-        if (pop_read[k] && heads[k].slot != issued.slot[k])
-          fail($sformatf("link %0d slot %0d issued, head slot %0d", k, issued.slot[k], heads[k].slot));
+        if (pop_read[k] != !announced.header.empty_mask[k])
+          fail($sformatf("link %0d popped for reading %0b, empty %0b", k, pop_read[k], announced.header.empty_mask[k]));
+        if (pop_read[k] && heads[k].slot != announced.slot[k])
+          fail($sformatf("link %0d slot %0d issued, head slot %0d", k, announced.slot[k], heads[k].slot));
       end
+      port_busy[announced.processor] = WRITE_TIME;
+      announce_log.push_back(announced);
+      announce_time.push_back(cycle);
+    end
+    if (issue) begin
+      int index;
+      index = issue_log.size();
+      if (index >= announce_log.size()) begin
+        fail($sformatf("event %0d to the crossbar before its header", issued.header.event_number));
+      end else begin
+        if (issued != announce_log[index])
+          fail($sformatf("event %0d to the crossbar, %0d announced", issued.header.event_number,
+                         announce_log[index].header.event_number));
+        if (cycle - announce_time[index] > 6)
+          fail($sformatf("event %0d to the crossbar %0d cycles after its header", issued.header.event_number,
+                         cycle - announce_time[index]));
+      end
+      if (index > 0 && cycle - issue_time[index - 1] < 4)
+        fail($sformatf("crossbar issues %0d cycles apart", cycle - issue_time[index - 1]));
       port_busy[issued.processor] = WRITE_TIME;
       issue_log.push_back(issued);
       issue_time.push_back(cycle);
@@ -360,6 +396,70 @@ module tb_event_builder;
     end
     settle();
 
+    // Events completed by one late fragment are announced in consecutive
+    // cycles: one and then two fragments lost on link 11
+    begin
+      int first;
+      first = announce_log.size();
+      send(1400, 500);
+      send(1401, 501);
+      push_all(1400, 500, 11);
+      push_all(1401, 501, 11);
+      idle(20);
+      check(announce_log.size() == first, "one lost: announced before the late fragment");
+      push(11, 1401, 501);
+      idle(30);
+      check(announce_log.size() == first + 2, $sformatf("one lost: %0d announced", announce_log.size() - first));
+      if (announce_log.size() == first + 2) begin
+        check(announce_log[first].header.empty_mask == bit_of(11), "one lost: first event, link 11 not empty");
+        check(announce_log[first + 1].header.empty_mask == 0, "one lost: second event not complete");
+        check(announce_time[first + 1] - announce_time[first] == 1,
+              $sformatf("one lost: announced %0d cycles apart", announce_time[first + 1] - announce_time[first]));
+      end
+      settle();
+
+      first = announce_log.size();
+      send(1410, 510);
+      send(1411, 511);
+      send(1412, 512);
+      push_all(1410, 510, 11);
+      push_all(1411, 511, 11);
+      push_all(1412, 512, 11);
+      idle(20);
+      push(11, 1412, 512);
+      idle(40);
+      check(announce_log.size() == first + 3, $sformatf("two lost: %0d announced", announce_log.size() - first));
+      if (announce_log.size() == first + 3) begin
+        check(announce_log[first].header.empty_mask == bit_of(11) && announce_log[first + 1].header.empty_mask == bit_of(11)
+              && announce_log[first + 2].header.empty_mask == 0, "two lost: empty masks");
+        check(announce_time[first + 2] - announce_time[first] == 2,
+              $sformatf("two lost: last announced %0d cycles after the first", announce_time[first + 2] - announce_time[first]));
+        check(issue_time[first + 2] - issue_time[first] == 8, "two lost: crossbar not four cycles apart");
+      end
+      settle();
+
+      // with the second event's port busy, it waits for a decision of its own
+      first = announce_log.size();
+      send(1420, 521);
+      send(1421, 522);
+      send(1422, 523);
+      push_all(1420, 521, 11);
+      push_all(1421, 522, 11);
+      push_all(1422, 523, 11);
+      idle(20);
+      port_blocked[10] = 1;
+      idle(2);
+      push(11, 1422, 523);
+      idle(10);
+      port_blocked[10] = 0;
+      idle(40);
+      check(announce_log.size() == first + 3, $sformatf("blocked second: %0d announced", announce_log.size() - first));
+      if (announce_log.size() == first + 3)
+        check(announce_time[first + 1] - announce_time[first] >= 4,
+              $sformatf("blocked second: decided %0d cycles after the first", announce_time[first + 1] - announce_time[first]));
+      settle();
+    end
+
     // port back-pressure keeps accept order
     port_blocked[4] = 1;
     send(700, 100);
@@ -448,6 +548,7 @@ module tb_event_builder;
     counter_seeded = 1;
     settle();
 
+    check(announce_log.size() == issue_log.size(), "events announced but never sent to the crossbar");
     if (errors == 0) $display("PASS tb_event_builder, %0d events", issue_log.size());
     else $fatal(1, "tb_event_builder: %0d failures", errors);
     $finish;
