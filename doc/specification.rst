@@ -487,37 +487,46 @@ needs no full check of its own. An ``async_fifo`` for the descriptors was not
 used, because its full check on the memory write enable limited the word clock
 to 109.5 MHz.
 
-The head is the descriptor of the oldest slot not yet popped, its slot is the
-count of pops modulo 128, and ``head_valid`` is high while the published count
-differs from the count of pops. The head is held in a fabric register, which
-the memory keeps ahead of the pops. The memory is read in every core cycle.
+The head is the descriptor of the oldest slot not yet popped, and its slot is
+the count of pops modulo 128. The FIFO also presents the two descriptors
+behind the head (``behind``, without their slots, which follow from the
+head's). The head and the first descriptor behind it are held in fabric
+registers, and the memory output register holds the second. In every core
+cycle the memory reads the first of these three slots that is not loaded.
 
-=============================  ======================  ==========================
-Core cycle                     Memory reads            Head register
-=============================  ======================  ==========================
-``head_valid`` low             head slot               loads the memory output
-``head_valid`` and ``pop``     slot after the head     loads the memory output
-``head_valid``, no ``pop``     slot after the head     holds
-=============================  ======================  ==========================
+=====================================  ======================  =================================
+State in the core cycle                Memory reads            Registers at the edge
+=====================================  ======================  =================================
+head not loaded                        head slot               head loads the memory output
+head loaded, first behind it not       slot after the head     a pop moves nothing into the
+                                                               head, which loads the output
+both loaded                            second slot behind      a pop moves the first behind
+                                       the head                into the head, and the output
+                                                               into the first behind
+=====================================  ======================  =================================
 
-The head is therefore current in the first cycle of ``head_valid`` and in the
-cycle after a pop, as an asynchronous read would be. ``head_valid`` rises at
-the third core edge after the count is published, which is one word cycle
-after the ``committed`` pulse, because the Gray decode of the synchronized
-count has a register of its own. The core clock's worst path, out of context
-and on one seed of the full design, ran through ``head_valid`` and the head
-slot increment to the address of the descriptor memory, and the register takes
-the decode out of it. A read
-of a slot whose count has not crossed yet may meet its write, but its result
-reaches the head only if ``head_valid`` is high in the next cycle. The first
-synchronizer stage had then already seen the count, which follows the
-descriptor write by one word cycle (8.3 ns), so no read that is used can
-overlap a write.
+A register that loads the memory output is valid in the next cycle if its
+slot is committed in that cycle, as seen by the Gray decode of the published
+count. ``head_valid`` therefore rises in the first cycle in which the head's
+slot is committed, at the third core edge after the count is published,
+which is one word cycle after the ``committed`` pulse, and the head is
+current in that cycle and in the cycle after a pop, as an asynchronous read
+would be. A read of a slot whose count has not crossed yet may meet its
+write, but its result is used only if the slot is committed in the next
+cycle. The first synchronizer stage had then already seen the count, which
+follows the descriptor write by one word cycle (8.3 ns), so no read that is
+used can overlap a write. The memory output is offered as the second
+descriptor behind the head only if its slot was committed in the cycle of
+the read, a cycle later than the registers, to keep the Gray decode out of
+the builder's comparison. The Gray decode has a register of its own because
+the core clock's worst path, out of context and on one seed of the full
+design, once ran through it and the head slot increment to the address of
+the descriptor memory.
 
-Because only the next descriptor is read ahead, ``pop`` must not be set in
-the first cycle of a head, which is the cycle in which ``head_valid`` rises or
-the cycle after a pop. The builder pops a link at the earliest two cycles
-after its head changes, and simulation asserts the rule.
+``pop`` may be set in any cycle with ``head_valid``, also in consecutive
+cycles. After pops in consecutive cycles a descriptor behind the head can be
+missing for up to three cycles while its slot is read again, and
+``behind_valid`` is low for it meanwhile.
 
 The read side reads both memories at ``read_address`` when ``read_enable`` is
 set. The data passes the memory output register and one fabric register, so
@@ -560,14 +569,19 @@ Version                             Word clock  Core clock  LUT    FF   DP16KD
 distributed descriptor store        158.2 MHz   158.2 MHz   947    405  2
 descriptor memory, split encoder    239.2 MHz   135.2 MHz   288    364  3
 Gray decode registered              219.6 MHz   143.0 MHz   261    372  3
+dropped count Gray-coded            228.7 MHz   150.1 MHz   316    421  3
+two descriptors behind the head     247.0 MHz   135.6 MHz   389    460  3
 ==================================  ==========  ==========  =====  ===  ======
 
 The first row is the version with a 128 x 34 distributed descriptor store
 (72 ``TRELLIS_DPR16X4``), run with the same commands. The second is the
 version whose worst core path ran from the published count through
-``head_valid`` to the address of the descriptor memory, and the third comes
-from the sources that carry this text. Twenty FIFOs therefore take about
-5,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
+``head_valid`` to the address of the descriptor memory. The fourth is the
+FIFO of commit ``a43a2d9``, and the last comes from the sources that carry
+this text. A first version of the window held the second descriptor behind
+the head in a register of its own and took 464 cells, so that descriptor is
+now offered straight from the memory output register. Twenty FIFOs take about
+7,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
 22 links) against its 40.
 
 Accept queue and matching
@@ -645,7 +659,8 @@ after its pop, during which the link counts as waiting. The next accept is
 loaded from the queue memory in the cycle of the decision, the side copies
 hold it in t + 2, the comparison in t + 3 and the reduction in t + 4. Every
 decision therefore holds all links for three cycles, and the next decision
-comes four cycles after the last one at the earliest. An accept loaded while
+by this path comes four cycles after the last one at the earliest. Events
+right behind another are decided sooner, as described below. An accept loaded while
 no other was expected, and an unnumbered accept numbered from a new seed,
 hold all links for the same three cycles.
 
@@ -664,6 +679,59 @@ Each link keeps a count of consecutive event-number mismatches. When it reaches
 with the expected number clears the count, and a threshold of 0 turns slip
 detection off. Alignment stays by crossing number, so a slipped link's data
 stays on its own crossing.
+
+Events right behind another
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When the slowest link loses its fragment of crossing e, e waits until that
+link's fragment of e + 1 arrives, and this arrival closes e with the link
+empty and completes e + 1. The four-cycle loop above would issue e + 1 four
+core cycles after e and e + 2 eight cycles after it, beyond the latency budget
+(see Latency). The builder therefore also compares every link with the two
+accepts behind the expected one (the first and the second following accept),
+which the queue memory presents on a second read port, and decides them in
+the two cycles after the decision of the expected accept.
+
+Each side keeps a copy of the two following accepts beside its links, as it
+does for the expected one, and the comparison stage registers five flags per
+link: the head or the first descriptor behind it matches the first following
+accept, the head belongs to the second following accept, and the head or the
+second descriptor behind it matches that one. A match is a clean descriptor
+(no CRC or code error) with the accept's crossing and event number. The side
+reduction then works out, per link, which descriptor would be the head after
+each decision.
+
+=========================================  ===================================  ===============================
+Link in the expected event                 Fits the first following event       Fits the second following event
+=========================================  ===================================  ===============================
+ready (popped)                             first descriptor behind the head     second descriptor behind the
+                                           matches, ready                       head matches, ready
+empty (not popped)                         head matches (ready) or belongs to   head matches, ready, if the
+                                           the second following accept (empty)  link was empty in the first
+down or disabled                           empty                                empty
+=========================================  ===================================  ===============================
+
+A link that is ready in exactly one of the two earlier events, or empty in
+both, does not fit the second following event. Every event decided this way
+is one that the matching table would complete with the same links ready and
+no mismatch or error, so its header is the same as that of the slower path.
+Heads that the table would discard never fit, and a link whose comparison is
+being ignored after a pop does not fit either.
+
+A decision of the expected accept in cycle t arms the first following accept
+when every up link fits it, the expected event is complete (not closed by a
+limit) and numbered, the following accept is numbered for another processor,
+and the crossbar takes the expected event at once (no event waits for it and
+its last issue was at least four cycles before). It arms the second following
+accept too when every up link also fits it and its processor differs from
+both. The first following accept, loaded into the expected register by the
+decision, is decided in t + 1 if its port is ready, and the second in t + 2
+if the first was decided and its port is ready. Each of these decisions pops
+its ready links, so a link can be popped in three consecutive cycles, and
+counts as a change of the expected accept, which holds the slower path for its
+three cycles. The second following accept is passed over in the queue without
+becoming the expected accept. If an armed accept's port is not ready, the
+accept is decided by the slower path.
 
 Timeouts
 --------
@@ -690,9 +758,9 @@ crossings, and compared in a register, so an accept closes within two core
 cycles of its limit. An accept whose links are all ready or empty when it is
 issued counts as complete even if a limit has expired. The builder reports
 each outcome with a one-cycle pulse. The pulses that belong to an issued event
-(all but ``discarded`` and ``accept_lost``) are taken from the ``issued``
-register and follow the ``issue`` pulse by one cycle, which keeps them off the
-decision's fan-out.
+(all but ``discarded`` and ``accept_lost``) are taken from the decided event's
+register and follow the ``announce`` pulse by one cycle, which keeps them off
+the decision's fan-out.
 
 ``SKEW_TIMEOUTS`` counts links, so an accept closed with two links waiting
 adds 2. The register file takes one pulse per counter and cycle, and its
@@ -728,13 +796,31 @@ processor n mod 16 if that port is ready, and pops the descriptors it used.
 A port is ready when it is not write-busy, its buffer has room for one more
 event and its header queue has room for one more header. An event waits in
 the queue until its port is ready, and events behind it wait too, so events
-leave in accept order. Two issues are always at least four core cycles apart,
-whatever their ports, and simulation asserts it. A disabled link is always
-empty.
+leave in accept order. A disabled link is always empty.
+
+The decision registers the event and pulses ``announce``, and the event's
+header and processor go to the output ports at once (``announced_processor``,
+``announced_header``), so the port claims the event and starts sending its
+header. The crossbar takes the event with ``issue`` and ``issued``. Two
+crossbar issues are always at least four core cycles apart, whatever their
+ports, and simulation asserts it. An event decided less than four cycles after
+the one before it waits for the crossbar in a register of the builder, which
+holds up to two events. Events are issued in the order of their decisions.
+
+The transmitter reads link 0 of an event at least 1 core + 33 word cycles
+(287 ns) after its header reaches the port, and the crossbar has written link
+0 into the buffer 15 core cycles (187 ns) after the issue (Output buffer and
+transmitter). An event may therefore wait at most 7 core cycles for the
+crossbar. The events right behind another are armed only when the crossbar
+takes the expected event at once, so the first waits 3 cycles and the second
+6, and an event decided by the slower path behind them waits at most 6. This
+leaves 25 ns between the write of link 0 and its earliest read. Simulation
+asserts that no event waits more than 6 cycles and that no third event waits.
 
 The builder registers ``port_ready`` of the expected event's processor, so a
-port must drop ``ready`` no later than two cycles after the ``issue`` pulse.
-Ready links are popped with ``pop_read`` set. Empty links are not popped.
+port must drop ``ready`` no later than two cycles after the ``announce``
+pulse. Ready links are popped with ``pop_read`` set. Empty links are not
+popped.
 
 ==============================  ============================================================
 Field of ``issued``             Content
@@ -750,10 +836,11 @@ Field of ``issued``             Content
 ``slot[k]``                     slot of link k's head, meaningful for ready links
 ==============================  ============================================================
 
-A head at a FIFO output reaches the ``issue`` pulse in three core cycles, the
-figure of the latency budget. With every issue, ``issue_latency`` gives the
-core cycles from the last head of the event to the issue, for
-``LATENCY_MAX``. It is 0 for an event closed by a limit.
+A head at a FIFO output reaches the ``announce`` pulse in three core cycles,
+the figure of the latency budget. With every ``announce``, ``issue_latency``
+gives the core cycles from the last head of the event to the decision, for
+``LATENCY_MAX``. It is 0 for an event closed by a limit, and one more than
+that of the event before for an event decided right behind it.
 
 Out of context (``make builder-timing``: Yosys ``synth_ecp5`` and nextpnr-ecp5
 ``--85k --package CABGA554 --speed 7 --out-of-context --threads 2 --seed 1``
@@ -789,6 +876,18 @@ of the reference number to the reference register. A first version of the
 builder reached 79.5 MHz, because the load of the next accept and the number
 of an unnumbered accept were decided in the cycle of the issue, behind the
 all-links reduction. The number is still given a cycle after the load.
+
+The comparison with the two following accepts, the decided event's register
+and the register of events waiting for the crossbar take the builder from
+3,298 to 8,248 ``TRELLIS_COMB`` cells, 3,080 flip-flops and 4 ``DP16KD`` (the
+accept queue's second read port) in the builder unit of ``make ooc`` at 20
+links, which is 5,048 cells above the 3,200 LUTs of the resource table. Its
+core clock reaches 108.2 MHz on seed 1 and 111.3 MHz on seed 2 against the
+aim of 107 MHz. The worst path of seed 1 runs from the accept queue's memory
+output, which has no register, through the comparison of the following
+accept's processor into the arming register. A version that took the
+following accepts from a register of their own reached 116.5 and 108.8 MHz
+with 8,013 cells, no better at its worst seed, and was not kept.
 
 Event counter and resynchronization
 -----------------------------------
@@ -890,7 +989,12 @@ Testbench                 Cases
                           links, the age limit with two empty
                           events issued four cycles apart, issue every four cycles, a
                           blocked port, events n and n + 16, slip, link down, queue
-                          overflow, seeding from the links and an unnumbered timeout
+                          overflow, seeding from the links and an unnumbered timeout,
+                          one and two lost fragments decided in consecutive cycles
+                          with the crossbar four cycles apart, and a busy port that
+                          sends the event behind to the slower path; every header
+                          against its pops and slots, and every crossbar issue
+                          against the headers in order
 ``tb_alignment_fifo``     data and check bits of every entry, a cut fragment, a CRC error,
                           a discarded slot behind an unread issued slot, 128 fragments held
                           and one dropped, word reset alone and core reset alone
@@ -901,7 +1005,9 @@ Testbench                 Cases
                           issued slot ahead of 127 discards with the FIFO full, random
                           traffic with cut and errored fragments, a flood that fills the
                           FIFO until fragments are dropped, and ``fill`` and ``full``
-                          after each phase
+                          after each phase; the two descriptors behind the head against
+                          the model in every cycle, and present four cycles after a pop,
+                          three pops in consecutive cycles and random traffic with them
 ``tb_timing_unit``        accepts before alignment, crossing numbers from
                           ``CROSSING_OFFSET`` and across the end of the orbit, numbering,
                           seeding, event-counter resets, every busy source and the mask,
@@ -1064,9 +1170,9 @@ of the memory, two stages that form the syndrome and two that find the
 position of a single error, 6 word cycles from the take that orders it, and
 the entry then waits at the memory output. An entry is loaded at least 10
 word cycles after that take (four bytes of a first entry). The earliest read
-of link 0 comes at least 1 core + 33 word cycles (287 ns) after the issue,
-against 15 core cycles (187 ns) for the crossbar to write the last entry of
-link 0 into the memory. Later links are read after further 28-symbol
+of link 0 comes at least 1 core + 33 word cycles (287 ns) after the header
+reaches the port, against 15 core cycles (187 ns) from the crossbar's issue
+to the write of the last entry of link 0 into the memory. Later links are read after further 28-symbol
 intervals (582 ns) and written 4 core cycles (50 ns) apart.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
@@ -1267,32 +1373,32 @@ The table holds for an event whose crossing completes alone. An event can
 also complete in the same cycle as the events ahead of it. When the slowest
 link loses its fragment of crossing e, e waits until that link's fragment of
 e + 1 arrives, and this arrival closes e with the link empty and completes
-e + 1. Every decision pops the links it used in cycle t, the pop reaches the
-FIFO in t + 1, the new head appears in t + 2 and the comparison and the side
-reduction hold it in t + 3 and t + 4, so the decisions are four core cycles
-apart. The crossbar needs the same spacing between issues. Each event ahead
-therefore adds four core cycles at worst phase.
+e + 1. By the four-cycle loop of the decision (Accept queue and matching)
+each event ahead would add four core cycles, 302.9 ns behind one lost
+fragment and 352.8 ns behind two, so every event completed by one arrival
+must be decided within 3 core cycles of the first (290.4 ns). The builder
+decides the first and second following accepts in the two cycles after the
+expected one (Events right behind another), and each header leaves for its
+port at its decision, so an event ahead adds one core cycle.
 
 ==========================================================  ============  ==========
 Event                                                       Added         Worst (ns)
 ==========================================================  ============  ==========
 crossing completes alone                                                  253
-one event ahead, closed by the same arrival (one lost       4 core        302.9
+one event ahead, closed by the same arrival (one lost       1 core        265.5
 fragment on the slowest link)
-two events ahead (two lost fragments in a row)              8 core        352.8
+two events ahead (two lost fragments in a row)              2 core        278.0
 ==========================================================  ============  ==========
 
-The last two rows exceed the 299.4 ns budget. Every event completed by one
-arrival must be issued within 3 core cycles of the first (290.4 ns). One
-event ahead therefore needs a loop one cycle shorter, and two need a loop of
-one cycle, which only the descriptors behind each head can give. The FIFO
-shows the builder only the descriptor at its head, so the builder alone
-cannot decide an event right behind another sooner. The header could reach
-the output port at the decision
-while the crossbar keeps its four-cycle spacing, because the transmitter reads
-link 0 at least 287 ns after the issue and the crossbar has written it after
-187 ns. That change is needed as well, but it gains nothing until the
-decisions themselves are closer.
+The crossbar keeps its four-cycle spacing, so the event behind one waits 3
+core cycles for it and the event behind two waits 6 (Issue). This shifts only
+the writes into the buffer, which precede the transmitter's first read of
+link 0 by at least 25 ns.
+
+A third event completed by the same arrival (three lost fragments in a row)
+is decided by the four-cycle loop, 6 core cycles after the second (327.9 ns),
+and so is an event whose port is not ready at its turn or whose expected
+event still waits for the crossbar. These cases are outside the budget.
 
 The top-level testbench measures the latency at the pins for every event whose
 links were all ready and whose processor link was idle. In its nine short
@@ -1306,7 +1412,11 @@ found by running the backlog scenario alone on each commit: 4.1 ns at
 receivers, and 12.6 ns at ``04005aa``, whose testbench changed the links'
 phase wander. The testbench of ``04005aa`` with the output port RTL of the
 commit before it gives the same 287.1 ns, so the second step comes from the
-arrival phases drawn and not from the RTL.
+arrival phases drawn and not from the RTL. On commit ``9ae007c``, which decides
+the events right behind another in consecutive cycles, the backlog scenario's
+maximum is 246.0 ns at 20 links and 249.2 ns at 22, the lost-fragment
+scenarios reach 270.8 ns at most, and the other short scenarios stay at
+228.4 to 246.0 ns.
 
 Derived sizes
 -------------
@@ -2305,9 +2415,22 @@ Scenario                      20 links                                     22 li
 
 The events behind lost fragments covered 7 or 8 of the 8 eighths of the
 core, word and output symbol periods at both link counts. The worst phase
-of one lost fragment on the present RTL, 302.9 ns by the design review's
-count, was not met by the sweep, so ``lost_fragment_one`` passes with
-3.9 ns to spare. Its check is the one that fails ``lost_fragment_two``.
+of one lost fragment on that RTL, 302.9 ns by the design review's count, was
+not met by the sweep, so ``lost_fragment_one`` passed with 3.9 ns to spare.
+Its check is the one that failed ``lost_fragment_two``.
+
+Since the builder decides the events right behind another in consecutive
+cycles (commit ``9ae007c``), both scenarios pass at both link counts, with
+the events behind lost fragments again covering 7 or 8 of the 8 eighths.
+
+=====================  ======================  ======================
+Scenario               20 links                22 links
+=====================  ======================  ======================
+``lost_fragment_one``  passes, 256.0 ns at     passes, 259.6 ns at
+                       most                    most
+``lost_fragment_two``  passes, 270.8 ns at     passes, 269.7 ns at
+                       most                    most
+=====================  ======================  ======================
 
 Each new check was also seen to fail on a planted input, at 20 links. With
 ``window_limit`` 300 the window read ``WINDOW_LAST`` 380 and failed, and

@@ -239,12 +239,11 @@ Each item stays listed until a run shows it fixed.
     seeds (145.1 to 162.3 MHz, the same range as before the read path was
     registered). The worst word path runs through six `LUT4` of one
     writer's state logic to the enable of its counters.
-15. **An event right behind another misses the latency budget** at worst
-    phase: 302.9 ns behind one lost fragment on the slowest link and 352.8 ns
-    behind two in a row, against 299.4 ns (`doc/specification.rst`,
-    Latency). The builder decides one event every four core cycles, the time
-    a pop takes to show the next head, and the FIFO shows it no descriptor
-    behind the head. A fix needs the FIFO to present the descriptors behind
-    its head, a builder that compares them with the accepts behind the
-    expected one, and the header sent to the output port at the decision
-    while the crossbar keeps its four-cycle spacing.
+15. **An event behind three lost fragments in a row misses the latency
+    budget.** The builder decides the two accepts behind the expected one in
+    the two cycles after it, which keeps the events behind one and two lost
+    fragments on the slowest link at 265.5 and 278.0 ns at worst phase
+    against 299.4 ns (`doc/specification.rst`, Latency). A third event
+    completed by the same arrival, and an event whose port is not ready at
+    its turn, go through the four-cycle decision loop (327.9 ns behind three
+    lost fragments). No scenario drives three lost fragments in a row.
