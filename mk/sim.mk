@@ -63,7 +63,8 @@ TOP_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*_p
            $(filter-out %_pkg.sv,$(sort $(shell find rtl -name '*.sv')))
 RESET_CHECKERS := tb/assertions/assertion_pkg.sv tb/assertions/reset_checkers.sv
 TOP_TB  := $(ECP5_MODELS) tb/ref/dmx_ref_pkg.sv $(filter-out $(RTL_PKG),$(BENCH_SOURCES)) $(RESET_CHECKERS) \
-           tb/assertions/reset_bind.sv tb/assertions/buffer_checker.sv tb/assertions/buffer_bind.sv tb/top/board_access.sv tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv
+           tb/assertions/reset_bind.sv tb/assertions/buffer_checker.sv tb/assertions/buffer_bind.sv \
+           tb/assertions/queue_checker.sv tb/assertions/queue_bind.sv tb/top/board_access.sv tb/top/spi_flash.sv tb/top/mdio_phy.sv tb/top/top_tb.sv
 
 RESET_SCENARIOS := $(sort $(wildcard tests/cases/top/recovery_reset_*.txt))
 # A miss in a trigger scenario can leave the H1 counts of the image and the

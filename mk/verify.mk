@@ -6,8 +6,9 @@ VERIFY_RTL := $(RTL_PKG) rtl/control/register_pkg.sv $(filter-out $(RTL_PKG),$(w
 VERIFY_MODELS := tb/models/oddrx2f.sv tb/models/clock_buffers.sv tb/models/ddr_x1.sv
 VERIFY_CHECKERS := tb/assertions/assertion_pkg.sv tb/assertions/builder_checker.sv \
                    tb/assertions/crossbar_checker.sv tb/assertions/fifo_checker.sv \
-                   tb/assertions/output_checker.sv tb/assertions/buffer_checker.sv
+                   tb/assertions/output_checker.sv tb/assertions/buffer_checker.sv tb/assertions/queue_checker.sv
 VERIFY_BENCH := tb/ref/dmx_ref_pkg.sv $(VERIFY_CHECKERS) tb/assertions/bind.sv tb/assertions/buffer_bind.sv \
+                tb/assertions/queue_bind.sv \
                 tb/core/line_code_pkg.sv tb/core/core_monitor.sv tb/core/core_tb.sv
 VERIFY_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
                     -Wno-TIMESCALEMOD

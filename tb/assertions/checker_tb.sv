@@ -67,6 +67,19 @@ module checker_tb;
     .reset_transmitter(1'b0)
   );
 
+  // accept queue, counted as the builder counts it
+  int         queued;
+  logic [6:0] queue_level;
+
+  always @(posedge clock) begin
+    if (reset) queued <= 0;
+    else queued <= queued + int'(accept_valid && queued < ACCEPT_QUEUE_DEPTH) - int'(issue && queued > 0);
+  end
+
+  assign queue_level = 7'(queued);
+
+  queue_checker queue (.clock, .reset, .accept_valid, .accept, .level(queue_level));
+
   function automatic logic [31:0] data_word(int link, int crossing, int word);
     return {8'(link), 12'(crossing), 4'(word), 8'hA5};
   endfunction
@@ -276,6 +289,10 @@ module checker_tb;
         trigger(100, 0);
         trigger(101, 1);
         build(101, 1);
+      end
+      "accept_on_full_queue": begin
+        for (int i = 0; i <= ACCEPT_QUEUE_DEPTH; i++) trigger(100 + i, i);
+        cycles(10);
       end
       "age_limit": begin
         settings.age_limit = 12'd20;
