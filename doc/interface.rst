@@ -266,7 +266,7 @@ Address         Mode  Name                       Content
 0x000B          RW    ``CALIBRATION_INTERVAL``   crossings, default 40,080,000 (1 s), 0 off
 0x000C          RW    ``WINDOW_LIMIT``           crossings, default 935 at 20 links, 984 at 22
 0x000D          RW    ``FIFO_WATERMARK``         fragments, default 96
-0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 48
+0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 40
 0x000F          RW    ``BUFFER_WATERMARK``       events, default 9 (20 links), 8 (22)
 0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, default 4
 0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, default 250,000 (10 ms)
@@ -1159,9 +1159,11 @@ from a fill at its watermark to the pin          0.17 us        sum, at most
 reaction of the trigger                          2 us           assumed in this manual, Trigger signals
 ===============================================  =============  =========================================
 
-At the densest trigger pattern (16 accepts in 2 us, assumed) the board's own
-0.17 us admits at most two more accepts, which the 16 accepts of margin in
-every watermark cover (specification, Derived sizes).
+At the densest trigger pattern (16 accepts in 2 us, assumed) accepts can fall
+on consecutive crossings, so the board's own delay admits one more accept for
+every crossing in it. An accept reaches the accept queue three core cycles
+after its launch, which brings the queue's own figure to 0.20 us. The
+watermarks allow for this (specification, Derived sizes).
 
 RGMII
 ^^^^^

@@ -1322,7 +1322,8 @@ FIFO watermark              96 fragments                       128 less the acce
                                                                assumed 2 us busy reaction at the densest
                                                                trigger pattern (16), less 16 margin
 accept queue                64 accepts                         delivery timeout 40 us at 1 MHz
-queue watermark             48                                 64 less 16 as above
+queue watermark             40                                 64 less 15 accepts in the busy reaction
+                                                               and 9 in the board's own delay, see below
 output buffer               12 events (20 links), 11 (22)      1024 / (4 LINKS)
 buffer watermark            9 events (20 links), 8 (22)        buffer capacity less 3, see below
 header queue                16 headers                         at least the buffer's event capacity
@@ -1330,6 +1331,28 @@ header queue                16 headers                         at least the buff
 
 The 2 us busy reaction time and the densest trigger pattern of 16 accepts in
 2 us are assumed figures and must be confirmed with the trigger.
+
+The queue watermark W must hold every accept that can still arrive once the
+queue reaches it, with the builder assumed to issue nothing meanwhile. The
+accept that brings the queue to W reaches ``queue_level`` three core cycles
+after its launch, and busy is at the pin three core cycles and three monitor
+cycles later, 0.20 us in all with the output (interface manual, Trigger
+signals). The trigger stops 2 us after that. The densest pattern allows 15
+more accepts within 2 us of that accept, and the 0.20 us after them span at
+most 9 crossings, each of which can carry an accept. The queue then holds at most
+W + 24 = 64 accepts, so no accept meets a full queue.
+
+The top-level testbench asserts this (``accept_on_full_queue`` in
+``tb/assertions/queue_checker.sv``, bound into the builder in the top-level
+and concentrator testbenches). It fails when ``accept_valid`` meets a queue
+holding 64 accepts. On commit ec2697e, with the earlier watermark of 48,
+``long_densest_trigger`` at 22 links failed on it 18 us into the pattern
+(accept of crossing 1077, event 70, with the queue holding 64 of 64) and
+every 15 us after that. The links deliver a fragment per 37 symbols while the
+pattern queues 8 accepts a microsecond, so the queue reaches its watermark
+long before any buffer does. The
+checker case ``accept_on_full_queue`` of ``make verify`` feeds it an accept
+into a full queue and must fail.
 
 The buffer watermark W is the capacity C less three events. Busy rises when a
 buffer holds W events. In the busy reaction time at most 16 accepts arrive,

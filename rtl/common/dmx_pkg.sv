@@ -35,7 +35,7 @@ package dmx_pkg;
   localparam int DEFAULT_QUIET_TIME       = 80;
   localparam int DEFAULT_CALIBRATION_INTERVAL = 40_080_000;
   localparam int DEFAULT_FIFO_WATERMARK   = 96;
-  localparam int DEFAULT_QUEUE_WATERMARK  = 48;
+  localparam int DEFAULT_QUEUE_WATERMARK  = 40;
   localparam int DEFAULT_CLOCK_STABLE_TIME = 250_000;
   localparam int DEFAULT_SLIP_THRESHOLD   = 4;
   localparam int ACCEPT_QUEUE_DEPTH       = 64;
