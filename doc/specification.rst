@@ -223,8 +223,10 @@ A window starts for a receiver when ``calibrate`` is high, the window of this
 request has not been served, and no fragment is being received. The framer is
 held idle until the window ends. Each side of the eye is found in turn with
 short probes. The first probe of a side is one tap inside the edge that the
-last window found, moved by the shift of the centre in that window, so that a
-steady drift costs no extra probes. From a clean tap the walk steps outward
+last window found, moved by the expected drift. The drift is expected only
+when the centre shifted the same way in each of the last two windows, and
+then by the smaller of the two shifts, so a steady drift costs no extra
+probes. From a clean tap the walk steps outward
 until a probe fails, and from a failing tap it steps inward until one is
 clean. An edge that lies beyond the excursion limit or the end of the delay
 line is placed one eye width from the other edge. The delay then moves to the
@@ -289,8 +291,11 @@ cycles, and the rounds after it are short.
 The edges are taken within three taps (m = 3). An edge is read afresh in
 every window, and with the phase standing still and 30 to 60 ps of jitter the
 first probes of the top-level runs below missed it by up to three taps. A
-phase that drifts by more than the shift of the last window adds the
-difference to m, and every further tap on a side costs one probe round more.
+phase whose drift differs from the expected drift adds the difference to m,
+and every further tap on a side costs one probe round more. A step of a
+phase that stood still therefore costs its size in the window that sees it
+and nothing in the next, because a single shift is not expected to repeat. A
+drift that stops costs at most the smaller of its last two shifts.
 The count is an upper bound, since it takes every step of the other
 receivers in a round of its own. With m = 3 it gives:
 

@@ -28,10 +28,12 @@ module link_sequencer
   // and right (length) and the best run in distance and width. A window keeps
   // the probe tap and its distance from home, and the two halves of the eye,
   // which hold the starting distances of the two sides before they are
-  // measured. The eye width and the last shift of the centre persist.
+  // measured. The eye width, the last shift of the centre and the drift
+  // expected in the next window persist.
   typedef struct packed {
     mode_t      mode;
     logic [5:0] shift;
+    logic [5:0] drift;
     logic [6:0] tap;
     logic [6:0] distance;
     logic [6:0] left;
@@ -158,6 +160,15 @@ module link_sequencer
     return at_least(value[6:0], EXCURSION - 1) ? 7'(EXCURSION - 1) : value[6:0];
   endfunction
 
+  // A drift is expected only when the last two shifts of the centre went the
+  // same way, and then by the smaller one. A phase step or a drift that stops
+  // would otherwise put the next window's first probes a whole shift off.
+  function automatic logic [5:0] expected_drift(logic [5:0] last, logic [5:0] earlier);
+    if (last[5] != earlier[5]) return '0;
+    if ($signed(last) < $signed(earlier)) return last[5] ? earlier : last;
+    return last[5] ? last : earlier;
+  endfunction
+
   function automatic logic [6:0] other_half(logic [7:0] value);
     if (value[7]) return 7'd0;
     return at_least(value[6:0], EXCURSION + 1) ? 7'(EXCURSION) : value[6:0];
@@ -165,12 +176,14 @@ module link_sequencer
 
   always_comb begin
     logic [7:0] shift_wide;
+    logic [7:0] drift_wide;
     logic [7:0] rest_left;
     logic [7:0] rest_right;
     logic [7:0] difference;
     logic [7:0] width_twice;
 
     shift_wide = {{2{fetched.shift[5]}}, fetched.shift};
+    drift_wide = {{2{fetched.drift[5]}}, fetched.drift};
 
     sums.tap_up        = fetched.tap + 7'd1;
     sums.tap_down      = fetched.tap - 7'd1;
@@ -182,11 +195,10 @@ module link_sequencer
     sums.home_more     = {1'b0, fetched_link.home} + {1'b0, fetched.distance};
     sums.half          = (fetched.width - 7'd1) >> 1;
 
-    // The eye is expected to have moved as far as it did in the last window,
-    // so each side starts there and a steady drift costs no extra probes.
-    // The half of the last eye is in tap by then.
-    sums.left_start  = {1'b0, fetched.tap} + ~shift_wide;
-    sums.right_start = {1'b0, fetched.tap} + shift_wide;
+    // Each side starts where the expected drift puts its edge, so a steady
+    // drift costs no extra probes. The half of the last eye is in tap by then.
+    sums.left_start  = {1'b0, fetched.tap} + ~drift_wide;
+    sums.right_start = {1'b0, fetched.tap} + drift_wide;
 
     // an edge beyond a limit is placed one eye width from the other
     rest_left         = {1'b0, fetched.width} + {1'b1, ~fetched.right};
@@ -345,6 +357,7 @@ module link_sequencer
         order.kind   = COMMAND_ALIGN;
         next.mode    = TRACK;
         next.shift   = '0;
+        next.drift   = '0;
         next.first   = 1'b0;
         next.outward = 1'b0;
       end
@@ -407,6 +420,7 @@ module link_sequencer
       MEASURE: begin
         if (!(current.clipped_left && current.clipped_right)) next.width = terms.width_sum;
         next.shift = terms.offset;
+        next.drift = expected_drift(terms.offset, current.shift);
         next.mode  = CENTRE;
       end
 
