@@ -1355,7 +1355,10 @@ holding 64 accepts. On commit ec2697e, with the earlier watermark of 48,
 (accept of crossing 1077, event 70, with the queue holding 64 of 64) and
 every 15 us after that. The links deliver a fragment per 37 symbols while the
 pattern queues 8 accepts a microsecond, so the queue reaches its watermark
-long before any buffer does. The
+long before any buffer does. With the watermark of 40 (commit 9260219, run
+with the sequencer change of 63c6a44) the scenario passes: 2,125 events
+matched with none missing, busy rose 76 times, the buffer fill peaked at the
+watermark of 8, and the assertion never fired. The
 checker case ``accept_on_full_queue`` of ``make verify`` feeds it an accept
 into a full queue and must fail.
 
@@ -2346,9 +2349,45 @@ The windows after ``window_worst_case`` are longer than those before it. At
 20 links the next window ran into ``WINDOW_LIMIT``. At 22 links it took
 18.60 us, but in a run where ``drift`` and ``registers`` followed the
 scenario their windows ran into the limit (22.04 us of busy against
-21.76 us), where they had taken 9.92 to 13.88 us before. The cause has not
-been found. The scenario therefore runs last in its group, followed only by
+21.76 us), where they had taken 9.92 to 13.88 us before. The scenario
+therefore runs last in its group, followed only by
 ``window_worst_case_next``, which checks the next window against the bound.
+
+The bound of that check is the count above with m = 3 and no jump, which the
+new ``WINDOW_LIMIT`` default leaves unchanged (20.59 us of busy at 20 links,
+21.76 us at 22, with the quiet time and 1 us). The 22.00 us of the failing
+run is the quiet time and the earlier fixed limit of 802 crossings, so that
+window was cut by the limit.
+
+The cause lay in the receivers' state after the walk. The sequencer started
+each side at the last edge moved by the last shift of the centre. After the
+stress window every receiver of the right side had a shift of 4 taps and the
+jumping receiver one of 8, while the phases then stood still, so the first
+probes of the next window fell 4 to 8 taps from the edges. Probes on
+``link_sequencer`` (a bind file of ``$display`` lines, not committed) showed
+it on commit ec2697e at 20 links: the right side started with shifts of 4
+(link 17 with 8) and measured offsets of 0, and its receivers finished 3 to
+6 us after those of the left side. Link 17 finished last, 15 us after the
+window opened, because after the jump its right side walked out to the
+excursion limit.
+
+The sequencer now expects a drift only when the last two shifts went the same
+way, and then the smaller of them (Tracking). The pair of scenarios gave, in
+one build per link count:
+
+==============================================  ================  ================
+Figure                                          ec2697e           63c6a44
+==============================================  ================  ================
+20 links, stress window ``WINDOW_LAST``         660 crossings     691 crossings
+20 links, next window, busy high                18.12 us          17.76 us
+22 links, stress window ``WINDOW_LAST``         not run           702 crossings
+22 links, next window, busy high                not run           18.20 us
+==============================================  ================  ================
+
+Both pass at both link counts against 20.59 and 21.76 us. The gain is small
+because link 17 sets the length, and its walk to the excursion limit was not
+changed. The probes were not run on 63c6a44, and ``drift`` and
+``registers`` were not run after the stress window with this change.
 
 Build and results
 ^^^^^^^^^^^^^^^^^
