@@ -2389,6 +2389,15 @@ because link 17 sets the length, and its walk to the excursion limit was not
 changed. The probes were not run on 63c6a44, and ``drift`` and
 ``registers`` were not run after the stress window with this change.
 
+In ``make link-unit`` on 63c6a44 the ten receiver runs pass. The windows of
+the ``drift-up`` run (29 ps of drift a window) took 8.8 to 15.8 us against 8.8
+to 13.3 us with the sequencer of ec2697e, and 10.2 against 10.0 us on
+average, because a drift that does not repeat exactly is now expected at the
+smaller of its last two shifts. Both stay below the 18.76 us of the count for
+11 receivers. ``link-dropped`` did not build, because ``IDDRX1F``, which the
+timing unit instantiates, is missing from its model list, and this change
+does not touch it.
+
 Build and results
 ^^^^^^^^^^^^^^^^^
 
