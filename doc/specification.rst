@@ -223,8 +223,10 @@ A window starts for a receiver when ``calibrate`` is high, the window of this
 request has not been served, and no fragment is being received. The framer is
 held idle until the window ends. Each side of the eye is found in turn with
 short probes. The first probe of a side is one tap inside the edge that the
-last window found, moved by the shift of the centre in that window, so that a
-steady drift costs no extra probes. From a clean tap the walk steps outward
+last window found, moved by the expected drift. The drift is expected only
+when the centre shifted the same way in each of the last two windows, and
+then by the smaller of the two shifts, so a steady drift costs no extra
+probes. From a clean tap the walk steps outward
 until a probe fails, and from a failing tap it steps inward until one is
 clean. An edge that lies beyond the excursion limit or the end of the delay
 line is placed one eye width from the other edge. The delay then moves to the
@@ -289,8 +291,11 @@ cycles, and the rounds after it are short.
 The edges are taken within three taps (m = 3). An edge is read afresh in
 every window, and with the phase standing still and 30 to 60 ps of jitter the
 first probes of the top-level runs below missed it by up to three taps. A
-phase that drifts by more than the shift of the last window adds the
-difference to m, and every further tap on a side costs one probe round more.
+phase whose drift differs from the expected drift adds the difference to m,
+and every further tap on a side costs one probe round more. A step of a
+phase that stood still therefore costs its size in the window that sees it
+and nothing in the next, because a single shift is not expected to repeat. A
+drift that stops costs at most the smaller of its last two shifts.
 The count is an upper bound, since it takes every step of the other
 receivers in a round of its own. With m = 3 it gives:
 
@@ -1453,7 +1458,8 @@ FIFO watermark              96 fragments                       128 less the acce
                                                                assumed 2 us busy reaction at the densest
                                                                trigger pattern (16), less 16 margin
 accept queue                64 accepts                         delivery timeout 40 us at 1 MHz
-queue watermark             48                                 64 less 16 as above
+queue watermark             40                                 64 less 15 accepts in the busy reaction
+                                                               and 9 in the board's own delay, see below
 output buffer               12 events (20 links), 11 (22)      1024 / (4 LINKS)
 buffer watermark            9 events (20 links), 8 (22)        buffer capacity less 3, see below
 header queue                16 headers                         at least the buffer's event capacity
@@ -1461,6 +1467,31 @@ header queue                16 headers                         at least the buff
 
 The 2 us busy reaction time and the densest trigger pattern of 16 accepts in
 2 us are assumed figures and must be confirmed with the trigger.
+
+The queue watermark W must hold every accept that can still arrive once the
+queue reaches it, with the builder assumed to issue nothing meanwhile. The
+accept that brings the queue to W reaches ``queue_level`` three core cycles
+after its launch, and busy is at the pin three core cycles and three monitor
+cycles later, 0.20 us in all with the output (interface manual, Trigger
+signals). The trigger stops 2 us after that. The densest pattern allows 15
+more accepts within 2 us of that accept, and the 0.20 us after them span at
+most 9 crossings, each of which can carry an accept. The queue then holds at most
+W + 24 = 64 accepts, so no accept meets a full queue.
+
+The top-level testbench asserts this (``accept_on_full_queue`` in
+``tb/assertions/queue_checker.sv``, bound into the builder in the top-level
+and concentrator testbenches). It fails when ``accept_valid`` meets a queue
+holding 64 accepts. On commit ec2697e, with the earlier watermark of 48,
+``long_densest_trigger`` at 22 links failed on it 18 us into the pattern
+(accept of crossing 1077, event 70, with the queue holding 64 of 64) and
+every 15 us after that. The links deliver a fragment per 37 symbols while the
+pattern queues 8 accepts a microsecond, so the queue reaches its watermark
+long before any buffer does. With the watermark of 40 (commit 9260219, run
+with the sequencer change of 63c6a44) the scenario passes: 2,125 events
+matched with none missing, busy rose 76 times, the buffer fill peaked at the
+watermark of 8, and the assertion never fired. The
+checker case ``accept_on_full_queue`` of ``make verify`` feeds it an accept
+into a full queue and must fail.
 
 The buffer watermark W is the capacity C less three events. Busy rises when a
 buffer holds W events. In the busy reaction time at most 16 accepts arrive,
@@ -2503,9 +2534,54 @@ The windows after ``window_worst_case`` are longer than those before it. At
 20 links the next window ran into ``WINDOW_LIMIT``. At 22 links it took
 18.60 us, but in a run where ``drift`` and ``registers`` followed the
 scenario their windows ran into the limit (22.04 us of busy against
-21.76 us), where they had taken 9.92 to 13.88 us before. The cause has not
-been found. The scenario therefore runs last in its group, followed only by
+21.76 us), where they had taken 9.92 to 13.88 us before. The scenario
+therefore runs last in its group, followed only by
 ``window_worst_case_next``, which checks the next window against the bound.
+
+The bound of that check is the count above with m = 3 and no jump, which the
+new ``WINDOW_LIMIT`` default leaves unchanged (20.59 us of busy at 20 links,
+21.76 us at 22, with the quiet time and 1 us). The 22.00 us of the failing
+run is the quiet time and the earlier fixed limit of 802 crossings, so that
+window was cut by the limit.
+
+The cause lay in the receivers' state after the walk. The sequencer started
+each side at the last edge moved by the last shift of the centre. After the
+stress window every receiver of the right side had a shift of 4 taps and the
+jumping receiver one of 8, while the phases then stood still, so the first
+probes of the next window fell 4 to 8 taps from the edges. Probes on
+``link_sequencer`` (a bind file of ``$display`` lines, not committed) showed
+it on commit ec2697e at 20 links: the right side started with shifts of 4
+(link 17 with 8) and measured offsets of 0, and its receivers finished 3 to
+6 us after those of the left side. Link 17 finished last, 15 us after the
+window opened, because after the jump its right side walked out to the
+excursion limit.
+
+The sequencer now expects a drift only when the last two shifts went the same
+way, and then the smaller of them (Tracking). The pair of scenarios gave, in
+one build per link count:
+
+==============================================  ================  ================
+Figure                                          ec2697e           63c6a44
+==============================================  ================  ================
+20 links, stress window ``WINDOW_LAST``         660 crossings     691 crossings
+20 links, next window, busy high                18.12 us          17.76 us
+22 links, stress window ``WINDOW_LAST``         not run           702 crossings
+22 links, next window, busy high                not run           18.20 us
+==============================================  ================  ================
+
+Both pass at both link counts against 20.59 and 21.76 us. The gain is small
+because link 17 sets the length, and its walk to the excursion limit was not
+changed. The probes were not run on 63c6a44, and ``drift`` and
+``registers`` were not run after the stress window with this change.
+
+In ``make link-unit`` on 63c6a44 the ten receiver runs pass. The windows of
+the ``drift-up`` run (29 ps of drift a window) took 8.8 to 15.8 us against 8.8
+to 13.3 us with the sequencer of ec2697e, and 10.2 against 10.0 us on
+average, because a drift that does not repeat exactly is now expected at the
+smaller of its last two shifts. Both stay below the 18.76 us of the count for
+11 receivers. ``link-dropped`` did not build, because ``IDDRX1F``, which the
+timing unit instantiates, is missing from its model list, and this change
+does not touch it.
 
 Build and results
 ^^^^^^^^^^^^^^^^^
