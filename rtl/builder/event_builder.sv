@@ -248,11 +248,13 @@ module event_builder
            && fragment.event_number == number;
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < LINKS; k++) begin
-      following_t behind_expected;
-      summary_t   first;
-      logic       clean, past;
+  // A generate loop, because Icarus takes no part-select of a variably indexed head
+  for (genvar k = 0; k < LINKS; k++) begin : following_match
+    following_t behind_expected;
+    summary_t   first;
+    logic       clean, past;
+
+    always_comb begin
       behind_expected = link_side(k) ? following_right : following_left;
       first           = head[k][$bits(descriptor_t)-1:SLOT_BITS];
       clean           = !first.crc_error && !first.code_error;
