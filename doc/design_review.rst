@@ -368,10 +368,13 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        crossbar's read slots keep their four-cycle spacing. The latency
        table has a row for an event right behind another.
      - ``lost_fragment_one`` and ``lost_fragment_two`` in ``make sim-top-full``
-       at 20 and 22 links, with the arrival phase swept. On bd0e397 one lost
-       fragment stays within the budget at the phases drawn (up to 295.7 ns)
-       and two in a row reach 344.9 ns; the fix is not built and
-       ``lost_fragment_two`` is a listed miss.
+       at 20 and 22 links, with the arrival phase swept. On bd0e397 two lost
+       fragments in a row reached 344.9 ns. With the FIFO presenting two
+       descriptors behind its head and the builder deciding the next two
+       accepts in the following cycles (fbf9d48) the worst is 270.8 ns at 20
+       links and 269.7 ns at 22, and the backlog scenario 246.0 ns. Passed.
+       Three lost fragments in a row still take four cycles each (327.9 ns by
+       the latency table) and no scenario covers them.
    * - 30
      - ``WINDOW_LIMIT`` (802 crossings, 20.01 us) is below the window's own
        bound with a jump (20.13 us at 20 links). At 22 links a neighbour
@@ -384,8 +387,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - The default is ``default_window_limit(LINKS)``, 935 crossings at 20
        links and 984 at 22. ``window_worst_case`` (a jump from its first probes
        with edges four taps out) passes at 20 and 22 links in ``make
-       sim-top-full`` on bd0e397 and fails with the limit planted at 300. The
-       next window after it still runs into the limit
+       sim-top-full`` on fbf9d48 and fails with the limit planted at 300. The
+       next window after it keeps busy high for 25.32 us at 20 links and
+       26.56 us at 22 against the count of 20.59 and 21.76 us
        (``window_worst_case_next``, a listed miss, cause not found).
    * - 31
      - A buffer watermark of 9 events does not fit the buffer at 22 links.
@@ -397,9 +401,11 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        assertion that no issue waits on a full buffer.
      - The concentrator cases at 22 links and ``buffer_watermark_high_22``,
        which must fire the ``issue_on_full_buffer`` assertion, in ``make
-       verify``: passed. ``long_densest_trigger`` at 22 links in ``make
-       sim-long`` loses an event of processor 0 (a listed miss, suspected to
-       be the accept queue's own watermark).
+       verify``: passed. ``long_densest_trigger`` at 22 links first lost an
+       event to a full accept queue. With the queue watermark derived as 40
+       and the ``accept_on_full_queue`` assertion it passed (2,125 events
+       matched) on the tree before the builder change; it has not run on
+       fbf9d48.
    * - 32
      - ``SKEW_TIMEOUTS`` adds 1 when one skew timeout flags two links empty,
        while the interface manual and the concentrator testbench's monitor
