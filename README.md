@@ -129,27 +129,32 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-This is a release candidate, not a release: the core and Ethernet clocks miss
-on every seed of run 13, and each of their worst paths has a fix that no run
-has tried. Its RTL is that of commit 73a765f; the commits after it change
-documents, run records and two check scripts only. No place-and-route run of
-73a765f itself is recorded, and the placement figures below are those of
-ba149f2. The figures below
-come from:
+This is a release candidate, not a release. The RTL of the tree is that of
+commit 750244a. The release criterion for timing is not met on any routed run
+yet, and the full-length sign-off runs have not been repeated on this RTL.
 
-* `make release` on a clean clone of ba149f2: synthesis, place and route
-  (run 13), the interface budgets, the flash image, coverage, the netlist smoke
-  test, the 10^6-accept run and `make sim-long`. 73a765f differs from ba149f2
-  only in writing one constant table of `register_master` as a function, which
-  Icarus needs; Yosys equivalence proves the two modules equal
-  (`runs/pnr-full-size.md`, Run 13).
-* clean clones of 73a765f: `.ci/run` with an empty home, `make fourstate`, and
-  the short top-level scenarios at 22 links.
-
-In that `make release`, `pnr` failed (the timing criterion is not met),
-`io-budget` failed (item 2 under Open, and a fault of the check itself, since
-fixed), and `fourstate` failed because Icarus refused ba149f2's packed array
-parameter; the run was repeated on 73a765f and passed.
+* **Timing at 20 links.** Run 15 (b1aa120) meets the core clock on every seed
+  (83.2 to 89.5 MHz against 80.16) and every clock on seeds 3 and 4, and
+  misses the Ethernet clock on the committed seed 1 and on seed 2 (122.4 and
+  123.1 MHz against 125) on the SPI engine's output registers. @R17@
+* **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
+  both seeds and missed the core, word and Ethernet clocks on the paths that
+  run 13 had found. @R16@
+* **Not placed and routed**: the changes after 6610ad8, among them the events
+  decided right behind others (design review 29), the accept-queue watermark
+  and the phase sequencer's drift rule. With the first, the builder takes
+  about 8,250 logic cells out of context, 5,000 more than before, and meets
+  its 107 MHz aim by 1% (`runs/events-behind.md`).
+* **Simulation on this RTL**: `.ci/run` @CI@; every top-level group at 20 and
+  22 links (`make sim-top-full` on fbf9d48, whose RTL differs from 750244a
+  only in writing one comparison loop of the builder as a generate loop for
+  Icarus): at 20 links every scenario passes but `window_worst_case_next`, and
+  at 22 links every scenario passes but that one and the two reset scenarios
+  listed at 22 links (`tests/known_misses.txt`). The worst pin latency is
+  270.8 ns at 20 links and 269.7 ns at 22, in `lost_fragment_two`.
+* **Not repeated since ba149f2** (run 13, `make release`): `make sim-long`,
+  the 10^6-accept run, line coverage and the smoke test on the netlist. Their
+  figures below name that commit.
 
 ### Resources
 
@@ -180,119 +185,97 @@ crossbar, the spy and counter unit, the FIFOs' memories and the Ethernet port
 are above the table (design review, and `doc/specification.rst`, Derived sizes
 and Register bus).
 
+The unit table is that of ba149f2 and has not been redone. Later packs of the
+whole design: 67,629 logic cells (81%) and 154 `DP16KD` at 20 links in run 15
+(b1aa120), and 72,949 (87%) and 162 `DP16KD` at 22 links on a43a2d9
+(`make pack LINKS=22`). The builder change after them adds about 5,000 cells
+out of context, so the 22-link image of 750244a is expected near 93% full; it
+has not been packed.
+
 ### Met
 
 | item | result | run |
 |---|---|---|
-| full-size place and route with every unit | all four seeds route and pack; both word clocks meet on all four (left 123.7 to 131.9, right 121.9 to 129.7 MHz, against 120.24), and the RGMII receive and monitor clocks; hold: no violation in 100,740 endpoints; the routed crossing check passes with 37 rows | run 13, ba149f2 (`runs/pnr-full-size.md`) |
-| top-level testbench, full width, every event compared with the reference model | every group passes at 20 links: 9 short scenarios, 6 resets (each domain alone in mid-traffic), 5 losses (crossing clock, three link faults, trigger in reset), 3 monitor (counters, spy capture, replay), 3 flash (flash access and update, configuration sector, PHY management) and 2 power-up sector cases; the 9 short scenarios also pass at 22 links | `.ci/run` on 73a765f; `make sim-top-short LINKS=22` on 73a765f (`runs/top-level-testbench.md`) |
-| full-length top-level runs | 3 of 3 pass: `long_clock_stop` (a 1 ms crossing-clock stop; 126 events matched, busy low again at 1639.6 us), `long_phy_management` (1,794 events matched across PHY reset and link polls) and `long_rate` (10 ms at 1 MHz sustained with drift, queued links and every fault kind: 10,217 accepts, 10,217 events matched); 30 ms simulated in 9,223 s | `make sim-long` in the release run, ba149f2 |
-| pin latency, last bit on the slowest link to first bit out on an idle processor link | 287.1 ns at most (backlog scenario) and 235.2 to 246.4 ns in every other scenario at 20 links, 246.1 ns in the 10 ms run; 290.8 ns in the backlog scenario at 22 links; 245.5 ns on the synthesized netlist; against 299.4 ns | same runs |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, with the sixteen checker cases: 26 passed | `make verify-long` in the release run, ba149f2 (`runs/signoff-netlist.md`) |
-| line coverage | 96.9% over the concentrator and every top-level group, 98.3% with the control, spy and link unit testbenches, against 90% | `make coverage` in the release run, ba149f2 (`runs/signoff-coverage.md`) |
-| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke` in the release run, ba149f2 |
-| four-state run | no control output unknown after its domain's reset, 26 of 26; a short run of it in CI, where a construct Icarus rejects is refused | `make fourstate` on 73a765f (`runs/signoff-fourstate.md`) |
-| concentrator testbench with the review-finding cases and the assertion checkers | 34 cases pass | `.ci/run` on 73a765f |
-| unit testbenches | package, link (10 runs), builder (5), output with the hand-mapped multiplexer check, control (with an SPI NOR model and a PHY model, the counter snapshot and the flash window) and spy pass | same run |
-| crossing check | every crossing of the synthesized netlist is identified by the synchronizer, memory or held register it enters and matches a row of the table; planted unlisted and hidden crossings are refused | same run |
-| dual-boot flash image | update at 0, golden image at 0x400000 and the jump at 0xFFFF00, from seed 1 of run 13; the check refuses the bad images of `make flash-cases` | `make flash` in the release run; `.ci/run` |
+| full-size place and route, 20 links | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
+| routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
+| top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the C4 and C5 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
+| pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
+| full-length top-level runs | 3 of 3 pass, `long_rate` 10 ms at 1 MHz with 10,217 events matched | `make sim-long`, ba149f2 |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, 26 checker cases passed | `make verify-long`, ba149f2 (`runs/signoff-netlist.md`) |
+| line coverage | 96.9% (98.3% with the unit testbenches) against 90% | `make coverage`, ba149f2 (`runs/signoff-coverage.md`) |
+| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke`, ba149f2 |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` on 9ca858f (RTL of b1aa120); the short run in CI on 750244a |
+| concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
+| unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
+| crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
+| 22-link build | synthesis, pack and pinout check at 22 links in CI; every 20-link ball, bank and standard unchanged, `link_in[20]` on N6/N5 (bank 7), `link_in[21]` on N21/N22 (bank 2), three spare pairs left | same run |
+| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1 of run 15; the check refuses the bad images of `make flash-cases` | `make flash` on run 15; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
-| pin and bank plan | frozen; every port has a ball and an I/O standard | `make pinout-check` in the release run |
-| clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 73a765f |
+| clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 750244a |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
 
 ### Open (known issues)
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met** (run 13 of
-   `runs/pnr-full-size.md`). Only run 13 reached a routed figure for the
-   core and Ethernet clocks (runs 10 and 11 did not finish routing and run 12
-   was stopped), so it is the first routed attempt at these two paths, not
-   the third. The best figures, from
-   run 13: core 78.2 MHz (seed 4) against 80.16, on every seed 2.4 to 4.7%
-   short, and Ethernet 111.9 MHz (seed 1) against 125, 10.5 to 18.9% short.
-   The core clock's worst path on every seed is the read of link 3's input
-   spy memory, fixed at the die's edge beside its FIFO, through the spy's
-   20-link read multiplexer into a register at mid-die; the memory's output
-   is not registered. The Ethernet clock's is the SPI engine's page-buffer
-   read into its next-byte register, from either the engine's index or the
-   host's address. The spy memories are now read through their output
-   registers and each side's words are registered before the side is chosen,
-   which takes the core clock of the spy alone, with its memories on their
-   sites, from 76.5 and 77.3 MHz to 129.9 and 134.6 MHz out of context on two
-   seeds (`doc/specification.rst`, Spy buffers, Timing). The page-buffer read
-   address is taken from a register since commit `d366681`; out of context on
-   that commit (seeds 1 to 3) the Ethernet clock reaches 136.3 to 139.2 MHz
-   against its aim of 167, and the core clock of the control unit 122.2 to
-   125.5 MHz against 107. No full-size run has been made on either change
-   (`doc/specification.rst`, Register bus).
-2. **The routed interface check fails** on run 13 (`runs/io-budget.md`): the
-   `mdio` enable passed through an inverter on every seed, and the fabric
-   sampling registers of `event_reset` and `flash_miso` missed their route
-   limits on seeds 2 and 4. The pins have since been rebuilt with the
-   registers in the I/O cells and the enable straight from a register, and
-   the packed netlist shows them there, but no full-size `make pnr` and
-   `make io-budget` has run on them yet.
+1. **The release criterion for timing is not met.** Run 15 misses the
+   Ethernet clock on the committed seed (122.4 MHz) and on seed 2 (123.1),
+   on the path from the SPI engine's operation logic into the registers that
+   drive `flash_cs_n` and `flash_mosi`, which the placer puts beside the
+   configuration pins. Those registers also route 8.07 to 8.60 ns to their
+   pads against 8 ns on seeds 1, 2 and 4. @R17OPEN@ Run 13 and run 15 are
+   the first and second routed attempts at the core and Ethernet paths.
+2. **22 links not closed.** @R16OPEN@ The 22-link image of the current RTL has
+   not been packed, placed or routed, and its fill is expected near 93%.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
-   nextpnr does not model either. 106 endpoints have no figure and are not
+   nextpnr does not model either. 108 endpoints have no figure and are not
    checked.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **The calibration window limit is not reached at the top level.** The
-   default of `WINDOW_LIMIT` is derived from `LINKS` for a window with a jump,
-   an acquiring neighbour, a late entrant and edges four taps from their first
-   probes (`doc/specification.rst`, Window duration: 935 crossings at 20 links,
-   984 at 22). No top-level scenario yet drives a window near that bound.
-6. **Not built**: 10/100 Mb/s Ethernet.
-7. **RGMII transmit budget** is met with 1.33 ns each side against the 1.2 ns
-   of RGMII v2.0 since the transmit clock is delayed 72 taps in its output
-   cell, but only on an assumed tap of 21.25 to 28.75 ps and an assumed duty
-   cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output
-   is no longer used by the design and is still generated, for the clock
-   skeleton only.
-8. **Resources above the requirements' table**, as the table above gives.
-9. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
-   mapping; Yosys reads back the mapping that ABC wrote before that step, so
-   synthesis completes without that area recovery.
-10. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap,
-    its 15 % range for the RGMII transmit delay, the IDDRX2F sampling window,
-    the 2 us busy reaction of the trigger, the
-    densest trigger pattern of 16 accepts in 2 us, the 1 us minimum from an
-    accept to its first fragment symbol, the trigger's launch on the
-    crossing-clock edge that the falling-edge sampling relies on, the PLL
-    jitter, phase and duty-cycle figures, and the delays of `USRMCLK`, the
-    flash pads and the flash's output (`doc/interface.rst`, Interface timing
-    budgets). Nothing has run on a board, so the dual boot, the reload
-    through `PROGRAMN` and every pin timing rest on the documents and models.
-11. **Not run on the release RTL**: the reset, loss, monitor, flash and
-    power-up scenarios at 22 links, the long table of planted faults, a
-    simulation with routed delays, and the port assertions on the netlist.
-12. **CI time**: `.ci/run` on a clean clone of 341f485 with an empty
-    home took 29 minutes 35 seconds while one release simulation shared the
-    machine, and 41 minutes on 73a765f beside four place-and-route seeds,
-    against the twenty-minute aim. The top-level simulations are the longest
-    targets.
-13. **Pin latency margin**: the backlog scenario's worst pin latency is
-    287.1 ns at 20 links and 290.8 ns at 22 against 299.4 ns, up from
-    270.4 ns on 4d89424, while the other scenarios stay at 233.3 to 246.4 ns.
-    4.1 ns came with the register stages between the sequencers and the
-    receivers (c22d87a) and 12.6 ns with the testbench's new phase wander
-    (04005aa), which draws other arrival phases: the backlog scenario has
-    events right behind others, the case of item 15.
-14. **Spy word clocks out of context**: `make spy-ooc` meets the core aim
-    (129.9 and 134.6 MHz against 107) but misses the 160 MHz word aim on both
-    seeds (145.1 to 162.3 MHz, the same range as before the read path was
-    registered). The worst word path runs through six `LUT4` of one
-    writer's state logic to the enable of its counters.
-15. **An event behind three lost fragments in a row misses the latency
-    budget.** The builder decides the two accepts behind the expected one in
-    the two cycles after it, which keeps the events behind one and two lost
-    fragments on the slowest link at 265.5 and 278.0 ns at worst phase
-    against 299.4 ns (`doc/specification.rst`, Latency). A third event
-    completed by the same arrival, and an event whose port is not ready at
-    its turn, go through the four-cycle decision loop (327.9 ns behind three
-    lost fragments). No scenario drives three lost fragments in a row.
+5. **The window after a worst-case calibration window is too long**
+   (`window_worst_case_next`, listed): busy stays high 25.32 us at 20 links
+   and 26.56 us at 22 on fbf9d48 against the specification's count of 20.59
+   and 21.76 us. It passed before the builder change was merged; the cause
+   has not been found.
+6. **Reset scenarios at 22 links** (listed): `recovery_reset_ethernet`, where
+   the testbench releases the Ethernet reset too late for its retry to
+   straddle the receive domain's release, and `recovery_reset_word_left`, an
+   event of processor 7 cut short by the left word reset without being counted
+   as cut.
+7. **Sign-off runs not repeated on the current RTL**: `make sim-long`,
+   `make verify-long`, `make coverage`, `make netlist-smoke` and `make release`
+   at 20 and 22 links. `long_densest_trigger` has passed only at 22 links on
+   the tree before the builder change.
+8. **An event behind three lost fragments** in a row still waits four core
+   cycles for each decision, 327.9 ns by the latency table against 299.4 ns
+   (`doc/specification.rst`, Latency); no scenario covers it. The event spy
+   records an event decided right behind another at its crossbar issue while
+   its counters follow the decision.
+9. **Resources above the requirements' table**: the crossbar, the spy and
+   counters, the FIFOs' memories, the Ethernet port, the transmitters (11,184
+   `LUT4` and `PFUMX` against 9,600) and now the builder (about 8,250 cells out
+   of context against 3,200).
+10. **Out-of-context aims missed**: the Ethernet clock of the control unit
+    reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
+    and the spy's word clocks 145.1 to 162.3 MHz against 160 (`make
+    spy-ooc`, six `LUT4` of a writer's state logic). The builder clears its
+    107 MHz aim by 1%.
+11. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
+    only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
+    cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is
+    still generated for the clock skeleton only.
+12. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
+    mapping; Yosys reads back the mapping that ABC wrote before that step.
+13. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap, the
+    IDDRX2F sampling window, the `IDDRX1F` falling-edge setup and hold, the
+    2 us busy reaction of the trigger, the densest trigger pattern of 16
+    accepts in 2 us, the 1 us minimum from an accept to its first fragment
+    symbol, the trigger's launch on the crossing-clock edge, the PLL jitter,
+    phase and duty-cycle figures, and the delays of `USRMCLK`, the flash pads
+    and the flash's output (`doc/interface.rst`, Interface timing budgets).
+    Nothing has run on a board.
+14. **Not built**: 10/100 Mb/s Ethernet.
+15. **CI time**: @CITIME@

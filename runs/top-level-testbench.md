@@ -75,3 +75,22 @@ Run: `make sim-long` inside `make release` on a clean clone of ba149f2 (20 links
     3 passed, 0 failed
 
 `long_clock_stop` matched 126 events with busy low again at 1639.6 us after the 1 ms stop, and `long_phy_management` 1,794 events, its worst pin latency 245.9 ns.
+
+## Every group at 20 and 22 links after the faults at limits
+
+`make sim-top-full` and `make sim-top-full LINKS=22` on clean clones of fbf9d48, whose RTL has the decisions right behind the expected accept, the derived buffer, queue and window limits, the link-counted `SKEW_TIMEOUTS` and the word-domain `LINK_DROPPED`. Commit 750244a rewrites one comparison loop of the builder as a generate loop for Icarus and was not run here.
+
+| group | 20 links | 22 links |
+|---|---|---|
+| short (13) | 12 pass, `window_worst_case_next` fails | 12 pass, `window_worst_case_next` fails |
+| resets (6) | 6 pass | 4 pass, `recovery_reset_ethernet` and `recovery_reset_word_left` fail (listed at 22) |
+| losses (5) | 5 pass | 5 pass, with `link_in[20]` and `link_in[21]` hit |
+| monitor (5) | 5 pass | 5 pass |
+| flash (3) | 3 pass | 3 pass |
+| power-up (2) | 2 pass | 2 pass |
+
+    scenario lost_fragment_two: latency at the pins 270.8 ns maximum over 66 events (budget 299.4 ns)
+    scenario backlog: latency at the pins 246.0 ns maximum over 99 events (budget 299.4 ns)
+    MISMATCH window_worst_case_next: calibration window 1: busy high for 25.32 us, more than 20.59 us
+
+At 22 links the worst latencies are 269.7 ns (`lost_fragment_two`) and 249.2 ns (backlog), and the window after the worst window keeps busy high for 26.56 us against 21.76 us. `window_worst_case_next` passed (17.76 and 18.20 us) on the tree with the new phase sequencer rule before the builder's change was merged, and failed on the builder's own tree at 22 links (26.56 us) without that rule; which change lengthens the window has not been found.
