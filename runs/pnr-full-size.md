@@ -612,6 +612,22 @@ Where router1 spends its time (`make router-activity` on the same netlist, seed 
 
 `runs/pnr-run15-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (27,956 cells) and the output ports (27,774) fill the middle and the sides, the receivers (13,289) and FIFOs (12,943) lie at the edges.
 
+## Run 16
+
+The 22-link image of run 15's RTL (b1aa120), `make pnr LINKS=22 PNR_SEEDS="1 2"`, router1, memory placement only, started beside run 15.
+It packed into 72,949 of 83,640 logic cells (87%) and 162 `DP16KD`, against 70,299 (84%) in run 14.
+Legalisation added 425,599 and 344,596 to the wirelength, twice the 190,038 and 199,540 of run 14, and the placer's estimates after placement were core 66.0 and 64.2, Ethernet 79.9 and 92.0 and word 78.9 to 102.6 MHz.
+Router1 had routed 337,500 arcs down to 70,015 and 45,284 left after 6,901 and 5,706 s and was still routing when the session's runs were stopped, so no routed figure exists:
+
+| seed | router1 iterations | arcs left | seconds |
+|---|---|---|---|
+| 1 | 1,000,000 | 108,348 | 3,578 |
+| 1 | 1,400,000 | 70,015 | 6,901 |
+| 2 | 1,000,000 | 64,692 | 3,689 |
+| 2 | 1,200,000 | 45,284 | 5,706 |
+
+At 87% the 22-link image legalises with twice the added wirelength of run 14 and routes far slower than run 15 at 81%. The builder change after run 15 adds about 5,000 cells out of context, which would take the 22-link image near 93%. The fill, not a single path, is the first thing to reduce at 22 links.
+
 ## Open
 
 * The release criterion is not met. The three-attempt rule counts attempts that reached a routed figure for the clock they aimed at: run 13 and run 15 are the first and second routed attempts at the core and Ethernet paths. Run 15 meets the core clock on every seed and every clock on seeds 3 and 4; the Ethernet clock misses on the committed seed (122.4 MHz) and on seed 2, on the SPI engine's output registers, whose fix is under Run 15.
