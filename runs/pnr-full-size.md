@@ -628,9 +628,34 @@ Router1 had routed 337,500 arcs down to 70,015 and 45,284 left after 6,901 and 5
 
 At 87% the 22-link image legalises with twice the added wirelength of run 14 and routes far slower than run 15 at 81%. The builder change after run 15 adds about 5,000 cells out of context, which would take the 22-link image near 93%. The fill, not a single path, is the first thing to reduce at 22 links.
 
+## Run 17
+
+The third routed attempt at the Ethernet clock, on run 15's RTL with the SPI engine's select, data and clock each leaving through one more register (`doc/interface.rst`, SPI flash: the three move together, and `flash_miso` is sampled one Ethernet cycle earlier against the clock, 23.1 ns of setup).
+Tree: commit 6610ad8, `make pnr` on a clean clone (four seeds, router1, memory placement only), while the top-level simulations, the long simulation, run 16 and the CI check shared the machine.
+
+Seed 1, the committed seed, met every clock after 3,639 s (router1 2,574 s, legalisation adding 213,379 to the wirelength):
+
+| clock | target MHz | run 15, seed 1 | run 17, seed 1 |
+|---|---|---|---|
+| core | 80.16 | 89.5 | 91.9 |
+| word, left | 120.24 | 135.7 | 131.7 |
+| word, right | 120.24 | 134.0 | 126.7 |
+| Ethernet | 125 | 122.4 MISSED | 126.3 |
+| RGMII receive | 125 | 236.1 | 228.8 |
+| monitor | 25 | 210.5 | 183.5 |
+
+On seed 1 the hold check passes (worst slack 0.237 ns in the core domain), the routed crossing check passes, the bitstream packs, `make io-budget` passes with 63 rows and none failed (`flash_cs_n` and `flash_mosi` included), and `make flash` packs the dual-boot image and its check passes.
+The Ethernet clock keeps 1% of margin: its worst path still runs from the engine's logic at X47 into a register of the output chain that the placer puts at X98 near the configuration pins, 7.92 ns. The core clock's worst path is the builder's side reduction (10.88 ns).
+
+Seeds 2, 3 and 4 had not finished routing when the session's runs were stopped (8,548, 13,052 and 49,194 arcs left; their estimates at that point are not timing results). With the committed seed met and no other seed finished, the release criterion (the committed seed and at least one of three others) is not shown.
+
+![placement of seed 1](pnr-run17-placement.png)
+
+`runs/pnr-run17-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1's routed design: the crossbar (27,953 cells) and the output ports (27,763) fill the middle and the sides, the receivers (13,302) and FIFOs (12,960) lie at the edges.
+
 ## Open
 
-* The release criterion is not met. The three-attempt rule counts attempts that reached a routed figure for the clock they aimed at: run 13 and run 15 are the first and second routed attempts at the core and Ethernet paths. Run 15 meets the core clock on every seed and every clock on seeds 3 and 4; the Ethernet clock misses on the committed seed (122.4 MHz) and on seed 2, on the SPI engine's output registers, whose fix is under Run 15.
+* The release criterion is not met. Run 17 (6610ad8) meets every clock on the committed seed, with hold, the crossing check and the interface budgets, but no other seed of it had finished routing when the runs were stopped. Run 15 met every clock on seeds 3 and 4 and missed the Ethernet clock on seeds 1 and 2. The RTL after 6610ad8 (the builder's decisions behind the expected accept, the queue watermark, the phase sequencer rule) has not been placed and routed.
 * At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
