@@ -120,6 +120,10 @@ On 84ec1b7 at 20 links every top-level scenario passes: the 9 short ones through
 The `mdio` enable, the trigger inputs and `flash_miso` pass on every seed. The new failures are the SPI select and data outputs: their registers are placed between the engine and the configuration pins, 8.07 to 8.60 ns of route from the pads, on seeds 1, 2 and 4. The same registers end the Ethernet clock's worst path. Their fix, registers in the I/O cells for the select, the data and the clock to `USRMCLK`, moved together, has not been run.
 `make flash` packs the dual-boot image from seed 1 of run 15 and its check passes.
 
+## Run 17
+
+`make io-budget IO_BUDGET_SEEDS=1` on the committed seed of run 17 (6610ad8), where the SPI select, data and clock leave through one more register each: 63 rows pass, none fail, 8 not checked. `flash_cs_n` and `flash_mosi` pass on that seed. Seeds 2 to 4 had not finished routing, so they were not checked.
+
 ## Not checked
 
 The flash and MDIO pins are tied off in run 7, so their rows report not checked, and their budgets rest on the limits of the routed check.
