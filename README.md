@@ -138,10 +138,12 @@ yet, and the full-length sign-off runs have not been repeated on this RTL.
   misses the Ethernet clock on the committed seed 1 and on seed 2 (122.4 and
   123.1 MHz against 125) on the SPI engine's output registers. Run 17 (6610ad8, those registers
   moved one stage out) meets every clock on the committed seed 1 (core 91.9,
-  Ethernet 126.3, word 131.7 and 126.7 MHz), with hold, the routed crossing
-  check, `make io-budget` (63 rows, none failed) and `make flash`; its other
-  three seeds had not finished routing when the runs were stopped, so the
-  criterion's second seed is not shown.
+  Ethernet 126.3, word 131.7 and 126.7 MHz) and on seeds 2 and 3 (Ethernet
+  133.6 and 129.9, core 91.1 and 95.2 MHz), with hold, the routed crossing
+  check and the bitstream on each; `make io-budget` passes every row on seeds
+  1 and 3 and misses `flash_cs_n`'s pad route by 0.2 ns on seed 2. Seed 4 had
+  not finished routing when the runs were stopped, so four seeds are not
+  reported, and 6610ad8 is not the RTL of the tree.
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
   both seeds and missed the core, word and Ethernet clocks on the paths that
   run 13 had found. Run 16 (b1aa120, 87% full) had not finished routing when
@@ -202,8 +204,8 @@ has not been packed.
 
 | item | result | run |
 |---|---|---|
-| full-size place and route, 20 links | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
-| full-size place and route, committed seed | seed 1 of run 17 meets every clock (core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz), passes hold, the crossing check and every interface row (63) | run 17, 6610ad8 |
+| full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
+| full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
 | routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the C4 and C5 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
@@ -231,10 +233,11 @@ Each item stays listed until a run shows it fixed.
    drive `flash_cs_n` and `flash_mosi`, which the placer puts beside the
    configuration pins. Those registers also route 8.07 to 8.60 ns to their
    pads against 8 ns on seeds 1, 2 and 4. Run 17 (6610ad8), with the SPI
-   outputs one register further out, meets every clock and every interface
-   row on the committed seed, but none of seeds 2 to 4 had finished routing
-   when the runs were stopped, and its Ethernet margin is 1%. The RTL after
-   6610ad8 has not been placed and routed.
+   outputs one register further out, meets every clock on seeds 1, 2 and 3,
+   but seed 4 had not finished routing when the runs were stopped, `flash_cs_n`
+   misses its pad route by 0.2 ns on seed 2, and the committed seed's Ethernet
+   margin is 1%. The RTL after 6610ad8 has not been placed and routed, so the
+   release run must be repeated on the tree's own commit.
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
    when it was stopped. The 22-link image of the current RTL has

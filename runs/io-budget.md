@@ -122,7 +122,17 @@ The `mdio` enable, the trigger inputs and `flash_miso` pass on every seed. The n
 
 ## Run 17
 
-`make io-budget IO_BUDGET_SEEDS=1` on the committed seed of run 17 (6610ad8), where the SPI select, data and clock leave through one more register each: 63 rows pass, none fail, 8 not checked. `flash_cs_n` and `flash_mosi` pass on that seed. Seeds 2 to 4 had not finished routing, so they were not checked.
+`make io-budget` on seeds 1 to 3 of run 17 (6610ad8), where the SPI select, data and clock leave through one more register each. Seed 4 had not finished routing and was not checked.
+
+| seed | pass | FAIL | not checked |
+|---|---|---|---|
+| 1 | 63 | 0 | 8 |
+| 2 | 62 | 1 | 8 |
+| 3 | 63 | 0 | 8 |
+
+    FAIL         flash_cs_n: route 8.203 ns from its register, above the limit of 8 ns
+
+`flash_mosi` passes on every checked seed; `flash_cs_n` still misses by 0.2 ns on seed 2, where its last register is not in the I/O cell.
 
 ## Not checked
 

@@ -633,21 +633,22 @@ At 87% the 22-link image legalises with twice the added wirelength of run 14 and
 The third routed attempt at the Ethernet clock, on run 15's RTL with the SPI engine's select, data and clock each leaving through one more register (`doc/interface.rst`, SPI flash: the three move together, and `flash_miso` is sampled one Ethernet cycle earlier against the clock, 23.1 ns of setup).
 Tree: commit 6610ad8, `make pnr` on a clean clone (four seeds, router1, memory placement only), while the top-level simulations, the long simulation, run 16 and the CI check shared the machine.
 
-Seed 1, the committed seed, met every clock after 3,639 s (router1 2,574 s, legalisation adding 213,379 to the wirelength):
+Seeds 1, 2 and 3 met every clock; seed 4 had not finished routing when the session's runs were stopped (49,195 arcs left), so it is not reported and the criterion's "all four reported" is not shown.
 
-| clock | target MHz | run 15, seed 1 | run 17, seed 1 |
-|---|---|---|---|
-| core | 80.16 | 89.5 | 91.9 |
-| word, left | 120.24 | 135.7 | 131.7 |
-| word, right | 120.24 | 134.0 | 126.7 |
-| Ethernet | 125 | 122.4 MISSED | 126.3 |
-| RGMII receive | 125 | 236.1 | 228.8 |
-| monitor | 25 | 210.5 | 183.5 |
+| clock | target MHz | run 15, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 89.5 | 91.9 | 91.1 | 95.2 | not finished |
+| word, left | 120.24 | 135.7 | 131.7 | 135.1 | 138.5 | not finished |
+| word, right | 120.24 | 134.0 | 126.7 | 136.8 | 128.5 | not finished |
+| Ethernet | 125 | 122.4 MISSED | 126.3 | 133.6 | 129.9 | not finished |
+| RGMII receive | 125 | 236.1 | 228.8 | 225.6 | 250.5 | not finished |
+| monitor | 25 | 210.5 | 183.5 | 219.5 | 200.2 | not finished |
 
-On seed 1 the hold check passes (worst slack 0.237 ns in the core domain), the routed crossing check passes, the bitstream packs, `make io-budget` passes with 63 rows and none failed (`flash_cs_n` and `flash_mosi` included), and `make flash` packs the dual-boot image and its check passes.
-The Ethernet clock keeps 1% of margin: its worst path still runs from the engine's logic at X47 into a register of the output chain that the placer puts at X98 near the configuration pins, 7.92 ns. The core clock's worst path is the builder's side reduction (10.88 ns).
+Seeds 1 to 3 took 3,639, 4,583 and 4,624 s. On each of them the hold check passes (worst slack 0.237 ns on seed 1, in the core domain), the routed crossing check passes and the bitstream packs. `make io-budget` passes every row (63) on seeds 1 and 3; on seed 2 `flash_cs_n` routes 8.203 ns against 8 ns. `make flash` packs the dual-boot image from seed 1 and its check passes.
 
-Seeds 2, 3 and 4 had not finished routing when the session's runs were stopped (8,548, 13,052 and 49,194 arcs left; their estimates at that point are not timing results). With the committed seed met and no other seed finished, the release criterion (the committed seed and at least one of three others) is not shown.
+    Committed seed met: yes. Other seeds met: 2 of 2 finished (seed 4 not finished). Release criterion: not shown, since seed 4 is not reported.
+
+On seed 1 the Ethernet clock keeps 1% of margin: its worst path still runs from the engine's logic at X47 into a register of the output chain that the placer puts at X98 near the configuration pins, 7.92 ns. The core clock's worst path is the builder's side reduction (10.88 ns).
 
 ![placement of seed 1](pnr-run17-placement.png)
 
@@ -655,7 +656,7 @@ Seeds 2, 3 and 4 had not finished routing when the session's runs were stopped (
 
 ## Open
 
-* The release criterion is not met. Run 17 (6610ad8) meets every clock on the committed seed, with hold, the crossing check and the interface budgets, but no other seed of it had finished routing when the runs were stopped. Run 15 met every clock on seeds 3 and 4 and missed the Ethernet clock on seeds 1 and 2. The RTL after 6610ad8 (the builder's decisions behind the expected accept, the queue watermark, the phase sequencer rule) has not been placed and routed.
+* Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown, and `flash_cs_n` misses its pad-route limit on seed 2 by 0.2 ns. Run 15 met every clock on seeds 3 and 4 and missed the Ethernet clock on seeds 1 and 2. The RTL after 6610ad8 (the builder's decisions behind the expected accept, the queue watermark, the phase sequencer rule) has not been placed and routed.
 * At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
