@@ -130,8 +130,9 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 ## Status
 
 This is a release candidate, not a release. The RTL of the tree is that of
-commit 750244a. The release criterion for timing is not met on any routed run
-yet, and the full-length sign-off runs have not been repeated on this RTL.
+commit 750244a. The timing criterion is not shown on that RTL: run 17 met
+every clock on three seeds of 6610ad8 with its fourth seed unfinished, and the
+full-length sign-off runs have not been repeated on this RTL.
 
 * **Timing at 20 links.** Run 15 (b1aa120) meets the core clock on every seed
   (83.2 to 89.5 MHz against 80.16) and every clock on seeds 3 and 4, and
@@ -160,9 +161,15 @@ yet, and the full-length sign-off runs have not been repeated on this RTL.
   at 22 links every scenario passes but that one and the two reset scenarios
   listed at 22 links (`tests/known_misses.txt`). The worst pin latency is
   270.8 ns at 20 links and 269.7 ns at 22, in `lost_fragment_two`.
-* **Not repeated since ba149f2** (run 13, `make release`): `make sim-long`,
-  the 10^6-accept run, line coverage and the smoke test on the netlist. Their
-  figures below name that commit.
+* **`make sim-long` on 9ca858f** (the RTL of run 15, before the builder,
+  queue and sequencer changes): `long_clock_stop`, `long_phy_management` and
+  `long_rate` pass (10 ms at 1 MHz, 9,918 events matched, worst pin latency
+  273.4 ns); `long_densest_trigger` fails at 20 links on that RTL (1,423
+  events compared out of step), the accept-queue overflow that the
+  watermark of 40 fixed later, which has passed only at 22 links.
+* **Not repeated since ba149f2** (run 13, `make release`): the 10^6-accept
+  run, line coverage and the smoke test on the netlist. Their figures below
+  name that commit.
 
 ### Resources
 
@@ -209,7 +216,7 @@ has not been packed.
 | routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the C4 and C5 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| full-length top-level runs | 3 of 3 pass, `long_rate` 10 ms at 1 MHz with 10,217 events matched | `make sim-long`, ba149f2 |
+| full-length top-level runs | `long_clock_stop`, `long_phy_management` and `long_rate` pass (10 ms at 1 MHz, 9,918 events matched, 273.4 ns); `long_densest_trigger` fails at 20 links on that RTL | `make sim-long` on 9ca858f (RTL of b1aa120) |
 | 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, 26 checker cases passed | `make verify-long`, ba149f2 (`runs/signoff-netlist.md`) |
 | line coverage | 96.9% (98.3% with the unit testbenches) against 90% | `make coverage`, ba149f2 (`runs/signoff-coverage.md`) |
 | smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke`, ba149f2 |
@@ -262,8 +269,9 @@ Each item stays listed until a run shows it fixed.
    as cut.
 7. **Sign-off runs not repeated on the current RTL**: `make sim-long`,
    `make verify-long`, `make coverage`, `make netlist-smoke` and `make release`
-   at 20 and 22 links. `long_densest_trigger` has passed only at 22 links on
-   the tree before the builder change.
+   at 20 and 22 links. `long_densest_trigger` failed at 20 links on 9ca858f,
+   before the accept-queue watermark of 40, and has passed only at 22 links
+   on the tree with that watermark and before the builder change.
 8. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
    (`doc/specification.rst`, Latency); no scenario covers it. The event spy
