@@ -2425,7 +2425,7 @@ Scenarios at the limits
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 These scenarios take the findings of the design review of the 22-link change
-(C1 to C5) to the pins and the register port. Where a case needs a fixed
+(design review 29 to 33) to the pins and the register port. Where a case needs a fixed
 order of arrivals, the scenario sends its own accepts with the trigger
 otherwise quiet. Each runs at 20 and at 22 links.
 

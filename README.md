@@ -214,7 +214,7 @@ has not been packed.
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
 | routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
-| top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the C4 and C5 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
+| top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
 | full-length top-level runs | `long_clock_stop`, `long_phy_management` and `long_rate` pass (10 ms at 1 MHz, 9,918 events matched, 273.4 ns); `long_densest_trigger` fails at 20 links on that RTL | `make sim-long` on 9ca858f (RTL of b1aa120) |
 | 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, 26 checker cases passed | `make verify-long`, ba149f2 (`runs/signoff-netlist.md`) |
