@@ -1242,12 +1242,13 @@ The 25 MHz oscillator must hold 125 MHz within 100 ppm at the PLL output
 SPI flash
 ^^^^^^^^^
 
-The SPI engine of Flash access is not in the routed design of run 7, so every
-route below is bounded by the limit of the Routed check rather than taken from
-a run. The engine runs on the Ethernet clock. ``USRMCLK`` is high for four
+The engine runs on the Ethernet clock. ``USRMCLK`` is high for four
 Ethernet cycles and low for four (15.625 MHz), and ``flash_mosi`` changes on
 the cycle that drops the clock. The select, the data and the clock leave
-through one register each, one Ethernet cycle behind the engine. ``flash_miso``
+through one register each, one Ethernet cycle behind the engine. The select
+and data registers are the output registers of their own I/O cells, so no
+route follows them. The clock register drives ``USRMCLK`` through a route of
+the fabric. ``flash_miso``
 is sampled by an input register in its own I/O cell two cycles before the
 clock falls at the pin, 48 ns after the flash shifted the bit out, and the
 engine shifts that sample in on the next cycle.
@@ -1258,10 +1259,11 @@ falling clock.
 ==========================================  ============  ===============================================
 Figure                                      Value         Source
 ==========================================  ============  ===============================================
-register to ``flash_mosi`` and              2.28-10.89    device database (clock to output, LVCMOS33
-``flash_cs_n`` pads                                       buffer) and a route of at most 8
-register to the configuration clock pin     0.38-13.46    the same and ``USRMCLK`` 0 to 5, assumed, not
-                                                          in the database
+register to ``flash_mosi`` and              3.01-3.54     device database (``OREG`` clock to output,
+``flash_cs_n`` pads                                       LVCMOS33 buffer)
+register to the configuration clock pin     0.38-13.46    clock to output and buffer as above, a route
+                                                          of at most 8 to ``USRMCLK``, and ``USRMCLK``
+                                                          0 to 5, assumed, not in the database
 ``flash_miso`` pad to its input register    0.96-1.06     device database, dedicated wire
 input register setup and hold               0.378, 0.285  device database, ``IOLOGIC`` ``IREG``
 board trace, each way                       0 to 1        assumed
@@ -1274,10 +1276,10 @@ select setup, select hold, select high      5, 5, 50      assumed, 3.3 V 128 Mbi
 ==========================================  ======================================  =========
 Check                                       Arithmetic                              Margin
 ==========================================  ======================================  =========
-``flash_mosi`` setup at the flash           32 + 0.38 - 10.89 - 1 - 2               18.5
-``flash_mosi`` hold at the flash            32 + 2.28 - 13.46 - 1 - 5               14.8
-select setup before the first clock         32 + 0.38 - 10.89 - 1 - 5               15.5
-select hold after the last clock            64 + 2.28 - 13.46 - 1 - 5               46.8
+``flash_mosi`` setup at the flash           32 + 0.38 - 3.54 - 1 - 2                25.8
+``flash_mosi`` hold at the flash            32 + 3.01 - 13.46 - 1 - 5               15.6
+select setup before the first clock         32 + 0.38 - 3.54 - 1 - 5                22.8
+select hold after the last clock            64 + 3.01 - 13.46 - 1 - 5               47.6
 select high between commands                16 cycles (128) - 50                    78
 ``flash_miso`` setup at the register        48 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    23.1
 ``flash_miso`` hold at the register         16 + 0.38 + 0 + 0.96 - 0.285            17.1
@@ -1359,17 +1361,19 @@ missing or unparsed report, and on any rule below that is broken:
   core clock and not inverted, with ``Q1`` used and ``Q0`` not, and no input
   delay
 * ``busy`` is driven straight from a register of the monitor domain
-* once they are built, the flash and MDIO outputs and the ``mdio`` buffer's
-  enable are registers of the Ethernet domain, ``USRMCLK`` is driven by one,
-  ``mdio`` feeds a register of that domain and ``flash_miso`` feeds a
-  rising-edge input register of that domain in its own I/O cell
+* once they are built, ``flash_cs_n`` and ``flash_mosi`` are driven by
+  rising-edge output registers of the Ethernet domain in their own I/O cells,
+  the MDIO outputs and the ``mdio`` buffer's enable are registers of that
+  domain, ``USRMCLK`` is driven by one, ``mdio`` feeds a register of that
+  domain and ``flash_miso`` feeds a rising-edge input register of that domain
+  in its own I/O cell
 
 ===========================  ============================================  ========
 Row                          Figure checked                                Limit
 ===========================  ============================================  ========
 busy                         route from ``busy_out`` to the output buffer  10 ns
-flash pins                   route between a flash pin's buffer and its    8 ns
-                             register
+flash clock                  route from the flash clock register to        8 ns
+                             ``USRMCLK``
 MDIO pins                    route between an MDIO pin's buffer and its    8 ns
                              register
 crossing PLL feedback        general routing wires from ``CLKOP`` to       4 wires

@@ -13,7 +13,7 @@ import docutils.nodes
 # span wires of the general routing, as the Trellis database names them (H01W0000, V06S0103 and so on)
 GENERAL_WIRE = re.compile(r"^[HV]0\d")
 
-LIMIT_ROWS = ("busy", "flash pins", "MDIO pins", "crossing PLL feedback", "RGMII transmit clock delay")
+LIMIT_ROWS = ("busy", "flash clock", "MDIO pins", "crossing PLL feedback", "RGMII transmit clock delay")
 STATIC_PORTS = ("led", "phy_reset_n", "programn_n")
 TRIGGER_PORTS = ("accept", "crossing_reset", "event_reset")
 
@@ -344,6 +344,27 @@ class Check:
         else:
             self.result("pass", pin, f"input register in its own I/O cell on {net}")
 
+    def output_register(self, pin, pad, wanted, optional=False):
+        if optional and self.routed.site_logic(pad) is None and self.routed.constant(self.routed.bit(pad, "I")):
+            self.result("not checked", pin, "tied to a constant: the logic behind it is not built")
+            return
+        cell = self.output_cell(pin, pad)
+        if not cell:
+            return
+        parameters = self.routed.cells[cell].get("parameters", {})
+        net, domain = self.routed.clock(cell)
+        if parameters.get("MODE") != "IREG_OREG" or parameters.get("OUTREG.OUTREGMODE") != "FF" \
+                or self.routed.constant(self.routed.bit(cell, "TXDATA0")):
+            self.result("FAIL", pin, f"{cell} holds no output register (mode {parameters.get('MODE')})")
+        elif parameters.get("CLKOMUX", "CLK") != "CLK":
+            self.result("FAIL", pin, f"{cell} launches on the falling edge, the budget needs the rising edge")
+        elif delay_taps(parameters) or parameters.get("DELAY.OUTDEL", "DISABLED") != "DISABLED":
+            self.result("FAIL", pin, f"output delay {parameters.get('DELAY.DEL_VALUE')} is set, the budget has none")
+        elif domain != wanted:
+            self.result("FAIL", pin, f"output register clocked by {net}, the budget needs the {wanted} clock")
+        else:
+            self.result("pass", pin, f"output register in its own I/O cell on {net}")
+
     # clock inputs
 
     def clock_input(self, pin, pad, allowed):
@@ -438,10 +459,18 @@ class Check:
             driver = self.routed.drivers.get(self.routed.bit(name, port))
             kind = self.routed.cells[driver[0]]["type"] if driver else "nothing"
             _, domain = self.routed.clock(driver[0]) if kind == "TRELLIS_FF" else (None, None)
+            timing = self.report.by_endpoint.get((name, port))
+            limit = self.limits["flash clock"]
             if kind != "TRELLIS_FF" or domain != "ethernet":
                 self.result("FAIL", "flash clock", f"USRMCLK is driven by {kind}, not an ethernet register")
+            elif timing is None:
+                self.result("FAIL", "flash clock", f"the report has no net into {name}.{port}")
+            elif timing[2] > limit:
+                self.result("FAIL", "flash clock", f"route {timing[2]:.3f} ns from {driver[0]} to USRMCLK, "
+                                                   f"above the limit of {limit:g} ns")
             else:
-                self.result("pass", "flash clock", f"USRMCLK driven by the ethernet register {driver[0]}")
+                self.result("pass", "flash clock", f"USRMCLK driven by the ethernet register {driver[0]}, "
+                                                   f"route {timing[2]:.3f} ns, limit {limit:g} ns")
 
     def mdio(self, pin, pad):
         if (self.routed.constant(self.routed.bit(pad, "I")) and self.routed.constant(self.routed.bit(pad, "T"))
@@ -491,7 +520,7 @@ class Check:
         elif port == "rgmii_tx_clock":
             self.rgmii_output(pin, pad, self.limits["RGMII transmit clock delay"])
         elif port in ("flash_cs_n", "flash_mosi"):
-            self.register_output(pin, pad, "ethernet", "flash pins", optional=True)
+            self.output_register(pin, pad, "ethernet", optional=True)
         elif port == "flash_miso":
             self.input_register(pin, pad, "ethernet", optional=True)
         elif port == "mdc":

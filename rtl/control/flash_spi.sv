@@ -58,19 +58,26 @@ module flash_spi
 
   // The select, data and clock leave through one more register each, so that
   // the engine's logic ends beside the engine and only a route reaches the
-  // configuration pins. The three move together and the flash sees the same
+  // configuration pins. The select and data registers are placed in their I/O
+  // cells, because a fabric register near those pins pulls the engine's logic
+  // across the die. The three move together and the flash sees the same
   // waveform, while flash_miso is taken one Ethernet cycle earlier against it.
+  (* syn_useioff *) logic select_pin, data_pin;
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      flash_cs_n <= 1'b1;
-      flash_mosi <= 1'b0;
+      select_pin <= 1'b1;
+      data_pin   <= 1'b0;
       spi_clock  <= 1'b0;
     end else begin
-      flash_cs_n <= select_n;
-      flash_mosi <= data_out;
+      select_pin <= select_n;
+      data_pin   <= data_out;
       spi_clock  <= clock_out;
     end
   end
+
+  assign flash_cs_n = select_pin;
+  assign flash_mosi = data_pin;
 
   // command bytes
   logic with_address, erase_job;

@@ -181,32 +181,41 @@ def recipes(routed):
             {"file": "routed", "path": net_path(f"core.timing.{pin}_sample"), "set": {"bits": [sample], "attributes": {}}},
         ]
 
-    # the SPI engine's ethernet registers at the flash pins, flash_miso in its input register, and USRMCLK
+    # the SPI engine: select and data in output registers at their pads, flash_miso in its input register,
+    # and USRMCLK from an ethernet register
     miso, mosi, select, clock = 900001, 900002, 900003, 900004
     flash = [
         set_cell("flash_miso$tr_io$IOL", pin_logic(
             cells["flash_miso$tr_io"], "IREG_OREG", {"FF.INREGMODE": "FF", "FF.REGSET": "RESET", "SRMODE": "ASYNC"},
             {"PADDI": [pad_in("flash_miso")], "CLK": [ethernet], "INFF": [miso]}, {"INFF"})),
         set_cell("flash.shift_in_TRELLIS_FF_Q", register(ethernet, "M", miso)),
-        set_cell("flash.flash_mosi_TRELLIS_FF_Q", register(ethernet, "M", ground, mosi)),
-        set_cell("flash.flash_cs_n_TRELLIS_FF_Q", register(ethernet, "M", ground, select)),
         set_cell("flash.spi_clock_TRELLIS_FF_Q", register(ethernet, "M", ground, clock)),
         set_cell("flash.clock_pin", {"type": "USRMCLK", "parameters": {}, "attributes": {"NEXTPNR_BEL": "X1/Y95/USRMCLK"},
                                      "port_directions": {"PADDO": "input"}, "connections": {"PADDO": [clock]}}),
-        {"file": "routed", "path": cell_path("flash_mosi$tr_io", "connections", "I"), "set": [mosi]},
-        {"file": "routed", "path": cell_path("flash_cs_n$tr_io", "connections", "I"), "set": [select]},
         {"file": "routed", "path": net_path("control.flash_miso_sample"), "set": {"bits": [miso], "attributes": {}}},
-        {"file": "routed", "path": net_path("flash.flash_mosi"), "set": {"bits": [mosi], "attributes": {}}},
-        {"file": "routed", "path": net_path("flash.flash_cs_n"), "set": {"bits": [select], "attributes": {}}},
         {"file": "routed", "path": net_path("flash.spi_clock"), "set": {"bits": [clock], "attributes": {}}},
         report_net("flash_miso$tr_io$IOL", "INFF", "control.flash_miso_sample", "posedge $glbnet$clock_ethernet",
                    [{"cell": "flash.shift_in_TRELLIS_FF_Q", "port": "M", "event": "posedge $glbnet$clock_ethernet",
                      "delay": [3.62, 3.62]}]),
+        report_net("flash.spi_clock_TRELLIS_FF_Q", "Q", "flash.spi_clock", "posedge $glbnet$clock_ethernet",
+                   [{"cell": "flash.clock_pin", "port": "PADDO", "event": "<async>", "delay": [6.97, 7.051]}]),
     ]
-    for pin, driver, delay in (("flash_mosi", "flash.flash_mosi_TRELLIS_FF_Q", 3.105),
-                               ("flash_cs_n", "flash.flash_cs_n_TRELLIS_FF_Q", 2.714)):
-        flash.append(report_net(driver, "Q", f"{pin}$TRELLIS_IO_OUT", "posedge $glbnet$clock_ethernet",
-                                [{"cell": f"{pin}$tr_io", "port": "I", "event": "<async>", "delay": [delay - 0.08, delay]}]))
+    for pin, engine, bit, pin_bit, level in (("flash_mosi", "data_out", mosi, 900030, "RESET"),
+                                             ("flash_cs_n", "select_n", select, 900031, "SET")):
+        pad = cells[f"{pin}$tr_io"]
+        flash += [
+            set_cell(f"flash.{engine}_TRELLIS_FF_Q", register(ethernet, "M", ground, bit)),
+            set_cell(f"{pin}$tr_io$IOL", pin_logic(
+                pad, "IREG_OREG", {"CLKOMUX": "CLK", "OUTREG.OUTREGMODE": "FF", "OUTREG.REGSET": level,
+                                   "SRMODE": "ASYNC"},
+                {"CLK": [ethernet], "TXDATA0": [bit], "IOLDO": [pin_bit]}, {"IOLDO"})),
+            {"file": "routed", "path": cell_path(f"{pin}$tr_io", "connections"),
+             "set": {"B": pad["connections"]["B"], "IOLDO": [pin_bit]}},
+            {"file": "routed", "path": cell_path(f"{pin}$tr_io", "port_directions"),
+             "set": {"B": "inout", "IOLDO": "input"}},
+            {"file": "routed", "path": cell_path(f"{pin}$tr_io", "parameters", "DATAMUX_ODDR"), "set": "IOLDO"},
+            {"file": "routed", "path": net_path(f"flash.{engine}"), "set": {"bits": [bit], "attributes": {}}},
+        ]
 
     # the MDIO master at mdc and at the bidirectional mdio buffer, T from the register of the inverted enable
     clock_out, data_out, release, data_in = 900005, 900006, 900007, 900008
@@ -253,9 +262,9 @@ def recipes(routed):
     return {
         "pins_built": (
             "The excerpt with the pin cells of the current design as nextpnr 0.11.1 packs them, which must pass: an "
-            "IDDRX1F at each trigger input, the SPI engine with flash_miso in its input register and USRMCLK on "
-            "PADDO, the MDIO master with the mdio buffer's T from a register, and the transmit pins through their "
-            "output delays.",
+            "IDDRX1F at each trigger input, the SPI engine with its select and data in output registers and "
+            "flash_miso in its input register at the pads and USRMCLK on PADDO, the MDIO master with the mdio "
+            "buffer's T from a register, and the transmit pins through their output delays.",
             "pass", {"shows": "event_reset: IDDRX1F in its own I/O cell on clock_core, falling-edge sample on Q1"},
             built),
         "trigger_fabric": (
@@ -290,6 +299,22 @@ def recipes(routed):
             "flash_miso's input register on the falling Ethernet edge.",
             "flash_miso: flash_miso$tr_io$IOL samples on the falling edge, the budget needs the rising edge", None,
             [{"file": "routed", "path": cell_path("flash_miso$tr_io$IOL", "parameters", "CLKIMUX"), "set": "INV"}]),
+        "flash_select_fabric": (
+            "flash_cs_n driven by a fabric register, as in run 17, not by an output register in its I/O cell.",
+            "flash_cs_n: the pad is driven by flash.select_n_TRELLIS_FF_Q.Q, not by its I/O logic cell", None,
+            [delete_cell("flash_cs_n$tr_io$IOL"),
+             {"file": "routed", "path": cell_path("flash_cs_n$tr_io", "connections"),
+              "set": {"B": cells["flash_cs_n$tr_io"]["connections"]["B"], "I": [select]}},
+             {"file": "routed", "path": cell_path("flash_cs_n$tr_io", "port_directions"),
+              "set": {"B": "inout", "I": "input"}}]),
+        "flash_data_falling": (
+            "flash_mosi's output register on the falling Ethernet edge.",
+            "flash_mosi: flash_mosi$tr_io$IOL launches on the falling edge, the budget needs the rising edge", None,
+            [{"file": "routed", "path": cell_path("flash_mosi$tr_io$IOL", "parameters", "CLKOMUX"), "set": "INV"}]),
+        "flash_clock_long": (
+            "the flash clock register placed far from USRMCLK, 8.4 ns of route.",
+            "flash clock: route 8.400 ns from flash.spi_clock_TRELLIS_FF_Q to USRMCLK, above the limit of 8 ns", None,
+            [{"file": "report", "path": timing_path("flash.spi_clock", "endpoints", 0, "delay"), "set": [8.32, 8.4]}]),
         "flash_clock_logic": (
             "USRMCLK's clock input driven by a LUT instead of the SPI engine's clock register.",
             "flash clock: USRMCLK is driven by TRELLIS_COMB, not an ethernet register", None,
