@@ -1425,6 +1425,9 @@ A third event completed by the same arrival (three lost fragments in a row)
 is decided by the four-cycle loop, 6 core cycles after the second (327.9 ns),
 and so is an event whose port is not ready at its turn or whose expected
 event still waits for the crossbar. These cases are outside the budget.
+The scenario ``lost_fragment_three`` measured 372.4 to 396.1 ns at the pins
+for the 22 events behind three lost fragments at 20 links (commit b03dd0d),
+more than this count gives.
 
 The top-level testbench measures the latency at the pins for every event whose
 links were all ready and whose processor link was idle. In its nine short
@@ -2438,6 +2441,7 @@ Scenario                       Cause                                          Ch
                                that it arrives last and decides the lost
                                crossing
 ``lost_fragment_two``          the same with two fragments lost in a row      the same
+``lost_fragment_three``        the same with three fragments lost in a row    the same
 ``window_worst_case``          a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
                                one window each, to within 8 taps of a         ``WINDOW_LAST`` below ``QUIET_TIME`` plus
                                guard, then a window in which it moves         ``WINDOW_LIMIT`` as read from the board,

@@ -274,7 +274,10 @@ Each item stays listed until a run shows it fixed.
    on the tree with that watermark and before the builder change.
 8. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
-   (`doc/specification.rst`, Latency); no scenario covers it. The event spy
+   (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
+   measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
+   on b03dd0d (every event matched), so it fails and is listed; the gap to the
+   table's figure is not explained. The event spy
    records an event decided right behind another at its crossbar issue while
    its counters follow the decision.
 9. **Resources above the requirements' table**: the crossbar, the spy and
