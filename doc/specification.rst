@@ -2173,7 +2173,8 @@ core reset, a clock loss and a power-up reset. After a power-up reset a new
 model takes over, since both H1 counts start again. A word-domain reset makes
 optional the events of its side's processors that end after the reset and
 were issued up to 1 us after the release, and accepts any of them that
-started up to 13 us before the reset and end short or with a wrong CRC. The
+started less than one event length (12.16 us at 20 links, 13.33 us at 22)
+before the reset and end short or with a wrong CRC. The
 links of a reset side or of a link fault are either way in events issued from
 2 us before the reset or fault until busy falls, and an errored fragment from
 them is taken with its flags and data. An event left optional that arrives

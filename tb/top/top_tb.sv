@@ -3049,9 +3049,12 @@ module top_tb;
           end
   endfunction
 
+  // an event that a reset cuts started less than one event length before it
   function automatic bit in_cut_window(int p, real start_ps);
+    real event_ps;
+    event_ps = real'(event_symbols(LINKS)) * CROSSING_PS * 10.0 / 12.0;
     foreach (windows[i])
-      if (windows[i].kind == CUT_EVENTS && windows[i].processors[p] && start_ps > windows[i].from_ps - 13.0e6 &&
+      if (windows[i].kind == CUT_EVENTS && windows[i].processors[p] && start_ps > windows[i].from_ps - event_ps &&
           start_ps < windows[i].to_ps)
         return 1'b1;
     return 1'b0;
