@@ -2081,7 +2081,11 @@ A reset that no pin or register can cause is forced at the input of the
 domain's reset synchronizer by ``tb/top/board_access.sv``. That module is the
 testbench's only reach into the design. It also watches the reset nets, to
 place a transfer at a release, and counts the port assertions. The reference
-board has a stub of it.
+board has a stub of it. A hold ends by forcing the input low and releasing it
+two monitor cycles later, because Verilator keeps a released net at its forced
+value until its driver is next assigned. The reset controller assigns the word
+and Ethernet inputs on the monitor clock, so a plain release would end those
+holds up to 40 ns late, by an amount that shifts with the traffic before it.
 
 ==============  ============================================  ================================================
 Domain          Caused by                                     Transfer at the release
@@ -2095,7 +2099,8 @@ right           controller, held 2 us, since ``CONTROL``      as soon as the por
                 bit 1 holds both sides
 Ethernet        its synchronizer in the reset controller,     a request whose preamble starts in the reset and
                 held 4 us (no pin unlocks the Ethernet PLL)   whose start-of-frame delimiter follows the
-                                                              release of the receive domain
+                                                              release of the receive domain. The hold ends
+                                                              8 ns after ``rgmii_rx_ctl`` rises for it.
 RGMII receive   its synchronizer in ``rgmii_receive``, held   as for Ethernet
                 4 us
 monitor         the register behind the power-up count, held  the first request after the Ethernet domain is

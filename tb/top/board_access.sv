@@ -20,21 +20,72 @@ module board_access;
   assign reset_word_left  = top_tb.dut.reset_word_left;
   assign reset_word_right = top_tb.dut.reset_word_right;
 
+  // A released net keeps its forced value in this simulator until the driver
+  // is next assigned, up to a monitor cycle later for these inputs. A hold
+  // therefore ends by forcing the released level at once and lets go of the
+  // net two monitor cycles later, unless it has been held again.
+  typedef enum int {WORD_LEFT, WORD_RIGHT, ETHERNET, RECEIVE} held_net_e;
+
+  int holds [4] = '{0, 0, 0, 0};
+
+  task automatic driver_settled(held_net_e net, int count, output bit settled);
+    repeat (2) @(posedge top_tb.osc_25mhz);
+    settled = holds[net] == count;
+  endtask
+
   task automatic hold_word(bit right, bit on);
+    held_net_e net;
+    int        count;
+    net = right ? WORD_RIGHT : WORD_LEFT;
+    holds[net]++;
+    count = holds[net];
     if (right && on)  force top_tb.dut.resets.right_reset_sync.reset_in = 1'b1;
-    if (right && !on) release top_tb.dut.resets.right_reset_sync.reset_in;
+    if (right && !on) force top_tb.dut.resets.right_reset_sync.reset_in = 1'b0;
     if (!right && on)  force top_tb.dut.resets.left_reset_sync.reset_in = 1'b1;
-    if (!right && !on) release top_tb.dut.resets.left_reset_sync.reset_in;
+    if (!right && !on) force top_tb.dut.resets.left_reset_sync.reset_in = 1'b0;
+    if (!on)
+      fork
+        begin
+          bit settled;
+          driver_settled(net, count, settled);
+          if (settled && right)  release top_tb.dut.resets.right_reset_sync.reset_in;
+          if (settled && !right) release top_tb.dut.resets.left_reset_sync.reset_in;
+        end
+      join_none
   endtask
 
   task automatic hold_ethernet(bit on);
+    int count;
+    holds[ETHERNET]++;
+    count = holds[ETHERNET];
     if (on) force top_tb.dut.resets.ethernet_reset_sync.reset_in = 1'b1;
-    else    release top_tb.dut.resets.ethernet_reset_sync.reset_in;
+    else begin
+      force top_tb.dut.resets.ethernet_reset_sync.reset_in = 1'b0;
+      fork
+        begin
+          bit settled;
+          driver_settled(ETHERNET, count, settled);
+          if (settled) release top_tb.dut.resets.ethernet_reset_sync.reset_in;
+        end
+      join_none
+    end
   endtask
 
   task automatic hold_receive(bit on);
+    int count;
+    holds[RECEIVE]++;
+    count = holds[RECEIVE];
     if (on) force top_tb.dut.control.receive.rx_reset_sync.reset_in = 1'b1;
-    else    release top_tb.dut.control.receive.rx_reset_sync.reset_in;
+    else begin
+      force top_tb.dut.control.receive.rx_reset_sync.reset_in = 1'b0;
+      fork
+        begin
+          bit settled;
+          driver_settled(RECEIVE, count, settled);
+          if (settled) release top_tb.dut.control.receive.rx_reset_sync.reset_in;
+        end
+      join_none
+    end
   endtask
 
   // The power-up reset has no synchronizer: it is the register behind the

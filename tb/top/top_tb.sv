@@ -3428,7 +3428,7 @@ module top_tb;
     fork
       send_batch(before_reset, 100.0, replied);
       begin
-        @(posedge rgmii_data_edge);
+        @(posedge rgmii_rx_ctl);
         #8_000;
         if (receive_only) access.hold_receive(1'b0);
         else access.hold_ethernet(1'b0);
