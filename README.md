@@ -158,8 +158,10 @@ full-length sign-off runs have not been repeated on this RTL.
   22 links (`make sim-top-full` on fbf9d48, whose RTL differs from 750244a
   only in writing one comparison loop of the builder as a generate loop for
   Icarus): at 20 links every scenario passes but `window_worst_case_next`, and
-  at 22 links every scenario passes but that one and the two reset scenarios
-  listed at 22 links (`tests/known_misses.txt`). The worst pin latency is
+  at 22 links every scenario passes but that one and two reset scenarios.
+  Those two pass since the testbench fixes of a0f7a62, on which
+  `make sim-top-full-resets` passes all six scenarios at 20 and at 22 links.
+  The worst pin latency is
   270.8 ns at 20 links and 269.7 ns at 22, in `lost_fragment_two`.
 * **`make sim-long` on 9ca858f** (the RTL of run 15, before the builder,
   queue and sequencer changes): `long_clock_stop`, `long_phy_management` and
@@ -262,11 +264,6 @@ Each item stays listed until a run shows it fixed.
    and 26.56 us at 22 on fbf9d48 against the specification's count of 20.59
    and 21.76 us. It passed before the builder change was merged; the cause
    has not been found.
-6. **Reset scenarios at 22 links** (listed): `recovery_reset_ethernet`, where
-   the testbench releases the Ethernet reset too late for its retry to
-   straddle the receive domain's release, and `recovery_reset_word_left`, an
-   event of processor 7 cut short by the left word reset without being counted
-   as cut.
 7. **Sign-off runs not repeated on the current RTL**: `make sim-long`,
    `make verify-long`, `make coverage`, `make netlist-smoke` and `make release`
    at 20 and 22 links. `long_densest_trigger` failed at 20 links on 9ca858f,
