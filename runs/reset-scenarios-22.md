@@ -10,9 +10,9 @@ The retry must straddle the release of the RGMII receive domain, which at 22 lin
     frame start 571.308 us, receive domain released 571.366 us, start-of-frame delimiter 571.364 us
     MISMATCH recovery_reset_ethernet: the retry did not straddle the release of the receive domain
 
-The testbench let go of its force on the Ethernet reset synchronizer's input at 571.308 us, and `reset_ethernet` fell at 571.356 us, 48 ns later instead of the two Ethernet cycles of the synchronizer.
+A build of 3f5678a with displays added showed that the testbench let go of its force on the Ethernet reset synchronizer's input at 571.308 us, and `reset_ethernet` fell at 571.356 us, 48 ns later instead of the two Ethernet cycles of the synchronizer.
 Verilator keeps a released net at its forced value until the net's driver is next assigned, while Icarus restores the driver at once.
-A two-module case with a 25 MHz driver showed this in both simulators: the release at 1,212 ns took effect at 1,220 ns in Verilator, at the next driver edge, and at 1,212 ns in Icarus.
+A two-module case with a 25 MHz driver, not kept in the tree, showed this in both simulators: the release at 1,212 ns took effect at 1,220 ns in Verilator, at the next driver edge, and at 1,212 ns in Icarus.
 The reset controller assigns the synchronizer input on the 25 MHz monitor clock, so the hold ended up to 40 ns late.
 The delay depends on the phase of the monitor clock when the hold ends, and that phase follows from the traffic and requests before it, so the scenario passed at 20 links and failed at 22 after `recovery_reset_core`.
 
