@@ -2084,7 +2084,11 @@ A reset that no pin or register can cause is forced at the input of the
 domain's reset synchronizer by ``tb/top/board_access.sv``. That module is the
 testbench's only reach into the design. It also watches the reset nets, to
 place a transfer at a release, and counts the port assertions. The reference
-board has a stub of it.
+board has a stub of it. A hold ends by forcing the input low and releasing it
+two monitor cycles later, because Verilator keeps a released net at its forced
+value until its driver is next assigned. The reset controller assigns the word
+and Ethernet inputs on the monitor clock, so a plain release would end those
+holds up to 40 ns late, by an amount that shifts with the traffic before it.
 
 ==============  ============================================  ================================================
 Domain          Caused by                                     Transfer at the release
@@ -2098,7 +2102,8 @@ right           controller, held 2 us, since ``CONTROL``      as soon as the por
                 bit 1 holds both sides
 Ethernet        its synchronizer in the reset controller,     a request whose preamble starts in the reset and
                 held 4 us (no pin unlocks the Ethernet PLL)   whose start-of-frame delimiter follows the
-                                                              release of the receive domain
+                                                              release of the receive domain. The hold ends
+                                                              8 ns after ``rgmii_rx_ctl`` rises for it.
 RGMII receive   its synchronizer in ``rgmii_receive``, held   as for Ethernet
                 4 us
 monitor         the register behind the power-up count, held  the first request after the Ethernet domain is
@@ -2176,7 +2181,8 @@ core reset, a clock loss and a power-up reset. After a power-up reset a new
 model takes over, since both H1 counts start again. A word-domain reset makes
 optional the events of its side's processors that end after the reset and
 were issued up to 1 us after the release, and accepts any of them that
-started up to 13 us before the reset and end short or with a wrong CRC. The
+started less than one event length (12.16 us at 20 links, 13.33 us at 22)
+before the reset and end short or with a wrong CRC. The
 links of a reset side or of a link fault are either way in events issued from
 2 us before the reset or fault until busy falls, and an errored fragment from
 them is taken with its flags and data. An event left optional that arrives
