@@ -1497,11 +1497,14 @@ checker case ``accept_on_full_queue`` of ``make verify`` feeds it an accept
 into a full queue and must fail.
 
 The buffer watermark W is the capacity C less three events. Busy rises when a
-buffer holds W events. In the busy reaction time at most 16 accepts arrive,
-which is one more event for each processor, and two more may already be in
-flight, issued and not yet counted in ``fill`` or complete in the builder. A
-buffer therefore holds at most W + 3 = C events and no complete event waits on
-a full buffer. ``default_buffer_watermark`` in ``dmx_pkg`` gives W from
+buffer holds W events. Counted with the board's own 0.20 us before busy
+reaches the pin, as for the queue, at most 16 + 9 = 25 accepts arrive before
+the trigger stops. Events go to the processors in turn, so the processor
+whose buffer reached W takes at most one of them (its next turns are 16 and
+32 accepts later), and a buffer that held W - 1 takes at most two. Two more
+may already be in flight, issued and not yet counted in ``fill`` or complete
+in the builder. A buffer therefore holds at most W + 3 = C events and no
+complete event waits on a full buffer. ``default_buffer_watermark`` in ``dmx_pkg`` gives W from
 ``LINKS`` and sets the reset value of ``BUFFER_WATERMARK``.
 
 =====  ========  =========
