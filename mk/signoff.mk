@@ -61,10 +61,12 @@ NETLIST_TB       := $(RTL_PKG) tb/netlist/tristate.sv tb/netlist/driffield_mux.s
 
 netlist-smoke: $(NETLIST_BUILD)/smoke.pass
 
-# the netlist's top is renamed, so that the wrapper can carry the LINKS parameter
+# the netlist's top is renamed, so that the wrapper can carry the LINKS parameter,
+# and its pad cells take the model of tb/netlist/tristate.sv
 $(NETLIST_BUILD)/netlist.v: $(SYNTH_JSON)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/convert.log -p "read_json $<; rename driffield_mux driffield_mux_netlist; \
+	  chtype -map TRELLIS_IO netlist_pad; \
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
