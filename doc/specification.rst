@@ -1039,16 +1039,20 @@ with the slots of the later links, to stage k + 1 on the last of them.
 
 Each output port has its own write sequence, started by the issue of an event
 for its processor. The read data is registered on arrival. The port's
-multiplexer is split by side of the die into a near half, over the links on the
-port's own side, and a far half, over the links of the other side, each with
-an output register. Every arrival register therefore feeds cells on its own
-side only, and the far half's output register is the only data that crosses
-the die. For offset o = 4k + j the half that holds link k selects it, and the
-other half's register is cleared, as are both for an empty link. The select is
-registered a cycle ahead at the port and then copied beside each half.
-``OUTPUT_STAGES`` registers (one by default, and at least one) carry the entry
-on to the buffer port, and the first of them joins the two halves with an OR.
-The offsets of an event are written in order, one per cycle.
+multiplexer is split by side of the die into a near half, over the arrival
+registers of the links on the port's own side, and a far half, over the FIFO
+outputs of the links on the other side, each with an output register. The far
+half selects each entry a cycle before the near half, so its register holds
+the entry in the cycle in which the near half selects it, and the near half
+ORs it into its own register. Every FIFO output and arrival register therefore
+feeds cells on its own side only, and the far half's output register is the
+only data that crosses the die. For offset o = 4k + j the half that holds
+link k selects it. The far half's register is cleared when link k is near or
+empty, and the near half then selects a zero input. The select is registered
+at the port, the far half's a cycle earlier than the near half's, and then
+copied beside each half. ``OUTPUT_STAGES`` registers (one by default, and at
+least one) carry the entry on to the buffer port. The offsets of an event are
+written in order, one per cycle.
 
 ========================================  ===================================
 Step for offset o = 4k + j                Core cycle
@@ -1065,17 +1069,22 @@ write-busy until its last write, 88 and 96 cycles after the issue. Simulation
 asserts that issues are at least four cycles apart and that no event is issued
 to a port whose last event is still being written.
 
-Each half is mapped by hand onto ECP5 cells, because the generic LUT mapper
-builds a 20-input multiplexer bit from about 18 LUT4. Every group of four
-links takes two LUT4 and a ``PFUMX``, a last group of two links one LUT4,
-pairs of groups share an ``L6MUX21``, and one or two LUT4 select among the
-pairs. A half of 10 links takes 6 LUT4 a bit and one of 11 links 7, so with
-the joining OR a port takes 13 LUT4 a bit with 20 links and 15 with 22. The
-cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
-simulation uses the behavioural form of ``link_multiplexer``. ``make
-multiplexer-check`` simulates the mapped form against cell models at 9, 10,
-11, 20 and 22 links, and fails with a ``PFUMX`` model whose inputs are
-swapped.
+Each half (``half_multiplexer``) is mapped by hand onto ECP5 cells, because
+the generic LUT mapper builds a 20-input multiplexer bit from about 18 LUT4.
+Every group of four links takes two LUT4 and a ``PFUMX``, a last group of two
+links one LUT4, the first two groups share an ``L6MUX21``, and one LUT4
+selects between that pair and the last group. The clear of the far half and
+the OR of the near half take the spare input of that last LUT4, and select 11
+gives zero in both halves. A half of 10 links takes 6 LUT4 a bit and one of 11
+links 7, so a port takes 12 LUT4 a bit with 20 links and 14 with 22. A clear
+on the register itself would cost a LUT4 a bit, because synthesis turns a
+synchronous reset of fewer than 32 flip-flops into logic, and the OR another.
+The cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
+simulation uses the behavioural forms of ``link_multiplexer`` and
+``half_multiplexer``. ``make multiplexer-check`` simulates the mapped forms
+against cell models, ``link_multiplexer`` at 9, 10, 11, 20 and 22 links and
+``half_multiplexer`` at 9, 10 and 11 links in both uses, and fails with a
+``PFUMX`` model whose inputs are swapped.
 
 Out of context (``make output-ooc``, Yosys ``synth_ecp5`` and nextpnr-ecp5
 ``--85k --package CABGA554 --speed 7 --out-of-context --freq 107``, every port
@@ -1094,9 +1103,10 @@ LUT4 at 20 links out of context, and 20,824 with the default mapping. Both
 split counts are above the 8,600 LUTs of the requirements and the 13,800 of
 the recount, so the image estimate must carry about 15,900 for the crossbar
 at 20 links and 18,300 at 22.
-The split costs the joining OR and a second output register per port, and
-keeps each arrival net on its own side, where before it crossed the die to all
-16 ports.
+The split costs a second output register per port, and keeps each arrival
+net on its own side, where before it crossed the die to all 16 ports. The
+table's counts come from the crossbar before the halves took over the clear and
+the OR (Resources gives the current ones).
 
 Output buffer and transmitter
 -----------------------------

@@ -1,7 +1,7 @@
 OUTPUT_BUILD := $(BUILD)/output
 OUTPUT_RTL := $(RTL_PKG) rtl/output/line_code_pkg.sv rtl/common/synchronizer.sv \
   rtl/common/reset_synchronizer.sv rtl/output/header_queue.sv rtl/output/link_multiplexer.sv \
-  rtl/output/crossbar.sv rtl/output/buffer_memory.sv rtl/output/transmitter.sv rtl/output/output_port.sv
+  rtl/output/half_multiplexer.sv rtl/output/crossbar.sv rtl/output/buffer_memory.sv rtl/output/transmitter.sv rtl/output/output_port.sv
 OUTPUT_TB := tb/models/oddrx2f.sv tb/unit/output/output_tb.sv
 OUTPUT_SEED ?= 1
 
@@ -17,8 +17,10 @@ output-unit: output-tables multiplexer-check $(OUTPUT_BUILD)/unit.ok
 MULTIPLEXER_LINKS := 9 10 11 20 21 22
 MULTIPLEXER_SOURCES := rtl/output/link_multiplexer.sv tb/unit/output/multiplexer_tb.sv
 MULTIPLEXER_CELLS := tb/models/logic_cells.sv
+HALF_LINKS   := 9 10 11
+HALF_SOURCES := rtl/output/half_multiplexer.sv tb/unit/output/half_multiplexer_tb.sv
 
-multiplexer-check: $(MULTIPLEXER_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multiplexer/pfumx_swapped.sv
+multiplexer-check: $(MULTIPLEXER_SOURCES) $(HALF_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multiplexer/pfumx_swapped.sv
 	mkdir -p $(OUTPUT_BUILD)/multiplexer
 	@set -e; for links in $(MULTIPLEXER_LINKS); do \
 	  iverilog -g2012 -DSYNTHESIS -P multiplexer_tb.LINKS=$$links -o $(OUTPUT_BUILD)/multiplexer/tb$$links \
@@ -36,6 +38,19 @@ multiplexer-check: $(MULTIPLEXER_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multi
 	@if grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/planted.log || ! grep -q '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log; then \
 	  echo "error: the swapped PFUMX model was not caught"; exit 1; fi
 	grep '^FAIL' $(OUTPUT_BUILD)/multiplexer/planted.log
+	@set -e; for links in $(HALF_LINKS); do for merge in 0 1; do \
+	  iverilog -g2012 -DSYNTHESIS -P half_multiplexer_tb.LINKS=$$links -P half_multiplexer_tb.MERGE=$$merge \
+	    -o $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge $(MULTIPLEXER_CELLS) $(HALF_SOURCES); \
+	  vvp -n $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge > $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.log; \
+	  cat $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.log; \
+	  grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.log; \
+	done; done
+	iverilog -g2012 -DSYNTHESIS -P half_multiplexer_tb.LINKS=11 -o $(OUTPUT_BUILD)/multiplexer/half-planted \
+	  $(OUTPUT_BUILD)/multiplexer/cells_without_pfumx.sv tests/cases/multiplexer/pfumx_swapped.sv $(HALF_SOURCES)
+	vvp -n $(OUTPUT_BUILD)/multiplexer/half-planted > $(OUTPUT_BUILD)/multiplexer/half-planted.log
+	@if grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/half-planted.log || ! grep -q '^FAIL' $(OUTPUT_BUILD)/multiplexer/half-planted.log; then \
+	  echo "error: the swapped PFUMX model was not caught in the half multiplexer"; exit 1; fi
+	grep '^FAIL' $(OUTPUT_BUILD)/multiplexer/half-planted.log
 	@set -e; for links in $(MULTIPLEXER_LINKS); do \
 	  yosys -q -p "read_slang -v $(ECP5_CELLS) rtl/output/ecp5_cells.sv rtl/output/link_multiplexer.sv --top link_multiplexer \
 	    -G LINKS=$$links -G WIDTH=2; synth_ecp5 -top link_multiplexer -json $(OUTPUT_BUILD)/multiplexer/packed$$links.json"; \
@@ -44,6 +59,14 @@ multiplexer-check: $(MULTIPLEXER_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multi
 	    || { echo "error: the multiplexer of $$links links does not pack"; grep ERROR $(OUTPUT_BUILD)/multiplexer/packed$$links.log; exit 1; }; \
 	  echo "packed: $$links links"; \
 	done
+	@set -e; for links in $(HALF_LINKS); do for merge in 0 1; do \
+	  yosys -q -p "read_slang -v $(ECP5_CELLS) rtl/output/ecp5_cells.sv rtl/output/half_multiplexer.sv --top half_multiplexer \
+	    -G LINKS=$$links -G WIDTH=2 -G MERGE=$$merge; synth_ecp5 -top half_multiplexer -json $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.json"; \
+	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.json --out-of-context --pack-only \
+	    --log $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.pack.log > /dev/null 2>&1 \
+	    || { echo "error: the half multiplexer of $$links links does not pack"; grep ERROR $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.pack.log; exit 1; }; \
+	  echo "packed: half of $$links links, merge $$merge"; \
+	done; done
 
 output-tables:
 	$(PYTHON) rtl/output/make_line_code.py --check rtl/output/line_code_pkg.sv
@@ -64,9 +87,9 @@ CI_TARGETS += output-unit
 # out-of-context figures of the crossbar and one port, outside CI
 OUTPUT_OOC := $(OUTPUT_BUILD)/ooc
 OUTPUT_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-OUTPUT_CROSSBAR_RTL := $(RTL_PKG) rtl/output/ecp5_cells.sv rtl/output/link_multiplexer.sv \
+OUTPUT_CROSSBAR_RTL := $(RTL_PKG) rtl/output/ecp5_cells.sv rtl/output/half_multiplexer.sv \
   rtl/output/crossbar.sv tb/unit/output/crossbar_ooc.sv
-OUTPUT_PORT_RTL := $(filter-out rtl/output/link_multiplexer.sv rtl/output/crossbar.sv,$(OUTPUT_RTL)) \
+OUTPUT_PORT_RTL := $(filter-out rtl/output/link_multiplexer.sv rtl/output/half_multiplexer.sv rtl/output/crossbar.sv,$(OUTPUT_RTL)) \
   rtl/output/ecp5_cells.sv tb/unit/output/output_port_ooc.sv
 OUTPUT_NEXTPNR := timeout 3600 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --threads 2
 
