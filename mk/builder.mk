@@ -1,15 +1,34 @@
 BUILDER_OUT    := $(BUILD)/builder
 BUILDER_COMMON := rtl/common/dmx_pkg.sv rtl/common/synchronizer.sv \
                   rtl/common/reset_synchronizer.sv
-BUILDER_RTL    := rtl/builder/event_builder.sv rtl/builder/alignment_fifo.sv \
+BUILDER_RTL    := rtl/builder/equal_groups.sv rtl/builder/event_builder.sv rtl/builder/alignment_fifo.sv \
                   rtl/builder/timing_unit.sv rtl/builder/clock_monitor.sv rtl/builder/reset_control.sv
 BUILDER_MODELS := tb/models/ddr_x1.sv
 BUILDER_TESTS  := event_builder alignment_fifo fifo_traffic timing_unit recovery
 
-.PHONY: builder-unit builder-timing builder-fifo-timing
+.PHONY: builder-unit builder-timing builder-fifo-timing equal-check
 
 # unit testbenches; the runs are short, so the C++ is compiled without optimization
-builder-unit: $(BUILDER_TESTS:%=$(BUILDER_OUT)/%.pass)
+builder-unit: equal-check $(BUILDER_TESTS:%=$(BUILDER_OUT)/%.pass)
+
+# the hand-mapped compare against cell models at the builder's widths, and once
+# with a LUT4 model whose inputs are swapped, which must fail
+EQUAL_WIDTHS  := 12 20 32
+EQUAL_SOURCES := rtl/builder/equal_groups.sv tb/unit/builder/equal_groups_tb.sv
+
+equal-check: $(EQUAL_SOURCES) tb/models/logic_cells.sv tests/cases/equal_groups/lut4_swapped.sv
+	@mkdir -p $(BUILDER_OUT)/equal
+	@set -e; for width in $(EQUAL_WIDTHS); do \
+	  iverilog -g2012 -DSYNTHESIS -P equal_groups_tb.WIDTH=$$width -o $(BUILDER_OUT)/equal/tb$$width \
+	    tb/models/logic_cells.sv $(EQUAL_SOURCES); \
+	  vvp -n $(BUILDER_OUT)/equal/tb$$width > $(BUILDER_OUT)/equal/tb$$width.log; \
+	  grep '^PASS' $(BUILDER_OUT)/equal/tb$$width.log || { cat $(BUILDER_OUT)/equal/tb$$width.log; exit 1; }; \
+	done
+	iverilog -g2012 -DSYNTHESIS -o $(BUILDER_OUT)/equal/planted tests/cases/equal_groups/lut4_swapped.sv $(EQUAL_SOURCES)
+	vvp -n $(BUILDER_OUT)/equal/planted > $(BUILDER_OUT)/equal/planted.log
+	@if grep -q '^PASS' $(BUILDER_OUT)/equal/planted.log || ! grep -q '^FAIL' $(BUILDER_OUT)/equal/planted.log; then \
+	  echo "error: the swapped LUT4 model was not caught"; exit 1; fi
+	grep '^FAIL' $(BUILDER_OUT)/equal/planted.log
 
 $(BUILDER_OUT)/%.pass: tb/unit/builder/tb_%.sv $(BUILDER_COMMON) $(BUILDER_RTL) $(BUILDER_MODELS)
 	@mkdir -p $(BUILDER_OUT)
@@ -26,7 +45,8 @@ CI_TARGETS += builder-unit
 # event builder and one alignment FIFO, each alone and out of context
 builder-timing: $(BUILDER_OUT)/event_builder.timing $(BUILDER_OUT)/alignment_fifo.timing
 
-$(BUILDER_OUT)/event_builder.timing: rtl/common/dmx_pkg.sv rtl/builder/event_builder.sv
+$(BUILDER_OUT)/event_builder.timing: rtl/common/dmx_pkg.sv rtl/output/ecp5_cells.sv rtl/builder/equal_groups.sv \
+                                     rtl/builder/event_builder.sv
 	@mkdir -p $(BUILDER_OUT)
 	yosys -q -l $(BUILDER_OUT)/event_builder.yosys.log \
 	  -p 'read_slang $^ --top event_builder' \

@@ -213,13 +213,27 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
+  logic [LINKS-1:0][1:0] crossing_equal;
+  logic [LINKS-1:0][2:0] number_equal;
+
+  for (genvar k = 0; k < LINKS; k++) begin : expected_match
+    equal_groups #(.WIDTH(CROSSING_BITS)) crossing_compare (
+      .a(head[k].crossing), .b(link_side(k) ? context_right.crossing : context_left.crossing),
+      .equal(crossing_equal[k])
+    );
+    equal_groups #(.WIDTH(EVENT_BITS)) number_compare (
+      .a(head[k].event_number), .b(link_side(k) ? context_right.event_number : context_left.event_number),
+      .equal(number_equal[k])
+    );
+  end
+
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       context_t expect_here;
       logic     same_crossing, same_event, in_window, error, present;
       expect_here   = link_side(k) ? context_right : context_left;
-      same_crossing = head[k].crossing == expect_here.crossing;
-      same_event    = expect_here.known && head[k].event_number == expect_here.event_number;
+      same_crossing = &crossing_equal[k];
+      same_event    = expect_here.known && &number_equal[k];
       in_window     = expect_here.wraps ? (head[k].crossing >= expect_here.crossing
                                            || head[k].crossing <= expect_here.newest)
                                         : (head[k].crossing >= expect_here.crossing
@@ -242,35 +256,49 @@ module event_builder
   // Only clean heads with the accept's own number count here, and a head is
   // empty for the first of them only if it belongs to the second, so every
   // event decided this way is one that the table above would complete.
-  function automatic logic clean_match(summary_t fragment, logic [CROSSING_BITS-1:0] crossing,
-                                       logic [EVENT_BITS-1:0] number);
-    return !fragment.crc_error && !fragment.code_error && fragment.crossing == crossing
-           && fragment.event_number == number;
-  endfunction
-
   // A generate loop, because Icarus takes no part-select of a variably indexed head
   for (genvar k = 0; k < LINKS; k++) begin : following_match
     following_t behind_expected;
     summary_t   first;
     logic       clean, past;
+    logic [3:0] head_first, behind_first, behind_second;
+    logic [1:0] head_crossing;
+    logic [2:0] head_number;
+
+    assign behind_expected = link_side(k) ? following_right : following_left;
+    assign first           = head[k][$bits(descriptor_t)-1:SLOT_BITS];
+
+    // compares
+    equal_groups #(.WIDTH(CROSSING_BITS + EVENT_BITS)) head_first_compare (
+      .a({first.crossing, first.event_number}),
+      .b({behind_expected.crossing[0], behind_expected.event_number[0]}), .equal(head_first)
+    );
+    equal_groups #(.WIDTH(CROSSING_BITS)) head_crossing_compare (
+      .a(first.crossing), .b(behind_expected.crossing[1]), .equal(head_crossing)
+    );
+    equal_groups #(.WIDTH(EVENT_BITS)) head_number_compare (
+      .a(first.event_number), .b(behind_expected.event_number[1]), .equal(head_number)
+    );
+    equal_groups #(.WIDTH(CROSSING_BITS + EVENT_BITS)) behind_first_compare (
+      .a({behind[k][0].crossing, behind[k][0].event_number}),
+      .b({behind_expected.crossing[0], behind_expected.event_number[0]}), .equal(behind_first)
+    );
+    equal_groups #(.WIDTH(CROSSING_BITS + EVENT_BITS)) behind_second_compare (
+      .a({behind[k][1].crossing, behind[k][1].event_number}),
+      .b({behind_expected.crossing[1], behind_expected.event_number[1]}), .equal(behind_second)
+    );
 
     always_comb begin
-      behind_expected = link_side(k) ? following_right : following_left;
-      first           = head[k][$bits(descriptor_t)-1:SLOT_BITS];
-      clean           = !first.crc_error && !first.code_error;
-      past            = head_valid[k] && up[k] && behind_expected.valid[1] && clean
-                        && first.crossing == behind_expected.crossing[1];
+      clean = !first.crc_error && !first.code_error;
+      past  = head_valid[k] && up[k] && behind_expected.valid[1] && clean && &head_crossing;
 
-      next_first_head[k]    = head_valid[k] && up[k] && behind_expected.valid[0]
-                              && clean_match(first, behind_expected.crossing[0], behind_expected.event_number[0]);
+      next_first_head[k]    = head_valid[k] && up[k] && behind_expected.valid[0] && clean && &head_first;
       next_first_past[k]    = past;
       next_first_behind[k]  = behind_valid[k][0] && up[k] && behind_expected.valid[0]
-                              && clean_match(behind[k][0], behind_expected.crossing[0],
-                                             behind_expected.event_number[0]);
-      next_second_head[k]   = past && first.event_number == behind_expected.event_number[1];
+                              && !behind[k][0].crc_error && !behind[k][0].code_error && &behind_first;
+      next_second_head[k]   = past && &head_number;
       next_second_behind[k] = behind_valid[k][1] && up[k] && behind_expected.valid[1]
-                              && clean_match(behind[k][1], behind_expected.crossing[1],
-                                             behind_expected.event_number[1]);
+                              && !behind[k][1].crc_error && !behind[k][1].code_error && &behind_second;
     end
   end
 
