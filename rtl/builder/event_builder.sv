@@ -213,18 +213,27 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
-  logic [LINKS-1:0][1:0] crossing_equal;
-  logic [LINKS-1:0][2:0] number_equal;
+  wire [LINKS-1:0][1:0] crossing_equal;
+  wire [LINKS-1:0][2:0] number_equal;
 
   for (genvar k = 0; k < LINKS; k++) begin : expected_match
+    context_t    expected;
+    descriptor_t here;
+    logic [1:0]  crossing_groups;
+    logic [2:0]  number_groups;
+
+    assign expected = link_side(k) ? context_right : context_left;
+    assign here     = head[k];
+
     equal_groups #(.WIDTH(CROSSING_BITS)) crossing_compare (
-      .a(head[k].crossing), .b(link_side(k) ? context_right.crossing : context_left.crossing),
-      .equal(crossing_equal[k])
+      .a(here.crossing), .b(expected.crossing), .equal(crossing_groups)
     );
     equal_groups #(.WIDTH(EVENT_BITS)) number_compare (
-      .a(head[k].event_number), .b(link_side(k) ? context_right.event_number : context_left.event_number),
-      .equal(number_equal[k])
+      .a(here.event_number), .b(expected.event_number), .equal(number_groups)
     );
+
+    assign crossing_equal[k] = crossing_groups;
+    assign number_equal[k]   = number_groups;
   end
 
   always_comb begin
