@@ -229,8 +229,17 @@ then by the smaller of the two shifts, so a steady drift costs no extra
 probes. From a clean tap the walk steps outward
 until a probe fails, and from a failing tap it steps inward until one is
 clean. An edge that lies beyond the excursion limit or the end of the delay
-line is placed one eye width from the other edge. The delay then moves to the
-centre between the two edges and ``calibration_done`` is raised.
+line is placed one eye width from the other edge, but never inside the last
+clean probe of its walk, so such an edge can widen the eye and never narrows
+it. The delay then moves to the centre between the two edges and
+``calibration_done`` is raised.
+
+When the best run of an acquisition reaches an end of the line, its length is
+only a lower bound of the eye width and the receiver sits off the centre of
+its eye. The width stays marked as partial until a window finds both edges,
+and while it is partial the first probe on the side of the hidden edge is
+placed at the excursion limit. Starting from the half of the partial width
+instead would cost one probe round for every tap that the run was cut short.
 
 When the new centre lies outside the guards, the delay moves 83 taps towards
 the middle of the line and one more short probe must be clean. A move down

@@ -29,7 +29,8 @@ module link_sequencer
   // the probe tap and its distance from home, and the two halves of the eye,
   // which hold the starting distances of the two sides before they are
   // measured. The eye width, the last shift of the centre and the drift
-  // expected in the next window persist.
+  // expected in the next window persist, and partial marks a width that is
+  // only a lower bound because one of its edges has not been seen.
   typedef struct packed {
     mode_t      mode;
     logic [5:0] shift;
@@ -44,6 +45,7 @@ module link_sequencer
     logic       first;
     logic       clipped_left;
     logic       clipped_right;
+    logic       partial;
   } entry_t;
 
   localparam int INDEX_BITS = LINKS > 1 ? $clog2(LINKS) : 1;
@@ -124,9 +126,12 @@ module link_sequencer
     logic [6:0] half;
     logic [7:0] left_start;
     logic [7:0] right_start;
-    logic [7:0] other_left;
-    logic [7:0] other_right;
+    logic [6:0] other_left;
+    logic [6:0] other_right;
     logic [6:0] width_sum;
+    logic [6:0] width_kept;
+    logic       run_low;
+    logic       run_high;
     logic [5:0] offset;
     logic [6:0] centre;
     logic [6:0] best_centre;
@@ -179,8 +184,11 @@ module link_sequencer
     logic [7:0] drift_wide;
     logic [7:0] rest_left;
     logic [7:0] rest_right;
+    logic [6:0] fill_left;
+    logic [6:0] fill_right;
     logic [7:0] difference;
     logic [7:0] width_twice;
+    logic [7:0] run_end;
 
     shift_wide = {{2{fetched.shift[5]}}, fetched.shift};
     drift_wide = {{2{fetched.drift[5]}}, fetched.drift};
@@ -200,14 +208,25 @@ module link_sequencer
     sums.left_start  = {1'b0, fetched.tap} + ~drift_wide;
     sums.right_start = {1'b0, fetched.tap} + drift_wide;
 
-    // an edge beyond a limit is placed one eye width from the other
+    // An edge beyond a limit is placed one eye width from the other, but
+    // never inside the last clean probe of its walk, which the entry holds
+    // then. A width that was too small would otherwise never grow.
     rest_left         = {1'b0, fetched.width} + {1'b1, ~fetched.right};
     rest_right        = {1'b0, fetched.width} + {1'b1, ~fetched.left};
-    sums.other_left   = rest_left;
-    sums.other_right  = rest_right;
+    fill_left         = other_half(rest_left);
+    fill_right        = other_half(rest_right);
+    sums.other_left   = fill_left > fetched.left ? fill_left : fetched.left;
+    sums.other_right  = fill_right > fetched.right ? fill_right : fetched.right;
 
     width_twice       = {fetched.left, 1'b1} + {fetched.right, 1'b1};
     sums.width_sum    = width_twice[7:1];
+    sums.width_kept   = width_twice[7:1] > fetched.width ? width_twice[7:1] : fetched.width;
+
+    // a best run that reaches an end of the line
+    run_end           = {1'b0, fetched.distance} + {1'b0, fetched.width};
+    sums.run_low      = fetched.distance == 7'd0;
+    sums.run_high     = run_end == 8'(TAPS);
+
     difference        = {1'b0, fetched.right} - {1'b0, fetched.left};
     sums.offset       = 6'(difference[7:1]);
     sums.centre       = fetched_link.home + 7'(shift_wide);
@@ -304,12 +323,16 @@ module link_sequencer
         next.width = '0;
       end
 
-      // halves of the last eye while tracking, ready for a window after two passes
+      // Halves of the last eye while tracking, ready for a window after two
+      // passes. A side whose edge has never been seen starts at the excursion
+      // limit, because the half of a partial width can lie far inside it.
       REFRESH: begin
         next.mode    = TRACK;
         next.tap     = terms.half;
-        next.left    = start_distance(terms.left_start);
-        next.right   = start_distance(terms.right_start);
+        next.left    = current.partial && current.clipped_left ? 7'(EXCURSION - 1)
+                                                               : start_distance(terms.left_start);
+        next.right   = current.partial && current.clipped_right ? 7'(EXCURSION - 1)
+                                                                : start_distance(terms.right_start);
         next.outward = current.mode == TRACK;
         next.first   = current.mode == TRACK && current.outward;
       end
@@ -336,8 +359,11 @@ module link_sequencer
       end
 
       SWEEP_HALF: begin
-        next.tap  = terms.half;
-        next.mode = ACQUIRE_GUARD;
+        next.tap           = terms.half;
+        next.mode          = ACQUIRE_GUARD;
+        next.clipped_left  = terms.run_low;
+        next.clipped_right = terms.run_high;
+        next.partial       = terms.run_low || terms.run_high;
       end
 
       SWEEP_CENTRE: begin
@@ -412,13 +438,16 @@ module link_sequencer
       end
 
       FILL_EDGES: begin
-        if (current.clipped_left && !current.clipped_right) next.left = other_half(terms.other_left);
-        if (current.clipped_right && !current.clipped_left) next.right = other_half(terms.other_right);
+        if (current.clipped_left && !current.clipped_right) next.left = terms.other_left;
+        if (current.clipped_right && !current.clipped_left) next.right = terms.other_right;
         next.mode = WIDTH;
       end
 
+      // a placed edge never narrows the eye, and two found edges make it whole
       MEASURE: begin
-        if (!(current.clipped_left && current.clipped_right)) next.width = terms.width_sum;
+        if (!current.clipped_left && !current.clipped_right) next.width = terms.width_sum;
+        else if (!(current.clipped_left && current.clipped_right)) next.width = terms.width_kept;
+        next.partial = current.partial && (current.clipped_left || current.clipped_right);
         next.shift = terms.offset;
         next.drift = expected_drift(terms.offset, current.shift);
         next.mode  = CENTRE;
