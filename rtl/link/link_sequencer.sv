@@ -129,7 +129,6 @@ module link_sequencer
     logic [6:0] other_left;
     logic [6:0] other_right;
     logic [6:0] width_sum;
-    logic [6:0] width_kept;
     logic       run_low;
     logic       run_high;
     logic [5:0] offset;
@@ -184,8 +183,6 @@ module link_sequencer
     logic [7:0] drift_wide;
     logic [7:0] rest_left;
     logic [7:0] rest_right;
-    logic [6:0] fill_left;
-    logic [6:0] fill_right;
     logic [7:0] difference;
     logic [7:0] width_twice;
     logic [7:0] run_end;
@@ -208,19 +205,14 @@ module link_sequencer
     sums.left_start  = {1'b0, fetched.tap} + ~drift_wide;
     sums.right_start = {1'b0, fetched.tap} + drift_wide;
 
-    // An edge beyond a limit is placed one eye width from the other, but
-    // never inside the last clean probe of its walk, which the entry holds
-    // then. A width that was too small would otherwise never grow.
+    // an edge beyond a limit is placed one eye width from the other
     rest_left         = {1'b0, fetched.width} + {1'b1, ~fetched.right};
     rest_right        = {1'b0, fetched.width} + {1'b1, ~fetched.left};
-    fill_left         = other_half(rest_left);
-    fill_right        = other_half(rest_right);
-    sums.other_left   = fill_left > fetched.left ? fill_left : fetched.left;
-    sums.other_right  = fill_right > fetched.right ? fill_right : fetched.right;
+    sums.other_left   = other_half(rest_left);
+    sums.other_right  = other_half(rest_right);
 
     width_twice       = {fetched.left, 1'b1} + {fetched.right, 1'b1};
     sums.width_sum    = width_twice[7:1];
-    sums.width_kept   = width_twice[7:1] > fetched.width ? width_twice[7:1] : fetched.width;
 
     // a best run that reaches an end of the line
     run_end           = {1'b0, fetched.distance} + {1'b0, fetched.width};
@@ -437,16 +429,22 @@ module link_sequencer
         next.mode     = mode_t'(current.side ? FILL : SIDE_START);
       end
 
+      // A placed edge never lies inside the last clean probe of its walk,
+      // which the entry holds then, so that a width that was too small grows.
+      // The comparison is made here, on registers, to keep it off the sums.
       FILL_EDGES: begin
-        if (current.clipped_left && !current.clipped_right) next.left = terms.other_left;
-        if (current.clipped_right && !current.clipped_left) next.right = terms.other_right;
+        if (current.clipped_left && !current.clipped_right)
+          next.left = terms.other_left > current.left ? terms.other_left : current.left;
+        if (current.clipped_right && !current.clipped_left)
+          next.right = terms.other_right > current.right ? terms.other_right : current.right;
         next.mode = WIDTH;
       end
 
       // a placed edge never narrows the eye, and two found edges make it whole
       MEASURE: begin
         if (!current.clipped_left && !current.clipped_right) next.width = terms.width_sum;
-        else if (!(current.clipped_left && current.clipped_right)) next.width = terms.width_kept;
+        else if (!(current.clipped_left && current.clipped_right) && terms.width_sum > current.width)
+          next.width = terms.width_sum;
         next.partial = current.partial && (current.clipped_left || current.clipped_right);
         next.shift = terms.offset;
         next.drift = expected_drift(terms.offset, current.shift);
