@@ -2592,6 +2592,56 @@ smaller of its last two shifts. Both stay below the 18.76 us of the count for
 timing unit instantiates, is missing from its model list, and this change
 does not touch it.
 
+The 63c6a44 figures come from the two scenarios run alone after power-up,
+where link 17 starts at tap 96 and is stepped twice. In the whole short group
+(``make sim-top-full-short``) link 17 starts at tap 95 and is stepped three
+times, and there the next window ran into ``WINDOW_LIMIT`` with the sequencer
+of 63c6a44 as well: 25.32 us of busy at 20 links on 70277b2, the same as on
+fbf9d48. The pair alone on fbf9d48 took 17.76 us, as on 63c6a44, so the
+builder's decisions behind the expected accept do not change the window.
+
+Probes on the sequencer (display lines in a copy of the testbench, not
+committed) showed the cause on fbf9d48 at 20 links. Link 15 never reported
+done, and link 17 did so 17.0 us into the window. Both had been aligned on a
+best run that reached tap 127, link 17 at power-up (taps 66 to 127) and
+link 15 when it acquired again in ``link_enable`` and its sender came back
+in the middle of the sweep (taps 91 to 127). Their eye widths were therefore
+62 and 37 taps, where the receivers with both edges found measure 76 and 77,
+and every later window kept them, because it placed the hidden edge one
+stored width from the other. The stress window took both past the high
+guard. After the jump their hidden edges lay inside the line, and the right
+side of link 15 walked 26 taps, one probe round each, from the half of 37 to
+the excursion limit, so the limit cut its window.
+
+The sequencer now marks such a width as partial and starts the hidden side
+at the excursion limit, and a placed edge never lies inside the last clean
+probe of its walk (Tracking). In the short group the next window then gave:
+
+===========================================  ===============  ===============
+Figure                                       fbf9d48          027c123
+===========================================  ===============  ===============
+20 links, next window, busy high             25.32 us         11.12 us
+22 links, next window, busy high             26.56 us         14.44 us
+20 links, stress window ``WINDOW_LAST``      643 crossings    669 crossings
+22 links, stress window ``WINDOW_LAST``      710 crossings    644 crossings
+===========================================  ===============  ===============
+
+With the fix link 17 starts the stress scenario at tap 96 at both link
+counts, because the earlier windows moved its centre towards the middle of
+its eye, so it is stepped twice and jumps from tap 104 to 29. The case of
+three steps and a jump from tap 107 is therefore no longer reached by the
+group.
+
+The other eleven short scenarios pass on 027c123 at both link counts as
+well. In ``make link-unit`` and ``make link-unit-long`` on the same commit
+the 10 and 19 receiver runs pass. The longest window of the ``drift-up`` run
+grew from 15.8 us on 63c6a44 to 17.1 us, and that of ``drift-up-long`` was
+16.4 us, both below the 18.76 us of the count for 11 receivers. The cause of
+that growth was not traced. ``make link-ooc`` gives the
+sequencer 168.3 MHz against its 160 MHz aim and 1,157 logic cells, 11,094 for
+20 receivers and two sequencers against 12,000. The changed sequencer has not
+been placed and routed in the whole image.
+
 Build and results
 ^^^^^^^^^^^^^^^^^
 

@@ -257,11 +257,14 @@ Each item stays listed until a run shows it fixed.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **The window after a worst-case calibration window is too long**
-   (`window_worst_case_next`, listed): busy stays high 25.32 us at 20 links
-   and 26.56 us at 22 on fbf9d48 against the specification's count of 20.59
-   and 21.76 us. It passed before the builder change was merged; the cause
-   has not been found.
+5. **Receivers aligned on a clipped run** (`doc/specification.rst`,
+   Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
+   runs that reached the end of the line, and `window_worst_case_next` ran
+   into `WINDOW_LIMIT` after their jump (25.32 and 26.56 us of busy). The
+   sequencer of 027c123 marks such widths as partial and the scenario passes
+   at 20 and 22 links, but with the fix the group no longer reaches the
+   three-step jump from tap 107, `make link-unit-long` was not run and the
+   changed sequencer has not been placed and routed in the image.
 6. **Reset scenarios at 22 links** (listed): `recovery_reset_ethernet`, where
    the testbench releases the Ethernet reset too late for its retry to
    straddle the receive domain's release, and `recovery_reset_word_left`, an
