@@ -2604,8 +2604,8 @@ Probes on the sequencer (display lines in a copy of the testbench, not
 committed) showed the cause on fbf9d48 at 20 links. Link 15 never reported
 done, and link 17 did so 17.0 us into the window. Both had been aligned on a
 best run that reached tap 127, link 17 at power-up (taps 66 to 127) and
-link 15 when it acquired again in ``link_enable`` and its sender came back
-in the middle of the sweep (taps 91 to 127). Their eye widths were therefore
+link 15 when it acquired again in ``link_enable``, with taps 0 to 72 failing
+in its sweep (taps 91 to 127). Their eye widths were therefore
 62 and 37 taps, where the receivers with both edges found measure 76 and 77,
 and every later window kept them, because it placed the hidden edge one
 stored width from the other. The stress window took both past the high
@@ -2627,20 +2627,18 @@ Figure                                       fbf9d48          027c123
 ===========================================  ===============  ===============
 
 With the fix link 17 starts the stress scenario at tap 96 at both link
-counts, because the earlier windows moved its centre towards the middle of
-its eye, so it is stepped twice and jumps from tap 104 to 29. The case of
-three steps and a jump from tap 107 is therefore no longer reached by the
-group.
+counts, so it is stepped twice and jumps from tap 104 to 29, and the case of
+three steps and a jump from tap 107 is no longer reached by the group.
 
-The other eleven short scenarios pass on 027c123 at both link counts as
+The other twelve short scenarios pass on 027c123 at both link counts as
 well. In ``make link-unit`` and ``make link-unit-long`` on the same commit
 the 10 and 19 receiver runs pass. The longest window of the ``drift-up`` run
 grew from 15.8 us on 63c6a44 to 17.1 us, and that of ``drift-up-long`` was
 16.4 us, both below the 18.76 us of the count for 11 receivers. The cause of
-that growth was not traced. ``make link-ooc`` gives the
-sequencer 168.3 MHz against its 160 MHz aim and 1,157 logic cells, 11,094 for
-20 receivers and two sequencers against 12,000. The changed sequencer has not
-been placed and routed in the whole image.
+that growth was not traced. ``make link-ooc`` gives the sequencer 168.3 MHz
+against its 160 MHz aim and 1,157 logic cells, 11,094 for 20 receivers and
+two sequencers against 12,000. The changed sequencer has not been placed and
+routed in the whole image.
 
 Build and results
 ^^^^^^^^^^^^^^^^^

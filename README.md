@@ -263,8 +263,8 @@ Each item stays listed until a run shows it fixed.
    into `WINDOW_LIMIT` after their jump (25.32 and 26.56 us of busy). The
    sequencer of 027c123 marks such widths as partial and the scenario passes
    at 20 and 22 links, but with the fix the group no longer reaches the
-   three-step jump from tap 107, `make link-unit-long` was not run and the
-   changed sequencer has not been placed and routed in the image.
+   three-step jump from tap 107, and the changed sequencer has not been
+   placed and routed in the image.
 6. **Reset scenarios at 22 links** (listed): `recovery_reset_ethernet`, where
    the testbench releases the Ethernet reset too late for its retry to
    straddle the receive domain's release, and `recovery_reset_word_left`, an
