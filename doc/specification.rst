@@ -229,8 +229,17 @@ then by the smaller of the two shifts, so a steady drift costs no extra
 probes. From a clean tap the walk steps outward
 until a probe fails, and from a failing tap it steps inward until one is
 clean. An edge that lies beyond the excursion limit or the end of the delay
-line is placed one eye width from the other edge. The delay then moves to the
-centre between the two edges and ``calibration_done`` is raised.
+line is placed one eye width from the other edge, but never inside the last
+clean probe of its walk, so such an edge can widen the eye and never narrows
+it. The delay then moves to the centre between the two edges and
+``calibration_done`` is raised.
+
+When the best run of an acquisition reaches an end of the line, its length is
+only a lower bound of the eye width and the receiver sits off the centre of
+its eye. The width stays marked as partial until a window finds both edges,
+and while it is partial the first probe on the side of the hidden edge is
+placed at the excursion limit. Starting from the half of the partial width
+instead would cost one probe round for every tap that the run was cut short.
 
 When the new centre lies outside the guards, the delay moves 83 taps towards
 the middle of the line and one more short probe must be clean. A move down
@@ -2605,6 +2614,54 @@ smaller of its last two shifts. Both stay below the 18.76 us of the count for
 11 receivers. ``link-dropped`` did not build, because ``IDDRX1F``, which the
 timing unit instantiates, is missing from its model list, and this change
 does not touch it.
+
+The 63c6a44 figures come from the two scenarios run alone after power-up,
+where link 17 starts at tap 96 and is stepped twice. In the whole short group
+(``make sim-top-full-short``) link 17 starts at tap 95 and is stepped three
+times, and there the next window ran into ``WINDOW_LIMIT`` with the sequencer
+of 63c6a44 as well: 25.32 us of busy at 20 links on 70277b2, the same as on
+fbf9d48. The pair alone on fbf9d48 took 17.76 us, as on 63c6a44, so the
+builder's decisions behind the expected accept do not change the window.
+
+Probes on the sequencer (display lines in a copy of the testbench, not
+committed) showed the cause on fbf9d48 at 20 links. Link 15 never reported
+done, and link 17 did so 17.0 us into the window. Both had been aligned on a
+best run that reached tap 127, link 17 at power-up (taps 66 to 127) and
+link 15 when it acquired again in ``link_enable``, with taps 0 to 72 failing
+in its sweep (taps 91 to 127). Their eye widths were therefore
+62 and 37 taps, where the receivers with both edges found measure 76 and 77,
+and every later window kept them, because it placed the hidden edge one
+stored width from the other. The stress window took both past the high
+guard. After the jump their hidden edges lay inside the line, and the right
+side of link 15 walked 26 taps, one probe round each, from the half of 37 to
+the excursion limit, so the limit cut its window.
+
+The sequencer now marks such a width as partial and starts the hidden side
+at the excursion limit, and a placed edge never lies inside the last clean
+probe of its walk (Tracking). In the short group the next window then gave:
+
+===========================================  ===============  ===============
+Figure                                       fbf9d48          027c123
+===========================================  ===============  ===============
+20 links, next window, busy high             25.32 us         11.12 us
+22 links, next window, busy high             26.56 us         14.44 us
+20 links, stress window ``WINDOW_LAST``      643 crossings    669 crossings
+22 links, stress window ``WINDOW_LAST``      710 crossings    644 crossings
+===========================================  ===============  ===============
+
+With the fix link 17 starts the stress scenario at tap 96 at both link
+counts, so it is stepped twice and jumps from tap 104 to 29, and the case of
+three steps and a jump from tap 107 is no longer reached by the group.
+
+The other twelve short scenarios pass on 027c123 at both link counts as
+well. In ``make link-unit`` and ``make link-unit-long`` on the same commit
+the 10 and 19 receiver runs pass. The longest window of the ``drift-up`` run
+grew from 15.8 us on 63c6a44 to 17.1 us, and that of ``drift-up-long`` was
+16.4 us, both below the 18.76 us of the count for 11 receivers. The cause of
+that growth was not traced. ``make link-ooc`` gives the sequencer 168.3 MHz
+against its 160 MHz aim and 1,157 logic cells, 11,094 for 20 receivers and
+two sequencers against 12,000. The changed sequencer has not been placed and
+routed in the whole image.
 
 Build and results
 ^^^^^^^^^^^^^^^^^
