@@ -654,6 +654,26 @@ On seed 1 the Ethernet clock keeps 1% of margin: its worst path still runs from 
 
 `runs/pnr-run17-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1's routed design: the crossbar (27,953 cells) and the output ports (27,763) fill the middle and the sides, the receivers (13,302) and FIFOs (12,960) lie at the edges.
 
+## Run 18
+
+`make release` on a clean clone of 3f5678a, whose RTL (750244a) adds to run 17's the builder's decisions behind the expected accept, the accept-queue watermark of 40 and the phase sequencer rule.
+The image packed into 73,873 of 83,640 logic cells (88%) against 67,629 (81%) in run 17: the builder change added about 6,200 cells in the full image.
+The placer's estimates after placement fell well below run 17's on every seed:
+
+| seed | core | Ethernet | word, left | word, right | wirelength after placement |
+|---|---|---|---|---|---|
+| run 17, seed 1 | 69.3 | 106.3 | 93.0 | 89.4 | 712,889 at the first iteration |
+| 1 | 59.8 | 79.5 | 94.2 | 88.4 | 669,928 |
+| 2 | 70.3 | 89.6 | 79.0 | 76.0 | 730,152 |
+| 3 | 69.7 | 101.3 | 86.8 | 89.5 | 670,806 |
+| 4 | 63.6 | 83.8 | 97.5 | 100.3 | 677,848 |
+
+Router1 had 103,210 to 142,548 of 337,078 arcs left after 2,385 to 2,847 s, about twice as many as run 15 at the same time, when the four seeds were stopped to make room for the run of the reduced image; no routed figure exists.
+The release's other steps ran to the end on the same commit: `make fourstate` (26 of 26), `make verify-long` (27 of 27), `make coverage` (96.7% of lines), `make sim-top-full` (every scenario passes but the listed `window_worst_case_next`) and `make pinout-check` pass.
+`make netlist-smoke` failed to build, because Verilator refuses the library's `TRELLIS_IO` model on the `mdio` pad, which the netlist has held since the MDIO buffer became a `BB`; 1a76cef gives the netlist's pad cells a model of the testbench's own, and the smoke scenario then passes on the netlist (58 events matched).
+
+The cause of the slow placement is the fill. The event builder's compares and the crossbar's far half were then mapped by hand (543ae8c, 58ffa0d), which takes the 20-link image to 69,541 cells (83%) and the 22-link image to 76,078 (90%) on 4931c87.
+
 ## Open
 
 * Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown, and `flash_cs_n` misses its pad-route limit on seed 2 by 0.2 ns. Run 15 met every clock on seeds 3 and 4 and missed the Ethernet clock on seeds 1 and 2. The RTL after 6610ad8 (the builder's decisions behind the expected accept, the queue watermark, the phase sequencer rule) has not been placed and routed.
