@@ -374,7 +374,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        accepts in the following cycles (fbf9d48) the worst is 270.8 ns at 20
        links and 269.7 ns at 22, and the backlog scenario 246.0 ns. Passed.
        Three lost fragments in a row still take four cycles each (327.9 ns by
-       the latency table) and no scenario covers them.
+       the latency table), and ``lost_fragment_three`` measures 372.4 to
+       396.1 ns at 20 links on b03dd0d, a listed miss.
    * - 30
      - ``WINDOW_LIMIT`` (802 crossings, 20.01 us) is below the window's own
        bound with a jump (20.13 us at 20 links). At 22 links a neighbour
@@ -389,8 +390,11 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        with edges four taps out) passes at 20 and 22 links in ``make
        sim-top-full`` on fbf9d48 and fails with the limit planted at 300. The
        next window after it keeps busy high for 25.32 us at 20 links and
-       26.56 us at 22 against the count of 20.59 and 21.76 us
-       (``window_worst_case_next``, a listed miss, cause not found).
+       26.56 us at 22 against the count of 20.59 and 21.76 us on fbf9d48,
+       because two receivers kept eye widths from acquisition runs clipped at
+       the end of the delay line. With such widths marked partial (027c123,
+       specification, Tracking) ``window_worst_case_next`` takes 11.12 us at
+       20 links and 14.44 us at 22. Passed.
    * - 31
      - A buffer watermark of 9 events does not fit the buffer at 22 links.
        The buffer holds 11 events, and the watermark needs one more event in
