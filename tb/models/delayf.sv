@@ -58,33 +58,12 @@ module DELAYG #(
   parameter DEL_VALUE = 0
 ) (
   input  A,
-  output logic Z
+  output Z
 );
 
-  // same assumed tap as DELAYF, with +delayf_tap_ps=N
-  localparam int TAP = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
-
-  real tap_ps = 25.0;
-
-  initial begin
-    if ($value$plusargs("delayf_tap_ps=%f", tap_ps)) ;
-  end
-
-  realtime due [$];
-  logic    level [$];
-  event    queued;
-
-  always @(A) begin
-    due.push_back($realtime + TAP * tap_ps);
-    level.push_back(A);
-    -> queued;
-  end
-
-  always begin
-    if (due.size() == 0) @(queued);
-    if (due[0] > $realtime) #(due[0] - $realtime);
-    Z = level.pop_front();
-    void'(due.pop_front());
-  end
+  // a DELAYF that never moves, with the same assumed tap
+  DELAYF #(.DEL_MODE(DEL_MODE), .DEL_VALUE(DEL_VALUE)) line (
+    .A(A), .LOADN(1'b1), .MOVE(1'b1), .DIRECTION(1'b0), .Z(Z), .CFLAG()
+  );
 
 endmodule
