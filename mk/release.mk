@@ -7,7 +7,7 @@ RELEASE_DIR := $(LINKS_BUILD)/release
 RELEASE_ROUTED      := io-budget flash
 RELEASE_SIMULATIONS := sim-top-full sim-long verify-long coverage netlist-smoke fourstate
 RELEASE_STEPS       := synth pinout-check pnr $(RELEASE_ROUTED) $(RELEASE_SIMULATIONS)
-RELEASE_JOBS        ?= 3
+RELEASE_JOBS        ?= 6
 
 .PHONY: release
 release:

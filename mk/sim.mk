@@ -160,10 +160,11 @@ top_full_monitor := $(MONITOR_SCENARIOS)
 top_full_flash   := $(FLASH_SCENARIOS)
 
 POWER_UP_RUNS      := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
+LONG_RUNS          := $(patsubst tests/cases/top/%.txt,sim-long-%,$(LONG_SCENARIOS))
 TOP_RUNS           := $(addprefix sim-top-,$(TOP_GROUPS))
 TOP_FULL_RUNS      := $(addprefix sim-top-full-,$(TOP_GROUPS))
 
-.PHONY: sim-top sim-top-full sim-top-build sim-long $(TOP_RUNS) $(TOP_FULL_RUNS) $(POWER_UP_RUNS)
+.PHONY: sim-top sim-top-full sim-top-build sim-long $(TOP_RUNS) $(TOP_FULL_RUNS) $(POWER_UP_RUNS) $(LONG_RUNS)
 
 sim-top: $(TOP_RUNS) $(addprefix sim-top-,$(top_ci_power_up))
 
@@ -181,8 +182,11 @@ $(TOP_FULL_RUNS): sim-top-full-%: $(TOP_BUILD)/Vtop_tb
 $(POWER_UP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)
 
-sim-long: $(TOP_BUILD)/Vtop_tb
-	$(call run_scenarios,$(LONG_SCENARIOS),$(LONG_LIMIT),long)
+# the long scenarios side by side, each with its own power-up
+sim-long: $(LONG_RUNS)
+
+$(LONG_RUNS): sim-long-%: $(TOP_BUILD)/Vtop_tb
+	$(call run_scenarios,tests/cases/top/$*.txt,$(LONG_LIMIT),$*)
 
 CI_TARGETS += sim-top
 
