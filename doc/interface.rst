@@ -1245,12 +1245,12 @@ SPI flash
 The engine runs on the Ethernet clock. ``USRMCLK`` is high for four
 Ethernet cycles and low for four (15.625 MHz), and ``flash_mosi`` changes on
 the cycle that drops the clock. The select, the data and the clock leave
-through one register each, one Ethernet cycle behind the engine. The select
-and data registers are the output registers of their own I/O cells, so no
-route follows them. The clock register drives ``USRMCLK`` through a route of
-the fabric. ``flash_miso``
-is sampled by an input register in its own I/O cell two cycles before the
-clock falls at the pin, 48 ns after the flash shifted the bit out, and the
+through two registers each, two Ethernet cycles behind the engine. The last
+select and data registers are the output registers of their own I/O cells, so
+no route follows them. The last clock register drives ``USRMCLK`` through a
+route of the fabric. ``flash_miso``
+is sampled by an input register in its own I/O cell three cycles before the
+clock falls at the pin, 40 ns after the flash shifted the bit out, and the
 engine shifts that sample in on the next cycle.
 ``flash_cs_n`` falls
 four cycles before the first rising clock and rises four cycles after the last
@@ -1281,12 +1281,12 @@ Check                                       Arithmetic                          
 select setup before the first clock         32 + 0.38 - 3.54 - 1 - 5                22.8
 select hold after the last clock            64 + 3.01 - 13.46 - 1 - 5               47.6
 select high between commands                16 cycles (128) - 50                    78
-``flash_miso`` setup at the register        48 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    23.1
-``flash_miso`` hold at the register         16 + 0.38 + 0 + 0.96 - 0.285            17.1
+``flash_miso`` setup at the register        40 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    15.1
+``flash_miso`` hold at the register         24 + 0.38 + 0 + 0.96 - 0.285            25.1
 clock rate                                  50 - 15.625 MHz                         34 MHz
 ==========================================  ======================================  =========
 
-The hold of ``flash_miso`` rests on the two Ethernet cycles between the sample
+The hold of ``flash_miso`` rests on the three Ethernet cycles between the sample
 and the clock edge that shifts the next bit out, and on the positive delays of the
 clock's and the data's paths, so ``USRMCLK`` needs no known delay.
 

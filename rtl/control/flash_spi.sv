@@ -56,23 +56,30 @@ module flash_spi
   // flash clock pin
   USRMCLK clock_pin (.USRMCLKI(spi_clock), .USRMCLKTS(1'b0));
 
-  // The select, data and clock leave through one more register each, so that
-  // the engine's logic ends beside the engine and only a route reaches the
-  // configuration pins. The select and data registers are placed in their I/O
-  // cells, because a fabric register near those pins pulls the engine's logic
-  // across the die. The three move together and the flash sees the same
-  // waveform, while flash_miso is taken one Ethernet cycle earlier against it.
+  // The select, data and clock leave through two more registers each. The
+  // first is free to sit between the engine and the configuration pins, so
+  // that only routes follow the engine's logic, and the select and data end
+  // in the output registers of their I/O cells. The three move together and
+  // the flash sees the same waveform, while flash_miso is taken two Ethernet
+  // cycles earlier against it.
+  logic select_late, data_late, clock_late;
   (* syn_useioff *) logic select_pin, data_pin;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      select_pin <= 1'b1;
-      data_pin   <= 1'b0;
-      spi_clock  <= 1'b0;
+      select_late <= 1'b1;
+      data_late   <= 1'b0;
+      clock_late  <= 1'b0;
+      select_pin  <= 1'b1;
+      data_pin    <= 1'b0;
+      spi_clock   <= 1'b0;
     end else begin
-      select_pin <= select_n;
-      data_pin   <= data_out;
-      spi_clock  <= clock_out;
+      select_late <= select_n;
+      data_late   <= data_out;
+      clock_late  <= clock_out;
+      select_pin  <= select_late;
+      data_pin    <= data_late;
+      spi_clock   <= clock_late;
     end
   end
 
