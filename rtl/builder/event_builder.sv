@@ -605,10 +605,24 @@ module event_builder
   entry_t                 second_entry;
   logic                   crossbar_quiet;
 
-  assign fast_allowed = decision && all_done && expected.accept.numbered && any_up && crossbar_quiet
-                        && &side_first_fits && available && queue_output.accept.numbered
-                        && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
-                           != event_number[PROCESSOR_BITS-1:0];
+  // The queue memory's outputs come late in the cycle, so the terms read from
+  // them are kept apart and meet the rest in the last LUT4 of each arming
+  // register. With the expected accept numbered, its number is event_number.
+  (* keep *) logic fast_base, second_base;
+  logic            first_queued, second_queued;
+
+  assign fast_base     = decision && all_done && expected.accept.numbered && any_up && crossbar_quiet
+                         && &side_first_fits && available;
+  assign second_base   = fast_base && &side_second_fits && second_available;
+  assign first_queued  = queue_output.accept.numbered
+                         && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-1:0];
+  assign second_queued = queue_second.accept.numbered
+                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-1:0]
+                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                            != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+  assign fast_allowed  = fast_base && first_queued;
 
   assign fast_first  = first_armed && first_port_ready;
   assign fast_second = second_chained && second_port_ready && available && !expected_valid;
@@ -622,12 +636,7 @@ module event_builder
       second_port_ready <= 1'b0;
     end else begin
       first_armed       <= fast_allowed;
-      second_armed      <= fast_allowed && &side_second_fits && second_available
-                           && queue_second.accept.numbered
-                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                              != event_number[PROCESSOR_BITS-1:0]
-                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                              != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+      second_armed      <= second_base && first_queued && second_queued;
       second_chained    <= second_armed && fast_first;
       first_port_ready  <= port_ready[queue_output.accept.event_number[PROCESSOR_BITS-1:0]];
       second_port_ready <= port_ready[second_entry.accept.event_number[PROCESSOR_BITS-1:0]];
