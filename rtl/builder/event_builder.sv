@@ -213,18 +213,26 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
-  logic [LINKS-1:0][1:0] crossing_equal;
-  logic [LINKS-1:0][2:0] number_equal;
+  logic [LINKS-1:0] crossing_same, number_same;
 
   for (genvar k = 0; k < LINKS; k++) begin : expected_match
+    logic [CROSSING_BITS-1:0] crossing;
+    logic [EVENT_BITS-1:0]    number;
+    logic [1:0]               crossing_equal;
+    logic [2:0]               number_equal;
+
+    assign crossing = link_side(k) ? context_right.crossing : context_left.crossing;
+    assign number   = link_side(k) ? context_right.event_number : context_left.event_number;
+
     equal_groups #(.WIDTH(CROSSING_BITS)) crossing_compare (
-      .a(head[k].crossing), .b(link_side(k) ? context_right.crossing : context_left.crossing),
-      .equal(crossing_equal[k])
+      .a(head[k].crossing), .b(crossing), .equal(crossing_equal)
     );
     equal_groups #(.WIDTH(EVENT_BITS)) number_compare (
-      .a(head[k].event_number), .b(link_side(k) ? context_right.event_number : context_left.event_number),
-      .equal(number_equal[k])
+      .a(head[k].event_number), .b(number), .equal(number_equal)
     );
+
+    assign crossing_same[k] = &crossing_equal;
+    assign number_same[k]   = &number_equal;
   end
 
   always_comb begin
@@ -232,8 +240,8 @@ module event_builder
       context_t expect_here;
       logic     same_crossing, same_event, in_window, error, present;
       expect_here   = link_side(k) ? context_right : context_left;
-      same_crossing = &crossing_equal[k];
-      same_event    = expect_here.known && &number_equal[k];
+      same_crossing = crossing_same[k];
+      same_event    = expect_here.known && number_same[k];
       in_window     = expect_here.wraps ? (head[k].crossing >= expect_here.crossing
                                            || head[k].crossing <= expect_here.newest)
                                         : (head[k].crossing >= expect_here.crossing
