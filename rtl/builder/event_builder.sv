@@ -213,27 +213,26 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
-  wire [LINKS-1:0][1:0] crossing_equal;
-  wire [LINKS-1:0][2:0] number_equal;
+  logic [LINKS-1:0] crossing_same, number_same;
 
   for (genvar k = 0; k < LINKS; k++) begin : expected_match
-    context_t    expected;
-    descriptor_t here;
-    logic [1:0]  crossing_groups;
-    logic [2:0]  number_groups;
+    logic [CROSSING_BITS-1:0] crossing;
+    logic [EVENT_BITS-1:0]    number;
+    logic [1:0]               crossing_equal;
+    logic [2:0]               number_equal;
 
-    assign expected = link_side(k) ? context_right : context_left;
-    assign here     = head[k];
+    assign crossing = link_side(k) ? context_right.crossing : context_left.crossing;
+    assign number   = link_side(k) ? context_right.event_number : context_left.event_number;
 
     equal_groups #(.WIDTH(CROSSING_BITS)) crossing_compare (
-      .a(here.crossing), .b(expected.crossing), .equal(crossing_groups)
+      .a(head[k].crossing), .b(crossing), .equal(crossing_equal)
     );
     equal_groups #(.WIDTH(EVENT_BITS)) number_compare (
-      .a(here.event_number), .b(expected.event_number), .equal(number_groups)
+      .a(head[k].event_number), .b(number), .equal(number_equal)
     );
 
-    assign crossing_equal[k] = crossing_groups;
-    assign number_equal[k]   = number_groups;
+    assign crossing_same[k] = &crossing_equal;
+    assign number_same[k]   = &number_equal;
   end
 
   always_comb begin
@@ -241,8 +240,8 @@ module event_builder
       context_t expect_here;
       logic     same_crossing, same_event, in_window, error, present;
       expect_here   = link_side(k) ? context_right : context_left;
-      same_crossing = &crossing_equal[k];
-      same_event    = expect_here.known && &number_equal[k];
+      same_crossing = crossing_same[k];
+      same_event    = expect_here.known && number_same[k];
       in_window     = expect_here.wraps ? (head[k].crossing >= expect_here.crossing
                                            || head[k].crossing <= expect_here.newest)
                                         : (head[k].crossing >= expect_here.crossing
@@ -614,10 +613,24 @@ module event_builder
   entry_t                 second_entry;
   logic                   crossbar_quiet;
 
-  assign fast_allowed = decision && all_done && expected.accept.numbered && any_up && crossbar_quiet
-                        && &side_first_fits && available && queue_output.accept.numbered
-                        && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
-                           != event_number[PROCESSOR_BITS-1:0];
+  // The queue memory's outputs come late in the cycle, so the terms read from
+  // them are kept apart and meet the rest in the last LUT4 of each arming
+  // register. With the expected accept numbered, its number is event_number.
+  (* keep *) logic fast_base, second_base;
+  logic            first_queued, second_queued;
+
+  assign fast_base     = decision && all_done && expected.accept.numbered && any_up && crossbar_quiet
+                         && &side_first_fits && available;
+  assign second_base   = fast_base && &side_second_fits && second_available;
+  assign first_queued  = queue_output.accept.numbered
+                         && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-1:0];
+  assign second_queued = queue_second.accept.numbered
+                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-1:0]
+                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
+                            != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+  assign fast_allowed  = fast_base && first_queued;
 
   assign fast_first  = first_armed && first_port_ready;
   assign fast_second = second_chained && second_port_ready && available && !expected_valid;
@@ -631,12 +644,7 @@ module event_builder
       second_port_ready <= 1'b0;
     end else begin
       first_armed       <= fast_allowed;
-      second_armed      <= fast_allowed && &side_second_fits && second_available
-                           && queue_second.accept.numbered
-                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                              != event_number[PROCESSOR_BITS-1:0]
-                           && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                              != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+      second_armed      <= second_base && first_queued && second_queued;
       second_chained    <= second_armed && fast_first;
       first_port_ready  <= port_ready[queue_output.accept.event_number[PROCESSOR_BITS-1:0]];
       second_port_ready <= port_ready[second_entry.accept.event_number[PROCESSOR_BITS-1:0]];
