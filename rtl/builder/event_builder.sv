@@ -90,7 +90,9 @@ module event_builder
   logic [1:0]            reference_age;
 
   // accept queue
-  entry_t                 queue_memory [ACCEPT_QUEUE_DEPTH];
+  // A read of an entry in the cycle of its write is never used (asserted
+  // below), so synthesis adds no bypass behind the memory output.
+  (* no_rw_check *) entry_t queue_memory [ACCEPT_QUEUE_DEPTH];
   entry_t                 queue_output, queue_second;
   logic [QUEUE_BITS:0]    write_pointer, written, read_pointer;
   logic                   loaded;
@@ -833,6 +835,24 @@ module event_builder
   int since_issue;
   longint cycle;
   longint announced_at [$];
+  logic output_collided, second_collided;
+
+  // reads that met a write of their own entry
+  always_ff @(posedge clock) begin
+    output_collided <= accept_valid && !queue_full
+                       && write_pointer[QUEUE_BITS-1:0] == read_pointer[QUEUE_BITS-1:0];
+    second_collided <= accept_valid && !queue_full
+                       && write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(read_pointer[QUEUE_BITS-1:0] + 1'b1);
+  end
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      assert (!(available && output_collided))
+        else $error("event_builder: queue output used in the cycle after its entry was written");
+      assert (!(second_available && second_collided))
+        else $error("event_builder: second queue output used in the cycle after its entry was written");
+    end
+  end
 
   // an decided event reaches the crossbar within 6 cycles
   always @(posedge clock) begin
