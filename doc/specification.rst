@@ -895,6 +895,24 @@ accept's processor into the arming register. A version that took the
 following accepts from a register of their own reached 116.5 and 108.8 MHz
 with 8,013 cells, no better at its worst seed, and was not kept.
 
+The compares of every head and of the descriptors behind it are now mapped by
+hand (``equal_groups``, one LUT4 for two bits and one for four such pairs, the
+flags and groups then joined by the LUT mapper), because the mapper took about
+forty LUT4 for each 32-bit compare. ``make equal-check`` simulates the mapped
+form against cell models and fails with a LUT4 model whose inputs are swapped.
+The terms of the arming registers that are read from the queue memory's
+output are kept apart from the rest, so that they enter in the last LUT4. An
+entry read in the cycle of its own write is never used, because ``available``
+and ``second_available`` follow the write pointer a cycle late, so the memory
+is marked ``no_rw_check`` and synthesis puts no bypass multiplexer behind its
+output. Simulation asserts that no such read is used, and the assertion fires
+in ``tb_event_builder`` when ``available`` is taken from the write pointer
+itself. The builder unit of ``make ooc`` at commit ``3e27e47`` takes 6,513
+cells and reaches 115.1 MHz on seed 1 and 118.5 MHz on seed 2 against
+107 MHz. With the bypass still in place, seed 2 of ``58ffa0d`` and seed 1 of
+``9c963eb`` reached only 105.9 and 106.5 MHz, each on a path from the memory
+output into an arming register (``runs/pnr-full-size.md``, Fill at 22 links).
+
 Event counter and resynchronization
 -----------------------------------
 
@@ -1106,7 +1124,9 @@ at 20 links and 18,300 at 22.
 The split costs a second output register per port, and keeps each arrival
 net on its own side, where before it crossed the die to all 16 ports. The
 table's counts come from the crossbar before the halves took over the clear and
-the OR (Resources gives the current ones).
+the OR. Out of context in ``make ooc``, commit ``543ae8c`` takes 15,343 logic
+cells at 20 links and 17,703 at 22, and reaches 169.7 and 159.7 MHz on seed 1
+and 170.3 and 163.1 MHz on seed 2 against 107 MHz.
 
 Output buffer and transmitter
 -----------------------------
@@ -1534,7 +1554,7 @@ Resources
 ---------
 
 Every block memory belongs to a unit whose count is fixed by the RTL, so the
-image takes 4 ``LINKS`` + 74 ``DP16KD``:
+image takes 4 ``LINKS`` + 76 ``DP16KD``:
 
 ================================================  ========  ========
 Unit                                              20 links  22 links
@@ -1542,31 +1562,41 @@ Unit                                              20 links  22 links
 alignment FIFOs, three a link                     60        66
 input spy, one a link                             20        22
 output buffers, four a processor                  64        64
-accept queue                                      2         2
+accept queue, two read ports                      4         4
 event spy                                         2         2
 Ethernet port (frame slots, replies)              2         2
 register file (counters, step table)              4         4
-total, of 208                                     154       162
+total, of 208                                     156       164
 ================================================  ========  ========
 
 Logic cells are a result of synthesis and packing. ``make pack`` (Yosys 0.69,
-then nextpnr-ecp5 0.11.1 ``--pack-only`` on the frozen pins) on commit
-``a43a2d9`` gave:
+then nextpnr-ecp5 0.11.1 ``--pack-only`` on the frozen pins) gave these
+figures on commit ``3f5678a`` and on commit ``3e27e47``, whose crossbar halves
+take the clear and the OR into their last LUT4 and whose builder compares are
+mapped by hand (Crossbar, Issue):
 
-==================  ===============  ===============
-Cells               20 links         22 links
-==================  ===============  ===============
-``TRELLIS_COMB``    67,629 (80.9 %)  72,949 (87.2 %)
-``TRELLIS_FF``      49,975           52,614
-``TRELLIS_RAMW``    501              533
-``DP16KD``          154 (74.0 %)     162 (77.9 %)
-==================  ===============  ===============
+==================  ===============  ===============  ===============  ===============
+Cells               20 links,        22 links,        20 links,        22 links,
+                    ``3f5678a``      ``3f5678a``      ``3e27e47``      ``3e27e47``
+==================  ===============  ===============  ===============  ===============
+``TRELLIS_COMB``    73,873 (88.3 %)  79,698 (95.3 %)  69,482 (83.1 %)  75,945 (90.8 %)
+``TRELLIS_FF``      51,937           54,740           51,750           54,553
+``TRELLIS_RAMW``    503              535              503              535
+``DP16KD``          156 (75.0 %)     164 (78.8 %)     156 (75.0 %)     164 (78.8 %)
+==================  ===============  ===============  ===============  ===============
 
-The two links add 5,320 logic cells, about 2,660 a link. Earlier packs gave
-65,204 logic cells at 20 links (commit ``ba149f2``, run 13 of the full-size
-place and route) and 70,299 at 22 links (commit ``9069f13``, seed 1). The
-whole image has not been placed and routed at 22 links on this tree, so its
-timing there is not measured.
+The aim for the fill is the 84 % (70,257 logic cells) at which the 22-link
+image of run 14 routed. The 20-link image meets it, and the 22-link image is
+5,688 cells above it (``runs/pnr-full-size.md``, Fill at 22 links). The
+whole-image synthesis moves by several hundred cells between commits whose
+changes are far smaller: commit ``75ca343``, which lacks only the last
+builder change, packed 75,227 cells at 22 links. The two links add about
+3,200 logic cells a link, about 1,240 of them in the crossbar. Earlier packs
+gave 65,204 logic cells at 20 links (commit ``ba149f2``, run 13 of the
+full-size place and route), 70,299 at 22 links (commit ``9069f13``, seed 1)
+and 72,949 at 22 links (commit ``a43a2d9``). The whole image has not been
+placed and routed at 22 links on this tree, so its timing there is not
+measured.
 
 Clock crossings
 ---------------

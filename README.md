@@ -151,9 +151,10 @@ full-length sign-off runs have not been repeated on this RTL.
   it was stopped.
 * **Not placed and routed**: the changes after 6610ad8, among them the events
   decided right behind others (design review 29), the accept-queue watermark
-  and the phase sequencer's drift rule. With the first, the builder takes
-  about 8,250 logic cells out of context, 5,000 more than before, and meets
-  its 107 MHz aim by 1% (`runs/events-behind.md`).
+  and the phase sequencer's drift rule, and the hand-mapped crossbar halves
+  and builder compares of 3e27e47. With the first, the builder takes 6,513
+  logic cells out of context on 3e27e47 and reaches 115.1 and 118.5 MHz
+  against its 107 MHz aim (`runs/pnr-full-size.md`, Fill at 22 links).
 * **Simulation on this RTL**: `.ci/run` passes on a clean clone of 750244a with an empty home (890 s); every top-level group at 20 and
   22 links (`make sim-top-full` on fbf9d48, whose RTL differs from 750244a
   only in writing one comparison loop of the builder as a generate loop for
@@ -203,9 +204,11 @@ and Register bus).
 The unit table is that of ba149f2 and has not been redone. Later packs of the
 whole design: 67,629 logic cells (81%) and 154 `DP16KD` at 20 links in run 15
 (b1aa120), and 72,949 (87%) and 162 `DP16KD` at 22 links on a43a2d9
-(`make pack LINKS=22`). The builder change after them adds about 5,000 cells
-out of context, so the 22-link image of 750244a is expected near 93% full; it
-has not been packed.
+(`make pack LINKS=22`). On 3f5678a the image packed into 73,873 (88%) and
+79,698 (95%) logic cells, and on 3e27e47, with the crossbar halves taking
+their clear and OR into their last LUT4 and the builder compares mapped by
+hand, into 69,482 (83%) and 75,945 (91%) (`doc/specification.rst`,
+Resources).
 
 ### Met
 
@@ -247,8 +250,9 @@ Each item stays listed until a run shows it fixed.
    release run must be repeated on the tree's own commit.
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
-   when it was stopped. The 22-link image of the current RTL has
-   not been packed, placed or routed, and its fill is expected near 93%.
+   when it was stopped. The 22-link image of 3e27e47 packs into 75,945 logic
+   cells (91%), 5,688 above the 84% at which run 14 routed, and has not been
+   placed or routed (`runs/pnr-full-size.md`, Fill at 22 links).
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -279,13 +283,12 @@ Each item stays listed until a run shows it fixed.
    its counters follow the decision.
 9. **Resources above the requirements' table**: the crossbar, the spy and
    counters, the FIFOs' memories, the Ethernet port, the transmitters (11,184
-   `LUT4` and `PFUMX` against 9,600) and now the builder (about 8,250 cells out
-   of context against 3,200).
+   `LUT4` and `PFUMX` against 9,600) and now the builder (6,513 cells out of
+   context against 3,200).
 10. **Out-of-context aims missed**: the Ethernet clock of the control unit
     reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
     and the spy's word clocks 145.1 to 162.3 MHz against 160 (`make
-    spy-ooc`, six `LUT4` of a writer's state logic). The builder clears its
-    107 MHz aim by 1%.
+    spy-ooc`, six `LUT4` of a writer's state logic).
 11. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is

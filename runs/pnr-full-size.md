@@ -660,3 +660,92 @@ On seed 1 the Ethernet clock keeps 1% of margin: its worst path still runs from 
 * At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
+
+## Fill at 22 links
+
+Packing only, no place and route: `make pack` and `make pack LINKS=22` (Yosys 0.69 with the image's flip-flop mapping, nextpnr-ecp5 0.11.1 `--pack-only` on the frozen pins) on 3f5678a, 75ca343 and 3e27e47.
+The unit counts come from `scripts/unit_resources.py` on the synthesized netlists.
+
+### Cause
+
+At 3f5678a the 22-link image packed into 79,698 logic cells (95%), 9,441 above the 70,257 (84%) at which run 14 routed, and the 20-link image into 73,873 (88%):
+
+    Info: 	        TRELLIS_COMB:   73873/  83640    88%
+    Info: 	        TRELLIS_COMB:   79698/  83640    95%
+
+From 20 to 22 links the crossbar grew by 2,340 cells, the receivers by 863, the FIFOs by 696, the builder by 612, the spy by 468, the counters by 316 and the output ports by 259.
+The decisions right behind the expected accept (design review 29) grew the builder alone from 3,016 to 7,580 cells (`synth_ecp5` with the image's flip-flop mapping on the unit at 20 links, deaabf9 against 3f5678a, a carry cell counted twice), 3,184 `LUT4` of it in the compares of every head and the two descriptors behind it with the two following accepts, about 160 a link for 128 compared bits.
+The same change grew each FIFO from 316 to 389 logic cells (`runs/events-behind.md`).
+
+Two kinds of LUT4 in the crossbar did no multiplexing: 2,304 two-input LUT4 cleared the half registers, because synthesis turns a synchronous reset of fewer than 32 flip-flops (here nine, one select copy's slice) into logic, and 1,152 joined the halves with an OR.
+
+### Fix
+
+The crossbar's far half reads the FIFO outputs, a cycle before the near half reads the arrival registers, and its register is ORed into the near half in the spare input of the near half's last LUT4, where select 11 gives zero for an entry of the far half or an empty link (543ae8c).
+The far half's clear takes the spare input of its own last LUT4.
+The write timing is unchanged (`make output-unit`), and with the far copies fed from the near half's select the unit testbench fails at processor 0, event 0, word 75.
+Out of context with the image's flip-flop mapping, the crossbar went from 18,266 to 14,812 `LUT4` at 20 links and from 20,610 to 17,266 at 22, 64 carry cells more.
+
+The builder's compares are mapped by hand in `equal_groups` (58ffa0d), which took the builder unit from 6,534 to 5,107 `LUT4` at 20 links.
+Seed 2 of that version fell to 105.9 MHz against 107 on a path from the accept queue's memory output into an arming register, so the arming terms read from that output are kept apart from the register terms (75ca343).
+Seed 1 of 9c963eb, which only rewires the expected-accept compares for Icarus, then fell to 106.5 MHz on a path that started with the read-during-write bypass that synthesis puts behind the memory output.
+No read of an entry in the cycle of its write is used, so the memory is marked `no_rw_check` and an assertion checks the claim (3e27e47); it fires in `tb_event_builder` when `available` is taken from the write pointer instead of its delayed copy.
+That removed 115 `LUT4` and 123 flip-flops of the unit.
+
+| unit (LUT4 + 2 carry cells) | 20 links, 3f5678a | 20 links, 3e27e47 | 22 links, 3f5678a | 22 links, 3e27e47 |
+|---|---|---|---|---|
+| link receivers and sequencers | 9,721 | 9,713 | 10,584 | 10,656 |
+| alignment FIFOs | 6,549 | 6,009 | 7,245 | 6,777 |
+| event builder | 6,237 | 5,404 | 6,849 | 6,153 |
+| crossbar | 18,931 | 15,652 | 21,271 | 18,135 |
+| output buffers and transmitters | 11,651 | 11,642 | 11,910 | 12,020 |
+| timing, accept and busy | 891 | 935 | 856 | 865 |
+| Ethernet port and register bus | 3,928 | 3,912 | 2,903 | 3,774 |
+| spy buffers | 5,267 | 5,481 | 5,735 | 5,795 |
+| monitoring counters | 3,584 | 3,474 | 3,900 | 3,974 |
+| other | 469 | 549 | 1,396 | 491 |
+| sum | 67,228 | 62,771 | 72,649 | 68,640 |
+| packed `TRELLIS_COMB` | 73,873 (88%) | 69,482 (83%) | 79,698 (95%) | 75,945 (91%) |
+
+The script counts a cell in the unit whose name its output net carries, and nets named after a port of another unit move cells between rows: at 22 links on 3f5678a about 1,000 cells of the Ethernet port were counted as other, and part of the builder's compares was counted in the FIFOs before they were mapped by hand.
+The whole-image synthesis also moves by several hundred cells from one commit to the next: 75ca343 packed 69,625 and 75,227 logic cells, and 3e27e47, which changes only the builder's queue memory, 69,482 and 75,945, the difference at 22 links lying in units it does not touch (output ports, crossbar carry cells, receivers).
+
+    Info: 	        TRELLIS_COMB:   69482/  83640    83%
+    Info: 	        TRELLIS_COMB:   75945/  83640    90%
+
+Tried and not kept: `synth_ecp5 -nowidelut` for the whole image packed 79,911 cells at 22 links on 3f5678a, 213 more; ABC with a delay target of 9,300 ps saved 204 `LUT4` of the builder unit, too little to change the flow of the whole image for; a far clear formed once per port instead of in each select copy left the crossbar at 17,277 `LUT4` against 17,266.
+Not built: one shared compare per link of a descriptor chosen by the head's match with the expected accept, since the choice would stand on that match in the same cycle in front of the compare; and a single multiplexer per port, which saves one `LUT4` a bit at 22 links but takes every arrival net across the die again.
+
+### Out of context
+
+`make ooc` units (`--placer static`, every port unregistered), seed 2 with the same command and only the seed changed:
+
+| unit | commit | seed 1 | seed 2 | `TRELLIS_COMB` | FF | aim |
+|---|---|---|---|---|---|---|
+| crossbar, 20 links | 543ae8c | 169.7 MHz | 170.3 MHz | 15,343 | 9,087 | 107 MHz |
+| crossbar, 22 links | 543ae8c | 159.7 MHz | 163.1 MHz | 17,703 | 9,629 | 107 MHz |
+| builder, 20 links | 58ffa0d | 108.0 MHz | 105.9 MHz, missed | 6,550 | 3,080 | 107 MHz |
+| builder, 20 links | 75ca343 | 110.7 MHz | 114.5 MHz | 6,590 | 3,080 | 107 MHz |
+| builder, 20 links | 9c963eb | 106.5 MHz, missed | 110.6 MHz | 6,525 | 3,080 | 107 MHz |
+| builder, 20 links | 3e27e47 | 115.1 MHz | 118.5 MHz | 6,513 | 2,957 | 107 MHz |
+
+The crossbar is unchanged from 543ae8c to 3e27e47.
+The builder's worst path of 9c963eb on seed 1, before the bypass went:
+
+    Info:   clk-to-q  5.05  5.05 Source queue_memory.1.0.DOB1
+    Info: 6.04 ns logic, 3.35 ns routing
+
+### Checks
+
+On 3e27e47: `make lint` at 20 and 22 links passes with 213 Verilator warnings against 210 on 3f5678a (the timescale warning of each new module, and the unused event number of the per-link context copy); `make builder-unit` passes its five testbenches and `make equal-check`, whose swapped LUT4 model fails 1,870 of 2,000 vectors; `make verify` passes 40 of 40 concentrator cases.
+On 543ae8c: `make output-unit` passes, and `make multiplexer-check` passes every half of 9, 10 and 11 links in both uses, fails the swapped `PFUMX` model on 360 of 768 vectors and packs every size.
+On 9c963eb: `make fourstate-short` passes 26 of 26; `make sim-top-full-short LINKS=22` passes 12 of 13 with `window_worst_case_next` as its known miss (26.56 us), and the worst pin latencies equal the record of 9ae007c (`lost_fragment_two` 269.7 ns, `lost_fragment_one` 259.6 ns, `backlog` 249.2 ns).
+On 75ca343: `make sim-top-full-short` at 20 links passes 12 of 13 with the same known miss (25.32 us) and the same latencies as 9ae007c (270.8, 256.0 and 246.0 ns).
+On 3e27e47: `make sim-top-short` passes both of its scenarios at 20 and 22 links with no assertion report (`backlog` 246.0 and 249.2 ns, `faults` 245.6 ns at the pins).
+
+### Open
+
+The 22-link image is 5,688 logic cells above 84% on 3e27e47 (4,970 on 75ca343), so the fill is not met at 22 links, and it has not been placed and routed.
+The crossbar's halves now take n/2 + 1 `LUT4` a bit for n links, rounded up, one above the n/2 that the data inputs alone need.
+Most of the rest lies in units this change left alone: the receivers, the output ports and transmitters, the spy and the FIFOs.
+The full short group and the other top-level groups were not run on 3e27e47 itself, nor the long runs, the netlist smoke test, the planted-fault table, `make builder-timing`, `make output-ooc` or full-size place and route.
