@@ -739,7 +739,7 @@ The builder's worst path of 9c963eb on seed 1, before the bypass went:
 
 On 3e27e47: `make lint` at 20 and 22 links passes with 213 Verilator warnings against 210 on 3f5678a (the timescale warning of each new module, and the unused event number of the per-link context copy); `make builder-unit` passes its five testbenches and `make equal-check`, whose swapped LUT4 model fails 1,870 of 2,000 vectors; `make verify` passes 40 of 40 concentrator cases.
 On 543ae8c: `make output-unit` passes, and `make multiplexer-check` passes every half of 9, 10 and 11 links in both uses, fails the swapped `PFUMX` model on 360 of 768 vectors and packs every size.
-On 9c963eb: `make fourstate-short` passes 26 of 26; `make sim-top-full-short LINKS=22` passes 12 of 13 with `window_worst_case_next` as its known miss (26.56 us), and the worst pin latencies equal the record of 9ae007c (`lost_fragment_two` 269.7 ns, `lost_fragment_one` 259.6 ns, `backlog` 249.2 ns).
+On 9c963eb and again on 3e27e47: `make fourstate-short` passes 26 of 26. On 9c963eb: `make sim-top-full-short LINKS=22` passes 12 of 13 with `window_worst_case_next` as its known miss (26.56 us), and the worst pin latencies equal the record of 9ae007c (`lost_fragment_two` 269.7 ns, `lost_fragment_one` 259.6 ns, `backlog` 249.2 ns).
 On 75ca343: `make sim-top-full-short` at 20 links passes 12 of 13 with the same known miss (25.32 us) and the same latencies as 9ae007c (270.8, 256.0 and 246.0 ns).
 On 3e27e47: `make sim-top-short` passes both of its scenarios at 20 and 22 links with no assertion report (`backlog` 246.0 and 249.2 ns, `faults` 245.6 ns at the pins).
 
