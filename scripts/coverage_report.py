@@ -33,10 +33,12 @@ def read_info(path):
 
 
 # Verilator counts lines in always and initial blocks only, so a package or a
-# purely structural module has no line to cover
+# purely structural module has no line to cover. Code for synthesis only is
+# never simulated and is left out.
 def procedural(path):
     text = re.sub(r"/\*.*?\*/", "", path.read_text(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"`ifdef\s+SYNTHESIS\b.*?(`else|`endif)", "", text, flags=re.S)
     return re.search(r"\b(always|always_ff|always_comb|always_latch|initial)\b", text) is not None
 
 
