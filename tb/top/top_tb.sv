@@ -2767,6 +2767,7 @@ module top_tb;
   int  matched = 0;
   int  mismatched = 0;
   int  missing = 0;
+  int  in_flight = 0;
   int  unexpected = 0;
   int  skipped_optional = 0;
   int  discarded = 0;
@@ -2920,7 +2921,12 @@ module top_tb;
         e = model.next_expected(p);
         if (e == null) break;
         adjust_expected(e);
-        if (e.optional || e.end_time * CROSSING_PS > end_ps) continue;
+        if (e.optional) continue;
+        if (e.end_time * CROSSING_PS > end_ps) begin
+          in_flight++;
+          fail($sformatf("processor %0d: still in flight at the end of the run, %s", p, e.describe()));
+          continue;
+        end
         missing++;
         fail($sformatf("processor %0d: missing %s", p, e.describe()));
       end
@@ -4576,6 +4582,7 @@ module top_tb;
     matched = 0;
     mismatched = 0;
     missing = 0;
+    in_flight = 0;
     unexpected = 0;
     skipped_optional = 0;
     discarded = 0;
@@ -4671,10 +4678,14 @@ module top_tb;
       #(scenario.duration_us * 1.0e6);
     join
 
-    // drain: delivery timeout, then the transmit time of a few queued events
+    // drain: delivery timeout, then a full buffer and the accept queue's share
+    // of events for one processor, so that no event of the run is still in
+    // flight when the next scenario starts
     accepts_on = 1'b0;
     faults.delete();
-    drain_ps = (real'(settings.delivery_timeout) + 100.0) * CROSSING_PS + 4.0 * 12.2e6;
+    drain_ps = (real'(settings.delivery_timeout) + 100.0) * CROSSING_PS
+               + real'(buffer_capacity(LINKS) + ACCEPT_QUEUE_DEPTH / PROCESSORS + 1)
+                 * real'(event_symbols(LINKS) + MIN_IDLE_SYMBOLS) * CROSSING_PS * 10.0 / 12.0;
     fork
       #(drain_ps);
       if (scenario.counter_checks && register_port) begin
