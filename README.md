@@ -129,50 +129,51 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-This is a release candidate, not a release. The RTL of the tree is that of
-commit 750244a. The timing criterion is not shown on that RTL: run 17 met
-every clock on three seeds of 6610ad8 with its fourth seed unfinished, and the
-full-length sign-off runs have not been repeated on this RTL.
+This is a release candidate, not a release. `make release` ran on a clean
+clone of e42e5a5 (run 20 of `runs/pnr-full-size.md`) and did not pass every
+step: coverage failed on its script, and place and route had not finished routing any seed when the session's runs had to stop, so the timing criterion is not shown on this RTL. The tree after e42e5a5 changes the RTL only in the
+builder's accept-queue memory (3e27e47, no read-during-write bypass, with an
+assertion), and the testbench, the coverage script and the documents;
+3e27e47 has not been placed and routed.
 
-* **Timing at 20 links.** Run 15 (b1aa120) meets the core clock on every seed
-  (83.2 to 89.5 MHz against 80.16) and every clock on seeds 3 and 4, and
-  misses the Ethernet clock on the committed seed 1 and on seed 2 (122.4 and
-  123.1 MHz against 125) on the SPI engine's output registers. Run 17 (6610ad8, those registers
-  moved one stage out) meets every clock on the committed seed 1 (core 91.9,
-  Ethernet 126.3, word 131.7 and 126.7 MHz) and on seeds 2 and 3 (Ethernet
-  133.6 and 129.9, core 91.1 and 95.2 MHz), with hold, the routed crossing
-  check and the bitstream on each; `make io-budget` passes every row on seeds
-  1 and 3 and misses `flash_cs_n`'s pad route by 0.2 ns on seed 2. Seed 4 had
-  not finished routing when the runs were stopped, so four seeds are not
-  reported, and 6610ad8 is not the RTL of the tree.
+* **Release steps on e42e5a5 at 20 links.**
+
+  | step | result |
+  |---|---|
+  | synthesis, pinout check | passed |
+  | place and route, four seeds | not finished: router1 had 51,439 to 62,539 of about 340,000 arcs left after 5,031 to 5,240 s on every seed and was barely moving when the runs had to stop |
+  | interface budgets, flash image | not run, since no seed was routed |
+  | `make sim-top-full` | passed: every scenario of every group but the listed `lost_fragment_three` (372.4 to 396.1 ns behind three lost fragments); `window_worst_case_next` passes (12.84 us against 20.59 us) |
+  | `make sim-long` | passed: `long_clock_stop`, `long_densest_trigger` (2,253 events), `long_phy_management` (2,017) and `long_rate` (9,936 events at 1 MHz, every one matched, worst pin latency 246.0 ns) |
+  | `make verify-long` | passed, 10^6 accepts in ten runs, every event matched |
+  | `make coverage` | failed on its script, which took the hand-mapped compare `rtl/builder/equal_groups.sv` (structural in simulation) for an unsimulated file; the lines were 96.7% covered, and with the script of 16b4e63 the same data passes (47 of 47) |
+  | `make netlist-smoke` | passed, 58 events matched on the netlist |
+  | `make fourstate` | passed, 26 of 26 |
+
+* **Timing at 20 links.** Run 17 (6610ad8) met every clock on seeds 1 to 3
+  (committed seed: core 91.9, Ethernet 126.3 MHz) with its fourth seed
+  unfinished. The builder change for design review 29 then took the image
+  from 81% to 88% of the logic cells; run 18 (3f5678a) routed at half run
+  15's pace and was stopped. The crossbar halves and the builder compares,
+  mapped by hand, bring it back to 83% (69,765 cells on e42e5a5). From run 18
+  on, the placer's Ethernet estimate is 74 to 80 MHz on every seed against 88
+  to 110 in run 17, with no change in the control unit; the SPI pins, the first
+  suspect, were not the cause (run 20). At 83% router1 made slow progress on run 20, where run 15 at 81% routed in under an hour; where it spends its time has not been counted for this RTL.
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
-  both seeds and missed the core, word and Ethernet clocks on the paths that
-  run 13 had found. Run 16 (b1aa120, 87% full) had not finished routing when
-  it was stopped.
-* **Not placed and routed**: the changes after 6610ad8, among them the events
-  decided right behind others (design review 29), the accept-queue watermark
-  and the phase sequencer's drift rule, and the hand-mapped crossbar halves
-  and builder compares of 3e27e47. With the first, the builder takes 6,513
-  logic cells out of context on 3e27e47 and reaches 115.1 and 118.5 MHz
-  against its 107 MHz aim (`runs/pnr-full-size.md`, Fill at 22 links).
-* **Simulation on this RTL**: `.ci/run` passes on a clean clone of 750244a with an empty home (890 s); every top-level group at 20 and
-  22 links (`make sim-top-full` on fbf9d48, whose RTL differs from 750244a
-  only in writing one comparison loop of the builder as a generate loop for
-  Icarus): at 20 links every scenario passes but `window_worst_case_next`, and
-  at 22 links every scenario passes but that one and two reset scenarios.
-  Those two pass since the testbench fixes of a0f7a62, on which
-  `make sim-top-full-resets` passes all six scenarios at 20 and at 22 links.
-  The worst pin latency is
-  270.8 ns at 20 links and 269.7 ns at 22, in `lost_fragment_two`.
-* **`make sim-long` on 9ca858f** (the RTL of run 15, before the builder,
-  queue and sequencer changes): `long_clock_stop`, `long_phy_management` and
-  `long_rate` pass (10 ms at 1 MHz, 9,918 events matched, worst pin latency
-  273.4 ns); `long_densest_trigger` fails at 20 links on that RTL (1,423
-  events compared out of step), the accept-queue overflow that the
-  watermark of 40 fixed later, which has passed only at 22 links.
-* **Not repeated since ba149f2** (run 13, `make release`): the 10^6-accept
-  run, line coverage and the smoke test on the netlist. Their figures below
-  name that commit.
+  and missed; run 16 (b1aa120, 87%) did not finish routing. On 3e27e47 the
+  22-link image packs into 75,945 cells (91%), 5,688 above the 84% at which run
+  14 routed, and has not been placed.
+* **Simulation at 22 links.** Every top-level group passed on fbf9d48 but for
+  scenarios since fixed (the reset scenarios by the testbench fixes of a0f7a62,
+  `window_worst_case_next` by the sequencer fix of 027c123). `make sim-long
+  LINKS=22` on 3470bff passed `long_clock_stop`, `long_densest_trigger` and
+  `long_rate`; `long_phy_management` failed there because 37 events of the
+  densest pattern were still in flight when it ended and the testbench had
+  skipped them; with the drain of 19df498 `long_densest_trigger` matches all
+  2,169 events at 22 links and the long scenarios run one per simulation.
+  Coverage, the four-state run and the netlist smoke test have not been run
+  at 22 links on the current RTL.
+* **CI**: `.ci/run` passes on a clean clone of c909869 with an empty home in 814 s (13.6 minutes), with place and route and simulations sharing the machine.
 
 ### Resources
 
@@ -221,11 +222,11 @@ Resources).
 | routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| full-length top-level runs | `long_clock_stop`, `long_phy_management` and `long_rate` pass (10 ms at 1 MHz, 9,918 events matched, 273.4 ns); `long_densest_trigger` fails at 20 links on that RTL | `make sim-long` on 9ca858f (RTL of b1aa120) |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched, 26 checker cases passed | `make verify-long`, ba149f2 (`runs/signoff-netlist.md`) |
-| line coverage | 96.9% (98.3% with the unit testbenches) against 90% | `make coverage`, ba149f2 (`runs/signoff-coverage.md`) |
-| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke`, ba149f2 |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` on 9ca858f (RTL of b1aa120); the short run in CI on 750244a |
+| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on e42e5a5 |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on e42e5a5 |
+| line coverage | 96.7% against 90%; the step failed on its script, fixed in 16b4e63 and passing on the same data | `make coverage` in `make release` on e42e5a5 |
+| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke` in `make release` on e42e5a5 |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on e42e5a5 |
 | concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
 | unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
@@ -239,17 +240,14 @@ Resources).
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met.** Run 15 misses the
-   Ethernet clock on the committed seed (122.4 MHz) and on seed 2 (123.1),
-   on the path from the SPI engine's operation logic into the registers that
-   drive `flash_cs_n` and `flash_mosi`, which the placer puts beside the
-   configuration pins. Those registers also route 8.07 to 8.60 ns to their
-   pads against 8 ns on seeds 1, 2 and 4. Run 17 (6610ad8), with the SPI
-   outputs one register further out, meets every clock on seeds 1, 2 and 3,
-   but seed 4 had not finished routing when the runs were stopped, `flash_cs_n`
-   misses its pad route by 0.2 ns on seed 2, and the committed seed's Ethernet
-   margin is 1%. The RTL after 6610ad8 has not been placed and routed, so the
-   release run must be repeated on the tree's own commit.
+1. **The release criterion for timing is not met.** No seed has routed
+   since run 17 (6610ad8), which met every clock on seeds 1 to 3 with seed 4
+   unfinished. On e42e5a5 (run 20, 83% of the logic cells) router1 stalled
+   with 51,439 to 62,539 arcs left on every seed, and from run 18 on the
+   placer's Ethernet estimate is 74 to 80 MHz against 88 to 110 in run 17
+   with no change in the control unit, cause not found
+   (`runs/pnr-full-size.md`, Runs 18 to 20). The interface budgets and the
+   flash image have not been checked on a routed image since run 17.
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
    when it was stopped. The 22-link image of 3e27e47 packs into 75,945 logic
@@ -271,16 +269,22 @@ Each item stays listed until a run shows it fixed.
    at 20 and 22 links, but with the fix the group no longer reaches the
    three-step jump from tap 107, and the changed sequencer has not been
    placed and routed in the image.
-7. **Sign-off runs not repeated on the current RTL**: `make sim-long`,
-   `make verify-long`, `make coverage`, `make netlist-smoke` and `make release`
-   at 20 and 22 links. `long_densest_trigger` failed at 20 links on 9ca858f,
-   before the accept-queue watermark of 40, and has passed only at 22 links
-   on the tree with that watermark and before the builder change.
+6. **A calibration window after drained runs** (`registers`, listed): once
+   each run drains its backlog before the next (19df498), the first window of
+   `registers` keeps busy high 23.48 us at 20 links and 24.24 us at 22
+   against 20.59 and 21.76 us. The receivers' state that lengthens it has not
+   been traced.
+7. **Sign-off at 22 links and on 3e27e47**: coverage, the four-state run and
+   the netlist smoke test have not run at 22 links on the current RTL, and
+   the release's steps ran on e42e5a5, before the builder's queue memory
+   change of 3e27e47. `make coverage` failed in that release on its script
+   (fixed in 16b4e63, 96.7% of lines).
 8. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
    (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
    measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
-   on b03dd0d (every event matched), so it fails and is listed; the gap to the
+   on b03dd0d and at most 396.1 ns at 22 links on 19df498 (every event
+   matched), so it fails and is listed; the gap to the
    table's figure is not explained. The event spy
    records an event decided right behind another at its crossbar issue while
    its counters follow the decision.

@@ -674,9 +674,36 @@ The release's other steps ran to the end on the same commit: `make fourstate` (2
 
 The cause of the slow placement is the fill. The event builder's compares and the crossbar's far half were then mapped by hand (543ae8c, 58ffa0d), which takes the 20-link image to 69,541 cells (83%) and the 22-link image to 76,078 (90%) on 4931c87.
 
+## Run 19
+
+`make release` on a clean clone of 4931c87: the image of run 18 with the crossbar halves and the builder compares mapped by hand (69,788 logic cells, 83%), the phase sequencer fix for clipped eye widths, and the SPI select and data in the output registers of their I/O cells, fed straight from the engine's registers (b03dd0d).
+The placer's Ethernet estimates fell to 75.8 to 79.2 MHz on all four seeds, against 88.3 to 110.0 in run 17, while the core (67.3 to 70.7) and word estimates stayed near run 17's.
+The I/O-cell registers had taken away the free register that run 17 had put between the engine and the configuration pins, so 0c5a78c puts a fabric register back in front of each I/O cell register (and one more on the clock, so that the three still move together).
+Seeds 2 to 4 and the release's simulations were stopped to make room for run 20; seed 1 kept routing and had 35,082 arcs left after 8,931 s of router1, so no routed figure exists.
+
+## Run 20
+
+`make release` on a clean clone of e42e5a5: run 19's RTL with the fabric register in front of the SPI pins' I/O cells and the builder's arming terms kept apart from the queue memory output (75ca343, builder out of context 110.7 and 114.5 MHz against 107).
+The image packed into 69,765 logic cells (83%).
+The placer's Ethernet estimates stayed at 73.8 to 77.4 MHz with the fabric register back, so the SPI pins were not the cause of the drop; run 18, without the SPI change, had already fallen to 79.5 to 101.3 MHz.
+
+Router1 made slow progress on every seed and had not finished when the session's runs had to stop, so no seed has a routed figure and the interface budgets and the flash image were not run:
+
+| seed | arcs left | router1 seconds |
+|---|---|---|
+| 1 | 53,187 | 5,240 |
+| 2 | 62,539 | 5,182 |
+| 3 | 57,783 | 5,156 |
+| 4 | 51,439 | 5,031 |
+
+Seed 1 had 54,657 arcs left nine minutes earlier, so the router was close to stalled. Run 15, at 81%, routed in 3,197 s. Where router1 spends its time on this RTL (`make router-activity`) has not been counted, and the post-placement Ethernet path has not been read, because nextpnr writes an empty report with `--no-route`.
+
+The release's simulations on the same commit: `make sim-top-full` passed (every scenario but the listed `lost_fragment_three`), `make sim-long` passed (four scenarios, 2,253, 2,017 and 9,936 events matched in the densest, PHY-management and rate runs, worst pin latency 246.0 ns), `make verify-long`, `make fourstate` and `make netlist-smoke` passed. `make coverage` measured 96.7% of lines but failed, because its script took the hand-mapped compare, structural in simulation, for an unsimulated file; 16b4e63 fixes the script, which passes on the same data.
+
 ## Open
 
-* Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown, and `flash_cs_n` misses its pad-route limit on seed 2 by 0.2 ns. Run 15 met every clock on seeds 3 and 4 and missed the Ethernet clock on seeds 1 and 2. The RTL after 6610ad8 (the builder's decisions behind the expected accept, the queue watermark, the phase sequencer rule) has not been placed and routed.
+* Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown. No run since has routed: runs 18 to 20 carry the builder's decisions behind the expected accept, at 88% and then 83% of the logic cells, and router1 stalled at 83% on run 20 (e42e5a5).
+* From run 18 on, the placer's Ethernet estimate is 74 to 80 MHz on every seed against 88 to 110 in run 17, with no change in the control unit; the cause is not found.
 * At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
