@@ -3,6 +3,7 @@ package bench_pkg;
   import dmx_pkg::*;
 
   localparam real CROSSING_PS = 24950.1;
+  localparam real SYMBOL_PS   = CROSSING_PS * 10.0 / 12.0;
 
   // scenario settings, read from a plain text file
   typedef struct {

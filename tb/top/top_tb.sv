@@ -2767,7 +2767,6 @@ module top_tb;
   int  matched = 0;
   int  mismatched = 0;
   int  missing = 0;
-  int  in_flight = 0;
   int  unexpected = 0;
   int  skipped_optional = 0;
   int  discarded = 0;
@@ -2788,7 +2787,7 @@ module top_tb;
   function automatic int phase_eighth(real arrival_ps, int i);
     real periods [3];
     real phase;
-    periods = '{CROSSING_PS / 2.0, CROSSING_PS / 3.0, CROSSING_PS * 10.0 / 12.0};
+    periods = '{CROSSING_PS / 2.0, CROSSING_PS / 3.0, SYMBOL_PS};
     phase = arrival_ps - periods[i] * $floor(arrival_ps / periods[i]);
     return int'($floor(phase / periods[i] * 8.0)) % 8;
   endfunction
@@ -2923,7 +2922,6 @@ module top_tb;
         adjust_expected(e);
         if (e.optional) continue;
         if (e.end_time * CROSSING_PS > end_ps) begin
-          in_flight++;
           fail($sformatf("processor %0d: still in flight at the end of the run, %s", p, e.describe()));
           continue;
         end
@@ -3058,7 +3056,7 @@ module top_tb;
   // an event that a reset cuts started less than one event length before it
   function automatic bit in_cut_window(int p, real start_ps);
     real event_ps;
-    event_ps = real'(event_symbols(LINKS)) * CROSSING_PS * 10.0 / 12.0;
+    event_ps = real'(event_symbols(LINKS)) * SYMBOL_PS;
     foreach (windows[i])
       if (windows[i].kind == CUT_EVENTS && windows[i].processors[p] && start_ps > windows[i].from_ps - event_ps &&
           start_ps < windows[i].to_ps)
@@ -4395,7 +4393,7 @@ module top_tb;
       if (int'(batch[1 + p].value[23:16]) > peak) peak = int'(batch[1 + p].value[23:16]);
     $display("scenario %s: buffer fill peaked at %0d events, watermark %0d, capacity %0d; busy rose %0d times",
              scenario.name, peak, watermark, buffer_capacity(LINKS), busy_rises - rises);
-    symbol_us = CROSSING_PS * 10.0 / 12.0 / 1.0e6;
+    symbol_us = SYMBOL_PS / 1.0e6;
     arrival_us = PROCESSORS * FRAGMENT_SYMBOLS * symbol_us;
     drain_us = (event_symbols(LINKS) + MIN_IDLE_SYMBOLS) * symbol_us;
     reach_us = drain_us > arrival_us ? watermark / (1.0 / arrival_us - 1.0 / drain_us) : 1.0e9;
@@ -4582,7 +4580,6 @@ module top_tb;
     matched = 0;
     mismatched = 0;
     missing = 0;
-    in_flight = 0;
     unexpected = 0;
     skipped_optional = 0;
     discarded = 0;
@@ -4685,7 +4682,7 @@ module top_tb;
     faults.delete();
     drain_ps = (real'(settings.delivery_timeout) + 100.0) * CROSSING_PS
                + real'(buffer_capacity(LINKS) + ACCEPT_QUEUE_DEPTH / PROCESSORS + 1)
-                 * real'(event_symbols(LINKS) + MIN_IDLE_SYMBOLS) * CROSSING_PS * 10.0 / 12.0;
+                 * real'(event_symbols(LINKS) + MIN_IDLE_SYMBOLS) * SYMBOL_PS;
     fork
       #(drain_ps);
       if (scenario.counter_checks && register_port) begin
