@@ -141,11 +141,9 @@ PNR_DIR     := $(DESIGN_BUILD)/pnr
 PNR_SEEDS   ?= 1 2 3 4
 PNR_TIMEOUT ?= 3h
 PNR_THREADS ?= 1
-# router2 negotiates congestion over the whole design at once. router1 routed runs 13 to 17
-# (78 to 81% of the logic cells) but stalled on all four seeds of run 20 at 83%, with 51,000
-# to 63,000 arcs left after about 5,100 s (runs/pnr-full-size.md); router2 had last been
-# tried in run 10, on a placement with twice today's legalisation wirelength.
-PNR_ROUTER  ?= router2
+# router1 routed runs 13 to 17. router2 was tried again in run 21 and its overuse stopped
+# falling after five iterations, on that netlist and on run 17's, which router1 routed.
+PNR_ROUTER  ?= router1
 PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/report.json)
 PNR_FLOORPLAN := flow/pnr/floorplan.py
 COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN)
