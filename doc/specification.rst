@@ -1067,19 +1067,23 @@ with the slots of the later links, to stage k + 1 on the last of them.
 Each output port has its own write sequence, started by the issue of an event
 for its processor. The read data is registered on arrival. The port's
 multiplexer is split by side of the die into a near half, over the arrival
-registers of the links on the port's own side, and a far half, over the FIFO
-outputs of the links on the other side, each with an output register. The far
-half selects each entry a cycle before the near half, so its register holds
-the entry in the cycle in which the near half selects it, and the near half
-ORs it into its own register. Every FIFO output and arrival register therefore
-feeds cells on its own side only, and the far half's output register is the
-only data that crosses the die. For offset o = 4k + j the half that holds
-link k selects it. The far half's register is cleared when link k is near or
-empty, and the near half then selects a zero input. The select is registered
-at the port, the far half's a cycle earlier than the near half's, and then
-copied beside each half. ``OUTPUT_STAGES`` registers (one by default, and at
-least one) carry the entry on to the buffer port. The offsets of an event are
+registers of the links on the port's own side, and a far half, over those of
+the links on the other side, each with an output register. Every arrival
+register therefore feeds cells on its own side only, and the far half's output
+register is the only data that crosses the die. For offset o = 4k + j the half
+that holds link k selects it, and the other half's register is cleared, as is
+a half's register for an empty link. The first output stage joins the two
+registers with an OR. The select is registered at the port and then copied
+beside each half. ``OUTPUT_STAGES`` registers (one by default, and at least
+one) carry the entry on to the buffer port. The offsets of an event are
 written in order, one per cycle.
+
+The far half read the FIFO outputs directly for a while (commit ``543ae8c``),
+a cycle before the near half, so that its register could be ORed into the
+near half's last LUT4. That saved the OR, but each FIFO output bit then drove
+the far halves' cells straight from its block RAM. With the far half on the
+arrival registers again, router2's fifth iteration on the full image left
+43,681 overused wires against 49,213 (``runs/pnr-full-size.md``, Run 21).
 
 ========================================  ===================================
 Step for offset o = 4k + j                Core cycle
@@ -1100,12 +1104,14 @@ Each half (``half_multiplexer``) is mapped by hand onto ECP5 cells, because
 the generic LUT mapper builds a 20-input multiplexer bit from about 18 LUT4.
 Every group of four links takes two LUT4 and a ``PFUMX``, a last group of two
 links one LUT4, the first two groups share an ``L6MUX21``, and one LUT4
-selects between that pair and the last group. The clear of the far half and
-the OR of the near half take the spare input of that last LUT4, and select 11
-gives zero in both halves. A half of 10 links takes 6 LUT4 a bit and one of 11
-links 7, so a port takes 12 LUT4 a bit with 20 links and 14 with 22. A clear
-on the register itself would cost a LUT4 a bit, because synthesis turns a
-synchronous reset of fewer than 32 flip-flops into logic, and the OR another.
+selects between that pair and the last group. The clear takes the spare input
+of that last LUT4. A half of 10 links takes 6 LUT4 a bit and one of 11 links
+7, and the OR of the halves one more, so a port takes 13 LUT4 a bit with 20
+links and 15 with 22. A clear on the register itself would cost a LUT4 a bit,
+because synthesis turns a synchronous reset of fewer than 32 flip-flops into
+logic. ``half_multiplexer`` can also OR a second input into its last LUT4 in
+place of the clear (select 11 then gives zero), the form the near half took
+in ``543ae8c``.
 The cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
 simulation uses the behavioural forms of ``link_multiplexer`` and
 ``half_multiplexer``. ``make multiplexer-check`` simulates the mapped forms

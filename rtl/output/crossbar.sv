@@ -30,9 +30,6 @@ module crossbar
   // and multiplexed one cycle later, so its select is prepared at this step.
   localparam int SELECT_STEP = ENTRIES + FIFO_READ_LATENCY - 1;
 
-  // a select that half_multiplexer turns into zero
-  localparam logic [3:0] ZERO_SELECT = 4'd11;
-
   typedef struct packed {
     logic                                 active;
     logic [PROCESSOR_BITS-1:0]            processor;
@@ -112,17 +109,15 @@ module crossbar
   localparam int LEFT_LINKS  = side_links(1'b0);
   localparam int RIGHT_LINKS = side_links(1'b1);
 
-  // links of each side in order, at the FIFO output and one cycle later
-  logic [LEFT_LINKS-1:0][71:0]  arrived_left, fifo_left;
-  logic [RIGHT_LINKS-1:0][71:0] arrived_right, fifo_right;
+  // links of each side in order
+  logic [LEFT_LINKS-1:0][71:0]  arrived_left;
+  logic [RIGHT_LINKS-1:0][71:0] arrived_right;
 
   for (genvar k = 0; k < LINKS; k++) begin : side_of
     if (link_side(k)) begin : right
       assign arrived_right[side_index(k)] = arrived[k];
-      assign fifo_right[side_index(k)]    = fifo_read_data[k];
     end else begin : left
       assign arrived_left[side_index(k)] = arrived[k];
-      assign fifo_left[side_index(k)]    = fifo_read_data[k];
     end
   end
 
@@ -144,17 +139,14 @@ module crossbar
     logic [7:0]                                offset;
     logic [7:0]                                early_offset;
 
-    // The select is formed ahead of the multiplexers and then copied beside
-    // them, so that the copies of the far half, on the other side of the die,
-    // are fed from a register rather than from the step counter. The far half
-    // reads the FIFO outputs a cycle before the near half reads the arrival
-    // registers, so its copies take the select one cycle earlier.
+    // The select is formed a cycle ahead of the multiplexers and then copied
+    // beside them, so that the copies of the far half, on the other side of
+    // the die, are fed from a register rather than from the step counter.
     logic                                      early_valid;
     logic [6:0]                                early_offset_bits;
-    logic [3:0]                                ahead_index;
-    logic                                      ahead_far;
-    logic                                      ahead_zero;
-    logic [3:0]                                near_index;
+    logic [3:0]                                early_index;
+    logic                                      early_far;
+    logic                                      early_zero;
 
     logic                                      select_valid;
     logic [6:0]                                select_offset;
@@ -176,21 +168,20 @@ module crossbar
       end
     end
 
-    // select two cycles ahead of the near copies
-    logic [LINK_BITS-1:0] ahead_link;
-    assign ahead_link = LINK_BITS'((step - 8'(SELECT_STEP - 2)) >> 2);
+    // early select, one cycle ahead of the select copies
+    logic [LINK_BITS-1:0] early_link;
+    assign early_link = LINK_BITS'(early_offset[6:2]);
 
     always_ff @(posedge clock_core) begin
-      ahead_index <= '0;
-      ahead_far   <= 1'b0;
+      early_index <= '0;
+      early_far   <= 1'b0;
       for (int k = 0; k < LINKS; k++) begin
-        if (ahead_link == LINK_BITS'(k)) begin
-          ahead_index <= 4'(side_index(k));
-          ahead_far   <= link_side(k) != NEAR;
+        if (early_link == LINK_BITS'(k)) begin
+          early_index <= 4'(side_index(k));
+          early_far   <= link_side(k) != NEAR;
         end
       end
-      ahead_zero        <= (32'(ahead_link) >= LINKS) || empty[ahead_link];
-      near_index        <= (ahead_zero || ahead_far) ? ZERO_SELECT : ahead_index;
+      early_zero        <= (32'(early_link) >= LINKS) || empty[early_link];
       early_offset_bits <= early_offset[6:0];
     end
 
@@ -206,9 +197,8 @@ module crossbar
     end
 
     // link multiplexer halves
-    // The far half's register is cleared when the entry comes from the near
-    // half or from an empty link, and the near half ORs it into its own
-    // register, whose select then gives zero for an entry of the far half.
+    // A half's output is zero when the entry comes from the other half or from
+    // an empty link, so the first output stage joins the halves with an OR.
     logic [OUTPUT_STAGES:0]       write_valid;
     logic [OUTPUT_STAGES:0][6:0]  write_offset;
     logic [OUTPUT_STAGES:0][71:0] write_data;
@@ -223,12 +213,8 @@ module crossbar
       logic [71:0]            selected;
       logic [71:0]            registered;
 
-      if ((NEAR ^ FAR) && FAR) begin : right_fifo
-        assign inputs = fifo_right;
-      end else if (NEAR ^ FAR) begin : right_links
+      if (NEAR ^ FAR) begin : right_links
         assign inputs = arrived_right;
-      end else if (FAR) begin : left_fifo
-        assign inputs = fifo_left;
       end else begin : left_links
         assign inputs = arrived_left;
       end
@@ -239,28 +225,19 @@ module crossbar
         logic [3:0]                        select_index;
         logic                              select_clear;
         logic [COUNT-1:0][SLICE_BITS-1:0]  sliced;
-        logic [SLICE_BITS-1:0]             merged;
 
-        if (FAR) begin : far_select
-          (* keep *)
-          always_ff @(posedge clock_core) begin
-            select_index <= ahead_index;
-            select_clear <= ahead_zero || !ahead_far;
-          end
-          assign merged = '0;
-        end else begin : near_select
-          (* keep *)
-          always_ff @(posedge clock_core) select_index <= near_index;
-          assign select_clear = 1'b0;
-          assign merged       = far_data[c*SLICE_BITS +: SLICE_BITS];
+        (* keep *)
+        always_ff @(posedge clock_core) begin
+          select_index <= early_index;
+          select_clear <= early_zero || (early_far != FAR);
         end
 
         for (genvar k = 0; k < COUNT; k++) begin : link
           assign sliced[k] = inputs[k][c*SLICE_BITS +: SLICE_BITS];
         end
 
-        half_multiplexer #(.LINKS(COUNT), .WIDTH(SLICE_BITS), .MERGE(!FAR)) multiplexer (
-          .data(sliced), .select(select_index), .clear(select_clear), .merge(merged),
+        half_multiplexer #(.LINKS(COUNT), .WIDTH(SLICE_BITS), .MERGE(1'b0)) multiplexer (
+          .data(sliced), .select(select_index), .clear(select_clear), .merge('0),
           .selected(selected[c*SLICE_BITS +: SLICE_BITS])
         );
 
@@ -275,7 +252,7 @@ module crossbar
       end
     end
 
-    assign write_data[0] = near_data;
+    assign write_data[0] = near_data | far_data;
 
     always_ff @(posedge clock_core) begin
       if (reset_core) write_valid[0] <= 1'b0;

@@ -700,6 +700,54 @@ Seed 1 had 54,657 arcs left nine minutes earlier, so the router was close to sta
 
 The release's simulations on the same commit: `make sim-top-full` passed (every scenario but the listed `lost_fragment_three`), `make sim-long` passed (four scenarios, 2,253, 2,017 and 9,936 events matched in the densest, PHY-management and rate runs, worst pin latency 246.0 ns), `make verify-long`, `make fourstate` and `make netlist-smoke` passed. `make coverage` measured 96.7% of lines but failed, because its script took the hand-mapped compare, structural in simulation, for an unsimulated file; 16b4e63 fixes the script, which passes on the same data.
 
+## Run 21
+
+`make release` on a clean clone of bae49c8: the RTL of run 20 (with 3e27e47's builder queue without a bypass) and router2 as the router, since router1 had stalled on every seed of run 20.
+Router2 did not converge, so the four release seeds were stopped after placement and a few iterations, and the release's place and route, interface budgets and flash image failed.
+Every simulation step of the release passed on the same commit: `make sim-top-full` (every scenario but the two listed misses), `make sim-long` (2,253, 9,936 and the clock-stop events matched, worst pin latency 246.0 ns), `make verify-long` (27 of 27), `make coverage` (96.7% of lines), `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check`.
+
+The cause was measured with router2's congestion heatmaps (`--router2-heatmap`, seed 6), on this netlist and on run 17's (6610ad8), which router1 had routed:
+
+| router2 iteration | overused wires, run 17's RTL | overused wires, bae49c8 |
+|---|---|---|
+| 1 | 104,238 | 117,576 |
+| 2 | 64,204 | 80,331 |
+| 5 | 24,893 | 49,213 |
+| 7 | 19,094 | 49,181 |
+| 10 | 17,207 | not run |
+
+The legalisation added 199,600 to the wirelength of run 17's netlist against 283,321 on bae49c8 (seed 6), and the placer's Ethernet estimate was 102.0 MHz on run 17's netlist and 77.9 MHz on bae49c8, whose Ethernet logic is that of run 17 but for the SPI output registers.
+Router2 stops improving on both netlists, at about 17,000 overused wires on run 17's and 49,000 on bae49c8, so it is not a better router than router1 for this design, and router1 is the default again.
+Summed by net, the congestion of iteration 5 was 51,582 on run 17's netlist and 105,666 on bae49c8. The crossbar's share grew most:
+
+| net group, iteration 5 | run 17's RTL | bae49c8 |
+|---|---|---|
+| crossbar port logic (`core.switch.port[*]`, select copies and halves) | 6,230 | 20,412 |
+| FIFO outputs (`core.fifo_read_data`) | 981 | 11,412 |
+| arrival registers (`core.switch.arrived`) | 8,240 | 4,675 |
+| output ports | 6,818 | 11,296 |
+| builder inputs and copies (`head`, `behind`, `following_*`, `context_*`, announced header) | 2,209 | 13,914 |
+| monitoring counters | 2,265 | 5,805 |
+
+The crossbar's far half reads the FIFO outputs since 543ae8c, so each FIFO output bit drives the nine multiplexer cells of the far halves straight from the block RAM, and the select copies of the far halves (`select_index`) took twice their congestion of run 17 already in iteration 2 (14,863 against 7,051).
+The builder's comparisons with the two accepts behind the expected one (design review finding C1) take every link's head and the two descriptors behind it into the middle of the die.
+
+Where router1 spends its time on this RTL (`make router-activity`, seed 5, stopped after 4,667 s with 110,296 arcs left, its debug output slowing it): the event builder's nets take 14.1% of the arc routings against 4.8% in run 15, the crossbar's 17.7%, and the rip-ups lie in the middle rows, most in X 80 to 111, Y 48 to 63 (16.7%).
+
+The crossbar's far half was put back on the arrival registers, with the clear kept in the last LUT4 of each half and the halves joined by an OR in the first output stage (1,158 `LUT4` more than 543ae8c, 16,212 in the crossbar).
+On the same seed the legalisation then added 251,786 to the wirelength, and router2's congestion fell:
+
+| router2 iteration | overused wires, bae49c8 | far half on the arrival registers |
+|---|---|---|
+| 2 | 80,331 | 77,173 |
+| 5 | 49,213 | 43,681 |
+
+Summed by net, iteration 5 left 93,286 against 105,666: the FIFO outputs 1,969 against 11,412 and the crossbar's port logic 13,354 against 20,412, while the arrival registers rose to 15,706 against 4,675, and the other groups moved little (the builder's inputs and copies 13,419 against 13,914).
+This is still far from run 17's 51,582, so the builder's comparisons and the fill carry the rest.
+
+`--placer heap` on the same netlist (seed 1) was still in its first strict legalisation after 25 minutes and was stopped.
+`make router-congestion` (scripts/router_congestion.py) now runs the heatmap measurement to a given router2 iteration and sums it by net group.
+
 ## Open
 
 * Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown. No run since has routed: runs 18 to 20 carry the builder's decisions behind the expected accept, at 88% and then 83% of the logic cells, and router1 stalled at 83% on run 20 (e42e5a5).
