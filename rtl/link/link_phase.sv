@@ -47,6 +47,7 @@ module link_phase
   logic       steady;
   logic       comma_seen;
   logic       dirty;
+  logic       heard;
   logic [4:0] block_errors;
   logic [2:0] misaligned_count;
 
@@ -78,13 +79,17 @@ module link_phase
   // the gearbox may move to the first comma of an acquisition probe only
   assign realign = acquiring && control.probe_active && !comma_seen;
 
+  // An acquisition probe that decoded no symbol without an error had no signal
+  // on the line, and it reports no result, so that the sweep waits at its tap.
+  // A link that came back in the middle of a sweep would otherwise leave a run
+  // that starts where the link returned instead of at an edge of its eye.
   always_comb begin
     report.acquiring = acquiring;
     report.aligned   = aligned;
     report.in_window = in_window;
     report.returning = returning;
     report.moving    = !at_rest;
-    report.steady    = steady;
+    report.steady    = steady && (heard || !acquiring);
     report.clean     = comma_seen && !dirty;
     report.home      = home;
   end
@@ -117,6 +122,7 @@ module link_phase
       steady           <= 1'b0;
       comma_seen       <= 1'b0;
       dirty            <= 1'b0;
+      heard            <= 1'b0;
       framer_enable    <= 1'b0;
       calibration_done <= 1'b0;
       block_errors     <= '0;
@@ -163,9 +169,11 @@ module link_phase
       if (control.probe_start && participating) begin
         comma_seen <= 1'b0;
         dirty      <= 1'b0;
+        heard      <= 1'b0;
         resync     <= 1'b1;
       end else if (control.probe_active) begin
         if (decoded_valid && decoded_comma) comma_seen <= 1'b1;
+        if (decoded_valid && !decoded_error) heard <= 1'b1;
         if ((comma_seen && decoded_valid && decoded_error) || (misaligned && !realign))
           dirty <= 1'b1;
       end
