@@ -198,7 +198,12 @@ Acquisition
 ^^^^^^^^^^^
 
 After reset or a loss the receiver loads tap 0 with ``LOADN`` and the
-sequencer sweeps it through all 128 taps with one long probe per tap. During
+sequencer sweeps it through all 128 taps with one long probe per tap. A
+probe that decodes no symbol without a code or disparity error has found no
+signal and does not count, so the sweep waits at its tap until the link
+returns. Otherwise a link that returned in the middle of a sweep would start
+its best run at the tap of its return instead of at an edge, and the
+receiver would align off the centre of its eye with too small a width. During
 an acquisition probe the gearbox aligns to the first comma it finds. The
 receiver then moves to the centre of the widest run of clean taps, one
 interval closer to the middle if the centre lies outside the guards, and is
@@ -349,6 +354,49 @@ top-level testbench checks the bound for 10 receivers in the ``registers`` and
 ``drift`` scenarios (Verification), where busy stays high for 9.4 to 12.9 us a
 window, 2 us of it the quiet time. Both runs are recorded in
 ``runs/calibration-windows.md``.
+
+The first window after an acquisition starts from the edges of the sweep's
+best run, so the count holds for it only because a sweep counts no probe
+without a signal (Acquisition). Before that rule, ``link_enable`` gave links 4
+and 15 their signal back at tap 27 of a sweep in the short group, and they
+aligned at tap 54 on runs of 55 and 56 taps. With the rule they wait at tap 0
+and align at taps 43 and 44 with widths of 77 and 76. In the first window of
+``registers`` the low side of link 4 started 26 taps below the centre and
+stepped out to the excursion limit, 19 probes where the count allows m + 2,
+while its high side took 3. With m = 17 on one side and m = 1 on the other the
+count gives 29 probe rounds and 3,028 cycles (25.18 us), a case that the
+bound does not cover. Before the rule the window ran over its bound at both
+link counts, and with it the window ends well within it:
+
+====================================================  =============  =============
+Figure (``make sim-top-full-short``)                  bae49c8        6b367ae
+====================================================  =============  =============
+20 links, first window of ``registers``, busy high    23.48 us       14.56 us
+20 links, window of the interval, busy high           11.88 us       10.72 us
+20 links, ``WINDOW_LONGEST`` after the stress window  941 crossings  663 crossings
+22 links, first window of ``registers``, busy high    24.24 us       15.04 us
+22 links, window of the interval, busy high           14.16 us       11.12 us
+====================================================  =============  =============
+
+The limits are 20.59 us at 20 links and 21.76 us at 22. At 22 links bae49c8
+ran the group only as far as ``registers``. The links and their taps were
+traced at 20 links with a bind file of ``$display`` probes on ``link_phase``,
+which was not committed. On 6b367ae link 6 finished last in that window, 12.46
+us after ``calibrate``. No receiver took more than 9 probes over both sides,
+within the 2m + 4 = 10 of the count, but single sides took up to 7 (m = 5 on
+the low side of link 8 and the high side of link 10, with 2 on the other).
+Their centres had moved by up to 3 taps in the 3.2 ms since the windows of
+``drift``, and their eyes had widened from 74 to 76 taps without the 60 ps of
+jitter of that scenario. The rule does not catch a link that returns with
+errored symbols before its data is clean, and such a link can still align on a
+cut run.
+
+On 6b367ae ``make link-unit`` passes its ten receiver runs, with acquisition
+still taking 252.4 us, and ``make sim-top-full-losses`` passes at 20 and 22
+links. ``make link-ooc`` gives the receiver 451 logic cells and 216.1 MHz
+(439 and 210.7 MHz on bae49c8), so 20 receivers and two sequencers take
+11,334 cells against 12,000. The change has not been placed and routed in
+the whole image.
 
 Abort
 ^^^^^

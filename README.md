@@ -269,11 +269,6 @@ Each item stays listed until a run shows it fixed.
    at 20 and 22 links, but with the fix the group no longer reaches the
    three-step jump from tap 107, and the changed sequencer has not been
    placed and routed in the image.
-6. **A calibration window after drained runs** (`registers`, listed): once
-   each run drains its backlog before the next (19df498), the first window of
-   `registers` keeps busy high 23.48 us at 20 links and 24.24 us at 22
-   against 20.59 and 21.76 us. The receivers' state that lengthens it has not
-   been traced.
 7. **Sign-off at 22 links and on 3e27e47**: coverage, the four-state run and
    the netlist smoke test have not run at 22 links on the current RTL, and
    the release's steps ran on e42e5a5, before the builder's queue memory
