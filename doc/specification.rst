@@ -4024,6 +4024,14 @@ rows and the entries never meet. The entries of one event arrive in offset
 order, one a cycle, so the offset is counted rather than selected. Simulation
 asserts both rules.
 
+Rows are written only while the capture runs and read only once it is
+complete, so the memory is marked ``no_rw_check`` and has no bypass for a read
+of the row being written. A stop in the cycle of an issue that the spy takes
+waits for that copy to end, like a stop during a copy, and simulation asserts
+that no row is written after the capture has ended. Without the bypass the
+event spy alone takes 139 fewer flip-flops and 96 fewer ``LUT4`` at 20 links
+(73 at 22).
+
 The selected port's write enable and 64 data bits pass a 16-input
 ``link_multiplexer``, placed by hand like the crossbar's, at nine ``LUT4`` a
 bit. A copy ends two cycles after the last entry of its event is written. A

@@ -173,8 +173,8 @@ module event_spy
         state <= FINISH;
       end else if (state == RUNNING && stop) begin
         stopped <= 1'b1;
-        if (copying && !complete_now) stopping <= 1'b1;
-        else                          state    <= FINISH;
+        if ((copying && !complete_now) || take) stopping <= 1'b1;
+        else                                    state    <= FINISH;
       end else if (state == FINISH) begin
         state <= LOCATE;
       end else if (state == LOCATE) begin
@@ -195,7 +195,10 @@ module event_spy
   end
 
   // memory
-  logic [63:0] memory [512];
+  // Rows are written only while the spy runs and read only once it is
+  // complete, so the read needs no bypass of a write in the same cycle. A stop
+  // in the cycle of a take waits for that copy, to keep the two apart.
+  (* no_rw_check *) logic [63:0] memory [512];
   logic        write_enable;
   logic [8:0]  write_row;
   logic [63:0] write_value;
@@ -285,6 +288,8 @@ module event_spy
 
 `ifndef SYNTHESIS
   always @(posedge clock) begin
+    if (!reset && write_enable && state != RUNNING)
+      $error("event_spy: row %0d written after the capture ended", write_row);
     if (!reset && header_step != 2'd0 && copying && entry_valid)
       $error("event_spy: a buffer entry arrived while the header rows were written");
     if (!reset && copying && issue && issued.processor == copy_processor)
