@@ -3916,11 +3916,15 @@ link is done.
 Address      Content
 ===========  ==================================================================
 8s + i       word i of slot s (s < 56), bits 31-0
-448 + s      status of slot s, in the format of ``SPY_RECORD``
+448 + s      status of slot s, bits 22-0 in the format of ``SPY_RECORD``
 504          summary: bits 5-0 next slot, 11-6 records before the freeze
              (saturating at 63), 17-12 records after it, 18 frozen, 19 own
              error, 20 stopped
 ===========  ==================================================================
+
+The bits of a status word above bit 22, and of the summary above bit 20, take
+the link's word input of that cycle, because no read uses them, so only the
+bits that two or three sources share pass a multiplexer.
 
 The writer is idle until it sees ``run`` rise. It then captures into the ring,
 counting records before the freeze, until it sees ``freeze`` or a fragment with

@@ -146,24 +146,26 @@ module spy_writer (
   end
 
   // record words, record status and the summary
+  // The status and the summary leave the word's bits above their own fields,
+  // which no read uses, so those bits need no multiplexer.
   logic        write_enable;
   logic [8:0]  write_address;
   logic [35:0] write_data;
 
   always_comb begin
-    write_enable  = 1'b0;
-    write_address = {slot, word_index};
-    write_data    = {4'd0, word_data};
+    write_enable     = 1'b0;
+    write_address    = {slot, word_index};
+    write_data       = {4'd0, word_data};
     if (state == ENDING) begin
-      write_enable  = 1'b1;
-      write_address = SUMMARY_ADDRESS;
-      write_data    = 36'({stopped, own_frozen, frozen, after_count, before_count, slot});
+      write_enable     = 1'b1;
+      write_address    = SUMMARY_ADDRESS;
+      write_data[20:0] = {stopped, own_frozen, frozen, after_count, before_count, slot};
     end else if (record) begin
-      write_enable  = 1'b1;
-      write_address = STATUS_BASE + 9'(slot);
-      write_data    = 36'({fragment_good, code_error, crc_error, words, crossing_count});
+      write_enable     = 1'b1;
+      write_address    = STATUS_BASE | 9'(slot);
+      write_data[22:0] = {fragment_good, code_error, crc_error, words, crossing_count};
     end else if (take_word) begin
-      write_enable  = 1'b1;
+      write_enable     = 1'b1;
     end
   end
 
