@@ -3917,12 +3917,12 @@ Address      Content
 ===========  ==================================================================
 8s + i       word i of slot s (s < 56), bits 31-0
 448 + s      status of slot s, bits 22-0 in the format of ``SPY_RECORD``
-504          summary: bits 5-0 next slot, 11-6 records before the freeze
-             (saturating at 63), 17-12 records after it, 18 frozen, 19 own
-             error, 20 stopped
+504          summary: bits 5-0 next slot, 11-6 records after the freeze, 12
+             the slot wrapped before the freeze, 13 frozen, 14 own error, 15
+             stopped
 ===========  ==================================================================
 
-The bits of a status word above bit 22, and of the summary above bit 20, take
+The bits of a status word above bit 22, and of the summary above bit 15, take
 the link's word input of that cycle, because no read uses them, so only the
 bits that two or three sources share pass a multiplexer.
 
@@ -3937,7 +3937,10 @@ read never meets a write. A fragment in progress at a stop is not recorded.
 ``spy_buffers`` then finds the records kept from the summary: with f records
 before the freeze, a after it and depth d, it keeps min(f, d) + a records of a
 frozen link and min(f, 55) of one that did not freeze, the oldest in the slot
-that number of slots before the next slot.
+that number of slots before the next slot. The writer keeps no count of the
+records before the freeze. f is the next slot less a, modulo 56, until the
+slot wraps before the freeze, and at least 56 after that. ``spy_buffers`` forms
+f from the summary as it enters ``selected``, in a register of its own.
 
 ==================  =========  ====================================================
 Signal              Direction  Use

@@ -367,7 +367,7 @@ module spy_buffers
   logic [2:0]  bus_state;
   logic [3:0]  wait_time;
   logic [31:0] selected;
-  logic [5:0]  summary_slot, summary_before, summary_after, before_kept, kept, position;
+  logic [5:0]  summary_slot, summary_after, before_kept, kept, position;
   logic [6:0]  oldest, physical;
   logic        summary_frozen, summary_own, summary_stopped;
   logic [3:0]  record_words;
@@ -413,16 +413,29 @@ module spy_buffers
     end
   end
 
+  // the records before the freeze, from the summary's slot, records after it
+  // and wrap, registered beside the word
+  function automatic logic [5:0] records_before(logic [31:0] summary);
+    logic [5:0] slot, after;
+    slot  = summary[5:0];
+    after = summary[11:6];
+    if (summary[12])    return 6'd63;
+    if (slot >= after)  return slot - after;
+    return slot + 6'(SLOTS) - after;
+  endfunction
+
+  logic [5:0] summary_before;
+
   always_ff @(posedge clock_core) begin
-    selected <= side_word[0] | side_word[1];
+    selected       <= side_word[0] | side_word[1];
+    summary_before <= records_before(side_word[0] | side_word[1]);
   end
 
   assign summary_slot    = selected[5:0];
-  assign summary_before  = selected[11:6];
-  assign summary_after   = selected[17:12];
-  assign summary_frozen  = selected[18];
-  assign summary_own     = selected[19];
-  assign summary_stopped = selected[20];
+  assign summary_after   = selected[11:6];
+  assign summary_frozen  = selected[13];
+  assign summary_own     = selected[14];
+  assign summary_stopped = selected[15];
   assign record_words    = selected[19:16];
 
   always_ff @(posedge clock_core or posedge reset_core) begin

@@ -58,9 +58,8 @@ module spy_writer (
   logic       run_last;
   logic [5:0] limit;
   logic       error_enable;
-  logic [5:0] slot;
-  logic [5:0] before_count, after_count;
-  logic       frozen, own_frozen, stopped;
+  logic [5:0] slot, after_count;
+  logic       wrapped, frozen, own_frozen, stopped;
   logic       taking, any_word;
   logic [3:0] words;
 
@@ -83,8 +82,8 @@ module spy_writer (
       limit        <= '0;
       error_enable <= 1'b0;
       slot         <= '0;
-      before_count <= '0;
       after_count  <= '0;
+      wrapped      <= 1'b0;
       frozen       <= 1'b0;
       own_frozen   <= 1'b0;
       stopped      <= 1'b0;
@@ -114,17 +113,20 @@ module spy_writer (
         limit        <= after_limit;
         error_enable <= error_freeze;
         slot         <= '0;
-        before_count <= '0;
         after_count  <= '0;
+        wrapped      <= 1'b0;
         frozen       <= 1'b0;
         own_frozen   <= 1'b0;
         stopped      <= 1'b0;
         taking       <= 1'b0;
       end else if (capturing) begin
+        // The records before the freeze are the slot less the records after
+        // it, until the slot wraps before the freeze. Only the wrap is kept
+        // then, because the core takes at most 55 of them.
         if (record) begin
           slot <= slot == 6'(SLOTS - 1) ? '0 : slot + 6'd1;
-          if (in_after) after_count <= after_next;
-          else          before_count <= before_count + 6'(before_count != 6'd63);
+          if (in_after)                   after_count <= after_next;
+          else if (slot == 6'(SLOTS - 1)) wrapped     <= 1'b1;
           if (state == BEFORE && !freeze_seen && error_now) own_frozen <= 1'b1;
         end
 
@@ -159,7 +161,7 @@ module spy_writer (
     if (state == ENDING) begin
       write_enable     = 1'b1;
       write_address    = SUMMARY_ADDRESS;
-      write_data[20:0] = {stopped, own_frozen, frozen, after_count, before_count, slot};
+      write_data[15:0] = {stopped, own_frozen, frozen, wrapped, after_count, slot};
     end else if (record) begin
       write_enable     = 1'b1;
       write_address    = STATUS_BASE | 9'(slot);
