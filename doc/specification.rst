@@ -4006,8 +4006,8 @@ The word of a read is in ``selected`` five core cycles after
 ``link_read_enable``, three cycles later than with the memory's register
 alone. Every memory but the one of the link that ``SPY_LINK`` names holds its
 read registers in reset through ``RSTB``, so its output is zero and the words
-are ORed instead of selected. ``SPY_LINK`` is decoded into a register of eight
-groups of four links and one of the four places in a group, and each writer
+are ORed instead of selected. ``SPY_LINK`` is decoded into a register with one
+bit for each group of four links and one of the four places in a group, and each writer
 registers its own name from the two beside its memory. The name follows
 ``SPY_LINK`` two cycles after a write, long before the next access can arrive.
 The register file and the register protocol are unchanged, because a read of a

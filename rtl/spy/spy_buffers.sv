@@ -387,11 +387,13 @@ module spy_buffers
   logic [1:0][31:0]  side_word;
 
   // the name is decoded in two parts, joined in each writer
-  logic [7:0] named_group;
-  logic [3:0] named_member;
+  localparam int GROUPS = (LINKS + 3) / 4;
+
+  logic [GROUPS-1:0] named_group;
+  logic [3:0]        named_member;
 
   always_ff @(posedge clock_core) begin
-    named_group  <= 8'(1) << spy_link[4:2];
+    named_group  <= GROUPS'(1) << spy_link[4:2];
     named_member <= 4'(1) << spy_link[1:0];
   end
 
@@ -415,7 +417,7 @@ module spy_buffers
 
   // the records before the freeze, from the summary's slot, records after it
   // and wrap, registered beside the word
-  function automatic logic [5:0] records_before(logic [31:0] summary);
+  function automatic logic [5:0] records_before(logic [12:0] summary);
     logic [5:0] slot, after;
     slot  = summary[5:0];
     after = summary[11:6];
@@ -428,7 +430,7 @@ module spy_buffers
 
   always_ff @(posedge clock_core) begin
     selected       <= side_word[0] | side_word[1];
-    summary_before <= records_before(side_word[0] | side_word[1]);
+    summary_before <= records_before(side_word[0][12:0] | side_word[1][12:0]);
   end
 
   assign summary_slot    = selected[5:0];
