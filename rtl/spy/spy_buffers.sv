@@ -142,22 +142,19 @@ module spy_buffers
 
   logic [LINKS-1:0]     own_rise;
   logic [4:0]           condition;
-  logic [MAX_LINKS-1:0] condition_flags;
   logic [LINK_BITS-1:0] condition_source;
   logic                 condition_seen, links_finished, links_idle;
 
-  // one search for the lowest source, over the flags of the cause taken
   always_comb begin
     own_rise         = link_own & ~own_last & ~lost;
     condition        = {|uncorrectable && held_mask[4], |slipped && held_mask[3],
                         |skew_timed_out && held_mask[2], |mismatched && held_mask[1], |own_rise};
     condition_seen   = input_state == INPUT_CAPTURE && !input_frozen && condition != 5'd0;
-    condition_flags  = condition[0] ? MAX_LINKS'(own_rise)
-                     : condition[1] ? MAX_LINKS'(mismatched)
-                     : condition[2] ? MAX_LINKS'(skew_timed_out)
-                     : condition[3] ? MAX_LINKS'(slipped)
-                     :                MAX_LINKS'(uncorrectable);
-    condition_source = lowest(condition_flags);
+    condition_source = condition[0] ? lowest(MAX_LINKS'(own_rise))
+                     : condition[1] ? lowest(MAX_LINKS'(mismatched))
+                     : condition[2] ? lowest(MAX_LINKS'(skew_timed_out))
+                     : condition[3] ? lowest(MAX_LINKS'(slipped))
+                     :                lowest(MAX_LINKS'(uncorrectable));
     links_finished   = &(link_done | lost);
     links_idle       = ~|link_active;
   end
