@@ -381,7 +381,7 @@ module spy_buffers
   // link_read_enable.
   localparam logic [3:0] READ_TIME = 4'd5;
 
-  logic [1:0][31:0]  side_word;
+  logic [1:0][31:0] side_word;
 
   // the name is decoded in two parts, joined in each writer
   localparam int GROUPS = (LINKS + 3) / 4;
@@ -412,14 +412,13 @@ module spy_buffers
     end
   end
 
-  // the records before the freeze, from the summary's slot, records after it
-  // and wrap, registered beside the word
+  // records before the freeze
   function automatic logic [5:0] records_before(logic [12:0] summary);
     logic [5:0] slot, after;
     slot  = summary[5:0];
     after = summary[11:6];
-    if (summary[12])    return 6'd63;
-    if (slot >= after)  return slot - after;
+    if (summary[12])   return 6'd63;
+    if (slot >= after) return slot - after;
     return slot + 6'(SLOTS) - after;
   endfunction
 
