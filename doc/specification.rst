@@ -4007,20 +4007,20 @@ The word of a read is in ``selected`` five core cycles after
 alone. Every memory but the one of the link that ``SPY_LINK`` names holds its
 read registers in reset through ``RSTB``, so its output is zero and the words
 are ORed instead of selected. ``SPY_LINK`` is decoded into a register with one
-bit for each group of four links and one of the four places in a group, and each writer
-registers its own name from the two beside its memory. The name follows
-``SPY_LINK`` two cycles after a write, long before the next access can arrive.
-The register file and the register protocol are unchanged, because a read of a
-fragment word still ends within 25 of the 64 cycles that the spy bus allows.
+bit for each group of four links and one with a bit for each place in a group,
+and each writer registers its own name from the two beside its memory. The name
+follows ``SPY_LINK`` two cycles after a write, long before the next access can
+arrive. The register file and the register protocol are unchanged, because a
+read of a fragment word still ends within 25 of the 64 cycles that the spy bus
+allows.
 
 Yosys leaves a memory's output register in the fabric, so ``spy_writer``
 places its ``DP16KD`` by hand in the 512 x 36 form, with ``REGMODE`` ``OUTREG``
 on both ports, as ``buffer_memory`` does. Port A writes on the word clock with
 all four byte enables set, and port B reads all 36 bits on the core clock.
 Simulation uses the inferred memory with two registers, cleared like the
-block's, and ``make spy-cells``
-runs the unit testbench on the hand-placed form with the cell models of
-``tb/models``.
+block's, and ``make spy-cells`` runs the unit testbench on the hand-placed form
+with the cell models of ``tb/models``.
 
 Event spy
 ^^^^^^^^^
@@ -4060,27 +4060,27 @@ Resources
 ^^^^^^^^^
 
 ``make spy-synth`` synthesizes ``spy_buffers`` alone with Yosys ``synth_ecp5``
-at 20 links. On the tree that holds this text it gave the figures below. The
-writer row is one ``spy_writer`` synthesized alone with the same commands.
+at 20 links. On commit ``7e7ef25`` it gave the figures below. The writer row
+is one ``spy_writer`` synthesized alone with the same commands.
 Neither uses a multiplier block.
 
 ==================  ======  =====  =======  =====  =====  ======
 Unit                LUT4    PFUMX  L6MUX21  CCU2C  FF     DP16KD
 ==================  ======  =====  =======  =====  =====  ======
-``spy_buffers``     4,682   1,041  235      244    2,054  22
-``spy_writer``      132     27     2        9      65     1
+``spy_buffers``     4,045   822    181      190    1,841  22
+``spy_writer``      108     20     1        6      61     1
 ==================  ======  =====  =======  =====  =====  ======
 
-The writers take 2,640 ``LUT4`` (2,904 with 22 links), 132 a link, of which
-about 70 select the memory's write data among a word, a status word and the
-summary. The port selection of the event spy takes 585 (65 bits of nine) and
-the link selection of the read path 416 (32 bits of 13, six for each side and
-one for the choice of side), or 480 with 22 links (15 a bit, seven for each
-side). The requirements' table gives 4,000
-LUTs and 24 block RAMs to the spy buffers and the monitoring counters
-together, and the counters of ``core_registers`` alone take about 4,750
-(Register bus, Resources and timing), so the unit comes to about 9,400
-``LUT4``. The spy memories come to 22 ``DP16KD`` with 20 links and 24 with
+The writers take 2,160 ``LUT4`` (2,376 with 22 links), 108 a link, of which
+about 50 drive the memory's address and write data. The port selection of the
+event spy takes 585 (65 bits of nine) and the read path about 260, the ORs of
+each side and of the two sides and the name registers, or 330 with 22 links.
+Before commit ``7e7ef25`` the unit took 4,682 ``LUT4`` and 244 ``CCU2C``
+(``runs/pnr-full-size.md``, Spy buffers and monitoring counters). The
+requirements' table gives 4,000 LUTs and 24 block RAMs to the spy buffers and
+the monitoring counters together, and the counters of ``core_registers`` alone
+take about 4,750 (Register bus, Resources and timing), so the unit comes to
+about 8,800 ``LUT4``. The spy memories come to 22 ``DP16KD`` with 20 links and 24 with
 22, so with the four of the counters (Register file) the unit takes 26 and 28
 against the 24 of the table.
 
@@ -4105,10 +4105,13 @@ read not registered        1     76.5 MHz    154.2 MHz    143.8 MHz    5,402  1,
 read not registered        2     77.3 MHz    149.6 MHz    154.9 MHz    5,402  1,936
 read path registered       1     129.9 MHz   145.1 MHz    162.3 MHz    5,476  2,054
 read path registered       2     134.6 MHz   156.7 MHz    152.8 MHz    5,476  2,054
+read ORed, writers cut     1     126.8 MHz   162.3 MHz    156.0 MHz    4,659  1,841
+read ORed, writers cut     2     125.0 MHz   159.1 MHz    148.6 MHz    4,659  1,841
 =========================  ====  ==========  ===========  ===========  =====  =====
 
 The first two rows are the spy of commit ``626b7cc``, run with the same
-commands and site script, and the last two are commit ``54ca75e``. The LUT column counts
+commands and site script, the next two are commit ``54ca75e`` and the last two
+commit ``7e7ef25``. The LUT column counts
 ``TRELLIS_COMB`` cells. Before the change the worst core path was the one of
 run 13: link 5's memory at X46/Y82, 5.05 ns from clock to output, through the
 20-input multiplexer into ``selected`` at X77/Y47, 13.08 ns with 7.05 ns of
@@ -4116,12 +4119,15 @@ routing. After it the read path is no longer the worst core path. The worst
 are the record arithmetic of the bus sequence, from the held address to the
 enable of ``link_read_address`` (7.70 ns, seed 1), and the event spy's memory
 read into its word register, 5.05 ns from clock to output and two ``LUT4``
-(7.43 ns, seed 2).
+(7.43 ns, seed 2). On commit ``7e7ef25`` the worst core paths are of the same
+two kinds, from the held address to ``link_read_enable`` (7.89 ns, seed 1) and
+into the event spy's read (8.00 ns, seed 2).
 
 The word clocks meet their own period (8.32 ns) on every run, but not the aim
-of 160 MHz, before the change as after it. The worst word path runs inside one
-writer, from its state registers through six ``LUT4`` to the enable of its
-counters, with about 5 ns of routing. It is not changed here.
+of 160 MHz on both sides of any run, before the change as after it. The worst
+word path runs inside one writer, from its state registers through six
+``LUT4`` to the enable of its counters, with about 5 ns of routing (6.73 ns,
+1.71 ns of logic, on seed 2 of ``7e7ef25``).
 
 The spy was not placed and routed in the image after this change.
 

@@ -294,8 +294,8 @@ Each item stays listed until a run shows it fixed.
    context against 3,200).
 10. **Out-of-context aims missed**: the Ethernet clock of the control unit
     reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
-    and the spy's word clocks 145.1 to 162.3 MHz against 160 (`make
-    spy-ooc`, six `LUT4` of a writer's state logic).
+    and the spy's word clocks 148.6 to 162.3 MHz against 160 on 7e7ef25
+    (`make spy-ooc`, six `LUT4` of a writer's state logic).
 11. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is

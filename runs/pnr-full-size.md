@@ -796,3 +796,76 @@ The 22-link image is 5,688 logic cells above 84% on 3e27e47 (4,970 on 75ca343), 
 The crossbar's halves now take n/2 + 1 `LUT4` a bit for n links, rounded up, one above the n/2 that the data inputs alone need.
 Most of the rest lies in units this change left alone: the receivers, the output ports and transmitters, the spy and the FIFOs.
 The full short group and the other top-level groups were not run on 3e27e47 itself, nor the long runs, the netlist smoke test, the planted-fault table, `make builder-timing`, `make output-ooc` or full-size place and route.
+
+### Spy buffers and monitoring counters
+
+At bae49c8 the spy took 5,716 cells and the counters 3,730 when each unit was synthesized alone at 22 links with the image's flip-flop mapping, a carry cell counted twice (`spy_buffers` and `core_registers` with `-G LINKS=22`).
+Each cell below is given to the registers that its logic cone feeds, shared equally where cones meet, so a row moves by some tens of cells with the names that synthesis keeps:
+
+| spy function, 22 links | bae49c8 | 7e7ef25 |
+|---|---|---|
+| 22 writers: state, counters, memory write data and address | 3,185 | 2,605 |
+| read path: link selection, side choice, name or place registers | 561 | 327 |
+| event spy port selection, 65 bits of 16 | 604 | 590 |
+| rest of the event spy, input spy control, bus sequence, settings, crossing count | 1,366 | 1,251 |
+| sum | 5,716 | 4,773 |
+
+| counter function, 22 links, bae49c8 | cells |
+|---|---|
+| choice of the pending count and of its copy within each row (2,752 flip-flops) | 1,690 |
+| answer and reply registers, host count | 416 |
+| fill maxima and link status ring | 289 |
+| pending-count feedback, one `LUT4` a counter | 271 |
+| step table, counter memory and sums of a visit | 256 |
+| sweep and host visit | 198 |
+| settings and their copy | 189 |
+| address decode and request | 55 |
+| other | 365 |
+
+A writer took 151 cells, 66 of them for the memory's write data and address.
+Every bit of the status and the summary passed a multiplexer with the word, the bits above them were cleared, and the status address was formed with a carry chain.
+The event spy's memory had a bypass for a read of the row being written (139 flip-flops), and the read path chose each side's word with `link_multiplexer`, seven `LUT4` a bit for 11 links.
+
+The spy changes, each measured on `spy_buffers` alone:
+
+| commit | change | 20 links | 22 links |
+|---|---|---|---|
+| bae49c8 | start | 5,151 | 5,716 |
+| 6f0b4b9 | event spy memory without the bypass; no row is written after the capture ends (asserted), and a stop in the cycle of a take waits for that copy | 5,180 | 5,598 |
+| fcca282 | every writer memory but the named link's held in reset through `RSTB`, and the words ORed | 4,923 | 5,342 |
+| e289556 | status and summary leave the bits above their fields to the word, and the status address is an OR | 4,719 | 5,144 |
+| a18c583 | one search for the lowest source of a freeze condition | 4,721 | 5,072 |
+| 7294a71 | no count of the records before the freeze, which `spy_buffers` forms from the summary's slot, records after and a wrap flag | 4,395 | 4,680 |
+| 7e7ef25 | the five searches of a18c583 back | 4,418 | 4,773 |
+
+The single search of a18c583 put the side reset, the lost flags and a 22-bit search in series, and the unit's core clock fell to 109.3 MHz out of context (f3b48aa, seed 1, aim 107 MHz), so 7e7ef25 undid it.
+Four summary flags moved into the memory bits 35-32, which no word uses, took 25 to 36 cells more and were not kept.
+The counters are not changed.
+The choice within a row takes about 0.6 `LUT4` a flip-flop, near the half that a slice's multiplexers allow, the pending counts have the widths of the specification's table, and every count needs its copy for a snapshot at one edge.
+
+Whole image, `scripts/unit_resources.py` on the synthesized netlists and `make pack`:
+
+| unit | 20 links, bae49c8 | 20 links, 7e7ef25 | 22 links, bae49c8 | 22 links, 7e7ef25 |
+|---|---|---|---|---|
+| spy buffers | 5,234 | 4,706 | 5,880 | 4,954 |
+| monitoring counters | 3,539 | 3,493 | 3,810 | 3,761 |
+| packed `TRELLIS_COMB` | 69,629 (83.2%) | 68,832 (82.3%) | 76,149 (91.0%) | 74,396 (88.9%) |
+
+    Info: 	        TRELLIS_COMB:   68832/  83640    82%
+    Info: 	        TRELLIS_COMB:   74396/  83640    88%
+
+The counters' RTL is the same in both commits, so their rows, like the other units, move by synthesis alone.
+The 22-link image of 7e7ef25 is 4,139 cells above 84%, so the fill is still not met.
+7294a71, which still had the single search, packed 74,353 cells at 22 links.
+
+`make spy-ooc` on 7e7ef25 (20 links, seeds 1 and 2) gave the core clock 126.8 and 125.0 MHz against its aim of 107 MHz, the left word clock 162.3 and 159.1 MHz and the right one 156.0 and 148.6 MHz against 160 MHz, with 4,659 logic cells and 1,841 flip-flops.
+The word clocks missed the aim on three of four clocks before the change too (145.1 to 162.3 MHz on 54ca75e), on a path inside one writer from its state to the enable of its counters:
+
+    Info: 1.71 ns logic, 5.02 ns routing
+
+On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and `make spy-planted` catches all 12 planted faults, among them the new ones: the writes after the end of a capture (caught by the new assertion), the wrap of the records before the freeze, and a name decoded for a whole group of four links.
+`make lint` passes at 20 and 22 links with 213 Verilator warnings, as on bae49c8 (on f3b48aa and on b0aad44, which only lays out 7e7ef25's code).
+`make sim-top-short` passes both scenarios at 20 and 22 links (`backlog` 246.0 and 249.2 ns at the pins, `faults` 240.6 and 242.2 ns) and `make sim-top-full-monitor` passes its five scenarios at 20 and 22 links.
+`make fourstate-short` passes 26 of 26 at 20 links.
+`make sim-top-short` on bae49c8 at 20 links gives the same two latencies, 246.0 and 240.6 ns.
+Not run: the other top-level groups, the long runs, `make verify`, the netlist smoke test, `make control-unit` and `make control-ooc` (the counters are unchanged), and place and route of the image.
