@@ -859,11 +859,12 @@ The 22-link image of 7e7ef25 is 4,139 cells above 84%, so the fill is still not 
 7294a71, which still had the single search, packed 74,353 cells at 22 links.
 
 `make spy-ooc` on 7e7ef25 (20 links, seeds 1 and 2) gave the core clock 126.8 and 125.0 MHz against its aim of 107 MHz, the left word clock 162.3 and 159.1 MHz and the right one 156.0 and 148.6 MHz against 160 MHz, with 4,659 logic cells and 1,841 flip-flops.
-The word clocks missed the aim on three of four clocks before the change too (145.1 to 162.3 MHz on 54ca75e), on a path inside one writer from its state to the enable of its counters:
+At 22 links (`make spy-ooc LINKS=22`) b0aad44 gave the core clock 127.0 and 136.8 MHz and the word clocks 154.9 and 154.3 MHz on seed 1 and 167.7 and 170.1 MHz on seed 2, with 5,003 logic cells, against 121.8 and 133.6 MHz, 154.4 and 154.8 MHz, and 156.9 and 162.2 MHz with 5,930 cells on bae49c8.
+The word clocks missed the aim on three of four clocks at 20 links before the change too (145.1 to 162.3 MHz on 54ca75e), on a path inside one writer from its state to the enable of its counters:
 
     Info: 1.71 ns logic, 5.02 ns routing
 
-On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and `make spy-planted` catches all 12 planted faults, among them the new ones: the writes after the end of a capture (caught by the new assertion), the wrap of the records before the freeze, and a name decoded for a whole group of four links.
+On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and `make spy-planted` catches all 12 planted faults there and on b0aad44, among them the new ones: the writes after the end of a capture (caught by the new assertion), the wrap of the records before the freeze, and a name decoded for a whole group of four links.
 `make lint` passes at 20 and 22 links with 213 Verilator warnings, as on bae49c8 (on f3b48aa and on b0aad44, which only lays out 7e7ef25's code).
 `make sim-top-short` passes both scenarios at 20 and 22 links (`backlog` 246.0 and 249.2 ns at the pins, `faults` 240.6 and 242.2 ns) and `make sim-top-full-monitor` passes its five scenarios at 20 and 22 links.
 `make fourstate-short` passes 26 of 26 at 20 links.
