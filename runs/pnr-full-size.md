@@ -831,7 +831,7 @@ The spy changes, each measured on `spy_buffers` alone:
 | commit | change | 20 links | 22 links |
 |---|---|---|---|
 | bae49c8 | start | 5,151 | 5,716 |
-| 6f0b4b9 | event spy memory without the bypass; no row is written after the capture ends (asserted), and a stop in the cycle of a take waits for that copy | 5,180 | 5,598 |
+| 6f0b4b9 | event spy memory without the bypass, since no row is written after the capture ends (asserted) and a stop in the cycle of a take waits for that copy | 5,180 | 5,598 |
 | fcca282 | every writer memory but the named link's held in reset through `RSTB`, and the words ORed | 4,923 | 5,342 |
 | e289556 | status and summary leave the bits above their fields to the word, and the status address is an OR | 4,719 | 5,144 |
 | a18c583 | one search for the lowest source of a freeze condition | 4,721 | 5,072 |
