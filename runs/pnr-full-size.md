@@ -867,6 +867,6 @@ The word clocks missed the aim on three of four clocks at 20 links before the ch
 On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and `make spy-planted` catches all 12 planted faults there and on b0aad44, among them the new ones: the writes after the end of a capture (caught by the new assertion), the wrap of the records before the freeze, and a name decoded for a whole group of four links.
 `make lint` passes at 20 and 22 links with 213 Verilator warnings, as on bae49c8 (on f3b48aa and on b0aad44, which only lays out 7e7ef25's code).
 `make sim-top-short` passes both scenarios at 20 and 22 links (`backlog` 246.0 and 249.2 ns at the pins, `faults` 240.6 and 242.2 ns) and `make sim-top-full-monitor` passes its five scenarios at 20 and 22 links.
-`make fourstate-short` passes 26 of 26 at 20 links.
+`make fourstate-short` passes 26 of 26 at 20 links on 7e7ef25 and at 22 links on b0aad44.
 `make sim-top-short` on bae49c8 at 20 links gives the same two latencies, 246.0 and 240.6 ns.
 Not run: the other top-level groups, the long runs, `make verify`, the netlist smoke test, `make control-unit` and `make control-ooc` (the counters are unchanged), and place and route of the image.
