@@ -855,6 +855,11 @@ Whole image, `scripts/unit_resources.py` on the synthesized netlists and `make p
     Info: 	        TRELLIS_COMB:   74396/  83640    88%
 
 The counters' RTL is the same in both commits, so their rows, like the other units, move by synthesis alone.
+ABC's last step (`&mfs`) stopped on an assertion in the 22-link synthesis of bae49c8 and in the 22-link unit runs of bae49c8 and 6f0b4b9, so those netlists are ABC's mapping before that step, and Yosys goes on without an error:
+
+    ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+
+On the spy alone at 22 links the step is worth 19 cells (7e7ef25 with it 4,773, without it 4,792, and bae49c8 5,716 either way), so it does not account for the change.
 The 22-link image of 7e7ef25 is 4,139 cells above 84%, so the fill is still not met.
 7294a71, which still had the single search, packed 74,353 cells at 22 links.
 
