@@ -859,8 +859,10 @@ ABC's last step (`&mfs`) stopped on an assertion in the 22-link synthesis of bae
 
     ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
 
-On the spy alone at 22 links the step is worth 19 cells (7e7ef25 with it 4,773, without it 4,792, and bae49c8 5,716 either way), so it does not account for the change.
-The 22-link image of 7e7ef25 is 4,139 cells above 84%, so the fill is still not met.
+On the spy alone at 22 links the step is worth 19 cells (7e7ef25 with it 4,773, without it 4,792, and bae49c8 5,716 either way), but on the whole image it is worth 798.
+With the same synthesis and the ABC script less `&mfs` (`scratchpad -set abc9.script`, outside the make files), 7e7ef25 packs into 75,194 logic cells at 22 links, with the spy at 5,033 and the counters at 3,991.
+Against the 76,149 of bae49c8 the like-for-like saving at 22 links is therefore 955 cells, and the other 798 of the 1,753 come from the step, which runs on 7e7ef25 and may stop again on another netlist.
+The 22-link image of 7e7ef25 is 4,139 cells above 84% (4,937 without `&mfs`), so the fill is still not met.
 7294a71, which still had the single search, packed 74,353 cells at 22 links.
 
 `make spy-ooc` on 7e7ef25 (20 links, seeds 1 and 2) gave the core clock 126.8 and 125.0 MHz against its aim of 107 MHz, the left word clock 162.3 and 159.1 MHz and the right one 156.0 and 148.6 MHz against 160 MHz, with 4,659 logic cells and 1,841 flip-flops.
