@@ -876,6 +876,6 @@ On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and
 `make sim-top-short` passes both scenarios at 20 and 22 links (`backlog` 246.0 and 249.2 ns at the pins, `faults` 240.6 and 242.2 ns) and `make sim-top-full-monitor` passes its five scenarios at 20 and 22 links.
 `make fourstate-short` passes 26 of 26 at 20 links on 7e7ef25 and at 22 links on b0aad44.
 `make sim-top-short` on bae49c8 at 20 links gives the same two latencies, 246.0 and 240.6 ns.
-`make sim-top`, the CI scenarios of every group and `power_up_bad_crc`, passes all seven at 20 links on b0aad44.
+`make sim-top`, the CI scenarios of every group and `power_up_bad_crc`, passes all seven at 20 and at 22 links on b0aad44.
 Not run: the other top-level groups, the long runs, `make verify`, the netlist smoke test, `make control-unit` and `make control-ooc` (the counters are unchanged), and place and route of the image.
 That `RSTB` clears the read registers of a `DP16KD` in its 36-bit form with `REGMODE` `OUTREG` is taken from the cell model of `tb/models` and from Yosys's memory library, which maps a synchronous read reset of the 36-bit form to `RSTB` but only without the output register, and has not been seen on a device.
