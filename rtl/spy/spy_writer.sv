@@ -21,6 +21,7 @@ module spy_writer (
   output logic        done,
   output logic        own_error,
   input  logic        read_enable,
+  input  logic        read_named,
   input  logic [8:0]  read_address,
   output logic [35:0] read_data
 );
@@ -57,9 +58,8 @@ module spy_writer (
   logic       run_last;
   logic [5:0] limit;
   logic       error_enable;
-  logic [5:0] slot;
-  logic [5:0] before_count, after_count;
-  logic       frozen, own_frozen, stopped;
+  logic [5:0] slot, after_count;
+  logic       wrapped, frozen, own_frozen, stopped;
   logic       taking, any_word;
   logic [3:0] words;
 
@@ -82,8 +82,8 @@ module spy_writer (
       limit        <= '0;
       error_enable <= 1'b0;
       slot         <= '0;
-      before_count <= '0;
       after_count  <= '0;
+      wrapped      <= 1'b0;
       frozen       <= 1'b0;
       own_frozen   <= 1'b0;
       stopped      <= 1'b0;
@@ -113,17 +113,20 @@ module spy_writer (
         limit        <= after_limit;
         error_enable <= error_freeze;
         slot         <= '0;
-        before_count <= '0;
         after_count  <= '0;
+        wrapped      <= 1'b0;
         frozen       <= 1'b0;
         own_frozen   <= 1'b0;
         stopped      <= 1'b0;
         taking       <= 1'b0;
       end else if (capturing) begin
+        // The records before the freeze are the slot less the records after
+        // it, until the slot wraps before the freeze. Only the wrap is kept
+        // then, because the core takes at most 55 of them.
         if (record) begin
           slot <= slot == 6'(SLOTS - 1) ? '0 : slot + 6'd1;
-          if (in_after) after_count <= after_next;
-          else          before_count <= before_count + 6'(before_count != 6'd63);
+          if (in_after)                   after_count <= after_next;
+          else if (slot == 6'(SLOTS - 1)) wrapped     <= 1'b1;
           if (state == BEFORE && !freeze_seen && error_now) own_frozen <= 1'b1;
         end
 
@@ -145,29 +148,31 @@ module spy_writer (
   end
 
   // record words, record status and the summary
+  // The status and the summary leave the word's bits above their own fields,
+  // which no read uses, so those bits need no multiplexer.
   logic        write_enable;
   logic [8:0]  write_address;
   logic [35:0] write_data;
 
   always_comb begin
-    write_enable  = 1'b0;
-    write_address = {slot, word_index};
-    write_data    = {4'd0, word_data};
+    write_enable     = 1'b0;
+    write_address    = {slot, word_index};
+    write_data       = {4'd0, word_data};
     if (state == ENDING) begin
-      write_enable  = 1'b1;
-      write_address = SUMMARY_ADDRESS;
-      write_data    = 36'({stopped, own_frozen, frozen, after_count, before_count, slot});
+      write_enable     = 1'b1;
+      write_address    = SUMMARY_ADDRESS;
+      write_data[15:0] = {stopped, own_frozen, frozen, wrapped, after_count, slot};
     end else if (record) begin
-      write_enable  = 1'b1;
-      write_address = STATUS_BASE + 9'(slot);
-      write_data    = 36'({fragment_good, code_error, crc_error, words, crossing_count});
+      write_enable     = 1'b1;
+      write_address    = STATUS_BASE | 9'(slot);
+      write_data[22:0] = {fragment_good, code_error, crc_error, words, crossing_count};
     end else if (take_word) begin
-      write_enable  = 1'b1;
+      write_enable     = 1'b1;
     end
   end
 
   // read request, held beside the memory
-  logic       read_held;
+  logic       read_held, read_cleared;
   logic [8:0] address_held;
 
   always_ff @(posedge clock_core or posedge reset_core) begin
@@ -177,12 +182,14 @@ module spy_writer (
 
   always_ff @(posedge clock_core) begin
     address_held <= read_address;
+    read_cleared <= !read_named;
   end
 
 `ifdef SYNTHESIS
   // Yosys leaves a memory's output register in the fabric, so the block is
   // placed by hand in its 512 x 36 form with both output registers on. In that
-  // form port A writes and port B reads all 36 bits on the core clock.
+  // form port A writes and port B reads all 36 bits on the core clock, and
+  // RSTB clears the read registers.
   logic [13:0] address_a, address_b;
 
   assign address_a = {write_address, 5'b01111};
@@ -217,7 +224,7 @@ module spy_writer (
     .DOA5 (read_data[5]), .DOA4 (read_data[4]), .DOA3 (read_data[3]), .DOA2 (read_data[2]),
     .DOA1 (read_data[1]), .DOA0 (read_data[0]),
 
-    .CLKB (clock_core), .CEB (read_held), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+    .CLKB (clock_core), .CEB (read_held), .OCEB (1'b1), .WEB (1'b0), .RSTB (read_cleared),
     .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
     .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]), .ADB10 (address_b[10]),
     .ADB9 (address_b[9]), .ADB8 (address_b[8]), .ADB7 (address_b[7]), .ADB6 (address_b[6]),
@@ -243,8 +250,13 @@ module spy_writer (
   end
 
   always_ff @(posedge clock_core) begin
-    if (read_held) read_word <= memory[address_held];
-    read_data <= read_word;
+    if (read_cleared) begin
+      read_word <= '0;
+      read_data <= '0;
+    end else begin
+      if (read_held) read_word <= memory[address_held];
+      read_data <= read_word;
+    end
   end
 `endif
 
