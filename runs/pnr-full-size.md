@@ -748,6 +748,20 @@ This is still far from run 17's 51,582, so the builder's comparisons and the fil
 `--placer heap` on the same netlist (seed 1) was still in its first strict legalisation after 25 minutes and was stopped.
 `make router-congestion` (scripts/router_congestion.py) now runs the heatmap measurement to a given router2 iteration and sums it by net group.
 
+## Run 22
+
+`make pnr PNR_SEEDS="1 2"` on 8a8c119, the crossbar of Run 21 with its far half on the arrival registers, beside `make release` on a clean clone of the same commit (seeds 3 and 4 and the simulations).
+The machine was replaced while the runs were routing, so every run ended and no log was kept; the figures below are those read from the logs while the seeds ran.
+
+| seed | router1 iterations | arcs left | seconds |
+|---|---|---|---|
+| 1 | 601,000 | 114,550 | 3,229 |
+| 2 | 626,000 | 96,521 | 3,108 |
+| run 20, every seed | 600,000 | 119,000 to 128,000 | |
+| run 15, seed 1 | 658,000 | 44,783 | 1,839 |
+
+Router1 was ahead of run 20 by 10 to 20% at the same count of iterations, and far behind run 15. No routed figure exists, and the release's simulations on 8a8c119 did not finish.
+
 ## Open
 
 * Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown. No run since has routed: runs 18 to 20 carry the builder's decisions behind the expected accept, at 88% and then 83% of the logic cells, and router1 stalled at 83% on run 20 (e42e5a5).
