@@ -1,6 +1,6 @@
 OUTPUT_BUILD := $(BUILD)/output
 OUTPUT_RTL := $(RTL_PKG) rtl/output/line_code_pkg.sv rtl/common/synchronizer.sv \
-  rtl/common/reset_synchronizer.sv rtl/output/header_queue.sv rtl/output/link_multiplexer.sv \
+  rtl/common/reset_synchronizer.sv rtl/output/header_queue.sv rtl/output/header_multiplexer.sv rtl/output/link_multiplexer.sv \
   rtl/output/half_multiplexer.sv rtl/output/crossbar.sv rtl/output/buffer_memory.sv rtl/output/transmitter.sv rtl/output/output_port.sv
 OUTPUT_TB := tb/models/oddrx2f.sv tb/unit/output/output_tb.sv
 OUTPUT_SEED ?= 1
@@ -19,8 +19,10 @@ MULTIPLEXER_SOURCES := rtl/output/link_multiplexer.sv tb/unit/output/multiplexer
 MULTIPLEXER_CELLS := tb/models/logic_cells.sv
 HALF_LINKS   := 9 10 11
 HALF_SOURCES := rtl/output/half_multiplexer.sv tb/unit/output/half_multiplexer_tb.sv
+HEADER_SOURCES := rtl/output/header_multiplexer.sv tb/unit/output/header_multiplexer_tb.sv
 
-multiplexer-check: $(MULTIPLEXER_SOURCES) $(HALF_SOURCES) $(MULTIPLEXER_CELLS) tests/cases/multiplexer/pfumx_swapped.sv
+multiplexer-check: $(MULTIPLEXER_SOURCES) $(HALF_SOURCES) $(HEADER_SOURCES) $(MULTIPLEXER_CELLS) \
+                   tests/cases/multiplexer/pfumx_swapped.sv
 	mkdir -p $(OUTPUT_BUILD)/multiplexer
 	@set -e; for links in $(MULTIPLEXER_LINKS); do \
 	  iverilog -g2012 -DSYNTHESIS -P multiplexer_tb.LINKS=$$links -o $(OUTPUT_BUILD)/multiplexer/tb$$links \
@@ -67,6 +69,22 @@ multiplexer-check: $(MULTIPLEXER_SOURCES) $(HALF_SOURCES) $(MULTIPLEXER_CELLS) t
 	    || { echo "error: the half multiplexer of $$links links does not pack"; grep ERROR $(OUTPUT_BUILD)/multiplexer/half$$links-$$merge.pack.log; exit 1; }; \
 	  echo "packed: half of $$links links, merge $$merge"; \
 	done; done
+	iverilog -g2012 -DSYNTHESIS -o $(OUTPUT_BUILD)/multiplexer/header $(MULTIPLEXER_CELLS) $(HEADER_SOURCES)
+	vvp -n $(OUTPUT_BUILD)/multiplexer/header > $(OUTPUT_BUILD)/multiplexer/header.log
+	cat $(OUTPUT_BUILD)/multiplexer/header.log
+	grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/header.log
+	iverilog -g2012 -DSYNTHESIS -o $(OUTPUT_BUILD)/multiplexer/header-planted \
+	  $(OUTPUT_BUILD)/multiplexer/cells_without_pfumx.sv tests/cases/multiplexer/pfumx_swapped.sv $(HEADER_SOURCES)
+	vvp -n $(OUTPUT_BUILD)/multiplexer/header-planted > $(OUTPUT_BUILD)/multiplexer/header-planted.log
+	@if grep -q '^PASS' $(OUTPUT_BUILD)/multiplexer/header-planted.log || ! grep -q '^FAIL' $(OUTPUT_BUILD)/multiplexer/header-planted.log; then \
+	  echo "error: the swapped PFUMX model was not caught in the header multiplexer"; exit 1; fi
+	grep '^FAIL' $(OUTPUT_BUILD)/multiplexer/header-planted.log
+	yosys -q -p "read_slang -v $(ECP5_CELLS) rtl/output/ecp5_cells.sv rtl/output/header_multiplexer.sv --top header_multiplexer \
+	  -G WIDTH=2; synth_ecp5 -top header_multiplexer -json $(OUTPUT_BUILD)/multiplexer/header.json"
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(OUTPUT_BUILD)/multiplexer/header.json --out-of-context --pack-only \
+	  --log $(OUTPUT_BUILD)/multiplexer/header.pack.log > /dev/null 2>&1 \
+	  || { echo "error: the header multiplexer does not pack"; grep ERROR $(OUTPUT_BUILD)/multiplexer/header.pack.log; exit 1; }
+	@echo "packed: header multiplexer"
 
 output-tables:
 	$(PYTHON) rtl/output/make_line_code.py --check rtl/output/line_code_pkg.sv

@@ -70,13 +70,24 @@ module transmitter
   localparam prepared_t COMMA = prepare(K28_5, 1'b1);
   localparam prepared_t START = prepare(K27_7, 1'b1);
 
-  typedef logic [HEADER_BYTES-1:0][7:0] header_bytes_t;
+  localparam logic [MAX_LINKS-1:0] LINK_MASK = MAX_LINKS'((64'd1 << LINKS) - 1);
 
-  // header words H0 to H4, the first byte on top
-  function automatic header_bytes_t header_bytes(event_header_t value);
-    return {value.crossing, value.event_number,
-            value.event_reset_count, value.resync_count, 8'(LINKS), 8'd0,
-            32'(value.empty_mask), 32'(value.mismatch_mask), 32'(value.error_mask)};
+  // Four bytes of the header words H0 to H4 are always zero: the last byte of
+  // H1 and the top bytes of the three masks. The other sixteen are chosen by a
+  // slot that counts down from the first byte in slot 15.
+  localparam int HEADER_SLOTS = 16;
+
+  typedef logic [HEADER_SLOTS-1:0][7:0] header_slots_t;
+
+  function automatic header_slots_t header_slots(event_header_t value);
+    return {value.crossing, value.event_number, value.event_reset_count, value.resync_count,
+            8'(LINKS), 24'(value.empty_mask & LINK_MASK), 24'(value.mismatch_mask & LINK_MASK),
+            24'(value.error_mask & LINK_MASK)};
+  endfunction
+
+  // header bytes that follow a zero byte, by the index of the byte before them
+  function automatic logic blank_after(logic [4:0] index);
+    return index == 5'd6 || index == 5'd7 || index == 5'd11 || index == 5'd15;
   endfunction
 
   // bits of a buffer entry in each check bit's sum, the overall parity last,
@@ -171,9 +182,13 @@ module transmitter
   logic        idle;
   prepared_t   prepared;
   logic [4:0]  header_index;
-  header_bytes_t header_shift;
-  logic [7:0]  data_next, check_byte;
+  header_slots_t header_copy;
+  logic [3:0]  header_slot;
+  logic        header_blank;
+  logic [7:0]  header_selected, header_next, data_next, check_byte;
   logic [63:0] current;
+  logic [2:0]  flip_byte;
+  logic [7:0]  flip_mask;
   logic [2:0]  byte_index;
   logic [1:0]  entry_phase;
   logic [6:0]  entries_left;
@@ -222,18 +237,22 @@ module transmitter
     entries_last    <= entries_left == 7'd2;
   end
 
-  // Header bytes leave a shift register that copies the queue entry in every
-  // idle cycle, to keep the queue RAM and a 20-way multiplexer out of the
-  // byte path. The copy is good one word cycle after the entry is written and
-  // empty falls a cycle later at the earliest, so the first byte is taken
-  // from the copy at the start itself.
+  // The header is copied from the queue entry in every idle cycle, to keep
+  // the queue RAM out of the byte path. The copy is good one word cycle after
+  // the entry is written and empty falls a cycle later at the earliest, so the
+  // first byte is taken from the copy at the start itself. A single error is
+  // flipped in its byte as the byte is selected.
+  header_multiplexer #(.WIDTH(8)) header_select (
+    .data(header_copy), .select(header_slot), .clear(header_blank), .selected(header_selected)
+  );
+
   always_ff @(posedge clock_word) begin
     logic [7:0][7:0] bytes;
     bytes = current;
-    if (mode == IDLE) header_shift <= header_bytes(header);
-    else if (take)    header_shift <= header_shift << 8;
-    data_next <= bytes[byte_index];
-    prepared  <= prepare(source_value, 1'b0);
+    if (mode == IDLE) header_copy <= header_slots(header);
+    header_next <= header_selected;
+    data_next   <= bytes[byte_index] ^ (byte_index == flip_byte ? flip_mask : 8'd0);
+    prepared    <= prepare(source_value, 1'b0);
   end
 
   always_ff @(posedge clock_word) begin
@@ -257,8 +276,10 @@ module transmitter
 
       case (mode)
         IDLE: begin
-          source_value <= header_shift[HEADER_BYTES-1];
+          source_value <= header_copy[HEADER_SLOTS-1];
           idle         <= !start;
+          header_slot  <= 4'(HEADER_SLOTS - 2);
+          header_blank <= 1'b0;
           if (start) begin
             header_index <= 5'd1;
             mode         <= HEADER;
@@ -266,8 +287,10 @@ module transmitter
         end
 
         HEADER: begin
-          source_value <= header_shift[HEADER_BYTES-2];
+          source_value <= header_next;
           header_index <= header_index + 5'd1;
+          header_slot  <= header_slot - 4'(!header_blank);
+          header_blank <= blank_after(header_index);
           if (first_read_due) begin
             entries_left <= 7'(EVENT_ENTRIES);
             entry_phase  <= '0;
@@ -296,10 +319,11 @@ module transmitter
         end
       endcase
 
-      // next entry into the byte register, corrected, the first word of a link skipped
+      // next entry into the byte register with its error byte, the first word of a link skipped
       if (load) begin
-        for (int b = 0; b < 8; b++)
-          current[8*b +: 8] <= arrived_data[8*b +: 8] ^ (error_byte == 3'(b) ? error_mask : 8'd0);
+        current      <= arrived_data;
+        flip_byte    <= error_byte;
+        flip_mask    <= error_mask;
         byte_index   <= entry_phase == '0 ? 3'd3 : 3'd7;
         entry_phase  <= entry_phase + 2'd1;
         entries_left <= entries_left - 7'd1;

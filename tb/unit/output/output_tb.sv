@@ -547,11 +547,19 @@ module output_tb #(
     flip_buffer_bit(6, 2, 50, 50);
     expected[6][0].poisoned = 1'b1;
 
+    // single errors in other bytes, a check bit and a skipped word
+    flip_buffer_bit(5, 2, 42, 0);
+    flip_buffer_bit(5, 2, 43, 31);
+    flip_buffer_bit(5, 2, 44, 45);
+    flip_buffer_bit(5, 2, 45, 70);
+    flip_buffer_bit(5, 2, 46, 67);
+    flip_buffer_bit(5, 2, 47, 20);
+
     drain();
 
     // counted before the reset case, which reads entries that were never written
-    if (corrected_count != 1) begin
-      $error("%0d corrected entries, expected 1", corrected_count);
+    if (corrected_count != 7) begin
+      $error("%0d corrected entries, expected 7", corrected_count);
       errors++;
     end
     if (uncorrectable_count != 1) begin
