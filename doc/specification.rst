@@ -1275,9 +1275,17 @@ at 20 links and give a load near 86 % at 22. The figures above follow from
 the event format of the interface manual.
 
 An idle transmitter starts an event at the first take after the header queue
-becomes non-empty. While the frame state is idle, a 20-byte shift register
-copies the queue entry in every cycle, and each header take moves it on by a
-byte, so the first symbols never wait for the buffer. Entries are read in
+becomes non-empty. The header bytes are read from the oldest queue entry,
+which stays in place until the last header byte has been taken. Four of the
+20 bytes are always zero (the last byte of H1 and the top byte of each mask),
+so the other 16 go through one hand-mapped 16-way byte multiplexer
+(``rtl/output/header_multiplexer.sv``) into a register. Its select is a slot
+counter that moves at each header take unless the byte just taken was zero,
+and its clear input gives the zero bytes. While the frame state is idle the
+slot names the first header byte, which is therefore in the register at the
+start, so the first symbols never wait for the buffer. The register is good
+one word cycle after the entry is written, and the queue's empty flag falls a
+cycle later at the earliest. Entries are read in
 order, one ahead of a 64-bit entry register from which the data bytes are
 selected. The first
 entry of an event is read at the take of header byte 12 (the first byte of
@@ -1295,15 +1303,19 @@ apart. The first symbols come from the header, so no stage of the latency
 table depends on ``LINKS``, and the table holds at 20 and 22 links.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
-error is corrected as the entry is loaded, by the mask of the bit that the
-syndrome names, and pulses ``corrected`` at the load. A double
+error is corrected in the byte that carries it. The load keeps the number of
+that byte and the mask of the bit that the syndrome names beside the entry
+register, and the data byte whose number matches is selected with that bit
+inverted. ``corrected`` pulses at the load, also for an error in a check bit
+or in the header word that is skipped in the first entry of a link. A double
 error pulses ``uncorrectable``. By then the header and possibly part of the
 data have left, so the event is sent to its end and its CRC is sent inverted
 (the complement of the correct CRC), which makes the processor discard it.
 The same inverted CRC marks an entry loaded before its read has returned,
 which the read timing above excludes and simulation flags as an error, and an
 event whose header queue entry is cleared by a core reset before the whole
-header has been sent. It also marks an event whose write a core reset cut
+header has been sent. The header bytes sent after such a reset are read from
+the first slot of the cleared queue, which need not hold the event's header. It also marks an event whose write a core reset cut
 before the crossbar had written its last entry, because the rest of that event
 is read from stale entries.
 
@@ -1343,9 +1355,10 @@ Reset             Effect on the port
 core alone        The write side and the header queue are cleared. The
                   transmitter finishes the event in progress from the
                   buffer. It sends that event with the inverted CRC if
-                  its header was still being sent, or if the reset came
-                  before the crossbar had written the event's last
-                  entry. Otherwise the event keeps its correct CRC. The
+                  its header was still being sent (the rest of that
+                  header then comes from the queue's first slot), or if
+                  the reset came before the crossbar had written the
+                  event's last entry. Otherwise the event keeps its correct CRC. The
                   transmitter then clears its read pointer and release
                   count and signals again that it accepts events. Only
                   then can ``ready`` rise.
@@ -1365,7 +1378,8 @@ comma, decodes the symbols with the running disparity and checks the commas
 between events, the format, every word and the CRC of each event in issue
 order. The run covers every processor from idle and with a second event
 behind it, 15 events to one processor (three headers waiting with the buffer
-full, which the test must see), a planted single-bit error (corrected) and a
+full, which the test must see), planted single-bit errors in five data
+bytes, a check bit and a skipped header word (seven entries corrected) and a
 planted double error (inverted CRC), and checks that ``ready`` stays low for
 4(``LINKS`` + 1) - 1 cycles after each issue and while the buffer is full.
 It then resets the core domain while a header is being sent, checks that

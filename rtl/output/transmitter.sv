@@ -182,7 +182,6 @@ module transmitter
   logic        idle;
   prepared_t   prepared;
   logic [4:0]  header_index;
-  header_slots_t header_copy;
   logic [3:0]  header_slot;
   logic        header_blank;
   logic [7:0]  header_selected, header_next, data_next, check_byte;
@@ -237,19 +236,18 @@ module transmitter
     entries_last    <= entries_left == 7'd2;
   end
 
-  // The header is copied from the queue entry in every idle cycle, to keep
-  // the queue RAM out of the byte path. The copy is good one word cycle after
+  // Header bytes are selected from the queue entry into a register, the
+  // first one in every idle cycle. That register is good one word cycle after
   // the entry is written and empty falls a cycle later at the earliest, so the
-  // first byte is taken from the copy at the start itself. A single error is
-  // flipped in its byte as the byte is selected.
+  // first byte is taken from it at the start itself. A single error is flipped
+  // in its byte as the byte is selected.
   header_multiplexer #(.WIDTH(8)) header_select (
-    .data(header_copy), .select(header_slot), .clear(header_blank), .selected(header_selected)
+    .data(header_slots(header)), .select(header_slot), .clear(header_blank), .selected(header_selected)
   );
 
   always_ff @(posedge clock_word) begin
     logic [7:0][7:0] bytes;
     bytes = current;
-    if (mode == IDLE) header_copy <= header_slots(header);
     header_next <= header_selected;
     data_next   <= bytes[byte_index] ^ (byte_index == flip_byte ? flip_mask : 8'd0);
     prepared    <= prepare(source_value, 1'b0);
@@ -276,9 +274,9 @@ module transmitter
 
       case (mode)
         IDLE: begin
-          source_value <= header_copy[HEADER_SLOTS-1];
+          source_value <= header_next;
           idle         <= !start;
-          header_slot  <= 4'(HEADER_SLOTS - 2);
+          header_slot  <= start ? 4'(HEADER_SLOTS - 2) : 4'(HEADER_SLOTS - 1);
           header_blank <= 1'b0;
           if (start) begin
             header_index <= 5'd1;
