@@ -1413,26 +1413,27 @@ CABGA554 --speed 7`` with the pad on ball K2, the other ports unplaced and
 the edge clock on fabric routing, targets 107 MHz core and 160 MHz word) one
 port at 20 links gave the figures below after routing. The first column is
 commit ``626b7cc``, in which the start decision still combined the queue's
-empty flag with the take and the frame state in the take cycle, and the
-second is commit ``6ab2bf0``. The flip-flops include about 200 of the wrapper
+empty flag with the take and the frame state in the take cycle, the second
+is commit ``6ab2bf0``, and the third is commit ``dea9d3e`` with the header
+multiplexer and the byte correction. The flip-flops include about 200 of the wrapper
 ``tb/unit/output/output_port_ooc.sv``. ``TRELLIS_COMB`` is the count of
 logic cells after packing, which includes the cells of the distributed RAM
 and of the carry chains.
 
-=====================  ===========  ===========  =================
-Figure                 ``626b7cc``  ``6ab2bf0``  16 ports, 6ab2bf0
-=====================  ===========  ===========  =================
-``LUT4``               592          645
-``PFUMX``              78           54
-``L6MUX21``            8            0
-``CCU2C``              36           36
-``TRELLIS_DPR16X4``    27           27
-``TRELLIS_COMB``       874          925          14,800
-``TRELLIS_FF``         856          905
-``DP16KD``             4            4            64
-core clock             210.1 MHz    204.4 MHz
-word clock             181.2 MHz    170.5 MHz
-=====================  ===========  ===========  =================
+=====================  ===========  ===========  ===========  =================
+Figure                 ``626b7cc``  ``6ab2bf0``  ``dea9d3e``  16 ports, 6ab2bf0
+=====================  ===========  ===========  ===========  =================
+``LUT4``               592          645          547
+``PFUMX``              78           54           78
+``L6MUX21``            8            0            17
+``CCU2C``              36           36           36
+``TRELLIS_DPR16X4``    27           27           27
+``TRELLIS_COMB``       874          925          827          14,800
+``TRELLIS_FF``         856          905          769
+``DP16KD``             4            4            4            64
+core clock             210.1 MHz    204.4 MHz    226.8 MHz
+word clock             181.2 MHz    170.5 MHz    176.0 MHz
+=====================  ===========  ===========  ===========  =================
 
 The table of ``626b7cc`` gave 197.5 and 169.9 MHz, the estimates that
 nextpnr prints after placement. The word clock needs 120.24 MHz and meets
@@ -1444,8 +1445,14 @@ the start decision as the worst path (four LUT levels, 1.31 ns of logic and
 3.90 ns of routing), so placement alone moves this figure by about 12%. The
 ``LUT4`` and ``PFUMX`` cells together come to 699 a port and 11,184 for 16
 ports, 17% above the 9,600 LUTs of the requirements, and the packed count to
-about 14,800. Most of the increase over ``626b7cc`` is the load multiplexer
-of the 160-bit header shift register.
+about 14,800. Most of the increase over ``626b7cc`` was the load multiplexer
+of the 160-bit header shift register, which the byte multiplexer replaces.
+On ``dea9d3e`` the worst word path runs from the memory output into a parity
+slice (1.69 ns of logic, 3.99 ns of routing). Seeds 1 to 3 of the same
+nextpnr command on one thread gave 180.1 to 194.6 MHz on the word clock and
+205.3 to 216.9 MHz on the core clock, against 186.5 to 189.8 and 198.5 to
+212.8 MHz on commit ``9d51c5d``, which gives the figures of ``6ab2bf0`` in
+the table.
 
 The ``transmitter`` unit of ``make ooc`` holds the same port, header queue
 included, without the pad and without a wrapper (``flow/ooc/transmit_path.sv``).
@@ -1667,6 +1674,14 @@ Cells               20 links,        22 links,        20 links,        22 links,
 ``TRELLIS_RAMW``    503              535              503              535
 ``DP16KD``          156 (75.0 %)     164 (78.8 %)     156 (75.0 %)     164 (78.8 %)
 ==================  ===============  ===============  ===============  ===============
+
+Commit ``dea9d3e``, in which each output port corrects a single error only in
+the byte being sent and selects its header bytes through one byte multiplexer
+(Output buffer and transmitter), packs into 68,162 logic cells (81.5 %) at 20
+links and 73,647 (88.1 %) at 22, against 69,853 (83.5 %) and 75,326 (90.1 %)
+on commit ``9d51c5d``. Its output ports take 10,091 and 10,262 LUTs (``LUT4``
+and twice the ``CCU2C``, ``scripts/unit_resources.py``) against 11,670 and
+11,924. The 22-link image is still 3,390 cells above the aim below.
 
 The aim for the fill is the 84 % (70,257 logic cells) at which the 22-link
 image of run 14 routed. The 20-link image meets it, and the 22-link image is

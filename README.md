@@ -213,6 +213,13 @@ their clear and OR into their last LUT4 and the builder compares mapped by
 hand, into 69,482 (83%) and 75,945 (91%) (`doc/specification.rst`,
 Resources).
 
+The output buffers and transmitters take 10,091 LUTs at 20 links and 10,262
+at 22 on dea9d3e, against 11,670 and 11,924 on 9d51c5d (`make synth`,
+`scripts/unit_resources.py`). Each port now corrects a single error only in
+the byte being sent and selects its header bytes through one 16-way byte
+multiplexer. The image of dea9d3e packs into 68,162 logic cells (81%) at 20
+links and 73,647 (88%) at 22 (`runs/output-ooc.md`).
+
 ### Met
 
 | item | result | run |
@@ -284,9 +291,9 @@ Each item stays listed until a run shows it fixed.
    records an event decided right behind another at its crossbar issue while
    its counters follow the decision.
 9. **Resources above the requirements' table**: the crossbar, the spy and
-   counters, the FIFOs' memories, the Ethernet port, the transmitters (11,184
-   `LUT4` and `PFUMX` against 9,600) and now the builder (6,513 cells out of
-   context against 3,200).
+   counters, the FIFOs' memories, the Ethernet port, the output buffers and
+   transmitters (10,091 LUTs at 20 links on dea9d3e against 9,600) and now
+   the builder (6,513 cells out of context against 3,200).
 10. **Out-of-context aims missed**: the Ethernet clock of the control unit
     reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
     and the spy's word clocks 148.6 to 162.3 MHz against 160 on 7e7ef25

@@ -91,3 +91,63 @@ Same tools and options as above; the wrapper `tb/unit/output/crossbar_ooc.sv` re
 The split adds the OR and a second output register for each of the 1,152 output bits, and a last group of two links now takes one `LUT4` where it took two and a `PFUMX`.
 Out of context the halves are placed anywhere, so this run says nothing about the die crossing that the split was made for; `runs/pnr-full-size.md`, run 4, does.
 The output port was run again in the same target and gave 194.9 MHz (word) and 199.4 MHz (core), against 186.2 and 213.2 MHz in the run above, on an earlier tree.
+
+## Header byte multiplexer and byte correction
+
+Runs: `make build/output/ooc/port20.log` as above, the same nextpnr command with `--threads 1` on seeds 1 to 3, and `make synth`, `make pack` and `python3 scripts/unit_resources.py` on the synthesized netlist at 20 links and with `LINKS=22`.
+The "before" column is commit 9d51c5d, the 22-link figures of which were made in a copy of that tree with the same targets.
+Commit 8786fcc corrects a single error only in the byte being sent and selects the header bytes from a copy of the queue entry through one 16-way byte multiplexer.
+Commit dea9d3e drops the copy and selects the header bytes straight from the queue entry.
+
+The port had corrected every entry at the load, which took a LUT4 for each of the 64 data bits.
+The load now keeps the error's byte number and bit mask beside the entry register, and only the byte whose number matches is inverted as it is selected.
+The header had left a 160-bit shift register with a load multiplexer on every bit.
+Four of its 20 bytes are always zero, so the other 16 go through `rtl/output/header_multiplexer.sv`, mapped by hand like `link_multiplexer` with its clear in the last LUT4, on a slot counter.
+Written in plain SystemVerilog, the same multiplexer took about 14 `LUT4` a bit instead of 9.
+Synthesized with the flip-flop mapping of the full-size run (`dfflegalize -minsrst 32`), one port took 664 `LUT4` on 9d51c5d, 600 with the byte correction alone, 571 on 8786fcc and 562 on dea9d3e.
+
+| figure, one port out of context | 9d51c5d | 8786fcc | dea9d3e |
+|---|---|---|---|
+| `LUT4` | 645 | 570 | 547 |
+| `PFUMX` | 54 | 96 | 78 |
+| `L6MUX21` | 0 | 19 | 17 |
+| `CCU2C` | 36 | 36 | 36 |
+| `TRELLIS_DPR16X4` | 27 | 27 | 27 |
+| `TRELLIS_COMB` (packed) | 925 | 852 | 827 |
+| `TRELLIS_FF` | 905 | 877 | 769 |
+| word clock, make target | 170.5 MHz | 178.3 MHz | 176.0 MHz |
+| core clock, make target | 204.4 MHz | 201.1 MHz | 226.8 MHz |
+| word clock, seeds 1 to 3 | 186.5 to 189.8 MHz | 178.0 to 181.6 MHz | 180.1 to 194.6 MHz |
+| core clock, seeds 1 to 3 | 198.5 to 212.8 MHz | 196.0 to 211.1 MHz | 205.3 to 216.9 MHz |
+
+The seed runs of dea9d3e used a tree with the same logic and older comments.
+The word clock keeps its aim of 160 MHz on every run, 46% above its 120.24 MHz at the lowest.
+Its worst path runs from the memory output into a parity slice on dea9d3e, and from the frame state through the end of a flush into the read address on seed 1 of 8786fcc, as on earlier trees:
+
+    Info: Max frequency for clock '$glbnet$clock_word$TRELLIS_IO_IN': 176.03 MHz (PASS at 160.00 MHz)
+    Info:   clk-to-q  0.84  0.84 Source output_port.buffer.ram[2].memory.DOB6
+    Info:      setup  0.00  5.68 Source output_port.transmitter.partial_TRELLIS_FF_Q_31.M
+    Info: 1.69 ns logic, 3.99 ns routing
+
+| figure, whole image | 9d51c5d | 8786fcc | dea9d3e |
+|---|---|---|---|
+| output ports, LUTs, 20 links | 11,670 | 10,219 | 10,091 |
+| output ports, `LUT4`, 20 links | 10,518 | 9,067 | 8,939 |
+| output ports, flip-flops, 20 links | 13,057 | 12,609 | 10,881 |
+| `TRELLIS_COMB`, 20 links | 69,853 (83.5%) | 68,316 (81.7%) | 68,162 (81.5%) |
+| output ports, LUTs, 22 links | 11,924 | 10,364 | 10,262 |
+| `TRELLIS_COMB`, 22 links | 75,326 (90.1%) | 73,774 (88.2%) | 73,647 (88.1%) |
+
+LUTs are `LUT4` and twice the `CCU2C`, as in the README.
+The other units of the same netlists moved by up to 336 LUTs between these commits without any change of their RTL, so only the ports' rows measure the change.
+The ports stay above the 9,600 LUTs of the requirements' table.
+
+The testbench of `make output-unit` now plants single errors in five data bytes, a check bit and the skipped header word of a link's first entry, and expects seven corrected entries.
+It failed with the correction left out, with the byte compare inverted, and with the first zero byte of the header moved by one, and passed on 9d51c5d.
+The new multiplexer check failed with the planted `PFUMX` model and with the clear left out of the last `LUT4`.
+`make lint`, `make output-unit` and `make sim-top-short` passed on both commits, and `make sim-top-resets`, `make fourstate-short` (26 of 26) and `make sim-top-short LINKS=22` on dea9d3e.
+At 22 links the pins saw at most 249.2 ns (backlog) and 242.2 ns (faults) against 299.4 ns.
+
+The crossing check (`scripts/crossings_check.py` on the 20-link netlist, as `make crossing-check` runs it) matches the header queue's memory row on dea9d3e, now ending at the header byte register, and fails on 20 rows, every one the read reset of a spy writer's memory (`read_cleared` into `RSTB`); the 22-link netlist of 9d51c5d fails on the same rows.
+
+Not run: the crossbar half of `make output-ooc`, the `transmitter` unit of `make ooc`, the port out of context at 22 links, the other top-level groups and place and route of the whole image, so the fill's effect on routing is not measured.
