@@ -1275,9 +1275,17 @@ at 20 links and give a load near 86 % at 22. The figures above follow from
 the event format of the interface manual.
 
 An idle transmitter starts an event at the first take after the header queue
-becomes non-empty. While the frame state is idle, a 20-byte shift register
-copies the queue entry in every cycle, and each header take moves it on by a
-byte, so the first symbols never wait for the buffer. Entries are read in
+becomes non-empty. The header bytes are read from the oldest queue entry,
+which stays in place until the last header byte has been taken. Four of the
+20 bytes are always zero (the last byte of H1 and the top byte of each mask),
+so the other 16 go through one hand-mapped 16-way byte multiplexer
+(``rtl/output/header_multiplexer.sv``) into a register. Its select is a slot
+counter that moves at each header take unless the byte just taken was zero,
+and its clear input gives the zero bytes. While the frame state is idle the
+slot names the first header byte, which is therefore in the register at the
+start, so the first symbols never wait for the buffer. The register is good
+one word cycle after the entry is written, and the queue's empty flag falls a
+cycle later at the earliest. Entries are read in
 order, one ahead of a 64-bit entry register from which the data bytes are
 selected. The first
 entry of an event is read at the take of header byte 12 (the first byte of
@@ -1295,15 +1303,19 @@ apart. The first symbols come from the header, so no stage of the latency
 table depends on ``LINKS``, and the table holds at 20 and 22 links.
 
 Every entry read is checked with the SECDED code of ``dmx_pkg``. A single
-error is corrected as the entry is loaded, by the mask of the bit that the
-syndrome names, and pulses ``corrected`` at the load. A double
+error is corrected in the byte that carries it. The load keeps the number of
+that byte and the mask of the bit that the syndrome names beside the entry
+register, and the data byte whose number matches is selected with that bit
+inverted. ``corrected`` pulses at the load, also for an error in a check bit
+or in the header word that is skipped in the first entry of a link. A double
 error pulses ``uncorrectable``. By then the header and possibly part of the
 data have left, so the event is sent to its end and its CRC is sent inverted
 (the complement of the correct CRC), which makes the processor discard it.
 The same inverted CRC marks an entry loaded before its read has returned,
 which the read timing above excludes and simulation flags as an error, and an
 event whose header queue entry is cleared by a core reset before the whole
-header has been sent. It also marks an event whose write a core reset cut
+header has been sent. The header bytes sent after such a reset are read from
+the first slot of the cleared queue, which need not hold the event's header. It also marks an event whose write a core reset cut
 before the crossbar had written its last entry, because the rest of that event
 is read from stale entries.
 
@@ -1343,9 +1355,10 @@ Reset             Effect on the port
 core alone        The write side and the header queue are cleared. The
                   transmitter finishes the event in progress from the
                   buffer. It sends that event with the inverted CRC if
-                  its header was still being sent, or if the reset came
-                  before the crossbar had written the event's last
-                  entry. Otherwise the event keeps its correct CRC. The
+                  its header was still being sent (the rest of that
+                  header then comes from the queue's first slot), or if
+                  the reset came before the crossbar had written the
+                  event's last entry. Otherwise the event keeps its correct CRC. The
                   transmitter then clears its read pointer and release
                   count and signals again that it accepts events. Only
                   then can ``ready`` rise.
@@ -1365,7 +1378,8 @@ comma, decodes the symbols with the running disparity and checks the commas
 between events, the format, every word and the CRC of each event in issue
 order. The run covers every processor from idle and with a second event
 behind it, 15 events to one processor (three headers waiting with the buffer
-full, which the test must see), a planted single-bit error (corrected) and a
+full, which the test must see), planted single-bit errors in five data
+bytes, a check bit and a skipped header word (seven entries corrected) and a
 planted double error (inverted CRC), and checks that ``ready`` stays low for
 4(``LINKS`` + 1) - 1 cycles after each issue and while the buffer is full.
 It then resets the core domain while a header is being sent, checks that
@@ -1399,26 +1413,27 @@ CABGA554 --speed 7`` with the pad on ball K2, the other ports unplaced and
 the edge clock on fabric routing, targets 107 MHz core and 160 MHz word) one
 port at 20 links gave the figures below after routing. The first column is
 commit ``626b7cc``, in which the start decision still combined the queue's
-empty flag with the take and the frame state in the take cycle, and the
-second is commit ``6ab2bf0``. The flip-flops include about 200 of the wrapper
+empty flag with the take and the frame state in the take cycle, the second
+is commit ``6ab2bf0``, and the third is commit ``dea9d3e`` with the header
+multiplexer and the byte correction. The flip-flops include about 200 of the wrapper
 ``tb/unit/output/output_port_ooc.sv``. ``TRELLIS_COMB`` is the count of
 logic cells after packing, which includes the cells of the distributed RAM
 and of the carry chains.
 
-=====================  ===========  ===========  =================
-Figure                 ``626b7cc``  ``6ab2bf0``  16 ports, 6ab2bf0
-=====================  ===========  ===========  =================
-``LUT4``               592          645
-``PFUMX``              78           54
-``L6MUX21``            8            0
-``CCU2C``              36           36
-``TRELLIS_DPR16X4``    27           27
-``TRELLIS_COMB``       874          925          14,800
-``TRELLIS_FF``         856          905
-``DP16KD``             4            4            64
-core clock             210.1 MHz    204.4 MHz
-word clock             181.2 MHz    170.5 MHz
-=====================  ===========  ===========  =================
+=====================  ===========  ===========  ===========  =================
+Figure                 ``626b7cc``  ``6ab2bf0``  ``dea9d3e``  16 ports, 6ab2bf0
+=====================  ===========  ===========  ===========  =================
+``LUT4``               592          645          547
+``PFUMX``              78           54           78
+``L6MUX21``            8            0            17
+``CCU2C``              36           36           36
+``TRELLIS_DPR16X4``    27           27           27
+``TRELLIS_COMB``       874          925          827          14,800
+``TRELLIS_FF``         856          905          769
+``DP16KD``             4            4            4            64
+core clock             210.1 MHz    204.4 MHz    226.8 MHz
+word clock             181.2 MHz    170.5 MHz    176.0 MHz
+=====================  ===========  ===========  ===========  =================
 
 The table of ``626b7cc`` gave 197.5 and 169.9 MHz, the estimates that
 nextpnr prints after placement. The word clock needs 120.24 MHz and meets
@@ -1430,8 +1445,14 @@ the start decision as the worst path (four LUT levels, 1.31 ns of logic and
 3.90 ns of routing), so placement alone moves this figure by about 12%. The
 ``LUT4`` and ``PFUMX`` cells together come to 699 a port and 11,184 for 16
 ports, 17% above the 9,600 LUTs of the requirements, and the packed count to
-about 14,800. Most of the increase over ``626b7cc`` is the load multiplexer
-of the 160-bit header shift register.
+about 14,800. Most of the increase over ``626b7cc`` was the load multiplexer
+of the 160-bit header shift register, which the byte multiplexer replaces.
+On ``dea9d3e`` the worst word path runs from the memory output into a parity
+slice (1.69 ns of logic, 3.99 ns of routing). Seeds 1 to 3 of the same
+nextpnr command on one thread gave 180.1 to 194.6 MHz on the word clock and
+205.3 to 216.9 MHz on the core clock, against 186.5 to 189.8 and 198.5 to
+212.8 MHz on commit ``9d51c5d``, which gives the figures of ``6ab2bf0`` in
+the table.
 
 The ``transmitter`` unit of ``make ooc`` holds the same port, header queue
 included, without the pad and without a wrapper (``flow/ooc/transmit_path.sv``).
@@ -1653,6 +1674,14 @@ Cells               20 links,        22 links,        20 links,        22 links,
 ``TRELLIS_RAMW``    503              535              503              535
 ``DP16KD``          156 (75.0 %)     164 (78.8 %)     156 (75.0 %)     164 (78.8 %)
 ==================  ===============  ===============  ===============  ===============
+
+Commit ``dea9d3e``, in which each output port corrects a single error only in
+the byte being sent and selects its header bytes through one byte multiplexer
+(Output buffer and transmitter), packs into 68,162 logic cells (81.5 %) at 20
+links and 73,647 (88.1 %) at 22, against 69,853 (83.5 %) and 75,326 (90.1 %)
+on commit ``9d51c5d``. Its output ports take 10,091 and 10,262 LUTs (``LUT4``
+and twice the ``CCU2C``, ``scripts/unit_resources.py``) against 11,670 and
+11,924. The 22-link image is still 3,390 cells above the aim below.
 
 The aim for the fill is the 84 % (70,257 logic cells) at which the 22-link
 image of run 14 routed. The 20-link image meets it, and the 22-link image is
