@@ -4080,30 +4080,32 @@ Register                 Placed                   Logic before it
 read request             beside the memory        none
 memory register          in the ``DP16KD``        memory read
 output register          in the ``DP16KD``        none (``REGMODE`` ``OUTREG``)
-side word                among the side's links   OR of the 10 memory outputs of the
-                                                  side (11 at 22 links)
-``selected``             middle                   OR of the two sides
+side word                among the side's links   ``link_multiplexer`` over the 10
+                                                  links of the side (11 at 22 links)
+``selected``             middle                   choice of side
 =======================  =======================  ===================================
 
 The word of a read is in ``selected`` five core cycles after
 ``link_read_enable``, three cycles later than with the memory's register
-alone. Every memory but the one of the link that ``SPY_LINK`` names holds its
-read registers in reset through ``RSTB``, so its output is zero and the words
-are ORed instead of selected. ``SPY_LINK`` is decoded into a register with one
-bit for each group of four links and one with a bit for each place in a group,
-and each writer registers its own name from the two beside its memory. The name
-follows ``SPY_LINK`` two cycles after a write, long before the next access can
-arrive. The register file and the register protocol are unchanged, because a
-read of a fragment word still ends within 25 of the 64 cycles that the spy bus
-allows.
+alone. ``SPY_LINK`` is copied into a side register and into a place register
+for each side, which the multiplexers read. The copies follow ``SPY_LINK`` one
+cycle after a write, long before the next access can arrive. The register file
+and the register protocol are unchanged, because a read of a fragment word
+still ends within 25 of the 64 cycles that the spy bus allows.
+
+The memories' read reset is not used to clear the words of the links not
+named. In the 512 x 36 form nextpnr times ``RSTB`` against the write clock
+(``CLKA``), so a reset from the core clock would be an unconstrained crossing
+into the word domain, and the clearing of the output register by ``RSTB`` in
+that form is described by no model that the project has.
 
 Yosys leaves a memory's output register in the fabric, so ``spy_writer``
 places its ``DP16KD`` by hand in the 512 x 36 form, with ``REGMODE`` ``OUTREG``
 on both ports, as ``buffer_memory`` does. Port A writes on the word clock with
 all four byte enables set, and port B reads all 36 bits on the core clock.
-Simulation uses the inferred memory with two registers, cleared like the
-block's, and ``make spy-cells`` runs the unit testbench on the hand-placed form
-with the cell models of ``tb/models``.
+Simulation uses the inferred memory with two registers, and ``make spy-cells``
+runs the unit testbench on the hand-placed form with the cell models of
+``tb/models``.
 
 Event spy
 ^^^^^^^^^

@@ -285,7 +285,6 @@ module spy_buffers
 
   // one writer and memory beside each receiver
   logic                 link_read_enable;
-  logic [LINKS-1:0]     link_named;
   logic [8:0]           link_read_address;
   logic [35:0]          link_read_data [LINKS];
 
@@ -314,7 +313,6 @@ module spy_buffers
       .done           (link_done[k]),
       .own_error      (link_own[k]),
       .read_enable    (link_read_enable),
-      .read_named     (link_named[k]),
       .read_address   (link_read_address),
       .read_data      (link_read_data[k])
     );
@@ -373,39 +371,60 @@ module spy_buffers
   assign readable = input_state == INPUT_COMPLETE;
 
   // read path
-  // Every memory but the named link's holds its output register in reset, so
-  // each side ORs its words instead of selecting one. The memories sit at both
-  // edges beside their links, so each side's words are registered on their own
-  // before the two are joined at mid-die. With the writer's request register
-  // and the memory's own two, the word reaches selected five cycles after
-  // link_read_enable.
+  // The memories sit at both edges beside their links, so each side's words
+  // are selected and registered on their own before the side is chosen at
+  // mid-die. With the writer's request register and the memory's own two,
+  // the word reaches selected five cycles after link_read_enable.
   localparam logic [3:0] READ_TIME = 4'd5;
 
-  logic [1:0][31:0] side_word;
+  function automatic int side_count(bit right);
+    int count = 0;
+    for (int k = 0; k < LINKS; k++)
+      if (link_side(k) == right) count++;
+    return count;
+  endfunction
 
-  // the name is decoded in two parts, joined in each writer
-  localparam int GROUPS = (LINKS + 3) / 4;
+  function automatic int side_link(bit right, int place);
+    int found = 0, count = 0;
+    for (int k = 0; k < LINKS; k++)
+      if (link_side(k) == right) begin
+        if (count == place) found = k;
+        count++;
+      end
+    return found;
+  endfunction
 
-  logic [GROUPS-1:0] named_group;
-  logic [3:0]        named_member;
+  function automatic logic [4:0] side_place(logic [LINK_BITS-1:0] number);
+    logic [4:0] place = '0;
+    for (int k = 0; k < LINKS; k++)
+      if (k < int'(number) && link_side(k) == link_side(int'(number))) place++;
+    return place;
+  endfunction
 
+  logic                 read_right;
+  logic [1:0][4:0]      read_place;
+  logic [1:0][31:0]     side_word;
+
+  // each side keeps its own copy of the place, to be placed beside its multiplexer
   always_ff @(posedge clock_core) begin
-    named_group  <= GROUPS'(1) << spy_link[4:2];
-    named_member <= 4'(1) << spy_link[1:0];
-  end
-
-  for (genvar k = 0; k < LINKS; k++) begin : name
-    assign link_named[k] = named_group[k / 4] && named_member[k % 4];
+    read_right <= link_side(int'(spy_link));
+    for (int side = 0; side < 2; side++)
+      read_place[side] <= link_side(int'(spy_link)) == (side == 1) ? side_place(spy_link) : 5'd0;
   end
 
   for (genvar side = 0; side < 2; side++) begin : read_side
-    logic [31:0] word;
+    localparam int COUNT = side_count(side == 1);
 
-    always_comb begin
-      word = '0;
-      for (int k = 0; k < LINKS; k++)
-        if (link_side(k) == (side == 1)) word |= link_read_data[k][31:0];
+    logic [COUNT-1:0][31:0] words;
+    logic [31:0]            word;
+
+    for (genvar i = 0; i < COUNT; i++) begin : word_of
+      assign words[i] = link_read_data[side_link(side == 1, i)][31:0];
     end
+
+    link_multiplexer #(.LINKS(COUNT), .WIDTH(32)) link_select (
+      .data(words), .select(read_place[side]), .selected(word)
+    );
 
     always_ff @(posedge clock_core) begin
       side_word[side] <= word;
@@ -425,8 +444,8 @@ module spy_buffers
   logic [5:0] summary_before;
 
   always_ff @(posedge clock_core) begin
-    selected       <= side_word[0] | side_word[1];
-    summary_before <= records_before(side_word[0][12:0] | side_word[1][12:0]);
+    selected       <= side_word[read_right];
+    summary_before <= records_before(side_word[read_right][12:0]);
   end
 
   assign summary_slot    = selected[5:0];

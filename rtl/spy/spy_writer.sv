@@ -21,7 +21,6 @@ module spy_writer (
   output logic        done,
   output logic        own_error,
   input  logic        read_enable,
-  input  logic        read_named,
   input  logic [8:0]  read_address,
   output logic [35:0] read_data
 );
@@ -172,7 +171,7 @@ module spy_writer (
   end
 
   // read request, held beside the memory
-  logic       read_held, read_cleared;
+  logic       read_held;
   logic [8:0] address_held;
 
   always_ff @(posedge clock_core or posedge reset_core) begin
@@ -182,14 +181,12 @@ module spy_writer (
 
   always_ff @(posedge clock_core) begin
     address_held <= read_address;
-    read_cleared <= !read_named;
   end
 
 `ifdef SYNTHESIS
   // Yosys leaves a memory's output register in the fabric, so the block is
   // placed by hand in its 512 x 36 form with both output registers on. In that
-  // form port A writes and port B reads all 36 bits on the core clock, and
-  // RSTB clears the read registers.
+  // form port A writes and port B reads all 36 bits on the core clock.
   logic [13:0] address_a, address_b;
 
   assign address_a = {write_address, 5'b01111};
@@ -224,7 +221,7 @@ module spy_writer (
     .DOA5 (read_data[5]), .DOA4 (read_data[4]), .DOA3 (read_data[3]), .DOA2 (read_data[2]),
     .DOA1 (read_data[1]), .DOA0 (read_data[0]),
 
-    .CLKB (clock_core), .CEB (read_held), .OCEB (1'b1), .WEB (1'b0), .RSTB (read_cleared),
+    .CLKB (clock_core), .CEB (read_held), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
     .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
     .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]), .ADB10 (address_b[10]),
     .ADB9 (address_b[9]), .ADB8 (address_b[8]), .ADB7 (address_b[7]), .ADB6 (address_b[6]),
@@ -250,13 +247,8 @@ module spy_writer (
   end
 
   always_ff @(posedge clock_core) begin
-    if (read_cleared) begin
-      read_word <= '0;
-      read_data <= '0;
-    end else begin
-      if (read_held) read_word <= memory[address_held];
-      read_data <= read_word;
-    end
+    if (read_held) read_word <= memory[address_held];
+    read_data <= read_word;
   end
 `endif
 

@@ -149,5 +149,6 @@ The new multiplexer check failed with the planted `PFUMX` model and with the cle
 At 22 links the pins saw at most 249.2 ns (backlog) and 242.2 ns (faults) against 299.4 ns.
 
 The crossing check (`scripts/crossings_check.py` on the 20-link netlist, as `make crossing-check` runs it) matches the header queue's memory row on dea9d3e, now ending at the header byte register, and fails on 20 rows, every one the read reset of a spy writer's memory (`read_cleared` into `RSTB`); the 22-link netlist of 9d51c5d fails on the same rows.
+The spy change that added those crossings was taken out afterwards (`runs/pnr-full-size.md`, Spy buffers and monitoring counters).
 
 Not run: the crossbar half of `make output-ooc`, the `transmitter` unit of `make ooc`, the port out of context at 22 links, the other top-level groups and place and route of the whole image, so the fill's effect on routing is not measured.

@@ -941,3 +941,7 @@ On 7e7ef25: `make spy-unit` and `make spy-cells` pass (105,148 checks each), and
 `make sim-top`, the CI scenarios of every group and `power_up_bad_crc`, passes all seven at 20 and at 22 links on b0aad44.
 Not run: the other top-level groups, the long runs, `make verify`, the netlist smoke test, `make control-unit` and `make control-ooc` (the counters are unchanged), and place and route of the image.
 That `RSTB` clears the read registers of a `DP16KD` in its 36-bit form with `REGMODE` `OUTREG` is taken from the cell model of `tb/models` and from Yosys's memory library, which maps a synchronous read reset of the 36-bit form to `RSTB` but only without the output register, and has not been seen on a device.
+
+The read reset of fcca282 was taken out again on top of dea9d3e.
+`make crossing-check` failed on 9d51c5d with 20 unlisted core to word crossings, each a spy writer's `read_cleared` into `RSTB`, because nextpnr times every pin of the 36-bit form on `CLKA` (the word clock) except the outputs, `OCEB`, `CEB` and the upper read address.
+Each side selects its named link's word with `link_multiplexer` again.
