@@ -441,11 +441,14 @@ module spy_buffers
     return slot + 6'(SLOTS) - after;
   endfunction
 
-  logic [5:0] summary_before;
+  logic [5:0]  summary_before;
+  logic [31:0] side_chosen;
+
+  assign side_chosen = side_word[read_right];
 
   always_ff @(posedge clock_core) begin
-    selected       <= side_word[read_right];
-    summary_before <= records_before(side_word[read_right][12:0]);
+    selected       <= side_chosen;
+    summary_before <= records_before(side_chosen[12:0]);
   end
 
   assign summary_slot    = selected[5:0];

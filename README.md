@@ -177,48 +177,43 @@ assertion), and the testbench, the coverage script and the documents;
 
 ### Resources
 
-Cells of each unit in the netlist of ba149f2 (`synth_ecp5`, 20 links,
+Cells of each unit in the netlist of 849aae2 (`make synth`, 20 links,
 `scripts/unit_resources.py`), against the requirements' table. A carry cell
 counts as two LUTs; the slice multiplexers (`PFUMX`, `L6MUX21`) take no LUT.
 
 | unit | LUTs | memory blocks | requirements: LUTs | requirements: memory blocks |
 |---|---|---|---|---|
-| link receivers and sequencers | 9,847 | 0 | 12,000 | 0 |
-| alignment FIFOs | 3,652 | 60 | 8,000 | 40 |
-| event builder and scheduler | 2,966 | 2 | 3,200 | 2 |
-| crossbar | 18,652 | 0 | 8,600 | 0 |
-| output buffers and transmitters | 10,270 | 64 | 9,600 | 64 |
-| timing, accept and busy | 779 | 0 | 600 | 0 |
-| Ethernet port and register bus | 3,930 | 2 | 3,000 | 4 |
-| spy buffers and monitoring counters | 5,262 + 3,487 | 22 + 4 | 4,000 | 24 |
-| other (top-level status and flags) | 307 | 0 | | |
-| total | 59,152 | 154 | 49,000 | 134 |
+| link receivers and sequencers | 9,955 | 0 | 12,000 | 0 |
+| alignment FIFOs | 6,080 | 60 | 8,000 | 40 |
+| event builder and scheduler | 5,311 | 4 | 3,200 | 2 |
+| crossbar | 16,608 | 0 | 8,600 | 0 |
+| output buffers and transmitters | 10,085 | 64 | 9,600 | 64 |
+| timing, accept and busy | 986 | 0 | 600 | 0 |
+| Ethernet port and register bus | 3,893 | 2 | 3,000 | 4 |
+| spy buffers and monitoring counters | 4,856 + 3,521 | 22 + 4 | 4,000 | 24 |
+| other (top-level status and flags) | 538 | 0 | | |
+| total | 61,833 | 156 | 49,000 | 134 |
 
-The whole design synthesizes to 52,822 `LUT4`, 3,165 `CCU2C`, 9,084 `PFUMX`,
-2,914 `L6MUX21`, 47,675 flip-flops, 154 `DP16KD` and one `USRMCLK`, and packs
-into 65,204 of 83,640 logic cells (78%). Synthesis turns every sync reset of
-fewer than 32 flip-flops into D-input logic (`dfflegalize -minsrst 32`), which
-costs about 3,100 LUTs, most in the crossbar, and let the placer legalise with
-a third of the added wirelength (`runs/pnr-full-size.md`, Run 12). The
-crossbar, the spy and counter unit, the FIFOs' memories and the Ethernet port
-are above the table (design review, and `doc/specification.rst`, Derived sizes
-and Register bus).
+The whole design synthesizes to 54,453 `LUT4`, 3,690 `CCU2C`, 9,653 `PFUMX`,
+3,234 `L6MUX21`, 49,435 flip-flops, 156 `DP16KD` and one `USRMCLK`, and packs
+into 68,438 of 83,640 logic cells (81.8%) (`make pack` on 849aae2). Synthesis
+turns every sync reset of fewer than 32 flip-flops into D-input logic
+(`dfflegalize -minsrst 32`), which costs about 3,100 LUTs, most in the
+crossbar, and let the placer legalise with a third of the added wirelength
+(`runs/pnr-full-size.md`, Run 12). The builder, the crossbar, the spy and
+counter unit, the FIFOs, the output ports, the timing unit and the Ethernet
+port are above the table (design review, and `doc/specification.rst`,
+Derived sizes and Register bus).
 
-The unit table is that of ba149f2 and has not been redone. Later packs of the
-whole design: 67,629 logic cells (81%) and 154 `DP16KD` at 20 links in run 15
-(b1aa120), and 72,949 (87%) and 162 `DP16KD` at 22 links on a43a2d9
-(`make pack LINKS=22`). On 3f5678a the image packed into 73,873 (88%) and
-79,698 (95%) logic cells, and on 3e27e47, with the crossbar halves taking
-their clear and OR into their last LUT4 and the builder compares mapped by
-hand, into 69,482 (83%) and 75,945 (91%) (`doc/specification.rst`,
-Resources).
-
-The output buffers and transmitters take 10,091 LUTs at 20 links and 10,262
-at 22 on dea9d3e, against 11,670 and 11,924 on 9d51c5d (`make synth`,
-`scripts/unit_resources.py`). Each port now corrects a single error only in
-the byte being sent and selects its header bytes through one 16-way byte
-multiplexer. The image of dea9d3e packs into 68,162 logic cells (81%) at 20
-links and 73,647 (88%) at 22 (`runs/output-ooc.md`).
+Earlier packs of the whole design at 20 links: 67,629 logic cells (81%) in
+run 15 (b1aa120), which routed, 73,873 (88%) on 3f5678a after the builder's
+decisions behind the expected accept, 69,853 (83.5%) on 9d51c5d. The output
+ports' byte correction and header byte multiplexer (dea9d3e) took 1,585 LUTs
+out of the ports (`runs/output-ooc.md`), and the spy's read reset, taken out
+again in 849aae2, had saved about 257.
+At 22 links 849aae2 packs into 73,884 logic cells (88.3%) and 164 `DP16KD`
+(`make pack LINKS=22`), 3,627 above the 70,257 (84%) at which run 14 routed;
+the crossbar takes 18,969 LUTs there and the builder 6,025.
 
 ### Met
 
