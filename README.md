@@ -130,50 +130,43 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 ## Status
 
 This is a release candidate, not a release. `make release` ran on a clean
-clone of e42e5a5 (run 20 of `runs/pnr-full-size.md`) and did not pass every
-step: coverage failed on its script, and place and route had not finished routing any seed when the session's runs had to stop, so the timing criterion is not shown on this RTL. The tree after e42e5a5 changes the RTL only in the
-builder's accept-queue memory (3e27e47, no read-during-write bypass, with an
-assertion), and the testbench, the coverage script and the documents;
-3e27e47 has not been placed and routed.
+clone of 849aae2 (run 24 of `runs/pnr-full-size.md`): every seed routed, the
+core and word clocks, hold and the crossing check met on all four, and the
+Ethernet clock missed on all four. 8bedefd, the tree after it, changes only
+how one spy wire is written, so that Icarus elaborates it, and has not been
+placed and routed; its figures are those of 849aae2.
 
-* **Release steps on e42e5a5 at 20 links.**
+* **Release steps on 849aae2 at 20 links.**
 
   | step | result |
   |---|---|
   | synthesis, pinout check | passed |
-  | place and route, four seeds | not finished: router1 had 51,439 to 62,539 of about 340,000 arcs left after 5,031 to 5,240 s on every seed and was barely moving when the runs had to stop |
-  | interface budgets, flash image | not run, since no seed was routed |
-  | `make sim-top-full` | passed: every scenario of every group but the listed `lost_fragment_three` (372.4 to 396.1 ns behind three lost fragments); `window_worst_case_next` passes (12.84 us against 20.59 us) |
-  | `make sim-long` | passed: `long_clock_stop`, `long_densest_trigger` (2,253 events), `long_phy_management` (2,017) and `long_rate` (9,936 events at 1 MHz, every one matched, worst pin latency 246.0 ns) |
+  | place and route, four seeds | every seed routed; core 80.4 to 87.0 MHz, word 122.3 to 133.1 MHz, hold and the routed crossing check (38 rows) pass on all four; Ethernet 102.9 to 108.0 MHz against 125 on all four, on the Ethernet reset's route to the SPI pins' I/O-cell registers |
+  | `make io-budget` | seeds 3 and 4 pass every row; on seeds 1 and 2 the flash clock routes 8.282 and 8.274 ns to `USRMCLK` against 8 ns |
+  | `make flash` | passed, dual-boot image from seed 1 |
+  | `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three` |
+  | `make sim-long` | passed: `long_rate` (9,936 events at 1 MHz), `long_densest_trigger` (2,253), `long_phy_management` (2,017) and `long_clock_stop`, worst pin latency 246.0 ns |
   | `make verify-long` | passed, 10^6 accepts in ten runs, every event matched |
-  | `make coverage` | failed on its script, which took the hand-mapped compare `rtl/builder/equal_groups.sv` (structural in simulation) for an unsimulated file; the lines were 96.7% covered, and with the script of 16b4e63 the same data passes (47 of 47) |
-  | `make netlist-smoke` | passed, 58 events matched on the netlist |
-  | `make fourstate` | passed, 26 of 26 |
+  | `make coverage` | passed, 96.7% of lines |
+  | `make netlist-smoke` | passed |
+  | `make fourstate` | failed to elaborate in Icarus on a spy part-select; fixed in 8bedefd, where it passes 26 of 26 (`make fourstate-short`, and in CI) |
 
-* **Timing at 20 links.** Run 17 (6610ad8) met every clock on seeds 1 to 3
-  (committed seed: core 91.9, Ethernet 126.3 MHz) with its fourth seed
-  unfinished. The builder change for design review 29 then took the image
-  from 81% to 88% of the logic cells; run 18 (3f5678a) routed at half run
-  15's pace and was stopped. The crossbar halves and the builder compares,
-  mapped by hand, bring it back to 83% (69,765 cells on e42e5a5). From run 18
-  on, the placer's Ethernet estimate is 74 to 80 MHz on every seed against 88
-  to 110 in run 17, with no change in the control unit; the SPI pins, the first
-  suspect, were not the cause (run 20). At 83% router1 made slow progress on run 20, where run 15 at 81% routed in under an hour; where it spends its time has not been counted for this RTL.
+* **Timing at 20 links.** Runs 18 to 23 did not finish routing: the builder's
+  decisions behind the expected accept and the fill (83 to 88% of the logic
+  cells) slowed router1 until it stalled. Router2 was tried and plateaued
+  (run 21). The crossbar's far half went back onto the arrival registers,
+  the spy and the output ports were made smaller, and at 81.8% (849aae2) every
+  seed routed again in 6,224 to 10,318 s. The only clock still missing is the
+  Ethernet clock, on one path whose fix is named in run 24 and not yet run.
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
-  and missed; run 16 (b1aa120, 87%) did not finish routing. On 3e27e47 the
-  22-link image packs into 75,945 cells (91%), 5,688 above the 84% at which run
-  14 routed, and has not been placed.
-* **Simulation at 22 links.** Every top-level group passed on fbf9d48 but for
-  scenarios since fixed (the reset scenarios by the testbench fixes of a0f7a62,
-  `window_worst_case_next` by the sequencer fix of 027c123). `make sim-long
-  LINKS=22` on 3470bff passed `long_clock_stop`, `long_densest_trigger` and
-  `long_rate`; `long_phy_management` failed there because 37 events of the
-  densest pattern were still in flight when it ended and the testbench had
-  skipped them; with the drain of 19df498 `long_densest_trigger` matches all
-  2,169 events at 22 links and the long scenarios run one per simulation.
-  Coverage, the four-state run and the netlist smoke test have not been run
-  at 22 links on the current RTL.
-* **CI**: `.ci/run` passes on a clean clone of c909869 with an empty home in 814 s (13.6 minutes), with place and route and simulations sharing the machine.
+  and missed; run 16 (b1aa120, 87%) did not finish routing. 849aae2 packs into
+  73,884 cells (88.3%) at 22 links and has not been placed.
+* **Simulation at 22 links.** On 305bf4b, whose RTL is that of 9d51c5d,
+  `make netlist-smoke LINKS=22`, `make fourstate LINKS=22` (26 of 26) and
+  `make coverage LINKS=22` (96.8% of lines) passed. The top-level groups and
+  the long runs at 22 links have not been run on the current RTL.
+* **CI**: `.ci/run` passes on a clean clone of 8bedefd with an empty home in
+  575 s, with two niced top-level simulations sharing the machine.
 
 ### Resources
 
@@ -220,15 +213,16 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 | item | result | run |
 |---|---|---|
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
+| full-size place and route, 20 links, current RTL | every seed routes, packs and passes hold (0 violations in 106,081 endpoints) and the routed crossing check (38 rows); core 80.4 to 87.0 MHz and both word clocks meet on all four seeds; the Ethernet clock misses (open item 1) | run 24, 849aae2 |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
 | routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on e42e5a5 |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on e42e5a5 |
-| line coverage | 96.7% against 90%; the step failed on its script, fixed in 16b4e63 and passing on the same data | `make coverage` in `make release` on e42e5a5 |
-| smoke test on the synthesized netlist | 58 of 58 events matched | `make netlist-smoke` in `make release` on e42e5a5 |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on e42e5a5 |
+| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on 849aae2 |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on 849aae2 |
+| line coverage | 96.7% against 90% | `make coverage` in `make release` on 849aae2 |
+| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on 849aae2 |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on e42e5a5; the short run in CI on 8bedefd |
 | concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
 | unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
@@ -242,19 +236,22 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met.** No seed has routed
-   since run 17 (6610ad8), which met every clock on seeds 1 to 3 with seed 4
-   unfinished. On e42e5a5 (run 20, 83% of the logic cells) router1 stalled
-   with 51,439 to 62,539 arcs left on every seed, and from run 18 on the
-   placer's Ethernet estimate is 74 to 80 MHz against 88 to 110 in run 17
-   with no change in the control unit, cause not found
-   (`runs/pnr-full-size.md`, Runs 18 to 20). The interface budgets and the
-   flash image have not been checked on a routed image since run 17.
+1. **The release criterion for timing is not met.** Run 24 (849aae2) routes
+   every seed and misses the Ethernet clock on all four (102.9 to 108.0 MHz
+   against 125): the Ethernet reset register drives the reset of the
+   `flash_cs_n` and `flash_mosi` I/O-cell registers across the die, 8.70 to
+   9.16 ns of routing. A reset copy beside the pins, or I/O-cell registers
+   without a reset behind fabric registers, is the fix, not yet run. On seeds
+   1 and 2 the flash clock also misses its routed budget by 0.27 and 0.28 ns
+   (`runs/io-budget.md`). The three-attempt rule counts routed attempts at a
+   clock's paths: runs 13, 15 and 17 were routed attempts at the Ethernet
+   clock, run 17 met it on three seeds, and run 24 misses it on a path that
+   no earlier run had.
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
-   when it was stopped. The 22-link image of 3e27e47 packs into 75,945 logic
-   cells (91%), 5,688 above the 84% at which run 14 routed, and has not been
-   placed or routed (`runs/pnr-full-size.md`, Fill at 22 links).
+   when it was stopped. 849aae2 packs into 73,884 logic cells (88.3%) at 22
+   links, 3,627 above the 84% at which run 14 routed, and has not been placed
+   or routed (`runs/pnr-full-size.md`, Fill at 22 links).
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -271,12 +268,12 @@ Each item stays listed until a run shows it fixed.
    at 20 and 22 links, but with the fix the group no longer reaches the
    three-step jump from tap 107, and the changed sequencer has not been
    placed and routed in the image.
-7. **Sign-off at 22 links and on 3e27e47**: coverage, the four-state run and
-   the netlist smoke test have not run at 22 links on the current RTL, and
-   the release's steps ran on e42e5a5, before the builder's queue memory
-   change of 3e27e47. `make coverage` failed in that release on its script
-   (fixed in 16b4e63, 96.7% of lines).
-8. **An event behind three lost fragments** in a row still waits four core
+6. **Sign-off at 22 links**: coverage (96.8%), the four-state run and the
+   netlist smoke test passed at 22 links on 305bf4b, whose RTL is that of
+   9d51c5d, before the output port and spy changes of 849aae2. The top-level
+   groups, the long runs and `make verify-long` at 22 links have not run on
+   the current RTL.
+7. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
    (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
    measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
@@ -285,21 +282,21 @@ Each item stays listed until a run shows it fixed.
    table's figure is not explained. The event spy
    records an event decided right behind another at its crossbar issue while
    its counters follow the decision.
-9. **Resources above the requirements' table**: the crossbar, the spy and
-   counters, the FIFOs' memories, the Ethernet port, the output buffers and
-   transmitters (10,091 LUTs at 20 links on dea9d3e against 9,600) and now
-   the builder (6,513 cells out of context against 3,200).
-10. **Out-of-context aims missed**: the Ethernet clock of the control unit
+8. **Resources above the requirements' table**: the crossbar (16,608 LUTs
+   against 8,600), the builder (5,311 against 3,200), the spy and counters
+   (8,377 against 4,000), the output ports (10,085 against 9,600), the timing
+   unit, the Ethernet port and the FIFOs' memories (Resources, 849aae2).
+9. **Out-of-context aims missed**: the Ethernet clock of the control unit
     reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
     and the spy's word clocks 148.6 to 162.3 MHz against 160 on 7e7ef25
     (`make spy-ooc`, six `LUT4` of a writer's state logic).
-11. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
+10. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is
     still generated for the clock skeleton only.
-12. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
+11. **Synthesis**: ABC's `&mfs` step aborts on an assertion in the whole-design
     mapping; Yosys reads back the mapping that ABC wrote before that step.
-13. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap, the
+12. **Assumed figures** that rest on no measurement: the 25 ps DELAYF tap, the
     IDDRX2F sampling window, the `IDDRX1F` falling-edge setup and hold, the
     2 us busy reaction of the trigger, the densest trigger pattern of 16
     accepts in 2 us, the 1 us minimum from an accept to its first fragment
@@ -307,8 +304,11 @@ Each item stays listed until a run shows it fixed.
     phase and duty-cycle figures, and the delays of `USRMCLK`, the flash pads
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
-14. **Not built**: 10/100 Mb/s Ethernet.
-15. **CI time** is measured only with other runs on the machine: 890 s
-    (14.8 minutes) on a clean clone of 750244a beside six place-and-route seeds
-    and three simulations, and 1,182 s on 627281b (`runs/ci-time.md`), against
-    the twenty-minute aim. No clean run alone on the machine is recorded.
+13. **Not built**: 10/100 Mb/s Ethernet.
+14. **CI time**: 575 s on a clean clone of 8bedefd with an empty home, with
+    two niced top-level simulations sharing the machine; no run alone on the
+    machine is recorded.
+15. **A core reset in the middle of a header** sends the rest of that header
+    from the queue's first slot, which may hold another event's header; the
+    event still ends with the inverted CRC (`doc/specification.rst`,
+    Transmitter and Resets).

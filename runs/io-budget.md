@@ -138,3 +138,11 @@ The `mdio` enable, the trigger inputs and `flash_miso` pass on every seed. The n
 
 The flash and MDIO pins are tied off in run 7, so their rows report not checked, and their budgets rest on the limits of the routed check.
 No figure was measured on a board, and the figures marked as taken from the ECP5 and ECP5-5G Family Data Sheet were not checked against it.
+
+## Run 24
+
+`make io-budget` on the four routed seeds of run 24 (849aae2): 63 rows pass on seeds 3 and 4 (8 not checked); on seeds 1 and 2 one row fails.
+
+    FAIL         flash clock: route 8.282 ns from control.master.flash.spi_clock_TRELLIS_FF_Q to USRMCLK, above the limit of 8 ns
+    seed 1: io budget: 62 pass, 1 FAIL, 8 not checked
+    seed 2: io budget: 62 pass, 1 FAIL, 8 not checked (8.274 ns)

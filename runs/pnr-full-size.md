@@ -762,11 +762,63 @@ The machine was replaced while the runs were routing, so every run ended and no 
 
 Router1 was ahead of run 20 by 10 to 20% at the same count of iterations, and far behind run 15. No routed figure exists, and the release's simulations on 8a8c119 did not finish.
 
+## Run 23
+
+`make release RELEASE_JOBS=4` on a clean clone of 9d51c5d: the crossbar of run 22, the smaller spy and the acquisition probe of the link receiver.
+The image packed into 69,853 logic cells (83.5%) and 156 `DP16KD`; legalisation added 228,359 to 258,962 to the wirelength.
+Router1 was slower than in run 20 at the same count of iterations, and seeds 1, 2 and 4 were stopped after about 4,500 s, when the crossing check was found to fail on this commit (below), to make room for run 24.
+Seed 3 ran into the three-hour limit:
+
+| seed | router1 iterations | arcs left | seconds |
+|---|---|---|---|
+| 1 | 807,000 | 84,115 | 4,560 |
+| 2 | 815,000 | 86,597 | 4,603 |
+| 3 | 1,236,000 | 44,876 | 9,249 |
+| 4 | 817,000 | 101,245 | 4,469 |
+
+`make crossing-check` fails on 9d51c5d with 20 unlisted core to word crossings, each the read reset (`RSTB`) of a spy writer's memory, which nextpnr times on the write clock in the 36-bit form (Spy buffers and monitoring counters, at the end of this file).
+The release's simulations on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three` (376.3 to 394.4 ns), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke` (245.5 ns), `make fourstate` 26 of 26 and `make pinout-check` passed; `make sim-long` passed `long_clock_stop` and `long_densest_trigger` and was stopped in the other two.
+
+`make router-congestion` (seed 6) on the same netlist left 44,434 overused wires at router2's fifth iteration (X1 on 8a8c119: 43,681). Summed by net, the crossbar took 34% of the congestion, most of it on the arrival registers (15,857 over 1,439 nets) and the select copies of the halves (5,786), then the builder with its input buses (18,853 with `head`, `behind` and the announced header), the output ports (10,479) and the spy (7,384).
+The congestion is spread over every unit of the middle, so the fill was reduced before the next run rather than one unit restructured.
+
+## Run 24
+
+`make release RELEASE_JOBS=4` on a clean clone of 849aae2: run 23's RTL with the output ports' byte correction and header byte multiplexer (1,585 LUTs fewer in the ports) and the spy's read reset taken out again.
+The image packed into 68,438 logic cells (81.8%), 49,432 registers and 156 `DP16KD`. Every seed routed, the first routed image since run 17:
+
+| clock | target MHz | run 17, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 91.9 | 87.0 | 85.0 | 83.5 | 80.4 |
+| word, left | 120.24 | 131.7 | 122.3 | 127.1 | 133.1 | 123.5 |
+| word, right | 120.24 | 126.7 | 128.6 | 131.3 | 132.5 | 124.8 |
+| Ethernet | 125 | 126.3 | 107.8 MISSED | 106.5 MISSED | 102.9 MISSED | 108.0 MISSED |
+| RGMII receive | 125 | 228.8 | 223.9 | 276.5 | 241.5 | 236.8 |
+| monitor | 25 | 183.5 | 187.7 | 216.2 | 179.1 | 196.3 |
+
+Hold passes on every seed (0 violations in 106,081 endpoints, 108 without a figure not checked), the routed crossing check passes with 38 rows, and every seed packs. A seed took 6,224 to 10,318 s.
+
+    Committed seed met: no. Other seeds met: 0 of 3. Release criterion: NOT MET.
+
+The Ethernet clock misses on one path on every seed: the Ethernet reset register `control.engine.reset`, placed at X101 to X108 near the top edge, drives the set of the output registers in the I/O cells of `flash_cs_n` and `flash_mosi` at X11 to X15, Y95, across the die:
+
+    Info:   clk-to-q  0.46  0.46 Source control.engine.reset_TRELLIS_FF_Q.Q
+    Info:    routing  8.72  9.18 Net reset_ethernet (102,3) -> (15,95)
+    Info:      setup  0.10  9.27 Source flash_cs_n$tr_io$IOL.LSR
+
+The route is 8.70 to 9.16 ns against the 8 ns period. The fix that the report justifies, not yet run: a copy of the reset registered beside the SPI pins for their I/O cells, or I/O-cell registers without a reset behind fabric registers that hold the reset value. nextpnr reports one path per clock, so the next Ethernet path behind this one is not known.
+`make io-budget` passes every row on seeds 3 and 4; on seeds 1 and 2 the flash clock routes 8.282 and 8.274 ns from its register to `USRMCLK` against 8 ns (`runs/io-budget.md`). `make flash` packs the dual-boot image from seed 1 and its check passes.
+
+The release's simulations on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three`, `make sim-long` passed all four (`long_rate` 9,936 events matched at 1 MHz, `long_densest_trigger` 2,253, `long_phy_management` 2,017, `long_clock_stop`; worst pin latency 246.0 ns), `make verify-long` 27 of 27, `make coverage` 96.7% of lines, `make netlist-smoke` and `make pinout-check` passed. `make fourstate` failed to elaborate in Icarus, which refuses the part-select of a variably indexed word written when the spy's read reset was taken out; 8bedefd gives the word a wire of its own and the four-state run passes 26 of 26 at 20 links. 8bedefd synthesizes to a netlist that is not identical to 849aae2's and has not been placed and routed.
+
+![placement of seed 1](pnr-run24-placement.png)
+
+`runs/pnr-run24-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,914 cells) and the output ports (24,054) fill the middle and the sides, the FIFOs (15,154) and receivers (13,401) lie at the edges.
+
 ## Open
 
-* Run 17 (6610ad8) meets every clock, hold and the crossing check on the committed seed and on seeds 2 and 3; seed 4 had not finished routing when the runs were stopped, so the criterion's four reported seeds are not shown. No run since has routed: runs 18 to 20 carry the builder's decisions behind the expected accept, at 88% and then 83% of the logic cells, and router1 stalled at 83% on run 20 (e42e5a5).
-* From run 18 on, the placer's Ethernet estimate is 74 to 80 MHz on every seed against 88 to 110 in run 17, with no change in the control unit; the cause is not found.
-* At 22 links only run 14 has routed, on the RTL before the fixes of run 15.
+* Run 24 (849aae2) routes every seed and meets the core and word clocks, hold and the crossing check on all four, and misses the Ethernet clock on all four on the reset of the SPI pins' I/O-cell registers (102.9 to 108.0 MHz against 125). The fix is not yet run.
+* At 22 links only run 14 has routed, on the RTL before the fixes of run 15; 849aae2 packs into 73,884 logic cells (88.3%) at 22 links.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
 
