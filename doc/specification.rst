@@ -3422,6 +3422,19 @@ four cycles before the first rising edge, rises four cycles after the last
 falling edge and stays high for 17 cycles (136 ns) before the next command, so
 a command of n bytes takes 64 n + 21 cycles.
 
+The select, data and clock each leave through two registers. The first has
+the Ethernet reset and may sit anywhere between the engine and the pins; the
+second is the output register of the pin's I/O cell (select and data) or the
+register that drives ``USRMCLK`` (clock), and has no reset. It starts at its reset
+value at configuration and follows the first register, so an Ethernet reset
+takes the select high and the data and clock low at the first Ethernet clock
+edge after it begins. The reset net does not reach the pins: in run 24 its
+route from the Ethernet reset register to the two I/O cells took 8.70 to
+9.16 ns, above the 8 ns of an Ethernet cycle. Should the Ethernet clock stop
+while its PLL is out of lock, the pins keep their levels until it returns,
+and a program cut there is one cut inside its data bytes (Requests that meet
+at the flash, in the interface manual).
+
 MISO is sampled without a synchronizer by an input register in its I/O cell on
 the cycle before the one that drops the clock, and the engine shifts that sample
 in when it drops the clock. The flash launches the bit after the falling edge
@@ -3881,7 +3894,8 @@ The testbench checks:
   sector erase
 * result 4 from a flash that does not set its latch, and result 5 from one
   that stays busy
-* an Ethernet reset in the data bytes of a program (select high at once, page
+* an Ethernet reset in the data bytes of a program (select high after the next
+  Ethernet clock edge, page
   unchanged, registers at their defaults, sector not read again) and one in
   its poll (the flash finishes, and a program meanwhile ends with result 4)
 * MDIO: the poll at the default address (0xFFFF) and at the PHY, reads,

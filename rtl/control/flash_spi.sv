@@ -48,7 +48,8 @@ module flash_spi
   logic [4:0]  count;
   logic [8:0]  position, next_position, last;
   logic [7:0]  shift_out, shift_in;
-  logic        spi_clock, clock_out;
+  logic        spi_clock = 1'b0;
+  logic        clock_out;
   logic        select_n, data_out;
   logic        byte_ready;
   logic [8:0]  ready_position;
@@ -62,25 +63,33 @@ module flash_spi
   // in the output registers of their I/O cells. The three move together and
   // the flash sees the same waveform, while flash_miso is taken two Ethernet
   // cycles earlier against it.
+  //
+  // Only the first register of each has the Ethernet reset. The registers at
+  // the pins have none: the reset net would otherwise have to cross the die
+  // to the I/O cells within an Ethernet cycle. They start from their reset
+  // values at configuration and take them from the first register one
+  // Ethernet cycle after a reset begins, so the select is high and the data
+  // and clock low from the second cycle of a reset on.
   logic select_late, data_late, clock_late;
-  (* syn_useioff *) logic select_pin, data_pin;
+  (* syn_useioff *) logic select_pin = 1'b1;
+  (* syn_useioff *) logic data_pin   = 1'b0;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       select_late <= 1'b1;
       data_late   <= 1'b0;
       clock_late  <= 1'b0;
-      select_pin  <= 1'b1;
-      data_pin    <= 1'b0;
-      spi_clock   <= 1'b0;
     end else begin
       select_late <= select_n;
       data_late   <= data_out;
       clock_late  <= clock_out;
-      select_pin  <= select_late;
-      data_pin    <= data_late;
-      spi_clock   <= clock_late;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    select_pin <= select_late;
+    data_pin   <= data_late;
+    spi_clock  <= clock_late;
   end
 
   assign flash_cs_n = select_pin;
