@@ -616,7 +616,7 @@ of the configuration sector included                  the operation in progress 
 any other write to the window while busy              fails with status 1 and changes nothing
 read of ``FLASH_BUFFER`` while busy                   fails with status 1, value returned as sent
 read of any other register of the window while busy   done; ``FLASH_STATUS`` shows busy and result 0
-Ethernet reset during an operation                    ``flash_cs_n`` rises at the first Ethernet clock
+Ethernet reset during an operation                    ``flash_cs_n`` rises at the second Ethernet clock
                                                       edge of the reset and the operation
                                                       ends with no result. A program cut inside its data
                                                       bytes leaves the page unchanged, or programmed up

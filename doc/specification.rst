@@ -3300,8 +3300,14 @@ master, and written into the reply memory as two words: opcode, status and
 address, then the value. The reply memory (one ``DP16KD``, 512 x 32) holds 64
 operations for each of the four entries. A reply is always sent from this
 memory, so a retry sends the same words again. The header of a reply and its
-IPv4 header checksum are formed from registers in six cycles before the first
-byte.
+IPv4 header checksum are formed from registers in eleven cycles before the
+first byte. The checksum's one adder takes both operands from registers that
+the step before it loads (the address terms and the protocol, then the total
+length, then the source address terms, then two folds of the carries), and
+the echo reply's checksum is formed in two registered adds, since in run 24,
+timed again with the SPI pins' reset taken out, the operand choice, a 20-bit
+carry chain and the result choice of the one-step form were the Ethernet
+clock's next path (8.14 ns on seed 3).
 
 Each entry carries an age from 0 (most recently used) to 3. A used entry takes
 age 0 and every entry younger than it ages by one. A new client takes the
@@ -3422,18 +3428,20 @@ four cycles before the first rising edge, rises four cycles after the last
 falling edge and stays high for 17 cycles (136 ns) before the next command, so
 a command of n bytes takes 64 n + 21 cycles.
 
-The select, data and clock each leave through two registers. The first has
-the Ethernet reset and may sit anywhere between the engine and the pins; the
-second is the output register of the pin's I/O cell (select and data) or the
-register that drives ``USRMCLK`` (clock), and has no reset. It starts at its reset
-value at configuration and follows the first register, so an Ethernet reset
-takes the select high and the data and clock low at the first Ethernet clock
-edge after it begins. The reset net does not reach the pins: in run 24 its
-route from the Ethernet reset register to the two I/O cells took 8.70 to
-9.16 ns, above the 8 ns of an Ethernet cycle. Should the Ethernet clock stop
-while its PLL is out of lock, the pins keep their levels until it returns,
-and a program cut there is one cut inside its data bytes (Requests that meet
-at the flash, in the interface manual).
+The select, data and clock each leave the engine's registers through two
+more, neither of which has a reset. The first may sit anywhere between the
+engine and the pins; the second is the output register of the pin's I/O cell
+(select and data) or the register that drives ``USRMCLK`` (clock), which the
+floorplan script puts on the register site nearest ``USRMCLK``. Both start at
+the engine's reset values at configuration and follow the engine, so an
+Ethernet reset takes the select high and the data and clock low at the second
+Ethernet clock edge after it begins. The reset net does not reach the pins:
+in run 24 its route from the Ethernet reset register to the two I/O cells
+took 8.70 to 9.16 ns, above the 8 ns of an Ethernet cycle, and with those two
+taken out its route to the first of the two registers (8.25 ns on seed 3) was
+next. Should the Ethernet clock stop while its PLL is out of lock, the pins
+keep their levels until it returns, and a program cut there is one cut inside
+its data bytes (Requests that meet at the flash, in the interface manual).
 
 MISO is sampled without a synchronizer by an input register in its I/O cell on
 the cycle before the one that drops the clock, and the engine shifts that sample
@@ -3894,7 +3902,7 @@ The testbench checks:
   sector erase
 * result 4 from a flash that does not set its latch, and result 5 from one
   that stays busy
-* an Ethernet reset in the data bytes of a program (select high after the next
+* an Ethernet reset in the data bytes of a program (select high after the second
   Ethernet clock edge, page
   unchanged, registers at their defaults, sector not read again) and one in
   its poll (the flash finishes, and a program meanwhile ends with result 4)

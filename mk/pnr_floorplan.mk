@@ -29,6 +29,10 @@ floorplan-cases: $(FLOORPLAN_BUILD)/placed.json $(addprefix $(FLOORPLAN_BUILD)/,
                  scripts/memory_sites_check.py scripts/floorplan_report.py
 	@test -n "$(FLOORPLAN_BROKEN)" || { echo "error: no variants in $(FLOORPLAN_CASES)/broken.csv"; exit 1; }
 	grep "^floorplan: .* memories" $(FLOORPLAN_BUILD)/place.out
+	grep "^floorplan: flash clock register flash_clock_.* on X2/Y93/" $(FLOORPLAN_BUILD)/place.out
+	$(PYTHON) -c "import json, sys; cells = next(iter(json.load(open(sys.argv[1]))['modules'].values()))['cells']; \
+	  bel = cells['flash_clock_TRELLIS_FF_Q']['attributes']['NEXTPNR_BEL']; print('flash clock register placed on', bel); \
+	  sys.exit(0 if bel.startswith('X2/Y93/') else 1)" $<
 	$(PYTHON) scripts/memory_sites_check.py $< > $(FLOORPLAN_BUILD)/memories.log || { cat $(FLOORPLAN_BUILD)/memories.log; exit 1; }
 	tail -n 1 $(FLOORPLAN_BUILD)/memories.log
 	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \

@@ -117,11 +117,17 @@ def word_side(cell):
 # device: logic tiles by row and free memory sites by side and row
 logic_rows = {}
 free = {}
+registers = []
+flash_clock_site = None
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
     if kind == "TRELLIS_COMB":
         x, y = location(bel)
         logic_rows.setdefault(y, set()).add(x)
+    elif kind == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+        registers.append((location(bel), str(bel)))
+    elif kind == "USRMCLK":
+        flash_clock_site = location(bel)
     elif kind == "DP16KD" and ctx.checkBelAvail(bel):
         x, y = location(bel)
         free.setdefault((x >= HALF, y), []).append((x, str(bel)))
@@ -390,3 +396,26 @@ print(f"floorplan: {placed} memories of {len(memories)} units placed beside thei
       f"{'regions' if REGIONS else 'pads'}")
 if not REGIONS:
     print("floorplan: regions planned but not set, FLOORPLAN_REGIONS is not 1")
+
+# The register that drives USRMCLK goes on the register site nearest it. Its
+# route to USRMCLK ends at no register, so nextpnr does not time it and the
+# placer left it up to 8.3 ns long (run 24); the interface budget of the flash
+# clock limits it.
+drivers = []
+for name, cell in ctx.cells:
+    if str(cell.type) == "USRMCLK":
+        # the packer renames USRMCLKI to PADDO
+        port = next((key for key in ("PADDO", "USRMCLKI") if key in cell.ports), None)
+        net = cell.ports[port].net if port is not None else None
+        driver = net.driver.cell if net is not None else None
+        if driver is None or str(driver.type) != "TRELLIS_FF":
+            raise FloorplanError(f"floorplan: USRMCLK {name} is not driven by a register")
+        drivers.append(driver)
+if drivers:
+    if flash_clock_site is None:
+        raise FloorplanError("floorplan: the device has no USRMCLK site")
+    x0, y0 = flash_clock_site
+    (x, y), bel = min(registers, key=lambda item: (abs(item[0][0] - x0) + abs(item[0][1] - y0), item[1]))
+    drivers[0].setAttr("BEL", bel)
+    print(f"floorplan: flash clock register {drivers[0].name} on {bel}, "
+          f"{abs(x - x0) + abs(y - y0)} tiles from USRMCLK at X{x0}/Y{y0}")

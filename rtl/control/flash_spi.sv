@@ -64,32 +64,24 @@ module flash_spi
   // the flash sees the same waveform, while flash_miso is taken two Ethernet
   // cycles earlier against it.
   //
-  // Only the first register of each has the Ethernet reset. The registers at
-  // the pins have none: the reset net would otherwise have to cross the die
-  // to the I/O cells within an Ethernet cycle. They start from their reset
-  // values at configuration and take them from the first register one
-  // Ethernet cycle after a reset begins, so the select is high and the data
-  // and clock low from the second cycle of a reset on.
-  logic select_late, data_late, clock_late;
+  // Neither register has a reset: the Ethernet reset net would otherwise
+  // have to reach the configuration pins across the die within an Ethernet
+  // cycle. They start from the engine's reset values at configuration and
+  // take them from the engine, so the select is high and the data and clock
+  // low from the second Ethernet clock edge of a reset on.
+  logic select_late = 1'b1;
+  logic data_late   = 1'b0;
+  logic clock_late  = 1'b0;
   (* syn_useioff *) logic select_pin = 1'b1;
   (* syn_useioff *) logic data_pin   = 1'b0;
 
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      select_late <= 1'b1;
-      data_late   <= 1'b0;
-      clock_late  <= 1'b0;
-    end else begin
-      select_late <= select_n;
-      data_late   <= data_out;
-      clock_late  <= clock_out;
-    end
-  end
-
   always_ff @(posedge clock) begin
-    select_pin <= select_late;
-    data_pin   <= data_late;
-    spi_clock  <= clock_late;
+    select_late <= select_n;
+    data_late   <= data_out;
+    clock_late  <= clock_out;
+    select_pin  <= select_late;
+    data_pin    <= data_late;
+    spi_clock   <= clock_late;
   end
 
   assign flash_cs_n = select_pin;

@@ -82,8 +82,9 @@ module host_engine
 
   // reply header fields
   logic [15:0] ip_total, udp_length, ip_checksum, echo_checksum, reply_sequence;
+  logic [16:0] echo_total;
   logic [6:0]  reply_count;
-  logic [19:0] sum, address_sum, source_sum;
+  logic [19:0] sum, sum_a, sum_b, address_sum, source_sum;
   logic [10:0] last_position;
   logic [7:0]  protocol;
 
@@ -126,9 +127,12 @@ module host_engine
       udp_length      <= '0;
       ip_checksum     <= '0;
       echo_checksum   <= '0;
+      echo_total      <= '0;
       reply_sequence  <= '0;
       reply_count     <= '0;
       sum             <= '0;
+      sum_a           <= '0;
+      sum_b           <= '0;
       address_sum     <= '0;
       source_sum      <= '0;
       last_position   <= '0;
@@ -144,6 +148,9 @@ module host_engine
       address_sum <= 20'({8'h45, 8'h00}) + 20'({8'd64, 8'd0}) + 20'(ip_address[31:16])
                      + 20'(ip_address[15:0]);
       source_sum  <= 20'(frame.source_ip[31:16]) + 20'(frame.source_ip[15:0]);
+
+      // the reply checksum's adder, in every cycle; the SUM steps load its operands
+      sum <= sum_a + sum_b;
 
       case (state)
         IDLE:
@@ -266,20 +273,33 @@ module host_engine
                 udp_length   <= 16'd16 + {6'd0, client_count[entry], 3'd0};
                 last_position <= 11'(REQUEST_HEADER - 1) + {1'b0, client_count[entry], 3'd0};
               end
-              sum <= address_sum;
+              sum_a <= address_sum;
+              sum_b <= 20'(protocol);
             end
-            4'd1: sum <= sum + 20'(ip_total) + 20'(protocol);
-            4'd2: sum <= sum + source_sum;
-            4'd3: sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
-            4'd4: sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
-            4'd5: begin
+            // the adder takes its operands from registers only, loaded in the
+            // step before its sum is taken
+            4'd2: begin
+              sum_a <= sum;
+              sum_b <= 20'(ip_total);
+            end
+            4'd4: begin
+              sum_a <= sum;
+              sum_b <= source_sum;
+            end
+            4'd6, 4'd8: begin
+              sum_a <= 20'(sum[15:0]);
+              sum_b <= 20'(sum[19:16]);
+            end
+            4'd10: begin
               ip_checksum <= ~sum[15:0];
               step        <= '0;
               state       <= SEND;
             end
             default: ;
           endcase
-          echo_checksum <= echo_reply_checksum(frame.echo_checksum);
+          // two adders in a row, a register between them; the frame holds still through SUM
+          echo_total    <= {1'b0, ~frame.echo_checksum} + 17'h0F7FF;
+          echo_checksum <= ~(echo_total[15:0] + 16'(echo_total[16]));
         end
 
         SEND: begin
@@ -308,12 +328,10 @@ module host_engine
     end
   end
 
-  // the echo reply differs from the request only in its type byte
-  function automatic logic [15:0] echo_reply_checksum(logic [15:0] request_checksum);
-    logic [16:0] total;
-    total = {1'b0, ~request_checksum} + 17'h0F7FF;
-    return ~(total[15:0] + 16'(total[16]));
-  endfunction
+  // The echo reply differs from the request only in its type byte (8 to 0),
+  // so its checksum is the request's with 0x0800 added back, in ones'
+  // complement: echo_total in one SUM cycle and the folded, inverted sum in
+  // the next.
 
   // reply memory ports; the read has its own address so that the memory maps
   // to two ports with no bypass logic on its output

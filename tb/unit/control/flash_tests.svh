@@ -302,8 +302,9 @@
     wait (flash_model.data_bytes == first + 100);
     #100;
     @(posedge clock_ethernet); #1 reset_ethernet = 1;
-    // the pin registers have no reset and follow at the next edge
-    @(posedge clock_ethernet); #1;
+    // the two registers to the pin have no reset and follow in two edges
+    repeat (2) @(posedge clock_ethernet);
+    #1;
     check(flash_cs_n === 1'b1, "reset in the data bytes: select still low");
     #500;
     @(posedge clock_ethernet); #1 reset_ethernet = 0;

@@ -215,4 +215,20 @@ module floorplan_case #(
     .word        (word),
     .serial      (processor_out)
   );
+
+  // the flash clock leaves through USRMCLK from a register fed by another, as
+  // in the image
+  logic flash_toggle = 1'b0;
+  logic flash_clock  = 1'b0;
+
+  always_ff @(posedge clock_core) begin
+    flash_toggle <= !flash_toggle ^ start;
+    flash_clock  <= flash_toggle;
+  end
+
+`ifdef BROKEN_FLASH_CLOCK
+  USRMCLK flash_clock_pin (.USRMCLKI(flash_clock ^ link_in[0]), .USRMCLKTS(1'b0));
+`else
+  USRMCLK flash_clock_pin (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
+`endif
 endmodule
