@@ -815,6 +815,20 @@ The release's simulations on the same commit: `make sim-top-full` passed but for
 
 `runs/pnr-run24-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,914 cells) and the output ports (24,054) fill the middle and the sides, the FIFOs (15,154) and receivers (13,401) lie at the edges.
 
+### Run 24 timed again behind its worst Ethernet path
+
+nextpnr reports one path per clock, so the Ethernet paths behind the reset route were found on seed 3's routed design by cutting the inputs of the paths already known and timing the rest again on the same placement and routes (`scripts/pnr_retime_cut.py`, then `nextpnr-ecp5 --no-pack --no-place --report`, which routes the six global clock nets again and binds every other route from the JSON):
+
+| inputs cut | Ethernet MHz | worst Ethernet path left |
+|---|---|---|
+| none (seed 3 as routed) | 102.9 | `reset_ethernet` to the set of the `flash_cs_n` I/O-cell register, 9.62 ns of route |
+| the reset of the two I/O-cell registers | 121.2 | `reset_ethernet` to the reset of `data_late`, the register before `flash_mosi`'s, 7.43 ns of route (8.25 ns) |
+| also the reset of the registers before them and of the flash clock register | 122.8 | `host_engine`'s reply checksum: the step choosing the adder's operands, a 20-bit carry chain and the result choice into `sum` (2.73 ns logic, 5.42 ns route, 8.14 ns) |
+| also the inputs of that carry chain | 131.5 | `register_master`'s registers through four `LUT4` into a register of the same unit (7.60 ns) |
+
+The flash clock's route from its register to `USRMCLK` is 7.53 ns on this seed: the register sat at X33, Y12 and `USRMCLK` is at X0, Y95. The route ends at no register, so the placer does not time it.
+f4c9780 takes the resets off the two registers of each SPI output, feeds the checksum adder from operand registers and forms the echo checksum in two registered adds, and has the floorplan script put the flash clock register on the site nearest `USRMCLK` (X2, Y93). Run 25 is its release run.
+
 ## Open
 
 * Run 24 (849aae2) routes every seed and meets the core and word clocks, hold and the crossing check on all four, and misses the Ethernet clock on all four on the reset of the SPI pins' I/O-cell registers (102.9 to 108.0 MHz against 125). The fix is not yet run.
