@@ -130,34 +130,37 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 ## Status
 
 This is a release candidate, not a release. `make release` ran on a clean
-clone of 849aae2 (run 24 of `runs/pnr-full-size.md`): every seed routed, the
-core and word clocks, hold and the crossing check met on all four, and the
-Ethernet clock missed on all four. 8bedefd, the tree after it, changes only
-how one spy wire is written, so that Icarus elaborates it, and has not been
-placed and routed; its figures are those of 849aae2.
+clone of f4c9780 (run 25 of `runs/pnr-full-size.md`): place and route met the
+release criterion, every clock, hold and the crossing check on the committed
+seed 1 and on seed 2, and every simulation step passed, but seed 4 did not
+finish routing within the flow's three-hour limit, so `make io-budget`, which
+checks all four seeds, failed, and `make release` did not pass every step.
+The commits after f4c9780 change scripts and documents only; the RTL, the
+constraints and the floorplan script are those of f4c9780.
 
-* **Release steps on 849aae2 at 20 links.**
+* **Release steps on f4c9780 at 20 links.**
 
   | step | result |
   |---|---|
   | synthesis, pinout check | passed |
-  | place and route, four seeds | every seed routed; core 80.4 to 87.0 MHz, word 122.3 to 133.1 MHz, hold and the routed crossing check (38 rows) pass on all four; Ethernet 102.9 to 108.0 MHz against 125 on all four, on the Ethernet reset's route to the SPI pins' I/O-cell registers |
-  | `make io-budget` | seeds 3 and 4 pass every row; on seeds 1 and 2 the flash clock routes 8.282 and 8.274 ns to `USRMCLK` against 8 ns |
+  | place and route, four seeds | release criterion met: seeds 1 and 2 meet every clock (seed 1: core 89.7, Ethernet 132.5, word 135.4 and 126.0 MHz); seed 3 meets all but the right word clock (114.3 MHz against 120.24); hold (0 violations in 106,217 endpoints) and the routed crossing check (38 rows) pass on seeds 1 to 3; seed 4 stopped by the three-hour limit in router1 |
+  | `make io-budget` | FAILED: seeds 1 to 3 pass every row (63, 8 not checked); seed 4 has no routed design |
   | `make flash` | passed, dual-boot image from seed 1 |
   | `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three` |
   | `make sim-long` | passed: `long_rate` (9,936 events at 1 MHz), `long_densest_trigger` (2,253), `long_phy_management` (2,017) and `long_clock_stop`, worst pin latency 246.0 ns |
   | `make verify-long` | passed, 10^6 accepts in ten runs, every event matched |
-  | `make coverage` | passed, 96.7% of lines |
+  | `make coverage` | passed, 96.8% of lines |
   | `make netlist-smoke` | passed |
-  | `make fourstate` | failed to elaborate in Icarus on a spy part-select; fixed in 8bedefd, where it passes 26 of 26 (`make fourstate-short`, and in CI) |
+  | `make fourstate` | passed, 26 of 26 |
 
 * **Timing at 20 links.** Runs 18 to 23 did not finish routing: the builder's
   decisions behind the expected accept and the fill (83 to 88% of the logic
-  cells) slowed router1 until it stalled. Router2 was tried and plateaued
-  (run 21). The crossbar's far half went back onto the arrival registers,
-  the spy and the output ports were made smaller, and at 81.8% (849aae2) every
-  seed routed again in 6,224 to 10,318 s. The only clock still missing is the
-  Ethernet clock, on one path whose fix is named in run 24 and not yet run.
+  cells) slowed router1 until it stalled. At 81.8% (849aae2, run 24) every
+  seed routed again and only the Ethernet clock missed, on the reset's route
+  to the SPI pins. Run 25 (f4c9780) took the reset off the SPI output
+  registers and fixed the two Ethernet paths found behind it by timing run 24
+  again with those paths cut (`scripts/pnr_retime_cut.py`); the Ethernet clock
+  then met on every routed seed (125.3 to 151.2 MHz).
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
   and missed; run 16 (b1aa120, 87%) did not finish routing. 849aae2 packs into
   73,884 cells (88.3%) at 22 links and has not been placed.
@@ -213,21 +216,22 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 | item | result | run |
 |---|---|---|
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
-| full-size place and route, 20 links, current RTL | every seed routes, packs and passes hold (0 violations in 106,081 endpoints) and the routed crossing check (38 rows); core 80.4 to 87.0 MHz and both word clocks meet on all four seeds; the Ethernet clock misses (open item 1) | run 24, 849aae2 |
+| full-size place and route, 20 links, current RTL | release criterion of place and route: every clock met on the committed seed 1 (core 89.7, Ethernet 132.5, word 135.4 and 126.0 MHz) and on seed 2 (86.5, 151.2, 129.5 and 126.6 MHz); hold (0 violations in 106,217 endpoints), the routed crossing check (38 rows) and the bitstream pass on seeds 1 to 3; the Ethernet clock meets on all three routed seeds | run 25, f4c9780 |
+| full-size place and route, 20 links | every seed routes, packs and passes hold and the crossing check; core and word clocks meet on all four, the Ethernet clock misses on all four on the reset route to the SPI pins | run 24, 849aae2 |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
-| routed interface budgets | the `mdio` enable straight from a register, the trigger inputs in `IDDRX1F` cells at their pads and `flash_miso` in its input register pass on every seed; seed 3 passes every row | `make io-budget` on run 15 (`runs/io-budget.md`) |
+| routed interface budgets | every row passes on seeds 1 to 3 (63 rows, 8 not checked), the flash clock routing 1.38 to 1.53 ns to `USRMCLK` against 8 ns; seed 4 not routed (open item 1) | `make io-budget` on run 25, f4c9780 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on 849aae2 |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on 849aae2 |
-| line coverage | 96.7% against 90% | `make coverage` in `make release` on 849aae2 |
-| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on 849aae2 |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on e42e5a5; the short run in CI on 8bedefd |
+| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on f4c9780 |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on f4c9780 |
+| line coverage | 96.8% against 90% | `make coverage` in `make release` on f4c9780 |
+| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on f4c9780 |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on f4c9780 |
 | concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
 | unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
 | 22-link build | synthesis, pack and pinout check at 22 links in CI; every 20-link ball, bank and standard unchanged, `link_in[20]` on N6/N5 (bank 7), `link_in[21]` on N21/N22 (bank 2), three spare pairs left | same run |
-| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1 of run 15; the check refuses the bad images of `make flash-cases` | `make flash` on run 15; `.ci/run` |
+| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release` on f4c9780; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 750244a |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
@@ -236,17 +240,16 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 
 Each item stays listed until a run shows it fixed.
 
-1. **The release criterion for timing is not met.** Run 24 (849aae2) routes
-   every seed and misses the Ethernet clock on all four (102.9 to 108.0 MHz
-   against 125): the Ethernet reset register drives the reset of the
-   `flash_cs_n` and `flash_mosi` I/O-cell registers across the die, 8.70 to
-   9.16 ns of routing. A reset copy beside the pins, or I/O-cell registers
-   without a reset behind fabric registers, is the fix, not yet run. On seeds
-   1 and 2 the flash clock also misses its routed budget by 0.27 and 0.28 ns
-   (`runs/io-budget.md`). The three-attempt rule counts routed attempts at a
-   clock's paths: runs 13, 15 and 17 were routed attempts at the Ethernet
-   clock, run 17 met it on three seeds, and run 24 misses it on a path that
-   no earlier run had.
+1. **`make release` has not passed every step.** Run 25 (f4c9780) meets the
+   release criterion of place and route on seeds 1 and 2, but seed 4 was
+   stopped by the flow's three-hour limit (`PNR_TIMEOUT`) with 26,016 arcs left
+   in router1, so `make io-budget`, which checks all four seeds, fails. Seed 1
+   itself took 10,616 s of the 10,800. Seed 3 misses the right word clock
+   (114.3 MHz against 120.24): receiver 14's phase `window` register was
+   placed 49 columns from its logic, towards the register file, and its clock
+   enable, four `LUT4` from the phase state, crossed 3.82 ns to it. The enable
+   and width registered beside the phase logic is the fix, not yet run
+   (`runs/pnr-full-size.md`, Run 25).
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
    when it was stopped. 849aae2 packs into 73,884 logic cells (88.3%) at 22
@@ -287,7 +290,9 @@ Each item stays listed until a run shows it fixed.
    (8,377 against 4,000), the output ports (10,085 against 9,600), the timing
    unit, the Ethernet port and the FIFOs' memories (Resources, 849aae2).
 9. **Out-of-context aims missed**: the Ethernet clock of the control unit
-    reaches 136.3 to 139.2 MHz against its aim of 167 (`make control-ooc`),
+    reaches 130.5 MHz against its aim of 167 (`make control-ooc`, seed 1, on
+    the RTL of f4c9780; its worst path runs from the receiver's frame-start
+    flag through four `LUT4` to a clock enable of `frame_receive`),
     and the spy's word clocks 148.6 to 162.3 MHz against 160 on 7e7ef25
     (`make spy-ooc`, six `LUT4` of a writer's state logic).
 10. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns

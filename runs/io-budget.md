@@ -146,3 +146,14 @@ No figure was measured on a board, and the figures marked as taken from the ECP5
     FAIL         flash clock: route 8.282 ns from control.master.flash.spi_clock_TRELLIS_FF_Q to USRMCLK, above the limit of 8 ns
     seed 1: io budget: 62 pass, 1 FAIL, 8 not checked
     seed 2: io budget: 62 pass, 1 FAIL, 8 not checked (8.274 ns)
+
+## Run 25
+
+`make io-budget` in `make release` on a clean clone of f4c9780 (run 25): every row passes on seeds 1 to 3 (63 pass, 8 not checked, as before), and the target fails because seed 4 was stopped by the three-hour limit before routing and has no routed design.
+
+    seed 1: io budget: 63 pass, 0 FAIL, 8 not checked
+    seed 2: io budget: 63 pass, 0 FAIL, 8 not checked
+    seed 3: io budget: 63 pass, 0 FAIL, 8 not checked
+    error: build/links20/timing/pnr/seed4 has no report.json and routed.json; make pnr writes them in a full-size run
+
+The flash clock register, now placed by the floorplan script on X2/Y93 beside `USRMCLK`, routes 1.529, 1.529 and 1.379 ns to it against 8 ns (8.282 and 8.274 ns on seeds 1 and 2 of run 24). The select and data leave from the output registers of their I/O cells on every seed.

@@ -829,9 +829,39 @@ nextpnr reports one path per clock, so the Ethernet paths behind the reset route
 The flash clock's route from its register to `USRMCLK` is 7.53 ns on this seed: the register sat at X33, Y12 and `USRMCLK` is at X0, Y95. The route ends at no register, so the placer does not time it.
 f4c9780 takes the resets off the two registers of each SPI output, feeds the checksum adder from operand registers and forms the echo checksum in two registered adds, and has the floorplan script put the flash clock register on the site nearest `USRMCLK` (X2, Y93). Run 25 is its release run.
 
+## Run 25
+
+`make release RELEASE_JOBS=4` on a clean clone of f4c9780: run 24's RTL with the SPI output registers taken off the Ethernet reset, the reply checksum's adder fed from operand registers, the echo checksum in two registered adds, and the flash clock register on the site nearest `USRMCLK` (Run 24 timed again, above).
+The image packed into 68,336 logic cells (81.7%), 49,486 registers and 156 `DP16KD`. Seeds 1 to 3 routed; seed 4 was stopped by the flow's three-hour limit (`PNR_TIMEOUT`) in router1, 26,016 arcs left at 9,641 s of its log:
+
+| clock | target MHz | run 24, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 (placed) |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 87.0 | 89.7 | 86.5 | 88.6 | 68.3 |
+| word, left | 120.24 | 122.3 | 135.4 | 129.5 | 136.6 | 95.5 |
+| word, right | 120.24 | 128.6 | 126.0 | 126.6 | 114.3 MISSED | 87.8 |
+| Ethernet | 125 | 107.8 MISSED | 132.5 | 151.2 | 125.3 | 107.5 |
+| RGMII receive | 125 | 223.9 | 209.8 | 251.4 | 201.1 | 251.3 |
+| monitor | 25 | 187.7 | 201.7 | 198.8 | 194.7 | 154.2 |
+
+The seed 4 column is nextpnr's estimate after placement, not a routed figure; run 24's seeds gave estimates of the same order (core 61.0 to 67.3 MHz) and routed to 80.4 to 87.0.
+Hold passes on seeds 1 to 3 (0 violations in 106,217 endpoints, 108 without a figure not checked), the routed crossing check passes with 38 rows, and the three pack. Seeds 1 to 3 took 10,616, 6,236 and 6,299 s.
+
+    Committed seed met: yes. Other seeds met: 1 of 3. Release criterion: met.
+
+The Ethernet clock meets on every routed seed. Its worst path on seed 1 now runs inside the SPI engine (7.55 ns, 2.12 ns of logic over 9 tiles); no path of the reset reaches the pins.
+Seed 3 misses the right word clock on receiver 14: the phase unit's `window` register sat at X70, Y53, beside the register file's side of the die, while its logic stayed at X119, and the clock enable formed by four `LUT4` from the phase state crossed 3.82 ns to it (8.75 ns). The register reaches the register file through two more word-clock copies and a crossing, and the placer spread that chain towards the middle of the die. The fix, not yet run: the enable and the width registered beside the phase logic, so that only a register-to-register route crosses.
+
+`make io-budget` passes all 63 rows on seeds 1 to 3 (8 rows not checked, as before) and fails the target because seed 4 has no routed design. The flash clock route passes on every routed seed. `make flash` packs the dual-boot image from seed 1 and its check passes.
+
+The release's simulations on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three`, `make sim-long` passed all four (`long_rate` 9,936 events matched at 1 MHz, `long_densest_trigger` 2,253, `long_phy_management` 2,017, `long_clock_stop`; worst pin latency 246.0 ns), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
+
+![placement of seed 1](pnr-run25-placement.png)
+
+`runs/pnr-run25-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,900 cells) and the output ports (24,074) fill the middle and the sides, the FIFOs (15,072) and receivers (13,390) lie at the edges.
+
 ## Open
 
-* Run 24 (849aae2) routes every seed and meets the core and word clocks, hold and the crossing check on all four, and misses the Ethernet clock on all four on the reset of the SPI pins' I/O-cell registers (102.9 to 108.0 MHz against 125). The fix is not yet run.
+* Run 25 (f4c9780) meets every clock, hold and the crossing check on seeds 1 and 2, and so the release criterion of place and route; seed 3 misses the right word clock on one receiver's phase register (114.3 MHz), and seed 4 did not finish routing within the three-hour limit, so `make io-budget`, which needs all four, fails and `make release` did not pass every step.
 * At 22 links only run 14 has routed, on the RTL before the fixes of run 15; 849aae2 packs into 73,884 logic cells (88.3%) at 22 links.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
