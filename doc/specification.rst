@@ -239,6 +239,12 @@ clean probe of its walk, so such an edge can widen the eye and never narrows
 it. The delay then moves to the centre between the two edges and
 ``calibration_done`` is raised.
 
+The phase unit keeps the width of the last centring command for the register
+file. It takes the width one word cycle after the command, from a load flag and
+a width register formed beside its logic, so that the register that the
+register file's copies draw away only receives register outputs (run 25,
+seed 3, where the enable formed from the command missed the right word clock).
+
 When the best run of an acquisition reaches an end of the line, its length is
 only a lower bound of the eye width and the receiver sits off the centre of
 its eye. The width stays marked as partial until a window finds both edges,

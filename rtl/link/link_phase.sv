@@ -58,6 +58,14 @@ module link_phase
   logic       past_half;
   logic       retarget;
 
+  // The width of a centring command is loaded into `window` a cycle after the
+  // command, from two registers formed beside the phase logic. `window` feeds
+  // the register file through copies, which the placer draws away from here,
+  // and the enable formed from the command crossed 3.82 ns to it on seed 3 of
+  // run 25 (8.75 ns on the word clock).
+  logic       window_load;
+  logic [7:0] window_width;
+
   assign gap = {1'b0, target} - {1'b0, tap};
 
   // probe and loss state
@@ -105,6 +113,8 @@ module link_phase
       target           <= '0;
       home             <= '0;
       window           <= '0;
+      window_load      <= 1'b0;
+      window_width     <= '0;
       midpoint         <= '0;
       past_half        <= 1'b0;
       acquiring        <= 1'b0;
@@ -208,6 +218,10 @@ module link_phase
         served    <= 1'b1;
       end
 
+      window_load  <= take && command.kind == COMMAND_CENTRE && !command.jump;
+      window_width <= command.width;
+      if (window_load) window <= window_width;
+
       // sequencer commands
       if (take) begin
         case (command.kind)
@@ -221,7 +235,6 @@ module link_phase
             jump_down   <= command.down;
             midpoint    <= command.width[6:0];
             past_half   <= 1'b0;
-            if (!command.jump) window <= command.width;
           end
           COMMAND_ALIGN: begin
             aligned   <= 1'b1;

@@ -135,8 +135,10 @@ release criterion, every clock, hold and the crossing check on the committed
 seed 1 and on seed 2, and every simulation step passed, but seed 4 did not
 finish routing within the flow's three-hour limit, so `make io-budget`, which
 checks all four seeds, failed, and `make release` did not pass every step.
-The commits after f4c9780 change scripts and documents only; the RTL, the
-constraints and the floorplan script are those of f4c9780.
+The commits after f4c9780 change scripts and documents, and the receiver
+phase unit's width register, which now loads from registers of its own (the
+fix of seed 3's right word clock path, open item 1); that change has not been
+placed and routed.
 
 * **Release steps on f4c9780 at 20 links.**
 
@@ -247,8 +249,9 @@ Each item stays listed until a run shows it fixed.
    itself took 10,616 s of the 10,800. Seed 3 misses the right word clock
    (114.3 MHz against 120.24): receiver 14's phase `window` register was
    placed 49 columns from its logic, towards the register file, and its clock
-   enable, four `LUT4` from the phase state, crossed 3.82 ns to it. The enable
-   and width registered beside the phase logic is the fix, not yet run
+   enable, four `LUT4` from the phase state, crossed 3.82 ns to it. The
+   enable and width are now registered beside the phase logic (the link unit
+   tests pass on it); that fix has not been placed and routed
    (`runs/pnr-full-size.md`, Run 25).
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed

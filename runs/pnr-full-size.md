@@ -849,7 +849,7 @@ Hold passes on seeds 1 to 3 (0 violations in 106,217 endpoints, 108 without a fi
     Committed seed met: yes. Other seeds met: 1 of 3. Release criterion: met.
 
 The Ethernet clock meets on every routed seed. Its worst path on seed 1 now runs inside the SPI engine (7.55 ns, 2.12 ns of logic over 9 tiles); no path of the reset reaches the pins.
-Seed 3 misses the right word clock on receiver 14: the phase unit's `window` register sat at X70, Y53, beside the register file's side of the die, while its logic stayed at X119, and the clock enable formed by four `LUT4` from the phase state crossed 3.82 ns to it (8.75 ns). The register reaches the register file through two more word-clock copies and a crossing, and the placer spread that chain towards the middle of the die. The fix, not yet run: the enable and the width registered beside the phase logic, so that only a register-to-register route crosses.
+Seed 3 misses the right word clock on receiver 14: the phase unit's `window` register sat at X70, Y53, beside the register file's side of the die, while its logic stayed at X119, and the clock enable formed by four `LUT4` from the phase state crossed 3.82 ns to it (8.75 ns). The register reaches the register file through two more word-clock copies and a crossing, and the placer spread that chain towards the middle of the die. The fix, committed after run 25 and not yet placed and routed: the enable and the width registered beside the phase logic, so that only a register-to-register route crosses.
 
 `make io-budget` passes all 63 rows on seeds 1 to 3 (8 rows not checked, as before) and fails the target because seed 4 has no routed design. The flash clock route passes on every routed seed. `make flash` packs the dual-boot image from seed 1 and its check passes.
 
