@@ -166,10 +166,16 @@ placed and routed.
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
   and missed; run 16 (b1aa120, 87%) did not finish routing. 849aae2 packs into
   73,884 cells (88.3%) at 22 links and has not been placed.
-* **Simulation at 22 links.** On 305bf4b, whose RTL is that of 9d51c5d,
-  `make netlist-smoke LINKS=22`, `make fourstate LINKS=22` (26 of 26) and
-  `make coverage LINKS=22` (96.8% of lines) passed. The top-level groups and
-  the long runs at 22 links have not been run on the current RTL.
+* **Simulation at 22 links.** On a clean clone of f4c9780 with `LINKS=22`:
+  `make sim-top-full` passed every group but the listed `lost_fragment_three`
+  (worst pin latency 271.3 ns behind two lost fragments, 395.6 ns behind
+  three), `make sim-long` passed all four (`long_rate` 10,132 events matched
+  at 1 MHz, `long_densest_trigger` 2,169, `long_phy_management` 1,984,
+  `long_clock_stop`; worst pin latency 246.0 ns), and `make verify-long` (27
+  of 27), `make coverage` (96.8% of lines), `make netlist-smoke` and
+  `make fourstate` (26 of 26) passed. A first run of `make sim-top-full` there
+  was stopped by its one-hour limit in the short group while four place and
+  route seeds shared the machine, and passed when run again.
 * **CI**: `.ci/run` passes on a clean clone of 8bedefd with an empty home in
   575 s, with two niced top-level simulations sharing the machine.
 
@@ -274,11 +280,11 @@ Each item stays listed until a run shows it fixed.
    at 20 and 22 links, but with the fix the group no longer reaches the
    three-step jump from tap 107, and the changed sequencer has not been
    placed and routed in the image.
-6. **Sign-off at 22 links**: coverage (96.8%), the four-state run and the
-   netlist smoke test passed at 22 links on 305bf4b, whose RTL is that of
-   9d51c5d, before the output port and spy changes of 849aae2. The top-level
-   groups, the long runs and `make verify-long` at 22 links have not run on
-   the current RTL.
+6. **Sign-off at 22 links** is simulation only: every simulation step of
+   `make release` passed at 22 links on f4c9780 (Status), but the 22-link
+   image has not been placed and routed, so its timing, interface budgets and
+   bitstream are open (item 2), and the testbench does not measure the
+   processor load on the output links at either link count.
 7. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
    (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
