@@ -176,8 +176,9 @@ placed and routed.
   `make fourstate` (26 of 26) passed. A first run of `make sim-top-full` there
   was stopped by its one-hour limit in the short group while four place and
   route seeds shared the machine, and passed when run again.
-* **CI**: `.ci/run` passes on a clean clone of 8bedefd with an empty home in
-  575 s, with two niced top-level simulations sharing the machine.
+* **CI**: `.ci/run` passes on a clean clone of b7bfead with an empty home in
+  807 s, with 22-link top-level simulations sharing the machine (979 s on
+  6f982e6 beside more of them).
 
 ### Resources
 
@@ -319,9 +320,9 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 575 s on a clean clone of 8bedefd with an empty home, with
-    two niced top-level simulations sharing the machine; no run alone on the
-    machine is recorded.
+14. **CI time**: 807 s on a clean clone of b7bfead with an empty home, with
+    22-link simulations sharing the machine; no run alone on the machine is
+    recorded.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
