@@ -264,7 +264,9 @@ Each item stays listed until a run shows it fixed.
    the added wirelength of run 14 and had not finished routing either seed
    when it was stopped. 849aae2 packs into 73,884 logic cells (88.3%) at 22
    links, 3,627 above the 84% at which run 14 routed, and has not been placed
-   or routed (`runs/pnr-full-size.md`, Fill at 22 links).
+   or routed (`runs/pnr-full-size.md`, Fill at 22 links). No 22-link place
+   and route ran beside run 25: at that fill no seed is expected to finish
+   routing within the flow's limit, and the cells must come down first.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
