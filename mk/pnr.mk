@@ -139,7 +139,9 @@ crossing-check: $(SYNTH_JSON) $(CROSSINGS) $(CLOCK_DOMAINS) scripts/crossings_ch
 # full size, four seeds side by side, the committed seed first
 PNR_DIR     := $(DESIGN_BUILD)/pnr
 PNR_SEEDS   ?= 1 2 3 4
-PNR_TIMEOUT ?= 3h
+# a limit on run time, not a target: run 25's seed 1 routed in 10,616 s beside the release
+# simulations and its seed 4 was stopped unrouted at three hours
+PNR_TIMEOUT ?= 5h
 PNR_THREADS ?= 1
 # router1 routed runs 13 to 17. router2 was tried again in run 21 and its overuse stopped
 # falling after five iterations, on that netlist and on run 17's, which router1 routed.
