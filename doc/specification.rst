@@ -1119,18 +1119,21 @@ link. Stage k holds the event during the four cycles of link k and passes it,
 with the slots of the later links, to stage k + 1 on the last of them.
 
 Each output port has its own write sequence, started by the issue of an event
-for its processor. The read data is registered on arrival. The port's
-multiplexer is split by side of the die into a near half, over the arrival
-registers of the links on the port's own side, and a far half, over those of
-the links on the other side, each with an output register. Every arrival
-register therefore feeds cells on its own side only, and the far half's output
-register is the only data that crosses the die. For offset o = 4k + j the half
-that holds link k selects it, and the other half's register is cleared, as is
-a half's register for an empty link. The first output stage joins the two
-registers with an OR. The select is registered at the port and then copied
-beside each half. ``OUTPUT_STAGES`` registers (one by default, and at least
-one) carry the entry on to the buffer port. The offsets of an event are
-written in order, one per cycle.
+for its processor. The read data is registered on arrival and again a cycle
+later. The port's multiplexer is split by side of the die into a far half,
+over the arrival registers of the links on the other side, and a near half,
+over the second registers of the links on the port's own side, each with an
+output register. Every arrival register therefore feeds cells on its own side
+only, and the far half's output register is the only data that crosses the
+die. For offset o = 4k + j the far half selects link k a cycle before the near
+half. If link k is on the near side, or empty, the far half's register is
+cleared. The near half's last LUT4 ORs the far half's register into its own
+selection, and selects zero (select 11) when link k is on the far side or
+empty, so the near half's register holds the joined entry. The select is
+registered at the port and then copied beside each half, the near half's copy
+a cycle later. The near half's register is the first of ``OUTPUT_STAGES``
+registers (one by default, and at least one) before the buffer port. The
+offsets of an event are written in order, one per cycle.
 
 The far half read the FIFO outputs directly for a while (commit ``543ae8c``),
 a cycle before the near half, so that its register could be ORed into the
@@ -1138,6 +1141,9 @@ near half's last LUT4. That saved the OR, but each FIFO output bit then drove
 the far halves' cells straight from its block RAM. With the far half on the
 arrival registers again, router2's fifth iteration on the full image left
 43,681 overused wires against 49,213 (``runs/pnr-full-size.md``, Run 21).
+The second arrival register gives the same one-cycle lead with every block RAM
+output on one register, and each arrival register feeds only the far halves
+and the second register, where before it fed both halves of every port.
 
 ========================================  ===================================
 Step for offset o = 4k + j                Core cycle
@@ -1158,14 +1164,12 @@ Each half (``half_multiplexer``) is mapped by hand onto ECP5 cells, because
 the generic LUT mapper builds a 20-input multiplexer bit from about 18 LUT4.
 Every group of four links takes two LUT4 and a ``PFUMX``, a last group of two
 links one LUT4, the first two groups share an ``L6MUX21``, and one LUT4
-selects between that pair and the last group. The clear takes the spare input
-of that last LUT4. A half of 10 links takes 6 LUT4 a bit and one of 11 links
-7, and the OR of the halves one more, so a port takes 13 LUT4 a bit with 20
-links and 15 with 22. A clear on the register itself would cost a LUT4 a bit,
-because synthesis turns a synchronous reset of fewer than 32 flip-flops into
-logic. ``half_multiplexer`` can also OR a second input into its last LUT4 in
-place of the clear (select 11 then gives zero), the form the near half took
-in ``543ae8c``.
+selects between that pair and the last group. A half of 10 links takes 6
+LUT4 a bit and one of 11 links 7. The far half takes its clear in the spare input of the last LUT4, and the
+near half ORs the far half's register in there instead (select 11 then gives
+zero), so a port takes 12 LUT4 a bit with 20 links and 14 with 22. A clear on
+the register itself would cost a LUT4 a bit, because synthesis turns a
+synchronous reset of fewer than 32 flip-flops into logic.
 The cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
 simulation uses the behavioural forms of ``link_multiplexer`` and
 ``half_multiplexer``. ``make multiplexer-check`` simulates the mapped forms

@@ -82,10 +82,15 @@ module crossbar
   end
 
   // fifo data arrival
-  logic [LINKS-1:0][71:0] arrived;
+  // The near halves take each entry a cycle after the far halves, from a
+  // second register, so that the far half's registered output can be ORed
+  // into the last LUT4 of the near half in place of a LUT4 a bit of its own.
+  logic [LINKS-1:0][71:0] arrived, arrived_late;
 
-  always_ff @(posedge clock_core)
-    arrived <= fifo_read_data;
+  always_ff @(posedge clock_core) begin
+    arrived      <= fifo_read_data;
+    arrived_late <= arrived;
+  end
 
   // sides
   // Each port's multiplexer is split by side: a near half over the links on the
@@ -110,14 +115,16 @@ module crossbar
   localparam int RIGHT_LINKS = side_links(1'b1);
 
   // links of each side in order
-  logic [LEFT_LINKS-1:0][71:0]  arrived_left;
-  logic [RIGHT_LINKS-1:0][71:0] arrived_right;
+  logic [LEFT_LINKS-1:0][71:0]  arrived_left, late_left;
+  logic [RIGHT_LINKS-1:0][71:0] arrived_right, late_right;
 
   for (genvar k = 0; k < LINKS; k++) begin : side_of
     if (link_side(k)) begin : right
       assign arrived_right[side_index(k)] = arrived[k];
+      assign late_right[side_index(k)]    = arrived_late[k];
     end else begin : left
       assign arrived_left[side_index(k)] = arrived[k];
+      assign late_left[side_index(k)]    = arrived_late[k];
     end
   end
 
@@ -125,7 +132,7 @@ module crossbar
   logic [PROCESSORS-1:0] port_running;
 
   if (OUTPUT_STAGES < 1) begin : too_few_stages
-    $error("crossbar: the first output stage joins the two halves, so OUTPUT_STAGES must be at least 1");
+    $error("crossbar: the near half's register is the first output stage, so OUTPUT_STAGES must be at least 1");
   end
 
   for (genvar p = 0; p < PROCESSORS; p++) begin : port
@@ -147,6 +154,7 @@ module crossbar
     logic [3:0]                                early_index;
     logic                                      early_far;
     logic                                      early_zero;
+    logic [3:0]                                late_select;
 
     logic                                      select_valid;
     logic [6:0]                                select_offset;
@@ -185,6 +193,10 @@ module crossbar
       early_offset_bits <= early_offset[6:0];
     end
 
+    // the near half's select, a cycle behind the far half's, with 11 for zero
+    always_ff @(posedge clock_core)
+      late_select <= (early_zero || early_far) ? 4'd11 : early_index;
+
     always_ff @(posedge clock_core) begin
       if (reset_core) begin
         early_valid  <= 1'b0;
@@ -197,11 +209,12 @@ module crossbar
     end
 
     // link multiplexer halves
-    // A half's output is zero when the entry comes from the other half or from
-    // an empty link, so the first output stage joins the halves with an OR.
+    // The far half's output is zero when the entry comes from the near half or
+    // from an empty link, and the near half selects zero when the entry comes
+    // from the far half, so the near half's last LUT4 joins the two with an OR.
     logic [OUTPUT_STAGES:0]       write_valid;
     logic [OUTPUT_STAGES:0][6:0]  write_offset;
-    logic [OUTPUT_STAGES:0][71:0] write_data;
+    logic [OUTPUT_STAGES:1][71:0] write_data;
 
     logic [71:0] near_data, far_data;
 
@@ -213,10 +226,14 @@ module crossbar
       logic [71:0]            selected;
       logic [71:0]            registered;
 
-      if (NEAR ^ FAR) begin : right_links
-        assign inputs = arrived_right;
-      end else begin : left_links
+      if (FAR && NEAR) begin : far_left
         assign inputs = arrived_left;
+      end else if (FAR) begin : far_right
+        assign inputs = arrived_right;
+      end else if (NEAR) begin : near_right
+        assign inputs = late_right;
+      end else begin : near_left
+        assign inputs = late_left;
       end
 
       // The select registers are kept as copies, one per slice of the entry,
@@ -228,16 +245,17 @@ module crossbar
 
         (* keep *)
         always_ff @(posedge clock_core) begin
-          select_index <= early_index;
-          select_clear <= early_zero || (early_far != FAR);
+          select_index <= FAR ? early_index : late_select;
+          select_clear <= early_zero || !early_far;
         end
 
         for (genvar k = 0; k < COUNT; k++) begin : link
           assign sliced[k] = inputs[k][c*SLICE_BITS +: SLICE_BITS];
         end
 
-        half_multiplexer #(.LINKS(COUNT), .WIDTH(SLICE_BITS), .MERGE(1'b0)) multiplexer (
-          .data(sliced), .select(select_index), .clear(select_clear), .merge('0),
+        half_multiplexer #(.LINKS(COUNT), .WIDTH(SLICE_BITS), .MERGE(!FAR)) multiplexer (
+          .data(sliced), .select(select_index), .clear(FAR ? select_clear : 1'b0),
+          .merge(FAR ? '0 : far_data[c*SLICE_BITS +: SLICE_BITS]),
           .selected(selected[c*SLICE_BITS +: SLICE_BITS])
         );
 
@@ -252,20 +270,26 @@ module crossbar
       end
     end
 
-    assign write_data[0] = near_data | far_data;
-
+    // The near half's register holds the joined entry, so it is the first
+    // output stage.
     always_ff @(posedge clock_core) begin
       if (reset_core) write_valid[0] <= 1'b0;
       else            write_valid[0] <= select_valid;
       write_offset[0] <= select_offset;
     end
 
+    assign write_data[1] = near_data;
+
     for (genvar s = 1; s <= OUTPUT_STAGES; s++) begin : pipeline
       always_ff @(posedge clock_core) begin
         if (reset_core) write_valid[s] <= 1'b0;
         else            write_valid[s] <= write_valid[s-1];
         write_offset[s] <= write_offset[s-1];
-        write_data[s]   <= write_data[s-1];
+      end
+
+      if (s > 1) begin : data_stage
+        always_ff @(posedge clock_core)
+          write_data[s] <= write_data[s-1];
       end
     end
 
