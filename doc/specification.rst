@@ -1227,10 +1227,19 @@ an issue. ``fill`` counts the events written and not yet read from the buffer.
 It is computed from the transmitter's count of events released, which crosses
 to the core clock as a 5-bit Gray code through a two-stage synchronizer.
 
-At issue the header fields enter the header queue, 16 entries in distributed
-RAM, so no header is lost while the link is busy and the queue holds a header
-for every event the buffer can hold. Mask bits at and above ``LINKS`` are
-cleared on entry. The queue (``rtl/output/header_queue.sv``) behaves as
+At issue the header fields but the masks (header slots 15 to 10 below, 48
+bits) enter the header queue, 16 entries in distributed RAM, so no header is
+lost while the link is busy and the queue holds a header for every event the
+buffer can hold. The masks (slots 8 to 0) go to the port's tail memory, one
+``DP16KD`` in the 512 x 36 form, three words at the queue entry's number.
+They arrive on a tail bus, one for each side of the die
+(``rtl/output/header_tail.sv``), that carries words 0 to 2 of the event and
+its processor number in the three core cycles after the crossbar's issue,
+which comes at most six core cycles after the decision (Issue). The port writes them at
+the entry number that it took at its issue. Mask bits at and above ``LINKS``
+are cleared on the bus. Kept in the queue, the masks took 17 more
+``TRELLIS_DPR16X4`` a port, each of which takes four logic cells and the two
+of its write port. The queue (``rtl/output/header_queue.sv``) behaves as
 ``async_fifo``, but its empty and full flags compare the Gray pointers
 directly, because the transmitter acts on empty in the cycle in which it
 falls. A registered empty flag would delay every start by a word cycle. The
@@ -1286,7 +1295,8 @@ the event format of the interface manual.
 
 An idle transmitter starts an event at the first take after the header queue
 becomes non-empty. The header bytes are read from the oldest queue entry,
-which stays in place until the last header byte has been taken. Four of the
+which stays in place until the last header byte has been taken, and from the
+tail memory at that entry's number. Four of the
 20 bytes are always zero (the last byte of H1 and the top byte of each mask),
 so the other 16 go through one hand-mapped 16-way byte multiplexer
 (``rtl/output/header_multiplexer.sv``) into a register. Its select is a slot
@@ -1295,7 +1305,21 @@ and its clear input gives the zero bytes. While the frame state is idle the
 slot names the first header byte, which is therefore in the register at the
 start, so the first symbols never wait for the buffer. The register is good
 one word cycle after the entry is written, and the queue's empty flag falls a
-cycle later at the earliest. Entries are read in
+cycle later at the earliest. Slots 15 to 10 come from the queue entry, slot 9
+is the link count, and slots 8 to 0 come from the tail memory's output (slots
+8 to 5 in word 0, 4 to 1 in word 1, slot 0 in the top byte of word 2). The
+tail memory is read in every word cycle, with its output register, at the word
+of the slot that the next take moves to, so its output holds a slot's word in
+the two cycles after the take that moves to the slot, and the byte register
+takes the byte in one of them. Slot 8 is first addressed five takes after the
+start (at least 12 word cycles), and the start comes at least two word cycles
+after the queue entry's write, so the first tail read is 116 ns or more after
+that write. Word 0 is written at most six core cycles (75 ns) after it.
+Simulation asserts, at every read whose word can reach the byte register,
+that the word was written for the header in the queue entry and at least a
+word period before the read, and ``make output-unit`` runs the unit testbench
+once more with the tail bus sixteen core cycles late, which that assertion
+must refuse. Entries are read in
 order, one ahead of a 64-bit entry register from which the data bytes are
 selected. The first
 entry of an event is read at the take of header byte 12 (the first byte of
@@ -1589,7 +1613,7 @@ queue watermark             40                                 64 less 15 accept
                                                                and 9 in the board's own delay, see below
 output buffer               12 events (20 links), 11 (22)      1024 / (4 LINKS)
 buffer watermark            9 events (20 links), 8 (22)        buffer capacity less 3, see below
-header queue                16 headers                         at least the buffer's event capacity
+header queue and tail        16 headers                         at least the buffer's event capacity
 ==========================  =================================  ===========================================
 
 The 2 us busy reaction time and the densest trigger pattern of 16 accepts in
@@ -1654,7 +1678,7 @@ Resources
 ---------
 
 Every block memory belongs to a unit whose count is fixed by the RTL, so the
-image takes 4 ``LINKS`` + 76 ``DP16KD``:
+image takes 4 ``LINKS`` + 92 ``DP16KD``:
 
 ================================================  ========  ========
 Unit                                              20 links  22 links
@@ -1662,11 +1686,12 @@ Unit                                              20 links  22 links
 alignment FIFOs, three a link                     60        66
 input spy, one a link                             20        22
 output buffers, four a processor                  64        64
+header tails, one a processor                     16        16
 accept queue, two read ports                      4         4
 event spy                                         2         2
 Ethernet port (frame slots, replies)              2         2
 register file (counters, step table)              4         4
-total, of 208                                     156       164
+total, of 208                                     172       180
 ================================================  ========  ========
 
 Logic cells are a result of synthesis and packing. ``make pack`` (Yosys 0.69,
@@ -1733,6 +1758,9 @@ dropped count                       word, core               Gray count, two-sta
 buffer data                         core, word               dual-clock memory
 header queue                        core, word               dual-clock FIFO, Gray pointers in
                                                              both directions
+header tail                         core, word               dual-clock memory, written within
+                                                             eight core cycles of the queue entry,
+                                                             first read 116 ns or more after it
 buffer free pointer                 word, core               Gray pointer, two-stage synchronizer
 transmitter accepting               word, core               level, two-stage synchronizer
 event being written                 core, word               level, two-stage synchronizer, held

@@ -1,6 +1,6 @@
 OUTPUT_BUILD := $(BUILD)/output
 OUTPUT_RTL := $(RTL_PKG) rtl/output/line_code_pkg.sv rtl/common/synchronizer.sv \
-  rtl/common/reset_synchronizer.sv rtl/output/header_queue.sv rtl/output/header_multiplexer.sv rtl/output/link_multiplexer.sv \
+  rtl/common/reset_synchronizer.sv rtl/output/header_queue.sv rtl/output/header_tail.sv rtl/output/header_multiplexer.sv rtl/output/link_multiplexer.sv \
   rtl/output/half_multiplexer.sv rtl/output/crossbar.sv rtl/output/buffer_memory.sv rtl/output/transmitter.sv rtl/output/output_port.sv
 OUTPUT_TB := tb/models/oddrx2f.sv tb/unit/output/output_tb.sv
 OUTPUT_SEED ?= 1
@@ -95,9 +95,22 @@ $(OUTPUT_BUILD)/unit/Voutput_tb: $(OUTPUT_RTL) $(OUTPUT_TB)
 	  --top-module output_tb -Mdir $(@D) -o Voutput_tb $(OUTPUT_RTL) $(OUTPUT_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb
+# the same testbench with the header tail's words planted late, which the
+# ports' write-time check must refuse
+$(OUTPUT_BUILD)/tail_late/Voutput_tb: $(OUTPUT_RTL) $(OUTPUT_TB)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -DTAIL_LATE \
+	  --top-module output_tb -Mdir $(@D) -o Voutput_tb $(OUTPUT_RTL) $(OUTPUT_TB) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_late/Voutput_tb
 	timeout 300 $< +verilator+seed+$(OUTPUT_SEED) +verilator+error+limit+100 > $(OUTPUT_BUILD)/unit.log 2>&1; status=$$?; \
 	  tail -5 $(OUTPUT_BUILD)/unit.log; test $$status = 0 && grep -q '^PASS' $(OUTPUT_BUILD)/unit.log
+	timeout 300 $(OUTPUT_BUILD)/tail_late/Voutput_tb +verilator+seed+$(OUTPUT_SEED) +verilator+error+limit+100 \
+	  > $(OUTPUT_BUILD)/tail_late.log 2>&1; \
+	  if grep -q '^PASS' $(OUTPUT_BUILD)/tail_late.log || ! grep -q 'output_port: tail word' $(OUTPUT_BUILD)/tail_late.log; then \
+	    echo "error: the late header tail was not caught"; exit 1; fi
+	grep -m 1 'output_port: tail word' $(OUTPUT_BUILD)/tail_late.log
 	touch $@
 
 CI_TARGETS += output-unit

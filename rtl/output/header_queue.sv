@@ -11,13 +11,15 @@ module header_queue #(
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
+  output logic [DEPTH_BITS-1:0] write_slot,
 
   input  logic             read_clock,
   input  logic             read_reset,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             empty,
-  output logic             more
+  output logic             more,
+  output logic [DEPTH_BITS-1:0] read_slot
 );
 
   localparam int DEPTH = 1 << DEPTH_BITS;
@@ -93,5 +95,9 @@ module header_queue #(
 
   // a second entry behind the oldest
   assign more = !empty && write_gray_seen != read_gray_next;
+
+  // entry numbers, for fields kept beside the queue
+  assign write_slot = write_pointer[DEPTH_BITS-1:0];
+  assign read_slot  = read_pointer;
 
 endmodule

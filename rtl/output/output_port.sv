@@ -1,13 +1,17 @@
 module output_port
   import dmx_pkg::*;
 #(
-  parameter int LINKS = 20
+  parameter int LINKS = 20,
+  parameter int PROCESSOR = 0
 ) (
   input  logic           clock_core,
   input  logic           reset_core,
 
   input  logic           issue,
   input  event_header_t  header,
+  input  logic [1:0]     tail_step,
+  input  logic [3:0]     tail_processor,
+  input  logic [31:0]    tail_data,
   input  logic           write_enable,
   input  logic [6:0]     write_offset,
   input  logic [71:0]    write_data,
@@ -24,7 +28,6 @@ module output_port
 
   localparam int EVENT_ENTRIES = ENTRIES * LINKS;
   localparam int CAPACITY = buffer_capacity(LINKS);
-  localparam logic [MAX_LINKS-1:0] LINK_MASK = MAX_LINKS'((64'd1 << LINKS) - 1);
 
   // the word side's own reset, released with the receivers' local resets
   logic reset_local;
@@ -96,19 +99,15 @@ module output_port
       writing <= 1'b0;
   end
 
-  // header queue
-  event_header_t pushed, queued;
+  // header queue, header slots 15 to 10
+  logic [47:0]   pushed, queued;
   logic          queue_full, queue_empty, queue_more, queue_pop;
+  logic [3:0]    write_slot, read_slot;
 
-  always_comb begin
-    pushed = header;
-    pushed.empty_mask    = header.empty_mask & LINK_MASK;
-    pushed.mismatch_mask = header.mismatch_mask & LINK_MASK;
-    pushed.error_mask    = header.error_mask & LINK_MASK;
-  end
+  assign pushed = {header.crossing, header.event_number, header.event_reset_count, header.resync_count};
 
   header_queue #(
-    .WIDTH      ($bits(event_header_t)),
+    .WIDTH      (48),
     .DEPTH_BITS (4)
   ) header_queue (
     .write_clock  (clock_core),
@@ -116,12 +115,51 @@ module output_port
     .write_enable (issue && !hold),
     .write_data   (pushed),
     .full         (queue_full),
+    .write_slot   (write_slot),
     .read_clock   (clock_word),
     .read_reset   (reset_local),
     .read_enable  (queue_pop),
     .read_data    (queued),
     .empty        (queue_empty),
-    .more         (queue_more)
+    .more         (queue_more),
+    .read_slot    (read_slot)
+  );
+
+  // header tail, the masks in three words by queue entry
+  // The tail bus carries them from the port's issue cycle to seven core cycles
+  // later, after the crossbar's issue, and the transmitter reads the first of
+  // them for the ninth header byte, long after.
+  logic       push, tail_pending, tail_write;
+  logic [3:0] tail_slot;
+  logic [8:0] tail_write_address, tail_read_address;
+  logic [1:0] tail_word;
+  logic [35:0] tail_out;
+
+  assign push       = issue && !hold && !queue_full;
+  assign tail_write = (tail_pending || push) && tail_step != 2'd3 && tail_processor == PROCESSOR_BITS'(PROCESSOR);
+  assign tail_write_address = {3'd0, tail_pending ? tail_slot : write_slot, tail_step};
+  assign tail_read_address  = {3'd0, read_slot, tail_word};
+
+  always_ff @(posedge clock_core) begin
+    if (hold) begin
+      tail_pending <= 1'b0;
+    end else if (push) begin
+      tail_pending <= 1'b1;
+      tail_slot    <= write_slot;
+    end else if (tail_write && tail_step == 2'd2) begin
+      tail_pending <= 1'b0;
+    end
+  end
+
+  buffer_memory #(.WIDTH(36), .ADDRESS_BITS(9)) tail_memory (
+    .write_clock   (clock_core),
+    .write_enable  (tail_write),
+    .write_address (tail_write_address),
+    .write_data    ({4'd0, tail_data}),
+    .read_clock    (clock_word),
+    .read_enable   (1'b1),
+    .read_address  (tail_read_address),
+    .read_data     (tail_out)
   );
 
   // buffer
@@ -150,7 +188,9 @@ module output_port
     .reset_word    (reset_local),
     .reset_core    (reset_core),
     .writing       (writing),
-    .header        (queued),
+    .header_first  (queued),
+    .header_tail   (tail_out[31:0]),
+    .tail_word     (tail_word),
     .header_empty  (queue_empty),
     .header_more   (queue_more),
     .header_pop    (queue_pop),
@@ -193,10 +233,49 @@ module output_port
   end
 
 `ifndef SYNTHESIS
+  // A tail word that the transmitter may use must have been written for the
+  // header in the queue entry, a word period or more before the read.
+  realtime tail_pushed [16];
+  realtime tail_written [16][3];
+
+  initial begin
+    for (int i = 0; i < 16; i++) begin
+      tail_pushed[i] = 0;
+      for (int w = 0; w < 3; w++) tail_written[i][w] = -1;
+    end
+  end
+
+  always @(posedge clock_core) begin
+    if (push) tail_pushed[write_slot] = $realtime;
+    if (tail_write) tail_written[tail_write_address[5:2]][tail_step] = $realtime;
+  end
+
+  realtime word_edge = 0, word_period = 0;
+
+  always @(posedge clock_word) begin
+    word_period = $realtime - word_edge;
+    word_edge   = $realtime;
+    if (!reset_local && transmitter.tail_used && !transmitter.core_reset_seen && !transmitter.header_lost &&
+        !transmitter.poison) begin
+      tail_written_first: assert (tail_written[read_slot][tail_word] >= tail_pushed[read_slot] &&
+                                  $realtime - tail_written[read_slot][tail_word] >= word_period)
+        else $error("output_port: tail word %0d of queue entry %0d read %0.2f word periods after its write",
+                    tail_word, read_slot, ($realtime - tail_written[read_slot][tail_word]) / word_period);
+    end
+  end
+
   always_ff @(posedge clock_core) begin
     if (!reset_core && issue) begin
       issue_ready: assert (ready)
         else $error("output_port: event %0d issued while the port was not ready", header.event_number);
+    end
+    if (!reset_core && push) begin
+      tail_free: assert (!tail_pending)
+        else $error("output_port: event %0d issued while the last tail is written", header.event_number);
+    end
+    if (!reset_core && !hold && tail_step == 2'd0 && tail_processor == PROCESSOR_BITS'(PROCESSOR)) begin
+      tail_expected: assert (tail_pending || push)
+        else $error("output_port: tail of processor %0d on the bus with no queue entry waiting", PROCESSOR);
     end
     if (!reset_core && entry_valid && entry_offset == '0) begin
       writing_single: assert (!writing)

@@ -10,7 +10,9 @@ module transmitter
   input  logic                    reset_core,
   input  logic                    writing,
 
-  input  event_header_t           header,
+  input  logic [47:0]             header_first,
+  input  logic [31:0]             header_tail,
+  output logic [1:0]              tail_word,
   input  logic                    header_empty,
   input  logic                    header_more,
   output logic                    header_pop,
@@ -70,19 +72,22 @@ module transmitter
   localparam prepared_t COMMA = prepare(K28_5, 1'b1);
   localparam prepared_t START = prepare(K27_7, 1'b1);
 
-  localparam logic [MAX_LINKS-1:0] LINK_MASK = MAX_LINKS'((64'd1 << LINKS) - 1);
-
   // Four bytes of the header words H0 to H4 are always zero: the last byte of
   // H1 and the top bytes of the three masks. The other sixteen are chosen by a
-  // slot that counts down from the first byte in slot 15.
+  // slot that counts down from the first byte in slot 15. Slots 15 to 10 come
+  // from the queue entry and the masks, slots 8 to 0, from the tail word that
+  // the tail memory presents: slots 8 to 5 in word 0, 4 to 1 in word 1 and
+  // slot 0 in the top byte of word 2.
   localparam int HEADER_SLOTS = 16;
 
   typedef logic [HEADER_SLOTS-1:0][7:0] header_slots_t;
 
-  function automatic header_slots_t header_slots(event_header_t value);
-    return {value.crossing, value.event_number, value.event_reset_count, value.resync_count,
-            8'(LINKS), 24'(value.empty_mask & LINK_MASK), 24'(value.mismatch_mask & LINK_MASK),
-            24'(value.error_mask & LINK_MASK)};
+  function automatic header_slots_t header_slots(logic [47:0] first, logic [31:0] tail);
+    return {first, 8'(LINKS), tail, tail, tail[31:24]};
+  endfunction
+
+  function automatic logic [1:0] word_of(logic [3:0] slot);
+    return slot >= 4'd5 ? 2'd0 : slot != 4'd0 ? 2'd1 : 2'd2;
   endfunction
 
   // header bytes that follow a zero byte, by the index of the byte before them
@@ -242,8 +247,20 @@ module transmitter
   // first byte is taken from it at the start itself. A single error is flipped
   // in its byte as the byte is selected.
   header_multiplexer #(.WIDTH(8)) header_select (
-    .data(header_slots(header)), .select(header_slot), .clear(header_blank), .selected(header_selected)
+    .data(header_slots(header_first, header_tail)), .select(header_slot), .clear(header_blank),
+    .selected(header_selected)
   );
+
+  // The tail memory is read in every cycle at the word of the slot that the
+  // next take moves to. Its output register then holds a slot's word for the
+  // two cycles after the take that moves to the slot, and the byte register
+  // takes the byte in one of them, because takes are two or three cycles apart.
+  logic [3:0] slot_after_take;
+  logic       tail_used;
+
+  assign slot_after_take = header_slot - 4'(!header_blank);
+  assign tail_used       = mode == HEADER && slot_after_take <= 4'd8;
+  assign tail_word       = mode == HEADER ? word_of(slot_after_take) : 2'd0;
 
   always_ff @(posedge clock_word) begin
     logic [7:0][7:0] bytes;

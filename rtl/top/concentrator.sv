@@ -234,27 +234,68 @@ module concentrator
   // output buffers and transmitters
   logic [PROCESSORS-1:0] sent;
 
+  // header tail, one bus a side, from the crossbar's issue
+  logic [1:0][1:0]                tail_step;
+  logic [1:0][PROCESSOR_BITS-1:0] tail_processor;
+  logic [1:0][31:0]               tail_data;
+
+  for (genvar side = 0; side < 2; side++) begin : tail
+    header_tail #(.LINKS(LINKS)) bus (
+      .clock_core (clock_core),
+      .reset_core (reset_core),
+      .issue      (issue),
+      .issued     (issued),
+      .step       (tail_step[side]),
+      .processor  (tail_processor[side]),
+      .word       (tail_data[side])
+    );
+  end
+
+  // Only the header tail buses and the testbench's port checkers read the
+  // masks, so the ports take them from one register that synthesis removes.
+  event_header_t announced_register;
+
+  always_ff @(posedge clock_core)
+    announced_register <= announced_header;
+
   for (genvar p = 0; p < PROCESSORS; p++) begin : processor
     localparam bit RIGHT = processor_side(p);
 
-    // The header reaches the ports a core cycle after the decision, through a
-    // register of each port's own that placement can put beside its header
-    // queue. The copies would be merged into one otherwise, and that one would
-    // drive all sixteen queues across the die.
-    logic          port_issue;
-    event_header_t port_header;
+    // The queued header fields reach the port through a register of its
+    // own that placement can put beside its header queue. The copies would be
+    // merged into one otherwise, and that one would drive all sixteen queues
+    // across the die.
+    logic                     port_issue;
+    logic [CROSSING_BITS-1:0] port_crossing;
+    logic [EVENT_BITS-1:0]    port_event;
+    logic [7:0]               port_resets, port_resyncs;
+    event_header_t            port_header;
 
     (* keep *)
     always_ff @(posedge clock_core) begin
-      port_issue  <= announce && announced_processor == PROCESSOR_BITS'(p) && !reset_core;
-      port_header <= announced_header;
+      port_issue    <= announce && announced_processor == PROCESSOR_BITS'(p) && !reset_core;
+      port_crossing <= announced_header.crossing;
+      port_event    <= announced_header.event_number;
+      port_resets   <= announced_header.event_reset_count;
+      port_resyncs  <= announced_header.resync_count;
     end
 
-    output_port #(.LINKS(LINKS)) port (
+    always_comb begin
+      port_header                   = announced_register;
+      port_header.crossing          = port_crossing;
+      port_header.event_number      = port_event;
+      port_header.event_reset_count = port_resets;
+      port_header.resync_count      = port_resyncs;
+    end
+
+    output_port #(.LINKS(LINKS), .PROCESSOR(p)) port (
       .clock_core    (clock_core),
       .reset_core    (reset_core),
       .issue         (port_issue),
       .header        (port_header),
+      .tail_step      (tail_step[RIGHT]),
+      .tail_processor (tail_processor[RIGHT]),
+      .tail_data      (tail_data[RIGHT]),
       .write_enable  (buffer_write_enable[p]),
       .write_offset  (buffer_write_offset[p]),
       .write_data    (buffer_write_data[p]),

@@ -45,11 +45,34 @@ module output_port_ooc
     uncorrectable <= uncorrectable_d;
   end
 
+  logic [1:0]                tail_step;
+  logic [PROCESSOR_BITS-1:0] tail_processor;
+  logic [31:0]               tail_data;
+  event_t                    tail_issued;
+
+  always_comb begin
+    tail_issued           = '0;
+    tail_issued.header    = header_q;
+  end
+
+  header_tail #(.LINKS(LINKS)) tail (
+    .clock_core (clock_core),
+    .reset_core (reset_core_q),
+    .issue      (issue_q),
+    .issued     (tail_issued),
+    .step       (tail_step),
+    .processor  (tail_processor),
+    .word       (tail_data)
+  );
+
   output_port #(.LINKS(LINKS)) output_port (
     .clock_core    (clock_core),
     .reset_core    (reset_core_q),
     .issue         (issue_q),
     .header        (header_q),
+    .tail_step      (tail_step),
+    .tail_processor (tail_processor),
+    .tail_data      (tail_data),
     .write_enable  (write_enable_q),
     .write_offset  (write_offset_q),
     .write_data    (write_data_q),

@@ -64,12 +64,51 @@ module output_tb #(
     .buffer_write_data   (write_data)
   );
 
+  logic [1:0]                tail_step;
+  logic [PROCESSOR_BITS-1:0] tail_processor;
+  logic [31:0]               tail_data;
+
+  // TAIL_LATE plants a bus whose words come sixteen core cycles late, which
+  // the ports' check of the tail's write time must refuse
+  logic   tail_issue;
+  event_t tail_issued;
+
+`ifdef TAIL_LATE
+  logic [15:0] late_issue = '0;
+  event_t      late_issued [16];
+
+  always @(posedge clock_core) begin
+    late_issue <= {late_issue[14:0], issue};
+    late_issued[0] <= issued;
+    for (int i = 1; i < 16; i++) late_issued[i] <= late_issued[i-1];
+  end
+
+  assign tail_issue  = late_issue[15];
+  assign tail_issued = late_issued[15];
+`else
+  assign tail_issue  = issue;
+  assign tail_issued = issued;
+`endif
+
+  header_tail #(.LINKS(LINKS)) tail (
+    .clock_core (clock_core),
+    .reset_core (reset_core),
+    .issue      (tail_issue),
+    .issued     (tail_issued),
+    .step       (tail_step),
+    .processor  (tail_processor),
+    .word       (tail_data)
+  );
+
   for (genvar p = 0; p < PROCESSORS; p++) begin : port
-    output_port #(.LINKS(LINKS)) output_port (
+    output_port #(.LINKS(LINKS), .PROCESSOR(p)) output_port (
       .clock_core    (clock_core),
       .reset_core    (reset_core),
       .issue         (issue && issued.processor == PROCESSOR_BITS'(p)),
       .header        (issued.header),
+      .tail_step      (tail_step),
+      .tail_processor (tail_processor),
+      .tail_data      (tail_data),
       .write_enable  (write_enable[p]),
       .write_offset  (write_offset[p]),
       .write_data    (write_data[p]),
