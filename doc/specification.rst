@@ -1231,7 +1231,11 @@ At issue the header fields but the masks (header slots 15 to 10 below, 48
 bits) enter the header queue, 16 entries in distributed RAM, so no header is
 lost while the link is busy and the queue holds a header for every event the
 buffer can hold. The masks (slots 8 to 0) go to the port's tail memory, one
-``DP16KD`` in the 512 x 36 form, three words at the queue entry's number.
+``DP16KD`` in the 512 x 36 form, three words at the queue entry's number. Both
+ports of that form take ``REGMODE`` ``"OUTREG"``, because the low half of the
+read leaves on ``DOA``, which nextpnr times with port A's setting (4.85 ns
+from the clock without the register, 0.81 ns with it), and the cell model
+refuses the 36-bit form with two different settings.
 They arrive on a tail bus, one for each side of the die
 (``rtl/output/header_tail.sv``), that carries words 0 to 2 of the event and
 its processor number in the three core cycles after the crossbar's issue,
@@ -1311,7 +1315,9 @@ is the link count, and slots 8 to 0 come from the tail memory's output (slots
 tail memory is read in every word cycle, with its output register, at the word
 of the slot that the next take moves to, so its output holds a slot's word in
 the two cycles after the take that moves to the slot, and the byte register
-takes the byte in one of them. Slot 8 is first addressed five takes after the
+takes the byte in one of them. Outside a header the memory reads word 3,
+which is never written, so no read meets the write of a new entry's word 0 at
+the same address. Slot 8 is first addressed five takes after the
 start (at least 12 word cycles), and the start comes at least two word cycles
 after the queue entry's write, so the first tail read is 116 ns or more after
 that write. Word 0 is written at most six core cycles (75 ns) after it.

@@ -26,7 +26,8 @@ module buffer_memory #(
   end
 
   // 512 x 36: port A writes all 36 bits through both data inputs, and port B
-  // reads them through both outputs
+  // reads them through both outputs. The low half leaves on DOA, which nextpnr
+  // times with port A's register setting, so both ports take OUTREG.
   if (WIDE) begin : wide
     logic [13:0] address_a, address_b;
 
@@ -36,7 +37,7 @@ module buffer_memory #(
     DP16KD #(
       .DATA_WIDTH_A (36),
       .DATA_WIDTH_B (36),
-      .REGMODE_A    ("NOREG"),
+      .REGMODE_A    ("OUTREG"),
       .REGMODE_B    ("OUTREG"),
       .RESETMODE    ("SYNC"),
       .CSDECODE_A   ("0b000"),

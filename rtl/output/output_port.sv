@@ -126,7 +126,7 @@ module output_port
   );
 
   // header tail, the masks in three words by queue entry
-  // The tail bus carries them from the port's issue cycle to seven core cycles
+  // The tail bus carries them from the port's issue cycle to eight core cycles
   // later, after the crossbar's issue, and the transmitter reads the first of
   // them for the ninth header byte, long after.
   logic       push, tail_pending, tail_write;
@@ -250,6 +250,19 @@ module output_port
     if (tail_write) tail_written[tail_write_address[5:2]][tail_step] = $realtime;
   end
 
+  // an issue refused or a tail cut by the hold of a word reset leaves its
+  // words on the bus with nothing waiting for them
+  logic tail_refused = 1'b0;
+
+  always @(posedge clock_core) begin
+    if (reset_core)
+      tail_refused <= 1'b0;
+    else if (hold && (issue || tail_pending))
+      tail_refused <= 1'b1;
+    else if (tail_step == 2'd2 && tail_processor == PROCESSOR_BITS'(PROCESSOR))
+      tail_refused <= 1'b0;
+  end
+
   realtime word_edge = 0, word_period = 0;
 
   always @(posedge clock_word) begin
@@ -273,7 +286,7 @@ module output_port
       tail_free: assert (!tail_pending)
         else $error("output_port: event %0d issued while the last tail is written", header.event_number);
     end
-    if (!reset_core && !hold && tail_step == 2'd0 && tail_processor == PROCESSOR_BITS'(PROCESSOR)) begin
+    if (!reset_core && !hold && !tail_refused && tail_step == 2'd0 && tail_processor == PROCESSOR_BITS'(PROCESSOR)) begin
       tail_expected: assert (tail_pending || push)
         else $error("output_port: tail of processor %0d on the bus with no queue entry waiting", PROCESSOR);
     end

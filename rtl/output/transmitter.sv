@@ -254,13 +254,15 @@ module transmitter
   // The tail memory is read in every cycle at the word of the slot that the
   // next take moves to. Its output register then holds a slot's word for the
   // two cycles after the take that moves to the slot, and the byte register
-  // takes the byte in one of them, because takes are two or three cycles apart.
+  // takes the byte in one of them, because takes are two or three cycles
+  // apart. Outside a header it reads word 3, which is never written, so that
+  // no read meets the write of a new entry.
   logic [3:0] slot_after_take;
   logic       tail_used;
 
   assign slot_after_take = header_slot - 4'(!header_blank);
   assign tail_used       = mode == HEADER && slot_after_take <= 4'd8;
-  assign tail_word       = mode == HEADER ? word_of(slot_after_take) : 2'd0;
+  assign tail_word       = mode == HEADER ? word_of(slot_after_take) : 2'd3;
 
   always_ff @(posedge clock_word) begin
     logic [7:0][7:0] bytes;

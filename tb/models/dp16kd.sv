@@ -105,6 +105,10 @@ module DP16KD #(
     for (int i = 0; i < 1024; i++) words[i] = INITVAL[i * 20 +: 18];
     if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36))
       $fatal(1, "DP16KD model: port widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+    // nextpnr times the low half of the 36-bit read on port A's register, so
+    // the two settings must agree there
+    if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
+      $fatal(1, "DP16KD model: the 36-bit form with REGMODE_A %s and REGMODE_B %s", REGMODE_A, REGMODE_B);
   end
 
   wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
