@@ -5,7 +5,7 @@ RELEASE_DIR := $(LINKS_BUILD)/release
 # the flash image are taken from the routed design, and the simulations in a
 # second make beside it, so that place and route never waits for a job slot.
 RELEASE_ROUTED      := io-budget flash
-RELEASE_SIMULATIONS := sim-top-full sim-long verify-long coverage netlist-smoke fourstate
+RELEASE_SIMULATIONS := sim-top-full sim-long sim-load-check verify-long coverage netlist-smoke fourstate
 RELEASE_STEPS       := synth pinout-check pnr $(RELEASE_ROUTED) $(RELEASE_SIMULATIONS)
 RELEASE_JOBS        ?= 6
 
@@ -34,5 +34,6 @@ $(addprefix $(RELEASE_DIR)/,$(addsuffix .status,$(RELEASE_ROUTED))): $(RELEASE_D
 # one synthesis serves the routed design and the netlist smoke test
 $(RELEASE_DIR)/pnr.status $(RELEASE_DIR)/netlist-smoke.status $(RELEASE_DIR)/pinout-check.status: $(RELEASE_DIR)/synth.status
 
-# and one top-level testbench build serves both top-level simulations, which would otherwise build it at once
-$(RELEASE_DIR)/sim-top-full.status $(RELEASE_DIR)/sim-long.status: $(RELEASE_DIR)/sim-top-build.status
+# and one top-level testbench build serves the top-level simulations, which would otherwise build it at once
+$(RELEASE_DIR)/sim-top-full.status $(RELEASE_DIR)/sim-long.status $(RELEASE_DIR)/sim-load-check.status: \
+  $(RELEASE_DIR)/sim-top-build.status

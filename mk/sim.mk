@@ -85,7 +85,7 @@ FLASH_SCENARIOS := tests/cases/top/configuration_sector.txt tests/cases/top/flas
 # the first scenario of a run gives the configuration sector of its power-up, so each power_up_ scenario runs alone
 POWER_UP_SCENARIOS := $(sort $(wildcard tests/cases/top/power_up_*.txt))
 SHORT_SCENARIOS := $(sort $(filter-out tests/cases/top/long_% tests/cases/top/recovery_% tests/cases/top/power_up_% \
-                     $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
+                     tests/cases/top/load_% $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
 LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000
@@ -107,7 +107,7 @@ space := $(empty) $(empty)
 define run_scenarios
 	@mkdir -p $(TOP_BUILD)
 	-timeout $(2) $(TOP_BUILD)/Vtop_tb +scenarios=$(subst $(space),$(comma),$(strip $(1))) > $(TOP_BUILD)/$(3).log 2>&1
-	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered)|%Error|%Fatal)" $(TOP_BUILD)/$(3).log | head -80 || true
+	@grep -E "^(RESULT|MISMATCH|scenario .*(latency|matched|covered|link load:)|%Error|%Fatal)" $(TOP_BUILD)/$(3).log | head -80 || true
 	@total=$(words $(1)); passed=$$(grep -c "^RESULT .* PASS$$" $(TOP_BUILD)/$(3).log); missed=0; \
 	for name in $$(sed -n 's/^RESULT \([A-Za-z0-9_]*\) FAIL$$/\1/p' $(TOP_BUILD)/$(3).log); do \
 	  if grep -qE "^$$name(@$(LINKS))?:" tests/known_misses.txt; then missed=$$((missed + 1)); echo "known miss: $$(grep -E "^$$name(@$(LINKS))?:" tests/known_misses.txt)"; fi; \
@@ -189,6 +189,20 @@ $(LONG_RUNS): sim-long-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,$(LONG_LIMIT),$*)
 
 CI_TARGETS += sim-top
+
+# the output link load check in one simulation: the run at 1 MHz must pass it,
+# and the run at 800 kHz and the run without accepts must each fail on it
+LOAD_SCENARIOS := tests/cases/top/load_rate.txt tests/cases/top/load_rate_800.txt tests/cases/top/load_no_events.txt
+
+.PHONY: sim-load-check
+sim-load-check: $(TOP_BUILD)/Vtop_tb
+	-timeout $(SCENARIO_LIMIT) $< +scenarios=$(subst $(space),$(comma),$(LOAD_SCENARIOS)) > $(TOP_BUILD)/load.log 2>&1
+	@grep -E "^(RESULT|MISMATCH|scenario .*link load|[0-9]+ passed)" $(TOP_BUILD)/load.log || true
+	grep -q "^RESULT load_rate PASS$$" $(TOP_BUILD)/load.log
+	grep -q "^MISMATCH load_rate_800: output link load: mean .* differs" $(TOP_BUILD)/load.log
+	test $$(grep -c "^MISMATCH load_rate_800:" $(TOP_BUILD)/load.log) -eq 1
+	grep -q "^MISMATCH load_no_events: output link load: not measured" $(TOP_BUILD)/load.log
+	grep -q "^1 passed, 2 failed$$" $(TOP_BUILD)/load.log
 
 # the reset checkers bound into the top-level testbench, each seen to fail on its planted case
 $(SIM_BUILD)/checkers/Vreset_checker_tb: $(RTL_PKG) $(RESET_CHECKERS) tb/assertions/reset_checker_tb.sv

@@ -66,6 +66,7 @@ package bench_pkg;
     real   burst_us;
     bit    window_stress;
     int    window_limit;
+    bit    load_check;
   } scenario_t;
 
   scenario_t scenario;
@@ -190,6 +191,7 @@ package bench_pkg;
     scenario.burst_us = 2.0;
     scenario.window_stress = 1'b0;
     scenario.window_limit = 0;
+    scenario.load_check = 1'b0;
   endfunction
 
   // highest-numbered link of one side of the die
@@ -320,6 +322,7 @@ package bench_pkg;
         "burst_us":          scenario.burst_us = value;
         "window_stress":     scenario.window_stress = value != 0.0;
         "window_limit":      scenario.window_limit = int'(value);
+        "load_check":        scenario.load_check = value != 0.0;
         default: bad++;
       endcase
     end

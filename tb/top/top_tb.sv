@@ -2984,6 +2984,94 @@ module top_tb;
     endcase
   endtask
 
+  // Output link load, the line time in frames over the traffic window. A frame
+  // runs from the first bit of its K27.7 to the last bit of its CRC, and the
+  // commas between frames are fill, so the expected figure counts the event's
+  // own 25 + 28 LINKS symbols in a turn of 16 us at the sustained 1 MHz.
+  localparam real LOAD_EXPECTED = (25.0 + 28.0 * LINKS) * SYMBOL_PS / 16.0e6;
+  localparam real ACCEPT_PROBABILITY = CROSSING_PS / 1.0e6;
+
+  // The window opens 100 us after the first accept, once the links, the
+  // accept queue and the processor links carry the traffic at its steady
+  // delay, so that the frames that leave after the window balance those that
+  // were missing at its start.
+  localparam real LOAD_SETTLE_PS = 100.0e6;
+
+  real traffic_from_ps = 0.0;
+  real traffic_to_ps = 0.0;
+
+  task automatic measure_load(real from_ps, real to_ps);
+    real         loads [PROCESSORS];
+    real         window_ps;
+    real         accepts_expected;
+    real         mean;
+    real         lowest;
+    real         highest;
+    real         tolerance;
+    int          frames;
+    int          silent;
+    string       listing;
+    logic [31:0] words [$];
+    real         start_ps;
+    real         end_ps;
+    bit          crc_good;
+    bit          crc_complemented;
+    bit          complete;
+
+    window_ps = to_ps - from_ps;
+    if (window_ps <= 0.0) begin
+      fail("output link load: not measured, the window is empty");
+      return;
+    end
+
+    // busy line time of each link
+    frames = 0;
+    silent = 0;
+    mean = 0.0;
+    lowest = 1.0;
+    highest = 0.0;
+    listing = "";
+    for (int p = 0; p < PROCESSORS; p++) begin
+      real busy_ps;
+      int  seen;
+      busy_ps = 0.0;
+      seen = 0;
+      for (int i = 0; i < received_count(p); i++) begin
+        real overlap_ps;
+        received_event(p, i, words, start_ps, end_ps, crc_good, crc_complemented, complete);
+        overlap_ps = (end_ps < to_ps ? end_ps : to_ps) - (start_ps > from_ps ? start_ps : from_ps);
+        if (overlap_ps <= 0.0) continue;
+        busy_ps += overlap_ps;
+        seen++;
+      end
+      if (seen == 0) silent++;
+      frames += seen;
+      loads[p] = busy_ps / window_ps;
+      mean += loads[p] / PROCESSORS;
+      if (loads[p] < lowest) lowest = loads[p];
+      if (loads[p] > highest) highest = loads[p];
+      listing = {listing, $sformatf(" %.1f", 100.0 * loads[p])};
+    end
+
+    // Accepts are drawn on each crossing alone, so their count in the window
+    // is binomial. Events go to the processors in turn, so the mean load
+    // varies with that count, and three standard deviations of it are allowed.
+    accepts_expected = window_ps * ACCEPT_PROBABILITY / CROSSING_PS;
+    tolerance = 3.0 * LOAD_EXPECTED * $sqrt((1.0 - ACCEPT_PROBABILITY) / accepts_expected);
+
+    $display("scenario %s: output link load by processor, %%:%s", scenario.name, listing);
+    $display("scenario %s: output link load: mean %.2f%%, min %.2f%%, max %.2f%%, expected %.2f +/- %.2f%%, %0d frames in %.1f us",
+             scenario.name, 100.0 * mean, 100.0 * lowest, 100.0 * highest, 100.0 * LOAD_EXPECTED, 100.0 * tolerance,
+             frames, window_ps / 1.0e6);
+    if (silent > 0) begin
+      fail($sformatf("output link load: not measured, %0d processor links sent no frame in the window", silent));
+      return;
+    end
+    if (mean > LOAD_EXPECTED + tolerance || mean < LOAD_EXPECTED - tolerance)
+      fail($sformatf("output link load: mean %.2f%% differs from the expected %.2f%% by more than %.2f%%", 100.0 * mean,
+                     100.0 * LOAD_EXPECTED, 100.0 * tolerance));
+  endtask
+
   // Expected events that a reset or a link loss leaves open, in testbench time.
   // Fragments of the window's links may be lost, so those links are either way
   // in events issued meanwhile. Events of its processors may be dropped, or cut
@@ -4567,6 +4655,7 @@ module top_tb;
     if (!scenario.traffic) begin
       if (!register_port) fail("no traffic and no register port, so nothing to check");
       else port_checks();
+      if (scenario.load_check) fail("output link load: not measured, the scenario has no traffic");
       passed = (failures == failures_before) && power_up_failures == 0;
       verdict = passed ? "PASS" : "FAIL";
       $display("RESULT %s %s", scenario.name, verdict);
@@ -4609,6 +4698,7 @@ module top_tb;
     if (scenario.counter_checks && register_port) check_monitoring_counters();
     if (scenario.spy_capture && register_port) check_spy_map();
     accepts_on = 1'b1;
+    traffic_from_ps = $realtime;
     schedule_faults(FAULT_CRC, scenario.crc_errors);
     schedule_faults(FAULT_START, scenario.dropped_starts);
     schedule_faults(FAULT_SKIP, scenario.skipped_accepts);
@@ -4679,6 +4769,7 @@ module top_tb;
     // of events for one processor, so that no event of the run is still in
     // flight when the next scenario starts
     accepts_on = 1'b0;
+    traffic_to_ps = $realtime;
     faults.delete();
     drain_ps = (real'(settings.delivery_timeout) + 100.0) * CROSSING_PS
                + real'(buffer_capacity(LINKS) + ACCEPT_QUEUE_DEPTH / PROCESSORS + 1)
@@ -4722,6 +4813,7 @@ module top_tb;
                           count_marks[i].event_resets, count_marks[i].resyncs, count_marks[i].from_zero);
     if (access.assertion_failures() != assertions_before)
       fail($sformatf("%0d port assertions failed (ASSERTION lines above)", access.assertion_failures() - assertions_before));
+    if (scenario.load_check) measure_load(traffic_from_ps + LOAD_SETTLE_PS, traffic_to_ps);
     if (matched == 0) fail("no event was received");
     if (latency_events == 0) fail("no event qualified for the latency measurement");
     if (power_up_failures > 0) $display("scenario %s: fails with the %0d failures of power-up", scenario.name, power_up_failures);
