@@ -1284,18 +1284,20 @@ An event is 25 + 28 ``LINKS`` symbols long (``event_symbols`` in
 ``dmx_pkg``) and is followed by at least two commas, at 20.79 ns a symbol.
 The 16 processors take events in turn, so at the sustained 1 MHz each
 processor link has 16 us for an event, and its load is the time of one event
-and its commas over 16 us.
+and its commas over 16 us. Without the commas it is the load of the event
+alone, which the top-level testbench measures at the pins (Checks).
 
-=====  =======  ========  ======
-Links  Symbols  Time      Load
-=====  =======  ========  ======
-20     585 + 2  12.20 us  76.3 %
-22     641 + 2  13.37 us  83.6 %
-=====  =======  ========  ======
+=====  =======  ========  ======  ===========
+Links  Symbols  Time      Load    Event alone
+=====  =======  ========  ======  ===========
+20     585 + 2  12.20 us  76.3 %  76.0 %
+22     641 + 2  13.37 us  83.6 %  83.3 %
+=====  =======  ========  ======  ===========
 
 The requirements round the event to about 600 symbols (12.5 of every 16 us)
-at 20 links and give a load near 86 % at 22. The figures above follow from
-the event format of the interface manual.
+at 20 links and give a load near 86 % at 22, which the same rounding gives
+(about 656 symbols, 85.2 %). The figures above follow from the event format
+of the interface manual.
 
 An idle transmitter starts an event at the first take after the header queue
 becomes non-empty. The header bytes are read from the oldest queue entry,
@@ -2085,6 +2087,33 @@ first bit of the event's K27.7. The largest value is reported and compared
 with 299.4 ns. Arrival phase against the core, word and output symbol clocks
 is swept by the random link phases, queue delays and accept times.
 
+The load of each processor link is measured at the pins in the scenarios that
+set ``load_check``. Every frame that its decoder finds, from the first bit of
+its K27.7 to the last bit of its last CRC symbol, is busy line time, and the
+commas between frames are not. The window opens 100 us after the trigger
+starts, when the links and queues carry the traffic at their steady delay, and
+closes when the trigger stops. Frames are clipped to it. A link's load is its
+busy time over the window. The mean of the 16 links must equal the load of the
+event alone at the sustained 1 MHz (Output buffer and transmitter) within
+three standard deviations of the accept count.
+
+The trigger accepts each crossing on its own with probability p = 1 MHz x
+24.95 ns = 0.02495, so a window holding N accepts on average has a standard
+deviation of sqrt(N (1 - p)) accepts. Events go to the processors in turn, so
+the mean load deviates in the same proportion, sqrt((1 - p) / N). In the 9.9 ms
+window of ``long_rate`` that is 0.99 %, and the tolerance is 2.26 points at 20
+links and 2.48 at 22. The events in flight at the two ends of the window, a few
+tens, move the figure by a few tenths of a percent of itself, which is small
+beside the tolerance. The run fails when the window is empty, when a processor
+link sends no frame in it, and when a scenario without traffic sets
+``load_check``.
+
+On commit ``6be39fc`` (``make sim-long-long_rate`` at each link count,
+``runs/output-load.md``) ``long_rate`` measured a mean load of 75.50 % at 20
+links and 84.38 % at 22, each within its tolerance, and every link within 0.02
+points of the mean. Each follows the accepts drawn: 9,936 in 10 ms at 20 links
+and 10,132 at 22, 0.6 % below and 1.3 % above the rate.
+
 Reference model
 ^^^^^^^^^^^^^^^
 
@@ -2171,6 +2200,10 @@ Target                    Content
 ``sim-reset-checkers``    the port assertions of Resets and losses, each on clean traffic and
                           on a planted violation that it must report
 ``sim-long``              the ``long_*`` scenarios in one run, outside CI
+``sim-load-check``        the load check in one simulation, outside CI: ``load_rate`` (1 MHz,
+                          1 ms window) must pass it, and two bad inputs must fail on it,
+                          ``load_rate_800`` (the trigger at 800 kHz) and ``load_no_events``
+                          (no accepts, so no frame to measure)
 ========================  =====================================================================
 
 The reference board (``tb/top/reference_board.sv``) takes the place of
@@ -2183,13 +2216,13 @@ every register access, and the board takes the disabled links from the
 testbench. It has no domain resets and no receivers either, so the
 ``recovery_*`` scenarios are not run on it.
 
-Every target except ``sim-top-full`` and ``sim-long`` runs in CI. ``sim-top``
-prints a result line
-per scenario and a final ``N passed, M failed``. A scenario without its own
-result line (the run stopped, crashed or timed out first) counts as failed. A
-failed scenario that ``tests/known_misses.txt`` lists is reported as a known
-miss and does not fail the target. A listed scenario that passes fails it, so
-its line must be removed.
+Every target except ``sim-top-full``, ``sim-long`` and ``sim-load-check``
+runs in CI. ``sim-top`` prints a result line per scenario and a final ``N
+passed, M failed``. A scenario without its own result line (the run stopped,
+crashed or timed out first) counts as failed. A failed scenario that
+``tests/known_misses.txt`` lists is reported as a known miss and does not fail
+the target. A listed scenario that passes fails it, so its line must be
+removed.
 
 The design is built with its own defaults, so ``CLOCK_STABLE_TIME`` starts at
 10 ms, which would cost about half an hour of simulation before the first

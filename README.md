@@ -95,7 +95,8 @@ sim-top-full`, which `make release` runs, runs every scenario of every group
 | flash | `flash_access`, `phy_management` | release |
 | power-up | `power_up_bad_crc` | CI and release |
 | power-up | `power_up_blank_sector` | release |
-| long | `long_clock_stop`, `long_phy_management`, `long_rate` | release (`make sim-long`) |
+| long | `long_clock_stop`, `long_densest_trigger`, `long_phy_management`, `long_rate` | release (`make sim-long`) |
+| load | `load_rate`, and the bad inputs `load_rate_800` and `load_no_events`, which must fail | release (`make sim-load-check`) |
 
 `make sim-bench` (in CI) runs every short scenario on the reference board.
 
@@ -103,7 +104,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
+| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
@@ -112,6 +113,7 @@ Outside CI:
 | `make sim-top-full` | every top-level scenario except the long ones |
 | `make verify-long` | 10^6 random accepts at 1 MHz through the concentrator, as ten runs of 100,000 side by side, at `LINKS` links |
 | `make sim-long` | full-length top-level run |
+| `make sim-load-check` | the output link load check on a 1 ms run at 1 MHz, which must pass, and on a run with the trigger at 800 kHz and one without accepts, which must fail |
 | `make link-unit-long` | receiver runs over twelve phase offsets and long drift |
 | `make mutants-long` | the long table of planted faults |
 | `make flash` | the dual-boot flash image, update and golden image packed from the committed seed's routed design of `make pnr` (`FLASH_CONFIG` names another), with its check |
@@ -138,7 +140,9 @@ checks all four seeds, failed, and `make release` did not pass every step.
 The commits after f4c9780 change scripts and documents, and the receiver
 phase unit's width register, which now loads from registers of its own (the
 fix of seed 3's right word clock path, open item 1); that change has not been
-placed and routed.
+placed and routed. The output link load check of the top-level testbench
+(6be39fc) ran in `make sim-long-long_rate` at both link counts and in
+`make sim-load-check`, but not yet in a `make release`.
 
 * **Release steps on f4c9780 at 20 links.**
 
@@ -231,6 +235,8 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 | routed interface budgets | every row passes on seeds 1 to 3 (63 rows, 8 not checked), the flash clock routing 1.38 to 1.53 ns to `USRMCLK` against 8 ns; seed 4 not routed (open item 1) | `make io-budget` on run 25, f4c9780 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
+| output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on 6be39fc (`runs/output-load.md`) |
+| load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on 6be39fc |
 | full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on f4c9780 |
 | 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on f4c9780 |
 | line coverage | 96.8% against 90% | `make coverage` in `make release` on f4c9780 |
@@ -286,8 +292,7 @@ Each item stays listed until a run shows it fixed.
 6. **Sign-off at 22 links** is simulation only: every simulation step of
    `make release` passed at 22 links on f4c9780 (Status), but the 22-link
    image has not been placed and routed, so its timing, interface budgets and
-   bitstream are open (item 2), and the testbench does not measure the
-   processor load on the output links at either link count.
+   bitstream are open (item 2).
 7. **An event behind three lost fragments** in a row still waits four core
    cycles for each decision, 327.9 ns by the latency table against 299.4 ns
    (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
