@@ -2108,7 +2108,7 @@ beside the tolerance. The run fails when the window is empty, when a processor
 link sends no frame in it, and when a scenario without traffic sets
 ``load_check``.
 
-On commit ``6be39fc`` (``make sim-long-long_rate`` at each link count,
+On the RTL of ``4c4dabf`` with the testbench of ``e11decb`` (``make sim-long-long_rate`` at each link count,
 ``runs/output-load.md``) ``long_rate`` measured a mean load of 75.50 % at 20
 links and 84.38 % at 22, each within its tolerance, and every link within 0.02
 points of the mean. Each follows the accepts drawn: 9,936 in 10 ms at 20 links

@@ -235,8 +235,8 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 | routed interface budgets | every row passes on seeds 1 to 3 (63 rows, 8 not checked), the flash clock routing 1.38 to 1.53 ns to `USRMCLK` against 8 ns; seed 4 not routed (open item 1) | `make io-budget` on run 25, f4c9780 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on 6be39fc (`runs/output-load.md`) |
-| load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on 6be39fc |
+| output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb (`runs/output-load.md`) |
+| load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb |
 | full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on f4c9780 |
 | 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on f4c9780 |
 | line coverage | 96.8% against 90% | `make coverage` in `make release` on f4c9780 |

@@ -1,6 +1,6 @@
 # Output link load at the pins
 
-Runs on the tree of 6be39fc: `nice -n 10 make TOP_JOBS=2 sim-load-check` and `nice -n 10 make TOP_JOBS=2 sim-long-long_rate` at 20 links, and `nice -n 10 make LINKS=22 TOP_JOBS=1 SIM_JOBS=1 sim-long-long_rate`, then `sim-load-check` with the same settings, at 22 links in a clean clone of the same commit.
+Runs on the RTL of 4c4dabf with the testbench change of e11decb (the same tree as the release run 26 of `runs/pnr-full-size.md` plus that change): `nice -n 10 make TOP_JOBS=2 sim-load-check` and `nice -n 10 make TOP_JOBS=2 sim-long-long_rate` at 20 links, and `nice -n 10 make LINKS=22 TOP_JOBS=1 SIM_JOBS=1 sim-long-long_rate`, then `sim-load-check` with the same settings, at 22 links in a clean clone of the same commit.
 Verilator 5.046. Place-and-route runs shared the machine.
 
 The testbench measures the line time that each processor link spends in frames, from the first bit of K27.7 to the last bit of the CRC, over the traffic of a scenario less its first 100 us, and compares the mean of the 16 links with the load of the event alone at 1 MHz (specification, Verification, Checks).
