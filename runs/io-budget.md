@@ -157,3 +157,14 @@ No figure was measured on a board, and the figures marked as taken from the ECP5
     error: build/links20/timing/pnr/seed4 has no report.json and routed.json; make pnr writes them in a full-size run
 
 The flash clock register, now placed by the floorplan script on X2/Y93 beside `USRMCLK`, routes 1.529, 1.529 and 1.379 ns to it against 8 ns (8.282 and 8.274 ns on seeds 1 and 2 of run 24). The select and data leave from the output registers of their I/O cells on every seed.
+
+## Run 26
+
+`make io-budget` in `make release` on a clean clone of 4c4dabf (run 26): every row passes on all four seeds (63 pass, 8 not checked, as before), and the target passes.
+
+    seed 1: io budget: 63 pass, 0 FAIL, 8 not checked
+    seed 2: io budget: 63 pass, 0 FAIL, 8 not checked
+    seed 3: io budget: 63 pass, 0 FAIL, 8 not checked
+    seed 4: io budget: 63 pass, 0 FAIL, 8 not checked
+
+The flash clock register routes 1.379 ns to `USRMCLK` on every seed against 8 ns.

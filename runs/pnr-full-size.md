@@ -859,10 +859,42 @@ The release's simulations on the same commit: `make sim-top-full` passed but for
 
 `runs/pnr-run25-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,900 cells) and the output ports (24,074) fill the middle and the sides, the FIFOs (15,072) and receivers (13,390) lie at the edges.
 
+## Run 26
+
+`make release RELEASE_JOBS=4` on a clean clone of 4c4dabf: run 25's RTL with receiver phase units whose window width loads a cycle after its command from registers beside the phase logic (b7bfead), and the flow's place-and-route limit raised from three to five hours.
+The image packed into 68,354 logic cells (81.7%), 49,646 registers and 156 `DP16KD`. Every seed routed:
+
+| clock | target MHz | run 25, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 89.7 | 87.8 | 88.0 | 86.8 | 88.6 |
+| word, left | 120.24 | 135.4 | 134.6 | 128.7 | 134.8 | 125.8 |
+| word, right | 120.24 | 126.0 | 132.3 | 131.5 | 128.2 | 133.3 |
+| Ethernet | 125 | 132.5 | 130.7 | 138.9 | 137.9 | 134.4 |
+| RGMII receive | 125 | 209.8 | 183.4 | 215.7 | 220.6 | 204.8 |
+| monitor | 25 | 201.7 | 201.8 | 204.0 | 197.2 | 189.8 |
+
+Hold passes on every seed (0 violations in 106,537 endpoints, 108 without a figure not checked), the routed crossing check passes with 38 rows, and all four pack. The seeds took 8,878, 7,141, 8,031 and 8,481 s, four side by side with the release simulations for the first two hours.
+
+    Committed seed met: yes. Other seeds met: 3 of 3. Release criterion: met.
+
+The right word clock that seed 3 of run 25 missed (114.3 MHz) meets on all four seeds, 128.2 to 133.3 MHz, and no worst path runs through a phase unit's width register. The worst word-clock paths now run from a framer's word register into its FIFO's entry logic (seeds 1, 3 and 4, 7.42 to 7.95 ns, 2 to 15 tiles), through a sequencer's action logic (seeds 2 and 3), and on seed 2 along the right side's word reset to a counter synchronizer's `LSR` (7.61 ns, 6.79 ns of it one route across 129 tiles), with 0.7 to 0.9 ns of slack each.
+
+`make io-budget` passes all 63 rows on the four seeds (8 not checked, as before) and `make flash` packs the dual-boot image from seed 1, whose check passes. Every step of `make release` passed:
+
+    | pnr | passed | build/links20/release/pnr.log |
+    | io-budget | passed | build/links20/release/io-budget.log |
+    | flash | passed | build/links20/release/flash.log |
+
+The release's simulations on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three`, `make sim-long` passed all four (`long_rate` 9,936 events matched at 1 MHz, `long_densest_trigger` 2,253, `long_phy_management` 2,017, `long_clock_stop` 126 and 16 cut by its reset; worst pin latency 246.0 ns), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
+
+![placement of seed 1](pnr-run26-placement.png)
+
+`runs/pnr-run26-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,939 cells) and the output ports (24,084) fill the middle and the sides, the FIFOs (15,094) and receivers (13,569) lie at the edges.
+
 ## Open
 
-* Run 25 (f4c9780) meets every clock, hold and the crossing check on seeds 1 and 2, and so the release criterion of place and route; seed 3 misses the right word clock on one receiver's phase register (114.3 MHz), and seed 4 did not finish routing within the three-hour limit, so `make io-budget`, which needs all four, fails and `make release` did not pass every step.
-* At 22 links only run 14 has routed, on the RTL before the fixes of run 15; 849aae2 packs into 73,884 logic cells (88.3%) at 22 links.
+* Run 26 (4c4dabf) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds at 20 links. The commits after it change the crossbar and the output ports (Fill at 22 links, below), and have not been placed and routed at 20 links.
+* At 22 links only run 14 has finished routing, on the RTL before the fixes of run 15 (Fill at 22 links, below, for the runs of this tree).
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
 
