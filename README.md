@@ -104,7 +104,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 3 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
+| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 6 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
@@ -131,26 +131,31 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-This is a release candidate, not a release. `make release` ran on a clean
-clone of f4c9780 (run 25 of `runs/pnr-full-size.md`): place and route met the
-release criterion, every clock, hold and the crossing check on the committed
-seed 1 and on seed 2, and every simulation step passed, but seed 4 did not
-finish routing within the flow's three-hour limit, so `make io-budget`, which
-checks all four seeds, failed, and `make release` did not pass every step.
-The commits after f4c9780 change scripts and documents, and the receiver
-phase unit's width register, which now loads from registers of its own (the
-fix of seed 3's right word clock path, open item 1); that change has not been
-placed and routed. The output link load check of the top-level testbench
-(6be39fc) ran in `make sim-long-long_rate` at both link counts and in
-`make sim-load-check`, but not yet in a `make release`.
+**Release 1.0 is commit 4c4dabf** at 20 links. `make release` on a clean
+clone of it passed every step (run 26 of `runs/pnr-full-size.md`): every
+clock, hold, the routed crossing check, the interface budgets and the
+bitstream on all four seeds, and every simulation step. It is released with
+the known issues below. Among them, the pin latency behind three lost
+fragments in a row is not met (open item 7, a listed miss of
+`make sim-top-full`), and the 22-link image of the later change has not
+closed (open items 2 and 6).
 
-* **Release steps on f4c9780 at 20 links.**
+The commits after 4c4dabf work towards the 22-link image. The crossbar's near
+half takes the OR of the two halves into its last LUT4 (d63a2cd), and each
+output port keeps the event masks in a block RAM beside its header queue
+instead of distributed RAM (78c2cd6, d8a5af8). They take 20-link and 22-link
+logic out of both images, pass the output unit tests and the CI top-level
+scenarios at 20 links, and have not been placed and routed at 20 links. The
+output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
+`make release`.
+
+* **Release steps on 4c4dabf at 20 links.**
 
   | step | result |
   |---|---|
-  | synthesis, pinout check | passed |
-  | place and route, four seeds | release criterion met: seeds 1 and 2 meet every clock (seed 1: core 89.7, Ethernet 132.5, word 135.4 and 126.0 MHz); seed 3 meets all but the right word clock (114.3 MHz against 120.24); hold (0 violations in 106,217 endpoints) and the routed crossing check (38 rows) pass on seeds 1 to 3; seed 4 stopped by the three-hour limit in router1 |
-  | `make io-budget` | FAILED: seeds 1 to 3 pass every row (63, 8 not checked); seed 4 has no routed design |
+  | synthesis, pinout check | passed, 68,354 logic cells (81.7%), 156 `DP16KD` |
+  | place and route, four seeds | every clock on every seed (core 86.8 to 88.6 MHz against 80.16, Ethernet 130.7 to 138.9 against 125, word 125.8 to 134.8 against 120.24); hold (0 violations in 106,537 endpoints) and the routed crossing check (38 rows) pass and the bitstream packs on all four; 7,141 to 8,878 s a seed |
+  | `make io-budget` | passed, every row on all four seeds (63, 8 not checked) |
   | `make flash` | passed, dual-boot image from seed 1 |
   | `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three` |
   | `make sim-long` | passed: `long_rate` (9,936 events at 1 MHz), `long_densest_trigger` (2,253), `long_phy_management` (2,017) and `long_clock_stop`, worst pin latency 246.0 ns |
@@ -163,13 +168,15 @@ placed and routed. The output link load check of the top-level testbench
   decisions behind the expected accept and the fill (83 to 88% of the logic
   cells) slowed router1 until it stalled. At 81.8% (849aae2, run 24) every
   seed routed again and only the Ethernet clock missed, on the reset's route
-  to the SPI pins. Run 25 (f4c9780) took the reset off the SPI output
-  registers and fixed the two Ethernet paths found behind it by timing run 24
-  again with those paths cut (`scripts/pnr_retime_cut.py`); the Ethernet clock
-  then met on every routed seed (125.3 to 151.2 MHz).
+  to the SPI pins. Run 25 (f4c9780) fixed those paths and met the release
+  criterion, with seed 3 missing the right word clock on one receiver's phase
+  register and seed 4 stopped by the three-hour limit. Run 26 (4c4dabf) has
+  the phase register fix and a five-hour limit, and met every clock on every
+  seed.
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
-  and missed; run 16 (b1aa120, 87%) did not finish routing. 849aae2 packs into
-  73,884 cells (88.3%) at 22 links and has not been placed.
+  and missed; run 16 (b1aa120, 87%) did not finish routing. After d63a2cd and
+  78c2cd6 the 22-link image packs into 72,111 logic cells (86.2%) and 180
+  `DP16KD` (`runs/pnr-full-size.md`, Fill at 22 links), against 73,704 before.
 * **Simulation at 22 links.** On a clean clone of f4c9780 with `LINKS=22`:
   `make sim-top-full` passed every group but the listed `lost_fragment_three`
   (worst pin latency 271.3 ns behind two lost fragments, 395.6 ns behind
@@ -177,9 +184,8 @@ placed and routed. The output link load check of the top-level testbench
   at 1 MHz, `long_densest_trigger` 2,169, `long_phy_management` 1,984,
   `long_clock_stop`; worst pin latency 246.0 ns), and `make verify-long` (27
   of 27), `make coverage` (96.8% of lines), `make netlist-smoke` and
-  `make fourstate` (26 of 26) passed. A first run of `make sim-top-full` there
-  was stopped by its one-hour limit in the short group while four place and
-  route seeds shared the machine, and passed when run again.
+  `make fourstate` (26 of 26) passed. The output link load of `long_rate` at
+  22 links is 84.38% (Met).
 * **CI**: `.ci/run` passes on a clean clone of b7bfead with an empty home in
   807 s, with 22-link top-level simulations sharing the machine (979 s on
   6f982e6 beside more of them).
@@ -207,9 +213,12 @@ The whole design synthesizes to 54,453 `LUT4`, 3,690 `CCU2C`, 9,653 `PFUMX`,
 3,234 `L6MUX21`, 49,435 flip-flops, 156 `DP16KD` and one `USRMCLK`, and packs
 into 68,438 of 83,640 logic cells (81.8%) (`make pack` on 849aae2). Synthesis
 turns every sync reset of fewer than 32 flip-flops into D-input logic
-(`dfflegalize -minsrst 32`), which costs about 3,100 LUTs, most in the
-crossbar, and let the placer legalise with a third of the added wirelength
-(`runs/pnr-full-size.md`, Run 12). The builder, the crossbar, the spy and
+(`dfflegalize -minsrst 32`), which let the placer legalise with a third of
+the added wirelength (`runs/pnr-full-size.md`, Run 12). At 22 links on
+4c4dabf that costs 319 logic cells against `-minsrst 8` and 387 against
+`-minsrst 2` (`make pack LINKS=22` with the threshold changed by hand), far
+less than the 3,100 LUTs it cost when the crossbar's halves still cleared
+their registers with logic. The builder, the crossbar, the spy and
 counter unit, the FIFOs, the output ports, the timing unit and the Ethernet
 port are above the table (design review, and `doc/specification.rst`,
 Derived sizes and Register bus).
@@ -220,33 +229,37 @@ decisions behind the expected accept, 69,853 (83.5%) on 9d51c5d. The output
 ports' byte correction and header byte multiplexer (dea9d3e) took 1,585 LUTs
 out of the ports (`runs/output-ooc.md`), and the spy's read reset, taken out
 again in 849aae2, had saved about 257.
-At 22 links 849aae2 packs into 73,884 logic cells (88.3%) and 164 `DP16KD`
-(`make pack LINKS=22`), 3,627 above the 70,257 (84%) at which run 14 routed;
-the crossbar takes 18,969 LUTs there and the builder 6,025.
+At 22 links 4c4dabf packs into 73,704 logic cells (88.1%) and 164 `DP16KD`
+(`make pack LINKS=22`), and the distributed RAM's write ports block 1,074 more
+LUT sites that the count leaves out. The crossbar's OR in the near half
+(d63a2cd) took that to 72,637 cells, and the masks in a block RAM beside each
+header queue (78c2cd6) to 72,111 cells (86.2%), 530 blocked sites and 180
+`DP16KD`, still 1,854 above the 70,257 (84%) at which run 14 routed. The
+crossbar takes 18,038 LUTs there and the builder 6,071.
 
 ### Met
 
 | item | result | run |
 |---|---|---|
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
-| full-size place and route, 20 links, current RTL | release criterion of place and route: every clock met on the committed seed 1 (core 89.7, Ethernet 132.5, word 135.4 and 126.0 MHz) and on seed 2 (86.5, 151.2, 129.5 and 126.6 MHz); hold (0 violations in 106,217 endpoints), the routed crossing check (38 rows) and the bitstream pass on seeds 1 to 3; the Ethernet clock meets on all three routed seeds | run 25, f4c9780 |
+| full-size place and route, 20 links, release 1.0 | every clock on all four seeds (core 86.8 to 88.6 MHz, Ethernet 130.7 to 138.9, word 125.8 to 134.8); hold (0 violations in 106,537 endpoints), the routed crossing check (38 rows) and the bitstream pass on all four | run 26, 4c4dabf (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links | every seed routes, packs and passes hold and the crossing check; core and word clocks meet on all four, the Ethernet clock misses on all four on the reset route to the SPI pins | run 24, 849aae2 |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
-| routed interface budgets | every row passes on seeds 1 to 3 (63 rows, 8 not checked), the flash clock routing 1.38 to 1.53 ns to `USRMCLK` against 8 ns; seed 4 not routed (open item 1) | `make io-budget` on run 25, f4c9780 (`runs/io-budget.md`) |
+| routed interface budgets | every row passes on all four seeds (63 rows, 8 not checked), the flash clock routing 1.379 ns to `USRMCLK` against 8 ns | `make io-budget` in `make release` on 4c4dabf, run 26 (`runs/io-budget.md`) |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
 | output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb (`runs/output-load.md`) |
 | load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb |
-| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on f4c9780 |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on f4c9780 |
-| line coverage | 96.8% against 90% | `make coverage` in `make release` on f4c9780 |
-| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on f4c9780 |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on f4c9780 |
+| full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on 4c4dabf |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on 4c4dabf |
+| line coverage | 96.8% against 90% | `make coverage` in `make release` on 4c4dabf |
+| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on 4c4dabf |
+| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on 4c4dabf |
 | concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
 | unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
 | 22-link build | synthesis, pack and pinout check at 22 links in CI; every 20-link ball, bank and standard unchanged, `link_in[20]` on N6/N5 (bank 7), `link_in[21]` on N21/N22 (bank 2), three spare pairs left | same run |
-| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release` on f4c9780; `.ci/run` |
+| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release` on 4c4dabf; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 750244a |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
@@ -255,17 +268,13 @@ the crossbar takes 18,969 LUTs there and the builder 6,025.
 
 Each item stays listed until a run shows it fixed.
 
-1. **`make release` has not passed every step.** Run 25 (f4c9780) meets the
-   release criterion of place and route on seeds 1 and 2, but seed 4 was
-   stopped by the flow's three-hour limit (`PNR_TIMEOUT`) with 26,016 arcs left
-   in router1, so `make io-budget`, which checks all four seeds, fails. Seed 1
-   itself took 10,616 s of the 10,800. Seed 3 misses the right word clock
-   (114.3 MHz against 120.24): receiver 14's phase `window` register was
-   placed 49 columns from its logic, towards the register file, and its clock
-   enable, four `LUT4` from the phase state, crossed 3.82 ns to it. The
-   enable and width are now registered beside the phase logic (the link unit
-   tests pass on it); that fix has not been placed and routed
-   (`runs/pnr-full-size.md`, Run 25).
+1. **The commits after release 1.0 are not placed and routed at 20 links.**
+   The crossbar's OR in the near half (d63a2cd) and the masks' block RAM in
+   each output port (78c2cd6, d8a5af8) change the 20-link image as well. They
+   pass `make output-unit` and `make sim-top` at 20 links (on 78c2cd6), and
+   the out-of-context runs of the port (word clock 210.0 MHz against its aim
+   of 160) and of the 22-link crossbar (173.0 MHz against 107) on d8a5af8,
+   but no full-size 20-link run has taken them.
 2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
    the added wirelength of run 14 and had not finished routing either seed
    when it was stopped. 849aae2 packs into 73,884 logic cells (88.3%) at 22
@@ -287,8 +296,8 @@ Each item stays listed until a run shows it fixed.
    into `WINDOW_LIMIT` after their jump (25.32 and 26.56 us of busy). The
    sequencer of 027c123 marks such widths as partial and the scenario passes
    at 20 and 22 links, but with the fix the group no longer reaches the
-   three-step jump from tap 107, and the changed sequencer has not been
-   placed and routed in the image.
+   three-step jump from tap 107. The changed sequencer is in release 1.0 and
+   met timing in run 26.
 6. **Sign-off at 22 links** is simulation only: every simulation step of
    `make release` passed at 22 links on f4c9780 (Status), but the 22-link
    image has not been placed and routed, so its timing, interface budgets and
