@@ -7,8 +7,10 @@ finding below has its failing case, its severity, the fix taken into the
 specification and the test or run that must show the fix. A second review of
 the plan added findings 13 to 18, the model checking added 19 and 20, and
 integration added 21 to 23, the top-level recovery scenarios added 24
-to 28, and a review of the 22-link change added 29 to 33, which hold at
-20 links too. The last column names the test or run and says
+to 28, a review of the 22-link change added 29 to 33, which hold at
+20 links too, and a review of the output ports' mask memory and the
+crossbar's joined halves (commits ``78c2cd6`` and ``d63a2cd``) added 34 to
+38. The last column names the test or run and says
 whether it passed on the design as it stands (commit 14a4baf or later);
 "open" means it has not yet been run.
 
@@ -433,3 +435,57 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        old path, where the register file's 3-bit pending count lost them.
        ``start_run`` in ``make sim-top-full`` at 20 and 22 links on bd0e397:
        passed.
+   * - 34
+     - The tail memory's 512 x 36 block set ``REGMODE_A`` to ``NOREG``. The
+       low half of the read leaves on ``DOA``, which nextpnr times with port
+       A's setting, 4.85 ns from the clock, and the port's word clock out of
+       context fell from 203.2 to 136.6 MHz against its aim of 160 on that
+       path. If the block follows port A's setting, the low half arrives a
+       word cycle early and one mask byte of every event is sent from the
+       next tail word, with a CRC over the wrong byte.
+     - high
+     - ``OUTREG`` on both ports of the 36-bit form, and the cell model
+       refuses the form with two settings (``d8a5af8``).
+     - The transmitter unit of ``make ooc`` on ``d8a5af8``: word clock 210.0
+       MHz against 160, passed. What the block does with two settings has
+       not been seen on a device.
+   * - 35
+     - A word reset whose hold refuses a port's issue, or clears its pending
+       tail, leaves the tail words of that event on the bus with nothing
+       waiting for them, and the ``tail_expected`` assertion fires. Nothing
+       is written and no data is wrong.
+     - low
+     - The assertion is not checked for a tail refused or cut by the hold.
+     - ``tail_tb`` in ``make output-unit`` (two ports on one tail bus, the
+       crossbar's issue 0 to 6 cycles after the decision, word resets of 2
+       to 12 word cycles from A - 2 to A + 9 and core resets from A - 1 to
+       A + 9), which fails on the assertion without the exemption: passed.
+   * - 36
+     - The idle read of word 0 at the oldest entry's number can meet the
+       write of word 0 of a new entry into an empty queue, across the two
+       clocks. The data is never used, but the block's behaviour in such a
+       collision is not documented.
+     - low
+     - Outside a header the transmitter reads word 3, which is never
+       written (``d8a5af8``).
+     - ``make output-unit`` and the ``tail_written_first`` assertion, which
+       ``make output-unit`` sees fail with the tail bus sixteen core cycles
+       late, on ``d8a5af8``: passed.
+   * - 37
+     - The builder decides on a registered copy of a port's ``ready``, so a
+       word reset that begins in the cycle before the decision meets the
+       port's issue after the hold has dropped ``ready``. The hold refuses
+       the issue as it should, but the ``issue_ready`` assertion fired.
+     - low
+     - The assertion is not checked while the port is held.
+     - ``tail_tb`` ``word_reset`` in ``make output-unit``: passed.
+   * - 38
+     - ``make output-unit`` ran its testbenches with Verilator's error limit
+       raised and judged them by the testbench's own pass line and exit
+       status, which stay clean when an RTL assertion fails, so a failed
+       assertion in the ports passed unseen.
+     - medium
+     - Every unit run of the output testbenches fails on any ``%Error`` in
+       its log.
+     - ``make output-unit`` fails with the ``tail_expected`` exemption of
+       finding 35 taken out: seen.

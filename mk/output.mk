@@ -103,9 +103,30 @@ $(OUTPUT_BUILD)/tail_late/Voutput_tb: $(OUTPUT_RTL) $(OUTPUT_TB)
 	  --top-module output_tb -Mdir $(@D) -o Voutput_tb $(OUTPUT_RTL) $(OUTPUT_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_late/Voutput_tb
+# two ports on one tail bus, the crossbar's issue 0 to 6 core cycles after the
+# decision, with core and word resets at every step of the tail's writes
+$(OUTPUT_BUILD)/tail/Vtail_tb: $(OUTPUT_RTL) tb/models/oddrx2f.sv tb/unit/output/tail_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
+	  --top-module tail_tb -Mdir $(@D) -o Vtail_tb $(OUTPUT_RTL) tb/models/oddrx2f.sv tb/unit/output/tail_tb.sv > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+TAIL_RUNS := delays:0 delays:3 delays:7 delays:11 word_reset:0 word_reset:5 core_reset:0 core_reset:5
+
+$(OUTPUT_BUILD)/tail.ok: $(OUTPUT_BUILD)/tail/Vtail_tb
+	@set -e; for run in $(TAIL_RUNS); do \
+	  scenario=$${run%%:*}; offset=$${run##*:}; log=$(OUTPUT_BUILD)/tail/$$scenario-$$offset.log; \
+	  timeout 300 $< +scenario=$$scenario +offset=$$offset +verilator+error+limit+100 > $$log 2>&1; status=$$?; \
+	  tail -n 1 $$log | grep -v Verilator || true; grep -m 1 '^headers' $$log; \
+	  test $$status = 0 && grep -q '^PASS' $$log && ! grep -q '%Error' $$log \
+	    || { grep -m 3 '%Error' $$log; echo "error: tail_tb $$scenario, core offset $$offset ns"; exit 1; }; \
+	done
+	touch $@
+
+$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_late/Voutput_tb $(OUTPUT_BUILD)/tail.ok
 	timeout 300 $< +verilator+seed+$(OUTPUT_SEED) +verilator+error+limit+100 > $(OUTPUT_BUILD)/unit.log 2>&1; status=$$?; \
-	  tail -5 $(OUTPUT_BUILD)/unit.log; test $$status = 0 && grep -q '^PASS' $(OUTPUT_BUILD)/unit.log
+	  tail -5 $(OUTPUT_BUILD)/unit.log; test $$status = 0 && grep -q '^PASS' $(OUTPUT_BUILD)/unit.log \
+	  && ! grep -m 3 '%Error' $(OUTPUT_BUILD)/unit.log
 	timeout 300 $(OUTPUT_BUILD)/tail_late/Voutput_tb +verilator+seed+$(OUTPUT_SEED) +verilator+error+limit+100 \
 	  > $(OUTPUT_BUILD)/tail_late.log 2>&1; \
 	  if grep -q '^PASS' $(OUTPUT_BUILD)/tail_late.log || ! grep -q 'output_port: tail word' $(OUTPUT_BUILD)/tail_late.log; then \

@@ -278,7 +278,9 @@ module output_port
   end
 
   always_ff @(posedge clock_core) begin
-    if (!reset_core && issue) begin
+    // The builder decides on a registered copy of ready, so a word reset that
+    // begins in the cycle before the decision meets an issue that the hold refuses.
+    if (!reset_core && issue && !hold) begin
       issue_ready: assert (ready)
         else $error("output_port: event %0d issued while the port was not ready", header.event_number);
     end
