@@ -1073,3 +1073,43 @@ That `RSTB` clears the read registers of a `DP16KD` in its 36-bit form with `REG
 The read reset of fcca282 was taken out again on top of dea9d3e.
 `make crossing-check` failed on 9d51c5d with 20 unlisted core to word crossings, each a spy writer's `read_cleared` into `RSTB`, because nextpnr times every pin of the 36-bit form on `CLKA` (the word clock) except the outputs, `OCEB`, `CEB` and the upper read address.
 Each side selects its named link's word with `link_multiplexer` again.
+
+### Crossbar OR in the near half and the masks in block RAM (d63a2cd, 78c2cd6, d8a5af8)
+
+`make pack LINKS=22` on 4c4dabf gave 73,704 logic cells (88.1%), and the write ports of the distributed RAM block 1,074 more LUT sites, which the count leaves out:
+
+    Info:          RAMW LUTs:   1074/20910     5%
+    Info: 	        TRELLIS_COMB:   73704/  83640    88%
+
+464 of the 537 `TRELLIS_DPR16X4` were the output ports' header queues, 29 a port for a 114-bit header, each taking four logic cells and two blocked sites.
+Synthesis turned fewer sync resets into logic than before: with `-minsrst 8` and `-minsrst 2` in place of 32 (by hand, outside the make files) the same commit packed 73,385 and 73,317 cells, so that setting now costs 319 to 387 cells, not the 3,100 LUTs of run 12.
+
+d63a2cd feeds the near half of each port's multiplexer from a second arrival register, a cycle after the far half, and ORs the far half's register into the near half's last LUT4, as 543ae8c did with the far half on the FIFO outputs (Fix, above). Each block RAM output now drives one register, and each arrival register only the far halves and the second register.
+`make output-unit` passes, and with the near half's select copies loaded a cycle early, from the far half's select, it fails at processor 0, event 0, word 17. `make sim-top` at 20 links passed all seven scenarios.
+
+    Info: 	        TRELLIS_COMB:   72637/  83640    86%
+
+78c2cd6 moves the three masks (header slots 8 to 0) out of each header queue into a tail memory beside it, one `DP16KD` a port, written from a tail bus a side in the three core cycles after the crossbar's issue. The queue keeps 48 bits in 12 `TRELLIS_DPR16X4`.
+A first form, with every field after the crossing and event numbers on a bus driven by the decision, failed `make sim-top`: decisions come in consecutive cycles, faster than the three words of a tail, and the bus assertion fired in `backlog`. The crossbar's issues are four cycles apart or more.
+
+    Info:          RAMW LUTs:    530/20910     2%
+    Info: 	              DP16KD:     180/    208    86%
+    Info: 	        TRELLIS_COMB:   72111/  83640    86%
+
+A review of the change found that the 512 x 36 block left port A without its output register, which nextpnr times on the low half of the read: out of context the port's word clock fell from 203.2 MHz (d63a2cd) to 136.6 MHz against 160, on `DOA` at 4.85 ns into the header byte register. d8a5af8 sets it, and the transmitter unit of `make ooc` then gives 210.0 MHz for the word clock and 201.1 MHz for the core clock; the 22-link crossbar unit gives 173.0 MHz against 107 with 17,617 `LUT4`.
+
+| unit (LUT4 + 2 carry cells), 22 links | 4c4dabf | 78c2cd6 |
+|---|---|---|
+| link receivers and sequencers | 10,760 | 10,899 |
+| alignment FIFOs | 6,669 | 6,725 |
+| event builder | 6,036 | 6,071 |
+| crossbar | 18,975 | 18,038 |
+| output buffers and transmitters (`TRELLIS_DPR16X4`) | 10,238 (464) | 10,482 (192) |
+| timing, accept and busy | 1,014 | 952 |
+| Ethernet port and register bus | 3,851 | 3,700 |
+| spy buffers | 4,967 | 5,209 |
+| monitoring counters | 3,745 | 4,015 |
+| packed `TRELLIS_COMB` | 73,704 (88.1%) | 72,111 (86.2%) |
+
+The ports' `LUT4` grew by 244 for the tail logic while their 272 fewer `TRELLIS_DPR16X4` freed 1,088 logic cells and 544 blocked sites; the spy and counter rows moved by synthesis alone.
+The image is still 1,854 cells above 84%.
