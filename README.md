@@ -185,7 +185,10 @@ output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
   `long_clock_stop`; worst pin latency 246.0 ns), and `make verify-long` (27
   of 27), `make coverage` (96.8% of lines), `make netlist-smoke` and
   `make fourstate` (26 of 26) passed. The output link load of `long_rate` at
-  22 links is 84.38% (Met).
+  22 links is 84.38% (Met). With the masks' block RAM (78c2cd6),
+  `make sim-top-full LINKS=22` again passed every group but the listed
+  `lost_fragment_three`, with the same pin latencies (backlog 249.2 ns, two
+  lost fragments 271.3 ns, three 395.6 ns).
 * **CI**: `.ci/run` passes on a clean clone of b7bfead with an empty home in
   807 s, with 22-link top-level simulations sharing the machine (979 s on
   6f982e6 beside more of them).
