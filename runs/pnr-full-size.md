@@ -1113,3 +1113,15 @@ A review of the change found that the 512 x 36 block left port A without its out
 
 The ports' `LUT4` grew by 244 for the tail logic while their 272 fewer `TRELLIS_DPR16X4` freed 1,088 logic cells and 544 blocked sites; the spy and counter rows moved by synthesis alone.
 The image is still 1,854 cells above 84%.
+
+`make router-congestion LINKS=22` (seed 6, router2, five iterations) on eba74eb, whose output ports are d8a5af8's, left 46,751 overused wires at the fifth iteration, against 44,434 for the 20-link netlist of run 23 (9d51c5d, 83.5%), which router1 did not finish, and the 20-link images of runs 24 to 26 (81.7 to 81.8%), which it did:
+
+| router2 iteration | overused wires, 22 links, eba74eb |
+|---|---|
+| 1 | 120,286 |
+| 2 | 81,321 |
+| 3 | 60,522 |
+| 4 | 50,690 |
+| 5 | 46,751 |
+
+Summed by net, the crossbar took 27.5% of the congestion (27,390 over 7,688 nets), the builder 12.7% and its `head` and `behind` buses another 5.9%, the output ports 11.1%, the receivers and sequencers 8.2%, the spy 8.1%, the FIFOs 7.3% and the counters 6.4%; the FIFO outputs took 1.8%.
