@@ -176,7 +176,9 @@ output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
 * **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
   and missed; run 16 (b1aa120, 87%) did not finish routing. After d63a2cd and
   78c2cd6 the 22-link image packs into 72,111 logic cells (86.2%) and 180
-  `DP16KD` (`runs/pnr-full-size.md`, Fill at 22 links), against 73,704 before.
+  `DP16KD` (`runs/pnr-full-size.md`, Fill at 22 links), against 73,704 before,
+  and runs 27 and 28 on it had not finished routing when they were stopped
+  (open item 2).
 * **Simulation at 22 links.** On a clean clone of f4c9780 with `LINKS=22`:
   `make sim-top-full` passed every group but the listed `lost_fragment_three`
   (worst pin latency 271.3 ns behind two lost fragments, 395.6 ns behind
@@ -278,13 +280,16 @@ Each item stays listed until a run shows it fixed.
    the out-of-context runs of the port (word clock 210.0 MHz against its aim
    of 160) and of the 22-link crossbar (173.0 MHz against 107) on d8a5af8,
    but no full-size 20-link run has taken them.
-2. **22 links not closed.** Run 16 (b1aa120, 87% full) legalised with twice
-   the added wirelength of run 14 and had not finished routing either seed
-   when it was stopped. 849aae2 packs into 73,884 logic cells (88.3%) at 22
-   links, 3,627 above the 84% at which run 14 routed, and has not been placed
-   or routed (`runs/pnr-full-size.md`, Fill at 22 links). No 22-link place
-   and route ran beside run 25: at that fill no seed is expected to finish
-   routing within the flow's limit, and the cells must come down first.
+2. **22 links not closed.** The 22-link image packs into 72,111 logic cells
+   (86.2%) after d63a2cd and 78c2cd6, 1,854 above the 84% at which run 14
+   routed. Runs 27 (78c2cd6) and 28 (d8a5af8), two seeds each, legalised with
+   about twice the added wirelength of run 26 at 20 links and had not
+   finished routing when they were stopped, with 39,039 to 54,313 overused
+   wires left after 2 to 3 hours of router1 (`runs/pnr-full-size.md`, Runs
+   27 and 28). Router2's congestion on the same netlist puts the crossbar
+   first (27.5%), then the builder with its input buses (18.6%), the output
+   ports, the receivers, the spy and the FIFOs, so the cells must come down
+   across the middle of the die.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which

@@ -891,10 +891,27 @@ The release's simulations on the same commit: `make sim-top-full` passed but for
 
 `runs/pnr-run26-placement.png` is written by `scripts/pnr_placement_png.py` from seed 1: the crossbar (25,939 cells) and the output ports (24,084) fill the middle and the sides, the FIFOs (15,094) and receivers (13,569) lie at the edges.
 
+## Runs 27 and 28, 22 links
+
+`make pnr LINKS=22 PNR_SEEDS="1 2" PNR_TIMEOUT=19800` on clean clones of 78c2cd6 (run 27) and d8a5af8 (run 28), beside run 26. A first start of run 27 with `PNR_TIMEOUT=5h30m` ended at once, because `timeout` takes no compound duration (status 125), and was started again in seconds.
+Run 27 packed into 72,309 logic cells (86%) and run 28 into 71,445 (85%), both with 180 `DP16KD`. Neither finished routing before these records were written; the figures below are router1's at that time, the last that this machine saw before its runs were stopped.
+
+| | run 26, 20 links, seed 2 | run 27, seed 1 | run 27, seed 2 | run 28, seed 1 | run 28, seed 2 |
+|---|---|---|---|---|---|
+| HPWL after the last legalisation | 656,916 | 867,456 | 866,498 | 827,861 | 849,465 |
+| wirelength added by that legalisation | 137,038 | 289,742 | 270,736 | 247,860 | 268,902 |
+| core clock estimate after placement, MHz | 67.0 | 55.4 | 50.9 | 63.5 | 47.0 |
+| router1 overused wires at about 5,500 s | 16,822 (0 at 6,026 s) | 82,701 | 75,323 | 52,559 (5,906 s) | 61,748 (5,966 s) |
+| router1 overused wires, last seen | | 46,015 at 10,867 s | 39,039 at 10,804 s | 40,495 at 7,111 s | 54,313 at 7,152 s |
+
+As in run 16, the legalisation at 22 links adds about twice the wirelength that it adds at 20 links, and router1 clears the overuse at about a third of the 20-link rate, so at 85 to 86% of the logic cells no seed is expected to finish within the five-hour limit.
+Router2's congestion on the same netlist (below, end of Fill at 22 links) puts the crossbar first, then the builder with its input buses, the output ports and the receivers.
+No routed figure, hold check, crossing check or placement picture exists for these runs.
+
 ## Open
 
 * Run 26 (4c4dabf) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds at 20 links. The commits after it change the crossbar and the output ports (Fill at 22 links, below), and have not been placed and routed at 20 links.
-* At 22 links only run 14 has finished routing, on the RTL before the fixes of run 15 (Fill at 22 links, below, for the runs of this tree).
+* At 22 links only run 14 has finished routing, on the RTL before the fixes of run 15. Runs 27 and 28 (86% and 85%) had not finished routing after 3 hours and 2 hours of router1 (above).
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
 
