@@ -904,7 +904,7 @@ Run 27 packed into 72,309 logic cells (86%) and run 28 into 71,445 (85%), both w
 | router1 overused wires at about 5,500 s | 16,822 (0 at 6,026 s) | 82,701 | 75,323 | 52,559 (5,906 s) | 61,748 (5,966 s) |
 | router1 overused wires, last seen | | 46,015 at 10,867 s | 39,039 at 10,804 s | 40,495 at 7,111 s | 54,313 at 7,152 s |
 
-As in run 16, the legalisation at 22 links adds about twice the wirelength that it adds at 20 links, and router1 clears the overuse at about a third of the 20-link rate, so at 85 to 86% of the logic cells no seed is expected to finish within the five-hour limit.
+As in run 16, the legalisation at 22 links adds about twice the wirelength that it adds at 20 links, and router1 clears the overuse at less than half the 20-link rate (about 10 against 25 wires a second), so at 85 to 86% of the logic cells no seed is expected to finish within the five-hour limit.
 Router2's congestion on the same netlist (below, end of Fill at 22 links) puts the crossbar first, then the builder with its input buses, the output ports and the receivers.
 No routed figure, hold check, crossing check or placement picture exists for these runs.
 
