@@ -191,9 +191,9 @@ output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
   `make sim-top-full LINKS=22` again passed every group but the listed
   `lost_fragment_three`, with the same pin latencies (backlog 249.2 ns, two
   lost fragments 271.3 ns, three 395.6 ns).
-* **CI**: `.ci/run` passes on a clean clone of eba74eb with an empty home in
-  843 s, with four 22-link place and route seeds and a 22-link top-level
-  simulation sharing the machine (807 s on b7bfead).
+* **CI**: `.ci/run` passes on a clean clone of c89e8ce with an empty home in
+  731 s, with four 22-link place and route seeds sharing the machine (843 s
+  on eba74eb, the last commit with RTL changes, beside more runs).
 
 ### Resources
 
@@ -344,7 +344,7 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 843 s on a clean clone of eba74eb with an empty home, with
+14. **CI time**: 731 s on a clean clone of c89e8ce with an empty home, with
     place and route sharing the machine; no run alone on the machine is
     recorded.
 15. **A core reset in the middle of a header** sends the rest of that header
