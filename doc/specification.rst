@@ -4199,8 +4199,9 @@ into the word domain, and the clearing of the output register by ``RSTB`` in
 that form is described by no model that the project has.
 
 Yosys leaves a memory's output register in the fabric, so ``spy_writer``
-places its ``DP16KD`` by hand in the 512 x 36 form, with ``REGMODE`` ``OUTREG``
-on both ports, as ``buffer_memory`` does. Port A writes on the word clock with
+takes the 512 x 36 form of ``buffer_memory``, a ``DP16KD`` placed by hand with
+``REGMODE`` ``OUTREG`` on both ports, the form of the output ports' tail
+memories. Port A writes on the word clock with
 all four byte enables set, and port B reads all 36 bits on the core clock.
 Simulation uses the inferred memory with two registers, and ``make spy-cells``
 runs the unit testbench on the hand-placed form with the cell models of

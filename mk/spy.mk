@@ -1,6 +1,6 @@
 SPY_BUILD  := $(BUILD)/spy
 SPY_COMMON := $(RTL_PKG) rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv
-SPY_RTL    := rtl/output/ecp5_cells.sv rtl/output/link_multiplexer.sv rtl/spy/spy_writer.sv \
+SPY_RTL    := rtl/output/ecp5_cells.sv rtl/output/link_multiplexer.sv rtl/output/buffer_memory.sv rtl/spy/spy_writer.sv \
               rtl/spy/event_spy.sv rtl/spy/spy_buffers.sv
 SPY_TB     := tb/unit/spy/tb_spy.sv tb/unit/spy/spy_tests.svh
 

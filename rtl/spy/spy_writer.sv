@@ -183,74 +183,17 @@ module spy_writer (
     address_held <= read_address;
   end
 
-`ifdef SYNTHESIS
-  // Yosys leaves a memory's output register in the fabric, so the block is
-  // placed by hand in its 512 x 36 form with both output registers on. In that
-  // form port A writes and port B reads all 36 bits on the core clock.
-  logic [13:0] address_a, address_b;
-
-  assign address_a = {write_address, 5'b01111};
-  assign address_b = {address_held, 5'b00000};
-
-  DP16KD #(
-    .DATA_WIDTH_A (36),
-    .DATA_WIDTH_B (36),
-    .REGMODE_A    ("OUTREG"),
-    .REGMODE_B    ("OUTREG"),
-    .RESETMODE    ("SYNC"),
-    .CSDECODE_A   ("0b000"),
-    .CSDECODE_B   ("0b000"),
-    .WRITEMODE_A  ("NORMAL"),
-    .WRITEMODE_B  ("NORMAL"),
-    .GSR          ("AUTO")
-  ) memory (
-    .CLKA (clock_word), .CEA (write_enable), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
-    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
-    .ADA13 (address_a[13]), .ADA12 (address_a[12]), .ADA11 (address_a[11]), .ADA10 (address_a[10]),
-    .ADA9 (address_a[9]), .ADA8 (address_a[8]), .ADA7 (address_a[7]), .ADA6 (address_a[6]),
-    .ADA5 (address_a[5]), .ADA4 (address_a[4]), .ADA3 (address_a[3]), .ADA2 (address_a[2]),
-    .ADA1 (address_a[1]), .ADA0 (address_a[0]),
-    .DIA17 (write_data[17]), .DIA16 (write_data[16]), .DIA15 (write_data[15]), .DIA14 (write_data[14]),
-    .DIA13 (write_data[13]), .DIA12 (write_data[12]), .DIA11 (write_data[11]), .DIA10 (write_data[10]),
-    .DIA9 (write_data[9]), .DIA8 (write_data[8]), .DIA7 (write_data[7]), .DIA6 (write_data[6]),
-    .DIA5 (write_data[5]), .DIA4 (write_data[4]), .DIA3 (write_data[3]), .DIA2 (write_data[2]),
-    .DIA1 (write_data[1]), .DIA0 (write_data[0]),
-    .DOA17 (read_data[17]), .DOA16 (read_data[16]), .DOA15 (read_data[15]), .DOA14 (read_data[14]),
-    .DOA13 (read_data[13]), .DOA12 (read_data[12]), .DOA11 (read_data[11]), .DOA10 (read_data[10]),
-    .DOA9 (read_data[9]), .DOA8 (read_data[8]), .DOA7 (read_data[7]), .DOA6 (read_data[6]),
-    .DOA5 (read_data[5]), .DOA4 (read_data[4]), .DOA3 (read_data[3]), .DOA2 (read_data[2]),
-    .DOA1 (read_data[1]), .DOA0 (read_data[0]),
-
-    .CLKB (clock_core), .CEB (read_held), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
-    .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
-    .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]), .ADB10 (address_b[10]),
-    .ADB9 (address_b[9]), .ADB8 (address_b[8]), .ADB7 (address_b[7]), .ADB6 (address_b[6]),
-    .ADB5 (address_b[5]), .ADB4 (address_b[4]), .ADB3 (address_b[3]), .ADB2 (address_b[2]),
-    .ADB1 (address_b[1]), .ADB0 (address_b[0]),
-    .DIB17 (write_data[35]), .DIB16 (write_data[34]), .DIB15 (write_data[33]), .DIB14 (write_data[32]),
-    .DIB13 (write_data[31]), .DIB12 (write_data[30]), .DIB11 (write_data[29]), .DIB10 (write_data[28]),
-    .DIB9 (write_data[27]), .DIB8 (write_data[26]), .DIB7 (write_data[25]), .DIB6 (write_data[24]),
-    .DIB5 (write_data[23]), .DIB4 (write_data[22]), .DIB3 (write_data[21]), .DIB2 (write_data[20]),
-    .DIB1 (write_data[19]), .DIB0 (write_data[18]),
-    .DOB17 (read_data[35]), .DOB16 (read_data[34]), .DOB15 (read_data[33]), .DOB14 (read_data[32]),
-    .DOB13 (read_data[31]), .DOB12 (read_data[30]), .DOB11 (read_data[29]), .DOB10 (read_data[28]),
-    .DOB9 (read_data[27]), .DOB8 (read_data[26]), .DOB7 (read_data[25]), .DOB6 (read_data[24]),
-    .DOB5 (read_data[23]), .DOB4 (read_data[22]), .DOB3 (read_data[21]), .DOB2 (read_data[20]),
-    .DOB1 (read_data[19]), .DOB0 (read_data[18])
+  // the 512 x 36 form of buffer_memory, written on the word clock and read on the core clock
+  buffer_memory #(.WIDTH(36), .ADDRESS_BITS(9)) memory (
+    .write_clock   (clock_word),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_clock    (clock_core),
+    .read_enable   (read_held),
+    .read_address  (address_held),
+    .read_data     (read_data)
   );
-`else
-  logic [35:0] memory [512];
-  logic [35:0] read_word;
-
-  always_ff @(posedge clock_word) begin
-    if (write_enable) memory[write_address] <= write_data;
-  end
-
-  always_ff @(posedge clock_core) begin
-    if (read_held) read_word <= memory[address_held];
-    read_data <= read_word;
-  end
-`endif
 
   // state to the core
   // done rises one word cycle after the summary is written, so the core never
