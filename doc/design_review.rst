@@ -10,7 +10,7 @@ integration added 21 to 23, the top-level recovery scenarios added 24
 to 28, a review of the 22-link change added 29 to 33, which hold at
 20 links too, and a review of the output ports' mask memory and the
 crossbar's joined halves (commits ``78c2cd6`` and ``d63a2cd``) added 34 to
-38. The last column names the test or run and says
+38, and a review of the crossbar's eight lanes added 39 to 41. The last column names the test or run and says
 whether it passed on the design as it stands (commit 14a4baf or later);
 "open" means it has not yet been run.
 
@@ -489,3 +489,34 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        its log.
      - ``make output-unit`` fails with the ``tail_expected`` exemption of
        finding 35 taken out: seen.
+   * - 39
+     - Two lane-mates decided one cycle apart by the builder's fast path.
+       Link 7 loses its fragment of event 8 and an event-counter reset makes
+       the next accept event 0, so both complete on one arrival. The fast
+       path compared whole processor numbers and read port 0's ready from
+       before event 8's claim. The lane switched to port 0 in the middle of
+       event 8, which left with no data, and port 8 stayed write-busy until
+       a core reset, holding off both ports.
+     - high
+     - The fast path compares the three low bits of the event numbers, so
+       lane-mates always take the slower path (Events right behind another).
+     - Concentrator case ``lane_event_reset`` in ``make verify``, which
+       failed on the lanes without the fix (17 events for 30 accepts):
+       passed.
+   * - 40
+     - The lanes' burst in ``output_tb`` gave processors 5 and 6 one more
+       event, so the planted memory errors of the next step landed on an
+       event already sent and the unit run failed.
+     - medium
+     - The burst runs after the planted errors are counted, with a drain
+       behind it.
+     - ``make output-unit``: passed.
+   * - 41
+     - Synthesis merges the ``entry`` and ``memory_data`` registers of the
+       two ports of a lane, since they register the same data, so one
+       register drives buffer memories at both edges of the die.
+     - low
+     - None. The path is register to register with no logic, and the two
+       merged stages let placement split the crossing. Timing is judged by
+       the full-size runs.
+     - ``make pnr`` at 20 and 22 links on the lanes: open.

@@ -789,11 +789,16 @@ being ignored after a pop does not fit either.
 
 A decision of the expected accept in cycle t arms the first following accept
 when every up link fits it, the expected event is complete (not closed by a
-limit) and numbered, the following accept is numbered for another processor,
-and the crossbar takes the expected event at once (no event waits for it and
-its last issue was at least four cycles before). It arms the second following
-accept too when every up link also fits it and its processor differs from
-both. The first following accept, loaded into the expected register by the
+limit) and numbered, the following accept is numbered for another crossbar
+lane (its event number differs in the three low bits), and the crossbar takes
+the expected event at once (no event waits for it and its last issue was at
+least four cycles before). It arms the second following accept too when every
+up link also fits it and its lane differs from both. A port sees the claim of
+its lane-mate two cycles late, because the builder reads a registered
+``port_ready`` (Issue), so lane-mates must not be decided on this path.
+Consecutive numbers are never lane-mates, so only a break in the numbering
+(an event-counter reset, for example) sends such a pair down the slower path.
+The first following accept, loaded into the expected register by the
 decision, is decided in t + 1 if its port is ready, and the second in t + 2
 if the first was decided and its port is ready. Each of these decisions pops
 its ready links, so a link can be popped in three consecutive cycles, and
@@ -862,8 +867,10 @@ Issue
 
 When every enabled link is ready or empty, the builder issues the event to
 processor n mod 16 if that port is ready, and pops the descriptors it used.
-A port is ready when it is not write-busy, its buffer has room for one more
-event and its header queue has room for one more header. An event waits in
+A port is ready when it is not write-busy, the other port of its crossbar
+lane (processor n + 8 mod 16) is neither write-busy nor claimed by an
+``announce`` in this cycle, its buffer has room for one more event and its
+header queue has room for one more header. An event waits in
 the queue until its port is ready, and events behind it wait too, so events
 leave in accept order. A disabled link is always empty.
 
@@ -1118,22 +1125,42 @@ for at most one event in any cycle. The schedule is a chain of one stage per
 link. Stage k holds the event during the four cycles of link k and passes it,
 with the slots of the later links, to stage k + 1 on the last of them.
 
-Each output port has its own write sequence, started by the issue of an event
-for its processor. The read data is registered on arrival and again a cycle
-later. The port's multiplexer is split by side of the die into a far half,
-over the arrival registers of the links on the other side, and a near half,
-over the second registers of the links on the port's own side, each with an
-output register. Every arrival register therefore feeds cells on its own side
-only, and the far half's output register is the only data that crosses the
-die. For offset o = 4k + j the far half selects link k a cycle before the near
+The writes go through eight lanes. Lane l serves processor l, on the left,
+and processor l + 8, on the right, so the two ports of a lane are eight events
+apart in the round-robin order. A lane's write sequence is started by the
+issue of an event for either of its processors and writes the event into that
+processor's buffer. Its output register drives the write data of both ports,
+and the write enable goes to the port of the event. The two ports of a lane
+hold each other off (Issue), so a lane writes one event at a time, and
+simulation asserts that no event is issued to a lane that still reads one.
+
+The read data is registered on arrival and again a cycle later. A lane's
+multiplexer is split by side of the die into a far half, over the arrival
+registers of the links on the other side, and a near half, over the second
+registers of the links on the lane's own side, each with an output register.
+The odd lanes join their halves on the right side and the even lanes on the
+left. Every arrival register therefore feeds cells on its own side only, and
+the data that crosses the die is the far half's output register and the
+lane's output register on its way to the port on the other side, 72 bits each.
+For offset o = 4k + j the far half selects link k a cycle before the near
 half. If link k is on the near side, or empty, the far half's register is
 cleared. The near half's last LUT4 ORs the far half's register into its own
 selection, and selects zero (select 11) when link k is on the far side or
 empty, so the near half's register holds the joined entry. The select is
-registered at the port and then copied beside each half, the near half's copy
+registered in the lane and then copied beside each half, the near half's copy
 a cycle later. The near half's register is the first of ``OUTPUT_STAGES``
-registers (one by default, and at least one) before the buffer port. The
+registers (one by default, and at least one) before the buffer ports. The
 offsets of an event are written in order, one per cycle.
+
+Before the lanes, each of the 16 ports had its own multiplexer pair, which
+took 17,876 LUTs at 22 links (``scripts/unit_resources.py`` on the synthesis
+of commit ``d53d6b6``) and left the 22-link image at 72,111 logic cells after
+packing. Sixteen pairs allow sixteen events in the crossbar at once, but an
+event occupies the crossbar for 96 core cycles at 22 links and events
+complete about 61 core cycles apart (the 37 symbols of a fragment on the
+slowest link), so more than two are in flight only when several events are
+completed by one arrival (Latency), and eight lanes leave every event within
+the latency budget untouched.
 
 The far half read the FIFO outputs directly for a while (commit ``543ae8c``),
 a cycle before the near half, so that its register could be ORed into the
@@ -1158,7 +1185,7 @@ The pipeline registers shift the write timing only. An event is read in
 4(``LINKS`` + 1) core cycles, 84 with 20 links and 92 with 22, and its port is
 write-busy until its last write, 88 and 96 cycles after the issue. Simulation
 asserts that issues are at least four cycles apart and that no event is issued
-to a port whose last event is still being written.
+to a lane whose last event is still being read.
 
 Each half (``half_multiplexer``) is mapped by hand onto ECP5 cells, because
 the generic LUT mapper builds a 20-input multiplexer bit from about 18 LUT4.
@@ -1167,7 +1194,7 @@ links one LUT4, the first two groups share an ``L6MUX21``, and one LUT4
 selects between that pair and the last group. A half of 10 links takes 6
 LUT4 a bit and one of 11 links 7. The far half takes its clear in the spare input of the last LUT4, and the
 near half ORs the far half's register in there instead (select 11 then gives
-zero), so a port takes 12 LUT4 a bit with 20 links and 14 with 22. A clear on
+zero), so a lane takes 12 LUT4 a bit with 20 links and 14 with 22. A clear on
 the register itself would cost a LUT4 a bit, because synthesis turns a
 synchronous reset of fewer than 32 flip-flops into logic.
 The cells are declared for synthesis in ``rtl/output/ecp5_cells.sv``, and
@@ -1580,7 +1607,10 @@ link 0 by at least 25 ns.
 A third event completed by the same arrival (three lost fragments in a row)
 is decided by the four-cycle loop, 6 core cycles after the second (327.9 ns),
 and so is an event whose port is not ready at its turn or whose expected
-event still waits for the crossbar. These cases are outside the budget.
+event still waits for the crossbar. A port is also not ready while the event
+eight ahead, on the other port of its crossbar lane, is being written, which
+takes eight or more events completed within 96 core cycles. These cases are
+outside the budget.
 The scenario ``lost_fragment_three`` measured 372.4 to 396.1 ns at the pins
 for the 22 events behind three lost fragments at 20 links (commit b03dd0d),
 more than this count gives.

@@ -103,6 +103,15 @@ $(OUTPUT_BUILD)/tail_late/Voutput_tb: $(OUTPUT_RTL) $(OUTPUT_TB)
 	  --top-module output_tb -Mdir $(@D) -o Voutput_tb $(OUTPUT_RTL) $(OUTPUT_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
+# the same testbench with the ports' lane hold-off cut, so that the lane-mates
+# of a burst meet in the crossbar, which its lane check must refuse (the run
+# stops at the first error, since the overrun lane never frees its port)
+$(OUTPUT_BUILD)/lane_unguarded/Voutput_tb: $(OUTPUT_RTL) $(OUTPUT_TB)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -DLANE_UNGUARDED \
+	  --top-module output_tb -Mdir $(@D) -o Voutput_tb $(OUTPUT_RTL) $(OUTPUT_TB) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
 # two ports on one tail bus, the crossbar's issue 0 to 6 core cycles after the
 # decision, with core and word resets at every step of the tail's writes
 $(OUTPUT_BUILD)/tail/Vtail_tb: $(OUTPUT_RTL) tb/models/oddrx2f.sv tb/unit/output/tail_tb.sv
@@ -123,7 +132,8 @@ $(OUTPUT_BUILD)/tail.ok: $(OUTPUT_BUILD)/tail/Vtail_tb
 	done
 	touch $@
 
-$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_late/Voutput_tb $(OUTPUT_BUILD)/tail.ok
+$(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_late/Voutput_tb \
+                         $(OUTPUT_BUILD)/lane_unguarded/Voutput_tb $(OUTPUT_BUILD)/tail.ok
 	timeout 300 $< +verilator+seed+$(OUTPUT_SEED) +verilator+error+limit+100 > $(OUTPUT_BUILD)/unit.log 2>&1; status=$$?; \
 	  tail -5 $(OUTPUT_BUILD)/unit.log; test $$status = 0 && grep -q '^PASS' $(OUTPUT_BUILD)/unit.log \
 	  && ! grep -m 3 '%Error' $(OUTPUT_BUILD)/unit.log
@@ -132,6 +142,11 @@ $(OUTPUT_BUILD)/unit.ok: $(OUTPUT_BUILD)/unit/Voutput_tb $(OUTPUT_BUILD)/tail_la
 	  if grep -q '^PASS' $(OUTPUT_BUILD)/tail_late.log || ! grep -q 'output_port: tail word' $(OUTPUT_BUILD)/tail_late.log; then \
 	    echo "error: the late header tail was not caught"; exit 1; fi
 	grep -m 1 'output_port: tail word' $(OUTPUT_BUILD)/tail_late.log
+	timeout 300 $(OUTPUT_BUILD)/lane_unguarded/Voutput_tb +verilator+seed+$(OUTPUT_SEED) \
+	  > $(OUTPUT_BUILD)/lane_unguarded.log 2>&1; \
+	  if grep -q '^PASS' $(OUTPUT_BUILD)/lane_unguarded.log || ! grep -q 'crossbar: processor .* lane still reads' $(OUTPUT_BUILD)/lane_unguarded.log; then \
+	    echo "error: the unguarded lane was not caught"; exit 1; fi
+	grep -m 1 'crossbar: processor .* lane still reads' $(OUTPUT_BUILD)/lane_unguarded.log
 	touch $@
 
 CI_TARGETS += output-unit

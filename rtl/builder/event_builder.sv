@@ -604,9 +604,10 @@ module event_builder
 
   // events right behind the expected one
   // A decision arms the next accept, and that one the accept behind it, when
-  // every up link fits, the accepts are numbered for other processors, and
-  // the crossbar takes the expected event at once. Each is then decided in
-  // the following cycle if its port is ready. The headers go to the ports at
+  // every up link fits, the accepts are numbered for other crossbar lanes,
+  // and the crossbar takes the expected event at once. Each is then decided
+  // in the following cycle if its port is ready. Lane-mates are kept off this
+  // path because the port of the second sees the first's claim two cycles late. The headers go to the ports at
   // once and the crossbar reads the events four cycles apart.
   logic                   fast_allowed, first_armed, second_armed, second_chained;
   logic                   first_port_ready, second_port_ready;
@@ -625,13 +626,13 @@ module event_builder
                          && &side_first_fits && available;
   assign second_base   = fast_base && &side_second_fits && second_available;
   assign first_queued  = queue_output.accept.numbered
-                         && queue_output.accept.event_number[PROCESSOR_BITS-1:0]
-                            != expected.accept.event_number[PROCESSOR_BITS-1:0];
+                         && queue_output.accept.event_number[PROCESSOR_BITS-2:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-2:0];
   assign second_queued = queue_second.accept.numbered
-                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                            != expected.accept.event_number[PROCESSOR_BITS-1:0]
-                         && queue_second.accept.event_number[PROCESSOR_BITS-1:0]
-                            != queue_output.accept.event_number[PROCESSOR_BITS-1:0];
+                         && queue_second.accept.event_number[PROCESSOR_BITS-2:0]
+                            != expected.accept.event_number[PROCESSOR_BITS-2:0]
+                         && queue_second.accept.event_number[PROCESSOR_BITS-2:0]
+                            != queue_output.accept.event_number[PROCESSOR_BITS-2:0];
   assign fast_allowed  = fast_base && first_queued;
 
   assign fast_first  = first_armed && first_port_ready;

@@ -128,19 +128,27 @@ module crossbar
     end
   end
 
-  // per-port write sequence
-  logic [PROCESSORS-1:0] port_running;
+  // lanes
+  // A lane writes one event at a time into either of two ports, processor l
+  // on the left and l + 8 on the right, so at most eight events are written
+  // at once. The ports hold the builder off a processor while the other
+  // port of its lane is write-busy.
+  localparam int LANES = PROCESSORS / 2;
+
+  logic [LANES-1:0] lane_running;
 
   if (OUTPUT_STAGES < 1) begin : too_few_stages
     $error("crossbar: the near half's register is the first output stage, so OUTPUT_STAGES must be at least 1");
   end
 
-  for (genvar p = 0; p < PROCESSORS; p++) begin : port
-    localparam bit NEAR = processor_side(p);
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    // the lane's halves are joined on alternate sides of the die
+    localparam bit NEAR = l % 2 == 1;
     localparam int NEAR_LINKS = NEAR ? RIGHT_LINKS : LEFT_LINKS;
     localparam int FAR_LINKS  = NEAR ? LEFT_LINKS : RIGHT_LINKS;
 
     logic                                      running;
+    logic                                      right_port;
     logic [7:0]                                step;
     logic [LINKS-1:0]                          empty;
     logic [7:0]                                offset;
@@ -150,6 +158,7 @@ module crossbar
     // beside them, so that the copies of the far half, on the other side of
     // the die, are fed from a register rather than from the step counter.
     logic                                      early_valid;
+    logic                                      early_right;
     logic [6:0]                                early_offset_bits;
     logic [3:0]                                early_index;
     logic                                      early_far;
@@ -157,19 +166,21 @@ module crossbar
     logic [3:0]                                late_select;
 
     logic                                      select_valid;
+    logic                                      select_right;
     logic [6:0]                                select_offset;
 
     assign offset       = step - 8'(SELECT_STEP);
     assign early_offset = step - 8'(SELECT_STEP - 1);
-    assign port_running[p] = running;
+    assign lane_running[l] = running;
 
     always_ff @(posedge clock_core) begin
       if (reset_core) begin
         running <= 1'b0;
-      end else if (issue && issued.processor == PROCESSOR_BITS'(p)) begin
-        running <= 1'b1;
-        step    <= '0;
-        empty   <= issued.header.empty_mask[LINKS-1:0];
+      end else if (issue && issued.processor % LANES == l) begin
+        running    <= 1'b1;
+        right_port <= processor_side(int'(issued.processor));
+        step       <= '0;
+        empty      <= issued.header.empty_mask[LINKS-1:0];
       end else if (running) begin
         step <= step + 8'd1;
         if (offset == 8'(EVENT_ENTRIES - 1)) running <= 1'b0;
@@ -191,6 +202,7 @@ module crossbar
       end
       early_zero        <= (32'(early_link) >= LINKS) || empty[early_link];
       early_offset_bits <= early_offset[6:0];
+      early_right       <= right_port;
     end
 
     // the near half's select, a cycle behind the far half's, with 11 for zero
@@ -206,13 +218,14 @@ module crossbar
         select_valid <= early_valid;
       end
       select_offset <= early_offset_bits;
+      select_right  <= early_right;
     end
 
     // link multiplexer halves
     // The far half's output is zero when the entry comes from the near half or
     // from an empty link, and the near half selects zero when the entry comes
     // from the far half, so the near half's last LUT4 joins the two with an OR.
-    logic [OUTPUT_STAGES:0]       write_valid;
+    logic [OUTPUT_STAGES:0]       write_valid, write_right;
     logic [OUTPUT_STAGES:0][6:0]  write_offset;
     logic [OUTPUT_STAGES:1][71:0] write_data;
 
@@ -276,6 +289,7 @@ module crossbar
       if (reset_core) write_valid[0] <= 1'b0;
       else            write_valid[0] <= select_valid;
       write_offset[0] <= select_offset;
+      write_right[0]  <= select_right;
     end
 
     assign write_data[1] = near_data;
@@ -285,6 +299,7 @@ module crossbar
         if (reset_core) write_valid[s] <= 1'b0;
         else            write_valid[s] <= write_valid[s-1];
         write_offset[s] <= write_offset[s-1];
+        write_right[s]  <= write_right[s-1];
       end
 
       if (s > 1) begin : data_stage
@@ -293,13 +308,18 @@ module crossbar
       end
     end
 
-    assign buffer_write_enable[p] = write_valid[OUTPUT_STAGES];
-    assign buffer_write_offset[p] = write_offset[OUTPUT_STAGES];
-    assign buffer_write_data[p]   = write_data[OUTPUT_STAGES];
+    // the lane's two ports
+    for (genvar side = 0; side < 2; side++) begin : port
+      localparam int P = l + side * LANES;
+
+      assign buffer_write_enable[P] = write_valid[OUTPUT_STAGES] && write_right[OUTPUT_STAGES] == side;
+      assign buffer_write_offset[P] = write_offset[OUTPUT_STAGES];
+      assign buffer_write_data[P]   = write_data[OUTPUT_STAGES];
+    end
   end
 
 `ifndef SYNTHESIS
-  // issue spacing and port claims
+  // issue spacing and lane claims
   int unsigned since_issue;
 
   always_ff @(posedge clock_core) begin
@@ -310,8 +330,8 @@ module crossbar
       if (issue) begin
         issue_spacing: assert (since_issue >= ENTRIES)
           else $error("crossbar: issue %0d cycles after the last one", since_issue);
-        port_free: assert (!port_running[issued.processor])
-          else $error("crossbar: processor %0d issued while its last event is being written",
+        lane_free: assert (!lane_running[issued.processor % LANES])
+          else $error("crossbar: processor %0d issued while its lane still reads an event",
                       issued.processor);
       end
     end

@@ -15,6 +15,8 @@ module output_port
   input  logic           write_enable,
   input  logic [6:0]     write_offset,
   input  logic [71:0]    write_data,
+  input  logic           lane_busy,
+  output logic           write_busy,
   output logic           ready,
   output logic [3:0]     fill,
 
@@ -73,6 +75,8 @@ module output_port
     else if (write_enable && write_offset == 7'(EVENT_ENTRIES - 1))
       busy <= 1'b0;
   end
+
+  assign write_busy = busy;
 
   always_ff @(posedge clock_core) begin
     entry_valid    <= write_enable && !reset_core;
@@ -227,7 +231,7 @@ module output_port
       ready <= 1'b0;
       fill  <= '0;
     end else begin
-      ready <= accepting_seen && !busy && !issue && !queue_full && held < 5'(CAPACITY);
+      ready <= accepting_seen && !busy && !issue && !lane_busy && !queue_full && held < 5'(CAPACITY);
       fill  <= accepting_seen ? held[3:0] : '0;
     end
   end

@@ -234,6 +234,10 @@ module concentrator
   // output buffers and transmitters
   logic [PROCESSORS-1:0] sent;
 
+  // Processors p and p + 8 share a crossbar lane, so each port is held off
+  // while the other is claimed or being written.
+  logic [PROCESSORS-1:0] port_claimed, port_write_busy;
+
   // header tail, one bus a side, from the crossbar's issue
   logic [1:0][1:0]                tail_step;
   logic [1:0][PROCESSOR_BITS-1:0] tail_processor;
@@ -288,6 +292,10 @@ module concentrator
       port_header.resync_count      = port_resyncs;
     end
 
+    localparam int PARTNER = (p + PROCESSORS / 2) % PROCESSORS;
+
+    assign port_claimed[p] = port_issue;
+
     output_port #(.LINKS(LINKS), .PROCESSOR(p)) port (
       .clock_core    (clock_core),
       .reset_core    (reset_core),
@@ -299,6 +307,8 @@ module concentrator
       .write_enable  (buffer_write_enable[p]),
       .write_offset  (buffer_write_offset[p]),
       .write_data    (buffer_write_data[p]),
+      .lane_busy     (port_claimed[PARTNER] || port_write_busy[PARTNER]),
+      .write_busy    (port_write_busy[p]),
       .ready         (port_ready[p]),
       .fill          (buffer_fill[p]),
       .clock_edge    (RIGHT ? clock_edge_right : clock_edge_left),

@@ -371,6 +371,28 @@
         expect_true(core_stats_pkg::discards == 1, $sformatf("%0d discards, 1 expected", core_stats_pkg::discards));
       end
 
+      // an event-counter reset right after event 8, with link 7 losing the fragment
+      // of event 8, so that events 8 and 0 complete on one arrival and are decided
+      // in consecutive cycles on the two ports of crossbar lane 0
+      "lane_event_reset": begin
+        int ahead;
+        if (!$value$plusargs("ahead=%d", ahead)) ahead = 8;
+        align_counters();
+        periodic_accepts(ahead, 40);
+        extra_latency[7] = 2.0e6;
+        drop_count[7] = 1;
+        at_crossing(1'b1);
+        at_crossing(1'b1, 1'b1);
+        extra_latency[7] = 0.0;
+        wait_crossings(200);
+        periodic_accepts(20, 40);
+        drain();
+        $display("processor 0:%s", processor_sequence(0));
+        $display("processor 8:%s", processor_sequence(8));
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+      end
+
       default: fail($sformatf("unknown scenario %s", name));
     endcase
   endtask

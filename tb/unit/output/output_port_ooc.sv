@@ -11,6 +11,8 @@ module output_port_ooc
   input  logic           write_enable,
   input  logic [6:0]     write_offset,
   input  logic [71:0]    write_data,
+  input  logic           lane_busy,
+  output logic           write_busy,
   output logic           ready,
   output logic [3:0]     fill,
   input  logic           clock_edge,
@@ -21,7 +23,7 @@ module output_port_ooc
   output logic           uncorrectable
 );
 
-  logic          reset_core_q, issue_q, write_enable_q, reset_word_q;
+  logic          reset_core_q, issue_q, write_enable_q, reset_word_q, lane_busy_q, write_busy_d;
   event_header_t header_q;
   logic [6:0]    write_offset_q;
   logic [71:0]   write_data_q;
@@ -35,6 +37,8 @@ module output_port_ooc
     write_enable_q <= write_enable;
     write_offset_q <= write_offset;
     write_data_q   <= write_data;
+    lane_busy_q    <= lane_busy;
+    write_busy     <= write_busy_d;
     ready          <= ready_d;
     fill           <= fill_d;
   end
@@ -76,6 +80,8 @@ module output_port_ooc
     .write_enable  (write_enable_q),
     .write_offset  (write_offset_q),
     .write_data    (write_data_q),
+    .lane_busy     (lane_busy_q),
+    .write_busy    (write_busy_d),
     .ready         (ready_d),
     .fill          (fill_d),
     .clock_edge    (clock_edge),

@@ -100,7 +100,11 @@ module output_tb #(
     .word       (tail_data)
   );
 
+  logic [PROCESSORS-1:0] write_busy;
+
   for (genvar p = 0; p < PROCESSORS; p++) begin : port
+    localparam int PARTNER = (p + PROCESSORS / 2) % PROCESSORS;
+
     output_port #(.LINKS(LINKS), .PROCESSOR(p)) output_port (
       .clock_core    (clock_core),
       .reset_core    (reset_core),
@@ -112,6 +116,12 @@ module output_tb #(
       .write_enable  (write_enable[p]),
       .write_offset  (write_offset[p]),
       .write_data    (write_data[p]),
+`ifdef LANE_UNGUARDED
+      .lane_busy     (1'b0),
+`else
+      .lane_busy     ((issue && issued.processor == PROCESSOR_BITS'(PARTNER)) || write_busy[PARTNER]),
+`endif
+      .write_busy    (write_busy[p]),
       .ready         (ready[p]),
       .fill          (fill[p]),
       .clock_edge    (clock_edge),
@@ -605,6 +615,13 @@ module output_tb #(
       $error("%0d uncorrectable entries, expected 1", uncorrectable_count);
       errors++;
     end
+
+    // a burst over every processor, so that each lane's second port waits for
+    // its first
+    for (int n = 0; n < PROCESSORS; n++) begin
+      issue_event(n, 1'b0);
+    end
+    drain();
 
     // A core reset while a header leaves empties the header queue, and the
     // crossbar stops writing the event, so only its inverted crc is checked.

@@ -55,6 +55,7 @@ module tail_tb;
       .issue (port_issue[p]), .header (port_header),
       .tail_step (tail_step), .tail_processor (tail_processor), .tail_data (tail_data),
       .write_enable (write_enable[p]), .write_offset (write_offset[p]), .write_data (72'd0),
+      .lane_busy (1'b0), .write_busy (),
       .ready (ready[p]), .fill (fill[p]),
       .clock_edge (clock_edge), .clock_word (clock_word), .reset_word (reset_word),
       .pad (pad[p]), .corrected (corrected[p]), .uncorrectable (uncorrectable[p])
