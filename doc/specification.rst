@@ -1207,26 +1207,22 @@ against cell models, ``link_multiplexer`` at 9, 10, 11, 20 and 22 links and
 Out of context (``make output-ooc``, Yosys ``synth_ecp5`` and nextpnr-ecp5
 ``--85k --package CABGA554 --speed 7 --out-of-context --freq 107``, every port
 registered by the wrapper ``tb/unit/output/crossbar_ooc.sv``), the crossbar
-gave these figures. The flip-flops include about 3,200 of the wrapper.
+with its lanes gave these figures on commit ``bbe7b54``. The flip-flops
+include the wrapper's registers, in which synthesis merges the identical
+write data of a lane's two ports.
 
 ======  ======  =====  =======  ======  =============================
 Links   LUT4    PFUMX  L6MUX21  FF      core clock, achieved / aim
 ======  ======  =====  =======  ======  =============================
-20      15,876  4,776  2,365    12,257  146.6 MHz / 107 MHz
-22      18,271  7,128  2,397    12,981  160.9 MHz / 107 MHz
+20      7,461   2,395  1,185    9,593   167.5 MHz / 107 MHz
+22      8,644   3,546  1,183    10,445  168.4 MHz / 107 MHz
 ======  ======  =====  =======  ======  =============================
 
-The single multiplexer of each port that came before the split took 14,699
-LUT4 at 20 links out of context, and 20,824 with the default mapping. Both
-split counts are above the 8,600 LUTs of the requirements and the 13,800 of
-the recount, so the image estimate must carry about 15,900 for the crossbar
-at 20 links and 18,300 at 22.
-The split costs a second output register per port, and keeps each arrival
-net on its own side, where before it crossed the die to all 16 ports. The
-table's counts come from the crossbar before the halves took over the clear and
-the OR. Out of context in ``make ooc``, commit ``543ae8c`` takes 15,343 logic
-cells at 20 links and 17,703 at 22, and reaches 169.7 and 159.7 MHz on seed 1
-and 170.3 and 163.1 MHz on seed 2 against 107 MHz.
+With a multiplexer pair per port (commit ``543ae8c`` and earlier) the
+crossbar took 15,876 LUT4 at 20 links and 18,271 at 22 out of context, above
+the 8,600 LUTs of the requirements. The lanes bring it to 7,461 and 8,644,
+because the multiplexers are the bulk of the crossbar and eight lanes carry
+half of the sixteen pairs.
 
 Output buffer and transmitter
 -----------------------------
@@ -1757,17 +1753,28 @@ and twice the ``CCU2C``, ``scripts/unit_resources.py``) against 11,670 and
 11,924. The 22-link image is still 3,390 cells above the aim below.
 
 The aim for the fill is the 84 % (70,257 logic cells) at which the 22-link
-image of run 14 routed. The 20-link image meets it, and the 22-link image is
-5,688 cells above it (``runs/pnr-full-size.md``, Fill at 22 links). The
+image of run 14 routed. Commit ``d8a5af8``, with the masks in block RAM,
+packed 72,111 cells (86.2 %) at 22 links, and its place and route did not
+finish (``runs/pnr-full-size.md``, Runs 27 and 28). The crossbar's lanes
+(Crossbar) bring the image within the aim at both link counts. The
 whole-image synthesis moves by several hundred cells between commits whose
-changes are far smaller: commit ``75ca343``, which lacks only the last
-builder change, packed 75,227 cells at 22 links. The two links add about
-3,200 logic cells a link, about 1,240 of them in the crossbar. Earlier packs
-gave 65,204 logic cells at 20 links (commit ``ba149f2``, run 13 of the
-full-size place and route), 70,299 at 22 links (commit ``9069f13``, seed 1)
-and 72,949 at 22 links (commit ``a43a2d9``). The whole image has not been
-placed and routed at 22 links on this tree, so its timing there is not
-measured.
+changes are far smaller, and earlier packs gave 65,204 logic cells at 20
+links (commit ``ba149f2``, run 13) and 72,949 at 22 links (commit
+``a43a2d9``).
+
+==================  ===============  ===============
+Cells, ``bbe7b54``  20 links         22 links
+==================  ===============  ===============
+``TRELLIS_COMB``    58,549 (70.0 %)  63,441 (75.9 %)
+``TRELLIS_FF``      45,642           48,497
+``TRELLIS_RAMW``    265              265
+``DP16KD``          172 (82.7 %)     180 (86.5 %)
+==================  ===============  ===============
+
+The crossbar takes 8,112 LUTs at 20 links and 9,390 at 22 on this commit
+(``scripts/unit_resources.py``), against 17,876 at 22 links with a
+multiplexer pair per port. The two links add about 2,450 logic cells a link,
+about 640 of them in the crossbar.
 
 Clock crossings
 ---------------
