@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Report where each link receiver was placed, against its pad, from a routed nextpnr JSON."""
+
+import argparse
+import json
+import re
+import statistics
+import sys
+
+BEL = re.compile(r"X([0-9]+)/Y([0-9]+)/")
+PAD = re.compile(r"link_in\[([0-9]+)\]\$tr_io$")
+RECEIVER = re.compile(r"link\[([0-9]+)\]\.receiver\.")
+
+
+def tile(cell, name):
+    bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    if not bel:
+        return None
+    match = BEL.match(bel)
+    if not match:
+        sys.exit(f"error: unparsed bel {bel} of {name}")
+    return int(match.group(1)), int(match.group(2))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="JSON written by nextpnr --write")
+    parser.add_argument("--links", type=int, required=True)
+    parser.add_argument("--limit", type=int, default=20,
+                        help="largest distance in tiles from the pad to the receiver's median cell")
+    args = parser.parse_args()
+
+    with open(args.routed) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        sys.exit(f"error: {args.routed} holds {len(modules)} modules, expected one placed top")
+    cells = next(iter(modules.values()))["cells"]
+
+    pads, members = {}, {}
+    for name, cell in cells.items():
+        place = tile(cell, name)
+        if place is None:
+            continue
+        pad = PAD.match(name)
+        if pad:
+            pads[int(pad.group(1))] = place
+            continue
+        receiver = RECEIVER.search(name)
+        if receiver:
+            members.setdefault(int(receiver.group(1)), []).append(place)
+
+    failed = 0
+    print("| link | pad tile | cells | median tile | distance | columns |")
+    print("|---|---|---|---|---|---|")
+    for link in range(args.links):
+        if link not in pads or link not in members:
+            sys.exit(f"error: link {link} has no placed pad or no placed receiver cells")
+        xs = [x for x, _ in members[link]]
+        ys = [y for _, y in members[link]]
+        median = (int(statistics.median(xs)), int(statistics.median(ys)))
+        pad = pads[link]
+        distance = abs(median[0] - pad[0]) + abs(median[1] - pad[1])
+        if distance > args.limit:
+            failed += 1
+        print(f"| {link} | X{pad[0]}/Y{pad[1]} | {len(xs)} | X{median[0]}/Y{median[1]} | {distance} "
+              f"| {min(xs)}-{max(xs)} |")
+    if failed:
+        print(f"error: {failed} receivers more than {args.limit} tiles from their pads")
+        return 1
+    print(f"every receiver within {args.limit} tiles of its pad")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

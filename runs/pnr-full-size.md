@@ -908,6 +908,30 @@ As in run 16, the legalisation at 22 links adds about twice the wirelength that 
 Router2's congestion on the same netlist (below, end of Fill at 22 links) puts the crossbar first, then the builder with its input buses, the output ports and the receivers.
 No routed figure, hold check, crossing check or placement picture exists for these runs.
 
+## Run 30, 20 links
+
+`make pnr` (then at 20 links by default) on a clean clone of bbe7b54, whose crossbar writes through eight lanes, each serving processors l and l + 8, in place of a multiplexer pair per port (`doc/specification.rst`, Crossbar), beside run 29.
+The image packed into 58,549 logic cells (70.0%), against 68,354 (81.7%) in run 26, with 172 `DP16KD`. Every seed routed, in 4,080 to 4,603 s against run 26's 7,141 to 8,878 s:
+
+| clock | target MHz | run 26, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 87.8 | 78.2 MISSED | 84.7 | 86.8 | 82.5 |
+| word, left | 120.24 | 134.6 | 115.1 MISSED | 125.4 | 126.7 | 136.7 |
+| word, right | 120.24 | 132.3 | 130.2 | 135.1 | 125.9 | 130.6 |
+| Ethernet | 125 | 130.7 | 125.9 | 133.2 | 132.3 | 124.3 MISSED |
+| RGMII receive | 125 | 183.4 | 183.5 | 226.0 | 262.3 | 244.0 |
+| monitor | 25 | 201.8 | 163.9 | 185.7 | 179.8 | 187.6 |
+
+Hold passes on every seed (0 violations in 97,399 endpoints, 108 without a figure not checked), the routed crossing check passes with 39 rows and all four pack.
+
+    Committed seed met: no. Other seeds met: 2 of 3. Release criterion: NOT MET.
+
+No worst path runs through the crossbar. On seed 1 the core clock misses in the builder, from the accept queue's read pointer through the arming of the events right behind the expected one to the enable of the expected register (12.78 ns, nine `LUT4`, spread over 28 tiles), and the left word clock misses in sequencer 0's action logic (8.69 ns). Seed 4 misses the Ethernet clock from the engine's sending state to the register master's word-reset logic (8.05 ns across 54 tiles). On seeds 2 and 3 the worst core path is the event spy's stop logic (11.5 to 11.8 ns within four tiles, three quarters of it routing). The lanes took 9,800 logic cells out of the 20-link image, and its core-clock margin went from 8.3 to 10.5% in run 26 to between -2.4 and 8.3%, so the place-and-route time came down but the paths outside the crossbar did not get faster.
+
+![placement of seed 1](pnr-run30-placement.png)
+
+`runs/pnr-run30-placement.png` is seed 1, drawn by `scripts/pnr_placement_png.py`: the output ports (20,438 cells) and the FIFOs (15,049) fill the sides, the crossbar (15,402) the middle.
+
 ## Open
 
 * Run 26 (4c4dabf) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds at 20 links. The commits after it change the crossbar and the output ports (Fill at 22 links, below), and have not been placed and routed at 20 links.
