@@ -908,6 +908,35 @@ As in run 16, the legalisation at 22 links adds about twice the wirelength that 
 Router2's congestion on the same netlist (below, end of Fill at 22 links) puts the crossbar first, then the builder with its input buses, the output ports and the receivers.
 No routed figure, hold check, crossing check or placement picture exists for these runs.
 
+## Run 29, 22 links, release 2.0
+
+`make release LINKS=22 RELEASE_JOBS=4` on a clean clone of bbe7b54, the crossbar with eight lanes (run 30 has the same commit at 20 links).
+The image packed into 63,441 logic cells (75.9%), 48,497 registers and 180 `DP16KD` (86.5%), against 72,111 cells for d8a5af8 in run 28. Legalisation added 136,920 to 150,668 to the wirelength, about what it adds at 20 links, against 247,860 to 289,742 in runs 27 and 28. Every seed routed, in 4,245 to 5,721 s:
+
+| clock | target MHz | run 28, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | not routed | 81.1 | 80.4 | 83.9 | 81.7 |
+| word, left | 120.24 | | 133.1 | 132.5 | 133.3 | 127.2 |
+| word, right | 120.24 | | 128.9 | 134.6 | 132.0 | 133.4 |
+| Ethernet | 125 | | 129.1 | 135.5 | 138.1 | 131.1 |
+| RGMII receive | 125 | | 199.5 | 198.3 | 226.3 | 204.9 |
+| monitor | 25 | | 204.9 | 190.2 | 204.9 | 194.3 |
+
+Hold passes on every seed (0 violations in 102,974 endpoints, 116 without a figure not checked), the routed crossing check passes with 39 rows, and all four pack.
+
+    Committed seed met: yes. Other seeds met: 3 of 3. Release criterion: met.
+
+The core clock has 0.3 to 4.7% of margin. Its worst paths lie outside the crossbar: inside link 10's FIFO from the synchronized write count to the output index (seed 1, 12.33 ns, 29 steps within 3 tiles), the event spy's run and stop logic (seed 2), a FIFO's descriptor memory into the builder's comparison of the following accepts (seed 3, 11.92 ns) and the builder's accept-queue read pointer to the expected register's enable (seed 4). Seed 4's router1 kept about 16,000 arcs in its queue for about 15 minutes before it cleared them.
+
+`make io-budget` passes 65 rows on all four seeds, 6 not checked (63 and 8 at 20 links, the two added links' rows now checked), and `make flash` packs the dual-boot image from seed 1, with 180 RAM blocks, whose check passes.
+The release's simulations at 22 links on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three` (pin latency 249.2 ns in the backlog scenario, 259.6 and 271.3 ns behind one and two lost fragments, 395.6 ns behind three, as before the lanes), `make sim-load-check` passed (82.87% on the 1 ms run, expected 83.30 +/- 7.80%, and both bad inputs refused), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
+
+The receivers of links 20 and 21 are not beside their pads (`scripts/receiver_places.py`): the median tile of link 20's 698 cells is X17/Y21 on seed 1, 40 tiles from its pad at X0/Y44, and link 21's is X106/Y28, 36 tiles from X126/Y44, with 37 to 47 tiles on the other seeds. The receivers of links 0, 9 and 19, whose pads are also in the middle rows, lie 31 to 42 tiles away on seed 1, while the others are 5 to 25 tiles away. The word clocks meet with 5.8 to 11.9% of margin all the same.
+
+![placement of seed 1](pnr-run29-placement.png)
+
+`runs/pnr-run29-placement.png` is seed 1, drawn by `scripts/pnr_placement_png.py`: the output ports (20,741 cells) fill the corners, the crossbar (17,368) the middle, the FIFOs (16,690) and receivers (14,964) the sides.
+
 ## Run 30, 20 links
 
 `make pnr` (then at 20 links by default) on a clean clone of bbe7b54, whose crossbar writes through eight lanes, each serving processors l and l + 8, in place of a multiplexer pair per port (`doc/specification.rst`, Crossbar), beside run 29.
@@ -934,8 +963,8 @@ No worst path runs through the crossbar. On seed 1 the core clock misses in the 
 
 ## Open
 
-* Run 26 (4c4dabf) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds at 20 links. The commits after it change the crossbar and the output ports (Fill at 22 links, below), and have not been placed and routed at 20 links.
-* At 22 links only run 14 has finished routing, on the RTL before the fixes of run 15. Runs 27 and 28 (86% and 85%) had not finished routing after 3 hours and 2 hours of router1 (above).
+* Run 29 (bbe7b54, 22 links) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds, with 0.3 to 4.7% of core-clock margin. Its receivers of links 20 and 21 are placed 36 to 47 tiles from their pads.
+* Run 26 (4c4dabf) meets the release criterion at 20 links on all four seeds. Run 30 puts bbe7b54 at 20 links, and its committed seed misses the core and left word clocks, so the 20-link image of that commit does not meet the release criterion.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
 
