@@ -172,6 +172,25 @@ where it is. The ports grow by 11 ``LUT4``, so their column widens by one
 tile and the sequencers move one column inwards, and all 130 memories of 38
 units find sites.
 
+Placement at 22 links
+---------------------
+
+Run 29 of ``runs/pnr-full-size.md`` placed the 22-link image of commit
+``bbe7b54`` with the memories fixed and no regions, and met every clock on
+all four seeds. ``runs/pnr-run29-placement.png`` shows seed 1. The output
+ports fill the corners, the crossbar's lanes the middle of the die, and the
+FIFOs and receivers the left and right sides.
+
+The receivers of links 20 and 21 are not beside their pads. On seed 1 the
+median tile of link 20's receiver is X17/Y21, 40 tiles from its pad at
+X0/Y44, and link 21's is X106/Y28, 36 tiles from X126/Y44, and the other
+seeds place them 37 to 47 tiles away (``scripts/receiver_places.py`` on the
+routed netlists). The receivers of links 0, 9 and 19, whose pads are also in
+the middle rows, are 31 to 42 tiles away on seed 1, and every other receiver
+5 to 25. Without regions nothing holds a receiver at its pad, and why the
+placer moves the middle-row receivers away has not been looked into. The word
+clocks still meet with 5.8 to 11.9 % of margin.
+
 Checks
 ------
 

@@ -168,3 +168,14 @@ The flash clock register, now placed by the floorplan script on X2/Y93 beside `U
     seed 4: io budget: 63 pass, 0 FAIL, 8 not checked
 
 The flash clock register routes 1.379 ns to `USRMCLK` on every seed against 8 ns.
+
+## Run 29, 22 links
+
+`make io-budget` in `make release LINKS=22` on a clean clone of bbe7b54 (run 29): every row passes on all four seeds, and the target passes. The two rows that are not checked at 20 links for the reserved pairs are checked here, so 65 rows pass and 6 static outputs are not checked.
+
+    seed 1: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 2: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 3: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 4: io budget: 65 pass, 0 FAIL, 6 not checked
+
+The flash clock register routes 1.379 to 1.529 ns to `USRMCLK` against 8 ns.
