@@ -377,7 +377,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        links and 269.7 ns at 22, and the backlog scenario 246.0 ns. Passed.
        Three lost fragments in a row still take four cycles each (327.9 ns by
        the latency table), and ``lost_fragment_three`` measures 372.4 to
-       396.1 ns at 20 links on b03dd0d, a listed miss.
+       396.1 ns at 20 links on b03dd0d, a listed miss. In ``make release
+       LINKS=22`` on bbe7b54 (run 29) the worst is 259.6 ns behind one lost
+       fragment and 271.3 ns behind two, and ``lost_fragment_three`` 395.6 ns.
    * - 30
      - ``WINDOW_LIMIT`` (802 crossings, 20.01 us) is below the window's own
        bound with a jump (20.13 us at 20 links). At 22 links a neighbour
@@ -396,7 +398,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        because two receivers kept eye widths from acquisition runs clipped at
        the end of the delay line. With such widths marked partial (027c123,
        specification, Tracking) ``window_worst_case_next`` takes 11.12 us at
-       20 links and 14.44 us at 22. Passed.
+       20 links and 14.44 us at 22. Both pass again at 22 links in ``make
+       release LINKS=22`` on bbe7b54 (run 29). Passed.
    * - 31
      - A buffer watermark of 9 events does not fit the buffer at 22 links.
        The buffer holds 11 events, and the watermark needs one more event in
@@ -410,8 +413,9 @@ whether it passed on the design as it stands (commit 14a4baf or later);
        verify``: passed. ``long_densest_trigger`` at 22 links first lost an
        event to a full accept queue. With the queue watermark derived as 40
        and the ``accept_on_full_queue`` assertion it passed (2,125 events
-       matched) on the tree before the builder change; it has not run on
-       fbf9d48.
+       matched) on the tree before the builder change, and passed again in
+       the ``make sim-long`` of ``make release LINKS=22`` on bbe7b54 (run 29).
+       Passed.
    * - 32
      - ``SKEW_TIMEOUTS`` adds 1 when one skew timeout flags two links empty,
        while the interface manual and the concentrator testbench's monitor
@@ -421,7 +425,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - The count adds one per link flagged empty. ``skew_two_links`` in ``make
        verify`` (failed with the old rule) and ``skew_timeout_pair`` in ``make
        sim-top-full`` at 20 and 22 links, which reads the register back, on
-       bd0e397: passed.
+       bd0e397, and at 22 links in ``make release LINKS=22`` on bbe7b54 (run
+       29): passed.
    * - 33
      - An upstream that repeats K27.7 without commas is never declared lost,
        the framer cuts a fragment every symbol and ``dropped`` pulses every
@@ -433,7 +438,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - ``make link-dropped``, K27.7 through two framers, the concentrator and
        the register file: 1,999 and 2,999 counted, against 67 and 17 on the
        old path, where the register file's 3-bit pending count lost them.
-       ``start_run`` in ``make sim-top-full`` at 20 and 22 links on bd0e397:
+       ``start_run`` in ``make sim-top-full`` at 20 and 22 links on bd0e397,
+       and at 22 links in ``make release LINKS=22`` on bbe7b54 (run 29):
        passed.
    * - 34
      - The tail memory's 512 x 36 block set ``REGMODE_A`` to ``NOREG``. The
@@ -519,4 +525,8 @@ whether it passed on the design as it stands (commit 14a4baf or later);
      - None. The path is register to register with no logic, and the two
        merged stages let placement split the crossing. Timing is judged by
        the full-size runs.
-     - ``make pnr`` at 20 and 22 links on the lanes: open.
+     - Run 29 (``make release LINKS=22`` on bbe7b54) meets every clock on
+       all four seeds. Run 30 (bbe7b54 at 20 links) misses the core clock on
+       seed 1 and the Ethernet clock on seed 4. The worst path of no clock on
+       any seed of the two runs goes through the merged registers. Passed at
+       22 links.
