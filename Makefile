@@ -1,4 +1,4 @@
-LINKS ?= 20
+LINKS ?= 22
 BUILD ?= build
 PYTHON ?= python3
 
@@ -18,9 +18,13 @@ CI_JOBS  ?= 12
 CI_FIRST := sim-top sim-bench synth synth-22 verify
 CI_ORDER := $(filter $(CI_FIRST),$(CI_TARGETS)) $(filter-out $(CI_FIRST),$(CI_TARGETS))
 
+# CI runs at 20 links, with synthesis, pack and the pinout check at 22 links
+# as well (synth-22, pack-22, pinout-check-22)
+CI_LINKS := 20
+
 .PHONY: test
 test:
 	@mkdir -p $(BUILD)
-	@{ $(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_ORDER) 2>&1; \
+	@{ $(MAKE) --no-print-directory LINKS=$(CI_LINKS) -j$(CI_JOBS) --output-sync=target $(CI_ORDER) 2>&1; \
 	   echo $$? > $(BUILD)/test.status; } | $(PYTHON) scripts/ci_times.py
 	@status=$$(cat $(BUILD)/test.status); echo "exit status $$status"; exit $$status

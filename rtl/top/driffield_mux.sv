@@ -1,7 +1,7 @@
 module driffield_mux
   import dmx_pkg::*;
 #(
-  parameter int LINKS = 20,
+  parameter int LINKS = 22,
   // reset value of CLOCK_STABLE_TIME, shortened only by simulations
   parameter int CLOCK_STABLE_TIME = DEFAULT_CLOCK_STABLE_TIME
 ) (

@@ -61,16 +61,16 @@ number is the target's end, and the run ends with the total.
 
 ### Link count
 
-`LINKS` (20 by default) sets the link count of every target that has one, and
-each link count builds in its own folder, `build/links20/` or
-`build/links22/` (synthesis, pack, place and route, the interface budgets,
-the flash image, the top-level testbench and the sign-off runs). The two can
-therefore be built side by side, and `make release LINKS=22` runs every
-release step at 22 links into `build/links22/release/`. The folders that do
-not depend on the link count (unit tests, skeleton, floorplan cases) stay
-directly under `build/`. `make synth-22`, `make pack-22` and
-`make pinout-check-22` run those steps at 22 links from a 20-link make, as CI
-does.
+`LINKS` (22 by default, the image of the later change) sets the link count
+of every target that has one, and each link count builds in its own folder,
+`build/links20/` or `build/links22/` (synthesis, pack, place and route, the
+interface budgets, the flash image, the top-level testbench and the sign-off
+runs). The two can therefore be built side by side, and `make release
+LINKS=20` runs every release step at 20 links into `build/links20/release/`.
+The folders that do not depend on the link count (unit tests, skeleton,
+floorplan cases) stay directly under `build/`. `make test` runs at 20 links
+(`CI_LINKS`), and its `synth-22`, `pack-22` and `pinout-check-22` run those
+steps at 22 links as well.
 
 ### Top-level scenarios
 
@@ -104,7 +104,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 6 by default); each step's exit status and log in `build/links20/release/` (`build/links22/release/` with `LINKS=22`), with `summary.md` |
+| `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 6 by default); each step's exit status and log in `build/links22/release/` (`build/links20/release/` with `LINKS=20`), with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
 | `make ooc` | out-of-context timing of the units |
