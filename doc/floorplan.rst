@@ -187,9 +187,15 @@ X0/Y44, and link 21's is X106/Y28, 36 tiles from X126/Y44, and the other
 seeds place them 37 to 47 tiles away (``scripts/receiver_places.py`` on the
 routed netlists). The receivers of links 0, 9 and 19, whose pads are also in
 the middle rows, are 31 to 42 tiles away on seed 1, and every other receiver
-5 to 25. Without regions nothing holds a receiver at its pad, and why the
-placer moves the middle-row receivers away has not been looked into. The word
-clocks still meet with 5.8 to 11.9 % of margin.
+5 to 25. Without regions nothing holds a receiver at its pad. On seed 1 link
+20's receiver is stretched between three anchors: its sampling registers run
+along column 2 from row 43 to row 23, its FIFO memories are at X31 to X35 on
+memory row 46 (the sites nearer the edge on that row hold the memories of
+links taken before it), and the left sequencer, which commands every
+receiver of the side, was placed in the top corner (median X13/Y7, the right
+one X120/Y9). The gearbox and decoder lie near X3 to X9 and rows 17 to 19,
+the phase unit at X19/Y21, toward the sequencer, and the framer at X32/Y28,
+toward the FIFO. The word clocks still meet with 5.8 to 11.9 % of margin.
 
 Checks
 ------
