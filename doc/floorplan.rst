@@ -197,6 +197,14 @@ one X120/Y9). The gearbox and decoder lie near X3 to X9 and rows 17 to 19,
 the phase unit at X19/Y21, toward the sequencer, and the framer at X32/Y28,
 toward the FIFO. The word clocks still meet with 5.8 to 11.9 % of margin.
 
+Counting the columns from the edge in the memories' placement cost, with
+the units still taken in order of their pad rows, was tried on the netlist of
+run 29 up to the memory placement only, and not routed. The ports and links
+taken first then filled the edge sites of row 46, link 20 still got X31 to
+X37 on that row, and link 9's memories went to row 70, 29 rows from its pad,
+so the change was dropped. Bringing each unit's memories to its edge needs the
+sites of every row assigned together.
+
 Checks
 ------
 

@@ -61,3 +61,13 @@ An earlier run of the same case with 1 ms of traffic and the window opening at t
 
 `make sim-bench` passed on the same testbench, 14 of 14 short scenarios on the reference board and the planted data error reported, so the `load_*` cases stay out of the short group, and `make doc-check` passed.
 Not run: `make release` with the new step, `.ci/run`, `make sim-top` and `make sim-top-full` at either link count.
+
+## Release 2.0
+
+`make release LINKS=22` on a clean clone of bbe7b54 (run 29 of `runs/pnr-full-size.md`) ran both targets at 22 links with the crossbar's lanes:
+
+    scenario long_rate: output link load: mean 84.38%, min 84.38%, max 84.39%, expected 83.30 +/- 2.48%, 10044 frames in 9900.0 us
+    scenario load_rate: output link load: mean 82.87%, min 82.63%, max 83.24%, expected 83.30 +/- 7.80%, 1007 frames in 1000.0 us
+    scenario load_rate_800: output link load: mean 64.73%, min 64.46%, max 64.94%, expected 83.30 +/- 8.23%, 713 frames in 900.0 us
+
+The figures equal those measured on the RTL of 4c4dabf, since the lanes change when the buffers are written and not the frames on the output links. `make sim-load-check` passed with both bad inputs refused, and `long_rate` matched its 10,132 events.
