@@ -197,13 +197,17 @@ one X120/Y9). The gearbox and decoder lie near X3 to X9 and rows 17 to 19,
 the phase unit at X19/Y21, toward the sequencer, and the framer at X32/Y28,
 toward the FIFO. The word clocks still meet with 5.8 to 11.9 % of margin.
 
-Counting the columns from the edge in the memories' placement cost, with
-the units still taken in order of their pad rows, was tried on the netlist of
-run 29 up to the memory placement only, and not routed. The ports and links
-taken first then filled the edge sites of row 46, link 20 still got X31 to
-X37 on that row, and link 9's memories went to row 70, 29 rows from its pad,
-so the change was dropped. Bringing each unit's memories to its edge needs the
-sites of every row assigned together.
+Two other memory placements were tried on the netlist of run 29 up to the
+memory placement only, and not routed. Each unit's cost on a row is counted
+as the rows from its pad plus the columns from the edge to its farthest site.
+Taking the units in pad order with that cost let the ports and links taken
+first fill the edge sites of row 46, left link 20 at X31 to X37 and sent link
+9's memories to row 70, 29 rows from its pad. Giving every unit of a side its
+slot at once, with the least total cost, put link 20 at X13 to X19 but link 9
+at X40 to X46, and its total, 1,218, is hardly below the 1,232 of run 29's
+placement. Nineteen units of four memories share the 28 sites of the four
+rows on a side, so a better place for one middle-row link is a worse one for
+another, and both placements were dropped.
 
 Checks
 ------
