@@ -205,9 +205,10 @@ first fill the edge sites of row 46, left link 20 at X31 to X37 and sent link
 9's memories to row 70, 29 rows from its pad. Giving every unit of a side its
 slot at once, with the least total cost, put link 20 at X13 to X19 but link 9
 at X40 to X46, and its total, 1,218, is hardly below the 1,232 of run 29's
-placement. Nineteen units of four memories share the 28 sites of the four
-rows on a side, so a better place for one middle-row link is a worse one for
-another, and both placements were dropped.
+placement. A side has 19 units of four memories and four rows of seven slots
+on the left or six on the right, so only four units a side can have an edge
+slot, and a better place for one middle-row link is a worse one for another.
+Both placements were dropped.
 
 Checks
 ------
