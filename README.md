@@ -1,13 +1,14 @@
 # driffield-mux
 
 A trigger concentrator image for an LFE5U-85F-7 in the CABGA554 package. It
-receives one fragment per accepted crossing on each of 20 LVDS input links
+receives one fragment per accepted crossing on each of 22 LVDS input links
 (480.96 Mb/s, 8b/10b), aligns the fragments by crossing number, and sends
 every accepted crossing as one event to event processor n mod 16 on its own
 LVDS link, at 1 MHz sustained and within a fixed 12-crossing latency. A busy
 line tells the trigger to stop, and a gigabit Ethernet port carries the
-register protocol. The link count is a parameter (`LINKS`, 20 now, 22 after
-the planned change) and the pinout is frozen for both.
+register protocol. The link count is a parameter (`LINKS`, 22 by default
+since the later change, 20 in the first release) and the pinout is frozen for
+both.
 
 The design is described in `doc/`:
 
@@ -131,25 +132,46 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-**Release 1.0 is commit 4c4dabf** at 20 links. `make release` on a clean
-clone of it passed every step (run 26 of `runs/pnr-full-size.md`): every
-clock, hold, the routed crossing check, the interface budgets and the
-bitstream on all four seeds, and every simulation step. It is released with
-the known issues below. Among them, the pin latency behind three lost
-fragments in a row is not met (open item 7, a listed miss of
-`make sim-top-full`), and the 22-link image of the later change has not
-closed (open items 2 and 6).
+**Release 2.0 is commit bbe7b54** at 22 links. `make release LINKS=22
+RELEASE_JOBS=4` on a clean clone of it passed every step (run 29 of
+`runs/pnr-full-size.md`): every clock, hold, the routed crossing check, the
+interface budgets and the bitstream on all four seeds, the dual-boot image,
+and every simulation step. It is released with the known issues below. Among
+them, the pin latency behind three lost fragments in a row is not met (open
+item 5, a listed miss of `make sim-top-full`), the receivers of links 20 and
+21 are not placed beside their pads (open item 2), and the same commit at 20
+links misses on its committed seed (open item 1).
 
-The commits after 4c4dabf work towards the 22-link image. The crossbar's near
-half takes the OR of the two halves into its last LUT4 (d63a2cd), and each
-output port keeps the event masks in a block RAM beside its header queue
-instead of distributed RAM (78c2cd6, d8a5af8). They take 20-link and 22-link
-logic out of both images, pass the output unit tests and the CI top-level
-scenarios at 20 links, and have not been placed and routed at 20 links. The
-output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
-`make release`.
+**Release 1.0 is commit 4c4dabf** at 20 links (run 26), and stays the
+20-link release.
 
-* **Release steps on 4c4dabf at 20 links.**
+Release 2.0 writes the crossbar through eight lanes, each serving processors
+l and l + 8 one event at a time, in place of a multiplexer pair per port
+(`doc/specification.rst`, Crossbar). That took the 22-link image from 72,111
+logic cells (86.2%), at which runs 27 and 28 did not finish routing, to
+63,441 (75.9%). A design review of the lanes found a fault in the builder's
+fast path that stalled the concentrator (`doc/design_review.rst`, finding
+39), fixed in the same commit with its case in `make verify`. The commits
+after bbe7b54 change documents, records, a report script and the default
+link count (make's and the top's parameter) only.
+
+* **Release steps on bbe7b54 at 22 links.**
+
+  | step | result |
+  |---|---|
+  | synthesis, pinout check | passed, 63,441 logic cells (75.9%), 180 `DP16KD` (86.5%) |
+  | place and route, four seeds | every clock on every seed (core 80.4 to 83.9 MHz against 80.16, Ethernet 129.1 to 138.1 against 125, word 127.2 to 134.6 against 120.24); hold (0 violations in 102,974 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on all four; 4,245 to 5,721 s a seed |
+  | `make io-budget` | passed, every row on all four seeds (65, 6 not checked) |
+  | `make flash` | passed, dual-boot image from seed 1 |
+  | `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three`; pin latency 249.2 ns in the backlog scenario, 271.3 ns behind two lost fragments |
+  | `make sim-long` | passed: `long_rate` (10,132 events at 1 MHz, output link load 84.38%), `long_densest_trigger` (2,169), `long_phy_management` (1,984) and `long_clock_stop`, worst pin latency 246.0 ns |
+  | `make sim-load-check` | passed: 82.87% on the 1 ms run at 1 MHz against 83.30 +/- 7.80%, both bad inputs refused |
+  | `make verify-long` | passed, 10^6 accepts in ten runs, every event matched (27 of 27) |
+  | `make coverage` | passed, 96.8% of lines |
+  | `make netlist-smoke` | passed |
+  | `make fourstate` | passed, 26 of 26 |
+
+* **Release steps on 4c4dabf at 20 links (release 1.0).**
 
   | step | result |
   |---|---|
@@ -164,107 +186,90 @@ output link load check (e11decb) ran on the RTL of 4c4dabf, not in a
   | `make netlist-smoke` | passed |
   | `make fourstate` | passed, 26 of 26 |
 
-* **Timing at 20 links.** Runs 18 to 23 did not finish routing: the builder's
-  decisions behind the expected accept and the fill (83 to 88% of the logic
-  cells) slowed router1 until it stalled. At 81.8% (849aae2, run 24) every
-  seed routed again and only the Ethernet clock missed, on the reset's route
-  to the SPI pins. Run 25 (f4c9780) fixed those paths and met the release
-  criterion, with seed 3 missing the right word clock on one receiver's phase
-  register and seed 4 stopped by the three-hour limit. Run 26 (4c4dabf) has
-  the phase register fix and a five-hour limit, and met every clock on every
-  seed.
-* **Timing at 22 links.** Run 14 (9069f13, before the fixes of run 15) routed
-  and missed; run 16 (b1aa120, 87%) did not finish routing. After d63a2cd and
-  78c2cd6 the 22-link image packs into 72,111 logic cells (86.2%) and 180
-  `DP16KD` (`runs/pnr-full-size.md`, Fill at 22 links), against 73,704 before,
-  and runs 27 and 28 on it had not finished routing when they were stopped
-  (open item 2).
-* **Simulation at 22 links.** On a clean clone of f4c9780 with `LINKS=22`:
-  `make sim-top-full` passed every group but the listed `lost_fragment_three`
-  (worst pin latency 271.3 ns behind two lost fragments, 395.6 ns behind
-  three), `make sim-long` passed all four (`long_rate` 10,132 events matched
-  at 1 MHz, `long_densest_trigger` 2,169, `long_phy_management` 1,984,
-  `long_clock_stop`; worst pin latency 246.0 ns), and `make verify-long` (27
-  of 27), `make coverage` (96.8% of lines), `make netlist-smoke` and
-  `make fourstate` (26 of 26) passed. The output link load of `long_rate` at
-  22 links is 84.38% (Met). With the masks' block RAM (78c2cd6),
-  `make sim-top-full LINKS=22` again passed every group but the listed
-  `lost_fragment_three`, with the same pin latencies (backlog 249.2 ns, two
-  lost fragments 271.3 ns, three 395.6 ns).
-* **CI**: `.ci/run` passes on a clean clone of c89e8ce with an empty home in
-  731 s, with four 22-link place and route seeds sharing the machine (843 s
-  on eba74eb, the last commit with RTL changes, beside more runs).
+* **Timing at 22 links.** Run 14 (9069f13) routed and missed, runs 16, 27 and
+  28 (85 to 87% of the logic cells) did not finish routing, and run 29
+  (bbe7b54, 75.9%) met every clock on all four seeds, with 0.3 to 4.7% of
+  margin on the core clock. Its worst core paths are inside a FIFO, the event
+  spy and the builder, none in the crossbar.
+* **Timing at 20 links.** Run 26 (4c4dabf) met every clock on every seed.
+  Run 30 put bbe7b54 at 20 links (70.0% of the logic cells): every seed routed
+  in 4,080 to 4,603 s and passed hold and the crossing check, seeds 2 and 3
+  met every clock, but the committed seed missed the core clock (78.2 MHz, in
+  the builder's arming of the events right behind the expected one) and the
+  left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
+  (124.3 MHz) (open item 1).
+* **CI**: `.ci/run` passes on a clean clone of 55c6243 (the lanes and the
+  22-link default) with an empty home in 805 s, beside the last simulation of
+  run 29.
 
 ### Resources
 
-Cells of each unit in the netlist of 849aae2 (`make synth`, 20 links,
-`scripts/unit_resources.py`), against the requirements' table. A carry cell
-counts as two LUTs; the slice multiplexers (`PFUMX`, `L6MUX21`) take no LUT.
+Cells of each unit in the netlist of bbe7b54 at 22 links (`make synth`, in
+run 29, `scripts/unit_resources.py`), against the requirements' table, whose
+figures are for 20 links. A carry cell counts as two LUTs; the slice
+multiplexers (`PFUMX`, `L6MUX21`) take no LUT.
 
 | unit | LUTs | memory blocks | requirements: LUTs | requirements: memory blocks |
 |---|---|---|---|---|
-| link receivers and sequencers | 9,955 | 0 | 12,000 | 0 |
-| alignment FIFOs | 6,080 | 60 | 8,000 | 40 |
-| event builder and scheduler | 5,311 | 4 | 3,200 | 2 |
-| crossbar | 16,608 | 0 | 8,600 | 0 |
-| output buffers and transmitters | 10,085 | 64 | 9,600 | 64 |
-| timing, accept and busy | 986 | 0 | 600 | 0 |
-| Ethernet port and register bus | 3,893 | 2 | 3,000 | 4 |
-| spy buffers and monitoring counters | 4,856 + 3,521 | 22 + 4 | 4,000 | 24 |
-| other (top-level status and flags) | 538 | 0 | | |
-| total | 61,833 | 156 | 49,000 | 134 |
+| link receivers and sequencers | 10,878 | 0 | 12,000 | 0 |
+| alignment FIFOs | 6,746 | 66 | 8,000 | 40 |
+| event builder and scheduler | 6,011 | 4 | 3,200 | 2 |
+| crossbar | 9,390 | 0 | 8,600 | 0 |
+| output buffers and transmitters | 10,532 | 80 | 9,600 | 64 |
+| timing, accept and busy | 903 | 0 | 600 | 0 |
+| Ethernet port and register bus | 3,927 | 2 | 3,000 | 4 |
+| spy buffers and monitoring counters | 5,214 + 3,878 | 24 + 4 | 4,000 | 24 |
+| other (top-level status and flags) | 501 | 0 | | |
+| total | 57,980 | 180 | 49,000 | 134 |
 
-The whole design synthesizes to 54,453 `LUT4`, 3,690 `CCU2C`, 9,653 `PFUMX`,
-3,234 `L6MUX21`, 49,435 flip-flops, 156 `DP16KD` and one `USRMCLK`, and packs
-into 68,438 of 83,640 logic cells (81.8%) (`make pack` on 849aae2). Synthesis
-turns every sync reset of fewer than 32 flip-flops into D-input logic
-(`dfflegalize -minsrst 32`), which let the placer legalise with a third of
-the added wirelength (`runs/pnr-full-size.md`, Run 12). At 22 links on
-4c4dabf that costs 319 logic cells against `-minsrst 8` and 387 against
-`-minsrst 2` (`make pack LINKS=22` with the threshold changed by hand), far
-less than the 3,100 LUTs it cost when the crossbar's halves still cleared
-their registers with logic. The builder, the crossbar, the spy and
-counter unit, the FIFOs, the output ports, the timing unit and the Ethernet
-port are above the table (design review, and `doc/specification.rst`,
-Derived sizes and Register bus).
+The whole design synthesizes to 50,032 `LUT4`, 3,974 `CCU2C`, 8,779 `PFUMX`,
+2,124 `L6MUX21`, 48,500 flip-flops, 265 `TRELLIS_DPR16X4`, 180 `DP16KD` and
+one `USRMCLK`, and packs into 63,441 of 83,640 logic cells (75.9%). At 20
+links the same commit packs into 58,549 logic cells (70.0%) and 172 `DP16KD`,
+its crossbar taking 8,112 LUTs. Synthesis turns every sync reset of fewer
+than 32 flip-flops into D-input logic (`dfflegalize -minsrst 32`), which let
+the placer legalise with a third of the added wirelength
+(`runs/pnr-full-size.md`, Run 12). At 22 links on 4c4dabf that cost 319
+logic cells against `-minsrst 8` and 387 against `-minsrst 2` (`make pack
+LINKS=22` with the threshold changed by hand). The builder, the crossbar,
+the spy and counter unit, the FIFOs, the output ports, the timing unit and
+the Ethernet port are above the table (design review, and
+`doc/specification.rst`, Derived sizes and Register bus).
 
-Earlier packs of the whole design at 20 links: 67,629 logic cells (81%) in
-run 15 (b1aa120), which routed, 73,873 (88%) on 3f5678a after the builder's
-decisions behind the expected accept, 69,853 (83.5%) on 9d51c5d. The output
-ports' byte correction and header byte multiplexer (dea9d3e) took 1,585 LUTs
-out of the ports (`runs/output-ooc.md`), and the spy's read reset, taken out
-again in 849aae2, had saved about 257.
-At 22 links 4c4dabf packs into 73,704 logic cells (88.1%) and 164 `DP16KD`
-(`make pack LINKS=22`), and the distributed RAM's write ports block 1,074 more
-LUT sites that the count leaves out. The crossbar's OR in the near half
-(d63a2cd) took that to 72,637 cells, and the masks in a block RAM beside each
-header queue (78c2cd6) to 72,111 cells (86.2%), 530 blocked sites and 180
-`DP16KD`, still 1,854 above the 70,257 (84%) at which run 14 routed. The
-crossbar takes 18,038 LUTs there and the builder 6,071.
+Earlier packs of the whole design: at 20 links 68,354 logic cells (81.7%) for
+release 1.0 (4c4dabf), 73,873 (88%) on 3f5678a after the builder's decisions
+behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
+(86.2%) on d8a5af8, whose crossbar had a multiplexer pair per port
+(17,876 LUTs at 22 links on d53d6b6).
 
 ### Met
 
 | item | result | run |
 |---|---|---|
+| full-size place and route, 22 links, release 2.0 | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links, release 1.0 | every clock on all four seeds (core 86.8 to 88.6 MHz, Ethernet 130.7 to 138.9, word 125.8 to 134.8); hold (0 violations in 106,537 endpoints), the routed crossing check (38 rows) and the bitstream pass on all four | run 26, 4c4dabf (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links | every seed routes, packs and passes hold and the crossing check; core and word clocks meet on all four, the Ethernet clock misses on all four on the reset route to the SPI pins | run 24, 849aae2 |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
-| routed interface budgets | every row passes on all four seeds (63 rows, 8 not checked), the flash clock routing 1.379 ns to `USRMCLK` against 8 ns | `make io-budget` in `make release` on 4c4dabf, run 26 (`runs/io-budget.md`) |
+| routed interface budgets | every row passes on all four seeds, 65 rows with 6 not checked at 22 links and 63 with 8 at 20, the flash clock routing 1.379 to 1.529 ns to `USRMCLK` against 8 ns | `make io-budget` in `make release LINKS=22` on bbe7b54 (run 29) and in `make release` on 4c4dabf (run 26) (`runs/io-budget.md`) |
+| top-level testbench at 22 links, every event compared with the reference model | every scenario of every group passes but the listed `lost_fragment_three`, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` in `make release LINKS=22` on bbe7b54 |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
+| pin latency at 22 links, last bit on the slowest link to first bit out on an idle processor link | 271.3 ns at most (two lost fragments in a row on the slowest link, arrival phase swept), 259.6 ns behind one, 249.2 ns in the backlog scenario, against 299.4 ns | same run |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
+| output link load at 1 MHz at 22 links, measured at the pins | `long_rate` mean 84.38% against 83.30 +/- 2.48%, every processor link 84.38 to 84.39%, 10,044 frames in 9.9 ms | `make sim-long` in `make release LINKS=22` on bbe7b54 |
 | output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb (`runs/output-load.md`) |
 | load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb |
+| full-length top-level runs at 22 links | all four pass: `long_rate` matches 10,132 events at 1 MHz, `long_densest_trigger` 2,169 and `long_phy_management` 1,984, worst pin latency 246.0 ns | `make sim-long` in `make release LINKS=22` on bbe7b54 |
 | full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on 4c4dabf |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases) | `make verify-long` in `make release` on 4c4dabf |
-| line coverage | 96.8% against 90% | `make coverage` in `make release` on 4c4dabf |
-| smoke test on the synthesized netlist | passed | `make netlist-smoke` in `make release` on 4c4dabf |
-| four-state run | no control output unknown after its domain's reset, 26 of 26 | `make fourstate` in `make release` on 4c4dabf |
-| concentrator testbench with the review-finding cases and the assertion checkers | 40 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case | `.ci/run` on 750244a |
-| unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count, control and spy pass | same run |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases), at 22 and at 20 links | `make verify-long` in `make release LINKS=22` on bbe7b54 and in `make release` on 4c4dabf |
+| line coverage | 96.8% against 90%, at 22 and at 20 links | `make coverage` in the same releases |
+| smoke test on the synthesized netlist | passed at 22 and at 20 links | `make netlist-smoke` in the same releases |
+| four-state run | no control output unknown after its domain's reset, 26 of 26, at 22 and at 20 links | `make fourstate` in the same releases |
+| concentrator testbench with the review-finding cases and the assertion checkers | 41 cases pass, among them the full-buffer and full-queue assertions, each seen to fire on its planted case, and `lane_event_reset`, which stalled the concentrator before the fix of finding 39 | `make test` on a8913d7 |
+| unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count and the lane burst (an unguarded lane is seen to fail), control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
 | 22-link build | synthesis, pack and pinout check at 22 links in CI; every 20-link ball, bank and standard unchanged, `link_in[20]` on N6/N5 (bank 7), `link_in[21]` on N21/N22 (bank 2), three spare pairs left | same run |
-| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release` on 4c4dabf; `.ci/run` |
+| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release LINKS=22` on bbe7b54 and in `make release` on 4c4dabf; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 750244a |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
@@ -273,32 +278,44 @@ crossbar takes 18,038 LUTs there and the builder 6,071.
 
 Each item stays listed until a run shows it fixed.
 
-1. **The commits after release 1.0 are not placed and routed at 20 links.**
-   The crossbar's OR in the near half (d63a2cd) and the masks' block RAM in
-   each output port (78c2cd6, d8a5af8) change the 20-link image as well. They
-   pass `make output-unit` and `make sim-top` at 20 links (on 78c2cd6), and
-   the out-of-context runs of the port (word clock 210.0 MHz against its aim
-   of 160) and of the 22-link crossbar (173.0 MHz against 107) on d8a5af8,
-   but no full-size 20-link run has taken them.
-2. **22 links not closed.** The 22-link image packs into 72,111 logic cells
-   (86.2%) after d63a2cd and 78c2cd6, 1,854 above the 84% at which run 14
-   routed. Runs 27 (78c2cd6) and 28 (d8a5af8), two seeds each, legalised with
-   about twice the added wirelength of run 26 at 20 links and had not
-   finished routing when they were stopped, with 39,039 to 54,313 overused
-   wires left after 2 to 3 hours of router1 (`runs/pnr-full-size.md`, Runs
-   27 and 28). Router2's congestion on the same netlist puts the crossbar
-   first (27.5%), then the builder with its input buses (18.6%), the output
-   ports, the receivers, the spy and the FIFOs, so the cells must come down
-   across the middle of the die.
+1. **The 20-link image of release 2.0 misses on its committed seed.** Run 30
+   (bbe7b54 at 20 links, 70.0% of the logic cells) routed every seed and
+   passed hold and the crossing check, and seeds 2 and 3 met every clock, but
+   seed 1 missed the core clock at 78.2 MHz (the builder's arming of the
+   events right behind the expected one, 12.78 ns over nine `LUT4`) and the
+   left word clock at 115.1 MHz (a sequencer's action logic), and seed 4 the
+   Ethernet clock at 124.3 MHz. Release 1.0 (4c4dabf) stays the 20-link
+   release. One routed attempt has been made on this tree at 20 links.
+2. **The receivers of links 20 and 21 are not beside their pads.** In run 29
+   their cells' median tiles lie 36 to 47 tiles from the pads on the four
+   seeds, as the receivers of links 0, 9 and 19, also on middle-row pads, lie
+   31 to 42 tiles from theirs on seed 1. Link 20's receiver is stretched
+   between its pad, its FIFO memories 31 to 35 columns in on memory row 46 and
+   the side's sequencer, which the placer put in the top corner
+   (`doc/floorplan.rst`, Placement at 22 links). The word clocks meet all the
+   same; placement regions, which would hold them, cannot be used (item 4).
+   One routed attempt (run 29) has been made at this target.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
-   nextpnr does not model either. 108 endpoints have no figure and are not
-   checked.
+   nextpnr does not model either. 108 endpoints at 20 links and 116 at 22
+   have no figure and are not checked.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **Receivers aligned on a clipped run** (`doc/specification.rst`,
+5. **An event behind three lost fragments** in a row still waits four core
+   cycles for each decision, 327.9 ns by the latency table against 299.4 ns
+   (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
+   measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
+   on b03dd0d, at most 396.1 ns at 22 links on 19df498 and 395.6 ns on
+   bbe7b54 in release 2.0 (every event matched), so it fails and is listed;
+   the gap to the table's figure is not explained. The event spy records an
+   event decided right behind another at its crossbar issue while its
+   counters follow the decision.
+6. **The core clock at 22 links has 0.3 to 4.7% of margin** in run 29 (80.4
+   to 83.9 MHz against 80.16), on paths inside a FIFO, the event spy and the
+   builder.
+7. **Receivers aligned on a clipped run** (`doc/specification.rst`,
    Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
    runs that reached the end of the line, and `window_worst_case_next` ran
    into `WINDOW_LIMIT` after their jump (25.32 and 26.56 us of busy). The
@@ -306,23 +323,11 @@ Each item stays listed until a run shows it fixed.
    at 20 and 22 links, but with the fix the group no longer reaches the
    three-step jump from tap 107. The changed sequencer is in release 1.0 and
    met timing in run 26.
-6. **Sign-off at 22 links** is simulation only: every simulation step of
-   `make release` passed at 22 links on f4c9780 (Status), but the 22-link
-   image has not been placed and routed, so its timing, interface budgets and
-   bitstream are open (item 2).
-7. **An event behind three lost fragments** in a row still waits four core
-   cycles for each decision, 327.9 ns by the latency table against 299.4 ns
-   (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
-   measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
-   on b03dd0d and at most 396.1 ns at 22 links on 19df498 (every event
-   matched), so it fails and is listed; the gap to the
-   table's figure is not explained. The event spy
-   records an event decided right behind another at its crossbar issue while
-   its counters follow the decision.
-8. **Resources above the requirements' table**: the crossbar (16,608 LUTs
-   against 8,600), the builder (5,311 against 3,200), the spy and counters
-   (8,377 against 4,000), the output ports (10,085 against 9,600), the timing
-   unit, the Ethernet port and the FIFOs' memories (Resources, 849aae2).
+8. **Resources above the requirements' table** at 22 links on bbe7b54: the
+   crossbar (9,390 LUTs against 8,600), the builder (6,011 against 3,200), the
+   spy and counters (9,092 against 4,000), the output ports (10,532 against
+   9,600), the timing unit, the Ethernet port and the FIFOs' memories
+   (Resources).
 9. **Out-of-context aims missed**: the Ethernet clock of the control unit
     reaches 130.5 MHz against its aim of 167 (`make control-ooc`, seed 1, on
     the RTL of f4c9780; its worst path runs from the receiver's frame-start
@@ -344,10 +349,14 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 731 s on a clean clone of c89e8ce with an empty home, with
-    place and route sharing the machine; no run alone on the machine is
+14. **CI time**: 805 s on a clean clone of 55c6243 with an empty home, with
+    a top-level simulation sharing the machine; no run alone on the machine is
     recorded.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
     Transmitter and Resets).
+16. **A crossbar lane holds one event at a time.** An event whose lane-mate,
+   the event eight ahead, is still being written waits for it, which needs
+   eight or more events completed within about 96 core cycles, a case already
+   outside the latency budget (`doc/specification.rst`, Latency).

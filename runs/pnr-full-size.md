@@ -929,7 +929,14 @@ Hold passes on every seed (0 violations in 102,974 endpoints, 116 without a figu
 The core clock has 0.3 to 4.7% of margin. Its worst paths lie outside the crossbar: inside link 10's FIFO from the synchronized write count to the output index (seed 1, 12.33 ns, 29 steps within 3 tiles), the event spy's run and stop logic (seed 2), a FIFO's descriptor memory into the builder's comparison of the following accepts (seed 3, 11.92 ns) and the builder's accept-queue read pointer to the expected register's enable (seed 4). Seed 4's router1 kept about 16,000 arcs in its queue for about 15 minutes before it cleared them.
 
 `make io-budget` passes 65 rows on all four seeds, 6 not checked (63 and 8 at 20 links, the two added links' rows now checked), and `make flash` packs the dual-boot image from seed 1, with 180 RAM blocks, whose check passes.
-The release's simulations at 22 links on the same commit: `make sim-top-full` passed but for the listed `lost_fragment_three` (pin latency 249.2 ns in the backlog scenario, 259.6 and 271.3 ns behind one and two lost fragments, 395.6 ns behind three, as before the lanes), `make sim-load-check` passed (82.87% on the 1 ms run, expected 83.30 +/- 7.80%, and both bad inputs refused), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
+Every step of `make release LINKS=22` passed (`build/links22/release/summary.md`):
+
+    | pnr | passed | build/links22/release/pnr.log |
+    | io-budget | passed | build/links22/release/io-budget.log |
+    | flash | passed | build/links22/release/flash.log |
+    | sim-long | passed | build/links22/release/sim-long.log |
+
+The release's simulations at 22 links on the same commit: `make sim-long` passed all four (`long_rate` 10,132 events matched at 1 MHz with 84.38% output link load, `long_densest_trigger` 2,169, `long_phy_management` 1,984, `long_clock_stop` 121 and 16 cut by its reset; worst pin latency 246.0 ns), `make sim-top-full` passed but for the listed `lost_fragment_three` (pin latency 249.2 ns in the backlog scenario, 259.6 and 271.3 ns behind one and two lost fragments, 395.6 ns behind three, as before the lanes), `make sim-load-check` passed (82.87% on the 1 ms run, expected 83.30 +/- 7.80%, and both bad inputs refused), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
 
 The receivers of links 20 and 21 are not beside their pads (`scripts/receiver_places.py`): the median tile of link 20's 698 cells is X17/Y21 on seed 1, 40 tiles from its pad at X0/Y44, and link 21's is X106/Y28, 36 tiles from X126/Y44, with 37 to 47 tiles on the other seeds. The receivers of links 0, 9 and 19, whose pads are also in the middle rows, lie 31 to 42 tiles away on seed 1, while the others are 5 to 25 tiles away. The word clocks meet with 5.8 to 11.9% of margin all the same.
 
