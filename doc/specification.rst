@@ -868,9 +868,9 @@ Issue
 When every enabled link is ready or empty, the builder issues the event to
 processor n mod 16 if that port is ready, and pops the descriptors it used.
 A port is ready when it is not write-busy, the other port of its crossbar
-lane (processor n + 8 mod 16) is neither write-busy nor claimed by an
-``announce`` in this cycle, its buffer has room for one more event and its
-header queue has room for one more header. An event waits in
+lane (processor n + 8 mod 16) is neither write-busy nor taking an event (the
+port's registered copy of ``announce``), its buffer has room for one more
+event and its header queue has room for one more header. An event waits in
 the queue until its port is ready, and events behind it wait too, so events
 leave in accept order. A disabled link is always empty.
 
