@@ -2,24 +2,16 @@
 """Report where each link receiver was placed, against its pad, from a routed nextpnr JSON."""
 
 import argparse
-import json
+import os
 import re
 import statistics
 import sys
 
-BEL = re.compile(r"X([0-9]+)/Y([0-9]+)/")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan_report import load, placement  # noqa: E402
+
 PAD = re.compile(r"link_in\[([0-9]+)\]\$tr_io$")
 RECEIVER = re.compile(r"link\[([0-9]+)\]\.receiver\.")
-
-
-def tile(cell, name):
-    bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-    if not bel:
-        return None
-    match = BEL.match(bel)
-    if not match:
-        sys.exit(f"error: unparsed bel {bel} of {name}")
-    return int(match.group(1)), int(match.group(2))
 
 
 def main():
@@ -30,18 +22,8 @@ def main():
                         help="largest distance in tiles from the pad to the receiver's median cell")
     args = parser.parse_args()
 
-    with open(args.routed) as handle:
-        design = json.load(handle)
-    modules = design.get("modules", {})
-    if len(modules) != 1:
-        sys.exit(f"error: {args.routed} holds {len(modules)} modules, expected one placed top")
-    cells = next(iter(modules.values()))["cells"]
-
     pads, members = {}, {}
-    for name, cell in cells.items():
-        place = tile(cell, name)
-        if place is None:
-            continue
+    for name, place in placement(load(args.routed)).items():
         pad = PAD.match(name)
         if pad:
             pads[int(pad.group(1))] = place
