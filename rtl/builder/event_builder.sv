@@ -607,8 +607,9 @@ module event_builder
   // every up link fits, the accepts are numbered for other crossbar lanes,
   // and the crossbar takes the expected event at once. Each is then decided
   // in the following cycle if its port is ready. Lane-mates are kept off this
-  // path because the port of the second sees the first's claim two cycles late. The headers go to the ports at
-  // once and the crossbar reads the events four cycles apart.
+  // path because the port of the second sees the first's claim two cycles
+  // late. The headers go to the ports at once and the crossbar reads the
+  // events four cycles apart.
   logic                   fast_allowed, first_armed, second_armed, second_chained;
   logic                   first_port_ready, second_port_ready;
   logic [LINKS-1:0]       first_taken, second_taken;
