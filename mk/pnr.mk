@@ -148,7 +148,12 @@ PNR_THREADS ?= 1
 PNR_ROUTER  ?= router1
 PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/report.json)
 PNR_FLOORPLAN := flow/pnr/floorplan.py
-COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN)
+# the links whose receivers the floorplan anchors in their bands beside their pads
+# (doc/floorplan.rst, Anchors); empty for memories and the flash clock register only,
+# as up to run 29
+PNR_ANCHOR_LINKS ?= 20 21
+PNR_ENV     := TRELLIS_DB=$(TRELLIS_DB) FLOORPLAN_ANCHOR_LINKS="$(PNR_ANCHOR_LINKS)"
+COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN) anchors $(PNR_ANCHOR_LINKS)
 
 pnr:
 	$(MAKE) --no-print-directory $(SYNTH_JSON)
@@ -163,7 +168,7 @@ $(PNR_DIR)/seed%/report.json: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) $(call stage
 	mkdir -p $(@D)
 	rm -f $(@D)/design.config $(@D)/design.bit $(@D)/routed.json $(@D)/pack.status
 	@echo '$(COMMAND_pnr)' > $(call stage_command,pnr)
-	start=$$(date +%s); TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
+	start=$$(date +%s); $(PNR_ENV) timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
 	  --pre-place $(PNR_FLOORPLAN) \
 	  --report $@.tmp --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/design.config \

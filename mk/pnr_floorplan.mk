@@ -2,7 +2,9 @@
 FLOORPLAN_CASES := tests/cases/floorplan
 FLOORPLAN_BUILD := $(PINS_BUILD)/floorplan
 FLOORPLAN_BROKEN := $(shell sed -n 's/^\(BROKEN_[A-Z_]*\),.*/\1/p' $(FLOORPLAN_CASES)/broken.csv)
-FLOORPLAN_PLACE = TRELLIS_DB=$(TRELLIS_DB) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(FLOORPLAN_CASES)/floorplan_case.lpf \
+# every link of the small case, and the two it lacks
+FLOORPLAN_ANCHOR_CASE := $(shell seq 0 21)
+FLOORPLAN_PLACE = TRELLIS_DB=$(TRELLIS_DB) FLOORPLAN_ANCHOR_LINKS="$(FLOORPLAN_ANCHOR_CASE)" nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(FLOORPLAN_CASES)/floorplan_case.lpf \
   --placer static --seed 1 --pre-place $(PNR_FLOORPLAN) --no-route
 
 .PHONY: floorplan-cases
@@ -17,14 +19,15 @@ $(FLOORPLAN_BUILD)/BROKEN_%.json: $(FLOORPLAN_CASES)/floorplan_case.sv
 	yosys -q -l $(@D)/BROKEN_$*.log -p "read_slang -v $(ECP5_CELLS) $< --top floorplan_case -D BROKEN_$*; synth_ecp5 -top floorplan_case -json $@.tmp"
 	mv $@.tmp $@
 
-# memories only, as in make pnr; each link's FIFO and spy memories must share a row
+# memories and anchors, as in make pnr; each link's FIFO and spy memories must share a row
 $(FLOORPLAN_BUILD)/placed.json: $(FLOORPLAN_BUILD)/case.json $(PNR_FLOORPLAN) $(FLOORPLAN_CASES)/floorplan_case.lpf
 	$(FLOORPLAN_PLACE) --write $@.tmp --log $(@D)/place.log > $(@D)/place.out 2>&1 \
 	  || { grep -h -e ERROR -e Error $(@D)/place.log $(@D)/place.out | head -5; exit 1; }
 	mv $@.tmp $@
 
 # A memory moved to another row must be refused by the memory check, each broken
-# variant by the floorplan with its message, and a cell outside its region by the report.
+# variant by the floorplan with its message, and a cell outside its region or an
+# anchor moved out of its region by the report.
 floorplan-cases: $(FLOORPLAN_BUILD)/placed.json $(addprefix $(FLOORPLAN_BUILD)/,$(addsuffix .json,$(FLOORPLAN_BROKEN))) \
                  scripts/memory_sites_check.py scripts/floorplan_report.py
 	@test -n "$(FLOORPLAN_BROKEN)" || { echo "error: no variants in $(FLOORPLAN_CASES)/broken.csv"; exit 1; }
@@ -43,9 +46,23 @@ floorplan-cases: $(FLOORPLAN_BUILD)/placed.json $(addprefix $(FLOORPLAN_BUILD)/,
 	@if $(PYTHON) scripts/memory_sites_check.py $(FLOORPLAN_BUILD)/moved.json > $(FLOORPLAN_BUILD)/moved.log 2>&1; then \
 	  echo "error: a spy memory moved to another row was accepted"; exit 1; fi
 	grep "^FAIL  link 3:" $(FLOORPLAN_BUILD)/moved.log
+	grep "^floorplan: 80 registers anchored in the bands of 20 receivers; no receiver for link 20 and link 21" \
+	  $(FLOORPLAN_BUILD)/place.out
+	$(PYTHON) scripts/floorplan_report.py --anchors $< > $(FLOORPLAN_BUILD)/anchors.log \
+	  || { cat $(FLOORPLAN_BUILD)/anchors.log; exit 1; }
+	tail -n 1 $(FLOORPLAN_BUILD)/anchors.log
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  cells = next(iter(design['modules'].values()))['cells']; \
+	  cell = next(cell for name, cell in sorted(cells.items()) if name.startswith('link[3].receiver.') \
+	    and 'FLOORPLAN_ANCHOR' in cell['attributes']); \
+	  cell['attributes']['NEXTPNR_BEL'] = 'X64/Y50/SLICEA.FF0'; json.dump(design, open(sys.argv[2], 'w'))" \
+	  $< $(FLOORPLAN_BUILD)/anchor_moved.json
+	@if $(PYTHON) scripts/floorplan_report.py --anchors $(FLOORPLAN_BUILD)/anchor_moved.json \
+	  > $(FLOORPLAN_BUILD)/anchor_moved.log 2>&1; then echo "error: an anchor moved out of its region was accepted"; exit 1; fi
+	grep "^FAIL  link\[3\]\.receiver\..* of receiver 3 at (64, 50) is outside" $(FLOORPLAN_BUILD)/anchor_moved.log
 	@set -e; for variant in $(FLOORPLAN_BROKEN); do \
 	  expected=$$(sed -n "s/^$$variant,//p" $(FLOORPLAN_CASES)/broken.csv); \
-	  if TRELLIS_DB=$(TRELLIS_DB) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOORPLAN_BUILD)/$$variant.json \
+	  if TRELLIS_DB=$(TRELLIS_DB) FLOORPLAN_ANCHOR_LINKS="$(FLOORPLAN_ANCHOR_CASE)" nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOORPLAN_BUILD)/$$variant.json \
 	    --lpf $(FLOORPLAN_CASES)/floorplan_case.lpf --placer static --seed 1 --pre-place $(PNR_FLOORPLAN) --no-route \
 	    --log $(FLOORPLAN_BUILD)/$$variant.place.log > $(FLOORPLAN_BUILD)/$$variant.out 2>&1; then \
 	    echo "error: $$variant was accepted by the floorplan"; exit 1; fi; \

@@ -6,7 +6,7 @@ ROUTER_SEED ?= 5
 .PHONY: router-activity
 router-activity: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) scripts/router_activity.py
 	mkdir -p $(PNR_DIR)/activity
-	{ TRELLIS_DB=$(TRELLIS_DB) timeout $(PNR_TIMEOUT) \
+	{ $(PNR_ENV) timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(ROUTER_SEED) --placer static \
 	  --router router1 --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN) --debug-router 2>&1; \
 	  echo "nextpnr status $$?"; } | $(PYTHON) scripts/router_activity.py --output $(PNR_DIR)/activity/seed$(ROUTER_SEED).md
@@ -21,7 +21,7 @@ CONGESTION_DIR        := $(PNR_DIR)/congestion/seed$(CONGESTION_SEED)
 .PHONY: router-congestion congestion-cases
 router-congestion: $(SYNTH_JSON) $(LPF) $(PNR_FLOORPLAN) scripts/router_congestion.py
 	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
-	TRELLIS_DB=$(TRELLIS_DB) $(PYTHON) scripts/router_congestion.py --iterations $(CONGESTION_ITERATIONS) \
+	$(PNR_ENV) $(PYTHON) scripts/router_congestion.py --iterations $(CONGESTION_ITERATIONS) \
 	  --heatmap $(CONGESTION_DIR)/heatmap --log $(CONGESTION_DIR)/nextpnr.log --output $(CONGESTION_DIR)/summary.md -- \
 	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(CONGESTION_SEED) --placer static \
 	  --router router2 --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN) --router2-heatmap $(CONGESTION_DIR)/heatmap

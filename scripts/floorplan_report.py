@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that every cell of a placement region lies inside it, and measure the spread of each unit."""
+"""Check that every cell of a placement region, or every anchored register, lies inside its region, and
+measure the spread of each unit."""
 
 import argparse
 import json
@@ -60,16 +61,19 @@ def spread(places, members, links):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("placed", help="JSON written by nextpnr --write with the floorplan's regions")
+    parser.add_argument("placed", help="JSON written by nextpnr --write with the floorplan's regions or anchors")
+    parser.add_argument("--anchors", action="store_true",
+                        help="check the registers that FLOORPLAN_ANCHORS=1 fixed instead of the region cells")
     parser.add_argument("--baseline", help="another placement of the same netlist, measured on the same cells")
     parser.add_argument("--output", help="markdown table to write")
     args = parser.parse_args()
 
+    attribute = "FLOORPLAN_ANCHOR" if args.anchors else "FLOORPLAN_REGION"
     cells = load(args.placed)
     places = placement(cells)
     units, boxes = {}, {}
     for name, cell in cells.items():
-        value = cell.get("attributes", {}).get("FLOORPLAN_REGION")
+        value = cell.get("attributes", {}).get(attribute)
         if value is None:
             continue
         match = REGION.match(value)
@@ -79,7 +83,7 @@ def main():
         units.setdefault(unit, []).append(name)
         boxes[unit] = tuple(int(match.group(n)) for n in range(3, 7))
     if not units:
-        sys.exit(f"error: no cell of {args.placed} carries a FLOORPLAN_REGION attribute")
+        sys.exit(f"error: no cell of {args.placed} carries a {attribute} attribute")
 
     outside = []
     for unit, members in units.items():
@@ -130,7 +134,7 @@ def main():
     if outside:
         print(f"FAIL  {len(outside)} cells outside their regions")
         return 1
-    print("pass: every cell of a region is placed inside it")
+    print(f"pass: every {'anchor' if args.anchors else 'cell'} of a region is placed inside it")
     return 0
 
 

@@ -362,6 +362,73 @@ for unit in (RECEIVER, PORT, SEQUENCER):
           f"{count['TRELLIS_FF']} FF and {count['TRELLIS_RAMW']} RAM write ports, {need[unit]} tiles at "
           f"{FILL} fill; {left_free.get(unit, 0)} cells driving other units left free{room}")
 
+# Anchors. Without regions nothing holds a receiver at its pad. In run 29 the
+# receivers of the middle rows, whose pads lie closest together, were placed 31
+# to 47 tiles from them. The receivers of the links named in
+# FLOORPLAN_ANCHOR_LINKS get anchors: registers of each of their four stages,
+# fixed in a strip of the receiver's band, the phase stage at the pad and the
+# framer innermost, as many a stage as the band has eight tiles, up to twelve,
+# one to a tile, so that no two anchors need one slice's clock, set or
+# enable. Anchors are taken only from registers loaded through M: the packer
+# pairs a register whose DI a LUT drives with that LUT, and with such a
+# register fixed nextpnr 0.11.1 stopped on an assertion at the start of its
+# annealing refinement. Anchoring every receiver was tried and put every one
+# within 20 tiles of its pad, but cost the core clock's placement estimate
+# about 15% (doc/floorplan.rst, Anchors).
+STAGES = ("phase", "gearbox", "decoder", "framer")
+PER_STAGE = 12
+TILES_PER_ANCHOR = 8
+anchor_links = sorted({int(word) for word in os.environ.get("FLOORPLAN_ANCHOR_LINKS", "").split()})
+anchor_bels = set()
+if anchor_links and not REGIONS:
+    register_sites = {}
+    for place, bel in registers:
+        register_sites.setdefault(place, []).append(bel)
+    for place in register_sites:
+        register_sites[place].sort()
+
+    def anchor_site(x, y, region):
+        # the free register tile of the region nearest (x, y)
+        x0, y0, x1, y1 = region
+        options = [(abs(px - x) + abs(py - y), px, py) for (px, py) in register_sites
+                   if x0 <= px <= x1 and y0 <= py <= y1 and register_sites[(px, py)]]
+        if not options:
+            raise FloorplanError(f"floorplan: no free register tile in region {region}")
+        _, px, py = min(options)
+        bel = register_sites[(px, py)][0]
+        del register_sites[(px, py)]
+        anchor_bels.add(bel)
+        return bel
+
+    absent = []
+    for link in anchor_links:
+        key = (RECEIVER, link)
+        if key not in units:
+            absent.append(link)
+            continue
+        region = regions[key]
+        x0, y0, x1, y1 = region
+        right = next(iter(sides[key])) == "right"
+        per_stage = min(PER_STAGE, tiles(*region) // TILES_PER_ANCHOR)
+        loaded = sorted(name for name in units[key] if str(ctx.cells[name].type) == "TRELLIS_FF"
+                        and net_name(ctx.cells[name], "DI") is None)
+        for column, stage in enumerate(STAGES):
+            prefix = f"link[{link}].receiver.{stage}."
+            names = [name for name in loaded if name.startswith(prefix)]
+            if len(names) < per_stage or per_stage == 0:
+                raise FloorplanError(f"floorplan: receiver {link} has {len(names)} registers loaded through M "
+                                     f"under {prefix}, fewer than the {max(per_stage, 1)} anchors of a stage")
+            across = (column + 0.5) * (x1 - x0 + 1) / len(STAGES)
+            x = round(x1 - across) if right else round(x0 + across)
+            for row in range(per_stage):
+                name = names[(2 * row + 1) * len(names) // (2 * per_stage)]
+                bel = anchor_site(x, round(y0 + (row + 0.5) * (y1 - y0 + 1) / per_stage), region)
+                ctx.cells[name].setAttr("BEL", bel)
+                ctx.cells[name].setAttr("FLOORPLAN_ANCHOR", f"{RECEIVER}_{link} {x0} {y0} {x1} {y1}")
+    absence = f"; no receiver for link {' and link '.join(map(str, absent))}" if absent else ""
+    print(f"floorplan: {len(anchor_bels)} registers anchored in the bands of "
+          f"{len(anchor_links) - len(absent)} receivers{absence}")
+
 # Memories go on one row, the row and its sites nearest the edge chosen for the
 # least distance beyond the unit's region, counted in rows and columns. Without
 # regions the target is the pad's row across the whole side, which gives the row
@@ -415,7 +482,8 @@ if drivers:
     if flash_clock_site is None:
         raise FloorplanError("floorplan: the device has no USRMCLK site")
     x0, y0 = flash_clock_site
-    (x, y), bel = min(registers, key=lambda item: (abs(item[0][0] - x0) + abs(item[0][1] - y0), item[1]))
+    (x, y), bel = min((item for item in registers if item[1] not in anchor_bels),
+                      key=lambda item: (abs(item[0][0] - x0) + abs(item[0][1] - y0), item[1]))
     drivers[0].setAttr("BEL", bel)
     print(f"floorplan: flash clock register {drivers[0].name} on {bel}, "
           f"{abs(x - x0) + abs(y - y0)} tiles from USRMCLK at X{x0}/Y{y0}")

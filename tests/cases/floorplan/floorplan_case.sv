@@ -1,17 +1,41 @@
 // the image's unit hierarchy and pads in small; each BROKEN_* define breaks one floorplan rule
 
+// one stage of a receiver: a register loaded straight from the stage before
+// (through the slice's M input) and one loaded through a LUT
+module case_stage (
+  input  logic       clock,
+  input  logic [7:0] in,
+  output logic [7:0] out
+);
+  logic [7:0] held;
+
+  always_ff @(posedge clock) begin
+    held <= in;
+    out  <= held + 8'd1;
+  end
+endmodule
+
+// the receiver's four stages carry the image's instance names, from which the
+// floorplan takes its anchors
 module case_receiver (
   input  logic       clock,
   input  logic       pad,
   input  logic       probe,
   output logic [7:0] word
 );
-  logic [7:0] shift;
+  logic [7:0] shift, sampled, aligned, decoded;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge clock)
     shift <= {shift[6:0], pad ^ probe};
-    word  <= shift + 8'd1;
-  end
+
+  case_stage phase (.clock(clock), .in(shift), .out(sampled));
+  case_stage gearbox (.clock(clock), .in(sampled), .out(aligned));
+`ifdef BROKEN_RECEIVER_STAGE
+  case_stage decode (.clock(clock), .in(aligned), .out(decoded));
+`else
+  case_stage decoder (.clock(clock), .in(aligned), .out(decoded));
+`endif
+  case_stage framer (.clock(clock), .in(decoded), .out(word));
 endmodule
 
 module case_sequencer (
