@@ -210,6 +210,49 @@ on the left or six on the right, so only four units a side can have an edge
 slot, and a better place for one middle-row link is a worse one for another.
 Both placements were dropped.
 
+Anchors
+-------
+
+Without regions nothing holds a receiver at its pad, and the receivers whose
+pads lie in the crowded middle rows of each edge (eight pads of links and
+ports between rows 35 and 56 on the left) were placed 22 to 47 tiles away in
+run 29. ``make pnr`` therefore anchors the receivers of the links in
+``PNR_ANCHOR_LINKS``, by default links 20 and 21, the two links on the pairs
+kept free at 20 links. The script reads the list from
+``FLOORPLAN_ANCHOR_LINKS`` and, for each of these receivers, fixes registers
+of its four stages (``phase``, ``gearbox``, ``decoder``, ``framer``) in four
+strips of the receiver's band, the phase stage at the pad and the framer
+innermost: as many registers a stage as the band has eight logic tiles, up to
+twelve, spread through the stage's registers in name order and one to a tile,
+so that no two anchors share a slice. The placer draws the rest of each stage
+to its anchors. A link that the image does not have (links 20 and 21 at 20
+links) is named in the script's line and gets no anchors.
+
+Anchors are taken only from registers loaded through the slice's M input.
+The packer pairs a register whose DI is driven by a LUT with that LUT, and
+with such a register fixed nextpnr 0.11.1 stopped on an assertion
+(``slot == nullptr``) at the start of its annealing refinement. A stage with
+fewer registers loaded through M than it needs anchors stops the script.
+
+``runs/pnr-floorplan.md`` (Anchors at 22 links) lists the placements tried on
+run 29's netlist before the choice; none of them was routed. With two anchors
+a stage the receivers stayed drawn away from their pads; with six or twelve a
+stage on every receiver every receiver lay within 20 tiles of its pad, but
+the core clock's estimate after placement fell 10 to 20% against run 29 on
+the same seed, and anchoring the sequencers or ports too cost more. Anchoring
+links 20 and 21 alone put those two receivers 9 to 13 tiles from their pads,
+against 36 to 47 in run 29, with the estimates of run 29; the other
+middle-row receivers stay where the placer puts them, 22 to 44 tiles away.
+
+``make receiver-places`` runs ``scripts/receiver_places.py`` on every routed
+seed of ``make pnr``. It gives each receiver's distance in tiles from its pad
+to the median tile of its cells, and fails when an anchored receiver of the
+image lies more than 20 tiles away; the other receivers are reported and not
+checked. On run 29's four seeds it fails for links 20 and 21. In
+``make floorplan-cases`` it must pass on the small case, where every receiver
+is anchored, and fail on a copy with link 3's receiver moved to the middle of
+the die.
+
 Checks
 ------
 
@@ -221,7 +264,8 @@ The script stops nextpnr with an error, naming the unit, when
 * a unit is clocked from more than one word clock, or from the word clock of
   the other side of its pad,
 * the units of a side or a sequencer do not fit, or two regions overlap,
-* a unit's memories have no unit, or no memory row has room for them.
+* a unit's memories have no unit, or no memory row has room for them,
+* an anchored receiver's stage has too few registers loaded through M.
 
 These checks run whether the regions are set or not. The script prints one
 line for each kind of region and one for the memories, for example::
@@ -246,8 +290,11 @@ their frozen balls. The floorplan must accept it, and each of its ``BROKEN_*``
 variants must be refused with the message listed in
 ``tests/cases/floorplan/broken.csv``. The placement in
 ``tests/cases/floorplan/outside_placed.json`` must fail the report.
-``scripts/memory_sites_check.py`` reads a placement and fails unless the FIFO
-and spy memories of every link share one row of one side. ``make
+The small case is placed with every one of its receivers anchored, and
+``scripts/floorplan_report.py --anchors`` must find every anchor inside its
+band, and must fail on a copy with one anchor of link 3 moved to the middle
+of the die. ``scripts/memory_sites_check.py`` reads a placement and fails
+unless the FIFO and spy memories of every link share one row of one side. ``make
 floorplan-cases`` (in ``make test``) places the small design without regions,
 runs that check on it and on a copy with one spy memory moved to another row,
 which must fail, and runs the broken variants and the report case.

@@ -201,6 +201,19 @@ $(PNR_DIR)/summary.md: $(foreach seed,$(PNR_FINISHED),$(seed)/hold.md $(seed)/cr
 	test -f $@.tmp || { echo "error: no summary written"; exit 1; }; \
 	mv $@.tmp $@; test $$status = 0 || echo "Release criterion: NOT MET (a summary step failed)" >> $@
 
+# each receiver's place against its pad on every routed seed; the anchored receivers
+# of the image must lie within 20 tiles, the others are reported
+PNR_ANCHORED := $(foreach link,$(PNR_ANCHOR_LINKS),$(if $(filter $(link),$(shell seq 0 $$(($(LINKS) - 1)))),$(link)))
+
+.PHONY: receiver-places
+receiver-places: scripts/receiver_places.py
+	@status=0; for seed in $(PNR_SEEDS); do \
+	  if ! test -f $(PNR_DIR)/seed$$seed/routed.json; then echo "error: seed $$seed has no routed netlist"; status=1; continue; fi; \
+	  $(PYTHON) scripts/receiver_places.py $(PNR_DIR)/seed$$seed/routed.json --links $(LINKS) --check $(PNR_ANCHORED) \
+	    > $(PNR_DIR)/seed$$seed/receivers.md || status=1; \
+	  echo "seed $$seed: $$(tail -n 1 $(PNR_DIR)/seed$$seed/receivers.md)"; \
+	done; exit $$status
+
 # out-of-context unit runs, about a third faster than their clocks
 OOC_DIR := $(PINS_BUILD)/ooc
 

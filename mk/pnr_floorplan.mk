@@ -60,6 +60,17 @@ floorplan-cases: $(FLOORPLAN_BUILD)/placed.json $(addprefix $(FLOORPLAN_BUILD)/,
 	@if $(PYTHON) scripts/floorplan_report.py --anchors $(FLOORPLAN_BUILD)/anchor_moved.json \
 	  > $(FLOORPLAN_BUILD)/anchor_moved.log 2>&1; then echo "error: an anchor moved out of its region was accepted"; exit 1; fi
 	grep "^FAIL  link\[3\]\.receiver\..* of receiver 3 at (64, 50) is outside" $(FLOORPLAN_BUILD)/anchor_moved.log
+	$(PYTHON) scripts/receiver_places.py $< --links 20 > $(FLOORPLAN_BUILD)/receivers.log \
+	  || { cat $(FLOORPLAN_BUILD)/receivers.log; exit 1; }
+	tail -n 1 $(FLOORPLAN_BUILD)/receivers.log
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  cells = next(iter(design['modules'].values()))['cells']; \
+	  [cell['attributes'].update(NEXTPNR_BEL='X64/Y50/SLICEA.FF0') for name, cell in cells.items() \
+	    if name.startswith('link[3].receiver.')]; json.dump(design, open(sys.argv[2], 'w'))" \
+	  $< $(FLOORPLAN_BUILD)/receiver_moved.json
+	@if $(PYTHON) scripts/receiver_places.py $(FLOORPLAN_BUILD)/receiver_moved.json --links 20 --check 3 \
+	  > $(FLOORPLAN_BUILD)/receiver_moved.log 2>&1; then echo "error: a receiver moved from its pad was accepted"; exit 1; fi
+	grep "^| 3 | .* | FAIL |$$" $(FLOORPLAN_BUILD)/receiver_moved.log
 	@set -e; for variant in $(FLOORPLAN_BROKEN); do \
 	  expected=$$(sed -n "s/^$$variant,//p" $(FLOORPLAN_CASES)/broken.csv); \
 	  if TRELLIS_DB=$(TRELLIS_DB) FLOORPLAN_ANCHOR_LINKS="$(FLOORPLAN_ANCHOR_CASE)" nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOORPLAN_BUILD)/$$variant.json \

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--links", type=int, required=True)
     parser.add_argument("--limit", type=int, default=20,
                         help="largest distance in tiles from the pad to the receiver's median cell")
+    parser.add_argument("--check", type=int, nargs="*",
+                        help="links held to the limit (all when not given); the others are only reported")
     args = parser.parse_args()
 
     pads, members = {}, {}
@@ -32,9 +34,12 @@ def main():
         if receiver:
             members.setdefault(int(receiver.group(1)), []).append(place)
 
+    checked = set(range(args.links)) if args.check is None else set(args.check)
+    if not checked <= set(range(args.links)):
+        sys.exit(f"error: links {sorted(checked - set(range(args.links)))} are not in a {args.links}-link image")
     failed = 0
-    print("| link | pad tile | cells | median tile | distance | columns |")
-    print("|---|---|---|---|---|---|")
+    print("| link | pad tile | cells | median tile | distance | columns | limit |")
+    print("|---|---|---|---|---|---|---|")
     for link in range(args.links):
         if link not in pads or link not in members:
             sys.exit(f"error: link {link} has no placed pad or no placed receiver cells")
@@ -43,14 +48,18 @@ def main():
         median = (int(statistics.median(xs)), int(statistics.median(ys)))
         pad = pads[link]
         distance = abs(median[0] - pad[0]) + abs(median[1] - pad[1])
-        if distance > args.limit:
-            failed += 1
+        verdict = "not checked"
+        if link in checked:
+            verdict = "FAIL" if distance > args.limit else "pass"
+            failed += distance > args.limit
         print(f"| {link} | X{pad[0]}/Y{pad[1]} | {len(xs)} | X{median[0]}/Y{median[1]} | {distance} "
-              f"| {min(xs)}-{max(xs)} |")
+              f"| {min(xs)}-{max(xs)} | {verdict} |")
+    named = ("every receiver" if args.check is None else
+             f"the receivers of links {' '.join(map(str, sorted(checked)))}" if checked else "no receiver checked")
     if failed:
-        print(f"error: {failed} receivers more than {args.limit} tiles from their pads")
+        print(f"error: {failed} of {named}: more than {args.limit} tiles from their pads")
         return 1
-    print(f"every receiver within {args.limit} tiles of its pad")
+    print(f"{named}: within {args.limit} tiles of their pads")
     return 0
 
 

@@ -91,3 +91,38 @@ It passed on the placement of the small case with regions of 12 x 4 tiles, where
 
 * No placement with regions finished, so there is no comparison of estimates or placement with and without regions, no routed seed and no placement picture.
 * The small case and the report are not part of any make target yet.
+
+## Anchors at 22 links (placement only)
+
+Runs: nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 7 --placer static --no-route`, on the 22-link netlist of run 29 of `runs/pnr-full-size.md` (commit bbe7b54, synthesized by `make release LINKS=22`), with `constraints/driffield_mux.lpf` and `--pre-place` copies of `flow/pnr/floorplan.py` that differ only in which units get anchors and how many.
+Only placement was run; none of these placements was routed.
+The distances are those of `scripts/receiver_places.py` (tiles from the pad to the median tile of the receiver's cells) on the placed netlist, and the clock figures are nextpnr's estimates after placement, which are lower than the routed figures (run 29, seed 1: core 67.38 after placement, 81.07 routed).
+Run 29's own placements are the baseline: the annealing placement is not changed by routing.
+
+| placement | anchored registers | seed | link 20 | link 21 | farthest receiver | receivers over 20 tiles | core MHz | word left | word right | Ethernet |
+|---|---|---|---|---|---|---|---|---|---|---|
+| run 29, no anchors | 0 | 1 | 40 | 36 | 42 | 7 | 67.38 | 98.84 | 101.14 | 96.14 |
+| run 29, no anchors | 0 | 2 | 39 | 37 | 42 | 7 | 62.95 | 92.36 | 97.48 | 96.14 |
+| run 29, no anchors | 0 | 3 | 47 | 39 | 47 | 7 | 64.21 | 97.48 | 95.49 | 97.48 |
+| run 29, no anchors | 0 | 4 | 42 | 38 | 43 | 7 | 61.06 | 99.54 | 94.22 | 88.87 |
+| every receiver 2 a stage, each sequencer 16 | 208 | 1 | 28 | 27 | 34 | 6 | 57.88 | 88.40 | 83.66 | 90.00 |
+| same | 208 | 2 | 32 | 27 | 33 | 7 | 56.82 | 98.27 | 86.22 | 86.68 |
+| each sequencer 16 only | 32 | 1 | 37 | 31 | 40 | 8 | 57.85 | 96.14 | 96.14 | 83.10 |
+| every receiver 6 a stage | 528 | 1 | 13 | 12 | 20 | 0 | 54.01 | 99.01 | 98.15 | 92.50 |
+| every receiver 12 a stage | 1,056 | 1 | 12 | 13 | 17 | 0 | 57.03 | 87.31 | 86.15 | 98.15 |
+| every receiver 12 a stage, each sequencer 16 | 1,088 | 1 | 12 | 11 | 17 | 0 | 51.41 | 85.60 | 67.28 | 93.59 |
+| same | 1,088 | 2 | 11 | 10 | 17 | 0 | 53.25 | 87.73 | 71.73 | 85.62 |
+| same, and each port 9 | 1,232 | 1 | 11 | 8 | 16 | 0 | 47.59 | 85.57 | 73.61 | 84.78 |
+| receivers 20 and 21, 12 a stage (commit 2e8449c) | 96 | 1 | 13 | 9 | 44 | 7 | 66.96 | 101.14 | 99.63 | 91.17 |
+| same | 96 | 2 | 13 | 10 | 38 | 6 | 64.38 | 100.25 | 93.59 | 100.97 |
+
+The first four placements with anchors (every receiver 2 or 4 a stage with each sequencer 16, seed 1 and 2, and each sequencer 16 alone) took their anchors from any register of the stage.
+Each stopped at the first iteration of the annealing refinement on `Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)`, nextpnr exiting with status 134.
+The packer pairs a register whose DI a LUT drives with that LUT; a register loaded through M has no such partner.
+With anchors taken only from registers loaded through M the same placements finished (the rows above), and with the sequencers' anchors taken only from registers loaded through DI the placement stopped on the same assertion again.
+
+Anchors hold a receiver only in number: with two registers a stage, on seed 1, the medians of link 20's four stages lay at rows 31 to 33, ten to fifteen rows above their anchors at rows 43 to 47, drawn up like the unanchored receivers; with six or twelve a stage every receiver lies within 20 tiles of its pad.
+Holding every receiver at the edge cost the core clock's estimate 10 to 20% against run 29 on the same seed, and anchoring the sequencers or ports as well cost more, both the core clock and the right word clock.
+In the placement of every receiver at 12 a stage the receivers fill both edges from top to bottom, the output ports are pushed inwards, and each sequencer is spread along the top edge of the die.
+Anchoring the receivers of links 20 and 21 alone brings those two within 9 to 13 tiles of their pads and leaves every estimate within or above the spread of run 29's four seeds, but for the right word clock's 93.59 on seed 2, 0.6 MHz under run 29's lowest. The receivers of links 0, 7, 9, 10, 17 and 19 lie 24 to 44 tiles from their pads, and link 2's 22 on seed 1; in run 29 links 0, 9, 10, 17 and 19 were 22 to 42 tiles away.
+That is what `make pnr` does from commit 2e8449c (`PNR_ANCHOR_LINKS`, default `20 21`).
