@@ -363,7 +363,7 @@ for unit in (RECEIVER, PORT, SEQUENCER):
           f"{FILL} fill; {left_free.get(unit, 0)} cells driving other units left free{room}")
 
 # Anchors. Without regions nothing holds a receiver at its pad. In run 29 the
-# receivers of the middle rows, whose pads lie closest together, were placed 31
+# receivers of the middle rows, whose pads lie closest together, were placed 22
 # to 47 tiles from them. The receivers of the links named in
 # FLOORPLAN_ANCHOR_LINKS get anchors: registers of each of their four stages,
 # fixed in a strip of the receiver's band, the phase stage at the pad and the
@@ -374,7 +374,7 @@ for unit in (RECEIVER, PORT, SEQUENCER):
 # register fixed nextpnr 0.11.1 stopped on an assertion at the start of its
 # annealing refinement. Anchoring every receiver was tried and put every one
 # within 20 tiles of its pad, but cost the core clock's placement estimate
-# about 15% (doc/floorplan.rst, Anchors).
+# 10 to 20% (doc/floorplan.rst, Anchors).
 STAGES = ("phase", "gearbox", "decoder", "framer")
 PER_STAGE = 12
 TILES_PER_ANCHOR = 8
