@@ -197,6 +197,14 @@ one X120/Y9). The gearbox and decoder lie near X3 to X9 and rows 17 to 19,
 the phase unit at X19/Y21, toward the sequencer, and the framer at X32/Y28,
 toward the FIFO. The word clocks still meet with 5.8 to 11.9 % of margin.
 
+Run 31 placed the same RTL (commit ``e763c9f``) with the receivers of links
+20 and 21 anchored (Anchors, below). ``runs/pnr-run31-placement.png`` shows
+its seed 1, the 22-link placement of release 2.0. Link 20's receiver lies at
+X8/Y39 on seed 1, 13 tiles from its pad, and link 21's at X120/Y41, 9 tiles
+from its pad, and 12 to 13 and 10 tiles away on the other seeds. Seeds 1 and
+2 meet every clock; seed 4 misses the core clock and seed 3 the Ethernet
+clock (``runs/pnr-full-size.md``, Run 31).
+
 Two other memory placements were tried on the netlist of run 29 up to the
 memory placement only, and not routed. Each unit's cost on a row is counted
 as the rows from its pad plus the columns from the edge to its farthest site.
@@ -243,12 +251,17 @@ the same seed, and anchoring the sequencers or ports too cost more. Anchoring
 links 20 and 21 alone put those two receivers 9 to 13 tiles from their pads,
 against 36 to 47 in run 29, with the estimates of run 29; the other
 middle-row receivers stay where the placer puts them, 22 to 44 tiles away.
+That held on seeds 1 and 2, which were the ones placed alone. Routed in run
+31, seeds 3 and 4 each missed a clock that run 29 met on the same seed, and
+seed 4's core-clock estimate after placement was 50.97 MHz against 61.06 in
+run 29, so the anchors do cost margin on some seeds.
 
 ``make receiver-places`` runs ``scripts/receiver_places.py`` on every routed
 seed of ``make pnr``. It gives each receiver's distance in tiles from its pad
 to the median tile of its cells, and fails when an anchored receiver of the
 image lies more than 20 tiles away; the other receivers are reported and not
-checked. On run 29's four seeds it fails for links 20 and 21. In
+checked. On run 29's four seeds it fails for links 20 and 21, and on run
+31's four seeds it passes. In
 ``make floorplan-cases`` it must pass on the small case, where every receiver
 is anchored, and fail on a copy with link 3's receiver moved to the middle of
 the die.

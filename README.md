@@ -132,15 +132,20 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-**Release 2.0 is commit bbe7b54** at 22 links. `make release LINKS=22
-RELEASE_JOBS=4` on a clean clone of it passed every step (run 29 of
-`runs/pnr-full-size.md`): every clock, hold, the routed crossing check, the
-interface budgets and the bitstream on all four seeds, the dual-boot image,
-and every simulation step. It is released with the known issues below. Among
-them, the pin latency behind three lost fragments in a row is not met (open
-item 5, a listed miss of `make sim-top-full`), the receivers of links 20 and
-21 are not placed beside their pads (open item 2), and the same commit at 20
-links misses on its committed seed (open item 1).
+**Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
+RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
+`runs/pnr-full-size.md`): every clock on the committed seed and on seed 2,
+hold, the routed crossing check, the interface budgets and the bitstream on
+all four seeds, the dual-boot image, and every simulation step. Its RTL is
+that of bbe7b54 (run 29); the floorplan anchors the receivers of links 20
+and 21 in their bands, and `make receiver-places LINKS=22` puts them 9 to 13
+tiles from their pads on all four seeds, against 36 to 47 in run 29. It is
+released with the known issues below. Among them, the pin latency behind
+three lost fragments in a row is not met (open item 5, a listed miss of
+`make sim-top-full`), seeds 3 and 4 of run 31 each miss a clock (open item
+6), and the same RTL at 20 links misses on its committed seed (open item 1).
+Run 29 on bbe7b54 passed every step too, and met every clock on all four
+seeds, with those two receivers far from their pads.
 
 **Release 1.0 is commit 4c4dabf** at 20 links (run 26), and stays the
 20-link release.
@@ -152,10 +157,29 @@ logic cells (86.2%), at which runs 27 and 28 did not finish routing, to
 63,441 (75.9%). A design review of the lanes found a fault in the builder's
 fast path that stalled the concentrator (`doc/design_review.rst`, finding
 39), fixed in the same commit with its case in `make verify`. The commits
-after bbe7b54 change documents, records, a report script and the default
-link count (make's and the top's parameter) only.
+from bbe7b54 to e763c9f change documents, records, report scripts, the
+floorplan script's anchors and the default link count (make's and the top's
+parameter), and no RTL; the commits after e763c9f change records and
+documents only.
 
-* **Release steps on bbe7b54 at 22 links.**
+* **Release steps on e763c9f at 22 links (release 2.0, run 31).**
+
+  | step | result |
+  |---|---|
+  | synthesis, pinout check | passed, 63,441 logic cells (75.9%), 180 `DP16KD` (86.5%) |
+  | place and route, four seeds | release criterion met: every clock on seeds 1 and 2 (core 85.0 and 82.4 MHz against 80.16, Ethernet 136.7 and 138.6 against 125, word 125.6 to 138.7 against 120.24); seed 3 misses the Ethernet clock (124.0 MHz) and seed 4 the core clock (67.7 MHz); hold (0 violations in 102,974 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on all four; 3,694 to 5,011 s a seed |
+  | receivers of links 20 and 21 | `make receiver-places LINKS=22` passes on all four seeds: link 20 12 to 13 tiles and link 21 9 to 10 tiles from its pad |
+  | `make io-budget` | passed, every row on all four seeds (65, 6 not checked) |
+  | `make flash` | passed, dual-boot image from seed 1 |
+  | `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three`; pin latency 249.2 ns in the backlog scenario, 271.3 ns behind two lost fragments |
+  | `make sim-long` | passed: `long_rate` (10,132 events at 1 MHz, output link load 84.38%), `long_densest_trigger` (2,169), `long_phy_management` (1,984) and `long_clock_stop`, worst pin latency 246.0 ns |
+  | `make sim-load-check` | passed: 82.87% on the 1 ms run at 1 MHz against 83.30 +/- 7.80%, both bad inputs refused |
+  | `make verify-long` | passed, 10^6 accepts in ten runs, every event matched (27 of 27) |
+  | `make coverage` | passed, 96.8% of lines |
+  | `make netlist-smoke` | passed |
+  | `make fourstate` | passed, 26 of 26 |
+
+* **Release steps on bbe7b54 at 22 links (run 29, the same RTL without the anchors).**
 
   | step | result |
   |---|---|
@@ -190,7 +214,11 @@ link count (make's and the top's parameter) only.
   28 (85 to 87% of the logic cells) did not finish routing, and run 29
   (bbe7b54, 75.9%) met every clock on all four seeds, with 0.3 to 4.7% of
   margin on the core clock. Its worst core paths are inside a FIFO, the event
-  spy and the builder, none in the crossbar.
+  spy and the builder, none in the crossbar. Run 31 (e763c9f, the same RTL
+  with the receivers of links 20 and 21 anchored) met every clock on seeds 1
+  and 2, with 1.5 to 6.0% of core-clock margin on the three seeds that met
+  the core clock; seed 4 missed the core clock in the builder (67.7 MHz) and
+  seed 3 the Ethernet clock in the flash controller (124.0 MHz).
 * **Timing at 20 links.** Run 26 (4c4dabf) met every clock on every seed.
   Run 30 put bbe7b54 at 20 links (70.0% of the logic cells): every seed routed
   in 4,080 to 4,603 s and passed hold and the crossing check, seeds 2 and 3
@@ -198,9 +226,9 @@ link count (make's and the top's parameter) only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 55c6243 (the lanes and the
-  22-link default) with an empty home in 805 s, beside the last simulation of
-  run 29.
+* **CI**: `.ci/run` passes on a clean clone of e763c9f with an empty home
+  in 1,082 s, beside the place and route of a full-size release run (805 s on
+  55c6243 beside the last simulation of run 29).
 
 ### Resources
 
@@ -246,22 +274,24 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 
 | item | result | run |
 |---|---|---|
-| full-size place and route, 22 links, release 2.0 | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
+| full-size place and route, 22 links, release 2.0 | every clock on seeds 1 and 2 (core 85.0 and 82.4 MHz, Ethernet 136.7 and 138.6, word 125.6 to 138.7); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four; seeds 3 and 4 each miss one clock (open item 6) | run 31, e763c9f (`runs/pnr-full-size.md`) |
+| receivers of links 20 and 21 beside their pads, 22 links | 12 to 13 and 9 to 10 tiles from their pads on all four seeds, against 20 | `make receiver-places LINKS=22` on run 31 |
+| full-size place and route, 22 links, same RTL without anchors | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links, every seed | every seed routes, packs and passes hold (0 violations in 107,937 endpoints) and the routed crossing check (38 rows); the core clock and both word clocks meet on all four seeds, and every clock on seeds 3 and 4 | run 15, b1aa120 (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links, release 1.0 | every clock on all four seeds (core 86.8 to 88.6 MHz, Ethernet 130.7 to 138.9, word 125.8 to 134.8); hold (0 violations in 106,537 endpoints), the routed crossing check (38 rows) and the bitstream pass on all four | run 26, 4c4dabf (`runs/pnr-full-size.md`) |
 | full-size place and route, 20 links | every seed routes, packs and passes hold and the crossing check; core and word clocks meet on all four, the Ethernet clock misses on all four on the reset route to the SPI pins | run 24, 849aae2 |
 | full-size place and route, 20 links | seeds 1, 2 and 3 of run 17 meet every clock (committed seed: core 91.9, Ethernet 126.3, word 131.7 and 126.7 MHz) and pass hold and the routed crossing check; seed 4 unfinished | run 17, 6610ad8 |
-| routed interface budgets | every row passes on all four seeds, 65 rows with 6 not checked at 22 links and 63 with 8 at 20, the flash clock routing 1.379 to 1.529 ns to `USRMCLK` against 8 ns | `make io-budget` in `make release LINKS=22` on bbe7b54 (run 29) and in `make release` on 4c4dabf (run 26) (`runs/io-budget.md`) |
-| top-level testbench at 22 links, every event compared with the reference model | every scenario of every group passes but the listed `lost_fragment_three`, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` in `make release LINKS=22` on bbe7b54 |
+| routed interface budgets | every row passes on all four seeds, 65 rows with 6 not checked at 22 links and 63 with 8 at 20, the flash clock routing 1.379 to 1.529 ns to `USRMCLK` against 8 ns | `make io-budget` in `make release LINKS=22` on e763c9f (run 31) and bbe7b54 (run 29) and in `make release` on 4c4dabf (run 26) (`runs/io-budget.md`) |
+| top-level testbench at 22 links, every event compared with the reference model | every scenario of every group passes but the listed `lost_fragment_three`, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` in `make release LINKS=22` on e763c9f and bbe7b54 |
 | top-level testbench, every event compared with the reference model | every group at 20 links: 13 short scenarios (with the lost-fragment, worst-window and skew-timeout cases), 6 resets, 5 losses, 5 monitor (with the two-link skew timeout and K27.7 counter cases), 3 flash and 2 power-up, all passing but `window_worst_case_next`; the same at 22 links but for the two reset scenarios listed at 22, with the loss scenarios hitting `link_in[20]` and `link_in[21]` | `make sim-top-full` and `make sim-top-full LINKS=22` on fbf9d48 |
 | pin latency at 22 links, last bit on the slowest link to first bit out on an idle processor link | 271.3 ns at most (two lost fragments in a row on the slowest link, arrival phase swept), 259.6 ns behind one, 249.2 ns in the backlog scenario, against 299.4 ns | same run |
 | pin latency, last bit on the slowest link to first bit out on an idle processor link | 270.8 ns at most at 20 links and 269.7 ns at 22 (two lost fragments in a row on the slowest link, arrival phase swept), backlog 246.0 and 249.2 ns, against 299.4 ns | same runs |
-| output link load at 1 MHz at 22 links, measured at the pins | `long_rate` mean 84.38% against 83.30 +/- 2.48%, every processor link 84.38 to 84.39%, 10,044 frames in 9.9 ms | `make sim-long` in `make release LINKS=22` on bbe7b54 |
+| output link load at 1 MHz at 22 links, measured at the pins | `long_rate` mean 84.38% against 83.30 +/- 2.48%, every processor link 84.38 to 84.39%, 10,044 frames in 9.9 ms | `make sim-long` in `make release LINKS=22` on e763c9f and bbe7b54 |
 | output link load at 1 MHz, measured at the pins | `long_rate` mean 75.50% at 20 links against 76.02 +/- 2.26%, and 84.38% at 22 against 83.30 +/- 2.48%, each processor link within 0.02 points of the mean. The 22-link run drew 1.3% more accepts than the rate gives, and the requirements' near 86% rounds the event to about 600 symbols (specification, Output buffer and transmitter) | `make sim-long-long_rate` and `make sim-long-long_rate LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb (`runs/output-load.md`) |
 | load check on bad inputs | fails with the trigger at 800 kHz (62.80% against 76.02 +/- 7.51% at 20 links, 64.73% against 83.30 +/- 8.23% at 22) and on a run without accepts (not measured), and passes the 1 ms run at 1 MHz (81.19% and 82.87%) | `make sim-load-check` and `make sim-load-check LINKS=22` on the RTL of 4c4dabf with the testbench of e11decb |
-| full-length top-level runs at 22 links | all four pass: `long_rate` matches 10,132 events at 1 MHz, `long_densest_trigger` 2,169 and `long_phy_management` 1,984, worst pin latency 246.0 ns | `make sim-long` in `make release LINKS=22` on bbe7b54 |
+| full-length top-level runs at 22 links | all four pass: `long_rate` matches 10,132 events at 1 MHz, `long_densest_trigger` 2,169 and `long_phy_management` 1,984, worst pin latency 246.0 ns | `make sim-long` in `make release LINKS=22` on e763c9f and bbe7b54 |
 | full-length top-level runs | all four pass: `long_rate` matches 9,936 events at 1 MHz, `long_densest_trigger` 2,253 and `long_phy_management` 2,017, worst pin latency 246.0 ns | `make sim-long` in `make release` on 4c4dabf |
-| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases), at 22 and at 20 links | `make verify-long` in `make release LINKS=22` on bbe7b54 and in `make release` on 4c4dabf |
+| 10^6 random accepts at 1 MHz through queued upstream links | ten runs of 100,000, every event matched (27 of 27 runs and cases), at 22 and at 20 links | `make verify-long` in `make release LINKS=22` on e763c9f and bbe7b54 and in `make release` on 4c4dabf |
 | line coverage | 96.8% against 90%, at 22 and at 20 links | `make coverage` in the same releases |
 | smoke test on the synthesized netlist | passed at 22 and at 20 links | `make netlist-smoke` in the same releases |
 | four-state run | no control output unknown after its domain's reset, 26 of 26, at 22 and at 20 links | `make fourstate` in the same releases |
@@ -269,7 +299,7 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 | unit testbenches | package, link (10 runs and the K27.7 dropped-count cases), builder (5), output with the hand-mapped multiplexer packed at every link count and the lane burst (an unguarded lane is seen to fail), control and spy pass | same run |
 | crossing check | every crossing of the synthesized netlist matches a row of the table; planted unlisted and hidden crossings are refused | same run |
 | 22-link build | synthesis, pack and pinout check at 22 links in CI; every 20-link ball, bank and standard unchanged, `link_in[20]` on N6/N5 (bank 7), `link_in[21]` on N21/N22 (bank 2), three spare pairs left | same run |
-| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release LINKS=22` on bbe7b54 and in `make release` on 4c4dabf; `.ci/run` |
+| dual-boot flash image | update at 0, golden image at 0x400000, jump at 0xFFFF00, from seed 1; the check refuses the bad images of `make flash-cases` | `make flash` in `make release LINKS=22` on e763c9f and bbe7b54 and in `make release` on 4c4dabf; `.ci/run` |
 | model checking | both models pass at their sizes, each under five minutes | `make model`, f61f6da |
 | clock skeleton on the frozen pins | packs, routes and meets every clock; hold check passes | `.ci/run` on 750244a |
 | planted faults | every CI row caught except m1, shown equivalent | same run |
@@ -286,15 +316,14 @@ Each item stays listed until a run shows it fixed.
    left word clock at 115.1 MHz (a sequencer's action logic), and seed 4 the
    Ethernet clock at 124.3 MHz. Release 1.0 (4c4dabf) stays the 20-link
    release. One routed attempt has been made on this tree at 20 links.
-2. **The receivers of links 20 and 21 are not beside their pads.** In run 29
-   their cells' median tiles lie 36 to 47 tiles from the pads on the four
-   seeds, as the receivers of links 0, 9 and 19, also on middle-row pads, lie
-   31 to 42 tiles from theirs on seed 1. Link 20's receiver is stretched
-   between its pad, its FIFO memories 31 to 35 columns in on memory row 46 and
-   the side's sequencer, which the placer put in the top corner
-   (`doc/floorplan.rst`, Placement at 22 links). The word clocks meet all the
-   same; placement regions, which would hold them, cannot be used (item 4).
-   One routed attempt (run 29) has been made at this target.
+2. **Receivers on middle-row pads are far from them.** Since run 31 the
+   floorplan anchors the receivers of links 20 and 21, which lie 9 to 13
+   tiles from their pads on all four seeds (36 to 47 in run 29). The other
+   receivers on middle-row pads are not anchored and lie 24 to 44 tiles from
+   their pads in run 31 (links 0, 7, 9, 10, 17 and 19); the word clocks meet
+   on every seed all the same. Anchoring every receiver, tried on run 29's
+   netlist up to placement only, lowered the core clock's estimate by 10 to
+   20% (`doc/floorplan.rst`, Anchors).
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -312,9 +341,16 @@ Each item stays listed until a run shows it fixed.
    the gap to the table's figure is not explained. The event spy records an
    event decided right behind another at its crossbar issue while its
    counters follow the decision.
-6. **The core clock at 22 links has 0.3 to 4.7% of margin** in run 29 (80.4
-   to 83.9 MHz against 80.16), on paths inside a FIFO, the event spy and the
-   builder.
+6. **The core clock at 22 links has little margin, and two seeds of the
+   release miss a clock.** Run 29 met the core clock with 0.3 to 4.7% of
+   margin (80.4 to 83.9 MHz against 80.16), on paths inside a FIFO, the event
+   spy and the builder. In run 31 (release 2.0) seeds 1 to 3 meet it with 1.5
+   to 6.0%, seed 4 misses it at 67.7 MHz in the builder (the accept queue's
+   read pointer to the enable of the current-event register, 12.41 of 14.77
+   ns routing over 28 tiles, the path seed 1 of run 30 missed at 20 links),
+   and seed 3 misses the Ethernet clock at 124.0 MHz in the flash controller
+   (8.06 ns across 57 tiles). The release criterion (the committed seed and
+   one other) is met.
 7. **Receivers aligned on a clipped run** (`doc/specification.rst`,
    Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
    runs that reached the end of the line, and `window_worst_case_next` ran
@@ -349,9 +385,10 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 805 s on a clean clone of 55c6243 with an empty home, with
-    a top-level simulation sharing the machine; no run alone on the machine is
-    recorded.
+14. **CI time**: 1,082 s on a clean clone of e763c9f with an empty home,
+    with the place and route of a full-size release run sharing the machine
+    (805 s on 55c6243 beside a top-level simulation); no run alone on the
+    machine is recorded.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,

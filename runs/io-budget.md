@@ -179,3 +179,14 @@ The flash clock register routes 1.379 ns to `USRMCLK` on every seed against 8 ns
     seed 4: io budget: 65 pass, 0 FAIL, 6 not checked
 
 The flash clock register routes 1.379 to 1.529 ns to `USRMCLK` against 8 ns.
+
+## Run 31, 22 links
+
+`make io-budget` in `make release LINKS=22` on a clean clone of e763c9f (run 31, the receivers of links 20 and 21 anchored beside their pads): every row passes on all four seeds, and the target passes.
+
+    seed 1: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 2: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 3: io budget: 65 pass, 0 FAIL, 6 not checked
+    seed 4: io budget: 65 pass, 0 FAIL, 6 not checked
+
+The flash clock register routes 1.379 ns to `USRMCLK` on every seed against 8 ns.

@@ -968,9 +968,52 @@ No worst path runs through the crossbar. On seed 1 the core clock misses in the 
 
 `runs/pnr-run30-placement.png` is seed 1, drawn by `scripts/pnr_placement_png.py`: the output ports (20,438 cells) and the FIFOs (15,049) fill the sides, the crossbar (15,402) the middle.
 
+## Run 31, 22 links, release 2.0 with the receivers of links 20 and 21 anchored
+
+`make release LINKS=22 RELEASE_JOBS=4` on a clean clone of e763c9f: the RTL of bbe7b54 (run 29), with the floorplan anchoring the receivers of links 20 and 21 in their bands beside their pads (`PNR_ANCHOR_LINKS` 20 21, `doc/floorplan.rst`, Anchors). This is the second routed attempt at placing those two receivers beside their pads; run 29 was the first.
+The image packed as in run 29, into 63,441 logic cells (75.9%), 48,497 registers and 180 `DP16KD` (86.5%). Every seed routed, in 3,694 to 5,011 s:
+
+| clock | target MHz | run 29, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| core | 80.16 | 81.1 | 85.0 | 82.4 | 81.4 | 67.7 MISSED |
+| word, left | 120.24 | 133.1 | 138.7 | 125.6 | 134.6 | 136.7 |
+| word, right | 120.24 | 128.9 | 132.2 | 135.8 | 130.9 | 128.7 |
+| Ethernet | 125 | 129.1 | 136.7 | 138.6 | 124.0 MISSED | 132.5 |
+| RGMII receive | 125 | 199.5 | 206.5 | 194.9 | 193.1 | 216.2 |
+| monitor | 25 | 204.9 | 204.4 | 195.0 | 180.2 | 191.8 |
+
+Hold passes on every seed (0 violations in 102,974 endpoints, 116 without a figure not checked), the routed crossing check passes with 39 rows, and all four pack.
+
+    Committed seed met: yes. Other seeds met: 1 of 3. Release criterion: met.
+
+Seeds 1 and 2 meet every clock. Seed 4 misses the core clock in the builder, from the accept queue's read pointer to the enable of the current-event register (14.77 ns, 12.41 ns of it routing, over 28 tiles), the path that seed 1 of run 30 missed at 20 links; its core estimate after placement was 50.97 MHz, against 60.57 to 66.96 on the other seeds. Seed 3 misses the Ethernet clock by 0.8% in the flash controller, from its byte source to its end result (8.06 ns across 57 tiles). Seed 1's worst core path is the event spy's address into its read logic (11.76 ns across 57 tiles). Against run 29 the anchors cost the release criterion nothing on seeds 1 and 2, but run 29 met every clock on all four seeds and this run on two.
+
+The receivers of links 20 and 21 lie 12 to 13 and 9 to 10 tiles from their pads on the four seeds (`make receiver-places LINKS=22`, which passes on every seed), against 36 to 47 in run 29:
+
+| link | pad tile | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| 20 | X0/Y44 | X8/Y39, 13 | X9/Y40, 13 | X8/Y40, 12 | X8/Y40, 12 |
+| 21 | X126/Y44 | X120/Y41, 9 | X119/Y41, 10 | X119/Y41, 10 | X119/Y41, 10 |
+
+(median tile of the receiver's cells, distance in tiles.) The other middle-row receivers, which are not anchored, stay 24 to 44 tiles from their pads (links 0, 7, 9, 10, 17 and 19 on the four seeds). Link 20's worst word-clock path on seed 1 now runs from its framer at X14/Y47 to its FIFO's entry register at X32/Y44 (7.21 ns, 138.7 MHz).
+
+`make io-budget` passes 65 rows on all four seeds, 6 not checked, and `make flash` packs the dual-boot image from seed 1, whose check passes.
+Every step of `make release LINKS=22` passed (`build/links22/release/summary.md`):
+
+    | pnr | passed | build/links22/release/pnr.log |
+    | io-budget | passed | build/links22/release/io-budget.log |
+    | flash | passed | build/links22/release/flash.log |
+    | sim-long | passed | build/links22/release/sim-long.log |
+
+The release's simulations gave run 29's figures, the RTL being the same: `make sim-long` passed all four (`long_rate` 10,132 events matched with 84.38% output link load, `long_densest_trigger` 2,169, `long_phy_management` 1,984, `long_clock_stop` 121 and 16 cut by its reset; worst pin latency 246.0 ns), `make sim-top-full` passed but for the listed `lost_fragment_three` (249.2 ns in the backlog scenario, 259.6 and 271.3 ns behind one and two lost fragments, 395.6 ns behind three), `make sim-load-check` passed (82.87% against 83.30 +/- 7.80%, both bad inputs refused), `make verify-long` 27 of 27, `make coverage` 96.8% of lines, `make netlist-smoke`, `make fourstate` (26 of 26) and `make pinout-check` passed.
+
+![placement of seed 1](pnr-run31-placement.png)
+
+`runs/pnr-run31-placement.png` is seed 1, drawn by `scripts/pnr_placement_png.py`.
+
 ## Open
 
-* Run 29 (bbe7b54, 22 links) meets every clock, hold, the crossing check, the interface budgets and the bitstream on all four seeds, with 0.3 to 4.7% of core-clock margin. Its receivers of links 20 and 21 are placed 36 to 47 tiles from their pads.
+* Run 31 (e763c9f, 22 links, the RTL of bbe7b54 with links 20 and 21 anchored) meets every clock on seeds 1 and 2, with the receivers of links 20 and 21 9 to 13 tiles from their pads; seed 4 misses the core clock (67.7 MHz) and seed 3 the Ethernet clock (124.0 MHz). Run 29 (bbe7b54) met every clock on all four seeds with those receivers 36 to 47 tiles away. The core clock has 1.5 to 6.0% of margin on the seeds that meet it.
 * Run 26 (4c4dabf) meets the release criterion at 20 links on all four seeds. Run 30 puts bbe7b54 at 20 links, and its committed seed misses the core and left word clocks, so the 20-link image of that commit does not meet the release criterion.
 * Placement regions could not be legalised by nextpnr 0.11.1 on the full design.
 * The clock skew of the global network is not modelled by nextpnr and not charged by the hold check.
