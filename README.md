@@ -226,9 +226,9 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of e763c9f with an empty home
-  in 1,082 s, beside the place and route of a full-size release run (805 s on
-  55c6243 beside the last simulation of run 29).
+* **CI**: `.ci/run` passes on a clean clone of 4d6dc80 with an empty home
+  in 603 s with nothing else on the machine, and on e763c9f in 1,082 s beside
+  the place and route of a full-size release run.
 
 ### Resources
 
@@ -385,10 +385,10 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 1,082 s on a clean clone of e763c9f with an empty home,
-    with the place and route of a full-size release run sharing the machine
-    (805 s on 55c6243 beside a top-level simulation); no run alone on the
-    machine is recorded.
+14. **CI time**: 603 s on a clean clone of 4d6dc80 with an empty home,
+    alone on the machine; 1,082 s on e763c9f beside the place and route of a
+    full-size release run. The machine is shared with nothing at CI time only
+    when no full-size run is going.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
