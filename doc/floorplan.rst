@@ -251,10 +251,10 @@ the same seed, and anchoring the sequencers or ports too cost more. Anchoring
 links 20 and 21 alone put those two receivers 9 to 13 tiles from their pads,
 against 36 to 47 in run 29, with the estimates of run 29; the other
 middle-row receivers stay where the placer puts them, 22 to 44 tiles away.
-That held on seeds 1 and 2, which were the ones placed alone. Routed in run
-31, seeds 3 and 4 each missed a clock that run 29 met on the same seed, and
-seed 4's core-clock estimate after placement was 50.97 MHz against 61.06 in
-run 29, so the anchors do cost margin on some seeds.
+Only seeds 1 and 2 were placed in that trial. Routed in run 31, seeds 3 and
+4 each missed a clock that run 29 met on the same seed, and seed 4's
+core-clock estimate after placement was 50.97 MHz against 61.06 in run 29, so
+on that seed the anchors cost core-clock margin.
 
 ``make receiver-places`` runs ``scripts/receiver_places.py`` on every routed
 seed of ``make pnr``. It gives each receiver's distance in tiles from its pad

@@ -138,8 +138,8 @@ RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
 hold, the routed crossing check, the interface budgets and the bitstream on
 all four seeds, the dual-boot image, and every simulation step. Its RTL is
 that of bbe7b54 (run 29); the floorplan anchors the receivers of links 20
-and 21 in their bands, and `make receiver-places LINKS=22` puts them 9 to 13
-tiles from their pads on all four seeds, against 36 to 47 in run 29. It is
+and 21 in their bands, and `make receiver-places LINKS=22` finds them 9 to
+13 tiles from their pads on all four seeds, against 36 to 47 in run 29. It is
 released with the known issues below. Among them, the pin latency behind
 three lost fragments in a row is not met (open item 5, a listed miss of
 `make sim-top-full`), seeds 3 and 4 of run 31 each miss a clock (open item
@@ -159,7 +159,7 @@ fast path that stalled the concentrator (`doc/design_review.rst`, finding
 39), fixed in the same commit with its case in `make verify`. The commits
 from bbe7b54 to e763c9f change documents, records, report scripts, the
 floorplan script's anchors and the default link count (make's and the top's
-parameter), and no RTL; the commits after e763c9f change records and
+parameter), and no logic; the commits after e763c9f change records and
 documents only.
 
 * **Release steps on e763c9f at 22 links (release 2.0, run 31).**
@@ -347,9 +347,9 @@ Each item stays listed until a run shows it fixed.
    spy and the builder. In run 31 (release 2.0) seeds 1 to 3 meet it with 1.5
    to 6.0%, seed 4 misses it at 67.7 MHz in the builder (the accept queue's
    read pointer to the enable of the current-event register, 12.41 of 14.77
-   ns routing over 28 tiles, the path seed 1 of run 30 missed at 20 links),
-   and seed 3 misses the Ethernet clock at 124.0 MHz in the flash controller
-   (8.06 ns across 57 tiles). The release criterion (the committed seed and
+   ns routing over 28 tiles, from the read pointer where seed 1 of run 30's
+   missed path starts at 20 links), and seed 3 misses the Ethernet clock at
+   124.0 MHz in the flash controller (8.06 ns across 57 tiles). The release criterion (the committed seed and
    one other) is met.
 7. **Receivers aligned on a clipped run** (`doc/specification.rst`,
    Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
@@ -387,8 +387,7 @@ Each item stays listed until a run shows it fixed.
 13. **Not built**: 10/100 Mb/s Ethernet.
 14. **CI time**: 603 s on a clean clone of 4d6dc80 with an empty home,
     alone on the machine; 1,082 s on e763c9f beside the place and route of a
-    full-size release run. The machine is shared with nothing at CI time only
-    when no full-size run is going.
+    full-size release run.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,

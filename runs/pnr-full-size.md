@@ -986,7 +986,7 @@ Hold passes on every seed (0 violations in 102,974 endpoints, 116 without a figu
 
     Committed seed met: yes. Other seeds met: 1 of 3. Release criterion: met.
 
-Seeds 1 and 2 meet every clock. Seed 4 misses the core clock in the builder, from the accept queue's read pointer to the enable of the current-event register (14.77 ns, 12.41 ns of it routing, over 28 tiles), the path that seed 1 of run 30 missed at 20 links; its core estimate after placement was 50.97 MHz, against 60.57 to 66.96 on the other seeds. Seed 3 misses the Ethernet clock by 0.8% in the flash controller, from its byte source to its end result (8.06 ns across 57 tiles). Seed 1's worst core path is the event spy's address into its read logic (11.76 ns across 57 tiles). Against run 29 the anchors cost the release criterion nothing on seeds 1 and 2, but run 29 met every clock on all four seeds and this run on two.
+Seeds 1 and 2 meet every clock. Seed 4 misses the core clock in the builder, from the accept queue's read pointer to the enable of the current-event register (14.77 ns, 12.41 ns of it routing, over 28 tiles), from the read pointer where seed 1 of run 30's missed path starts at 20 links (that path ended at the expected register); its core estimate after placement was 50.97 MHz, against 60.57 to 66.96 on the other seeds. Seed 3 misses the Ethernet clock by 0.8% in the flash controller, from its byte source to its end result (8.06 ns across 57 tiles). Seed 1's worst core path is the event spy's address into its read logic (11.76 ns across 57 tiles). Run 29 met every clock on all four seeds; this run meets every clock on two.
 
 The receivers of links 20 and 21 lie 12 to 13 and 9 to 10 tiles from their pads on the four seeds (`make receiver-places LINKS=22`, which passes on every seed), against 36 to 47 in run 29:
 
