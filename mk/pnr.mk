@@ -218,14 +218,12 @@ receiver-places: scripts/receiver_places.py
 OOC_DIR := $(PINS_BUILD)/ooc
 
 ooc:
-	mkdir -p $(OOC_DIR)
-	-$(MAKE) --no-print-directory -k -j2 $(addprefix $(OOC_DIR)/,$(addsuffix /result.md,$(OOC_UNITS)))
-	@{ echo "| unit | LUT4 | FF | EBR | clocks, achieved / aim |"; echo "|---|---|---|---|---|"; \
-	  for unit in $(OOC_UNITS); do \
-	    cat $(OOC_DIR)/$$unit/result.md 2>/dev/null || echo "| $$unit | not run | | | |"; \
-	  done; } > $(OOC_DIR)/summary.md
-	cat $(OOC_DIR)/summary.md
-	@! grep -q "not run\|MISSED\|not reported" $(OOC_DIR)/summary.md
+	mkdir -p $(OOC_RUN)
+	-$(MAKE) --no-print-directory -k -j2 $(OOC_REPORTS)
+	@status=0; { $(PYTHON) scripts/ooc_result.py --header --seeds "$(OOC_SEEDS)"; \
+	  $(foreach unit,$(OOC_UNITS),$(PYTHON) scripts/ooc_result.py --unit $(unit) --clocks "$(ooc_clocks_$(unit))" \
+	    --seeds "$(OOC_SEEDS)" --directory $(OOC_RUN)/$(unit) || status=1;) } > $(OOC_RUN)/summary.md; \
+	  cat $(OOC_RUN)/summary.md; exit $$status
 
 include flow/ooc/units.mk
 
