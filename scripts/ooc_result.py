@@ -70,6 +70,10 @@ def main():
             aims.append((name, float(aim)))
         except ValueError:
             sys.exit(f"error: clock {item!r} is not net=MHz")
+    if not aims and not args.report:
+        row = [args.unit] + ["no clock"] * (5 + len(seeds)) + ["none"]
+        print("| " + " | ".join(row) + " |")
+        sys.exit(1)
     if not aims:
         sys.exit(f"error: {args.unit} has no clocks to judge")
     if args.report:

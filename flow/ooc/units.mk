@@ -71,7 +71,7 @@ ooc_parameters = $(if $(filter undefined,$(origin ooc_parameters_$(1))),-G LINKS
 # write its report, which ooc_result.py judges.
 define ooc_unit
 $(OOC_RUN)/$(1)/unit.json: $(filter-out -v $(ECP5_CELLS),$(call ooc_read,$(1)))
-	@test -f $(ooc_source_$(1)) || { echo "error: $(ooc_source_$(1)) does not exist"; exit 1; }
+	@test -n "$(ooc_top_$(1))" -a -f "$(ooc_source_$(1))" || { echo "error: unit $(1) has no top or no source"; exit 1; }
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	yosys -q -l $$(@D)/synth.log -p "read_slang $(call ooc_read,$(1)) --top $(ooc_top_$(1)) $(call ooc_parameters,$(1)); \
 	  $(or $(ooc_synth_$(1)),synth_ecp5 -top $(ooc_top_$(1))); select -set cut $(OOC_CUT); expose @cut %ci1; delete @cut; \
