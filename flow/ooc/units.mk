@@ -1,6 +1,6 @@
 # Each unit's top, sources, parameters and clocks at their aims in MHz. The longest
 # runs come first so that they never wait at the end for a job slot.
-OOC_UNITS   := crossbar spy builder port control timing fifo receiver sequencer
+OOC_UNITS   := crossbar spy builder transmitter control timing fifo receiver sequencer
 OOC_SEEDS   ?= 1 2 3
 OOC_RUN     := $(OOC_DIR)/links$(LINKS)
 OOC_TIMEOUT ?= 3600
@@ -25,10 +25,10 @@ ooc_source_builder     := rtl/builder/event_builder.sv
 ooc_clocks_builder     := clock=107
 
 # the whole output port with its header queue, and the release run's flip-flop mapping
-ooc_top_port           := transmit_path
-ooc_source_port        := rtl/output/output_port.sv
-ooc_clocks_port        := clock_core=107 clock_word=160
-ooc_synth_port         := synth_ecp5 -top transmit_path -run :map_ffs; dfflegalize $(subst $$,$$$$,$(SYNTH_FLOPS)); \
+ooc_top_transmitter    := transmit_path
+ooc_source_transmitter := rtl/output/output_port.sv
+ooc_clocks_transmitter := clock_core=107 clock_word=160
+ooc_synth_transmitter  := synth_ecp5 -top transmit_path -run :map_ffs; dfflegalize $(subst $$,$$$$,$(SYNTH_FLOPS)); \
   synth_ecp5 -top transmit_path -run map_ffs:
 
 # the ethernet logic and register file as control-ooc builds them

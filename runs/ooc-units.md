@@ -52,11 +52,11 @@ The word-clock units were timed without their gearing cells, so the paths from `
 
 Run: `make ooc LINKS=22` on 507a69a, the logic of release 2.0, with the flow of 221241c (yosys 0.69, nextpnr-ecp5 0.11.1 `--out-of-context --placer static`, seeds 1, 2 and 3).
 The 27 place-and-route runs went two at a time after nine syntheses and took 541 s in all. The longest single seed was the crossbar's at 1.7 minutes, so no unit comes near 20 minutes a seed.
-The target was run again on 745a900, whose flow changes only its error checks, and every report was up to date and gave the same table.
+The target was run again after the flow's later commits, which change only its error checks and the name of the output port's unit, and every report was up to date and gave the same table.
 
 Each unit runs alone with its clocks a third above their targets, and the sequencer takes the 11 links of one side.
 The spy memories are pre-placed on their floorplan sites as in `make spy-ooc`, and the control unit is built as in `make control-ooc` but with `LINKS=22` (`tb/unit/control/control_port_ooc.sv`), the static placer and one thread.
-The output port is `flow/ooc/transmit_path.sv` with its buffer memory, header queue and transmitter.
+The `transmitter` unit is the whole output port in `flow/ooc/transmit_path.sv`, with its buffer memory, header queue and transmitter.
 LUT4 is nextpnr's logic-cell count (`TRELLIS_COMB`), in which a carry cell counts twice and distributed RAM is included.
 
 | unit | LUT4 | FF | EBR | clock | aim, MHz | seed 1 | seed 2 | seed 3 | longest seed, min |
@@ -66,8 +66,8 @@ LUT4 is nextpnr's logic-cell count (`TRELLIS_COMB`), in which a carry cell count
 | spy | 5217 | 1923 | 24 | clock_word_left | 160 | 163.5 met | 157.8 MISSED | 156.2 MISSED | 0.6 |
 | spy | 5217 | 1923 | 24 | clock_word_right | 160 | 154.4 MISSED | 161.9 met | 166.0 met | 0.6 |
 | builder | 7003 | 3183 | 4 | clock | 107 | 113.1 met | 121.0 met | 116.3 met | 0.8 |
-| port | 785 | 575 | 5 | clock_core | 107 | 240.4 met | 234.0 met | 227.7 met | 0.2 |
-| port | 785 | 575 | 5 | clock_word | 160 | 217.3 met | 200.5 met | 207.9 met | 0.2 |
+| transmitter | 785 | 575 | 5 | clock_core | 107 | 240.4 met | 234.0 met | 227.7 met | 0.2 |
+| transmitter | 785 | 575 | 5 | clock_word | 160 | 217.3 met | 200.5 met | 207.9 met | 0.2 |
 | control | 8132 | 7370 | 6 | clock_ethernet | 167 | 141.6 MISSED | 132.6 MISSED | 149.2 MISSED | 1.6 |
 | control | 8132 | 7370 | 6 | rgmii_rx_clock | 167 | 225.8 met | 262.1 met | 223.1 met | 1.6 |
 | control | 8132 | 7370 | 6 | clock_core | 107 | 123.8 met | 118.0 met | 126.5 met | 1.6 |
@@ -95,7 +95,7 @@ Flip-flops carry the names that synthesis gave them, shortened here.
 | control, Ethernet | 2 | `port.engine.entry_…_TRELLIS_FF_Q_1` | `port.engine.state_TRELLIS_FF_Q_2_…_TRELLIS_FF_DI`, `DI` | 7.54 | 1.85 | 5.69 |
 | control, Ethernet | 3 | `port.engine.entry_…_TRELLIS_FF_Q_1` | `port.master.local_value_LUT4_Z_15_…_TRELLIS_FF_Q`, `CE` | 6.70 | 1.52 | 5.19 |
 
-The spy misses are the path of the earlier `make spy-ooc` records. It stays inside one writer and runs through six LUT4 of the command synchronizer's output, the memory's write enable and `run_seen` back to a clock enable of the writer's own registers.
+The spy misses are of the kind recorded for `make spy-ooc`. Each path stays inside one writer and runs through six LUT4 of the command synchronizer's output, the memory's write enable and `run_seen` back to a clock enable of the writer's own registers.
 About three quarters of each path is routing within a few tiles, and the side that misses changes from seed to seed.
 
     routing  0.55 link[13].writer.command_sync.stage_TRELLIS_FF_DI_1_Q[2]
@@ -103,7 +103,7 @@ About three quarters of each path is routing within a few tiles, and the side th
     routing  0.84 link[13].writer.own_word_TRELLIS_FF_Q_DI_LUT4_Z_C[4]
 
 The Ethernet clock misses on every seed by 11 to 21%. On seed 1 the path runs from the register master's local value through the flash engine's step and end logic, and on seeds 2 and 3 it starts at the host engine's `entry` and ends in its `state` or in the master's local value.
-Routing is 74 to 76% of each, with single hops of 1.1 to 1.7 ns between the engine and the master.
+Routing is 75 to 78% of each, and its longest hops are 1.0 to 1.7 ns.
 
     routing  1.27 port.master.flash.begin_step_LUT4_Z_D_LUT4_D_B[1]
     routing  1.68 port.engine.state_TRELLIS_FF_Q_2_DI_LUT4_Z_D_LUT4_Z_D[3]
