@@ -63,9 +63,8 @@ The first three points together could raise the 253 ns of an event that complete
 
 ## Fix
 
-The smallest fix is in the specification. The Latency section would give 12 core cycles (402.7 ns) for a third event ahead with the three conditions as the reason, and the known miss would name the cause.
-
-To reach the 6 cycles that the table counts, three changes in `rtl/builder/event_builder.sv` would be needed.
+The fix proposed here brings the builder to the 6 cycles that the table counts, with three changes in `rtl/builder/event_builder.sv`.
+Until it lands, the Latency section should give 12 core cycles (402.7 ns) for a third event ahead with the three conditions as the reason, and the known miss should name the cause.
 
 1. `crossbar_quiet` also holds when `since_crossbar` is 3 (`since_crossbar >= 3'd3 && held_count == '0`), because the decided event reaches the crossbar in the cycle after its decision. No decision falls in the cycle of an `announce`, so no event is held then, and the waits for the crossbar stay at 3 and 6 cycles.
 2. In the cycle after a load (`loaded`), `following` is taken from `queue_second` and a third read of the queue memory at the read pointer plus two (`queue_third`), with its valid bits from `written - read_pointer`. The following copies are then in step with `context_left` and `context_right`. This costs a third read port of the accept queue and a 2:1 multiplexer in front of the copies.
@@ -73,15 +72,20 @@ To reach the 6 cycles that the table counts, three changes in `rtl/builder/event
 
 With all three, e + 1 is decided by the loop at t + 4 and e + 2 and e + 3 by the faster path at t + 5 and t + 6, which is the 327.9 ns of the table. That is still above the budget, as the Latency section already says of this case.
 
-A copy of the RTL outside the repository with changes 1 and 2 decided e + 2 at t + 5 and e + 3 by the loop at t + 10, and armed no second accept because `side_second_fits` still rose a cycle after the decision.
+Two copies of the RTL outside the repository tried the changes.
+With changes 1 and 2 alone, e + 2 was decided at t + 5 and e + 3 by the loop at t + 10, because `side_second_fits` still rose a cycle after the decision.
+With all three, the trace around event 15 shows the decisions at t, t + 4, t + 5 and t + 6, and the crossbar taking the last two 3 and 6 cycles after their `announce`.
+For change 3 the arming term `&side_second_fits` moved from `second_base` into `second_chained`, and `second_taken` is loaded from `second_links` while `first_armed` is high.
 
-| Scenario, one simulation each | 507a69a | changes 1 and 2 |
-|---|---|---|
-| `lost_fragment_three`, 22 events behind three lost fragments | 372.4 to 396.1 ns, fails | 339.2 to 370.7 ns, fails |
-| `lost_fragment_two`, then `lost_fragment_one`, then `backlog`, maximum | 270.0, 254.1, 259.6 ns | 270.0, 254.1, 259.6 ns |
+| Scenario, one simulation each | 507a69a | changes 1 and 2 | changes 1 to 3 |
+|---|---|---|---|
+| `lost_fragment_three`, 22 events behind three lost fragments | 372.4 to 396.1 ns, fails | 339.2 to 370.7 ns, fails | 295.4 to 316.7 ns, fails |
+| event 9 and event 15 of that scenario | 380.7, 396.1 ns | 359.9, 354.5 ns | 297.6, 312.9 ns |
+| `lost_fragment_two`, then `lost_fragment_one`, then `backlog`, maximum | 270.0, 254.1, 259.6 ns | 270.0, 254.1, 259.6 ns | 270.0, 254.1, 259.6 ns |
 
-The three scenarios of the second row ran in one simulation in that order, so their figures differ from the records of runs that start with them.
-No assertion fired in either tree.
+The three scenarios of the last row ran in one simulation in that order, so their figures differ from the records of runs that start with them.
+No assertion fired in any of the three trees, among them the builder's checks that no event waits more than 6 cycles for the crossbar and that no third event waits.
+The pin latency moves in steps of an output symbol (20.8 ns), so 6 core cycles (74.9 ns) showed as 83.2 ns in both traced events.
 
 ## Runs
 
@@ -126,10 +130,10 @@ The run without a dump gave the 22 figures of the listed miss, so the bound modu
     behind lost fragments of link 7: event 9 crossing 805 processor 9 (0 empty, 0 either-way), latency 380.7 ns, arrival in eighth 4 of the core, 7 of the word and 4 of the output symbol period
 
 Each window holds 750 ns of the whole design in about 4.9 MB of VCD, and a short script read the values of the signals in the table.
-The copy with changes 1 and 2 was built and run in the same way, and its window around event 15 was traced too.
+The changed copies were built and run in the same way, each with its window around event 15 traced.
 
 ## Not checked
 
 The runs were at 20 links only. The other 20 events were taken from their figures without a trace, and neither were the events behind one or two lost fragments traced.
-Change 3 was not tried. Changes 1 and 2 were not run through `make builder-unit`, `make verify`, lint or synthesis, and their cost in cells and core-clock margin was not measured.
+The changed copies ran only the four scenarios above. They were not run through `make builder-unit`, `make verify`, lint or synthesis, and their cost in cells and core-clock margin was not measured.
 The phase between the core and word clocks on hardware, which decides whether the header queue's first synchronizer stage can catch the pointer on the edge that writes it, was not looked at.
