@@ -84,8 +84,14 @@ FLASH_SCENARIOS := tests/cases/top/configuration_sector.txt tests/cases/top/flas
                    tests/cases/top/phy_management.txt
 # the first scenario of a run gives the configuration sector of its power-up, so each power_up_ scenario runs alone
 POWER_UP_SCENARIOS := $(sort $(wildcard tests/cases/top/power_up_*.txt))
+# each stress window is followed by the scenario that checks the window after it
+LOST_SCENARIOS  := $(patsubst %,tests/cases/top/lost_fragment_%.txt,one two three four)
+CALIBRATION_SCENARIOS := $(patsubst %,tests/cases/top/%.txt,window_worst_case window_worst_case_next \
+                           window_worst_case_top window_worst_case_top_next)
 SHORT_SCENARIOS := $(sort $(filter-out tests/cases/top/long_% tests/cases/top/recovery_% tests/cases/top/power_up_% \
-                     tests/cases/top/load_% $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
+                     tests/cases/top/load_% $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS) $(LOST_SCENARIOS) \
+                     $(CALIBRATION_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
+BENCH_SCENARIOS := $(sort $(SHORT_SCENARIOS) $(LOST_SCENARIOS) $(CALIBRATION_SCENARIOS))
 LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000
@@ -135,18 +141,20 @@ $(SIM_BUILD)/bench/Vtop_tb: $(RTL_PKG) $(TOP_TB) tb/top/reference_board.sv
 
 .PHONY: sim-bench
 sim-bench: $(SIM_BUILD)/bench/Vtop_tb
-	timeout 900 $< +no_register_port +scenarios=$(subst $(space),$(comma),$(strip $(SHORT_SCENARIOS))) > $(SIM_BUILD)/bench/run.log 2>&1 || true
+	timeout 900 $< +no_register_port +scenarios=$(subst $(space),$(comma),$(strip $(BENCH_SCENARIOS))) > $(SIM_BUILD)/bench/run.log 2>&1 || true
 	grep -E "^(RESULT|[0-9]+ passed)" $(SIM_BUILD)/bench/run.log
-	grep -q "^$(words $(SHORT_SCENARIOS)) passed, 0 failed" $(SIM_BUILD)/bench/run.log
+	grep -q "^$(words $(BENCH_SCENARIOS)) passed, 0 failed" $(SIM_BUILD)/bench/run.log
 	timeout 900 $< +no_register_port +plant_error +scenarios=tests/cases/top/smoke.txt > $(SIM_BUILD)/bench/planted.log 2>&1 || true
 	grep -E "^MISMATCH smoke: .* link 5 word 3 " $(SIM_BUILD)/bench/planted.log
 	grep -q "^0 passed, 1 failed" $(SIM_BUILD)/bench/planted.log
 
 CI_TARGETS += sim-bench
 
-# CI runs the scenarios below, at least one of every group, and make sim-top-full
-# (part of make release) runs every scenario of every group
+# CI runs the scenarios below, at least one of every group but the lost-fragment
+# and calibration groups, and make sim-top-full (part of make release) runs every
+# scenario of every group
 TOP_GROUPS       := short resets losses monitor flash
+FULL_GROUPS      := $(TOP_GROUPS) lost calibration
 top_ci_short     := backlog faults
 top_ci_resets    := recovery_reset_core
 top_ci_losses    := recovery_loss_clock
@@ -158,13 +166,16 @@ top_full_resets  := $(RESET_SCENARIOS)
 top_full_losses  := $(LOSS_SCENARIOS)
 top_full_monitor := $(MONITOR_SCENARIOS)
 top_full_flash   := $(FLASH_SCENARIOS)
+top_full_lost    := $(LOST_SCENARIOS)
+top_full_calibration := $(CALIBRATION_SCENARIOS)
 
 POWER_UP_RUNS      := $(patsubst tests/cases/top/%.txt,sim-top-%,$(POWER_UP_SCENARIOS))
 LONG_RUNS          := $(patsubst tests/cases/top/%.txt,sim-long-%,$(LONG_SCENARIOS))
 TOP_RUNS           := $(addprefix sim-top-,$(TOP_GROUPS))
-TOP_FULL_RUNS      := $(addprefix sim-top-full-,$(TOP_GROUPS))
+TOP_FULL_RUNS      := $(addprefix sim-top-full-,$(FULL_GROUPS))
 
-.PHONY: sim-top sim-top-full sim-top-build sim-long $(TOP_RUNS) $(TOP_FULL_RUNS) $(POWER_UP_RUNS) $(LONG_RUNS)
+.PHONY: sim-top sim-top-full sim-top-build sim-long sim-top-lost sim-top-calibration $(TOP_RUNS) $(TOP_FULL_RUNS) \
+        $(POWER_UP_RUNS) $(LONG_RUNS)
 
 sim-top: $(TOP_RUNS) $(addprefix sim-top-,$(top_ci_power_up))
 
@@ -178,6 +189,10 @@ $(TOP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 
 $(TOP_FULL_RUNS): sim-top-full-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,$(top_full_$*),$(SCENARIO_LIMIT),full-$*)
+
+sim-top-lost: sim-top-full-lost
+
+sim-top-calibration: sim-top-full-calibration
 
 $(POWER_UP_RUNS): sim-top-%: $(TOP_BUILD)/Vtop_tb
 	$(call run_scenarios,tests/cases/top/$*.txt,600,$*)

@@ -5,6 +5,12 @@ package bench_pkg;
   localparam real CROSSING_PS = 24950.1;
   localparam real SYMBOL_PS   = CROSSING_PS * 10.0 / 12.0;
 
+  // pin latency at the worst phase by the events ahead that the same arrival
+  // completed, from the latency table of the specification (Latency); the row
+  // of four is derived in lost_fragment_four
+  localparam int  LATENCY_ROWS = 5;
+  localparam real LATENCY_ROW_NS [LATENCY_ROWS] = '{253.0, 265.5, 278.0, 327.9, 377.8};
+
   // scenario settings, read from a plain text file
   typedef struct {
     string name;
@@ -66,6 +72,8 @@ package bench_pkg;
     real   burst_us;
     bit    window_stress;
     int    window_limit;
+    int    window_start_tap;
+    int    window_jump_tap;
     bit    load_check;
   } scenario_t;
 
@@ -191,6 +199,8 @@ package bench_pkg;
     scenario.burst_us = 2.0;
     scenario.window_stress = 1'b0;
     scenario.window_limit = 0;
+    scenario.window_start_tap = 0;
+    scenario.window_jump_tap = 0;
     scenario.load_check = 1'b0;
   endfunction
 
@@ -310,7 +320,7 @@ package bench_pkg;
         "phy_pin_checks":    scenario.phy_pin_checks = value != 0.0;
         "lost_runs":         scenario.lost_runs = int'(value);
         "lost_in_a_row":
-          if (value >= 1.0 && value <= 4.0 && value == $floor(value)) scenario.lost_in_a_row = int'(value);
+          if (value >= 1.0 && value <= real'(LATENCY_ROWS - 1) && value == $floor(value)) scenario.lost_in_a_row = int'(value);
           else bad++;
         "late_ns":           scenario.late_ns = value;
         "skew_pair":         scenario.skew_pair = value != 0.0;
@@ -322,6 +332,12 @@ package bench_pkg;
         "burst_us":          scenario.burst_us = value;
         "window_stress":     scenario.window_stress = value != 0.0;
         "window_limit":      scenario.window_limit = int'(value);
+        "window_start_tap":
+          if (value >= 1.0 && value <= 127.0 && value == $floor(value)) scenario.window_start_tap = int'(value);
+          else bad++;
+        "window_jump_tap":
+          if (value >= 1.0 && value <= 127.0 && value == $floor(value)) scenario.window_jump_tap = int'(value);
+          else bad++;
         "load_check":        scenario.load_check = value != 0.0;
         default: bad++;
       endcase

@@ -527,6 +527,8 @@ module top_tb;
       sent_fragment_t f;
       words_t data;
       f = sent.pop_front();
+      if (watched.exists(f.event_number) && watched[f.event_number] == f.link)
+        watched_arrival[f.event_number] = f.completed_ps;
       if (!last_fragment_ps.exists(f.crossing) || f.completed_ps > last_fragment_ps[f.crossing])
         last_fragment_ps[f.crossing] = f.completed_ps;
       if (keep_history) history.push_back(f);
@@ -2802,6 +2804,31 @@ module top_tb;
   real watched_max_ns = 0.0;
   bit  watched_phase [3][8];
 
+  // end of the late link's fragment of each watched event, which must be the last
+  real watched_arrival [int];
+
+  // worst pin latency of each row of the latency table
+  int  row_events [LATENCY_ROWS];
+  real row_max_ns [LATENCY_ROWS];
+
+  // In a lost-fragment run every event but the watched one completes alone,
+  // and the watched one completes behind the lost_in_a_row events that its
+  // arrival closes. The rows are worst-phase figures and the pins are timed to
+  // the picosecond, so nothing is added to them.
+  function automatic void check_row(int p, expected_event e, real latency);
+    int ahead;
+    ahead = watched.exists(e.event_number) ? scenario.lost_in_a_row : 0;
+    row_events[ahead]++;
+    if (latency > row_max_ns[ahead]) row_max_ns[ahead] = latency;
+    if (latency > LATENCY_ROW_NS[ahead])
+      fail($sformatf("processor %0d %s: latency %.1f ns, %.1f ns over the row of %0d events ahead (%.1f ns)", p,
+                     e.describe(), latency, latency - LATENCY_ROW_NS[ahead], ahead, LATENCY_ROW_NS[ahead]));
+    if (ahead > 0 && (!watched_arrival.exists(e.event_number) ||
+                      watched_arrival[e.event_number] < e.last_arrival * CROSSING_PS - 1.0))
+      fail($sformatf("processor %0d %s: the fragment of link %0d was not the last to arrive, so no event was completed behind the lost ones",
+                     p, e.describe(), watched[e.event_number]));
+  endfunction
+
   function automatic int watched_phases(int i);
     int count;
     count = 0;
@@ -2900,6 +2927,7 @@ module top_tb;
             if (latency > latency_max_ns) latency_max_ns = latency;
             if (latency > BUDGET_NS)
               fail($sformatf("processor %0d %s: latency %.1f ns over %.1f", p, e.describe(), latency, BUDGET_NS));
+            if (scenario.lost_runs > 0) check_row(p, e, latency);
             if (watched.exists(e.event_number)) begin
               int eighth [3];
               for (int h = 0; h < 3; h++) begin
@@ -4361,6 +4389,12 @@ module top_tb;
   // decides the lost crossings as it comes in. The link moves on by seven a
   // run, and with it the arrival phase, because every sender has its own.
   task automatic lost_fragment_runs();
+    logic [31:0] timeouts [2];
+    bit          counted;
+
+    // a timeout would close the lost crossings before the late fragment arrives
+    if (register_port) read_timeouts("before", timeouts, counted);
+
     for (int i = 0; i < scenario.lost_runs; i++) begin
       int link;
       int number;
@@ -4373,6 +4407,32 @@ module top_tb;
         repeat (31 + i % 4) @(posedge crossing_clock);
       end
       #5_000_000;
+    end
+
+    if (register_port) begin
+      logic [31:0] after [2];
+      bit          counted_after;
+      read_timeouts("after", after, counted_after);
+      if (counted && counted_after)
+        for (int t = 0; t < 2; t++)
+          if (after[t] != timeouts[t])
+            fail($sformatf("%s rose from %0d to %0d in the lost-fragment runs, so a timer closed lost crossings",
+                           t == 0 ? "SKEW_TIMEOUTS" : "DELIVERY_TIMEOUTS", timeouts[t], after[t]));
+    end
+  endtask
+
+  task automatic read_timeouts(string when, output logic [31:0] counts [2], output bit counted);
+    logic [31:0] value;
+    int          status;
+    counted = 1'b1;
+    for (int t = 0; t < 2; t++) begin
+      value = '0;
+      register_access(READ, 16'h0022 + 16'(t), value, status);
+      counts[t] = value;
+      if (status != 0) begin
+        fail($sformatf("timeout count %0d %s the lost fragments: reply status %0d", t, when, status));
+        counted = 1'b0;
+      end
     end
   endtask
 
@@ -4518,8 +4578,12 @@ module top_tb;
     int          quiet;
     int          window_last;
     int          window_longest;
+    int          start_moves;
+    int          start_tap;
+    int          jump_tap;
 
-    // jumping receiver: nearest a guard but at least 12 taps inside
+    // jumping receiver: nearest a guard but at least 12 taps inside, or
+    // nearest the scenario's start tap
     right = 1'b1;
     read_taps("window stress: links before it", taps);
     jumper = -1;
@@ -4528,7 +4592,12 @@ module top_tb;
       int distance;
       if (link_side(k) != right) continue;
       distance = taps[k] - 16 < 111 - taps[k] ? taps[k] - 16 : 111 - taps[k];
-      if (distance >= 12 && distance < best) begin
+      if (scenario.window_start_tap > 0)
+        distance = taps[k] > scenario.window_start_tap ? taps[k] - scenario.window_start_tap
+                                                      : scenario.window_start_tap - taps[k];
+      else if (distance < 12)
+        continue;
+      if (distance < best) begin
         best = distance;
         jumper = k;
       end
@@ -4539,23 +4608,58 @@ module top_tb;
     end
     neighbour = jumper == last_link(right) ? first_link(side_links(right)) : last_link(right);
     direction = taps[jumper] - 16 < 111 - taps[jumper] ? -1 : 1;
+    if (scenario.window_jump_tap > 0) direction = scenario.window_jump_tap > 63 ? 1 : -1;
     $display("window stress: link %0d at tap %0d jumps, link %0d acquires", jumper, taps[jumper], neighbour);
 
-    // Later data lowers the centre tap. The first step shows the sign.
+    // Later data lowers the centre tap, and the first move shows the sign. The
+    // start tap is reached in moves of at most 3 taps, which each window takes
+    // within its count.
     sign = 1;
+    start_moves = 0;
+    if (scenario.window_start_tap > 0) begin
+      while (taps[jumper] != scenario.window_start_tap && start_moves < 12) begin
+        int shift;
+        shift = scenario.window_start_tap - taps[jumper];
+        if (shift > 3) shift = 3;
+        if (shift < -3) shift = -3;
+        phase_steps[jumper] -= sign * shift * TAP_PS;
+        calibrations_expected++;
+        check_window($sformatf("window stress start %0d", start_moves + 1), WINDOW_LIMIT, calibrations_expected,
+                     aborted_expected, 1'b0);
+        read_taps($sformatf("window stress start %0d: links after it", start_moves + 1), taps_after);
+        moved = taps_after[jumper] - taps[jumper];
+        $display("window stress start %0d: link %0d from tap %0d to %0d", start_moves + 1, jumper, taps[jumper],
+                 taps_after[jumper]);
+        if (moved * shift < 0) sign = -sign;
+        taps = taps_after;
+        start_moves++;
+      end
+      if (taps[jumper] != scenario.window_start_tap)
+        fail($sformatf("window stress: link %0d at tap %0d after %0d windows, not at its start tap %0d", jumper,
+                       taps[jumper], start_moves, scenario.window_start_tap));
+    end
+    start_tap = taps[jumper];
+
+    // The walk goes in 4-tap steps. With a jump tap set, the last step ends there.
     steps = 0;
-    while ((direction < 0 ? taps[jumper] > 23 : taps[jumper] < 104) && steps < 16) begin
-      phase_steps[jumper] -= direction * sign * 4 * TAP_PS;
+    while ((scenario.window_jump_tap > 0 ? taps[jumper] * direction < scenario.window_jump_tap * direction :
+            direction < 0 ? taps[jumper] > 23 : taps[jumper] < 104) && steps < 16) begin
+      int step;
+      step = 4;
+      if (scenario.window_jump_tap > 0 && (scenario.window_jump_tap - taps[jumper]) * direction < 4)
+        step = (scenario.window_jump_tap - taps[jumper]) * direction;
+      phase_steps[jumper] -= direction * sign * step * TAP_PS;
       calibrations_expected++;
       check_window($sformatf("window stress step %0d", steps + 1), WINDOW_LIMIT, calibrations_expected,
                    aborted_expected, 1'b0);
       read_taps($sformatf("window stress step %0d: links after it", steps + 1), taps_after);
       moved = taps_after[jumper] - taps[jumper];
       $display("window stress step %0d: link %0d from tap %0d to %0d", steps + 1, jumper, taps[jumper], taps_after[jumper]);
-      if (steps == 0 && moved * direction < 0) sign = -sign;
+      if (steps == 0 && start_moves == 0 && moved * direction < 0) sign = -sign;
       taps = taps_after;
       steps++;
     end
+    jump_tap = taps[jumper];
 
     // neighbour lost, so that it acquires through the window
     held_links[neighbour] = 1'b1;
@@ -4608,6 +4712,18 @@ module top_tb;
     $display("window stress: link %0d from tap %0d to %0d", jumper, taps[jumper], taps_after[jumper]);
     if (taps_after[jumper] - taps[jumper] <= 60 && taps[jumper] - taps_after[jumper] <= 60)
       fail($sformatf("window stress: link %0d moved from tap %0d to %0d, no jump", jumper, taps[jumper], taps_after[jumper]));
+
+    // the case that the scenario asks for
+    $display("window stress: link %0d started at tap %0d, took %0d steps and jumped from tap %0d to %0d", jumper,
+             start_tap, steps, jump_tap, taps_after[jumper]);
+    if (scenario.window_start_tap > 0 && start_tap != scenario.window_start_tap)
+      fail($sformatf("window stress: walk started at tap %0d, not at %0d", start_tap, scenario.window_start_tap));
+    if (scenario.window_jump_tap > 0 && jump_tap != scenario.window_jump_tap)
+      fail($sformatf("window stress: jump from tap %0d, not from %0d", jump_tap, scenario.window_jump_tap));
+    if (scenario.window_start_tap > 0 && scenario.window_jump_tap > 0 &&
+        steps != ((scenario.window_jump_tap - scenario.window_start_tap) * direction + 3) / 4)
+      fail($sformatf("window stress: %0d steps from tap %0d to %0d, expected %0d of 4 taps", steps, start_tap, jump_tap,
+                     ((scenario.window_jump_tap - scenario.window_start_tap) * direction + 3) / 4));
   endtask
 
   // one scenario after the board is up
@@ -4678,6 +4794,9 @@ module top_tb;
     foreach (phase_seen[i, b]) phase_seen[i][b] = 1'b0;
     foreach (watched_phase[i, b]) watched_phase[i][b] = 1'b0;
     watched.delete();
+    watched_arrival.delete();
+    row_events = '{default: 0};
+    row_max_ns = '{default: 0.0};
     watched_measured = 0;
     watched_max_ns = 0.0;
     burst_times.delete();
@@ -4804,6 +4923,11 @@ module top_tb;
       if (watched_measured != watched.size())
         fail($sformatf("%0d events behind lost fragments were not measured", watched.size() - watched_measured));
     end
+    if (scenario.lost_runs > 0)
+      for (int r = 0; r < LATENCY_ROWS; r++)
+        if (row_events[r] > 0)
+          $display("scenario %s: latency row of %0d events ahead (%.1f ns): %0d events, %.1f ns at most",
+                   scenario.name, r, LATENCY_ROW_NS[r], row_events[r], row_max_ns[r]);
     if (lost_accepts > 0 || ignored_event_resets > 0 || errored_taken > 0)
       $display("scenario %s: %0d accepts lost in a reset, %0d event-counter resets sent into a core reset, %0d errored fragments taken from a faulty link",
                scenario.name, lost_accepts, ignored_event_resets, errored_taken);
