@@ -11,10 +11,12 @@ module top_tb;
   localparam real MONITOR_PS = 40_000.0;
 
   int failures = 0;
+  int failures_shown_from = 0;
 
+  // the first 40 failures of each scenario are printed
   function automatic void fail(string what);
     failures++;
-    if (failures <= 40) $display("MISMATCH %s: %s", scenario.name, what);
+    if (failures - failures_shown_from <= 40) $display("MISMATCH %s: %s", scenario.name, what);
   endfunction
 
   function automatic real crossings(real time_ps);
@@ -4737,6 +4739,7 @@ module top_tb;
     string verdict;
 
     failures_before = failures;
+    failures_shown_from = failures;
     bad = read_scenario(path);
     if (bad != 0) begin
       fail($sformatf("%s: %0d unreadable lines", path, bad));
