@@ -2224,16 +2224,24 @@ Target                    Content
 ``sim-models``            self-check of the primitive models in Verilator and Icarus
 ``sim-ref``               reference model against hand-worked cases
 ``sim-loopback``          link senders against the decoders, without the design
-``sim-bench``             the top-level testbench against its reference board, once clean and
-                          once with a planted data error that must be reported
+``sim-bench``             the top-level testbench against its reference board on the short,
+                          lost-fragment and calibration scenarios, once clean and once with a
+                          planted data error that must be reported
 ``sim-top-full``          every scenario in ``tests/cases/top`` except ``long_*``, in
                           simulations side by side: the ``recovery_reset_*`` scenarios, the
                           ``recovery_loss_*`` scenarios followed by ``recovery_trigger_*``,
                           the monitoring scenarios (``sim-top-full-monitor``), the flash and
-                          PHY scenarios (``sim-top-full-flash``), each ``power_up_*``
-                          scenario alone, and the rest, outside CI
+                          PHY scenarios (``sim-top-full-flash``), the lost-fragment and
+                          calibration scenarios (``sim-top-full-lost``,
+                          ``sim-top-full-calibration``), each ``power_up_*`` scenario
+                          alone, and the rest, outside CI
 ``sim-top``               the same simulations with the scenarios that the README lists for
                           CI, at least one of each group
+``sim-top-lost``          the ``lost_fragment_*`` scenarios in one simulation, outside CI and
+                          in ``sim-top-full``
+``sim-top-calibration``   ``window_worst_case`` and ``window_worst_case_top``, each followed
+                          by its ``_next`` scenario, in one simulation, outside CI and in
+                          ``sim-top-full``
 ``sim-reset-checkers``    the port assertions of Resets and losses, each on clean traffic and
                           on a planted violation that it must report
 ``sim-long``              the ``long_*`` scenarios in one run, outside CI
@@ -2687,32 +2695,48 @@ These scenarios take the findings of the design review of the 22-link change
 order of arrivals, the scenario sends its own accepts with the trigger
 otherwise quiet. Each runs at 20 and at 22 links.
 
-=============================  =============================================  ================================================
-Scenario                       Cause                                          Checked
-=============================  =============================================  ================================================
-``lost_fragment_one``          22 runs of four accepts 32 to 35 crossings     every event behind a lost fragment measured,
-                               apart. One link loses the first fragment of    latency at the pins within 299.4 ns like every
-                               the run and sends its next one 1 us late, so   other idle-link event
-                               that it arrives last and decides the lost
-                               crossing
-``lost_fragment_two``          the same with two fragments lost in a row      the same
-``lost_fragment_three``        the same with three fragments lost in a row    the same
-``window_worst_case``          a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
-                               one window each, to within 8 taps of a         ``WINDOW_LAST`` below ``QUIET_TIME`` plus
-                               guard, then a window in which it moves         ``WINDOW_LIMIT`` as read from the board,
-                               8 taps, every other receiver of the side 4,    ``WINDOW_LONGEST`` not below ``WINDOW_LAST``,
-                               and a neighbour is held lost so that it        and a tap moved by more than 60 once the
-                               acquires through the window                    neighbour has acquired again
-``window_worst_case_next``     one requested window right after               the window within the bound of a window without
-                               ``window_worst_case``, in the same simulation  a jump, as in ``drift``
-``skew_timeout_pair``          the last link of each side sends one           ``SKEW_TIMEOUTS`` two more
-                               crossing 6 us late
-``start_run``                  192 K27.7 in a row on link 13 (3.99 us)        ``LINK_DROPPED[13]`` 191 more
-``long_densest_trigger``       16 accepts in any 2 us for 1.7 ms, none from   every event whole and equal to the model,
-                               2 us after busy rises until it falls           idle-link latency, busy risen and fallen, and
-                                                                              the peak of ``PROCESSOR_FILL`` at least
-                                                                              ``BUFFER_WATERMARK`` where the run can reach it
-=============================  =============================================  ================================================
+==============================  =============================================  ================================================
+Scenario                        Cause                                          Checked
+==============================  =============================================  ================================================
+``lost_fragment_one``           22 runs of four accepts 32 to 35 crossings     every event behind a lost fragment measured,
+                                apart. One link loses the first fragment of    latency at the pins within 299.4 ns like every
+                                the run and sends its next one 1 us late, so   other idle-link event, and every event within
+                                that it arrives last and decides the lost      its row of the latency table (Latency), the
+                                crossing                                       events ahead of it counted from the run. The
+                                                                               late fragment must be the last of its
+                                                                               crossing, and ``SKEW_TIMEOUTS`` and
+                                                                               ``DELIVERY_TIMEOUTS`` must not rise
+``lost_fragment_two``           the same with two fragments lost in a row      the same
+``lost_fragment_three``         the same with three fragments lost in a row    the same
+``lost_fragment_four``          the same with four fragments lost in a row,    the same, with 377.8 ns for four events ahead:
+                                queue delays of up to 100 ns and the late      the 327.9 ns of the third and the four core
+                                fragment 300 ns late, so that it comes         cycles of the decision loop (4 x 12.475 ns)
+                                before the skew timeout
+``window_worst_case``           a right-side receiver walked in 4-tap steps,   ``STATUS`` bit 5 low, ``CALIBRATIONS`` one more,
+                                one window each, to within 8 taps of a         ``WINDOW_LAST`` below ``QUIET_TIME`` plus
+                                guard, then a window in which it moves         ``WINDOW_LIMIT`` as read from the board,
+                                8 taps, every other receiver of the side 4,    ``WINDOW_LONGEST`` not below ``WINDOW_LAST``,
+                                and a neighbour is held lost so that it        and a tap moved by more than 60 once the
+                                acquires through the window                    neighbour has acquired again
+``window_worst_case_next``      one requested window right after               the window within the bound of a window without
+                                ``window_worst_case``, in the same simulation  a jump, as in ``drift``
+``window_worst_case_top``       the right-side receiver nearest tap 95         the checks of ``window_worst_case``, and the
+                                (``window_start_tap``) brought there in moves  walk started at tap 95, three steps and the
+                                of up to 3 taps, one window each, then walked  jump from tap 107
+                                in three 4-tap steps to tap 107
+                                (``window_jump_tap``), the highest tap that
+                                the walk can leave it at, and the window of
+                                ``window_worst_case``
+``window_worst_case_top_next``  one requested window right after               the same as ``window_worst_case_next``
+                                ``window_worst_case_top``
+``skew_timeout_pair``           the last link of each side sends one           ``SKEW_TIMEOUTS`` two more
+                                crossing 6 us late
+``start_run``                   192 K27.7 in a row on link 13 (3.99 us)        ``LINK_DROPPED[13]`` 191 more
+``long_densest_trigger``        16 accepts in any 2 us for 1.7 ms, none from   every event whole and equal to the model,
+                                2 us after busy rises until it falls           idle-link latency, busy risen and fallen, and
+                                                                               the peak of ``PROCESSOR_FILL`` at least
+                                                                               ``BUFFER_WATERMARK`` where the run can reach it
+==============================  =============================================  ================================================
 
 The link of a lost-fragment run moves on by seven, so the 22 runs visit every
 link at 22 links, each with its own random phase, and the last arrival falls

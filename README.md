@@ -94,6 +94,8 @@ sim-top-full`, which `make release` runs, runs every scenario of every group
 | monitor | `counters`, `spy_capture` | release |
 | flash | `configuration_sector` | CI and release |
 | flash | `flash_access`, `phy_management` | release |
+| lost | `lost_fragment_one`, `lost_fragment_two`, `lost_fragment_three`, `lost_fragment_four` | release (`make sim-top-lost`) |
+| calibration | `window_worst_case`, `window_worst_case_next`, `window_worst_case_top`, `window_worst_case_top_next`, in this order | release (`make sim-top-calibration`) |
 | power-up | `power_up_bad_crc` | CI and release |
 | power-up | `power_up_blank_sector` | release |
 | long | `long_clock_stop`, `long_densest_trigger`, `long_phy_management`, `long_rate` | release (`make sim-long`) |
