@@ -91,7 +91,11 @@ CALIBRATION_SCENARIOS := $(patsubst %,tests/cases/top/%.txt,window_worst_case wi
 SHORT_SCENARIOS := $(sort $(filter-out tests/cases/top/long_% tests/cases/top/recovery_% tests/cases/top/power_up_% \
                      tests/cases/top/load_% $(MONITOR_SCENARIOS) $(FLASH_SCENARIOS) $(LOST_SCENARIOS) \
                      $(CALIBRATION_SCENARIOS),$(wildcard tests/cases/top/*.txt)))
-BENCH_SCENARIOS := $(sort $(SHORT_SCENARIOS) $(LOST_SCENARIOS) $(CALIBRATION_SCENARIOS))
+# The reference board issues the events that one arrival completes two crossings
+# apart and sends each four crossings after its issue, so the event behind four
+# lost fragments leaves it 12 crossings after its arrival, the whole budget.
+BENCH_SCENARIOS := $(sort $(SHORT_SCENARIOS) $(filter-out %/lost_fragment_four.txt,$(LOST_SCENARIOS)) \
+                     $(CALIBRATION_SCENARIOS))
 LONG_SCENARIOS  := $(sort $(wildcard tests/cases/top/long_*.txt))
 SCENARIO_LIMIT  ?= 3600
 LONG_LIMIT      ?= 36000

@@ -4415,11 +4415,14 @@ module top_tb;
       logic [31:0] after [2];
       bit          counted_after;
       read_timeouts("after", after, counted_after);
-      if (counted && counted_after)
-        for (int t = 0; t < 2; t++)
-          if (after[t] != timeouts[t])
-            fail($sformatf("%s rose from %0d to %0d in the lost-fragment runs, so a timer closed lost crossings",
-                           t == 0 ? "SKEW_TIMEOUTS" : "DELIVERY_TIMEOUTS", timeouts[t], after[t]));
+      if (counted && counted_after) begin
+        if (after[0] != timeouts[0])
+          fail($sformatf("SKEW_TIMEOUTS rose from %0d to %0d in the lost-fragment runs, so a timer closed lost crossings",
+                         timeouts[0], after[0]));
+        if (after[1] != timeouts[1])
+          fail($sformatf("DELIVERY_TIMEOUTS rose from %0d to %0d in the lost-fragment runs, so a timer closed lost crossings",
+                         timeouts[1], after[1]));
+      end
     end
   endtask
 
