@@ -144,7 +144,7 @@ module alignment_fifo
   end
 
   // descriptor window
-  logic [SLOT_BITS:0]      published_gray_seen, published_seen, published_next;
+  logic [SLOT_BITS:0]      published_gray_seen, published_seen;
   logic [SLOT_BITS:0]      popped;
   logic [SLOT_BITS-1:0]    head_slot;
   logic [SUMMARY_BITS-1:0] descriptor_output;
@@ -153,79 +153,69 @@ module alignment_fifo
     .clock(clock_core), .reset(core_reset), .in(published_gray), .out(published_gray_seen)
   );
 
-  // The Gray decode has a register of its own, so that the head compare and
-  // the descriptor memory address do not wait for it.
-  assign published_next = from_gray(published_gray_seen);
-
   always_ff @(posedge clock_core or posedge core_reset) begin
     if (core_reset) published_seen <= '0;
-    else            published_seen <= published_next;
+    else            published_seen <= from_gray(published_gray_seen);
   end
 
-  // The head and the slot behind it are held in registers and the memory
-  // output register holds the slot after them. The memory reads the first of
-  // these three slots that is not loaded. A register loaded from a slot that
-  // the next cycle sees committed is valid, so the head is current in the
-  // first cycle in which its slot is committed. The memory output is offered
-  // only if its slot was seen committed in the cycle of its read, a cycle
-  // later than the registers, to keep the synchronizer's decode off the
-  // builder's comparison. After pops in consecutive cycles the slots behind the head
-  // are missing for a cycle or two while they are read.
-  logic [1:0][SUMMARY_BITS-1:0] window;
-  logic [1:0]                   loaded;
-  logic [SLOT_BITS-1:0]         read_slot;
-  logic [SLOT_BITS:0]           committed_distance;
-  logic [1:0]                   missing, output_index;
-  logic [2:0]                   committed_beyond;
+  // The head and the two slots behind it are held in registers, and the
+  // memory reads the first of them that is not loaded, or the slot after them
+  // once all three are. A register loaded from a slot that the next cycle sees
+  // committed is valid, so the head is current in the first cycle in which its
+  // slot is committed. Every slot ahead of the one read was loaded, so the
+  // synchronized count is at or past the read slot and differs from it only
+  // once the slot is committed. The index logic compares the two Gray codes
+  // and never waits for a decode.
+  logic [2:0][SUMMARY_BITS-1:0] window;
+  logic [2:0]                   loaded, kept, arriving;
+  logic [1:0]                   missing, output_index, landing_index;
+  logic [SLOT_BITS:0]           read_pointer, output_gray;
   logic                         output_committed;
   logic                         shift;
 
-  assign shift              = pop && loaded[0];
-  assign missing            = !loaded[0] ? 2'd0 : !loaded[1] ? 2'd1 : 2'd2;
-  assign read_slot          = head_slot + SLOT_BITS'(missing);
-  assign committed_distance = published_next - popped;
+  assign shift        = pop && loaded[0];
+  assign missing      = !loaded[0] ? 2'd0 : !loaded[1] ? 2'd1 : !loaded[2] ? 2'd2 : 2'd3;
+  assign read_pointer = popped + (SLOT_BITS + 1)'(missing);
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) committed_beyond[j] = committed_distance > (SLOT_BITS + 1)'(j);
+  always_ff @(posedge clock_core) begin
+    descriptor_output <= descriptor_memory[read_pointer[SLOT_BITS-1:0]];
   end
 
   // output_index is the entry that the memory output belongs to, counted
-  // from the head after this cycle's pop
-  always_ff @(posedge clock_core) begin
-    descriptor_output <= descriptor_memory[read_slot];
-    output_index      <= missing - 2'(shift);
-    output_committed  <= committed_beyond[missing];
-  end
-
-  logic [1:0] kept, arriving;
-  logic [2:0] landing;
-
-  assign kept = shift ? {1'b0, loaded[1]} : loaded;
+  // from the head after the pop of its read cycle
+  assign output_committed = published_gray_seen != output_gray;
+  assign kept             = shift ? {1'b0, loaded[2:1]} : loaded;
+  assign landing_index    = output_index - 2'(shift);
 
   always_comb begin
-    for (int j = 0; j < 3; j++) landing[j] = output_index == 2'(j) && committed_beyond[j];
+    for (int j = 0; j < 3; j++) arriving[j] = output_committed && landing_index == 2'(j);
   end
 
-  assign arriving = shift ? landing[2:1] : landing[1:0];
-
   always_ff @(posedge clock_core or posedge core_reset) begin
-    if (core_reset) loaded <= '0;
-    else            loaded <= kept | arriving;
+    if (core_reset) begin
+      loaded       <= '0;
+      output_index <= '0;
+      output_gray  <= '0;
+    end else begin
+      loaded       <= kept | arriving;
+      output_index <= missing - 2'(shift);
+      output_gray  <= to_gray(read_pointer);
+    end
   end
 
   always_ff @(posedge clock_core) begin
     if (shift && loaded[1])       window[0] <= window[1];
     else if (shift || !loaded[0]) window[0] <= descriptor_output;
-    if (shift || !loaded[1])      window[1] <= descriptor_output;
+    if (shift && loaded[2])       window[1] <= window[2];
+    else if (shift || !loaded[1]) window[1] <= descriptor_output;
+    if (shift || !loaded[2])      window[2] <= descriptor_output;
   end
 
-  assign head_valid      = !core_reset && loaded[0];
-  assign head_slot       = popped[SLOT_BITS-1:0];
-  assign head            = {window[0], head_slot};
-  assign behind[0]       = window[1];
-  assign behind[1]       = descriptor_output;
-  assign behind_valid[0] = !core_reset && loaded[1];
-  assign behind_valid[1] = !core_reset && loaded[1] && output_index == 2'd2 && output_committed;
+  assign head_valid   = loaded[0];
+  assign head_slot    = popped[SLOT_BITS-1:0];
+  assign head         = {window[0], head_slot};
+  assign behind       = window[2:1];
+  assign behind_valid = loaded[2:1];
 
   // in-order slot release
   // Reads come in slot order, so the free pointer can move to just past the
