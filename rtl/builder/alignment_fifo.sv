@@ -170,12 +170,16 @@ module alignment_fifo
   logic [2:0]                   loaded, kept, arriving;
   logic [1:0]                   missing, output_index, landing_index;
   logic [SLOT_BITS:0]           read_pointer, output_gray;
-  logic                         output_committed;
+  logic                         output_committed, skip;
   logic                         shift;
 
+  // A memory output that lands in this cycle is not read again: the read
+  // moves on to the slot after it, so that the window refills one register
+  // a cycle.
   assign shift        = pop && loaded[0];
   assign missing      = !loaded[0] ? 2'd0 : !loaded[1] ? 2'd1 : !loaded[2] ? 2'd2 : 2'd3;
-  assign read_pointer = popped + (SLOT_BITS + 1)'(missing);
+  assign skip         = output_committed && output_index == missing && missing != 2'd3;
+  assign read_pointer = popped + (SLOT_BITS + 1)'(missing) + (SLOT_BITS + 1)'(skip);
 
   always_ff @(posedge clock_core) begin
     descriptor_output <= descriptor_memory[read_pointer[SLOT_BITS-1:0]];
@@ -198,7 +202,7 @@ module alignment_fifo
       output_gray  <= '0;
     end else begin
       loaded       <= kept | arriving;
-      output_index <= missing - 2'(shift);
+      output_index <= missing + 2'(skip) - 2'(shift);
       output_gray  <= to_gray(read_pointer);
     end
   end
