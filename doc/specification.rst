@@ -559,43 +559,52 @@ to 109.5 MHz.
 The head is the descriptor of the oldest slot not yet popped, and its slot is
 the count of pops modulo 128. The FIFO also presents the two descriptors
 behind the head (``behind``, without their slots, which follow from the
-head's). The head and the first descriptor behind it are held in fabric
-registers, and the memory output register holds the second. In every core
-cycle the memory reads the first of these three slots that is not loaded.
+head's). The head and both descriptors behind it are held in fabric
+registers, and ``head``, ``head_valid``, ``behind`` and ``behind_valid`` are
+taken straight from flip-flops, because each FIFO lies at the edge of the die
+beside its link and the builder compares them in the middle. In every core
+cycle the memory reads the first of the three slots that is not loaded, or
+the slot after them once all three are loaded.
 
-=====================================  ======================  =================================
-State in the core cycle                Memory reads            Registers at the edge
-=====================================  ======================  =================================
-head not loaded                        head slot               head loads the memory output
-head loaded, first behind it not       slot after the head     a pop moves nothing into the
-                                                               head, which loads the output
-both loaded                            second slot behind      a pop moves the first behind
-                                       the head                into the head, and the output
-                                                               into the first behind
-=====================================  ======================  =================================
+=====================================  ======================  =====================================
+Registers loaded                       Memory reads            A pop at the edge
+=====================================  ======================  =====================================
+none                                   head slot               is ignored (``head_valid`` is low)
+head                                   first slot behind the   makes the head load the memory
+                                       head                    output
+head and first behind it               second slot behind      moves the first behind into the
+                                       the head                head, and the first behind loads
+                                                               the memory output
+all three                              third slot behind the   moves each register into the one
+                                       head                    ahead of it, and the second behind
+                                                               loads the memory output
+=====================================  ======================  =====================================
 
-A register that loads the memory output is valid in the next cycle if its
-slot is committed in that cycle, as seen by the Gray decode of the published
-count. ``head_valid`` therefore rises in the first cycle in which the head's
-slot is committed, at the third core edge after the count is published,
-which is one word cycle after the ``committed`` pulse, and the head is
-current in that cycle and in the cycle after a pop, as an asynchronous read
-would be. A read of a slot whose count has not crossed yet may meet its
-write, but its result is used only if the slot is committed in the next
-cycle. The first synchronizer stage had then already seen the count, which
-follows the descriptor write by one word cycle (8.3 ns), so no read that is
-used can overlap a write. The memory output is offered as the second
-descriptor behind the head only if its slot was committed in the cycle of
-the read, a cycle later than the registers, to keep the Gray decode out of
-the builder's comparison. The Gray decode has a register of its own because
-the core clock's worst path, out of context and on one seed of the full
-design, once ran through it and the head slot increment to the address of
-the descriptor memory.
+A register that is not loaded takes the memory output at every edge, and it
+is valid in the next cycle if its slot is committed in that cycle. Every slot
+ahead of the one read was loaded, so the synchronized count is at or past the
+read slot, and the slot is committed if the count differs from it, and only
+then. The Gray code of the read slot is registered with the read and compared
+with the synchronized Gray code, so the logic that sets the valid flags starts
+at registers and has no decode in its path. ``head_valid`` therefore rises in
+the first cycle in which the head's slot is committed, at the third core edge
+after the count is published, which is one word cycle after the
+``committed`` pulse, and the head is current in that cycle and in the cycle
+after a pop, as an asynchronous read would be. A read of a slot whose count
+has not crossed yet may meet its write, but its result is used only if the
+slot is committed in the next cycle. The first synchronizer stage had then
+already seen the count, which follows the descriptor write by one word cycle
+(8.3 ns), so no read that is used can overlap a write. A memory output that
+is taken in a cycle is not read again: the read moves on to the slot after
+it, so the registers refill one a cycle. The decode of the synchronized count
+has a register of its own and serves ``fill`` only.
 
 ``pop`` may be set in any cycle with ``head_valid``, also in consecutive
-cycles. After pops in consecutive cycles a descriptor behind the head can be
-missing for up to three cycles while its slot is read again, and
-``behind_valid`` is low for it meanwhile.
+cycles. While their slots are committed, the head and the first descriptor
+behind it stay valid through a run of pops, and a pop in a cycle of its own
+leaves the second descriptor behind the head valid too. After two or more
+pops in consecutive cycles the second descriptor is missing for one cycle
+while its slot is read, and ``behind_valid[1]`` is low meanwhile.
 
 The read side reads both memories at ``read_address`` when ``read_enable`` is
 set. The data passes the memory output register and one fabric register, so
@@ -640,18 +649,26 @@ descriptor memory, split encoder    239.2 MHz   135.2 MHz   288    364  3
 Gray decode registered              219.6 MHz   143.0 MHz   261    372  3
 dropped count Gray-coded            228.7 MHz   150.1 MHz   316    421  3
 two descriptors behind the head     247.0 MHz   135.6 MHz   389    460  3
+window of three registers           224.0 MHz   134.0 MHz   389    502  3
 ==================================  ==========  ==========  =====  ===  ======
 
 The first row is the version with a 128 x 34 distributed descriptor store
 (72 ``TRELLIS_DPR16X4``), run with the same commands. The second is the
 version whose worst core path ran from the published count through
 ``head_valid`` to the address of the descriptor memory. The fourth is the
-FIFO of commit ``a43a2d9``, and the last comes from the sources that carry
-this text. A first version of the window held the second descriptor behind
-the head in a register of its own and took 464 cells, so that descriptor is
-now offered straight from the memory output register. Twenty FIFOs take about
-7,800 LUTs against the 8,000 of the resource table and 60 ``DP16KD`` (66 with
-22 links) against its 40.
+FIFO of commit ``a43a2d9``, the fifth that of commit ``9830b5c``, which
+offered the second descriptor behind the head straight from the memory
+output, and the last comes from the sources that carry this text. A first
+version of that window held the second descriptor in a register of its own
+and took 464 cells. The present window also holds it in a register and takes
+389, with the Gray comparison in place of the decode, subtraction and
+comparisons in front of the valid flags. Its worst core path runs from the
+memory output to a window register (5.05 ns clock to output, one ``LUT4``).
+With the static placer on seeds 1 to 3 the core clock gives 151.8 to
+155.1 MHz against 137.6 to 142.7 MHz for the fifth row
+(``runs/fifo-read-path.md``). Twenty FIFOs take about 7,800 LUTs against the
+8,000 of the resource table and 60 ``DP16KD`` (66 with 22 links) against its
+40.
 
 Accept queue and matching
 -------------------------
@@ -1557,7 +1574,7 @@ Stage                                                   Cycles           Worst (
 DELAYF, IDDRX2F and output register                     2 word + 3.2 ns  20
 gearbox to a complete symbol                            2 word           17
 8b/10b decode (registered table), CRC compare, commit   4 word           33
-descriptor synchronizer and Gray decode, with phase     4 core           50
+descriptor synchronizer and head register, with phase   4 core           50
 comparison, side reduction and issue                    3 core           37
 header register at the output port                      1 core           13
 header into the transmitter's word clock, with phase    1 core + 3 word  37

@@ -164,8 +164,8 @@ module alignment_fifo
   // committed is valid, so the head is current in the first cycle in which its
   // slot is committed. Every slot ahead of the one read was loaded, so the
   // synchronized count is at or past the read slot and differs from it only
-  // once the slot is committed. The index logic compares the two Gray codes
-  // and never waits for a decode.
+  // once the slot is committed. The two Gray codes are compared as they are,
+  // to keep the decode out of the valid flags and the read address.
   logic [2:0][SUMMARY_BITS-1:0] window;
   logic [2:0]                   loaded, kept, arriving;
   logic [1:0]                   missing, output_index, landing_index;
@@ -215,6 +215,7 @@ module alignment_fifo
     if (shift || !loaded[2])      window[2] <= descriptor_output;
   end
 
+  // the builder lies half the die away, so it sees flip-flops only
   assign head_valid   = loaded[0];
   assign head_slot    = popped[SLOT_BITS-1:0];
   assign head         = {window[0], head_slot};
