@@ -59,13 +59,61 @@ module event_spy
   logic [1:0]  header_step;
   logic [63:0] header_first, header_second, header_third;
   logic [6:0]  entries;
+  logic        entry_final, after_final;
   logic [2:0]  kept, position;
+
+  // inputs, registered on arrival
+  // The builder, the crossbar and the bus lie far from the spy, so no input
+  // meets logic before a register here. The issue and its flags, the
+  // uncorrectable flags and the port selection each take one register, so
+  // they stay in the cycles that they had to one another.
+  logic          arm_seen, freeze_seen, stop_seen, pop_seen;
+  logic [3:0]    select_seen;
+  logic          issue_seen, match_seen;
+  logic [3:0]    processor_seen;
+  event_header_t header_seen;
+  logic [15:0]   time_seen;
+  logic [3:0]    conditions;
+  logic          slipped_seen, skew_seen, delivery_seen;
+  logic          uncorrectable_seen;
+  logic [3:0]    uncorrectable_source;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      arm_seen    <= 1'b0;
+      freeze_seen <= 1'b0;
+      stop_seen   <= 1'b0;
+      pop_seen    <= 1'b0;
+      issue_seen  <= 1'b0;
+      match_seen  <= 1'b0;
+    end else begin
+      arm_seen    <= arm;
+      freeze_seen <= freeze;
+      stop_seen   <= stop;
+      pop_seen    <= pop;
+      issue_seen  <= issue;
+      match_seen  <= issue && issued.processor == select_seen;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    select_seen          <= select;
+    processor_seen       <= issued.processor;
+    header_seen          <= issued.header;
+    time_seen            <= crossing_time;
+    conditions           <= {|slipped, |skew_timed_out, |issued.header.mismatch_mask, |issued.header.error_mask};
+    slipped_seen         <= |slipped;
+    skew_seen            <= |skew_timed_out;
+    delivery_seen        <= delivery_timed_out;
+    uncorrectable_seen   <= uncorrectable[select_seen];
+    uncorrectable_source <= select_seen;
+  end
 
   // copied port, one register behind the crossbar
   // The crossbar writes the entries of an event in offset order, one a cycle,
   // so the offset is counted here rather than selected with the data.
   logic [PROCESSORS-1:0][64:0] port_entry;
-  logic [64:0]                 selected;
+  logic [64:0]                 selected, port_seen;
   logic                        entry_valid;
   logic [63:0]                 entry_words;
 
@@ -78,29 +126,40 @@ module event_spy
   );
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) entry_valid <= 1'b0;
-    else       entry_valid <= copying && selected[64];
+    if (reset) begin
+      port_seen[64] <= 1'b0;
+      entry_valid   <= 1'b0;
+    end else begin
+      port_seen[64] <= copying && selected[64];
+      entry_valid   <= copying && port_seen[64];
+    end
   end
 
   always_ff @(posedge clock) begin
-    entry_words <= selected[63:0];
+    port_seen[63:0] <= selected[63:0];
+    entry_words     <= port_seen[63:0];
   end
 
   // freeze conditions
   logic       take, complete_now, freeze_now, frozen_now, last_event;
-  logic [3:0] conditions, met;
+  logic [3:0] met;
   logic [2:0] after_next;
 
-  assign conditions = {|slipped, |skew_timed_out,
-                       |issued.header.mismatch_mask, |issued.header.error_mask};
-  assign take         = state == RUNNING && !stopping && !copying && issue && issued.processor == select;
+  assign take         = state == RUNNING && !stopping && !copying && match_seen;
   assign met          = take && !frozen ? conditions & mask[3:0] : 4'd0;
-  assign complete_now = copying && entry_valid && entries == 7'(EVENT_ENTRIES - 1);
+  assign complete_now = copying && entry_valid && entry_final;
   assign freeze_now   = state == RUNNING && !frozen
-                        && (met != 4'd0 || (mask[4] && uncorrectable[select]) || freeze);
+                        && (met != 4'd0 || (mask[4] && uncorrectable_seen) || freeze_seen);
   assign frozen_now   = frozen || freeze_now;
   assign after_next   = after_count + 3'd1;
-  assign last_event   = complete_now && frozen_now && after_next == 3'(CAPACITY) - depth;
+  assign last_event   = complete_now && frozen_now && after_final;
+
+  // The end of a copy and the last event after the freeze are compared a
+  // cycle ahead. after_count and depth change at least an event apart, so
+  // a compare one cycle old is exact when a copy completes.
+  always_ff @(posedge clock) begin
+    after_final <= after_next == 3'(CAPACITY) - depth;
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -120,7 +179,8 @@ module event_spy
       copy_processor <= '0;
       header_step    <= '0;
       entries        <= '0;
-    end else if (arm) begin
+      entry_final    <= 1'b0;
+    end else if (arm_seen) begin
       state        <= RUNNING;
       mask         <= mask_setting;
       depth        <= depth_setting;
@@ -140,21 +200,23 @@ module event_spy
 
       if (take) begin
         copying        <= 1'b1;
-        copy_processor <= issued.processor;
+        copy_processor <= processor_seen;
         header_step    <= 2'd1;
         entries        <= '0;
+        entry_final    <= EVENT_ENTRIES == 1;
       end else if (copying && entry_valid) begin
-        entries <= entries + 7'd1;
+        entries     <= entries + 7'd1;
+        entry_final <= entries == 7'(EVENT_ENTRIES - 2);
       end
 
       // the lowest cause from 2 up, then the command
       if (freeze_now) begin
         frozen <= 1'b1;
         if (met != 4'd0) begin
-          source <= issued.processor;
+          source <= processor_seen;
           cause  <= met[0] ? 4'd2 : met[1] ? 4'd3 : met[2] ? 4'd4 : 4'd5;
-        end else if (mask[4] && uncorrectable[select]) begin
-          source <= select;
+        end else if (mask[4] && uncorrectable_seen) begin
+          source <= uncorrectable_source;
           cause  <= 4'd6;
         end else begin
           cause  <= 4'd1;
@@ -171,7 +233,7 @@ module event_spy
 
       if (state == RUNNING && (last_event || (stopping && complete_now))) begin
         state <= FINISH;
-      end else if (state == RUNNING && stop) begin
+      end else if (state == RUNNING && stop_seen) begin
         stopped <= 1'b1;
         if ((copying && !complete_now) || take) stopping <= 1'b1;
         else                                    state    <= FINISH;
@@ -186,11 +248,11 @@ module event_spy
   // header rows, written in the three cycles after the issue
   always_ff @(posedge clock) begin
     if (take) begin
-      header_first  <= {issued.header.crossing, issued.header.event_number,
-                        issued.header.event_reset_count, issued.header.resync_count, 8'(LINKS), 8'd0};
-      header_second <= {32'(issued.header.empty_mask), 32'(issued.header.mismatch_mask)};
-      header_third  <= {32'(issued.header.error_mask), crossing_time, 9'd0,
-                        |slipped, delivery_timed_out, |skew_timed_out, issued.processor};
+      header_first  <= {header_seen.crossing, header_seen.event_number,
+                        header_seen.event_reset_count, header_seen.resync_count, 8'(LINKS), 8'd0};
+      header_second <= {32'(header_seen.empty_mask), 32'(header_seen.mismatch_mask)};
+      header_third  <= {32'(header_seen.error_mask), time_seen, 9'd0,
+                        slipped_seen, delivery_seen, skew_seen, processor_seen};
     end
   end
 
@@ -237,19 +299,20 @@ module event_spy
 
   logic [2:0]  before_kept, oldest;
   logic [8:0]  read_row;
-  logic        read_half, read_now, read_taken, half_taken;
+  logic        read_half, read_now, read_taken, half_taken, level_any;
   logic [63:0] memory_output;
 
   assign before_kept = frozen ? (before_count < depth ? before_count : depth)
                               : (before_count < 3'(CAPACITY) ? before_count : 3'(CAPACITY));
   assign oldest      = slot >= kept ? slot - kept : slot + 3'(CAPACITY) - kept;
-  assign read_now    = pop && state == COMPLETE && level != 16'd0;
+  assign read_now    = pop_seen && state == COMPLETE && level_any;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       kept       <= '0;
       position   <= '0;
       level      <= '0;
+      level_any  <= 1'b0;
       read_row   <= '0;
       read_half  <= 1'b0;
       read_taken <= 1'b0;
@@ -260,10 +323,11 @@ module event_spy
       half_taken <= read_half;
       word       <= !read_taken ? 32'd0 : half_taken ? memory_output[31:0] : memory_output[63:32];
 
-      if (arm) begin
+      if (arm_seen) begin
         kept      <= '0;
         position  <= '0;
         level     <= '0;
+        level_any <= 1'b0;
       end else if (state == FINISH) begin
         kept      <= before_kept + (frozen ? after_count : 3'd0);
         position  <= before_kept;
@@ -271,10 +335,12 @@ module event_spy
         read_row  <= first_row(oldest);
         read_half <= 1'b0;
         level     <= block_words(kept);
+        level_any <= kept != 3'd0;
       end else if (read_now) begin
         read_half <= !read_half;
         if (read_half) read_row <= read_row == 9'(USED_ROWS - 1) ? '0 : read_row + 9'd1;
-        level <= level - 16'd1;
+        level     <= level - 16'd1;
+        level_any <= level != 16'd1;
       end
     end
   end
@@ -283,20 +349,26 @@ module event_spy
     if (read_now) memory_output <= memory[read_row];
   end
 
-  assign status = {9'd0, position, 1'b0, kept, 4'd0, source, cause,
-                   stopped, state == COMPLETE, frozen, state == RUNNING || state == FINISH || state == LOCATE};
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) status <= '0;
+    else       status <= {9'd0, position, 1'b0, kept, 4'd0, source, cause, stopped, state == COMPLETE,
+                          frozen, state == RUNNING || state == FINISH || state == LOCATE};
+  end
 
 `ifndef SYNTHESIS
+  logic [6:0] offset_seen;
+
+  always @(posedge clock) offset_seen <= buffer_write_offset[copy_processor];
+
   always @(posedge clock) begin
     if (!reset && write_enable && state != RUNNING)
       $error("event_spy: row %0d written after the capture ended", write_row);
     if (!reset && header_step != 2'd0 && copying && entry_valid)
       $error("event_spy: a buffer entry arrived while the header rows were written");
-    if (!reset && copying && issue && issued.processor == copy_processor)
+    if (!reset && copying && issue_seen && processor_seen == copy_processor)
       $error("event_spy: processor %0d issued again before its copy ended", copy_processor);
-    if (!reset && copying && buffer_write_enable[copy_processor]
-        && buffer_write_offset[copy_processor] != entries + 7'(entry_valid))
-      $error("event_spy: entry %0d written out of order", buffer_write_offset[copy_processor]);
+    if (!reset && copying && port_seen[64] && offset_seen != entries + 7'(entry_valid))
+      $error("event_spy: entry %0d written out of order", offset_seen);
   end
 `endif
 

@@ -60,13 +60,20 @@ module spy_buffers
   logic [LINK_BITS-1:0] spy_link;
 
   // register access
-  logic        access, write;
+  // The access is taken into registers, then decoded into registers, so the
+  // bus state sees only flags. The access takes one cycle more for it.
+  logic        access, decoded, write;
   logic [11:0] address;
   logic [31:0] data;
 
   always_ff @(posedge clock_core or posedge reset_core) begin
-    if (reset_core) access <= 1'b0;
-    else            access <= spy_access;
+    if (reset_core) begin
+      access  <= 1'b0;
+      decoded <= 1'b0;
+    end else begin
+      access  <= spy_access;
+      decoded <= access;
+    end
   end
 
   always_ff @(posedge clock_core) begin
@@ -84,21 +91,24 @@ module spy_buffers
   logic [5:0] record;
   logic [2:0] word_number;
 
-  assign is_event         = address == 12'h000;
-  assign is_level         = address == 12'h001;
-  assign is_select        = address == 12'h002;
-  assign is_event_command = address == 12'h008;
-  assign is_event_setup   = address == 12'h009;
-  assign is_event_status  = address == 12'h00A;
-  assign is_input_command = address == 12'h010;
-  assign is_input_setup   = address == 12'h011;
-  assign is_input_status  = address == 12'h012;
-  assign is_link          = address == 12'h013;
-  assign is_link_status   = address == 12'h014;
-  assign is_record        = address[11:6] == 6'b0001_00 && address[5:0] < 6'(RECORDS);
-  assign is_fragment      = address[11:9] == 3'b001 && address[8:3] < 6'(RECORDS);
-  assign record           = is_record ? address[5:0] : address[8:3];
-  assign word_number      = address[2:0];
+  always_ff @(posedge clock_core) begin
+    is_event         <= address == 12'h000;
+    is_level         <= address == 12'h001;
+    is_select        <= address == 12'h002;
+    is_event_command <= address == 12'h008;
+    is_event_setup   <= address == 12'h009;
+    is_event_status  <= address == 12'h00A;
+    is_input_command <= address == 12'h010;
+    is_input_setup   <= address == 12'h011;
+    is_input_status  <= address == 12'h012;
+    is_link          <= address == 12'h013;
+    is_link_status   <= address == 12'h014;
+    is_record        <= address[11:6] == 6'b0001_00 && address[5:0] < 6'(RECORDS);
+    is_fragment      <= address[11:9] == 3'b001 && address[8:3] < 6'(RECORDS);
+    record           <= address[11:6] == 6'b0001_00 ? address[5:0] : address[8:3];
+    word_number      <= address[2:0];
+  end
+
   assign single_command   = !(data[0] && data[1]) && !(data[0] && data[2]) && !(data[1] && data[2]);
   assign link_valid       = 32'(data[LINK_BITS-1:0]) < LINKS;
 
@@ -118,6 +128,10 @@ module spy_buffers
   logic [3:0]           input_cause;
   logic [LINK_BITS-1:0] input_source;
   logic [LINKS-1:0]     lost, link_active, link_done, link_own, own_last;
+  logic [LINKS-1:0]     active_seen, done_seen, own_seen;
+  logic [LINKS-1:0]     mismatched_seen, skew_seen, slipped_seen;
+  logic [PROCESSORS-1:0] uncorrectable_seen;
+  logic                 link_lost;
   logic [1:0]           side_reset;
 
   logic input_arm, input_freeze, input_stop;
@@ -140,23 +154,56 @@ module spy_buffers
     return found;
   endfunction
 
-  logic [LINKS-1:0]     own_rise;
-  logic [4:0]           condition;
-  logic [LINK_BITS-1:0] condition_source;
-  logic                 condition_seen, links_finished, links_idle;
+  // The writers' state and the core's flags arrive from across the die and
+  // are registered on arrival. The conditions and the lowest link of each
+  // are then registered before the freeze decision, two cycles that the
+  // 200 ns of a freeze allows.
+  logic [LINKS-1:0]          own_rise;
+  logic [4:0]                condition;
+  logic [4:0][LINK_BITS-1:0] lowest_of;
+  logic [LINK_BITS-1:0]      condition_source;
+  logic                      condition_seen, links_finished, links_idle;
+
+  always_ff @(posedge clock_core or posedge reset_core) begin
+    if (reset_core) begin
+      active_seen        <= '0;
+      done_seen          <= '0;
+      own_seen           <= '0;
+      mismatched_seen    <= '0;
+      skew_seen          <= '0;
+      slipped_seen       <= '0;
+      uncorrectable_seen <= '0;
+      condition          <= '0;
+      lowest_of          <= '0;
+      links_finished     <= 1'b0;
+      links_idle         <= 1'b0;
+    end else begin
+      active_seen        <= link_active;
+      done_seen          <= link_done;
+      own_seen           <= link_own;
+      mismatched_seen    <= mismatched;
+      skew_seen          <= skew_timed_out;
+      slipped_seen       <= slipped;
+      uncorrectable_seen <= uncorrectable;
+
+      condition      <= {|uncorrectable_seen && held_mask[4], |slipped_seen && held_mask[3],
+                         |skew_seen && held_mask[2], |mismatched_seen && held_mask[1], |own_rise};
+      lowest_of      <= {lowest(MAX_LINKS'(uncorrectable_seen)), lowest(MAX_LINKS'(slipped_seen)),
+                         lowest(MAX_LINKS'(skew_seen)), lowest(MAX_LINKS'(mismatched_seen)),
+                         lowest(MAX_LINKS'(own_rise))};
+      links_finished <= &(done_seen | lost);
+      links_idle     <= ~|active_seen;
+    end
+  end
 
   always_comb begin
-    own_rise         = link_own & ~own_last & ~lost;
-    condition        = {|uncorrectable && held_mask[4], |slipped && held_mask[3],
-                        |skew_timed_out && held_mask[2], |mismatched && held_mask[1], |own_rise};
+    own_rise         = own_seen & ~own_last & ~lost;
     condition_seen   = input_state == INPUT_CAPTURE && !input_frozen && condition != 5'd0;
-    condition_source = condition[0] ? lowest(MAX_LINKS'(own_rise))
-                     : condition[1] ? lowest(MAX_LINKS'(mismatched))
-                     : condition[2] ? lowest(MAX_LINKS'(skew_timed_out))
-                     : condition[3] ? lowest(MAX_LINKS'(slipped))
-                     :                lowest(MAX_LINKS'(uncorrectable));
-    links_finished   = &(link_done | lost);
-    links_idle       = ~|link_active;
+    condition_source = condition[0] ? lowest_of[0]
+                     : condition[1] ? lowest_of[1]
+                     : condition[2] ? lowest_of[2]
+                     : condition[3] ? lowest_of[3]
+                     :                lowest_of[4];
   end
 
   always_ff @(posedge clock_core or posedge reset_core) begin
@@ -177,7 +224,7 @@ module spy_buffers
       lost          <= '0;
       own_last      <= '0;
     end else begin
-      own_last <= link_own;
+      own_last <= own_seen;
 
       if (input_state == INPUT_ARMING || input_state == INPUT_CAPTURE) begin
         for (int k = 0; k < LINKS; k++)
@@ -246,13 +293,14 @@ module spy_buffers
     return value;
   endfunction
 
-  logic [1:0][15:0] crossing_count;
+  logic [1:0][15:0] crossing_halves;
+  logic [1:0]       crossing_parity;
 
   for (genvar side = 0; side < 2; side++) begin : stamp
     localparam bit RIGHT = side == 1;
 
     logic        clock_word, reset_local;
-    logic [15:0] gray_seen, halves, count;
+    logic [15:0] gray_seen, halves;
     logic        upper_parity;
 
     assign clock_word = RIGHT ? clock_word_right : clock_word_left;
@@ -265,22 +313,21 @@ module spy_buffers
       .clock(clock_word), .reset(reset_local), .in(time_gray), .out(gray_seen)
     );
 
-    // The decode takes two registers, each byte alone and then the lower one
-    // corrected by the parity of the upper, because the 16-bit prefix chain
-    // that synthesis builds in one cycle ran six LUTs deep.
+    // The decode takes two registers, each byte alone here and then the lower
+    // one corrected by the parity of the upper in each writer, because the
+    // 16-bit prefix chain that synthesis builds in one cycle ran six LUTs deep.
     always_ff @(posedge clock_word or posedge reset_local) begin
       if (reset_local) begin
         halves       <= '0;
         upper_parity <= 1'b0;
-        count        <= '0;
       end else begin
         halves       <= {from_gray(gray_seen[15:8]), from_gray(gray_seen[7:0])};
         upper_parity <= ^gray_seen[15:8];
-        count        <= {halves[15:8], halves[7:0] ^ {8{upper_parity}}};
       end
     end
 
-    assign crossing_count[side] = count;
+    assign crossing_halves[side] = halves;
+    assign crossing_parity[side] = upper_parity;
   end
 
   // one writer and memory beside each receiver
@@ -294,7 +341,8 @@ module spy_buffers
     spy_writer writer (
       .clock_word     (RIGHT ? clock_word_right : clock_word_left),
       .reset_word     (RIGHT ? reset_word_right : reset_word_left),
-      .crossing_count (crossing_count[RIGHT]),
+      .crossing_halves (crossing_halves[RIGHT]),
+      .crossing_parity (crossing_parity[RIGHT]),
       .word_valid     (word_valid[k]),
       .word_index     (word_index[k]),
       .word_data      (word_data[k]),
@@ -363,12 +411,16 @@ module spy_buffers
   logic [3:0]  wait_time;
   logic [31:0] selected;
   logic [5:0]  summary_slot, summary_after, before_kept, kept, position;
-  logic [6:0]  oldest, physical;
+  logic [6:0]  oldest, physical, physical_sum;
+  logic        beyond;
   logic        summary_frozen, summary_own, summary_stopped;
   logic [3:0]  record_words;
   logic        readable;
 
-  assign readable = input_state == INPUT_COMPLETE;
+  always_ff @(posedge clock_core) begin
+    readable  <= input_state == INPUT_COMPLETE;
+    link_lost <= lost[spy_link];
+  end
 
   // read path
   // The memories sit at both edges beside their links, so each side's words
@@ -448,7 +500,7 @@ module spy_buffers
 
   always_ff @(posedge clock_core) begin
     selected       <= side_chosen;
-    summary_before <= records_before(side_chosen[12:0]);
+    summary_before <= records_before(selected[12:0]);
   end
 
   assign summary_slot    = selected[5:0];
@@ -479,6 +531,8 @@ module spy_buffers
       position          <= '0;
       oldest            <= '0;
       physical          <= '0;
+      physical_sum      <= '0;
+      beyond            <= 1'b0;
     end else begin
       spy_done         <= 1'b0;
       link_read_enable <= 1'b0;
@@ -492,7 +546,7 @@ module spy_buffers
       wait_time        <= wait_time + 4'd1;
 
       case (bus_state)
-        BUS_IDLE: if (access) begin
+        BUS_IDLE: if (decoded) begin
           wait_time     <= '0;
           spy_known     <= 1'b0;
           spy_read_data <= data;
@@ -533,7 +587,7 @@ module spy_buffers
               event_pop <= 1'b1;
               bus_state <= BUS_EVENT;
             end else if ((is_link_status || is_record || is_fragment) && readable) begin
-              if (lost[spy_link]) begin
+              if (link_lost) begin
                 spy_known     <= is_link_status;
                 spy_read_data <= 32'h0004_0000;
               end else begin
@@ -545,42 +599,46 @@ module spy_buffers
           end
         end
 
-        // word at the memory output two cycles after the pop
-        BUS_EVENT: if (wait_time == 4'd2) begin
+        // word at the spy's output three cycles after the pop
+        BUS_EVENT: if (wait_time == 4'd3) begin
           spy_known     <= 1'b1;
           spy_read_data <= event_word;
           bus_state     <= BUS_ANSWER;
         end
 
-        // summary, then the records kept, the oldest slot and the record's slot
+        // summary, then the records kept, the oldest slot and the record's
+        // slot, one adder or comparison a cycle
         BUS_SUMMARY: begin
-          if (wait_time == READ_TIME) begin
+          if (wait_time == READ_TIME + 4'd1) begin
             before_kept <= summary_frozen ? (summary_before < held_depth ? summary_before : held_depth)
                                           : (summary_before < 6'(RECORDS) ? summary_before : 6'(RECORDS));
           end
-          if (wait_time == READ_TIME + 4'd1) begin
+          if (wait_time == READ_TIME + 4'd2) begin
             kept     <= before_kept + (summary_frozen ? summary_after : 6'd0);
             position <= before_kept;
           end
-          if (wait_time == READ_TIME + 4'd2) begin
+          if (wait_time == READ_TIME + 4'd3) begin
             oldest <= summary_slot >= kept ? 7'(summary_slot) - 7'(kept)
                                            : 7'(summary_slot) + 7'(SLOTS) - 7'(kept);
-          end
-          if (wait_time == READ_TIME + 4'd3) begin
-            physical <= oldest + 7'(record) >= 7'(SLOTS) ? oldest + 7'(record) - 7'(SLOTS)
-                                                         : oldest + 7'(record);
+            beyond <= record >= kept;
           end
           if (wait_time == READ_TIME + 4'd4) begin
+            physical_sum <= oldest + 7'(record);
+          end
+          if (wait_time == READ_TIME + 4'd5) begin
+            physical <= physical_sum >= 7'(SLOTS) ? physical_sum - 7'(SLOTS) : physical_sum;
+          end
+          if (wait_time == READ_TIME + 4'd6) begin
             if (is_link_status) begin
               spy_known     <= 1'b1;
               spy_read_data <= 32'({summary_stopped, 1'b0, summary_own, summary_frozen,
                                     2'd0, position, 2'd0, kept});
               bus_state     <= BUS_ANSWER;
-            end else if (record >= kept) begin
+            end else if (beyond) begin
               bus_state <= BUS_ANSWER;
             end else begin
               link_read_enable  <= 1'b1;
-              link_read_address <= STATUS_BASE + 9'(physical);
+              link_read_address <= STATUS_BASE | 9'(physical);
               wait_time         <= '0;
               bus_state         <= BUS_RECORD;
             end
@@ -627,7 +685,7 @@ module spy_buffers
       input_mask  <= '0;
       input_depth <= 6'd27;
       spy_link    <= '0;
-    end else if (bus_state == BUS_IDLE && access && write) begin
+    end else if (bus_state == BUS_IDLE && decoded && write) begin
       if (is_select) spy_select <= data[3:0];
       if (is_event_setup) begin
         event_mask  <= data[4:0];

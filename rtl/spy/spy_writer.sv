@@ -1,7 +1,8 @@
 module spy_writer (
   input  logic        clock_word,
   input  logic        reset_word,
-  input  logic [15:0] crossing_count,
+  input  logic [15:0] crossing_halves,
+  input  logic        crossing_parity,
   input  logic        word_valid,
   input  logic [2:0]  word_index,
   input  logic [31:0] word_data,
@@ -29,11 +30,12 @@ module spy_writer (
   localparam logic [8:0] STATUS_BASE     = 9'd448;
   localparam logic [8:0] SUMMARY_ADDRESS = 9'd504;
 
-  localparam logic [2:0] IDLE   = 3'd0;
-  localparam logic [2:0] BEFORE = 3'd1;
-  localparam logic [2:0] AFTER  = 3'd2;
-  localparam logic [2:0] ENDING = 3'd3;
-  localparam logic [2:0] DONE   = 3'd4;
+  // bit 0 marks the two capturing states
+  localparam logic [2:0] IDLE   = 3'b000;
+  localparam logic [2:0] BEFORE = 3'b001;
+  localparam logic [2:0] AFTER  = 3'b011;
+  localparam logic [2:0] ENDING = 3'b010;
+  localparam logic [2:0] DONE   = 3'b100;
 
   logic reset_local;
 
@@ -59,20 +61,27 @@ module spy_writer (
   logic       error_enable;
   logic [5:0] slot, after_count;
   logic       wrapped, frozen, own_frozen, stopped;
+  logic       slot_last, after_final;
+  logic [15:0] crossing_count;
   logic       taking, any_word;
   logic [3:0] words;
 
   logic       capturing, start, in_after, error_now, record, take_word, last_record;
   logic [5:0] after_next;
 
-  assign capturing  = state == BEFORE || state == AFTER;
+  assign capturing  = state[0];
   assign start      = state == IDLE && run_seen && !run_last;
   assign take_word  = capturing && word_valid && (word_index == 3'd0 || taking);
   assign record     = capturing && fragment_end && (taking || !any_word);
   assign error_now  = error_enable && (crc_error || code_error);
   assign in_after   = state == AFTER || freeze_seen || error_now;
   assign after_next = after_count + 6'd1;
-  assign last_record = record && in_after && after_next == limit;
+  assign last_record = record && in_after && after_final;
+
+  // last step of the side's Gray decode, beside the writer
+  always_ff @(posedge clock_word) begin
+    crossing_count <= {crossing_halves[15:8], crossing_halves[7:0] ^ {8{crossing_parity}}};
+  end
 
   always_ff @(posedge clock_word or posedge reset_local) begin
     if (reset_local) begin
@@ -82,6 +91,8 @@ module spy_writer (
       error_enable <= 1'b0;
       slot         <= '0;
       after_count  <= '0;
+      slot_last    <= 1'b0;
+      after_final  <= 1'b0;
       wrapped      <= 1'b0;
       frozen       <= 1'b0;
       own_frozen   <= 1'b0;
@@ -113,6 +124,8 @@ module spy_writer (
         error_enable <= error_freeze;
         slot         <= '0;
         after_count  <= '0;
+        slot_last    <= 1'b0;
+        after_final  <= after_limit == 6'd1;
         wrapped      <= 1'b0;
         frozen       <= 1'b0;
         own_frozen   <= 1'b0;
@@ -121,11 +134,17 @@ module spy_writer (
       end else if (capturing) begin
         // The records before the freeze are the slot less the records after
         // it, until the slot wraps before the freeze. Only the wrap is kept
-        // then, because the core takes at most 55 of them.
+        // then, because the core takes at most 55 of them. The last slot and
+        // the last record after the freeze are compared a record ahead.
         if (record) begin
-          slot <= slot == 6'(SLOTS - 1) ? '0 : slot + 6'd1;
-          if (in_after)                   after_count <= after_next;
-          else if (slot == 6'(SLOTS - 1)) wrapped     <= 1'b1;
+          slot      <= slot_last ? '0 : slot + 6'd1;
+          slot_last <= slot == 6'(SLOTS - 2);
+          if (in_after) begin
+            after_count <= after_next;
+            after_final <= after_next + 6'd1 == limit;
+          end else if (slot_last) begin
+            wrapped <= 1'b1;
+          end
           if (state == BEFORE && !freeze_seen && error_now) own_frozen <= 1'b1;
         end
 

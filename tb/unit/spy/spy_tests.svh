@@ -78,8 +78,11 @@
 
     // the ring wraps before the error
     #30000;
-    index = sent[7].size();
+    // the fragment in progress when the plant is set is sent whole, so the
+    // planted one is the next to start after the driver takes the plant
     plant[7] = 1;
+    wait (plant[7] == 0);
+    index = sent[7].size();
     wait (sent[7].size() > index && sent[7][index].crc);
     cause = real'(sent[7][index].end_ps) / 1000.0;
     wait_status(SPY_INPUT_STATUS, 32'h4, 100, "complete after the CRC error");
@@ -409,6 +412,7 @@
     uncorrectable <= 16'h0020;
     @(negedge clock_core);
     uncorrectable <= 16'h0000;
+    core_cycles(1);
     check(dut.events.after_count == 3'd1, "an uncorrectable error in the cycle a copy ends: event not after the freeze");
     for (int n = 0; n < CAPACITY + 1; n++) begin
       issue_event(5);
