@@ -57,11 +57,11 @@ module spy_writer (
 
   logic [2:0] state;
   logic       run_last;
-  logic [5:0] limit;
   logic       error_enable;
   logic [5:0] slot, after_count;
   logic       wrapped, frozen, own_frozen, stopped;
   logic       slot_last, after_final;
+  logic [5:0] after_left;
   logic [15:0] crossing_count;
   logic       taking, any_word;
   logic [3:0] words;
@@ -87,12 +87,12 @@ module spy_writer (
     if (reset_local) begin
       state        <= IDLE;
       run_last     <= 1'b1;
-      limit        <= '0;
       error_enable <= 1'b0;
       slot         <= '0;
       after_count  <= '0;
       slot_last    <= 1'b0;
       after_final  <= 1'b0;
+      after_left   <= '0;
       wrapped      <= 1'b0;
       frozen       <= 1'b0;
       own_frozen   <= 1'b0;
@@ -120,11 +120,11 @@ module spy_writer (
         taking <= 1'b0;
       end else if (start) begin
         state        <= BEFORE;
-        limit        <= after_limit;
         error_enable <= error_freeze;
         slot         <= '0;
         after_count  <= '0;
         slot_last    <= 1'b0;
+        after_left   <= after_limit - 6'd1;
         after_final  <= after_limit == 6'd1;
         wrapped      <= 1'b0;
         frozen       <= 1'b0;
@@ -135,13 +135,14 @@ module spy_writer (
         // The records before the freeze are the slot less the records after
         // it, until the slot wraps before the freeze. Only the wrap is kept
         // then, because the core takes at most 55 of them. The last slot and
-        // the last record after the freeze are compared a record ahead.
+        // the last record after the freeze are found a record ahead.
         if (record) begin
           slot      <= slot_last ? '0 : slot + 6'd1;
           slot_last <= slot == 6'(SLOTS - 2);
           if (in_after) begin
             after_count <= after_next;
-            after_final <= after_next + 6'd1 == limit;
+            after_left  <= after_left - 6'd1;
+            after_final <= after_left == 6'd1;
           end else if (slot_last) begin
             wrapped <= 1'b1;
           end
