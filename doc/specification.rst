@@ -4159,10 +4159,12 @@ The register file forwards every access to 0x0800-0x0FFF as a one-cycle
 and ``spy_data``. The spy answers with a one-cycle ``spy_done``, together with
 ``spy_read_data`` and ``spy_known``, which is 0 for an address that is not a
 spy register and for an access that the interface manual refuses. Only one
-access is in flight at a time. In ``make spy-unit`` a plain register was
-answered three core cycles after ``spy_access``, a read of ``SPY_EVENT`` six
-cycles after it, and a read of the input spy's records 25 cycles after it at
-most, against the 64 cycles that the register file allows.
+access is in flight at a time. The access is taken into registers, and in the
+next cycle each address is decoded into a flag register of its own, so the bus
+sequence starts from flags alone. In ``make spy-unit`` a plain register was answered
+four core cycles after ``spy_access``, a read of ``SPY_EVENT`` eight cycles
+after it, and a read of the input spy's records 28 cycles after it at most,
+against the 64 cycles that the register file allows.
 
 Input spy
 ^^^^^^^^^
@@ -4190,7 +4192,10 @@ The writer is idle until it sees ``run`` rise. It then captures into the ring,
 counting records before the freeze, until it sees ``freeze`` or a fragment with
 a CRC or code error ends while error freezes are enabled. From then on it
 counts records after the freeze and ends when their count reaches the after
-limit, 55 less the depth, or when it sees ``stop``. It writes the summary in
+limit, 55 less the depth, or when it sees ``stop``. The last slot and the last
+record after the freeze are found a record ahead, the latter from a count of
+the records still to come, so no adder feeds a comparison on the word clock.
+It writes the summary in
 the next cycle and raises ``done`` one word cycle after that. The core reads a
 link's records only once it has seen ``done`` through its synchronizer, so a
 read never meets a write. A fragment in progress at a stop is not recorded.
@@ -4200,7 +4205,9 @@ frozen link and min(f, 55) of one that did not freeze, the oldest in the slot
 that number of slots before the next slot. The writer keeps no count of the
 records before the freeze. f is the next slot less a, modulo 56, until the
 slot wraps before the freeze, and at least 56 after that. ``spy_buffers`` forms
-f from the summary as it enters ``selected``, in a register of its own.
+f from the summary in ``selected``, in a register of its own, and then the
+records kept, the oldest slot, the sum of the oldest slot and the record, and
+the record's slot, one adder or comparison a cycle.
 
 ==================  =========  ====================================================
 Signal              Direction  Use
@@ -4226,17 +4233,22 @@ reset at any time between the arm and the end of the capture is lost. The
 capture is complete when every link is done or lost.
 
 A freeze from a condition of the core domain, a command or the own error of one
-link is sent to every writer on ``freeze``. The testbench measures its arrival
-at every writer, and the start of every writer after an arm, against the
-200 ns of the interface manual. In ``make spy-unit`` the latest freeze came
-80.9 ns after its cause and the latest start 111.7 ns after the arm.
+link is sent to every writer on ``freeze``. The writers' ``active``, ``done``
+and own error and the core's condition flags are registered where they arrive.
+The conditions, the lowest link or processor of each, and the reductions over
+the links are registered once more before the decisions of the input spy. The
+testbench measures the arrival of a freeze at every writer, and the start of
+every writer after an arm, against the 200 ns of the interface manual. In
+``make spy-unit`` the latest freeze came 105.8 ns after its cause and the
+latest start 149.6 ns after the arm.
 
 The crossing count is the timing unit's ``crossing_time``. It is registered as
 a Gray code, synchronized into each word domain by one synchronizer a side,
 decoded and shared by the writers of the side. It changes every second core
 cycle, three word cycles, so a single bit changes between samples. The decode
-takes two registers: each byte is decoded alone, and the lower byte is then
-inverted when the upper byte's Gray code has odd parity. Decoded in one
+takes two registers: each byte is decoded alone beside the synchronizer, and
+the lower byte is then inverted when the upper byte's Gray code has odd
+parity, in a register of each writer that is marked ``keep``. Decoded in one
 register, the 16-bit chain ran six ``LUT4`` deep and was the worst word-clock
 path of the unit out of context. A record's arrival trails the core's count by
 one core register, two synchronizer stages and the two decode registers,
@@ -4268,7 +4280,7 @@ alone. ``SPY_LINK`` is copied into a side register and into a place register
 for each side, which the multiplexers read. The copies follow ``SPY_LINK`` one
 cycle after a write, long before the next access can arrive. The register file
 and the register protocol are unchanged, because a read of a fragment word
-still ends within 25 of the 64 cycles that the spy bus allows.
+still ends within 28 of the 64 cycles that the spy bus allows.
 
 The memories' read reset is not used to clear the words of the links not
 named. In the 512 x 36 form nextpnr times ``RSTB`` against the write clock
@@ -4291,12 +4303,16 @@ Event spy
 The memory holds 512 rows of two words. A copied event takes 3 + 4 ``LINKS``
 rows: the header rows H0 and H1, H2 and H3, H4 and word 5, then one row for
 each buffer entry with its two data words and without its check bits. The
-header rows are written in the three cycles after the issue, from registers
-loaded at the issue. The crossbar writes the first entry of an event nine core
-cycles after the issue, and the spy registers it once more, so the header
-rows and the entries never meet. The entries of one event arrive in offset
-order, one a cycle, so the offset is counted rather than selected. Simulation
-asserts both rules.
+header rows are written in the three cycles after the spy takes the issue,
+from registers loaded then. The builder, the crossbar and the bus lie far
+from the event spy, so each of its inputs passes at most one comparison, OR or
+multiplexer before a register. The issue, its flags and the uncorrectable flag
+of the selected processor take one register, and the selected port's write
+one more than before, so they keep the cycles that they had to one another.
+The crossbar writes the first entry of an event nine core cycles after the
+issue, so the header rows and the entries never meet. The entries of one event
+arrive in offset order, one a cycle, so the offset is counted rather than
+selected. Simulation asserts both rules.
 
 Rows are written only while the capture runs and read only once it is
 complete, so the memory is marked ``no_rw_check`` and has no bypass for a read
@@ -4308,7 +4324,9 @@ event spy alone takes 139 fewer flip-flops and 96 fewer ``LUT4`` at 20 links
 
 The selected port's write enable and 64 data bits pass a 16-input
 ``link_multiplexer``, placed by hand like the crossbar's, at nine ``LUT4`` a
-bit. A copy ends two cycles after the last entry of its event is written. A
+bit. A copy ends three cycles after the last entry of its event is written.
+The end of a copy and the last event after the freeze are found a cycle ahead,
+so that the stop and run logic reads only flags. A
 port takes its next issue no sooner than four cycles after its last write,
 because ``busy`` clears on that write, ``ready`` is registered, and the
 builder registers ``port_ready`` again. An issue to the processor being copied
@@ -4316,8 +4334,9 @@ therefore never arrives during a copy, and simulation asserts it.
 
 When the capture ends, the spy computes the events kept and their position in
 one cycle, and the first row and ``SPY_LEVEL`` in the next. A read of
-``SPY_EVENT`` reads the row of the next word and returns the word two cycles
-later.
+``SPY_EVENT`` reaches the spy a cycle after the pop, reads the row of the next
+word and returns the word two cycles later. The event spy's status word is
+registered.
 
 Resources
 ^^^^^^^^^

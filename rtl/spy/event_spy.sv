@@ -150,13 +150,16 @@ module event_spy
   assign complete_now = copying && entry_valid && entry_final;
   assign freeze_now   = state == RUNNING && !frozen
                         && (met != 4'd0 || (mask[4] && uncorrectable_seen) || freeze_seen);
-  assign frozen_now   = frozen || freeze_now;
+  // A take never falls in the cycle in which a copy completes, so the
+  // conditions of a take are left out of the freeze that the completing copy
+  // sees. That keeps the take off the run and stop logic.
+  assign frozen_now   = frozen || (state == RUNNING && ((mask[4] && uncorrectable_seen) || freeze_seen));
   assign after_next   = after_count + 3'd1;
   assign last_event   = complete_now && frozen_now && after_final;
 
   // The end of a copy and the last event after the freeze are compared a
-  // cycle ahead. after_count and depth change at least an event apart, so
-  // a compare one cycle old is exact when a copy completes.
+  // cycle ahead. after_count and depth change at least an event apart, so a
+  // compare one cycle old is exact when a copy completes.
   always_ff @(posedge clock) begin
     after_final <= after_next == 3'(CAPACITY) - depth;
   end

@@ -286,22 +286,20 @@ module spy_buffers
     else            time_gray <= crossing_time ^ (crossing_time >> 1);
   end
 
-  function automatic logic [7:0] from_gray(logic [7:0] gray);
-    logic [7:0] value;
-    value[7] = gray[7];
-    for (int i = 6; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+  function automatic logic [3:0] from_gray(logic [3:0] gray);
+    logic [3:0] value;
+    value[3] = gray[3];
+    for (int i = 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
 
-  logic [1:0][15:0] crossing_halves;
-  logic [1:0]       crossing_parity;
+  logic [1:0][15:0] crossing_nibbles;
 
   for (genvar side = 0; side < 2; side++) begin : stamp
     localparam bit RIGHT = side == 1;
 
     logic        clock_word, reset_local;
-    logic [15:0] gray_seen, halves;
-    logic        upper_parity;
+    logic [15:0] gray_seen, nibbles;
 
     assign clock_word = RIGHT ? clock_word_right : clock_word_left;
 
@@ -313,21 +311,16 @@ module spy_buffers
       .clock(clock_word), .reset(reset_local), .in(time_gray), .out(gray_seen)
     );
 
-    // The decode takes two registers, each byte alone here and then the lower
-    // one corrected by the parity of the upper in each writer, because the
-    // 16-bit prefix chain that synthesis builds in one cycle ran six LUTs deep.
+    // The decode takes two registers, each nibble alone here and then each
+    // nibble corrected by the parity of those above it in every writer,
+    // because synthesis builds the prefix chain of a whole byte six LUTs deep.
     always_ff @(posedge clock_word or posedge reset_local) begin
-      if (reset_local) begin
-        halves       <= '0;
-        upper_parity <= 1'b0;
-      end else begin
-        halves       <= {from_gray(gray_seen[15:8]), from_gray(gray_seen[7:0])};
-        upper_parity <= ^gray_seen[15:8];
-      end
+      if (reset_local) nibbles <= '0;
+      else             nibbles <= {from_gray(gray_seen[15:12]), from_gray(gray_seen[11:8]),
+                                   from_gray(gray_seen[7:4]), from_gray(gray_seen[3:0])};
     end
 
-    assign crossing_halves[side] = halves;
-    assign crossing_parity[side] = upper_parity;
+    assign crossing_nibbles[side] = nibbles;
   end
 
   // one writer and memory beside each receiver
@@ -341,8 +334,7 @@ module spy_buffers
     spy_writer writer (
       .clock_word     (RIGHT ? clock_word_right : clock_word_left),
       .reset_word     (RIGHT ? reset_word_right : reset_word_left),
-      .crossing_halves (crossing_halves[RIGHT]),
-      .crossing_parity (crossing_parity[RIGHT]),
+      .crossing_nibbles (crossing_nibbles[RIGHT]),
       .word_valid     (word_valid[k]),
       .word_index     (word_index[k]),
       .word_data      (word_data[k]),

@@ -1,8 +1,7 @@
 module spy_writer (
   input  logic        clock_word,
   input  logic        reset_word,
-  input  logic [15:0] crossing_halves,
-  input  logic        crossing_parity,
+  input  logic [15:0] crossing_nibbles,
   input  logic        word_valid,
   input  logic [2:0]  word_index,
   input  logic [31:0] word_data,
@@ -62,7 +61,7 @@ module spy_writer (
   logic       wrapped, frozen, own_frozen, stopped;
   logic       slot_last, after_final;
   logic [5:0] after_left;
-  logic [15:0] crossing_count;
+  (* keep *) logic [15:0] crossing_count;
   logic       taking, any_word;
   logic [3:0] words;
 
@@ -79,8 +78,21 @@ module spy_writer (
   assign last_record = record && in_after && after_final;
 
   // last step of the side's Gray decode, beside the writer
+  // The bit 4n of a decoded nibble is the parity of its Gray code, so each bit
+  // takes the parities of the nibbles above its own. keep stops synthesis from
+  // merging the copies of one side into one register.
+  function automatic logic [15:0] from_nibbles(logic [15:0] nibbles);
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[i] = nibbles[i];
+      for (int n = i / 4 + 1; n < 4; n++) value[i] ^= nibbles[4 * n];
+    end
+    return value;
+  endfunction
+
+  (* keep *)
   always_ff @(posedge clock_word) begin
-    crossing_count <= {crossing_halves[15:8], crossing_halves[7:0] ^ {8{crossing_parity}}};
+    crossing_count <= from_nibbles(crossing_nibbles);
   end
 
   always_ff @(posedge clock_word or posedge reset_local) begin
