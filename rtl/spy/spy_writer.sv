@@ -61,7 +61,8 @@ module spy_writer (
   logic       wrapped, frozen, own_frozen, stopped;
   logic       slot_last, after_final;
   logic [5:0] after_left;
-  (* keep *) logic [15:0] crossing_count;
+  (* keep *) logic [15:0] nibbles_held;
+  logic [15:0] crossing_count;
   logic       taking, any_word;
   logic [3:0] words;
 
@@ -78,9 +79,10 @@ module spy_writer (
   assign last_record = record && in_after && after_final;
 
   // last step of the side's Gray decode, beside the writer
-  // The bit 4n of a decoded nibble is the parity of its Gray code, so each bit
-  // takes the parities of the nibbles above its own. keep stops synthesis from
-  // merging the copies of one side into one register.
+  // The nibbles are copied into registers of the writer's own, marked keep so
+  // that synthesis merges neither them nor the logic behind them across the
+  // side, and the decode ends in the write data. Bit 4n of a decoded nibble is
+  // the parity of its Gray code, so each bit takes those of the nibbles above.
   function automatic logic [15:0] from_nibbles(logic [15:0] nibbles);
     logic [15:0] value;
     for (int i = 0; i < 16; i++) begin
@@ -92,8 +94,10 @@ module spy_writer (
 
   (* keep *)
   always_ff @(posedge clock_word) begin
-    crossing_count <= from_nibbles(crossing_nibbles);
+    nibbles_held <= crossing_nibbles;
   end
+
+  assign crossing_count = from_nibbles(nibbles_held);
 
   always_ff @(posedge clock_word or posedge reset_local) begin
     if (reset_local) begin
