@@ -46,6 +46,7 @@ module event_spy
   localparam logic [2:0] FINISH   = 3'd2;
   localparam logic [2:0] LOCATE   = 3'd3;
   localparam logic [2:0] COMPLETE = 3'd4;
+  localparam logic [2:0] FIRST    = 3'd5;
 
   logic [2:0]  state;
   logic [4:0]  mask;
@@ -243,6 +244,8 @@ module event_spy
       end else if (state == FINISH) begin
         state <= LOCATE;
       end else if (state == LOCATE) begin
+        state <= FIRST;
+      end else if (state == FIRST) begin
         state <= COMPLETE;
       end
     end
@@ -307,13 +310,13 @@ module event_spy
 
   assign before_kept = frozen ? (before_count < depth ? before_count : depth)
                               : (before_count < 3'(CAPACITY) ? before_count : 3'(CAPACITY));
-  assign oldest      = slot >= kept ? slot - kept : slot + 3'(CAPACITY) - kept;
   assign read_now    = pop_seen && state == COMPLETE && level_any;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       kept       <= '0;
       position   <= '0;
+      oldest     <= '0;
       level      <= '0;
       level_any  <= 1'b0;
       read_row   <= '0;
@@ -335,10 +338,12 @@ module event_spy
         kept      <= before_kept + (frozen ? after_count : 3'd0);
         position  <= before_kept;
       end else if (state == LOCATE) begin
-        read_row  <= first_row(oldest);
-        read_half <= 1'b0;
+        oldest    <= slot >= kept ? slot - kept : slot + 3'(CAPACITY) - kept;
         level     <= block_words(kept);
         level_any <= kept != 3'd0;
+      end else if (state == FIRST) begin
+        read_row  <= first_row(oldest);
+        read_half <= 1'b0;
       end else if (read_now) begin
         read_half <= !read_half;
         if (read_half) read_row <= read_row == 9'(USED_ROWS - 1) ? '0 : read_row + 9'd1;
@@ -355,7 +360,7 @@ module event_spy
   always_ff @(posedge clock or posedge reset) begin
     if (reset) status <= '0;
     else       status <= {9'd0, position, 1'b0, kept, 4'd0, source, cause, stopped, state == COMPLETE,
-                          frozen, state == RUNNING || state == FINISH || state == LOCATE};
+                          frozen, state == RUNNING || state == FINISH || state == LOCATE || state == FIRST};
   end
 
 `ifndef SYNTHESIS

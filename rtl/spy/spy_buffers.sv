@@ -146,11 +146,15 @@ module spy_buffers
   );
 
   // the lowest link or processor that shows a condition
+  // The lowest flag is isolated with a carry chain and its number ORed from
+  // it. Written as a priority loop, it became a chain of seven wide muxes.
   function automatic logic [LINK_BITS-1:0] lowest(logic [MAX_LINKS-1:0] flags);
+    logic [MAX_LINKS-1:0] first;
     logic [LINK_BITS-1:0] found;
+    first = flags & ~(flags - MAX_LINKS'(1));
     found = '0;
-    for (int k = MAX_LINKS - 1; k >= 0; k--)
-      if (flags[k]) found = LINK_BITS'(k);
+    for (int k = 0; k < MAX_LINKS; k++)
+      if (first[k]) found |= LINK_BITS'(k);
     return found;
   endfunction
 
@@ -399,6 +403,21 @@ module spy_buffers
   localparam logic [2:0] BUS_WORD    = 3'd4;
   localparam logic [2:0] BUS_ANSWER  = 3'd5;
 
+  // plain registers, ORed under their decode flags, which are exclusive
+  logic [31:0] plain_value;
+
+  always_comb begin
+    plain_value = ({32{is_level}} & 32'(event_level))
+                | ({32{is_select}} & 32'(spy_select))
+                | ({32{is_event_setup}} & 32'({event_depth, 3'd0, event_mask}))
+                | ({32{is_event_status}} & event_status)
+                | ({32{is_input_setup}} & 32'({input_depth, 3'd0, input_mask}))
+                | ({32{is_input_status}} & 32'({|lost, 3'd0, input_source, input_cause, input_stopped,
+                                                 input_state == INPUT_COMPLETE, input_frozen,
+                                                 input_state == INPUT_ARMING || input_state == INPUT_CAPTURE}))
+                | ({32{is_link}} & 32'(spy_link));
+  end
+
   logic [2:0]  bus_state;
   logic [3:0]  wait_time;
   logic [31:0] selected;
@@ -490,9 +509,12 @@ module spy_buffers
 
   assign side_chosen = side_word[read_right];
 
+  logic word_beyond;
+
   always_ff @(posedge clock_core) begin
     selected       <= side_chosen;
     summary_before <= records_before(selected[12:0]);
+    word_beyond    <= 4'(word_number) >= record_words;
   end
 
   assign summary_slot    = selected[5:0];
@@ -564,17 +586,7 @@ module spy_buffers
             spy_known     <= is_event || is_level || is_select || is_event_command || is_event_setup
                              || is_event_status || is_input_command || is_input_setup || is_input_status
                              || is_link;
-            spy_read_data <= is_level        ? 32'(event_level)
-                           : is_select       ? 32'(spy_select)
-                           : is_event_setup  ? 32'({event_depth, 3'd0, event_mask})
-                           : is_event_status ? event_status
-                           : is_input_setup  ? 32'({input_depth, 3'd0, input_mask})
-                           : is_input_status ? 32'({|lost, 3'd0, input_source, input_cause,
-                                                    input_stopped, input_state == INPUT_COMPLETE,
-                                                    input_frozen, input_state == INPUT_ARMING
-                                                                  || input_state == INPUT_CAPTURE})
-                           : is_link         ? 32'(spy_link)
-                           :                   32'd0;
+            spy_read_data <= plain_value;
             if (is_event) begin
               event_pop <= 1'b1;
               bus_state <= BUS_EVENT;
@@ -637,12 +649,13 @@ module spy_buffers
           end
         end
 
-        BUS_RECORD: if (wait_time == READ_TIME) begin
+        // record status, and the word count compared a cycle after it arrives
+        BUS_RECORD: if (wait_time == READ_TIME + 4'd1) begin
           if (is_record) begin
             spy_known     <= 1'b1;
             spy_read_data <= 32'(selected[22:0]);
             bus_state     <= BUS_ANSWER;
-          end else if (4'(word_number) >= record_words) begin
+          end else if (word_beyond) begin
             spy_known     <= 1'b1;
             spy_read_data <= 32'd0;
             bus_state     <= BUS_ANSWER;
