@@ -4163,7 +4163,7 @@ access is in flight at a time. The access is taken into registers, and in the
 next cycle each address is decoded into a flag register of its own, so the bus
 sequence starts from flags alone. In ``make spy-unit`` a plain register was answered
 four core cycles after ``spy_access``, a read of ``SPY_EVENT`` eight cycles
-after it, and a read of the input spy's records 28 cycles after it at most,
+after it, and a read of the input spy's records 29 cycles after it at most,
 against the 64 cycles that the register file allows.
 
 Input spy
@@ -4240,19 +4240,21 @@ the links are registered once more before the decisions of the input spy. The
 testbench measures the arrival of a freeze at every writer, and the start of
 every writer after an arm, against the 200 ns of the interface manual. In
 ``make spy-unit`` the latest freeze came 105.8 ns after its cause and the
-latest start 149.6 ns after the arm.
+latest start 149.0 ns after the arm.
 
 The crossing count is the timing unit's ``crossing_time``. It is registered as
 a Gray code, synchronized into each word domain by one synchronizer a side,
 decoded and shared by the writers of the side. It changes every second core
 cycle, three word cycles, so a single bit changes between samples. The decode
-takes two registers: each byte is decoded alone beside the synchronizer, and
-the lower byte is then inverted when the upper byte's Gray code has odd
-parity, in a register of each writer that is marked ``keep``. Decoded in one
-register, the 16-bit chain ran six ``LUT4`` deep and was the worst word-clock
-path of the unit out of context. A record's arrival trails the core's count by
-one core register, two synchronizer stages and the two decode registers,
-46 ns at most, so it is at most two crossings behind.
+takes two registers. Each nibble is decoded alone beside the synchronizer,
+and each writer copies the nibbles into registers of its own, marked ``keep``
+so that synthesis shares neither them nor the logic behind them across the
+side. The writer then inverts each bit by the parity of the nibbles above its
+own as the record is written. Decoded in one register, the 16-bit chain ran six
+``LUT4`` deep and was the worst word-clock path of the unit out of context, and
+a byte decoded alone still ran six deep. A record's arrival trails the core's
+count by one core register, two synchronizer stages and the two decode
+registers, 46 ns at most, so it is at most two crossings behind.
 
 Read path
 ^^^^^^^^^
@@ -4280,7 +4282,9 @@ alone. ``SPY_LINK`` is copied into a side register and into a place register
 for each side, which the multiplexers read. The copies follow ``SPY_LINK`` one
 cycle after a write, long before the next access can arrive. The register file
 and the register protocol are unchanged, because a read of a fragment word
-still ends within 28 of the 64 cycles that the spy bus allows.
+still ends within 29 of the 64 cycles that the spy bus allows. The word count
+of a record is compared with the word asked for in the cycle after the record's
+status reaches ``selected``.
 
 The memories' read reset is not used to clear the words of the links not
 named. In the 512 x 36 form nextpnr times ``RSTB`` against the write clock
@@ -4333,7 +4337,8 @@ builder registers ``port_ready`` again. An issue to the processor being copied
 therefore never arrives during a copy, and simulation asserts it.
 
 When the capture ends, the spy computes the events kept and their position in
-one cycle, and the first row and ``SPY_LEVEL`` in the next. A read of
+one cycle, the oldest event kept and ``SPY_LEVEL`` in the next, and the first
+row in the third. A read of
 ``SPY_EVENT`` reaches the spy a cycle after the pop, reads the row of the next
 word and returns the word two cycles later. The event spy's status word is
 registered.
@@ -4389,11 +4394,14 @@ read path registered       1     129.9 MHz   145.1 MHz    162.3 MHz    5,476  2,
 read path registered       2     134.6 MHz   156.7 MHz    152.8 MHz    5,476  2,054
 read ORed, writers cut     1     126.8 MHz   162.3 MHz    156.0 MHz    4,659  1,841
 read ORed, writers cut     2     125.0 MHz   159.1 MHz    148.6 MHz    4,659  1,841
+every part registered      1     150.8 MHz   183.2 MHz    197.8 MHz    5,126  2,589
+every part registered      2     150.0 MHz   178.4 MHz    185.5 MHz    5,126  2,589
 =========================  ====  ==========  ===========  ===========  =====  =====
 
 The first two rows are the spy of commit ``626b7cc``, run with the same
 commands and site script, the next two are commit ``54ca75e`` and the last two
-commit ``7e7ef25``. The LUT column counts
+commit ``7e7ef25``, and the rows "every part registered" commit ``5bf17de``
+(``runs/spy-timing.md``). The LUT column counts
 ``TRELLIS_COMB`` cells. Before the change the worst core path was the one of
 run 13: link 5's memory at X46/Y82, 5.05 ns from clock to output, through the
 20-input multiplexer into ``selected`` at X77/Y47, 13.08 ns with 7.05 ns of
@@ -4405,13 +4413,23 @@ read into its word register, 5.05 ns from clock to output and two ``LUT4``
 two kinds, from the held address to ``link_read_enable`` (7.89 ns, seed 1) and
 into the event spy's read (8.00 ns, seed 2).
 
-The word clocks meet their own period (8.32 ns) on every run, but not the aim
-of 160 MHz on both sides of any run, before the change as after it. The worst
-word path runs inside one writer, from its state registers through six
-``LUT4`` to the enable of its counters, with about 5 ns of routing (6.73 ns,
-1.71 ns of logic, on seed 2 of ``7e7ef25``).
+Up to commit ``7e7ef25`` the word clocks met their own period (8.32 ns) on
+every run but the aim of 160 MHz on both sides of none. The worst word path ran
+inside one writer, from its state registers through six ``LUT4`` to the enable
+of its counters, with about 5 ns of routing (6.73 ns, 1.71 ns of logic, on
+seed 2 of ``7e7ef25``).
 
-The spy was not placed and routed in the image after this change.
+On commit ``5bf17de`` every path between the spy's parts starts and ends in a
+register, and no core-clock logic of the unit is deeper than six cells. Both
+word clocks meet 160 MHz on seeds 1 and 2 at 20 links and on seeds 1 to 4 at 22
+links (176.1 to 197.8 MHz), and the core clock reaches 148.2 to 150.8 MHz. The
+worst core path is the event spy's memory read into its word register, 5.06 to
+5.25 ns from clock to output and one ``LUT4`` (6.63 to 6.67 ns). The worst word
+paths stay inside one writer, 5.06 to 5.68 ns. The read of a plain register
+takes one core cycle more, a read of ``SPY_EVENT`` two and a record or word of
+the input spy four, against the 64 cycles that the spy bus allows.
+
+The spy was not placed and routed in the image after either change.
 
 Verification
 ^^^^^^^^^^^^
