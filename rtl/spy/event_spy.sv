@@ -64,10 +64,10 @@ module event_spy
   logic [2:0]  kept, position;
 
   // inputs, registered on arrival
-  // The builder, the crossbar and the bus lie far from the spy, so no input
-  // meets logic before a register here. The issue and its flags, the
-  // uncorrectable flags and the port selection each take one register, so
-  // they stay in the cycles that they had to one another.
+  // The builder, the crossbar and the bus lie far from the spy, so each input
+  // passes at most one comparison, OR or multiplexer before a register here.
+  // The issue, its flags and the uncorrectable flag take one register and the
+  // port selection one more than before, so they keep their cycles.
   logic          arm_seen, freeze_seen, stop_seen, pop_seen;
   logic [3:0]    select_seen;
   logic          issue_seen, match_seen;
@@ -110,9 +110,11 @@ module event_spy
     uncorrectable_source <= select_seen;
   end
 
-  // copied port, one register behind the crossbar
+  // copied port, two registers behind the crossbar
   // The crossbar writes the entries of an event in offset order, one a cycle,
-  // so the offset is counted here rather than selected with the data.
+  // so the offset is counted here rather than selected with the data. Both
+  // registers drop writes outside a copy, so that a write of the port selected
+  // before a take is not counted.
   logic [PROCESSORS-1:0][64:0] port_entry;
   logic [64:0]                 selected, port_seen;
   logic                        entry_valid;
@@ -251,7 +253,7 @@ module event_spy
     end
   end
 
-  // header rows, written in the three cycles after the issue
+  // header rows, written in the three cycles after the take
   always_ff @(posedge clock) begin
     if (take) begin
       header_first  <= {header_seen.crossing, header_seen.event_number,

@@ -147,7 +147,7 @@ module spy_buffers
 
   // the lowest link or processor that shows a condition
   // The lowest flag is isolated with a carry chain and its number ORed from
-  // it. Written as a priority loop, it became a chain of seven wide muxes.
+  // it. Written as a priority loop, it became a chain of wide multiplexers.
   function automatic logic [LINK_BITS-1:0] lowest(logic [MAX_LINKS-1:0] flags);
     logic [MAX_LINKS-1:0] first;
     logic [LINK_BITS-1:0] found;
