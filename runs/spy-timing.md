@@ -68,7 +68,7 @@ These are the maxima that `make spy-unit` prints. The register file's timeout is
 
 ## Tests
 
-On commit 5bf17de, at the targets' own link counts:
+On commit 5bf17de (the top-level runs on 6db0d75 and d2b7cba, whose RTL differs from it in comments only), at the targets' own link counts:
 
 | target | result |
 |---|---|
@@ -77,6 +77,10 @@ On commit 5bf17de, at the targets' own link counts:
 | `make spy-planted` | all 12 planted faults caught |
 | `make lint` (22 links) | passed, with no spy warning that commit 507a69a does not also give |
 | `make doc-check` | passed |
+| `make sim-top-full-monitor LINKS=20 TOP_JOBS=2` | 5 passed, 0 failed (`counters`, `spy_capture`, `replay_delayed_duplicate`, which is the group's scenario in `make sim-top-monitor`, `skew_timeout_pair`, `start_run`) |
+| `make sim-top-full-monitor LINKS=22 TOP_JOBS=1` | 5 passed, 0 failed, the same five scenarios |
+
+In `spy_capture` at 20 links the input spy kept 20 records of link 7 after a stop and froze link 7 on event 197, the event spy kept three events of processor 5 at position 2, each compared word for word, and 442 events matched with a worst pin latency of 246.0 ns. At 22 links the input spy kept 25 records of link 7 and froze it on event 244, the event spy kept the same three events, and every scenario's worst pin latency was at most 246.0 ns.
 
 The unit testbench needed two changes. The check that an uncorrectable error in the cycle in which a copy ends puts that event after the freeze now reads `after_count` a core cycle later, because the count is written a cycle later. The CRC error test took the fragment count before setting its plant, so a fragment already under way when the plant was set was taken for the planted one and the test waited for ever. It now takes the count once the driver has taken the plant. The planted-fault table is unchanged, and every row's text is still found once.
 
