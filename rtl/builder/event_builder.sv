@@ -68,7 +68,6 @@ module event_builder
   } following_t;
 
   localparam int QUEUE_BITS = $clog2(ACCEPT_QUEUE_DEPTH);
-  localparam int INDEX_BITS = $clog2(MAX_LINKS);
 
   function automatic logic [LINKS-1:0] side_links(bit right);
     logic [LINKS-1:0] links;
@@ -90,59 +89,86 @@ module event_builder
   logic [1:0]            reference_age;
 
   // accept queue
-  // A read of an entry in the cycle of its write is never used (asserted
-  // below), so synthesis adds no bypass behind the memory output.
+  // The memory feeds a prefetched stage of two registers (queue_output and
+  // queue_second), so that the decision, the arming and the loads of the
+  // expected register start at registers and the read pointer drives only the
+  // memory address. An entry is read in the cycle after its write at the
+  // earliest, so synthesis adds no bypass behind the memory output.
   (* no_rw_check *) entry_t queue_memory [ACCEPT_QUEUE_DEPTH];
-  entry_t                 queue_output, queue_second;
-  logic [QUEUE_BITS:0]    write_pointer, written, read_pointer;
-  logic                   loaded;
-  logic                   queue_full, available, second_available, load, number_now;
+  entry_t                 fetched_entry, queue_output, queue_second;
+  logic [QUEUE_BITS-1:0]  write_pointer, read_pointer;
+  logic [QUEUE_BITS:0]    queued_count, unread_count;
+  logic                   fetched, output_valid, second_valid, fetch, shift;
+  logic [1:0]             remaining;
+  logic                   queue_full, queued, available, second_available, load, number_now;
   logic                   issue_now, fast_first, fast_second;
 
   entry_t                   expected;
   logic                     expected_valid;
   logic [CROSSING_BITS-1:0] newest_crossing;
 
-  assign queue_level = 7'(write_pointer - read_pointer) + 7'(expected_valid);
-  assign queue_full  = queue_level >= 7'(ACCEPT_QUEUE_DEPTH);
+  assign queue_level = 7'(queued_count) + 7'(expected_valid);
+  assign queue_full  = queued_count[QUEUE_BITS] || (&queued_count[QUEUE_BITS-1:0] && expected_valid);
+  assign queued      = accept_valid && !queue_full;
 
-  // The memory output is one cycle behind its address, so an entry is used
-  // only after its write and the read that follows it have both completed.
   // The next accept is loaded in the cycle of the decision, so that its copy
-  // reaches both sides while the popped links settle.
-  assign available        = (written != read_pointer) && !loaded;
-  assign second_available  = (QUEUE_BITS + 1)'(written - read_pointer) >= (QUEUE_BITS + 1)'(2) && !loaded;
-  assign issue_now         = decision || fast_first || fast_second;
-  assign load              = available && (!expected_valid || issue_now);
+  // reaches both sides while the popped links settle. The flags fall for the
+  // cycle after a load, as the slower path expects.
+  assign issue_now  = decision || fast_first || fast_second;
+  assign load       = available && (!expected_valid || issue_now);
   assign number_now = !load && expected_valid && !expected.accept.numbered && base_valid;
 
+  // prefetch
+  // A read is started only while the memory output has somewhere to go in
+  // the next cycle without counting on a load, which keeps the decision off
+  // the memory's enable.
+  assign fetch     = unread_count != '0 && !(fetched && second_valid);
+  assign remaining = 2'(output_valid) + 2'(second_valid) - 2'(load);
+  assign shift     = fetched && remaining != 2'd2;
+
   always_ff @(posedge clock) begin
-    if (accept_valid && !queue_full)
-      queue_memory[write_pointer[QUEUE_BITS-1:0]] <= {accept_reset_count, accept};
-    queue_output <= queue_memory[read_pointer[QUEUE_BITS-1:0]];
-    queue_second <= queue_memory[QUEUE_BITS'(read_pointer[QUEUE_BITS-1:0] + 1'b1)];
+    if (queued)
+      queue_memory[write_pointer] <= {accept_reset_count, accept};
+    if (fetch)
+      fetched_entry <= queue_memory[read_pointer];
+    if (load || !output_valid)
+      queue_output <= second_valid ? queue_second : fetched_entry;
+    if (load || !second_valid)
+      queue_second <= fetched_entry;
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      write_pointer   <= '0;
-      written         <= '0;
-      read_pointer    <= '0;
-      loaded          <= 1'b0;
-      expected_valid  <= 1'b0;
-      newest_crossing <= '0;
-      accept_lost     <= 1'b0;
+      write_pointer    <= '0;
+      read_pointer     <= '0;
+      queued_count     <= '0;
+      unread_count     <= '0;
+      fetched          <= 1'b0;
+      output_valid     <= 1'b0;
+      second_valid     <= 1'b0;
+      available        <= 1'b0;
+      second_available <= 1'b0;
+      expected_valid   <= 1'b0;
+      newest_crossing  <= '0;
+      accept_lost      <= 1'b0;
     end else begin
-      if (accept_valid && !queue_full) begin
+      if (queued) begin
         write_pointer   <= write_pointer + 1'b1;
         newest_crossing <= accept.crossing;
       end
-      accept_lost <= accept_valid && queue_full;
-      written     <= write_pointer;
-      loaded      <= load;
+      if (fetch) read_pointer <= read_pointer + 1'b1;
+      accept_lost  <= accept_valid && queue_full;
+      queued_count <= queued_count + (QUEUE_BITS + 1)'(queued) - (QUEUE_BITS + 1)'(load);
+      unread_count <= unread_count + (QUEUE_BITS + 1)'(queued) - (QUEUE_BITS + 1)'(fetch);
+
+      fetched          <= fetch || (fetched && !shift);
+      output_valid     <= remaining != 2'd0 || shift;
+      second_valid     <= remaining == 2'd2 || (shift && remaining == 2'd1);
+      available        <= (remaining != 2'd0 || shift) && !load;
+      second_available <= (remaining == 2'd2 || (shift && remaining == 2'd1)) && !load;
+
       // the accept behind two decided in consecutive cycles is passed over
       if (load) begin
-        read_pointer   <= read_pointer + 1'b1;
         expected_valid <= !fast_second;
       end else if (decision || fast_first) begin
         expected_valid <= 1'b0;
@@ -167,12 +193,9 @@ module event_builder
   // queued is taken into the copy at once, so that a head which follows its
   // accept by a cycle is still judged against it.
   context_t current;
-  logic     queued;
-
-  assign queued = accept_valid && !queue_full;
 
   assign current.valid        = expected_valid;
-  assign current.idle         = !expected_valid && (write_pointer == read_pointer) && !accept_valid;
+  assign current.idle         = !expected_valid && queued_count == '0 && !accept_valid;
   assign current.known        = expected.accept.numbered || reference_found;
   assign current.wraps        = queued ? accept.crossing < expected.accept.crossing
                                        : newest_crossing < expected.accept.crossing;
@@ -215,7 +238,11 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
+  // The exact match and the window are kept as nets of their own, because
+  // the mapper otherwise built the discard flag from the ready and done
+  // logic, seven LUT4 deep.
   logic [LINKS-1:0] crossing_same, number_same;
+  (* keep *) logic [LINKS-1:0] exact_same, in_window;
 
   for (genvar k = 0; k < LINKS; k++) begin : expected_match
     logic [CROSSING_BITS-1:0] crossing;
@@ -235,27 +262,29 @@ module event_builder
 
     assign crossing_same[k] = &crossing_equal;
     assign number_same[k]   = &number_equal;
+    assign exact_same[k]    = &crossing_equal && &number_equal
+                              && (link_side(k) ? context_right.known : context_left.known);
   end
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       context_t expect_here;
-      logic     same_crossing, same_event, in_window, error, present;
+      logic     same_crossing, same_event, error, present;
       expect_here   = link_side(k) ? context_right : context_left;
       same_crossing = crossing_same[k];
       same_event    = expect_here.known && number_same[k];
-      in_window     = expect_here.wraps ? (head[k].crossing >= expect_here.crossing
+      in_window[k]  = expect_here.wraps ? (head[k].crossing >= expect_here.crossing
                                            || head[k].crossing <= expect_here.newest)
                                         : (head[k].crossing >= expect_here.crossing
                                            && head[k].crossing <= expect_here.newest);
       error         = head[k].crc_error || head[k].code_error;
       present       = head_valid[k] && up[k] && expect_here.valid;
 
-      next_ready[k]    = present && same_crossing && (!error || same_event);
-      next_empty[k]    = present && !same_crossing && in_window && !error;
+      next_ready[k]    = present && ((same_crossing && !error) || exact_same[k]);
+      next_empty[k]    = present && !same_crossing && in_window[k] && !error;
       next_discard[k]  = head_valid[k]
                          && (!up[k] || expect_here.idle
-                             || (expect_here.valid && (!in_window || (error && !(same_crossing && same_event)))));
+                             || (expect_here.valid && (!in_window[k] || (error && !exact_same[k]))));
       next_done[k]     = !up[k] || next_ready[k] || next_empty[k];
       next_mismatch[k] = !same_event && !error;
       next_error[k]    = error;
@@ -474,30 +503,43 @@ module event_builder
   // The event numbers are taken a cycle after the link is chosen, as a
   // priority multiplexer in one step took twice the logic. A pop in
   // between gives a wrong number for a cycle, which the reference age covers.
+  // The choice between the sides is registered beside them, from the same
+  // one-hot links, so that it does not lie in front of the number compare.
   logic [1:0]                 side_found;
-  logic [1:0][INDEX_BITS-1:0] side_lowest;
   logic [1:0][EVENT_BITS-1:0] side_event;
+  logic                       left_lower;
+
+  function automatic logic left_first(logic [LINKS-1:0] left, logic [LINKS-1:0] right);
+    logic right_seen, found;
+    right_seen = 1'b0;
+    found      = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      found      |= left[k] && !right_seen;
+      right_seen |= right[k];
+    end
+    return found;
+  endfunction
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) side_found <= '0;
-    else       for (int s = 0; s < 2; s++) side_found[s] <= |side_first[s];
+    if (reset) begin
+      side_found <= '0;
+      left_lower <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) side_found[s] <= |side_first[s];
+      left_lower <= left_first(side_first[0], side_first[1]);
+    end
   end
 
-  function automatic logic [INDEX_BITS+EVENT_BITS-1:0] lowest_link(logic [LINKS-1:0] first);
-    logic [INDEX_BITS-1:0] index;
+  function automatic logic [EVENT_BITS-1:0] lowest_event_of(logic [LINKS-1:0] first);
     logic [EVENT_BITS-1:0] number;
-    index  = '0;
     number = '0;
-    for (int k = 0; k < LINKS; k++) begin
-      index  |= first[k] ? INDEX_BITS'(k) : '0;
-      number |= first[k] ? class_event[k] : '0;
-    end
-    return {index, number};
+    for (int k = 0; k < LINKS; k++) number |= first[k] ? class_event[k] : '0;
+    return number;
   endfunction
 
   always_ff @(posedge clock) begin
-    {side_lowest[0], side_event[0]} <= lowest_link(side_first[0]);
-    {side_lowest[1], side_event[1]} <= lowest_link(side_first[1]);
+    side_event[0] <= lowest_event_of(side_first[0]);
+    side_event[1] <= lowest_event_of(side_first[1]);
   end
 
   logic all_done, all_clean, any_ready, any_clean, any_up;
@@ -561,13 +603,13 @@ module event_builder
   // match, the lower of the two sides' lowest links. The reference reaches the
   // side reduction three cycles after it changes, so a decision on an
   // unnumbered accept waits until it has been steady for two cycles and no
-  // change of it is pending.
-  logic                  left_lower;
+  // change of it is pending. The number register itself is written on every
+  // change, as its value counts only while reference_found is set, which
+  // keeps the decision off its enable.
   logic [EVENT_BITS-1:0] lowest_event;
   logic                  reference_change;
   logic                  reference_ok_next;
 
-  assign left_lower       = side_found[0] && (!side_found[1] || side_lowest[0] < side_lowest[1]);
   assign lowest_event     = left_lower ? side_event[0] : side_event[1];
   assign reference_change = |side_found && !global_hold && (!reference_found || lowest_event != reference_event);
 
@@ -582,11 +624,11 @@ module event_builder
       reference_ok    <= 1'b0;
     end else begin
       reference_ok <= reference_ok_next && !load && !issue_now;
+      if (reference_change) reference_event <= lowest_event;
       if (load || issue_now || global_hold) begin
         reference_found <= 1'b0;
         reference_age   <= '0;
       end else if (reference_change) begin
-        reference_event <= lowest_event;
         reference_found <= 1'b1;
         reference_age   <= '0;
       end else begin
@@ -837,22 +879,14 @@ module event_builder
   int since_issue;
   longint cycle;
   longint announced_at [$];
-  logic output_collided, second_collided;
 
   // reads that met a write of their own entry
-  always_ff @(posedge clock) begin
-    output_collided <= accept_valid && !queue_full
-                       && write_pointer[QUEUE_BITS-1:0] == read_pointer[QUEUE_BITS-1:0];
-    second_collided <= accept_valid && !queue_full
-                       && write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(read_pointer[QUEUE_BITS-1:0] + 1'b1);
-  end
-
   always @(posedge clock) begin
     if (!reset) begin
-      assert (!(available && output_collided))
-        else $error("event_builder: queue output used in the cycle after its entry was written");
-      assert (!(second_available && second_collided))
-        else $error("event_builder: second queue output used in the cycle after its entry was written");
+      assert (!(fetch && queued && read_pointer == write_pointer))
+        else $error("event_builder: queue entry read in the cycle of its write");
+      assert (!(available && !output_valid) && !(second_available && !second_valid))
+        else $error("event_builder: queue output flagged without an entry");
     end
   end
 
