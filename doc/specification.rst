@@ -680,6 +680,34 @@ accept that finds it full is lost and pulses ``accept_lost``. The builder
 compares the oldest outstanding accept (the expected accept) with the head
 descriptor of every enabled link.
 
+The queue memory (two ``DP16KD``) is read into a prefetched stage of three
+registers, and its read pointer drives only the memory address. The head
+accept, the accept behind it and their flags are registers, so the loads of
+the expected register and the arming of the events right behind another start
+at registers inside the builder.
+
+====================  ==============================================================
+Register              Content
+====================  ==============================================================
+``fetched_entry``     memory output, valid with ``fetched``
+``queue_output``      head accept, valid with ``output_valid``
+``queue_second``      accept behind the head, valid with ``second_valid``
+``available``         ``output_valid``, low in the cycle after a load
+``second_available``  ``second_valid``, low in the cycle after a load
+``queued_count``      accepts queued and not yet loaded into the expected register
+``unread_count``      accepts written to the memory and not yet read
+====================  ==============================================================
+
+``queue_level`` is ``queued_count`` plus one while an accept is expected. A
+read starts when an entry is unread and the memory output can move on to a
+register in the next cycle whether or not a load comes, so the decision does
+not reach the memory's enable. An entry is never read in the cycle of its
+write, which the testbench asserts, and the memory is marked ``no_rw_check``
+so that synthesis adds no bypass. An accept queued in cycle w into an empty
+queue can be loaded from cycle w + 3. This cycle lies between an accept and
+its fragments, which take at least 37 symbols (769 ns) to arrive, and not on
+an event's path.
+
 Let d be the distance (head crossing - expected crossing) mod 3564 and s the
 span (newest accept's crossing - expected crossing) mod 3564. The accept age
 limit keeps every outstanding accept younger than one orbit, so crossing
@@ -742,7 +770,7 @@ A pop set in the decision register in cycle t reaches the FIFO in t + 1, the
 new head appears in t + 2 and the comparison register holds its result in
 t + 3. The comparison of a popped link is therefore ignored for the two cycles
 after its pop, during which the link counts as waiting. The next accept is
-loaded from the queue memory in the cycle of the decision, the side copies
+loaded from ``queue_output`` in the cycle of the decision, the side copies
 hold it in t + 2, the comparison in t + 3 and the reduction in t + 4. Every
 decision therefore holds all links for three cycles, and the next decision
 by this path comes four cycles after the last one at the earliest. Events
@@ -752,12 +780,14 @@ hold all links for the same three cycles.
 
 For an unnumbered expected accept (see below) the reference number is the
 event number of the lowest link whose head has d = 0 and no error. Each side
-registers its lowest such link, then that link's event number, and the lower
-of the two sides' links gives the reference. The side copies take a new
-reference one cycle after it changes and the reduction reflects it two cycles
-later, so a decision waits until the reference has been steady for two cycles
-and no change of it is pending. Errored heads with d = 0 are judged against
-the reference as against an expected event number. An unnumbered accept
+registers its lowest such link, then that link's event number. Beside the
+event numbers a register notes whether the left side's link is the lower one,
+taken from the same two registered links, and that side's number gives the
+reference. The side copies take a new reference one cycle after it changes
+and the reduction reflects it two cycles later, so a decision waits until the
+reference has been steady for two cycles and no change of it is pending.
+Errored heads with d = 0 are judged against the reference as against an
+expected event number. An unnumbered accept
 closed with no clean head takes its own index as its event number.
 
 Each link keeps a count of consecutive event-number mismatches. When it reaches
@@ -775,8 +805,8 @@ empty and completes e + 1. The four-cycle loop above would issue e + 1 four
 core cycles after e and e + 2 eight cycles after it, beyond the latency budget
 (see Latency). The builder therefore also compares every link with the two
 accepts behind the expected one (the first and the second following accept),
-which the queue memory presents on a second read port, and decides them in
-the two cycles after the decision of the expected accept.
+which the queue holds in ``queue_output`` and ``queue_second``, and decides
+them in the two cycles after the decision of the expected accept.
 
 Each side keeps a copy of the two following accepts beside its links, as it
 does for the expected one, and the comparison stage registers five flags per
@@ -1589,7 +1619,9 @@ because the head is now compared as it leaves the FIFO and the builder's
 descriptor register was removed. The builder row keeps three core cycles and
 the total keeps 46 ns of margin. The transmitter's start decision is armed in
 the cycle before each take, so it adds no register after the header queue and
-its rows are unchanged.
+its rows are unchanged. The accept queue's output registers add no cycle
+either, because they lie between an accept and its fragments (Accept queue
+and matching).
 
 The table holds for an event whose crossing completes alone. An event can
 also complete in the same cycle as the events ahead of it. When the slowest
@@ -1623,7 +1655,11 @@ and so is an event whose port is not ready at its turn or whose expected
 event still waits for the crossbar. A port is also not ready while the event
 eight ahead, on the other port of its crossbar lane, is being written, which
 takes eight or more events completed within 96 core cycles. These cases are
-outside the budget.
+outside the budget. To decide the third event in the cycle after the second,
+the builder would need, for every link ready in all four events, the third
+descriptor behind its head, which the alignment FIFO does not present. The
+pops of the first decision reach the comparison four cycles later, too late
+for that cycle.
 The scenario ``lost_fragment_three`` measured 372.4 to 396.1 ns at the pins
 for the 22 events behind three lost fragments at 20 links (commit b03dd0d),
 more than this count gives.
