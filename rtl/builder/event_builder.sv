@@ -112,8 +112,8 @@ module event_builder
   assign queued      = accept_valid && !queue_full;
 
   // The next accept is loaded in the cycle of the decision, so that its copy
-  // reaches both sides while the popped links settle. The flags fall for the
-  // cycle after a load, as the slower path expects.
+  // reaches both sides while the popped links settle. Both flags stay low in
+  // the cycle after a load, which the decisions right behind another rely on.
   assign issue_now  = decision || fast_first || fast_second;
   assign load       = available && (!expected_valid || issue_now);
   assign number_now = !load && expected_valid && !expected.accept.numbered && base_valid;
