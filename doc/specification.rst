@@ -706,7 +706,9 @@ write, which the testbench asserts, and the memory is marked ``no_rw_check``
 so that synthesis adds no bypass. An accept queued in cycle w into an empty
 queue can be loaded from cycle w + 3. This cycle lies between an accept and
 its fragments, which take at least 37 symbols (769 ns) to arrive, and not on
-an event's path.
+an event's path. An event with every link disabled, which is decided as soon
+as its accept is expected, leaves one core cycle later than it would from the
+memory output itself.
 
 Let d be the distance (head crossing - expected crossing) mod 3564 and s the
 span (newest accept's crossing - expected crossing) mod 3564. The accept age
