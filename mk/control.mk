@@ -4,8 +4,8 @@ CONTROL_COMMON := $(RTL_PKG) rtl/control/register_pkg.sv rtl/common/synchronizer
 CONTROL_RTL    := rtl/control/rgmii_receive.sv rtl/control/rgmii_transmit.sv rtl/control/frame_receive.sv \
                   rtl/control/host_engine.sv rtl/control/flash_spi.sv rtl/control/flash_config.sv \
                   rtl/control/mdio_master.sv rtl/control/register_master.sv rtl/output/ecp5_cells.sv \
-                  rtl/output/link_multiplexer.sv rtl/control/core_registers.sv rtl/control/control_port.sv \
-                  rtl/control/io_cells.sv
+                  rtl/output/link_multiplexer.sv rtl/output/buffer_memory.sv rtl/control/core_registers.sv \
+                  rtl/control/control_port.sv rtl/control/io_cells.sv
 CONTROL_MODELS := tb/models/ddr_x1.sv tb/models/clock_buffers.sv tb/models/io_buffers.sv \
                   tb/models/delayf.sv
 CONTROL_BENCH  := tb/unit/control/spi_flash_model.sv tb/unit/control/mdio_phy_model.sv tb/unit/control/tb_control.sv

@@ -99,20 +99,20 @@ module control_port
   logic [7:0]        buffer_data;
 
   frame_receive frames (
-    .clock        (clock_ethernet),
-    .reset        (reset_ethernet),
-    .mac_address  (mac_address),
-    .ip_address   (ip_address),
-    .byte_valid   (rx_valid),
-    .byte_data    (rx_data),
-    .frame_first  (rx_first),
-    .frame_end    (rx_end),
-    .frame_error  (rx_error),
-    .slot_full    (slot_full),
-    .slot_info    (slot_info),
-    .slot_release (slot_release),
-    .read_address (buffer_address),
-    .read_data    (buffer_data)
+    .clock          (clock_ethernet),
+    .reset          (reset_ethernet),
+    .mac_address_in (mac_address),
+    .ip_address_in  (ip_address),
+    .rx_valid       (rx_valid),
+    .rx_data        (rx_data),
+    .rx_first       (rx_first),
+    .rx_end         (rx_end),
+    .rx_error       (rx_error),
+    .slot_full      (slot_full),
+    .slot_info      (slot_info),
+    .slot_release   (slot_release),
+    .read_address   (buffer_address),
+    .read_data      (buffer_data)
   );
 
   // requests and replies
@@ -126,8 +126,8 @@ module control_port
   host_engine engine (
     .clock          (clock_ethernet),
     .reset          (reset_ethernet),
-    .mac_address    (mac_address),
-    .ip_address     (ip_address),
+    .mac_address_in (mac_address),
+    .ip_address_in  (ip_address),
     .slot_full      (slot_full),
     .slot_info      (slot_info),
     .slot_release   (slot_release),

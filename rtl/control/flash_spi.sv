@@ -6,7 +6,9 @@ module flash_spi
   input  logic             clock,
   input  logic             reset,
 
+  // a host command, or the start-up read of the configuration sector
   input  logic             start,
+  input  logic             load,
   input  flash_operation_t operation,
   input  logic [23:0]      address,
   input  logic [8:0]       length,
@@ -33,6 +35,7 @@ module flash_spi
 
   localparam int CLOSE_CYCLES = 4;
   localparam int GAP_CYCLES   = 16;
+  localparam logic [8:0] CONFIG_BYTES = 9'd20;
 
   typedef enum logic [2:0] {STEP_IDLE, STEP_ENABLE, STEP_CHECK, STEP_MAIN, STEP_POLL} step_t;
   typedef enum logic [1:0] {WIRE_IDLE, WIRE_SHIFT, WIRE_CLOSE, WIRE_GAP} wire_t;
@@ -219,13 +222,19 @@ module flash_spi
   // after the bit left the flash, so the delays of USRMCLK and the pads need
   // not be known. The flash cannot change the bit before it sees that edge.
   logic             begin_step, end_operation;
-  step_t            new_step;
-  flash_result_t    end_result;
-  logic [7:0]       first_byte, main_opcode;
-  logic [8:0]       main_last;
+  step_t            new_step, start_step, plan_step, planned_step;
+  flash_result_t    plan_result, planned_result;
+  logic [7:0]       first_byte, main_opcode, planned_first;
+  logic [8:0]       main_last, new_last, planned_last;
   logic             starting, poll_expired;
+  logic             plan_begin, plan_end, planned_begin, planned_end;
 
-  assign first_byte = new_step == STEP_MAIN ? main_opcode : opcode(new_step, job);
+  assign start_step = job == FLASH_PROGRAM || erase_job ? STEP_ENABLE : STEP_MAIN;
+  assign new_step   = starting ? start_step : planned_step;
+  assign first_byte = starting ? (start_step == STEP_MAIN ? main_opcode : opcode(STEP_ENABLE, job))
+                               : planned_first;
+  assign new_last   = starting ? (start_step == STEP_MAIN ? main_last : last_byte(STEP_ENABLE, job, job_length))
+                               : planned_last;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -263,7 +272,7 @@ module flash_spi
       byte_valid <= 1'b0;
       byte_ready <= 1'b0;
 
-      if (step == STEP_POLL && elapsed != '1) elapsed <= elapsed + 1'b1;
+      if (step == STEP_POLL && !poll_expired) elapsed <= elapsed + 1'b1;
       poll_expired <= elapsed >= 31'(POLL_LIMIT);
 
       // bytes in
@@ -331,79 +340,96 @@ module flash_spi
         phase      <= '0;
         bit_count  <= '0;
         position   <= '0;
-        last       <= new_step == STEP_MAIN ? main_last : last_byte(new_step, job, job_length);
+        last       <= new_last;
         shift_out  <= first_byte;
         data_out <= first_byte[7];
         if (step == STEP_MAIN) elapsed <= '0;
       end
 
-      starting <= start && !busy;
-      if (start && !busy) begin
+      starting <= (start || load) && !busy;
+      if ((start || load) && !busy) begin
         busy        <= 1'b1;
-        job         <= operation;
-        job_address <= address;
-        job_length  <= length;
-        main_opcode <= opcode(STEP_MAIN, operation);
-        main_last   <= last_byte(STEP_MAIN, operation, length);
+        job         <= load ? FLASH_READ : operation;
+        job_address <= load ? CONFIG_SECTOR : address;
+        job_length  <= load ? CONFIG_BYTES : length;
+        main_opcode <= opcode(STEP_MAIN, load ? FLASH_READ : operation);
+        main_last   <= load ? last_byte(STEP_MAIN, FLASH_READ, CONFIG_BYTES)
+                            : last_byte(STEP_MAIN, operation, length);
       end
 
       if (end_operation) begin
         step    <= STEP_IDLE;
         busy    <= 1'b0;
         finish  <= 1'b1;
-        outcome <= end_result;
+        outcome <= planned_result;
       end
     end
   end
 
   // next step when the line is idle again. An operation begins a cycle after
   // its start, from the registered job with the opcode and last byte of its
-  // main command, to keep the command inputs and the byte count off the step
-  // registers.
-  always_comb begin
-    begin_step    = 1'b0;
-    new_step      = step;
-    end_operation = 1'b0;
-    end_result    = RESULT_DONE;
+  // main command. Every later step is planned in the cycle before, from the
+  // step, the job and the status byte, which hold still through the 16 cycles
+  // of the gap, so that only the idle line and one planned flag stand before
+  // the step registers. A planned step implies busy, because the idle engine's
+  // step plans an end.
+  assign begin_step    = starting || (line == WIRE_IDLE && planned_begin);
+  assign end_operation = !starting && busy && line == WIRE_IDLE && planned_end;
 
-    if (starting) begin
-      begin_step = 1'b1;
-      if (job == FLASH_PROGRAM || erase_job)
-        new_step = STEP_ENABLE;
-      else
-        new_step = STEP_MAIN;
-    end else if (busy && line == WIRE_IDLE) begin
-      case (step)
-        STEP_ENABLE: begin
-          begin_step = 1'b1;
-          new_step   = STEP_CHECK;
+  always_comb begin
+    plan_begin  = 1'b0;
+    plan_step   = step;
+    plan_end    = 1'b0;
+    plan_result = RESULT_DONE;
+
+    case (step)
+      STEP_ENABLE: begin
+        plan_begin = 1'b1;
+        plan_step  = STEP_CHECK;
+      end
+      STEP_CHECK:
+        if (flash_status[1] && !flash_status[0]) begin
+          plan_begin = 1'b1;
+          plan_step  = STEP_MAIN;
+        end else begin
+          plan_end    = 1'b1;
+          plan_result = RESULT_NOT_ENABLED;
         end
-        STEP_CHECK:
-          if (flash_status[1] && !flash_status[0]) begin
-            begin_step = 1'b1;
-            new_step   = STEP_MAIN;
-          end else begin
-            end_operation = 1'b1;
-            end_result    = RESULT_NOT_ENABLED;
-          end
-        STEP_MAIN:
-          if (job == FLASH_PROGRAM || erase_job) begin
-            begin_step = 1'b1;
-            new_step   = STEP_POLL;
-          end else begin
-            end_operation = 1'b1;
-          end
-        STEP_POLL:
-          if (!flash_status[0]) begin
-            end_operation = 1'b1;
-          end else if (poll_expired) begin
-            end_operation = 1'b1;
-            end_result    = RESULT_TIME_LIMIT;
-          end else begin
-            begin_step = 1'b1;
-          end
-        default: end_operation = 1'b1;
-      endcase
+      STEP_MAIN:
+        if (job == FLASH_PROGRAM || erase_job) begin
+          plan_begin = 1'b1;
+          plan_step  = STEP_POLL;
+        end else begin
+          plan_end = 1'b1;
+        end
+      STEP_POLL:
+        if (!flash_status[0]) begin
+          plan_end = 1'b1;
+        end else if (poll_expired) begin
+          plan_end    = 1'b1;
+          plan_result = RESULT_TIME_LIMIT;
+        end else begin
+          plan_begin = 1'b1;
+        end
+      default: plan_end = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      planned_begin  <= 1'b0;
+      planned_end    <= 1'b0;
+      planned_step   <= STEP_IDLE;
+      planned_result <= RESULT_DONE;
+      planned_first  <= '0;
+      planned_last   <= '0;
+    end else begin
+      planned_begin  <= plan_begin;
+      planned_end    <= plan_end;
+      planned_step   <= plan_step;
+      planned_result <= plan_result;
+      planned_first  <= plan_step == STEP_MAIN ? main_opcode : opcode(plan_step, job);
+      planned_last   <= plan_step == STEP_MAIN ? main_last : last_byte(plan_step, job, job_length);
     end
   end
 

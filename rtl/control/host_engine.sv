@@ -3,8 +3,8 @@ module host_engine
 (
   input  logic              clock,
   input  logic              reset,
-  input  logic [47:0]       mac_address,
-  input  logic [31:0]       ip_address,
+  input  logic [47:0]       mac_address_in,
+  input  logic [31:0]       ip_address_in,
 
   input  logic [1:0]        slot_full,
   input  frame_info_t [1:0] slot_info,
@@ -30,8 +30,18 @@ module host_engine
   localparam int ECHO_HEADER    = 38;
 
   typedef enum logic [3:0] {
-    IDLE, DISPATCH, LOOKUP, JUDGE, FETCH, ACCESS, WAIT, STORE, SUM, SEND, FINISH
+    IDLE, DISPATCH, COMPARE, LOOKUP, JUDGE, FETCH, ACCESS, WAIT, STORE, SUM, SEND, FINISH
   } state_t;
+
+  // The addresses in use come from the register master, which may be placed
+  // far away, so the header logic takes them from copies of its own.
+  logic [47:0] mac_address;
+  logic [31:0] ip_address;
+
+  always_ff @(posedge clock) begin
+    mac_address <= mac_address_in;
+    ip_address  <= ip_address_in;
+  end
 
   state_t      state;
   logic [3:0]  step;
@@ -45,6 +55,7 @@ module host_engine
   logic [CLIENTS-1:0][15:0] client_sequence;
   logic [CLIENTS-1:0][6:0]  client_count;
   logic [CLIENTS-1:0][1:0]  client_age;
+  logic [CLIENTS-1:0][2:0]  field_equal;
   logic [CLIENTS-1:0]       match;
   logic [1:0]               entry, victim;
   logic                     hit;
@@ -64,28 +75,22 @@ module host_engine
   logic [31:0] store_word;
   logic [6:0]  operation;
   logic        final_operation;
-  logic [9:0]  fetch_address;
   logic [63:0] request;
   logic        failed;
   logic [1:0]  result_status;
   logic [31:0] result_value;
 
-  // a read never meets a write to the same word, so no collision logic
-  (* no_rw_check *) logic [31:0] reply_memory [512];
   logic [8:0]  store_address;
   logic [31:0] store_data;
   logic        store_write;
-
-  always_ff @(posedge clock) begin
-    if (store_write) reply_memory[store_address] <= store_data;
-  end
 
   // reply header fields
   logic [15:0] ip_total, udp_length, ip_checksum, echo_checksum, reply_sequence;
   logic [16:0] echo_total;
   logic [6:0]  reply_count;
   logic [19:0] sum, sum_a, sum_b, address_sum, source_sum;
-  logic [10:0] last_position;
+  logic [10:0] last_position, before_last;
+  logic        final_byte;
   logic [7:0]  protocol;
 
   assign protocol = frame.kind == FRAME_ECHO ? 8'd1 : 8'd17;
@@ -107,6 +112,7 @@ module host_engine
       client_sequence <= '0;
       client_count    <= '0;
       for (int e = 0; e < CLIENTS; e++) client_age[e] <= 2'(e);
+      field_equal     <= '0;
       match           <= '0;
       entry           <= '0;
       hit             <= 1'b0;
@@ -114,7 +120,7 @@ module host_engine
       distances       <= '0;
       operation       <= '0;
       final_operation <= 1'b0;
-      fetch_address   <= '0;
+      buffer_address  <= '0;
       request         <= '0;
       failed          <= 1'b0;
       result_status   <= '0;
@@ -136,6 +142,8 @@ module host_engine
       address_sum     <= '0;
       source_sum      <= '0;
       last_position   <= '0;
+      before_last     <= '0;
+      final_byte      <= 1'b0;
       position        <= '0;
       body            <= '0;
       sending         <= 1'b0;
@@ -151,6 +159,12 @@ module host_engine
 
       // the reply checksum's adder, in every cycle; the SUM steps load its operands
       sum <= sum_a + sum_b;
+
+      // the last byte is flagged from the position before it, because the
+      // compare would otherwise stand before the state; the last position is
+      // set long before the reply starts
+      before_last <= last_position - 1'b1;
+      final_byte  <= sending && position == before_last;
 
       case (state)
         IDLE:
@@ -173,13 +187,20 @@ module host_engine
             end
             default: begin
               for (int e = 0; e < CLIENTS; e++) begin
-                match[e]     <= client_valid[e] && client_ip[e] == frame.source_ip
-                                && client_port[e] == frame.source_port;
-                distances[e] <= frame.sequence_number - client_sequence[e];
+                field_equal[e] <= {client_ip[e][31:16] == frame.source_ip[31:16],
+                                   client_ip[e][15:0] == frame.source_ip[15:0],
+                                   client_port[e] == frame.source_port};
+                distances[e]   <= frame.sequence_number - client_sequence[e];
               end
-              state <= LOOKUP;
+              state <= COMPARE;
             end
           endcase
+        end
+
+        // the client compare is split over two cycles
+        COMPARE: begin
+          for (int e = 0; e < CLIENTS; e++) match[e] <= client_valid[e] && &field_equal[e];
+          state <= LOOKUP;
         end
 
         LOOKUP: begin
@@ -196,7 +217,7 @@ module host_engine
         JUDGE: begin
           step          <= '0;
           operation     <= '0;
-          fetch_address <= 10'(REQUEST_HEADER);
+          buffer_address <= {read_slot, 10'(REQUEST_HEADER)};
           failed        <= 1'b0;
           if (!hit || (distance != 16'd0 && !distance[15])) begin
             client_valid[entry]    <= 1'b1;
@@ -220,7 +241,7 @@ module host_engine
         // eight bytes of one operation, two cycles behind their addresses
         FETCH: begin
           if (step >= 4'd2) request <= {request[55:0], buffer_byte};
-          if (step < 4'd8) fetch_address <= fetch_address + 1'b1;
+          if (step < 4'd8) buffer_address[9:0] <= buffer_address[9:0] + 1'b1;
           if (step == 4'd9) state <= ACCESS;
         end
 
@@ -265,17 +286,20 @@ module host_engine
         // ip header checksum of the reply
         SUM: begin
           case (step)
+            // the entry's count is taken first and the lengths from it, so
+            // that the entry choice and the adds fall in different cycles
             4'd0: begin
               reply_sequence <= client_sequence[entry];
               reply_count    <= client_count[entry];
-              if (frame.kind == FRAME_REQUEST) begin
-                ip_total     <= 16'd36 + {6'd0, client_count[entry], 3'd0};
-                udp_length   <= 16'd16 + {6'd0, client_count[entry], 3'd0};
-                last_position <= 11'(REQUEST_HEADER - 1) + {1'b0, client_count[entry], 3'd0};
-              end
               sum_a <= address_sum;
               sum_b <= 20'(protocol);
             end
+            4'd1:
+              if (frame.kind == FRAME_REQUEST) begin
+                ip_total     <= 16'd36 + {6'd0, reply_count, 3'd0};
+                udp_length   <= 16'd16 + {6'd0, reply_count, 3'd0};
+                last_position <= 11'(REQUEST_HEADER - 1) + {1'b0, reply_count, 3'd0};
+              end
             // the adder takes its operands from registers only, loaded in the
             // step before its sum is taken
             4'd2: begin
@@ -307,10 +331,12 @@ module host_engine
             sending  <= 1'b1;
             position     <= '0;
             body         <= -11'(REQUEST_HEADER);
+            buffer_address <= {read_slot, 10'd0};
           end else if (sending) begin
             position     <= position + 1'b1;
             body         <= body + 1'b1;
-            if (position == last_position) begin
+            buffer_address <= {read_slot, position[9:0] + 10'd1};
+            if (final_byte) begin
               sending <= 1'b0;
               state   <= FINISH;
             end
@@ -336,7 +362,7 @@ module host_engine
   // reply memory ports; the read has its own address so that the memory maps
   // to two ports with no bypass logic on its output
   logic [8:0]  load_address;
-  logic [31:0] store_out;
+  logic [3:0]  store_spare;
 
   always_comb begin
     store_write   = state == STORE;
@@ -347,11 +373,18 @@ module host_engine
 
   assign load_address = {entry, body[8:2]};
 
-  always_ff @(posedge clock) begin
-    store_out <= reply_memory[load_address];
-  end
-
-  assign buffer_address = state == SEND ? {read_slot, position[9:0]} : {read_slot, fetch_address};
+  // A read never meets a write to the same word. The word leaves the block's
+  // own output register, two cycles behind its address.
+  buffer_memory #(.WIDTH(36), .ADDRESS_BITS(9)) reply_memory (
+    .write_clock   (clock),
+    .write_enable  (store_write),
+    .write_address (store_address),
+    .write_data    ({4'd0, store_data}),
+    .read_clock    (clock),
+    .read_enable   (1'b1),
+    .read_address  (load_address),
+    .read_data     ({store_spare, store_word})
+  );
 
   // header bytes
   // first byte in element 49
@@ -368,8 +401,8 @@ module host_engine
     if (frame.kind == FRAME_ECHO) ip_header[15:12] = {8'h00, 8'h00, echo_checksum};
   end
 
-  // byte pipeline: address, memory, memory register, output. the memories
-  // take 5 ns from clock to data, so nothing but a register follows them.
+  // byte pipeline: address, memory, memory register, output. the memory
+  // register of either memory is the block's own output register.
   logic        early_valid, early_last, late_valid, late_last;
   logic [1:0]  early_source, late_source;
   logic [1:0]  early_select, late_select;
@@ -389,10 +422,7 @@ module host_engine
       header_shift <= {header_shift[48:0], 8'h00};
   end
 
-  always_ff @(posedge clock) begin
-    buffer_byte <= buffer_data;
-    store_word  <= store_out;
-  end
+  assign buffer_byte = buffer_data;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -411,7 +441,7 @@ module host_engine
       tx_data      <= '0;
     end else begin
       early_valid  <= sending;
-      early_last   <= sending && position == last_position;
+      early_last   <= sending && final_byte;
       early_select <= body[1:0];
       early_header <= header_shift[49];
       if (frame.kind == FRAME_REQUEST && position >= 11'(REQUEST_HEADER))

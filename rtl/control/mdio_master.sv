@@ -34,8 +34,9 @@ module mdio_master #(
   );
 
   // poll timer, running while the phy is out of reset and the poll is on
+  // the end of the interval is flagged a cycle ahead, so POLL_INTERVAL must be at least 2
   logic [$clog2(POLL_INTERVAL)-1:0] timer;
-  logic                             poll_due;
+  logic                             poll_due, timer_end;
 
   // frame
   logic [26:0] request;
@@ -44,6 +45,24 @@ module mdio_master #(
   logic [5:0]  position;
   logic [5:0]  divider;
   logic [15:0] data_in;
+
+  // The mdc edges are flagged a cycle ahead and the bit places a cycle
+  // behind, because each decode would otherwise stand before the enables of
+  // the shift register and the data. The place changes only at a falling
+  // edge, 50 cycles before it is next used.
+  logic        rising, falling, last_bit, data_bit, released_bit;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      last_bit     <= 1'b0;
+      data_bit     <= 1'b0;
+      released_bit <= 1'b0;
+    end else begin
+      last_bit     <= position == 6'd63;
+      data_bit     <= position >= 6'd48;
+      released_bit <= position >= 6'd45;
+    end
+  end
 
   function automatic logic [63:0] frame_bits(logic write, logic [4:0] phy, logic [4:0] register_address,
                                              logic [15:0] data);
@@ -54,6 +73,7 @@ module mdio_master #(
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       timer       <= '0;
+      timer_end   <= 1'b0;
       poll_due    <= 1'b0;
       request     <= '0;
       pending     <= 1'b0;
@@ -71,15 +91,20 @@ module mdio_master #(
       mdc         <= 1'b0;
       mdio_out    <= 1'b1;
       mdio_enable <= 1'b0;
+      rising      <= 1'b0;
+      falling     <= 1'b0;
     end else begin
       if (!phy_running || !poll_enable) begin
-        timer    <= '0;
-        poll_due <= 1'b0;
-      end else if (timer == $bits(timer)'(POLL_INTERVAL - 1)) begin
-        timer    <= '0;
-        poll_due <= 1'b1;
+        timer     <= '0;
+        timer_end <= 1'b0;
+        poll_due  <= 1'b0;
+      end else if (timer_end) begin
+        timer     <= '0;
+        timer_end <= 1'b0;
+        poll_due  <= 1'b1;
       end else begin
-        timer <= timer + 1'b1;
+        timer     <= timer + 1'b1;
+        timer_end <= timer == $bits(timer)'(POLL_INTERVAL - 2);
       end
 
       if (start && !pending) begin
@@ -96,6 +121,8 @@ module mdio_master #(
                                : frame_bits(1'b0, poll_phy, 5'd1, 16'h0000);
         position    <= '0;
         divider     <= '0;
+        rising      <= 1'b0;
+        falling     <= 1'b0;
         mdio_out    <= 1'b1;
         mdio_enable <= 1'b1;
         if (!pending) poll_due <= 1'b0;
@@ -104,18 +131,20 @@ module mdio_master #(
       // one bit per mdc period: out on the falling edge, in on the rising edge
       if (running) begin
         divider <= divider + 1'b1;
-        if (divider == 6'(HALF_PERIOD - 1)) begin
+        rising  <= divider == 6'(HALF_PERIOD - 2);
+        falling <= divider == 6'(LAST_CYCLE - 1);
+        if (rising) begin
           mdc <= 1'b1;
-          if (reading && position >= 6'd48) data_in <= {data_in[14:0], mdio_seen};
+          if (reading && data_bit) data_in <= {data_in[14:0], mdio_seen};
         end
-        if (divider == 6'(LAST_CYCLE)) begin
+        if (falling) begin
           mdc      <= 1'b0;
           divider  <= '0;
           position <= position + 1'b1;
           bits     <= bits << 1;
           mdio_out <= bits[62];
-          if (reading && position >= 6'd45) mdio_enable <= 1'b0;
-          if (position == 6'd63) begin
+          if (reading && released_bit) mdio_enable <= 1'b0;
+          if (last_bit) begin
             running     <= 1'b0;
             mdio_out    <= 1'b1;
             mdio_enable <= 1'b0;

@@ -93,7 +93,8 @@ module register_master
 
   typedef enum logic [2:0] {IDLE, DECODE, LOCAL_ANSWER, WAIT_LOW, WAIT_ACKNOWLEDGE} state_t;
 
-  state_t state;
+  state_t      state;
+  logic [31:0] write_value;
 
   // flash engine and configuration sector
   logic             flash_start, flash_busy, flash_finish, host_job;
@@ -113,10 +114,11 @@ module register_master
   flash_spi #(.POLL_LIMIT(POLL_LIMIT)) flash (
     .clock          (clock),
     .reset          (reset),
-    .start          (flash_start || config_load),
-    .operation      (config_load ? FLASH_READ : flash_command),
-    .address        (config_load ? CONFIG_SECTOR : flash_address),
-    .length         (config_load ? 9'd20 : flash_length),
+    .start          (flash_start),
+    .load           (config_load),
+    .operation      (flash_command),
+    .address        (flash_address),
+    .length         (flash_length),
     .busy           (flash_busy),
     .finish         (flash_finish),
     .outcome        (flash_outcome),
@@ -124,7 +126,7 @@ module register_master
     .identification (flash_identification),
     .buffer_write   (buffer_write),
     .buffer_address (address[5:0]),
-    .buffer_data    (write_data),
+    .buffer_data    (write_value),
     .buffer_read    (buffer_read),
     .byte_valid     (read_valid),
     .byte_data      (read_byte),
@@ -216,13 +218,14 @@ module register_master
 
   logic                        local_register, flash_window, phy_window, buffer_window;
   logic                        local_seen;
-  logic [LOCALS-1:0]           hit;
+  logic [LOCALS-1:0]           hit, writable, writing;
+  logic                        key_seen;
   logic                        in_buffer, buffer_quiet;
   logic [LOCALS-1:0][31:0]     local_values;
   logic [LOCALS-1:0]           writable_flags;
   logic [31:0]                 local_value, answer_value;
   logic                        answer_with_data;
-  logic                        local_readable, local_writable, local_write;
+  logic                        local_readable, local_writable;
   logic                        window_busy, command_invalid, command_protected, command_refused;
   logic [2:0]                  new_command;
   logic [9:0]                  page_end;
@@ -236,16 +239,26 @@ module register_master
     local_register = address <= ADDRESS_CONTROL || address == ADDRESS_STABLE_TIME || flash_window || phy_window;
   end
 
-  // the address is held through the access, so the flags follow it a cycle late
+  // The address and the write data are held through the access, so the flags
+  // follow them a cycle late. The write data, the key compare and whether each
+  // register takes a write are registered in that first cycle too, because
+  // the engine, the flash engine and the MDIO master that they come from may
+  // be placed far from here.
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       hit          <= '0;
+      writable     <= '0;
+      write_value  <= '0;
+      key_seen     <= 1'b0;
       local_seen   <= 1'b0;
       in_buffer    <= 1'b0;
       buffer_quiet <= 1'b0;
     end else begin
       for (int i = 0; i < LOCALS; i++)
         hit[i] <= address == local_address(i);
+      writable     <= writable_flags;
+      write_value  <= write_data;
+      key_seen     <= write_data == FLASH_UNLOCK_KEY;
       local_seen   <= local_register;
       in_buffer    <= buffer_window;
       buffer_quiet <= !window_busy;
@@ -286,9 +299,15 @@ module register_master
     // word read by the host is good only if the engine was idle a cycle ago
     local_value    = '0;
     local_readable = |hit || (in_buffer && buffer_quiet && !window_busy);
-    local_writable = |(hit & writable_flags) || (in_buffer && !window_busy);
+    local_writable = |(hit & writable) || (in_buffer && buffer_quiet);
     for (int i = 0; i < LOCALS; i++)
       if (hit[i]) local_value = local_value | local_values[i];
+  end
+
+  // each register's write, on registered flags only
+  always_comb begin
+    for (int i = 0; i < LOCALS; i++)
+      writing[i] = state == DECODE && write && hit[i] && writable[i];
   end
 
   // A command is judged against the address and length already written. Their
@@ -311,7 +330,7 @@ module register_master
   end
 
   always_comb begin
-    new_command       = write_data[2:0];
+    new_command       = write_value[2:0];
     command_invalid   = new_command == FLASH_NONE || new_command == 3'd7
                         || ((new_command == FLASH_READ || new_command == FLASH_PROGRAM) && length_bad)
                         || (new_command == FLASH_PROGRAM && page_over);
@@ -321,8 +340,12 @@ module register_master
     command_refused   = hit[L_FLASH_COMMAND] && (command_invalid || command_protected);
   end
 
-  assign local_write  = state == DECODE && write && local_writable;
-  assign buffer_write = local_write && in_buffer;
+  // the buffer write leaves from a register and lands two cycles after the
+  // access is judged, long before the next access can read
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) buffer_write <= 1'b0;
+    else       buffer_write <= state == DECODE && write && in_buffer && buffer_quiet;
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -350,31 +373,28 @@ module register_master
       // every access disarms the unlock in its second cycle, after a local
       // access has been judged, and only the key arms it again
       if (state == DECODE)
-        unlock_armed <= write && hit[L_FLASH_UNLOCK] && write_data == FLASH_UNLOCK_KEY
-                        && !window_busy;
+        unlock_armed <= write && hit[L_FLASH_UNLOCK] && writable[L_FLASH_UNLOCK] && key_seen;
 
-      if (local_write) begin
-        if (hit[L_FLASH_ADDRESS]) flash_address <= write_data[23:0];
-        if (hit[L_FLASH_LENGTH])  flash_length  <= write_data[8:0];
-        if (hit[L_FLASH_COMMAND]) begin
-          if (command_invalid)        flash_result <= RESULT_INVALID;
-          else if (command_protected) flash_result <= RESULT_PROTECTED;
-          else begin
-            flash_command <= flash_operation_t'(new_command);
-            flash_result  <= RESULT_NONE;
-            flash_start   <= 1'b1;
-            host_job      <= 1'b1;
-          end
+      if (writing[L_FLASH_ADDRESS]) flash_address <= write_value[23:0];
+      if (writing[L_FLASH_LENGTH])  flash_length  <= write_value[8:0];
+      if (writing[L_FLASH_COMMAND]) begin
+        if (command_invalid)        flash_result <= RESULT_INVALID;
+        else if (command_protected) flash_result <= RESULT_PROTECTED;
+        else begin
+          flash_command <= flash_operation_t'(new_command);
+          flash_result  <= RESULT_NONE;
+          flash_start   <= 1'b1;
+          host_job      <= 1'b1;
         end
-        if (hit[L_PHY_ACCESS]) begin
-          phy_access <= write_data[26:0];
-          phy_start  <= 1'b1;
-        end
-        if (hit[L_PHY_CONTROL]) begin
-          phy_reset_hold <= write_data[0];
-          poll_stop      <= write_data[1];
-          poll_phy       <= write_data[12:8];
-        end
+      end
+      if (writing[L_PHY_ACCESS]) begin
+        phy_access <= write_value[26:0];
+        phy_start  <= 1'b1;
+      end
+      if (writing[L_PHY_CONTROL]) begin
+        phy_reset_hold <= write_value[0];
+        poll_stop      <= write_value[1];
+        poll_phy       <= write_value[12:8];
       end
     end
   end
@@ -412,13 +432,13 @@ module register_master
         DECODE:
           if (!local_seen && core_in_reset) begin
             done      <= 1'b1;
-            read_data <= write_data;
+            read_data <= write_value;
             status    <= STATUS_TIMEOUT;
             state     <= IDLE;
           end else if (!local_seen) begin
             request_write   <= write;
             request_address <= address;
-            request_data    <= write_data;
+            request_data    <= write_value;
             request_tag     <= !request_tag;
             elapsed         <= '0;
             state           <= WAIT_LOW;
@@ -428,16 +448,16 @@ module register_master
             status    <= (write ? local_writable && !command_refused : local_readable)
                          ? STATUS_DONE : STATUS_NO_REGISTER;
             state     <= LOCAL_ANSWER;
-            if (local_write && hit[L_CONTROL]) begin
-              control_reset_core <= write_data[CONTROL_RESET_CORE];
-              control_reset_word <= write_data[CONTROL_RESET_WORD];
-              reload             <= write_data[CONTROL_RELOAD];
+            if (writing[L_CONTROL]) begin
+              control_reset_core <= write_value[CONTROL_RESET_CORE];
+              control_reset_word <= write_value[CONTROL_RESET_WORD];
+              reload             <= write_value[CONTROL_RELOAD];
             end
           end
 
         LOCAL_ANSWER: begin
           done      <= 1'b1;
-          read_data <= answer_with_data ? write_data : in_buffer ? buffer_read : answer_value;
+          read_data <= answer_with_data ? write_value : in_buffer ? buffer_read : answer_value;
           state     <= IDLE;
         end
 
@@ -483,8 +503,8 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       clock_stable_time <= 24'(CLOCK_STABLE_TIME);
-    else if (local_write && hit[L_STABLE_TIME])
-      clock_stable_time <= write_data[23:0];
+    else if (writing[L_STABLE_TIME])
+      clock_stable_time <= write_value[23:0];
   end
 
   // The calibration toggle is cleared only at power-up. An Ethernet reset
@@ -492,7 +512,7 @@ module register_master
   always_ff @(posedge clock or posedge reset_power) begin
     if (reset_power)
       calibration_toggle <= 1'b0;
-    else if (local_write && hit[L_CONTROL] && write_data[CONTROL_CALIBRATE])
+    else if (writing[L_CONTROL] && write_value[CONTROL_CALIBRATE])
       calibration_toggle <= !calibration_toggle;
   end
 

@@ -23,6 +23,8 @@ module rgmii_transmit (
     else       delay <= {delay[6:0], {byte_valid, byte_last, byte_data}};
   end
 
+  // busy is registered beside the state, high while the state is not IDLE,
+  // because the engine that reads it may be placed far away
   typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, CHECK, GAP} state_t;
 
   state_t      state;
@@ -30,6 +32,7 @@ module rgmii_transmit (
   logic [31:0] crc;
   logic [7:0]  out_data;
   logic        out_enable;
+  logic        minimum;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -38,12 +41,19 @@ module rgmii_transmit (
       crc        <= '1;
       out_data   <= '0;
       out_enable <= 1'b0;
+      busy       <= 1'b0;
+      minimum    <= 1'b0;
     end else begin
+      // set from the byte before the 60th on, so that no compare of the
+      // count stands before the state
+      if ((state == DATA || state == PAD) && count == 11'(MIN_BYTES - 2)) minimum <= 1'b1;
+
       case (state)
         IDLE: begin
           out_enable <= 1'b0;
           if (byte_valid) begin
             state      <= PREAMBLE;
+            busy       <= 1'b1;
             count      <= 11'd1;
             out_enable <= 1'b1;
             out_data   <= 8'h55;
@@ -52,11 +62,12 @@ module rgmii_transmit (
 
         PREAMBLE: begin
           count    <= count + 1'b1;
-          out_data <= count == 11'd7 ? 8'hD5 : 8'h55;
-          if (count == 11'd7) begin
-            state <= DATA;
-            count <= '0;
-            crc   <= '1;
+          out_data <= count[2:0] == 3'd7 ? 8'hD5 : 8'h55;
+          if (count[2:0] == 3'd7) begin
+            state   <= DATA;
+            count   <= '0;
+            crc     <= '1;
+            minimum <= 1'b0;
           end
         end
 
@@ -64,7 +75,7 @@ module rgmii_transmit (
           out_data <= delay[7][7:0];
           crc      <= dmx_pkg::crc32_byte(crc, delay[7][7:0]);
           count    <= count + 1'b1;
-          if (delay[7][8] && count < 11'(MIN_BYTES - 1)) begin
+          if (delay[7][8] && !minimum) begin
             state <= PAD;
           end else if (delay[7][8]) begin
             state <= CHECK;
@@ -76,7 +87,7 @@ module rgmii_transmit (
           out_data <= 8'h00;
           crc      <= dmx_pkg::crc32_byte(crc, 8'h00);
           count    <= count + 1'b1;
-          if (count == 11'(MIN_BYTES - 1)) begin
+          if (minimum) begin
             state <= CHECK;
             count <= '0;
           end
@@ -86,7 +97,7 @@ module rgmii_transmit (
           out_data <= ~crc[7:0];
           crc      <= crc >> 8;
           count    <= count + 1'b1;
-          if (count == 11'd3) begin
+          if (count[1:0] == 2'd3) begin
             state <= GAP;
             count <= '0;
           end
@@ -95,15 +106,19 @@ module rgmii_transmit (
         GAP: begin
           out_enable <= 1'b0;
           count      <= count + 1'b1;
-          if (count == 11'(GAP_BYTES)) state <= IDLE;
+          if (count[3:0] == 4'(GAP_BYTES)) begin
+            state <= IDLE;
+            busy  <= 1'b0;
+          end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy  <= 1'b0;
+        end
       endcase
     end
   end
-
-  assign busy = state != IDLE;
 
   // ddr output, low nibble on the rising edge
   // The clock leaves edge-aligned from the data's own clock and is then delayed
