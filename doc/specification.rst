@@ -3464,10 +3464,17 @@ clock, and that reset returns to the Ethernet clock through a second one
 synchronizer at zero. A reset of either side therefore empties the memory, and
 no word written before it is read.
 
-The frame memory (one ``DP16KD``, 2048 x 8) holds two slots of 1024 bytes. A
+The frame memory (one ``DP16KD``, 2048 x 8) holds two slots of 1024 bytes. It
+is placed by hand with the output register of its read port
+(``REGMODE_B`` ``"OUTREG"``), because Yosys does not infer that register, so a
+byte reaches the engine two cycles after its address. ``frame_receive``
+registers the bytes, the markers and the addresses in use as they enter. A
 frame is written into the free slot as it arrives while its header fields are
-checked. Three cycles after the end marker it is accepted if its FCS is good,
-it fits the slot, and it is one of these:
+checked. Each field is taken on a registered flag of its byte's place, from a
+one-hot vector that moves by one with every byte, and the length sums that the
+checks compare against are formed a cycle ahead of the compare. Four cycles
+after the end marker enters ``frame_receive`` the frame is accepted if its FCS
+is good, it fits the slot, and it is one of these:
 
 * an ARP request for the board's address, sent to the board or to all
 * an ICMP echo request to the board, IPv4 without options or fragments, with a
@@ -3485,17 +3492,21 @@ The engine takes the oldest full slot. An ARP reply is built from the stored
 fields. An echo reply copies the slot from byte 38 on, with type 0 and the
 checksum corrected by the incremental rule of RFC 1624 (HC' = ~(~HC + ~0x0800)).
 For a register request the engine looks the client up in the table, computes
-(s - l) mod 2^16 and applies the table of the interface manual. An executed
-request updates its entry before the first operation.
+(s - l) mod 2^16 and applies the table of the interface manual. The lookup
+takes three cycles: the address and port are compared with every entry in
+16-bit pieces, the pieces are combined with the valid bits, and the entry is
+chosen. An executed request updates its entry before the first operation.
 
 Each operation is read from the slot in ten cycles, executed through the bus
 master, and written into the reply memory as two words: opcode, status and
-address, then the value. The reply memory (one ``DP16KD``, 512 x 32) holds 64
-operations for each of the four entries. A reply is always sent from this
+address, then the value. The reply memory (the 512 x 36 form of
+``buffer_memory``, one ``DP16KD``) holds 64 operations for each of the four
+entries. A reply is always sent from this
 memory, so a retry sends the same words again. The header of a reply and its
 IPv4 header checksum are formed from registers in eleven cycles before the
-first byte. The checksum's one adder takes both operands from registers that
-the step before it loads (the address terms and the protocol, then the total
+first byte. The reply's lengths are added in the step after the entry's
+operation count is read. The checksum's one adder takes both operands from
+registers that the step before it loads (the address terms and the protocol, then the total
 length, then the source address terms, then two folds of the carries), and
 the echo reply's checksum is formed in two registered adds, since in run 24,
 timed again with the SPI pins' reset taken out, the operand choice, a 20-bit
@@ -3509,9 +3520,13 @@ ages alone. A reset of the Ethernet domain clears the valid bits and sets the
 ages to 0, 1, 2 and 3.
 
 The reply bytes pass through four stages: address, memory, memory register and
-output. The memory register is there because a ``DP16KD`` takes 5.05 ns from
-clock to data at grade 7, which leaves no room for logic in a 6 ns cycle. The
-transmitter delays the bytes by eight cycles while it sends the preamble,
+output. The memory register of both memories is the output register of the
+``DP16KD``, because a ``DP16KD`` takes 5.05 ns from clock to data at grade 7,
+which leaves no room in a 6 ns cycle for the route to the engine. The slot
+address is a register of the engine, loaded with the next cycle's address, and
+the transmitter's busy flag is a register beside its state, so both cross
+between the two modules with no logic behind them. The last byte of a reply is
+flagged a cycle ahead from the position before it. The transmitter delays the bytes by eight cycles while it sends the preamble,
 pads a frame to 60 bytes, appends the FCS and keeps a gap of 13 bytes. Each
 transmit pin is driven by an ``ODDRX1F`` with the low nibble on the rising
 edge, and ``rgmii_tx_clock`` by an ``ODDRX1F`` on the same clock. Each pin then
@@ -3524,11 +3539,14 @@ Bus handshake
 ``register_master`` answers ``ID``, ``BUILD``, ``STATUS``, ``CONTROL``,
 ``CLOCK_STABLE_TIME``, the PHY management registers and the ``FLASH`` window
 itself in three cycles: the first compares the address with each local
-register and registers the result, the second judges the access from those
-flags (its status, and for ``FLASH_COMMAND`` the protection, since that cycle
-also disarms the unlock), performs a write and registers the register's value,
-and the third chooses between that value and the write data and raises
-``done``. The page buffer registers the read address in the first cycle and
+register and registers the result, together with the write data, its compare
+with the unlock key and whether each register takes a write (the flash engine
+and the MDIO master idle), the second judges the access from those flags (its
+status, and for ``FLASH_COMMAND`` the protection, since that cycle also
+disarms the unlock), performs a write and registers the register's value, and
+the third chooses between that value and the write data and raises ``done``.
+A write that arrives in the cycle after the flash engine or the MDIO master
+has gone idle is therefore still refused as busy. The page buffer registers the read address in the first cycle and
 the word in the second, and the word is answered only if the flash engine,
 which reads the buffer at its own index while it runs, was idle in both
 cycles. The register engine holds the address and the write
@@ -3659,14 +3677,21 @@ the host's address uses both. While it is busy the write port takes the bytes
 of a read and the read port gives the next byte of a program. The window
 refuses every buffer access while the engine is busy, so the two sides never
 meet. The read address and the word read are registered, and so are the
-write enables, address and data, so a write lands one cycle late. The engine
+write enables, address and data. The host's write enable leaves
+``register_master`` from a register, so a host write lands two cycles after
+the access is judged, long before the next access can read. The engine
 takes its next byte from the word register and holds it in a register of its
 own, three cycles after its position moves and long before the 64 cycles of
 the byte end.
 
 ``register_master`` judges a command against the ``FLASH_ADDRESS`` and
 ``FLASH_LENGTH`` already written, and starts the engine one cycle after the
-write. The unlock is one register that every access of the master loads, set
+write. The start-up read of the configuration sector has an input of its own,
+so the engine takes its command inputs straight from the registers of
+``register_master``. Each step after the first is planned in the cycle before
+it can begin, from the step, the job and the status byte, which hold still
+through the gap, so that only the idle line and the planned flags stand before
+the step registers. The unlock is one register that every access of the master loads, set
 only by an accepted write of the key to ``FLASH_UNLOCK``. ``FLASH_STATUS``
 shows busy from the write of a command, through the start-up read, until the
 engine has finished. Its result field is loaded at the end of a host command
@@ -3711,6 +3736,8 @@ while ``PHY_CONTROL`` bit 0 is set.
 
 ``control_port`` takes ``PHY_RESET_CYCLES``, ``POLL_INTERVAL`` and
 ``POLL_LIMIT`` as parameters, which only the control unit testbench shortens.
+``POLL_INTERVAL`` must be at least 2, because the end of the interval is
+flagged by a register a cycle ahead, as are the ``mdc`` edges.
 
 Register file
 ^^^^^^^^^^^^^
@@ -3936,46 +3963,37 @@ each clock a third above its frequency. The wrapper replaces ``IDDRX1F`` and
 ``ODDRX1F`` by fabric flip-flops, because these cells cannot be placed without
 a pad, and ``USRMCLK`` by an empty module, so the pin paths are not in these
 figures. The monitor clock, on which the stable time leaves the port, is set
-to 34 MHz. The runs on commit ``d366681`` gave:
+to 34 MHz. The runs on commit ``8adb911`` gave:
 
 ==================  ==========  ==========  ==========  ==========  ==========
 Clock               Needed      Aim         Seed 1      Seed 2      Seed 3
 ==================  ==========  ==========  ==========  ==========  ==========
-Ethernet            125 MHz     167 MHz     136.3 MHz   136.7 MHz   139.2 MHz
-RGMII receive       125 MHz     167 MHz     191.6 MHz   227.6 MHz   217.7 MHz
-core                80.16 MHz   107 MHz     125.0 MHz   122.2 MHz   125.5 MHz
+Ethernet            125 MHz     167 MHz     174.1 MHz   170.7 MHz   174.6 MHz
+RGMII receive       125 MHz     167 MHz     223.6 MHz   214.4 MHz   216.5 MHz
+core                80.16 MHz   107 MHz     129.4 MHz   127.9 MHz   118.9 MHz
 ==================  ==========  ==========  ==========  ==========  ==========
 
-On commit ``626b7cc`` seed 1 gave 124.5 MHz on the Ethernet clock and
-106.3 MHz on the core clock, and earlier runs of the same logic gave the core
-clock 93.5 to 107.7 MHz. The Ethernet clock now meets its frequency on every
-seed and still misses its aim by 17 to 18%. On ``626b7cc`` its worst path
-out of context ran from the operation count of ``frame_receive`` through the
-UDP length checks (8.03 ns), and in the full-size run the worst path on every
-seed ran through the page-buffer read, from the SPI engine's position or the
-host's address through the read multiplexer and the memory into the
-next-byte register. The read address and the word are now registered (Flash
-engine). Each worst path that followed was read from the report and cut with
-a register: the page-buffer write port, the start of an operation and the
-opcode and last byte of its main command, the poll limit, the source of the
-next byte, the choice between a local and a core access in
-``register_master``, the UDP length checks, the header compares and the
-frame judgement of ``frame_receive``, the client distances and the address
-checksum terms of ``host_engine``, and the magic and CRC flags of
-``flash_config``. The worst paths left end in ``host_engine``, one from its
-own registers through a carry chain (7.34 ns, seed 1), and one from the state
-of ``rgmii_transmit`` into the reply sender (7.31 ns and 7.19 ns, seeds 2
-and 3).
+The Ethernet clock meets its aim on all three seeds. On commit ``507a69a`` it
+reached 130.5, 149.9 and 151.1 MHz, its worst paths running from the
+receiver's frame-start flag across the die into the field enables of
+``frame_receive`` and from the frame memory's clock-to-data time into the
+engine's memory register. Every signal between the parts of the port now
+leaves a register, and is registered again on arrival where logic follows it,
+and the logic of each part is cut to about five ``LUT4`` (Receive, Engine, Bus
+handshake, Flash engine and MDIO master above). The worst paths left run in
+``host_engine`` from the chosen client entry into its state logic (5.74 and
+5.86 ns, seeds 1 and 2) and in the stable-time handshake (5.73 ns, seed 3).
+The runs used 7,686 ``TRELLIS_COMB``, 7,441 flip-flops, 6 ``DP16KD`` and 43
+``TRELLIS_RAMW``, against 7,854 and 7,178 on ``507a69a``.
 
 The core clock's worst path depended on where the placer put the settings
 copy. Its distributed memory was read into the answer multiplexer beside the
 counter sums, so the sums' route to the reply register grew with the copy's
 distance. The plain value is now registered at decode, the host's place in
 the sweep order is summed a cycle after decode instead of from the pair and
-column selection, and the host's count is registered after the sums. The
-runs used 7,992 ``TRELLIS_COMB``, 6,914 flip-flops, 6 ``DP16KD`` and 43
-``TRELLIS_RAMW``, against 7,882 and 6,685 on ``626b7cc``. Synthesized alone with Yosys
-``synth_ecp5``, the modules take:
+column selection, and the host's count is registered after the sums.
+Synthesized alone with Yosys ``synth_ecp5`` on the earlier trees, the modules
+take:
 
 ====================  ======  =====  =====  ===  ======
 Module                LUT4    CCU2C  FF     EBR  DPR16
