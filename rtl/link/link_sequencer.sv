@@ -102,8 +102,6 @@ module link_sequencer
   step_t                 step;
   logic [INDEX_BITS-1:0] index;
   logic [7:0]            count;
-  entry_t                current;
-  link_report_t          link;
   logic                  probed;
   logic                  long_round;
   logic                  need_probe;
@@ -112,42 +110,6 @@ module link_sequencer
   logic                  settle;
   logic                  probe_start;
   logic                  probe_active;
-
-  // sums for the link in hand, formed a cycle ahead of its decision
-  typedef struct packed {
-    logic [6:0] tap_up;
-    logic [6:0] tap_down;
-    logic [6:0] distance_up;
-    logic [6:0] distance_down;
-    logic [6:0] run_up;
-    logic       run_longer;
-    logic [7:0] home_less;
-    logic [7:0] home_more;
-    logic [6:0] half;
-    logic [7:0] left_start;
-    logic [7:0] right_start;
-    logic [6:0] other_left;
-    logic [6:0] other_right;
-    logic [6:0] width_sum;
-    logic       run_low;
-    logic       run_high;
-    logic [5:0] offset;
-    logic [6:0] centre;
-    logic [6:0] best_centre;
-    logic       narrow;
-    logic       high;
-    logic       low;
-    logic       at_limit;
-    logic [6:0] jump_down;
-    logic [6:0] jump_up;
-    logic [6:0] midpoint_down;
-    logic [6:0] midpoint_up;
-  } sums_t;
-
-  entry_t       fetched;
-  link_report_t fetched_link;
-  sums_t        sums;
-  sums_t        terms;
 
   // Comparison with a constant in gates, so that it does not take a second
   // carry chain behind a sum.
@@ -178,14 +140,109 @@ module link_sequencer
     return at_least(value[6:0], EXCURSION + 1) ? 7'(EXCURSION) : value[6:0];
   endfunction
 
+  // Whether other_half(value) lies beyond found. The comparison is made on the
+  // value before its limit, so that the carry chain does not wait for it.
+  function automatic logic beyond(logic [7:0] value, logic [6:0] found);
+    return !value[7] && value[6:0] > found && !at_least(found, EXCURSION);
+  endfunction
+
+  // sums of the entry and report just read, one carry chain each
+  typedef struct packed {
+    logic [6:0] tap_up;
+    logic [6:0] tap_down;
+    logic [6:0] distance_up;
+    logic [6:0] distance_down;
+    logic [6:0] run_up;
+    logic       run_longer;
+    logic [7:0] home_less;
+    logic [7:0] home_more;
+    logic [6:0] half;
+    logic [7:0] left_start;
+    logic [7:0] right_start;
+    logic [7:0] rest_left;
+    logic [7:0] rest_right;
+    logic [6:0] width_sum;
+    logic [7:0] run_end;
+    logic [5:0] offset;
+    logic [6:0] centre;
+    logic [6:0] best_centre;
+    logic       narrow;
+    logic       high;
+    logic       low;
+    logic       at_limit;
+    logic       tap_last;
+    logic       right_zero;
+    logic       distance_zero;
+    logic [6:0] jump_down;
+    logic [6:0] jump_up;
+    logic [6:0] midpoint_down;
+    logic [6:0] midpoint_up;
+  } sums_t;
+
+  // field values of every action, formed from the sums a cycle ahead of the action
+  typedef struct packed {
+    logic [6:0] tap_up;
+    logic [6:0] half;
+    logic [6:0] refresh_left;
+    logic [6:0] refresh_right;
+    logic [6:0] sweep_left;
+    logic [6:0] sweep_right;
+    logic [6:0] sweep_width;
+    logic [6:0] sweep_distance;
+    logic       run_low;
+    logic       run_high;
+    logic [6:0] best_centre;
+    logic [6:0] guard_tap;
+    logic [6:0] side_tap;
+    logic [6:0] side_distance;
+    logic [6:0] distance_up;
+    logic [6:0] distance_down;
+    logic [6:0] out_tap;
+    logic [6:0] in_tap;
+    logic [6:0] fill_left;
+    logic [6:0] fill_right;
+    logic [6:0] measured_width;
+    logic [5:0] offset;
+    logic [5:0] drift;
+    logic [6:0] centre;
+    logic       high;
+    logic [6:0] jump_tap;
+    logic [6:0] jump_midpoint;
+  } prepared_t;
+
+  // what the pass does to the link in hand
+  typedef enum logic [4:0] {
+    HOLD, RESTART, REFRESH, SWEEP, SWEEP_END, SWEEP_HALF, SWEEP_CENTRE, SWEEP_MOVE, ALIGN,
+    OPEN, SIDE, STEP_OUT, STEP_IN, RECORD, FILL_EDGES, MEASURE, RECENTRE, JUMP, FINISH
+  } action_t;
+
+  // pipeline of a pass: read, sum, prepare and choose, act, write back
+  entry_t        fetched;
+  link_report_t  fetched_link;
+  sums_t         sums;
+
+  entry_t        held;
+  link_report_t  held_link;
+  sums_t         terms;
+  prepared_t     preparation;
+  action_t       choice;
+
+  entry_t        current;
+  link_report_t  link;
+  prepared_t     prepared;
+  action_t       action;
+  entry_t        next;
+  link_command_t order;
+
+  entry_t        written;
+  logic          written_returning;
+  logic          written_in_window;
+
   always_comb begin
     logic [7:0] shift_wide;
     logic [7:0] drift_wide;
-    logic [7:0] rest_left;
-    logic [7:0] rest_right;
     logic [7:0] difference;
     logic [7:0] width_twice;
-    logic [7:0] run_end;
 
     shift_wide = {{2{fetched.shift[5]}}, fetched.shift};
     drift_wide = {{2{fetched.drift[5]}}, fetched.drift};
@@ -206,100 +263,155 @@ module link_sequencer
     sums.right_start = {1'b0, fetched.tap} + drift_wide;
 
     // an edge beyond a limit is placed one eye width from the other
-    rest_left         = {1'b0, fetched.width} + {1'b1, ~fetched.right};
-    rest_right        = {1'b0, fetched.width} + {1'b1, ~fetched.left};
-    sums.other_left   = other_half(rest_left);
-    sums.other_right  = other_half(rest_right);
+    sums.rest_left  = {1'b0, fetched.width} + {1'b1, ~fetched.right};
+    sums.rest_right = {1'b0, fetched.width} + {1'b1, ~fetched.left};
 
-    width_twice       = {fetched.left, 1'b1} + {fetched.right, 1'b1};
-    sums.width_sum    = width_twice[7:1];
+    width_twice    = {fetched.left, 1'b1} + {fetched.right, 1'b1};
+    sums.width_sum = width_twice[7:1];
 
     // a best run that reaches an end of the line
-    run_end           = {1'b0, fetched.distance} + {1'b0, fetched.width};
-    sums.run_low      = fetched.distance == 7'd0;
-    sums.run_high     = run_end == 8'(TAPS);
+    sums.run_end       = {1'b0, fetched.distance} + {1'b0, fetched.width};
+    sums.distance_zero = fetched.distance == 7'd0;
 
-    difference        = {1'b0, fetched.right} - {1'b0, fetched.left};
-    sums.offset       = 6'(difference[7:1]);
-    sums.centre       = fetched_link.home + 7'(shift_wide);
-    sums.best_centre  = fetched.distance + fetched.tap;
+    difference       = {1'b0, fetched.right} - {1'b0, fetched.left};
+    sums.offset      = 6'(difference[7:1]);
+    sums.centre      = fetched_link.home + 7'(shift_wide);
+    sums.best_centre = fetched.distance + fetched.tap;
 
     sums.narrow        = !at_least(fetched.width, MIN_WINDOW);
     sums.high          = at_least(fetched.tap, HIGH_GUARD + 1);
     sums.low           = !at_least(fetched.tap, LOW_GUARD);
     sums.at_limit      = at_least(fetched.distance, EXCURSION)
                          || fetched.tap == (fetched.side ? 7'(TAPS - 1) : 7'd0);
+    sums.tap_last      = fetched.tap == 7'(TAPS - 1);
+    sums.right_zero    = fetched.right == 7'd0;
     sums.jump_down     = fetched.tap - 7'(UI_TAPS);
     sums.jump_up       = fetched.tap + 7'(UI_TAPS);
     sums.midpoint_down = fetched.tap - 7'(HALF_UI_TAPS);
     sums.midpoint_up   = fetched.tap + 7'(HALF_UI_TAPS);
   end
 
-  // what the pass does to the link in hand
-  typedef enum logic [4:0] {
-    HOLD, RESTART, REFRESH, SWEEP, SWEEP_END, SWEEP_HALF, SWEEP_CENTRE, SWEEP_MOVE, ALIGN,
-    OPEN, SIDE, STEP_OUT, STEP_IN, RECORD, FILL_EDGES, MEASURE, RECENTRE, JUMP, FINISH
-  } action_t;
+  // The limits, comparisons and selections behind the sums are taken here, a
+  // cycle after the sums and beside the choice, so that the action only picks
+  // between registers.
+  always_comb begin
+    logic [6:0] other_left;
+    logic [6:0] other_right;
+    logic       grows;
 
-  // chosen beside the sums, from comparisons only
-  action_t choice;
-  action_t action;
-  logic    clean;
-  logic    outward;
+    preparation.tap_up        = terms.tap_up;
+    preparation.half          = terms.half;
+    preparation.best_centre   = terms.best_centre;
+    preparation.distance_up   = terms.distance_up;
+    preparation.distance_down = terms.distance_down;
+    preparation.offset        = terms.offset;
+    preparation.centre        = terms.centre;
+    preparation.high          = terms.high;
+    preparation.run_low       = terms.distance_zero;
+    preparation.run_high      = terms.run_end == 8'(TAPS);
 
+    // A side whose edge has never been seen starts at the excursion limit,
+    // because the half of a partial width can lie far inside it.
+    preparation.refresh_left  = held.partial && held.clipped_left ? 7'(EXCURSION - 1)
+                                                                  : start_distance(terms.left_start);
+    preparation.refresh_right = held.partial && held.clipped_right ? 7'(EXCURSION - 1)
+                                                                   : start_distance(terms.right_start);
+
+    // sweep of the whole line, one tap per long probe
+    preparation.sweep_left     = held_link.clean && terms.right_zero ? held.tap : held.left;
+    preparation.sweep_right    = held_link.clean ? terms.run_up : 7'd0;
+    preparation.sweep_width    = held_link.clean && terms.run_longer ? terms.run_up : held.width;
+    preparation.sweep_distance = !(held_link.clean && terms.run_longer) ? held.distance
+                                 : terms.right_zero ? held.tap : held.left;
+
+    // the gearbox finds the comma again, so no slip is needed here
+    preparation.guard_tap = terms.high ? terms.jump_down : terms.low ? terms.jump_up : held.tap;
+
+    // first probe of a side, clipped at the ends of the line
+    if (!held.side) begin
+      preparation.side_tap      = terms.home_less[7] ? 7'd0 : terms.home_less[6:0];
+      preparation.side_distance = terms.home_less[7] ? held_link.home : held.distance;
+    end else begin
+      preparation.side_tap      = terms.home_more[7] ? 7'(TAPS - 1) : terms.home_more[6:0];
+      preparation.side_distance = terms.home_more[7] ? ~held_link.home : held.distance;
+    end
+
+    preparation.out_tap = held.side ? terms.tap_up : terms.tap_down;
+    preparation.in_tap  = held.side ? terms.tap_down : terms.tap_up;
+
+    // A placed edge never lies inside the last clean probe of its walk,
+    // which the entry holds then, so that a width that was too small grows.
+    other_left             = other_half(terms.rest_left);
+    other_right            = other_half(terms.rest_right);
+    preparation.fill_left  = held.clipped_left && !held.clipped_right && beyond(terms.rest_left, held.left)
+                             ? other_left : held.left;
+    preparation.fill_right = held.clipped_right && !held.clipped_left && beyond(terms.rest_right, held.right)
+                             ? other_right : held.right;
+
+    // a placed edge never narrows the eye, and two found edges make it whole
+    grows = !held.clipped_left && !held.clipped_right
+            || !(held.clipped_left && held.clipped_right) && terms.width_sum > held.width;
+    preparation.measured_width = grows ? terms.width_sum : held.width;
+    preparation.drift          = expected_drift(terms.offset, held.shift);
+
+    preparation.jump_tap      = terms.high ? terms.jump_down : terms.jump_up;
+    preparation.jump_midpoint = terms.high ? terms.midpoint_down : terms.midpoint_up;
+  end
+
+  // chosen from the registered comparisons and the report
   always_comb begin
     logic result_long;
     logic result_short;
     logic found_clean;
     logic found_outward;
 
-    found_clean   = fetched_link.clean;
-    result_long   = probed && long_round && fetched_link.steady;
-    result_short  = probed && !long_round && fetched_link.steady;
-    found_outward = fetched.first ? found_clean : fetched.outward;
+    found_clean   = held_link.clean;
+    result_long   = probed && long_round && held_link.steady;
+    result_short  = probed && !long_round && held_link.steady;
+    found_outward = held.first ? found_clean : held.outward;
 
     choice = HOLD;
-    if (fetched_link.returning) begin
+    if (held_link.returning) begin
       choice = HOLD;
-    end else if (!fetched_link.acquiring && !fetched_link.aligned) begin
+    end else if (!held_link.acquiring && !held_link.aligned) begin
       choice = RESTART;
-    end else if (fetched_link.aligned && !fetched_link.in_window) begin
+    end else if (held_link.aligned && !held_link.in_window) begin
       choice = REFRESH;
     end else begin
-      case (fetched.mode)
-        ACQUIRE:        if (result_long) choice = action_t'(fetched.tap == 7'(TAPS - 1) ? SWEEP_END : SWEEP);
-        ACQUIRE_CENTRE: choice = action_t'(sums.narrow ? RESTART : SWEEP_HALF);
+      case (held.mode)
+        ACQUIRE:        if (result_long) choice = action_t'(terms.tap_last ? SWEEP_END : SWEEP);
+        ACQUIRE_CENTRE: choice = action_t'(terms.narrow ? RESTART : SWEEP_HALF);
         ACQUIRE_GUARD:  choice = SWEEP_CENTRE;
         ACQUIRE_MOVE:   choice = SWEEP_MOVE;
         ACQUIRE_VERIFY: if (result_long) choice = action_t'(found_clean ? ALIGN : RESTART);
-        TRACK:          choice = action_t'(fetched.first ? OPEN : REFRESH);
+        TRACK:          choice = action_t'(held.first ? OPEN : REFRESH);
         SIDE_START:     choice = SIDE;
         WALK:
           if (result_short) begin
-            if (found_outward && found_clean && !sums.at_limit) choice = STEP_OUT;
+            if (found_outward && found_clean && !terms.at_limit) choice = STEP_OUT;
             else if (found_outward || found_clean) choice = RECORD;
-            else if (fetched.distance == 7'd0) choice = RESTART;
+            else if (terms.distance_zero) choice = RESTART;
             else choice = STEP_IN;
           end
         FILL:           choice = FILL_EDGES;
         WIDTH:          choice = MEASURE;
-        CENTRE:         choice = action_t'(sums.narrow ? RESTART : RECENTRE);
-        GUARD:          if (!fetched_link.moving) choice = action_t'(sums.high || sums.low ? JUMP : FINISH);
+        CENTRE:         choice = action_t'(terms.narrow ? RESTART : RECENTRE);
+        GUARD:          if (!held_link.moving) choice = action_t'(terms.high || terms.low ? JUMP : FINISH);
         VERIFY:         if (result_short) choice = action_t'(found_clean ? FINISH : RESTART);
         default:        choice = RESTART;
       endcase
     end
   end
 
-  assign clean   = link.clean;
-  assign outward = current.first ? clean : current.outward;
-
   // next entry and command for each action
-  entry_t        next;
-  link_command_t order;
-
   always_comb begin
-    next  = current;
+    logic clean;
+    logic outward;
+
+    clean   = link.clean;
+    outward = current.first ? clean : current.outward;
+
+    next        = current;
     order.kind  = COMMAND_NONE;
     order.tap   = current.tap;
     order.width = {1'b0, current.width};
@@ -315,60 +427,47 @@ module link_sequencer
         next.width = '0;
       end
 
-      // Halves of the last eye while tracking, ready for a window after two
-      // passes. A side whose edge has never been seen starts at the excursion
-      // limit, because the half of a partial width can lie far inside it.
+      // halves of the last eye while tracking, ready for a window after two passes
       REFRESH: begin
         next.mode    = TRACK;
-        next.tap     = terms.half;
-        next.left    = current.partial && current.clipped_left ? 7'(EXCURSION - 1)
-                                                               : start_distance(terms.left_start);
-        next.right   = current.partial && current.clipped_right ? 7'(EXCURSION - 1)
-                                                                : start_distance(terms.right_start);
+        next.tap     = prepared.half;
+        next.left    = prepared.refresh_left;
+        next.right   = prepared.refresh_right;
         next.outward = current.mode == TRACK;
         next.first   = current.mode == TRACK && current.outward;
       end
 
-      // sweep of the whole line, one tap per long probe
       SWEEP, SWEEP_END: begin
-        if (clean) begin
-          if (current.right == 7'd0) next.left = current.tap;
-          next.right = terms.run_up;
-          if (terms.run_longer) begin
-            next.width    = terms.run_up;
-            next.distance = current.right == 7'd0 ? current.tap : current.left;
-          end
-        end else begin
-          next.right = '0;
-        end
+        next.left     = prepared.sweep_left;
+        next.right    = prepared.sweep_right;
+        next.width    = prepared.sweep_width;
+        next.distance = prepared.sweep_distance;
         if (action == SWEEP_END) begin
           next.mode = ACQUIRE_CENTRE;
         end else begin
-          next.tap   = terms.tap_up;
+          next.tap   = prepared.tap_up;
           order.kind = COMMAND_MOVE;
-          order.tap  = terms.tap_up;
+          order.tap  = prepared.tap_up;
         end
       end
 
       SWEEP_HALF: begin
-        next.tap           = terms.half;
+        next.tap           = prepared.half;
         next.mode          = ACQUIRE_GUARD;
-        next.clipped_left  = terms.run_low;
-        next.clipped_right = terms.run_high;
-        next.partial       = terms.run_low || terms.run_high;
+        next.clipped_left  = prepared.run_low;
+        next.clipped_right = prepared.run_high;
+        next.partial       = prepared.run_low || prepared.run_high;
       end
 
       SWEEP_CENTRE: begin
-        next.tap  = terms.best_centre;
+        next.tap  = prepared.best_centre;
         next.mode = ACQUIRE_MOVE;
       end
 
-      // the gearbox finds the comma again, so no slip is needed here
       SWEEP_MOVE: begin
         order.kind = COMMAND_CENTRE;
-        if (terms.high) order.tap = terms.jump_down;
-        if (terms.low) order.tap = terms.jump_up;
-        next.mode = ACQUIRE_VERIFY;
+        order.tap  = prepared.guard_tap;
+        next.mode  = ACQUIRE_VERIFY;
       end
 
       ALIGN: begin
@@ -388,33 +487,34 @@ module link_sequencer
         next.mode          = SIDE_START;
       end
 
-      // first probe of a side, clipped at the ends of the line
       SIDE: begin
-        next.first = 1'b1;
-        next.mode  = WALK;
-        order.kind = COMMAND_MOVE;
-        if (!current.side) begin
-          next.tap = terms.home_less[7] ? 7'd0 : terms.home_less[6:0];
-          if (terms.home_less[7]) next.distance = link.home;
-        end else begin
-          next.tap = terms.home_more[7] ? 7'(TAPS - 1) : terms.home_more[6:0];
-          if (terms.home_more[7]) next.distance = ~link.home;
-        end
-        order.tap = next.tap;
+        next.first    = 1'b1;
+        next.mode     = WALK;
+        next.tap      = prepared.side_tap;
+        next.distance = prepared.side_distance;
+        order.kind    = COMMAND_MOVE;
+        order.tap     = prepared.side_tap;
       end
 
       // out from a clean tap until a probe fails, in from a failing one until clean
-      STEP_OUT, STEP_IN: begin
+      STEP_OUT: begin
         next.first    = 1'b0;
-        next.outward  = action == STEP_OUT;
-        next.distance = action == STEP_OUT ? terms.distance_up : terms.distance_down;
-        next.tap      = (action == STEP_OUT) == current.side ? terms.tap_up : terms.tap_down;
+        next.outward  = 1'b1;
+        next.distance = prepared.distance_up;
+        next.tap      = prepared.out_tap;
         order.kind    = COMMAND_MOVE;
-        order.tap     = next.tap;
-        if (action == STEP_OUT) begin
-          if (current.side) next.right = current.distance;
-          else next.left = current.distance;
-        end
+        order.tap     = prepared.out_tap;
+        if (current.side) next.right = current.distance;
+        else next.left = current.distance;
+      end
+
+      STEP_IN: begin
+        next.first    = 1'b0;
+        next.outward  = 1'b0;
+        next.distance = prepared.distance_down;
+        next.tap      = prepared.in_tap;
+        order.kind    = COMMAND_MOVE;
+        order.tap     = prepared.in_tap;
       end
 
       RECORD: begin
@@ -429,33 +529,25 @@ module link_sequencer
         next.mode     = mode_t'(current.side ? FILL : SIDE_START);
       end
 
-      // A placed edge never lies inside the last clean probe of its walk,
-      // which the entry holds then, so that a width that was too small grows.
-      // The comparison is made here, on registers, to keep it off the sums.
       FILL_EDGES: begin
-        if (current.clipped_left && !current.clipped_right)
-          next.left = terms.other_left > current.left ? terms.other_left : current.left;
-        if (current.clipped_right && !current.clipped_left)
-          next.right = terms.other_right > current.right ? terms.other_right : current.right;
-        next.mode = WIDTH;
+        next.left  = prepared.fill_left;
+        next.right = prepared.fill_right;
+        next.mode  = WIDTH;
       end
 
-      // a placed edge never narrows the eye, and two found edges make it whole
       MEASURE: begin
-        if (!current.clipped_left && !current.clipped_right) next.width = terms.width_sum;
-        else if (!(current.clipped_left && current.clipped_right) && terms.width_sum > current.width)
-          next.width = terms.width_sum;
+        next.width   = prepared.measured_width;
         next.partial = current.partial && (current.clipped_left || current.clipped_right);
-        next.shift = terms.offset;
-        next.drift = expected_drift(terms.offset, current.shift);
-        next.mode  = CENTRE;
+        next.shift   = prepared.offset;
+        next.drift   = prepared.drift;
+        next.mode    = CENTRE;
       end
 
       RECENTRE: begin
-        next.tap   = terms.centre;
+        next.tap   = prepared.centre;
         next.mode  = GUARD;
         order.kind = COMMAND_CENTRE;
-        order.tap  = terms.centre;
+        order.tap  = prepared.centre;
       end
 
       // a centre past a guard moves one unit interval, with a bit slip that
@@ -464,9 +556,9 @@ module link_sequencer
         next.mode   = VERIFY;
         order.kind  = COMMAND_CENTRE;
         order.jump  = 1'b1;
-        order.down  = terms.high;
-        order.tap   = terms.high ? terms.jump_down : terms.jump_up;
-        order.width = {1'b0, terms.high ? terms.midpoint_down : terms.midpoint_up};
+        order.down  = prepared.high;
+        order.tap   = prepared.jump_tap;
+        order.width = {1'b0, prepared.jump_midpoint};
       end
 
       FINISH: begin
@@ -483,11 +575,12 @@ module link_sequencer
   // passes over the links, each followed by a probe round when one is needed
   logic                  fetching;
   logic [INDEX_BITS-1:0] fetch_index;
+  logic                  preparing;
+  logic [INDEX_BITS-1:0] prepare_index;
   logic                  deciding;
   logic [INDEX_BITS-1:0] decide_index;
   logic                  writing;
   logic [INDEX_BITS-1:0] write_index;
-  entry_t                written;
 
   // The state goes back a cycle after the decision, so that the memory's write
   // port is not at the end of the decision. A link is read again only in the
@@ -497,16 +590,25 @@ module link_sequencer
   end
 
   always_ff @(posedge clock) begin
-    fetched      <= entries[index];
-    fetched_link <= report_held[index];
-    fetch_index  <= index;
-    current      <= fetched;
-    link         <= fetched_link;
-    terms        <= sums;
-    action       <= choice;
-    decide_index <= fetch_index;
-    written      <= next;
-    write_index  <= decide_index;
+    fetched       <= entries[index];
+    fetched_link  <= report_held[index];
+    fetch_index   <= index;
+
+    held          <= fetched;
+    held_link     <= fetched_link;
+    terms         <= sums;
+    prepare_index <= fetch_index;
+
+    current       <= held;
+    link          <= held_link;
+    prepared      <= preparation;
+    action        <= choice;
+    decide_index  <= prepare_index;
+
+    written       <= next;
+    written_returning <= link.returning;
+    written_in_window <= link.in_window;
+    write_index   <= decide_index;
   end
 
   always_ff @(posedge clock) begin
@@ -514,6 +616,7 @@ module link_sequencer
       step         <= PASS;
       index        <= '0;
       fetching     <= 1'b0;
+      preparing    <= 1'b0;
       deciding     <= 1'b0;
       writing      <= 1'b0;
       count        <= '0;
@@ -532,8 +635,8 @@ module link_sequencer
       probe_start <= 1'b0;
       select      <= '0;
 
-      // one link read, the one before it summed and the one before that
-      // decided in every cycle of a pass
+      // In every cycle of a pass one link is read, and the three before it are
+      // summed, decided and written back in turn.
       fetching <= 1'b0;
       if (step == PASS) begin
         fetching <= 1'b1;
@@ -546,20 +649,27 @@ module link_sequencer
         end
       end
 
-      deciding <= fetching;
-      writing  <= deciding;
+      preparing <= fetching;
+      deciding  <= preparing;
+      writing   <= deciding;
 
       if (deciding) begin
         command              <= order;
         select[decide_index] <= 1'b1;
-        if ((next.mode == ACQUIRE || next.mode == ACQUIRE_VERIFY || next.mode == WALK || next.mode == VERIFY)
-            && !link.returning)
+      end
+
+      // The probe and pass requests are taken from the written entry, a cycle
+      // after the command. The last link's are still in place well before the
+      // wait below ends.
+      if (writing && !written_returning) begin
+        if (written.mode == ACQUIRE || written.mode == ACQUIRE_VERIFY || written.mode == WALK
+            || written.mode == VERIFY)
           need_probe <= 1'b1;
-        if ((next.mode == WALK || next.mode == VERIFY) && !link.returning)
+        if (written.mode == WALK || written.mode == VERIFY)
           windowing <= 1'b1;
-        if ((next.mode == ACQUIRE_CENTRE || next.mode == ACQUIRE_GUARD || next.mode == ACQUIRE_MOVE
-             || next.mode == SIDE_START || next.mode == FILL || next.mode == WIDTH || next.mode == CENTRE
-             || (next.mode == TRACK && link.in_window)) && !link.returning)
+        if (written.mode == ACQUIRE_CENTRE || written.mode == ACQUIRE_GUARD || written.mode == ACQUIRE_MOVE
+            || written.mode == SIDE_START || written.mode == FILL || written.mode == WIDTH
+            || written.mode == CENTRE || (written.mode == TRACK && written_in_window))
           need_pass <= 1'b1;
       end
 
