@@ -164,10 +164,12 @@ Sequencer
 ^^^^^^^^^
 
 The sequencer works in passes. A pass reads the state of one receiver per
-cycle from a 16-entry memory together with the receiver's report, forms the
-sums it may need, decides the next step a cycle later, writes the state back
-and sends the receiver at most one command (move to a tap, set a new centre,
-aligned, window done, restart). A pass over 11 receivers takes 13 cycles. It
+cycle from a 16-entry memory together with the receiver's report and forms
+the sums it may need. In the next cycle it chooses the next step, and beside
+the choice it limits and compares the sums for every step that could follow.
+In the third cycle it acts on the choice, writes the state back and sends the
+receiver at most one command (move to a tap, set a new centre, aligned,
+window done, restart). A pass over 11 receivers takes 14 cycles. It
 is followed by a probe round when some receiver needs one: 8 cycles of
 settling, then a long or a short probe for every receiver that takes part,
 then the report delay. A receiver whose delay line moved after the settling
@@ -188,7 +190,11 @@ receiver. The sequencer lowers ``probe_active`` three cycles before the probe
 round ends, so that the pass reads reports that cover the whole probe. The
 state of a receiver is written back one cycle after its decision, which is
 safe because a pass reads each receiver once and the next pass starts at
-least 9 cycles after the last read.
+least 9 cycles after the last read. The command of the last receiver of a
+pass leaves the sequencer three cycles after its read, and a move of one tap,
+with a change of direction, or of two taps without one, comes to rest at the
+receiver in the cycle in which the settling time starts there, so it still
+counts for the next probe.
 
 A probe is clean when a K28.5 is decoded on the symbol boundary during the
 probe and no code, disparity or alignment error follows it. The decoder
@@ -275,7 +281,7 @@ all (632 ns for 10 receivers, 640 ns for 11). The receivers of a side probe toge
 is a pass round when any of them has a step that needs no probe. A probe
 counts only when the delay stood still from the start of its settling time,
 and the delay moves one tap every two cycles, so a move of d taps costs
-(2d - 4) / (n + 66) probe rounds, rounded up.
+(2d - 3) / (n + 66) probe rounds, rounded up.
 
 The count below takes every edge within m taps of the tap where the first
 probe of its side expects it. Each side then takes at most m + 2 probes: one
@@ -294,9 +300,9 @@ move across the eye, up to 87 taps                          3
 second side                                                 m + 2
 edge recorded, eye filled and measured                                    3
 move to the centre, up to 47 taps                           2
-finishing pass, done through the core synchronizer                                     n + 11
+finishing pass, done through the core synchronizer                                     n + 12
 steps of each other receiver that need no probe                           4
-total                                                       2m + 11       4n + 2       n + 16
+total                                                       2m + 11       4n + 2       n + 17
 ==========================================================  ============  ===========  ===========
 
 The four pass rounds of another receiver are the record of its first side, the
@@ -322,8 +328,8 @@ receivers in a round of its own. With m = 3 it gives:
 ===================  ==========================  ==========================
 Receivers per side   Window                      With a jump
 ===================  ==========================  ==========================
-10 (20 links)        17.60 us (2,116 cycles)     20.13 us (2,420 cycles)
-11 (22 links)        18.76 us (2,256 cycles)     21.32 us (2,564 cycles)
+10 (20 links)        17.61 us (2,117 cycles)     20.14 us (2,421 cycles)
+11 (22 links)        18.77 us (2,257 cycles)     21.33 us (2,565 cycles)
 ===================  ==========================  ==========================
 
 ``WINDOW_LIMIT`` ends a window that has not completed, and the receivers
@@ -334,7 +340,7 @@ a fault: a jump, a neighbour acquiring when the window starts, a receiver that
 entered late and one more tap of drift on each side (m = 4). That gives 2m +
 15 = 23 probe rounds, the long round in place of the first pass round, and
 4n + 2 pass rounds with the late entrant's, so the bound is 23 (n + 66) +
-(n + 219) + (4n + 2)(n + 9) + n + 16 word cycles.
+(n + 219) + (4n + 2)(n + 9) + n + 17 word cycles.
 
 The count of ``WINDOW_LIMIT`` is cleared when ``calibrate`` rises and steps
 at the start of every crossing, so it ends the window no earlier than one
@@ -344,14 +350,14 @@ word cycles, rounded up, plus one:
 ===================  ==========================  ==========================
 Receivers per side   Bound                       ``WINDOW_LIMIT`` default
 ===================  ==========================  ==========================
-10 (20 links)        23.30 us (2,801 cycles)     935 crossings (23.33 us)
-11 (22 links)        24.52 us (2,948 cycles)     984 crossings (24.55 us)
+10 (20 links)        23.30 us (2,802 cycles)     935 crossings (23.33 us)
+11 (22 links)        24.53 us (2,949 cycles)     984 crossings (24.55 us)
 ===================  ==========================  ==========================
 
 The jump, the acquiring neighbour and the fourth tap each take a window at
 22 links past the earlier fixed default of 802 crossings (2,406 cycles,
-20.01 us), with 2,564, 2,466 and 2,410 cycles, and the jump does so at 20
-links as well (2,420 cycles). A window that reaches the new limit has met a
+20.01 us), with 2,565, 2,467 and 2,411 cycles, and the jump does so at 20
+links as well (2,421 cycles). A window that reaches the new limit has met a
 fault, such as a receiver whose edges moved by more than four taps since its
 last window.
 
