@@ -92,7 +92,7 @@ The windows, of which the drift and `registers` windows at 20 links are the only
 | `window_worst_case`, `WINDOW_LAST` (984) | 730 crossings | 725 crossings |
 | `window_worst_case_next` (21.76 us) | 12.68 us | 13.00 us |
 
-The windows move by up to 1.24 us either way, about two probe rounds, with no trend, and every one stays at least 8.76 us inside its limit.
+The busy times move by up to 1.24 us either way, about two probe rounds, with no trend, and every completed window stays at least 6.03 us inside its limit.
 The worst latencies at the pins are the same on both trees, 269.7 ns (`lost_fragment_two`) and 257.9 ns (`lost_fragment_one`) at 20 links and 271.3 and 259.6 ns at 22, with 395.6 ns at both counts in the failing `lost_fragment_three`.
 
 ## Not run, and open
