@@ -101,7 +101,7 @@ package dmx_pkg;
   function automatic int default_window_limit(int links);
     int n, cycles;
     n = (links + 1) / 2;
-    cycles = 23 * (n + 66) + (4 * n + 2) * (n + 9) + (n + 219) + (n + 16);
+    cycles = 23 * (n + 66) + (4 * n + 2) * (n + 9) + (n + 219) + (n + 17);
     return (cycles + 2) / 3 + 1;
   endfunction
 

@@ -947,7 +947,7 @@ module top_tb;
     count = '{0, 0};
     for (int k = 0; k < LINKS; k++) count[link_side(k)]++;
     n = count[0] > count[1] ? count[0] : count[1];
-    cycles = (11 + 2 * EDGE_TAPS + (jump ? 4 : 0)) * (n + 66) + (4 * n + 2) * (n + 9) + n + 16;
+    cycles = (11 + 2 * EDGE_TAPS + (jump ? 4 : 0)) * (n + 66) + (4 * n + 2) * (n + 9) + n + 17;
     return real'(cycles) * CROSSING_PS / 3.0 / 1.0e6;
   endfunction
 
