@@ -63,6 +63,15 @@ The worst Ethernet paths left lie inside the engine on seeds 1 and 2, from the c
 ## Tests
 
 On 8adb911, `make control-unit` passes (`core reset sweep: 14 done, 10 abandoned (5 after the fifo advanced)`), `make control-planted` catches all 12 planted faults, and `make lint` passes at 20 and at 22 links.
+`make flash-cases` refuses all 11 bad images; it does not depend on this RTL.
+
+| top-level run | 20 links | 22 links |
+|---|---|---|
+| `make sim-top-flash` (`configuration_sector`) | pass, latency 246.0 ns | pass, latency 242.2 ns |
+| `make sim-top-full-flash` (`configuration_sector`, `flash_access`, `phy_management`) | 3 of 3 pass | not run |
+| `make sim-top-monitor` (`replay_delayed_duplicate`) | pass | not run |
+
+The other top-level groups, `make verify` and the netlist smoke test were not run.
 
 ## Not checked
 
