@@ -77,4 +77,5 @@ The other top-level groups, `make verify` and the netlist smoke test were not ru
 
 The full-size image has not been placed and routed on this RTL, so whether the two missed paths of runs 30 and 31 are gone at full size is not known.
 `make flash` fails, because it needs the routed design of a full-size run (`build/links22/timing/pnr/seed1/design.config`), which this tree has not had.
-The hand-placed frame memory (the 9-bit form of `DP16KD` with `REGMODE_B` `"OUTREG"`) is exercised only through its behavioural form in `make control-unit`; no testbench has run the unit with the cell models of `tb/models`.
+The hand-placed memories (the 9-bit form of `DP16KD` with `REGMODE_B` `"OUTREG"` for the frames, the 512 x 36 form of `buffer_memory` for the replies) are simulated in their behavioural form by `make control-unit`.
+They were run once by hand in their placed form: the unit testbench built by Verilator with `-DSYNTHESIS`, the cell models `tb/models/dp16kd.sv` and `tb/models/logic_cells.sv` in place of `rtl/output/ecp5_cells.sv`, and without `rtl/control/io_cells.sv`, printed `PASS tb_control`. No make target runs that form.
