@@ -497,19 +497,20 @@ cut out) and the sequencer of an 11-link side out of context
 (``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context``,
 seed 1). It fails unless both reach 160 MHz and 20 receivers with two
 sequencers fit in the 12,000 LUTs of the resource table. ``make ooc`` runs
-the same two units among the others. On the tree that holds this text both
-targets gave:
+the same two units among the others. On fdff86d, which added the sequencer's
+third pass stage, ``make link-ooc`` gave:
 
 ============================  ================  ===========  ===========
 Figure                        Budget            Receiver     Sequencer
 ============================  ================  ===========  ===========
-logic cells (TRELLIS_COMB)    12,000 for 20     439          985
-flip-flops (TRELLIS_FF)                         274          579
-``clock_word`` maximum        160 MHz           210.7 MHz    167.4 MHz
+logic cells (TRELLIS_COMB)    12,000 for 20     462          1,148
+flip-flops (TRELLIS_FF)                         284          852
+``clock_word`` maximum        160 MHz           196.0 MHz    210.3 MHz
 ============================  ================  ===========  ===========
 
-20 receivers and two sequencers take 10,750 logic cells, about 538 a link,
-and 22 receivers with two sequencers take 11,628, about 529 a link.
+20 receivers and two sequencers take 11,536 logic cells, about 577 a link,
+and 22 receivers with two sequencers take 12,460, about 566 a link, which is
+above the 12,000 that the resource table gives for 20 links.
 The run records are ``runs/link-receiver-ooc.md`` and
 ``runs/link-register-stages.md``.
 
@@ -3969,7 +3970,7 @@ each clock a third above its frequency. The wrapper replaces ``IDDRX1F`` and
 ``ODDRX1F`` by fabric flip-flops, because these cells cannot be placed without
 a pad, and ``USRMCLK`` by an empty module, so the pin paths are not in these
 figures. The monitor clock, on which the stable time leaves the port, is set
-to 34 MHz. The runs on commit ``8adb911`` gave:
+to 34 MHz. The runs on commit ``5b406f5`` gave:
 
 ==================  ==========  ==========  ==========  ==========  ==========
 Clock               Needed      Aim         Seed 1      Seed 2      Seed 3
@@ -4462,7 +4463,7 @@ every part registered      2     150.0 MHz   178.4 MHz    185.5 MHz    5,126  2,
 
 The first two rows are the spy of commit ``626b7cc``, run with the same
 commands and site script, the next two are commit ``54ca75e`` and the last two
-commit ``7e7ef25``, and the rows "every part registered" commit ``5bf17de``
+commit ``7e7ef25``, and the rows "every part registered" commit ``9b4cda6``
 (``runs/spy-timing.md``). The LUT column counts
 ``TRELLIS_COMB`` cells. Before the change the worst core path was the one of
 run 13: link 5's memory at X46/Y82, 5.05 ns from clock to output, through the
@@ -4481,7 +4482,7 @@ inside one writer, from its state registers through six ``LUT4`` to the enable
 of its counters, with about 5 ns of routing (6.73 ns, 1.71 ns of logic, on
 seed 2 of ``7e7ef25``).
 
-On commit ``5bf17de`` every path between the spy's parts starts and ends in a
+On commit ``9b4cda6`` every path between the spy's parts starts and ends in a
 register, and no core-clock logic of the unit is deeper than six cells. Both
 word clocks meet 160 MHz on seeds 1 and 2 at 20 links and on seeds 1 to 4 at 22
 links (176.1 to 197.8 MHz), and the core clock reaches 148.2 to 150.8 MHz. The

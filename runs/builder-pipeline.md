@@ -1,6 +1,6 @@
 # Event builder: registered accept queue output
 
-Runs on `rtl/builder/event_builder.sv` of commit 507a69a ("before") and e0a951b ("after"), with Yosys 0.69 and nextpnr-ecp5 0.11.1.
+Runs on `rtl/builder/event_builder.sv` of commit 507a69a ("before") and 23322d5 ("after"), with Yosys 0.69 and nextpnr-ecp5 0.11.1.
 The builder alone at 22 links was synthesized as the builder unit of `flow/ooc/units.mk` does it, with `-G LINKS=22` and only `dmx_pkg.sv`, `ecp5_cells.sv`, `equal_groups.sv` and the builder read, then placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pre-pack flow/ooc/clocks.py --placer static --seed N --timing-allow-fail`, `OOC_CLOCKS="clock=107"`, for seeds 1, 2 and 3.
 `make builder-timing` was run as it stands (20 links, seed 1, default placer).
 
@@ -55,7 +55,7 @@ The intermediate versions, each on the two or three seeds named:
 | prefetched queue only | 110.7 | 120.1 | 125.5 | side's lowest link index through the side choice and the number compare to the reference register's enable (seed 1) |
 | and the side choice registered | 115.1 | 123.5 | 121.4 | `context_left` to a link's discard flag, 7 LUT4 deep |
 | and the match and window kept | 138.1 | 134.9 | | `expected_valid` through the `queue_level` adder and `queue_full` to the queue counters (seed 2) |
-| and `queue_full` from the count (e0a951b) | 130.9 | 141.6 | 138.7 | as in the table above |
+| and `queue_full` from the count (23322d5) | 130.9 | 141.6 | 138.7 | as in the table above |
 
 The last change does not touch the path of seed 1, which moved from 138.1 to 130.9 MHz, so about 7 MHz between versions is placement and not logic.
 After the fix no flip-flop input lies more than six LUT4 from a register inside the builder, counted on the synthesized netlist with carry chains as one level and the wide multiplexers as none. The discard flags are six LUT4 from the head, which is a port here and is not timed out of context.
@@ -69,7 +69,7 @@ The other 39 logs are the same but for the simulator's own times.
 The builder compiles in Icarus (`iverilog -g2012 -DSYNTHESIS`) with the same 369 lines of notes as before.
 `make lint` passes at 20 and 22 links with 248 Verilator warnings at 22 links on both versions, and the builder's three warnings unchanged.
 
-`make sim-top-losses sim-top-short` was run at 20 and 22 links on e0a951b and on a copy of 507a69a with its own build folder.
+`make sim-top-losses sim-top-short` was run at 20 and 22 links on 23322d5 and on a copy of 507a69a with its own build folder.
 Every scenario passed on both, and every `scenario` line of the logs (accepts, events matched, links flagged, latency, phases covered, end time) is the same on both versions:
 
 | scenario | 20 links | 22 links |

@@ -42,7 +42,7 @@ The planted faults in the engine's distance test and the unlock keep their text,
 
 ## After
 
-Tree: commit 8adb911, the same commands.
+Tree: commit 5b406f5, the same commands.
 
 | clock | aim MHz | seed 1 before | seed 2 before | seed 3 before | seed 1 after | seed 2 after | seed 3 after |
 |---|---|---|---|---|---|---|---|
@@ -62,7 +62,7 @@ The worst Ethernet paths left lie inside the engine on seeds 1 and 2, from the c
 
 ## Tests
 
-On 8adb911, `make control-unit` passes (`core reset sweep: 14 done, 10 abandoned (5 after the fifo advanced)`), `make control-planted` catches all 12 planted faults, and `make lint` passes at 20 and at 22 links.
+On 5b406f5, `make control-unit` passes (`core reset sweep: 14 done, 10 abandoned (5 after the fifo advanced)`), `make control-planted` catches all 12 planted faults, and `make lint` passes at 20 and at 22 links.
 `make flash-cases` refuses all 11 bad images; it does not depend on this RTL.
 
 | top-level run | 20 links | 22 links |

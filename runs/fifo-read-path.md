@@ -1,6 +1,6 @@
 # Alignment FIFO read side: the builder sees flip-flops only
 
-Runs on commit 6cc4cd4 (after) and 507a69a (before, whose FIFO is that of 9830b5c).
+Runs on commit 6b21ad7 (after) and 507a69a (before, whose FIFO is that of 9830b5c).
 Tools: Verilator 5.046, Yosys 0.69 and nextpnr-ecp5 0.11.1.
 
 ## Cause
@@ -48,7 +48,7 @@ The timing of `head_valid` after a commit is therefore unchanged.
 
 A directed run with 100 fragments committed and runs of n pops in consecutive cycles, each FIFO popped only while its `head_valid` was high, gave these flags (`head_valid`, `behind_valid[0]`, `behind_valid[1]`) in the cycles after the last pop:
 
-| pops in a row | 507a69a | 6cc4cd4 |
+| pops in a row | 507a69a | 6b21ad7 |
 |---|---|---|
 | 1 | 110 111 | 111 |
 | 2 | 100 110 111 | 110 111 |
@@ -88,9 +88,9 @@ Out of context the ports are unregistered and not timed, so the paths into the b
 
 ## Tests
 
-Each test was run on both trees, 507a69a from a `git archive` of that commit. `make verify` and `make lint` ran on adaeb19, whose logic is that of 6cc4cd4.
+Each test was run on both trees, 507a69a from a `git archive` of that commit. `make verify` and `make lint` ran on b5d9ce7, whose logic is that of 6b21ad7.
 
-| test | 507a69a | 6cc4cd4 |
+| test | 507a69a | 6b21ad7 |
 |---|---|---|
 | `make builder-unit` | passed, five testbenches | passed, five testbenches |
 | `make verify` (the concentrator cases of `tb/core`) | 41 passed, 0 failed | 41 passed, 0 failed |

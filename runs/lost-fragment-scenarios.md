@@ -2,8 +2,8 @@
 
 Runs: `make sim-top-lost` and `make sim-top-calibration` at `LINKS=20` and `LINKS=22` (Verilator 5.046, one build per link count, `TOP_JOBS=2` at 20 and 1 at 22).
 The RTL is that of 507a69a in every run.
-The lost-fragment group ran at 20 links on the testbench of bc7bb24 and again on fc080b1, with the same figures, and at 22 links on 01b187a.
-The calibration group ran on bc7bb24 at 20 links and on 01b187a at 22.
+The lost-fragment group ran at 20 links on the testbench of 82cd6e5 and again on e0c56d2, with the same figures, and at 22 links on 92fb5dd.
+The calibration group ran on 82cd6e5 at 20 links and on 92fb5dd at 22.
 These testbenches differ only in how many failure lines a scenario prints and how the timeout counts are named in them.
 
 ## Latency by row
@@ -38,7 +38,7 @@ The events behind lost fragments covered 7 or 8 of the 8 eighths of the core, wo
 `lost_fragment_three` is the listed miss and fails its row by 35.6 to 68.2 ns as well as the budget.
 `lost_fragment_four` lies about 50 ns (four core cycles) above `lost_fragment_three` event for event, as the loop gives, and 38 to 67 ns above its derived row, so the excess of the third event carries over unchanged.
 It is not in `tests/known_misses.txt`, so `make sim-top-lost` exits with an error at both link counts (`2 passed, 2 failed`, `known misses among them: 1`).
-On bc7bb24 the testbench printed 40 failure lines a simulation, so `lost_fragment_three` used them up and no line of `lost_fragment_four` showed. Since 01b187a each scenario prints its own first 40. At both link counts these are 20 events of `lost_fragment_four` with a budget line and a row line each, and none of the timeout or last-arrival lines.
+On 82cd6e5 the testbench printed 40 failure lines a simulation, so `lost_fragment_three` used them up and no line of `lost_fragment_four` showed. Since 92fb5dd each scenario prints its own first 40. At both link counts these are 20 events of `lost_fragment_four` with a budget line and a row line each, and none of the timeout or last-arrival lines.
 
 ## Calibration window from the top tap
 
@@ -80,11 +80,11 @@ The scratch files were not committed.
 
 ## Reference board
 
-`make sim-bench` passed its 16 scenarios (the short, lost-fragment and calibration groups without `lost_fragment_four`) with the testbench of 01b187a.
+`make sim-bench` passed its 16 scenarios (the short, lost-fragment and calibration groups without `lost_fragment_four`) with the testbench of 92fb5dd.
 The reference board issues the events completed by one arrival two crossings apart and sends each four crossings after its issue, so the event behind four lost fragments would leave it 12 crossings (299.4 ns) after its arrival plus the wait for a symbol boundary, over the budget.
 That scenario is therefore left out of `sim-bench`, and it was not run on the board to show the failure.
 
 ## Not run
 
 The other top-level groups, `make sim-top`, `make test` and the long runs were not run on these commits.
-`sim-bench` was not repeated after fc080b1, whose testbench change only renames the timeout counts in their failure lines.
+`sim-bench` was not repeated after e0c56d2, whose testbench change only renames the timeout counts in their failure lines.

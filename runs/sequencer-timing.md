@@ -1,7 +1,7 @@
 # Sequencer pipeline for the word clock
 
 Runs: the `sequencer` and `receiver` units of `flow/ooc/units.mk` (their synthesis from `make ooc`, then `nextpnr-ecp5 --out-of-context --pre-pack flow/ooc/clocks.py --placer static --detailed-timing-report` by hand with `OOC_CLOCKS="clock=160"` and `OOC_CLOCKS="clock_word=160"`, seeds 1, 2 and 3), `make link-ooc`, `make lint`, `make link-unit`, and `make sim-top-full-short` at `LINKS=20` and `LINKS=22`, with yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046.
-The "before" column is 507a69a, run through the same steps in a folder of its own, and the "after" column is 0b9c0ac, whose RTL the tree that adds this record carries unchanged.
+The "before" column is 507a69a, run through the same steps in a folder of its own, and the "after" column is fdff86d, whose RTL the tree that adds this record carries unchanged.
 
 On seed 1 of run 30 (`runs/pnr-full-size.md`) the left word clock missed in sequencer 0's action logic, 8.69 ns (115.1 MHz against 120.24).
 In the sequencer of 507a69a a pass read the state and report of one receiver, formed its sums and chose its action in the next cycle, and in the cycle after that the action selected every field of the next entry and the command.

@@ -1,7 +1,7 @@
 # Spy timing
 
 Runs: `make spy-ooc` (yosys 0.69, nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7 --out-of-context --placer static`, core clock aimed at 107 MHz and both word clocks at 160 MHz by `flow/ooc/clocks.py`, writer memories on their image sites by `flow/ooc/spy_sites.py`), at the Makefile's 22 links on seeds 1 and 2 and, with `SPY_OOC_SEEDS="3 4"`, on seeds 3 and 4, and with `LINKS=20` on seeds 1 and 2.
-"Before" is commit 507a69a, run in a copy of the tree made by `git archive`. "After" is commit 5bf17de.
+"Before" is commit 507a69a, run in a copy of the tree made by `git archive`. "After" is commit 9b4cda6.
 
 | links | seed | version | core | word, left | word, right | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|---|---|---|---|---|
@@ -46,7 +46,7 @@ In `spy_buffers` the access is decoded into flag registers a cycle after it is t
 The writers' `active`, `done` and own error and the core's condition flags are registered on arrival, the conditions, their lowest links and the reductions once more, and the lowest flag is found with a carry chain instead of a priority chain.
 
 In each writer the last slot is flagged a record ahead, and the last record after the freeze comes from a down-counter compared with one.
-The crossing count's Gray decode goes by nibbles beside the side's synchronizer and ends in each writer, whose copy of the nibbles is marked `keep`. Without it synthesis merged the 22 copies into one register a side, 52 to 62 tiles from some of the memories, and a shared three-`LUT4` decode behind them missed 160 MHz at 146.9 MHz (right, seed 1) and 142.0 MHz (left, seed 2) on commit 9dce5a0.
+The crossing count's Gray decode goes by nibbles beside the side's synchronizer and ends in each writer, whose copy of the nibbles is marked `keep`. Without it synthesis merged the 22 copies into one register a side, 52 to 62 tiles from some of the memories, and a shared three-`LUT4` decode behind them missed 160 MHz at 146.9 MHz (right, seed 1) and 142.0 MHz (left, seed 2) on commit 7e84ece.
 The arrival stamp keeps its latency.
 
 After the change the deepest core-clock logic is six levels and the deepest word-clock logic five from a register, six from a receiver input.
@@ -68,7 +68,7 @@ These are the maxima that `make spy-unit` prints. The register file's timeout is
 
 ## Tests
 
-On commit 5bf17de (the top-level runs on 6db0d75 and d2b7cba, whose RTL differs from it in comments only), at the targets' own link counts:
+On commit 9b4cda6 (the top-level runs on 84699fe and 0a6770c, whose RTL differs from it in comments only), at the targets' own link counts:
 
 | target | result |
 |---|---|
