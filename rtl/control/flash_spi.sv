@@ -229,8 +229,8 @@ module flash_spi
   logic             starting, poll_expired;
   logic             plan_begin, plan_end, planned_begin, planned_end;
 
-  assign start_step = job == FLASH_PROGRAM || erase_job ? STEP_ENABLE : STEP_MAIN;
-  assign new_step   = starting ? start_step : planned_step;
+  assign start_step = step_t'(job == FLASH_PROGRAM || erase_job ? STEP_ENABLE : STEP_MAIN);
+  assign new_step   = step_t'(starting ? start_step : planned_step);
   assign first_byte = starting ? (start_step == STEP_MAIN ? main_opcode : opcode(STEP_ENABLE, job))
                                : planned_first;
   assign new_last   = starting ? (start_step == STEP_MAIN ? main_last : last_byte(STEP_ENABLE, job, job_length))
@@ -349,10 +349,10 @@ module flash_spi
       starting <= (start || load) && !busy;
       if ((start || load) && !busy) begin
         busy        <= 1'b1;
-        job         <= load ? FLASH_READ : operation;
+        job         <= flash_operation_t'(load ? FLASH_READ : operation);
         job_address <= load ? CONFIG_SECTOR : address;
         job_length  <= load ? CONFIG_BYTES : length;
-        main_opcode <= opcode(STEP_MAIN, load ? FLASH_READ : operation);
+        main_opcode <= opcode(STEP_MAIN, flash_operation_t'(load ? FLASH_READ : operation));
         main_last   <= load ? last_byte(STEP_MAIN, FLASH_READ, CONFIG_BYTES)
                             : last_byte(STEP_MAIN, operation, length);
       end

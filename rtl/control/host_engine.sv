@@ -187,8 +187,8 @@ module host_engine
             end
             default: begin
               for (int e = 0; e < CLIENTS; e++) begin
-                field_equal[e] <= {client_ip[e][31:16] == frame.source_ip[31:16],
-                                   client_ip[e][15:0] == frame.source_ip[15:0],
+                field_equal[e] <= {16'(client_ip[e] >> 16) == frame.source_ip[31:16],
+                                   16'(client_ip[e]) == frame.source_ip[15:0],
                                    client_port[e] == frame.source_port};
                 distances[e]   <= frame.sequence_number - client_sequence[e];
               end
