@@ -121,7 +121,10 @@ module spy_buffers
   logic [1:0]           input_state;
   logic [2:0]           arming_time;
   logic                 run, freeze, stop;
-  logic [5:0]           after_limit, held_depth;
+  // Kept so that the writers take their count from this register by name. Without
+  // it synthesis drops the name and the crossing check finds the arcs unlisted.
+  (* keep *) logic [5:0] after_limit;
+  logic [5:0]           held_depth;
   logic                 error_freeze;
   logic [4:1]           held_mask;
   logic                 input_frozen, input_stopped;
