@@ -203,10 +203,14 @@ module event_builder
   assign current.newest       = queued ? accept.crossing : newest_crossing;
   assign current.event_number = expected.accept.numbered ? expected.accept.event_number : reference_event;
 
+  // The following copies take the output flags, which unlike available stay
+  // up in the cycle after a load. In that cycle the two registers already hold
+  // the accepts behind the new expected one, so the copies keep step with the
+  // side contexts.
   following_t following;
 
-  assign following.valid        = {second_available && queue_second.accept.numbered,
-                                   available && queue_output.accept.numbered};
+  assign following.valid        = {second_valid && queue_second.accept.numbered,
+                                   output_valid && queue_output.accept.numbered};
   assign following.crossing     = {queue_second.accept.crossing, queue_output.accept.crossing};
   assign following.event_number = {queue_second.accept.event_number, queue_output.accept.event_number};
 
@@ -784,8 +788,10 @@ module event_builder
   logic   [2:0] since_crossbar;
   logic         crossbar_free, push, take;
 
+  // A decision with since_crossbar at 3 still finds the crossbar free, as its
+  // event reaches it with the announce a cycle later.
   assign crossbar_free  = since_crossbar == 3'd4;
-  assign crossbar_quiet = crossbar_free && held_count == '0;
+  assign crossbar_quiet = since_crossbar >= 3'd3 && held_count == '0;
   assign issue          = crossbar_free && (held_count != '0 || announce);
   assign issued         = held_count != '0 ? held_event[0] : decided;
   assign push           = announce && !(issue && held_count == '0);
