@@ -780,7 +780,11 @@ new head appears in t + 2 and the comparison register holds its result in
 t + 3. The comparison of a popped link is therefore ignored for the two cycles
 after its pop, during which the link counts as waiting. The next accept is
 loaded from ``queue_output`` in the cycle of the decision, the side copies
-hold it in t + 2, the comparison in t + 3 and the reduction in t + 4. Every
+hold it in t + 2, the comparison in t + 3 and the reduction in t + 4. The
+copies of the two accepts behind it are in step with it. ``queue_output`` and
+``queue_second`` hold them from t + 1, and the copies take their valid bits
+from ``output_valid`` and ``second_valid``, which stay set in the cycle after
+a load while ``available`` and ``second_available`` do not. Every
 decision therefore holds all links for three cycles, and the next decision
 by this path comes four cycles after the last one at the earliest. Events
 right behind another are decided sooner, as described below. An accept loaded while
@@ -847,8 +851,10 @@ A decision of the expected accept in cycle t arms the first following accept
 when every up link fits it, the expected event is complete (not closed by a
 limit) and numbered, the following accept is numbered for another crossbar
 lane (its event number differs in the three low bits), and the crossbar takes
-the expected event at once (no event waits for it and its last issue was at
-least four cycles before). It arms the second following accept too when every
+the expected event at once. That is the case when no event waits for the
+crossbar and its last issue was at least three cycles before the decision,
+because the expected event reaches the crossbar with its ``announce`` a cycle
+later. It arms the second following accept too when every
 up link also fits it and its lane differs from both. A port sees the claim of
 its lane-mate two cycles late, because the builder reads a registered
 ``port_ready`` (Issue), so lane-mates must not be decided on this path.
@@ -1644,6 +1650,15 @@ decides the first and second following accepts in the two cycles after the
 expected one (Events right behind another), and each header leaves for its
 port at its decision, so an event ahead adds one core cycle.
 
+When three fragments in a row are lost, the arrival completes e to e + 3.
+The late link's head is then the fragment of e + 3, which is neither of the
+two accepts behind e, so the decision of e in cycle t arms nothing and e + 1
+is decided by the loop in t + 4. There the head belongs to the second
+following accept, so e + 1 arms e + 2 and e + 3, which are decided in t + 5
+and t + 6. With four lost fragments the decision of e + 1 arms nothing
+either, e + 2 is decided by the loop in t + 8 and arms e + 3 and e + 4, which
+are decided in t + 9 and t + 10.
+
 ==========================================================  ============  ==========
 Event                                                       Added         Worst (ns)
 ==========================================================  ============  ==========
@@ -1651,27 +1666,33 @@ crossing completes alone                                                  253
 one event ahead, closed by the same arrival (one lost       1 core        265.5
 fragment on the slowest link)
 two events ahead (two lost fragments in a row)              2 core        278.0
+three events ahead (three lost fragments in a row)          6 core        327.9
+four events ahead (four lost fragments in a row)            10 core       377.8
 ==========================================================  ============  ==========
 
 The crossbar keeps its four-cycle spacing, so the event behind one waits 3
 core cycles for it and the event behind two waits 6 (Issue). This shifts only
 the writes into the buffer, which precede the transmitter's first read of
-link 0 by at least 25 ns.
+link 0 by at least 25 ns. The crossbar takes e in t + 1 and e + 1 with its
+``announce`` in t + 5, so the decision in t + 4 still finds the crossbar
+free for the events behind it.
 
-A third event completed by the same arrival (three lost fragments in a row)
-is decided by the four-cycle loop, 6 core cycles after the second (327.9 ns),
-and so is an event whose port is not ready at its turn or whose expected
-event still waits for the crossbar. A port is also not ready while the event
-eight ahead, on the other port of its crossbar lane, is being written, which
-takes eight or more events completed within 96 core cycles. These cases are
-outside the budget. To decide the third event in the cycle after the second,
-the builder would need, for every link ready in all four events, the third
-descriptor behind its head, which the alignment FIFO does not present. The
-pops of the first decision reach the comparison four cycles later, too late
-for that cycle.
-The scenario ``lost_fragment_three`` measured 372.4 to 396.1 ns at the pins
-for the 22 events behind three lost fragments at 20 links (commit b03dd0d),
-more than this count gives.
+The rows of three and four events ahead are outside the budget, and so is an
+event whose port is not ready at its turn or whose expected event still
+waits for the crossbar. A port is also not ready while the event eight
+ahead, on the other port of its crossbar lane, is being written, which takes
+eight or more events completed within 96 core cycles. To decide e + 1 to
+e + 3 in the three cycles after e, the builder would need a copy of the third
+accept behind the expected one and, for every link ready in all four events,
+the third descriptor behind its head, which the alignment FIFO does not
+present.
+
+At 20 links (``make sim-top-lost`` on commit ``d6d3431``) the 22 events
+behind three lost fragments measured 291.6 to 318.4 ns at the pins and those
+behind four 349.9 to 370.3 ns. Every one is within its row, and all but six
+of the first group exceed the budget. On commit ``507a69a``, whose builder
+decided every event ahead of them by the loop, they measured 363.5 to
+396.1 ns and 415.6 to 445.0 ns.
 
 The top-level testbench measures the latency at the pins for every event whose
 links were all ready and whose processor link was idle. In its nine short
