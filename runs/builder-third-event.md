@@ -1,6 +1,6 @@
 # Event builder: events ahead of three and four lost fragments
 
-Runs on commit ca399ff ("before") and d6d3431 ("after"), with Verilator 5.046, Yosys 0.69 and nextpnr-ecp5 0.11.1.
+Runs on commit ca399ff ("before") and 815a4c7 ("after"), with Verilator 5.046, Yosys 0.69 and nextpnr-ecp5 0.11.1.
 
 ## Cause
 
@@ -68,7 +68,7 @@ Run alone, the scenarios gave 292.1 to 320.3 ns and 341.0 to 365.4 ns, other arr
 
 ## Other tests
 
-| test | result on d6d3431 |
+| test | result on 815a4c7 |
 |---|---|
 | `make builder-unit` | passed, five testbenches and the compare check |
 | `make lint` at 20 and 22 links | passed, the builder's three warnings as before |
