@@ -1687,18 +1687,11 @@ accept behind the expected one and, for every link ready in all four events,
 the third descriptor behind its head, which the alignment FIFO does not
 present.
 
-<<<<<<< Updated upstream
 With ``make sim-top-lost`` on commit ``815a4c7`` the 22 events behind three
 lost fragments measured 291.6 to 318.4 ns at the pins at 20 links and 289.3
 to 316.7 ns at 22, and those behind four 349.9 to 370.3 ns and 344.1 to
 370.3 ns. Every one is within its row, and all but six of the first group
 at each link count exceed the budget. On commit ``507a69a``, whose builder
-=======
-At 20 links (``make sim-top-lost`` on commit ``815a4c7``) the 22 events
-behind three lost fragments measured 291.6 to 318.4 ns at the pins and those
-behind four 349.9 to 370.3 ns. Every one is within its row, and all but six
-of the first group exceed the budget. On commit ``507a69a``, whose builder
->>>>>>> Stashed changes
 decided every event ahead of them by the loop, they measured 363.5 to
 396.1 ns and 415.6 to 445.0 ns.
 
