@@ -1011,6 +1011,41 @@ The release's simulations gave run 29's figures, the RTL being the same: `make s
 
 `runs/pnr-run31-placement.png` is seed 1, drawn by `scripts/pnr_placement_png.py`.
 
+## Run 32, 22 and 20 links, the pipelined builder, FIFO, spy, control unit and sequencer
+
+`make pnr LINKS=22` and `make pnr LINKS=20` side by side on a clean clone of ca399ff, four seeds each, 12 nextpnr runs at once with the helpers' unit runs beside them.
+The tree registers the accept queue's output in the builder (`runs/builder-pipeline.md`), every FIFO output to the builder (`runs/fifo-read-path.md`), both ends of the paths between the spy's parts (`runs/spy-timing.md`) and between the control unit's parts (`runs/control-timing.md`), and adds a stage to the sequencer's pass (`runs/sequencer-timing.md`).
+The 22-link image packed into 63,490 logic cells (75.9%), 51,119 registers and 178 `DP16KD`, the 20-link image into 59,217 (70.8%), 48,127 and 170.
+This is the first routed attempt at every clock on every seed at both link counts.
+
+| clock | target MHz | run 31, 22 links | 22: seed 1 | seed 2 | seed 3 | seed 4 | run 30, 20 links | 20: seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| core | 80.16 | 67.7 to 85.0 | 93.0 | 95.4 | 84.1 | 93.1 | 78.2 to 86.8 | 84.5 | 80.8 | 80.8 | 80.8 |
+| word, left | 120.24 | 125.6 to 138.7 | 134.9 | 118.6 MISSED | 122.7 | 126.4 | 115.1 to 136.7 | 127.4 | 130.4 | 127.5 | 127.3 |
+| word, right | 120.24 | 128.7 to 135.8 | 132.6 | 128.6 | 140.8 | 135.5 | 125.9 to 135.1 | 132.7 | 131.6 | 131.4 | 138.2 |
+| Ethernet | 125 | 124.0 to 138.6 | 138.5 | 133.1 | 147.7 | 135.2 | 124.3 to 133.2 | 144.0 | 140.2 | 145.2 | 145.5 |
+| RGMII receive | 125 | | 192.9 | 197.4 | 218.7 | 227.6 | | 221.7 | 202.6 | 261.0 | 245.6 |
+| monitor | 25 | | 200.6 | 213.6 | 191.0 | 211.9 | | 192.5 | 199.9 | 202.5 | 205.2 |
+
+Hold passes on all eight runs (0 violations in 107,222 endpoints at 22 links and 101,616 at 20, 116 and 108 without a figure not checked) and all eight pack.
+The routed crossing check fails on all eight, with 639 and 581 unlisted arcs, so the release criterion is not met at either link count:
+
+    FAIL  unlisted crossing core -> word_left: core.spy.link[1].writer.command_sync.stage_TRELLIS_FF_DI_1_Q_LUT4_Z_B_... -> core.spy.link[0].writer...
+    FAIL  spy commands (register core.spy.after_limit core.spy.error_freeze, core -> word): no register core.spy.after_limit takes a crossing in the design
+
+The spy change made each writer load its count of records after the freeze through a decrement of `after_limit`, and synthesis then dropped the register's name, so the arcs from it into the writers matched no row. `after_limit` is kept as a named register in 8bc3cd9, on whose netlist `make crossing-check` at 22 links passes.
+
+The core clock met on all eight runs, with 4.9 to 19.1% of margin at 22 links and 0.8 to 5.4% at 20. At 20 links three seeds stop at 80.8 MHz, on three different paths: the crossing-counter reset from its input register at the top edge through the timing unit to `resync_now` (seeds 1 and 3, 83 and 96 tiles end to end), the register file's `visit_row` into the address of its `positions` memory (seed 2, with a route through X48/Y88), and a carry chain of the skew counters (seed 4). At 22 links the worst core paths are the same register-file path (seeds 1 and 4, 10.75 ns), the builder from `expected_valid` to `queued` (seed 2, 10.48 ns) and the timing unit's crossing-counter reset (seed 3, 11.90 ns over 49 steps).
+The Ethernet clock met with 6 to 18% of margin, its worst paths now inside the host engine, the flash engine and the stable-time handshake. The estimates after placement were 61.7 to 67.3 MHz for the core clock at 22 links and 58.9 to 60.9 at 20, against 50.97 to 66.96 in run 31.
+
+Seed 2 at 22 links misses the left word clock by 1.4% in link 5's gearbox, from `comma_offset` to `pending` (8.43 ns), because one LUT4 of the path sits 30 tiles from the rest of the gearbox (X9/Y57 against X9/Y88). The receiver's RTL did not change in this tree.
+
+Run time was 3,442 to 5,090 s a seed at 22 links and 2,339 to 2,994 s at 20.
+
+![placement of seed 1 at 22 links](pnr-run32-placement.png)
+
+`runs/pnr-run32-placement.png` is seed 1 at 22 links, drawn by `scripts/pnr_placement_png.py`.
+
 ## Open
 
 * Run 31 (e763c9f, 22 links, the RTL of bbe7b54 with links 20 and 21 anchored) meets every clock on seeds 1 and 2, with the receivers of links 20 and 21 9 to 13 tiles from their pads; seed 4 misses the core clock (67.7 MHz) and seed 3 the Ethernet clock (124.0 MHz). Run 29 (bbe7b54) met every clock on all four seeds with those receivers 36 to 47 tiles away. The core clock has 1.5 to 6.0% of margin on the seeds that meet it.
