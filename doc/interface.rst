@@ -923,6 +923,8 @@ register access against a domain reset            status 2 in the reply; the acc
                                                   with status 2 has advanced the FIFO at most once
 register access while the core clock is absent    status 2 after 255 Ethernet cycles (2.04 us)
 frame arriving while two frames wait              dropped without a reply, and the client retries
+frame starting in the Ethernet cycle after a      may be dropped without a reply, and the client
+slot is released                                  retries
 two clients replaying                             each client is judged only against its own entry;
                                                   the order between clients is free
 write and read of one register in one request     operations run in order, so the read returns the

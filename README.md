@@ -79,8 +79,11 @@ Each group runs as one simulation with its own power-up (274.5 us of
 simulated time before the first scenario), and the groups run side by side.
 CI runs the scenarios marked CI, at least one of each group. `make
 sim-top-full`, which `make release` runs, runs every scenario of every group
-(`make sim-top-full-short`, `-resets`, `-losses`, `-monitor`, `-flash` and
-`make sim-top-power_up_<name>` run one group).
+(`make sim-top-full-short`, `-resets`, `-losses`, `-monitor`, `-flash`,
+`make sim-top-lost`, `make sim-top-calibration` and
+`make sim-top-power_up_<name>` run one group). Each lost-fragment scenario
+checks every event against its own row of the latency table and against
+the 299.4 ns budget.
 
 | group | scenario | where |
 |---|---|---|
@@ -101,7 +104,9 @@ sim-top-full`, which `make release` runs, runs every scenario of every group
 | long | `long_clock_stop`, `long_densest_trigger`, `long_phy_management`, `long_rate` | release (`make sim-long`) |
 | load | `load_rate`, and the bad inputs `load_rate_800` and `load_no_events`, which must fail | release (`make sim-load-check`) |
 
-`make sim-bench` (in CI) runs every short scenario on the reference board.
+`make sim-bench` (in CI) runs the short, lost-fragment and calibration
+scenarios on the reference board, but for `lost_fragment_four`, whose event
+the reference board sends only at the end of the whole 12-crossing budget.
 
 Outside CI:
 
@@ -110,7 +115,7 @@ Outside CI:
 | `make release` | every release result rebuilt from the checkout: synthesis, then the pinout check, `make pnr`, `make io-budget` and `make flash` in order, beside `make sim-top-full`, `make sim-long`, `make sim-load-check`, `make verify-long`, `make coverage`, `make netlist-smoke` and `make fourstate` (`RELEASE_JOBS`, 6 by default); each step's exit status and log in `build/links22/release/` (`build/links20/release/` with `LINKS=20`), with `summary.md` |
 | `make model` | both Murphi models with rumur, each run under five minutes |
 | `make pnr` | full-size synthesis and place and route, four seeds side by side |
-| `make ooc` | out-of-context timing of the units |
+| `make ooc` | out-of-context timing of every unit at `LINKS` links on seeds 1 to 3 (`OOC_SEEDS`), one summary row per unit and clock against its aim |
 | `make router-activity` | one more seed of `make pnr` (`ROUTER_SEED`, 5) with router1's debug output counted by unit and by die region, `scripts/router_activity.py` |
 | `make spy-ooc` | the spy buffers alone out of context, two seeds, every spy memory on its floorplan site |
 | `make sim-top-full` | every top-level scenario except the long ones |
@@ -334,15 +339,20 @@ Each item stays listed until a run shows it fixed.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **An event behind three lost fragments** in a row still waits four core
-   cycles for each decision, 327.9 ns by the latency table against 299.4 ns
-   (`doc/specification.rst`, Latency). The scenario `lost_fragment_three`
-   measures 372.4 to 396.1 ns at the pins for all 22 such events at 20 links
-   on b03dd0d, at most 396.1 ns at 22 links on 19df498 and 395.6 ns on
-   bbe7b54 in release 2.0 (every event matched), so it fails and is listed;
-   the gap to the table's figure is not explained. The event spy records an
-   event decided right behind another at its crossbar issue while its
-   counters follow the decision.
+5. **Events behind three or four lost fragments** in a row are outside the
+   299.4 ns budget. Since 815a4c7 the builder decides the events completed by
+   one arrival at t, t + 4, t + 5 and t + 6 core cycles, so three lost
+   fragments give 6 core cycles (327.9 ns by the latency table) and four give
+   10 (377.8 ns) (`doc/specification.rst`, Latency). `make sim-top-lost`
+   measures 291.6 to 318.4 ns behind three at 20 links and 289.3 to 316.7 ns
+   at 22, with 16 of the 22 events above the budget, and 349.9 to 370.3 ns
+   and 344.1 to 370.3 ns behind four, all above it. Every event lies within
+   its row, so `lost_fragment_three` and `lost_fragment_four` fail on the
+   budget alone and are listed (`tests/known_misses.txt`). Before 815a4c7 the
+   builder decided each event ahead by its four-cycle loop, 363.5 to 396.1 ns
+   behind three (`runs/lost-fragment-trace.md` traces the cause). The event
+   spy records an event decided right behind another at its crossbar issue
+   while its counters follow the decision.
 6. **The core clock at 22 links has little margin, and two seeds of the
    release miss a clock.** Run 29 met the core clock with 0.3 to 4.7% of
    margin (80.4 to 83.9 MHz against 80.16), on paths inside a FIFO, the event
@@ -356,11 +366,14 @@ Each item stays listed until a run shows it fixed.
 7. **Receivers aligned on a clipped run** (`doc/specification.rst`,
    Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
    runs that reached the end of the line, and `window_worst_case_next` ran
-   into `WINDOW_LIMIT` after their jump (25.32 and 26.56 us of busy). The
-   sequencer of 027c123 marks such widths as partial and the scenario passes
-   at 20 and 22 links, but with the fix the group no longer reaches the
-   three-step jump from tap 107. The changed sequencer is in release 1.0 and
-   met timing in run 26.
+   into `WINDOW_LIMIT` after their jump. The sequencer of 027c123 marks such
+   widths as partial, after which no scenario reached the three-step jump
+   from tap 107. `window_worst_case_top` reaches it again at 20 and 22 links
+   (link 13 from tap 95, a jump from tap 107 to 31), with its window and the
+   next one within `WINDOW_LIMIT` and busy 11.44 and 12.72 us against 20.59
+   and 21.76 us (`runs/lost-fragment-scenarios.md`, on the RTL of 507a69a;
+   not repeated after the sequencer's third stage). A walk from tap 96 can
+   jump from tap 108, above 107, and no scenario covers that case.
 8. **Resources above the requirements' table** at 22 links on bbe7b54: the
    crossbar (9,390 LUTs against 8,600), the builder (6,011 against 3,200), the
    spy and counters (9,092 against 4,000), the output ports (10,532 against
@@ -398,3 +411,26 @@ Each item stays listed until a run shows it fixed.
    the event eight ahead, is still being written waits for it, which needs
    eight or more events completed within about 96 core cycles, a case already
    outside the latency budget (`doc/specification.rst`, Latency).
+17. **`tb_fifo_traffic` fails on some simulator seeds.** The FIFO's traffic
+    testbench passes on Verilator's default seed, which CI uses, and on seeds
+    2 and 3, but fails with `+verilator+seed+1`, 4, 5 and 6, on the FIFO of
+    507a69a and on that of 441aa11 alike (`runs/fifo-read-path.md`). The
+    cause has not been found.
+18. **A frame right after a slot is released may be dropped.** Since the
+    control unit's registered boundaries (5b406f5), a request frame that
+    starts in the cycle right after the host engine releases a slot can be
+    lost, and a write in the cycle after the flash engine or MDIO master goes
+    idle is refused as busy (`runs/control-timing.md`). A dropped frame gets
+    no reply and the client retries it (`doc/interface.rst`, the table of
+    requests that meet).
+19. **A synchronizer stage that races in simulation.** The first stage of the
+    header queue's pointer synchronizer takes the write pointer on the core
+    edge that writes it, because the word clock of the `CLKDIVF` model rises
+    a delta after that edge. On the device that phase costs one word cycle
+    more, which the 37 ns row of the latency table covers, so the pin
+    latencies of the top-level testbench can be up to one word cycle short
+    of the device's (`runs/lost-fragment-trace.md`).
+20. **No placement trial of the middle-row receivers on the new netlist.**
+    Whether the receivers of links 0, 7, 9, 10, 17 and 19 should be anchored
+    beside their pads, as links 20 and 21 are, has been tried only on run
+    29's netlist (open item 2).
