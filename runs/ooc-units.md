@@ -121,3 +121,32 @@ The summary judges each clock's own paths, and neither hold nor the paths betwee
 The gearing, delay and DDR cells are cut out, so the paths at the pins are not in these figures.
 `flow/ooc/transmit_path.sv` does not connect the port's `lane_busy` and `write_busy`. Synthesis warns of the undriven input, which becomes a unit port, and `write_busy` is the port's own `busy` register, which is kept for `ready`, so no logic is lost.
 The judge was checked on bad input with `make ooc-cases` (`tests/cases/ooc/`), in which a second seed without the core clock, a word clock at 146.7 MHz, a missing seed and a missing netlist each fail, and on a copy of the sequencer's reports with seed 2's clocks removed, which gave `not reported` and exit status 1.
+
+## Every unit at 22 links on seeds 1 to 3, after
+
+Run: `make ooc LINKS=22` on 774bdde, whose RTL is that of run 33 (`runs/pnr-full-size.md`): the builder's prefetched queue output and third-event change, the FIFO's registered outputs, the spy's registered paths, the control unit's registered boundaries and the sequencer's third stage.
+It ran two nextpnr jobs at a time beside the eight seeds of run 33.
+
+| unit | LUT4 | FF | EBR | clock | aim, MHz | before, seeds 1 / 2 / 3 | after, seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| crossbar | 8839 | 7789 | 0 | core | 107 | 175.2 / 188.3 / 180.3 | 175.2 | 188.3 | 180.3 |
+| spy | 5512 | 2739 | 24 | core | 107 | 132.5 / 123.7 / 128.8 | 152.4 | 150.2 | 150.2 |
+| spy | 5512 | 2739 | 24 | word, left | 160 | 163.5 / 157.8 / 156.2 | 190.0 | 196.2 | 193.5 |
+| spy | 5512 | 2739 | 24 | word, right | 160 | 154.4 / 161.9 / 166.0 | 183.6 | 199.2 | 201.9 |
+| builder | 6972 | 3297 | 2 | core | 107 | 113.1 / 121.0 / 116.3 | 143.1 | 140.8 | 137.4 |
+| transmitter | 785 | 575 | 5 | core | 107 | 240.4 / 234.0 / 227.7 | 240.4 | 234.0 | 227.7 |
+| transmitter | 785 | 575 | 5 | word | 160 | 217.3 / 200.5 / 207.9 | 217.3 | 200.5 | 207.9 |
+| control | 7974 | 7633 | 6 | Ethernet | 167 | 141.6 / 132.6 / 149.2 | 164.7 MISSED | 163.5 MISSED | 166.4 MISSED |
+| control | 7974 | 7633 | 6 | RGMII receive | 167 | 225.8 / 262.1 / 223.1 | 218.6 | 244.5 | 223.1 |
+| control | 7974 | 7633 | 6 | core | 107 | 123.8 / 118.0 / 126.5 | 121.2 | 123.7 | 124.1 |
+| control | 7974 | 7633 | 6 | monitor | 34 | 455.6 / 359.2 / 377.2 | 401.9 | 331.8 | 451.1 |
+| timing | 1010 | 448 | 0 | core | 107 | 162.3 / 164.9 / 174.3 | 162.3 | 164.9 | 174.3 |
+| fifo | 389 | 502 | 3 | word | 160 | 208.7 / 236.7 / 237.0 | 215.6 | 230.7 | 210.1 |
+| fifo | 389 | 502 | 3 | core | 107 | 142.3 / 137.6 / 142.7 | 151.8 | 155.1 | 152.9 |
+| receiver | 462 | 284 | 0 | word | 160 | 196.0 / 196.3 / 207.7 | 196.0 | 196.3 | 207.7 |
+| sequencer | 1148 | 852 | 0 | word | 160 | 168.3 / 173.2 / 165.2 | 210.3 | 207.3 | 218.3 |
+
+(LUT4, FF and EBR are the after figures.) Every unit meets every aim on all three seeds but the control unit's Ethernet clock, which rose from 132.6 to 149.2 MHz to 163.5 to 166.4 MHz and still misses its aim of 167 MHz by 0.4 to 2.1%.
+`make control-ooc`, which builds the control unit at its own parameters with nextpnr's default placer and two threads, reached 170.7 to 174.6 MHz on the same logic (`runs/control-timing.md`), so the miss is of this build of the unit.
+Its worst paths now run inside the register master and the host engine, within 4 to 9 tiles, from the engine's access address or the master's request tag or core-reset logic into the master's word-reset, reply status or buffer window logic (6.01 to 6.12 ns, 1.52 to 1.73 ns of it logic).
+The crossbar, output port, timing unit and receiver, whose RTL did not change, give the same figures as before.
