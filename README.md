@@ -369,11 +369,13 @@ Each item stays listed until a run shows it fixed.
    into `WINDOW_LIMIT` after their jump. The sequencer of 027c123 marks such
    widths as partial, after which no scenario reached the three-step jump
    from tap 107. `window_worst_case_top` reaches it again at 20 and 22 links
-   (link 13 from tap 95, a jump from tap 107 to 31), with its window and the
-   next one within `WINDOW_LIMIT` and busy 11.44 and 12.72 us against 20.59
-   and 21.76 us (`runs/lost-fragment-scenarios.md`, on the RTL of 507a69a;
-   not repeated after the sequencer's third stage). A walk from tap 96 can
-   jump from tap 108, above 107, and no scenario covers that case.
+   (link 13 from tap 95, a jump from tap 107 to 31). `make
+   sim-top-calibration` passes at both link counts on 86125ad, with the RTL
+   of run 33: the longest window lasts 710 and 693 crossings against
+   `WINDOW_LIMIT` 935 and 984, and busy stays high 11.12 to 12.84 us a
+   window against the testbench's bounds of 26.32 and 27.55 us
+   (`runs/lost-fragment-scenarios.md` has the figures of 507a69a). A walk
+   from tap 96 can jump from tap 108, above 107, and no scenario covers that case.
 8. **Resources above the requirements' table** at 22 links on bbe7b54: the
    crossbar (9,390 LUTs against 8,600), the builder (6,011 against 3,200), the
    spy and counters (9,092 against 4,000), the output ports (10,532 against
