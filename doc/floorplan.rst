@@ -225,8 +225,9 @@ Without regions nothing holds a receiver at its pad, and the receivers whose
 pads lie in the crowded middle rows of each edge (eight pads of links and
 ports between rows 35 and 56 on the left) were placed 22 to 47 tiles away in
 run 29. ``make pnr`` therefore anchors the receivers of the links in
-``PNR_ANCHOR_LINKS``, by default links 20 and 21, the two links on the pairs
-kept free at 20 links. The script reads the list from
+``PNR_ANCHOR_LINKS``, by default the eight links whose pads lie in the middle
+rows (0, 7, 9, 10, 17, 19, 20 and 21). Runs 31 to 33 anchored links 20 and
+21 only, the two links on the pairs kept free at 20 links. The script reads the list from
 ``FLOORPLAN_ANCHOR_LINKS`` and, for each of these receivers, fixes registers
 of its four stages (``phase``, ``gearbox``, ``decoder``, ``framer``) in four
 strips of the receiver's band, the phase stage at the pad and the framer
@@ -255,6 +256,16 @@ Only seeds 1 and 2 were placed in that trial. Routed in run 31, seeds 3 and
 4 each missed a clock that run 29 met on the same seed, and seed 4's
 core-clock estimate after placement was 50.97 MHz against 61.06 in run 29, so
 on that seed the anchors cost core-clock margin.
+
+On the netlist of run 33, whose builder, FIFOs, spy and control unit register
+the paths between their parts, the trial was repeated for the eight
+middle-row receivers, up to placement on seeds 1 and 2. Anchoring all eight
+put each of them within 17 tiles of its pad and raised the core clock's
+estimate from 50.56 and 54.75 MHz to 66.02 and 68.61 MHz and the Ethernet
+clock's by 5 to 10%, while the right word clock's estimate fell from 92.36
+to 73.58 MHz on seed 1 and rose on seed 2 (``runs/pnr-floorplan.md``). The
+default therefore anchors all eight from the run after run 33, which has not
+been made.
 
 ``make receiver-places`` runs ``scripts/receiver_places.py`` on every routed
 seed of ``make pnr``. It gives each receiver's distance in tiles from its pad

@@ -150,8 +150,8 @@ PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/report.json)
 PNR_FLOORPLAN := flow/pnr/floorplan.py
 # the links whose receivers the floorplan anchors in their bands beside their pads
 # (doc/floorplan.rst, Anchors); empty for memories and the flash clock register only,
-# as up to run 29
-PNR_ANCHOR_LINKS ?= 20 21
+# as up to run 29, and 20 21 in runs 31 to 33
+PNR_ANCHOR_LINKS ?= 0 7 9 10 17 19 20 21
 PNR_ENV     := TRELLIS_DB=$(TRELLIS_DB) FLOORPLAN_ANCHOR_LINKS="$(PNR_ANCHOR_LINKS)"
 COMMAND_pnr := $(shell nextpnr-ecp5 --version 2>&1 | head -1) $(NEXTPNR_DEVICE) --placer static --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-place $(PNR_FLOORPLAN) anchors $(PNR_ANCHOR_LINKS)
 

@@ -126,3 +126,20 @@ Holding every receiver at the edge cost the core clock's estimate 10 to 20% agai
 In the placement of every receiver at 12 a stage the receivers fill both edges from top to bottom, the output ports are pushed inwards, and each sequencer is spread along the top edge of the die.
 Anchoring the receivers of links 20 and 21 alone brings those two within 9 to 13 tiles of their pads and leaves every estimate within or above the spread of run 29's four seeds, but for the right word clock's 93.59 on seed 2, 0.6 MHz under run 29's lowest. The receivers of links 0, 7, 9, 10, 17 and 19 lie 24 to 44 tiles from their pads, and link 2's 22 on seed 1; in run 29 links 0, 9, 10, 17 and 19 were 22 to 42 tiles away.
 That is what `make pnr` does from commit 2e8449c (`PNR_ANCHOR_LINKS`, default `20 21`).
+
+## Middle-row anchors on the netlist of run 33 (placement only)
+
+Runs: nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 7 --placer static --pre-place flow/pnr/floorplan.py --no-route` on the 22-link netlist of run 33 of `runs/pnr-full-size.md` (15eda30, synthesized by its `make pnr LINKS=22`), seeds 1 and 2, with `FLOORPLAN_ANCHOR_LINKS` set to `20 21` (as in runs 31 to 33) or to the eight receivers whose pads lie in the middle rows, `0 7 9 10 17 19 20 21`, 12 registers a stage each.
+Only placement was run, beside the routing of run 33; neither placement was routed. The `20 21` placement of seed 1 gives the same core estimate as run 33's seed 1 (50.56 MHz), so the trial repeats its placement.
+
+| anchored receivers | seed | core MHz | word left | word right | Ethernet | links 0, 7, 9, 10, 17, 19: tiles from pad | links 20, 21 |
+|---|---|---|---|---|---|---|---|
+| 20 21 | 1 | 50.56 | 97.48 | 92.36 | 92.36 | 38, 25, 27, 40, 21, 22 | 13, 11 |
+| 20 21 | 2 | 54.75 | 98.20 | 90.00 | 92.97 | 45, 30, 27, 39, 22, 21 | 14, 11 |
+| all eight | 1 | 66.02 | 94.41 | 73.58 | 97.48 | 11, 10, 17, 7, 11, 14 | 16, 13 |
+| all eight | 2 | 68.61 | 97.52 | 96.26 | 102.44 | 8, 11, 16, 9, 12, 15 | 16, 15 |
+
+(estimates after placement; `scripts/receiver_places.py` on the placed netlists.)
+On this netlist anchoring all eight raised the core estimate by 25 to 31% and the Ethernet estimate by 5 to 10%, where on run 29's netlist anchoring every receiver lowered the core estimate by 10 to 20%; every anchored receiver lies within 17 tiles of its pad.
+The right word clock's estimate fell from 92.36 to 73.58 MHz on seed 1 and rose from 90.00 to 96.26 on seed 2, and the left word clock's fell by 1 to 3%. The log of a placement without routing has no critical-path report, so the cause of seed 1's right word estimate was not read.
+From the next routed run `make pnr` anchors all eight (`PNR_ANCHOR_LINKS`), and that run must show whether the right word clock keeps its margin.
