@@ -139,6 +139,35 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
+**Release 2.1 is not made.** Its target is every clock, hold too, on all
+four seeds at 22 and at 20 links, with at least 5% of margin on the core
+clock on the committed seed. Since release 2.0 the builder, the FIFOs, the
+spy, the control unit and the sequencer register the paths between their
+parts (`runs/builder-pipeline.md`, `runs/fifo-read-path.md`,
+`runs/spy-timing.md`, `runs/control-timing.md`,
+`runs/sequencer-timing.md`), every unit meets its out-of-context aim on
+seeds 1 to 3 at 22 links but the control unit's Ethernet clock (163.5 to
+166.4 MHz against 167, `runs/ooc-units.md`), and the builder decides the
+events behind three lost fragments in the cycles the latency table counts.
+Two routed attempts were made at both link counts (`runs/pnr-full-size.md`):
+
+| run, commit | link count | core MHz, seeds 1 / 2 / 3 / 4 | other clocks | hold, crossings, bitstream |
+|---|---|---|---|---|
+| 32, ca399ff | 22 | 93.0 / 95.4 / 84.1 / 93.1 | left word 118.6 MHz on seed 2 MISSED, the rest met | hold passes and all pack; the crossing check fails on the spy's `after_limit` (name lost in synthesis) |
+| 32, ca399ff | 20 | 84.5 / 80.8 / 80.8 / 80.8 | all met | same |
+| 33, 15eda30 | 22 | 67.8 / 79.4 / RUN33S3 / RUN33S4 | RUN33OTHER | RUN33HOLD |
+| 33, 15eda30 | 20 | 65.8 / 83.4 / 89.2 / 78.8 | Ethernet 121.8 MHz on seed 1 MISSED, the rest met | hold passes and all pack; the crossing check fails on seed 3 only, the spy's count taking 8.54 ns against 8.32 |
+
+Neither attempt meets the release criterion at either link count: in run 32
+the crossing check fails on every seed, and in run 33 the committed seed
+misses. Run 32 met the core clock on all eight runs, with 4.9 to 19.1% of
+margin at 22 links, and the Ethernet clock with 6 to 18%. Run 33's misses are
+named with their fixes in open item 1. Release 2.0 (below) stays the 22-link
+release and release 1.0 the 20-link release. The figures since release 2.0
+come from the RTL of 15eda30, or of ca399ff for run 32; the commits after
+15eda30 change records, documents, the list of known misses and the
+floorplan's default anchors (open item 2).
+
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
 `runs/pnr-full-size.md`): every clock on the committed seed and on seed 2,
@@ -315,22 +344,34 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 
 Each item stays listed until a run shows it fixed.
 
-1. **The 20-link image of release 2.0 misses on its committed seed.** Run 30
-   (bbe7b54 at 20 links, 70.0% of the logic cells) routed every seed and
-   passed hold and the crossing check, and seeds 2 and 3 met every clock, but
-   seed 1 missed the core clock at 78.2 MHz (the builder's arming of the
-   events right behind the expected one, 12.78 ns over nine `LUT4`) and the
-   left word clock at 115.1 MHz (a sequencer's action logic), and seed 4 the
-   Ethernet clock at 124.3 MHz. Release 1.0 (4c4dabf) stays the 20-link
-   release. One routed attempt has been made on this tree at 20 links.
-2. **Receivers on middle-row pads are far from them.** Since run 31 the
-   floorplan anchors the receivers of links 20 and 21, which lie 9 to 13
-   tiles from their pads on all four seeds (36 to 47 in run 29). The other
-   receivers on middle-row pads are not anchored and lie 24 to 44 tiles from
-   their pads in run 31 (links 0, 7, 9, 10, 17 and 19); the word clocks meet
-   on every seed all the same. Anchoring every receiver, tried on run 29's
-   netlist up to placement only, lowered the core clock's estimate by 10 to
-   20% (`doc/floorplan.rst`, Anchors).
+1. **Release 2.1's target is not met.** Two routed attempts at every clock
+   on every seed at both link counts (runs 32 and 33) missed it. Run 33 on
+   15eda30, the RTL of this tree, misses the core clock on its committed seed
+   at both link counts (67.8 MHz at 22 links, 65.8 at 20) and on seed 2 at 22
+   and seed 4 at 20, and the Ethernet clock on seed 1 at 20 links. The paths,
+   each crossing the die or leaving its unit, and the fixes for the third
+   attempt: the timing unit's crossing-counter reset from its input register
+   at the top edge (86 tiles; four runs), to be registered again beside the
+   pad; the builder's `decision` into the links' discard flags and its
+   `issue_now` through a side's first-fit logic, to be taken from per-side
+   registers; the register file's `visit_row` into its `positions` memory
+   address (four runs), to be registered before the memory; the host
+   engine's client `entry` into its `state` enable; and the spy's count into
+   the writers, which also fails the crossing bound on one seed (8.54 ns
+   against 8.32), to be computed in core registers. Run 32 on ca399ff met the
+   core clock on all eight runs but missed the left word clock on one seed
+   (link 5's gearbox, a LUT4 placed 30 tiles from the rest) and failed the
+   crossing check on all eight, which 8bc3cd9 fixed.
+2. **Receivers on middle-row pads were far from them in every routed run.**
+   Runs 31 to 33 anchored the receivers of links 20 and 21 only, 9 to 16
+   tiles from their pads; the receivers of links 0, 7, 9, 10, 17 and 19 lay
+   21 to 45 tiles away. A placement trial on run 33's netlist, seeds 1 and 2,
+   anchored all eight: every one within 17 tiles, the core estimate 25 to 31%
+   higher and the Ethernet estimate 5 to 10% higher, but the right word
+   clock's estimate 20% lower on seed 1 (`runs/pnr-floorplan.md`). On run
+   29's netlist the same kind of trial had lowered the core estimate. `make
+   pnr` now anchors all eight (`PNR_ANCHOR_LINKS`); no routed run has been
+   made with them.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -353,16 +394,11 @@ Each item stays listed until a run shows it fixed.
    behind three (`runs/lost-fragment-trace.md` traces the cause). The event
    spy records an event decided right behind another at its crossbar issue
    while its counters follow the decision.
-6. **The core clock at 22 links has little margin, and two seeds of the
-   release miss a clock.** Run 29 met the core clock with 0.3 to 4.7% of
-   margin (80.4 to 83.9 MHz against 80.16), on paths inside a FIFO, the event
-   spy and the builder. In run 31 (release 2.0) seeds 1 to 3 meet it with 1.5
-   to 6.0%, seed 4 misses it at 67.7 MHz in the builder (the accept queue's
-   read pointer to the enable of the current-event register, 12.41 of 14.77
-   ns routing over 28 tiles, from the read pointer where seed 1 of run 30's
-   missed path starts at 20 links), and seed 3 misses the Ethernet clock at
-   124.0 MHz in the flash controller (8.06 ns across 57 tiles). The release criterion (the committed seed and
-   one other) is met.
+6. **Two seeds of release 2.0 miss a clock.** In run 31 (release 2.0)
+   seed 4 misses the core clock at 67.7 MHz in the builder's accept queue
+   read pointer, which run 32 no longer shows, and seed 3 the Ethernet clock
+   at 124.0 MHz in the flash controller. The release criterion (the committed
+   seed and one other) is met.
 7. **Receivers aligned on a clipped run** (`doc/specification.rst`,
    Tracking): on fbf9d48 two receivers kept eye widths of 37 and 62 taps from
    runs that reached the end of the line, and `window_worst_case_next` ran
@@ -380,13 +416,15 @@ Each item stays listed until a run shows it fixed.
    crossbar (9,390 LUTs against 8,600), the builder (6,011 against 3,200), the
    spy and counters (9,092 against 4,000), the output ports (10,532 against
    9,600), the timing unit, the Ethernet port and the FIFOs' memories
-   (Resources).
-9. **Out-of-context aims missed**: the Ethernet clock of the control unit
-    reaches 130.5 MHz against its aim of 167 (`make control-ooc`, seed 1, on
-    the RTL of f4c9780; its worst path runs from the receiver's frame-start
-    flag through four `LUT4` to a clock enable of `frame_receive`),
-    and the spy's word clocks 148.6 to 162.3 MHz against 160 on 7e7ef25
-    (`make spy-ooc`, six `LUT4` of a writer's state logic).
+   (Resources). Out of context on fdff86d, 22 receivers and two sequencers
+   take 12,460 logic cells against the table's 12,000 for 20 links
+   (`doc/specification.rst`, Link receiver).
+9. **Out-of-context aim missed**: the control unit's Ethernet clock reaches
+    163.5 to 166.4 MHz against 167 in `make ooc LINKS=22` on 774bdde (built
+    at 22 links with the static placer), its worst paths inside the register
+    master and host engine, 6.0 to 6.1 ns within 9 tiles. `make control-ooc`
+    on the same logic reaches 170.7 to 174.6 MHz. Every other unit meets every
+    aim on seeds 1 to 3 (`runs/ooc-units.md`).
 10. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is
@@ -403,8 +441,8 @@ Each item stays listed until a run shows it fixed.
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
 14. **CI time**: 603 s on a clean clone of 4d6dc80 with an empty home,
-    alone on the machine; 1,082 s on e763c9f beside the place and route of a
-    full-size release run.
+    alone on the machine; 876 s on 774bdde beside eight full-size place and
+    route runs.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
@@ -432,7 +470,3 @@ Each item stays listed until a run shows it fixed.
     more, which the 37 ns row of the latency table covers, so the pin
     latencies of the top-level testbench can be up to one word cycle short
     of the device's (`runs/lost-fragment-trace.md`).
-20. **No placement trial of the middle-row receivers on the new netlist.**
-    Whether the receivers of links 0, 7, 9, 10, 17 and 19 should be anchored
-    beside their pads, as links 20 and 21 are, has been tried only on run
-    29's netlist (open item 2).

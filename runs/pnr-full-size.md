@@ -1046,6 +1046,46 @@ Run time was 3,442 to 5,090 s a seed at 22 links and 2,339 to 2,994 s at 20.
 
 `runs/pnr-run32-placement.png` is seed 1 at 22 links, drawn by `scripts/pnr_placement_png.py`.
 
+## Run 33, 22 and 20 links, the third event and the spy's named count
+
+`make pnr LINKS=22` and `make pnr LINKS=20` side by side on a clean clone of 15eda30, four seeds each.
+The tree is run 32's with two changes: `after_limit` kept as a named register (8bc3cd9), so that the crossing check finds the spy's count crossing, and the builder's third-event change (815a4c7, `runs/builder-third-event.md`), which arms the accepts behind a decision made four cycles after a load.
+The 22-link image packed into 63,474 logic cells (75.9%), 51,119 registers and 178 `DP16KD`, the 20-link image into 59,236 (70.8%), 48,127 and 170.
+This is the second routed attempt at every clock on every seed at both link counts.
+
+| clock | target MHz | 22: seed 1 | seed 2 | seed 3 | seed 4 | 20: seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 80.16 | 67.8 MISSED | 79.4 MISSED | S3CORE | S4CORE | 65.8 MISSED | 83.4 | 89.2 | 78.8 MISSED |
+| word, left | 120.24 | 137.2 | 129.7 | S3WL | S4WL | 134.3 | 128.6 | 136.6 | 137.6 |
+| word, right | 120.24 | 135.2 | 130.6 | S3WR | S4WR | 136.9 | 136.0 | 137.2 | 133.7 |
+| Ethernet | 125 | 142.5 | 138.5 | S3ETH | S4ETH | 121.8 MISSED | 147.6 | 144.2 | 130.4 |
+| RGMII receive | 125 | 234.5 | 214.3 | S3RX | S4RX | 211.3 | 244.4 | 224.4 | 229.0 |
+| monitor | 25 | 210.8 | 186.6 | S3MON | S4MON | 201.1 | 209.8 | 205.7 | 205.3 |
+
+At 20 links hold passes on all four seeds (0 violations in 101,616 endpoints, 108 without a figure not checked) and all four pack. The routed crossing check passes with 39 rows on seeds 1, 2 and 4, and fails on seed 3 on the spy's count:
+
+    FAIL  spy commands (register core.spy.after_limit core.spy.error_freeze, core -> word): 600 arcs into 2 instances, delay 8.54 ns (largest of 2 launching clocks), limit 8.32 ns
+
+Since the spy change each writer loads its count through a decrement and a compare of `after_limit`, so the crossing carries a carry chain between the core register and the writer's register, and on seed 3 it takes 0.22 ns more than the word period that the table allows it. Computing the decremented count and its last-record flag in core registers, so that each writer takes them through no more than its load multiplexer, is the fix for the next run.
+
+    Committed seed met: no. Other seeds met: 1 of 3. Release criterion: NOT MET.
+
+HOLD22
+
+The core clock misses on five of the eight runs that finished, on paths that the out-of-context runs cannot see because they cross the die or leave a unit:
+
+| run | ns | path |
+|---|---|---|
+| 22, seed 1 | 14.76 | the crossing-counter reset from its input register at the top edge (X78/Y0) through the timing unit's crossing and event logic to `resync_now` (X66/Y74), 55 steps over 86 tiles; seeds 1 and 3 of run 32 at 20 links and seed 3 at 22 had the same path |
+| 22, seed 2 | 12.60 | the builder's `decision` into a link's discard flag, one route of 5.83 ns from X72/Y31 to X11/Y83 |
+| 20, seed 1 | 15.19 | the builder from `expected_valid` through `fast_allowed`, a LUT4 of the side's first-fit logic placed 49 tiles away at X33/Y33, `issue_now` and `load` into the enables of the skew registers |
+| 20, seed 4 | 12.68 | the register file's `visit_row` into the address of its `positions` memory through `chosen_copy`, routed by way of X52/Y88 (run 32 had it on three runs) |
+
+The Ethernet clock misses on seed 1 at 20 links in the host engine, from its client `entry` to the enable of its `state`, through a LUT4 28 tiles from the rest (8.21 ns). Elsewhere its worst path is the reset of the Ethernet domain, one net across the die (7.02 to 7.22 ns).
+Against run 32 this run is worse on the core clock at both link counts: the estimates after placement were 50.56 to 62.46 MHz at 22 links and 45.73 to 63.92 at 20, against 61.7 to 67.3 and 58.9 to 60.9. Which of the two changes, or the seed, costs this was not separated.
+
+RUNTIME33
+
 ## Open
 
 * Run 31 (e763c9f, 22 links, the RTL of bbe7b54 with links 20 and 21 anchored) meets every clock on seeds 1 and 2, with the receivers of links 20 and 21 9 to 13 tiles from their pads; seed 4 misses the core clock (67.7 MHz) and seed 3 the Ethernet clock (124.0 MHz). Run 29 (bbe7b54) met every clock on all four seeds with those receivers 36 to 47 tiles away. The core clock has 1.5 to 6.0% of margin on the seeds that meet it.
