@@ -121,9 +121,11 @@ module spy_buffers
   logic [1:0]           input_state;
   logic [2:0]           arming_time;
   logic                 run, freeze, stop;
-  // Kept so that the writers take their count from this register by name. Without
-  // it synthesis drops the name and the crossing check finds the arcs unlisted.
-  (* keep *) logic [5:0] after_limit;
+  // The writers load their count of records after the freeze straight from
+  // these registers, so the crossing into the word clock carries no logic.
+  // Kept so that synthesis does not fold them into the writers' loads.
+  (* keep *) logic [5:0] after_start;
+  (* keep *) logic       after_single;
   logic [5:0]           held_depth;
   logic                 error_freeze;
   logic [4:1]           held_mask;
@@ -220,7 +222,8 @@ module spy_buffers
       run           <= 1'b0;
       freeze        <= 1'b0;
       stop          <= 1'b0;
-      after_limit   <= '0;
+      after_start   <= '0;
+      after_single  <= 1'b0;
       error_freeze  <= 1'b0;
       held_depth    <= '0;
       held_mask     <= '0;
@@ -244,7 +247,8 @@ module spy_buffers
         run           <= 1'b0;
         freeze        <= 1'b0;
         stop          <= 1'b0;
-        after_limit   <= 6'(RECORDS) - input_depth;
+        after_start   <= 6'(RECORDS) - input_depth - 6'd1;
+        after_single  <= input_depth == 6'(RECORDS - 1);
         error_freeze  <= input_mask[0];
         held_depth    <= input_depth;
         held_mask     <= input_mask[4:1];
@@ -354,7 +358,8 @@ module spy_buffers
       .run            (run),
       .freeze         (freeze),
       .stop           (stop),
-      .after_limit    (after_limit),
+      .after_start    (after_start),
+      .after_single   (after_single),
       .error_freeze   (error_freeze),
       .active         (link_active[k]),
       .done           (link_done[k]),

@@ -15,7 +15,8 @@ module spy_writer (
   input  logic        run,
   input  logic        freeze,
   input  logic        stop,
-  input  logic [5:0]  after_limit,
+  input  logic [5:0]  after_start,
+  input  logic        after_single,
   input  logic        error_freeze,
   output logic        active,
   output logic        done,
@@ -140,8 +141,8 @@ module spy_writer (
         slot         <= '0;
         after_count  <= '0;
         slot_last    <= 1'b0;
-        after_left   <= after_limit - 6'd1;
-        after_final  <= after_limit == 6'd1;
+        after_left   <= after_start;
+        after_final  <= after_single;
         wrapped      <= 1'b0;
         frozen       <= 1'b0;
         own_frozen   <= 1'b0;
