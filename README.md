@@ -155,8 +155,8 @@ Two routed attempts were made at both link counts (`runs/pnr-full-size.md`):
 |---|---|---|---|---|
 | 32, ca399ff | 22 | 93.0 / 95.4 / 84.1 / 93.1 | left word 118.6 MHz on seed 2 MISSED, the rest met | hold passes and all pack; the crossing check fails on the spy's `after_limit` (name lost in synthesis) |
 | 32, ca399ff | 20 | 84.5 / 80.8 / 80.8 / 80.8 | all met | same |
-| 33, 15eda30 | 22 | 67.8 / 79.4 / RUN33S3 / RUN33S4 | RUN33OTHER | RUN33HOLD |
-| 33, 15eda30 | 20 | 65.8 / 83.4 / 89.2 / 78.8 | Ethernet 121.8 MHz on seed 1 MISSED, the rest met | hold passes and all pack; the crossing check fails on seed 3 only, the spy's count taking 8.54 ns against 8.32 |
+| 33, 15eda30 | 22 | 67.8 / 79.4 / 88.3 / not routed | all met on seeds 1 to 3 (right word 120.8 MHz on seed 3); seed 4 stopped with 44,360 overused wires | hold passes and all pack on seeds 1 to 3; the crossing check fails on all three, the spy's count taking 8.34 to 9.18 ns against 8.32 |
+| 33, 15eda30 | 20 | 65.8 / 83.4 / 89.2 / 78.8 | Ethernet 121.8 MHz on seed 1 MISSED, the rest met | hold passes and all pack; the crossing check fails on seed 3, the spy's count taking 8.54 ns against 8.32 |
 
 Neither attempt meets the release criterion at either link count: in run 32
 the crossing check fails on every seed, and in run 33 the committed seed
@@ -164,9 +164,10 @@ misses. Run 32 met the core clock on all eight runs, with 4.9 to 19.1% of
 margin at 22 links, and the Ethernet clock with 6 to 18%. Run 33's misses are
 named with their fixes in open item 1. Release 2.0 (below) stays the 22-link
 release and release 1.0 the 20-link release. The figures since release 2.0
-come from the RTL of 15eda30, or of ca399ff for run 32; the commits after
-15eda30 change records, documents, the list of known misses and the
-floorplan's default anchors (open item 2).
+come from the RTL of 15eda30, or of ca399ff for run 32. The commits after
+15eda30 change records, documents, the list of known misses, the
+floorplan's default anchors (open item 2) and the spy's count registers
+(open item 1), which CI has tested and no routed run has used.
 
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
@@ -356,9 +357,11 @@ Each item stays listed until a run shows it fixed.
    `issue_now` through a side's first-fit logic, to be taken from per-side
    registers; the register file's `visit_row` into its `positions` memory
    address (four runs), to be registered before the memory; the host
-   engine's client `entry` into its `state` enable; and the spy's count into
-   the writers, which also fails the crossing bound on one seed (8.54 ns
-   against 8.32), to be computed in core registers. Run 32 on ca399ff met the
+   engine's client `entry` into its `state` enable. The spy's count into the
+   writers failed the routed crossing bound on three seeds at 22 links and
+   one at 20 (8.34 to 9.18 ns against 8.32), through a decrement in the
+   writers; the count and its last-record flag are now computed in core
+   registers that the writers load directly, not yet routed. Run 32 on ca399ff met the
    core clock on all eight runs but missed the left word clock on one seed
    (link 5's gearbox, a LUT4 placed 30 tiles from the rest) and failed the
    crossing check on all eight, which 8bc3cd9 fixed.

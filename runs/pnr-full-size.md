@@ -1055,24 +1055,24 @@ This is the second routed attempt at every clock on every seed at both link coun
 
 | clock | target MHz | 22: seed 1 | seed 2 | seed 3 | seed 4 | 20: seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core | 80.16 | 67.8 MISSED | 79.4 MISSED | S3CORE | S4CORE | 65.8 MISSED | 83.4 | 89.2 | 78.8 MISSED |
-| word, left | 120.24 | 137.2 | 129.7 | S3WL | S4WL | 134.3 | 128.6 | 136.6 | 137.6 |
-| word, right | 120.24 | 135.2 | 130.6 | S3WR | S4WR | 136.9 | 136.0 | 137.2 | 133.7 |
-| Ethernet | 125 | 142.5 | 138.5 | S3ETH | S4ETH | 121.8 MISSED | 147.6 | 144.2 | 130.4 |
-| RGMII receive | 125 | 234.5 | 214.3 | S3RX | S4RX | 211.3 | 244.4 | 224.4 | 229.0 |
-| monitor | 25 | 210.8 | 186.6 | S3MON | S4MON | 201.1 | 209.8 | 205.7 | 205.3 |
+| core | 80.16 | 67.8 MISSED | 79.4 MISSED | 88.3 | not routed | 65.8 MISSED | 83.4 | 89.2 | 78.8 MISSED |
+| word, left | 120.24 | 137.2 | 129.7 | 128.5 | | 134.3 | 128.6 | 136.6 | 137.6 |
+| word, right | 120.24 | 135.2 | 130.6 | 120.8 | | 136.9 | 136.0 | 137.2 | 133.7 |
+| Ethernet | 125 | 142.5 | 138.5 | 147.4 | | 121.8 MISSED | 147.6 | 144.2 | 130.4 |
+| RGMII receive | 125 | 234.5 | 214.3 | 202.1 | | 211.3 | 244.4 | 224.4 | 229.0 |
+| monitor | 25 | 210.8 | 186.6 | 197.4 | | 201.1 | 209.8 | 205.7 | 205.3 |
 
 At 20 links hold passes on all four seeds (0 violations in 101,616 endpoints, 108 without a figure not checked) and all four pack. The routed crossing check passes with 39 rows on seeds 1, 2 and 4, and fails on seed 3 on the spy's count:
 
     FAIL  spy commands (register core.spy.after_limit core.spy.error_freeze, core -> word): 600 arcs into 2 instances, delay 8.54 ns (largest of 2 launching clocks), limit 8.32 ns
 
-Since the spy change each writer loads its count through a decrement and a compare of `after_limit`, so the crossing carries a carry chain between the core register and the writer's register, and on seed 3 it takes 0.22 ns more than the word period that the table allows it. Computing the decremented count and its last-record flag in core registers, so that each writer takes them through no more than its load multiplexer, is the fix for the next run.
+Since the spy change each writer loads its count through a decrement and a compare of `after_limit`, so the crossing carries a carry chain between the core register and the writer's register, and on seed 3 it takes 0.22 ns more than the word period that the table allows it. The count is now computed with its last-record flag in two core registers, `after_start` and `after_single`, which each writer loads through no more than its load multiplexer (the commit after this record); no routed run has been made with it.
 
     Committed seed met: no. Other seeds met: 1 of 3. Release criterion: NOT MET.
 
-HOLD22
+At 22 links seed 4 had not finished routing when this record was written (44,360 overused wires after 3,929 s of routing, against 1,427 for seed 3 at a similar point) and was stopped, so it has no figures. Seeds 1 to 3 pass hold (0 violations in 107,222 endpoints, 116 without a figure not checked) and pack, and the routed crossing check fails on all three on the same row as seed 3 at 20 links (9.18, 8.86 and 8.34 ns against 8.32). Seed 3 meets every clock, the right word clock by 0.4%.
 
-The core clock misses on five of the eight runs that finished, on paths that the out-of-context runs cannot see because they cross the die or leave a unit:
+The core clock misses on four of the seven runs that finished, on paths that the out-of-context runs cannot see because they cross the die or leave a unit:
 
 | run | ns | path |
 |---|---|---|
@@ -1084,7 +1084,8 @@ The core clock misses on five of the eight runs that finished, on paths that the
 The Ethernet clock misses on seed 1 at 20 links in the host engine, from its client `entry` to the enable of its `state`, through a LUT4 28 tiles from the rest (8.21 ns). Elsewhere its worst path is the reset of the Ethernet domain, one net across the die (7.02 to 7.22 ns).
 Against run 32 this run is worse on the core clock at both link counts: the estimates after placement were 50.56 to 62.46 MHz at 22 links and 45.73 to 63.92 at 20, against 61.7 to 67.3 and 58.9 to 60.9. Which of the two changes, or the seed, costs this was not separated.
 
-RUNTIME33
+Run time was 3,949 to 4,581 s a seed at 22 links (seeds 1 to 3) and 2,233 to 4,211 s at 20.
+The placement picture of run 32 stands for this run, whose 22-link seed 1 was not drawn.
 
 ## Open
 
