@@ -1013,7 +1013,7 @@ The release's simulations gave run 29's figures, the RTL being the same: `make s
 
 ## Run 32, 22 and 20 links, the pipelined builder, FIFO, spy, control unit and sequencer
 
-`make pnr LINKS=22` and `make pnr LINKS=20` side by side on a clean clone of ca399ff, four seeds each, 12 nextpnr runs at once with the helpers' unit runs beside them.
+`make pnr LINKS=22` and `make pnr LINKS=20` side by side on a clean clone of ca399ff, four seeds each, eight nextpnr runs at once with unit runs and simulations beside them.
 The tree registers the accept queue's output in the builder (`runs/builder-pipeline.md`), every FIFO output to the builder (`runs/fifo-read-path.md`), both ends of the paths between the spy's parts (`runs/spy-timing.md`) and between the control unit's parts (`runs/control-timing.md`), and adds a stage to the sequencer's pass (`runs/sequencer-timing.md`).
 The 22-link image packed into 63,490 logic cells (75.9%), 51,119 registers and 178 `DP16KD`, the 20-link image into 59,217 (70.8%), 48,127 and 170.
 This is the first routed attempt at every clock on every seed at both link counts.
