@@ -45,7 +45,7 @@ The end of a copy and the last event after the freeze are found a cycle ahead, a
 In `spy_buffers` the access is decoded into flag registers a cycle after it is taken, the plain registers are ORed under those exclusive flags, the summary's arithmetic runs one adder or comparison a cycle, and a record's word count is compared a cycle after its status arrives.
 The writers' `active`, `done` and own error and the core's condition flags are registered on arrival, the conditions, their lowest links and the reductions once more, and the lowest flag is found with a carry chain instead of a priority chain.
 
-In each writer the last slot is flagged a record ahead, and the last record after the freeze comes from a down-counter compared with one.
+In each writer the last slot is flagged a record ahead, and the last record after the freeze comes from a down-counter compared with one. The counter's first value and its last-record flag were at first computed in each writer from `after_limit`; run 33 routed that crossing 0.02 to 0.86 ns over its word-period bound, and since a472e71 both come from core registers (`after_start`, `after_single`) that the writers load directly.
 The crossing count's Gray decode goes by nibbles beside the side's synchronizer and ends in each writer, whose copy of the nibbles is marked `keep`. Without it synthesis merged the 22 copies into one register a side, 52 to 62 tiles from some of the memories, and a shared three-`LUT4` decode behind them missed 160 MHz at 146.9 MHz (right, seed 1) and 142.0 MHz (left, seed 2) on commit 7e84ece.
 The arrival stamp keeps its latency.
 
