@@ -263,9 +263,10 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 4d6dc80 with an empty home
-  in 603 s with nothing else on the machine, and on e763c9f in 1,082 s beside
-  the place and route of a full-size release run.
+* **CI**: `.ci/run` passes on a clean clone of 127b2b4 with an empty home
+  in 724 s with nothing else on the machine, and on 774bdde in 876 s beside
+  the place and route of run 33. The commits after 127b2b4 change records
+  and documents only.
 
 ### Resources
 
@@ -443,7 +444,7 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 603 s on a clean clone of 4d6dc80 with an empty home,
+14. **CI time**: 724 s on a clean clone of 127b2b4 with an empty home,
     alone on the machine; 876 s on 774bdde beside eight full-size place and
     route runs.
 15. **A core reset in the middle of a header** sends the rest of that header
