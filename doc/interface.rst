@@ -40,7 +40,8 @@ Port                      Dir    Standard   Function
 ``flash_mosi``            out    LVCMOS33   SPI flash data to the flash
 ``flash_miso``            in     LVCMOS33   SPI flash data from the flash
 ``programn_n``            out    LVCMOS33   open drain to the ``PROGRAMN`` pin, low to reload the image
-``led[3:0]``              out    LVCMOS33   status: crossing clock locked, all links up, busy, event sent
+``led[3:0]``              out    LVCMOS33   status: crossing clock locked, all links up, busy, event
+                                             sent (lit for 2^22 core cycles, 52 ms, after each event)
 ========================  =====  =========  ===================================================
 
 Every LVDS pair is given by its true ball. The trigger signals are launched by
@@ -189,7 +190,7 @@ Offset  Bytes   Field
 An operation is one byte of opcode (1 read, 2 write), one reserved byte, a
 16-bit register address and a 32-bit value (ignored for a read). A reply
 repeats the request header with flags bit 7 set and each operation with its
-value replaced by the read value or the written value, and its reserved byte
+value replaced by the read value, or for a write the value sent, and its reserved byte
 replaced by a status: 0 done, 1 no such register, 2 timeout or domain in
 reset, 3 not executed because an earlier operation failed. Operations run in
 order and stop at the first failure. An unknown opcode and a write to a
@@ -208,7 +209,8 @@ modulo 2^16, in the order of the table:
 Case                              Outcome
 ================================  ===============================================
 no valid entry for the client     executed, entry created (least recently used
-                                  entry replaced when the table is full)
+                                  entry replaced when the table is full, a
+                                  replay being a use of its entry)
 s = l                             stored reply sent again, nothing executed
 (s - l) mod 2^16 in 1 to 32767    executed, entry updated
 (s - l) mod 2^16 in 32768 to      dropped without a reply
@@ -241,8 +243,9 @@ management registers and the ``FLASH`` window are held
 in the Ethernet clock domain, so they can be read and written while the core
 domain is in reset or its clock is absent. Every other register lives in the
 core domain. The RW
-registers and the counters keep their values through a reset of the core
-domain and return to their defaults only at power-up.
+registers of the core domain, ``CLOCK_STABLE_TIME`` and the counters keep
+their values through a reset of the core domain and return to their defaults
+only at power-up.
 
 ==============  ====  =========================  ================================================
 Address         Mode  Name                       Content
@@ -253,7 +256,8 @@ Address         Mode  Name                       Content
 0x0002          R     ``STATUS``                 bit 0 crossing clock present, 1 PLL locked,
                                                  2 crossing counter aligned, 3 event counter
                                                  seeded, 4 busy, 5 calibration window,
-                                                 6 any enabled link down, 7 slip seen
+                                                 6 any enabled link down, 7 a slip flagged
+                                                 since the core domain left reset
 0x0003          RW    ``CONTROL``                bit 0 hold core domain in reset, 1 hold word
                                                  domains in reset, 2 request calibration window
                                                  (reads 0), 3 reload image
@@ -261,19 +265,25 @@ Address         Mode  Name                       Content
                                                  21-0 (22), default every link: 0x000F_FFFF
                                                  (20 links), 0x003F_FFFF (22)
 0x0005          RW    ``BUSY_MASK``              bits 6-0 busy sources in the order listed above
-0x0006          RW    ``SKEW_TIMEOUT``           crossings, default 160
-0x0007          RW    ``DELIVERY_TIMEOUT``       crossings, default 1600
+0x0006          RW    ``SKEW_TIMEOUT``           crossings, bits 15-0, default 160
+0x0007          RW    ``DELIVERY_TIMEOUT``       crossings, bits 15-0, default 1600
 0x0008          RW    ``AGE_LIMIT``              crossings, default 3000, a larger value is
                                                  stored as 3500
-0x0009          RW    ``CROSSING_OFFSET``        value loaded by a crossing-counter reset, default 0
-0x000A          RW    ``QUIET_TIME``             crossings, default 80
-0x000B          RW    ``CALIBRATION_INTERVAL``   crossings, default 40,080,000 (1 s), 0 off
-0x000C          RW    ``WINDOW_LIMIT``           crossings, default 935 at 20 links, 984 at 22
-0x000D          RW    ``FIFO_WATERMARK``         fragments, default 96
-0x000E          RW    ``QUEUE_WATERMARK``        accepts, default 40
-0x000F          RW    ``BUFFER_WATERMARK``       events, default 9 (20 links), 8 (22)
-0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, default 4
-0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, default 250,000 (10 ms)
+0x0009          RW    ``CROSSING_OFFSET``        value loaded by a crossing-counter reset,
+                                                 bits 11-0, default 0. A value of 3564 to
+                                                 4095 numbers crossings beyond the orbit and
+                                                 must not be written
+0x000A          RW    ``QUIET_TIME``             crossings, bits 15-0, default 80
+0x000B          RW    ``CALIBRATION_INTERVAL``   crossings, bits 31-0, default 40,080,000 (1 s),
+                                                 0 off
+0x000C          RW    ``WINDOW_LIMIT``           crossings, bits 15-0, default 935 at 20 links,
+                                                 984 at 22
+0x000D          RW    ``FIFO_WATERMARK``         fragments, bits 7-0, default 96
+0x000E          RW    ``QUEUE_WATERMARK``        accepts, bits 6-0, default 40
+0x000F          RW    ``BUFFER_WATERMARK``       events, bits 3-0, default 9 (20 links), 8 (22)
+0x0010          RW    ``SLIP_THRESHOLD``         consecutive mismatches, bits 3-0, default 4
+0x0011          RW    ``CLOCK_STABLE_TIME``      monitor cycles, bits 23-0, default 250,000
+                                                 (10 ms)
 0x0012          R     ``RESERVED``               bit k the level of reserved pair ``link_in[k]``:
                                                  bits 21-20 (20 links), always 0 (22)
 0x0013          RW    ``COUNTER_SNAPSHOT``       a write copies every counter, a read gives the
@@ -285,7 +295,9 @@ Address         Mode  Name                       Content
 0x0024          R     ``CLOCK_LOSSES``           crossing clock losses
 0x0025          R     ``CALIBRATIONS``           calibration windows completed
 0x0026          R     ``ABORTED_WINDOWS``        calibration windows aborted by an accept
-0x0027          R     ``LATENCY_MAX``            core cycles from the last descriptor to issue
+0x0027          R     ``LATENCY_MAX``            core cycles from the last descriptor to issue,
+                                                 the largest since power-up, kept through a
+                                                 reset of the core domain
 0x0028          R     ``BUSY_CROSSINGS``         crossings with busy raised by the core domain
 0x0029          R     ``RESYNCHRONIZATIONS``     event counter re-seeds after a clock loss
 0x002A          R     ``WINDOW_LAST``            crossings of the last completed calibration window
@@ -328,7 +340,10 @@ Address         Mode  Name                       Content
 ==============  ====  =========================  ================================================
 
 Bits 0 and 1 of ``CONTROL`` hold their domains in reset until they are written
-with 0. A new ``CLOCK_STABLE_TIME`` reaches the clock monitor within 2 us of its
+with 0. ``CONTROL`` returns to 0 at every Ethernet reset, like the PHY
+management registers and the ``FLASH`` window's registers, so an Ethernet reset
+releases both holds and cancels a reload whose ``PROGRAMN`` pulse has not yet
+begun. A new ``CLOCK_STABLE_TIME`` reaches the clock monitor within 2 us of its
 reply, and a stable period that is already counting is judged against the new
 value. Bit 6 of ``STATUS`` is set while any link whose ``LINK_ENABLE`` bit is
 set is not aligned, so a disabled link never sets it. Writing 1 to bit 2 requests one calibration window. Bit 3 pulls
@@ -356,6 +371,9 @@ Register                   Event counted
                            link loses its alignment
 ``LINK_REACQUIRED[k]``     a rise of ``LINK_STATUS[k]`` bit 0 while bit 1 is set,
                            when a lost link is aligned again
+``LINK_FRAGMENTS[k]``      a fragment stored in the FIFO
+``LINK_CRC_ERRORS[k]``     a whole fragment with a CRC or code error. A fragment
+                           cut short counts only in ``LINK_DROPPED[k]``
 ``LINK_DROPPED[k]``        a fragment that is not stored: one cut short by a K27.7
                            inside it or by a loss of alignment, one that misses a
                            word, and one that finds the FIFO full. N K27.7 sent in
@@ -521,6 +539,7 @@ Result  Meaning
 2       refused: program or erase at or above the protected base without the unlock
 3       refused: operation 0 or 7, ``FLASH_LENGTH`` of 0 or above 256 for a read
         or program, or a program that runs past the end of its 256-byte page
+        (result 3 is given when result 2 applies as well)
 4       not written: the status byte after write enable had bit 1 clear or bit 0
         set (the flash is busy, write-protected or absent)
 5       time limit: bit 0 of the flash status was still set 8.59 s (2^30
@@ -560,7 +579,8 @@ Offset  Bytes  Field
 0       4      magic 0x444D4346 ("DMCF")
 4       6      MAC address, in the order of the bytes on the wire
 10      2      reserved, written as zero and not checked
-12      4      IPv4 address
+12      4      IPv4 address, in the order of the bytes on the wire (10.0.0.7 as
+               0A 00 00 07)
 16      4      CRC-32 of bytes 0 to 15, least significant byte first
 ======  =====  ======================================================================
 
@@ -905,7 +925,10 @@ Case                                              Outcome
 ================================================  =================================================
 accept during a calibration window                window aborted, every receiver back at its
                                                   centre before the accept's fragments can arrive;
-                                                  the accept is queued as usual
+                                                  the accept is queued as usual. The window is not
+                                                  run again: the next one opens after
+                                                  ``CALIBRATION_INTERVAL`` crossings or on a new
+                                                  request
 accept in the crossing of an event-counter reset  the accept gets event number 0
 accept in the crossing of a crossing-counter      the accept gets the crossing number
 reset                                             ``CROSSING_OFFSET``
@@ -921,7 +944,8 @@ register access against a domain reset            status 2 in the reply; the acc
                                                   access that reached the register file before
                                                   the reset may have taken effect, so a FIFO read
                                                   with status 2 has advanced the FIFO at most once
-register access while the core clock is absent    status 2 after 255 Ethernet cycles (2.04 us)
+register access while the core clock is absent    status 2 within 255 Ethernet cycles (2.04 us),
+                                                  since the core domain is then also in reset
 frame arriving while two frames wait              dropped without a reply, and the client retries
 frame starting in the Ethernet cycle after a      may be dropped without a reply, and the client
 slot is released                                  retries
@@ -1283,7 +1307,7 @@ Check                                       Arithmetic                          
 ``flash_mosi`` hold at the flash            32 + 3.01 - 13.46 - 1 - 5               15.6
 select setup before the first clock         32 + 0.38 - 3.54 - 1 - 5                22.8
 select hold after the last clock            64 + 3.01 - 13.46 - 1 - 5               47.6
-select high between commands                16 cycles (128) - 50                    78
+select high between commands                17 cycles (136) - 50                    86
 ``flash_miso`` setup at the register        40 - 13.46 - 1 - 8 - 1 - 1.06 - 0.38    15.1
 ``flash_miso`` hold at the register         24 + 0.38 + 0 + 0.96 - 0.285            25.1
 clock rate                                  50 - 15.625 MHz                         34 MHz

@@ -1670,6 +1670,11 @@ three events ahead (three lost fragments in a row)          6 core        327.9
 four events ahead (four lost fragments in a row)            10 core       377.8
 ==========================================================  ============  ==========
 
+A row's figure bounds every event completed by the same arrival, not only the
+last. Each further lost fragment adds four core cycles, so five lost fragments
+in a row give 14 core cycles (427.7 ns), and n lost fragments, for n of three
+or more, give 4n - 6.
+
 The crossbar keeps its four-cycle spacing, so the event behind one waits 3
 core cycles for it and the event behind two waits 6 (Issue). This shifts only
 the writes into the buffer, which precede the transmitter's first read of

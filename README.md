@@ -384,11 +384,12 @@ Each item stays listed until a run shows it fixed.
 4. **Placement regions could not be used** (`doc/floorplan.rst`): with a
    region per receiver, port and sequencer, nextpnr's strict legalisation did
    not finish in any trial, so `make pnr` places the memories only.
-5. **Events behind three or four lost fragments** in a row are outside the
+5. **Events behind three or more lost fragments** in a row are outside the
    299.4 ns budget. Since 815a4c7 the builder decides the events completed by
    one arrival at t, t + 4, t + 5 and t + 6 core cycles, so three lost
-   fragments give 6 core cycles (327.9 ns by the latency table) and four give
-   10 (377.8 ns) (`doc/specification.rst`, Latency). `make sim-top-lost`
+   fragments give 6 core cycles (327.9 ns by the latency table), four give
+   10 (377.8 ns), and each further one four more, 14 (427.7 ns) behind five
+   (`doc/specification.rst`, Latency). No scenario runs five or more. `make sim-top-lost`
    measures 291.6 to 318.4 ns behind three at 20 links and 289.3 to 316.7 ns
    at 22, with 16 of the 22 events above the budget, and 349.9 to 370.3 ns
    and 344.1 to 370.3 ns behind four, all above it. Every event lies within
