@@ -2,7 +2,7 @@ VERIFY_BUILD := $(BUILD)/verification
 
 VERIFY_RTL := $(RTL_PKG) rtl/control/register_pkg.sv $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv)) \
               $(wildcard rtl/builder/*.sv) $(wildcard rtl/output/*.sv) $(wildcard rtl/spy/*.sv) \
-              rtl/top/concentrator.sv
+              rtl/control/core_registers.sv rtl/top/concentrator.sv
 VERIFY_MODELS := tb/models/oddrx2f.sv tb/models/clock_buffers.sv tb/models/ddr_x1.sv
 VERIFY_CHECKERS := tb/assertions/assertion_pkg.sv tb/assertions/builder_checker.sv \
                    tb/assertions/crossbar_checker.sv tb/assertions/fifo_checker.sv \

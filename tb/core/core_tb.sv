@@ -65,6 +65,11 @@ module core_tb;
   logic [PROCESSORS-1:0] processor_out;
   logic crossing_aligned, counter_seeded, calibration_window, event_sent;
 
+  register_pkg::core_status_t core_status;
+  logic        spy_access, spy_write, spy_done, spy_known;
+  logic [11:0] spy_address;
+  logic [31:0] spy_data, spy_read_data;
+
   concentrator #(.LINKS(LINKS)) dut (
     .clock_core, .reset_core, .reset_power,
     .clock_word_left, .clock_word_right, .reset_word_left, .reset_word_right,
@@ -75,7 +80,9 @@ module core_tb;
     .accept(accept_pin), .crossing_reset(crossing_reset_pin), .event_reset(event_reset_pin),
     .clock_fault, .busy,
     .processor_out,
-    .crossing_aligned, .counter_seeded, .calibration_window, .event_sent
+    .crossing_aligned, .counter_seeded, .calibration_window, .event_sent,
+    .slip_seen(), .core_status,
+    .spy_access, .spy_write, .spy_address, .spy_data, .spy_done, .spy_read_data, .spy_known
   );
 
   // receivers finish a calibration window at once
@@ -620,6 +627,7 @@ module core_tb;
     if ($value$plusargs("age_limit=%d", value)) settings.age_limit = 12'(value);
     if ($value$plusargs("buffer_watermark=%d", value)) settings.buffer_watermark = 4'(value);
     if ($value$plusargs("link_enable=%h", value)) settings.link_enable = MAX_LINKS'(value);
+    if ($value$plusargs("slip_threshold=%d", value)) settings.slip_threshold = 4'(value);
     if ($value$plusargs("busy_reaction_ns=%d", value)) busy_reaction = value * 1.0e3;
     model = new(LINKS, settings);
     for (int k = 0; k < LINKS; k++) begin
@@ -704,6 +712,63 @@ module core_tb;
     checks++;
     if (!condition) fail(message);
   endfunction
+
+  // register file, for the counters and the spy; the bench keeps driving the settings
+  logic        register_request = 1'b0;
+  logic        register_write = 1'b0;
+  logic [15:0] register_address = '0;
+  logic [31:0] register_data = '0;
+  logic        register_acknowledge;
+  logic [31:0] register_reply;
+  logic [1:0]  register_status;
+
+  core_registers #(.LINKS(LINKS)) registers (
+    .clock(clock_core), .reset(reset_core), .reset_power,
+    .request(register_request), .request_write(register_write), .request_address(register_address),
+    .request_data(register_data), .request_tag(1'b0),
+    .acknowledge(register_acknowledge), .reply_data(register_reply), .reply_status(register_status),
+    .reply_tag(),
+    .calibration_toggle(1'b0), .status(core_status),
+    .settings(), .busy_mask(), .calibration_request(),
+    .spy_access, .spy_write, .spy_address, .spy_data, .spy_done, .spy_read_data, .spy_known
+  );
+
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] value, output logic [31:0] reply);
+    int cycles;
+    reply = 'x;
+    @(negedge clock_core);
+    register_write = write;
+    register_address = address;
+    register_data = value;
+    register_request = 1'b1;
+    cycles = 0;
+    while (!register_acknowledge && cycles < 1000) begin
+      @(negedge clock_core);
+      cycles++;
+    end
+    if (!register_acknowledge) begin
+      fail($sformatf("register %h: no reply", address));
+    end else begin
+      reply = register_reply;
+      if (register_status != register_pkg::STATUS_DONE)
+        fail($sformatf("register %h: status %0d", address, register_status));
+    end
+    register_request = 1'b0;
+    cycles = 0;
+    while (register_acknowledge && cycles < 1000) begin
+      @(negedge clock_core);
+      cycles++;
+    end
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    register_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value);
+    logic [31:0] reply;
+    register_access(1'b1, address, value, reply);
+  endtask
 
   `include "scenarios.svh"
 

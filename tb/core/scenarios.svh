@@ -27,6 +27,88 @@
     return text;
   endfunction
 
+  // register addresses
+  localparam logic [15:0] SPY_EVENT         = 16'h0800;
+  localparam logic [15:0] SPY_LEVEL         = 16'h0801;
+  localparam logic [15:0] SPY_SELECT        = 16'h0802;
+  localparam logic [15:0] SPY_EVENT_COMMAND = 16'h0808;
+  localparam logic [15:0] SPY_EVENT_SETUP   = 16'h0809;
+  localparam logic [15:0] SPY_EVENT_STATUS  = 16'h080A;
+  localparam int          SPY_BLOCK         = 6 + 8 * LINKS;
+
+  function automatic logic [15:0] link_register(int k, int offset);
+    return 16'(16'h0100 + 16 * k + offset);
+  endfunction
+
+  function automatic logic [15:0] processor_register(int p, int offset);
+    return 16'(16'h0400 + 16 * p + offset);
+  endfunction
+
+  // decision and crossbar issue of each event number
+  real announce_time [int];
+  real issue_time [int];
+
+  always @(posedge clock_core) begin
+    if (dut.announce) announce_time[int'(dut.announced_header.event_number)] = $realtime;
+    if (dut.issue) issue_time[int'(dut.issued.header.event_number)] = $realtime;
+  end
+
+  function automatic int issue_wait(int number);
+    if (!announce_time.exists(number) || !issue_time.exists(number)) return -1;
+    return int'((issue_time[number] - announce_time[number]) / (2.0 * CORE_HALF));
+  endfunction
+
+  // event spy
+  task automatic spy_arm(int processor, logic [31:0] setup);
+    write_register(SPY_SELECT, 32'(processor));
+    write_register(SPY_EVENT_SETUP, setup);
+    write_register(SPY_EVENT_COMMAND, 32'd1);
+  endtask
+
+  task automatic spy_status(output logic [31:0] status);
+    read_register(SPY_EVENT_STATUS, status);
+  endtask
+
+  // stop the capture and read the header words and word 5 of its oldest event
+  task automatic spy_first_block(output logic [31:0] status, output logic [31:0] words [6]);
+    logic [31:0] level;
+    write_register(SPY_EVENT_COMMAND, 32'd4);
+    for (int i = 0; i < 100; i++) begin
+      spy_status(status);
+      if (status[2]) break;
+      wait_crossings(10);
+    end
+    read_register(SPY_LEVEL, level);
+    expect_true(status[2] && level >= SPY_BLOCK,
+                $sformatf("event spy not complete after a stop: status %h, level %0d", status, level));
+    for (int i = 0; i < 6; i++) read_register(SPY_EVENT, words[i]);
+  endtask
+
+  // word 5 of an event block: bits 3-0 processor, 4 skew timeout, 5 delivery timeout or age limit, 6 slip
+  function automatic void expect_spy_flags(int number, logic [31:0] words [6], int processor,
+                                           bit skew, bit delivery, bit slip);
+    expect_true(words[0][19:0] == 20'(number),
+                $sformatf("spy block holds event %0d, not event %0d", words[0][19:0], number));
+    expect_true(words[5][3:0] == 4'(processor),
+                $sformatf("event %0d: spy word 5 %h names processor %0d", number, words[5], words[5][3:0]));
+    expect_true(words[5][6:4] == {slip, delivery, skew},
+                $sformatf("event %0d: spy word 5 %h, flags (slip, delivery, skew) %b expected", number,
+                          words[5], {slip, delivery, skew}));
+  endfunction
+
+  // the spy's header words against the event that left on the processor link
+  function automatic void expect_spy_header(int number, logic [31:0] words [6]);
+    int i;
+    i = find_event(number);
+    if (i < 0) begin
+      fail($sformatf("event %0d never left", number));
+      return;
+    end
+    for (int w = 0; w < 5; w++)
+      expect_true(words[w] == received[i].words[w],
+                  $sformatf("event %0d: spy word %0d %h, sent %h", number, w, words[w], received[i].words[w]));
+  endfunction
+
   task automatic run_scenario(string name);
     int count;
     if (!$value$plusargs("accepts=%d", count)) count = 2000;
@@ -391,6 +473,113 @@
         $display("processor 8:%s", processor_sequence(8));
         expect_true(events_received == accepts_sent,
                     $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+      end
+
+      // event spy word 5 flags and the freezes on conditions 2 and 3, each flagged
+      // event for processor 3 issued to the crossbar at once
+      "spy_flags": begin
+        logic [31:0] status;
+        logic [31:0] skew_block [6];
+        logic [31:0] delivery_block [6];
+        logic [31:0] slip_block [6];
+        align_counters();
+        periodic_accepts(19, 40);
+
+        // event 19 loses link 7 to the skew timeout
+        spy_arm(3, 32'h004);
+        extra_latency[7] = 5.0e6;
+        at_crossing(1'b1);
+        extra_latency[7] = 0.0;
+        wait_crossings(39);
+        periodic_accepts(4, 40);
+        spy_status(status);
+        expect_true(status[1] && status[7:4] == 4'd4 && status[11:8] == 4'd3,
+                    $sformatf("event spy status %h after event 19, frozen by cause 4 from processor 3 expected",
+                              status));
+        spy_first_block(status, skew_block);
+        expect_true(status[22:20] == 3'd0 && status[18:16] == 3'd1,
+                    $sformatf("event spy status %h, event 19 should be the only event, after the freeze", status));
+        expect_spy_flags(19, skew_block, 3, 1'b1, 1'b0, 1'b0);
+
+        // event 35 has no fragment on any link and waits for the delivery timeout
+        spy_arm(3, 32'h004);
+        periodic_accepts(35 - local_event, 40);
+        for (int k = 0; k < LINKS; k++) drop_count[k] = 1;
+        at_crossing(1'b1);
+        wait_crossings(39);
+        periodic_accepts(4, 40);
+        spy_first_block(status, delivery_block);
+        expect_true(!status[1] && status[7:4] == 4'd0,
+                    $sformatf("event spy status %h: the skew mask froze on a delivery timeout", status));
+        expect_spy_flags(35, delivery_block, 3, 1'b0, 1'b1, 1'b0);
+
+        // event 51 carries an event number 256 too high on link 9, a slip at threshold 1
+        spy_arm(3, 32'h008);
+        periodic_accepts(51 - local_event, 40);
+        flip_next[9] = 256;
+        at_crossing(1'b1);
+        wait_crossings(39);
+        periodic_accepts(4, 40);
+        spy_status(status);
+        expect_true(status[1] && status[7:4] == 4'd5 && status[11:8] == 4'd3,
+                    $sformatf("event spy status %h after event 51, frozen by cause 5 from processor 3 expected",
+                              status));
+        spy_first_block(status, slip_block);
+        expect_true(status[22:20] == 3'd0,
+                    $sformatf("event spy status %h, event 51 should be the first after the freeze", status));
+        expect_spy_flags(51, slip_block, 3, 1'b0, 1'b0, 1'b1);
+
+        periodic_accepts(8, 40);
+        drain();
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        expect_spy_header(19, skew_block);
+        expect_spy_header(35, delivery_block);
+        expect_spy_header(51, slip_block);
+        expect_true(find_event(19) >= 0 && received[find_event(19)].words[2][7], "event 19 should lack link 7");
+        expect_true(find_event(35) >= 0 && received[find_event(35)].words[2][LINKS-1:0] == '1,
+                    "event 35 should be empty on every link");
+        expect_true(find_event(51) >= 0 && received[find_event(51)].words[3][9],
+                    "event 51 should flag link 9 as a mismatch");
+        $display("crossbar waits of events 19, 35, 51: %0d, %0d, %0d core cycles", issue_wait(19), issue_wait(35),
+                 issue_wait(51));
+      end
+
+      // a slip flagged with event 19, whose crossbar issue waits behind events 16 to 18:
+      // link 7 loses the fragments of 16 to 17 and sends its fragment of 19 last, so
+      // that one arrival decides all four, event 19 by the slower path after the mismatch
+      "spy_flags_waiting": begin
+        logic [31:0] status;
+        logic [31:0] slip_block [6];
+        align_counters();
+        periodic_accepts(16, 40);
+        jitter = 0.0;
+        spy_arm(3, 32'h008);
+        extra_latency[7] = 100.0e3;
+        drop_count[7] = 3;
+        repeat (3) at_crossing(1'b1);
+        flip_next[9] = 256;
+        at_crossing(1'b1);
+        wait_crossings(200);
+        extra_latency[7] = 0.0;
+        spy_status(status);
+        expect_true(status[1] && status[7:4] == 4'd5 && status[11:8] == 4'd3,
+                    $sformatf("event spy status %h after event 19, frozen by cause 5 from processor 3 expected",
+                              status));
+        spy_first_block(status, slip_block);
+        expect_true(status[22:20] == 3'd0,
+                    $sformatf("event spy status %h, event 19 should be the first after the freeze", status));
+        expect_spy_flags(19, slip_block, 3, 1'b0, 1'b0, 1'b1);
+        periodic_accepts(8, 40);
+        drain();
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        expect_spy_header(19, slip_block);
+        expect_true(find_event(19) >= 0 && received[find_event(19)].words[3][9],
+                    "event 19 should flag link 9 as a mismatch");
+        $display("crossbar waits of events 16 to 19: %0d, %0d, %0d, %0d core cycles", issue_wait(16),
+                 issue_wait(17), issue_wait(18), issue_wait(19));
+        expect_true(issue_wait(19) > 0, $sformatf("event 19 waited %0d cycles for the crossbar", issue_wait(19)));
       end
 
       default: fail($sformatf("unknown scenario %s", name));
