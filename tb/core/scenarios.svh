@@ -109,6 +109,53 @@
                   $sformatf("event %0d: spy word %0d %h, sent %h", number, w, words[w], received[i].words[w]));
   endfunction
 
+  // flip one stored bit of the last entry of the next event written to processor 2
+  task automatic plant_corrected_error();
+    logic [BUFFER_BITS-1:0] last;
+    int                     idle;
+    @(posedge dut.processor[2].port.memory_write);
+    idle = 0;
+    while (idle < 8) begin
+      @(negedge clock_core);
+      if (dut.processor[2].port.memory_write) begin
+        last = dut.processor[2].port.memory_address;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    dut.processor[2].port.buffer.memory[last][0] = ~dut.processor[2].port.buffer.memory[last][0];
+  endtask
+
+  // the counters fed through the word-to-core pulse synchronizers
+  typedef struct {
+    logic [31:0] fragments [MAX_LINKS];
+    logic [31:0] errors [MAX_LINKS];
+    logic [31:0] ecc [PROCESSORS];
+  } crossing_counts_t;
+
+  task automatic read_crossing_counts(output crossing_counts_t counts);
+    for (int k = 0; k < LINKS; k++) begin
+      read_register(link_register(k, 1), counts.fragments[k]);
+      read_register(link_register(k, 2), counts.errors[k]);
+    end
+    for (int p = 0; p < PROCESSORS; p++) read_register(processor_register(p, 2), counts.ecc[p]);
+  endtask
+
+  function automatic void expect_same_counts(string step, crossing_counts_t earlier, crossing_counts_t later);
+    for (int k = 0; k < LINKS; k++) begin
+      expect_true(later.fragments[k] == earlier.fragments[k],
+                  $sformatf("%s: LINK_FRAGMENTS[%0d] %0d, %0d before", step, k, later.fragments[k],
+                            earlier.fragments[k]));
+      expect_true(later.errors[k] == earlier.errors[k],
+                  $sformatf("%s: LINK_CRC_ERRORS[%0d] %0d, %0d before", step, k, later.errors[k],
+                            earlier.errors[k]));
+    end
+    for (int p = 0; p < PROCESSORS; p++)
+      expect_true(later.ecc[p] == earlier.ecc[p],
+                  $sformatf("%s: PROCESSOR_ECC[%0d] %h, %h before", step, p, later.ecc[p], earlier.ecc[p]));
+  endfunction
+
   task automatic run_scenario(string name);
     int count;
     if (!$value$plusargs("accepts=%d", count)) count = 2000;
@@ -580,6 +627,55 @@
         $display("crossbar waits of events 16 to 19: %0d, %0d, %0d, %0d core cycles", issue_wait(16),
                  issue_wait(17), issue_wait(18), issue_wait(19));
         expect_true(issue_wait(19) > 0, $sformatf("event 19 waited %0d cycles for the crossbar", issue_wait(19)));
+      end
+
+      // the counters that cross from the word domains keep their values through a
+      // reset of the core domain alone, or of the word domains alone; each count is odd
+      "counter_reset_core", "counter_reset_word": begin
+        crossing_counts_t counts_before;
+        crossing_counts_t counts_after;
+        align_counters();
+        fork
+          plant_corrected_error();
+        join_none
+        periodic_accepts(10, 40);
+        error_next[5] = 1;
+        periodic_accepts(11, 40);
+        drain();
+        expect_true(events_received == 21, $sformatf("%0d events for 21 accepts", events_received));
+        read_crossing_counts(counts_before);
+        for (int k = 0; k < LINKS; k++)
+          expect_true(counts_before.fragments[k] == 21,
+                      $sformatf("LINK_FRAGMENTS[%0d] %0d after 21 fragments", k, counts_before.fragments[k]));
+        expect_true(counts_before.errors[5] == 1,
+                    $sformatf("LINK_CRC_ERRORS[5] %0d after one error", counts_before.errors[5]));
+        expect_true(counts_before.ecc[2] == 32'd1,
+                    $sformatf("PROCESSOR_ECC[2] %h after one corrected error", counts_before.ecc[2]));
+
+        if (name == "counter_reset_core") begin
+          reset_core = 1'b1;
+          if (use_model) model.core_reset(now_crossings(), 1'b0);
+          #(2.0e6);
+          reset_core = 1'b0;
+          #(10.0e6);
+        end else begin
+          reset_word_left = 1'b1;
+          reset_word_right = 1'b1;
+          aligned_state = '0;
+          epoch++;
+          #(10.0e6);
+          reset_word_left = 1'b0;
+          reset_word_right = 1'b0;
+          #(2.0e6);
+          aligned_state = '1;
+          #(10.0e6);
+        end
+
+        read_crossing_counts(counts_after);
+        $display("after the reset: LINK_FRAGMENTS[0] %0d, LINK_CRC_ERRORS[5] %0d, PROCESSOR_ECC[2] %h",
+                 counts_after.fragments[0], counts_after.errors[5], counts_after.ecc[2]);
+        expect_same_counts(name == "counter_reset_core" ? "core reset" : "word reset", counts_before,
+                           counts_after);
       end
 
       default: fail($sformatf("unknown scenario %s", name));
