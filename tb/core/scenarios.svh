@@ -629,6 +629,30 @@
         expect_true(issue_wait(19) > 0, $sformatf("event 19 waited %0d cycles for the crossbar", issue_wait(19)));
       end
 
+      // event 3 has no fragment on any link and no accept follows it, so that the
+      // age limit closes it
+      "spy_flags_age": begin
+        logic [31:0] status;
+        logic [31:0] age_block [6];
+        align_counters();
+        periodic_accepts(3, 40);
+        spy_arm(3, 32'h00C);
+        for (int k = 0; k < LINKS; k++) drop_count[k] = 1;
+        at_crossing(1'b1);
+        wait_crossings(settings.age_limit + 100);
+        periodic_accepts(4, 40);
+        spy_first_block(status, age_block);
+        expect_true(!status[1] && status[7:4] == 4'd0,
+                    $sformatf("event spy status %h: an event closed by the age limit froze the spy", status));
+        expect_spy_flags(3, age_block, 3, 1'b0, 1'b1, 1'b0);
+        drain();
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        expect_spy_header(3, age_block);
+        expect_true(find_event(3) >= 0 && received[find_event(3)].words[2][LINKS-1:0] == '1,
+                    "event 3 should be empty on every link");
+      end
+
       // the counters that cross from the word domains keep their values through a
       // reset of the core domain alone, or of the word domains alone; each count is odd
       "counter_reset_core", "counter_reset_word": begin
