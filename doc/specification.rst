@@ -126,6 +126,18 @@ of the other side is asserted, and accepts no write or read until both have
 been released. The 16-word receive memory of the Ethernet port follows the same
 rule.
 
+A reset of one side of a counter's pulse synchronizer must not change the
+count. ``make synchronizer-unit`` drives ``pulse_synchronizer`` alone from
+120.24 MHz into 80.16 MHz. After 21 pulses, a reset of the source alone, 21
+more pulses and a reset of the destination alone, the destination must have
+counted 21, 21, 42 and 42. Random rounds with either reset follow, and resets
+in mid-traffic, in which a pulse in flight at a destination reset may be lost
+but none may be added. The concentrator cases ``counter_reset_core`` and
+``counter_reset_word`` send 21 fragments on every link, with one CRC error on
+link 5 and one corrected buffer error on processor 2, and then reset the core
+domain alone or both word domains alone. ``LINK_FRAGMENTS``,
+``LINK_CRC_ERRORS`` and ``PROCESSOR_ECC`` must read the same afterwards.
+
 Link receiver
 -------------
 
@@ -4583,7 +4595,21 @@ right side's words never chosen             arrival of link 10's first record af
                                             error freeze
 ==========================================  ==================================================
 
-The concentrator testbench leaves the spy bus idle. The top-level scenarios
+The concentrator testbench reaches the spy through the register file and the
+spy bus. Its case ``spy_flags`` runs with ``SKEW_TIMEOUT`` 40,
+``DELIVERY_TIMEOUT`` 60, ``SLIP_THRESHOLD`` 1 and ``SPY_SELECT`` 3, and arms
+the event spy before each of three events for processor 3: one whose link 7
+fragment comes 5 us late, one with no fragment on any link, and one whose
+link 9 fragment carries an event number 256 too high. Each must be the first
+block after its arm with bit 4, 5 or 6 of word 5 set, and the first and third
+must freeze the spy with causes 4 and 5 under mask bits 2 and 3. In
+``spy_flags_age`` the age limit closes an event with no fragment, and in
+``spy_flags_waiting`` the slip comes with an event whose crossbar issue waits
+two core cycles behind three events decided by one arrival. An event closed
+by a timeout has been the expected accept for the whole timeout, so no
+decision comes close enough before it to make its issue wait.
+
+The top-level scenarios
 ``spy_capture`` and ``replay_delayed_duplicate`` run the spy with the real
 receivers, builder and crossbar (top-level Verification, Monitoring and spy
 scenarios), and with them the simulation checks on the crossbar's timing

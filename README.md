@@ -42,8 +42,8 @@ The test command, which `.ci/run` calls, is
 
 It runs every target that the files in `mk/` append to `CI_TARGETS`, side by
 side (`CI_JOBS`, 12 by default), each one's output printed whole when it ends:
-lint (Verilator and slang), document parsing, the package, link, builder,
-output, control and spy unit tests, the hand-mapped multiplexer check, the
+lint (Verilator and slang), document parsing, the package, pulse
+synchronizer, link, builder, output, control and spy unit tests, the hand-mapped multiplexer check, the
 primitive models and the reference model, the concentrator testbench with the
 review-finding cases and the assertion checks, the top-level testbench on the
 scenarios in the table below and the port assertions, a short four-state run
