@@ -4605,7 +4605,8 @@ block after its arm with bit 4, 5 or 6 of word 5 set, and the first and third
 must freeze the spy with causes 4 and 5 under mask bits 2 and 3. In
 ``spy_flags_age`` the age limit closes an event with no fragment, and in
 ``spy_flags_waiting`` the slip comes with an event whose crossbar issue waits
-two core cycles behind three events decided by one arrival. An event closed
+two core cycles, because the arrival that completes it also decides the three
+events ahead of it. An event closed
 by a timeout has been the expected accept for the whole timeout, so no
 decision comes close enough before it to make its issue wait.
 

@@ -713,7 +713,8 @@ module core_tb;
     if (!condition) fail(message);
   endfunction
 
-  // register file, for the counters and the spy; the bench keeps driving the settings
+  // register file for counter and spy access
+  // Its settings output is left open, because the bench drives the settings itself.
   logic        register_request = 1'b0;
   logic        register_write = 1'b0;
   logic [15:0] register_address = '0;

@@ -84,7 +84,7 @@
     for (int i = 0; i < 6; i++) read_register(SPY_EVENT, words[i]);
   endtask
 
-  // word 5 of an event block: bits 3-0 processor, 4 skew timeout, 5 delivery timeout or age limit, 6 slip
+  // processor and flags in word 5 of an event block
   function automatic void expect_spy_flags(int number, logic [31:0] words [6], int processor,
                                            bit skew, bit delivery, bit slip);
     expect_true(words[0][19:0] == 20'(number),
@@ -592,9 +592,9 @@
                  issue_wait(51));
       end
 
-      // a slip flagged with event 19, whose crossbar issue waits behind events 16 to 18:
-      // link 7 loses the fragments of 16 to 17 and sends its fragment of 19 last, so
-      // that one arrival decides all four, event 19 by the slower path after the mismatch
+      // a slip flagged with event 19, whose crossbar issue waits behind events 16 to 18
+      // Link 7 loses its fragments of 16 to 18 and its fragment of 19 arrives last, so
+      // one arrival decides all four, event 19 by the slower path because of its mismatch.
       "spy_flags_waiting": begin
         logic [31:0] status;
         logic [31:0] slip_block [6];
@@ -653,8 +653,7 @@
                     "event 3 should be empty on every link");
       end
 
-      // the counters that cross from the word domains keep their values through a
-      // reset of the core domain alone, or of the word domains alone; each count is odd
+      // odd counts from the word domains through a reset of the core or word domains alone
       "counter_reset_core", "counter_reset_word": begin
         crossing_counts_t counts_before;
         crossing_counts_t counts_after;
