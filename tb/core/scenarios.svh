@@ -156,6 +156,76 @@
                   $sformatf("%s: PROCESSOR_ECC[%0d] %h, %h before", step, p, later.ecc[p], earlier.ecc[p]));
   endfunction
 
+  // register-file pulses, sampled away from the core edge
+  int resynchronizations;
+  int link_fragments [MAX_LINKS];
+  int link_discards [MAX_LINKS];
+  int link_empties [MAX_LINKS];
+
+  always @(negedge clock_core) begin
+    if (!reset_core) begin
+      resynchronizations += int'(dut.core_status.pulse[register_pkg::COUNT_RESYNCHRONIZATIONS]);
+      for (int k = 0; k < LINKS; k++) begin
+        link_fragments[k] += int'(dut.core_status.link_pulse[k][register_pkg::LINK_FRAGMENTS]);
+        link_discards[k]  += int'(dut.core_status.link_pulse[k][register_pkg::LINK_DISCARDS]);
+        link_empties[k]   += int'(dut.core_status.link_pulse[k][register_pkg::LINK_EMPTY]);
+      end
+    end
+  end
+
+  // core reset as CONTROL written 1 and then 0 gives it, the word domains left running
+  task automatic control_core_reset();
+    @(negedge core_free);
+    reset_core = 1'b1;
+    local_aligned = 1'b0;
+    local_seeded = 1'b0;
+    unnumbered_index = 0;
+    if (use_model) model.core_reset(now_crossings(), 1'b0);
+    wait_crossings(40);
+    @(negedge core_free);
+    reset_core = 1'b0;
+    if (use_model) model.links_resume(now_crossings());
+  endtask
+
+  task automatic wait_events(int count, int limit);
+    for (int i = 0; i < limit && events_received < count; i++) wait_crossings(40);
+  endtask
+
+  // seeded events, a core reset, and 5 us later a crossing-counter reset alone
+  task automatic reset_unseeded(output int resync_before, output int pulses_before);
+    align_counters();
+    periodic_accepts(4, 40);
+    wait_events(accepts_sent, 1000);
+    expect_true(received.size() == 4, $sformatf("%0d events before the core reset, 4 expected", received.size()));
+    resync_before = received.size() > 0 ? int'(received[$].words[1][23:16]) : 0;
+    pulses_before = resynchronizations;
+
+    control_core_reset();
+    wait_crossings(200);
+    align_counters(1'b0);
+    wait_crossings(80);
+    expect_true(!busy, "busy still high after the crossing-counter reset");
+    expect_true(!counter_seeded, "event counter seeded before any accept");
+  endtask
+
+  function automatic void expect_event(int number, int from, int processor, logic [31:0] mismatch, int resync);
+    int i;
+    i = find_event(number, from);
+    if (i < 0) begin
+      fail($sformatf("no event %0d after the core reset", number));
+      return;
+    end
+    expect_true(received[i].processor == processor,
+                $sformatf("event %0d on processor %0d, %0d expected", number, received[i].processor, processor));
+    expect_true(received[i].words[2] == 0, $sformatf("event %0d: H2 %h, no empty link expected", number,
+                                                     received[i].words[2]));
+    expect_true(received[i].words[3] == mismatch, $sformatf("event %0d: H3 %h, %h expected", number,
+                                                            received[i].words[3], mismatch));
+    expect_true(int'(received[i].words[1][23:16]) == resync,
+                $sformatf("event %0d: resynchronization count %0d in H1, %0d expected", number,
+                          received[i].words[1][23:16], resync));
+  endfunction
+
   task automatic run_scenario(string name);
     int count;
     if (!$value$plusargs("accepts=%d", count)) count = 2000;
@@ -168,6 +238,59 @@
         expect_true(events_received == accepts_sent,
                     $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
         expect_true(all_empty_events == 0, $sformatf("%0d all-empty events", all_empty_events));
+      end
+
+      // after a core reset every link's head for the first unnumbered accept reaches the
+      // builder in one core cycle, and the three accepts must seed the counter from the links
+      "resync_common_head": begin
+        int resync;
+        int pulses;
+        int first;
+        jitter = 0.0;
+        reset_unseeded(resync, pulses);
+        first = received.size();
+        for (int k = 0; k < LINKS; k++) upstream_event[k] = 5000;
+        periodic_accepts(3, 40);
+        wait_events(accepts_sent, 1000);
+        for (int i = first; i < received.size(); i++)
+          $display("event %0d on processor %0d, H1 %h, H3 %h", received[i].words[0][19:0], received[i].processor,
+                   received[i].words[1], received[i].words[3]);
+        for (int n = 0; n < 3; n++) expect_event(5000 + n, first, 8 + n, '0, resync + 1);
+        expect_true(resynchronizations == pulses + 1,
+                    $sformatf("RESYNCHRONIZATIONS rose by %0d, 1 expected", resynchronizations - pulses));
+        expect_true(counter_seeded, "STATUS bit 3 clear: event counter not seeded");
+      end
+
+      // after a core reset link 0 brings another event number and is the last link ready,
+      // so its head becomes ready in the decision cycle; the next accept seeds the counter
+      "resync_lowest_link": begin
+        int resync;
+        int pulses;
+        int first;
+        logic [31:0] others;
+        jitter = 0.0;
+        reset_unseeded(resync, pulses);
+        first = received.size();
+        for (int k = 1; k < LINKS; k++) upstream_event[k] = 5000;
+        upstream_event[0] = 7000;
+        extra_latency[0] = 500.0e3;
+        at_crossing(1'b1);
+        extra_latency[0] = 0.0;
+        upstream_event[0] = 5001;
+        wait_crossings(39);
+        periodic_accepts(2, 40);
+        wait_events(accepts_sent, 1000);
+        for (int i = first; i < received.size(); i++)
+          $display("event %0d on processor %0d, H1 %h, H3 %h", received[i].words[0][19:0], received[i].processor,
+                   received[i].words[1], received[i].words[3]);
+        others = 32'((64'd1 << LINKS) - 2);
+        expect_event(7000, first, 7000 % PROCESSORS, others, resync);
+        expect_true(find_event(5000, first) < 0, "the first accept took the number of link 1, not of link 0");
+        expect_event(5001, first, 9, '0, resync + 1);
+        expect_event(5002, first, 10, '0, resync + 1);
+        expect_true(resynchronizations == pulses + 1,
+                    $sformatf("RESYNCHRONIZATIONS rose by %0d, 1 expected", resynchronizations - pulses));
+        expect_true(counter_seeded, "STATUS bit 3 clear: event counter not seeded");
       end
 
       // finding 2: link 3 silent for 32 accepts, then the backlog goes out at once
