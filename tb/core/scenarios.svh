@@ -293,6 +293,52 @@
         expect_true(counter_seeded, "STATUS bit 3 clear: event counter not seeded");
       end
 
+      // LINK_ENABLE flips one random link every 1 to 4 us under accepts at 1 MHz with
+      // fragments 0 to 300 ns late. Every committed fragment is either read for an event
+      // or discarded, so the counters must balance whichever way the builder treats a head
+      // that it takes in the cycle its link goes down.
+      "link_enable_churn": begin
+        int  toggles;
+        bit  done;
+        if (!$value$plusargs("toggles=%d", toggles)) toggles = 80;
+        use_model = 1'b0;
+        jitter = 300.0e3;
+        align_counters();
+        fork
+          begin
+            repeat (toggles) begin
+              int k;
+              #($urandom_range(4000, 1000) * 1.0e3);
+              k = $urandom_range(LINKS - 1);
+              @(negedge core_free);
+              settings.link_enable[k] = ~settings.link_enable[k];
+            end
+            done = 1'b1;
+          end
+          while (!done) begin
+            at_crossing(1'b1);
+            wait_crossings(39);
+          end
+        join
+        wait_events(accepts_sent, 1000);
+        wait_crossings(400);
+
+        expect_true(events_received == accepts_sent,
+                    $sformatf("%0d events for %0d accepts", events_received, accepts_sent));
+        for (int k = 0; k < LINKS; k++) begin
+          int read;
+          read = events_received - empty_by_link[k];
+          expect_true(link_empties[k] == empty_by_link[k],
+                      $sformatf("link %0d: LINK_EMPTY counted %0d, empty in %0d events", k, link_empties[k],
+                                empty_by_link[k]));
+          expect_true(link_fragments[k] == read + link_discards[k],
+                      $sformatf("link %0d: %0d fragments, %0d read for events and %0d in LINK_DISCARDS", k,
+                                link_fragments[k], read, link_discards[k]));
+        end
+        $display("link enable churn: %0d flips, %0d accepts, enable %h at the end, %0d discards", toggles,
+                 accepts_sent, settings.link_enable, core_stats_pkg::discards);
+      end
+
       // finding 2: link 3 silent for 32 accepts, then the backlog goes out at once
       "backlog_release": begin
         int first;
