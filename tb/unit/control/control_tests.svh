@@ -711,3 +711,46 @@
     #600us;
     check(programn_n === 1'b1, "reload cancelled: programn pulled low");
   endtask
+
+  // RFC 1122, section 4.1.3.4: a datagram with a nonzero checksum that is wrong is dropped
+  task automatic test_udp_checksum();
+    reply_t reply;
+    logic [31:0] original;
+    logic [15:0] filler;
+    bytes_t frame;
+    operation_t operations [$];
+
+    alpha_sequence++;
+    transact(alpha, alpha_sequence, 8'h00, '{read_of(16'h000A)}, reply, "checksum: quiet time first");
+    original = reply.received ? reply.value[0] : 32'd80;
+    check(original != 32'd99 && original != 32'd98, $sformatf("checksum: quiet time %0d before the test", original));
+
+    alpha_sequence++;
+    phy_send(request_frame(alpha, alpha_sequence, 8'h00, '{write_of(16'h000A, 32'd99)}, CHECKSUM_WRONG));
+    expect_silence("checksum: write with a wrong udp checksum");
+    check(settings.quiet_time == 16'(original),
+          $sformatf("checksum: wrong udp checksum, settings port quiet time %0d", settings.quiet_time));
+    expect_read(alpha, alpha_sequence, 16'h000A, original, "checksum: quiet time after the wrong checksum");
+
+    // zero means no checksum
+    alpha_sequence++;
+    transact(alpha, alpha_sequence, 8'h00, '{write_of(16'h000A, 32'd99)}, reply, "checksum: zero");
+    if (reply.received) check(reply.status[0] == STATUS_DONE && reply.value[0] == 32'd99, "checksum: zero, status");
+    expect_read(alpha, alpha_sequence, 16'h000A, 32'd99, "checksum: quiet time after the zero checksum");
+
+    alpha_sequence++;
+    transact(alpha, alpha_sequence, 8'h00, '{write_of(16'h000A, 32'd98)}, reply, "checksum: good", CHECKSUM_GOOD);
+    if (reply.received) check(reply.status[0] == STATUS_DONE && reply.value[0] == 32'd98, "checksum: good, status");
+    expect_read(alpha, alpha_sequence, 16'h000A, 32'd98, "checksum: quiet time after the good checksum");
+
+    // The ignored value of a read is chosen so that the sum comes out zero,
+    // which RFC 768 sends as 0xFFFF.
+    alpha_sequence++;
+    operations = '{write_of(16'h000A, original), read_of(16'h000A)};
+    filler = udp_checksum(request_frame(alpha, alpha_sequence, 8'h00, operations));
+    operations[1].value = {16'h0000, filler == 16'hFFFF ? 16'h0000 : filler};
+    frame = request_frame(alpha, alpha_sequence, 8'h00, operations, CHECKSUM_GOOD);
+    check(get(frame, 40, 2) == 16'hFFFF, $sformatf("checksum: field %04h, expected FFFF", get(frame, 40, 2)));
+    transact(alpha, alpha_sequence, 8'h00, operations, reply, "checksum: 0xFFFF", CHECKSUM_GOOD);
+    if (reply.received) check(reply.status[1] == STATUS_DONE && reply.value[1] == original, "checksum: 0xFFFF, read back");
+  endtask

@@ -210,9 +210,30 @@ module tb_control;
     return frame;
   endfunction
 
+  // what a request carries in its udp checksum field
+  typedef enum {CHECKSUM_NONE, CHECKSUM_GOOD, CHECKSUM_WRONG} checksum_e;
+
+  // over the pseudo-header, the udp header with a zero checksum and the data;
+  // a sum that comes out zero is sent as 0xFFFF
+  function automatic logic [15:0] udp_checksum(bytes_t frame);
+    bytes_t covered;
+    logic [15:0] length;
+    logic [15:0] checksum;
+    length = get(frame, 38, 2);
+    for (int i = 26; i < 34; i++) covered.push_back(frame[i]);
+    put(covered, 16'd17, 2);
+    put(covered, length, 2);
+    for (int i = 0; i < length; i++) covered.push_back(i == 6 || i == 7 ? 8'h00 : frame[34 + i]);
+    checksum = ~ones_sum(covered, 0, covered.size());
+    return checksum == 16'h0000 ? 16'hFFFF : checksum;
+  endfunction
+
   function automatic bytes_t request_frame(client_t client, logic [15:0] sequence_number,
-                                           logic [7:0] flags, operation_t operations [$]);
+                                           logic [7:0] flags, operation_t operations [$],
+                                           checksum_e checksum = CHECKSUM_NONE);
     bytes_t payload;
+    bytes_t frame;
+    logic [15:0] value;
     put(payload, client.port, 2);
     put(payload, UDP_PORT, 2);
     put(payload, 16 + 8 * operations.size(), 2);
@@ -228,7 +249,14 @@ module tb_control;
       put(payload, operations[i].address, 2);
       put(payload, operations[i].value, 4);
     end
-    return ipv4_frame(client, 8'd17, payload);
+    frame = ipv4_frame(client, 8'd17, payload);
+    if (checksum == CHECKSUM_NONE) return frame;
+
+    value = udp_checksum(frame);
+    if (checksum == CHECKSUM_WRONG) value = value == 16'h1234 ? 16'h4321 : 16'h1234;
+    frame[40] = value[15:8];
+    frame[41] = value[7:0];
+    return frame;
   endfunction
 
   // phy receive side of the device: low nibble before the rising edge
@@ -327,12 +355,13 @@ module tb_control;
   } reply_t;
 
   task automatic transact(client_t client, logic [15:0] sequence_number, logic [7:0] flags,
-                          operation_t operations [$], output reply_t reply, input string what);
+                          operation_t operations [$], output reply_t reply, input string what,
+                          input checksum_e checksum = CHECKSUM_NONE);
     bytes_t frame;
     bit received;
     reply.status.delete();
     reply.value.delete();
-    phy_send(request_frame(client, sequence_number, flags, operations));
+    phy_send(request_frame(client, sequence_number, flags, operations, checksum));
     wait_reply(frame, received);
     reply.received = received;
     check(received, $sformatf("%s: no reply", what));
@@ -458,6 +487,7 @@ module tb_control;
     test_far_side_arming();
     test_access_after_reset();
     test_control();
+    test_udp_checksum();
     test_flash();
     test_flash_reset();
     test_mdio();
