@@ -75,6 +75,7 @@ package bench_pkg;
     int    window_start_tap;
     int    window_jump_tap;
     bit    load_check;
+    bit    udp_checksum;
   } scenario_t;
 
   scenario_t scenario;
@@ -202,6 +203,7 @@ package bench_pkg;
     scenario.window_start_tap = 0;
     scenario.window_jump_tap = 0;
     scenario.load_check = 1'b0;
+    scenario.udp_checksum = 1'b0;
   endfunction
 
   // highest-numbered link of one side of the die
@@ -339,6 +341,7 @@ package bench_pkg;
           if (value >= 1.0 && value <= 127.0 && value == $floor(value)) scenario.window_jump_tap = int'(value);
           else bad++;
         "load_check":        scenario.load_check = value != 0.0;
+        "udp_checksum":      scenario.udp_checksum = value != 0.0;
         default: bad++;
       endcase
     end

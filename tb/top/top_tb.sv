@@ -256,6 +256,18 @@ module top_tb;
     ip_length -= 16'd20;
     frame = {frame, client.port[15:8], client.port[7:0], 8'hC3, 8'hB4, ip_length[15:8], ip_length[7:0], 8'h00, 8'h00};
     frame = {frame, payload};
+
+    // UDP checksum over the pseudo-header, or zero for none
+    if (scenario.udp_checksum) begin
+      sum = {16'd0, client.address[31:16]} + client.address[15:0] + board_ip[31:16] + board_ip[15:0] + 32'd17 + ip_length;
+      for (int i = ip_start + 20; i < frame.size(); i += 2)
+        sum += {frame[i], i + 1 < frame.size() ? frame[i + 1] : 8'h00};
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+      if (sum[15:0] == 16'hFFFF) sum = 32'h0;
+      frame[ip_start + 26] = ~sum[15:8];
+      frame[ip_start + 27] = ~sum[7:0];
+    end
     while (frame.size() < 60) frame.push_back(8'h00);
     return frame;
   endfunction
