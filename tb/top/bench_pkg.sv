@@ -76,6 +76,7 @@ package bench_pkg;
     int    window_jump_tap;
     bit    load_check;
     bit    udp_checksum;
+    bit    start_up_check;
   } scenario_t;
 
   scenario_t scenario;
@@ -204,6 +205,7 @@ package bench_pkg;
     scenario.window_jump_tap = 0;
     scenario.load_check = 1'b0;
     scenario.udp_checksum = 1'b0;
+    scenario.start_up_check = 1'b0;
   endfunction
 
   // highest-numbered link of one side of the die
@@ -342,6 +344,7 @@ package bench_pkg;
           else bad++;
         "load_check":        scenario.load_check = value != 0.0;
         "udp_checksum":      scenario.udp_checksum = value != 0.0;
+        "start_up_check":    scenario.start_up_check = value != 0.0;
         default: bad++;
       endcase
     end

@@ -20,6 +20,15 @@ module board_access;
   assign reset_word_left  = top_tb.dut.reset_word_left;
   assign reset_word_right = top_tb.dut.reset_word_right;
 
+  // start-up sequence at the clocks module
+  logic crossing_pll_reset, edge_stop, divider_reset, crossing_locked, clock_good;
+
+  assign crossing_pll_reset = top_tb.dut.clock_generation.crossing_pll_reset;
+  assign edge_stop          = top_tb.dut.clock_generation.edge_stop;
+  assign divider_reset      = top_tb.dut.clock_generation.divider_reset;
+  assign crossing_locked    = top_tb.dut.clock_generation.crossing_locked;
+  assign clock_good         = top_tb.dut.clock_good;
+
   // A released net keeps its forced value in this simulator until the driver
   // is next assigned, up to a monitor cycle later for these inputs. A hold
   // therefore ends by forcing the released level at once and lets go of the

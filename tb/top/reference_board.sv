@@ -169,6 +169,11 @@ module board_access;
   logic reset_monitor = 1'b0;
   logic reset_word_left = 1'b0;
   logic reset_word_right = 1'b0;
+  logic crossing_pll_reset = 1'b0;
+  logic edge_stop = 1'b0;
+  logic divider_reset = 1'b0;
+  logic crossing_locked = 1'b0;
+  logic clock_good = 1'b0;
 
   task automatic hold_word(bit right, bit on);
     $fatal(1, "the reference board has no word-domain reset to hold");

@@ -3322,6 +3322,203 @@ module top_tb;
 
   int clock_losses_expected = 0;
 
+  // Start-up sequence of the clock plan, sampled in the middle of every monitor
+  // cycle. Faults are kept, and a scenario with start_up_check fails on them.
+  typedef enum int {STEP_PLL_RESET, STEP_WAIT, STEP_DIVIDER, STEP_STOP, STEP_RUNNING} start_step_e;
+
+  start_step_e start_step = STEP_PLL_RESET;
+  int          step_cycles = 0;
+  int          lock_cycles = 0;
+  int          running_cycles = 0;
+  int          good_fall_cycles = -1;
+  int          words_released_cycles = -1;
+  int          stop_released_cycles = 0;
+  bit          good_last = 1'b0;
+  bit          left_last = 1'b0;
+  bit          right_last = 1'b0;
+  bit          core_last = 1'b0;
+  bit          left_seen = 1'b0;
+  bit          right_seen = 1'b0;
+  bit          pll_released = 1'b0;
+  bit          pll_again = 1'b0;
+  bit          pair_fault = 1'b0;
+  int          sequences_started = 0;
+  int          sequences_done = 0;
+  realtime     sequence_times [5];
+  realtime     sequence_done_ps = 0.0;
+  string       start_up_faults [$];
+  int          start_up_fault_count = 0;
+  int          start_up_reported = 0;
+
+  function automatic void start_up_fault(string what);
+    start_up_fault_count++;
+    if (start_up_faults.size() < 20) start_up_faults.push_back($sformatf("%.3f us: %s", $realtime / 1.0e6, what));
+  endfunction
+
+  // the least stable time that the clock monitor can be using
+  function automatic int stable_least();
+    return $test$plusargs("default_stable_time") ? DEFAULT_CLOCK_STABLE_TIME : 250;
+  endfunction
+
+  function automatic string step_name(start_step_e step);
+    case (step)
+      STEP_PLL_RESET: return "PLL reset";
+      STEP_WAIT:      return "step 1 (edge_stop and divider_reset high)";
+      STEP_DIVIDER:   return "step 2 (divider_reset released)";
+      STEP_STOP:      return "step 3 (edge_stop released)";
+      default:        return "step 4 (word domains released)";
+    endcase
+  endfunction
+
+  always @(negedge osc_25mhz) begin
+    logic        pll, stop, divider, left, right, core, good;
+    start_step_e step;
+
+    if (access.available) begin
+      pll = access.crossing_pll_reset;
+      stop = access.edge_stop;
+      divider = access.divider_reset;
+      left = access.reset_word_left;
+      right = access.reset_word_right;
+      core = access.reset_core;
+      good = access.clock_good;
+      lock_cycles = access.crossing_locked === 1'b1 ? lock_cycles + 1 : 0;
+      running_cycles = board_clock_running ? running_cycles + 1 : 0;
+
+      // PLL reset from configuration to the end of the power-up count, then never again
+      if (!pll_released && pll !== 1'b1 && access.reset_monitor === 1'b1)
+        start_up_fault("crossing_pll_reset low during the power-up count");
+      if (pll_released && pll !== 1'b0 && !pll_again) begin
+        start_up_fault("crossing_pll_reset asserted again");
+        pll_again = 1'b1;
+      end
+      if (pll === 1'b0) pll_released = 1'b1;
+
+      if (pll === 1'b1) step = STEP_PLL_RESET;
+      else if (stop === 1'b1 && divider === 1'b1) step = STEP_WAIT;
+      else if (stop === 1'b1 && divider === 1'b0) step = STEP_DIVIDER;
+      else if (stop === 1'b0 && divider === 1'b0 && (left === 1'b1 || right === 1'b1) &&
+               start_step inside {STEP_DIVIDER, STEP_STOP}) step = STEP_STOP;
+      else if (stop === 1'b0 && divider === 1'b0) step = STEP_RUNNING;
+      else begin
+        if (!pair_fault) start_up_fault($sformatf("edge_stop %b with divider_reset %b", stop, divider));
+        pair_fault = 1'b1;
+        step = start_step;
+      end
+
+      // No domain leaves reset before step 4. Releases are checked, not levels,
+      // because a synchronizer whose clock has not yet run holds no level in
+      // simulation.
+      if (step inside {STEP_PLL_RESET, STEP_WAIT, STEP_DIVIDER} &&
+          ((left_last && left === 1'b0) || (right_last && right === 1'b0) || (core_last && core === 1'b0))) begin
+        start_up_fault($sformatf("a reset released in %s: word resets %b%b, core reset %b", step_name(step), left, right,
+                                 core));
+      end
+      if (step == STEP_STOP && core_last && core === 1'b0) start_up_fault("core reset released before the word resets");
+
+      if (step != start_step) begin
+        case (step)
+          STEP_WAIT: begin
+            if (start_step == STEP_PLL_RESET && access.reset_monitor === 1'b1)
+              start_up_fault("crossing_pll_reset released during the power-up count");
+            if (start_step inside {STEP_STOP, STEP_RUNNING} && !(left === 1'b1 && right === 1'b1))
+              start_up_fault($sformatf("edge_stop and divider_reset asserted with the word resets at %b%b", left, right));
+            sequences_started++;
+            pair_fault = 1'b0;
+            sequence_times = '{$realtime, 0.0, 0.0, 0.0, 0.0};
+          end
+          STEP_DIVIDER: begin
+            if (start_step != STEP_WAIT)
+              start_up_fault($sformatf("edge_stop asserted without divider_reset, from %s", step_name(start_step)));
+            else if (step_cycles < 2)
+              start_up_fault($sformatf("divider_reset released after %0d monitor cycles of step 1", step_cycles));
+            if (start_step == STEP_WAIT && !good_last)
+              start_up_fault("divider_reset released while the clock was not good");
+            if (start_step == STEP_WAIT && (lock_cycles < stable_least() || running_cycles < stable_least()))
+              start_up_fault($sformatf("divider_reset released %0d monitor cycles after lock and %0d after the clock started, below the stable time of %0d",
+                                       lock_cycles, running_cycles, stable_least()));
+            sequence_times[1] = $realtime;
+          end
+          STEP_STOP, STEP_RUNNING: begin
+            if (start_step == STEP_DIVIDER) begin
+              if (step_cycles < 2)
+                start_up_fault($sformatf("edge_stop released after %0d monitor cycles of step 2", step_cycles));
+              sequence_times[2] = $realtime;
+              stop_released_cycles = 0;
+              left_seen = 1'b0;
+              right_seen = 1'b0;
+            end else if (start_step != STEP_STOP) begin
+              start_up_fault($sformatf("from %s straight to %s", step_name(start_step), step_name(step)));
+            end
+          end
+          default: ;
+        endcase
+        step_cycles = 0;
+      end
+
+      // word resets at least two cycles after edge_stop, each side on its own clock
+      if (step inside {STEP_STOP, STEP_RUNNING} && start_step inside {STEP_DIVIDER, STEP_STOP}) begin
+        if (left === 1'b0 && !left_seen && stop_released_cycles < 2)
+          start_up_fault($sformatf("left word reset released %0d monitor cycles after edge_stop", stop_released_cycles));
+        if (right === 1'b0 && !right_seen && stop_released_cycles < 2)
+          start_up_fault($sformatf("right word reset released %0d monitor cycles after edge_stop", stop_released_cycles));
+        left_seen |= left === 1'b0;
+        right_seen |= right === 1'b0;
+        if (step == STEP_RUNNING) begin
+          sequence_times[3] = $realtime;
+          words_released_cycles = 0;
+        end
+      end
+
+      // the core domain follows by its 16 monitor cycles
+      if (words_released_cycles >= 0 && step == STEP_RUNNING && core === 1'b0) begin
+        if (words_released_cycles < 15)
+          start_up_fault($sformatf("core reset released %0d monitor cycles after the word resets", words_released_cycles));
+        sequence_times[4] = $realtime;
+        sequences_done++;
+        sequence_done_ps = $realtime;
+        words_released_cycles = -1;
+        $display("start-up sequence %0d: step 1 at %.3f us, divider_reset released at %.3f us, edge_stop at %.3f us, word resets at %.3f us, core reset at %.3f us",
+                 sequences_started, sequence_times[0] / 1.0e6, sequence_times[1] / 1.0e6, sequence_times[2] / 1.0e6,
+                 sequence_times[3] / 1.0e6, sequence_times[4] / 1.0e6);
+      end else if (words_released_cycles >= 0 && step == STEP_RUNNING) begin
+        words_released_cycles++;
+      end else begin
+        words_released_cycles = -1;
+      end
+
+      // a fall of clock_good starts again from step 1 at once
+      if (good_last === 1'b1 && good === 1'b0) good_fall_cycles = 0;
+      if (good_fall_cycles >= 0 && step == STEP_WAIT && left === 1'b1 && right === 1'b1) good_fall_cycles = -1;
+      else if (good_fall_cycles >= 2) begin
+        start_up_fault($sformatf("clock_good fell, and two monitor cycles later edge_stop %b, divider_reset %b, word resets %b%b",
+                                 stop, divider, left, right));
+        good_fall_cycles = -1;
+      end else if (good_fall_cycles >= 0) begin
+        good_fall_cycles++;
+      end
+
+      good_last = good === 1'b1;
+      left_last = left === 1'b1;
+      right_last = right === 1'b1;
+      core_last = core === 1'b1;
+      start_step = step;
+      step_cycles++;
+      stop_released_cycles++;
+    end
+  end
+
+  // fails the scenario on every start-up fault not yet reported
+  function automatic void start_up_report();
+    for (int i = start_up_reported; i < start_up_faults.size(); i++) fail($sformatf("start-up: %s", start_up_faults[i]));
+    if (start_up_fault_count > start_up_faults.size() && start_up_reported < start_up_fault_count)
+      fail($sformatf("start-up: %0d more faults", start_up_fault_count - start_up_faults.size()));
+    start_up_reported = start_up_fault_count;
+    if (sequences_done == 0) fail("start-up: no sequence completed since power-up");
+    $display("scenario %s: start-up sequences since power-up: %0d started, %0d completed, %0d faults",
+             scenario.name, sequences_started, sequences_done, start_up_fault_count);
+  endfunction
+
   // busy low after a reset, as the trigger takes it up
   // Busy low after a reset, as the trigger takes it up. The resume is armed
   // before the release, so that the first accept after busy falls reaches the
@@ -4762,8 +4959,9 @@ module top_tb;
       $display("RESULT %s FAIL", path);
       return;
     end
-    if ((scenario.reset_domain != "" || scenario.link_fault != "") && !(register_port && access.available)) begin
-      fail("resets and link faults need the design and its register port");
+    if ((scenario.reset_domain != "" || scenario.link_fault != "" || scenario.start_up_check) &&
+        !(register_port && access.available)) begin
+      fail("resets, link faults and the start-up checks need the design and its register port");
       passed = 1'b0;
       $display("RESULT %s FAIL", scenario.name);
       return;
@@ -4855,8 +5053,11 @@ module top_tb;
       end
       if (scenario.clock_stop_us > 0.0) begin
         int  cut;
+        int  started_before;
         real stopped_ps;
+        real back_ps;
         #(scenario.clock_stop_us * 1.0e6);
+        started_before = sequences_started;
         @(negedge crossing_clock) board_clock_running = 1'b0;
         stopped_ps = $realtime;
         reset_start.push_back(stopped_ps);
@@ -4868,6 +5069,7 @@ module top_tb;
         $display("crossing clock stopped at %.3f us", stopped_ps / 1.0e6);
         #(scenario.clock_stop_for_us * 1.0e6);
         @(negedge crossing_clock) board_clock_running = 1'b1;
+        back_ps = $realtime;
         unnumbered_index = 0;
         resume_armed = 1'b1;
         $display("crossing clock back at %.3f us", $realtime / 1.0e6);
@@ -4877,6 +5079,10 @@ module top_tb;
         close_window(cut, resumed_at);
         mark_counts("clock loss", stopped_ps, resumed_at, 0, 1, 1'b0);
         $display("busy low again at %.1f us", resumed_at / 1.0e6);
+        if (scenario.start_up_check && sequences_started == started_before)
+          fail("start-up: no sequence started after the clock stopped");
+        else if (scenario.start_up_check && sequence_done_ps < back_ps)
+          fail("start-up: no sequence completed after the clock returned");
         #(scenario.traffic_after_us * 1.0e6);
       end
       if (scenario.reset_domain != "") begin
@@ -4958,6 +5164,7 @@ module top_tb;
     if (scenario.load_check) measure_load(traffic_from_ps + LOAD_SETTLE_PS, traffic_to_ps);
     if (matched == 0) fail("no event was received");
     if (latency_events == 0) fail("no event qualified for the latency measurement");
+    if (scenario.start_up_check) start_up_report();
     if (power_up_failures > 0) $display("scenario %s: fails with the %0d failures of power-up", scenario.name, power_up_failures);
     passed = (failures == failures_before) && power_up_failures == 0;
     $display("scenario %s: ended at %.1f us", scenario.name, $realtime / 1.0e6);
