@@ -36,6 +36,10 @@ module board_access;
     $fatal(1, "the netlist has no RGMII receive reset synchronizer to hold");
   endtask
 
+  task automatic hold_lock(bit on);
+    $fatal(1, "the netlist has no PLL model lock flag to hold");
+  endtask
+
   task automatic power_up_count();
     $fatal(1, "the netlist has no power-up count to restart");
   endtask

@@ -105,6 +105,13 @@ module board_access;
     release top_tb.dut.resets.power_reset;
   endtask
 
+  // The PLL model drops its lock flag when its reference stops. Forcing the
+  // flag stands in for a PLL that keeps reporting lock while it runs on.
+  task automatic hold_lock(bit on);
+    if (on) force top_tb.dut.clock_generation.crossing_pll.locked = 1'b1;
+    else release top_tb.dut.clock_generation.crossing_pll.locked;
+  endtask
+
   function automatic int assertion_failures();
     return assertion_pkg::failures;
   endfunction

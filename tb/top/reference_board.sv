@@ -187,6 +187,10 @@ module board_access;
     $fatal(1, "the reference board has no RGMII receive reset to hold");
   endtask
 
+  task automatic hold_lock(bit on);
+    $fatal(1, "the reference board has no PLL lock flag to hold");
+  endtask
+
   task automatic power_up_count();
     $fatal(1, "the reference board has no power-up reset");
   endtask

@@ -3508,6 +3508,59 @@ module top_tb;
     end
   end
 
+  // STATUS read every status_poll_us while the crossing clock is stopped. Bit 0
+  // must clear in a read sent within 20.5 us of the stop and stay clear, and
+  // bit 1 must stay set while the lock is held.
+  localparam real PRESENCE_LIMIT_US = 20.5;
+
+  task automatic presence_polls(real stopped_ps);
+    logic [31:0] value;
+    int          status;
+    real         next_ps;
+    real         sent_ps;
+    real         cleared_ps;
+    real         end_ps;
+
+    cleared_ps = -1.0;
+    end_ps = stopped_ps + scenario.clock_stop_for_us * 1.0e6;
+    next_ps = stopped_ps + scenario.status_poll_us * 1.0e6;
+    while (next_ps < end_ps) begin
+      if ($realtime < next_ps) #(next_ps - $realtime);
+      sent_ps = $realtime;
+      value = '0;
+      register_access(READ, 16'h0002, value, status);
+      $display("clock stopped for %.1f us: STATUS %08h (reply status %0d)", (sent_ps - stopped_ps) / 1.0e6, value, status);
+      if (status != 0) begin
+        fail($sformatf("STATUS read %.1f us into the stop: reply status %0d", (sent_ps - stopped_ps) / 1.0e6, status));
+      end else begin
+        if (value[0] && cleared_ps >= 0.0)
+          fail($sformatf("STATUS bit 0 set again %.1f us into the stop", (sent_ps - stopped_ps) / 1.0e6));
+        if (!value[0] && cleared_ps < 0.0) cleared_ps = sent_ps;
+        if (scenario.lock_held && !value[1])
+          fail($sformatf("STATUS bit 1 clear %.1f us into the stop, with the PLL lock held", (sent_ps - stopped_ps) / 1.0e6));
+      end
+      next_ps += scenario.status_poll_us * 1.0e6;
+    end
+
+    if (cleared_ps < 0.0 || cleared_ps - stopped_ps > PRESENCE_LIMIT_US * 1.0e6)
+      fail($sformatf("STATUS bit 0 still set in every read sent within %.1f us of the stop", PRESENCE_LIMIT_US));
+    else
+      $display("crossing clock absent in STATUS from the read sent %.1f us after the stop", (cleared_ps - stopped_ps) / 1.0e6);
+    if ($realtime < end_ps) #(end_ps - $realtime);
+  endtask
+
+  task automatic presence_after_return();
+    logic [31:0] value;
+    int          status;
+
+    value = '0;
+    register_access(READ, 16'h0002, value, status);
+    $display("busy low after the clock returned: STATUS %08h (reply status %0d)", value, status);
+    if (status != 0 || !value[0] || !value[1])
+      fail($sformatf("busy low after the clock returned, but STATUS %08h (reply status %0d), bits 0 and 1 expected set",
+                     value, status));
+  endtask
+
   // fails the scenario on every start-up fault not yet reported
   function automatic void start_up_report();
     for (int i = start_up_reported; i < start_up_faults.size(); i++) fail($sformatf("start-up: %s", start_up_faults[i]));
@@ -4959,9 +5012,9 @@ module top_tb;
       $display("RESULT %s FAIL", path);
       return;
     end
-    if ((scenario.reset_domain != "" || scenario.link_fault != "" || scenario.start_up_check) &&
-        !(register_port && access.available)) begin
-      fail("resets, link faults and the start-up checks need the design and its register port");
+    if ((scenario.reset_domain != "" || scenario.link_fault != "" || scenario.lock_held || scenario.status_poll_us > 0.0 ||
+         scenario.start_up_check) && !(register_port && access.available)) begin
+      fail("resets, link faults, a held lock and the start-up checks need the design and its register port");
       passed = 1'b0;
       $display("RESULT %s FAIL", scenario.name);
       return;
@@ -5057,6 +5110,14 @@ module top_tb;
         real stopped_ps;
         real back_ps;
         #(scenario.clock_stop_us * 1.0e6);
+
+        // With its lock held the image runs on until the monitor misses the
+        // clock, so the trigger goes quiet first and no event is in flight at the stop.
+        if (scenario.lock_held) begin
+          accepts_on = 1'b0;
+          #30_000_000;
+          access.hold_lock(1'b1);
+        end
         started_before = sequences_started;
         @(negedge crossing_clock) board_clock_running = 1'b0;
         stopped_ps = $realtime;
@@ -5067,7 +5128,8 @@ module top_tb;
         board_resetting = 1'b1;
         numbered = 1'b0;
         $display("crossing clock stopped at %.3f us", stopped_ps / 1.0e6);
-        #(scenario.clock_stop_for_us * 1.0e6);
+        if (scenario.status_poll_us > 0.0) presence_polls(stopped_ps);
+        else #(scenario.clock_stop_for_us * 1.0e6);
         @(negedge crossing_clock) board_clock_running = 1'b1;
         back_ps = $realtime;
         unnumbered_index = 0;
@@ -5079,6 +5141,13 @@ module top_tb;
         close_window(cut, resumed_at);
         mark_counts("clock loss", stopped_ps, resumed_at, 0, 1, 1'b0);
         $display("busy low again at %.1f us", resumed_at / 1.0e6);
+        if (scenario.lock_held) begin
+          // the model locks again 128 reference cycles (3.2 us) after the return
+          if ($realtime < back_ps + 10.0e6) #(back_ps + 10.0e6 - $realtime);
+          access.hold_lock(1'b0);
+          accepts_on = 1'b1;
+        end
+        if (scenario.status_poll_us > 0.0) presence_after_return();
         if (scenario.start_up_check && sequences_started == started_before)
           fail("start-up: no sequence started after the clock stopped");
         else if (scenario.start_up_check && sequence_done_ps < back_ps)
