@@ -2511,6 +2511,39 @@ outside CI. Run alone on the same tree with the same binary, it passed in
 327 s: 94 events matched, 8 cut by the loss, and the 26 events after the
 return carry one resynchronization.
 
+While the clock is stopped the host reads ``STATUS`` every 5 us. Bit 0 must
+clear in a read sent within 20.5 us of the stop and stay clear until the clock
+returns. The PLL model runs on without its reference, so only the monitor's
+own count can show the loss. ``recovery_loss_clock_locked`` (release only)
+stops the clock for 40 us with the model's lock flag forced high. The trigger
+sends no accepts for 30 us before that stop, because the image runs on until
+the monitor misses the clock. Bit 1 must stay set during the stop, busy must
+fall with no host action, and bits 0 and 1 must read set afterwards. Both
+scenarios send their requests with a UDP checksum.
+
+Every run on the design samples ``crossing_pll_reset``, ``edge_stop`` and
+``divider_reset`` at the ``clocks`` instance and the word and core resets in
+the middle of each monitor cycle. A scenario with ``start_up_check`` (both
+clock-loss scenarios) fails on any departure since power-up from the start-up
+sequence of the clock plan, and on a clock stop that is not followed by a
+whole sequence. The rules, in monitor cycles:
+
+* ``crossing_pll_reset`` is high through the power-up count, released after
+  it and never asserted again.
+* ``edge_stop`` and ``divider_reset`` are high when the PLL reset is released,
+  and rise together with both word resets within two cycles of every fall of
+  ``clock_good``.
+* ``divider_reset`` falls while the clock is good, at least two cycles into
+  step 1 and at least 250 cycles (the stable time that the testbench writes)
+  after the lock and after the clock's return.
+* ``edge_stop`` falls at least two cycles after ``divider_reset``, each word
+  reset at least two cycles after ``edge_stop``, and the core reset at least
+  15 cycles after the word resets.
+* No word or core reset is released before step 4.
+
+Releases are checked rather than levels, because a reset synchronizer whose
+clock has not yet run holds no defined level in simulation.
+
 The link faults are made by the sender between fragments, on one link of each
 side, which stays enabled.
 
@@ -4114,6 +4147,9 @@ every frame. The testbench plays these cases and checks every reply field:
   range back (dropped) and 32767 ahead (executed)
 * a request with flags set, a restarted client on a new port with its retry,
   and a delayed copy of its first request
+* a write of ``QUIET_TIME`` with a wrong nonzero UDP checksum (no reply, value
+  unchanged), and writes with a zero checksum, the correct checksum and one
+  whose sum comes out zero and is sent as 0xFFFF (all executed)
 * a full table: a fifth client evicts the least recently used one and the
   evicted client's retry executes again
 * an Ethernet reset clearing the table, and one that cuts a reply on the wire

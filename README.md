@@ -92,7 +92,7 @@ the 299.4 ns budget.
 | resets | `recovery_reset_core` | CI and release |
 | resets | `recovery_reset_ethernet`, `recovery_reset_power_up`, `recovery_reset_receive`, `recovery_reset_word_left`, `recovery_reset_word_right` | release |
 | losses | `recovery_loss_clock` | CI and release |
-| losses | `recovery_loss_link_burst`, `recovery_loss_link_hold`, `recovery_loss_link_slip`, `recovery_trigger_in_reset` | release |
+| losses | `recovery_loss_clock_locked`, `recovery_loss_link_burst`, `recovery_loss_link_hold`, `recovery_loss_link_slip`, `recovery_trigger_in_reset` | release |
 | monitor | `replay_delayed_duplicate` | CI and release |
 | monitor | `counters`, `spy_capture` | release |
 | flash | `configuration_sector` | CI and release |
