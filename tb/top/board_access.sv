@@ -2,8 +2,9 @@
 
 // The testbench's reach into the design for what no pin or register can do:
 // a domain reset held at its synchronizer input, the power-up count restarted,
-// the reset nets watched to place a transfer at a release, and the count of
-// the port assertions bound into the design. The reference board has a stub.
+// the reset nets watched to place a transfer at a release, the start-up
+// sequence watched at the clocks module, the PLL's lock flag held, and the
+// count of the port assertions bound into the design. The reference board has a stub.
 module board_access;
 
   bit available = 1'b1;

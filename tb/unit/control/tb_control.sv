@@ -213,8 +213,8 @@ module tb_control;
   // what a request carries in its udp checksum field
   typedef enum {CHECKSUM_NONE, CHECKSUM_GOOD, CHECKSUM_WRONG} checksum_e;
 
-  // over the pseudo-header, the udp header with a zero checksum and the data;
-  // a sum that comes out zero is sent as 0xFFFF
+  // over the pseudo-header, the udp header with a zero checksum and the data,
+  // and sent as 0xFFFF when it comes out zero
   function automatic logic [15:0] udp_checksum(bytes_t frame);
     bytes_t covered;
     logic [15:0] length;
