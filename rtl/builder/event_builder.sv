@@ -428,7 +428,8 @@ module event_builder
   logic [LINKS-1:0]                 ready, waiting, mismatch, error;
   logic [LINKS-1:0][SLOT_BITS-1:0]  slot;
   logic [1:0]                       side_done, side_ready, side_clean, side_matched, side_up;
-  logic [1:0][LINKS-1:0]            side_first;
+  logic [1:0][LINKS-1:0]            side_first, side_below, side_clean_links;
+  logic [1:0]                       side_steady;
 
   // Links ready for the first and second accept behind the expected one, if
   // the expected one is issued with the links now ready. A link that the
@@ -492,15 +493,29 @@ module event_builder
     end
   end
 
+  assign side_clean_links[0] = clean_now & LEFT;
+  assign side_clean_links[1] = clean_now & RIGHT;
+
   always_ff @(posedge clock) begin
     mismatch <= class_mismatch;
     error    <= class_error;
     slot     <= class_slot;
     for (int s = 0; s < 2; s++) begin
-      logic [LINKS-1:0] candidates;
-      candidates    = clean_now & ((s == 1) ? RIGHT : LEFT);
-      side_first[s] <= candidates & (~candidates + 1'b1);
+      side_first[s] <= side_clean_links[s] & (~side_clean_links[s] + 1'b1);
+      side_below[s] <= side_clean_links[s] ^ (side_clean_links[s] - 1'b1);
     end
+  end
+
+  // The reference follows the lowest clean links two cycles late, so an
+  // unnumbered accept waits while either side's lowest clean link moves. The
+  // flag is registered per side to keep the links' comparisons away from the
+  // decision. side_below holds every link up to the last lowest one (all if
+  // there was none), which spares the test a second carry chain.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) side_steady <= '0;
+    else
+      for (int s = 0; s < 2; s++)
+        side_steady[s] <= expected.accept.numbered || (side_clean_links[s] & side_below[s]) == side_first[s];
   end
 
   // lowest clean link of each side, for the reference number
@@ -618,7 +633,8 @@ module event_builder
   assign reference_change = |side_found && !global_hold && (!reference_found || lowest_event != reference_event);
 
   assign reference_ok_next = expected.accept.numbered
-                             || (reference_age >= 2'd2 && (reference_found || !any_clean) && !reference_change);
+                             || (reference_age >= 2'd2 && (reference_found || !any_clean) && !reference_change
+                                 && &side_steady);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -642,7 +658,7 @@ module event_builder
   end
 
   // decision
-  assign decision = expected_valid && !global_hold && selected_ready && reference_ok
+  assign decision = expected_valid && !global_hold && selected_ready && reference_ok && &side_steady
                     && (all_done || closing);
   assign seed_candidate = !expected.accept.numbered && !counter_seeded && !base_valid
                           && all_clean && any_up;
