@@ -939,6 +939,10 @@ two events issued close together                  issues are at least four core 
                                                   no link FIFO is read for two events at once
 fragment discarded while an issued event still    the issued event reads its own slot; the FIFO
 reads the same FIFO                               frees slots in order after the reads end
+link disabled in ``LINK_ENABLE``, or lost, as     the head is read for that event, the link is
+the builder decides an event that takes its head  ready in its header and the head is not counted
+                                                  in ``LINK_DISCARDS``; the link's later heads are
+                                                  discarded and it is empty in later events
 register access against a domain reset            status 2 in the reply; the access is abandoned
                                                   and never repeated when the reset ends. An
                                                   access that reached the register file before

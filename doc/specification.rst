@@ -763,6 +763,14 @@ arrive. Keeping such heads could fill a FIFO past its watermark with no accept
 left to clear it. A link whose ``link_up`` is low (not aligned, or disabled by
 ``LINK_ENABLE``) is empty in every event and its heads are discarded.
 
+The decision takes its ready links from the reduction, one cycle behind the
+discard flags, so a link whose ``link_up`` falls just before a decision can be
+ready in the event and discarded in the same cycle. Its head is then read for
+the event and is not counted as discarded. A head that is discarded before an
+event right behind another would take it is not taken, and the link is empty
+in that event. Every head is therefore either read for one event or discarded
+and counted once.
+
 The comparison is a pipeline of three registers, split by side of the die.
 The links of each side (``link_side`` in ``dmx_pkg``: links 0 to 9 and 20 on
 the left, 10 to 19 and 21 on the right) are compared and reduced among
@@ -977,8 +985,10 @@ asserts that no event waits more than 6 cycles and that no third event waits.
 
 The builder registers ``port_ready`` of the expected event's processor, so a
 port must drop ``ready`` no later than two cycles after the ``announce``
-pulse. Ready links are popped with ``pop_read`` set. Empty links are not
-popped.
+pulse. Ready links are popped with ``pop_read`` set and discarded heads with
+it clear. Empty links are not popped. Simulation asserts that ``pop_read``
+marks exactly the ready links of the event announced in the same cycle, and
+that no event takes a head discarded in the cycle before.
 
 ==============================  ============================================================
 Field of ``issued``             Content

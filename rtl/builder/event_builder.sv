@@ -717,20 +717,30 @@ module event_builder
     end
   end
 
+  // A head discarded before the event behind takes it leaves that link
+  // empty there, because the discard has already popped it.
   always_ff @(posedge clock) begin
     if (decision) begin
       second_entry <= queue_second;
-      first_taken  <= first_links;
-      second_taken <= second_links;
+      first_taken  <= first_links & ~discard;
+      second_taken <= second_links & ~discard;
       for (int k = 0; k < LINKS; k++) begin
         first_slots[SLOT_BITS*k +: SLOT_BITS]  <= slot[k] + SLOT_BITS'(ready[k]);
         second_slots[SLOT_BITS*k +: SLOT_BITS] <= slot[k] + SLOT_BITS'(ready[k]) + SLOT_BITS'(first_links[k]);
       end
+    end else if (fast_first) begin
+      second_taken <= second_taken & ~discard;
     end
   end
 
-  assign pop_now = (decision ? ready : '0) | (fast_first ? first_taken : '0)
-                   | (fast_second ? second_taken : '0) | discard;
+  // pops
+  // The decision counts ready links from a cycle before the discards, so a
+  // link that goes down just then can be both. Its head is read for the event
+  // and not counted as discarded.
+  logic [LINKS-1:0] taken;
+
+  assign taken   = (decision ? ready : '0) | (fast_first ? first_taken : '0) | (fast_second ? second_taken : '0);
+  assign pop_now = taken | discard;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -739,7 +749,7 @@ module event_builder
       announce <= 1'b0;
     end else begin
       pop      <= pop_now;
-      pop_read <= pop_now & ~discard;
+      pop_read <= taken;
       announce <= issue_now;
     end
   end
@@ -869,7 +879,7 @@ module event_builder
       latency            <= '0;
       issue_latency      <= '0;
     end else begin
-      discarded          <= discard;
+      discarded          <= discard & ~taken;
       mismatched         <= announce ? issued_mismatch : '0;
       emptied            <= announce ? ~issued_ready : '0;
       skew_timed_out     <= (announce && limit_close && skew_close) ? waiting_at_issue : '0;
@@ -927,8 +937,11 @@ module event_builder
       end
       assert (!(push && held_count == 2'd2))
         else $error("event_builder: a third event waits for the crossbar");
-      assert ((pop_now & ~discard & discard) == '0)
-        else $error("event_builder: a link popped for an event and discarded at once");
+      assert (pop_read == (announce ? issued_ready : '0))
+        else $error("event_builder: links %b read, %b ready in the event", pop_read,
+                    announce ? issued_ready : '0);
+      assert ((taken & pop & ~pop_read) == '0)
+        else $error("event_builder: links %b taken for an event after their discard", taken & pop & ~pop_read);
       cycle <= cycle + 1;
     end
   end
