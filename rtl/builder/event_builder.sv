@@ -242,11 +242,11 @@ module event_builder
     else       up <= link_up & settings.link_enable[LINKS-1:0];
   end
 
-  // The exact match and the window are kept as nets of their own, because
-  // the mapper otherwise built the discard flag from the ready and done
-  // logic, seven LUT4 deep.
+  // The exact match, the window and the rejection of a present head are kept
+  // as nets of their own, because the mapper otherwise built the discard flag
+  // from the ready and done logic, up to ten LUT4 deep.
   logic [LINKS-1:0] crossing_same, number_same;
-  (* keep *) logic [LINKS-1:0] exact_same, in_window;
+  (* keep *) logic [LINKS-1:0] exact_same, in_window, rejected;
 
   for (genvar k = 0; k < LINKS; k++) begin : expected_match
     logic [CROSSING_BITS-1:0] crossing;
@@ -286,9 +286,8 @@ module event_builder
 
       next_ready[k]    = present && ((same_crossing && !error) || exact_same[k]);
       next_empty[k]    = present && !same_crossing && in_window[k] && !error;
-      next_discard[k]  = head_valid[k]
-                         && (!up[k] || expect_here.idle
-                             || (expect_here.valid && (!in_window[k] || (error && !exact_same[k]))));
+      rejected[k]      = !in_window[k] || (error && !exact_same[k]);
+      next_discard[k]  = head_valid[k] && (!up[k] || expect_here.idle || (expect_here.valid && rejected[k]));
       next_done[k]     = !up[k] || next_ready[k] || next_empty[k];
       next_mismatch[k] = !same_event && !error;
       next_error[k]    = error;
