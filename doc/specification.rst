@@ -816,20 +816,21 @@ event number of the lowest link whose head has d = 0 and no error (the lowest
 clean link). Each side registers its lowest such link, then that link's event
 number. Beside the event numbers a register notes whether the left side's link
 is the lower one, taken from the same two registered links, and that side's
-number gives the reference. The reference therefore follows the reduction by
-two cycles. The side copies take a new reference one cycle after it changes
-and the reduction reflects it two cycles later. A decision on an unnumbered
-accept waits until the reference has been steady for two cycles, no change of
-it is pending, and neither side's lowest clean link has moved in the decision
-cycle or the one before. The last condition is registered by each side beside
-its links (``side_steady``), because the decision cannot wait a cycle for it
-and a central register would take every link's comparison across the die.
-When the lowest clean link arrives with the last head, the decision comes five
-cycles after the reduction shows every link done, and two cycles after it
-when only the other side's lowest clean link moves (see Latency). Numbered
-accepts do not wait for the reference. Errored heads with d = 0 are judged
-against the reference as against an expected event number. An unnumbered
-accept closed with no clean head takes its own index as its event number.
+number gives the reference. In the next cycle every link compares its head's
+event number with that number, and while the accept is unnumbered the result
+takes the place of the mismatch flag of the comparison step. The reduction
+therefore reflects a change of the lowest clean links three cycles later. A
+decision on an unnumbered accept waits until no change of the reference is
+pending and neither side's lowest clean link has moved in the decision cycle
+or the two before. Each side registers whether its lowest clean link has moved
+(``side_steady``) beside its links, because the decision cannot wait a cycle
+for it and a central register would take every link's comparison across the
+die. When the lowest clean link arrives with the last head, the decision comes
+three cycles after the reduction shows every link done (see Latency). Numbered
+accepts do not wait. The side copies also take the reference, one cycle after
+it changes, and errored heads with d = 0 are judged against it as against an
+expected event number. An unnumbered accept closed with no clean head takes
+its own index as its event number.
 
 Each link keeps a count of consecutive event-number mismatches. When it reaches
 ``SLIP_THRESHOLD`` the link's slip flag is raised and counted. A ready head
@@ -1698,8 +1699,7 @@ fragment on the slowest link)
 two events ahead (two lost fragments in a row)              2 core        278.0
 three events ahead (three lost fragments in a row)          6 core        327.9
 four events ahead (four lost fragments in a row)            10 core       377.8
-unnumbered accept, other side's lowest clean link last      2 core        278.0
-unnumbered accept, lowest clean link last                   5 core        315.4
+unnumbered accept, lowest clean link among the last heads   3 core        290.4
 ==========================================================  ============  ==========
 
 A row's figure bounds every event completed by the same arrival, not only the
@@ -1726,11 +1726,10 @@ present.
 
 Accepts are unnumbered only between a core reset and the seed of the event
 counter, which is normally taken from the first event after the reset. Such
-an event is decided only once its reference number has passed through the
-comparison (Accept queue and matching). With mesochronous links the lowest
-clean link usually arrives with the last head, so the first event after a
-core reset or a loss of the crossing clock leaves up to 315.4 ns after its
-last bit, outside the budget. Numbered accepts are not delayed.
+an event waits for its links to be compared with its reference number (Accept
+queue and matching). With mesochronous links the lowest clean link usually
+arrives with the last head, so this adds three core cycles to the first event
+after a core reset or a loss of the crossing clock.
 
 With ``make sim-top-lost`` on commit ``815a4c7`` the 22 events behind three
 lost fragments measured 291.6 to 318.4 ns at the pins at 20 links and 289.3

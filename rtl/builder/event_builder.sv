@@ -86,7 +86,7 @@ module event_builder
   logic [EVENT_BITS-1:0] base;
   logic [EVENT_BITS-1:0] reference_event;
   logic                  reference_found;
-  logic [1:0]            reference_age;
+  logic [EVENT_BITS-1:0] lowest_event;
 
   // accept queue
   // The memory feeds a prefetched stage of two registers (queue_output and
@@ -422,13 +422,14 @@ module event_builder
   assign discard   = class_discard & ~hold;
   assign done_now  = class_done & ~hold;
   assign clean_now = ready_now & ~class_error;
-  assign match_now = ~class_up | (clean_now & ~class_mismatch);
 
   logic [LINKS-1:0]                 ready, waiting, mismatch, error;
   logic [LINKS-1:0][SLOT_BITS-1:0]  slot;
   logic [1:0]                       side_done, side_ready, side_clean, side_matched, side_up;
   logic [1:0][LINKS-1:0]            side_first, side_below, side_clean_links;
   logic [1:0]                       side_steady;
+
+  assign match_now = ~class_up | (clean_now & ~mismatch);
 
   // Links ready for the first and second accept behind the expected one, if
   // the expected one is issued with the links now ready. A link that the
@@ -495,8 +496,23 @@ module event_builder
   assign side_clean_links[0] = clean_now & LEFT;
   assign side_clean_links[1] = clean_now & RIGHT;
 
+  // An unnumbered accept's links are compared with the lowest clean link's
+  // number straight from the side registers, two cycles sooner than through
+  // the reference register and the side copies.
+  logic [LINKS-1:0] reference_same;
+
+  for (genvar k = 0; k < LINKS; k++) begin : reference_match
+    logic [2:0] number_equal;
+
+    equal_groups #(.WIDTH(EVENT_BITS)) number_compare (
+      .a(class_event[k]), .b(lowest_event), .equal(number_equal)
+    );
+
+    assign reference_same[k] = &number_equal;
+  end
+
   always_ff @(posedge clock) begin
-    mismatch <= class_mismatch;
+    mismatch <= expected.accept.numbered ? class_mismatch : ~reference_same & ~class_error;
     error    <= class_error;
     slot     <= class_slot;
     for (int s = 0; s < 2; s++) begin
@@ -505,22 +521,29 @@ module event_builder
     end
   end
 
-  // The reference follows the lowest clean links two cycles late, so an
-  // unnumbered accept waits while either side's lowest clean link moves. The
-  // flag is registered per side to keep the links' comparisons away from the
+  // The number compare follows the lowest clean links by two cycles and the
+  // reduction by three, so an unnumbered accept is decided only when neither
+  // side's lowest clean link has moved in the last three cycles. The flag is
+  // registered per side to keep the links' comparisons away from the
   // decision. side_below holds every link up to the last lowest one (all if
   // there was none), which spares the test a second carry chain.
+  logic steady_before;
+
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) side_steady <= '0;
-    else
+    if (reset) begin
+      side_steady   <= '0;
+      steady_before <= 1'b0;
+    end else begin
       for (int s = 0; s < 2; s++)
         side_steady[s] <= expected.accept.numbered || (side_clean_links[s] & side_below[s]) == side_first[s];
+      steady_before <= &side_steady;
+    end
   end
 
   // lowest clean link of each side, for the reference number
   // The event numbers are taken a cycle after the link is chosen, as a
   // priority multiplexer in one step took twice the logic. A pop in
-  // between gives a wrong number for a cycle, which the reference age covers.
+  // between gives a wrong number for a cycle, which the steady flags cover.
   // The choice between the sides is registered beside them, from the same
   // one-hot links, so that it does not lie in front of the number compare.
   logic [1:0]                 side_found;
@@ -618,13 +641,11 @@ module event_builder
   end
 
   // An unnumbered accept takes its number from the lowest link with a clean
-  // match, the lower of the two sides' lowest links. The reference reaches the
-  // side reduction three cycles after it changes, so a decision on an
-  // unnumbered accept waits until it has been steady for two cycles and no
-  // change of it is pending. The number register itself is written on every
-  // change, as its value counts only while reference_found is set, which
-  // keeps the decision off its enable.
-  logic [EVENT_BITS-1:0] lowest_event;
+  // match, the lower of the two sides' lowest links. A decision on it waits
+  // until no change of the reference is pending and the lowest links are
+  // steady. The number register itself is written on every change, as its
+  // value counts only while reference_found is set, which keeps the decision
+  // off its enable.
   logic                  reference_change;
   logic                  reference_ok_next;
 
@@ -632,27 +653,19 @@ module event_builder
   assign reference_change = |side_found && !global_hold && (!reference_found || lowest_event != reference_event);
 
   assign reference_ok_next = expected.accept.numbered
-                             || (reference_age >= 2'd2 && (reference_found || !any_clean) && !reference_change
-                                 && &side_steady);
+                             || ((reference_found || !any_clean) && !reference_change
+                                 && &side_steady && steady_before);
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       reference_event <= '0;
       reference_found <= 1'b0;
-      reference_age   <= '0;
       reference_ok    <= 1'b0;
     end else begin
       reference_ok <= reference_ok_next && !load && !issue_now;
       if (reference_change) reference_event <= lowest_event;
-      if (load || issue_now || global_hold) begin
-        reference_found <= 1'b0;
-        reference_age   <= '0;
-      end else if (reference_change) begin
-        reference_found <= 1'b1;
-        reference_age   <= '0;
-      end else begin
-        reference_age <= reference_age + 2'(reference_age != 2'd3);
-      end
+      if (load || issue_now || global_hold) reference_found <= 1'b0;
+      else if (reference_change)            reference_found <= 1'b1;
     end
   end
 
