@@ -337,12 +337,11 @@ module concentrator
     assign fragment_error[k] = fragment_end[k] && fragment_good[k] && (crc_error[k] || code_error[k]);
 
     pulse_synchronizer #(.WIDTH(2)) count_sync (
-      .source_clock      (RIGHT ? clock_word_right : clock_word_left),
-      .source_reset      (RIGHT ? reset_word_right : reset_word_left),
-      .pulse             ({committed[k], fragment_error[k]}),
-      .destination_clock (clock_core),
-      .destination_reset (reset_core),
-      .seen              ({fragment_seen[k], error_seen[k]})
+      .source_clock            (RIGHT ? clock_word_right : clock_word_left),
+      .pulse                   ({committed[k], fragment_error[k]}),
+      .destination_clock       (clock_core),
+      .destination_reset_power (reset_power),
+      .seen                    ({fragment_seen[k], error_seen[k]})
     );
   end
 
@@ -350,12 +349,11 @@ module concentrator
     localparam bit RIGHT = processor_side(p);
 
     pulse_synchronizer #(.WIDTH(2)) count_sync (
-      .source_clock      (RIGHT ? clock_word_right : clock_word_left),
-      .source_reset      (RIGHT ? reset_word_right : reset_word_left),
-      .pulse             ({corrected[p], uncorrectable[p]}),
-      .destination_clock (clock_core),
-      .destination_reset (reset_core),
-      .seen              ({corrected_seen[p], uncorrectable_seen[p]})
+      .source_clock            (RIGHT ? clock_word_right : clock_word_left),
+      .pulse                   ({corrected[p], uncorrectable[p]}),
+      .destination_clock       (clock_core),
+      .destination_reset_power (reset_power),
+      .seen                    ({corrected_seen[p], uncorrectable_seen[p]})
     );
   end
 

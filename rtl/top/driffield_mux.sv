@@ -320,8 +320,8 @@ module driffield_mux
   assign clock_lost_edge = clock_lost && !clock_lost_last;
 
   pulse_synchronizer loss_sync (
-    .source_clock (clock_monitor), .source_reset (reset_monitor), .pulse (clock_lost_edge),
-    .destination_clock (clock_core), .destination_reset (reset_power_core), .seen (clock_lost_seen)
+    .source_clock (clock_monitor), .pulse (clock_lost_edge),
+    .destination_clock (clock_core), .destination_reset_power (reset_power_core), .seen (clock_lost_seen)
   );
 
   always_comb begin
