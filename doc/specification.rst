@@ -54,11 +54,19 @@ domains every receiver, phase sequencer and output port passes the side's
 reset through a synchronizer of its own and is released two word cycles after
 it, because a single register cannot drive the 2,760 word-domain loads of a
 side in a word cycle. The alignment FIFOs already release their word sides the
-same two cycles later, and the counter pulse synchronizers, which see no pulse
-while the receivers are in reset, take the side's reset directly. The reset
-controller and the clock monitor run on the 25 MHz monitor clock, which has no
-PLL, so they keep working while the crossing clock is missing. A port never
-accepts a transfer while the logic behind it is in reset.
+same two cycles later. The reset controller and the clock monitor run on the
+25 MHz monitor clock, which has no PLL, so they keep working while the crossing
+clock is missing. A port never accepts a transfer while the logic behind it is
+in reset.
+
+The counts that cross into the core domain as toggles (``LINK_FRAGMENTS``,
+``LINK_CRC_ERRORS``, both fields of ``PROCESSOR_ECC`` and ``CLOCK_LOSSES``)
+take no domain reset. The source toggle of each ``pulse_synchronizer`` starts
+at zero from configuration and is never cleared, and its destination stages are
+cleared only by the power-up reset. A reset of the source or the destination
+alone therefore neither adds nor removes a count. The source makes no pulse
+while it is in reset, and a pulse made while only the core domain is in reset
+is counted, because the pending counts of the register file have no reset.
 
 The crossing clock is judged from the core clock. A 5-bit divider on the core
 clock, which has no reset, toggles its top bit every 16 core cycles. The
@@ -1941,7 +1949,8 @@ event being written                 core, word               level, two-stage sy
 calibration request and abort       core, word               levels, two-stage synchronizer
 calibration done, link status       word, core               levels and tap fields, two-stage
                                                              synchronizer
-event counts                        word, monitor, core      toggles, two-stage synchronizer
+event counts                        word, monitor, core      toggles cleared only at power-up,
+                                                             two-stage synchronizer
 busy sources                        core, word, monitor      levels, two-stage synchronizer
 clock-loss flag                     monitor, core            level, two-stage synchronizer
 core clock check                    core, monitor            core clock divided by 32, two-stage
