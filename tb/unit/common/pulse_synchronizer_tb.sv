@@ -12,12 +12,14 @@ module pulse_synchronizer_tb;
   logic       destination_clock = 1'b0;
   logic       source_reset = 1'b1;
   logic       destination_reset = 1'b1;
+  logic       power_reset = 1'b1;
   logic [1:0] pulse = '0;
   logic [1:0] seen;
 
+  // the synchronizer takes the power-up reset only, and a source in reset makes no pulse
   pulse_synchronizer #(.WIDTH(2)) dut (
-    .source_clock, .source_reset, .pulse,
-    .destination_clock, .destination_reset, .seen
+    .source_clock, .pulse(source_reset ? 2'b00 : pulse),
+    .destination_clock, .destination_reset_power(power_reset), .seen
   );
 
   real phase;
@@ -128,6 +130,7 @@ module pulse_synchronizer_tb;
       begin
         repeat (4) @(posedge destination_clock);
         #(100.0);
+        power_reset = 1'b0;
         destination_reset = 1'b0;
       end
     join
