@@ -397,7 +397,9 @@ A crossing is counted in its first core cycle. ``BUSY_CROSSINGS`` does not
 count while the core domain is in reset or its clock is absent, although
 ``busy`` is then high. A reset of the word domains clears both status bits of a link without a count,
 and the first alignment after it is not counted in ``LINK_REACQUIRED``, like the
-first one after power-up. Each counter keeps every event while its events
+first one after power-up. The CRC and code errors of the links and the corrected and
+uncorrectable errors of the buffers are counted also while only the core domain
+is in reset. Each counter keeps every event while its events
 come no faster than the rates given in the specification (Register file),
 which the sources of the image never exceed.
 
