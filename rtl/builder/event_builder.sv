@@ -28,6 +28,9 @@ module event_builder
   output event_header_t            announced_header,
   output logic                     issue,
   output event_t                   issued,
+  output logic                     issued_skew_timed_out,
+  output logic                     issued_delivery_timed_out,
+  output logic                     issued_slipped,
 
   output logic                     seed,
   output logic [EVENT_BITS-1:0]    seed_value,
@@ -822,6 +825,8 @@ module event_builder
   // the issue, so the wait must stay below 8 cycles. Arming only behind an
   // event that the crossbar takes at once holds it to 3 and 6 cycles.
   event_t [1:0] held_event;
+  logic   [1:0][2:0] held_flags;
+  logic   [2:0] decided_flags;
   logic   [1:0] held_count;
   logic   [2:0] since_crossbar;
   logic         crossbar_free, push, take;
@@ -832,6 +837,8 @@ module event_builder
   assign crossbar_quiet = since_crossbar >= 3'd3 && held_count == '0;
   assign issue          = crossbar_free && (held_count != '0 || announce);
   assign issued         = held_count != '0 ? held_event[0] : decided;
+  assign {issued_slipped, issued_delivery_timed_out, issued_skew_timed_out}
+                        = held_count != '0 ? held_flags[0] : decided_flags;
   assign push           = announce && !(issue && held_count == '0);
   assign take           = issue && held_count != '0;
 
@@ -846,9 +853,17 @@ module event_builder
   end
 
   always_ff @(posedge clock) begin
-    if (take) held_event[0] <= held_count == 2'd2 ? held_event[1] : decided;
-    else if (push && held_count == '0) held_event[0] <= decided;
-    if (push && held_count != '0) held_event[1] <= decided;
+    if (take) begin
+      held_event[0] <= held_count == 2'd2 ? held_event[1] : decided;
+      held_flags[0] <= held_count == 2'd2 ? held_flags[1] : decided_flags;
+    end else if (push && held_count == '0) begin
+      held_event[0] <= decided;
+      held_flags[0] <= decided_flags;
+    end
+    if (push && held_count != '0) begin
+      held_event[1] <= decided;
+      held_flags[1] <= decided_flags;
+    end
   end
 
   // seeding
@@ -919,10 +934,34 @@ module event_builder
     end
   end
 
+  // closure flags of the decided event
+  // These are the terms of the pulses above taken a cycle early, so that the
+  // flags leave from registers with the event and reach the crossbar issue
+  // with it. No decision falls in the cycle of an announce, so mismatch_run
+  // still holds the count that the slip pulse will use. Events decided right
+  // behind another are complete and carry no flag.
+  logic [LINKS-1:0] slip_due;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++)
+      slip_due[k] = settings.slip_threshold != 4'd0 && mismatch_run[k] + 4'd1 == settings.slip_threshold;
+  end
+
+  always_ff @(posedge clock) begin
+    decided_flags <= '0;
+    if (!fast_first && !fast_second)
+      decided_flags <= {|(ready & mismatch & slip_due), !all_done && !skew_expired,
+                        !all_done && skew_expired && |waiting};
+  end
+
 `ifndef SYNTHESIS
   int since_issue;
   longint cycle;
   longint announced_at [$];
+  logic [2:0] announced_flags;
+
+  // event flags against the counter pulses
+  always @(posedge clock) announced_flags <= reset || !announce ? 3'd0 : decided_flags;
 
   // reads that met a write of their own entry
   always @(posedge clock) begin
@@ -954,6 +993,9 @@ module event_builder
                     announce ? issued_ready : '0);
       assert ((taken & pop & ~pop_read) == '0)
         else $error("event_builder: links %b taken for an event after their discard", taken & pop & ~pop_read);
+      assert ({|slipped, delivery_timed_out, |skew_timed_out} == announced_flags)
+        else $error("event_builder: event flags %03b, pulses %03b", announced_flags,
+                    {|slipped, delivery_timed_out, |skew_timed_out});
       cycle <= cycle + 1;
     end
   end

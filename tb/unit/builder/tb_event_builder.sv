@@ -28,6 +28,7 @@ module tb_event_builder;
   logic [PROCESSOR_BITS-1:0]  announced_processor;
   event_header_t              announced_header;
   event_t                     announced, issued;
+  logic                       issued_skew_timed_out, issued_delivery_timed_out, issued_slipped;
   logic                       seed;
   logic [EVENT_BITS-1:0]      seed_value;
   logic [6:0]                 queue_level;
