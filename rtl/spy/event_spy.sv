@@ -16,9 +16,9 @@ module event_spy
   input  logic [15:0]                  crossing_time,
   input  logic                         issue,
   input  event_t                       issued,
-  input  logic [LINKS-1:0]             skew_timed_out,
-  input  logic                         delivery_timed_out,
-  input  logic [LINKS-1:0]             slipped,
+  input  logic                         issued_skew_timed_out,
+  input  logic                         issued_delivery_timed_out,
+  input  logic                         issued_slipped,
   input  logic [PROCESSORS-1:0]        uncorrectable,
   input  logic [PROCESSORS-1:0]        buffer_write_enable,
   input  logic [PROCESSORS-1:0][6:0]   buffer_write_offset,
@@ -102,10 +102,11 @@ module event_spy
     processor_seen       <= issued.processor;
     header_seen          <= issued.header;
     time_seen            <= crossing_time;
-    conditions           <= {|slipped, |skew_timed_out, |issued.header.mismatch_mask, |issued.header.error_mask};
-    slipped_seen         <= |slipped;
-    skew_seen            <= |skew_timed_out;
-    delivery_seen        <= delivery_timed_out;
+    conditions           <= {issued_slipped, issued_skew_timed_out, |issued.header.mismatch_mask,
+                             |issued.header.error_mask};
+    slipped_seen         <= issued_slipped;
+    skew_seen            <= issued_skew_timed_out;
+    delivery_seen        <= issued_delivery_timed_out;
     uncorrectable_seen   <= uncorrectable[select_seen];
     uncorrectable_source <= select_seen;
   end

@@ -81,6 +81,7 @@ module concentrator
 
   logic                             issue, announce;
   event_t                           issued;
+  logic                             issued_skew_timed_out, issued_delivery_timed_out, issued_slipped;
   logic [PROCESSOR_BITS-1:0]        announced_processor;
   event_header_t                    announced_header;
   logic [PROCESSORS-1:0]            port_ready;
@@ -202,6 +203,9 @@ module concentrator
     .announced_header    (announced_header),
     .issue              (issue),
     .issued             (issued),
+    .issued_skew_timed_out     (issued_skew_timed_out),
+    .issued_delivery_timed_out (issued_delivery_timed_out),
+    .issued_slipped            (issued_slipped),
     .seed               (seed),
     .seed_value         (seed_value),
     .queue_level        (queue_level),
@@ -376,9 +380,11 @@ module concentrator
     .crossing_time       (crossing_time),
     .issue               (issue),
     .issued              (issued),
+    .issued_skew_timed_out     (issued_skew_timed_out),
+    .issued_delivery_timed_out (issued_delivery_timed_out),
+    .issued_slipped            (issued_slipped),
     .mismatched          (mismatched),
     .skew_timed_out      (skew_timed_out),
-    .delivery_timed_out  (delivery_timed_out),
     .slipped             (slipped),
     .uncorrectable       (uncorrectable_seen),
     .buffer_write_enable (buffer_write_enable),
