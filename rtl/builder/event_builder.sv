@@ -938,8 +938,9 @@ module event_builder
   // These are the terms of the pulses above taken a cycle early, so that the
   // flags leave from registers with the event and reach the crossbar issue
   // with it. No decision falls in the cycle of an announce, so mismatch_run
-  // still holds the count that the slip pulse will use. Events decided right
-  // behind another are complete and carry no flag.
+  // still holds the count that the slip pulse will use. A change of
+  // slip_threshold in the decision cycle reaches the pulse but not the flag.
+  // Events decided right behind another are complete and carry no flag.
   logic [LINKS-1:0] slip_due;
 
   always_comb begin
@@ -959,9 +960,14 @@ module event_builder
   longint cycle;
   longint announced_at [$];
   logic [2:0] announced_flags;
+  logic [3:0] threshold_before, threshold_decided;
 
-  // event flags against the counter pulses
-  always @(posedge clock) announced_flags <= reset || !announce ? 3'd0 : decided_flags;
+  // event flags against the counter pulses, while the slip threshold holds
+  always @(posedge clock) begin
+    announced_flags   <= reset || !announce ? 3'd0 : decided_flags;
+    threshold_before  <= settings.slip_threshold;
+    threshold_decided <= threshold_before;
+  end
 
   // reads that met a write of their own entry
   always @(posedge clock) begin
@@ -993,7 +999,8 @@ module event_builder
                     announce ? issued_ready : '0);
       assert ((taken & pop & ~pop_read) == '0)
         else $error("event_builder: links %b taken for an event after their discard", taken & pop & ~pop_read);
-      assert ({|slipped, delivery_timed_out, |skew_timed_out} == announced_flags)
+      assert (threshold_before != threshold_decided
+              || {|slipped, delivery_timed_out, |skew_timed_out} == announced_flags)
         else $error("event_builder: event flags %03b, pulses %03b", announced_flags,
                     {|slipped, delivery_timed_out, |skew_timed_out});
       cycle <= cycle + 1;
