@@ -935,6 +935,17 @@ each outcome with a one-cycle pulse. The pulses that belong to an issued event
 register and follow the ``announce`` pulse by one cycle, which keeps them off
 the decision's fan-out.
 
+The event carries three of these outcomes with it to the crossbar as
+``issued_skew_timed_out``, ``issued_delivery_timed_out`` and
+``issued_slipped``, which are valid with ``issue`` whether the event goes to
+the crossbar at once or waits for it. The builder registers them beside the
+decided event, from the terms of the pulses a cycle earlier, and holds them in
+the crossbar wait register with the event. A decision never falls in the cycle
+of an ``announce``, so the slip flag reads the same mismatch count as the
+pulse. A write of ``SLIP_THRESHOLD`` that takes effect in the decision cycle
+reaches the pulse and not the flag. Simulation asserts that the flags of every
+event equal the pulses that follow its ``announce`` while the threshold holds.
+
 ``SKEW_TIMEOUTS`` counts links, so an accept closed with two links waiting
 adds 2. The register file takes one pulse per counter and cycle, and its
 pending counts are sized for one pulse per crossing (Register file), so the
@@ -2127,21 +2138,25 @@ word-side inputs          in    the receiver's ``word_*`` and ``fragment_*`` out
 
 ``event_builder`` (core clock)
 
-========================  ====  ==============================================================
-Port                      Dir   Function
-========================  ====  ==============================================================
-``settings``              in    ``config_t``
-``accept_valid``          in    one accept entering the queue
-``accept``                in    ``accept_t``
-``head``, ``head_valid``  in    one per link
-``link_up``               in    per link: aligned and enabled
-``pop``, ``pop_read``     out   per link
-``port_ready``            in    per processor
-``issue``                 out   one-cycle pulse, at least four cycles apart
-``issued``                out   ``event_t`` with ``issue``
-``seed``, ``seed_value``  out   event counter seeded from the links
-``queue_level``           out   accepts held
-========================  ====  ==============================================================
+=============================  ====  ==============================================================
+Port                           Dir   Function
+=============================  ====  ==============================================================
+``settings``                   in    ``config_t``
+``accept_valid``               in    one accept entering the queue
+``accept``                     in    ``accept_t``
+``head``, ``head_valid``       in    one per link
+``link_up``                    in    per link: aligned and enabled
+``pop``, ``pop_read``          out   per link
+``port_ready``                 in    per processor
+``issue``                      out   one-cycle pulse, at least four cycles apart
+``issued``                     out   ``event_t`` with ``issue``
+``issued_skew_timed_out``      out   with ``issue``, the event was closed by the skew timeout
+``issued_delivery_timed_out``  out   with ``issue``, the event was closed by the delivery timeout
+                                     or the age limit
+``issued_slipped``             out   with ``issue``, a slip was flagged with the event
+``seed``, ``seed_value``       out   event counter seeded from the links
+``queue_level``                out   accepts held
+=============================  ====  ==============================================================
 
 ``crossbar`` (core clock)
 
@@ -4487,6 +4502,9 @@ from the event spy, so each of its inputs passes at most one comparison, OR or
 multiplexer before a register. The issue, its flags and the uncorrectable flag
 of the selected processor take one register, and the selected port's write
 one more than before, so they keep the cycles that they had to one another.
+The flags of word 5 and of freeze conditions 2 and 3 are the builder's
+``issued_`` flags, which arrive with the issue. The counter pulses of the same
+outcomes follow the ``announce`` by one cycle, not the issue.
 The crossbar writes the first entry of an event nine core cycles after the
 issue, so the header rows and the entries never meet. The entries of one event
 arrive in offset order, one a cycle, so the offset is counted rather than
