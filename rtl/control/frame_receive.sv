@@ -140,7 +140,7 @@ module frame_receive
   logic        arp_type, ipv4_type;
   logic [19:0] header_sum;
   logic [31:0] crc;
-  logic        to_us, to_all, arp_ok, ip_ok, echo_ok, request_ok;
+  logic        to_us, to_all, arp_ok, ip_ok, echo_ok, request_ok, udp_unchecked;
   logic [7:0]  protocol;
 
   function automatic logic [7:0] mac_byte(int index);
@@ -157,7 +157,8 @@ module frame_receive
   // registered flag. at[] shifts by one for each byte and runs out after byte
   // 63, which ends the header.
   logic [63:0] at;
-  logic        mac_span, sum_span, arp_ip_span, ipv4_ip_span;
+  logic        mac_span, sum_span, arp_ip_span, ipv4_ip_span, udp_span, udp_final;
+  logic [15:0] udp_before_last;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -166,6 +167,8 @@ module frame_receive
       sum_span     <= 1'b0;
       arp_ip_span  <= 1'b0;
       ipv4_ip_span <= 1'b0;
+      udp_span     <= 1'b0;
+      udp_final    <= 1'b0;
     end else if (byte_valid) begin
       if (frame_first) begin
         at           <= 64'd2;
@@ -173,12 +176,16 @@ module frame_receive
         sum_span     <= 1'b0;
         arp_ip_span  <= 1'b0;
         ipv4_ip_span <= 1'b0;
+        udp_span     <= 1'b0;
+        udp_final    <= 1'b0;
       end else begin
         at           <= at << 1;
         mac_span     <= at[5] || (mac_span && !at[11]);
         sum_span     <= at[14] || (sum_span && !at[33]);
         arp_ip_span  <= at[27] || (arp_ip_span && !at[31]);
         ipv4_ip_span <= at[25] || (ipv4_ip_span && !at[29]);
+        udp_span     <= at[25] || (udp_span && !udp_final);
+        udp_final    <= {5'd0, position} == udp_before_last;
       end
     end
   end
@@ -246,7 +253,7 @@ module frame_receive
   logic [5:1] mac_match;
   logic [3:0] ip_match;
   logic       broadcast_byte, pair_one, pair_ipv4, pair_arp, pair_arp_sizes, pair_unfragmented;
-  logic       pair_port, pair_magic, version_byte, zero_byte, ipv4_byte;
+  logic       pair_port, pair_magic, pair_zero, version_byte, zero_byte, ipv4_byte;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -262,6 +269,7 @@ module frame_receive
       pair_unfragmented <= 1'b0;
       pair_port         <= 1'b0;
       pair_magic        <= 1'b0;
+      pair_zero         <= 1'b0;
       version_byte      <= 1'b0;
       zero_byte         <= 1'b0;
       ipv4_byte         <= 1'b0;
@@ -278,6 +286,7 @@ module frame_receive
       pair_unfragmented <= pair[13:0] == 14'd0 && !pair[15];
       pair_port         <= pair == UDP_PORT;
       pair_magic        <= pair == MAGIC;
+      pair_zero         <= pair == 16'd0;
       version_byte      <= byte_data == VERSION;
       zero_byte         <= byte_data == 8'd0;
       ipv4_byte         <= byte_data == 8'h45;
@@ -292,6 +301,7 @@ module frame_receive
       ip_ok      <= 1'b0;
       echo_ok    <= 1'b0;
       request_ok <= 1'b0;
+      udp_unchecked <= 1'b0;
     end else if (byte_valid && frame_first) begin
       to_us      <= byte_data == mac_byte(0);
       to_all     <= byte_data == 8'hFF;
@@ -299,6 +309,7 @@ module frame_receive
       ip_ok      <= 1'b1;
       echo_ok    <= 1'b1;
       request_ok <= 1'b1;
+      udp_unchecked <= 1'b0;
     end else if (check_valid) begin
       // ethernet header
       for (int i = 1; i < 6; i++)
@@ -326,6 +337,9 @@ module frame_receive
       if ((check_at[37] && !pair_port) || (check_at[43] && !pair_magic)
           || (check_at[44] && !version_byte) || (check_at[45] && !zero_byte))
         request_ok <= 1'b0;
+
+      // a udp checksum of zero means none
+      if (check_at[41]) udp_unchecked <= pair_zero;
     end
   end
 
@@ -337,6 +351,47 @@ module frame_receive
     end else if (check_valid && check_at[13]) begin
       arp_type  <= pair_arp;
       ipv4_type <= pair_ipv4;
+    end
+  end
+
+  // udp checksum
+  // Each byte goes into its own half of the word, which pads an odd datagram.
+  // The protocol and UDP length of the pseudo-header are replaced by the IPv4
+  // total length (bytes 16 and 17) and a start value of 0xFFFC (17 - 20 in
+  // ones' complement), and the datagram is taken to end where the total length
+  // ends it. Both rely on the length check, which holds the UDP length at the
+  // total length less 20.
+  //
+  // The carry out is added back with the next byte, so the sum stays below
+  // 0x1FF00 and is good exactly when it reads 0x0FFFF.
+  logic [7:0]  udp_byte;
+  logic        udp_take, udp_high, udp_low;
+  logic [16:0] udp_sum;
+  logic        udp_sum_good;
+
+  assign udp_take = taking && (udp_span || at[16] || at[17]);
+
+  // The byte and its half are registered before the sum, and the sum starts
+  // on at[2], so the input byte and the frame markers keep a small fanout.
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      udp_byte     <= '0;
+      udp_high     <= 1'b0;
+      udp_low      <= 1'b0;
+      udp_sum      <= '0;
+      udp_sum_good <= 1'b0;
+    end else begin
+      udp_byte <= byte_data;
+      udp_high <= udp_take && !position[0];
+      udp_low  <= udp_take && position[0];
+
+      if (at[2]) udp_sum <= 17'h0_FFFC;
+      else udp_sum <= {1'b0, udp_sum[15:0]} + {1'b0, udp_high ? udp_byte : 8'd0, udp_low ? udp_byte : 8'd0}
+                      + 17'(udp_sum[16]);
+
+      // ready three cycles after the last byte of the datagram, while the FCS
+      // keeps the end marker at least five cycles behind that byte
+      udp_sum_good <= udp_unchecked || udp_sum == 17'h0_FFFF;
     end
   end
 
@@ -362,10 +417,12 @@ module frame_receive
       frame_need   <= '0;
       payload_need <= '0;
       udp_need     <= '0;
+      udp_before_last <= '0;
     end else begin
       frame_need   <= 16'd18 + info.ip_length;
       payload_need <= info.ip_length - 16'd20;
       udp_need     <= 16'd8 + request_bytes;
+      udp_before_last <= 16'd12 + info.ip_length;
     end
   end
 
@@ -409,7 +466,7 @@ module frame_receive
       arp_frame     <= (to_us || to_all) && arp_type && arp_ok && fcs_good && fits;
       echo_frame    <= to_us && ip_ok && ip_fields && long_enough && icmp && echo_ok && fcs_good && fits;
       request_frame <= to_us && ip_ok && ip_fields && long_enough && udp && request_ok && count_in_range
-                       && length_matches && length_holds && fcs_good && fits;
+                       && length_matches && length_holds && udp_sum_good && fcs_good && fits;
 
       frame_wanted  <= arp_frame || (header_good && (echo_frame || request_frame));
     end
