@@ -197,7 +197,11 @@ order and stop at the first failure. An unknown opcode and a write to a
 read-only register fail with status 1 and change nothing. A failed or skipped
 operation returns its value as it was sent. A request whose flags are not zero,
 whose operation count is outside 1 to 64 or whose UDP length does not hold its
-operations is dropped without a reply.
+operations is dropped without a reply. So is a request whose UDP checksum is
+not zero and does not match the datagram with its pseudo-header, and none of
+its operations is executed (Requirements for Internet Hosts, Communication
+Layers, section 4.1.3.4). A checksum of zero means that the client computed
+none, and such a request is not checked.
 
 The board keeps a table of four clients, told apart by source address and
 port. Each entry holds a valid bit, the last sequence number and the last

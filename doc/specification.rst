@@ -3610,7 +3610,23 @@ is good, it fits the slot, and it is one of these:
 * an ICMP echo request to the board, IPv4 without options or fragments, with a
   good header checksum
 * a UDP request to port 50100 under the same IPv4 rules, with magic, version,
-  zero flags, 1 to 64 operations and a UDP length that holds them
+  zero flags, 1 to 64 operations, a UDP length that holds them and a UDP
+  checksum that is zero or correct
+
+The UDP checksum is summed as the bytes arrive, one term per byte, each byte
+placed in the high or the low half of its word by the parity of its place. An
+odd datagram therefore gets its zero pad without a test. The pseudo-header is
+formed from the two addresses (bytes 26 to 33), the IPv4 total length (bytes
+16 and 17) and a start value of 0xFFFC, which is the protocol (17) less 20 in
+ones' complement. The sum runs on to the end of the datagram as the total
+length gives it, which leaves Ethernet padding and the FCS out. The
+substitution and this end both hold because the length check requires the UDP
+length to equal the total length less 20. The carry out of the 17-bit sum is
+added back with the next term, which keeps the sum below 0x1FF00, so the
+checksum is correct exactly when the sum reads 0x0FFFF and no fold is needed.
+The result is registered three cycles after the last byte of the datagram. The
+four FCS bytes keep the end marker at least five cycles behind that byte, and
+the acceptance therefore keeps its four cycles.
 
 An accepted slot stays full until the engine releases it, and slots are served
 in arrival order. A frame that finds both slots full is not stored.
