@@ -18,7 +18,7 @@ Units and clocks
 =================  ===========  ========================================  =====================
 Clock              Frequency    Source                                    Logic
 =================  ===========  ========================================  =====================
-crossing clock     40.08 MHz    LVDS input, LLC PLL reference             none
+crossing clock     40.08 MHz    LVDS input, LLC PLL reference             clock monitor divider
 edge clock         240.48 MHz   crossing PLL, VCO 480.96 MHz / 2          IDDRX2F, ODDRX2F
 word clock, left   120.24 MHz   CLKDIVF / 2 of the left edge clock        links 0-9, 20; processors 0-7
 word clock, right  120.24 MHz   CLKDIVF / 2 of the right edge clock       links 10-19, 21; processors 8-15
@@ -68,13 +68,14 @@ alone therefore neither adds nor removes a count. The source makes no pulse
 while it is in reset, and a pulse made while only the core domain is in reset
 is counted, because the pending counts of the register file have no reset.
 
-The crossing clock is judged from the core clock. A 5-bit divider on the core
-clock, which has no reset, toggles its top bit every 16 core cycles. The
-monitor domain synchronizes that bit and counts its changes in windows of 256
-monitor cycles (10.24 us, 51.3 changes nominal). The clock is present when a
-window holds 46 to 57 changes, so a stopped clock or a PLL running far from its
-frequency is seen within two windows even if the PLL still reports lock. The
-clock is good when it is present, the PLL reports lock, and both have held for
+The crossing clock is judged at its pad, which drives a global clock as well
+as the PLL's reference. A 4-bit divider on the pad clock, which has no reset,
+toggles its top bit every 8 crossing periods. The monitor domain synchronizes
+that bit and counts its changes in windows of 256 monitor cycles (10.24 us,
+51.3 changes nominal). The clock is present when a window holds 46 to 57
+changes, so a stopped clock, or one far from its frequency, is seen within two
+windows even if the PLL still reports lock or its outputs run on. The clock is
+good when it is present, the PLL reports lock, and both have held for
 ``CLOCK_STABLE_TIME`` monitor cycles. A good clock that stops being present or
 locked is counted as a loss (``CLOCK_LOSSES``).
 
@@ -1964,7 +1965,7 @@ event counts                        word, monitor, core      toggles cleared onl
                                                              two-stage synchronizer
 busy sources                        core, word, monitor      levels, two-stage synchronizer
 clock-loss flag                     monitor, core            level, two-stage synchronizer
-core clock check                    core, monitor            core clock divided by 32, two-stage
+crossing clock check                crossing, monitor        pad clock divided by 16, two-stage
                                                              synchronizer
 received bytes                      RGMII receive, Ethernet  dual-clock FIFO in distributed
                                                              memory, Gray write pointer

@@ -5,7 +5,7 @@ module clock_monitor #(
 ) (
   input  logic        clock,
   input  logic        reset,
-  input  logic        clock_core,
+  input  logic        clock_reference,
   input  logic        pll_locked,
   input  logic [23:0] stable_time,
   output logic        clock_present,
@@ -14,18 +14,18 @@ module clock_monitor #(
   output logic        clock_lost
 );
 
-  // Divide the core clock without a reset, so the divider runs whatever the
-  // state of the core domain. Bit 4 toggles every 16 core cycles (199.6 ns),
-  // about 51 changes in a 256-cycle window of the 25 MHz monitor clock.
-  logic [4:0] divider = '0;
+  // The pad is divided, not a PLL output, because a PLL can keep its outputs
+  // running after its reference stops. Bit 3 toggles every 8 crossing periods
+  // (199.6 ns), about 51 changes in a 256-cycle window of the monitor clock.
+  logic [3:0] divider = '0;
 
-  always_ff @(posedge clock_core) divider <= divider + 1'b1;
+  always_ff @(posedge clock_reference) divider <= divider + 1'b1;
 
   logic toggle_seen, lock_seen;
   logic toggle_previous;
 
-  synchronizer #(.WIDTH(2)) core_to_monitor (
-    .clock(clock), .reset(reset), .in({divider[4], pll_locked}), .out({toggle_seen, lock_seen})
+  synchronizer #(.WIDTH(2)) reference_to_monitor (
+    .clock(clock), .reset(reset), .in({divider[3], pll_locked}), .out({toggle_seen, lock_seen})
   );
 
   // edges per window

@@ -36,6 +36,7 @@ module driffield_mux
   logic clock_edge_left, clock_edge_right, clock_word_left, clock_word_right;
   logic clock_core, clock_ethernet, clock_monitor;
   logic crossing_locked, ethernet_locked;
+  logic clock_reference;
   logic reset_monitor, reset_core, reset_word_left, reset_word_right, reset_ethernet;
   logic reset_power_core;
   logic clock_good, clock_lost, core_held;
@@ -54,7 +55,7 @@ module driffield_mux
     .ethernet_pll_reset (1'b0),
     .edge_stop          (1'b0),
     .divider_reset      (1'b0),
-    .clock_reference    (),
+    .clock_reference    (clock_reference),
     .clock_edge_left    (clock_edge_left),
     .clock_edge_right   (clock_edge_right),
     .clock_word_left    (clock_word_left),
@@ -71,15 +72,15 @@ module driffield_mux
   logic clock_present;
 
   clock_monitor monitor (
-    .clock         (clock_monitor),
-    .reset         (reset_monitor),
-    .clock_core    (clock_core),
-    .pll_locked    (crossing_locked),
-    .stable_time   (clock_stable_time),
-    .clock_present (clock_present),
-    .locked        (),
-    .clock_good    (clock_good),
-    .clock_lost    (clock_lost)
+    .clock           (clock_monitor),
+    .reset           (reset_monitor),
+    .clock_reference (clock_reference),
+    .pll_locked      (crossing_locked),
+    .stable_time     (clock_stable_time),
+    .clock_present   (clock_present),
+    .locked          (),
+    .clock_good      (clock_good),
+    .clock_lost      (clock_lost)
   );
 
   reset_control resets (

@@ -8,12 +8,14 @@ module tb_recovery;
   // crossing-derived clocks stop together with the crossing clock
   logic running = 1;
   logic clock_monitor = 0;
+  logic clock_reference = 0;
   logic clock_core = 0;
   logic clock_word = 0;
   logic clock_ethernet = 0;
 
   always #20 clock_monitor = !clock_monitor;
   always #4 clock_ethernet = !clock_ethernet;
+  always #12.475 if (running) clock_reference = !clock_reference;
   always #6.2375 if (running) clock_core = !clock_core;
   always #4.158 if (running) clock_word = !clock_word;
 
@@ -28,15 +30,15 @@ module tb_recovery;
   logic reset_power;
 
   clock_monitor monitor (
-    .clock         (clock_monitor),
-    .reset         (reset_monitor),
-    .clock_core    (clock_core),
-    .pll_locked    (pll_locked),
-    .stable_time   (stable_time),
-    .clock_present (clock_present),
-    .locked        (locked),
-    .clock_good    (clock_good),
-    .clock_lost    (clock_lost)
+    .clock           (clock_monitor),
+    .reset           (reset_monitor),
+    .clock_reference (clock_reference),
+    .pll_locked      (pll_locked),
+    .stable_time     (stable_time),
+    .clock_present   (clock_present),
+    .locked          (locked),
+    .clock_good      (clock_good),
+    .clock_lost      (clock_lost)
   );
 
   reset_control resets (
