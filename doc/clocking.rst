@@ -131,19 +131,45 @@ Start-up and resets
 -------------------
 
 The gearing cells of a side need their word clock to start in a known phase
-against the edge clock. The reset controller in the monitor domain therefore
-runs this sequence after every release of ``crossing_pll_reset``:
+against the edge clock. The reset controller (``reset_control``) holds
+``crossing_pll_reset`` high from configuration until the power-up count of the
+monitor domain ends, and then runs this sequence from monitor-domain
+registers:
 
-#. wait for ``crossing_locked``, with ``edge_stop`` and ``divider_reset`` high
+#. hold ``edge_stop``, ``divider_reset`` and both word-domain resets until the
+   crossing clock is good, which is lock and presence held for
+   ``CLOCK_STABLE_TIME`` as the clock monitor judges them
 #. release ``divider_reset`` while ``edge_stop`` stays high
 #. release ``edge_stop``
 #. release the word-domain resets, and with them the ``RST`` of every
    ``IDDRX2F`` and ``ODDRX2F``, through their synchronizers
 
-Each step lasts at least two monitor cycles. The clock skeleton does the same
-with a counter, 64 monitor cycles a step. A loss of lock starts again from the
-first step, with every crossing-derived domain held in reset as the
-specification gives.
+Each step lasts at least two monitor cycles. Counted from the first monitor
+cycle in which the clock is good, the controller's registers change as
+follows:
+
+==================================  ==============
+Register                            Monitor cycle
+==================================  ==============
+``divider_reset`` low               2
+``edge_stop`` low                   4
+word-domain holds low               7
+core-domain hold low                23
+==================================  ==============
+
+Whenever the clock stops being good (lock lost or clock not present) the
+sequence returns at once to its first step, and ``edge_stop``,
+``divider_reset`` and the word-domain resets are asserted in the same monitor
+cycle. The core domain is held with them. ``crossing_pll_reset`` is not
+asserted again after power-up, so the PLL relocks on its own when its
+reference returns. ``CONTROL`` bit 1 holds the word domains without restarting
+the sequence. The clock skeleton runs the same order from a counter, 64
+monitor cycles a step.
+
+Note that the word clocks stop while ``edge_stop`` or ``divider_reset`` is
+high. The word-domain reset synchronizers therefore cannot clock at the start
+of the sequence. Their resets are asserted asynchronously and are released on
+the word clock only after the third step.
 
 Each domain's reset is asserted asynchronously and released on its own clock,
 as the specification gives. The monitor domain has no PLL and comes out of

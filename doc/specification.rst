@@ -83,13 +83,13 @@ locked is counted as a loss (``CLOCK_LOSSES``).
 Domain      Held in reset while                              Seen by its neighbours
 ==========  ===============================================  ==========================================
 monitor     the power-up counter runs (64 cycles)            nothing: every other reset follows it
-word left,  monitor reset, crossing clock not good,          the FIFO read side sees empty descriptor
-word right  ``CONTROL`` bit 1                                queues; the header queues stop; the builder
-                                                             flags the side's links empty until they
+word left,  monitor reset, crossing clock not good, the     the FIFO read side sees empty descriptor
+word right  start sequence not yet at its last step,         queues; the header queues stop; the builder
+            ``CONTROL`` bit 1                                flags the side's links empty until they
                                                              have acquired again
 core        monitor reset, crossing clock not good and the   receivers keep acquiring; FIFO write sides
-            16 monitor cycles after it becomes good,         stop writing and drop the fragment in
-            ``CONTROL`` bit 0                                progress; transmitters finish the event in
+            16 monitor cycles after the start sequence       stop writing and drop the fragment in
+            releases the word domains, ``CONTROL`` bit 0     progress; transmitters finish the event in
                                                              progress from the buffer and then send idle
 Ethernet    monitor reset, Ethernet PLL unlocked             a register access in flight is abandoned;
                                                              client table valid bits cleared
@@ -100,9 +100,11 @@ receive                                                      memory holds its po
                                                              the next frame starts
 ==========  ===============================================  ==========================================
 
-When the crossing clock returns, the domains are released in order: the word
-domains as soon as the clock is good, so that the receivers start to acquire,
-and the core domain 16 monitor cycles later.
+When the crossing clock is good, at power-up or after a loss, the reset
+controller runs the start-up sequence of the clock plan (Clock and reset plan,
+Start-up and resets). Its last step releases the word domains, so that the
+receivers start to acquire, and the core domain follows 16 monitor cycles
+later. The crossing PLL is held in reset only during the power-up count.
 
 The ``busy`` pin is driven by a register in the monitor domain. It is high
 during the monitor reset, while the core domain is held in reset, and while the
@@ -2453,13 +2455,14 @@ Step                                 Monitor cycles
 power-up count                       64
 windows before the clock is present  256 to 512
 stable time                          250
+start sequence                       6
 core domain after the word domains   16
-total                                586 to 842
+total                                592 to 848
 ===================================  ===============
 
-The reply must therefore come after 23.4 us and by the later of 33.7 us and
-2.64 us after the reply to the write, plus 5 us for synchronizers and one
-polling round trip, which is 38.7 us unless the reply comes after 31 us. A
+The reply must therefore come after 23.7 us and by the later of 33.9 us and
+2.88 us after the reply to the write, plus 5 us for synchronizers and one
+polling round trip, which is 38.9 us unless the reply comes after 31 us. A
 value still at its default misses this by 10 ms. When the core domain is not
 out of reset by then, every scenario fails and the run stops. Any other
 failure at power-up also fails every scenario. ``+default_stable_time`` skips

@@ -15,6 +15,9 @@ module reset_control #(
   input  logic busy_core,
 
   output logic reset_monitor,
+  output logic crossing_pll_reset,
+  output logic edge_stop,
+  output logic divider_reset,
   output logic reset_core,
   output logic reset_word_left,
   output logic reset_word_right,
@@ -40,7 +43,8 @@ module reset_control #(
     power_reset <= power_up != ($clog2(POWER_UP) + 1)'(POWER_UP);
   end
 
-  assign reset_monitor = power_reset;
+  assign reset_monitor      = power_reset;
+  assign crossing_pll_reset = power_reset;
 
   // requests from other domains
   logic core_request, word_request, ethernet_lock_seen, busy_seen;
@@ -56,7 +60,44 @@ module reset_control #(
     .clock(clock_monitor), .reset(reset_monitor), .in(busy_core), .out(busy_seen)
   );
 
-  // release order: word domains once the crossing clock is good, core some cycles later
+  // gearing start
+  // The dividers leave reset while the edge clocks are stopped, so each word
+  // clock starts in a known phase to its edge clock. A fall of clock_good
+  // returns to the first step and stops both sides at once.
+  logic       stop_edges    = 1'b1;
+  logic       hold_dividers = 1'b1;
+  logic [1:0] start_step;
+  logic       start_dwell;
+  logic       started;
+
+  assign edge_stop     = stop_edges;
+  assign divider_reset = hold_dividers;
+
+  always_ff @(posedge clock_monitor or posedge reset_monitor) begin
+    if (reset_monitor) begin
+      start_step    <= '0;
+      start_dwell   <= 1'b0;
+      started       <= 1'b0;
+      hold_dividers <= 1'b1;
+      stop_edges    <= 1'b1;
+    end else if (!clock_good) begin
+      start_step    <= '0;
+      start_dwell   <= 1'b0;
+      started       <= 1'b0;
+      hold_dividers <= 1'b1;
+      stop_edges    <= 1'b1;
+    end else if (!start_dwell) begin
+      start_dwell <= 1'b1;
+    end else if (!started) begin
+      start_step    <= start_step + 1'b1;
+      start_dwell   <= 1'b0;
+      started       <= start_step == 2'd2;
+      hold_dividers <= 1'b0;
+      stop_edges    <= start_step == 2'd0;
+    end
+  end
+
+  // release order: word domains once the gearing runs, core some cycles later
   logic                        ethernet_held = 1'b1;
   logic [$clog2(CORE_DELAY):0] core_wait;
 
@@ -68,13 +109,13 @@ module reset_control #(
       core_wait     <= '0;
       busy_out      <= 1'b1;
     end else begin
-      word_hold     <= !clock_good || word_request;
+      word_hold     <= !clock_good || !started || word_request;
       ethernet_held <= !ethernet_lock_seen;
-      if (!clock_good)
+      if (!clock_good || !started)
         core_wait <= '0;
       else if (core_wait != ($clog2(CORE_DELAY) + 1)'(CORE_DELAY))
         core_wait <= core_wait + 1'b1;
-      core_hold <= !clock_good || core_request
+      core_hold <= !clock_good || !started || core_request
                    || core_wait != ($clog2(CORE_DELAY) + 1)'(CORE_DELAY);
       busy_out  <= busy_seen || core_hold;
     end

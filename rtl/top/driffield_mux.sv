@@ -37,6 +37,7 @@ module driffield_mux
   logic clock_core, clock_ethernet, clock_monitor;
   logic crossing_locked, ethernet_locked;
   logic clock_reference;
+  logic crossing_pll_reset, edge_stop, divider_reset;
   logic reset_monitor, reset_core, reset_word_left, reset_word_right, reset_ethernet;
   logic reset_power_core;
   logic clock_good, clock_lost, core_held;
@@ -51,10 +52,10 @@ module driffield_mux
   clocks clock_generation (
     .crossing_clock     (crossing_clock),
     .osc_25mhz          (osc_25mhz),
-    .crossing_pll_reset (1'b0),
+    .crossing_pll_reset (crossing_pll_reset),
     .ethernet_pll_reset (1'b0),
-    .edge_stop          (1'b0),
-    .divider_reset      (1'b0),
+    .edge_stop          (edge_stop),
+    .divider_reset      (divider_reset),
     .clock_reference    (clock_reference),
     .clock_edge_left    (clock_edge_left),
     .clock_edge_right   (clock_edge_right),
@@ -95,6 +96,9 @@ module driffield_mux
     .control_reset_word (control_reset_word),
     .busy_core          (busy_core),
     .reset_monitor      (reset_monitor),
+    .crossing_pll_reset (crossing_pll_reset),
+    .edge_stop          (edge_stop),
+    .divider_reset      (divider_reset),
     .reset_core         (reset_core),
     .reset_word_left    (reset_word_left),
     .reset_word_right   (reset_word_right),

@@ -623,14 +623,15 @@ module top_tb;
 
     // The first core-domain read that does not end with status 2 bounds the
     // release. In monitor cycles: the power-up count of 64, at least one and at
-    // most two windows of 256 before the clock is present, the stable time, and
-    // the 16 cycles by which the core domain follows. A written value is in force
-    // 2 us after its reply. The upper bound has 5 us more for synchronizers and
-    // one polling round trip, plus the gap between polls.
+    // most two windows of 256 before the clock is present, the stable time, the
+    // 6 cycles of the start sequence and the 16 by which the core domain
+    // follows. A written value is in force 2 us after its reply. The upper bound
+    // has 5 us more for synchronizers and one polling round trip, plus the gap
+    // between polls.
     poll_ps = written ? 0.0 : 20.0e6;
-    earliest_ps = real'(64 + 256 + stable_cycles + 16) * MONITOR_PS;
-    latest_ps = real'(64 + 2 * 256 + stable_cycles + 16) * MONITOR_PS;
-    if (written && reply_ps + 2.0e6 + 16.0 * MONITOR_PS > latest_ps) latest_ps = reply_ps + 2.0e6 + 16.0 * MONITOR_PS;
+    earliest_ps = real'(64 + 256 + stable_cycles + 6 + 16) * MONITOR_PS;
+    latest_ps = real'(64 + 2 * 256 + stable_cycles + 6 + 16) * MONITOR_PS;
+    if (written && reply_ps + 2.0e6 + 22.0 * MONITOR_PS > latest_ps) latest_ps = reply_ps + 2.0e6 + 22.0 * MONITOR_PS;
     latest_ps += 5.0e6 + poll_ps;
     do begin
       #(poll_ps);
@@ -3902,9 +3903,9 @@ module top_tb;
     else check_operations("first request after the power-up reset");
 
     // release of the core domain, counted from the start of the power-up count
-    earliest_ps = held_ps + real'(64 + 256 + 250 + 16) * MONITOR_PS;
-    latest_ps = held_ps + real'(64 + 2 * 256 + 250 + 16) * MONITOR_PS;
-    if (reply_ps + 2.0e6 + 16.0 * MONITOR_PS > latest_ps) latest_ps = reply_ps + 2.0e6 + 16.0 * MONITOR_PS;
+    earliest_ps = held_ps + real'(64 + 256 + 250 + 6 + 16) * MONITOR_PS;
+    latest_ps = held_ps + real'(64 + 2 * 256 + 250 + 6 + 16) * MONITOR_PS;
+    if (reply_ps + 2.0e6 + 22.0 * MONITOR_PS > latest_ps) latest_ps = reply_ps + 2.0e6 + 22.0 * MONITOR_PS;
     latest_ps += 5.0e6;
     do begin
       value = '0;
