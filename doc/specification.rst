@@ -83,8 +83,8 @@ locked is counted as a loss (``CLOCK_LOSSES``).
 Domain      Held in reset while                              Seen by its neighbours
 ==========  ===============================================  ==========================================
 monitor     the power-up counter runs (64 cycles)            nothing: every other reset follows it
-word left,  monitor reset, crossing clock not good, the     the FIFO read side sees empty descriptor
-word right  start sequence not yet at its last step,         queues; the header queues stop; the builder
+word left,  monitor reset, crossing clock not good,          the FIFO read side sees empty descriptor
+word right  start sequence not at its last step,             queues; the header queues stop; the builder
             ``CONTROL`` bit 1                                flags the side's links empty until they
                                                              have acquired again
 core        monitor reset, crossing clock not good and the   receivers keep acquiring; FIFO write sides
