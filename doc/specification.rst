@@ -3135,7 +3135,7 @@ process alone.
 
 The ``sim-top`` simulations of the tree that holds this text gave the results
 below, each beside two others (Verilator 5.046, 20 links). Each simulation
-with traffic spends 274.5 us of simulated time on its power-up.
+with traffic spends 274.8 us of simulated time on its power-up.
 
 ====================  ===========================================  =============  ======
 Simulation            Result                                       Simulated      Time

@@ -75,7 +75,7 @@ steps at 22 links as well.
 
 ### Top-level scenarios
 
-Each group runs as one simulation with its own power-up (274.5 us of
+Each group runs as one simulation with its own power-up (274.8 us of
 simulated time before the first scenario), and the groups run side by side.
 CI runs the scenarios marked CI, at least one of each group. `make
 sim-top-full`, which `make release` runs, runs every scenario of every group
