@@ -109,7 +109,7 @@ Port                        Dir   Function
 ``ethernet_pll_reset``      in    Ethernet PLL reset, monitor domain
 ``edge_stop``               in    stops both ``ECLKSYNCB``, monitor domain
 ``divider_reset``           in    resets both ``CLKDIVF``, monitor domain
-``clock_reference``         out   the crossing clock pad, for the clock monitor
+``clock_reference``         out   the crossing clock pad on a global clock, for the clock monitor
 ``clock_edge_left``         out   left edge clock, ``ECLK`` of banks 6 and 7
 ``clock_edge_right``        out   right edge clock, ``ECLK`` of banks 2 and 3
 ``clock_word_left``         out   left word clock
@@ -122,10 +122,13 @@ Port                        Dir   Function
 ``clock_monitor``           out   the oscillator pad
 ==========================  ====  =============================================================
 
-``clock_reference`` is the pad net itself. The PLL's ``REFCLK`` output cannot
-be used, because nextpnr finds no route from it to a fabric flip-flop. The pad
-drives the PLL input on its dedicated path and the monitor's edge counter on a
-global clock.
+``clock_reference`` is the pad net through a ``DCCA``. The PLL's ``REFCLK``
+output cannot be used, because nextpnr finds no route from it to a fabric
+flip-flop. The pad drives the PLL input on its dedicated path and the monitor's
+edge counter on a global clock. The ``DCCA`` is instantiated because nextpnr
+promotes a clock net to a global only when it has at least five clock loads,
+and the counter has four. Without it the pad reached the counter on general
+routing, whose clock delay nextpnr does not time.
 
 Start-up and resets
 -------------------

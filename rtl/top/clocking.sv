@@ -161,7 +161,15 @@ module clocks (
     .CLKINTFB     ()
   );
 
-  assign clock_reference = crossing_clock;
+  // crossing clock pad on a global clock
+  // The buffer is placed by hand because nextpnr promotes a clock to a global
+  // only from five clock loads, and the monitor's divider has four.
+  DCCA reference_buffer (
+    .CLKI (crossing_clock),
+    .CE   (1'b1),
+    .CLKO (clock_reference)
+  );
+
   assign clock_monitor = osc_25mhz;
 
 endmodule

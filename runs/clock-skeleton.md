@@ -22,6 +22,12 @@ The clock monitor first counted the PLL's `REFCLK` output, which nextpnr could n
 
 `clock_reference` is now the crossing clock pad net, which reaches the PLL on its dedicated input and the monitor on a global clock.
 
+A later skeleton run showed the pad net on no global: nextpnr promotes a clock only from five clock loads, and the reference counter has four.
+`clocks` now puts a `DCCA` between the pad and `clock_reference`, and nextpnr derives its constraint and gives it a global:
+
+    Info:     Derived frequency constraint of 40.1 MHz for net clock_reference
+    Info:     routing clock net clock_reference using global 7
+
 The first planted long route, a chain of 48 exclusive-ORs on one word-to-core bit, was collapsed by synthesis to 5 ns, and the check passed it.
 The gate is now a separate Verilog module that synthesis keeps as its own hierarchy (`setattr -mod -set keep_hierarchy 1 planted_gate`), so 32 gates stay 32 LUTs.
 
