@@ -162,8 +162,8 @@ module clocks (
   );
 
   // crossing clock pad on a global clock
-  // The buffer is placed by hand because nextpnr promotes a clock to a global
-  // only from five clock loads, and the monitor's divider has four.
+  // The buffer is instantiated here because nextpnr promotes a clock to a
+  // global only from five clock loads, and the monitor's divider has four.
   DCCA reference_buffer (
     .CLKI (crossing_clock),
     .CE   (1'b1),
