@@ -43,8 +43,14 @@ module reset_control #(
     power_reset <= power_up != ($clog2(POWER_UP) + 1)'(POWER_UP);
   end
 
-  assign reset_monitor      = power_reset;
-  assign crossing_pll_reset = power_reset;
+  assign reset_monitor = power_reset;
+
+  // crossing pll held from configuration to the end of the power-up count only
+  logic pll_reset = 1'b1;
+
+  always_ff @(posedge clock_monitor) if (!power_reset) pll_reset <= 1'b0;
+
+  assign crossing_pll_reset = pll_reset;
 
   // requests from other domains
   logic core_request, word_request, ethernet_lock_seen, busy_seen;
