@@ -427,9 +427,14 @@ Each item stays listed until a run shows it fixed.
 9. **Out-of-context aim missed**: the control unit's Ethernet clock reaches
     163.5 to 166.4 MHz against 167 in `make ooc LINKS=22` on 774bdde (built
     at 22 links with the static placer), its worst paths inside the register
-    master and host engine, 6.0 to 6.1 ns within 9 tiles. `make control-ooc`
-    on the same logic reaches 170.7 to 174.6 MHz. Every other unit meets every
-    aim on seeds 1 to 3 (`runs/ooc-units.md`).
+    master and host engine, 6.0 to 6.1 ns within 9 tiles, and 163.6, 163.6
+    and 169.4 MHz with the UDP checksum (d5485d8). `make control-ooc` gives
+    152.2 to 174.5 MHz on seeds 1 to 6 with the checksum against 155.8 to
+    176.6 without it, the aim met on two seeds of six against four, its worst
+    paths outside `frame_receive` on five of the six
+    (`runs/design-fault-mends.md`). Every other unit met every aim on seeds 1
+    to 3 on 774bdde (`runs/ooc-units.md`); the builder with the seeding and
+    pop mends reaches 129.0 to 141.3 MHz against 107.
 10. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is
@@ -475,3 +480,16 @@ Each item stays listed until a run shows it fixed.
     more, which the 37 ns row of the latency table covers, so the pin
     latencies of the top-level testbench can be up to one word cycle short
     of the device's (`runs/lost-fragment-trace.md`).
+20. **Weaknesses left by the mends of the seven design faults**
+    (`runs/design-fault-mends.md`):
+    * An unnumbered accept whose only clean link goes down after the
+      reference is found keeps that link's number instead of its own index.
+    * A pulse in the cycle in which a counter source's reset is asserted may
+      or may not be counted. The alignment FIFO's dropped count can lose up to
+      about four drops in flight at a reset of both its sides.
+    * A `SLIP_THRESHOLD` written in an event's decision cycle can make the
+      event's spy slip flag differ from its `LINK_SLIPS` count.
+    * The uncorrectable field of `PROCESSOR_ECC` is not tested through a
+      one-sided reset.
+    * No scenario varies the position of a clock stop within the monitor's
+      window, so the worst case of the 20.5 us bound is not reached.
