@@ -1387,9 +1387,11 @@ missing or unparsed report, and on any rule below that is broken:
   driven, on the edge and word clocks of its side
 * every processor output is driven by an ``ODDRX2F`` in its own I/O cell on
   the edge and word clocks of its side
-* ``crossing_clock`` reaches only the PLL's ``CLKI``, and ``osc_25mhz`` and
-  ``rgmii_rx_clock`` only ``DCCA`` and PLL inputs, through no general
-  routing wire
+* ``crossing_clock`` reaches the PLL's ``CLKI`` through no general routing
+  wire, and otherwise only the clock monitor's ``DCCA``, which it may reach
+  through the fabric
+* ``osc_25mhz`` and ``rgmii_rx_clock`` reach only ``DCCA`` and PLL inputs,
+  through no general routing wire
 * every RGMII receive pin feeds an ``IDDRX1F`` alone, with no input delay, on
   the receive clock, and every transmit pin is driven by an ``ODDRX1F`` on
   the Ethernet clock through its output delay, at tap 0 for the data and

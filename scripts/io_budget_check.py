@@ -140,6 +140,29 @@ class Routed:
             return None
         return [wire for wire in wires if GENERAL_WIRE.match(wire.split("/")[-1])]
 
+    def route_to(self, bit, sink_suffix):
+        """Wires from the source of a net to its sink wire ending in sink_suffix, or None."""
+        parts = self.routing.get(bit, "").split(";")
+        driver = {parts[i]: parts[i + 1] for i in range(0, len(parts) - 2, 3) if parts[i].strip()}
+        sinks = [wire for wire in driver if wire.endswith("/" + sink_suffix)]
+        if len(sinks) != 1:
+            return None
+        path, wire = [], sinks[0]
+        while wire is not None and wire not in path:
+            path.append(wire)
+            pip = driver.get(wire, "")
+            if not pip:
+                return path
+            # a pip is written X/Y/dx_dy_from->dx_dy_to, with the source wire at X+dx, Y+dy
+            match = re.fullmatch(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(.+)->.*", pip)
+            if not match:
+                fail(f"unparsed pip '{pip}'")
+            x, y, dx, dy, name = match.groups()
+            wire = f"X{int(x) + int(dx)}/Y{int(y) + int(dy)}/{name}"
+            if wire not in driver:
+                fail(f"the route of pip '{pip}' leaves the net")
+        return None
+
     def site_logic(self, pad):
         """The IOLOGIC or SIOLOGIC cell placed at a pad's site (X0/Y50/PIOA and X0/Y50/IOLOGICA)."""
         bel = self.cells[pad].get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -367,12 +390,19 @@ class Check:
 
     # clock inputs
 
-    def clock_input(self, pin, pad, allowed):
+    def clock_input(self, pin, pad, allowed, dedicated_to=None):
         bit = self.routed.bit(pad, "O")
         sinks = self.routed.sinks.get(bit, [])
         wrong = [f"{cell}.{port}" for cell, port in sinks
                  if (self.routed.cells[cell]["type"], port) not in allowed]
         wires = self.routed.general_wires(bit)
+        if dedicated_to and wires is not None:
+            # only the route to that sink must be dedicated; the others may leave through the fabric
+            path = self.routed.route_to(bit, dedicated_to)
+            if path is None:
+                self.result("FAIL", pin, f"the pad net has no single route to {dedicated_to}")
+                return []
+            wires = [wire for wire in path if GENERAL_WIRE.match(wire.split("/")[-1])]
         if not sinks or wrong:
             self.result("FAIL", pin, f"the pad feeds {', '.join(wrong) or 'nothing'}")
         elif wires is None:
@@ -382,11 +412,15 @@ class Check:
                                      f"wires ({', '.join(wires[:3])})")
         else:
             targets = ", ".join(sorted({self.routed.cells[cell]["type"] for cell, _ in sinks}))
-            self.result("pass", pin, f"dedicated route from the pad to {targets}")
+            if dedicated_to:
+                self.result("pass", pin, f"dedicated route from the pad to {dedicated_to}, sinks {targets}")
+            else:
+                self.result("pass", pin, f"dedicated route from the pad to {targets}")
         return [cell for cell, port in sinks if port == "CLKI" and self.routed.cells[cell]["type"] == "EHXPLLL"]
 
     def crossing_clock(self, pin, pad):
-        plls = self.clock_input(pin, pad, {("EHXPLLL", "CLKI")})
+        # the pad also reaches the clock monitor's global buffer, through the fabric
+        plls = self.clock_input(pin, pad, {("EHXPLLL", "CLKI"), ("DCCA", "CLKI")}, dedicated_to="CLKI_PLL")
         for pll in plls:
             wires = self.routed.general_wires(self.routed.bit(pll, "CLKFB"))
             limit = self.limits["crossing PLL feedback"]

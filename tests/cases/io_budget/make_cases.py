@@ -143,8 +143,13 @@ def recipes(routed):
                if cell["type"] == "EHXPLLL" and cell["connections"]["CLKI"] == [names["crossing_clock$TRELLIS_IO_IN"]])
     feedback = next(name for name, net in module["netnames"].items()
                     if net["bits"] == cells[pll]["connections"]["CLKFB"] and net["attributes"].get("ROUTING"))
-    general = ";".join(f"X{x}/Y92/H06E0{x % 4}03;X{x - 3}/Y92/-3_0_H06E0003->3_0_H06E0{x % 4}03;1"
-                       for x in range(3, 12, 3))
+    # the pad through the fabric and three vertical wires into the PLL's CLKI
+    fabric_reference = ";".join((
+        "X0/Y92/JPADDIC_PIO;;1", "X0/Y92/JDIC;X0/Y92/0_0_JPADDIC_PIO->0_0_JDIC;1",
+        "X1/Y94/JF5;X0/Y92/0_0_JDIC->1_2_JF5;1", "X1/Y91/V06N0303;X1/Y94/0_0_JF5->0_-3_V06N0303;1",
+        "X1/Y85/V06N0003;X1/Y88/0_3_V06N0303->0_-3_V06N0003;1",
+        "X1/Y79/V06N0003;X1/Y82/0_3_V06N0003->0_-3_V06N0003;1",
+        "X2/Y94/CLKI_PLL;X1/Y79/0_0_V06N0003->1_15_CLKI_PLL;1"))
     long_feedback = module["netnames"][feedback]["attributes"]["ROUTING"] + ";" + ";".join(
         f"X{x}/Y90/V02N0{x % 8}01;X{x}/Y91/0_1_V02N0001->0_-1_V02N0{x % 8}01;1" for x in range(3, 6))
 
@@ -378,7 +383,7 @@ def recipes(routed):
             "crossing_clock carried to its PLL through general routing.",
             f"crossing_clock: the clock reaches {pll} through 3 general routing wires", None,
             [{"file": "routed", "path": net_path("crossing_clock$TRELLIS_IO_IN", "attributes", "ROUTING"),
-              "set": module["netnames"]["crossing_clock$TRELLIS_IO_IN"]["attributes"]["ROUTING"] + ";" + general}]),
+              "set": fabric_reference}]),
         "feedback_long": (
             "the crossing PLL's feedback routed through three more general wires.",
             "crossing PLL feedback: CLKOP reaches CLKFB through 6 general routing wires, limit 4", None,
