@@ -139,35 +139,44 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-**Release 2.1 is not made.** Its target is every clock, hold too, on all
-four seeds at 22 and at 20 links, with at least 5% of margin on the core
-clock on the committed seed. Since release 2.0 the builder, the FIFOs, the
-spy, the control unit and the sequencer register the paths between their
-parts (`runs/builder-pipeline.md`, `runs/fifo-read-path.md`,
-`runs/spy-timing.md`, `runs/control-timing.md`,
-`runs/sequencer-timing.md`), every unit meets its out-of-context aim on
-seeds 1 to 3 at 22 links but the control unit's Ethernet clock (163.5 to
-166.4 MHz against 167, `runs/ooc-units.md`), and the builder decides the
-events behind three lost fragments in the cycles the latency table counts.
-Two routed attempts were made at both link counts (`runs/pnr-full-size.md`):
+**The tree of 8f8504a** mends seven design faults (`runs/design-fault-mends.md`):
+the event counter seeded from the links after a core reset, clock presence
+judged from the crossing clock pad, the event spy's skew, delivery and slip
+flags carried with the event, counter synchronizers that keep their counts
+through one-sided resets, a head taken and discarded in one cycle, the UDP
+checksum, and the clock plan's start-up sequence. Each has a test in `make
+test` that fails on 784f46b and passes on this tree. The image was laid out
+again at both link counts with every release step (run 34 of
+`runs/pnr-full-size.md`, `runs/pnr-run34-placement.png`):
 
-| run, commit | link count | core MHz, seeds 1 / 2 / 3 / 4 | other clocks | hold, crossings, bitstream |
-|---|---|---|---|---|
-| 32, ca399ff | 22 | 93.0 / 95.4 / 84.1 / 93.1 | left word 118.6 MHz on seed 2 MISSED, the rest met | hold passes and all pack; the crossing check fails on the spy's `after_limit` (name lost in synthesis) |
-| 32, ca399ff | 20 | 84.5 / 80.8 / 80.8 / 80.8 | all met | same |
-| 33, 15eda30 | 22 | 67.8 / 79.4 / 88.3 / not routed | all met on seeds 1 to 3 (right word 120.8 MHz on seed 3); seed 4 stopped with 44,360 overused wires | hold passes and all pack on seeds 1 to 3; the crossing check fails on all three, the spy's count taking 8.34 to 9.18 ns against 8.32 |
-| 33, 15eda30 | 20 | 65.8 / 83.4 / 89.2 / 78.8 | Ethernet 121.8 MHz on seed 1 MISSED, the rest met | hold passes and all pack; the crossing check fails on seed 3, the spy's count taking 8.54 ns against 8.32 |
+| step | 22 links | 20 links |
+|---|---|---|
+| synthesis, pinout check | passed, 64,175 logic cells (76.7%), 178 `DP16KD` | passed, 59,801 logic cells (71.5%), 170 `DP16KD` |
+| place and route, four seeds | every clock on seeds 1, 2 and 4 (core 82.6, 88.3 and 85.1 MHz, Ethernet 151.9, 134.7 and 126.5, word 123.3 to 134.8); seed 3 misses the core clock at 79.9 MHz; hold (0 violations in 107,288 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on seeds 1, 2 and 4; seed 3's figures are from its log only (below) | every clock on seeds 1, 2 and 4 (core 83.3, 83.9 and 83.1 MHz, Ethernet 147.9, 143.6 and 134.2, word 130.8 to 136.2); seed 3 misses the right word clock at 120.0 MHz; hold (0 violations in 101,468 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
+| release criterion | met: the committed seed and two others | met: the committed seed and two others |
+| `make io-budget` | failed in the release on its crossing-clock row (the pad now feeds the monitor's `DCCA`); with the check of 7a2343d every row passes on seeds 1 and 4 (65, 6 not checked) | same failure; with 7a2343d every row passes on all four seeds (63, 8 not checked) |
+| `make flash` | passed, from seed 1 | passed, from seed 1 |
+| `make verify-long`, `make fourstate`, `make netlist-smoke` | passed | passed |
+| `make sim-top-full` | FAILED: `spy_capture` and `counters` fail (listed, open item 20); the rest pass but the listed lost-fragment scenarios | FAILED: `spy_capture` fails (listed, open item 20); the rest pass but the listed lost-fragment scenarios |
+| `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
+| `make sim-long` | `long_clock_stop` passed; the other three not finished when this was written | same |
+| `make coverage` | not finished when this was written | same |
 
-Neither attempt meets the release criterion at either link count: in run 32
-the crossing check fails on every seed, and in run 33 the committed seed
-misses. Run 32 met the core clock on all eight runs, with 4.9 to 19.1% of
-margin at 22 links, and the Ethernet clock with 6 to 18%. Run 33's misses are
-named with their fixes in open item 1. Release 2.0 (below) stays the 22-link
-release and release 1.0 the 20-link release. The figures since release 2.0
-come from the RTL of 15eda30, or of ca399ff for run 32. The commits after
-15eda30 change records, documents, the list of known misses, the
-floorplan's default anchors (open item 2) and the spy's count registers
-(open item 1), which CI has tested and no routed run has used.
+Run 34 therefore meets the release criterion on the place and route at both
+link counts, with 3.1% of core-clock margin on the committed seed at 22 links
+and 3.9% at 20, but it is not a release: `make sim-top-full` fails on
+`spy_capture` at both link counts and on `counters` at 22, which passed on
+the spy-flag and synchronizer mends each alone and whose cause in the
+combined tree has not been traced, and `make sim-long` and `make coverage`
+did not finish. The two release makes were stopped by a mistaken signal after
+place and route, `make verify-long`, `make fourstate` and `make
+netlist-smoke`; the other simulation steps were run again by hand in the
+same clones. On seed 3 at 22 links a later make started its place and route
+again and deleted the first result, so its figures (core 79.9 MHz, Ethernet
+142.3, word 124.5 and 125.5) come from its log alone, without hold, crossing
+or bitstream checks. The figures of this paragraph and the table are from
+8f8504a; the commits after it change the interface budget check
+(7a2343d), the list of known misses, records and documents.
 
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
@@ -263,10 +272,11 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 127b2b4 with an empty home
-  in 724 s with nothing else on the machine, and on 774bdde in 876 s beside
-  the place and route of run 33. The commits after 127b2b4 change records
-  and documents only.
+* **CI**: `.ci/run` passes on a clean clone of e3bb873 with an empty home in
+  1,500 s at nice 5 beside the place and route and simulations of run 34,
+  and passed on 127b2b4 in 724 s alone on the machine. The commits after
+  e3bb873 change the interface budget check and its planted case (`make
+  io-budget-cases` passes), the list of known misses, records and documents.
 
 ### Resources
 
@@ -312,6 +322,7 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 
 | item | result | run |
 |---|---|---|
+| full-size place and route after the design-fault mends, 22 and 20 links | every clock on seeds 1, 2 and 4 at each link count (core 82.6 to 88.3 MHz at 22 links, 83.1 to 83.9 at 20); hold, the routed crossing check (39 rows) and the bitstream pass on those seeds at 22 links and on all four at 20; seed 3 misses one clock at each count (open item 1) | run 34, 8f8504a (`runs/pnr-full-size.md`) |
 | full-size place and route, 22 links, release 2.0 | every clock on seeds 1 and 2 (core 85.0 and 82.4 MHz, Ethernet 136.7 and 138.6, word 125.6 to 138.7); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four; seeds 3 and 4 each miss one clock (open item 6) | run 31, e763c9f (`runs/pnr-full-size.md`) |
 | receivers of links 20 and 21 beside their pads, 22 links | 12 to 13 and 9 to 10 tiles from their pads on all four seeds, against 20 | `make receiver-places LINKS=22` on run 31 |
 | full-size place and route, 22 links, same RTL without anchors | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
@@ -346,13 +357,16 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 
 Each item stays listed until a run shows it fixed.
 
-1. **Release 2.1's target is not met.** Two routed attempts at every clock
-   on every seed at both link counts (runs 32 and 33) missed it. Run 33 on
-   15eda30, the RTL of this tree, misses the core clock on its committed seed
+1. **Every clock on every seed with 5% core margin is not met.** Runs 32
+   and 33 missed it, and run 34 (8f8504a) misses it on one seed at each link
+   count (core 79.9 MHz on seed 3 at 22 links, right word 120.0 MHz on seed
+   3 at 20) with 3.1 and 3.9% of core margin on the committed seed; seed 4
+   at 22 links again shows the crossing-reset path below. Run 33 on
+   15eda30 missed the core clock on its committed seed
    at both link counts (67.8 MHz at 22 links, 65.8 at 20) and on seed 2 at 22
    and seed 4 at 20, and the Ethernet clock on seed 1 at 20 links. The paths,
-   each crossing the die or leaving its unit, and the fixes for the third
-   attempt: the timing unit's crossing-counter reset from its input register
+   each crossing the die or leaving its unit, and the fixes planned, none
+   made yet: the timing unit's crossing-counter reset from its input register
    at the top edge (86 tiles; four runs), to be registered again beside the
    pad; the builder's `decision` into the links' discard flags and its
    `issue_now` through a side's first-fit logic, to be taken from per-side
@@ -362,20 +376,19 @@ Each item stays listed until a run shows it fixed.
    writers failed the routed crossing bound on three seeds at 22 links and
    one at 20 (8.34 to 9.18 ns against 8.32), through a decrement in the
    writers; the count and its last-record flag are now computed in core
-   registers that the writers load directly, not yet routed. Run 32 on ca399ff met the
+   registers that the writers load directly, and run 34 passed the crossing
+   check on every finished seed. Run 32 on ca399ff met the
    core clock on all eight runs but missed the left word clock on one seed
    (link 5's gearbox, a LUT4 placed 30 tiles from the rest) and failed the
    crossing check on all eight, which 8bc3cd9 fixed.
-2. **Receivers on middle-row pads were far from them in every routed run.**
-   Runs 31 to 33 anchored the receivers of links 20 and 21 only, 9 to 16
-   tiles from their pads; the receivers of links 0, 7, 9, 10, 17 and 19 lay
-   21 to 45 tiles away. A placement trial on run 33's netlist, seeds 1 and 2,
-   anchored all eight: every one within 17 tiles, the core estimate 25 to 31%
-   higher and the Ethernet estimate 5 to 10% higher, but the right word
-   clock's estimate 20% lower on seed 1 (`runs/pnr-floorplan.md`). On run
-   29's netlist the same kind of trial had lowered the core estimate. `make
-   pnr` now anchors all eight (`PNR_ANCHOR_LINKS`); no routed run has been
-   made with them.
+2. **Receivers that `make pnr` does not anchor can lie far from their pads.**
+   Runs 31 to 33 anchored the receivers of links 20 and 21 only, and those of
+   links 0, 7, 9, 10, 17 and 19 lay 21 to 45 tiles from their pads. Run 34
+   anchors all eight (`PNR_ANCHOR_LINKS`), and every anchored receiver lies
+   within 20 tiles of its pad on every finished seed, but at 20 links on
+   seed 1 the receivers of links 1 and 11 lie 44 tiles from theirs
+   (`scripts/receiver_places.py`). No routed run has compared the anchors
+   on one netlist.
 3. **Hold is checked outside nextpnr.** nextpnr 0.11.1 does not analyse hold,
    so `scripts/hold_check.py` compares minimum arrivals with the device
    database's hold times, without the clock skew of the global network, which
@@ -451,8 +464,9 @@ Each item stays listed until a run shows it fixed.
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
 14. **CI time**: 724 s on a clean clone of 127b2b4 with an empty home,
-    alone on the machine; 876 s on 774bdde beside eight full-size place and
-    route runs.
+    alone on the machine; 1,500 s on e3bb873, with the new concentrator,
+    synchronizer and checksum tests, beside the place and route of run 34.
+    The time alone on the machine of the current tree has not been measured.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
@@ -480,7 +494,14 @@ Each item stays listed until a run shows it fixed.
     more, which the 37 ns row of the latency table covers, so the pin
     latencies of the top-level testbench can be up to one word cycle short
     of the device's (`runs/lost-fragment-trace.md`).
-20. **Weaknesses left by the mends of the seven design faults**
+20. **`make sim-top-full` fails on the monitor group** on 8f8504a (run 34):
+    `spy_capture` reads `SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` as 0 where it
+    expects their defaults, at both link counts, and `counters` at 22 links
+    finds that `ACCEPTS` did not move across a snapshot in traffic. Both
+    scenarios passed on the spy-flag mend and on the synchronizer mend, each
+    alone, at 20 links. The cause in the combined tree has not been traced,
+    and both are listed in `tests/known_misses.txt`.
+21. **Weaknesses left by the mends of the seven design faults**
     (`runs/design-fault-mends.md`):
     * An unnumbered accept whose only clean link goes down after the
       reference is found keeps that link's number instead of its own index.

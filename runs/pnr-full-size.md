@@ -1321,3 +1321,33 @@ The image is still 1,854 cells above 84%.
 | 5 | 46,751 |
 
 Summed by net, the crossbar took 27.5% of the congestion (27,390 over 7,688 nets), the builder 12.7% and its `head` and `behind` buses another 5.9%, the output ports 11.1%, the receivers and sequencers 8.2%, the spy 8.1%, the FIFOs 7.3% and the counters 6.4%; the FIFO outputs took 1.8%.
+
+## Run 34, 22 and 20 links, after the seven design-fault mends
+
+`make release LINKS=22 RELEASE_JOBS=3` and `make release LINKS=20 RELEASE_JOBS=3` side by side, each on its own clean clone of 8f8504a, the tree with the mends of `runs/design-fault-mends.md` and with `make pnr` anchoring the receivers of links 0, 7, 9, 10, 17, 19, 20 and 21 (b08b98c). The crossing clock pad now also reaches the clock monitor through a `DCCA`, a seventh global clock and a new timing domain (`reference`, 40.08 MHz).
+The 22-link image packed into 64,175 logic cells (76.7%), 51,205 registers and 178 `DP16KD`, the 20-link image into 59,801 (71.5%), 48,211 and 170.
+The simulation steps ran at nice 15 beside the eight place-and-route runs.
+
+| clock | target MHz | 22: seed 1 | seed 2 | seed 3 | seed 4 | 20: seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 80.16 | 82.6 | 88.3 | 79.9 MISSED | 85.1 | 83.3 | 83.9 | 85.6 | 83.1 |
+| word, left | 120.24 | 123.3 | 134.8 | 124.5 | 126.2 | 134.6 | 134.7 | 142.3 | 130.9 |
+| word, right | 120.24 | 129.0 | 128.4 | 125.5 | 124.4 | 130.8 | 131.3 | 120.0 MISSED | 136.2 |
+| Ethernet | 125 | 151.9 | 134.7 | 142.3 | 126.5 | 147.9 | 143.6 | 139.7 | 134.2 |
+| RGMII receive | 125 | 234.3 | 207.5 | 224.6 | 203.1 | 228.9 | 247.2 | 228.9 | 231.5 |
+| monitor | 25 | 191.3 | 203.4 | 195.5 | 194.1 | 152.8 | 154.6 | 177.5 | 147.6 |
+| reference | 40.08 | 642.7 | 624.6 | 616.9 | 616.9 | 616.9 | 641.0 | 616.9 | 610.9 |
+
+At 20 links every seed passes hold (0 violations in 101,468 endpoints, 108 without a figure not checked), the routed crossing check (39 rows) and packs. The committed seed and seeds 2 and 4 meet every clock, and seed 3 misses the right word clock by 0.02 ns in link 18's FIFO write path (`word_data` to `entry`, nine LUT levels within five tiles, which no mend touched):
+
+    Committed seed met: yes. Other seeds met: 2 of 3. Release criterion: met.
+
+At 22 links seeds 1 and 4 finished routing in 8,233 and 8,170 s and meet every clock. Both pass hold (0 violations in 107,288 endpoints, 116 without a figure not checked) and the routed crossing check (39 rows), and pack. The committed seed's core margin is 3.1%, its worst path from the builder's `expected_valid` to the enables of its skew registers within seven tiles; seed 4's runs from the crossing-reset input register at the top edge to the timing unit's `unnumbered_now`, 82 tiles (the path named for the next timing attempt). Seed 2 finished routing after about 10,500 s and meets every clock; its hold check (0 violations in 107,288 endpoints), crossing check (39 rows) and bitstream were made by hand from its routed design. Seed 3 finished routing and missed the core clock at 79.90 MHz; a later `make` of its hold check found no status file, started its place and route again and deleted the routed design, so its figures come from its log alone and it has no hold, crossing or bitstream check. At 22 links the release criterion is met: the committed seed and seeds 2 and 4.
+
+Run time was 3,903 to 5,648 s a seed at 20 links. The 22-link seeds took longer than in earlier runs (run 33: 3,949 to 4,581 s); the first half hour of all eight ran at about 57% of a core each, while the release's simulations ran at normal priority, until those were given nice 15.
+
+Every receiver that `make pnr` anchors lies within 20 tiles of its pad on every finished seed (`scripts/receiver_places.py`); at 20 links on seed 1 the receivers of links 1 and 11, not anchored, lie 44 tiles from theirs.
+
+The interface budget check failed its crossing-clock row on every seed of both link counts, because the pad now also feeds the monitor's `DCCA`, which the check did not allow (`FAIL crossing_clock: the pad feeds clock_generation.reference_buffer.CLKI`). 7a2343d lets the pad feed that `DCCA` through the fabric and requires only its route to the PLL's `CLKI` to be dedicated, traced wire by wire; with it `make io-budget` passes every row on the routed designs of this run (63 pass and 8 not checked at 20 links on seeds 1 to 4, 65 and 6 at 22 links on seeds 1 and 4). The flash image packs and checks at both link counts from seed 1.
+
+The release's simulation steps: `make verify-long`, `make fourstate` and `make netlist-smoke` passed at both link counts inside `make release`. The two release makes were then stopped by a mistaken signal to their process group, which also stopped the sequential `make sim-long` in its first scenario and the running `make sim-top-full` and `make coverage`. Those, with `make sim-load-check`, were run again by hand in the same clones, side by side: `make sim-load-check` passed at both link counts (86.07% on the 1 ms run at 22 links against 83.30 +/- 7.80%, 79.46% at 20 against 76.02 +/- 7.12%, both bad inputs refused); `make sim-top-full` failed at both on the monitor group, `spy_capture` reading `SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` as 0 where it expects their defaults, and at 22 links also `counters` (`ACCEPTS did not move across the snapshot in traffic`), every other scenario passing but the listed lost-fragment ones; `make sim-long` passed `long_clock_stop` and had not finished its other three scenarios, nor `make coverage` its runs, when this record was written. Seeds 2 and 3 at 22 links went on routing, outside make, so their bitstreams were packed and their hold and crossing checks made by hand.
