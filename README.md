@@ -159,8 +159,8 @@ again at both link counts with every release step (run 34 of
 | `make verify-long`, `make fourstate`, `make netlist-smoke` | passed | passed |
 | `make sim-top-full` | FAILED: `spy_capture` and `counters` fail (listed, open item 20); the rest pass but the listed lost-fragment scenarios | FAILED: `spy_capture` fails (listed, open item 20); the rest pass but the listed lost-fragment scenarios |
 | `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
-| `make sim-long` | `long_clock_stop` passed; the other three not finished when this was written | same |
-| `make coverage` | not finished when this was written | same |
+| `make sim-long` | `long_clock_stop` passed; the other three were stopped unfinished | `long_clock_stop` and `long_densest_trigger` passed; `long_phy_management` and `long_rate` were stopped unfinished |
+| `make coverage` | stopped unfinished | stopped unfinished |
 
 Run 34 therefore meets the release criterion on the place and route at both
 link counts, with 3.1% of core-clock margin on the committed seed at 22 links
@@ -168,7 +168,7 @@ and 3.9% at 20, but it is not a release: `make sim-top-full` fails on
 `spy_capture` at both link counts and on `counters` at 22, which passed on
 the spy-flag and synchronizer mends each alone and whose cause in the
 combined tree has not been traced, and `make sim-long` and `make coverage`
-did not finish. The two release makes were stopped by a mistaken signal after
+were stopped unfinished for want of time. The two release makes were stopped by a mistaken signal after
 place and route, `make verify-long`, `make fourstate` and `make
 netlist-smoke`; the other simulation steps were run again by hand in the
 same clones. On seed 3 at 22 links a later make started its place and route
