@@ -272,11 +272,10 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of e3bb873 with an empty home in
-  1,500 s at nice 5 beside the place and route and simulations of run 34,
-  and passed on 127b2b4 in 724 s alone on the machine. The commits after
-  e3bb873 change the interface budget check and its planted case (`make
-  io-budget-cases` passes), the list of known misses, records and documents.
+* **CI**: `.ci/run` passes on a clean clone of 472736c with an empty home in
+  856 s alone on the machine, and passed on e3bb873 in 1,500 s at nice 5
+  beside the place and route and simulations of run 34. The commits after
+  472736c change records and documents only.
 
 ### Resources
 
@@ -463,10 +462,10 @@ Each item stays listed until a run shows it fixed.
     and the flash's output (`doc/interface.rst`, Interface timing budgets).
     Nothing has run on a board.
 13. **Not built**: 10/100 Mb/s Ethernet.
-14. **CI time**: 724 s on a clean clone of 127b2b4 with an empty home,
-    alone on the machine; 1,500 s on e3bb873, with the new concentrator,
-    synchronizer and checksum tests, beside the place and route of run 34.
-    The time alone on the machine of the current tree has not been measured.
+14. **CI time**: 856 s on a clean clone of 472736c with an empty home, alone
+    on the machine, against 724 s on 127b2b4 before the new concentrator,
+    synchronizer and checksum tests; 1,500 s on e3bb873 beside the place and
+    route of run 34.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
