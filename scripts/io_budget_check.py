@@ -13,6 +13,11 @@ import docutils.nodes
 # span wires of the general routing, as the Trellis database names them (H01W0000, V06S0103 and so on)
 GENERAL_WIRE = re.compile(r"^[HV]0\d")
 
+
+def general(wires):
+    return [wire for wire in wires if GENERAL_WIRE.match(wire.split("/")[-1])]
+
+
 LIMIT_ROWS = ("busy", "flash clock", "MDIO pins", "crossing PLL feedback", "RGMII transmit clock delay")
 STATIC_PORTS = ("led", "phy_reset_n", "programn_n")
 TRIGGER_PORTS = ("accept", "crossing_reset", "event_reset")
@@ -133,22 +138,24 @@ class Routed:
                 return net, self.domains[net]
         return (clock_name(self.names[bit][0]) if self.names.get(bit) else "nothing"), None
 
+    def route_drivers(self, bit):
+        """Each wire in the route of a net with the pip that drives it, empty at the source."""
+        parts = self.routing.get(bit, "").split(";")
+        return {parts[i]: parts[i + 1] for i in range(0, len(parts) - 2, 3) if parts[i].strip()}
+
     def general_wires(self, bit):
         """General routing wires in the route of a net, or None when it has no routing."""
-        wires = [wire for wire in self.routing.get(bit, "").split(";")[0::3] if wire.strip()]
-        if not wires:
-            return None
-        return [wire for wire in wires if GENERAL_WIRE.match(wire.split("/")[-1])]
+        wires = list(self.route_drivers(bit))
+        return general(wires) if wires else None
 
     def route_to(self, bit, sink_suffix):
-        """Wires from the source of a net to its sink wire ending in sink_suffix, or None."""
-        parts = self.routing.get(bit, "").split(";")
-        driver = {parts[i]: parts[i + 1] for i in range(0, len(parts) - 2, 3) if parts[i].strip()}
+        """Wires from the sink wire ending in sink_suffix back to the source of a net, or None."""
+        driver = self.route_drivers(bit)
         sinks = [wire for wire in driver if wire.endswith("/" + sink_suffix)]
         if len(sinks) != 1:
             return None
         path, wire = [], sinks[0]
-        while wire is not None and wire not in path:
+        while wire not in path:
             path.append(wire)
             pip = driver.get(wire, "")
             if not pip:
@@ -402,7 +409,7 @@ class Check:
             if path is None:
                 self.result("FAIL", pin, f"the pad net has no single route to {dedicated_to}")
                 return []
-            wires = [wire for wire in path if GENERAL_WIRE.match(wire.split("/")[-1])]
+            wires = general(path)
         if not sinks or wrong:
             self.result("FAIL", pin, f"the pad feeds {', '.join(wrong) or 'nothing'}")
         elif wires is None:
