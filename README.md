@@ -154,7 +154,7 @@ again at both link counts with every release step (run 34 of
 | synthesis, pinout check | passed, 64,175 logic cells (76.7%), 178 `DP16KD` | passed, 59,801 logic cells (71.5%), 170 `DP16KD` |
 | place and route, four seeds | every clock on seeds 1, 2 and 4 (core 82.6, 88.3 and 85.1 MHz, Ethernet 151.9, 134.7 and 126.5, word 123.3 to 134.8); seed 3 misses the core clock at 79.9 MHz; hold (0 violations in 107,288 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on seeds 1, 2 and 4; seed 3's figures are from its log only (below) | every clock on seeds 1, 2 and 4 (core 83.3, 83.9 and 83.1 MHz, Ethernet 147.9, 143.6 and 134.2, word 130.8 to 136.2); seed 3 misses the right word clock at 120.0 MHz; hold (0 violations in 101,468 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
 | release criterion | met: the committed seed and two others | met: the committed seed and two others |
-| `make io-budget` | failed in the release on its crossing-clock row (the pad now feeds the monitor's `DCCA`); with the check of 7a2343d every row passes on seeds 1 and 4 (65, 6 not checked) | same failure; with 7a2343d every row passes on all four seeds (63, 8 not checked) |
+| `make io-budget` | failed in the release on its crossing-clock row (the pad now feeds the monitor's `DCCA`); with the check of 7a2343d every row passes on seeds 1, 2 and 4 (65, 6 not checked) | same failure; with 7a2343d every row passes on all four seeds (63, 8 not checked) |
 | `make flash` | passed, from seed 1 | passed, from seed 1 |
 | `make verify-long`, `make fourstate`, `make netlist-smoke` | passed | passed |
 | `make sim-top-full` | FAILED: `spy_capture` and `counters` fail (listed, open item 20); the rest pass but the listed lost-fragment scenarios | FAILED: `spy_capture` fails (listed, open item 20); the rest pass but the listed lost-fragment scenarios |

@@ -1348,6 +1348,6 @@ Run time was 3,903 to 5,648 s a seed at 20 links. The 22-link seeds took longer 
 
 Every receiver that `make pnr` anchors lies within 20 tiles of its pad on every finished seed (`scripts/receiver_places.py`); at 20 links on seed 1 the receivers of links 1 and 11, not anchored, lie 44 tiles from theirs.
 
-The interface budget check failed its crossing-clock row on every seed of both link counts, because the pad now also feeds the monitor's `DCCA`, which the check did not allow (`FAIL crossing_clock: the pad feeds clock_generation.reference_buffer.CLKI`). 7a2343d lets the pad feed that `DCCA` through the fabric and requires only its route to the PLL's `CLKI` to be dedicated, traced wire by wire; with it `make io-budget` passes every row on the routed designs of this run (63 pass and 8 not checked at 20 links on seeds 1 to 4, 65 and 6 at 22 links on seeds 1 and 4). The flash image packs and checks at both link counts from seed 1.
+The interface budget check failed its crossing-clock row on every seed of both link counts, because the pad now also feeds the monitor's `DCCA`, which the check did not allow (`FAIL crossing_clock: the pad feeds clock_generation.reference_buffer.CLKI`). 7a2343d lets the pad feed that `DCCA` through the fabric and requires only its route to the PLL's `CLKI` to be dedicated, traced wire by wire; with it `make io-budget` passes every row on the routed designs of this run (63 pass and 8 not checked at 20 links on seeds 1 to 4, 65 and 6 at 22 links on seeds 1, 2 and 4). The flash image packs and checks at both link counts from seed 1.
 
 The release's simulation steps: `make verify-long`, `make fourstate` and `make netlist-smoke` passed at both link counts inside `make release`. The two release makes were then stopped by a mistaken signal to their process group, which also stopped the sequential `make sim-long` in its first scenario and the running `make sim-top-full` and `make coverage`. Those, with `make sim-load-check`, were run again by hand in the same clones, side by side: `make sim-load-check` passed at both link counts (86.07% on the 1 ms run at 22 links against 83.30 +/- 7.80%, 79.46% at 20 against 76.02 +/- 7.12%, both bad inputs refused); `make sim-top-full` failed at both on the monitor group, `spy_capture` reading `SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` as 0 where it expects their defaults, and at 22 links also `counters` (`ACCEPTS did not move across the snapshot in traffic`), every other scenario passing but the listed lost-fragment ones; `make sim-long` passed `long_clock_stop` at both link counts and `long_densest_trigger` at 20, and was stopped with `long_phy_management` and `long_rate` unfinished, as was `make coverage`, so that CI could be timed alone on the machine. Seeds 2 and 3 at 22 links went on routing, outside make, so their bitstreams were packed and their hold and crossing checks made by hand.
