@@ -275,7 +275,8 @@ documents only.
 * **CI**: `.ci/run` passes on a clean clone of 472736c with an empty home in
   856 s alone on the machine, and passed on e3bb873 in 1,500 s at nice 5
   beside the place and route and simulations of run 34. The commits after
-  472736c change records and documents only.
+  472736c change records, documents and the inner structure of the interface
+  budget check, for which `make io-budget-cases` passes.
 
 ### Resources
 
