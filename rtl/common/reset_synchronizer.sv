@@ -5,7 +5,11 @@ module reset_synchronizer (
   output logic reset_out
 );
 
-  (* async_reg = "true", clock_crossing = "reset_synchronizer" *) logic [1:0] stage;
+  // Starts asserted, as the device's configuration leaves every flip-flop at
+  // its reset value, so that a domain whose clock starts only after its
+  // source reset has fallen (the core domain, whose PLL is held until the end
+  // of the power-up count) still takes its reset at its first two clock edges.
+  (* async_reg = "true", clock_crossing = "reset_synchronizer" *) logic [1:0] stage = 2'b11;
 
   // kept per instance, because synthesis would otherwise merge the identical
   // synchronizers of neighbouring units into one that fans out across the die

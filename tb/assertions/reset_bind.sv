@@ -46,3 +46,16 @@ bind rgmii_receive reset_crossing_checker #(.NAME("RGMII receive words")) crossi
 bind frame_receive reset_frame_checker #(.NAME("Ethernet frame into a slot"), .WIDTH(2)) frame_check (
   .clock(clock), .reset(reset), .start(byte_valid && frame_first), .commit(slot_full)
 );
+
+// power-up resets of the core domain, seen at its first clock edge
+bind core_registers reset_power_up_checker #(.NAME("core register file power-up reset")) power_up_check (
+  .clock(clock), .reset(reset_power)
+);
+
+bind spy_buffers reset_power_up_checker #(.NAME("spy settings power-up reset")) power_up_check (
+  .clock(clock_core), .reset(reset_power)
+);
+
+bind timing_unit reset_power_up_checker #(.NAME("trigger counts power-up reset")) power_up_check (
+  .clock(clock), .reset(reset_power)
+);

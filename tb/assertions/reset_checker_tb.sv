@@ -42,6 +42,16 @@ module reset_checker_tb;
 
   reset_handshake_checker #(.NAME("handshake")) handshake (.clock, .reset, .request, .acknowledge);
 
+  // a domain whose reset is high from time zero, and a planted one whose clock
+  // starts only after its reset has fallen
+  logic late_clock = 1'b0;
+  logic late_reset = 1'b1;
+  bit   late_run = 1'b0;
+  always #5 if (late_run) late_clock = !late_clock;
+
+  reset_power_up_checker #(.NAME("power-up")) power_up (.clock, .reset);
+  reset_power_up_checker #(.NAME("late power-up")) late_power_up (.clock(late_clock), .reset(late_reset));
+
   int checks = 0;
   int missed = 0;
 
@@ -121,8 +131,8 @@ module reset_checker_tb;
   initial begin
     int failures_before;
 
-    release_resets();
     failures_before = assertion_pkg::failures;
+    release_resets();
     clean_traffic();
     expect_failures("clean traffic", failures_before, 1'b0);
 
@@ -218,6 +228,14 @@ module reset_checker_tb;
     cycles(2);
     acknowledge = 1'b0;
     cycles(2);
+
+    // a power-up reset that falls before its domain's clock starts
+    late_reset = 1'b0;
+    cycles(2);
+    failures_before = assertion_pkg::failures;
+    late_run = 1'b1;
+    cycles(2);
+    expect_failures("power-up reset released before its clock started", failures_before, 1'b1);
 
     // clean again after the planted cases
     failures_before = assertion_pkg::failures;

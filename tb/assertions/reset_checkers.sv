@@ -182,3 +182,24 @@ module reset_handshake_checker #(
   end
 
 endmodule
+
+// A domain's power-up reset is high at the domain's first clock edge, so that
+// every register of the domain takes its reset value. A reset that has fallen
+// before the clock starts is never seen by the registers behind it.
+module reset_power_up_checker #(
+  parameter string NAME = "domain"
+) (
+  input logic clock,
+  input logic reset
+);
+
+  import assertion_pkg::fail;
+
+  bit first = 1'b1;
+
+  always @(posedge clock) begin
+    if (first && reset !== 1'b1) fail(NAME, "power-up reset not high at the first clock edge");
+    first = 1'b0;
+  end
+
+endmodule

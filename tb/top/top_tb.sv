@@ -2684,7 +2684,12 @@ module top_tb;
       fail($sformatf("BUSY_CROSSINGS %0d more after the clock loss, expected %.1f to %.1f", value, least, most));
   endtask
 
-  // With traffic running, each copy lies between the live reads around the snapshot.
+  // With traffic running, each copy lies between the live reads around the
+  // snapshot. Random accepts at 1 MHz can leave the few microseconds between
+  // the first and the last read of ACCEPTS without an accept, so one more is
+  // sent every microsecond while the request is in flight and busy is low.
+  bit snapshot_pacing = 1'b0;
+
   task automatic counter_snapshot_in_traffic();
     address_list_t chosen;
     int            count;
@@ -2700,7 +2705,16 @@ module top_tb;
     foreach (chosen[i]) expect_read($sformatf("copy %04h", COPY + chosen[i]), COPY + chosen[i], 32'd0, 32'd0);
     foreach (chosen[i]) expect_read($sformatf("counter %04h", chosen[i]), chosen[i], 32'd0, 32'd0);
     expect_read("COUNTER_SNAPSHOT", COUNTER_SNAPSHOT, snapshot_number);
+    snapshot_pacing = 1'b1;
+    fork
+      while (snapshot_pacing) begin
+        @(negedge crossing_clock);
+        if (snapshot_pacing && accepts_on && busy === 1'b0) single_accept = 1'b1;
+        #1_000_000;
+      end
+    join_none
     check_requests("snapshot in traffic");
+    snapshot_pacing = 1'b0;
     foreach (chosen[i]) begin
       logic [31:0] earlier;
       logic [31:0] copy;
