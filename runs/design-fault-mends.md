@@ -22,6 +22,45 @@ control-unit` and the clock cases in `make sim-top` (`recovery_loss_clock`).
 `recovery_loss_clock_locked`, in which the PLL also keeps its lock flag while
 the clock is stopped, runs in `make sim-top-full` only, since it takes 131 s.
 
+## The core domain's power-up reset in simulation
+
+On 8f8504a `make sim-top-full` failed `spy_capture` at both link counts
+(`SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` read 0 against their defaults 0x200
+and 0x1B00) and `counters` at 22 links (`ACCEPTS did not move across the
+snapshot in traffic`), though each had passed on the spy-flag and
+synchronizer mends alone. Traced on 8f8504a at 22 links with prints added to
+a scratch copy of the RTL:
+
+- No write reached the spy settings before the check, and `reset_power_core`
+  was low at the first five core clock edges (2.658 to 2.707 us) and never
+  rose. Since 8f8504a the crossing PLL is held in reset until the power-up
+  count ends, so the core clock starts only after `reset_monitor` has
+  fallen. The core domain's reset synchronizer asserts on the rise of its
+  input or at a clock edge with its input high; it saw neither, so in
+  simulation its stages kept the simulator's initial zeros and no register
+  reset only at power-up took its reset value. The spy settings, which have
+  no initial value, stayed 0; the register file's settings have one and
+  were unaffected. On the device the configuration leaves every flip-flop at
+  its reset value, so the synchronizer starts asserted there.
+- `counters`: between the first and the last read of `ACCEPTS` in the
+  request around the snapshot (host visits of the counter at 911.6 and
+  915.8 us) no accept arrived: the accepts came at 910.95, 911.50 and then
+  916.22 us. The counter counted each of them. The check rested on random
+  accepts at 1 MHz falling into a window of about 4 us.
+
+12fec49 gives the synchronizer's stages the initial value 2'b11, the state
+the device's configuration gives them, and binds a checker to the core
+register file, the spy buffers and the timing unit that requires the
+power-up reset to be high at each one's first clock edge (its planted case,
+a reset released before its clock starts, is refused in `make
+sim-reset-checkers`). The snapshot in traffic now sends an accept every
+microsecond while its request is in flight and busy is low. With both,
+the monitor group passes at 20 and 22 links. `make netlist-compare` finds
+the synthesized netlists of 12fec49 equal to those of 8f8504a at both link
+counts, every port, cell, connection and named net, with only `src`
+attributes differing (364 at 22 links, 348 at 20), so run 34's place and
+route is that of 12fec49.
+
 ## Out-of-context timing
 
 Each mend was timed on its unit alone at 22 links, seeds 1 to 3
