@@ -52,7 +52,9 @@ with `synth_ecp5` at 20 and at 22 links, the crossing check of the netlist, a
 pack for the device at both link counts, the pinout check at both link counts,
 the clock skeleton with the crossing and hold cases, the small floorplan
 design placed with its memory sites checked (a planted moved memory must
-fail), the bad flash images and the interface budget cases. The top-level
+fail), the bad flash images, the interface budget cases and the netlist
+comparison cases (`make netlist-compare NETLIST_BEFORE=...` compares a
+synthesized netlist with an earlier one, port, cell and net for net). The top-level
 simulations, the reference-board run, both syntheses and the concentrator
 cases start first, since they are the longest, and the two top-level
 testbenches are compiled with four jobs (`TOP_JOBS`, the rest `SIM_JOBS`, 2).
@@ -139,44 +141,44 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-**The tree of 8f8504a** mends seven design faults (`runs/design-fault-mends.md`):
+**The tree of 12fec49** mends seven design faults (`runs/design-fault-mends.md`):
 the event counter seeded from the links after a core reset, clock presence
 judged from the crossing clock pad, the event spy's skew, delivery and slip
 flags carried with the event, counter synchronizers that keep their counts
 through one-sided resets, a head taken and discarded in one cycle, the UDP
 checksum, and the clock plan's start-up sequence. Each has a test in `make
 test` that fails on 784f46b and passes on this tree. The image was laid out
-again at both link counts with every release step (run 34 of
-`runs/pnr-full-size.md`, `runs/pnr-run34-placement.png`):
+again at both link counts on 8f8504a with every release step (run 34 of
+`runs/pnr-full-size.md`, `runs/pnr-run34-placement.png`). 12fec49 then makes
+the core domain's power-up reset reach its registers in simulation, which
+run 34's `make sim-top-full` failures came from; its synthesized netlists
+equal 8f8504a's at both link counts but for source-line attributes (`make
+netlist-compare`), so run 34's layout is this tree's, and every simulation
+step of the release ran again on clean clones of 12fec49:
 
 | step | 22 links | 20 links |
 |---|---|---|
 | synthesis, pinout check | passed, 64,175 logic cells (76.7%), 178 `DP16KD` | passed, 59,801 logic cells (71.5%), 170 `DP16KD` |
-| place and route, four seeds | every clock on seeds 1, 2 and 4 (core 82.6, 88.3 and 85.1 MHz, Ethernet 151.9, 134.7 and 126.5, word 123.3 to 134.8); seed 3 misses the core clock at 79.9 MHz; hold (0 violations in 107,288 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on seeds 1, 2 and 4; seed 3's figures are from its log only (below) | every clock on seeds 1, 2 and 4 (core 83.3, 83.9 and 83.1 MHz, Ethernet 147.9, 143.6 and 134.2, word 130.8 to 136.2); seed 3 misses the right word clock at 120.0 MHz; hold (0 violations in 101,468 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
+| place and route, four seeds (run 34, 8f8504a) | every clock on seeds 1, 2 and 4 (core 82.6, 88.3 and 85.1 MHz, Ethernet 151.9, 134.7 and 126.5, word 123.3 to 134.8); seed 3 misses the core clock at 79.9 MHz; hold (0 violations in 107,288 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on seeds 1, 2 and 4; seed 3's figures are from its log only (below) | every clock on seeds 1, 2 and 4 (core 83.3, 83.9 and 83.1 MHz, Ethernet 147.9, 143.6 and 134.2, word 130.8 to 136.2); seed 3 misses the right word clock at 120.0 MHz; hold (0 violations in 101,468 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
 | release criterion | met: the committed seed and two others | met: the committed seed and two others |
-| `make io-budget` | failed in the release on its crossing-clock row (the pad now feeds the monitor's `DCCA`); with the check of 7a2343d every row passes on seeds 1, 2 and 4 (65, 6 not checked) | same failure; with 7a2343d every row passes on all four seeds (63, 8 not checked) |
-| `make flash` | passed, from seed 1 | passed, from seed 1 |
-| `make verify-long`, `make fourstate`, `make netlist-smoke` | passed | passed |
-| `make sim-top-full` | FAILED: `spy_capture` and `counters` fail (listed, open item 20); the rest pass but the listed lost-fragment scenarios | FAILED: `spy_capture` fails (listed, open item 20); the rest pass but the listed lost-fragment scenarios |
+| `make io-budget` (run 34) | every row passes on seeds 1, 2 and 4 (65, 6 not checked) with the check of 7a2343d; the check of 8f8504a failed its crossing-clock row, since the pad now also feeds the monitor's `DCCA` | every row passes on all four seeds (63, 8 not checked) with 7a2343d; same failure before it |
+| `make flash` (run 34) | passed, from seed 1 | passed, from seed 1 |
+| `make sim-top-full` | passed: every scenario but the listed lost-fragment ones | passed: the same |
+| `make sim-long` | passed: `long_rate` 10,005 events matched at 1 MHz with 83.40% output link load against 83.30 +/- 2.48%, `long_densest_trigger` 2,170, `long_phy_management` 1,978, `long_clock_stop` 116 and 15 cut by its reset; worst pin latency 246.4 ns | passed: `long_rate` 9,924 events matched with 75.50% against 76.02 +/- 2.26%, `long_densest_trigger` 2,252, `long_phy_management` 1,990, `long_clock_stop` 110 and 11 cut by its reset; worst pin latency 248.9 ns |
 | `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
-| `make sim-long` | `long_clock_stop` passed; the other three were stopped unfinished | `long_clock_stop` and `long_densest_trigger` passed; `long_phy_management` and `long_rate` were stopped unfinished |
-| `make coverage` | stopped unfinished | stopped unfinished |
+| `make verify-long`, `make fourstate`, `make netlist-smoke` | passed (67 of 67, 26 of 26, 64 events) | passed (67 of 67, 26 of 26, 52 events) |
+| `make coverage` | passed, 96.7% of lines against 90% | passed, 96.8% |
 
-Run 34 therefore meets the release criterion on the place and route at both
-link counts, with 3.1% of core-clock margin on the committed seed at 22 links
-and 3.9% at 20, but it is not a release: `make sim-top-full` fails on
-`spy_capture` at both link counts and on `counters` at 22, which passed on
-the spy-flag and synchronizer mends each alone and whose cause in the
-combined tree has not been traced, and `make sim-long` and `make coverage`
-were stopped unfinished for want of time. The two release makes were stopped by a mistaken signal after
-place and route, `make verify-long`, `make fourstate` and `make
-netlist-smoke`; the other simulation steps were run again by hand in the
-same clones. On seed 3 at 22 links a later make started its place and route
-again and deleted the first result, so its figures (core 79.9 MHz, Ethernet
-142.3, word 124.5 and 125.5) come from its log alone, without hold, crossing
-or bitstream checks. The figures of this paragraph and the table are from
-8f8504a; the commits after it change the interface budget check
-(7a2343d), the list of known misses, records and documents.
+Every release step therefore passes at both link counts, with 3.1% of
+core-clock margin on the committed seed at 22 links and 3.9% at 20, and one
+seed at each count missing one clock (open item 1). On seed 3 at 22 links a
+later make of run 34 started its place and route again and deleted the
+first result, so its figures (core 79.9 MHz, Ethernet 142.3, word 124.5 and
+125.5) come from its log alone, without hold, crossing or bitstream checks.
+The place-and-route figures are from 8f8504a and the simulation figures
+from 12fec49 (`runs/pnr-full-size.md`, the section after run 34); the
+commits after 12fec49 add the netlist comparison and change records and
+documents.
 
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
@@ -272,11 +274,10 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 472736c with an empty home in
-  856 s alone on the machine, and passed on e3bb873 in 1,500 s at nice 5
-  beside the place and route and simulations of run 34. The commits after
-  472736c change records, documents and the inner structure of the interface
-  budget check, for which `make io-budget-cases` passes.
+* **CI**: `.ci/run` passes on a clean clone of 5568ba8 with an empty home in
+  1,634 s at nice 5 beside the release simulations of 12fec49 at both link
+  counts; alone on the machine it last took 856 s, on 472736c. The commits
+  after 5568ba8 change records and documents.
 
 ### Resources
 
@@ -323,6 +324,7 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 | item | result | run |
 |---|---|---|
 | full-size place and route after the design-fault mends, 22 and 20 links | every clock on seeds 1, 2 and 4 at each link count (core 82.6 to 88.3 MHz at 22 links, 83.1 to 83.9 at 20); hold, the routed crossing check (39 rows) and the bitstream pass on those seeds at 22 links and on all four at 20; seed 3 misses one clock at each count (open item 1) | run 34, 8f8504a (`runs/pnr-full-size.md`) |
+| release simulation steps after the design-fault mends, 22 and 20 links | `make sim-top-full` (every scenario but the listed lost-fragment ones), `make sim-long` (all four scenarios, 10,005 and 9,924 events of `long_rate` matched at 1 MHz), `make sim-load-check`, `make verify-long` (67 of 67), `make coverage` (96.7 and 96.8% of lines), `make netlist-smoke` and `make fourstate` (26 of 26) pass at both link counts | 12fec49 (`runs/pnr-full-size.md`, after run 34) |
 | full-size place and route, 22 links, release 2.0 | every clock on seeds 1 and 2 (core 85.0 and 82.4 MHz, Ethernet 136.7 and 138.6, word 125.6 to 138.7); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four; seeds 3 and 4 each miss one clock (open item 6) | run 31, e763c9f (`runs/pnr-full-size.md`) |
 | receivers of links 20 and 21 beside their pads, 22 links | 12 to 13 and 9 to 10 tiles from their pads on all four seeds, against 20 | `make receiver-places LINKS=22` on run 31 |
 | full-size place and route, 22 links, same RTL without anchors | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
@@ -466,7 +468,8 @@ Each item stays listed until a run shows it fixed.
 14. **CI time**: 856 s on a clean clone of 472736c with an empty home, alone
     on the machine, against 724 s on 127b2b4 before the new concentrator,
     synchronizer and checksum tests; 1,500 s on e3bb873 beside the place and
-    route of run 34.
+    route of run 34, and 1,634 s on 5568ba8 beside the release simulations
+    of 12fec49. 5568ba8 has not been timed alone.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
@@ -494,14 +497,7 @@ Each item stays listed until a run shows it fixed.
     more, which the 37 ns row of the latency table covers, so the pin
     latencies of the top-level testbench can be up to one word cycle short
     of the device's (`runs/lost-fragment-trace.md`).
-20. **`make sim-top-full` fails on the monitor group** on 8f8504a (run 34):
-    `spy_capture` reads `SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` as 0 where it
-    expects their defaults, at both link counts, and `counters` at 22 links
-    finds that `ACCEPTS` did not move across a snapshot in traffic. Both
-    scenarios passed on the spy-flag mend and on the synchronizer mend, each
-    alone, at 20 links. The cause in the combined tree has not been traced,
-    and both are listed in `tests/known_misses.txt`.
-21. **Weaknesses left by the mends of the seven design faults**
+20. **Weaknesses left by the mends of the seven design faults**
     (`runs/design-fault-mends.md`):
     * An unnumbered accept whose only clean link goes down after the
       reference is found keeps that link's number instead of its own index.
@@ -514,3 +510,10 @@ Each item stays listed until a run shows it fixed.
       one-sided reset.
     * No scenario varies the position of a clock stop within the monitor's
       window, so the worst case of the 20.5 us bound is not reached.
+    * The power-up reset checker is bound to the core domain's register
+      file, spy buffers and timing unit only; the power-up resets of the
+      other domains (the Ethernet domain's among them) are not checked by
+      it.
+    * The simulation starts the reset synchronizers asserted because the
+      device's configuration sets every flip-flop to its reset value; no
+      board has shown it.

@@ -1351,3 +1351,37 @@ Every receiver that `make pnr` anchors lies within 20 tiles of its pad on every 
 The interface budget check failed its crossing-clock row on every seed of both link counts, because the pad now also feeds the monitor's `DCCA`, which the check did not allow (`FAIL crossing_clock: the pad feeds clock_generation.reference_buffer.CLKI`). 7a2343d lets the pad feed that `DCCA` through the fabric and requires only its route to the PLL's `CLKI` to be dedicated, traced wire by wire; with it `make io-budget` passes every row on the routed designs of this run (63 pass and 8 not checked at 20 links on seeds 1 to 4, 65 and 6 at 22 links on seeds 1, 2 and 4). The flash image packs and checks at both link counts from seed 1.
 
 The release's simulation steps: `make verify-long`, `make fourstate` and `make netlist-smoke` passed at both link counts inside `make release`. The two release makes were then stopped by a mistaken signal to their process group, which also stopped the sequential `make sim-long` in its first scenario and the running `make sim-top-full` and `make coverage`. Those, with `make sim-load-check`, were run again by hand in the same clones, side by side: `make sim-load-check` passed at both link counts (86.07% on the 1 ms run at 22 links against 83.30 +/- 7.80%, 79.46% at 20 against 76.02 +/- 7.12%, both bad inputs refused); `make sim-top-full` failed at both on the monitor group, `spy_capture` reading `SPY_EVENT_SETUP` and `SPY_INPUT_SETUP` as 0 where it expects their defaults, and at 22 links also `counters` (`ACCEPTS did not move across the snapshot in traffic`), every other scenario passing but the listed lost-fragment ones; `make sim-long` passed `long_clock_stop` at both link counts and `long_densest_trigger` at 20, and was stopped with `long_phy_management` and `long_rate` unfinished, as was `make coverage`, so that CI could be timed alone on the machine. Seeds 2 and 3 at 22 links went on routing, outside make, so their bitstreams were packed and their hold and crossing checks made by hand.
+
+## Release simulation steps on 12fec49, with the layout of run 34
+
+12fec49 makes the core domain's power-up reset reach its registers in
+simulation, which run 34's `make sim-top-full` failures came from
+(`runs/design-fault-mends.md`). Its only RTL change is the initial value of
+the reset synchronizer's stages; `make netlist-compare` finds its synthesized
+netlists equal to 8f8504a's at 22 and at 20 links, every port, cell,
+connection and named net, with only `src` attributes differing, so the
+place and route, interface budgets and flash image of run 34 stand for it.
+
+Every simulation step of `make release` ran again, with synthesis and the
+pinout check, at each link count on its own clean clone of 12fec49, the two
+side by side with eight jobs each (`make -k -j8` of the release's step
+status files, outside `make release`, which would also have placed and
+routed again):
+
+| step | 22 links | 20 links |
+|---|---|---|
+| synthesis, pinout check | passed | passed |
+| `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three` (321.2 ns) and `lost_fragment_four` (368.2 ns); worst pin latency in the other groups 246.5 ns | passed: the same two listed (319.1 and 369.8 ns); 247.1 ns |
+| `make sim-long` | passed: `long_rate` 10,005 events matched at 1 MHz with 83.40% output link load against 83.30 +/- 2.48%, `long_densest_trigger` 2,170, `long_phy_management` 1,978, `long_clock_stop` 116 and 15 cut by its reset; worst pin latency 246.4 ns | passed: `long_rate` 9,924 events matched with 75.50% against 76.02 +/- 2.26%, `long_densest_trigger` 2,252, `long_phy_management` 1,990, `long_clock_stop` 110 and 11 cut by its reset; worst pin latency 248.9 ns |
+| `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
+| `make verify-long` | passed, 67 of 67 | passed, 67 of 67 |
+| `make coverage` | passed, 96.7% of lines against 90% | passed, 96.8% |
+| `make netlist-smoke` | passed, 64 events matched | passed, 52 events matched |
+| `make fourstate` | passed, 26 of 26 | passed, 26 of 26 |
+
+The monitor group, which failed in run 34, passes at both link counts, and every step passes at both.
+`long_rate` flags about four links of each event as mismatched (39,957
+flags in 10,005 events at 22 links, 39,634 in 9,924 at 20); its skipped and
+extra upstream accepts leave links whose event numbers differ from the
+others, and every event matched the reference model's, flags included.
+
