@@ -2596,8 +2596,8 @@ whole sequence. The rules, in monitor cycles:
   15 cycles after the word resets.
 * No word or core reset is released before step 4.
 
-Releases are checked rather than levels, because a reset synchronizer whose
-clock has not yet run holds no defined level in simulation.
+Releases are checked rather than levels, because a reset synchronizer starts
+asserted and keeps that level until its clock runs, whatever its input.
 
 The link faults are made by the sender between fragments, on one link of each
 side, which stays enabled.
@@ -2661,15 +2661,19 @@ Ethernet receive path          ``rgmii_receive``,      no word read while the wr
                                ``frame_receive``       that was not written since the last reset of both
                                                        sides, and a frame stored only when it started out
                                                        of reset
+core power-up reset            ``core_registers``,     the power-up reset high at the unit's first core
+                               ``spy_buffers``,        clock edge
+                               ``timing_unit``
 =============================  ======================  ====================================================
 
 ``make sim-reset-checkers`` runs every checker on clean traffic, on a transfer
 launched just before a reset rose, and on one planted violation of each kind:
 a transfer in reset, a pin sampled only in reset and acted on after it, a
 count advanced in reset, a frame committed across a reset, a word read while
-its write side is in reset and one that it never wrote, and a request held
-through a reset and answered. It fails unless each planted case is reported
-and the clean ones are not.
+its write side is in reset and one that it never wrote, a request held
+through a reset and answered, and a power-up reset released before its
+domain's clock starts. It fails unless each planted case is reported and the
+clean ones are not.
 
 The scenarios gave the results below in ``make sim-top-resets`` and ``make
 sim-top-losses`` on the tree that fixes findings 26 and 27 and the register
