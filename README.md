@@ -274,10 +274,10 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 5568ba8 with an empty home in
-  1,634 s at nice 5 beside the release simulations of 12fec49 at both link
-  counts; alone on the machine it last took 856 s, on 472736c. The commits
-  after 5568ba8 change records and documents.
+* **CI**: `.ci/run` passes on a clean clone of 0b6f31c with an empty home in
+  808 s alone on the machine, and passed on 5568ba8 in 1,634 s at nice 5
+  beside the release simulations of 12fec49. The commits after 0b6f31c
+  change the README only.
 
 ### Resources
 
@@ -468,8 +468,8 @@ Each item stays listed until a run shows it fixed.
 14. **CI time**: 856 s on a clean clone of 472736c with an empty home, alone
     on the machine, against 724 s on 127b2b4 before the new concentrator,
     synchronizer and checksum tests; 1,500 s on e3bb873 beside the place and
-    route of run 34, and 1,634 s on 5568ba8 beside the release simulations
-    of 12fec49. 5568ba8 has not been timed alone.
+    route of run 34, 1,634 s on 5568ba8 beside the release simulations of
+    12fec49, and 808 s alone on 0b6f31c.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
