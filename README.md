@@ -517,3 +517,8 @@ Each item stays listed until a run shows it fixed.
     * The simulation starts the reset synchronizers asserted because the
       device's configuration sets every flip-flop to its reset value; no
       board has shown it.
+    * Two duplications in the mended RTL, left because they change laid-out
+      logic: `reset_control`'s `started` register repeats what `start_step`
+      equal to 3 gives, and `frame_receive`'s `udp_byte` repeats its
+      `previous` register, adding eight loads on `byte_data`, which lies on
+      the worst path of one control-unit seed.
