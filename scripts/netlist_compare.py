@@ -45,25 +45,22 @@ def compare(first, second, limit):
     differences = []
     attribute_keys = collections.Counter()
 
-    def note(text):
-        differences.append(text)
-
     for kind in ("ports", "cells", "netnames"):
         a = first.get(kind, {})
         b = second.get(kind, {})
         for name in sorted(set(a) - set(b)):
-            note(f"{kind}: {name} only in the first")
+            differences.append(f"{kind}: {name} only in the first")
         for name in sorted(set(b) - set(a)):
-            note(f"{kind}: {name} only in the second")
+            differences.append(f"{kind}: {name} only in the second")
         for name in sorted(set(a) & set(b)):
             if kind == "cells":
                 if cell_record(a[name]) != cell_record(b[name]):
-                    note(f"cells: {name} differs in type, parameters or connections")
+                    differences.append(f"cells: {name} differs in type, parameters or connections")
             elif kind == "ports":
                 if (a[name].get("direction"), a[name].get("bits")) != (b[name].get("direction"), b[name].get("bits")):
-                    note(f"ports: {name} differs")
+                    differences.append(f"ports: {name} differs")
             elif a[name].get("bits") != b[name].get("bits"):
-                note(f"netnames: {name} differs in bits")
+                differences.append(f"netnames: {name} differs in bits")
             if kind in ("cells", "netnames"):
                 attributes_a = a[name].get("attributes", {})
                 attributes_b = b[name].get("attributes", {})
