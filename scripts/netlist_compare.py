@@ -41,11 +41,19 @@ def cell_record(cell):
     )
 
 
+# what is compared of each kind of entry, and how a difference is told
+RECORDS = {
+    "ports": (lambda port: (port.get("direction"), port.get("bits")), "differs"),
+    "cells": (cell_record, "differs in type, parameters or connections"),
+    "netnames": (lambda net: net.get("bits"), "differs in bits"),
+}
+
+
 def compare(first, second, limit):
     differences = []
     attribute_keys = collections.Counter()
 
-    for kind in ("ports", "cells", "netnames"):
+    for kind, (record, difference) in RECORDS.items():
         a = first.get(kind, {})
         b = second.get(kind, {})
         for name in sorted(set(a) - set(b)):
@@ -53,20 +61,13 @@ def compare(first, second, limit):
         for name in sorted(set(b) - set(a)):
             differences.append(f"{kind}: {name} only in the second")
         for name in sorted(set(a) & set(b)):
-            if kind == "cells":
-                if cell_record(a[name]) != cell_record(b[name]):
-                    differences.append(f"cells: {name} differs in type, parameters or connections")
-            elif kind == "ports":
-                if (a[name].get("direction"), a[name].get("bits")) != (b[name].get("direction"), b[name].get("bits")):
-                    differences.append(f"ports: {name} differs")
-            elif a[name].get("bits") != b[name].get("bits"):
-                differences.append(f"netnames: {name} differs in bits")
-            if kind in ("cells", "netnames"):
-                attributes_a = a[name].get("attributes", {})
-                attributes_b = b[name].get("attributes", {})
-                for key in set(attributes_a) | set(attributes_b):
-                    if attributes_a.get(key) != attributes_b.get(key):
-                        attribute_keys[key] += 1
+            if record(a[name]) != record(b[name]):
+                differences.append(f"{kind}: {name} {difference}")
+            attributes_a = a[name].get("attributes", {})
+            attributes_b = b[name].get("attributes", {})
+            for key in set(attributes_a) | set(attributes_b):
+                if attributes_a.get(key) != attributes_b.get(key):
+                    attribute_keys[key] += 1
 
     for text in differences[:limit]:
         print(text)
