@@ -179,8 +179,9 @@ as the specification gives. The reset synchronizers start asserted, as the
 device's configuration leaves every flip-flop at its reset value, so the core
 domain, whose clock starts only after the power-up count has released
 ``crossing_pll_reset``, still takes the power-up reset at its first clock
-edges. The monitor domain has no PLL and comes out of reset first. The Ethernet domain follows ``ethernet_locked`` and does not wait
-for the crossing clock.
+edges. The monitor domain has no PLL and comes out of reset first. The
+Ethernet domain follows ``ethernet_locked`` and does not wait for the crossing
+clock.
 
 Timing constraints
 ------------------

@@ -1,6 +1,9 @@
 # Two synthesized netlists compared cell for cell (scripts/netlist_compare.py):
 # make netlist-compare NETLIST_BEFORE=... [NETLIST_AFTER=...] tells whether a
-# change of the RTL left the logic that place and route takes unchanged.
+# change of the RTL left the ports, cells, connections and named nets
+# unchanged. Attributes are listed by key but not compared, though place and
+# route reads some of them (PULLMODE, syn_useioff, the PLL's settings), so a
+# listed key other than src needs reading.
 NETLIST_AFTER ?= $(SYNTH_JSON)
 NETLIST_COMPARE_DIR := $(BUILD)/netlist-compare
 

@@ -522,3 +522,8 @@ Each item stays listed until a run shows it fixed.
       equal to 3 gives, and `frame_receive`'s `udp_byte` repeats its
       `previous` register, adding eight loads on `byte_data`, which lies on
       the worst path of one control-unit seed.
+    * `make netlist-compare` lists the attribute keys that differ but does
+      not compare attributes, though place and route reads some of them
+      (`PULLMODE`, `syn_useioff`, the PLL's settings), so a netlist changed in
+      those alone is reported as the same logic; its comparison of 12fec49
+      with 8f8504a listed `src` alone.
