@@ -840,8 +840,11 @@ die. When the lowest clean link arrives with the last head, the decision comes
 three cycles after the reduction shows every link done (see Latency). Numbered
 accepts do not wait. The side copies also take the reference, one cycle after
 it changes, and errored heads with d = 0 are judged against it as against an
-expected event number. An unnumbered accept closed with no clean head takes
-its own index as its event number.
+expected event number. The reference follows the clean links: it is dropped
+a cycle after the sides find none, as when the only clean link goes down or
+loses its alignment, and the steady flags hold the decision over that cycle.
+An unnumbered accept closed with no clean head takes its own index as its
+event number.
 
 Each link keeps a count of consecutive event-number mismatches. When it reaches
 ``SLIP_THRESHOLD`` the link's slip flag is raised and counted. A ready head

@@ -648,7 +648,10 @@ module event_builder
   // until no change of the reference is pending and the lowest links are
   // steady. The number register itself is written on every change, as its
   // value counts only while reference_found is set, which keeps the decision
-  // off its enable.
+  // off its enable. reference_found follows side_found, so the reference
+  // is dropped when no clean link is left, as when the only one goes down,
+  // and the accept then keeps its own index. It falls a cycle after
+  // side_found, a cycle in which steady_before still holds the decision.
   logic                  reference_change;
   logic                  reference_ok_next;
 
@@ -667,8 +670,7 @@ module event_builder
     end else begin
       reference_ok <= reference_ok_next && !load && !issue_now;
       if (reference_change) reference_event <= lowest_event;
-      if (load || issue_now || global_hold) reference_found <= 1'b0;
-      else if (reference_change)            reference_found <= 1'b1;
+      reference_found <= |side_found && !load && !issue_now && !global_hold;
     end
   end
 

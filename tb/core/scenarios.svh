@@ -293,6 +293,48 @@
         expect_true(counter_seeded, "STATUS bit 3 clear: event counter not seeded");
       end
 
+      // after a core reset one unnumbered accept gets a clean head from link 0 alone, and
+      // link 0 goes down (LINK_ENABLE bit 0 cleared, or with +down=align its alignment
+      // lost) 3 us after the accept; the skew timeout then closes the event with no clean
+      // head, so it takes its own index, 0, and every link is empty
+      "unnumbered_link_down": begin
+        int    resync;
+        int    pulses;
+        int    first;
+        int    i;
+        string down;
+        if (!$value$plusargs("down=%s", down)) down = "enable";
+        use_model = 1'b0;
+        jitter = 0.0;
+        settings.skew_timeout = 16'd2000;
+        reset_unseeded(resync, pulses);
+        first = received.size();
+        upstream_event[0] = 5000;
+        for (int k = 1; k < LINKS; k++) drop_count[k] = 1;
+        at_crossing(1'b1);
+        wait_crossings(119);
+        @(negedge core_free);
+        if (down == "align") aligned_state[0] = 1'b0;
+        else settings.link_enable[0] = 1'b0;
+        wait_events(accepts_sent, 1000);
+        for (int j = first; j < received.size(); j++)
+          $display("event %0d on processor %0d, H1 %h, H2 %h", received[j].words[0][19:0], received[j].processor,
+                   received[j].words[1], received[j].words[2]);
+        expect_true(received.size() == first + 1,
+                    $sformatf("%0d events after the core reset, 1 expected", received.size() - first));
+        expect_true(find_event(5000, first) < 0, "the event took the number of link 0, which went down");
+        i = find_event(0, first);
+        if (i < 0) begin
+          fail("no event 0 after the core reset");
+        end else begin
+          expect_true(received[i].processor == 0,
+                      $sformatf("event 0 on processor %0d, 0 expected", received[i].processor));
+          expect_true(received[i].words[2][LINKS-1:0] == '1,
+                      $sformatf("event 0: H2 %h, every link empty expected", received[i].words[2]));
+        end
+        expect_true(!counter_seeded, "STATUS bit 3 set: event counter seeded by an event with no clean head");
+      end
+
       // LINK_ENABLE flips one random link every 1 to 4 us under accepts at 1 MHz with
       // fragments 0 to 300 ns late. Every committed fragment is either read for an event
       // or discarded, so the counters must balance whichever way the builder treats a head
