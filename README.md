@@ -141,44 +141,37 @@ nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, rumur
 
 ## Status
 
-**The tree of 12fec49** mends seven design faults (`runs/design-fault-mends.md`):
+**The tree of 5bf09b7** mends seven design faults (`runs/design-fault-mends.md`):
 the event counter seeded from the links after a core reset, clock presence
 judged from the crossing clock pad, the event spy's skew, delivery and slip
 flags carried with the event, counter synchronizers that keep their counts
 through one-sided resets, a head taken and discarded in one cycle, the UDP
-checksum, and the clock plan's start-up sequence. Each has a test in `make
-test` that fails on 784f46b and passes on this tree. The image was laid out
-again at both link counts on 8f8504a with every release step (run 34 of
-`runs/pnr-full-size.md`, `runs/pnr-run34-placement.png`). 12fec49 then makes
-the core domain's power-up reset reach its registers in simulation, which
-run 34's `make sim-top-full` failures came from; its synthesized netlists
-equal 8f8504a's at both link counts but for source-line attributes (`make
-netlist-compare`), so run 34's layout is this tree's, and every simulation
-step of the release ran again on clean clones of 12fec49:
+checksum, and the clock plan's start-up sequence; each has a test in `make
+test` that fails on 784f46b and passes on this tree. 5bf09b7 also makes the
+reference number of an unnumbered accept follow the clean links, so that an
+accept whose only clean link goes down is closed with its own index
+(`runs/unnumbered-reference.md`), with four concentrator cases that fail on
+the tree before it. `make release` ran at both link counts on clean clones
+of 5bf09b7 (run 35 of `runs/pnr-full-size.md`,
+`runs/pnr-run35-placement.png`):
 
 | step | 22 links | 20 links |
 |---|---|---|
-| synthesis, pinout check | passed, 64,175 logic cells (76.7%), 178 `DP16KD` | passed, 59,801 logic cells (71.5%), 170 `DP16KD` |
-| place and route, four seeds (run 34, 8f8504a) | every clock on seeds 1, 2 and 4 (core 82.6, 88.3 and 85.1 MHz, Ethernet 151.9, 134.7 and 126.5, word 123.3 to 134.8); seed 3 misses the core clock at 79.9 MHz; hold (0 violations in 107,288 endpoints) and the routed crossing check (39 rows) pass and the bitstream packs on seeds 1, 2 and 4; seed 3's figures are from its log only (below) | every clock on seeds 1, 2 and 4 (core 83.3, 83.9 and 83.1 MHz, Ethernet 147.9, 143.6 and 134.2, word 130.8 to 136.2); seed 3 misses the right word clock at 120.0 MHz; hold (0 violations in 101,468 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
-| release criterion | met: the committed seed and two others | met: the committed seed and two others |
-| `make io-budget` (run 34) | every row passes on seeds 1, 2 and 4 (65, 6 not checked) with the check of 7a2343d; the check of 8f8504a failed its crossing-clock row, since the pad now also feeds the monitor's `DCCA` | every row passes on all four seeds (63, 8 not checked) with 7a2343d; same failure before it |
-| `make flash` (run 34) | passed, from seed 1 | passed, from seed 1 |
+| synthesis, pinout check | passed, 64,161 logic cells (76.7%), 178 `DP16KD` | passed, 59,825 logic cells (71.5%), 170 `DP16KD` |
+| place and route, four seeds | every clock on seeds 1, 3 and 4 (core 90.3, 87.9 and 84.9 MHz, Ethernet 144.2, 133.8 and 139.4, word 122.7 to 135.5); seed 2 misses the Ethernet clock at 118.1 MHz; hold (0 violations in 107,287 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | every clock on seeds 1 and 3 (core 83.8 and 88.2 MHz, Ethernet 155.3 and 137.2, word 128.2 to 144.5); seed 2 misses the Ethernet clock at 123.6 MHz and seed 4 the core clock at 74.6 MHz; hold (0 violations in 101,467 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four |
+| release criterion | met: the committed seed and two others | met: the committed seed and one other |
+| `make io-budget` | every row passes on all four seeds (65, 6 not checked) | every row passes on all four seeds (63, 8 not checked) |
+| `make flash` | passed, from seed 1 | passed, from seed 1 |
 | `make sim-top-full` | passed: every scenario but the listed lost-fragment ones | passed: the same |
-| `make sim-long` | passed: `long_rate` 10,005 events matched at 1 MHz with 83.40% output link load against 83.30 +/- 2.48%, `long_densest_trigger` 2,170, `long_phy_management` 1,978, `long_clock_stop` 116 and 15 cut by its reset; worst pin latency 246.4 ns | passed: `long_rate` 9,924 events matched with 75.50% against 76.02 +/- 2.26%, `long_densest_trigger` 2,252, `long_phy_management` 1,990, `long_clock_stop` 110 and 11 cut by its reset; worst pin latency 248.9 ns |
+| `make sim-long` | passed: `long_rate` 10,005 events matched at 1 MHz with 83.40% output link load against 83.30 +/- 2.48%, `long_densest_trigger` 2,170, `long_phy_management` 1,978, `long_clock_stop` 116 and 15 cut by its reset; worst pin latency 246.4 ns | passed: `long_rate` 9,924 events matched with 75.50% output link load against 76.02 +/- 2.26%, `long_densest_trigger` 2,252, `long_phy_management` 1,990, `long_clock_stop` 110 and 11 cut by its reset; worst pin latency 248.9 ns |
 | `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
 | `make verify-long`, `make fourstate`, `make netlist-smoke` | passed (67 of 67, 26 of 26, 64 events) | passed (67 of 67, 26 of 26, 52 events) |
 | `make coverage` | passed, 96.7% of lines against 90% | passed, 96.8% |
 
-Every release step therefore passes at both link counts, with 3.1% of
-core-clock margin on the committed seed at 22 links and 3.9% at 20, and one
-seed at each count missing one clock (open item 1). On seed 3 at 22 links a
-later make of run 34 started its place and route again and deleted the
-first result, so its figures (core 79.9 MHz, Ethernet 142.3, word 124.5 and
-125.5) come from its log alone, without hold, crossing or bitstream checks.
-The place-and-route figures are from 8f8504a and the simulation figures
-from 12fec49 (`runs/pnr-full-size.md`, the section after run 34); the
-commits after 12fec49 add the netlist comparison and change records and
-documents.
+Every release step therefore passes at both link counts, with 12.7% of
+core-clock margin on the committed seed at 22 links and 4.5% at 20, and
+seeds missing a clock at each count (open item 1). The figures are from
+5bf09b7; the commits after it change records and documents only.
 
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
@@ -323,8 +316,9 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 
 | item | result | run |
 |---|---|---|
-| full-size place and route after the design-fault mends, 22 and 20 links | every clock on seeds 1, 2 and 4 at each link count (core 82.6 to 88.3 MHz at 22 links, 83.1 to 83.9 at 20); hold, the routed crossing check (39 rows) and the bitstream pass on those seeds at 22 links and on all four at 20; seed 3 misses one clock at each count (open item 1) | run 34, 8f8504a (`runs/pnr-full-size.md`) |
-| release simulation steps after the design-fault mends, 22 and 20 links | `make sim-top-full` (every scenario but the listed lost-fragment ones), `make sim-long` (all four scenarios, 10,005 and 9,924 events of `long_rate` matched at 1 MHz), `make sim-load-check`, `make verify-long` (67 of 67), `make coverage` (96.7 and 96.8% of lines), `make netlist-smoke` and `make fourstate` (26 of 26) pass at both link counts | 12fec49 (`runs/pnr-full-size.md`, after run 34) |
+| full-size place and route with the unnumbered-reference mend, 22 and 20 links | every clock on seeds 1, 3 and 4 at 22 links (core 84.9 to 90.3 MHz) and on seeds 1 and 3 at 20 (83.8 and 88.2); hold, the routed crossing check (39 rows), the bitstream and every interface budget row pass on all four seeds at both counts; seed 2 at each count misses the Ethernet clock and seed 4 at 20 the core clock (open item 1) | run 35, 5bf09b7 (`runs/pnr-full-size.md`) |
+| release simulation steps with the unnumbered-reference mend, 22 and 20 links | `make sim-top-full` (every scenario but the listed lost-fragment ones), `make sim-long` (all four scenarios; 9,924 events of `long_rate` matched at 1 MHz at 20 links, 10,005 at 22), `make sim-load-check`, `make verify-long` (67 of 67), `make coverage` (96.7 and 96.8% of lines), `make netlist-smoke` and `make fourstate` (26 of 26) pass at both link counts | `make release` on 5bf09b7 (run 35) |
+| full-size place and route after the design-fault mends, 22 and 20 links | every clock on seeds 1, 2 and 4 at each link count (core 82.6 to 88.3 MHz at 22 links, 83.1 to 83.9 at 20); hold, the routed crossing check (39 rows) and the bitstream pass on those seeds at 22 links and on all four at 20; seed 3 misses one clock at each count | run 34, 8f8504a (`runs/pnr-full-size.md`) |
 | full-size place and route, 22 links, release 2.0 | every clock on seeds 1 and 2 (core 85.0 and 82.4 MHz, Ethernet 136.7 and 138.6, word 125.6 to 138.7); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four; seeds 3 and 4 each miss one clock (open item 6) | run 31, e763c9f (`runs/pnr-full-size.md`) |
 | receivers of links 20 and 21 beside their pads, 22 links | 12 to 13 and 9 to 10 tiles from their pads on all four seeds, against 20 | `make receiver-places LINKS=22` on run 31 |
 | full-size place and route, 22 links, same RTL without anchors | every clock on all four seeds (core 80.4 to 83.9 MHz, Ethernet 129.1 to 138.1, word 127.2 to 134.6); hold (0 violations in 102,974 endpoints), the routed crossing check (39 rows) and the bitstream pass on all four | run 29, bbe7b54 (`runs/pnr-full-size.md`) |
@@ -360,10 +354,18 @@ behind the expected accept; at 22 links 73,704 (88.1%) on 4c4dabf and 72,111
 Each item stays listed until a run shows it fixed.
 
 1. **Every clock on every seed with 5% core margin is not met.** Runs 32
-   and 33 missed it, and run 34 (8f8504a) misses it on one seed at each link
-   count (core 79.9 MHz on seed 3 at 22 links, right word 120.0 MHz on seed
-   3 at 20) with 3.1 and 3.9% of core margin on the committed seed; seed 4
-   at 22 links again shows the crossing-reset path below. Run 33 on
+   to 35 missed it. Run 35 (5bf09b7) misses the Ethernet clock on seed 2 at
+   each link count (118.1 MHz at 22 links, in the flash controller's
+   `plan_step` to `plan_begin` with a 2.95 ns route along the top edge;
+   123.6 MHz at 20, the register master's `buffer_window` to the register
+   file's `reply_status`) and the core clock on seed 4 at 20 links
+   (74.6 MHz, the builder's `skew_expired` through the decision and `load`
+   to `queued`, 65 tiles end to end), with 12.7 and 4.5% of core margin on
+   the committed seed at 22 and 20 links; at 22 links seeds 4 and 2 again
+   show the crossing-reset and `visit_row` paths below. Run 34 (8f8504a)
+   missed one clock on seed 3 at each link count (core 79.9 MHz at 22
+   links, right word 120.0 MHz at 20) with 3.1 and 3.9% of core margin on
+   the committed seed. Run 33 on
    15eda30 missed the core clock on its committed seed
    at both link counts (67.8 MHz at 22 links, 65.8 at 20) and on seed 2 at 22
    and seed 4 at 20, and the Ethernet clock on seed 1 at 20 links. The paths,
@@ -449,7 +451,8 @@ Each item stays listed until a run shows it fixed.
     paths outside `frame_receive` on five of the six
     (`runs/design-fault-mends.md`). Every other unit met every aim on seeds 1
     to 3 on 774bdde (`runs/ooc-units.md`); the builder with the seeding and
-    pop mends reaches 129.0 to 141.3 MHz against 107.
+    pop mends reaches 129.0 to 141.3 MHz against 107, and on 5bf09b7 122.9
+    to 141.1 MHz (`runs/unnumbered-reference.md`).
 10. **RGMII transmit budget** meets with 1.33 ns each side against 1.2 ns
     only on an assumed `DELAYG` tap of 21.25 to 28.75 ps and an assumed duty
     cycle (`doc/interface.rst`, RGMII). The Ethernet PLL's 90 degree output is
@@ -500,8 +503,6 @@ Each item stays listed until a run shows it fixed.
     of the device's (`runs/lost-fragment-trace.md`).
 20. **Weaknesses left by the mends of the seven design faults**
     (`runs/design-fault-mends.md`):
-    * An unnumbered accept whose only clean link goes down after the
-      reference is found keeps that link's number instead of its own index.
     * A pulse in the cycle in which a counter source's reset is asserted may
       or may not be counted. The alignment FIFO's dropped count can lose up to
       about four drops in flight at a reset of both its sides.

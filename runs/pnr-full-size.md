@@ -1385,3 +1385,52 @@ flags in 10,005 events at 22 links, 39,634 in 9,924 at 20); its skipped and
 extra upstream accepts leave links whose event numbers differ from the
 others, and every event matched the reference model's, flags included.
 
+
+## Run 35, 22 and 20 links, the reference of an unnumbered accept follows the clean links
+
+`make release LINKS=22 RELEASE_JOBS=3` and `make release LINKS=20 RELEASE_JOBS=3` side by side, each on its own clean clone of 5bf09b7, whose only logic change since run 34 is the builder's `reference_found`, which now follows `side_found` (`runs/unnumbered-reference.md`).
+Each `make release` ran at nice 15, its place-and-route processes put back to nice 0 once started.
+The 22-link image packed into 64,161 logic cells (76.7%), 51,205 registers and 178 `DP16KD`, the 20-link image into 59,825 (71.5%), 48,211 and 170.
+
+| clock | target MHz | 22: seed 1 | seed 2 | seed 3 | seed 4 | 20: seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 80.16 | 90.3 | 84.9 | 87.9 | 84.9 | 83.8 | 88.0 | 88.2 | 74.6 MISSED |
+| word, left | 120.24 | 135.5 | 141.5 | 132.5 | 131.7 | 144.5 | 142.9 | 140.5 | 138.5 |
+| word, right | 120.24 | 130.3 | 120.7 | 128.9 | 122.7 | 137.1 | 138.1 | 128.2 | 143.5 |
+| Ethernet | 125 | 144.2 | 118.1 MISSED | 133.8 | 139.4 | 155.3 | 123.6 MISSED | 137.2 | 136.6 |
+| RGMII receive | 125 | 230.6 | 235.6 | 235.5 | 236.7 | 217.8 | 204.8 | 225.4 | 239.9 |
+| monitor | 25 | 192.1 | 197.8 | 204.2 | 197.9 | 142.7 | 192.2 | 141.2 | 166.5 |
+| reference | 40.08 | 575.4 | 638.2 | 610.9 | 617.3 | 607.2 | 654.9 | 583.4 | 610.9 |
+
+Every seed of both link counts passes hold (0 violations in 107,287 endpoints at 22 links, 116 without a figure not checked; 101,467 and 108 at 20) and the routed crossing check (39 rows), and packs. `make receiver-places` finds every anchored receiver within 20 tiles of its pad on every seed at both counts.
+
+    22 links: Committed seed met: yes. Other seeds met: 2 of 3. Release criterion: met.
+    20 links: Committed seed met: yes. Other seeds met: 1 of 3. Release criterion: met.
+
+The committed seed has 12.7% of core-clock margin at 22 links and 4.5% at 20. The misses, read with `scripts/pnr_paths.py`:
+
+* 22 links, seed 2, Ethernet 118.1 MHz: in the register master's flash controller, `plan_step` to `plan_begin`, 8.47 ns of which 7.18 ns routing, one route of 2.95 ns running from column 40 to 87 along the top edge. Seed 1's worst Ethernet path is the same one, 6.93 ns.
+* 20 links, seed 2, Ethernet 123.6 MHz: from the register master's `buffer_window` to the register file's `reply_status`, 8.09 ns within 6 tiles.
+* 20 links, seed 4, core 74.6 MHz: from the builder's `skew_expired` through the decision and `load` to `queued`, 13.40 ns, 65 tiles end to end (29 steps); the same path is the builder's worst out of context on 5bf09b7's seed 2 and seed 1's worst core path at 22 links (11.07 ns, 34 tiles).
+
+None of these paths runs through `reference_found`. At 22 links seed 4's worst core path is again the crossing-counter reset from its input register at the top edge to the timing unit's `unnumbered_now` (102 tiles), and seed 2's the register file's `visit_row` into its `positions` memory, two of the paths named for the next timing attempt (README open item 1).
+
+Run time was 3,279 to 4,586 s a seed at 20 links and 5,313 to 9,993 s at 22.
+
+`make io-budget` passes every row on all four seeds at both counts (65 pass and 6 not checked at 22 links, 63 and 8 at 20), and `make flash` packs and checks the image from seed 1 at both.
+
+The release's simulation steps, in the same `make release`:
+
+| step | 22 links | 20 links |
+|---|---|---|
+| synthesis, pinout check | passed | passed |
+| `make sim-top-full` | passed: every scenario but the listed `lost_fragment_three` (321.2 ns) and `lost_fragment_four` (368.2 ns); worst pin latency in the other scenarios 246.5 ns | passed: the same two listed (319.1 and 369.8 ns); 247.1 ns |
+| `make sim-long` | passed: `long_rate` 10,005 events matched at 1 MHz with 83.40% output link load against 83.30 +/- 2.48%, `long_densest_trigger` 2,170, `long_phy_management` 1,978, `long_clock_stop` 116 and 15 cut by its reset; worst pin latency 246.4 ns | passed: `long_rate` 9,924 events matched with 75.50% output link load against 76.02 +/- 2.26%, `long_densest_trigger` 2,252, `long_phy_management` 1,990, `long_clock_stop` 110 and 11 cut by its reset; worst pin latency 248.9 ns |
+| `make sim-load-check` | passed: 86.07% on the 1 ms run against 83.30 +/- 7.80%, both bad inputs refused | passed: 79.46% against 76.02 +/- 7.12%, both bad inputs refused |
+| `make verify-long` | passed, 67 of 67 | passed, 67 of 67 |
+| `make coverage` | passed, 96.7% of lines against 90% | passed, 96.8% |
+| `make netlist-smoke` | passed, 64 events matched, worst pin latency 245.8 ns | passed, 52 events matched, 246.4 ns |
+| `make fourstate` | passed, 26 of 26 | passed, 26 of 26 |
+
+The pin latencies of `make sim-top-full` equal those measured on 12fec49 to the tenth of a nanosecond, at both link counts.
+The placement of 22-link seed 1 is `runs/pnr-run35-placement.png`.
