@@ -267,10 +267,10 @@ documents only.
   the builder's arming of the events right behind the expected one) and the
   left word clock (115.1 MHz, in a sequencer), and seed 4 the Ethernet clock
   (124.3 MHz) (open item 1).
-* **CI**: `.ci/run` passes on a clean clone of 5043aa0 with an empty home in
-  736 s alone on the machine (674 s on 35a4464, 808 s on 0b6f31c), and passed
-  on 5568ba8 in 1,634 s at nice 5 beside the release simulations of 12fec49.
-  The commit after 5043aa0 changes the README only.
+* **CI**: `.ci/run` passes on a clean clone of 96041ed with an empty home in
+  871 s alone on the machine (736 s on 5043aa0, 674 s on 35a4464), and passed
+  on 5bf09b7 in 1,076 s beside the release runs of run 35. The commit after
+  96041ed changes the README only.
 
 ### Resources
 
@@ -472,8 +472,9 @@ Each item stays listed until a run shows it fixed.
     on the machine, against 724 s on 127b2b4 before the new concentrator,
     synchronizer and checksum tests; 1,500 s on e3bb873 beside the place and
     route of run 34, 1,634 s on 5568ba8 beside the release simulations of
-    12fec49, 808 s alone on 0b6f31c, 674 s alone on 35a4464 and 736 s
-    alone on 5043aa0.
+    12fec49, 808 s alone on 0b6f31c, 674 s alone on 35a4464, 736 s
+    alone on 5043aa0, 1,076 s on 5bf09b7 beside the release runs of run 35
+    and 871 s alone on 96041ed, with the four new concentrator cases.
 15. **A core reset in the middle of a header** sends the rest of that header
     from the queue's first slot, which may hold another event's header; the
     event still ends with the inverted CRC (`doc/specification.rst`,
