@@ -208,6 +208,13 @@
     expect_true(!counter_seeded, "event counter seeded before any accept");
   endtask
 
+  // the events received since index from, with their header words 1 to 3
+  function automatic void show_events(int from);
+    for (int i = from; i < received.size(); i++)
+      $display("event %0d on processor %0d, H1 %h, H2 %h, H3 %h", received[i].words[0][19:0], received[i].processor,
+               received[i].words[1], received[i].words[2], received[i].words[3]);
+  endfunction
+
   function automatic void expect_event(int number, int from, int processor, logic [31:0] mismatch, int resync);
     int i;
     i = find_event(number, from);
@@ -252,9 +259,7 @@
         for (int k = 0; k < LINKS; k++) upstream_event[k] = 5000;
         periodic_accepts(3, 40);
         wait_events(accepts_sent, 1000);
-        for (int i = first; i < received.size(); i++)
-          $display("event %0d on processor %0d, H1 %h, H3 %h", received[i].words[0][19:0], received[i].processor,
-                   received[i].words[1], received[i].words[3]);
+        show_events(first);
         for (int n = 0; n < 3; n++) expect_event(5000 + n, first, 8 + n, '0, resync + 1);
         expect_true(resynchronizations == pulses + 1,
                     $sformatf("RESYNCHRONIZATIONS rose by %0d, 1 expected", resynchronizations - pulses));
@@ -280,9 +285,7 @@
         wait_crossings(39);
         periodic_accepts(2, 40);
         wait_events(accepts_sent, 1000);
-        for (int i = first; i < received.size(); i++)
-          $display("event %0d on processor %0d, H1 %h, H3 %h", received[i].words[0][19:0], received[i].processor,
-                   received[i].words[1], received[i].words[3]);
+        show_events(first);
         others = 32'((64'd1 << LINKS) - 2);
         expect_event(7000, first, 7000 % PROCESSORS, others, resync);
         expect_true(find_event(5000, first) < 0, "the first accept took the number of link 1, not of link 0");
@@ -317,9 +320,7 @@
         if (down == "align") aligned_state[0] = 1'b0;
         else settings.link_enable[0] = 1'b0;
         wait_events(accepts_sent, 1000);
-        for (int j = first; j < received.size(); j++)
-          $display("event %0d on processor %0d, H1 %h, H2 %h", received[j].words[0][19:0], received[j].processor,
-                   received[j].words[1], received[j].words[2]);
+        show_events(first);
         expect_true(received.size() == first + 1,
                     $sformatf("%0d events after the core reset, 1 expected", received.size() - first));
         expect_true(find_event(5000, first) < 0, "the event took the number of link 0, which went down");
