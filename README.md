@@ -171,7 +171,8 @@ of 5bf09b7 (run 35 of `runs/pnr-full-size.md`,
 Every release step therefore passes at both link counts, with 12.7% of
 core-clock margin on the committed seed at 22 links and 4.5% at 20, and
 seeds missing a clock at each count (open item 1). The figures are from
-5bf09b7; the commits after it change records and documents only.
+5bf09b7; the commits after it change records and documents, and how the
+concentrator bench lists events (daf7792, no check changed).
 
 **Release 2.0 is commit e763c9f** at 22 links. `make release LINKS=22
 RELEASE_JOBS=4` on a clean clone of it passed every step (run 31 of
@@ -269,8 +270,9 @@ documents only.
   (124.3 MHz) (open item 1).
 * **CI**: `.ci/run` passes on a clean clone of 96041ed with an empty home in
   871 s alone on the machine (736 s on 5043aa0, 674 s on 35a4464), and passed
-  on 5bf09b7 in 1,076 s beside the release runs of run 35. The commit after
-  96041ed changes the README only.
+  on 5bf09b7 in 1,076 s beside the release runs of run 35. The commits after
+  96041ed change the README and, in daf7792, how the concentrator bench
+  lists events, with its CI suite passing 62 of 62.
 
 ### Resources
 
